@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in it, who worked concrete cases through
+it and reported the faults they could show. A second set of cases came from a later reading of the plan and the
+requirements, in which nothing was run. Every finding below was fixed in the plan or in the specification. The
+last column names the test or run in this repository that covers it. Bench runs are those of the top-level
+testbench (``+test=NAME``); unit benches are under ``tests/unit``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The reference was taken after the combiner, so each window measured the unchanged analog error and the
+       integrators ramped until they wrapped. Decimating the 1.0625 GS/s sum also folded all four carriers onto
+       one band.
+     - critical
+     - The reference is the observed carrier's buffer output before its lane, quantized to 4 bits. One carrier is
+       observed per window, and a window never spans an update.
+     - bench run ``loop`` (analog phase and delay offsets converge and hold); model convergence figures in the
+       loop section of the specification
+   * - R2
+     - Phases saturated like amplitudes, so an accumulator near the top of its range plus an offset clamped
+       45 degrees off, and a loop drifting through 180 degrees stuck.
+     - critical
+     - Every phase is held modulo 2^32 turns with the carry dropped. Only amplitudes saturate. The accumulator
+       and the offset add are one three-input add in one cycle.
+     - lane-back unit bench vectors with the accumulator at 0x7FFFFF00 and a +90 degree offset; bench runs
+       ``loop`` and ``updates`` compared bit for bit
+   * - R3
+     - The delay register and the update port registers sat behind the lane's gated clock, so an update to a
+       stopped lane was lost and the four lanes landed it on different edges.
+     - major
+     - Each lane has an ungated clk_core branch for the NCO, the port registers of rst_n, run, sync_in and upd_*,
+       and the delay register. Landing is defined at these registers.
+     - bench run ``updates`` (one lane disabled, all lanes idle, an update on a lane's start edge), figure
+       ``update_spread_cycles``
+   * - R4
+     - An APB commit reached the update register through synchronizers, so its landing cycle moved with the pclk
+       phase and the gate-level result differed from the RTL.
+     - major
+     - A commit only arms the update register, which loads at the next prs_occasion.
+     - bench run ``updates`` on RTL and on the netlists from random starts
+   * - R5
+     - Four lanes of 57.5 um with 8 um channels fill the core's height, yet the first sketch also had a south row
+       of SRAMs, which did not fit without lowering the top's utilization below 52%.
+     - critical
+     - No south row. The lanes fill the height. The ten SRAMs stand in two west columns of five. The outline is
+       derived from the geometry.
+     - CI floorplan check (utilization by the plan's definition), first placed layout of the top
+   * - R6
+     - A sync reset the dividers whenever it came, which shortened a clk_div4 cycle below its timed period and
+       made the handoffs repeat or drop samples.
+     - major
+     - A sync out of phase while anything runs only sets a sticky flag and is applied once all are stopped. A
+       re-phase only lengthens a cycle. Handoff selects come from the divider state.
+     - bench run ``sync``; clock unit bench
+   * - R7
+     - pclk flops were on the scan chains with no clock in scan_shift, and scan_en was registered at the lane
+       boundary, where a chain flop drove it.
+     - major
+     - pclk is muxed to clk_core in scan_shift. Scan ports are only buffered, with a buffer tree on scan_en.
+     - scan shift simulation through every chain; sign-off timing in ``scan_shift``
+   * - R8
+     - The core reset reached the lanes two cycles after the top, so a sync in flight at reset entry left the
+       five dividers out of phase, and a reset from a random state left five random phases.
+     - major
+     - The core reset reaches the five clock units and every core register through equal-depth register paths,
+       and a sync is part of the reset sequence.
+     - bench reset runs from a random start and in mid-traffic; clock unit bench
+   * - R9
+     - The timing views relate every arc to clk_core, so an integrator timing the top from them sees the AXI
+       ports captured 941 ps after launch and fails the 1,700 ps budget.
+     - major
+     - Each level's constraints time divided-clock ports on the divided clock. The hand-off constraints state the
+       clk_div4 capture with its reason.
+     - hand-off read-in test in a fresh timing session; flat timing across the hierarchy
+   * - R10
+     - Ten SRAMs at 3 mW in the west region draw about 2.4 W/mm2, which drops 2 to 4% on the top's grid against a
+       2% share.
+     - major
+     - The limit is shared as 2.5% for the top and 0.5% within a lane. M8 and M9 are denser over the SRAMs. The
+       top is fed at bump footprints.
+     - sign-off IR drop at both levels and the script that adds them
+   * - R11
+     - The lanes' supply pins are M6 straps and M8 also runs east to west, so one M8 pattern met some lanes and
+       missed others.
+     - major
+     - M7 straps over each lane, as a macro grid, join its M6 pins to M8.
+     - sign-off grid check at the top
+   * - R12
+     - M7 runs north to south, so about 650 signals sent from west to east across the lanes had no layer.
+     - major
+     - Every signal from the top's logic enters a lane on its west edge. Only the outputs, clk_core, sync_in and
+       rst_n use the east edge.
+     - pin placement script and CI floorplan check (pin sides); global route of the top
+   * - R13
+     - A 12-bit APB address covers only the two captures, leaving no room for registers.
+     - minor
+     - apb_paddr is 16 bits.
+     - bench run ``apb``
+   * - R14
+     - The matched delay stayed in the clk_core branch in scan_shift, where the dividers are bypassed, so the
+       divided roots led by a clock-to-output.
+     - minor
+     - The matched delay feeds every mux's test input.
+     - clock skew script in ``scan_shift``
+   * - R15
+     - A window with no feedback divided zero by zero. The platform's SRAM model ORs writes and gives X after an
+       idle cycle. tready registered a cycle early accepted a beat on the reset edge.
+     - minor
+     - The estimate is kept and a flag set. The project's simulations use a correct SRAM model behind the
+       wrapper, and read data is used only after a read. tready is low from the first reset edge.
+     - bench runs ``loop``, ``bursts`` and the reset runs
+   * - R16
+     - About 850 clk_core and 3,200 clk_div4 flops at the top stayed clocked at idle, near 12% of full load.
+     - minor
+     - The top gates its combiner, buffer, reference and correlator branches when they have nothing to do.
+     - idle power script on the final netlist
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A buffer underflow sends a zero, after which every later sample of that carrier plays one cycle late, in
+       this and the next occasion. The reference carries the same slip, so the loop cannot see it.
+     - major
+     - Each underflow counts a sample owed, and that many late samples are discarded on arrival, also after the
+       run ends.
+     - bench run ``bursts`` (alignment after an underflow within the run and in the next occasion); buffer unit
+       bench
+   * - S2
+     - A commit loads every field of every lane, so committing one carrier's fcw zeroes the loop's phase and
+       delay corrections of the others, or the loop undoes a committed phase.
+     - major
+     - The commit carries a select bit for each field. Unselected fields keep the loop's latest value. A selected
+       phase or delay also presets the loop filter. Selected fields win when both load on one edge.
+     - bench run ``updates``; update register unit bench
+   * - S3
+     - The sync pipeline's depth moved this block's clk_div4 edges three clk_core cycles from a neighbour's, while
+       the hand-off constraints assumed coincident edges.
+     - major
+     - The specification fixes the clk_core edge on which clk_div4 rises after a sampled sync, and every divider is
+       preset to cancel its sync pipeline depth.
+     - bench run ``sync`` against an independent divider; clock unit bench
+   * - S4
+     - The circular delay line overwrote the window's reference before software could read it, so the two
+       captures belonged to different times.
+     - major
+     - 64 words of the reference SRAM hold the window's 512 prompt reference samples. The other 192 words are the
+       delay line. Both captures are held until software releases them.
+     - bench run ``apb`` (captures read back against the model)
+   * - S5
+     - Idle gating stopped the buffer branch while lanes still read it during a delivery pause, and stopped the
+       capture SRAMs while software read them, which hung the APB bus.
+     - major
+     - The buffer, reference and correlator branches stay clocked while any lane runs or an APB access to them
+       is pending. Request synchronizers and wake logic are ungated.
+     - bench runs ``bursts`` (a delivery pause with no window open) and ``apb`` (capture reads at idle)
