@@ -350,8 +350,11 @@ so the core side must stay on a clock at least four times faster than ``pclk``.
 
 A capture read becomes a request to the loop. ``read_request`` rises with ``read_reference`` and ``read_index``
 (feedback sample 0 to 511, or reference word 0 to 127) and holds them until the ``clk_core`` edge after
-``read_done``. The loop answers each rise with ``read_done`` and holds ``read_data`` after it. A request that an
-APB reset withdraws is still finished with the loop but never acknowledged.
+``read_done``. The loop answers each rise with ``read_done`` and holds ``read_data`` after it. The core side
+raises a new request only while ``read_done`` is low, because a request that falls and rises again within one
+``clk_div4`` cycle would not be seen as a rise and would never be answered. That case arises when the APB side
+withdraws a read (an APB reset, or a retry after a core reset) and asks again while the loop still answers the
+first one. A request that an APB reset withdraws is still finished with the loop but never acknowledged.
 
 Resets
 ------
@@ -561,5 +564,10 @@ side that takes a read answer without checking it. It does not fail when the cor
 comparing it, because the window that the comparison guards (an APB reset on the very edge where the core side
 samples the command) cannot occur in a zero-delay simulation.
 
-Not yet run: the top-level testbench against these modules, the crossing check of the sign-off command, and
-timing on a netlist.
+The bench's stand-in for the loop answers only a rise of ``read_request`` and fails when a request rises before
+the last read was answered. With a core side that raised a capture read while ``read_done`` was still high, three
+of the four seeds hung on a capture read that met a core reset.
+
+In the top-level testbench's ``apb`` run, all 640 capture words read back as the model gives them.
+
+Not yet run: the crossing check of the sign-off command and timing on a netlist.

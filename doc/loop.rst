@@ -48,7 +48,7 @@ port                       dir  width  function
 ``loop_phase_state``       out  128    phase state of carrier *n* in bits 32\ *n* + 31 to 32\ *n*
 ``loop_delay_state``       out  96     delay state of carrier *n* in bits 24\ *n* + 23 to 24\ *n*
 ``loop_estimate``          out  128    carrier *n*: [15:0] phase error, [31:16] delay error
-``read_request``           in   1      one cycle, capture read-back
+``read_request``           in   1      capture read-back, each rise asks for one read
 ``read_reference``         in   1      0 reads the feedback capture, 1 the reference capture
 ``read_index``             in   9      feedback sample 0 to 511, or reference word 0 to 127 in bits 6:0
 ``read_data``              out  32     read-back word, valid while ``read_done`` is high and held after
@@ -57,6 +57,9 @@ port                       dir  width  function
 
 All outputs are registered. ``busy`` is high while a window is open or pending (the loop is enabled and the
 observed lane runs), while a window's estimate is in flight, and while a capture write or a read-back is pending.
+It is also high while ``update_request``, ``zero_denominator`` or ``read_done`` is high, and in the cycle after
+``read_request`` falls. The top stops the branch when ``busy`` is low, and without these terms a one-cycle output
+would stay high on the stopped clock, or the loop would miss the low level between two read requests.
 
 Formats
 -------
@@ -229,8 +232,11 @@ leaves ``capture_valid`` low, and the next window captures again.
 Read-back
 ---------
 
-A ``read_request`` is taken when no read is pending. The read is issued in the first cycle at or after the next
-in which its SRAM is free, and ``read_done`` is high 3 to 6 cycles after ``read_request``.
+Each rise of ``read_request`` asks for one read, and the loop takes it when no read is pending. The crossing
+holds the request, with ``read_reference`` and ``read_index``, until the ``clk_core`` edge after ``read_done``, and
+raises the next one only once ``read_done`` is low again. The loop therefore sees the request low between two
+reads, and a request held over several cycles is read once. The read is issued in the first cycle at or after the
+next in which its SRAM is free, and ``read_done`` is high 3 to 6 cycles after the rise.
 
 =====================================================  =========================================================
 meeting on one SRAM                                    outcome
@@ -240,7 +246,7 @@ reference read and delay-line write or lag read        the read waits for the ne
                                                        modulo 8
 reference read and a pending capture write             the capture write goes first
 read while the captures are not held                   returns the word as it stands, which may mix windows
-``read_request`` while a read is pending               ignored
+rise of ``read_request`` while a read is pending       ignored
 ``capture_release`` while nothing is held              ignored
 ``capture_release`` in the cycle a capture completes   ignored, the new capture is held
 =====================================================  =========================================================
@@ -263,9 +269,13 @@ Verification
 
 The unit testbench (``tests/unit/loop``) drives ``prstx_loop`` with the top's SRAM wrapper and its simulation
 model in Verilator (two threads) and compares every output in every cycle with ``prstx_model.loop.Loop``.
-``run.py`` generates the cases, builds the bench under ``build/top_dsp`` and exits non-zero on any mismatch. It
-was seen to fail with one flipped expected bit (``--corrupt``) and with the prompt lag moved by one sample in the
-RTL.
+``run.py`` generates the cases, builds the bench under ``build/top_dsp`` (or ``BUILD_DIR``) and exits non-zero on
+any mismatch. The bench also fails every cycle in which ``update_request``, ``zero_denominator`` or ``read_done``
+is high while ``busy`` is low, because the top would stop the branch there. For held_reads, ``run.py`` checks that
+every held request gets exactly one ``read_done``. It was seen to fail with one flipped expected bit
+(``--corrupt``), with the prompt lag moved by one sample in the RTL, and with the earlier loop, which took every
+high ``read_request`` and left ``read_done`` out of ``busy`` (129 such cycles in held_reads, and 619 reads for 287
+requests).
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +314,15 @@ RTL.
      - 0
      - 2,450
      - 3 to 5
-     - a read request every cycle, windows of 9
+     - a rise of ``read_request`` every second cycle, windows of 9
+   * - held_reads
+     - 6,000
+     - 15
+     - 0
+     - 287
+     - 3 to 4
+     - *D* = 60, requests held as the crossing holds them, also while the loop is disabled and while its lane
+       is stopped
    * - controls_0 to controls_3
      - 8,000 each
      - 2 to 16
@@ -314,8 +332,9 @@ RTL.
      - random gains, enable and lane toggles, configuration changes, zero feedback and reference, presets
        from 3 cycles before to 2 cycles after updates, a reset in traffic
 
-All nine cases pass, also with a memory model that returns a fixed pattern in every cycle that does not follow a
-read. The bound of 6 read cycles comes from the port schedule and was not reached in these runs.
+All ten cases pass. Before the read handshake changed, the other nine also passed with a memory model that
+returns a fixed pattern in every cycle that does not follow a read. The bound of 6 read cycles comes from the
+port schedule and was not reached in these runs.
 
 The closed-loop result comes from ``closed_loop.py``, which runs the lane model, the observation receiver model
 and the loop model together for each carrier. The carrier's own samples are band-limited noise at about 13 dB
@@ -372,5 +391,7 @@ reference. "State moved" compares the final states of the two runs, which cancel
 delay. The phase state spread over the last eight windows is at most 0.70 degrees and the delay state spread at
 most 0.018 samples.
 
-Not run yet: the top-level testbench's loop case, gate-level simulation, timing of the loop at the slow corner,
-and the worst-case read-back alignment.
+The top-level testbench's loop run matches the model bit for bit, with the closed loop on carrier 2 moving its
+states by -43.21 degrees and -0.590 samples against an analog error of +43.2 degrees and 0.6 samples.
+
+Not run yet: gate-level simulation, timing of the loop at the slow corner, and the worst-case read-back alignment.

@@ -189,6 +189,7 @@ class Loop:
         self.reference_word = 0
         self.reference_queue = []
         # read-back
+        self.read_request_seen = 0
         self.read_pending = None
         self.read_issued = None
         self.read_data = 0
@@ -198,8 +199,9 @@ class Loop:
         busy = (self.state != IDLE or self.products is not None or self.closing is not None
                 or self.held is not None or any(token is not None for token in self.estimator)
                 or self.filtered is not None or self.capture_closing or self.feedback_pending is not None
-                or self.reference_queue or self.read_pending is not None
-                or self.read_issued is not None)
+                or self.reference_queue or self.read_request_seen or self.read_pending is not None
+                or self.read_issued is not None or self.read_done or self.update_request
+                or self.zero_denominator)
         phase_state = 0
         delay_state = 0
         estimate = 0
@@ -340,9 +342,11 @@ class Loop:
         else:
             next_capture_closing = self.capture_closing
 
+        # one read for each rise of read_request
+        read_take = inputs["read_request"] and not self.read_request_seen and self.read_pending is None
         if issue is not None:
             next_read_pending = None
-        elif self.read_pending is None and inputs["read_request"]:
+        elif read_take:
             next_read_pending = (inputs["read_reference"], inputs["read_index"])
         else:
             next_read_pending = self.read_pending
@@ -444,6 +448,7 @@ class Loop:
         self.feedback_pending = next_feedback_pending
         self.reference_word = next_reference_word
         self.reference_queue = next_reference_queue
+        self.read_request_seen = int(bool(inputs["read_request"]))
         self.read_pending = next_read_pending
         self.read_issued = issue
         self.read_data = next_read_data

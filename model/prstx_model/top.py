@@ -605,5 +605,6 @@ def _observed_fcw(case, carrier):
 def _observe(lane_output, analog, cycles, fcw):
     from prstx_model import observation
 
-    samples = observation.receive(lane_output[1], lane_output[0], analog, cycles, fcw=analog.get("fcw", fcw))
+    out_data, out_valid = lane_output
+    samples = observation.receive(out_data, out_valid, analog, cycles, fcw=analog.get("fcw", fcw))
     return {cycle: (1, data & 0xFFFFFFFF) for cycle, data in samples}

@@ -174,11 +174,15 @@ module prstx_config_cdc (
             acknowledge <= 1'b1;
             state <= ACKED;
           end else if ((operation == OP_READ) && capture_read) begin
-            read_request_q <= 1'b1;
-            read_reference_q <= address[9];
-            read_index_q <= address[9] ? {2'd0, address[6:0]} : address[8:0];
-            abandoned <= 1'b0;
-            state <= LOOP_READ;
+            // the loop answers only a rise, so a new request waits until read_done has ended and
+            // the loop has seen the request low
+            if (!read_done) begin
+              read_request_q <= 1'b1;
+              read_reference_q <= address[9];
+              read_index_q <= address[9] ? {2'd0, address[6:0]} : address[8:0];
+              abandoned <= 1'b0;
+              state <= LOOP_READ;
+            end
           end else begin
             if (operation == OP_READ) begin
               answer <= state_word;

@@ -91,6 +91,8 @@ module prstx_loop (
 
   logic               reference_pending;
   logic               feedback_pending;
+  logic               read_request_seen;
+  logic               read_take;
   logic               read_pending;
   logic               read_pending_reference;
   logic [8:0]         read_pending_index;
@@ -225,12 +227,14 @@ module prstx_loop (
     end
   end
 
-  // read-back, one request at a time
+  // read-back, one read for each rise of read_request, which the crossing holds until after read_done
+  assign read_take = read_request && !read_request_seen && !read_pending;
   assign read_issue = read_pending && (read_pending_reference ? reference_grant : feedback_grant);
   assign read_word = read_issued_reference ? reference_read_data : feedback_read_data;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      read_request_seen <= 1'b0;
       read_pending <= 1'b0;
       read_pending_reference <= 1'b0;
       read_pending_index <= '0;
@@ -240,9 +244,10 @@ module prstx_loop (
       read_data <= '0;
       read_done <= 1'b0;
     end else begin
+      read_request_seen <= read_request;
       if (read_issue) begin
         read_pending <= 1'b0;
-      end else if (!read_pending && read_request) begin
+      end else if (read_take) begin
         read_pending <= 1'b1;
         read_pending_reference <= read_reference;
         read_pending_index <= read_index;
@@ -259,6 +264,8 @@ module prstx_loop (
     end
   end
 
+  // the top stops this branch when busy is low, so busy also covers the edge that ends a
+  // one-cycle output and the edge that sees read_request fall
   assign busy = state != IDLE
                 || products_valid
                 || closing_valid
@@ -268,8 +275,12 @@ module prstx_loop (
                 || capture_closing
                 || feedback_pending
                 || reference_pending
+                || read_request_seen
                 || read_pending
-                || read_issued;
+                || read_issued
+                || read_done
+                || update_request
+                || zero_denominator;
 
   prstx_reference u_reference (
     .clk              (clk),

@@ -267,6 +267,7 @@ module prstx_apb_tb;
   logic       held_reference;
   logic [8:0] held_index;
   int         loop_reads = 0;
+  logic       request_seen = 1'b0;
 
   // the stand-in keeps any core reset until its next edge, as the chip's longer reset would reach it
   logic loop_reset = 1'b0;
@@ -277,8 +278,13 @@ module prstx_apb_tb;
     end
   end
 
+  // like the loop, the stand-in answers each rise of read_request once
   always @(posedge clk_div4) begin
     loop_reset <= 1'b0;
+    request_seen <= read_request && !(reset || loop_reset);
+    if (!(reset || loop_reset) && read_request && !request_seen && (read_done || responder_busy)) begin
+      fail("read request rose before the last read was answered");
+    end
     if (reset || loop_reset) begin
       responder_busy <= 1'b0;
       read_done <= #100 1'b0;
@@ -295,7 +301,7 @@ module prstx_apb_tb;
       end else begin
         responder_wait <= responder_wait - 1;
       end
-    end else if (read_request) begin
+    end else if (read_request && !request_seen) begin
       responder_busy <= 1'b1;
       responder_wait <= $urandom_range(7, 0);
       held_reference <= read_reference;

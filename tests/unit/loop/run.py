@@ -13,7 +13,7 @@ from prstx_model import loop  # noqa: E402
 from prstx_model.fixed import pack_iq  # noqa: E402
 
 READ_LATENCY_MAX = 6
-BUILD = os.path.join(ROOT, "build", "top_dsp", "unit_loop")
+BUILD = os.environ.get("BUILD_DIR", os.path.join(ROOT, "build", "top_dsp", "unit_loop"))
 HERE = os.path.dirname(os.path.abspath(__file__))
 RTL = ["prstx_reference.sv", "prstx_correlator.sv", "prstx_vector_cordic.sv", "prstx_loop_divider.sv",
        "prstx_estimator.sv", "prstx_loop_filter.sv", "prstx_loop.sv"]
@@ -95,6 +95,34 @@ class Scenario:
             self.inputs[cycle]["read_reference"] = reference
             self.inputs[cycle]["read_index"] = int(self.rng.integers(0, 512 if not reference else 128))
 
+    def held_reads(self, count, start=4):
+        # read_request held from its rise until after read_done, as the crossing holds it, and up to 2 cycles longer
+        starts = sorted(set(int(cycle) for cycle in self.rng.integers(start, self.cycles - 40, count)))
+        model = loop.Loop()
+        holding = False
+        release = None
+        for cycle in range(self.cycles):
+            values = self.inputs[cycle]
+            if holding:
+                if release is None and model.outputs()["read_done"]:
+                    release = cycle + int(self.rng.integers(0, 3))
+                if release is not None and cycle >= release:
+                    holding = False
+                    release = None
+                else:
+                    values["read_request"] = 1
+                    values["read_reference"] = self.inputs[cycle - 1]["read_reference"]
+                    values["read_index"] = self.inputs[cycle - 1]["read_index"]
+            elif starts and cycle >= starts[0] and not self.inputs[cycle - 1].get("read_request"):
+                while starts and starts[0] <= cycle:
+                    starts.pop(0)
+                reference = int(self.rng.integers(0, 2))
+                values["read_request"] = 1
+                values["read_reference"] = reference
+                values["read_index"] = int(self.rng.integers(0, 128 if reference else 512))
+                holding = True
+            model.step({name: values.get(name, 0) for name in loop.Loop.INPUTS})
+
     def random_pulses(self, name, count, start=0):
         for cycle in self.rng.integers(start, self.cycles, count):
             self.inputs[cycle][name] = 1
@@ -170,7 +198,7 @@ def scenarios():
     reads = Scenario("read_stress", 5000, 4)
     base(reads, 40, 9, observe=1)
     reads.traffic(40, 0.1, 0.2)
-    for cycle in range(5000):
+    for cycle in range(0, 5000, 2):
         reference = int(reads.rng.integers(0, 2))
         reads.inputs[cycle]["read_request"] = 1
         reads.inputs[cycle]["read_reference"] = reference
@@ -178,6 +206,17 @@ def scenarios():
     for cycle in range(50, 5000, 97):
         reads.inputs[cycle]["capture_release"] = 1
     result.append(reads)
+
+    # reads held as the crossing holds them, also while the loop is disabled or its lane stopped, where
+    # the top stops the branch as soon as busy falls
+    held = Scenario("held_reads", 6000, 5)
+    base(held, 60, 64, observe=0)
+    held.traffic(60, -0.2, 0.1)
+    held.hold("cfg_loop_enable", 0, 1500, 2500)
+    held.hold("lane_running", 0, 3500, 4500)
+    held.hold("lane_running", 0, 5000)
+    held.held_reads(300)
+    result.append(held)
 
     for seed in range(4):
         mixed = Scenario("controls_%d" % seed, 8000, 10 + seed)
@@ -222,21 +261,39 @@ def scenarios():
 
 
 def read_latencies(scenario):
-    # from the cycle a request is taken to its read_done
+    # from the cycle a rise of read_request is taken to its read_done
     model = loop.Loop()
     latencies = []
     taken = []
     for cycle, values in enumerate(scenario.inputs):
-        idle = model.read_pending is None
+        rise = values.get("read_request") and not model.read_request_seen and model.read_pending is None
         result = model.step({name: values.get(name, 0) for name in loop.Loop.INPUTS})
         if values.get("reset"):
             taken = []
             continue
         if result["read_done"] and taken:
             latencies.append(cycle - taken.pop(0))
-        if values.get("read_request") and idle:
+        if rise:
             taken.append(cycle)
     return latencies
+
+
+def held_read_answers(scenario):
+    # a held request must get exactly one read_done before the next rise
+    outputs = scenario.run_model()
+    errors = 0
+    answers = None
+    previous = 0
+    for values, result in zip(scenario.inputs, outputs):
+        request = values.get("read_request", 0)
+        if request and not previous:
+            errors += answers is not None and answers != 1
+            answers = 0
+        if answers is not None:
+            answers += result["read_done"]
+        previous = request
+    errors += answers is not None and answers != 1
+    return errors
 
 
 def check_capture(scenario):
@@ -297,6 +354,10 @@ def main():
         if latencies and max(latencies) > READ_LATENCY_MAX:
             print("%s: read-back took %d cycles, more than %d" % (scenario.name, max(latencies), READ_LATENCY_MAX))
             failures += 1
+        if scenario.name == "held_reads":
+            errors = held_read_answers(scenario)
+            print("held_reads: %d held requests without exactly one read_done" % errors)
+            failures += errors != 0
         if scenario.name == "steady":
             errors = check_capture(scenario)
             print("steady: capture against the window's own samples, %d errors" % errors)

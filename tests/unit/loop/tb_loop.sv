@@ -11,6 +11,7 @@ module tb_loop;
   logic [31:0]            cycles [1];
   string                  directory;
   int                     mismatches = 0;
+  int                     stranded = 0;
 
   logic         reset;
   logic [1:0]   cfg_observe;
@@ -79,8 +80,19 @@ module tb_loop;
           $display("  observed %h", observed);
         end
       end
+      // the top closes the branch when busy is low, which would freeze a one-cycle output high
+      if (check && !busy && (read_done || update_request || zero_denominator)) begin
+        stranded++;
+        if (stranded <= 10) begin
+          $display("STRANDED cycle %0d: one-cycle output high with busy low", cycle);
+        end
+      end
       @(posedge clk);
       #1;
+    end
+    if (stranded != 0) begin
+      $display("FAIL %0d cycles with a one-cycle output high and busy low", stranded);
+      $fatal(1, "stranded output");
     end
     if (mismatches != 0) begin
       $display("FAIL %0d mismatching cycles of %0d", mismatches, cycles[0]);
