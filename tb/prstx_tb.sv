@@ -1,0 +1,1411 @@
+`timescale 1ns/1ps
+
+module prstx_tb;
+
+  localparam int MAX_DIV4 = 16384;
+  localparam int MAX_CORE = 4 * MAX_DIV4;
+  localparam int MAX_APB = 4096;
+  localparam int MAX_PROBE = 64;
+
+  // reset, sync and pipeline figures of the specification
+  localparam int CORE_RESET_MIN_CYCLES = 2;
+  localparam int APB_RESET_MIN_CYCLES = 2;
+  localparam int CORE_RESET_ENTRY_EDGES = 3;
+  localparam int DAC_GATE_EDGES = 8;
+  localparam int CORE_RESET_RELEASE_EDGES = 25;
+  localparam int APB_RESET_RELEASE_CYCLES = 1;
+  localparam int RESET_DIVIDER_EDGE = 25;
+  localparam int SYNC_DIVIDER_EDGE = 0;
+  localparam int OCCASION_TO_UPDATE_EDGES = 1;
+  localparam int LANDING_TO_DAC_EDGES = 23;
+  localparam int IDLE_SETTLE_EDGES = 600;
+  localparam int STOP_SETTLE_EDGES = 1200;
+  localparam int HANDSHAKE_EDGES = 48;
+  localparam int ALIGN_SETTLE_EDGES = 400;
+
+  localparam logic [31:0] CTRL_RESET = 32'h0;
+  localparam logic [31:0] RUN_LEAD_RESET = 32'h0;
+  localparam logic [31:0] RUN_LENGTH_RESET = 32'h0;
+  localparam logic [31:0] LOOP_WINDOW_RESET = 32'h200;
+  localparam logic [31:0] LOOP_DELAY_RESET = 32'h0;
+  localparam logic [31:0] LOOP_GAIN_RESET = 32'h0;
+  localparam logic [31:0] GAIN_RESET = 32'h8000;
+
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_CTRL = 16'h0004;
+  localparam logic [15:0] ADDR_RUN_LEAD = 16'h0008;
+  localparam logic [15:0] ADDR_RUN_LENGTH = 16'h000C;
+  localparam logic [15:0] ADDR_LOOP_WINDOW = 16'h0010;
+  localparam logic [15:0] ADDR_LOOP_DELAY = 16'h0014;
+  localparam logic [15:0] ADDR_LOOP_GAIN = 16'h0018;
+  localparam logic [15:0] ADDR_COMMIT = 16'h001C;
+  localparam logic [15:0] ADDR_STATUS = 16'h0020;
+  localparam logic [31:0] ID_VALUE = 32'h5052_5354;
+
+  localparam int STATUS_SYNC_ERROR = 4;
+  localparam int STATUS_CONFIG_VALID = 9;
+
+  // ports
+  logic        clk_core;
+  logic        pclk;
+  logic        rst_n;
+  logic        presetn;
+  logic        sync_in;
+  logic [63:0] axis_tdata [4];
+  logic [3:0]  axis_tvalid;
+  logic [3:0]  axis_tready;
+  logic [15:0] apb_paddr;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic [31:0] fb_data;
+  logic        fb_valid;
+  logic        prs_occasion;
+  logic [31:0] dac_data;
+  logic        dac_valid;
+  logic        scan_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  prstx dut (
+    .clk_core       (clk_core),
+    .sync_in        (sync_in),
+    .rst_n          (rst_n),
+    .pclk           (pclk),
+    .presetn        (presetn),
+    .apb_paddr      (apb_paddr),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .s0_axis_tdata  (axis_tdata[0]),
+    .s0_axis_tvalid (axis_tvalid[0]),
+    .s0_axis_tready (axis_tready[0]),
+    .s1_axis_tdata  (axis_tdata[1]),
+    .s1_axis_tvalid (axis_tvalid[1]),
+    .s1_axis_tready (axis_tready[1]),
+    .s2_axis_tdata  (axis_tdata[2]),
+    .s2_axis_tvalid (axis_tvalid[2]),
+    .s2_axis_tready (axis_tready[2]),
+    .s3_axis_tdata  (axis_tdata[3]),
+    .s3_axis_tvalid (axis_tvalid[3]),
+    .s3_axis_tready (axis_tready[3]),
+    .fb_data        (fb_data),
+    .fb_valid       (fb_valid),
+    .prs_occasion   (prs_occasion),
+    .dac_data       (dac_data),
+    .dac_valid      (dac_valid),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // run options
+  string test_name;
+  string cases_dir;
+  int seed;
+  real period_ns;
+  realtime core_high;
+  realtime core_low;
+  realtime pclk_offset;
+  int errors;
+  int mismatches;
+  int read_count;
+  int read_mismatches;
+  int tready_unknown_edges;
+  int core_reset_cycles;
+  int apb_reset_cycles;
+  int error_print_limit;
+
+  initial begin
+    test_name = "workload";
+    cases_dir = "tests/cases";
+    seed = 1;
+    period_ns = 0.941;
+    errors = 0;
+    mismatches = 0;
+    read_count = 0;
+    read_mismatches = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases_dir));
+    error_print_limit = 40;
+    void'($value$plusargs("error_print_limit=%d", error_print_limit));
+    core_reset_cycles = CORE_RESET_MIN_CYCLES;
+    apb_reset_cycles = APB_RESET_MIN_CYCLES;
+    void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
+    void'($value$plusargs("apb_reset_cycles=%d", apb_reset_cycles));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($urandom(seed));
+    core_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    core_low = period_ns - core_high;
+    pclk_offset = ($urandom % 9973) / 1000.0 + 0.013;
+  end
+
+  // clocks
+  int edge_index;
+
+  initial begin
+    clk_core = 1'b0;
+    edge_index = -1;
+    #0.5;
+    forever begin
+      clk_core = 1'b1;
+      #(core_high);
+      clk_core = 1'b0;
+      #(core_low);
+    end
+  end
+
+  always @(posedge clk_core) begin
+    edge_index <= edge_index + 1;
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #1;
+    #(pclk_offset);
+    forever begin
+      pclk = 1'b1;
+      #5.0;
+      pclk = 1'b0;
+      #5.0;
+    end
+  end
+
+  task automatic fail(input string message, input bit always_print = 1'b0);
+    errors++;
+    if (errors <= error_print_limit || always_print) begin
+      $display("ERROR %0.3f ns %s: %s", $realtime, test_name, message);
+    end
+  endtask
+
+  task automatic finish_run();
+    if (tready_unknown_edges > 0) begin
+      $display("note: tready unknown before %0d edges with the core in reset", tready_unknown_edges);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // watchdog
+  realtime watchdog_ns;
+
+  initial begin
+    watchdog_ns = 1.5e5;
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    #(watchdog_ns);
+    fail("watchdog expired");
+    finish_run();
+  end
+
+  // bench divider
+  int div_base;
+  bit div_known;
+  bit trust_reset_phase;
+
+  function automatic bit is_div4_edge(input int edge_number);
+    return div_known && (((edge_number - div_base) % 4 + 4) % 4 == 0);
+  endfunction
+
+  // case files
+  string case_name;
+  logic [295:0] stim [MAX_DIV4];
+  logic [35:0]  expect_data [MAX_CORE];
+  logic [111:0] apb_ops [MAX_APB];
+  logic [31:0]  meta [3];
+  logic [63:0]  probe [MAX_PROBE];
+  int case_div4;
+  int case_core;
+  int case_apb;
+  int case_probes;
+
+  task automatic load_case(input string name);
+    string path;
+    case_name = name;
+    path = {cases_dir, "/", name, "/"};
+    for (int i = 0; i < 3; i++) begin
+      meta[i] = '0;
+    end
+    for (int i = 0; i < MAX_PROBE; i++) begin
+      probe[i] = '0;
+    end
+    $readmemh({path, "meta.mem"}, meta);
+    case_div4 = meta[0];
+    case_core = meta[1];
+    case_apb = meta[2];
+    if (case_div4 <= 0 || case_div4 > MAX_DIV4 || case_core > MAX_CORE || case_apb > MAX_APB) begin
+      fail($sformatf("case %s: unreadable or oversized meta.mem", name));
+      finish_run();
+    end
+    $readmemh({path, "stim.mem"}, stim, 0, case_div4 - 1);
+    $readmemh({path, "expect.mem"}, expect_data, 0, case_core - 1);
+    if (case_apb > 0) begin
+      $readmemh({path, "apb.mem"}, apb_ops, 0, case_apb - 1);
+    end
+    $readmemh({path, "probe.mem"}, probe);
+    case_probes = 0;
+    while (case_probes < MAX_PROBE && probe[case_probes] !== '0 && !$isunknown(probe[case_probes])) begin
+      case_probes++;
+    end
+  endtask
+
+  // traffic engine
+  bit traffic_on;
+  bit compare_on;
+  bit offer_on;
+  int traffic_base;
+  int traffic_end_div4;
+  logic [63:0] beats [4][MAX_DIV4];
+  int beat_head [4];
+  int beat_tail [4];
+  int stall_count [4];
+  int dac_valid_count;
+  int first_valid_edge;
+  int last_valid_edge;
+  logic [35:0] dac_trace [MAX_CORE];
+
+  task automatic clear_queues();
+    for (int n = 0; n < 4; n++) begin
+      beat_head[n] = 0;
+      beat_tail[n] = 0;
+    end
+  endtask
+
+  task automatic drive_idle_core();
+    prs_occasion = 1'b0;
+    fb_valid = 1'b0;
+    fb_data = '0;
+    for (int n = 0; n < 4; n++) begin
+      axis_tvalid[n] = 1'b0;
+      axis_tdata[n] = '0;
+    end
+  endtask
+
+  task automatic core_drive();
+    int j;
+    int k;
+    logic [295:0] row;
+    j = edge_index - traffic_base;
+    if (!traffic_on || j < 0 || j % 4 != 0) begin
+      return;
+    end
+    k = j / 4;
+    if (k < traffic_end_div4) begin
+      row = stim[k];
+      prs_occasion = row[293];
+      fb_valid = row[292];
+      fb_data = row[291:260];
+      for (int n = 0; n < 4; n++) begin
+        if (row[65 * n + 64]) begin
+          beats[n][beat_tail[n]] = row[65 * n +: 64];
+          beat_tail[n]++;
+        end
+      end
+    end else begin
+      prs_occasion = 1'b0;
+      fb_valid = 1'b0;
+      fb_data = '0;
+    end
+    for (int n = 0; n < 4; n++) begin
+      if (offer_on && beat_head[n] < beat_tail[n]) begin
+        axis_tvalid[n] = 1'b1;
+        axis_tdata[n] = beats[n][beat_head[n]];
+      end else begin
+        axis_tvalid[n] = 1'b0;
+        axis_tdata[n] = '0;
+      end
+    end
+  endtask
+
+  task automatic core_sample();
+    int j;
+    logic [35:0] want;
+    j = edge_index - traffic_base;
+    if (traffic_on && j >= 0 && j < case_core) begin
+      dac_trace[j] = {3'b000, dac_valid, dac_data};
+      if (dac_valid === 1'b1) begin
+        dac_valid_count++;
+        if (first_valid_edge < 0) begin
+          first_valid_edge = j;
+        end
+        last_valid_edge = j;
+      end
+      if (compare_on) begin
+        want = expect_data[j];
+        if (dac_valid !== want[32] || dac_data !== want[31:0]) begin
+          mismatches++;
+          if (mismatches <= 10) begin
+            fail($sformatf("case %s cycle %0d: expected valid %0b data %08h, got valid %0b data %08h",
+                           case_name, j, want[32], want[31:0], dac_valid, dac_data));
+          end
+        end
+      end
+    end
+    if (traffic_on && j >= 0 && j % 4 == 3) begin
+      for (int n = 0; n < 4; n++) begin
+        if (axis_tvalid[n] === 1'b1 && axis_tready[n] === 1'b1) begin
+          beat_head[n]++;
+        end else if (axis_tvalid[n] === 1'b1) begin
+          stall_count[n]++;
+        end
+      end
+    end
+  endtask
+
+  always @(negedge clk_core) begin
+    core_drive();
+    #(core_low / 2.0);
+    core_sample();
+    reset_checks();
+  end
+
+  // reset checks
+  int core_reset_edge;
+  int core_release_edge;
+  int apb_release_cycle;
+  int pclk_index;
+  logic [3:0] last_tready;
+
+  always @(posedge pclk) begin
+    pclk_index <= pclk_index + 1;
+  end
+
+  // registers see a core reset from the third edge after it is taken and run again from edge r + 25; the
+  // combiner's gated branch may need two clk_div4 periods to open and take it
+  task automatic reset_checks();
+    bit held;
+    bit output_held;
+    bit next_edge_held;
+    bit high;
+    held = edge_index >= core_reset_edge + CORE_RESET_ENTRY_EDGES
+           && edge_index < core_release_edge + CORE_RESET_RELEASE_EDGES;
+    output_held = edge_index >= core_reset_edge + CORE_RESET_ENTRY_EDGES + DAC_GATE_EDGES
+                  && edge_index < core_release_edge + CORE_RESET_RELEASE_EDGES;
+    next_edge_held = edge_index + 1 >= core_reset_edge + CORE_RESET_ENTRY_EDGES
+                     && edge_index + 1 < core_release_edge + CORE_RESET_RELEASE_EDGES;
+    // an unknown tready is counted apart: the dividers start unknown in a four-state run and are set by the
+    // reset sequence's sync, so the divided registers cannot take their reset before that
+    if (next_edge_held && (!div_known || is_div4_edge(edge_index + 1))) begin
+      high = 1'b0;
+      for (int n = 0; n < 4; n++) begin
+        high |= axis_tready[n] === 1'b1;
+      end
+      if (high) begin
+        fail($sformatf("tready %b before clk_core edge %0d, with the core in reset", axis_tready, edge_index + 1));
+      end else if ($isunknown(axis_tready)) begin
+        tready_unknown_edges++;
+      end
+    end
+    if (output_held && dac_valid !== 1'b0) begin
+      fail("dac_valid high with the core in reset");
+    end
+    if (div_known && !held && last_tready !== axis_tready && !is_div4_edge(edge_index)) begin
+      fail($sformatf("tready moved from %b to %b off a clk_div4 edge", last_tready, axis_tready));
+    end
+    last_tready = axis_tready;
+  endtask
+
+  // apb master
+  semaphore apb_lock;
+  int apb_wait_limit;
+
+  always @(negedge pclk) begin
+    #2.5;
+    if (presetn === 1'b0 || pclk_index < apb_release_cycle + APB_RESET_RELEASE_CYCLES) begin
+      if (apb_pready === 1'b1 && apb_psel === 1'b1) begin
+        fail("pready high while the apb side is in reset");
+      end
+    end
+  end
+
+  task automatic apb_idle();
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+  endtask
+
+  task automatic apb_transfer(input logic write, input logic [15:0] address, input logic [31:0] write_data,
+                              output logic [31:0] read_data, output logic error, output bit done);
+    int waits;
+    done = 1'b0;
+    read_data = '0;
+    error = 1'b0;
+    apb_lock.get(1);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write_data;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      #2.5;
+      if (apb_pready === 1'b1) begin
+        done = 1'b1;
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      waits++;
+      if (waits > apb_wait_limit || presetn === 1'b0) begin
+        break;
+      end
+      @(negedge pclk);
+    end
+    @(negedge pclk);
+    apb_idle();
+    apb_lock.put(1);
+  endtask
+
+  task automatic apb_write(input logic [15:0] address, input logic [31:0] data, input bit want_error = 1'b0);
+    logic [31:0] read_data;
+    logic error;
+    bit done;
+    apb_transfer(1'b1, address, data, read_data, error, done);
+    if (!done) begin
+      fail($sformatf("apb write %04h never completed", address));
+    end else if (error !== want_error) begin
+      fail($sformatf("apb write %04h: pslverr %b, expected %b", address, error, want_error));
+    end
+  endtask
+
+  bit apb_last_done;
+
+  task automatic apb_read(input logic [15:0] address, output logic [31:0] data, input bit want_error = 1'b0);
+    logic error;
+    bit done;
+    apb_transfer(1'b0, address, '0, data, error, done);
+    apb_last_done = done;
+    if (!done) begin
+      fail($sformatf("apb read %04h never completed", address));
+    end else if (error !== want_error) begin
+      fail($sformatf("apb read %04h: pslverr %b, expected %b", address, error, want_error));
+    end
+  endtask
+
+  task automatic apb_check(input logic [15:0] address, input logic [31:0] want, input logic [31:0] mask,
+                           input string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    read_count++;
+    if ((data & mask) !== (want & mask)) begin
+      read_mismatches++;
+      fail($sformatf("%s: read %04h gave %08h, expected %08h under mask %08h", what, address, data, want, mask));
+    end
+  endtask
+
+  task automatic apb_poll(input logic [15:0] address, input logic [31:0] want, input logic [31:0] mask,
+                          input int limit, input string what);
+    logic [31:0] data;
+    int tries;
+    tries = 0;
+    forever begin
+      apb_read(address, data);
+      if ((data & mask) === (want & mask) || !apb_last_done) begin
+        break;
+      end
+      tries++;
+      if (tries > limit) begin
+        fail($sformatf("%s: %04h stayed %08h, waiting for %08h under mask %08h", what, address, data, want, mask));
+        break;
+      end
+    end
+  endtask
+
+  // case apb operations
+  bit apb_ops_done;
+
+  task automatic apply_setup();
+    logic [111:0] op;
+    for (int i = 0; i < case_apb; i++) begin
+      op = apb_ops[i];
+      if (op[111:88] == 0 && op[87:80] == 8'd1) begin
+        apb_write(op[79:64], op[63:32]);
+      end
+    end
+  endtask
+
+  task automatic run_apb_ops(input int stop_div4);
+    logic [111:0] op;
+    int cycle;
+    int kind;
+    int start_edge;
+    int late;
+    apb_ops_done = 1'b0;
+    read_count = 0;
+    read_mismatches = 0;
+    for (int i = 0; i < case_apb; i++) begin
+      op = apb_ops[i];
+      cycle = op[111:88];
+      kind = op[87:80];
+      if (cycle == 0 && kind == 1) begin
+        continue;
+      end
+      if (stop_div4 >= 0 && cycle >= stop_div4) begin
+        break;
+      end
+      start_edge = traffic_base + 4 * cycle;
+      wait (edge_index >= start_edge);
+      case (kind)
+        1: apb_write(op[79:64], op[63:32]);
+        2: apb_check(op[79:64], op[63:32], op[31:0], $sformatf("case %s op %0d", case_name, i));
+        3: apb_poll(op[79:64], op[63:32], op[31:0], 2000, $sformatf("case %s op %0d", case_name, i));
+        4: apb_write(op[79:64], op[63:32], 1'b1);
+        5: begin
+          logic [31:0] data;
+          apb_read(op[79:64], data, 1'b1);
+          if (data !== 32'h0) begin
+            fail($sformatf("case %s op %0d: erroring read gave %08h", case_name, i, data));
+          end
+        end
+        default: fail($sformatf("case %s op %0d: unknown kind %0d", case_name, i, kind));
+      endcase
+      late = (edge_index - start_edge) / 4;
+      if (kind == 1 && late >= 64) begin
+        fail($sformatf("case %s op %0d: write took %0d clk_div4 cycles", case_name, i, late));
+      end
+    end
+    apb_ops_done = 1'b1;
+  endtask
+
+  // case runs
+  task automatic wait_core_edges(input int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  function automatic int next_div4_edge(input int after);
+    int edge_number;
+    edge_number = after;
+    while (((edge_number - div_base) % 4 + 4) % 4 != 0) begin
+      edge_number++;
+    end
+    return edge_number;
+  endfunction
+
+  task automatic start_case(input int base, input bit compare);
+    clear_queues();
+    mismatches = 0;
+    dac_valid_count = 0;
+    first_valid_edge = -1;
+    last_valid_edge = -1;
+    traffic_base = base;
+    traffic_end_div4 = case_div4;
+    compare_on = compare;
+    offer_on = 1'b1;
+    traffic_on = 1'b1;
+  endtask
+
+  // run a loaded case from a clk_div4 edge at least margin edges ahead; stop_div4 < 0 runs it whole
+  task automatic run_case(input bit setup, input int stop_div4 = -1, input int base = -1);
+    int end_edge;
+    if (setup) begin
+      apply_setup();
+    end
+    if (base < 0) begin
+      @(negedge clk_core);
+      base = next_div4_edge(edge_index + 8);
+    end
+    wait (edge_index >= base - 2);
+    start_case(base, 1'b1);
+    fork
+      run_apb_ops(stop_div4);
+    join_none
+    if (stop_div4 < 0) begin
+      end_edge = base + case_core;
+    end else begin
+      end_edge = base + 4 * stop_div4;
+      traffic_end_div4 = stop_div4 + 1;
+    end
+    wait (edge_index >= end_edge);
+    @(negedge clk_core);
+    if (stop_div4 < 0) begin
+      wait (apb_ops_done);
+      traffic_on = 1'b0;
+      compare_on = 1'b0;
+      drive_idle_core();
+      if (mismatches > 0) begin
+        fail($sformatf("case %s: %0d of %0d clk_core cycles differ", case_name, mismatches, case_core), 1'b1);
+      end else begin
+        $display("case %s: %0d clk_core cycles match", case_name, case_core);
+      end
+      if (read_mismatches > 0) begin
+        fail($sformatf("case %s: %0d of %0d reads differ", case_name, read_mismatches, read_count), 1'b1);
+      end
+    end
+  endtask
+
+  // resets
+  task automatic assert_core_reset();
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    core_reset_edge = edge_index + 1;
+  endtask
+
+  task automatic release_core_reset();
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    core_release_edge = edge_index + 1;
+    div_base = core_release_edge + RESET_DIVIDER_EDGE;
+    div_known = trust_reset_phase;
+  endtask
+
+  task automatic assert_apb_reset();
+    @(negedge pclk);
+    presetn = 1'b0;
+  endtask
+
+  task automatic release_apb_reset();
+    @(negedge pclk);
+    presetn = 1'b1;
+    apb_release_cycle = pclk_index + 1;
+  endtask
+
+  task automatic core_reset_pulse(input int cycles);
+    assert_core_reset();
+    wait_core_edges(cycles);
+    release_core_reset();
+  endtask
+
+  task automatic apb_reset_pulse(input int cycles);
+    assert_apb_reset();
+    repeat (cycles) @(negedge pclk);
+    release_apb_reset();
+  endtask
+
+  task automatic power_up(input int core_cycles = -1, input int apb_cycles = -1);
+    core_cycles = core_cycles < 0 ? core_reset_cycles : core_cycles;
+    apb_cycles = apb_cycles < 0 ? apb_reset_cycles : apb_cycles;
+    fork
+      core_reset_pulse(core_cycles);
+      apb_reset_pulse(apb_cycles);
+    join
+    wait_core_edges(CORE_RESET_RELEASE_EDGES + 4);
+  endtask
+
+  task automatic wait_config_valid();
+    apb_poll(ADDR_STATUS, 32'h1 << STATUS_CONFIG_VALID, 32'h1 << STATUS_CONFIG_VALID, 200, "config_valid");
+  endtask
+
+  // sync
+  int sync_edge;
+
+  // a stopped sync at the bench's own phase; applied or not, the dividers then match the bench
+  task automatic align_sync();
+    wait_core_edges(ALIGN_SETTLE_EDGES);
+    sync_pulse(0);
+    wait_core_edges(64);
+    div_base = sync_edge + SYNC_DIVIDER_EDGE;
+    div_known = 1'b1;
+    apb_check(ADDR_STATUS, 32'h0, 32'h1 << STATUS_SYNC_ERROR, "sync while stopped, after a reset");
+  endtask
+
+  task automatic sync_pulse(input int phase);
+    // drive sync_in so that the first sync register sees it on an edge at the given clk_div4 phase
+    int target;
+    @(negedge clk_core);
+    target = edge_index + 8;
+    while (((target - div_base) % 4 + 4) % 4 != phase) begin
+      target++;
+    end
+    wait (edge_index == target - 1);
+    @(negedge clk_core);
+    sync_in = 1'b1;
+    @(negedge clk_core);
+    sync_in = 1'b0;
+    sync_edge = target;
+  endtask
+
+  // initial drive
+  initial begin
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    sync_in = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    traffic_on = 1'b0;
+    compare_on = 1'b0;
+    offer_on = 1'b0;
+    traffic_base = 0;
+    div_known = 1'b0;
+    div_base = 0;
+    core_reset_edge = 0;
+    core_release_edge = 1 << 29;
+    apb_release_cycle = 1 << 30;
+    pclk_index = 0;
+    tready_unknown_edges = 0;
+    last_tready = '0;
+    apb_wait_limit = 400;
+    apb_lock = new(1);
+    trust_reset_phase = 1'b0;
+    drive_idle_core();
+    apb_idle();
+    clear_queues();
+  end
+
+  // tests
+  initial begin
+    #2;
+    case (test_name)
+      "workload": test_workload();
+      "updates": test_updates();
+      "loop": test_loop();
+      "bursts": test_bursts();
+      "sync": test_sync();
+      "apb": test_apb();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "reset_min": test_reset_min();
+      "reset_random": test_reset_random();
+      "reset_handshake": test_reset_handshake();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // figures
+  function automatic real edge_time_ns(input int edge_number);
+    return 0.5 + edge_number * period_ns;
+  endfunction
+
+  task automatic test_workload();
+    int span;
+    int idle_start;
+    int idle_end;
+    power_up();
+    align_sync();
+    load_case("workload");
+    run_case(1'b1);
+    if (first_valid_edge < 0) begin
+      fail("workload: dac_valid never rose");
+      return;
+    end
+    span = last_valid_edge - first_valid_edge + 1;
+    idle_start = last_valid_edge + IDLE_SETTLE_EDGES;
+    idle_end = case_core - 4;
+    if (idle_end - idle_start < 1000) begin
+      fail("workload: idle interval too short");
+    end
+    $display("FIGURE samples_per_cycle %0.4f", real'(dac_valid_count) / real'(span));
+    $display("FIGURE full_start_ns %0.3f", edge_time_ns(traffic_base + first_valid_edge));
+    $display("FIGURE full_end_ns %0.3f", edge_time_ns(traffic_base + last_valid_edge + 1));
+    $display("FIGURE idle_start_ns %0.3f", edge_time_ns(traffic_base + idle_start));
+    $display("FIGURE idle_end_ns %0.3f", edge_time_ns(traffic_base + idle_end));
+  endtask
+
+  task automatic test_bursts();
+    power_up();
+    align_sync();
+    load_case("bursts");
+    stall_count = '{default: 0};
+    run_case(1'b1);
+    if (stall_count[0] == 0) begin
+      fail("bursts: tready never held back carrier 0");
+    end
+  endtask
+
+  // register map
+  typedef struct {
+    logic [15:0] address;
+    logic [31:0] reset_value;
+    logic [31:0] writable;
+    bit          read_only;
+  } register_t;
+
+  register_t registers [$];
+
+  task automatic build_register_list();
+    registers.delete();
+    registers.push_back('{ADDR_ID, ID_VALUE, 32'h0, 1'b1});
+    registers.push_back('{ADDR_CTRL, CTRL_RESET, 32'h0000_007F, 1'b0});
+    registers.push_back('{ADDR_RUN_LEAD, RUN_LEAD_RESET, 32'h0000_FFFF, 1'b0});
+    registers.push_back('{ADDR_RUN_LENGTH, RUN_LENGTH_RESET, 32'h00FF_FFFF, 1'b0});
+    registers.push_back('{ADDR_LOOP_WINDOW, LOOP_WINDOW_RESET, 32'h0000_03FF, 1'b0});
+    registers.push_back('{ADDR_LOOP_DELAY, LOOP_DELAY_RESET, 32'h0000_07FF, 1'b0});
+    registers.push_back('{ADDR_LOOP_GAIN, LOOP_GAIN_RESET, 32'h0000_FFFF, 1'b0});
+    for (int n = 0; n < 4; n++) begin
+      logic [15:0] base;
+      base = 16'h0100 + 16'h0020 * n;
+      registers.push_back('{base + 16'h0000, 32'h0, 32'hFFFF_FFFF, 1'b0});
+      registers.push_back('{base + 16'h0004, 32'h0, 32'hFFFF_FFFF, 1'b0});
+      registers.push_back('{base + 16'h0008, 32'h0, 32'h00FF_FFFF, 1'b0});
+      registers.push_back('{base + 16'h000C, GAIN_RESET, 32'h0000_FFFF, 1'b0});
+      registers.push_back('{base + 16'h0010, 32'h0, 32'h0, 1'b1});
+      registers.push_back('{base + 16'h0014, 32'h0, 32'h0, 1'b1});
+      registers.push_back('{base + 16'h0018, 32'h0, 32'h0, 1'b1});
+    end
+  endtask
+
+  task automatic check_reset_values(input string what);
+    build_register_list();
+    foreach (registers[i]) begin
+      apb_check(registers[i].address, registers[i].reset_value, 32'hFFFF_FFFF,
+                $sformatf("%s reset value", what));
+    end
+    apb_check(ADDR_COMMIT, 32'h0, 32'h0000_1FFF, $sformatf("%s reset value", what));
+    apb_check(ADDR_STATUS, 32'h0, 32'h0000_013F, $sformatf("%s reset value", what));
+  endtask
+
+  task automatic check_register_access();
+    logic [31:0] pattern [3];
+    logic [31:0] data;
+    pattern[0] = 32'hFFFF_FFFF;
+    pattern[1] = 32'hA5C3_5A3C;
+    pattern[2] = 32'h0000_0000;
+    build_register_list();
+    foreach (registers[i]) begin
+      if (registers[i].read_only) begin
+        apb_read(registers[i].address, data);
+        apb_write(registers[i].address, ~data, 1'b1);
+        apb_check(registers[i].address, data, 32'hFFFF_FFFF, "read-only register after a write");
+      end else begin
+        for (int p = 0; p < 3; p++) begin
+          apb_write(registers[i].address, pattern[p]);
+          apb_check(registers[i].address, written_value(registers[i].address, pattern[p] & registers[i].writable),
+                    32'hFFFF_FFFF, "register write and read back");
+        end
+      end
+    end
+
+    // unmapped addresses
+    for (int i = 0; i < 8; i++) begin
+      logic [15:0] address;
+      address = unmapped_address(i);
+      apb_read(address, data, 1'b1);
+      if (data !== 32'h0) begin
+        fail($sformatf("unmapped read %04h gave %08h", address, data));
+      end
+      apb_write(address, 32'hFFFF_FFFF, 1'b1);
+    end
+    apb_write(ADDR_STATUS + 16'h0004 * 0, 32'h0);
+    apb_write(16'h1000, 32'h1234_5678, 1'b1);
+    apb_write(16'h1800, 32'h1234_5678, 1'b1);
+
+    // commit arms and reads back its select
+    apb_write(ADDR_COMMIT, 32'h0000_0ABC);
+    apb_check(ADDR_COMMIT, 32'h0000_1ABC, 32'h0000_1FFF, "armed commit");
+  endtask
+
+  // LOOP_WINDOW keeps 1 to 512 (0 and larger values read as 512), LOOP_DELAY at most 1,535
+  function automatic logic [31:0] written_value(input logic [15:0] address, input logic [31:0] value);
+    if (address == ADDR_LOOP_WINDOW && (value == 0 || value > 512)) begin
+      return 32'd512;
+    end
+    if (address == ADDR_LOOP_DELAY && value > 1535) begin
+      return 32'd1535;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [15:0] unmapped_address(input int index);
+    case (index)
+      0: return 16'h0028;
+      1: return 16'h00FC;
+      2: return 16'h011C;
+      3: return 16'h0180;
+      4: return 16'h0200;
+      5: return 16'h0005;
+      6: return 16'h1A00;
+      default: return 16'hFFFC;
+    endcase
+  endfunction
+
+  task automatic test_apb();
+    power_up();
+    wait_config_valid();
+    check_reset_values("after power-up");
+    check_register_access();
+    power_up();
+    align_sync();
+    wait_config_valid();
+    load_case("apb");
+    run_case(1'b1);
+  endtask
+
+  // sync runs
+  task automatic sync_during(input int div4_cycle, input int phase);
+    wait (traffic_on && edge_index >= traffic_base + 4 * div4_cycle);
+    sync_pulse(phase);
+  endtask
+
+  task automatic check_sync_error(input bit want, input string what);
+    apb_check(ADDR_STATUS, want << STATUS_SYNC_ERROR, 32'h1 << STATUS_SYNC_ERROR, what);
+  endtask
+
+  task automatic test_sync();
+    int old_base;
+    power_up();
+    align_sync();
+    wait_config_valid();
+    load_case("sync");
+
+    // in phase in mid-traffic: nothing changes
+    fork
+      sync_during(150, 0);
+    join_none
+    run_case(1'b1);
+    check_sync_error(1'b0, "in-phase sync in mid-traffic");
+
+    // out of phase in mid-traffic: flagged, held until all stop
+    old_base = div_base;
+    fork
+      sync_during(150, 2);
+    join_none
+    run_case(1'b0);
+    check_sync_error(1'b1, "out-of-phase sync in mid-traffic");
+    apb_write(ADDR_STATUS, 32'h1 << STATUS_SYNC_ERROR);
+    check_sync_error(1'b0, "sync_error cleared");
+    div_known = 1'b0;
+    wait_core_edges(STOP_SETTLE_EDGES);
+    div_base = sync_edge + SYNC_DIVIDER_EDGE;
+    div_known = 1'b1;
+    run_case(1'b0);
+
+    // out of phase while stopped: applied at once, not flagged
+    div_known = 1'b0;
+    sync_pulse(1);
+    wait_core_edges(64);
+    div_base = sync_edge + SYNC_DIVIDER_EDGE;
+    div_known = 1'b1;
+    check_sync_error(1'b0, "out-of-phase sync while stopped");
+    run_case(1'b0);
+
+    // in phase while stopped
+    sync_pulse(0);
+    wait_core_edges(64);
+    check_sync_error(1'b0, "in-phase sync while stopped");
+    run_case(1'b0);
+    if (old_base == div_base) begin
+      fail("sync: the bench divider never moved");
+    end
+  endtask
+
+  // reset runs
+  task automatic test_reset_core();
+    trust_reset_phase = 1'b1;
+    power_up();
+    wait_config_valid();
+    load_case("resets");
+    run_case(1'b1, 150);
+
+    // a sync in flight at reset entry
+    @(negedge clk_core);
+    sync_in = 1'b1;
+    compare_on = 1'b0;
+    assert_core_reset();
+    sync_in = 1'b0;
+    div_known = 1'b0;
+    fork
+      apb_check(ADDR_CTRL, 32'h0000_000F, 32'h0000_007F, "apb during core reset");
+    join_none
+    wait_core_edges(core_reset_cycles);
+    traffic_on = 1'b0;
+    drive_idle_core();
+    release_core_reset();
+
+    // the case again from the first clk_div4 cycle after the release, with an apb access at once
+    fork
+      wait_config_valid();
+    join_none
+    run_case(1'b0, -1, core_release_edge + 1);
+    apb_check(ADDR_CTRL, 32'h0000_000F, 32'h0000_007F, "configuration kept over a core reset");
+  endtask
+
+  task automatic test_reset_apb();
+    power_up();
+    align_sync();
+    wait_config_valid();
+    load_case("resets");
+    fork
+      begin
+        wait (traffic_on && edge_index >= traffic_base + 4 * 500);
+        fork
+          begin
+            logic [31:0] ignored;
+            logic error;
+            bit done;
+            apb_transfer(1'b0, ADDR_STATUS, '0, ignored, error, done);
+          end
+        join_none
+        repeat (2) @(negedge pclk);
+        assert_apb_reset();
+        repeat (apb_reset_cycles) @(negedge pclk);
+        apb_idle();
+        presetn = 1'b1;
+        apb_release_cycle = pclk_index + 1;
+        apb_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "first access after an apb reset");
+        apb_check(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "ctrl after an apb reset");
+      end
+    join_none
+    run_case(1'b1);
+    check_reset_values("after an apb reset alone");
+  endtask
+
+  task automatic test_reset_min();
+    trust_reset_phase = 1'b1;
+    power_up(core_reset_cycles, apb_reset_cycles);
+    wait_config_valid();
+    load_case("resets");
+    run_case(1'b1);
+
+    // core alone
+    core_reset_pulse(core_reset_cycles);
+    run_case(1'b0, -1, core_release_edge + 1);
+
+    // apb alone, then the configuration again
+    apb_reset_pulse(apb_reset_cycles);
+    check_reset_values("after a minimum apb reset");
+    apply_setup();
+
+    // core alone again
+    core_reset_pulse(core_reset_cycles);
+    run_case(1'b0, -1, core_release_edge + 1);
+
+    // together
+    power_up(core_reset_cycles, apb_reset_cycles);
+    run_case(1'b1);
+  endtask
+
+  task automatic test_reset_random();
+    power_up(core_reset_cycles, apb_reset_cycles);
+    align_sync();
+    wait_config_valid();
+    load_case("resets");
+    run_case(1'b1);
+  endtask
+
+  task automatic test_reset_handshake();
+    logic [31:0] data;
+    power_up();
+    align_sync();
+    wait_config_valid();
+    load_case("resets");
+    apply_setup();
+    for (int offset = 0; offset < HANDSHAKE_EDGES; offset++) begin
+      for (int which = 0; which < 3; which++) begin
+        bit write_done;
+        write_done = 1'b0;
+        fork
+          begin
+            logic [31:0] ignored;
+            logic error;
+            apb_transfer(1'b1, 16'h010C, 32'h0000_4000 + offset, ignored, error, write_done);
+          end
+        join_none
+        wait (apb_psel === 1'b1);
+        wait_core_edges(offset);
+        case (which)
+          0: core_reset_pulse(core_reset_cycles);
+          1: apb_reset_pulse(apb_reset_cycles);
+          default: begin
+            fork
+              core_reset_pulse(core_reset_cycles);
+              apb_reset_pulse(apb_reset_cycles);
+            join
+          end
+        endcase
+        wait (apb_psel === 1'b0);
+        if (which == 0 && !write_done) begin
+          fail($sformatf("handshake offset %0d: the write never completed over a core reset", offset));
+        end
+        wait_config_valid();
+        apb_read(16'h010C, data);
+        if (which == 0 && data !== 32'h0000_4000 + offset) begin
+          fail($sformatf("handshake offset %0d: GAIN_0 %08h after a core reset", offset, data));
+        end
+        if (which != 0 && data !== GAIN_RESET) begin
+          fail($sformatf("handshake offset %0d: GAIN_0 %08h after an apb reset", offset, data));
+        end
+      end
+    end
+    apply_setup();
+    align_sync();
+    run_case(1'b0);
+  endtask
+
+  // update figures: lane n carries a DC input of 3^n units and its NCO turns a quarter turn an edge, so the sum
+  // at dac_data, turned back by the same quarter turn, splits into one symbol per lane
+  localparam int PROBE_DECODE = 1;
+  localparam int PROBE_STOPPED = 2;
+  localparam int PROBE_RUNNING = 3;
+  localparam int PROBE_DELAY = 4;
+  localparam int PROBE_LOOP = 5;
+  localparam int ALT_WINDOW = 1024;
+  localparam logic [3:0] SYMBOL_ABSENT = 4'd4;
+  localparam logic [3:0] SYMBOL_INVALID = 4'd15;
+
+  logic [35:0] alt_data [ALT_WINDOW];
+  int decode_unit;
+  int figure_latency;
+  int figure_spread;
+  int figure_loop;
+
+  function automatic int update_edge(input int occasion);
+    return 4 * occasion + 4 + OCCASION_TO_UPDATE_EDGES;
+  endfunction
+
+  function automatic int balanced_ternary(input int value, output int digits [4]);
+    int remainder;
+    for (int n = 0; n < 4; n++) begin
+      remainder = ((value % 3) + 3) % 3;
+      digits[n] = (remainder == 2) ? -1 : remainder;
+      value = (value - digits[n]) / 3;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [15:0] decode_symbols(input logic [31:0] word, input int edge_number);
+    int i_part;
+    int q_part;
+    int real_part;
+    int imag_part;
+    int real_units;
+    int imag_units;
+    int real_digits [4];
+    int imag_digits [4];
+    logic [15:0] symbols;
+    i_part = int'(signed'(word[15:0]));
+    q_part = int'(signed'(word[31:16]));
+    case (((edge_number % 4) + 4) % 4)
+      0: begin real_part = i_part; imag_part = q_part; end
+      1: begin real_part = q_part; imag_part = -i_part; end
+      2: begin real_part = -i_part; imag_part = -q_part; end
+      default: begin real_part = -q_part; imag_part = i_part; end
+    endcase
+    real_units = int'(real'(real_part) / decode_unit);
+    imag_units = int'(real'(imag_part) / decode_unit);
+    if (4 * (real_part - real_units * decode_unit) > decode_unit || 4 * (real_units * decode_unit - real_part) > decode_unit
+        || 4 * (imag_part - imag_units * decode_unit) > decode_unit || 4 * (imag_units * decode_unit - imag_part) > decode_unit) begin
+      return {4{SYMBOL_INVALID}};
+    end
+    if (balanced_ternary(real_units, real_digits) != 0 || balanced_ternary(imag_units, imag_digits) != 0) begin
+      return {4{SYMBOL_INVALID}};
+    end
+    for (int n = 0; n < 4; n++) begin
+      if (real_digits[n] != 0 && imag_digits[n] != 0) begin
+        return {4{SYMBOL_INVALID}};
+      end else if (real_digits[n] != 0) begin
+        symbols[4 * n +: 4] = real_digits[n] > 0 ? 4'd0 : 4'd2;
+      end else if (imag_digits[n] != 0) begin
+        symbols[4 * n +: 4] = imag_digits[n] > 0 ? 4'd1 : 4'd3;
+      end else begin
+        symbols[4 * n +: 4] = SYMBOL_ABSENT;
+      end
+    end
+    return symbols;
+  endfunction
+
+  task automatic note_update(input string what, input int latency [4], input int lanes,
+                             input string label = "landing per lane");
+    int low;
+    int high;
+    string text;
+    low = 1 << 30;
+    high = -(1 << 30);
+    text = "";
+    for (int n = 0; n < 4; n++) begin
+      if (lanes & (1 << n)) begin
+        low = latency[n] < low ? latency[n] : low;
+        high = latency[n] > high ? latency[n] : high;
+        text = {text, $sformatf(" %0d", latency[n])};
+      end
+    end
+    $display("update %s: %s%s, spread %0d", what, label, text, high - low);
+    if (high - low > figure_spread) begin
+      figure_spread = high - low;
+    end
+  endtask
+
+  // stopped lanes: the phase at the restart gives each lane's landing edge modulo 4
+  task automatic measure_stopped(input int occasion, input int decode_div4);
+    int upd;
+    int latency [4];
+    int seen [4];
+    logic [15:0] symbols;
+    int landing;
+    upd = update_edge(occasion);
+    seen = '{default: 0};
+    for (int t = 4 * decode_div4; t < 4 * decode_div4 + 64; t++) begin
+      if (dac_trace[t][32] !== 1'b1) begin
+        fail($sformatf("stopped update: no output at cycle %0d", t));
+        return;
+      end
+      symbols = decode_symbols(dac_trace[t][31:0], t);
+      for (int n = 0; n < 4; n++) begin
+        if (symbols[4 * n +: 4] > 3) begin
+          fail($sformatf("stopped update: cycle %0d data %08h does not decode", t, dac_trace[t][31:0]));
+          return;
+        end
+        landing = 1 - LANDING_TO_DAC_EDGES - int'(symbols[4 * n +: 4]);
+        landing = (((landing - upd) % 4) + 4) % 4;
+        landing = landing == 0 ? 4 : landing;
+        if (seen[n] && latency[n] != landing) begin
+          fail($sformatf("stopped update: lane %0d phase moved at cycle %0d", n, t));
+          return;
+        end
+        latency[n] = landing;
+        seen[n] = 1;
+      end
+    end
+    for (int n = 0; n < 4; n++) begin
+      if (latency[n] > figure_latency) begin
+        figure_latency = latency[n];
+      end
+    end
+    note_update("with all lanes stopped (modulo 4)", latency, 4'hF);
+  endtask
+
+  // running lanes: the edge on which each lane's symbol turns
+  task automatic measure_running(input int occasion);
+    int upd;
+    int latency [4];
+    logic [15:0] earlier;
+    logic [15:0] symbols;
+    bit found [4];
+    upd = update_edge(occasion);
+    found = '{default: 1'b0};
+    earlier = decode_symbols(dac_trace[upd][31:0], upd);
+    for (int t = upd + 1; t < upd + 128; t++) begin
+      symbols = decode_symbols(dac_trace[t][31:0], t);
+      for (int n = 0; n < 4; n++) begin
+        if (symbols[4 * n +: 4] > 3 || earlier[4 * n +: 4] > 3) begin
+          fail($sformatf("running update: cycle %0d data %08h does not decode", t, dac_trace[t][31:0]));
+          return;
+        end
+        if (!found[n] && symbols[4 * n +: 4] != earlier[4 * n +: 4]) begin
+          found[n] = 1'b1;
+          latency[n] = t - LANDING_TO_DAC_EDGES - upd;
+        end
+      end
+    end
+    for (int n = 0; n < 4; n++) begin
+      if (!found[n]) begin
+        fail($sformatf("running update: lane %0d never turned", n));
+        return;
+      end
+      if (latency[n] > figure_latency) begin
+        figure_latency = latency[n];
+      end
+    end
+    note_update("in running lanes", latency, 4'hF);
+  endtask
+
+  // delay: the first cycle at which the output leaves the model's run without that lane's delay update
+  task automatic measure_delay(input int window);
+    int first [4];
+    for (int n = 0; n < 4; n++) begin
+      $readmemh($sformatf("%s/%s/alt%0d.mem", cases_dir, case_name, n), alt_data);
+      first[n] = -1;
+      for (int t = window; t < window + ALT_WINDOW && first[n] < 0; t++) begin
+        if (dac_trace[t] !== alt_data[t - window]) begin
+          first[n] = t;
+        end
+      end
+      if (first[n] < 0) begin
+        fail($sformatf("delay update: lane %0d never showed", n));
+        return;
+      end
+    end
+    note_update("of the delay in running lanes", first, 4'hF, "first changed clk_core cycle per lane");
+  endtask
+
+  // loop: windows are bursts of exactly one window of feedback; the lane's DC output turns at the landing
+  task automatic measure_loop(input int bursts);
+    int found;
+    int last_sample;
+    int landing;
+    int latency;
+    found = 0;
+    for (int k = 1; k < case_div4 && found < bursts; k++) begin
+      if (stim[k - 1][292] === 1'b1 && stim[k][292] !== 1'b1) begin
+        last_sample = k - 1;
+        landing = -1;
+        for (int t = 4 * last_sample + 4; t < 4 * last_sample + 4 * 60; t++) begin
+          if (dac_trace[t][32] === 1'b1 && dac_trace[t - 1][32] === 1'b1 && dac_trace[t] !== dac_trace[t - 1]) begin
+            landing = t - LANDING_TO_DAC_EDGES;
+            break;
+          end
+        end
+        if (landing < 0) begin
+          fail($sformatf("loop: no correction seen after the window ending in cycle %0d", last_sample));
+          return;
+        end
+        latency = (landing - 4 * last_sample + 3) / 4;
+        $display("loop: window ending in clk_div4 cycle %0d, corrected phase in the NCO at clk_core cycle %0d, %0d clk_div4 cycles",
+                 last_sample, landing, latency);
+        if (latency > figure_loop) begin
+          figure_loop = latency;
+        end
+        found++;
+      end
+    end
+    if (found < bursts) begin
+      fail($sformatf("loop: %0d of %0d windows measured", found, bursts));
+    end
+  endtask
+
+  task automatic measure_probes();
+    int kind;
+    for (int i = 0; i < case_probes; i++) begin
+      kind = probe[i][63:56];
+      case (kind)
+        PROBE_DECODE: decode_unit = probe[i][31:0];
+        PROBE_STOPPED: measure_stopped(probe[i][31:0], probe[i][47:32]);
+        PROBE_RUNNING: measure_running(probe[i][31:0]);
+        PROBE_DELAY: begin
+          if (probe[i][55:48] == 0) begin
+            measure_delay(probe[i][31:0]);
+          end
+        end
+        PROBE_LOOP: measure_loop(probe[i][31:0]);
+        default: fail($sformatf("case %s: unknown probe kind %0d", case_name, kind));
+      endcase
+    end
+  endtask
+
+  task automatic test_updates();
+    figure_latency = -1;
+    figure_spread = -1;
+    power_up();
+    align_sync();
+    load_case("updates");
+    run_case(1'b1);
+    measure_probes();
+    $display("FIGURE update_latency_cycles %0d", figure_latency);
+    $display("FIGURE update_spread_cycles %0d", figure_spread);
+  endtask
+
+  task automatic test_loop();
+    figure_loop = -1;
+    power_up();
+    align_sync();
+    load_case("loop");
+    run_case(1'b1);
+    power_up();
+    align_sync();
+    load_case("loop_open");
+    run_case(1'b1);
+    measure_probes();
+    $display("FIGURE loop_latency_div4_cycles %0d", figure_loop);
+  endtask
+
+endmodule
