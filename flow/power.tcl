@@ -1,0 +1,57 @@
+source $::env(FLOW_DIR)/common.tcl
+
+load_stage
+set block [ord::get_db_block]
+
+# taps and end caps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
+
+# rows under a hard blockage take no cells, so they need no taps
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
+  set area [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax]
+        && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# grids: the standard cell grid, then a grid of its own over each kind of macro
+foreach {grid setup} $power_grids {
+  set kind [dict get $setup kind]
+  if {$kind eq "core"} {
+    set pins [expr {[dict exists $setup pins] ? [list -pins [dict get $setup pins]] : {}}]
+    define_pdn_grid -name $grid -voltage_domains CORE {*}$pins
+    add_pdn_stripe -grid $grid -layer M1 -width $rail_width -followpins
+    add_pdn_stripe -grid $grid -layer M2 -width $rail_width -followpins
+  } else {
+    define_pdn_grid -name $grid -voltage_domains CORE -macro -cells [dict get $setup cells] \
+      -halo [dict get $setup halo]
+  }
+  foreach {layer strap} [dict get $setup straps] {
+    add_pdn_stripe -grid $grid -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+      -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+  }
+  foreach {lower upper cut_pitch} [dict get $setup connections] {
+    set cuts [expr {$cut_pitch eq "" ? {} : [list -cut_pitch $cut_pitch]}]
+    add_pdn_connect -grid $grid -layers [list $lower $upper] {*}$cuts
+  }
+}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage

@@ -1,0 +1,130 @@
+# libraries
+set vt_flavors {RVT LVT}
+set lane_views $::env(LANE_VIEWS_DIR)
+set macro_lefs [list $platform/lef/fakeram_256x64.lef $lane_views/prstx_lane.lef]
+set macro_libraries [list \
+  SS [list $platform/lib/NLDM/fakeram_256x64.lib $lane_views/prstx_lane_SS.lib] \
+  TT [list $platform/lib/NLDM/fakeram_256x64.lib $lane_views/prstx_lane_TT.lib] \
+  FF [list $platform/lib/NLDM/fakeram_256x64.lib $lane_views/prstx_lane_FF.lib]]
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# floorplan
+set site asap7sc7p5t
+set row_height 0.27
+set core_utilization 0.52
+set utilization_growth 0.08
+set core_margin 2.16
+set die_width_step 0.432
+set die_height_step 0.54
+set lane_count 4
+set lane_masters {prstx_lane}
+set lane_channel_min 8.0
+set lane_pitch_step 2.16
+set east_strip 12.96
+
+# macros
+set macro_orientations {fakeram_256x64 {R0 MY} prstx_lane {R0}}
+set sram_channel 12.0
+set sram_row_gap 6.48
+set sram_slots {
+  {u_loop\.u_correlator\.}                     {west 0}
+  {u_loop\.u_reference\.}                      {east 0}
+  {g_buffer\[0\]\.u_buffer\.g_bank\[0\]\.}  {west 1}
+  {g_buffer\[0\]\.u_buffer\.g_bank\[1\]\.}  {east 1}
+  {g_buffer\[1\]\.u_buffer\.g_bank\[0\]\.}  {west 2}
+  {g_buffer\[1\]\.u_buffer\.g_bank\[1\]\.}  {east 2}
+  {g_buffer\[2\]\.u_buffer\.g_bank\[0\]\.}  {west 3}
+  {g_buffer\[2\]\.u_buffer\.g_bank\[1\]\.}  {east 3}
+  {g_buffer\[3\]\.u_buffer\.g_bank\[0\]\.}  {west 4}
+  {g_buffer\[3\]\.u_buffer\.g_bank\[1\]\.}  {east 4}
+}
+set sram_column_orientation {west MY east R0}
+set lane_order {u_lane0 u_lane1 u_lane2 u_lane3}
+
+# routing layers
+set signal_layers M2-M7
+set clock_layers M5-M6
+set top_routing_layer M7
+
+# pins
+set pin_layers {west M4 east M4 south M5}
+set pin_groups {
+  west {
+    {0.02 0.14 s0_axis_tdata s0_axis_tvalid s0_axis_tready}
+    {0.17 0.29 s1_axis_tdata s1_axis_tvalid s1_axis_tready}
+    {0.32 0.44 s2_axis_tdata s2_axis_tvalid s2_axis_tready}
+    {0.47 0.59 s3_axis_tdata s3_axis_tvalid s3_axis_tready}
+    {0.66 0.97 pclk presetn apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr}
+  }
+  south {
+    {0.02 0.12 prs_occasion fb_valid fb_data}
+    {0.14 0.20 scan_mode scan_en scan_in scan_out}
+  }
+  east {
+    {0.20 0.45 dac_data dac_valid}
+    {0.50 0.50 clk_core}
+    {0.52 0.54 sync_in rst_n}
+  }
+}
+
+# power grid
+set rail_width 0.018
+set power_grids {
+  core {
+    kind core
+    pins M9
+    straps {
+      M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+      M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+      M7 {width 0.544 spacing 0.544 pitch 10.8 offset 1.0}
+      M8 {width 1.6 spacing 1.6 pitch 25.0 offset 4.0}
+      M9 {width 1.6 spacing 1.6 pitch 25.0 offset 4.0}
+    }
+    connections {M1 M2 {} M2 M5 {} M5 M6 {} M6 M7 {0.34 0.08} M7 M8 {} M8 M9 0.114}
+  }
+  lanes {
+    kind macro
+    cells prstx_lane
+    halo {0.5 0.5 0.5 0.5}
+    straps {
+      M7 {width 0.544 spacing 0.544 pitch 5.4 offset 1.0}
+    }
+    connections {M6 M7 {0.34 0.08} M7 M8 {}}
+  }
+  srams {
+    kind macro
+    cells fakeram_256x64
+    halo {1.0 1.0 1.0 1.0}
+    straps {
+      M5 {width 0.12 spacing 0.072 pitch 2.7 offset 1.0}
+      M9 {width 1.6 spacing 1.6 pitch 8.36 offset 2.0}
+    }
+    connections {M4 M5 {} M5 M6 {} M8 M9 0.114}
+  }
+}
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo {1.0 1.0}
+
+# scan
+set scan_chain_count 8
+set scan_pin_edge south
+set scan_flops {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set synchronizer_modules {prstx_sync2}
+set lockup_latch DLLx1_ASAP7_75t_R
+set lockup_cells DLL*
+set scan_lane_order $lane_order
+
+# placement
+set place_density 0.62
+set setup_margin 0
+set reported_paths 20

@@ -1,0 +1,80 @@
+# libraries
+set vt_flavors {RVT LVT}
+set macro_lefs {}
+set macro_libraries {SS {} TT {} FF {}}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# floorplan
+set site asap7sc7p5t
+set row_height 0.27
+set core_utilization 0.58
+set utilization_growth 0.06
+set die_aspect 2.0
+set core_margin 1.08
+set die_width_step 0.432
+set die_height_step 0.54
+set lane_count 0
+set lane_masters {}
+set macro_orientations {}
+
+# routing layers
+set signal_layers M2-M6
+set clock_layers M5-M6
+set top_routing_layer M6
+
+# pins
+set pin_layers {west M4 east M4}
+set pin_groups {
+  west {
+    {0.02 0.30 in_data in_valid}
+    {0.32 0.42 run cfg_gain}
+    {0.44 0.92 upd_strobe upd_fcw upd_phase upd_delay}
+    {0.93 0.99 scan_mode scan_en scan_in scan_out}
+  }
+  east {
+    {0.06 0.44 out_data out_valid}
+    {0.50 0.50 clk_core}
+    {0.53 0.56 sync_in rst_n}
+  }
+}
+
+# power grid
+set rail_width 0.018
+set power_grids {
+  core {
+    kind core
+    pins M6
+    straps {
+      M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+      M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+    }
+    connections {M1 M2 {} M2 M5 {} M5 M6 {}}
+  }
+}
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo {2.0 2.0}
+
+# scan
+set scan_chain_count 8
+set scan_pin_edge west
+set scan_flops {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set synchronizer_modules {prstx_sync2}
+set lockup_latch DLLx1_ASAP7_75t_R
+set lockup_cells DLL*
+set scan_lane_order {}
+set scan_enable_fanout 24
+
+# placement
+set place_density 0.68
+set setup_margin 0
+set reported_paths 20

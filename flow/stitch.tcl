@@ -1,0 +1,154 @@
+source $::env(FLOW_DIR)/common.tcl
+
+load_stage
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc port_net {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# the source ties scan outputs low, so their tie cells go
+proc release_output {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      $iterm disconnect
+      if {[llength [$inst getITerms]] > 0 && [string match TIE* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+}
+
+# scan flops of this level, with their places
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  }
+}
+set flop_count [llength $flops]
+puts "stitch: $flop_count scan flops in $scan_chain_count chains"
+
+# chains in bands across the edge that holds the scan pins, each band two stripes run away from it and back
+if {$scan_pin_edge eq "west"} {
+  set across 2
+  set along 1
+} else {
+  set across 1
+  set along 2
+}
+set sorted [lsort -real -index $across $flops]
+set chains {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set first [expr {$chain * $flop_count / $scan_chain_count}]
+  set last [expr {($chain + 1) * $flop_count / $scan_chain_count - 1}]
+  set band [lrange $sorted $first $last]
+  set middle [expr {[llength $band] / 2}]
+  set outward [lsort -real -index $along [lrange $band 0 [expr {$middle - 1}]]]
+  set homeward [lsort -real -decreasing -index $along [lrange $band $middle end]]
+  set order {}
+  foreach entry [concat $outward $homeward] {
+    lappend order [lindex $entry 0]
+  }
+  lappend chains $order
+}
+
+# load joins the net of driver, or a new net of the chain
+proc join_pin {driver load chain} {
+  global block
+  set net [$driver getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_chain${chain}_[[$driver getInst] getName]"]
+    $driver connect $net
+  }
+  $load disconnect
+  $load connect $net
+}
+
+# scan_in, this level's flops, a lockup latch, the lanes' chains, scan_out
+set lockup_master [$db findMaster $lockup_latch]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set scan_in [port_net "scan_in\[$chain\]"]
+  set first [lindex $chains $chain 0]
+  [$first findITerm SI] connect $scan_in
+  set driver [$first findITerm QN]
+  foreach inst [lrange [lindex $chains $chain] 1 end] {
+    join_pin $driver [$inst findITerm SI] $chain
+    set driver [$inst findITerm QN]
+  }
+
+  # the latch holds the last bit for half a cycle, so the next segment's first flop can take it under any skew
+  set last [lindex $chains $chain end]
+  set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+  join_pin $driver [$lockup findITerm D] $chain
+  [$lockup findITerm CLK] connect [[$last findITerm CLK] getNet]
+  $lockup setLocation {*}[$last getLocation]
+  $lockup setPlacementStatus PLACED
+  set driver [$lockup findITerm Q]
+
+  foreach lane $scan_lane_order {
+    set lane_inst [$block findInst $lane]
+    join_pin $driver [$lane_inst findITerm "scan_in\[$chain\]"] $chain
+    set driver [$lane_inst findITerm "scan_out\[$chain\]"]
+    $driver disconnect
+  }
+
+  set scan_out [port_net "scan_out\[$chain\]"]
+  release_output $scan_out
+  $driver connect $scan_out
+  puts "stitch: chain $chain [llength [lindex $chains $chain]] flops"
+}
+
+global_connect
+
+# flow checks
+set faults {}
+foreach line [split $constraint_messages \n] {
+  if {[string match -nocase *warning* $line] || [string match -nocase *error* $line]} {
+    lappend faults "constraint: $line"
+  }
+}
+utl::redirectStringBegin
+check_setup -unconstrained_endpoints -verbose
+set unconstrained [split [string trim [utl::redirectStringEnd]] \n]
+if {[llength $unconstrained] > 0} {
+  lappend faults "endpoints: [lindex $unconstrained 0] [join [lrange $unconstrained 1 10] { }]"
+}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend faults "supply: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
+    lappend faults "supply: $net $message"
+  }
+}
+foreach fault [macro_faults] {
+  lappend faults "macro: $fault"
+}
+foreach fault $faults {
+  puts "flow check: $fault"
+}
+if {[llength $faults] > 0} {
+  error "stitch: [llength $faults] flow checks failed"
+}
+
+write_verilog $build/stitch.v
+save_stage

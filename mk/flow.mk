@@ -1,0 +1,109 @@
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+FLOW_DIR ?= flow
+VIEWER ?= openroad
+
+include tools/tools.mk
+
+LANE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
+TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+prstx_lane_RTL = $(LANE_RTL)
+prstx_RTL = $(TOP_RTL)
+prstx_lane_SDC ?= constraints/prstx_lane_func.sdc
+prstx_SDC ?= constraints/prstx_func.sdc
+prstx_BLACKBOXES = prstx_lane
+LANE_VIEWS = $(BUILD)/prstx_lane/views/prstx_lane.lef $(foreach corner,SS TT FF,$(BUILD)/prstx_lane/views/prstx_lane_$(corner).lib)
+
+prstx_lane_STAGES = floorplan pins power scan place stitch detail
+prstx_STAGES = floorplan macros pins power scan place stitch detail
+prstx_SYNTHESIS_INPUTS = $(LANE_VIEWS)
+prstx_floorplan_INPUTS = $(LANE_VIEWS)
+
+FLOW_COMMON = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings/$(1).tcl $($(1)_SDC) tools/launch.tcl
+
+# a stage is redone when the sum of its inputs' contents changes
+define write_hash
+mkdir -p $(dir $(1))
+{ echo "$(3)"; sha256sum $(2); } > $(1).new
+if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+stage_environment = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+  LANE_VIEWS_DIR=$(BUILD)/prstx_lane/views \
+  SDC_FILE=$($(1)_SDC) NETLIST=$(BUILD)/$(1)/synth/$(1).v MODULE_MAP=$(BUILD)/$(1)/synth/$(1).modules
+
+# synthesis: $(1) level
+define synthesis_stage
+$(BUILD)/$(1)/synth.hash: $$($(1)_RTL) $$($(1)_SYNTHESIS_INPUTS) FORCE
+	@$$(call write_hash,$$@,$$($(1)_RTL) $$($(1)_SYNTHESIS_INPUTS) $$(call FLOW_COMMON,$(1)) tools/synth.tcl,$$($(1)_RTL) $(SYNTHESIS_PARAMETERS))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.hash
+	@mkdir -p $(BUILD)/$(1)/synth
+	$$(call stage_environment,$(1)) RTL_FILES="$$($(1)_RTL)" SYNTH_SDC=$$($(1)_SDC) \
+	  SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" SYNTH_PARAMETERS="$(SYNTHESIS_PARAMETERS)" \
+	  $$(call run_synthesis,$(BUILD)/$(1)/synth) || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+
+$(1)-synth: $(BUILD)/$(1)/synth/$(1).v
+endef
+
+# layout stage: $(1) level, $(2) stage, $(3) input file of the stage before
+define layout_stage
+$(BUILD)/$(1)/$(2).hash: $(3) FORCE
+	@$$(call write_hash,$$@,$(3) $(FLOW_DIR)/$(2).tcl $$(call FLOW_COMMON,$(1)) $$($(1)_$(2)_INPUTS))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
+	$$(call stage_environment,$(1)) STAGE=$(2) PREVIOUS_STAGE=$(basename $(notdir $(3))) \
+	  $$(call $$(if $$(filter stitch,$(2)),run_checked_layout,run_layout),$(FLOW_DIR)/$(2).tcl,$(BUILD)/$(1)/$(2).log) \
+	  || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
+
+$(1)-$(2): $(BUILD)/$(1)/$(2).odb
+endef
+
+stage_inputs = $(BUILD)/$(1)/synth/$(1).v $(foreach stage,$($(1)_STAGES),$(BUILD)/$(1)/$(stage).odb)
+$(foreach level,prstx_lane prstx,$(eval $(call synthesis_stage,$(level))))
+$(foreach level,prstx_lane prstx,\
+  $(foreach index,$(shell seq 1 $(words $($(level)_STAGES))),\
+    $(eval $(call layout_stage,$(level),$(word $(index),$($(level)_STAGES)),$(word $(index),$(call stage_inputs,$(level)))))))
+
+# lane views for the top, one session a corner
+$(BUILD)/prstx_lane/views.hash: $(BUILD)/prstx_lane/detail.odb FORCE
+	@$(call write_hash,$@,$< $(FLOW_DIR)/abstract.tcl $(call FLOW_COMMON,prstx_lane))
+
+$(BUILD)/prstx_lane/views/prstx_lane_%.lib: $(BUILD)/prstx_lane/views.hash
+	@mkdir -p $(BUILD)/prstx_lane/views
+	$(call stage_environment,prstx_lane) STAGE=views PREVIOUS_STAGE=detail CORNER=$* \
+	  $(call run_layout,$(FLOW_DIR)/abstract.tcl,$(BUILD)/prstx_lane/views/$*.log) \
+	  || { tail -20 $(BUILD)/prstx_lane/views/$*.log; exit 1; }
+
+$(BUILD)/prstx_lane/views/prstx_lane.lef: $(BUILD)/prstx_lane/views/prstx_lane_SS.lib
+
+lane-synth: prstx_lane-synth
+lane-place: prstx_lane-detail
+lane-views: $(LANE_VIEWS)
+top-synth: prstx-synth
+top-place: prstx-detail
+
+# floorplan and scan targets of a placed level
+check-floorplan-%: $(BUILD)/%/detail.odb
+	$(call stage_environment,$*) $(VIEWER) -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/$*/check_floorplan.log 2>&1 \
+	  || { cat $(BUILD)/$*/check_floorplan.log; exit 1; }
+	@tail -3 $(BUILD)/$*/check_floorplan.log
+
+# equivalence of the lane's stitched netlist with its RTL
+$(BUILD)/prstx_lane/equivalence/pass: $(BUILD)/prstx_lane/stitch.odb
+	$(call stage_environment,prstx_lane) $(call run_equivalence,$(BUILD)/prstx_lane/stitch.v,$(BUILD)/prstx_lane/equivalence,prstx_lane)
+	touch $@
+
+ci-flow: $(BUILD)/prstx_lane/equivalence/pass check-floorplan-prstx_lane
+
+# layout pictures
+doc/figures/%_placed.png: $(BUILD)/%/detail.odb
+	mkdir -p doc/figures
+	$(call stage_environment,$*) PICTURE=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/layout_picture.tcl
+
+figures: doc/figures/prstx_lane_placed.png doc/figures/prstx_placed.png
+
+FORCE:
+
+.PHONY: FORCE ci-flow figures lane-synth lane-place lane-views top-synth top-place \
+  $(foreach level,prstx_lane prstx,$(level)-synth $(foreach stage,$($(level)_STAGES),$(level)-$(stage)))

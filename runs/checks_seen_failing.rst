@@ -1,0 +1,40 @@
+Checks seen to fail
+===================
+
+Each check of the flow was run once on an input made bad on purpose, and failed.
+
+Floorplan and scan check
+------------------------
+
+A copy of a placed lane's DEF was edited: the pin ``in_data[0]`` moved from M4 to M5, and the ``SI`` pin of
+``u_gain.out_data[1]`` taken off its chain. ``scripts/check_floorplan.tcl`` with ``LAYOUT_DEF`` pointing at the
+copy exited with 1::
+
+    FAIL pins: in_data[0] is on M5, not M4
+    FAIL scan: chain 0 does not reach scan_out[0]
+    FAIL scan: chain 0 leaves the level without a lockup latch
+    FAIL scan: in_data_q\[10\]$_SDFF_PP0_ (SDFHx1_ASAP7_75t_R) is on no chain
+
+The unchanged DEF passes. The first top run also failed the check, on real faults that were then mended: cells
+in the lane channels and in macro halos (the check had been run on the global placement, which keeps to neither,
+and the channels then had only a soft blockage), and supply pins held to the signal layers.
+
+Stitch stage checks
+-------------------
+
+A copy of the lane's functional constraints with one line added, an input delay on a port that does not exist,
+stopped the stitch stage with one failed flow check (the constraint's warning, quoted in the tools' log excerpts).
+A stand-in set of constraints without the divided clocks stopped it on 3,249 unconstrained endpoints.
+
+Equivalence job
+---------------
+
+On a small test design the job proved the stitched netlist equal to its RTL. On a copy with one ``AND2x2``
+replaced by an ``OR2x2`` it reported a difference and exited with 1.
+
+Not shown
+---------
+
+The failure on an unconnected supply and on an illegal macro were not provoked on purpose. The first was seen
+in the development of the stitch stage, where cells taken off the rows by global placement showed as cut off from
+the grid, which is why the stage now checks each cell's supply pins and the grid apart from the cells.

@@ -1,0 +1,9 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,placed_cells,note
+lane_first_placement,prstx_lane,detail,-166.4,-1163.1,not run,not run,not run,3135,20023,HB1 at 23 taps; every functional clock meets (worst +57.9 ps on clk_core_gated); the negative slack is the eight lockup-to-scan_out paths
+lane_hb1_31,prstx_lane,detail,-167.3,not kept,not run,not run,not run,not kept,20605,HB1 at 31 taps; worst functional slack +43.1 ps on clk_core_gated
+lane_equivalence,prstx_lane,stitch,,,,,,,,equivalence check of the stitched and of the synthesized netlist: no verdict within 300 to 1800 s
+top_first_placement,prstx,detail,-393.6,-2985.6,not run,not run,not run,34763,41525,functional clocks meet (worst +65.9 ps on clk_div4_loop); negative slack from u_lane3/scan_out to the scan_out pins
+top_plain_placement,prstx,detail,-387.7,not kept,not run,not run,not run,34553,39252,global placement without timing drive; clk_div4_loop -214.9 ps; rejected
+top_chain_bands,prstx,detail,-391.1,-3434.2,not run,not run,not run,34749,41195,chains banded across the south edge; clk_div4_loop -81.2 ps after an RTL update (loop filter)
+lane_snapshot,prstx_lane,detail,-165.2,-1152.5,not run,not run,not run,3150,20218,RTL of the clock unit updated; worst functional slack +62.9 ps on clk_core_gated
+top_snapshot,prstx,detail,-392.8,-2958.8,not run,not run,not run,34750,41212,every functional clock meets; clk_div4_loop +34.1 ps (loop filter); negative slack only on the scan outputs
