@@ -182,6 +182,7 @@ class Loop:
         self.update_carrier = 0
         self.update_phase = 0
         self.update_delay = 0
+        self.loop_gain = 0
         self.zero_denominator = 0
         # capture writes
         self.feedback_low = 0
@@ -384,7 +385,7 @@ class Loop:
         if token is not None:
             carrier, (phase_error, delay_error, zero) = token
             values = filter_step(self.phase_state[carrier], self.delay_state[carrier], phase_error, delay_error,
-                                 inputs["cfg_loop_gain"])
+                                 self.loop_gain)
             next_filtered = (carrier, (phase_error, delay_error, zero, values))
 
         next_update_request = 0
@@ -449,6 +450,7 @@ class Loop:
         self.reference_word = next_reference_word
         self.reference_queue = next_reference_queue
         self.read_request_seen = int(bool(inputs["read_request"]))
+        self.loop_gain = inputs["cfg_loop_gain"]
         self.read_pending = next_read_pending
         self.read_issued = issue
         self.read_data = next_read_data

@@ -131,6 +131,17 @@ module prstx_loop (
   assign capture_sample = accept && (first ? !capture_valid : window_capture);
 
   // window sequence
+  // the gain shifts start a deep path into the filter, so they are taken on this clock first
+  logic [15:0] loop_gain;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      loop_gain <= '0;
+    end else begin
+      loop_gain <= cfg_loop_gain;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
@@ -350,7 +361,7 @@ module prstx_loop (
     .phase_error         (phase_error),
     .delay_error         (delay_error),
     .zero                (zero),
-    .loop_gain           (cfg_loop_gain),
+    .loop_gain           (loop_gain),
     .commit              (filter_commit),
     .preset_strobe       (preset_strobe),
     .preset_phase_select (preset_phase_select),
