@@ -124,6 +124,10 @@ set_input_delay {*}$outside -max 470.5 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 470.5 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# scan_out carries shift data alone and nothing reads it in functional mode, and the chain
+# leaves through a lockup latch that opens on the falling edge, so the functional path to
+# the pin is cut here and timed in scan_shift only
+set_false_path -to [get_ports scan_out*]
 
 # east: combined samples to the DAC transport block
 set dac [get_ports {dac_data* dac_valid}]
