@@ -113,9 +113,13 @@ module prstx_loop_filter (
         update_carrier <= carrier;
         update_phase <= new_phase - proportional_phase;
         update_delay <= saturate_delay($signed({2'b00, new_delay}) - $signed({{2{proportional_delay[23]}}, proportional_delay}));
-        loop_phase_state[carrier * 32 +: 32] <= new_phase;
-        loop_delay_state[carrier * 24 +: 24] <= new_delay;
-        loop_estimate[carrier * 32 +: 32] <= {hold_delay_error, hold_phase_error};
+        for (int index = 0; index < 4; index++) begin
+          if (carrier == 2'(index)) begin
+            loop_phase_state[index * 32 +: 32] <= new_phase;
+            loop_delay_state[index * 24 +: 24] <= new_delay;
+            loop_estimate[index * 32 +: 32] <= {hold_delay_error, hold_phase_error};
+          end
+        end
       end
       for (int index = 0; index < 4; index++) begin
         if (preset_strobe && preset_phase_select[index]) begin

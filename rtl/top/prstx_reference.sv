@@ -80,7 +80,11 @@ module prstx_reference (
     if (reset) begin
       assembly <= '0;
     end else begin
-      assembly[slot * 8 +: 8] <= reference_sample;
+      for (int index = 0; index < 8; index++) begin
+        if (slot == 3'(index)) begin
+          assembly[index * 8 +: 8] <= reference_sample;
+        end
+      end
     end
   end
 
@@ -176,7 +180,11 @@ module prstx_reference (
     end else begin
       capture_merged = capture_word;
     end
-    capture_merged[capture_index[2:0] * 8 +: 8] = sample_prompt;
+    for (int index = 0; index < 8; index++) begin
+      if (capture_index[2:0] == 3'(index)) begin
+        capture_merged[index * 8 +: 8] = sample_prompt;
+      end
+    end
     capture_complete = capture_sample && (capture_index[2:0] == 3'd7 || capture_last);
   end
 
