@@ -40,7 +40,7 @@ Every functional input is registered next to its pin. ``in_data`` and ``in_valid
 ``clk_div4`` branch, all other inputs on the ungated ``clk_core`` branch. ``out_data`` and ``out_valid`` come
 straight from the gain stage's output register. The scan ports are not registered. In RTL ``scan_out`` is tied to
 zero and ``scan_in`` and ``scan_en`` are unread, because the chains are stitched in layout. ``scan_mode`` drives
-the clock unit only. The parameter ``HB1_TAPS`` (default 23) is passed to HB1 and is not overridden at the top.
+the clock unit only. The parameter ``HB1_TAPS`` (default 31) is passed to HB1 and is not overridden at the top. The tap count is the sizing parameter of the lane, and 31 brings the lane nearest its planned 24,000 cells (see the run records).
 
 Clocks
 ------
@@ -206,9 +206,9 @@ edge after cycle 3)
 The offset depth is 1 (phase register) + 16 (rotator) + 3 (gain trim). The delay depth depends on where cycle 3
 falls in the ``clk_div4`` cycle. The Farrow uses the new delay first for the sample captured 0 to 3 edges before
 cycle 3, and that sample's fourth output, which both halfband filters reach through their newest tap, is the first
-``out_data`` computed from it. The newest taps are small (HB1 -45 and HB2 1,719 in units of 2\ :sup:`-17`), so a
-full-scale delay change shows from 56 to 59 cycles after cycle 3 and is complete once the new samples fill both
-filter spans, about 60 further cycles. For 34 to 37 cycles ``out_data`` carries the new phase with the old delay.
+``out_data`` computed from it. The newest taps are small (HB1 -4 at 31 taps and HB2 1,719 in units of 2\ :sup:`-17`), so a
+delay change can show up to two input samples (eight cycles) after the first output computed from it, and is
+complete once the new samples fill both filter spans, about 60 further cycles. For 34 to 37 cycles ``out_data`` carries the new phase with the old delay.
 
 Noise
 -----

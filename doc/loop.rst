@@ -338,8 +338,8 @@ port schedule and was not reached in these runs.
 
 The closed-loop result comes from ``closed_loop.py``, which runs the lane model, the observation receiver model
 and the loop model together for each carrier. The carrier's own samples are band-limited noise at about 13 dB
-back-off with 37% of the sample rate occupied. An open-loop run found the correlation peak at 35.000 samples
-with the lane at its nominal 4 samples, so *D* = 35, ``latency_div4`` = 8 and ``LOOP_GAIN`` = 0x1F1F (integral
+back-off with 37% of the sample rate occupied. An open-loop run found the correlation peak at 37.000 samples
+with the lane at its nominal 4 samples and HB1 at 31 taps, so *D* = 37, ``latency_div4`` = 8 and ``LOOP_GAIN`` = 0x1F1F (integral
 shift 1 for phase and delay, proportional terms off). A first run without analog error settles each carrier. The
 second run starts from that state with the analog phase at +20 degrees and a fractional analog delay, and runs 24
 windows.
@@ -357,41 +357,41 @@ windows.
    * - 0
      - -150 MHz
      - 0.30
-     - +20.43 deg, +0.310
+     - +18.73 deg, +0.299
      - 5
-     - 0.83 deg, 0.031
+     - 0.74 deg, 0.028
      - -20.001 deg, -0.302
    * - 1
      - -50 MHz
      - 0.55
-     - +21.38 deg, +0.480
-     - 5
-     - 0.79 deg, 0.019
-     - -19.998 deg, -0.550
+     - +18.91 deg, +0.467
+     - 7
+     - 1.01 deg, 0.019
+     - -19.995 deg, -0.550
    * - 2
      - +50 MHz
      - 0.80
-     - +24.59 deg, +0.686
+     - +20.91 deg, +0.739
      - 6
-     - 1.11 deg, 0.016
+     - 0.97 deg, 0.015
      - -20.003 deg, -0.798
    * - 3
      - +150 MHz
      - 1.25
-     - +19.29 deg, +0.898
+     - +22.71 deg, +0.896
      - 7
-     - 0.72 deg, 0.009
-     - -20.003 deg, -1.252
+     - 0.77 deg, 0.010
+     - -19.998 deg, -1.252
 
 ``closed_loop.py`` exits non-zero unless every carrier settles and its state moves by the analog error to within
 1 degree and 0.05 samples. "Settled" is the window after which every estimate stays within 2 degrees and 0.05
 samples. "Last 8 windows"
 is the largest estimate over the last eight windows, which is the window-to-window noise of the 4-bit
 reference. "State moved" compares the final states of the two runs, which cancel the +20 degrees and the analog
-delay. The phase state spread over the last eight windows is at most 0.70 degrees and the delay state spread at
-most 0.018 samples.
+delay. The phase state spread over the last eight windows is at most 0.67 degrees and the delay state spread at
+most 0.014 samples.
 
 The top-level testbench's loop run matches the model bit for bit, with the closed loop on carrier 2 moving its
-states by -43.21 degrees and -0.590 samples against an analog error of +43.2 degrees and 0.6 samples.
+states by -43.18 degrees and -0.587 samples against an analog error of +43.2 degrees and 0.6 samples.
 
 Not run yet: gate-level simulation, timing of the loop at the slow corner, and the worst-case read-back alignment.

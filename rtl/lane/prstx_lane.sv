@@ -1,5 +1,5 @@
 module prstx_lane #(
-  parameter int HB1_TAPS = 23
+  parameter int HB1_TAPS = 31
 ) (
   input  logic [31:0] in_data,
   input  logic        in_valid,

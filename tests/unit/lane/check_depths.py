@@ -49,11 +49,12 @@ for cycle in range(400, 416):
     delay_depths.add(first_change(pins, cycle, "upd_delay", 0x6ABCDE))
 
 # a new delay reaches the first outputs only through the outermost halfband taps, so a
-# full-scale change shows up to four cycles after the first output computed from it
+# change shows up to two input samples (eight cycles) after the first output computed from it
+VISIBLE = 8
 print(f"phase depth {sorted(phase_depths)} expected {lane.PHASE_DEPTH}")
-print(f"delay depth {sorted(delay_depths)} expected {lane.DELAY_DEPTH_MIN} to {lane.DELAY_DEPTH_MAX + 4}")
+print(f"delay depth {sorted(delay_depths)} expected {lane.DELAY_DEPTH_MIN} to {lane.DELAY_DEPTH_MAX + VISIBLE}")
 if (phase_depths != {lane.PHASE_DEPTH} or None in delay_depths or min(delay_depths) < lane.DELAY_DEPTH_MIN
-        or max(delay_depths) > lane.DELAY_DEPTH_MAX + 4 or len(delay_depths) < 4):
+        or max(delay_depths) > lane.DELAY_DEPTH_MAX + VISIBLE or len(delay_depths) < 4):
     print("depth check FAIL")
     sys.exit(1)
 print("depth check pass")

@@ -6,7 +6,7 @@ build=${BUILD_DIR:-$root/build/lane_back/lane}
 cycles=${CYCLES:-20000}
 seed=${SEED:-1}
 clocks=${CLOCKS:-rtl}
-taps=${TAPS:-23}
+taps=${TAPS:-31}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
 export OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1
