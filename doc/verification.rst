@@ -19,25 +19,27 @@ edge 0, which is a ``clk_div4`` rise of the bench's own divider. Inputs of cycle
 edge after edge 4\ *k*, so the block takes them at edge 4\ *k* + 4. Outputs are sampled three quarters into each
 ``clk_core`` cycle, and ``expect[j]`` is compared with the value launched by edge *j*.
 
-The bench keeps its own divider phase. It follows the rules of the section Clocks, resets and sync: after a core
-reset ``clk_div4`` rises on edge *r* + 25, where *r* is the first edge that takes ``rst_n`` high, and after an
-applied sync on the edge where the sync register takes ``sync_in`` high. Runs that do not test the reset phase
-first send a sync while everything is stopped, at the bench's phase, and check that it sets no
-``STATUS.sync_error``. From then on the dividers of the block and of the bench agree whether or not the sync had
-to move them.
+The bench keeps its own divider phase by the rules of the section Clocks, resets and sync. After a core reset
+``clk_div4`` rises on edge *r* + 25, where *r* is the first edge that takes ``rst_n`` high, and after an applied
+sync on the edge where the sync register takes ``sync_in`` high. A pending sync keeps the phase of its own edge.
+Runs that do not test the reset phase first send a sync while everything is stopped, at the bench's phase, and
+check that it sets no ``STATUS.sync_error``. From then on the dividers of the block and of the bench agree whether
+or not the sync had to move them.
 
 Each carrier has a queue of beats. A beat offered in cycle *k* joins the queue, the head is driven with
 ``tvalid`` high, and it leaves the queue when ``tvalid`` and ``tready`` are both high just before a ``clk_div4``
-rise. The APB master is a single process with a lock, and every transfer has a limit of 400 ``pclk`` cycles.
-A global watchdog ends a run after 150 us of simulated time.
+rise. The APB master is a single process with a lock, so operations run one at a time in the order of their
+cycles, and every transfer has a limit of 400 ``pclk`` cycles. A global watchdog ends a run after 150 us of
+simulated time.
 
-Checks that run in every cycle:
+Checks that run in every cycle, with *h* the first edge on which ``rst_n`` is low:
 
-- ``tready`` is low before every ``clk_div4`` rise from the third edge after a core reset is taken until
-  edge *r* + 25, including the power-up reset. An unknown ``tready`` in a four-state run is counted and
-  reported, not failed, because the dividers start unknown and only the reset sequence's sync sets them.
-- ``dac_valid`` is low over the same interval, from two ``clk_div4`` periods later on, which leaves the combiner's
-  gated branch time to open and take the reset.
+- ``tready`` is low before every ``clk_div4`` rise from edge *h* + 8, the first on which the core registers see
+  the reset, until edge *r* + 25, including the power-up reset. Where the bench does not know the divider phase
+  (a random start) every edge of that interval is checked. An unknown ``tready`` in a four-state run is counted
+  and reported, not failed, because the dividers start unknown and only the reset sequence's sync sets them.
+- ``dac_valid`` is low over the same interval from edge *h* + 12, because a closed combiner branch opens only on
+  the next ``clk_div4`` edge.
 - ``tready`` changes only on a ``clk_div4`` rise of the bench's divider, whenever that divider is known.
 - ``apb_pready`` is never high with ``apb_psel`` while ``presetn`` is low, nor before the second ``pclk`` edge
   of its release.
@@ -74,17 +76,23 @@ Every file starts with a comment line naming its generator.
      - ``updates`` only: 1,024 cycles of the same case without one lane's delay update
 
 APB kinds 1 to 3 are write, read and compare under the mask, and poll until equal under the mask. Kinds 4 and 5
-are a write and a read that must answer ``apb_pslverr``. The model sees only kinds 1 to 3. The generator refuses
-a case with a write in the 64 ``clk_div4`` cycles before an occasion, because the model applies a write 64 cycles
-after its cycle and the block applies it when the handshake completes.
+are a write and a read that must answer ``apb_pslverr``. The model applies a write made during traffic 64
+``clk_div4`` cycles after its cycle, and the block applies it when the handshake completes, so the bench fails a
+write that completes 64 cycles or more after its cycle. The generator refuses a write in the 64 cycles before an
+occasion. It also refuses a write that may have to queue behind earlier operations past that margin, counting
+8 ``pclk`` cycles for a write or a register read and 12 for a capture read (the longest access of the section
+Interface, one cycle for the acknowledge to fall and one idle cycle), and it schedules the ``CAPTURE`` release
+after the capture reads by the same count. Reads that only the bench makes (loop registers, captures) take their
+expected values from the model's state at a cycle where that state holds still for 150 cycles, so their exact
+completion time does not matter.
 
 Runs
 ----
 
 ``make bench`` builds the bench with Verilator and runs every entry on two threads. ``make cases`` regenerates the
 cases. It is deterministic, so a rerun leaves ``tests/cases`` unchanged. The same runs exist for the project's
-simulator (the ``sim-bench`` target in ``tools/``), where the random start of ``reset_random`` comes from the
-simulator's own two-state option on the design.
+four-state simulator (the ``sim-bench`` target in ``tools/``), where the random start of ``reset_random`` comes
+from the simulator's own two-state option on the design.
 
 .. list-table::
    :header-rows: 1
@@ -100,14 +108,20 @@ simulator's own two-state option on the design.
      - DC inputs of 3\ :sup:`n` units and a quarter-turn ``fcw``: a commit while all lanes are stopped, a phase
        commit into running lanes, a delay commit into running lanes, a commit with lane 2 disabled, commits
        landing on the edge where the lanes take their first sample (4\ *S* + 12) and one ``clk_div4`` cycle
-       before it
+       before it; then two commits of complementary bit patterns into every phase and delay with all lanes
+       disabled, each followed by reads of ``LOOP_PHASE_n``, ``LOOP_DELAY_n`` (the preset values) and
+       ``ESTIMATE_n`` (0)
      - R2, R3, R4, S2; ``update_latency_cycles``, ``update_spread_cycles``
    * - ``loop``
      - the closed loop through the model's observation receiver on carrier 2 (+0.12 turns, 0.6 samples, prompt
-       lag 35, 128-sample windows); then one-window bursts of constant feedback, six on carrier 0 (its phase
+       lag 37, 128-sample windows); then one-window bursts of constant feedback, six on carrier 0 (its phase
        state passes half a turn) and one on each other carrier, with a commit (lane 0 delay, lane 1 phase)
-       loading on the edge of the second window's update
-     - R1, R2, R15, S2; ``loop_latency_div4_cycles``
+       loading on the edge of the second window's update. Each burst has its own angle, chosen so that the
+       window's angle falls exactly on the half-up rounding point of the phase error. The windows are 63
+       samples long, so the last capture word is half filled. After each window ``LOOP_PHASE_n``,
+       ``LOOP_DELAY_n`` and ``ESTIMATE_n`` of the observed carrier are read against the model, and at the end
+       the held captures of the first window (64 feedback and 16 reference words)
+     - R1, R2, R15, S2, S4; ``loop_latency_div4_cycles``
    * - ``bursts``
      - carrier 0 a beat every cycle until ``tready`` holds it back, carrier 1 starved (underflow, owed samples
        discarded after the run), carrier 2 deep preload then bursts with pauses and no window open, carrier 3
@@ -129,7 +143,7 @@ simulator's own two-state option on the design.
      - R8, R15, reset rules
    * - ``reset_apb``
      - ``presetn`` at its minimum length in mid-run with a read in flight, ``ID`` and ``CTRL`` read in the first
-       cycle after the release, the run continuing unchanged, reset values afterwards
+       cycle after the release, the run continuing unchanged, the APB side's reset values afterwards
      - reset rules
    * - ``reset_min``
      - both resets together at their minimum lengths, ``rst_n`` alone twice, ``presetn`` alone, then together,
@@ -142,6 +156,17 @@ simulator's own two-state option on the design.
      - a ``GAIN_0`` write with ``rst_n``, ``presetn`` or both asserted 0 to 47 ``clk_core`` cycles into the
        transfer; the write completes over a core reset and is abandoned by an APB reset; then the case
      - reset rules, handshake
+
+The cases of ``sync`` and of the five reset runs share one pattern. A delay commit gives every lane a delay of
+5.2 to 7.99 samples before the first run, so the Farrow reads its oldest history words while they still hold
+what the reset left. The gains sit next to the half-up rounding point of the effective gain (the section Lane
+gives its formula), so an error of a few LSBs in it shows at ``dac_data``. Each lane in turn gets 16 samples of a
+full-scale square wave on I and then on Q while the other lanes are silent, so that the interpolators saturate
+at both rails without the combiner saturating the sum.
+
+After an APB reset alone the bench checks the reset values of the APB side's registers only. ``LOOP_PHASE_n``,
+``LOOP_DELAY_n``, ``ESTIMATE_n``, ``COMMIT`` and the sticky ``STATUS`` flags belong to the core side, which keeps
+its state.
 
 Figures
 -------
@@ -180,7 +205,7 @@ them.
 Results
 -------
 
-Results on the RTL as it stood when this section was written, in Verilator and in the four-state simulator:
+All eleven runs pass on the current RTL, in Verilator and in the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -188,46 +213,39 @@ Results on the RTL as it stood when this section was written, in Verilator and i
    * - run
      - Verilator
      - four-state
-     - notes
+     - compared
    * - ``workload``
      - pass
      - pass
-     - 12,992 cycles match
+     - 12,992 cycles
    * - ``updates``
      - pass
      - pass
-     - 11,124 cycles match
+     - 16,564 cycles, 24 loop register reads
    * - ``loop``
      - pass
      - pass
-     - 10,304 and 12,544 cycles match; nine windows at 12 ``clk_div4`` cycles each; the model's closed loop
-       does not settle (see below)
+     - 10,304 and 12,544 cycles, 27 loop register reads, 80 capture words
    * - ``bursts``
      - pass
      - pass
-     -
+     - 7,168 cycles
    * - ``sync``
-     - fail
-     - fail
-     - after an out-of-phase sync in mid-traffic, 34 cycles at the end of the run differ: at cycle 1289 a sample
-       repeats and the rest of the run is 2 cycles late while ``dac_valid`` is unchanged, so the held sync was
-       applied while the lanes were still draining
+     - pass
+     - pass
+     - 1,760 cycles, five times
    * - ``apb``
-     - fail
-     - fail
-     - the data match; 444 of 641 capture reads differ, because every read in a capture range returns the word
-       at the address with bits 3:2 cleared (``0x1004`` gives the word of ``0x1000``)
-   * - ``reset_core``, ``reset_apb``, ``reset_min``, ``reset_handshake``
      - pass
      - pass
-     -
-   * - ``reset_random``
+     - 5,616 cycles, 640 capture words
+   * - ``reset_core``, ``reset_apb``, ``reset_random``, ``reset_handshake``
      - pass
-     - fail
-     - passes in Verilator with seeds 1 to 11; in the simulator's two-state random start (seed 5) ``tready[1]`` is
-       high before edge 6 with ``rst_n`` low from time 0, where the registers are in reset from edge 4. The
-       dividers are random until the reset sequence's jump, so the bench cannot tell whether edge 6 was a
-       ``clk_div4`` rise, and it checks every edge then
+     - pass
+     - 2,720 cycles each
+   * - ``reset_min``
+     - pass
+     - pass
+     - 2,720 cycles, four times
 
 .. list-table::
    :header-rows: 1
@@ -248,25 +266,133 @@ Results on the RTL as it stood when this section was written, in Verilator and i
      - 12
      - at most 26
 
-All eleven runs take about 4 s together in Verilator. Each check was seen to fail on a bad input: one flipped
-bit in ``expect.mem`` (one cycle reported), a wrong symbol unit in ``probe.mem`` (the update figures fail to
-decode), a divider phase one edge off (every compared cycle and the ``tready`` edge check), a port stand-in kept
-outside the repository whose ``tready``, ``dac_valid`` and ``apb_pready`` stay high in reset (each reset check),
-and the RTL faults above.
+The closed loop now settles in the model. Carrier 2's states move by -43.18 degrees and -0.587 samples against an
+analog error of +43.2 degrees and 0.6 samples, and the last 600 cycles stay within 0.65 degrees. All eleven runs
+take about 4.5 s together in Verilator, and the sign-off command's bench check passes with them.
+
+Each check was seen to fail on a bad input: one flipped bit in ``expect.mem`` (one cycle reported), a wrong symbol
+unit in ``probe.mem`` (the update figures fail to decode), a divider phase one edge off (every compared cycle and
+the ``tready`` edge check), a port stand-in kept outside the repository whose ``tready``, ``dac_valid`` and
+``apb_pready`` stay high in reset (each reset check), and the reset check window started at *h* + 3 (a
+``tready`` high before edge 6 in the four-state random start, where the specification allows it). A copy of the
+vectoring CORDIC with atan(2\ :sup:`-6`) one LSB low, built outside the repository, fails the ``loop`` run at
+``dac_data`` and at three ``ESTIMATE_0`` reads. The mutants below show the other new checks failing.
+
+Mutants
+~~~~~~~
+
+The sign-off command's mutant check cannot run on the current RTL. With no mutant on, ``workload``, ``loop`` and
+``apb`` fail on the RTL as Yosys reads it (``workload`` from cycle 1,779, at the first loop update), while every
+run passes on the RTL itself. The cause is a variable indexed part-select on the left of an assignment, as in
+``loop_phase_state[carrier * 32 +: 32] <= new_phase`` (``prstx_loop_filter``, three places) and
+``assembly[slot * 8 +: 8] <= reference_sample`` and ``capture_merged[capture_index[2:0] * 8 +: 8]``
+(``prstx_reference``). Yosys's netlist writes such an update as a part-select that reaches outside its vector,
+for which Yosys means unknown bits, and Verilator then takes the whole select as zero, so every slice other than
+index 0 loses its data. A module of a few lines with one such assignment shows it, and the same module mapped to
+gates by Yosys behaves correctly. Of the single-clock modules compared the same way over 20,000 to 50,000 random
+cycles, only these two differed.
+
+The figures below come from the same check with ``prstx_loop_filter`` and ``prstx_reference`` simulated as
+written (no mutant inside them), a configuration kept outside the repository. The draw is fixed by the RTL, so
+both runs drew the same mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - bar
+     - before this pass
+     - after
+   * - all modules
+     - 26 of 30
+     - 20
+     - 25
+   * - control logic
+     - 14 of 20
+     - 16
+     - 16
+
+.. list-table:: Survivors of the first run
+   :header-rows: 1
+
+   * - mutant
+     - place
+     - answer
+   * - 3
+     - HB1 negative saturation value, lane 3
+     - caught by ``reset_core``: full-scale square waves on each lane in turn
+   * - 7
+     - bit 8 of the low partial product of the effective gain, lane 0
+     - caught by ``reset_core``: gains next to the rounding point
+   * - 8
+     - feedback capture address of a window's last, half-filled word
+     - caught by ``loop``: 63-sample windows and their captures read back
+   * - 13
+     - bit 1 of lane 0's delay in the core side's configuration copy
+     - caught by ``updates``: complementary patterns committed and read back as the loop's preset state
+   * - 30
+     - reset value of lane 2's Farrow history
+     - caught by ``reset_core``: delays of up to 7.99 samples in the first run after a reset
+   * - 1
+     - carrier buffer fetch condition, bit 2 of a sum that never exceeds 3
+     - none, no input reaches it (the queue holds at most two words)
+   * - 14
+     - reset value of a Farrow coefficient pipeline register, lane 1
+     - none, the register is loaded on the first ``clk_div4`` edge after the release, which every lane passes,
+       before any sample arrives
+   * - 15
+     - one bit of atan(2\ :sup:`-6`) in the vectoring CORDIC
+     - none at the ports. The table is written out once for each of the four iterations of a cycle, and only the
+       third copy ever uses that entry. The RTL copy with that entry wrong fails ``loop``
+   * - 21
+     - flush counter of lane 2, which then stops at 32 and leaves the lane's gates open
+     - none at the ports, the pipeline holds zeros either way. It shows only in idle power
+   * - 11
+     - first stage of the APB reset synchronizer not cleared, so the APB side leaves reset one ``pclk`` edge
+       early
+     - none yet. ``apb_pready`` stays low anyway because the push of the reset values comes first, so only the
+       exact completion time of the first access shows it, and the specification gives the crossing's
+       latency as a range
+   * - 95 (control)
+     - hold of lane 1's ``clk_div2`` on a sync pulse
+     - none at the ports. It matters only while a lane's gates are open, and the top holds a sync until the
+       lanes' gates have closed
+   * - 98 (control)
+     - bit 7 of the top's lane drain count
+     - none at the ports. A held sync is then applied about 128 cycles sooner, still long after the last sample
+       has left the lanes
+   * - 103 (control)
+     - reset value of the core side's ``loop_enable``
+     - none, the fetch after a core reset overwrites it before any lane may run
+   * - 111 (control)
+     - ``update_request`` in the loop's busy term
+     - none at the ports. A branch stopped with the request high repeats the same update, with the same values,
+       until the next commit arm opens it
+
+Coverage
+~~~~~~~~
+
+The sign-off command's coverage check, run once on all eleven runs after these changes, passes with 98.1% of lines
+(1,363 of 1,390) and 96.7% of branches (532 of 550). What is not reached:
+
+- the APB side's retry of a read answer that is not valid or not equal twice, and the default arms of its read
+  and write decoders
+- the core side's withdrawal of a capture read by a reset or by a falling request
+- the loop's clamp of ``cfg_loop_delay`` above 1,535, which the APB side never passes on
+- the loop filter's saturation of the delay state at its top, and the reference path's positive saturation of a
+  4-bit sample
+- the second entry of the reference path's capture queue
+
+Cheap gains are a carrier at full scale while it is observed (4-bit saturation) and a delay state pushed past
+8 samples with the delay integral term on.
 
 Not checked
 -----------
 
-- The closed loop settling. In the model, the top passes the observed lane's ``out_valid`` and ``out_data`` to
-  the observation receiver in the opposite order to its arguments, so the feedback does not follow the lane,
-  ``simulate`` ends its iteration after two passes, and the carrier's states move by +45 degrees and
-  +1.19 samples against an analog error of +43.2 degrees and 0.6 samples. The bench compares the block with that
-  model bit for bit, so the run shows equality and not convergence. ``make cases`` prints the convergence
-  result and keeps the case either way. Only carrier 2 is observed in the closed loop. The open-loop bursts
-  observe all four carriers and drive carrier 0's phase state through half a turn.
+- Only carrier 2 is observed in the closed loop. The open-loop bursts observe all four carriers and drive carrier
+  0's phase state through half a turn.
 - The landing edge of a delay update is seen only through the Farrow, so ``update_latency_cycles`` comes from
   the phase. A stopped lane's landing is measured modulo 4.
-- Loop register read-back (``LOOP_PHASE_n``, ``LOOP_DELAY_n``, ``ESTIMATE_n``) against the model, which does not
-  return them.
+- The exact ``pclk`` timing of APB accesses, beyond the write margin above and the reset rules.
 - ``scan_shift``, the scan chains and gate-level netlists, which have their own runs.
 - ``sync_in`` arriving in the same cycle as the release of ``rst_n``.

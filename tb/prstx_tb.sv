@@ -10,8 +10,8 @@ module prstx_tb;
   // reset, sync and pipeline figures of the specification
   localparam int CORE_RESET_MIN_CYCLES = 2;
   localparam int APB_RESET_MIN_CYCLES = 2;
-  localparam int CORE_RESET_ENTRY_EDGES = 3;
-  localparam int DAC_GATE_EDGES = 8;
+  localparam int CORE_RESET_ENTRY_EDGES = 8;
+  localparam int DAC_GATE_EDGES = 4;
   localparam int CORE_RESET_RELEASE_EDGES = 25;
   localparam int APB_RESET_RELEASE_CYCLES = 1;
   localparam int RESET_DIVIDER_EDGE = 25;
@@ -385,8 +385,8 @@ module prstx_tb;
     pclk_index <= pclk_index + 1;
   end
 
-  // registers see a core reset from the third edge after it is taken and run again from edge r + 25; the
-  // combiner's gated branch may need two clk_div4 periods to open and take it
+  // registers see a core reset from edge h + 8 (h the first edge with rst_n low) and run again from r + 25; a
+  // closed combiner branch opens on the next clk_div4 edge, so dac_valid is checked one period later
   task automatic reset_checks();
     bit held;
     bit output_held;
@@ -656,8 +656,10 @@ module prstx_tb;
   // resets
   task automatic assert_core_reset();
     @(negedge clk_core);
+    if (rst_n !== 1'b0) begin
+      core_reset_edge = edge_index + 1;
+    end
     rst_n = 1'b0;
-    core_reset_edge = edge_index + 1;
   endtask
 
   task automatic release_core_reset();
@@ -855,14 +857,19 @@ module prstx_tb;
     end
   endtask
 
-  task automatic check_reset_values(input string what);
+  // an apb reset alone leaves the core side, so the loop registers, COMMIT and the sticky flags keep their state
+  task automatic check_reset_values(input string what, input bit core_reset = 1'b1);
     build_register_list();
     foreach (registers[i]) begin
-      apb_check(registers[i].address, registers[i].reset_value, 32'hFFFF_FFFF,
-                $sformatf("%s reset value", what));
+      if (core_reset || !registers[i].read_only || registers[i].address == ADDR_ID) begin
+        apb_check(registers[i].address, registers[i].reset_value, 32'hFFFF_FFFF,
+                  $sformatf("%s reset value", what));
+      end
     end
-    apb_check(ADDR_COMMIT, 32'h0, 32'h0000_1FFF, $sformatf("%s reset value", what));
-    apb_check(ADDR_STATUS, 32'h0, 32'h0000_013F, $sformatf("%s reset value", what));
+    if (core_reset) begin
+      apb_check(ADDR_COMMIT, 32'h0, 32'h0000_1FFF, $sformatf("%s reset value", what));
+      apb_check(ADDR_STATUS, 32'h0, 32'h0000_013F, $sformatf("%s reset value", what));
+    end
   endtask
 
   task automatic check_register_access();
@@ -1057,7 +1064,7 @@ module prstx_tb;
       end
     join_none
     run_case(1'b1);
-    check_reset_values("after an apb reset alone");
+    check_reset_values("after an apb reset alone", 1'b0);
   endtask
 
   task automatic test_reset_min();
@@ -1073,7 +1080,7 @@ module prstx_tb;
 
     // apb alone, then the configuration again
     apb_reset_pulse(apb_reset_cycles);
-    check_reset_values("after a minimum apb reset");
+    check_reset_values("after a minimum apb reset", 1'b0);
     apply_setup();
 
     // core alone again

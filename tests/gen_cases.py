@@ -37,6 +37,14 @@ CORE_HZ = 1.0625e9
 LOOP_DELAY = 40
 ANALOG_LATENCY = 4
 
+# the bench's apb master, in pclk cycles from one setup phase to the next: the access time of the section
+# Interface at its longest, one cycle for the acknowledge to return low and one idle cycle
+PCLK_PER_DIV4 = 10.0 / (4 * 0.941)
+BUS_PCLK_WRITE = 8
+BUS_PCLK_READ = 8
+BUS_PCLK_CAPTURE_READ = 12
+WRITE_MARGIN_DIV4 = 64
+
 
 def lane_address(lane, offset):
     return 0x0100 + 0x20 * lane + offset
@@ -132,6 +140,33 @@ def carrier_mix(count, carrier, rng, level_db=-13.0, start=0):
 
 # case files
 
+def bus_pclk(kind, address):
+    if kind in (WRITE, WRITE_ERROR):
+        return BUS_PCLK_WRITE
+    if address >= ADDR_FB_CAPTURE:
+        return BUS_PCLK_CAPTURE_READ
+    return BUS_PCLK_READ
+
+
+def bus_end(operations, start):
+    # end of the operations on the bus
+    cycle = start
+    for op_cycle, kind, address, _data, _mask in operations:
+        cycle = max(cycle, op_cycle) + math.ceil(bus_pclk(kind, address) * PCLK_PER_DIV4)
+    return cycle
+
+
+def check_bus(name, operations):
+    # the master runs one operation at a time, so a write must not queue behind earlier ones past the time in
+    # which the model takes it as done
+    cycle = 0
+    for op_cycle, kind, address, _data, _mask in operations:
+        start = max(cycle, op_cycle)
+        if kind == WRITE and start + math.ceil(BUS_PCLK_WRITE * PCLK_PER_DIV4) > op_cycle + WRITE_MARGIN_DIV4:
+            raise SystemExit(f"{name}: write to {address:04x} in cycle {op_cycle} may start only in cycle {start}")
+        cycle = start + math.ceil(bus_pclk(kind, address) * PCLK_PER_DIV4)
+
+
 def write_case(name, case, result, extra_apb=(), probes=()):
     directory = os.path.join(CASES_DIR, name)
     os.makedirs(directory, exist_ok=True)
@@ -169,6 +204,7 @@ def write_case(name, case, result, extra_apb=(), probes=()):
     operations += list(case["apb"])
     operations += list(extra_apb)
     traffic = sorted((op for op in operations[len(case["setup"]):]), key=lambda op: op[0])
+    check_bus(name, traffic)
     operations = operations[:len(case["setup"])] + traffic
     with open(os.path.join(directory, "apb.mem"), "w") as handle:
         handle.write(GENERATED)
@@ -227,7 +263,7 @@ def case_workload():
     cycles = occasion + lead + length + 80 + idle
     case = dict(
         cycles=cycles,
-        setup=setup_writes(ctrl_word(0xF, 0, True), lead, length, lanes, window=256, loop_delay=28,
+        setup=setup_writes(ctrl_word(0xF, 0, True), lead, length, lanes, window=256, loop_delay=30,
                            loop_gain=loop_gain_word(3, 6, 3, 6)),
         apb=[(1, WRITE, ADDR_COMMIT, SELECT_ALL, 0)],
         axis=axis,
@@ -277,19 +313,62 @@ def case_bursts():
     return case, result, extra, []
 
 
-def simple_traffic(name_seed, length, lead, occasions, cycles, gains=(1.0, 0.8, 0.6, 0.4)):
+def boundary_gain(nominal, above):
+    # a gain whose product with the CORDIC correction lands next to the half-up rounding point, so an error of a
+    # few LSBs in the effective gain shows at dac_data
+    from prstx_model import lane_back
+    shift = 15 + lane_back.KINV_BITS - lane_back.GAIN_FRACTION_BITS
+    half = 1 << (shift - 1)
+    start = gain_word(nominal)
+    for offset in range(4096):
+        for word in (start + offset, start - offset):
+            remainder = (word * lane_back.KINV) % (1 << shift)
+            if (above and half <= remainder < half + 64) or (not above and half - 64 <= remainder < half):
+                return word
+    raise SystemExit(f"no boundary gain near {nominal}")
+
+
+def square_burst(lane, start, length, count=4):
+    # full-scale square waves on I and then on Q of one lane, the others silent, so the interpolators clip
+    # at both rails without the combiner clipping the sum
+    slot = 32
+    span = []
+    for index in range(count * slot):
+        owner = index // slot
+        half = (index % slot) // 16
+        level = 32767 if (index // 4) % 2 == 0 else -32768
+        if owner != lane:
+            span.append(0)
+        elif half == 0:
+            span.append(fixed.pack_iq(level, 0))
+        else:
+            span.append(fixed.pack_iq(0, level))
+    return start, span
+
+
+def simple_traffic(name_seed, length, lead, occasions, cycles, gains=(1.0, 0.8, 0.6, 0.4), delays=None,
+                   commit_at=1, square_at=None):
     rng = np.random.default_rng(name_seed)
-    lanes = [dict(gain=gain_word(value)) for value in gains]
+    lanes = [dict(gain=boundary_gain(value, lane % 2 == 0)) for lane, value in enumerate(gains)]
+    apb = []
+    if delays is not None:
+        for lane, value in enumerate(delays):
+            lanes[lane]["delay"] = delay_word(value)
+        apb.append((commit_at, WRITE, ADDR_COMMIT, 0x924, 0))
     axis = empty_axis()
     for carrier in range(4):
         beats = []
-        for _ in occasions:
-            beats += beats_of(carrier_mix(length, carrier, rng))
+        for index, _ in enumerate(occasions):
+            samples = carrier_mix(length, carrier, rng)
+            if square_at is not None and index == 0:
+                start, span = square_burst(carrier, square_at, length)
+                samples[start:start + len(span)] = span
+            beats += beats_of(samples)
         axis[carrier] = offer(beats, 2)
     case = dict(
         cycles=cycles,
         setup=setup_writes(ctrl_word(0xF), lead, length, lanes),
-        apb=[],
+        apb=apb,
         axis=axis,
         occasion=list(occasions),
         fb=None,
@@ -298,13 +377,17 @@ def simple_traffic(name_seed, length, lead, occasions, cycles, gains=(1.0, 0.8, 
     return case
 
 
+# the largest integer delays read the Farrow's oldest history, which after a reset still holds reset values
+# when the first samples arrive
+
 def case_sync():
-    case = simple_traffic(13, 256, 16, [40], 400)
+    case = simple_traffic(13, 256, 16, [80], 440, delays=(7.3, 6.6, 7.9, 5.2), square_at=64)
     return case, run_model(case), [], []
 
 
 def case_resets():
-    case = simple_traffic(14, 200, 16, [400], 680)
+    # the commit waits for the configuration fetch that follows a core reset, so it comes well after cycle 0
+    case = simple_traffic(14, 200, 16, [400], 680, delays=(7.6, 7.1, 7.99, 6.4), commit_at=200, square_at=40)
     return case, run_model(case), [], []
 
 
@@ -320,7 +403,7 @@ def case_apb():
     read_start = occasion + lead + length + 100
     case = dict(
         cycles=read_start + 8,
-        setup=setup_writes(ctrl_word(0xF, 1, True), lead, length, lanes, window=512, loop_delay=28,
+        setup=setup_writes(ctrl_word(0xF, 1, True), lead, length, lanes, window=512, loop_delay=30,
                            loop_gain=loop_gain_word(4, 8, 4, 8)),
         apb=[(1, WRITE, ADDR_COMMIT, SELECT_ALL, 0)],
         axis=axis,
@@ -340,8 +423,9 @@ def case_apb():
         for k in range(4):
             word |= (captures["ref"][4 * index + k] & 0xFF) << (8 * k)
         extra.append((read_start + 2, READ, ADDR_REF_CAPTURE + 4 * index, word, 0xFFFFFFFF))
-    extra.append((read_start + 3, WRITE, ADDR_CAPTURE, 1, 0))
-    extra.append((read_start + 4, READ, ADDR_STATUS, 0, STATUS_CAPTURE_VALID))
+    release = bus_end(extra, read_start)
+    extra.append((release, WRITE, ADDR_CAPTURE, 1, 0))
+    extra.append((release + 1, READ, ADDR_STATUS, 0, STATUS_CAPTURE_VALID))
     return case, result, extra, []
 
 
@@ -463,8 +547,30 @@ def case_updates():
         samples += carrier_mix(2 * length, lane, rng, level_db=-16.0)
         axis[lane] = offer(beats_of(samples), 2)
 
+    # complementary presets, read back
+    presets = []
+    cycle = occasions["start_earlier_commit"] + length + 100
+    apb += [(cycle, WRITE, ADDR_CTRL, ctrl_word(0), 0)]
+    for index in range(2):
+        phases = [(0x5A3C96E1 ^ (0x11111111 * lane)) for lane in range(4)]
+        delays = [(0xA5C36B ^ (0x111111 * lane)) for lane in range(4)]
+        if index:
+            phases = [value ^ fixed.MASK32 for value in phases]
+            delays = [value ^ 0xFFFFFF for value in delays]
+        writes = [(lane_address(lane, 0x4), phases[lane]) for lane in range(4)]
+        writes += [(lane_address(lane, 0x8), delays[lane]) for lane in range(4)]
+        writes += [(ADDR_COMMIT, 0xDB6)]
+        apb += spaced(cycle + 20, writes)
+        occasion = cycle + 20 + WRITE_SPACING * len(writes) + 70
+        occasions[f"preset{index}"] = occasion
+        for lane in range(4):
+            presets.append((occasion + 30, READ, lane_address(lane, 0x10), phases[lane], fixed.MASK32))
+            presets.append((occasion + 30, READ, lane_address(lane, 0x14), delays[lane], fixed.MASK32))
+            presets.append((occasion + 30, READ, lane_address(lane, 0x18), 0, fixed.MASK32))
+        cycle = occasion + 400
+
     case = dict(
-        cycles=occasions["start_earlier_commit"] + length + 80,
+        cycles=cycle,
         setup=setup_writes(ctrl_word(0xF), lead, length, lanes),
         apb=apb,
         axis=axis,
@@ -506,7 +612,7 @@ def case_updates():
         write_alternative("updates", lane, alternative, window, 1024)
         probes.append(probe_word(PROBE_DELAY, lane=lane, parameter=0, value=window))
     print(f"updates: delay update first seen at {firsts}")
-    return case, result, [], probes
+    return case, result, presets, probes
 
 
 # loop: the closed loop through the model's observation receiver, observing carrier 2
@@ -558,7 +664,7 @@ def case_loop():
                       fcw=lanes[observed]["fcw"])
         return dict(
             cycles=occasion + lead + length + 80,
-            setup=setup_writes(ctrl_word(0xF, observed, True), lead, length, lanes, window=window, loop_delay=35,
+            setup=setup_writes(ctrl_word(0xF, observed, True), lead, length, lanes, window=window, loop_delay=37,
                                loop_gain=0x1F1F),
             apb=[(1, WRITE, ADDR_COMMIT, SELECT_ALL, 0)],
             axis=axis,
@@ -588,11 +694,81 @@ def case_loop():
 # loop latency: bursts of exactly one window of feedback, so that the bench knows each window's last sample; six
 # windows on carrier 0 drive its phase state through half a turn, then carriers 1 to 3 get one window each
 
+def raw_angle(x_value, y_value):
+    # phase error angle before rounding
+    from prstx_model import loop as loop_model
+    x = x_value << loop_model.CORDIC_GUARD
+    y = y_value << loop_model.CORDIC_GUARD
+    z = 0
+    if x < 0:
+        x, y, z = -x, -y, 1 << (loop_model.ANGLE_BITS - 1)
+    for step, angle in enumerate(loop_model.ANGLE_TABLE):
+        if y >= 0:
+            x, y, z = x + (y >> step), y - (x >> step), z + angle
+        else:
+            x, y, z = x - (y >> step), y + (x >> step), z - angle
+    return z
+
+
+def boundary_feedback(level, degrees, reference_word, window, remainder):
+    # feedback on the rounding point
+    from prstx_model import loop as loop_model
+    sample = loop_model.quantize_reference(reference_word)
+    for step in range(20000):
+        for sign in (1, -1):
+            angle = math.radians(degrees + sign * step * 0.0005)
+            word = fixed.pack_iq(int(round(level * math.cos(angle))), int(round(level * math.sin(angle))))
+            real, imag = loop_model.product(word, sample)
+            p_re, p_im = loop_model.normalize([real * window, imag * window])
+            if raw_angle(p_re, p_im) % 16 == remainder:
+                return word
+    raise SystemExit(f"no boundary feedback near {degrees} degrees")
+
+
+def loop_register_trace(case):
+    # loop registers in every clk_div4 cycle
+    from prstx_model import loop as loop_model
+    original = loop_model.Loop
+    instances = []
+
+    class Recording(original):
+        def __init__(self):
+            super().__init__()
+            self.trace = []
+            self.stepping = False
+            instances.append(self)
+
+        def outputs(self):
+            values = super().outputs()
+            if not self.stepping:
+                self.trace.append((values["loop_phase_state"], values["loop_delay_state"], values["loop_estimate"]))
+            return values
+
+        def step(self, inputs):
+            self.stepping = True
+            try:
+                return super().step(inputs)
+            finally:
+                self.stepping = False
+
+    loop_model.Loop = Recording
+    try:
+        result = run_model(case)
+    finally:
+        loop_model.Loop = original
+    return result, instances[-1].trace
+
+
+# loop latency: bursts of exactly one window of feedback, so that the bench knows each window's last sample; six
+# windows on carrier 0 drive its phase state through half a turn, then carriers 1 to 3 get one window each. Each
+# window's angle sits on the rounding point of the phase error, and the window is odd, so its last capture
+# word is half filled.
+
 def case_loop_open():
     lead = 16
     length = 3000
     occasion = 40
-    window = 64
+    window = 63
     loop_delay = 40
     start = occasion + lead
     lanes = [dict(gain=gain_word(1.0)) for _ in range(4)]
@@ -601,15 +777,17 @@ def case_loop_open():
     for lane in range(4):
         axis[lane] = offer(beats_of(constant(length, int(levels[lane] * FULL_SCALE))), 2)
     level = FULL_SCALE // 2
-    feedback = fixed.pack_iq(int(level * math.cos(math.pi / 6)), int(level * math.sin(math.pi / 6)))
     observed = [0, 0, 0, 0, 0, 0, 1, 2, 3]
     bursts = [start + 200 + 300 * index for index in range(len(observed))]
     fb = []
     apb = []
     for index, first in enumerate(bursts):
+        carrier = observed[index]
+        feedback = boundary_feedback(level, 31.0 + 2.3 * index, fixed.pack_iq(int(levels[carrier] * FULL_SCALE), 0),
+                                     window, 8)
         fb += [(first + k, feedback) for k in range(window)]
-        if index and observed[index] != observed[index - 1]:
-            apb.append((first - 200, WRITE, ADDR_CTRL, ctrl_word(0xF, observed[index], True), 0))
+        if index and carrier != observed[index - 1]:
+            apb.append((first - 200, WRITE, ADDR_CTRL, ctrl_word(0xF, carrier, True), 0))
     setup = setup_writes(ctrl_word(0xF, 0, True), lead, length, lanes, window=window, loop_delay=loop_delay,
                          loop_gain=loop_gain_word(15, 0, 15, 15))
     setup += [(lane_address(0, 0x8), delay_word(2.0)), (lane_address(1, 0x4), turns(0.25))]
@@ -624,7 +802,7 @@ def case_loop_open():
     meeting = loop_updates[1][0]
     case["apb"] = apb + [(60, WRITE, ADDR_COMMIT, (1 << 2) | (1 << 4), 0)]
     case["occasion"] = [occasion, (meeting - 1) // 4 - 1]
-    result = run_model(case)
+    result, trace = loop_register_trace(case)
     figures = result["figures"]
     if meeting not in figures["commit_loads"] or meeting not in [edge for edge, _ in figures["loop_updates"]]:
         raise SystemExit(f"loop_open: no commit load met the loop update at edge {meeting}")
@@ -632,7 +810,36 @@ def case_loop_open():
         last = first + window - 1
         print(f"loop_open: carrier {carrier} window ending in cycle {last}, update register at edge {edge}, "
               f"NCO at edge {edge + 3}, {(edge + 3 - 4 * last + 3) // 4} clk_div4 cycles")
-    return case, result, [], [probe_word(PROBE_LOOP, value=len(bursts))]
+
+    # loop registers between windows
+    extra = []
+    for first, carrier in zip(bursts, observed):
+        cycle = first + window + 60
+        held = trace[cycle - 10:cycle + 150]
+        if any(values != held[0] for values in held):
+            raise SystemExit(f"loop_open: loop state moves around cycle {cycle}")
+        phase_state, delay_state, estimate = held[0]
+        extra.append((cycle, READ, lane_address(carrier, 0x10), (phase_state >> (32 * carrier)) & fixed.MASK32,
+                      fixed.MASK32))
+        extra.append((cycle, READ, lane_address(carrier, 0x14), (delay_state >> (24 * carrier)) & 0xFFFFFF,
+                      fixed.MASK32))
+        extra.append((cycle, READ, lane_address(carrier, 0x18), (estimate >> (32 * carrier)) & fixed.MASK32,
+                      fixed.MASK32))
+
+    # captures of the first window, still held
+    captures = result.get("captures")
+    if not captures:
+        raise SystemExit("loop_open: the model holds no capture")
+    cycle = case["cycles"]
+    extra.append((cycle, READ, ADDR_STATUS, STATUS_CAPTURE_VALID, STATUS_CAPTURE_VALID))
+    for index in range((window + 1) // 2 * 2):
+        extra.append((cycle, READ, ADDR_FB_CAPTURE + 4 * index, captures["fb"][index], fixed.MASK32))
+    for index in range((window + 3) // 4):
+        word = 0
+        for k in range(4):
+            word |= (captures["ref"][4 * index + k] & 0xFF) << (8 * k)
+        extra.append((cycle, READ, ADDR_REF_CAPTURE + 4 * index, word, fixed.MASK32))
+    return case, result, extra, [probe_word(PROBE_LOOP, value=len(bursts))]
 
 
 CASES = {
