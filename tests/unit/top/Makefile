@@ -14,10 +14,12 @@ UPDATE_SOURCES := update_register_tb.sv $(ROOT)/rtl/top/prstx_update_register.sv
 all: buffer update
 
 $(BUILD)/buffer_tb/Vbuffer_tb: $(BUFFER_SOURCES)
+	mkdir -p $(BUILD)/buffer_tb
 	$(VERILATOR) --binary --timing -j $(THREADS) --threads $(THREADS) -Wno-fatal \
 		--top-module buffer_tb -Mdir $(BUILD)/buffer_tb -o Vbuffer_tb $(BUFFER_SOURCES)
 
 $(BUILD)/update_tb/Vupdate_register_tb: $(UPDATE_SOURCES)
+	mkdir -p $(BUILD)/update_tb
 	$(VERILATOR) --binary --timing -j $(THREADS) --threads $(THREADS) -Wno-fatal \
 		--top-module update_register_tb -Mdir $(BUILD)/update_tb -o Vupdate_register_tb $(UPDATE_SOURCES)
 
