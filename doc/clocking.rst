@@ -291,9 +291,9 @@ never shortens. The count is held at 0, 1 or 2, never at 3. Only while reset is 
 jump straight to 0, so that the sync of the reset sequence also gives a known phase in a simulation that starts from
 unknown values. The jump edge passes no ``clk_div4`` edge unless the count was stepping from 3 anyway.
 
-A running lane's flush (up to 255 ``clk_core`` cycles after ``run`` falls) keeps its gates open, and the sync control
-counts a lane as running from its ``run`` request alone. A sync can therefore be applied while a lane still flushes,
-and the lane's divided clocks then lengthen one period with the same hold as its count.
+A lane's flush keeps its gates open for up to 261 ``clk_core`` cycles after ``run`` falls at its port register. The
+sync control counts the lanes as running from the top's ``run`` request until 264 cycles after ``run`` falls at the
+lane pins, so a sync that arrives during a flush is deferred until every lane has closed its gates.
 
 Resets
 ------
