@@ -18,8 +18,8 @@ set_keep_registers
 set_design_rules -same_polarity
 set_tie_cells -per_port
 
-# modules stay as groups so cells carry their unit's path
-set_keep_hierarchy -all -across
+# every module keeps the ports of its source, so the equivalence check can take the lane unit by unit
+set_keep_hierarchy -all -in_place
 set_flatten_separator .
 
 foreach module [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACKBOXES) : {}}] {
@@ -28,7 +28,7 @@ foreach module [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACK
 foreach parameter [expr {[info exists ::env(SYNTH_PARAMETERS)] ? $::env(SYNTH_PARAMETERS) : {}}] {
   read_rtl -parameter $parameter
 }
-read_rtl -top $design {*}$::env(RTL_FILES)
+read_rtl -modules_apart -top $design {*}$::env(RTL_FILES)
 link_design $design
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
@@ -41,9 +41,15 @@ foreach cell [get_cells -hierarchical -filter "is_hierarchical==true"] {
 }
 close $map
 
+# sums kept whole where the equivalence check cuts a cone
+if {[info exists equivalence_cut_nets]} {
+  set_dont_touch [get_nets -hierarchical $equivalence_cut_nets]
+}
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 write_netlist -flat -paths $out/$design.v
+write_netlist $out/${design}_hierarchical.v
 write_reference -findings $out/reference.findings $out/reference.v
 report_cell_usage > $out/cell_usage.rpt
 report_design_area > $out/area.rpt

@@ -1,8 +1,8 @@
 SYNTHESIS_THREADS ?= 4
 LAYOUT_THREADS ?= 8
-EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE_THREADS ?= 8
 SYNTHESIS_EFFORT ?= medium
-EQUIVALENCE_WALL ?= 600
+EQUIVALENCE_WALL ?= 300
 
 TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 
@@ -17,8 +17,9 @@ run_layout = STAGE_SCRIPT=$(1) laypnr -threads $(LAYOUT_THREADS) -no_splash -exi
 run_checked_layout = RUN_CHECKS="timed" STAGE_SCRIPT=$(1) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit \
   --run-record $(basename $(2)).json $(TOOLS_DIR)launch.tcl > $(2) 2>&1
 
-# equivalence of netlist $(1) of level $(3) against its reference, in folder $(2)
+# equivalence of netlist $(1) of level $(3), unit by unit, in folder $(2)
 prstx_lane_EQUIVALENCE_CLOCKS = clk_core
 prstx_EQUIVALENCE_CLOCKS = clk_core pclk
-run_equivalence = EQUIVALENCE_CLOCKS="$($(3)_EQUIVALENCE_CLOCKS)" \
+run_equivalence = EQUIVALENCE_CLOCKS="$($(3)_EQUIVALENCE_CLOCKS)" EQUIVALENCE_UNITS="$($(3)_PROOF_UNITS)" \
+  EQUIVALENCE_CUTS="$($(3)_PROOF_CUTS)" EQUIVALENCE_PARAMETERS="$($(3)_PROOF_PARAMETERS)" EQUIVALENCE_BOXES="$($(3)_BLACKBOXES)" RTL_FILES="$($(3)_RTL)" \
   $(TOOLS_DIR)equivalence.sh $(1) $(2) $(EQUIVALENCE_THREADS) $(EQUIVALENCE_WALL)
