@@ -9,7 +9,7 @@ stage). ``tools/README.rst`` names the tool that runs each step.
 ============  =========================================================================================
 stage         work
 ============  =========================================================================================
-synth         synthesis at the slow corner, every register kept, modules kept as groups of cells
+synth         synthesis at the slow corner, every register kept, every module kept with its ports
 floorplan     outline from the synthesized area, rows and tracks
 macros        SRAMs and lanes placed by name, channel keep-outs (top only)
 pins          pins on their planned edges, in bus order
@@ -33,14 +33,14 @@ floorplan: every ``DFFHQNx1`` (1.08 um wide) becomes an ``SDFHx1`` (1.35 um wide
 ==============================================  ==================
 quantity                                        value
 ==============================================  ==================
-synthesized cells (HB1 at 23 taps)              18,812
-synthesized area                                2,769.5 um²
-scan growth (3,096 flops)                       225.7 um²
-area to place                                   2,995.2 um²
-core area at 58%                                5,164.1 um²
+synthesized cells (HB1 at 31 taps)              21,062
+synthesized area                                2,961.8 um²
+scan growth (3,235 flops)                       235.8 um²
+area to place                                   3,197.6 um²
+core area at 58%                                5,513.1 um²
 core margin                                     1.08 um each side
-die                                             104.976 x 52.380 um
-core                                            102.816 x 50.220 um
+die                                             108.000 x 54.000 um
+core                                            105.840 x 51.840 um
 starting utilization                            58.0%
 ==============================================  ==================
 
@@ -194,8 +194,9 @@ stages on exactly one chain and its ``SE`` fed from ``scan_en``. ``make check-fl
 ``make ci-flow`` takes the lane through synthesis, global placement and scan stitch. The stitch stage fails on a
 constraint that warns or matches nothing, an unconstrained endpoint, a supply pin that is not connected, a grid
 that is not whole, and a macro that is not fixed inside the core in an allowed orientation. The equivalence
-checker then compares the stitched netlist with the RTL, with ``scan_en`` and ``scan_mode`` held at 0 and the scan
-outputs left out, and the floorplan check runs on the lane's legal placement.
+checker then proves the stitched netlist equal to the synthesized one, and the synthesized lane equal to its RTL
+unit by unit, with ``scan_en`` and ``scan_mode`` held at 0 and the scan outputs left out (``runs/lane_equivalence.rst``),
+and the floorplan check runs on the lane's legal placement.
 
 Timing at placement
 -------------------
@@ -206,11 +207,11 @@ variation and the setup uncertainty, on estimated wires with ideal clocks (``bui
 ==========  ==================  =========  ===================  ==========================================
 level       clock               period     worst setup slack    worst functional path
 ==========  ==================  =========  ===================  ==========================================
-lane        ``clk_core``        941 ps     +685.2 ps            divider count to the ``u_gate_div2`` enable
-lane        ``clk_core_free``   941 ps     -165.2 ps            +195.3 ps, NCO phase add, depth 18
-lane        ``clk_core_gated``  941 ps     +62.9 ps             CORDIC stage 7 to 8, depth 24
-lane        ``clk_div2``        1,882 ps   +193.8 ps            HB2 odd output, depth 36
-lane        ``clk_div4``        3,764 ps   +227.3 ps            HB1 history to a lockup latch
+lane        ``clk_core``        941 ps     +585.9 ps            divider count to the ``u_gate_div2`` enable
+lane        ``clk_core_free``   941 ps     +89.1 ps             NCO accumulator add, depth 24
+lane        ``clk_core_gated``  941 ps     +53.1 ps             CORDIC stage 11 to 12, depth 30
+lane        ``clk_div2``        1,882 ps   +225.7 ps            HB2 odd output, depth 45
+lane        ``clk_div4``        3,764 ps   +277.6 ps            Farrow history to a lockup latch
 top         ``clk_core``        941 ps     +162.5 ps            +244.4 ps, lane gain register to a lane pin
 top         ``clk_core_free``   941 ps     -392.8 ps            +174.6 ps, configuration crossing, depth 20
 top         ``clk_core_comb``   941 ps     +172.0 ps            combiner pair sum, depth 21

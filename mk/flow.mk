@@ -12,6 +12,20 @@ prstx_RTL = $(TOP_RTL)
 prstx_lane_SDC ?= constraints/prstx_lane_func.sdc
 prstx_SDC ?= constraints/prstx_func.sdc
 prstx_BLACKBOXES = prstx_lane
+
+# units proved apart from the level's own logic; the clock unit stays with it, since its outputs clock the rest
+prstx_lane_PROOF_UNITS = prstx_lane_control prstx_lane_nco prstx_lane_farrow prstx_lane_hb1 prstx_lane_handoff1 \
+  prstx_lane_hb2 prstx_lane_handoff2 prstx_lane_cordic prstx_lane_gain
+
+# a halfband output register takes the rounded filter sum and its saturation in one cone, which is proved in two
+# parts: the sum bits above the rounding point, and the logic behind them with those bits as free inputs
+halfband_cuts = gen_channel[0].total[35:17] gen_channel[1].total[35:17]
+prstx_lane_PROOF_CUTS = $(foreach unit,prstx_lane_hb1 prstx_lane_hb2,$(addprefix $(unit):,$(halfband_cuts)))
+
+# a unit is proved with the parameters that the lane gives it
+HB1_TAPS = $(or $(patsubst HB1_TAPS=%,%,$(filter HB1_TAPS=%,$(SYNTHESIS_PARAMETERS))),\
+  $(shell sed -n 's/.*parameter int HB1_TAPS = \([0-9]*\).*/\1/p' rtl/lane/prstx_lane.sv))
+prstx_lane_PROOF_PARAMETERS = prstx_lane_hb1:TAPS=$(HB1_TAPS)
 LANE_VIEWS = $(BUILD)/prstx_lane/views/prstx_lane.lef $(foreach corner,SS TT FF,$(BUILD)/prstx_lane/views/prstx_lane_$(corner).lib)
 
 prstx_lane_STAGES = floorplan pins power scan place stitch detail
@@ -96,6 +110,13 @@ $(BUILD)/prstx_lane/equivalence/pass: $(BUILD)/prstx_lane/stitch.odb
 
 ci-flow: $(BUILD)/prstx_lane/equivalence/pass check-floorplan-prstx_lane
 
+# equivalence of the top's synthesized netlist with its RTL, the lane a black box
+$(BUILD)/prstx/equivalence/pass: $(BUILD)/prstx/synth/prstx.v
+	$(call stage_environment,prstx) $(call run_equivalence,$(BUILD)/prstx/synth/prstx_hierarchical.v,$(BUILD)/prstx/equivalence,prstx)
+	touch $@
+
+top-equivalence: $(BUILD)/prstx/equivalence/pass
+
 # layout pictures
 doc/figures/%_placed.png: $(BUILD)/%/detail.odb
 	mkdir -p doc/figures
@@ -105,5 +126,5 @@ figures: doc/figures/prstx_lane_placed.png doc/figures/prstx_placed.png
 
 FORCE:
 
-.PHONY: FORCE ci-flow figures lane-synth lane-place lane-views top-synth top-place \
+.PHONY: FORCE ci-flow top-equivalence figures lane-synth lane-place lane-views top-synth top-place \
   $(foreach level,prstx_lane prstx,$(level)-synth $(foreach stage,$($(level)_STAGES),$(level)-$(stage)))

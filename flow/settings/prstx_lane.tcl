@@ -78,3 +78,6 @@ set scan_enable_fanout 24
 set place_density 0.68
 set setup_margin 0
 set reported_paths 20
+
+# synthesis
+set equivalence_cut_nets {gen_channel*.total*}
