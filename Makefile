@@ -1,0 +1,48 @@
+BUILD ?= build
+PYTHON ?= python3
+SIGNOFF_CORES ?= 8
+export PYTHONPATH := $(CURDIR)/model
+
+include mk/bench.mk
+include mk/flow.mk
+include tools/sim.mk
+
+UNIT_BENCHES = lane_front lane_back lane loop apb clocks top
+
+# test command of the repository, run by CI
+test: ci
+
+ci: lock model-check unit signoff-function ci-flow signoff-early
+	@echo "ci: every check passed"
+
+lock:
+	signoff lock
+
+# the model's noise figure and the committed cases against a fresh generation
+model-check:
+	$(PYTHON) model/noise.py
+	$(PYTHON) tests/gen_cases.py
+	git diff --exit-code --stat tests/cases
+
+unit: $(addprefix unit-,$(UNIT_BENCHES))
+
+unit-%:
+	bash tests/unit/$*/run.sh
+
+unit-loop:
+	$(PYTHON) tests/unit/loop/run.py
+
+unit-top:
+	$(MAKE) -C tests/unit/top
+
+# the top's mutants draw over every module of both levels
+signoff-function:
+	signoff run signoff/prstx_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_prstx_lane
+	signoff run signoff/prstx.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_prstx
+
+# the top is placed on the placed lane's views, so that its constraints are judged on a stitched netlist
+signoff-early: prstx_lane-stitch prstx-stitch check-floorplan-prstx
+	signoff run signoff/prstx_lane.toml -j $(SIGNOFF_CORES) --early $(BUILD)/prstx_lane/stitch.def --out $(BUILD)/signoff/early_prstx_lane
+	signoff run signoff/prstx.toml -j $(SIGNOFF_CORES) --early $(BUILD)/prstx/stitch.def --out $(BUILD)/signoff/early_prstx
+
+.PHONY: test ci lock model-check unit unit-loop unit-top signoff-function signoff-early

@@ -1,0 +1,63 @@
+# Hilda-PRSTX
+
+Hilda-PRSTX is a four-carrier phase-coherent PRS transmit upconverter for the front-end ASIC of a gNB radio unit,
+built in ASAP7 at 1.0625 GHz. Each of four hardened lane partitions (`prstx_lane`) delays one carrier by a
+fraction of a sample, interpolates it by four and rotates it to its carrier frequency. The top (`prstx`) buffers
+the carriers in eight SRAMs, sums the lanes into one 1.0625 GS/s stream for the DAC transport block, and closes a
+phase and delay loop for each carrier through the observation receiver, with two more SRAMs for its captures.
+The design is not signed off: it has been placed at both levels, and clock trees, routing and sign-off are still
+to come.
+
+![The top level after placement: ten SRAMs in two west columns, the four lanes in a column on the east side](doc/figures/prstx_placed.png)
+
+The picture is the top after detailed placement, drawn by `make figures` from the placement run
+`top_snapshot` (see `runs/runs.csv`).
+
+## Targets and results
+
+Figures are from the placed databases at the slow corner (SS, 0.63 V, 100 C, 5% OCV), ideal clocks, and from the
+testbench on RTL. A dash means not measured yet.
+
+| Target | Limit | Lane | Top | Run |
+|---|---|---|---|---|
+| setup slack, functional clocks, at placement | met after routing | +62.9 ps (`clk_core_gated`) | +34.1 ps (`clk_div4_loop`) | `lane_snapshot`, `top_snapshot` |
+| setup slack, `scan_out` in `func` | met | -165 ps | -393 ps | same; cut by a false path since those runs |
+| hold, both modes, SS and FF | met | - | - | |
+| skew within a level / across the hierarchy | 80 ps / 100 ps | - | - | |
+| insertion at lane flops, `clk_core` / divided | 600 ps / 715 ps | - | - | |
+| SLVT share of cells | at most 28% | 0% (synthesis) | 0% (synthesis) | first synthesis |
+| idle standard-cell power against full load | at most 15% | - | - | |
+| static IR drop per rail (top + lane) | 3% (2.5% + 0.5%) | - | - | |
+| samples per `clk_core` cycle | at least 1.0 | 1.0000 | | bench `workload` |
+| update latency, register to NCOs | at most 4 cycles | 3 | | bench `updates` |
+| update spread over the four lanes | 0 cycles | 0 | | bench `updates` |
+| loop latency, last feedback sample to NCO | at most 26 `clk_div4` cycles | 12 | | bench `loop` |
+| quantization noise below one carrier at 13 dB back-off | at least 50 dB | 78.4 dB | | `model/noise.py` |
+| placed cells | 24,000 / 16,000 planned | 20,218 | 41,212 | `lane_snapshot`, `top_snapshot` |
+
+The lane is short of its planned size even with HB1 at its largest tap count, and the top is well over its plan.
+Both are recorded with their causes in `runs/`.
+
+## Using the repository
+
+`make test` is the test command, and CI runs it through `.ci/run`: the locked limits, the model's noise figure
+and a fresh generation of the test cases, every unit bench, the sign-off command's design and bench checks at
+both levels, the lane's flow through placement with the floorplan check and the equivalence check of its last
+netlist, and the sign-off command's early constraint check at both levels.
+
+| Command | What it does |
+|---|---|
+| `make bench` | the top-level testbench, every run, in Verilator |
+| `make cases` | regenerates `tests/cases` from the model |
+| `make unit` | the unit benches against the model |
+| `make lane-place`, `make top-place` | synthesis to detailed placement of a level |
+| `make ci-flow` | the lane's flow through placement, its floorplan check and its equivalence check |
+
+The project needs the `signoff` command, which is its sign-off, ASAP7 as installed with OpenROAD-flow-scripts'
+platform files, Verilator, OpenROAD, Python 3 with NumPy, and the synthesis, layout, simulation and equivalence
+tools that `tools/README.rst` lists with their versions and steps. Only a `SIGNOFF PASS` from `signoff` counts as
+signed off.
+
+`build/` holds every result and is rebuilt from the committed files. The specification starts at
+`doc/specification.rst`, the interface for integration is `doc/interface.rst`, and the review findings are in
+`doc/design_review.rst`.
