@@ -5,7 +5,8 @@ The plan was read against the requirements by reviewers who had no part in it, w
 it and reported the faults they could show. A second set of cases came from a later reading of the plan and the
 requirements, in which nothing was run. Every finding below was fixed in the plan or in the specification. The
 last column names the test or run in this repository that covers it. Bench runs are those of the top-level
-testbench (``+test=NAME``); unit benches are under ``tests/unit``.
+testbench (``+test=NAME``), and unit benches are under ``tests/unit``. A covering run marked "not run yet" needs the
+routed layout, which does not exist yet, so that finding's fix is in the design but not yet shown.
 
 First review
 ------------
@@ -49,7 +50,7 @@ First review
        phase and the gate-level result differed from the RTL.
      - major
      - A commit only arms the update register, which loads at the next prs_occasion.
-     - bench run ``updates`` on RTL and on the netlists from random starts
+     - bench run ``updates`` on RTL; on the netlists from random starts (sign-off gate simulation) not run yet
    * - R5
      - Four lanes of 57.5 um with 8 um channels fill the core's height, yet the first sketch also had a south row
        of SRAMs, which did not fit without lowering the top's utilization below 52%.
@@ -69,7 +70,8 @@ First review
        boundary, where a chain flop drove it.
      - major
      - pclk is muxed to clk_core in scan_shift. Scan ports are only buffered, with a buffer tree on scan_en.
-     - scan shift simulation through every chain; sign-off timing in ``scan_shift``
+     - sign-off early constraint check in ``scan_shift`` (CI); scan shift simulation through every chain and
+       sign-off timing in ``scan_shift`` not run yet
    * - R8
      - The core reset reached the lanes two cycles after the top, so a sync in flight at reset entry left the
        five dividers out of phase, and a reset from a random state left five random phases.
@@ -83,26 +85,26 @@ First review
      - major
      - Each level's constraints time divided-clock ports on the divided clock. The hand-off constraints state the
        clk_div4 capture with its reason.
-     - hand-off read-in test in a fresh timing session; flat timing across the hierarchy
+     - hand-off read-in test in a fresh timing session and flat timing across the hierarchy, not run yet
    * - R10
      - Ten SRAMs at 3 mW in the west region draw about 2.4 W/mm2, which drops 2 to 4% on the top's grid against a
        2% share.
      - major
      - The limit is shared as 2.5% for the top and 0.5% within a lane. M8 and M9 are denser over the SRAMs. The
        top is fed at bump footprints.
-     - sign-off IR drop at both levels and the script that adds them
+     - sign-off IR drop at both levels and the script that adds them, not run yet
    * - R11
      - The lanes' supply pins are M6 straps and M8 also runs east to west, so one M8 pattern met some lanes and
        missed others.
      - major
      - M7 straps over each lane, as a macro grid, join its M6 pins to M8.
-     - sign-off grid check at the top
+     - sign-off grid check at the top, not run yet
    * - R12
      - M7 runs north to south, so about 650 signals sent from west to east across the lanes had no layer.
      - major
      - Every signal from the top's logic enters a lane on its west edge. Only the outputs, clk_core, sync_in and
        rst_n use the east edge.
-     - pin placement script and CI floorplan check (pin sides); global route of the top
+     - pin placement script and CI floorplan check (pin sides); global route of the top not run yet
    * - R13
      - A 12-bit APB address covers only the two captures, leaving no room for registers.
      - minor
@@ -112,8 +114,10 @@ First review
      - The matched delay stayed in the clk_core branch in scan_shift, where the dividers are bypassed, so the
        divided roots led by a clock-to-output.
      - minor
-     - The matched delay feeds every mux's test input.
-     - clock skew script in ``scan_shift``
+     - The fix of the plan was a matched delay on every mux's test input. Since the change C1 below, every root
+       is a clock gate fed from the pin whose test enable bypasses division, so every root passes the same cell in
+       both modes and no matched delay is needed.
+     - clock skew script in ``scan_shift``, not run yet
    * - R15
      - A window with no feedback divided zero by zero. The platform's SRAM model ORs writes and gives X after an
        idle cycle. tready registered a cycle early accepted a beat on the reset edge.
@@ -125,7 +129,7 @@ First review
      - About 850 clk_core and 3,200 clk_div4 flops at the top stayed clocked at idle, near 12% of full load.
      - minor
      - The top gates its combiner, buffer, reference and correlator branches when they have nothing to do.
-     - idle power script on the final netlist
+     - idle power script on the final netlist, not run yet
 
 Second review
 -------------
@@ -175,3 +179,30 @@ Second review
      - The buffer, reference and correlator branches stay clocked while any lane runs or an APB access to them
        is pending. Request synchronizers and wake logic are ungated.
      - bench runs ``bursts`` (a delivery pause with no window open) and ``apb`` (capture reads at idle)
+
+Changes to the plan
+-------------------
+
+The change below was made during the design, after the reviews. It has not been read by an independent reviewer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan divides clk_core with divider flops. In a zero-delay simulation (the RTL, and the sign-off command's
+       gate-level runs of netlists without delays) a divided clock made by a flop rises after the clk_core registers
+       have loaded on the same edge, so every register on a divided branch took the new value of a clk_core
+       register where timing and silicon take the old one. A clk_div4 probe flop reading the divider count took 0
+       at the clk_div4 rise instead of 3, and the lane and top needed workarounds on every clk_core to divided-clock
+       path.
+     - major
+     - Every branch root is a clock gate fed from the clk_core pin, and a divided clock is clk_core with pulses
+       swallowed by the gate's enable, which the divider count drives. The gate's test enable bypasses division in
+       scan_shift. The workarounds were removed.
+     - clock unit bench (its probe check fails on the flop divider), lane unit bench, every top-level bench run
