@@ -122,7 +122,12 @@ doc/figures/%_placed.png: $(BUILD)/%/detail.odb
 	mkdir -p doc/figures
 	$(call stage_environment,$*) PICTURE=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/layout_picture.tcl
 
-figures: doc/figures/prstx_lane_placed.png doc/figures/prstx_placed.png
+# small picture of the top for the README
+doc/figures/prstx_small.png: $(BUILD)/prstx/detail.odb
+	mkdir -p doc/figures
+	$(call stage_environment,prstx) PICTURE=$@ PICTURE_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/layout_picture.tcl
+
+figures: doc/figures/prstx_lane_placed.png doc/figures/prstx_placed.png doc/figures/prstx_small.png
 
 FORCE:
 

@@ -8,3 +8,4 @@ top_chain_bands,prstx,detail,-391.1,-3434.2,not run,not run,not run,34749,41195,
 lane_snapshot,prstx_lane,detail,-165.2,-1152.5,not run,not run,not run,3150,20218,RTL of the clock unit updated; worst functional slack +62.9 ps on clk_core_gated
 top_snapshot,prstx,detail,-392.8,-2958.8,not run,not run,not run,34750,41212,every functional clock meets; clk_div4_loop +34.1 ps (loop filter); negative slack only on the scan outputs
 lane_equivalence_units,prstx_lane,detail,53.1,not kept,not run,not run,not run,3313,22785,HB1 at 31 taps; modules kept with their ports and HB sums kept whole; the equivalence check passes unit by unit (11 jobs) and make ci-flow takes 105 s from a clean build
+top_units_kept,prstx,detail,109.5,0,not run,not run,not run,35853,39254,"modules kept with their ports, loop gain taken on the loop clock, scan_out cut in func mode: every clock meets at placement (worst +109.5 ps, clk_core and clk_div4_loop); 5,162 taps besides"

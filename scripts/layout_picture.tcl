@@ -9,4 +9,5 @@ foreach lef $macro_lefs {
 }
 read_def [expr {[info exists ::env(LAYOUT_DEF)] ? $::env(LAYOUT_DEF) : "$build/detail.def"}]
 
-save_image -resolution 0.1 $::env(PICTURE)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution $::env(PICTURE)
