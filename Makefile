@@ -12,7 +12,11 @@ UNIT_BENCHES = lane_front lane_back lane loop apb clocks top
 # test command of the repository, run by CI
 test: ci
 
-ci: lock model-check unit signoff-function ci-flow signoff-early
+# unit benches run four at a time, each on two threads
+ci:
+	$(MAKE) lock model-check
+	$(MAKE) -j 4 unit
+	$(MAKE) signoff-function ci-flow signoff-early
 	@echo "ci: every check passed"
 
 lock:

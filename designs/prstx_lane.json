@@ -58,6 +58,7 @@
       "rtl/top/prstx_loop_filter.sv",
       "rtl/top/prstx_loop.sv",
       "rtl/top/prstx.sv",
+      "tb/models/fakeram_256x64.sv",
       "tb/prstx_tb.sv"
     ],
     "inc": [],
