@@ -114,7 +114,8 @@ from the simulator's own two-state option on the design.
      - R2, R3, R4, S2; ``update_latency_cycles``, ``update_spread_cycles``
    * - ``loop``
      - the closed loop through the model's observation receiver on carrier 2 (+0.12 turns, 0.6 samples, prompt
-       lag 37, 128-sample windows); then one-window bursts of constant feedback, six on carrier 0 (its phase
+       lag 37, 128-sample windows, integral shifts of 1, a delay proportional shift of 14 and no phase
+       proportional term); then one-window bursts of constant feedback, six on carrier 0 (its phase
        state passes half a turn) and one on each other carrier, with a commit (lane 0 delay, lane 1 phase)
        loading on the edge of the second window's update. Each burst has its own angle, chosen so that the
        window's angle falls exactly on the half-up rounding point of the phase error. The windows are 63
@@ -205,7 +206,8 @@ them.
 Results
 -------
 
-All eleven runs pass on the current RTL, in Verilator and in the four-state simulator.
+All eleven runs pass on the current RTL, in Verilator and in the four-state simulator. The four-state runs were
+made before ``loop`` took a delay proportional shift of 14 and have not been repeated since.
 
 .. list-table::
    :header-rows: 1
@@ -281,99 +283,99 @@ vectoring CORDIC with atan(2\ :sup:`-6`) one LSB low, built outside the reposito
 Mutants
 ~~~~~~~
 
-The sign-off command's mutant check cannot run on the current RTL. With no mutant on, ``workload``, ``loop`` and
-``apb`` fail on the RTL as Yosys reads it (``workload`` from cycle 1,779, at the first loop update), while every
-run passes on the RTL itself. The cause is a variable indexed part-select on the left of an assignment, as in
-``loop_phase_state[carrier * 32 +: 32] <= new_phase`` (``prstx_loop_filter``, three places) and
-``assembly[slot * 8 +: 8] <= reference_sample`` and ``capture_merged[capture_index[2:0] * 8 +: 8]``
-(``prstx_reference``). Yosys's netlist writes such an update as a part-select that reaches outside its vector,
-for which Yosys means unknown bits, and Verilator then takes the whole select as zero, so every slice other than
-index 0 loses its data. A module of a few lines with one such assignment shows it, and the same module mapped to
-gates by Yosys behaves correctly. Of the single-clock modules compared the same way over 20,000 to 50,000 random
-cycles, only these two differed.
-
-The figures below come from the same check with ``prstx_loop_filter`` and ``prstx_reference`` simulated as
-written (no mutant inside them), a configuration kept outside the repository. The draw is fixed by the RTL, so
-both runs drew the same mutants.
+The figures come from the sign-off command's mutant check (``--only mutants``, 6 jobs) on the current RTL. With
+no mutant on, every run passes on the RTL as Yosys reads it. The draw is fixed by the RTL, so both runs below drew
+the same mutants but for one replacement, and the cases differ only in ``loop``. Control mutant 100 (lane 1's ``upd_strobe_q`` stuck at 1)
+was proved equivalent and replaced by mutant 112 in the first run, while its proof did not finish in time in the
+second, where it counts as a survivor.
 
 .. list-table::
    :header-rows: 1
 
    * - draw
      - bar
-     - before this pass
+     - before the delay proportional shift of 14
      - after
    * - all modules
      - 26 of 30
-     - 20
+     - 24
      - 25
    * - control logic
      - 14 of 20
      - 16
      - 16
 
-.. list-table:: Survivors of the first run
+The second run took 463 s. The all-modules draw stays one below its bar, because the other five survivors
+are out of reach of every input or, for mutant 13, of every check that the specification supports.
+
+.. list-table:: Survivors
    :header-rows: 1
 
    * - mutant
-     - place
+     - change
      - answer
-   * - 3
-     - HB1 negative saturation value, lane 3
-     - caught by ``reset_core``: full-scale square waves on each lane in turn
-   * - 7
-     - bit 8 of the low partial product of the effective gain, lane 0
-     - caught by ``reset_core``: gains next to the rounding point
-   * - 8
-     - feedback capture address of a window's last, half-filled word
-     - caught by ``loop``: 63-sample windows and their captures read back
-   * - 13
-     - bit 1 of lane 0's delay in the core side's configuration copy
-     - caught by ``updates``: complementary patterns committed and read back as the loop's preset state
-   * - 30
-     - reset value of lane 2's Farrow history
-     - caught by ``reset_core``: delays of up to 7.99 samples in the first run after a reset
+   * - 6
+     - the delay proportional shift's bit 0 stuck at 1 in the test for a shift of 15, so a shift of 14 turns the
+       term off
+     - caught by ``loop``, whose closed loop uses a delay proportional shift of 14. ``dac_data`` differs from
+       cycle 1,373 on, in 2,103 of 10,304 cycles.
    * - 1
-     - carrier buffer fetch condition, bit 2 of a sum that never exceeds 3
-     - none, no input reaches it (the queue holds at most two words)
-   * - 14
-     - reset value of a Farrow coefficient pipeline register, lane 1
-     - none, the register is loaded on the first ``clk_div4`` edge after the release, which every lane passes,
-       before any sample arrives
-   * - 15
-     - one bit of atan(2\ :sup:`-6`) in the vectoring CORDIC
-     - none at the ports. The table is written out once for each of the four iterations of a cycle, and only the
-       third copy ever uses that entry. The RTL copy with that entry wrong fails ``loop``
-   * - 21
-     - flush counter of lane 2, which then stops at 32 and leaves the lane's gates open
-     - none at the ports, the pipeline holds zeros either way. It shows only in idle power
-   * - 11
+     - bit 2 of the carrier buffer's fetch test, a sum of the queue count and ``arrive_q``
+     - none, no input reaches it. The queue holds at most two words and ``arrive_q`` is one bit, so the sum never
+       exceeds 3.
+   * - 13
      - first stage of the APB reset synchronizer not cleared, so the APB side leaves reset one ``pclk`` edge
        early
-     - none yet. ``apb_pready`` stays low anyway because the push of the reset values comes first, so only the
-       exact completion time of the first access shows it, and the specification gives the crossing's
-       latency as a range
+     - none. ``apb_pready`` stays low anyway because the push of the reset values comes first. Interface,
+       section Resets, fixes the exit from reset at two edges after the release, but the push that follows it
+       crosses with a latency that the section Configuration crossing gives only as a range
+       (2 to 3 ``pclk`` cycles for the acknowledge and again for its return to low). The completion of the first
+       access is therefore specified only within a range two ``pclk`` cycles wide, and an exit one edge early
+       cannot be told from a slower crossing.
+   * - 16
+     - reset value of lane 1's Farrow ``mu_2``, bit 8
+     - none, no input reaches it. The register is loaded on every edge of the Farrow's clock, which runs through
+       the reset, so its reset value is used for one cycle only, and then against the cleared pipeline, where a
+       zero product plus the rounding constant still rounds to zero.
+   * - 17
+     - atan(2\ :sup:`-6`) one LSB low in the vectoring CORDIC, only where the entry is subtracted
+     - none, no input reaches it. Eight of the sixteen table entries are odd, and each vectoring operation adds
+       or subtracts every entry once from an even start (0 or half a turn), so the angle before rounding is always
+       even. The mutant raises it by one, which changes the half-up rounding only from a remainder of 7 modulo
+       16. The same entry one LSB low where it is added lowers the angle from a remainder of 8, the point on which
+       the open-loop windows of ``loop`` are placed (the CORDIC copy above).
+   * - 23
+     - lane 2's flush counter stops at 32, so the lane's gates never close
+     - none at the ports. The pipeline holds zeros either way, and the gated branches hold no state other than
+       the data (the divider counts are on the ungated branch). It shows only in idle power.
    * - 95 (control)
      - hold of lane 1's ``clk_div2`` on a sync pulse
      - none at the ports. It matters only while a lane's gates are open, and the top holds a sync until the
-       lanes' gates have closed
+       lanes have drained.
    * - 98 (control)
      - bit 7 of the top's lane drain count
      - none at the ports. A held sync is then applied about 128 cycles sooner, still long after the last sample
-       has left the lanes
+       has left the lanes.
+   * - 100 (control)
+     - lane 1's update strobe register stuck at 1
+     - proved equivalent in the first run, undecided in the second
    * - 103 (control)
      - reset value of the core side's ``loop_enable``
      - none, the fetch after a core reset overwrites it before any lane may run
-   * - 111 (control)
+   * - 112 (control, first run)
      - ``update_request`` in the loop's busy term
      - none at the ports. A branch stopped with the request high repeats the same update, with the same values,
-       until the next commit arm opens it
+       until the next commit arm opens it.
+
+The answers for mutants 1, 16, 17 and 23 rest on reading the RTL and on the arithmetic above, not on a proof
+run. The control-logic survivors were not examined again, because that draw is above its bar.
 
 Coverage
 ~~~~~~~~
 
 The sign-off command's coverage check, run once on all eleven runs after these changes, passes with 98.1% of lines
-(1,363 of 1,390) and 96.7% of branches (532 of 550). What is not reached:
+(1,363 of 1,390) and 96.7% of branches (532 of 550). It was not run again after ``loop`` took a delay proportional
+shift of 14. What is not reached:
 
 - the APB side's retry of a read answer that is not valid or not equal twice, and the default arms of its read
   and write decoders

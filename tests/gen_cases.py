@@ -665,7 +665,7 @@ def case_loop():
         return dict(
             cycles=occasion + lead + length + 80,
             setup=setup_writes(ctrl_word(0xF, observed, True), lead, length, lanes, window=window, loop_delay=37,
-                               loop_gain=0x1F1F),
+                               loop_gain=loop_gain_word(15, 1, 14, 1)),
             apb=[(1, WRITE, ADDR_COMMIT, SELECT_ALL, 0)],
             axis=axis,
             occasion=[occasion],
