@@ -40,7 +40,7 @@ times its plan and places at 2.5 times it, mostly in the loop (filter, divider, 
 the four carrier buffers, and in buffers that placement adds over the long wires of the top. Both are recorded
 with their causes in `runs/`. The top's placed count is over the specification's ceiling of 32,000.
 
-Open items of sign-off stand in `signoff/pending`: the top's mutant score (24 of 30 against 26), and the
+Open items of sign-off stand in `signoff/pending`: the top's mutant score (25 of 30 against 26), and the
 specification's `clk_div2*` clock entry for the top, which binds no clock because the top's own logic has no
 `clk_div2` domain.
 
