@@ -44,9 +44,10 @@ signoff-function:
 	signoff run signoff/prstx_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_prstx_lane
 	signoff run signoff/prstx.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_prstx
 
-# the top is placed on the placed lane's views, so that its constraints are judged on a stitched netlist
-signoff-early: prstx_lane-stitch prstx-stitch check-floorplan-prstx
+# the top is placed on the placed lane's views, so that its constraints and taps are judged on a stitched and
+# legalized layout
+signoff-early: prstx_lane-stitch prstx-detail check-floorplan-prstx
 	signoff run signoff/prstx_lane.toml -j $(SIGNOFF_CORES) --early $(BUILD)/prstx_lane/stitch.def --out $(BUILD)/signoff/early_prstx_lane
-	signoff run signoff/prstx.toml -j $(SIGNOFF_CORES) --early $(BUILD)/prstx/stitch.def --out $(BUILD)/signoff/early_prstx
+	signoff run signoff/prstx.toml -j $(SIGNOFF_CORES) --early $(BUILD)/prstx/detail.def --out $(BUILD)/signoff/early_prstx
 
 .PHONY: test ci lock model-check unit unit-loop unit-top signoff-function signoff-early

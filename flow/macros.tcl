@@ -16,6 +16,35 @@ proc place_fixed {inst x y orientation} {
   puts [format "macros: %s at (%.3f, %.3f) %s" [$inst getName] $x $y $orientation]
 }
 
+# rows that cross a region are cut back to its sides
+proc cut_rows_across {block x0 y0 x1 y1} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orientation [$row getOrient]
+    set direction [$row getDirection]
+    set spacing [$row getSpacing]
+    set row_x [$box xMin]
+    set row_y [$box yMin]
+    set row_x1 [$box xMax]
+    odb::dbRow_destroy $row
+    set west [expr {($x0 - $row_x) / $step}]
+    if {$west > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x $row_y $orientation $direction $west $spacing
+    }
+    set east_x [expr {$row_x + $step * (($x1 - $row_x + $step - 1) / $step)}]
+    set east [expr {($row_x1 - $east_x) / $step}]
+    if {$east > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $row_y $orientation $direction $east $spacing
+    }
+  }
+}
+
 # lanes in a column on the east side, u_lane0 on the south edge, filling the core height
 set lane_master [[ord::get_db] findMaster [lindex $lane_masters 0]]
 set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
@@ -31,10 +60,14 @@ foreach name $lane_order {
   set lane_y [expr {$core_y0 + $index * ($lane_height + $lane_channel)}]
   place_fixed $inst $lane_x $lane_y R0
 
-  # the channel above a lane stays empty, because nothing of the top crosses between lanes
+  # the channel above a lane stays empty, because nothing of the top crosses between lanes, so its rows go too
+  # and no tap is owed there
   if {$index < [llength $lane_order] - 1} {
-    create_blockage -region [list $lane_x [expr {$lane_y + $lane_height}] \
-      [expr {$lane_x + $lane_width}] [expr {$lane_y + $lane_height + $lane_channel}]]
+    set channel_y0 [expr {$lane_y + $lane_height}]
+    set channel_y1 [expr {$lane_y + $lane_height + $lane_channel}]
+    create_blockage -region [list $lane_x $channel_y0 [expr {$lane_x + $lane_width}] $channel_y1]
+    cut_rows_across $block [expr {round($lane_x * $dbu)}] [expr {round($channel_y0 * $dbu)}] \
+      [expr {round(($lane_x + $lane_width) * $dbu)}] [expr {round($channel_y1 * $dbu)}]
   }
   incr index
 }

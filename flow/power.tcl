@@ -1,26 +1,10 @@
 source $::env(FLOW_DIR)/common.tcl
 
 load_stage
-set block [ord::get_db_block]
 
 # taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
-
-# rows under a hard blockage take no cells, so they need no taps
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    continue
-  }
-  set area [$blockage getBBox]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax]
-        && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-}
 
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
