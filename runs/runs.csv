@@ -7,5 +7,9 @@ top_plain_placement,prstx,detail,-387.7,not kept,not run,not run,not run,34553,3
 top_chain_bands,prstx,detail,-391.1,-3434.2,not run,not run,not run,34749,41195,chains banded across the south edge; clk_div4_loop -81.2 ps after an RTL update (loop filter)
 lane_snapshot,prstx_lane,detail,-165.2,-1152.5,not run,not run,not run,3150,20218,RTL of the clock unit updated; worst functional slack +62.9 ps on clk_core_gated
 top_snapshot,prstx,detail,-392.8,-2958.8,not run,not run,not run,34750,41212,every functional clock meets; clk_div4_loop +34.1 ps (loop filter); negative slack only on the scan outputs
-lane_equivalence_units,prstx_lane,detail,53.1,not kept,not run,not run,not run,3313,22785,HB1 at 31 taps; modules kept with their ports and HB sums kept whole; the equivalence check passes unit by unit (11 jobs) and make ci-flow takes 105 s from a clean build
+lane_equivalence_units,prstx_lane,detail,53.1,not kept,not run,not run,not run,3313,22785,HB1 at 31 taps; modules kept with their ports and HB sums kept whole; the equivalence check passes unit by unit (11 jobs) and make ci-flow takes 105 s from a clean build; commit 764a3e9
 top_units_kept,prstx,detail,109.5,0,not run,not run,not run,35853,39254,"modules kept with their ports, loop gain taken on the loop clock, scan_out cut in func mode: every clock meets at placement (worst +109.5 ps, clk_core and clk_div4_loop); 5,162 taps besides"
+lane_first_route,prstx_lane,final,47.2,0,7.2,0,not run,3347,22631,"clock tree, global and detailed route, fill, GDS; sign-off placement, routing, slack and clocks pass; electrical fails on 146 ports without a buffer"
+lane_port_buffers,prstx_lane,final,42.4,0,9.5,0,not run,3351,22707,"a buffer on every switching port; electrical still fails on clk_core alone; the clocks check of this run was not completed"
+lane_clock_port_buffer,prstx_lane,final,36.6,0,11.7,0,not run,3349,22686,"a clock buffer between the clk_core pin and the four root gates; placement, routing, slack, clocks and electrical pass"
+top_channel_rows,prstx,detail,149.0,0,not run,not run,not run,35216,32530,"rows cut out of the three lane channels, where taps had been removed: the early tap check passes on the legal placement, and placement no longer puts buffers in the channels (6,724 fewer cells); worst +149.0 ps on clk_div4_loop; 5,306 taps besides; commit 6446264"

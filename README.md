@@ -11,7 +11,7 @@ to come.
 ![The top level after placement: ten SRAMs in two west columns, the four lanes in a column on the east side](doc/figures/prstx_small.png)
 
 The picture is the top after detailed placement, drawn by `make figures` from the placement run
-`top_units_kept` at commit 1af22c2 (see `runs/runs.csv`). Larger pictures of both levels are in `doc/figures/`.
+`top_channel_rows` at commit 6446264 (see `runs/runs.csv`). Larger pictures of both levels are in `doc/figures/`.
 
 ## Targets and results
 
@@ -20,7 +20,7 @@ testbench on RTL. A dash means not measured yet.
 
 | Target | Limit | Lane | Top | Run |
 |---|---|---|---|---|
-| setup slack at placement, every clock | met after routing | +53.1 ps (`clk_core_gated`) | +109.5 ps (`clk_core`, `clk_div4_loop`) | `lane_equivalence_units`, `top_units_kept` |
+| setup slack at placement, every clock | met after routing | +53.1 ps (`clk_core_gated`) | +149.0 ps (`clk_div4_loop`) | `lane_equivalence_units` (764a3e9), `top_channel_rows` (6446264) |
 | hold, both modes, SS and FF | met | - | - | |
 | skew within a level / across the hierarchy | 80 ps / 100 ps | - | - | |
 | insertion at lane flops, `clk_core` / divided | 600 ps / 715 ps | - | - | |
@@ -32,13 +32,13 @@ testbench on RTL. A dash means not measured yet.
 | update spread over the four lanes | 0 cycles | 0 | | bench `updates` |
 | loop latency, last feedback sample to NCO | at most 26 `clk_div4` cycles | 12 | | bench `loop` |
 | quantization noise below one carrier at 13 dB back-off | at least 50 dB | 78.4 dB | | `model/noise.py` |
-| placed cells, taps aside | 24,000 / 16,000 planned | 22,013 | 39,254 | `lane_equivalence_units`, `top_units_kept` |
+| placed cells, taps aside | 24,000 / 16,000 planned | 22,013 | 32,530 | `lane_equivalence_units` (764a3e9), `top_channel_rows` (6446264) |
 | synthesized cells | | 21,062 | 28,563 | same |
 
 The lane stays 8% short of its planned size with HB1 at its largest tap count (31). The top synthesizes to 1.8
-times its plan and places at 2.5 times it, mostly in the loop (filter, divider, correlator, vectoring CORDIC) and
+times its plan and places at 2.0 times it, mostly in the loop (filter, divider, correlator, vectoring CORDIC) and
 the four carrier buffers, and in buffers that placement adds over the long wires of the top. Both are recorded
-with their causes in `runs/`. The top's placed count is over the specification's ceiling of 32,000.
+with their causes in `runs/`. The top's placed count is just over the specification's ceiling of 32,000.
 
 Open items of sign-off stand in `signoff/pending`: the top's mutant score (25 of 30 against 26), and the
 specification's `clk_div2*` clock entry for the top, which binds no clock because the top's own logic has no
