@@ -262,7 +262,8 @@ the lanes only through the update register, by a commit or by the loop.
 Writing ``COMMIT`` arms the update register with the select, 3 bits a lane (lane *n*: bit 3\ *n* fcw, 3\ *n* + 1
 phase, 3\ *n* + 2 delay). At the next occasion the selected fields load from the configuration and the register
 disarms. A selected phase or delay also presets the loop filter of its carrier. A select of 0 arms the register
-with nothing selected. Reading ``COMMIT`` returns the update register's armed flag and select.
+with nothing selected. Reading ``COMMIT`` returns the update register's armed flag and select. The select keeps
+its last value after the load disarms the register, until the next ``COMMIT`` write or a core reset.
 
 ``STATUS`` bits 5:0 are sticky flags held on the core side. Writing 1 to a bit clears it, and a flag set in the
 same ``clk_core`` cycle as its clear stays set. ``capture_valid`` is high while the captures are held.
