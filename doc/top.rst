@@ -57,8 +57,8 @@ Reset
 
 A core reset empties the buffer, clears the owed count and drops ``tready``. ``tready`` is cleared by an early tap
 of the core reset as well as by the reset itself, so that it is already low on the first ``clk_div4`` edge that
-sees the reset and no beat is accepted while the buffer is in reset. The tap must lead the reset by at least four
-``clk_core`` stages to cover every divider phase. The macros keep their contents, which are never read before
+sees the reset and no beat is accepted while the buffer is in reset. The tap (``reset_early`` of the reset control) leads the
+reset by seven ``clk_core`` edges, which covers every divider phase and a divided cycle lengthened by a re-phase. The macros keep their contents, which are never read before
 they are written again.
 
 Run control
