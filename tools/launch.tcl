@@ -7,4 +7,9 @@ if {[info exists ::env(RUN_CHECKS)]} {
   check_run {*}$::env(RUN_CHECKS)
 }
 
+# the tree builder's own limits, which the clock tree stage asks for by this name
+proc clock_tree_limits {skew slew} {
+  return [list -max_skew $skew -max_slew $slew -no_gate_clones]
+}
+
 source $::env(STAGE_SCRIPT)
