@@ -28,7 +28,7 @@ HB1_TAPS = $(or $(patsubst HB1_TAPS=%,%,$(filter HB1_TAPS=%,$(SYNTHESIS_PARAMETE
 prstx_lane_PROOF_PARAMETERS = prstx_lane_hb1:TAPS=$(HB1_TAPS)
 LANE_VIEWS = $(BUILD)/prstx_lane/views/prstx_lane.lef $(foreach corner,SS TT FF,$(BUILD)/prstx_lane/views/prstx_lane_$(corner).lib)
 
-prstx_lane_STAGES = floorplan pins power scan place stitch detail
+prstx_lane_STAGES = floorplan pins power scan place stitch detail cts global route fill final
 prstx_STAGES = floorplan macros pins power scan place stitch detail
 prstx_SYNTHESIS_INPUTS = $(LANE_VIEWS)
 prstx_floorplan_INPUTS = $(LANE_VIEWS)
@@ -91,9 +91,18 @@ $(BUILD)/prstx_lane/views/prstx_lane_%.lib: $(BUILD)/prstx_lane/views.hash
 
 $(BUILD)/prstx_lane/views/prstx_lane.lef: $(BUILD)/prstx_lane/views/prstx_lane_SS.lib
 
+# the lane's GDS, merged from the final DEF and the kit's cell layouts
+LANE_FINAL = $(BUILD)/prstx_lane/final
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(LANE_FINAL)/prstx_lane.gds: $(BUILD)/prstx_lane/final.odb $(FLOW_DIR)/gds.py
+	LEVEL=prstx_lane BUILD_DIR=$(BUILD)/prstx_lane PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_PYTHON) $(FLOW_DIR)/gds.py > $(LANE_FINAL)/gds.log 2>&1 || { cat $(LANE_FINAL)/gds.log; exit 1; }
+
 lane-synth: prstx_lane-synth
 lane-place: prstx_lane-detail
 lane-views: $(LANE_VIEWS)
+lane-route: $(LANE_FINAL)/prstx_lane.gds
 top-synth: prstx-synth
 top-place: prstx-detail
 
@@ -131,5 +140,5 @@ figures: doc/figures/prstx_lane_placed.png doc/figures/prstx_placed.png doc/figu
 
 FORCE:
 
-.PHONY: FORCE ci-flow top-equivalence figures lane-synth lane-place lane-views top-synth top-place \
+.PHONY: FORCE ci-flow top-equivalence figures lane-synth lane-place lane-views lane-route top-synth top-place \
   $(foreach level,prstx_lane prstx,$(level)-synth $(foreach stage,$($(level)_STAGES),$(level)-$(stage)))

@@ -9,8 +9,8 @@ Clock tree
 ----------
 
 Each of the four root gates of the clock unit drives a tree of its own, built from the gate's output net with
-LVT buffers and estimated on M5. The free branch's gate stays in place as the others' twin. The trees came out
-shallow and close to each other, so no branch needed a delay of its own:
+LVT buffers and estimated on M5. The free branch's gate is kept as it is, don't-touch. The trees came out
+shallow, with 2 to 4 levels:
 
 ======================  =======  =======  ==============  =================  ==============================
 branch                  sinks    levels   tree latency    tree skew          mean arrival, SS (sign-off)
@@ -21,14 +21,10 @@ branch                  sinks    levels   tree latency    tree skew          mea
 ``clk_div4``            1,439    3        119.5 ps        3.1 ps             170.8 ps
 ======================  =======  =======  ==============  =================  ==============================
 
-The tree builder reported::
-
-    [INFO CTS-0957] A tree is built to end up to 57 ps later than it could: paths into a later tree would miss hold.
-    [INFO CTS-0901]  Latency 130.3 - 132.3 ps, skew 2.0 ps, largest slew at a register 34.7 ps, wire 314 um
-
-So the ``clk_div2`` tree was kept about 20 ps later than the others for hold into it, which leaves 22 ps between
-the earliest and the latest branch. Sign-off reads 9.5 ps of skew, 184 ps of insertion at the latest branch and
-31.3 ps of clock slew at the typical corner (limit 60).
+The tree builder let one tree end up to 57 ps later than it could, so that paths into it meet hold. The
+``clk_div2`` tree ends about 20 ps after the others, which leaves 22 ps between the earliest and the latest
+branch. Sign-off reads 9.5 ps of skew, 184 ps of insertion at the latest branch and 31.3 ps of clock slew at the
+typical corner (limit 60).
 
 Stages
 ------
@@ -88,10 +84,35 @@ stopped on 20,000 overflowing gcell edges. The route stage refuses a global rout
 ``route_slack_floor``, and with that floor raised to +100 ps it stopped at +30 ps. The GDS merge fails on a cell
 with no layout in the kit's GDS, and with only the RVT library given it failed on 63 LVT cells.
 
+Full sign-off
+-------------
+
+A whole sign-off run of the final layout took 22 minutes on four jobs. It passed 25 checks, among them slack,
+clocks, electrical, routing, drc, lvs, power and ir, and failed two:
+
+::
+
+    FAIL  structure    5 of 6 items passed, 25 s
+            fail latch: 8 latches not listed under [[allow]] what = "latch": scan_lockup_0, scan_lockup_1, ...
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for prstx_lane: run once with --record, and commit it
+
+The eight latches are the scan lockup latches, which the sign-off configuration must list as allowed. The
+record needs a run with ``--record``. Neither is a fault of the layout.
+
+========================  ============================  ==================
+figure                    value                         limit
+========================  ============================  ==================
+static IR drop            0.26% (VSS), 0.26% (VDD)      0.5%
+power, workload at SS     4.27 mW                       none
+DRC markers               0 (11,113 stock markers)      0
+router violations         0                             0
+========================  ============================  ==================
+
 Not run
 -------
 
-DRC and LVS of the GDS, power, IR drop, the antenna check of sign-off (the kit has no antenna rules, and the
-flow's own check found nothing), equivalence of the routed netlist and the full sign-off of this layout. The
-lane's LEF and timing views for the top are still written from the placed database, without the clock tree and
-the port buffers.
+The antenna check did not apply, since the kit has no antenna rules, and the flow's own check found nothing.
+Sign-off proved the routed netlist equal to the synthesized one with ``scan_en`` and ``scan_mode`` held at 0, so
+the scan chains were not compared. The lane's LEF and timing views for the top are still written from the placed
+database, without the clock tree and the port buffers.

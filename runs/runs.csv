@@ -11,5 +11,5 @@ lane_equivalence_units,prstx_lane,detail,53.1,not kept,not run,not run,not run,3
 top_units_kept,prstx,detail,109.5,0,not run,not run,not run,35853,39254,"modules kept with their ports, loop gain taken on the loop clock, scan_out cut in func mode: every clock meets at placement (worst +109.5 ps, clk_core and clk_div4_loop); 5,162 taps besides"
 lane_first_route,prstx_lane,final,47.2,0,7.2,0,not run,3347,22631,"clock tree, global and detailed route, fill, GDS; sign-off placement, routing, slack and clocks pass; electrical fails on 146 ports without a buffer"
 lane_port_buffers,prstx_lane,final,42.4,0,9.5,0,not run,3351,22707,"a buffer on every switching port; electrical still fails on clk_core alone; the clocks check of this run was not completed"
-lane_clock_port_buffer,prstx_lane,final,36.6,0,11.7,0,not run,3349,22686,"a clock buffer between the clk_core pin and the four root gates; placement, routing, slack, clocks and electrical pass"
+lane_clock_port_buffer,prstx_lane,final,36.6,0,11.7,0,0,3349,22686,"a clock buffer between the clk_core pin and the four root gates; full sign-off passes 25 checks, IR drop 0.26%, DRC clean; structure fails on the eight lockup latches and record has no row yet"
 top_channel_rows,prstx,detail,149.0,0,not run,not run,not run,35216,32530,"rows cut out of the three lane channels, where taps had been removed: the early tap check passes on the legal placement, and placement no longer puts buffers in the channels (6,724 fewer cells); worst +149.0 ps on clk_div4_loop; 5,306 taps besides; commit 6446264"

@@ -81,3 +81,21 @@ set reported_paths 20
 
 # synthesis
 set equivalence_cut_nets {gen_channel*.total*}
+
+# clock tree
+set timing_corners {slow SS fast FF}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_max_skew 25
+set clock_max_slew 45
+set clock_gate_pattern u_clocks.u_gate_*.u_icg
+set hold_margin 12
+
+# routing
+set routing_adjustments {M2 0.3 M3 0.2 M4 0.15 M5 0.15 M6 0.15}
+set route_slack_floor -10
+set antenna_margin 10
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

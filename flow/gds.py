@@ -1,0 +1,45 @@
+import glob
+import os
+import sys
+
+import klayout.db as db
+
+platform = os.environ["PLATFORM_DIR"]
+level = os.environ["LEVEL"]
+final = os.path.join(os.environ["BUILD_DIR"], "final")
+
+technology = db.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+
+# absolute paths, because the technology's own LEF paths count from the folder of the DEF
+config = options.lefdef_config
+config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + sorted(
+    glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
+)
+
+# cell layouts come from the kit's GDS, and the cells stay instances
+libraries = []
+for path in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds"))):
+    library = db.Layout()
+    library.read(path)
+    libraries.append(library)
+config.macro_layouts = libraries
+config.macro_resolution_mode = 0
+
+layout = db.Layout()
+layout.read(os.path.join(final, f"{level}.def"), options)
+top = layout.top_cell()
+top.name = level
+
+# a cell that fell back to its LEF has no layout in the kit's GDS
+known = set()
+for library in libraries:
+    known.update(cell.name for cell in library.each_cell())
+used = {layout.cell(instance.cell_index).name for instance in top.each_inst()}
+missing = sorted(name for name in used if name not in known and not name.startswith("VIA_"))
+if missing:
+    sys.exit(f"gds: no layout for {len(missing)} cells, first {missing[:5]}")
+
+layout.write(os.path.join(final, f"{level}.gds"))
+print(f"gds: {level}.gds with {len(used)} cell masters, {top.child_instances()} instances")
