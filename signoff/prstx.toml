@@ -17,6 +17,11 @@ lef = "build/prstx_lane/views/prstx_lane.lef"
 gds = "build/prstx_lane/final/prstx_lane.gds"
 lib = { slow = "build/prstx_lane/views/prstx_lane_SS.lib", typical = "build/prstx_lane/views/prstx_lane_TT.lib", fast = "build/prstx_lane/views/prstx_lane_FF.lib" }
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain leaves the top's own segment through a lockup latch that opens on the falling edge, to give the first lane's first flop half a cycle of hold in scan_shift"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/prstx_func.sdc"]

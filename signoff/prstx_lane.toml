@@ -38,3 +38,8 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain leaves the lane through a lockup latch that opens on the falling edge, to give the next level's first flop half a cycle of hold in scan_shift"
