@@ -19,6 +19,11 @@ place         global placement, timing and routability driven
 stitch        eight scan chains by location, lockup latches, the CI checks
 detail        buffer trees, sizing and setup repair, legal placement, slow-corner timing report
 views         lane LEF and one Liberty view a corner, each corner in a session of its own (lane only)
+cts           trees from the root gates' outputs, port buffers, setup and hold repair (lane only so far)
+global        global route with antenna repair, stopping on overflow (lane only so far)
+route         detailed route, started only with no overflow and setup near its target (lane only so far)
+fill          filler cells (lane only so far)
+final         final DEF, netlists and the GDS merge for sign-off (lane only so far)
 ============  =========================================================================================
 
 The lane is laid out first. The top reads the placed lane as a hard macro through its LEF and timing views.
