@@ -13,3 +13,4 @@ lane_first_route,prstx_lane,final,47.2,0,7.2,0,not run,3347,22631,"clock tree, g
 lane_port_buffers,prstx_lane,final,42.4,0,9.5,0,not run,3351,22707,"a buffer on every switching port; electrical still fails on clk_core alone; the clocks check of this run was not completed"
 lane_clock_port_buffer,prstx_lane,final,36.6,0,11.7,0,0,3349,22686,"a clock buffer between the clk_core pin and the four root gates; full sign-off passes 25 checks, IR drop 0.26%, DRC clean; structure fails on the eight lockup latches and record has no row yet"
 top_channel_rows,prstx,detail,149.0,0,not run,not run,not run,35216,32530,"rows cut out of the three lane channels, where taps had been removed: the early tap check passes on the legal placement, and placement no longer puts buffers in the channels (6,724 fewer cells); worst +149.0 ps on clk_div4_loop; 5,306 taps besides; commit 6446264"
+lane_signoff,prstx_lane,final,36.6,0,11.7,0,0,3348.7,22686,"whole sign-off run: SIGNOFF PASS; skew 9.5 ps, insertion 184 ps in the lane, IR drop 0.26%; commit dc23b87"

@@ -1,0 +1,21 @@
+name,figure,value
+prstx_lane,bench_full_end_ns,10050.4
+prstx_lane,bench_full_start_ns,2341.71
+prstx_lane,bench_idle_end_ns,14133.4
+prstx_lane,bench_idle_start_ns,10614
+prstx_lane,bench_loop_latency_div4_cycles,12
+prstx_lane,bench_samples_per_cycle,1
+prstx_lane,bench_update_latency_cycles,3
+prstx_lane,bench_update_spread_cycles,0
+prstx_lane,cell_area_um2,3348.68
+prstx_lane,core_area_um2,5486.75
+prstx_lane,die_area_um2,5832
+prstx_lane,excepted_endpoints,8
+prstx_lane,exceptions,5
+prstx_lane,hold_slack_ns,0.011726
+prstx_lane,period_ns,0.941
+prstx_lane,power_mw,4.27246
+prstx_lane,setup_slack_ns,0.036597
+prstx_lane,synth_cells,21062
+prstx_lane,timed_endpoints,13014
+prstx_lane,wire_length_um,70638.4

@@ -5,8 +5,8 @@ built in ASAP7 at 1.0625 GHz. Each of four hardened lane partitions (`prstx_lane
 fraction of a sample, interpolates it by four and rotates it to its carrier frequency. The top (`prstx`) buffers
 the carriers in eight SRAMs, sums the lanes into one 1.0625 GS/s stream for the DAC transport block, and closes a
 phase and delay loop for each carrier through the observation receiver, with two more SRAMs for its captures.
-The design is not signed off: it has been placed at both levels, and clock trees, routing and sign-off are still
-to come.
+The lane partition is signed off (`SIGNOFF PASS` of the sign-off command, run `lane_signoff` at commit dc23b87).
+The top is not signed off: it has been placed, and its clock tree, routing and sign-off are still to come.
 
 ![The top level after placement: ten SRAMs in two west columns, the four lanes in a column on the east side](doc/figures/prstx_small.png)
 
@@ -15,27 +15,29 @@ The picture is the top after detailed placement, drawn by `make figures` from th
 
 ## Targets and results
 
-Figures are from the placed databases at the slow corner (SS, 0.63 V, 100 C, 5% OCV), ideal clocks, and from the
-testbench on RTL. A dash means not measured yet.
+Figures are at the slow corner (SS, 0.63 V, 100 C, 5% OCV) unless a row says otherwise. The lane's come from its
+whole sign-off run on the routed layout; the top's from its placed database with ideal clocks. A dash means not
+measured yet.
 
 | Target | Limit | Lane | Top | Run |
 |---|---|---|---|---|
-| setup slack at placement, every clock | met after routing | +53.1 ps (`clk_core_gated`) | +149.0 ps (`clk_div4_loop`) | `lane_equivalence_units` (764a3e9), `top_channel_rows` (6446264) |
-| hold, both modes, SS and FF | met | - | - | |
-| skew within a level / across the hierarchy | 80 ps / 100 ps | - | - | |
-| insertion at lane flops, `clk_core` / divided | 600 ps / 715 ps | - | - | |
-| SLVT share of cells | at most 28% | 0% (synthesis) | 0% (synthesis) | first synthesis |
+| setup slack, every mode | met | +36.6 ps (routed) | +149.0 ps (placed, `func`) | `lane_signoff` (dc23b87), `top_channel_rows` (6446264) |
+| hold slack, both modes, SS and FF | met | +11.7 ps (FF) | - | `lane_signoff` |
+| clock skew within a level | 80 ps | 9.5 ps | - | `lane_signoff` |
+| skew across the hierarchy and between the five dividers | 100 ps | - | - | |
+| insertion at lane flops, `clk_core` / divided, from the top's pin | 600 ps / 715 ps | 184 ps within the lane | - | `lane_signoff` |
+| SLVT share of cells | at most 28% | 0% | 0% (synthesis) | `lane_signoff`, first synthesis |
 | idle standard-cell power against full load | at most 15% | - | - | |
-| static IR drop per rail (top + lane) | 3% (2.5% + 0.5%) | - | - | |
+| static IR drop per rail, shared 0.5% lane and 2.5% top | 3% | 0.26% | - | `lane_signoff` |
 | samples per `clk_core` cycle | at least 1.0 | 1.0000 | | bench `workload` |
 | update latency, register to NCOs | at most 4 cycles | 3 | | bench `updates` |
 | update spread over the four lanes | 0 cycles | 0 | | bench `updates` |
 | loop latency, last feedback sample to NCO | at most 26 `clk_div4` cycles | 12 | | bench `loop` |
 | quantization noise below one carrier at 13 dB back-off | at least 50 dB | 78.4 dB | | `model/noise.py` |
-| placed cells, taps aside | 24,000 / 16,000 planned | 22,013 | 32,530 | `lane_equivalence_units` (764a3e9), `top_channel_rows` (6446264) |
+| placed cells, taps aside | 24,000 / 16,000 planned | 22,686 | 32,530 | `lane_signoff`, `top_channel_rows` |
 | synthesized cells | | 21,062 | 28,563 | same |
 
-The lane stays 8% short of its planned size with HB1 at its largest tap count (31). The top synthesizes to 1.8
+The lane stays 5% short of its planned size with HB1 at its largest tap count (31). The top synthesizes to 1.8
 times its plan and places at 2.0 times it, mostly in the loop (filter, divider, correlator, vectoring CORDIC) and
 the four carrier buffers, and in buffers that placement adds over the long wires of the top. Both are recorded
 with their causes in `runs/`. The top's placed count is just over the specification's ceiling of 32,000.
@@ -57,6 +59,8 @@ netlist, and the sign-off command's early constraint check at both levels.
 | `make cases` | regenerates `tests/cases` from the model |
 | `make unit` | the unit benches against the model |
 | `make lane-place`, `make top-place` | synthesis to detailed placement of a level |
+| `make lane-route` | the lane's clock tree, routing, fill, final DEF and GDS |
+| `signoff run signoff/prstx_lane.toml` | the lane's whole sign-off, on the routed lane |
 | `make ci-flow` | the lane's flow through placement, its floorplan check and its equivalence check |
 
 The project needs the `signoff` command, which is its sign-off, ASAP7 as installed with OpenROAD-flow-scripts'
