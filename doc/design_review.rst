@@ -70,8 +70,8 @@ First review
        boundary, where a chain flop drove it.
      - major
      - pclk is muxed to clk_core in scan_shift. Scan ports are only buffered, with a buffer tree on scan_en.
-     - sign-off early constraint check in ``scan_shift`` (CI); scan shift simulation through every chain and
-       sign-off timing in ``scan_shift`` not run yet
+     - sign-off early constraint check in ``scan_shift`` (CI); sign-off timing in ``scan_shift`` of the routed
+       lane (run ``lane_signoff``); the top's and the scan shift simulation through every chain not run yet
    * - R8
      - The core reset reached the lanes two cycles after the top, so a sync in flight at reset entry left the
        five dividers out of phase, and a reset from a random state left five random phases.
@@ -92,7 +92,8 @@ First review
      - major
      - The limit is shared as 2.5% for the top and 0.5% within a lane. M8 and M9 are denser over the SRAMs. The
        top is fed at bump footprints.
-     - sign-off IR drop at both levels and the script that adds them, not run yet
+     - sign-off IR drop of the lane (0.26% against 0.5%, run ``lane_signoff``); the top's and the script that
+       adds them not run yet
    * - R11
      - The lanes' supply pins are M6 straps and M8 also runs east to west, so one M8 pattern met some lanes and
        missed others.
