@@ -16,7 +16,7 @@ test: ci
 ci:
 	$(MAKE) lock model-check
 	$(MAKE) -j 4 unit
-	$(MAKE) signoff-function ci-flow signoff-early
+	$(MAKE) signoff-function ci-flow signoff-early LANE_VIEW_STAGE=detail
 	@echo "ci: every check passed"
 
 lock:
@@ -44,7 +44,7 @@ signoff-function:
 	signoff run signoff/prstx_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_prstx_lane
 	signoff run signoff/prstx.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_prstx
 
-# the top is placed on the placed lane's views, so that its constraints and taps are judged on a stitched and
+# in CI the top is placed on the placed lane's views, so that its constraints and taps are judged on a stitched and
 # legalized layout
 signoff-early: prstx_lane-stitch prstx-detail check-floorplan-prstx
 	signoff run signoff/prstx_lane.toml -j $(SIGNOFF_CORES) --early $(BUILD)/prstx_lane/stitch.def --out $(BUILD)/signoff/early_prstx_lane

@@ -16,8 +16,17 @@ foreach line [split $text \n] {
 }
 close $sink
 
-load_stage $corner $constraints
-estimate_parasitics -placement
+# the routed lane with its tree and extracted wires, or a placed lane for early runs
+if {$::env(PREVIOUS_STAGE) eq "final"} {
+  set ::clock_tree_built 1
+  load_stage $corner $constraints
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $views/${level}_$corner.spef
+  read_spef $views/${level}_$corner.spef
+} else {
+  load_stage $corner $constraints
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef

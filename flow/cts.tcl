@@ -23,10 +23,17 @@ insert_buffer -net [get_name [get_nets -of_objects [get_ports clk_core]]] -buffe
   -buffer_name clk_core_port_buffer -net_name clk_core_port
 detailed_placement
 
-# one tree a root gate, on the gate's output net
+# one tree a root cell of the clock unit, on its output net
 set roots {}
-foreach gate $gates {
-  lappend roots [get_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
+foreach cell [get_cells $clock_root_pattern] {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  lappend roots [get_name [get_nets -of_objects $output]]
+}
+
+# at the top the port net also reaches the lanes' clock pins, whose own insertion the tree allows for
+if {$clock_port_tree} {
+  set port_buffer [get_cells clk_core_port_buffer*]
+  lappend roots [get_name [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction == output"]]]
 }
 puts "clock tree: roots $roots"
 

@@ -1,3 +1,4 @@
+import fnmatch
 import glob
 import os
 import sys
@@ -18,9 +19,10 @@ config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] +
     glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
 )
 
-# cell layouts come from the kit's GDS, and the cells stay instances
+# cell layouts come from the kit's GDS and the hardened blocks' own, and the cells stay instances
+block_layouts = os.environ.get("BLOCK_GDS", "").split()
 libraries = []
-for path in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds"))):
+for path in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds"))) + block_layouts:
     library = db.Layout()
     library.read(path)
     libraries.append(library)
@@ -32,14 +34,20 @@ layout.read(os.path.join(final, f"{level}.def"), options)
 top = layout.top_cell()
 top.name = level
 
-# a cell that fell back to its LEF has no layout in the kit's GDS
+# a cell that fell back to its LEF has no layout; the SRAM models ship none, so their cells are left empty
 known = set()
 for library in libraries:
     known.update(cell.name for cell in library.each_cell())
 used = {layout.cell(instance.cell_index).name for instance in top.each_inst()}
-missing = sorted(name for name in used if name not in known and not name.startswith("VIA_"))
+empty = [name for name in used if any(fnmatch.fnmatch(name, pattern) for pattern in os.environ.get("EMPTY_CELLS", "").split())]
+for name in empty:
+    layout.cell(name).clear()
+missing = sorted(name for name in used if name not in known and name not in empty and not name.startswith("VIA_"))
 if missing:
     sys.exit(f"gds: no layout for {len(missing)} cells, first {missing[:5]}")
 
-layout.write(os.path.join(final, f"{level}.gds"))
+# no time stamps, so that a rebuild from the same database gives the same bytes
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(os.path.join(final, f"{level}.gds"), save_options)
 print(f"gds: {level}.gds with {len(used)} cell masters, {top.child_instances()} instances")

@@ -68,6 +68,13 @@ foreach name $lane_order {
     create_blockage -region [list $lane_x $channel_y0 [expr {$lane_x + $lane_width}] $channel_y1]
     cut_rows_across $block [expr {round($lane_x * $dbu)}] [expr {round($channel_y0 * $dbu)}] \
       [expr {round(($lane_x + $lane_width) * $dbu)}] [expr {round($channel_y1 * $dbu)}]
+
+    # the channel's mouth meets the lanes' west pins, and its horizontal tracks overflowed where the top's logic
+    # packed up to the edge, so cells there are thinned out, short of the fixed cells at the rows' ends
+    lassign $lane_mouth depth span density
+    set mouth_x1 [expr {$lane_x - [lindex $macro_halo 0] - 1.0}]
+    create_blockage -region [list [expr {$mouth_x1 - $depth}] [expr {$channel_y0 - $span}] $mouth_x1 \
+      [expr {$channel_y1 + $span}]] -max_density $density
   }
   incr index
 }
@@ -118,7 +125,7 @@ for {set row [expr {$row_count - 2}]} {$row > 0} {incr row -1} {
 set column_x [dict create west $core_x0 \
   east [expr {$site_width * ceil(($core_x0 + $sram_width + $sram_channel) / $site_width)}]]
 dict for {row columns} $rows {
-  set y [expr {$row_height * round([dict get $row_y $row] / $row_height)}]
+  set y [expr {$sram_pitch_step * round([dict get $row_y $row] / $sram_pitch_step)}]
   dict for {column inst} $columns {
     place_fixed $inst [dict get $column_x $column] $y [dict get $sram_column_orientation $column]
   }

@@ -35,6 +35,40 @@ foreach {grid setup} $power_grids {
 }
 
 pdngen
+
+# where a trimmed M7 strap ends on an M6 strap, a second, shorter via array lands on the full one and breaks cut
+# spacing, so the shorter of two overlapping arrays is taken out
+set block [ord::get_db_block]
+set removed 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    set arrays {}
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] && [string match "via6_7*" [[$sbox getBlockVia] getName]]} {
+        lappend arrays $sbox
+      }
+    }
+    set gone {}
+    foreach first $arrays {
+      foreach second $arrays {
+        if {$first eq $second || $first in $gone || $second in $gone} {
+          continue
+        }
+        if {[$first xMin] < [$second xMax] && [$second xMin] < [$first xMax] &&
+            [$first yMin] < [$second yMax] && [$second yMin] < [$first yMax] &&
+            [$first getDY] < [$second getDY]} {
+          lappend gone $first
+        }
+      }
+    }
+    foreach sbox $gone {
+      odb::dbSBox_destroy $sbox
+      incr removed
+    }
+  }
+}
+puts "power: $removed overlapping M6 to M7 via arrays removed"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -29,7 +29,7 @@ prstx_lane_PROOF_PARAMETERS = prstx_lane_hb1:TAPS=$(HB1_TAPS)
 LANE_VIEWS = $(BUILD)/prstx_lane/views/prstx_lane.lef $(foreach corner,SS TT FF,$(BUILD)/prstx_lane/views/prstx_lane_$(corner).lib)
 
 prstx_lane_STAGES = floorplan pins power scan place stitch detail cts global route fill final
-prstx_STAGES = floorplan macros pins power scan place stitch detail
+prstx_STAGES = floorplan macros pins power scan place stitch detail cts global route fill final
 prstx_SYNTHESIS_INPUTS = $(LANE_VIEWS)
 prstx_floorplan_INPUTS = $(LANE_VIEWS)
 
@@ -79,30 +79,43 @@ $(foreach level,prstx_lane prstx,\
   $(foreach index,$(shell seq 1 $(words $($(level)_STAGES))),\
     $(eval $(call layout_stage,$(level),$(word $(index),$($(level)_STAGES)),$(word $(index),$(call stage_inputs,$(level)))))))
 
-# lane views for the top, one session a corner
-$(BUILD)/prstx_lane/views.hash: $(BUILD)/prstx_lane/detail.odb FORCE
+# lane views for the top, one session a corner, from the routed lane or, for early runs, the placed one
+LANE_VIEW_STAGE ?= final
+$(BUILD)/prstx_lane/views.hash: $(BUILD)/prstx_lane/$(LANE_VIEW_STAGE).odb FORCE
 	@$(call write_hash,$@,$< $(FLOW_DIR)/abstract.tcl $(call FLOW_COMMON,prstx_lane))
 
 $(BUILD)/prstx_lane/views/prstx_lane_%.lib: $(BUILD)/prstx_lane/views.hash
 	@mkdir -p $(BUILD)/prstx_lane/views
-	$(call stage_environment,prstx_lane) STAGE=views PREVIOUS_STAGE=detail CORNER=$* \
+	$(call stage_environment,prstx_lane) STAGE=views PREVIOUS_STAGE=$(LANE_VIEW_STAGE) CORNER=$* \
 	  $(call run_layout,$(FLOW_DIR)/abstract.tcl,$(BUILD)/prstx_lane/views/$*.log) \
 	  || { tail -20 $(BUILD)/prstx_lane/views/$*.log; exit 1; }
 
 $(BUILD)/prstx_lane/views/prstx_lane.lef: $(BUILD)/prstx_lane/views/prstx_lane_SS.lib
 
-# the lane's GDS, merged from the final DEF and the kit's cell layouts
+# each level's GDS, merged from the final DEF, the kit's cell layouts and the lanes' own GDS; the SRAMs stay empty
 LANE_FINAL = $(BUILD)/prstx_lane/final
+TOP_FINAL = $(BUILD)/prstx/final
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+prstx_BLOCK_GDS = $(LANE_FINAL)/prstx_lane.gds
+prstx_EMPTY_CELLS = fakeram_*
 
-$(LANE_FINAL)/prstx_lane.gds: $(BUILD)/prstx_lane/final.odb $(FLOW_DIR)/gds.py
-	LEVEL=prstx_lane BUILD_DIR=$(BUILD)/prstx_lane PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYOUT_PYTHON) $(FLOW_DIR)/gds.py > $(LANE_FINAL)/gds.log 2>&1 || { cat $(LANE_FINAL)/gds.log; exit 1; }
+$(BUILD)/%/final/gds.hash: $(BUILD)/%/final.odb FORCE
+	@$(call write_hash,$@,$< $(FLOW_DIR)/gds.py $($*_BLOCK_GDS))
+
+$(BUILD)/%/final/gds.done: $(BUILD)/%/final/gds.hash
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_GDS="$($*_BLOCK_GDS)" EMPTY_CELLS="$($*_EMPTY_CELLS)" \
+	  $(LAYOUT_PYTHON) $(FLOW_DIR)/gds.py > $(BUILD)/$*/final/gds.log 2>&1 || { cat $(BUILD)/$*/final/gds.log; exit 1; }
+	touch $@
+
+$(LANE_FINAL)/prstx_lane.gds: $(LANE_FINAL)/gds.done
+$(TOP_FINAL)/prstx.gds: $(TOP_FINAL)/gds.done
+$(TOP_FINAL)/gds.done: $(prstx_BLOCK_GDS)
 
 lane-synth: prstx_lane-synth
 lane-place: prstx_lane-detail
 lane-views: $(LANE_VIEWS)
 lane-route: $(LANE_FINAL)/prstx_lane.gds
+top-route: $(TOP_FINAL)/prstx.gds
 top-synth: prstx-synth
 top-place: prstx-detail
 
@@ -140,5 +153,6 @@ figures: doc/figures/prstx_lane_placed.png doc/figures/prstx_placed.png doc/figu
 
 FORCE:
 
-.PHONY: FORCE ci-flow top-equivalence figures lane-synth lane-place lane-views lane-route top-synth top-place \
+.PHONY: FORCE ci-flow top-equivalence figures lane-synth lane-place lane-views lane-route top-synth top-place top-route \
   $(foreach level,prstx_lane prstx,$(level)-synth $(foreach stage,$($(level)_STAGES),$(level)-$(stage)))
+.PRECIOUS: $(BUILD)/%/final/gds.hash

@@ -24,8 +24,11 @@ set east_strip 12.96
 
 # macros
 set macro_orientations {fakeram_256x64 {R0 MY} prstx_lane {R0}}
+set lane_mouth {6.0 3.0 40}
 set sram_channel 12.0
 set sram_row_gap 6.48
+# rows and the SRAMs' M4 pin tracks meet every 2.16 um
+set sram_pitch_step 2.16
 set sram_slots {
   {u_loop\.u_correlator\.}                     {west 0}
   {u_loop\.u_reference\.}                      {east 0}
@@ -126,5 +129,26 @@ set scan_lane_order $lane_order
 
 # placement
 set place_density 0.62
+set east_modules {u_combiner u_clocks u_sync u_reset}
 set setup_margin 0
 set reported_paths 20
+
+# clock tree
+set timing_corners {slow SS fast FF}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_max_skew 25
+set clock_max_slew 45
+set clock_gate_pattern u_clocks.u_gate_*.u_icg
+set clock_root_pattern {u_clocks.u_gate_*.u_icg u_clocks.u_mux_pclk.u_mux}
+set clock_port_tree 1
+set hold_margin 12
+
+# routing
+set routing_adjustments {M2 0.3 M3 0.2 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+set route_slack_floor -10
+set antenna_margin 10
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -76,6 +76,7 @@ set scan_enable_fanout 24
 
 # placement
 set place_density 0.68
+set east_modules {}
 set setup_margin 0
 set reported_paths 20
 
@@ -90,6 +91,8 @@ set clock_wire_layer M5
 set clock_max_skew 25
 set clock_max_slew 45
 set clock_gate_pattern u_clocks.u_gate_*.u_icg
+set clock_root_pattern $clock_gate_pattern
+set clock_port_tree 0
 set hold_margin 12
 
 # routing
