@@ -128,11 +128,6 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # leaves through a lockup latch that opens on the falling edge, so the functional path to
 # the pin is cut here and timed in scan_shift only
 set_false_path -to [get_ports scan_out*]
-# inside the top each chain enters the lanes' scan_in pins, which feed only the lanes' first
-# scan flops on their scan inputs; scan_en holds those flops on their functional inputs,
-# but the lane's timing view keeps the scan_in arc, so the path is cut here and timed in
-# scan_shift only
-set_false_path -through [get_pins u_lane*/scan_in*]
 
 # east: combined samples to the DAC transport block
 set dac [get_ports {dac_data* dac_valid}]
