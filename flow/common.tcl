@@ -46,14 +46,15 @@ proc load_stage {{corner SS} {constraints ""}} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
-# messages of the constraints are kept for the checks of the stitch stage
+# messages of the constraints are kept for the checks of the stitch stage; the functional mode is named, because the
+# first named mode takes the place of the default one, constraints and all
 proc read_constraints {{file ""}} {
   global constraint_messages
   if {$file eq ""} {
     set file $::env(SDC_FILE)
   }
   utl::redirectStringBegin
-  read_sdc $file
+  read_sdc -mode func $file
   set constraint_messages [utl::redirectStringEnd]
   puts -nonewline $constraint_messages
 }
@@ -127,4 +128,28 @@ proc macro_faults {} {
 proc lane_pitch {lane_height} {
   global lane_channel_min lane_pitch_step
   return [expr {$lane_pitch_step * ceil(($lane_height + $lane_channel_min) / $lane_pitch_step - 1e-9)}]
+}
+
+# the scan shift mode joins the timing once the tree is built, in scenes of its own at each corner, so that repair
+# also mends its hold paths, which cross between branches that are separate clocks in the functional mode
+proc read_shift_mode {} {
+  global shift_constraints timing_corners
+  if {$shift_constraints eq ""} {
+    return
+  }
+  read_sdc -mode scan_shift $shift_constraints
+  dict for {corner library_corner} $timing_corners {
+    define_scene shift_$corner -mode scan_shift -liberty [corner_libraries $library_corner]
+  }
+}
+
+proc timing_scenes {} {
+  global shift_constraints timing_corners
+  set scenes [dict keys $timing_corners]
+  if {$shift_constraints ne ""} {
+    foreach corner [dict keys $timing_corners] {
+      lappend scenes shift_$corner
+    }
+  }
+  return $scenes
 }

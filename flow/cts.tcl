@@ -30,11 +30,6 @@ foreach cell [get_cells $clock_root_pattern] {
   lappend roots [get_name [get_nets -of_objects $output]]
 }
 
-# at the top the port net also reaches the lanes' clock pins, whose own insertion the tree allows for
-if {$clock_port_tree} {
-  set port_buffer [get_cells clk_core_port_buffer*]
-  lappend roots [get_name [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction == output"]]]
-}
 puts "clock tree: roots $roots"
 
 # clock wires are estimated on the layer that carries them, not at the platform's default
@@ -46,11 +41,21 @@ if {[llength [info procs clock_tree_limits]]} {
   set limits [clock_tree_limits $clock_max_skew $clock_max_slew]
 }
 clock_tree_synthesis -clk_nets $roots -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$limits
+
+# at the top the port net reaches the root gates and the lanes' clock pins; its tree is built once the gates' trees
+# stand, so that it balances them and the lanes' own insertion to one target
+if {$clock_port_tree} {
+  set port_buffer [get_cells clk_core_port_buffer*]
+  set port_net [get_name [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction == output"]]]
+  puts "clock tree: port net $port_net"
+  clock_tree_synthesis -clk_nets $port_net -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$limits
+}
 set_propagated_clock [all_clocks]
 
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_constraints
+read_shift_mode
 estimate_parasitics -placement
 
 report_clock_latency -scenes slow > $build/cts_latency.rpt
@@ -66,7 +71,7 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
-foreach corner [dict keys $timing_corners] {
+foreach corner [timing_scenes] {
   puts "corner $corner"
   report_checks -scenes $corner -path_delay max -format end -group_path_count 1
   report_checks -scenes $corner -path_delay min -format end -group_path_count 1

@@ -10,6 +10,7 @@ dict for {corner library_corner} $timing_corners {
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_constraints
+read_shift_mode
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -60,7 +61,7 @@ global_connect
 # judged here, ahead of detailed routing
 estimate_parasitics -global_routing
 set report [open $build/global_timing.rpt w]
-foreach corner [dict keys $timing_corners] {
+foreach corner [timing_scenes] {
   foreach delay {max min} {
     set paths [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1 -sort_by_slack]
     set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]

@@ -10,6 +10,7 @@ dict for {corner library_corner} $timing_corners {
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_constraints
+read_shift_mode
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_touch [get_cells $clock_gate_pattern]
@@ -34,7 +35,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/route.spef
 read_spef $build/route.spef
 set report [open $build/route_timing.rpt w]
-foreach corner [dict keys $timing_corners] {
+foreach corner [timing_scenes] {
   foreach delay {max min} {
     set paths [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1 -sort_by_slack]
     set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]

@@ -11,6 +11,7 @@ prstx_lane_RTL = $(LANE_RTL)
 prstx_RTL = $(TOP_RTL)
 prstx_lane_SDC ?= constraints/prstx_lane_func.sdc
 prstx_SDC ?= constraints/prstx_func.sdc
+prstx_SHIFT_SDC = constraints/prstx_scan_shift.sdc
 prstx_BLACKBOXES = prstx_lane
 
 # units proved apart from the level's own logic; the clock unit stays with it, since its outputs clock the rest
@@ -28,12 +29,14 @@ HB1_TAPS = $(or $(patsubst HB1_TAPS=%,%,$(filter HB1_TAPS=%,$(SYNTHESIS_PARAMETE
 prstx_lane_PROOF_PARAMETERS = prstx_lane_hb1:TAPS=$(HB1_TAPS)
 LANE_VIEWS = $(BUILD)/prstx_lane/views/prstx_lane.lef $(foreach corner,SS TT FF,$(BUILD)/prstx_lane/views/prstx_lane_$(corner).lib)
 
-prstx_lane_STAGES = floorplan pins power scan place stitch detail cts global route fill final
-prstx_STAGES = floorplan macros pins power scan place stitch detail cts global route fill final
+prstx_lane_STAGES = floorplan pins power scan place stitch detail cts global route eco fill final
+prstx_STAGES = floorplan macros pins power scan place stitch detail cts global route eco fill final
 prstx_SYNTHESIS_INPUTS = $(LANE_VIEWS)
+prstx_lane_eco_INPUTS = $(BUILD)/prstx_lane/route.spef
+prstx_eco_INPUTS = $(BUILD)/prstx/route.spef
 prstx_floorplan_INPUTS = $(LANE_VIEWS)
 
-FLOW_COMMON = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings/$(1).tcl $($(1)_SDC) tools/launch.tcl
+FLOW_COMMON = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings/$(1).tcl $($(1)_SDC) $($(1)_SHIFT_SDC) tools/launch.tcl
 
 # a stage is redone when the sum of its inputs' contents changes
 define write_hash
@@ -149,7 +152,14 @@ doc/figures/prstx_small.png: $(BUILD)/prstx/detail.odb
 	mkdir -p doc/figures
 	$(call stage_environment,prstx) PICTURE=$@ PICTURE_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/layout_picture.tcl
 
-figures: doc/figures/prstx_lane_placed.png doc/figures/prstx_placed.png doc/figures/prstx_small.png
+# routed layouts
+doc/figures/%_routed.png: $(BUILD)/%/final.odb
+	mkdir -p doc/figures
+	$(call stage_environment,$*) LAYOUT_DEF=$(BUILD)/$*/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -no_splash -exit scripts/layout_picture.tcl
+
+figures: doc/figures/prstx_lane_placed.png doc/figures/prstx_placed.png doc/figures/prstx_small.png \
+  doc/figures/prstx_lane_routed.png doc/figures/prstx_routed.png
 
 FORCE:
 

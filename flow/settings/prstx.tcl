@@ -126,6 +126,7 @@ set synchronizer_modules {prstx_sync2}
 set lockup_latch DLLx1_ASAP7_75t_R
 set lockup_cells DLL*
 set scan_lane_order $lane_order
+set scan_lane_gate AND2x2_ASAP7_75t_R
 
 # placement
 set place_density 0.62
@@ -144,11 +145,17 @@ set clock_gate_pattern u_clocks.u_gate_*.u_icg
 set clock_root_pattern {u_clocks.u_gate_*.u_icg u_clocks.u_mux_pclk.u_mux}
 set clock_port_tree 1
 set hold_margin 12
+set shift_constraints constraints/prstx_scan_shift.sdc
 
 # routing
 set routing_adjustments {M2 0.3 M3 0.2 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route_slack_floor -10
 set antenna_margin 10
+
+# eco on the routed database
+set eco_delay_cell BUFx2_ASAP7_75t_R
+set eco_delay_rounds 3
+set eco_route_attempts 3
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

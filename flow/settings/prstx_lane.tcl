@@ -94,11 +94,17 @@ set clock_gate_pattern u_clocks.u_gate_*.u_icg
 set clock_root_pattern $clock_gate_pattern
 set clock_port_tree 0
 set hold_margin 12
+set shift_constraints ""
 
 # routing
 set routing_adjustments {M2 0.3 M3 0.2 M4 0.15 M5 0.15 M6 0.15}
 set route_slack_floor -10
 set antenna_margin 10
+
+# eco on the routed database
+set eco_delay_cell BUFx2_ASAP7_75t_R
+set eco_delay_rounds 3
+set eco_route_attempts 3
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
