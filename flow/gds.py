@@ -19,7 +19,8 @@ config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] +
     glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
 )
 
-# cell layouts come from the kit's GDS and the hardened blocks' own, and the cells stay instances
+# cell layouts come from the kit's GDS and the hardened blocks' own, and the cells stay instances; every macro is
+# looked up by name, since the blocks' abstract LEFs name no layout of their own
 block_layouts = os.environ.get("BLOCK_GDS", "").split()
 libraries = []
 for path in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds"))) + block_layouts:
@@ -27,12 +28,29 @@ for path in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220
     library.read(path)
     libraries.append(library)
 config.macro_layouts = libraries
-config.macro_resolution_mode = 0
+config.macro_resolution_mode = 2
 
 layout = db.Layout()
 layout.read(os.path.join(final, f"{level}.def"), options)
 top = layout.top_cell()
 top.name = level
+
+# a block's GDS brings its own copies of the kit's cells, which come in renamed; the same drawing goes back to its
+# first name, so that the block's cell is drawn as in its own GDS
+def drawing(cell):
+    return (cell.bbox(), tuple(cell.shapes(index).size() for index in layout.layer_indexes()), cell.child_instances())
+
+
+for copy in list(layout.each_cell()):
+    name, _, number = copy.name.rpartition("$")
+    original = layout.cell(name) if name and number.isdigit() else None
+    if original is None or drawing(original) != drawing(copy):
+        continue
+    for parent_index in list(copy.each_parent_cell()):
+        for instance in layout.cell(parent_index).each_inst():
+            if instance.cell_index == copy.cell_index():
+                instance.cell_index = original.cell_index()
+    layout.delete_cell(copy.cell_index())
 
 # a cell that fell back to its LEF has no layout; the SRAM models ship none, so their cells are left empty
 known = set()
