@@ -1,4 +1,4 @@
-include = ["signoff/prstx.limits.toml", "signoff/prstx_crossings.toml"]
+include = ["signoff/prstx.limits.toml", "signoff/prstx_crossings.toml", "signoff/prstx_bumps.toml"]
 design = "designs/prstx.json"
 patience = 4
 
