@@ -414,7 +414,8 @@ module prstx_tb;
     if (output_held && dac_valid !== 1'b0) begin
       fail("dac_valid high with the core in reset");
     end
-    if (div_known && !held && last_tready !== axis_tready && !is_div4_edge(edge_index)) begin
+    // the dividers take their phase from the reset sequence's sync, so a move before that edge is not judged
+    if (div_known && edge_index >= div_base && !held && last_tready !== axis_tready && !is_div4_edge(edge_index)) begin
       fail($sformatf("tready moved from %b to %b off a clk_div4 edge", last_tready, axis_tready));
     end
     last_tready = axis_tready;
