@@ -39,10 +39,10 @@ unit-loop:
 unit-top:
 	$(MAKE) -C tests/unit/top
 
-# the top's mutants draw over every module of both levels
+# coverage since RTL freeze; the top's mutants draw over every module of both levels
 signoff-function:
-	signoff run signoff/prstx_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_prstx_lane
-	signoff run signoff/prstx.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_prstx
+	signoff run signoff/prstx_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_prstx_lane
+	signoff run signoff/prstx.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_prstx
 
 # in CI the top is placed on the placed lane's views, so that its constraints and taps are judged on a stitched and
 # legalized layout
