@@ -55,6 +55,61 @@ set_propagated_clock [all_clocks]
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_constraints
+estimate_parasitics -placement
+
+# the gates' trees come out at different depths, and the lanes add their own insertion behind their pins; each
+# early branch gets buffers ahead of its gate or lane pin until every mean arrival is near the latest
+if {[llength $clock_balance]} {
+  proc pin_arrival {pin clock} {
+    utl::redirectStringBegin
+    report_arrival -scene slow $pin
+    set text [utl::redirectStringEnd]
+    if {![regexp [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $clock] $text -> early late]} {
+      error "clock balance: no arrival of $clock at $pin"
+    }
+    return [expr {($early + $late) / 2}]
+  }
+
+  proc group_arrivals {} {
+    global clock_balance
+    set arrivals {}
+    dict for {clock gate} [dict get $clock_balance gates] {
+      dict set arrivals $gate/CLK [mean_clock_arrival $clock slow]
+    }
+    foreach lane [dict get $clock_balance lanes] {
+      dict set arrivals $lane/clk_core [expr {[pin_arrival $lane/clk_core clk_core] + [dict get $clock_balance lane_insertion]}]
+    }
+
+    # the pclk branch takes clk_core through its mux in scan_shift alone, so its arrival there is that of the mux's
+    # test input plus the branch's own depth behind the mux in the functional mode
+    lassign [dict get $clock_balance mux] mux functional test
+    set depth [expr {[mean_clock_arrival pclk slow] - [pin_arrival $mux/$functional pclk]}]
+    dict set arrivals $mux/$test [expr {[pin_arrival $mux/$test clk_core] + $depth}]
+    return $arrivals
+  }
+  set inserted 0
+  for {set round 0} {$round < [dict get $clock_balance rounds]} {incr round} {
+    set arrivals [group_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    lassign [lsort -real -stride 2 -index 1 $arrivals] pin earliest
+    if {$latest - $earliest <= [dict get $clock_balance tolerance]} {
+      break
+    }
+    # the gates are kept untouched, and are let go for the moment that a buffer goes in ahead of them
+    set owner [get_cells -of_objects [get_pins $pin]]
+    unset_dont_touch $owner
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell [dict get $clock_balance buffer] \
+      -buffer_name clock_balance -net_name clock_balance
+    if {[lsearch -exact [dict values [dict get $clock_balance gates]] [get_full_name $owner]] >= 0} {
+      set_dont_touch $owner
+    }
+    incr inserted
+    estimate_parasitics -placement
+  }
+  puts "clock balance: $inserted buffers, mean arrivals (ps) [group_arrivals]"
+  detailed_placement
+  read_constraints
+}
 read_shift_mode
 estimate_parasitics -placement
 

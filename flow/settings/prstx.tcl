@@ -146,6 +146,23 @@ set clock_root_pattern {u_clocks.u_gate_*.u_icg u_clocks.u_mux_pclk.u_mux}
 set clock_port_tree 1
 set hold_margin 12
 set shift_constraints constraints/prstx_scan_shift.sdc
+# branches balanced after the tree, by their gates and the lanes' clock pins; a lane's own mean insertion behind its
+# pin is taken from flat timing of the routed lane at SS
+set clock_balance {
+  gates {
+    clk_core_free u_clocks.u_gate_free.u_icg
+    clk_core_comb u_clocks.u_gate_comb.u_icg
+    clk_div4_free u_clocks.u_gate_div4_free.u_icg
+    clk_div4_buf u_clocks.u_gate_buf.u_icg
+    clk_div4_loop u_clocks.u_gate_loop.u_icg
+  }
+  lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+  lane_insertion 182
+  mux {u_clocks.u_mux_pclk.u_mux A1 B1}
+  buffer BUFx4_ASAP7_75t_L
+  tolerance 20
+  rounds 80
+}
 
 # routing
 set routing_adjustments {M2 0.3 M3 0.2 M4 0.15 M5 0.15 M6 0.15 M7 0.15}

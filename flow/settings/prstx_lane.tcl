@@ -95,6 +95,7 @@ set clock_root_pattern $clock_gate_pattern
 set clock_port_tree 0
 set hold_margin 12
 set shift_constraints ""
+set clock_balance {}
 
 # routing
 set routing_adjustments {M2 0.3 M3 0.2 M4 0.15 M5 0.15 M6 0.15}
