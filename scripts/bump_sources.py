@@ -6,9 +6,12 @@ import sys
 BUMP_PITCH = 50.0
 FOOTPRINT = 16.0
 POINT_STEP = 4.0
-# bump columns sit on a strap of their own rail, the two rails' columns alternating every half pitch, and the
-# rows on the middles of the SRAM rows
-BUMP_ORIGINS = {"VDD": (9.36, 25.0), "VSS": (34.36, 25.0)}
+# bump rows lie on the middles of the SRAM rows, and the two rails alternate every half pitch along a row and from
+# one row to the next, so that both columns of SRAMs have bumps of each rail near them; each column sits on a
+# strap of its own rail
+BUMP_COLUMNS = (9.36, 34.36)
+BUMP_RAILS = ("VSS", "VDD")
+FIRST_ROW = 25.0
 
 
 def read_straps(path):
@@ -29,28 +32,34 @@ def read_straps(path):
     return die, straps
 
 
+def bump_places(die, net):
+    row = 0
+    y = FIRST_ROW
+    while y <= die[3]:
+        x = BUMP_COLUMNS[(BUMP_RAILS.index(net) + row) % 2]
+        while x <= die[2]:
+            yield x, y
+            x += BUMP_PITCH
+        row += 1
+        y += BUMP_PITCH
+
+
 def feed_points(die, straps, net):
-    x_origin, y_origin = BUMP_ORIGINS[net]
     points = []
     bumps = 0
-    x = x_origin
-    while x <= die[2]:
-        y = y_origin
-        while y <= die[3]:
-            found = []
-            for strap_x, y0, y1 in straps.get(net, []):
-                if abs(strap_x - x) > FOOTPRINT / 2:
-                    continue
-                step = y - FOOTPRINT / 2
-                while step <= y + FOOTPRINT / 2 + 1e-6:
-                    if y0 <= step <= y1:
-                        found.append((round(strap_x, 3), round(step, 3)))
-                    step += POINT_STEP
-            if found:
-                bumps += 1
-                points.extend(found)
-            y += BUMP_PITCH
-        x += BUMP_PITCH
+    for x, y in bump_places(die, net):
+        found = []
+        for strap_x, y0, y1 in straps.get(net, []):
+            if abs(strap_x - x) > FOOTPRINT / 2:
+                continue
+            step = y - FOOTPRINT / 2
+            while step <= y + FOOTPRINT / 2 + 1e-6:
+                if y0 <= step <= y1:
+                    found.append((round(strap_x, 3), round(step, 3)))
+                step += POINT_STEP
+        if found:
+            bumps += 1
+            points.extend(found)
     return bumps, points
 
 

@@ -13,12 +13,6 @@ modes = ["func"]
 reason = "APB reset pin, cleared at once into the APB registers' two-flop synchronizer on pclk and released on its second edge"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["scan_shift"]
-reason = "scan_mode holds both reset synchronizers released in shift mode, so neither reset pin reaches a register there"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.request"]
 reason = "configuration and read request from the APB side, a level held until the acknowledge returns"
