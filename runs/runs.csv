@@ -14,3 +14,7 @@ lane_port_buffers,prstx_lane,final,42.4,0,9.5,0,not run,3351,22707,"a buffer on 
 lane_clock_port_buffer,prstx_lane,final,36.6,0,11.7,0,0,3349,22686,"a clock buffer between the clk_core pin and the four root gates; full sign-off passes 25 checks, IR drop 0.26%, DRC clean; structure fails on the eight lockup latches and record has no row yet"
 top_channel_rows,prstx,detail,149.0,0,not run,not run,not run,35216,32530,"rows cut out of the three lane channels, where taps had been removed: the early tap check passes on the legal placement, and placement no longer puts buffers in the channels (6,724 fewer cells); worst +149.0 ps on clk_div4_loop; 5,306 taps besides; commit 6446264"
 lane_signoff,prstx_lane,final,36.6,0,11.7,0,0,3348.7,22686,"whole sign-off run: SIGNOFF PASS; skew 9.5 ps, insertion 184 ps in the lane, IR drop 0.26%; commit dc23b87"
+top_first_route,prstx,final,70.9,0,0.7,0,0,not kept,not kept,"clock tree, global and detailed route, fill and GDS of the top on views of the routed lane, after three fixes (channel-mouth overflow, SRAM pins off track, stacked M6-M7 vias); flow figures, func only; commit bb1f782"
+top_signoff_first,prstx,final,82.7,not kept,-53.1,0,0,5177.4,not kept,"first whole sign-off run of the top: SIGNOFF FAIL on nine checks (lane not drawn in the GDS, scan inputs of the lanes in equivalence, scan_shift hold, a blanket exception, crossing names, a bench alignment check, VSS drop 8.57%); commit bb1f782"
+top_signoff_second,prstx,final,not kept,0,met,0,0,not kept,not kept,"second run after the fixes: 25 checks pass; crossings fail on an entry that binds nothing, VSS drop 2.61% against 2.5%, no record row; files of commit 1164e88, run before they were committed"
+top_signoff,prstx,final,42.2,0,11.4,0,0,5271.6,40302,"branches balanced to one insertion (31 buffers), bump rails alternating by row: SIGNOFF OPEN, 28 checks pass, open only the specification's clk_div2* entry that binds no clock; IR drop 2.40%, skew 24.4 ps, power 57.4 mW; commit 8ec42ef"
