@@ -147,10 +147,11 @@ doc/figures/%_placed.png: $(BUILD)/%/detail.odb
 	mkdir -p doc/figures
 	$(call stage_environment,$*) PICTURE=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/layout_picture.tcl
 
-# small picture of the top for the README
-doc/figures/prstx_small.png: $(BUILD)/prstx/detail.odb
+# small picture of the routed top for the README
+doc/figures/prstx_small.png: $(BUILD)/prstx/final.odb
 	mkdir -p doc/figures
-	$(call stage_environment,prstx) PICTURE=$@ PICTURE_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/layout_picture.tcl
+	$(call stage_environment,prstx) LAYOUT_DEF=$(BUILD)/prstx/final.def PICTURE=$@ PICTURE_RESOLUTION=0.35 \
+	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/layout_picture.tcl
 
 # routed layouts
 doc/figures/%_routed.png: $(BUILD)/%/final.odb
