@@ -6,6 +6,11 @@ export PYTHONPATH := $(CURDIR)/model
 include mk/bench.mk
 include mk/flow.mk
 include tools/sim.mk
+include mk/eco.mk
+include mk/handoff.mk
+include mk/sim_checks.mk
+include mk/timing_checks.mk
+include mk/signoff.mk
 
 UNIT_BENCHES = lane_front lane_back lane loop apb clocks top
 

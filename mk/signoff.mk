@@ -1,0 +1,30 @@
+SIGNOFF_JOBS ?= 6
+SIGNOFF_RESULTS = $(BUILD)/signoff/results.txt
+
+# the project's own checks on the final layouts, each run even when one before it failed
+SIGNOFF_CHECKS ?= check-bumps check-sim check-sim-fail check-timing check-timing-fail handoff-check
+
+# feed points of the top's supplies, drawn again from its final DEF and held to the committed copy
+check-bumps: $(BUILD)/prstx/final.odb
+	mkdir -p $(BUILD)/signoff
+	$(PYTHON) scripts/bump_sources.py $(BUILD)/prstx/final.def $(BUILD)/signoff/prstx_bumps.toml
+	diff signoff/prstx_bumps.toml $(BUILD)/signoff/prstx_bumps.toml
+
+# every level from its sources to GDS, the sign-off command on each, then the own checks; the results stand in one
+# table, and any failure fails the target
+signoff:
+	mkdir -p $(BUILD)/signoff
+	: > $(SIGNOFF_RESULTS)
+	$(MAKE) lane-route top-route handoff
+	@for level in prstx_lane prstx; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level > $(BUILD)/signoff/$$level.log 2>&1; \
+	  verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff/$$level.log | tail -n 1 | cut -d ' ' -f 2); \
+	  echo "$$level $${verdict:-FAIL}" >> $(SIGNOFF_RESULTS); \
+	done
+	@for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) $$check; then echo "$$check PASS" >> $(SIGNOFF_RESULTS); else echo "$$check FAIL" >> $(SIGNOFF_RESULTS); fi; \
+	done
+	@cat $(SIGNOFF_RESULTS)
+	@! grep -qv " PASS$$" $(SIGNOFF_RESULTS)
+
+.PHONY: signoff check-bumps
