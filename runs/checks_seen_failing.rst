@@ -32,6 +32,23 @@ Equivalence job
 On a small test design the job proved the stitched netlist equal to its RTL. On a copy with one ``AND2x2``
 replaced by an ``OR2x2`` it reported a difference and exited with 1.
 
+Bump feed points
+----------------
+
+``scripts/bump_sources.py`` on a copy of the top's final DEF whose M9 straps were renamed M8 stopped with ``no bump
+of VDD lands on an M9 strap`` and exit 1. ``make check-bumps`` compares the drawn feed points with
+``signoff/prstx_bumps.toml``; a copy of that file with one coordinate changed made the comparison fail (exit 1).
+
+Netlist simulations, flat timing, clock figures and hand-off read-in
+--------------------------------------------------------------------
+
+These checks keep their bad inputs as make targets that pass only if each bad input fails: ``make check-sim-fail``
+(a lane netlist with two flops' scan inputs swapped, a chain length off by one, a top netlist with one scan input
+left open, ``dac_valid``'s buffer driven unknown), ``make check-timing-fail`` (a missing sign-off folder, the
+lane's resistors scaled by 50, the lane's parasitics cut short, a false path to a pin that does not exist, a
+clock-path slew limit of 20 ps) and ``make handoff-readin-bad`` (the hand-off constraints without the ``clk_div4``
+relation, which fail the carrier ports' setup by about 1,000 ps). The Sign-off document gives each outcome.
+
 Not shown
 ---------
 

@@ -5,53 +5,75 @@ built in ASAP7 at 1.0625 GHz. Each of four hardened lane partitions (`prstx_lane
 fraction of a sample, interpolates it by four and rotates it to its carrier frequency. The top (`prstx`) buffers
 the carriers in eight SRAMs, sums the lanes into one 1.0625 GS/s stream for the DAC transport block, and closes a
 phase and delay loop for each carrier through the observation receiver, with two more SRAMs for its captures.
-The lane partition is signed off (`SIGNOFF PASS` of the sign-off command, run `lane_signoff` at commit dc23b87).
-The top is not signed off: it has been placed, and its clock tree, routing and sign-off are still to come.
+Both levels are routed to GDS and have been through whole runs of the sign-off command. The lane partition is
+signed off (`SIGNOFF PASS`, run `lane_signoff` at commit dc23b87, repeated on the same GDS at commit bb1f782). The
+top is **not signed off**: its run `top_signoff` at commit 8ec42ef ends in `SIGNOFF OPEN`, with 28 checks passing
+and one item open, a clock entry of the specification's limits for the top (`clk_div2*`) that binds no clock,
+because the top's own logic has no `clk_div2` domain. The project's own checks pass on both layouts, except where
+the table below says otherwise.
 
-![The top level after placement: ten SRAMs in two west columns, the four lanes in a column on the east side](doc/figures/prstx_small.png)
+![The routed top: ten SRAMs in two west columns, the four lanes in a column, the combiner in the east strip](doc/figures/prstx_small.png)
 
-The picture is the top after detailed placement, drawn by `make figures` from the placement run
-`top_channel_rows` at commit 6446264 (see `runs/runs.csv`). Larger pictures of both levels are in `doc/figures/`.
+The picture is the routed top, drawn by `make figures` from the final database of the flow at commit 8ec42ef, the
+layout of run `top_signoff`. Larger pictures of both levels, placed and routed, are in `doc/figures/`.
 
 ## Targets and results
 
-Figures are at the slow corner (SS, 0.63 V, 100 C, 5% OCV) unless a row says otherwise. The lane's come from its
-whole sign-off run on the routed layout; the top's from its placed database with ideal clocks. A dash means not
-measured yet.
+Figures are at the slow corner (SS, 0.63 V, 100 C, 5% OCV) unless a row says otherwise, from the sign-off runs
+`lane_signoff` and `top_signoff` (see `runs/`) and from the project's own checks run on those layouts (`make
+signoff`, doc/signoff.rst). Clock figures across the hierarchy come from flat timing of both levels' final netlists
+and sign-off parasitics.
 
-| Target | Limit | Lane | Top | Run |
+| Target | Limit | Lane | Top or chip | Source |
 |---|---|---|---|---|
-| setup slack, every mode | met | +36.6 ps (routed) | +149.0 ps (placed, `func`) | `lane_signoff` (dc23b87), `top_channel_rows` (6446264) |
-| hold slack, both modes, SS and FF | met | +11.7 ps (FF) | - | `lane_signoff` |
-| clock skew within a level | 80 ps | 9.5 ps | - | `lane_signoff` |
-| skew across the hierarchy and between the five dividers | 100 ps | - | - | |
-| insertion at lane flops, `clk_core` / divided, from the top's pin | 600 ps / 715 ps | 184 ps within the lane | - | `lane_signoff` |
-| SLVT share of cells | at most 28% | 0% | 0% (synthesis) | `lane_signoff`, first synthesis |
-| idle standard-cell power against full load | at most 15% | - | - | |
-| static IR drop per rail, shared 0.5% lane and 2.5% top | 3% | 0.26% | - | `lane_signoff` |
-| samples per `clk_core` cycle | at least 1.0 | 1.0000 | | bench `workload` |
-| update latency, register to NCOs | at most 4 cycles | 3 | | bench `updates` |
-| update spread over the four lanes | 0 cycles | 0 | | bench `updates` |
-| loop latency, last feedback sample to NCO | at most 26 `clk_div4` cycles | 12 | | bench `loop` |
-| quantization noise below one carrier at 13 dB back-off | at least 50 dB | 78.4 dB | | `model/noise.py` |
-| placed cells, taps aside | 24,000 / 16,000 planned | 22,686 | 32,530 | `lane_signoff`, `top_channel_rows` |
-| synthesized cells | | 21,062 | 28,563 | same |
+| setup slack, both modes | met | +36.6 ps | +42.2 ps | sign-off runs |
+| hold slack, both modes, SS and FF | met | +11.7 ps (FF) | +11.4 ps (FF) | sign-off runs |
+| flat setup / hold across the hierarchy, both modes | met | | +36.6 ps / +5.8 ps | `check-flat-timing` |
+| clock skew within a level | 80 ps | 13.5 ps | 12.7 ps (`clk_core`), 41.2 ps (`clk_div4`) | `check-clock-tree` |
+| skew across the hierarchy | 100 ps | | 19.4 ps (`clk_core`), 7.4 ps (`clk_div2`), 41.2 ps (`clk_div4`) | `check-clock-tree` |
+| skew between the five divider sets | 100 ps | | 12.8 ps (means), 11.0 ps (divider counts) | `check-clock-tree` |
+| insertion at lane flops from the top's pin, `clk_core` / divided | 600 ps / 715 ps | | 382.5 ps / 397.7 ps | `check-clock-tree` |
+| clock-pin slew, where the constraints limit it | | no limit set | no limit set | `check-clock-slew` |
+| SLVT share of cells | at most 28% | 0% | 0% (chip) | `check-slvt` |
+| idle standard-cell power against full load | at most 15% | IDLE_LANE | IDLE_CHIP | `check-idle-power` |
+| static IR drop per rail, 0.5% lane and 2.5% top | 3% | 0.26% | 2.40% (added: IR_SUM) | sign-off runs, `check-ir-sum` |
+| samples per `clk_core` cycle | at least 1.0 | | 1.0000 | bench `workload` |
+| update latency, register to NCOs | at most 4 cycles | | 3 | bench `updates` |
+| update spread over the four lanes | 0 cycles | | 0 | bench `updates` |
+| loop latency, last feedback sample to NCO | at most 26 `clk_div4` cycles | | 12 | bench `loop` |
+| quantization noise below one carrier at 13 dB back-off | at least 50 dB | | 78.4 dB | `model/noise.py` |
+| coverage of lines / branches | 90% | 100% / 100% | 98.1% / 96.8% | sign-off runs, CI |
+| mutants caught, all / control | 85% / 70% | 90% / 90% | 86.7% / 85.0% | sign-off runs |
+| synthesized cells | 24,000 / 16,000 planned | 21,062 | 28,698 | sign-off runs |
+| placed cells, taps and fill aside | | 22,686 | 40,302 | sign-off runs |
+| utilization by the plan's definition (starting figure) | 58% / 52% | 61.0% | 56.3% | `check-utilization` |
+| die outline | 2:1 lane | 108.0 x 54.0 um, 5,832 um2 | 190.944 x 246.240 um, 47,018 um2 | final DEF |
+| power, workload of the bench | | 4.27 mW | 57.4 mW (52.9 mW in lanes and SRAMs) | sign-off runs |
 
 The lane stays 5% short of its planned size with HB1 at its largest tap count (31). The top synthesizes to 1.8
-times its plan and places at 2.0 times it, mostly in the loop (filter, divider, correlator, vectoring CORDIC) and
-the four carrier buffers, and in buffers that placement adds over the long wires of the top. Both are recorded
-with their causes in `runs/`. The top's placed count is just over the specification's ceiling of 32,000.
+times its plan, mostly in the loop (filter, divider, correlator, vectoring CORDIC) and the four carrier buffers,
+and its layout adds about 11,600 cells: hold buffers on the scan paths between branches, port buffers, the clock
+trees and the balancing buffers, and repair buffers over the long wires of the top. The specification's size bar
+is on synthesized cells (1.5 times the planned figure), which the top meets. Both are recorded with their causes in
+`runs/`. Power and IR figures at the top count each SRAM at the specification's 3 mW, and the SRAMs' timing rests on
+a typical-only view with a doubled derate, so those figures are estimates.
 
-Open items of sign-off stand in `signoff/pending`: the top's mutant score (25 of 30 against 26), and the
-specification's `clk_div2*` clock entry for the top, which binds no clock because the top's own logic has no
-`clk_div2` domain.
+Open items stand in `signoff/pending`: the specification's `clk_div2*` entry for the top, which binds no clock
+(in the top's sign-off runs and in its early check in CI).
+
+## RTL freeze
+
+The RTL is frozen from commit 8ec42ef on. A change to `rtl/` now needs a reason from a report, a review finding or a
+failing test, given in its commit message. Coverage (90% of lines and branches at each level) runs in CI with the
+sign-off command's function checks.
 
 ## Using the repository
 
 `make test` is the test command, and CI runs it through `.ci/run`: the locked limits, the model's noise figure
-and a fresh generation of the test cases, every unit bench, the sign-off command's design and bench checks at
-both levels, the lane's flow through placement with the floorplan check and the equivalence check of its last
-netlist, and the sign-off command's early constraint check at both levels.
+and a fresh generation of the test cases, every unit bench, the sign-off command's design, bench and coverage
+checks at both levels with mutants at the top, the lane's flow through placement with the floorplan check and the
+equivalence check of its last netlist, and the sign-off command's early constraint check at both levels (the top
+placed on views of the placed lane, to keep CI short).
 
 | Command | What it does |
 |---|---|
@@ -59,12 +81,16 @@ netlist, and the sign-off command's early constraint check at both levels.
 | `make cases` | regenerates `tests/cases` from the model |
 | `make unit` | the unit benches against the model |
 | `make lane-place`, `make top-place` | synthesis to detailed placement of a level |
-| `make lane-route` | the lane's clock tree, routing, fill, final DEF and GDS |
-| `signoff run signoff/prstx_lane.toml` | the lane's whole sign-off, on the routed lane |
+| `make lane-route`, `make top-route` | clock tree, routing, ECO stage, fill, final DEF and GDS of a level (the top builds the lane and its views first) |
+| `make signoff` | every level from its sources to GDS, the sign-off command on both, then every own check; results in `build/signoff/results.txt` |
+| `make check-timing`, `make check-sim`, `make check-power`, `make handoff-check` | the own checks alone, on the last sign-off runs' layouts |
+| `make check-timing-fail`, `make check-sim-fail`, `make check-power-fail` | each own check on its bad inputs, where it must fail |
+| `make handoff` | the top's hand-off set (GDS, netlist, LEF, Liberty and SPEF per corner, constraints, manifest) |
+| `make figures` | the layout pictures in `doc/figures/` |
 | `make ci-flow` | the lane's flow through placement, its floorplan check and its equivalence check |
 
 The project needs the `signoff` command, which is its sign-off, ASAP7 as installed with OpenROAD-flow-scripts'
-platform files, Verilator, OpenROAD, Python 3 with NumPy, and the synthesis, layout, simulation and equivalence
+platform files, Verilator, OpenROAD, KLayout's Python module (for the GDS merge), Python 3 with NumPy, and the synthesis, layout, simulation and equivalence
 tools that `tools/README.rst` lists with their versions and steps. Only a `SIGNOFF PASS` from `signoff` counts as
 signed off.
 
