@@ -18,6 +18,11 @@ set_keep_registers
 set_design_rules -same_polarity
 set_tie_cells -per_port
 
+# registers with an enable get a kit clock gate where the level's settings ask for it
+if {[info exists clock_gating] && [llength $clock_gating]} {
+  set_clock_gating -cells [dict get $clock_gating cell] -min_bits [dict get $clock_gating min_bits]
+}
+
 # every module keeps the ports of its source, so the equivalence check can take the lane unit by unit
 set_keep_hierarchy -all -in_place
 set_flatten_separator .
