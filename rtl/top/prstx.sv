@@ -601,7 +601,6 @@ module prstx (
                   || release_pending
                   || commit_armed
                   || preset_strobe
-                  || feedback_valid
                   || (cfg_loop_enable && run_active);
 
   // a lane runs until its gates close: one port register, its 255-cycle flush, then up to two clk_div4 periods
