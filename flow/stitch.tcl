@@ -145,6 +145,21 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   puts "stitch: chain $chain [llength [lindex $chains $chain]] flops"
 }
 
+# clock gates that synthesis put in take scan_en as their test enable, so that shift clocks every register
+if {[llength $clock_gating]} {
+  set scan_enable [port_net scan_en]
+  set opened 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq [dict get $clock_gating cell]} {
+      set test_enable [$inst findITerm SE]
+      release_input $test_enable
+      $test_enable connect $scan_enable
+      incr opened
+    }
+  }
+  puts "stitch: $opened clock gates of synthesis opened by scan_en"
+}
+
 global_connect
 
 # flow checks

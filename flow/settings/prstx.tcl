@@ -6,7 +6,11 @@ set macro_libraries [list \
   SS [list $platform/lib/NLDM/fakeram_256x64.lib $lane_views/prstx_lane_SS.lib] \
   TT [list $platform/lib/NLDM/fakeram_256x64.lib $lane_views/prstx_lane_TT.lib] \
   FF [list $platform/lib/NLDM/fakeram_256x64.lib $lane_views/prstx_lane_FF.lib]]
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx1_* ICGx2p* ICGx3_* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# synthesis: registers that share an enable get a clock gate, so that the configuration and update registers on
+# the ungated branch stop while nothing is written
+set clock_gating {cell ICGx2_ASAP7_75t_R min_bits 8}
 
 # floorplan
 set site asap7sc7p5t
@@ -142,7 +146,7 @@ set clock_wire_layer M5
 set clock_max_skew 25
 set clock_max_slew 45
 set clock_gate_pattern u_clocks.u_gate_*.u_icg
-set clock_root_pattern {u_clocks.u_gate_*.u_icg u_clocks.u_mux_pclk.u_mux}
+set clock_root_pattern {u_clocks.u_gate_*.u_icg u_clocks.u_mux_pclk.u_mux *clockgate*}
 set clock_port_tree 1
 set hold_margin 12
 set shift_constraints constraints/prstx_scan_shift.sdc

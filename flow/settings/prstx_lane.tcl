@@ -4,6 +4,8 @@ set macro_lefs {}
 set macro_libraries {SS {} TT {} FF {}}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
+set clock_gating {}
+
 # floorplan
 set site asap7sc7p5t
 set row_height 0.27
