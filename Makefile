@@ -10,6 +10,7 @@ include mk/eco.mk
 include mk/handoff.mk
 include mk/sim_checks.mk
 include mk/timing_checks.mk
+include mk/power_checks.mk
 include mk/signoff.mk
 
 UNIT_BENCHES = lane_front lane_back lane loop apb clocks top

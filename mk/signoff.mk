@@ -2,7 +2,8 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_RESULTS = $(BUILD)/signoff/results.txt
 
 # the project's own checks on the final layouts, each run even when one before it failed
-SIGNOFF_CHECKS ?= check-bumps check-sim check-sim-fail check-timing check-timing-fail handoff-check
+SIGNOFF_CHECKS ?= check-bumps check-sim check-sim-fail check-timing check-timing-fail check-power check-power-fail \
+  handoff-check
 
 # feed points of the top's supplies, drawn again from its final DEF and held to the committed copy
 check-bumps: $(BUILD)/prstx/final.odb
