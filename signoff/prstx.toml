@@ -1,6 +1,6 @@
 include = ["signoff/prstx.limits.toml", "signoff/prstx_crossings.toml", "signoff/prstx_bumps.toml"]
 design = "designs/prstx.json"
-patience = 6
+patience = 10
 
 [files]
 synth = "build/prstx/synth/prstx.v"
