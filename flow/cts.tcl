@@ -40,6 +40,16 @@ set limits {}
 if {[llength [info procs clock_tree_limits]]} {
   set limits [clock_tree_limits $clock_max_skew $clock_max_slew]
 }
+# trees behind the clock gates that synthesis added come first, so that the branch trees above them see their depth
+set inner {}
+foreach cell [get_cells -quiet $clock_inner_pattern] {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  lappend inner [get_name [get_nets -of_objects $output]]
+}
+if {[llength $inner]} {
+  puts "clock tree: [llength $inner] trees behind synthesis clock gates"
+  clock_tree_synthesis -clk_nets $inner -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$limits
+}
 clock_tree_synthesis -clk_nets $roots -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$limits
 
 # at the top the port net reaches the root gates and the lanes' clock pins; its tree is built once the gates' trees

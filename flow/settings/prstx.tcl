@@ -146,7 +146,8 @@ set clock_wire_layer M5
 set clock_max_skew 25
 set clock_max_slew 45
 set clock_gate_pattern u_clocks.u_gate_*.u_icg
-set clock_root_pattern {u_clocks.u_gate_*.u_icg u_clocks.u_mux_pclk.u_mux *clockgate*}
+set clock_root_pattern {u_clocks.u_gate_*.u_icg u_clocks.u_mux_pclk.u_mux}
+set clock_inner_pattern {*clockgate*}
 set clock_port_tree 1
 set hold_margin 12
 set shift_constraints constraints/prstx_scan_shift.sdc
