@@ -18,3 +18,6 @@ top_first_route,prstx,final,70.9,0,0.7,0,0,not kept,not kept,"clock tree, global
 top_signoff_first,prstx,final,82.7,not kept,-53.1,0,0,5177.4,not kept,"first whole sign-off run of the top: SIGNOFF FAIL on nine checks (lane not drawn in the GDS, scan inputs of the lanes in equivalence, scan_shift hold, a blanket exception, crossing names, a bench alignment check, VSS drop 8.57%); commit bb1f782"
 top_signoff_second,prstx,final,not kept,0,met,0,0,not kept,not kept,"second run after the fixes: 25 checks pass; crossings fail on an entry that binds nothing, VSS drop 2.61% against 2.5%, no record row; files of commit 1164e88, run before they were committed"
 top_signoff,prstx,final,42.2,0,11.4,0,0,5271.6,40302,"branches balanced to one insertion (31 buffers), bump rails alternating by row: SIGNOFF OPEN, 28 checks pass, open only the specification's clk_div2* entry that binds no clock; IR drop 2.40%, skew 24.4 ps, power 57.4 mW; commit 8ec42ef"
+top_signoff_gated,prstx,final,42.2,0,5.2,0,0,not kept,not kept,"top with clock gates from synthesis and the loop branch no longer opened by feedback alone: SIGNOFF FAIL on levels (the lane's run predates the top RTL change) and mutants (25 of 30, one equivalence proof undecided under load); clock figures then failed flat skew on clk_core (137.8 ps, trees behind the gates unbalanced); commit 31351f3"
+lane_signoff_repeat,prstx_lane,final,36.6,0,11.7,0,0,3348.7,22686,"whole sign-off run again on the same lane GDS after the top's RTL change: SIGNOFF PASS; commit b653453"
+top_signoff_final,prstx,final,62.4,0,4.3,0,0,5383.6,41193,"trees behind the 48 synthesis clock gates built first: SIGNOFF FAIL on mutants alone (25 of 30, now in signoff/pending), sdc open; IR drop 2.27%, skew 27.5 ps, power 56.3 mW, die 191.808 x 246.240 um; flat skew 31.6 ps within the top and 49.8 ps across the hierarchy; commit 6dabaaa"

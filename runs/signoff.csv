@@ -7,19 +7,19 @@ prstx,bench_loop_latency_div4_cycles,12
 prstx,bench_samples_per_cycle,1
 prstx,bench_update_latency_cycles,3
 prstx,bench_update_spread_cycles,0
-prstx,cell_area_um2,5271.63
-prstx,core_area_um2,45148.1
-prstx,die_area_um2,47018.1
-prstx,excepted_endpoints,1990
+prstx,cell_area_um2,5383.64
+prstx,core_area_um2,45357.1
+prstx,die_area_um2,47230.8
+prstx,excepted_endpoints,1798
 prstx,exceptions,14
-prstx,hold_slack_ns,0.011446
+prstx,hold_slack_ns,0.00428
 prstx,max_delays_ns,10.941
 prstx,period_ns,0.941
-prstx,power_mw,57.4187
-prstx,setup_slack_ns,0.042191
-prstx,synth_cells,28698
-prstx,timed_endpoints,25108
-prstx,wire_length_um,270483
+prstx,power_mw,56.3077
+prstx,setup_slack_ns,0.062416
+prstx,synth_cells,30279
+prstx,timed_endpoints,25204
+prstx,wire_length_um,274712
 prstx_lane,bench_full_end_ns,10050.4
 prstx_lane,bench_full_start_ns,2341.71
 prstx_lane,bench_idle_end_ns,14133.4
