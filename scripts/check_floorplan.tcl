@@ -192,7 +192,8 @@ proc loads_of {net} {
   return $loads
 }
 
-# the next element of a chain behind a net, through buffers and inverters that repair may have put in
+# the next element of a chain behind a net, through buffers and inverters that repair may have put in, and through
+# the gates that scan_en opens in front of each lane
 proc next_on_chain {net chain} {
   global lockup_cells lane_masters
   set nets [list $net]
@@ -218,7 +219,8 @@ proc next_on_chain {net chain} {
     }
     foreach iterm [loads_of $net] {
       set inst [$iterm getInst]
-      if {[is_buffer $inst]} {
+      set through_gate [expr {[string match scan_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"}]
+      if {[is_buffer $inst] || $through_gate} {
         foreach candidate [$inst getITerms] {
           if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
             lappend nets [$candidate getNet]
