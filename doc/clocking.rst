@@ -107,7 +107,8 @@ Clock units
    * - top
      - ``clk_core_free``
      - tied high
-     - reset sequence, sync control, update and per-lane registers, configuration crossing, gating requests
+     - reset sequence, sync control, update and per-lane registers, configuration crossing and copy, gating
+       requests
    * - top
      - ``clk_core_comb``
      - combiner open state
@@ -134,6 +135,15 @@ and synthesis and the layout flow must keep it (don't-touch on ``u_clocks/u_gate
 ``scan_mode`` drives the test enable of every gate, so in scan_shift every branch carries ``clk_core`` and the
 divider and the idle gating are bypassed. The top's ``pclk`` branch is the only root that is not a gate. Its mux
 (``INVx2_ASAP7_75t_R`` and ``AO22x2_ASAP7_75t_R`` with a static select) takes ``clk_core`` in scan_shift.
+
+The top's ungated branch also carries the configuration copy and the update registers, which hold their values
+while the chip idles. Synthesis therefore gives every group of at least 8 top registers that share an enable a kit
+clock gate (``ICGx2``) on the branch it sits on, 48 gates for 555 bits in the build of commit 6dabaaa, 45 of them in
+the configuration copy. These gates are not roots. They stay in the RTL's clock domains, take no SDC clock of their
+own and open only in the cycles in which their registers load. Their test enables are joined to ``scan_en`` where
+the chains are stitched, so every register behind them shifts. Their trees are built before the branch trees, so
+the branch tree balances the registers behind a gate against the others (Floorplan and placement, section Clock
+balancing).
 
 .. list-table:: ``prstx_lane_clocks``
    :header-rows: 1

@@ -5,8 +5,9 @@ The plan was read against the requirements by reviewers who had no part in it, w
 it and reported the faults they could show. A second set of cases came from a later reading of the plan and the
 requirements, in which nothing was run. Every finding below was fixed in the plan or in the specification. The
 last column names the test or run in this repository that covers it. Bench runs are those of the top-level
-testbench (``+test=NAME``), and unit benches are under ``tests/unit``. A covering run marked "not run yet" needs the
-routed layout, which does not exist yet, so that finding's fix is in the design but not yet shown.
+testbench (``+test=NAME``), and unit benches are under ``tests/unit``. Sign-off runs and the project's own checks
+are those of the section Sign-off, named by their make target or run folder and the commit of the layout. A
+covering run marked "not run yet" has not been run, so that finding's fix is in the design but not yet shown.
 
 First review
 ------------
@@ -50,7 +51,9 @@ First review
        phase and the gate-level result differed from the RTL.
      - major
      - A commit only arms the update register, which loads at the next prs_occasion.
-     - bench run ``updates`` on RTL; on the netlists from random starts (sign-off gate simulation) not run yet
+     - bench run ``updates`` on RTL; every bench run on the synthesized and final netlists of both levels from
+       three random starts and from all ones (sign-off gate simulation, runs ``lane_signoff_repeat`` at commit
+       b653453 and ``top_signoff_final`` at commit 6dabaaa)
    * - R5
      - Four lanes of 57.5 um with 8 um channels fill the core's height, yet the first sketch also had a south row
        of SRAMs, which did not fit without lowering the top's utilization below 52%.
@@ -71,7 +74,8 @@ First review
      - major
      - pclk is muxed to clk_core in scan_shift. Scan ports are only buffered, with a buffer tree on scan_en.
      - sign-off early constraint check in ``scan_shift`` (CI); sign-off timing in ``scan_shift`` of the routed
-       lane (run ``lane_signoff``); the top's and the scan shift simulation through every chain not run yet
+       lane (run ``lane_signoff``) and of the routed top (run ``top_signoff_final``, commit 6dabaaa); scan shift
+       simulation through every chain of both final netlists (``make check-sim``, commit 6dabaaa)
    * - R8
      - The core reset reached the lanes two cycles after the top, so a sync in flight at reset entry left the
        five dividers out of phase, and a reset from a random state left five random phases.
@@ -85,27 +89,31 @@ First review
      - major
      - Each level's constraints time divided-clock ports on the divided clock. The hand-off constraints state the
        clk_div4 capture with its reason.
-     - hand-off read-in test in a fresh timing session and flat timing across the hierarchy, not run yet
+     - hand-off read-in test in a fresh timing session, which passes at SS and FF and fails without the clk_div4
+       relation (``make handoff-check``, commit 6dabaaa); flat timing across the hierarchy, which passes in both
+       modes at SS and FF (``make check-timing``, commit 6dabaaa)
    * - R10
      - Ten SRAMs at 3 mW in the west region draw about 2.4 W/mm2, which drops 2 to 4% on the top's grid against a
        2% share.
      - major
      - The limit is shared as 2.5% for the top and 0.5% within a lane. M8 and M9 are denser over the SRAMs. The
        top is fed at bump footprints.
-     - sign-off IR drop of the lane (0.26% against 0.5%, run ``lane_signoff``); the top's and the script that
-       adds them not run yet
+     - sign-off IR drop of the lane (0.26% against 0.5%, run ``lane_signoff``) and of the top (2.27% against
+       2.5%, run ``top_signoff_final``, commit 6dabaaa); the script that adds them (2.53% against 3%, same
+       runs)
    * - R11
      - The lanes' supply pins are M6 straps and M8 also runs east to west, so one M8 pattern met some lanes and
        missed others.
      - major
      - M7 straps over each lane, as a macro grid, join its M6 pins to M8.
-     - sign-off grid check at the top, not run yet
+     - sign-off grid check at the top, which passes (run ``top_signoff_final``, commit 6dabaaa)
    * - R12
      - M7 runs north to south, so about 650 signals sent from west to east across the lanes had no layer.
      - major
      - Every signal from the top's logic enters a lane on its west edge. Only the outputs, clk_core, sync_in and
        rst_n use the east edge.
-     - pin placement script and CI floorplan check (pin sides); global route of the top not run yet
+     - pin placement script and CI floorplan check (pin sides); global route of the top with no overflow (run
+       ``top_first_route``, and the build of commit 6dabaaa)
    * - R13
      - A 12-bit APB address covers only the two captures, leaving no room for registers.
      - minor
@@ -118,7 +126,8 @@ First review
      - The fix of the plan was a matched delay on every mux's test input. Since the change C1 below, every root
        is a clock gate fed from the pin whose test enable bypasses division, so every root passes the same cell in
        both modes and no matched delay is needed.
-     - clock skew script in ``scan_shift``, not run yet
+     - clock skew in ``scan_shift`` from the top's pin (``make check-clock-tree``, commit 6dabaaa): 61.4 ps within
+       the top, 28.8 ps within each lane, 61.4 ps across the hierarchy
    * - R15
      - A window with no feedback divided zero by zero. The platform's SRAM model ORs writes and gives X after an
        idle cycle. tready registered a cycle early accepted a beat on the reset edge.
@@ -129,8 +138,13 @@ First review
    * - R16
      - About 850 clk_core and 3,200 clk_div4 flops at the top stayed clocked at idle, near 12% of full load.
      - minor
-     - The top gates its combiner, buffer, reference and correlator branches when they have nothing to do.
-     - idle power script on the final netlist, not run yet
+     - The top gates its combiner, buffer, reference and correlator branches when they have nothing to do. The
+       idle power check then found the loop branch woken by feedback samples alone and the configuration copy and
+       update registers clocked on the ungated branch. Feedback alone no longer opens the loop branch, and
+       synthesis gives the top's registers that share an enable clock gates.
+     - idle power script on the final netlists (``make check-power``): 18.12% of full load against 15% on the
+       layouts of run ``top_signoff`` (commit 8ec42ef), 14.47% on those of run ``top_signoff_final`` (commit
+       6dabaaa)
 
 Second review
 -------------

@@ -4,29 +4,34 @@ Floorplan and placement
 Both levels are laid out by the team's own scripts in ``flow/``, one script a stage, each stage saving a database
 and a DEF under ``build/LEVEL/``. The settings of each level stand in ``flow/settings/LEVEL.tcl``, grouped by
 stage. ``mk/flow.mk`` runs the stages and redoes one only when the contents of its inputs change (a hash file a
-stage). ``tools/README.rst`` names the tool that runs each step.
+stage). ``tools/`` names the tool that runs each step.
 
 ============  =========================================================================================
 stage         work
 ============  =========================================================================================
-synth         synthesis at the slow corner, every register kept, every module kept with its ports
+synth         synthesis at the slow corner, every register kept, every module kept with its ports, clock gates
+              for registers that share an enable (top only)
 floorplan     outline from the synthesized area, rows and tracks
 macros        SRAMs and lanes placed by name, channel keep-outs (top only)
 pins          pins on their planned edges, in bus order
 power         taps and end caps, supply grid
 scan          every flop but the synchronizer stages replaced by its scan flop
 place         global placement, timing and routability driven
-stitch        eight scan chains by location, lockup latches, the CI checks
+stitch        eight scan chains by location, lockup latches, test enables of the clock gates, the CI checks
 detail        buffer trees, sizing and setup repair, legal placement, slow-corner timing report
 views         lane LEF and one Liberty view a corner, each corner in a session of its own (lane only)
-cts           trees from the root gates' outputs, port buffers, setup and hold repair (lane only so far)
-global        global route with antenna repair, stopping on overflow (lane only so far)
-route         detailed route, started only with no overflow and setup near its target (lane only so far)
-fill          filler cells (lane only so far)
-final         final DEF, netlists and the GDS merge for sign-off (lane only so far)
+cts           trees behind the clock gates of synthesis, then from the root gates' outputs, port buffers,
+              branch balancing at the top, setup and hold repair in both modes
+global        global route with antenna repair, stopping on overflow
+route         detailed route, started only with no overflow and setup near its target
+eco           timing of the routed database on its extraction, and repair only where a check fails
+fill          filler cells
+final         final DEF, netlists and the GDS merge for sign-off
 ============  =========================================================================================
 
-The lane is laid out first. The top reads the placed lane as a hard macro through its LEF and timing views.
+The lane is laid out first. The top reads the routed lane as a hard macro through its LEF and timing views, which
+the views stage writes from the lane's final database with extracted wires and the tree propagated, one corner a
+session and without a driving cell on the inputs. CI keeps views of the placed lane, to stay short.
 
 Lane outline
 ------------
@@ -76,48 +81,56 @@ Top outline
 The four lanes stand in a column on the east side and fill the core height, ``u_lane0`` at the south edge. A lane
 origin must lie on the row grid (0.27 um) and on the M4 track grid (0.048 um), so that the lanes' pins meet the
 top's tracks, so the lane pitch is a multiple of 2.16 um. The smallest such pitch with at least 8 um between lanes
-is 60.48 um, which leaves channels of 8.10 um. The channels carry no cells (a placement blockage each), because
-nothing of the top crosses between lanes.
+of 54.0 um is 62.64 um, which leaves channels of 8.64 um. The channels carry no rows and no cells, because nothing
+of the top crosses between lanes.
 
 The top's utilization counts its own standard cells and its SRAMs over its core less the lane outlines, and starts
-at 52%.
+at 52%. The outline below is derived by the floorplan stage from the synthesized netlist of commit 6dabaaa, which
+holds the clock gates of synthesis.
 
 ==============================================  ==================
 quantity                                        value
 ==============================================  ==================
-synthesized cells                               29,584 (planned 16,000)
-synthesized standard-cell area                  3,940.7 um²
-scan growth (5,549 flops)                       404.5 um²
+synthesized cells                               30,279 (planned 16,000)
+synthesized standard-cell area                  3,992.8 um²
+scan growth (5,568 flops)                       405.9 um²
 ten SRAMs, 16.72 x 42.0 um                      7,022.4 um²
-own area at 52%                                 21,859 um²
-four lanes                                      21,994.6 um²
-core height, 3 x 60.48 + 52.38                  233.82 um
-core width                                      187.55 um
+own area at 52%                                 21,963.7 um²
+four lanes, 108.0 x 54.0 um                     23,328.0 um²
+core height, 3 x 62.64 + 54.0                   241.92 um
+core width, rounded up to 0.432 um              187.488 um
 core margin                                     2.16 um each side
-die                                             192.240 x 238.140 um
+die                                             191.808 x 246.240 um
 ==============================================  ==================
 
-The west region holds the ten SRAMs in two columns flush with the core's west edge, the west column mirrored
-(MY) and the east column in R0, so that both columns turn their pins to the 12 um channel between them. The
-buffer controllers and the correlator are placed in that channel. Row 0 holds the capture pair (feedback SRAM west,
-reference SRAM east) at the south edge beside the ``fb_*`` pins. Rows 1 to 4 hold the buffer pairs of carriers
-0 to 3, each moved as near its lane's middle as a gap of at least one row pitch allows. Five rows of 42 um in a
-233.82 um core leave gaps of about 6 um, which hold the AXI input registers.
+The die is that of the final DEF (``DIEAREA`` 191,808 by 246,240 database units). The synthesized area grew by 128.7
+um² over that of commit 8ec42ef, which widened the core by 0.864 um (from 186.624 um). The west region holds the ten
+SRAMs in two columns flush with the core's west edge, the west column mirrored (MY) and the east column in R0, so
+that both columns turn their pins to the 12 um channel between them. The buffer controllers and the correlator are
+placed in that channel. Row 0 holds the capture pair (feedback SRAM west, reference SRAM east) at the south edge
+beside the ``fb_*`` pins. Rows 1 to 4 hold the buffer pairs of carriers 0 to 3, each moved as near its lane's middle
+as gaps of up to 6.48 um allow.
+
+Every SRAM row then goes on a 2.16 um grid. The SRAMs' M4 pins lie on the M4 tracks only when the macro's origin is
+on a multiple of 48 nm, and the rows of standard cells need 270 nm, so 2.16 um keeps both. On the first routed top
+the buffer rows sat on the row grid alone, and detailed routing stopped at once on 1,112 pins of the eight buffer
+SRAMs with no access point. The grid leaves gaps of 5.52 to 7.68 um between rows, which hold the AXI input
+registers.
 
 =========  ========================  =================  ==================
 row        SRAMs                     y (um)             lane middle (um)
 =========  ========================  =================  ==================
 0          feedback, reference       2.16
-1          carrier 0, banks 0 and 1  50.22              28.35
-2          carrier 1                 98.01              88.83
-3          carrier 2                 146.07             149.31
-4          carrier 3                 193.86             209.79
+1          carrier 0, banks 0 and 1  49.68              29.16
+2          carrier 1                 99.36              91.80
+3          carrier 2                 146.88             154.44
+4          carrier 3                 196.56             217.08
 =========  ========================  =================  ==================
 
-The columns take x = 2.16 um and 30.888 um. A strip of about 23 um between the SRAMs and the lanes
-(x = 48.6 to 72.1 um) holds the estimator, run control, the update register and the four per-lane registers.
-The lanes start at x = 72.144 um, and the east strip of 12.96 um holds the clock unit, the sync and reset
-registers and the combiner. Every macro keeps a halo of 1 um free of rows.
+The columns take x = 2.16 um and 30.888 um. A strip of about 21 um between the SRAMs and the lanes holds the
+estimator, run control, the update register and the four per-lane registers. The lanes start at x = 68.634 um, and
+the east strip of about 13 um holds the clock unit, the sync and reset registers and the combiner. Every macro keeps
+a halo of 1 um free of rows.
 
 =======================================================  ======  =====================
 pins                                                     edge    share of the edge
@@ -160,9 +173,23 @@ top           M9      1.6 um at 25 um; over the SRAMs 8.36 um             M8, th
 The lane's M6 straps run east to west, as do the top's M8 straps, so a grid of M7 straps over each lane (a macro
 grid of its own) joins the lane's pins to M8. The vias between M6 and M7 take a cut pitch of 0.34 by 0.08 um and
 those between M8 and M9 0.114 um, because the kit's default via arrays there break the via spacing rules. The
-SRAM columns draw 30 mW in about 7,000 um², so M9 runs three times as dense over them. The top is fed at bump
-footprints on M9 at a 50 um pitch, two straps of each supply a bump pitch. The static drop of 3% per rail is
-shared as 2.5% for the top and 0.5% within a lane.
+SRAM columns draw 30 mW in about 7,000 um², so M9 runs three times as dense over them. The static drop of 3% per
+rail is shared as 2.5% for the top and 0.5% within a lane.
+
+Where a core M7 strap, trimmed by the halo of a lane's grid, ends on an M6 strap, the grid generator puts a second,
+shorter M6 to M7 via array on top of the full one, which breaks the cut spacing rule. On the first routed top this
+left 40 spacing markers on V6, all on VDD in the channel above ``u_lane0``. The power stage now removes the shorter
+of two overlapping M6 to M7 arrays (20 at the top, none in the lane).
+
+The top is fed at bump footprints of 16 um on a 50 um pitch on M9. ``scripts/bump_sources.py`` finds the M9 straps
+of each rail under every footprint in the top's final DEF and writes their feed points into
+``signoff/prstx_bumps.toml``, which the sign-off configuration of the top includes. The bump rows lie over the
+middles of the SRAM rows, and the two rails alternate from one row to the next, so every SRAM column has bumps of
+both rails near it. A first pattern that staggered the rails' rows left the south SRAM row without a VSS bump (8.57%
+drop at the correlator SRAM), and a second one that kept both rails on every row in alternating columns left 2.61%
+at the west SRAM of the south row. The pattern of commit 8ec42ef has 20 bumps of each rail (110 feed points on VDD
+and 115 on VSS), and the final DEF of commit 6dabaaa gives the same points. ``make check-bumps`` draws the points
+again from the final DEF and fails where they differ from the committed file.
 
 Scan
 ----
@@ -172,6 +199,12 @@ Every flop but the synchronizer stages is replaced by its scan flop after the fl
 path of each ``prstx_sync2`` instance. Their own kit flops have no scan twin in any case, so no chain can end on
 one. ``SE`` of every scan flop is joined to ``scan_en``, which repair then buffers into a tree.
 
+At the top, synthesis puts a kit clock gate (``ICGx2``) in front of every group of at least 8 registers
+that share an enable, so that the configuration copy and the update registers stop while nothing is written. The
+build of commit 6dabaaa has 48 such gates for 555 register bits, 45 of them in the configuration copy
+(``u_config``). Synthesis leaves their test enables low. The stitch stage joins each test enable to ``scan_en``, so
+that every register behind a gate is clocked in shift. The lane's settings ask for no such gates.
+
 After global placement the flops are stitched by location into eight chains. The flops are sorted by height into
 eight equal bands, each band into two stripes, the lower stripe is run from west to east and the upper one back,
 so that each chain starts and ends near the west edge. ``SDFHx1`` has only an inverted output, so every chain
@@ -179,12 +212,187 @@ inverts at each flop. A chain that leaves a level passes a lockup latch (``DLLx1
 clock is low) clocked by its last flop's clock. At the top each chain runs from ``scan_in[n]`` through the top's
 own flops and its lockup latch, then through chain n of ``u_lane0`` to ``u_lane3``, and ends at ``scan_out[n]``.
 
-=========  ======  ==================  ===========================
-level      chains  flops a chain       lockup latches a chain
-=========  ======  ==================  ===========================
-lane       8       387                 1
-top        8       693 or 694          1, then one in each lane
-=========  ======  ==================  ===========================
+Each lane's scan input passes an ``AND2x2_ASAP7_75t_R`` that ``scan_en`` opens, placed 2 um west of the lane's pin
+by the stitch stage. The RTL ties the lanes' ``scan_in`` low, and without the gate the layout joined them to the
+chain before, which the equivalence check of the top's first sign-off run failed on all 32 pins. With the gate the
+lanes see the source's constant in functional mode, the chain's data toggle nothing inside them, and case analysis
+on ``scan_en`` stops those paths, so the false path through the lanes' scan inputs was removed.
+
+=========  ======  ==================================  ===========================
+level      chains  flops a chain                       lockup latches a chain
+=========  ======  ==================================  ===========================
+lane       8       404 (chains 0, 1, 3, 4, 6) or 405   1
+top        8       696 in the top's own segment,       1, then one in each lane
+                   2,312 or 2,316 with the lanes
+=========  ======  ==================================  ===========================
+
+Timing at placement
+-------------------
+
+The detail stage reports slow-corner setup with the scan flops, the clock gates, the constraints' 5% on-chip
+variation and the setup uncertainty, on estimated wires with ideal clocks (``build/LEVEL/detail_timing.rpt``). The
+lane's figures below come from the build of commit 8ec42ef, whose lane is that of commit dc23b87, and the top's from
+the build of commit 6dabaaa.
+
+==========  ==================  =========  ===================  ==========================================
+level       clock               period     worst setup slack    worst path
+==========  ==================  =========  ===================  ==========================================
+lane        ``clk_core``        941 ps     +585.9 ps            sync pulse to the ``u_gate_div2`` enable
+lane        ``clk_core_free``   941 ps     +89.1 ps             NCO accumulator add, depth 24
+lane        ``clk_core_gated``  941 ps     +53.1 ps             CORDIC stage 11 to 12, depth 30
+lane        ``clk_div2``        1,882 ps   +225.7 ps            HB2 odd output, depth 45
+lane        ``clk_div4``        3,764 ps   +277.6 ps            Farrow history to a lockup latch
+top         ``clk_core``        941 ps     +326.3 ps            lane input valid register to a lane pin
+top         ``clk_core_free``   941 ps     +224.0 ps            configuration crossing, depth 15
+top         ``clk_core_comb``   941 ps     +270.8 ps            combiner pair sum to ``dac_data``, depth 15
+top         ``clk_div4_free``   3,764 ps   +261.7 ps            core reset to run control, depth 15
+top         ``clk_div4_buf``    3,764 ps   +273.3 ps            core reset to carrier buffer, depth 14
+top         ``clk_div4_loop``   3,764 ps   +125.1 ps            loop delay to the reference SRAM address
+top         ``pclk``            10 ns      +5,111.0 ps          APB address to read data, depth 18
+==========  ==================  =========  ===================  ==========================================
+
+Every clock meets at placement, the worst by 53.1 ps in the lane. The scan outputs are cut in functional mode,
+because a lockup latch opens at the falling edge and cannot meet an output budget of half a period. They carry data
+only in ``scan_shift``, where the budget is 4 ns in a 10 ns period.
+
+Routing the top
+---------------
+
+The top is taken from its legal placement through the clock tree, global route, detailed route, the ECO stage, fill
+and the GDS merge, on the views of the routed lane. Three faults stopped the first attempts, each read from the
+router's reports, and the SRAM grid and the via arrays above are two of the fixes.
+
+The third was an overflow of one track on three gcell edges of M2, M4 and M6 at the west mouth of the channel
+between ``u_lane2`` and ``u_lane3``. The placer had spread the correlator, the estimator, the update register, the
+configuration copy and the APB logic into the east strip beside the combiner, and 363 nets then crossed the lanes in
+one channel. Global placement now runs with a fence over the east strip that holds the combiner, the clock unit and
+the sync and reset logic (``east_modules``) and keeps every other cell out. The fence is removed after global
+placement, so buffers that later stages add go where their nets need them. A placement density cap of 40% over the
+last 6 um before each channel mouth, reaching 3 um beyond the channel on each side, keeps room for the tracks to the
+lanes' west pins.
+
+The top's first whole sign-off run missed hold in ``scan_shift`` by 53.1 ps at SS, between the ``pclk`` branch,
+which takes ``clk_core`` in that mode, and the loop branch, and ``dac_data[30]`` missed its output hold there by
+18.2 ps. In ``func`` these branches are separate clocks with no path between them. The clock tree, global route and
+route stages now also read the ``scan_shift`` constraints once the tree is built, in scenes of their own at both
+corners, so that repair mends those paths too. The functional mode is named as well, because the first named mode
+replaces the default one with its constraints.
+
+Clock balancing
+~~~~~~~~~~~~~~~
+
+The tree builder builds one tree a root cell of the clock unit, from the gates' outputs, and then a tree on the
+top's ``clk_core`` port net to the root gates and the lanes' clock pins. The gates' trees come out at different
+depths, and each lane adds its own insertion behind its pin. Flat timing of the first routed top put the branches'
+mean arrivals from 237 ps (combiner) to 416 ps (loop) and the lanes' registers near 290 ps, so skew missed 80 ps
+within the top and 100 ps across the hierarchy.
+
+After the trees, the clock stage now puts a ``BUFx4_ASAP7_75t_L`` ahead of the earliest of the five root gates, the
+four lanes' ``clk_core`` pins and the test input of the ``pclk`` mux, one at a time, until every mean arrival lies
+within 20 ps of the latest. A lane counts with 182 ps behind its pin, the mean insertion of its own tree from flat
+timing of the routed lane at SS. The ``pclk`` branch counts with its own depth behind the mux, because it carries
+``clk_core`` only in ``scan_shift``. On the build of commit 8ec42ef the stage took 31 buffers and left the mean
+arrivals between 366.4 and 379.2 ps at the root gates and between 375.4 and 378.3 ps at the lanes' pins, their
+own insertion included.
+
+The clock gates of synthesis at the top sit inside the branches, mostly on ``clk_core_free``. The trees behind them
+are built first, in a call of their own, so that the tree of each branch then sees their insertion and balances the
+registers behind a gate against the others. Built in the same call as the branch trees, as roots of their own, they
+left those registers early, and flat timing of that layout (run ``top_signoff_gated``, commit 31351f3) put 137.8 ps
+of skew on the top's ``clk_core`` branch. On the build of commit 6dabaaa, with the gates' trees first, the balancing
+took 25 buffers and left the mean arrivals between 335.6 and 353.1 ps at the root gates and between 350.4 and
+351.7 ps at the lanes' pins. Flat timing of that layout gives 31.6 ps of ``clk_core`` skew within the top and
+49.8 ps across the hierarchy (Sign-off, section Flat timing and clock figures).
+
+ECO stage
+~~~~~~~~~
+
+The ``eco`` stage runs on the routed database of either level, between ``route`` and ``fill``. It times the
+database with the extraction that the route stage wrote with it, setup at the slow corner and hold at both, in both
+modes with the built tree, and counts the endpoints that miss setup or hold and the pins over the slew and
+capacitance limits. Where there are none, it saves the database as it was read and says so in
+``build/LEVEL/eco.rpt``.
+
+Otherwise it repairs the database in place. Slew and capacitance are repaired first, then setup to the level's
+``setup_margin`` and hold to its ``hold_margin``. An endpoint that hold repair leaves gets a delay buffer
+(``eco_delay_cell``), for up to ``eco_delay_rounds`` rounds. Every cell that kept its master and its place is locked
+while the new, resized and moved cells are legalized, so nothing else moves. Each net whose pins changed or moved
+loses its wires, gets a new global route and is routed again in detail. If the router stops on a net, the wires of
+the nets that it names, or of every net, are removed and the route is run again, up to ``eco_route_attempts``
+times. Antennas are checked and repaired once with another route if any are found. The database is then saved,
+extracted and timed again.
+
+The report gives the worst slack of each corner and check before and after, the failing endpoints, the pins over a
+limit, the added, resized, removed and moved cells by name, the nets routed again, the router's DRC count and the
+antenna count. The stage fails, and keeps its database only as ``eco_failed.odb``, on any fault left in the
+router's report, any antenna violation left after the repair, a check whose worst slack ends below both its value
+before and its target, more pins over the slew or capacitance limit than before, or a routed database that has no
+extraction. A slack that drops but stays above its target is reported and does not fail the stage, because new
+cells and wires always move the neighbouring paths a little.
+
+The stage was tried on copies of the routed lane and top (``make -f Makefile -f mk/eco.mk eco-test``, four threads,
+commit 3968a93). The cases that must repair or fail change the constraints, the settings or the extraction of the
+copy.
+
+=================================================  ==========  ================  =======  =====  ========
+case                                               outcome     fast hold (ps)    cells    DRC    time
+=================================================  ==========  ================  =======  =====  ========
+routed lane as it is                               unchanged   +10.80            0        none   3 s
+hold uncertainty 22 ps (33 endpoints fail)         repaired    -3.20 to +12.75   2,395    0      7-10 s
+route stage's extraction missing                   failed      none              0        none   2 s
+extraction halved, setup uncertainty +35 ps        failed      -9.37 to +9.68    2,613    0      7-9 s
+routing held to M3, hold uncertainty 22 ps         failed      -3.20, not read   2,395    99     7 min
+routed top as it is                                unchanged                     0        none   7 s
+top, hold uncertainty 22 ps                        repaired                                        18-21 s
+=================================================  ==========  ================  =======  =====  ========
+
+The unchanged case writes a database identical to its input. The repaired lane passed the fill and final stages and
+the sign-off command's placement, routing, parasitics, slack and electrical checks with the lane's own constraints
+(setup +36.9 ps at SS, hold +26.1 ps at FF). Whole sign-off was not run on a repaired database. The delay buffer
+rounds, the router's restart after a stop and the antenna repair were not reached in these cases. On both levels of
+commit 8ec42ef and on the top of commit 6dabaaa the stage found nothing to repair and saved the databases
+unchanged.
+
+Routed layout
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, top, ``eco`` stage of commit 6dabaaa (extracted)
+     - SS
+     - FF
+   * - setup slack, ``func``
+     - +72.2 ps
+     - +237.5 ps
+   * - hold slack, ``func``
+     - +9.2 ps
+     - +7.5 ps
+   * - setup slack, ``scan_shift``
+     - +103.3 ps
+     - +416.6 ps
+   * - hold slack, ``scan_shift``
+     - +9.2 ps
+     - +7.5 ps
+
+Global route ends with no overflow and detailed route with no violation on both levels. These figures come from the
+flow's own timing. The sign-off runs in Sign-off, section Results, give both levels with each corner's extraction.
+
+.. figure:: figures/prstx_routed.png
+   :width: 60%
+
+   The routed top of run ``top_signoff_final`` (commit 6dabaaa). The ten SRAMs stand in two west columns, the
+   four lanes in a column on the east side with the M7 straps of their macro grids, and the clock unit and
+   combiner in the east strip.
+
+.. figure:: figures/prstx_lane_routed.png
+   :width: 80%
+
+   The routed lane of commit dc23b87, its data path running from the west pins to the east.
+
+``make figures`` draws both pictures from the final databases. The top's was drawn from the layout of run
+``top_signoff_final`` (commit 6dabaaa). The lane's comes from the same flow, and its layout has not changed since
+commit dc23b87.
 
 Checks
 ------
@@ -197,46 +405,8 @@ from ``scan_in`` through flops, lockup latches and lanes to ``scan_out``, with e
 stages on exactly one chain and its ``SE`` fed from ``scan_en``. ``make check-floorplan-LEVEL`` runs it.
 
 ``make ci-flow`` takes the lane through synthesis, global placement and scan stitch. The stitch stage fails on a
-constraint that warns or matches nothing, an unconstrained endpoint, a supply pin that is not connected, a grid
-that is not whole, and a macro that is not fixed inside the core in an allowed orientation. The equivalence
-checker then proves the stitched netlist equal to the synthesized one, and the synthesized lane equal to its RTL
-unit by unit, with ``scan_en`` and ``scan_mode`` held at 0 and the scan outputs left out (``runs/lane_equivalence.rst``),
-and the floorplan check runs on the lane's legal placement.
-
-Timing at placement
--------------------
-
-The detail stage reports slow-corner setup with the scan flops, the clock gates, the constraints' 5% on-chip
-variation and the setup uncertainty, on estimated wires with ideal clocks (``build/LEVEL/detail_timing.rpt``).
-
-==========  ==================  =========  ===================  ==========================================
-level       clock               period     worst setup slack    worst functional path
-==========  ==================  =========  ===================  ==========================================
-lane        ``clk_core``        941 ps     +585.9 ps            divider count to the ``u_gate_div2`` enable
-lane        ``clk_core_free``   941 ps     +89.1 ps             NCO accumulator add, depth 24
-lane        ``clk_core_gated``  941 ps     +53.1 ps             CORDIC stage 11 to 12, depth 30
-lane        ``clk_div2``        1,882 ps   +225.7 ps            HB2 odd output, depth 45
-lane        ``clk_div4``        3,764 ps   +277.6 ps            Farrow history to a lockup latch
-top         ``clk_core``        941 ps     +162.5 ps            +244.4 ps, lane gain register to a lane pin
-top         ``clk_core_free``   941 ps     -392.8 ps            +174.6 ps, configuration crossing, depth 20
-top         ``clk_core_comb``   941 ps     +172.0 ps            combiner pair sum, depth 21
-top         ``clk_div4_free``   3,764 ps   +240.3 ps            core reset to run control
-top         ``clk_div4_buf``    3,764 ps   +242.7 ps            core reset to carrier buffer
-top         ``clk_div4_loop``   3,764 ps   +34.1 ps             configured gain to loop filter, depth 25
-top         ``pclk``            10 ns      +5,034.9 ps          APB address to read data, depth 22
-==========  ==================  =========  ===================  ==========================================
-
-Every functional path meets its clock at placement, the worst by 34.1 ps. That path, from the configured loop gain
-to the loop filter's new state, starts on a register of the configuration copy and ends on a ``clk_div4_loop``
-register, so it is timed over one ``clk_core`` period. It moved between -81 and +34 ps from one RTL update to the
-next (see the run records). The negative figures are the scan outputs, which the functional constraints hold to
-half a ``clk_core`` period: in the lane from each lockup latch to ``scan_out`` (down to -165 ps), at the top from
-``u_lane3/scan_out`` across the core to the south ``scan_out`` pins (down to -393 ps). A lockup latch opens at the
-falling edge, so it cannot meet an output budget of half a period, and these paths carry data only in
-``scan_shift``, where the budget is 4 ns in a 10 ns period.
-
-Results not yet taken
----------------------
-
-The clock tree, routing, hold, the IR drop of the grid and DRC have not been run on these layouts. The lane's
-equivalence check has not reached a verdict (see the run records), so ``make ci-flow`` fails at that step.
+constraint that warns or matches nothing, an unconstrained endpoint, a supply pin that is not connected, a grid that
+is not whole, and a macro that is not fixed inside the core in an allowed orientation. The equivalence checker then
+proves the stitched netlist equal to the synthesized one, and the synthesized lane equal to its RTL unit by unit,
+with ``scan_en`` and ``scan_mode`` held at 0 and the scan outputs left out (run ``lane_equivalence``), and the
+floorplan check runs on the lane's legal placement.

@@ -91,19 +91,24 @@ Sections
 
    * - Section
      - Contents
-   * - Clocks, resets and sync (``clocking.rst``)
+   * - Clocks, resets and sync
      - clock units, sync rule, reset sequence and minimum lengths, idle gating, constraints
-   * - Lane (``lane.rst``) and Lane front end (``lane_front.rst``)
+   * - Lane, and Lane front end
      - the lane's pipeline, formats, coefficients, latencies, run and stop, update landing
-   * - Top (``top.rst``)
+   * - Top control
      - carrier buffers, run control, combiner, update register and its distribution
-   * - Loop (``loop.rst``)
+   * - Phase and delay loop
      - reference path, correlator, estimator, loop filter, captures, loop latency
-   * - Interface (``interface.rst``)
+   * - Interface
      - ports and registers of both levels, and the outcome wherever requests meet
-   * - Floorplan (``floorplan.rst``)
-     - outlines, macro and pin placement, power grid, scan chains
-   * - Verification (``verification.rst``)
+   * - Floorplan and placement
+     - outlines, macro and pin placement, power grid, scan chains, the flow's stages to the routed layout
+   * - Verification
      - the testbench, its runs and figures
-   * - Design review (``design_review.rst``)
+   * - Sign-off
+     - the sign-off runs of both levels, and the project's own checks of scan, reset, flat timing, clock figures,
+       hand-off, power and area
+   * - Integration notes
+     - what chip integration receives and must keep: clocks, resets, scan, supplies, hand-off views
+   * - Design review
      - the review findings and the test or run that covers each

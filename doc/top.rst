@@ -187,8 +187,8 @@ then passes or stops the next ``clk_div4`` rise (and the four ``clk_core`` edges
      - a ``tvalid`` was high in the last cycle (registered on the ungated branch), a buffer is busy, a lane input
        register holds ``in_valid``, an occasion is pending, or a run is active or ending
    * - ``clk_div4_loop``
-     - the loop is busy, a capture read or release is pending, a commit is armed or presets the loop,
-       ``fb_valid`` was high, or the loop is enabled and a run is active
+     - the loop is busy, a capture read or release is pending, a commit is armed or presets the loop, or the loop
+       is enabled and a run is active
    * - ``clk_core_comb``
      - a lane runs, ``run`` is high at a lane pin or fell less than 255 cycles ago, or any combiner register
        holds ``out_valid``
@@ -197,6 +197,9 @@ A buffer is busy when its next edge would change it: ``tready`` is high, a beat 
 can be issued or is in flight, its lane reads, or its output register still holds a valid sample or an underflow.
 Because ``tready`` counts as busy, ``tready`` is never high in front of a closed branch. The 255 cycles cover the
 lane's latency, since a short run can end before its first sample leaves the lane.
+
+Feedback alone does not open the loop branch. The observation receiver can stream ``fb_valid`` while the chip
+idles, and the loop takes feedback only in an open window, which keeps the branch open already.
 
 A capture release from the APB side lasts one ``clk_core`` cycle. It is held until a ``clk_div4`` rise that the
 loop branch's gate passes, so the loop sees it exactly once.

@@ -283,30 +283,31 @@ vectoring CORDIC with atan(2\ :sup:`-6`) one LSB low, built outside the reposito
 Mutants
 ~~~~~~~
 
-The figures come from the sign-off command's mutant check (``--only mutants``, 6 jobs) on the current RTL. With
-no mutant on, every run passes on the RTL as Yosys reads it. The draw is fixed by the RTL, so both runs below drew
-the same mutants but for one replacement, and the cases differ only in ``loop``. Control mutant 100 (lane 1's ``upd_strobe_q`` stuck at 1)
-was proved equivalent and replaced by mutant 112 in the first run, while its proof did not finish in time in the
-second, where it counts as a survivor.
+The figures come from the mutant check of the top's sign-off run ``top_signoff_final`` (commit 6dabaaa,
+``build/signoff/prstx/mutants/``). The draw is fixed by the RTL, and with no mutant on every run passes on the RTL as
+Yosys reads it. The command tries to prove each survivor equivalent to the RTL within a time limit, and replaces a
+proved one with a new draw.
 
 .. list-table::
    :header-rows: 1
 
    * - draw
+     - caught
+     - proved equivalent and replaced
      - bar
-     - before the delay proportional shift of 14
-     - after
    * - all modules
-     - 26 of 30
-     - 24
-     - 25
+     - 25 of 30
+     - 18, 29
+     - 26 of 30 (85%)
    * - control logic
-     - 14 of 20
-     - 16
-     - 16
+     - 16 of 20
+     - 103, 107, and 92 set aside by rule
+     - 14 of 20 (70%)
 
-The second run took 463 s. The all-modules draw stays one below its bar, because the other five survivors
-are out of reach of every input or, for mutant 13, of every check that the specification supports.
+The all-modules draw stays one below its bar, and the miss is an open item (Sign-off, section Open items). Mutant 6,
+the delay proportional shift's bit 0 stuck at 1 in the test for a shift of 15, is caught by ``loop``, whose closed
+loop uses a delay proportional shift of 14. ``dac_data`` differs from cycle 1,373 on. It survived before ``loop``
+took that shift.
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -314,11 +315,6 @@ are out of reach of every input or, for mutant 13, of every check that the speci
    * - mutant
      - change
      - answer
-   * - 6
-     - the delay proportional shift's bit 0 stuck at 1 in the test for a shift of 15, so a shift of 14 turns the
-       term off
-     - caught by ``loop``, whose closed loop uses a delay proportional shift of 14. ``dac_data`` differs from
-       cycle 1,373 on, in 2,103 of 10,304 cycles.
    * - 1
      - bit 2 of the carrier buffer's fetch test, a sum of the queue count and ``arrive_q``
      - none, no input reaches it. The queue holds at most two words and ``arrive_q`` is one bit, so the sum never
@@ -335,15 +331,17 @@ are out of reach of every input or, for mutant 13, of every check that the speci
    * - 16
      - reset value of lane 1's Farrow ``mu_2``, bit 8
      - none, no input reaches it. The register is loaded on every edge of the Farrow's clock, which runs through
-       the reset, so its reset value is used for one cycle only, and then against the cleared pipeline, where a
-       zero product plus the rounding constant still rounds to zero.
+       the reset, so its reset value lasts one cycle, in which ``valid_2`` is low and the pipeline behind it is
+       cleared. The command proved it equivalent in two earlier runs, but in this run the proof ran past its time
+       limit, so it counts as a survivor. This mutant alone keeps the draw below its bar.
    * - 17
      - atan(2\ :sup:`-6`) one LSB low in the vectoring CORDIC, only where the entry is subtracted
      - none, no input reaches it. Eight of the sixteen table entries are odd, and each vectoring operation adds
        or subtracts every entry once from an even start (0 or half a turn), so the angle before rounding is always
        even. The mutant raises it by one, which changes the half-up rounding only from a remainder of 7 modulo
        16. The same entry one LSB low where it is added lowers the angle from a remainder of 8, the point on which
-       the open-loop windows of ``loop`` are placed (the CORDIC copy above).
+       the open-loop windows of ``loop`` are placed (the CORDIC copy above). The command's proof did not finish
+       within its time limit.
    * - 23
      - lane 2's flush counter stops at 32, so the lane's gates never close
      - none at the ports. The pipeline holds zeros either way, and the gated branches hold no state other than
@@ -358,24 +356,21 @@ are out of reach of every input or, for mutant 13, of every check that the speci
        has left the lanes.
    * - 100 (control)
      - lane 1's update strobe register stuck at 1
-     - proved equivalent in the first run, undecided in the second
-   * - 103 (control)
-     - reset value of the core side's ``loop_enable``
-     - none, the fetch after a core reset overwrites it before any lane may run
-   * - 112 (control, first run)
+     - proved equivalent in an earlier run, undecided in this one
+   * - 112 (control)
      - ``update_request`` in the loop's busy term
      - none at the ports. A branch stopped with the request high repeats the same update, with the same values,
        until the next commit arm opens it.
 
-The answers for mutants 1, 16, 17 and 23 rest on reading the RTL and on the arithmetic above, not on a proof
-run. The control-logic survivors were not examined again, because that draw is above its bar.
+The answers for mutants 1, 16, 17 and 23 rest on reading the RTL and on the arithmetic above, not on a finished
+proof, and no bench run was added to reach them. The control-logic survivors were not examined again, because that
+draw is above its bar.
 
 Coverage
 ~~~~~~~~
 
-The sign-off command's coverage check, run once on all eleven runs after these changes, passes with 98.1% of lines
-(1,363 of 1,390) and 96.7% of branches (532 of 550). It was not run again after ``loop`` took a delay proportional
-shift of 14. What is not reached:
+The sign-off command's coverage check over all eleven runs passes with 98.1% of lines (1,369 of 1,396) and 96.8% of
+branches (538 of 556) in run ``top_signoff_final`` (commit 6dabaaa). What is not reached:
 
 - the APB side's retry of a read answer that is not valid or not equal twice, and the default arms of its read
   and write decoders
@@ -388,6 +383,16 @@ shift of 14. What is not reached:
 Cheap gains are a carrier at full scale while it is observed (4-bit saturation) and a delay state pushed past
 8 samples with the delay integral term on.
 
+Netlist checks
+--------------
+
+The sign-off command runs every entry of this bench on the synthesized and on the final netlist of each level, from
+three random start states and from all ones. All eleven entries pass on both netlists in the sign-off runs of both
+levels (Sign-off, section Results, runs ``lane_signoff_repeat`` and ``top_signoff_final``, the top at commit
+6dabaaa). The project's own netlist checks, a scan shift through every chain and a four-state reset run that judges
+every control output, are described with their results in Sign-off, section Netlist simulation of scan and reset.
+They are run by ``make check-sim``, and ``make signoff`` runs them after the sign-off command.
+
 Not checked
 -----------
 
@@ -396,5 +401,5 @@ Not checked
 - The landing edge of a delay update is seen only through the Farrow, so ``update_latency_cycles`` comes from
   the phase. A stopped lane's landing is measured modulo 4.
 - The exact ``pclk`` timing of APB accesses, beyond the write margin above and the reset rules.
-- ``scan_shift``, the scan chains and gate-level netlists, which have their own runs.
+- ``scan_shift`` and the scan chains, which the netlist checks above cover.
 - ``sync_in`` arriving in the same cycle as the release of ``rst_n``.
