@@ -248,8 +248,10 @@ had no clock gates from synthesis, still woke the loop branch on feedback sample
 Open items
 ~~~~~~~~~~
 
-The design is not signed off. The lane passes, but the top's last run gives SIGNOFF FAIL, and ``make signoff`` has
-not been run as a whole.
+The design is not signed off. The lane passes, but the top's runs end with the two items below open. ``make
+signoff`` was run as a whole from a clean checkout of commit bebbec4 (record ``make_signoff_clean``, 55 minutes): it
+rebuilt both GDS byte for byte, the lane passed, the top ended in SIGNOFF OPEN with 28 checks passing, and every own
+check and its bad inputs passed, so the target failed on the top's verdict alone.
 
 ``signoff/pending`` lists what the command may fail on without blocking a landing. It holds two items for the top.
 
@@ -270,7 +272,7 @@ not been run as a whole.
        the specification fixes. Verification, section Mutants, gives each survivor.
 
 The mutant row was added after run ``top_signoff_final``, which therefore reports the mutant check as failed. The
-command has not been run again with the row in place.
+run of ``make_signoff_clean`` has the row in place and reports the check as open, with the same 25 of 30.
 
 The project's own checks pass on the layouts of runs ``lane_signoff_repeat`` and ``top_signoff_final``: the scan
 and reset simulations, flat timing and the clock figures, the hand-off read-in, and the four checks of
