@@ -24,11 +24,13 @@ modes = ["func"]
 period_ns = 0.941
 uncertainty_ns = [0.008, 0.0283]
 
+# the top's own logic has no clk_div2 branch, so this entry may bind nothing there
 [[timing.clock]]
 name = ["clk_div2*"]
 modes = ["func"]
 period_ns = 1.882
 uncertainty_ns = [0.008, 0.0565]
+optional = true
 
 [[timing.clock]]
 name = ["clk_div4*"]
@@ -118,3 +120,8 @@ max = 0
 [[goal]]
 figure = "bench_max_loop_latency_div4_cycles"
 max = 26
+
+# outline at 52% starting utilization, from the frozen RTL's synthesis (191.808 x 246.240 um)
+[[goal]]
+figure = "die_area_um2"
+max = 47350

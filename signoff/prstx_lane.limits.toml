@@ -41,3 +41,8 @@ name = ["clk_core*"]
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# outline at 58% starting utilization, from the frozen RTL's synthesis (108.0 x 54.0 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5860
