@@ -12,8 +12,9 @@ include mk/sim_checks.mk
 include mk/timing_checks.mk
 include mk/power_checks.mk
 include mk/signoff.mk
+include mk/neighbour.mk
 
-UNIT_BENCHES = lane_front lane_back lane loop apb clocks top
+UNIT_BENCHES = lane_front lane_back lane loop apb clocks top neighbour
 
 # test command of the repository, run by CI
 test: ci
