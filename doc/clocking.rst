@@ -72,10 +72,12 @@ limits for ``clk_core*``, ``clk_div2*`` and ``clk_div4*`` apply to it. A divided
 
 The static timer takes the output of a clock gate whose enable or test enable is held at 1 for a constant and
 passes no edge through it. This holds for the free branch in func (enable tied high) and for every gate in
-scan_shift, so those branches are clocks of their own, named at the gate. The timer then starts them at the gate
-output without the gate's own delay (about 20 ps at SS), while a gate with a live enable carries it. In func this
-makes the free branch look about one gate delay earlier than the gated branches. The flat timing across the
-hierarchy and the skew figures must be read with this offset in mind.
+scan_shift, so those branches are clocks of their own, named at the gate. Each is created at the gate output with
+``clk_core`` as source, and its latency still includes the gate's own delay. A hold path into the top's free branch
+at FF on the final layout (``make handoff-hold-path``, ``cfg_run_length[0]`` to ``cfg_run_length[3]``, slack 11.0 ps)
+shows the free gate ``u_clocks.u_gate_free.u_icg`` with 14.0 ps at launch and 16.5 ps at capture, and the lane's
+``sync_in`` to ``sync_pulse`` path shows its free gate with 21.0 and 26.4 ps. So the free branch is timed with the
+same gate delay as the gated branches, and its hold figures carry no offset.
 
 Clock units
 -----------
@@ -286,14 +288,22 @@ samples the same sync has the same phase.
 
 In the cycle after edge 0 the sync control compares the new sync with the phase of the last sync that it sent. It
 keeps that phase in a count of its own, because a sent sync has moved the dividers only up to seven edges later.
+Every sync is followed at once, as the neighbours follow it:
 
-- In phase: nothing is sent. The NCOs keep running, and a pending sync is dropped.
-- Out of phase, with no lane running and the top's divided logic idle: the sync is applied as above, and the NCOs
-  restart from zero on it.
-- Out of phase while a lane runs or the top's divided logic is busy: ``sync_error_set`` pulses for one cycle (the
-  APB side keeps the sticky ``STATUS.sync_error``), and the sync is held pending. Once all are stopped, the pending
-  sync is sent on an edge that is a multiple of 4 after its own edge 1, so every unit presets exactly as if it had
-  just arrived. A later sync replaces a pending one.
+- In phase, with the block aligned: nothing is sent, and the NCOs keep running.
+- Out of phase, or the first sync after a core reset in any phase: the sync is applied as above, and the NCOs
+  restart from zero on it. The first sync after a reset is sent even in phase, so that the NCOs of every block
+  restart on the same sync. ``aligned`` rises on edge 4.
+- Out of phase while the block was running in the cycle that ends on edge 0 (``running_q``): the sync is applied
+  all the same, and ``sync_error_set`` is high in the cycle after edge 0. The core side's sticky
+  ``STATUS.sync_error`` holds the fault until software clears it.
+
+From edge 0 to the re-phase the block's ``clk_div4`` still rises once on its old phase, on edge 4 - *c* for a sync
+*c* edges off. A neighbour restarted on the sync has no edge there, so the sync control raises ``traffic_hold`` in
+the cycles that end on edges 1 to 3 of every applied sync, and the divided ports take nothing on that edge. The
+same hold stands while the block is not aligned, while ``STATUS.sync_error`` is set, and from a fault until the
+lanes have flushed (``fault_flush``), which also blanks the lane outputs at the combiner. The Interface section
+gives the edges at the ports and the Top control section the units that the hold stops.
 
 A unit applies a re-phase by holding its count until the count meets the target, for at most 3 cycles, and passes
 no divided edge while the count holds. A divided cycle therefore only lengthens, by 1 to 3 ``clk_core`` cycles, and
@@ -303,7 +313,9 @@ unknown values. The jump edge passes no ``clk_div4`` edge unless the count was s
 
 A lane's flush keeps its gates open for up to 261 ``clk_core`` cycles after ``run`` falls at its port register. The
 sync control counts the lanes as running from the top's ``run`` request until 264 cycles after ``run`` falls at the
-lane pins, so a sync that arrives during a flush is deferred until every lane has closed its gates.
+top's run pin register, so an out-of-phase sync during a flush is a fault. A re-phase while the lanes hold samples
+lengthens a divided cycle inside their pipeline, and handoff 2 then repeats a sample, which is why the combiner
+drops the lane outputs until the flush after a fault has ended.
 
 Resets
 ------
@@ -341,9 +353,9 @@ synchronizer's first stage takes ``rst_n`` high.
    * - r + 25
      - first edge on which every core register runs, a ``clk_div4`` edge (count 0)
 
-So after a reset the phase is the one that a ``sync_in`` captured on edge r + 25 would give. The gates are open
-through the first ``clk_div4`` period after the release and follow their requests from the ``clk_div4`` edge at
-r + 29.
+So after a reset the phase is the one that a ``sync_in`` captured on edge r + 25 would give, which has no relation
+to the neighbours' phase because ``rst_n`` is asynchronous. The gates are open through the first ``clk_div4`` period
+after the release and follow their requests from the ``clk_div4`` edge at r + 29.
 
 Assertion runs from h, the first edge after ``rst_n`` falls:
 
@@ -369,10 +381,12 @@ release.
 
 What each reset alone does:
 
-- ``rst_n`` alone resets every core register of the top and the lanes, opens every root gate while it lasts, drops a
-  pending sync without setting ``sync_error``, and applies the reset sync. The dividers keep running throughout, so
-  the divided registers see the reset on their own edges. After the release the core side fetches a fresh copy of
-  the configuration before any lane may run (``STATUS.config_valid``, the APB section gives the handshake).
+- ``rst_n`` alone resets every core register of the top and the lanes, opens every root gate while it lasts, and
+  applies the reset sync. The dividers keep running throughout, so the divided registers see the reset on their
+  own edges. A sync sampled while ``reset_top`` is seen (edges *h* + 8 to *r* + 24) is ignored. After the release
+  the block is not aligned: it takes no traffic until a sync from ``sync_in`` has been applied, and the first sync
+  that counts is the one sampled on *r* + 25 or later. The core side also fetches a fresh copy of the
+  configuration before any lane may run (``STATUS.config_valid``, the APB section gives the handshake).
 - ``presetn`` alone resets the APB registers. Clock units, dividers, gates and the core domain are untouched.
 
 Minimum lengths:
@@ -391,7 +405,7 @@ Minimum lengths:
      - 2 ``pclk`` periods (20 ns)
      - the synchronizer clears at once; the APB side's recovery of a transfer in flight is given in the APB section
 
-Traffic may start only once ``STATUS.config_valid`` reads 1 after a core reset.
+Traffic may start only once ``STATUS.aligned`` and ``STATUS.config_valid`` read 1 after a core reset.
 
 Wrappers
 --------
@@ -555,8 +569,11 @@ edges are never closer than 4 (``clk_div4``) and 2 (``clk_div2``) edges, and tha
 divided branch takes the count from before the edge. It also checks that every reset and sync reaches the five units
 on one edge, the release edge (r + 25), the reset sync edge, the lead of ``reset_early``, that no gated pulse starts
 or ends apart from ``clk_core``, whole ``clk_div4`` periods in step with ``gates_open`` and the open requests, syncs
-applied while a lane's gates are open, the pending and error behaviour of out-of-phase syncs, and scan_shift.
-``run.sh --mutants`` runs twelve faulty copies of the RTL, and the benches must fail each.
+applied while a lane's gates are open, and scan_shift. A stand-in for the core side's sticky flag, set by
+``sync_error_set`` and cleared at random, lets the bench check ``sync_error_set``, ``aligned``, ``traffic_hold`` and
+``fault_flush`` on every cycle against its own rule, with syncs in phase, out of phase, while running, two to four
+edges apart, and the first after each reset. ``run.sh --mutants`` runs fifteen faulty copies of the RTL, and the
+benches must fail each.
 
 ``tests/unit/clocks/check_sdc.sh`` synthesizes the lane with Yosys, takes the flow's synthesized netlist of the top
 where there is one (the lanes as boxes with their ports), reads every constraint file in the static timer before and
@@ -570,10 +587,11 @@ after ``clock_tree_built``, and fails on any warning after linking or any findin
    * - clock gate model bench
      - pass, 6 edges passed of 11 cycles as expected
    * - unit bench, seeds 1 to 6
-     - pass; per seed about 9,000 phase checks, 50,000 edge checks, 11,000 to 13,000 probe checks, 13 to 35 resets,
-       28 to 44 in-phase, 69 to 87 applied (25 to 47 with lane gates open) and 3 to 11 deferred syncs
-   * - unit bench against twelve faulty copies
-     - all twelve caught
+     - pass; per seed 8,500 to 9,300 phase checks, 48,000 to 51,000 edge checks, 10,000 to 14,000 probe checks,
+       13 to 38 resets, 25 to 37 in-phase, 80 to 108 applied and 9 to 30 first syncs after a reset, 11 to 25
+       faults, about 10,000 hold checks
+   * - unit bench against fifteen faulty copies
+     - all fifteen caught
    * - lane bench against the lane model with the RTL clock unit, seeds 1 to 3 at 23 taps, seed 1 at 15 and 31
      - pass, no mismatch of ``out_data`` or ``div_count``
    * - lane front benches
@@ -589,5 +607,5 @@ after ``clock_tree_built``, and fails on any warning after linking or any findin
    * - the same check without the ``set_disable_timing`` on the ``pclk`` mux
      - fails, 573 register pins with two clocks
 
-Not run here: timing of the clock units on a placed or routed layout, the gate delays that the timer leaves out at a
-constant gate, the tree builder's handling of the unit roots, and gate-level simulation of the clock units.
+Not run here: timing of the clock units on a placed or routed layout beyond the hold path above, the tree builder's
+handling of the unit roots, and gate-level simulation of the clock units.

@@ -198,7 +198,7 @@ Bits outside the listed fields read as 0 and ignore writes.
      - RW1C
      - 0
      - [3:0] underflow per carrier, [4] ``sync_error``, [5] ``zero_denominator``, [8] ``capture_valid`` (RO),
-       [9] ``config_valid`` (RO)
+       [9] ``config_valid`` (RO), [10] ``aligned`` (RO)
    * - 0x0024
      - ``CAPTURE``
      - WO
@@ -268,6 +268,9 @@ its last value after the load disarms the register, until the next ``COMMIT`` wr
 ``STATUS`` bits 5:0 are sticky flags held on the core side. Writing 1 to a bit clears it, and a flag set in the
 same ``clk_core`` cycle as its clear stays set. ``capture_valid`` is high while the captures are held.
 ``config_valid`` is high while the core side holds a copy of the configuration, and a run starts only then.
+``aligned`` is 0 after every core reset and is set by the first sync taken from ``sync_in`` after it. The core side
+acts on ``sync_error`` as well as showing it: while it is set, the block takes no carrier beat, feedback sample or
+occasion. The section Sync and alignment gives both bits in full.
 
 Writing ``CAPTURE`` with bit 0 set releases the captures so that the next window can capture again. The capture
 ranges return the held window. While nothing is held they return the memory as it stands.
@@ -307,6 +310,147 @@ answered. While a request is in flight, including its return to idle, every acce
      - 6 plus the loop's answer, 7 to 10 in the unit bench
 
 An access that follows a request to the core side waits one more cycle while the acknowledge returns low.
+
+Sync and alignment
+------------------
+
+``sync_in`` aligns the block's five dividers with those of the neighbouring blocks, the L1 that drives the carrier
+inputs and the observation receiver. Edge numbers in this section count ``clk_core`` rising edges from *s*, the edge
+on which the top's ``sync_in`` register takes ``sync_in`` high at the pin. ``sync_in`` is high for one ``clk_core``
+cycle a sync, and every edge that samples it high is a sync of its own.
+
+A sync is in phase when *s* lies a multiple of 4 edges after the sampling edge of the last applied sync (after a
+core reset, the reset sequence counts as a sync sampled on edge *r* + 9, see Resets below). Every other sync is out
+of phase, and its phase offset *c* is that distance modulo 4 (1, 2 or 3). While the block is aligned the outcome is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sync
+     - block running at *s*
+     - outcome
+   * - in phase
+     - either
+     - nothing. The sync is not sent to the clock units, and the NCO accumulators keep running.
+   * - out of phase
+     - no
+     - applied
+   * - out of phase
+     - yes
+     - applied, and a sync fault
+
+After a core reset the block is not aligned, and the first sync from ``sync_in`` is applied whatever its phase.
+
+Applied sync
+~~~~~~~~~~~~
+
+An applied sync is sent to all five clock units at once and lands in all of them on the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - *s*
+     - the top's ``sync_in`` register takes the sync
+   * - *s* + 4 - *c*
+     - out of phase only: the block's ``clk_div4`` rises once more on its old phase, and this edge takes nothing
+   * - *s* + 4
+     - every clock unit presets its phase. Every NCO accumulator restarts, so it is 0 in the cycle after this edge,
+       and the phase register takes the offset. In phase (first sync after a reset): ``clk_div4`` rises and the edge
+       takes nothing. ``STATUS.aligned`` is set on this edge.
+   * - *s* + 8
+     - first ``clk_div4`` edge of the new phase that takes anything, and every fourth edge after it
+   * - *s* + 12
+     - earliest edge that accepts a carrier beat (``tready`` can rise on *s* + 8 at the earliest)
+
+A re-phase only lengthens a divided cycle. The period that contains *s* + 4 - *c* ends on *s* + 8, so it lasts
+4 + *c* ``clk_core`` cycles, and the ``clk_div2`` of the lanes follows in the same way. The block's ``clk_div4``
+edges after *s* are therefore *s* + 4 - *c* and *s* + 8 when out of phase, and *s* + 4 and *s* + 8 when in phase.
+A neighbour that restarts its divider on the sampled sync has its edges on *s* + 4 and *s* + 8, so both sides see
+exactly one ``clk_div4`` edge between their last edge before *s* and *s* + 8.
+
+The divided edges from *s* + 1 to *s* + 4 take nothing on any port. On them the carrier buffers accept no beat and
+drive ``tready`` low, and a feedback sample or occasion taken by the input registers is dropped. ``tready`` is
+therefore low at *s* + 4, the first edge on which a neighbour restarted on the sync samples it, and from *s* + 8
+the block and its neighbours take every transfer on the same edges. An applied sync with
+nothing running costs no data. An occasion or feedback sample driven on the neighbours' last edge before *s* is
+lost, so the L1 must not drive ``prs_occasion`` then.
+
+Running
+~~~~~~~
+
+The block is running at *s* when, in the ``clk_core`` cycle that ends on *s*, any of these holds:
+
+- the run control is busy: it has taken an occasion and is waiting out ``RUN_LEAD``, reading, or in the two
+  ``clk_div4`` cycles that end a run, or a lane's run request is high
+- a lane's run pin register at the top is high, or it fell fewer than 265 ``clk_core`` edges before (the lane's
+  latency and flush, until its gates have closed)
+- a carrier buffer is busy: its ``tready`` is high, or it is writing a beat, fetching or receiving an SRAM word,
+  being read by a lane, or presenting a sample or an underflow taken on its last edge
+- the loop is busy: a window is waiting for its lag, open, or being estimated and filtered, a capture is being
+  completed, a capture word is being read back for APB, or an update or a flag is being sent
+
+The Python model decides every one of these exactly as the RTL does. For a bench that keeps clear of the
+boundaries, the block is running from the ``clk_div4`` edge that samples an accepted ``prs_occasion`` until 266
+``clk_core`` edges after its run ends, and while a carrier's ``tvalid`` was high on the last ``clk_div4`` edge with
+room in its buffer. It is stopped when the last run ended at least 266 ``clk_core`` edges before *s*, every
+``tvalid`` was low on the last eight ``clk_div4`` edges and no capture read is in flight. A run ends on the
+``clk_div4`` edge *o* + max(``RUN_LEAD``, 4) + ``RUN_LENGTH`` + 2, where *o* is the edge that sampled the
+occasion.
+
+Sync fault
+~~~~~~~~~~
+
+An out-of-phase sync that finds the block running is a fault of the system, because the L1 and the observation
+receiver restart on it while data are in flight. The sync is applied as above, and in addition:
+
+- ``STATUS.sync_error`` is set on edge *s* + 1, and a ``STATUS`` read answered after that edge returns it.
+- From *s* + 1 on, no divided edge accepts a carrier beat, a feedback sample or an occasion until the flag has
+  been cleared. Every ``sN_axis_tready`` falls on the block's edge *s* + 4 - *c* and stays low.
+- Every lane's run request falls on *s* + 4 - *c*, and the lanes flush as after a normal stop. A lane that was
+  reading still reads one sample on *s* + 4 - *c*, with the request from before the sync, and none after. The
+  samples in the lanes at the re-phase would leave with handoffs that repeat a sample in the lengthened cycle and
+  with a restarted NCO, so the combiner drops them. ``dac_data`` and ``dac_valid`` are 0 from edge *s* + 4 (the first
+  output launched on that edge) until the lanes have flushed. Outputs launched on *s* + 3 and earlier are those of
+  normal operation.
+- The flush ends on edge *F*, the first edge from *s* + 2 on such that, in the ``clk_core`` cycle that ends on
+  *F*, no lane's run request or run pin register is high and none fell fewer than 265 edges before *F*. With a
+  lane running at *s*, *F* is *s* + 270 - *c*.
+- The carrier buffers keep their contents. Every beat accepted before *s* and not yet read stays in order and is
+  read by the next run, so an accepted beat reaches ``dac_data`` exactly once unless a lane had read it from the
+  buffer by *s* + 4 - *c* and it had not left the combiner by *s* + 3. Such samples are lost.
+- An observation window that is still open is discarded, with no estimate, no update and no capture from it. A
+  window whose last feedback sample was accepted before *s* is still estimated and updates its carrier.
+- An armed commit stays armed, and a pending or running run is dropped. A new run needs a new occasion after the
+  clear.
+
+Software clears the fault by writing ``STATUS`` with bit 4 set. The core side clears the flag on edge *C* + 3 of
+the request (section Crossing edges). The first ``clk_div4`` edge strictly after both *C* + 3 and *F* takes
+feedback samples and occasions again and may raise ``tready``, so the first beat is accepted one ``clk_div4`` edge
+later. A run that starts then begins from lanes that hold only zeros. A clear that meets a new fault in the same
+``clk_core`` cycle leaves the flag set. While the flag is set every further sync
+is still followed at once (applied or ignored by the rule above), and another fault changes nothing more.
+
+Alignment after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dividers leave reset on an edge set by the asynchronous release of ``rst_n``, which has no relation to the
+neighbours' phase. After every core reset ``STATUS.aligned`` is 0, every ``tready`` stays low, and feedback
+samples and occasions are not taken, so no run starts and an armed commit does not load. Edges are counted from
+*r*, the first ``clk_core`` edge after ``rst_n`` rises (section Resets).
+
+- A sync sampled on edge *r* + 24 or earlier, back to the edge on which the reset reaches the core registers, is
+  ignored. A sync sampled before that is handled as in normal operation until the reset clears it.
+- The first sync sampled on *r* + 25 or later is applied, in phase or not, and sets ``STATUS.aligned`` on *s* + 4.
+  Nothing is taken on the divided edges before *s* + 8, so with ``tvalid`` already high the first feedback sample
+  and occasion can be taken on *s* + 8 and the first beat is accepted on *s* + 12.
+- A run also needs ``STATUS.config_valid`` on the ``clk_div4`` edge after the one that samples the occasion. The
+  configuration fetch sets it (section Crossing edges).
+
+The minimum from the release of ``rst_n`` is therefore 25 ``clk_core`` edges to the sampling edge of the first
+sync that counts (*s* - *r* = 25), and from that sync 12 ``clk_core`` edges to the first accepted beat. The
+integration notes require a sync after every core reset before any traffic.
 
 Configuration crossing
 ----------------------
@@ -349,6 +493,72 @@ so the core side must stay on a clock at least four times faster than ``pclk``.
      - 2 to 3 ``pclk``
      -
 
+Crossing edges
+~~~~~~~~~~~~~~
+
+Every crossing follows one sampling rule, so a zero-delay bench that knows the edge times of ``pclk`` and
+``clk_core`` can predict each step. A level launched by an edge of the source clock at time *t* is taken by the
+first stage of the destination's synchronizer on the first destination rising edge strictly after *t*. The second
+stage passes it one destination edge later, and the logic behind it acts on the edge after that. The acknowledge
+and ``link_fetch`` return to ``pclk`` the same way. The reset synchronizers follow the same rule for the release,
+with *t* the rising edge of ``rst_n`` or ``presetn``. Edges of the two clocks that coincide exactly are not
+specified. The core side runs on ``clk_core_free``, whose edges are those of ``clk_core``.
+
+A request from the APB side steps as follows. *P* is the ``pclk`` edge that raises ``link_request``, *C* the first
+``clk_core`` edge strictly after *P*, *A* the first ``pclk`` edge strictly after *C* + 3, *Q* the first
+``clk_core`` edge strictly after *A* + 2, and *B* the first ``pclk`` edge strictly after *Q* + 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - *P*
+     - ``link_request`` rises with the operation. For an access this is the edge that decodes it, the last edge of
+       its setup phase or a later one while the link is busy.
+   * - *C*, *C* + 1
+     - request synchronizer
+   * - *C* + 2
+     - the core side stages the command
+   * - *C* + 3
+     - the core side acts: acknowledge raised, commit or release event, ``STATUS`` flags cleared, read answer taken
+       from the state of the cycle before this edge
+   * - *C* + 4
+     - configuration copy loaded, ``config_valid`` set, one-cycle events seen by their units
+   * - *A*, *A* + 1
+     - acknowledge synchronizer
+   * - *A* + 2
+     - write or push: ``link_request`` falls, and for a write ``apb_pready`` rises after this edge. Read: the
+       answer is taken the first time.
+   * - *A* + 3
+     - write: the access completes (``apb_psel``, ``apb_penable`` and ``apb_pready`` high). Read: the answer is
+       taken the second time, ``link_request`` falls, and ``apb_pready`` rises after this edge.
+   * - *A* + 4
+     - read: the access completes
+   * - *Q*, *Q* + 1, *Q* + 2
+     - request synchronizer, then the core side lowers the acknowledge on *Q* + 2
+   * - *B*, *B* + 1
+     - acknowledge synchronizer. The APB side is idle after *B* + 1 and decodes a waiting access on *B* + 2.
+
+For a read, *Q* is taken after *A* + 3 instead of *A* + 2. A capture read adds the loop's answer between *C* + 3
+and the acknowledge. An access that stays on the APB side is decoded on an edge *D* and completes on *D* + 1, with
+``apb_pready`` high between them.
+
+After ``presetn`` rises, with the core side out of reset and the link idle: the reset synchronizer takes the
+release on *R*, the first ``pclk`` edge strictly after the rise, and passes it on *R* + 1. Every APB register
+still sees reset on *R* + 1, and ``apb_pready`` is low up to and including that edge. On *R* + 2 the APB side
+raises the push of its reset values (*P* = *R* + 2), and a waiting access is decoded on *B* + 2 of that push. The
+first access after the release, held in its access phase from *R* or earlier, therefore completes on *B* + 3 if it
+stays on the APB side (a read of ``ID`` or of the configuration, or a slave error), and its own request starts on
+*P* = *B* + 2 otherwise.
+
+After ``rst_n`` rises: *r* is the first ``clk_core`` edge strictly after the rise, and ``reset_top`` is released so
+that *r* + 25 is the first edge on which the core registers run. On *r* + 25 the core side raises ``link_fetch``.
+The APB side sees it on *F* + 1, where *F* is the first ``pclk`` edge strictly after *r* + 25, and raises the
+push on *F* + 2 (*P* = *F* + 2) when it is idle then, or otherwise on the edge that it becomes idle after its
+current request. ``config_valid`` is set on *C* + 4 of that push. ``tready`` waits for the first sync (section
+Sync and alignment), which may be sampled from *r* + 25 on, and no longer for anything on the APB side.
+
 A capture read becomes a request to the loop. ``read_request`` rises with ``read_reference`` and ``read_index``
 (feedback sample 0 to 511, or reference word 0 to 127) and holds them until the ``clk_core`` edge after
 ``read_done``. The loop answers each rise with ``read_done`` and holds ``read_data`` after it. The core side
@@ -386,8 +596,9 @@ side and then serves a waiting access.
        armed commit are kept
    * - ``rst_n`` alone
      - keeps the configuration and serves the core side's fetch
-     - reset values, ``config_valid`` 0, flags cleared, read request to the loop withdrawn; after the release it
-       fetches the configuration and ``config_valid`` returns to 1
+     - reset values, ``config_valid`` 0, ``aligned`` 0, flags cleared, read request to the loop withdrawn; after
+       the release it fetches the configuration and ``config_valid`` returns to 1, and the first sync sets
+       ``aligned``
    * - both
      - reset values
      - reset values until the push brings the APB side's reset values
@@ -435,10 +646,19 @@ Requests that meet
      - the memory as it stands, which may mix windows
    * - ``CAPTURE`` release while nothing is held, or in the cycle a capture completes
      - ignored, and a capture completing then stays held
-   * - sync in phase with the dividers
+   * - sync in phase with the dividers, block aligned
      - nothing changes
-   * - sync out of phase while a lane runs or the top's divided logic is busy
-     - ``STATUS.sync_error`` is set and the sync waits until all are stopped, then lengthens a divided cycle
+   * - sync out of phase while the block is stopped, or the first sync after a core reset
+     - applied at once: a divided cycle lengthens, the NCOs restart, and the divided edges up to *s* + 4 take
+       nothing
+   * - sync out of phase while the block is running
+     - applied at once, ``STATUS.sync_error`` set, runs dropped, no transfer taken until the flag is cleared
+   * - sync fault and ``STATUS`` clear of ``sync_error`` in one ``clk_core`` cycle
+     - the flag stays set
+   * - sync sampled during a core reset, up to edge *r* + 24
+     - ignored
+   * - ``tvalid``, ``fb_valid`` or ``prs_occasion`` while ``STATUS.aligned`` is 0 or ``STATUS.sync_error`` is 1
+     - not taken; ``tready`` stays low
    * - occasion while a run is pending, running or ending
      - no run starts, an armed commit still loads
 
@@ -495,6 +715,14 @@ connects ``held_*`` and ``link_*`` by name.
      - in
      - 4, 1, 1
      - set the sticky flags, any pulse of one ``clk_core`` cycle or more
+   * - ``sync_error``
+     - out
+     - 1
+     - the sticky ``STATUS.sync_error``, which holds the divided ports
+   * - ``aligned``
+     - in
+     - 1
+     - read through ``STATUS``
    * - ``capture_valid``, ``commit_armed``, ``commit_armed_select``
      - in
      - 1, 1, 12

@@ -78,7 +78,11 @@ Clocks and modes
      - 10 ns
 
 Paths between the three ratios are timed as single-cycle paths, and only ``pclk`` crossings are asynchronous. A
-``sync_in`` pulse aligns the five dividers of the block with those of the neighbouring blocks. The block has two
+``sync_in`` pulse aligns the five dividers of the block with those of the neighbouring blocks. Every sync is
+followed at once: one that finds the dividers out of phase lengthens a divided cycle in all five clock units and
+restarts the NCOs, and one that comes while the block runs is also a fault, which stops the block's traffic until
+software clears ``STATUS.sync_error``. After a core reset the block takes no traffic until a sync has aligned it
+(``STATUS.aligned``). The section Interface gives the exact edges. The block has two
 modes: ``func``, and ``scan_shift`` at 100 MHz on the ``clk_core`` pin with the dividers and root gates bypassed.
 Idle lanes stop their clocks at the divider outputs, and the top stops the branches that have nothing to do, so that
 the idle standard-cell power stays within 15% of full load.

@@ -27,6 +27,10 @@ edge are therefore both counted, and the buffer can never overflow. A source tha
 at one beat a cycle. After a cycle with ``tvalid`` low the next beat waits one cycle for ``tready``, and after the
 buffer branch has closed it waits two.
 
+The sync control's hold (section Hold on the divided ports) clears ``tready`` like the early reset tap and drops a
+beat that meets a ``tready`` raised before the hold. The buffer keeps its words, its queue and its owed count
+through a hold, so the next run reads on from the first sample not yet read.
+
 Read side
 ~~~~~~~~~
 
@@ -104,13 +108,32 @@ lane next to the lane's west pins (cycle *S* + 2), and the lane's input register
 the observed carrier's buffer output register, so the reference leads the lane's input register by two
 ``clk_div4`` cycles.
 
+Hold on the divided ports
+-------------------------
+
+The sync control drives one hold signal on ``clk_core_free`` to the carrier buffers, the feedback input register
+and the run control. While the hold is seen on a ``clk_div4`` edge, no beat, feedback sample or occasion is taken,
+and a pending or running run is dropped (its run and read requests fall on that edge, so a lane that was reading
+reads once more on it). A feedback sample or occasion is dropped one register behind the pin, so that the hold
+stays off the ports' input paths. The hold is
+high after every core reset until the first sync has aligned the block, in the ``clk_core`` cycles that end on
+edges *s* + 1 to *s* + 3 of an applied sync, while ``STATUS.sync_error`` is set, and from a sync fault until the
+lanes have flushed. The section Interface gives its edges. The hold adds ``running_q`` and the flush flag to the sync
+control and two registers behind the feedback and occasion input registers, and a short combinational path from
+``clk_core_free`` registers to the ``clk_div4`` registers that it stops, timed at one ``clk_core`` period as every
+path between the ratios.
+
+While the flush flag is set after a fault, the combiner takes every lane's ``out_valid`` as low, so the samples
+that the re-phase cut never reach ``dac_data``.
+
 Update register
 ---------------
 
 ``prstx_update_register`` runs on ``clk_core_free`` and holds ``fcw``, ``phase`` and ``delay`` for all four lanes.
 Requests on ``clk_div4`` (the registered occasion and the loop's ``update_request``) are taken in the
 ``clk_core`` cycle where ``div_count`` is 0, once per ``clk_div4`` cycle, so the register loads on the
-``clk_core`` edge one cycle after a ``clk_div4`` rise.
+``clk_core`` edge one cycle after a ``clk_div4`` rise. A re-phase by one edge holds the count at 0 for a second
+cycle, and a loop update that meets it loads twice with the same values.
 
 A write to ``COMMIT`` arms the register with its 12 select bits. The next occasion then loads each selected field
 from the configuration (``FCW_n``, ``PHASE_n``, ``DELAY_n``) and disarms it. Unselected fields keep their value. A

@@ -81,7 +81,7 @@ REGISTERS = [
     Register(0x001C, "COMMIT", "WO/RO", (Field("select", 0, 12), Field("armed", 12, 1)), core=True),
     Register(0x0020, "STATUS", "RW1C",
              (Field("underflow", 0, 4), Field("sync_error", 4, 1), Field("zero_denominator", 5, 1),
-              Field("capture_valid", 8, 1), Field("config_valid", 9, 1)), core=True),
+              Field("capture_valid", 8, 1), Field("config_valid", 9, 1), Field("aligned", 10, 1)), core=True),
     Register(0x0024, "CAPTURE", "WO", (Field("release", 0, 1),)),
 ]
 for _lane in range(LANES):
@@ -174,6 +174,8 @@ class CoreSide:
     def __init__(self):
         self.reset()
         self.capture_valid = 0
+        # an input from the sync control, set once a sync has aligned the block after its core reset
+        self.aligned = 1
         self.commit_armed = 0
         self.commit_armed_select = 0
         self.loop_phase = [0] * LANES
@@ -216,7 +218,7 @@ class CoreSide:
         if name == "COMMIT":
             return (self.commit_armed << 12) | self.commit_armed_select
         if name == "STATUS":
-            return (self.config_valid << 9) | (self.capture_valid << 8) | self.sticky
+            return (self.aligned << 10) | (self.config_valid << 9) | (self.capture_valid << 8) | self.sticky
         lane = (address - 0x100) >> 5
         if name.startswith("LOOP_PHASE"):
             return self.loop_phase[lane]

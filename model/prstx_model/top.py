@@ -45,8 +45,11 @@ class CarrierBuffer:
         return bool(self.tready or self.in_valid or self.arrive or self.fetch_now()
                     or read_enable or self.sample_valid or self.underflow)
 
-    def step(self, reset, reset_early, tvalid, tdata, read_enable):
-        accept = bool(tvalid and self.tready)
+    def step(self, reset, reset_early, tvalid, tdata, read_enable, hold=0):
+        # hold: the sync control's hold on the divided ports; it drops a beat that meets a raised tready and clears
+        # tready, and the room count still counts the dropped beat
+        offered = bool(tvalid and self.tready)
+        accept = offered and not hold
         if reset:
             # the sram and the data registers keep their contents
             if accept:
@@ -57,7 +60,7 @@ class CarrierBuffer:
         write_now = self.in_valid
         fetch_now = self.fetch_now()
         stored_next = self.stored + int(write_now) - int(fetch_now)
-        tready_next = int(bool(tvalid) and stored_next + int(accept) < BUFFER_WORDS)
+        tready_next = int(bool(tvalid) and stored_next + int(offered) < BUFFER_WORDS)
 
         arrive_word = self.ram_out[self.arrive_bank]
 
@@ -128,7 +131,7 @@ class CarrierBuffer:
         if fetch_now:
             self.fetch_pointer = (self.fetch_pointer + 1) % BUFFER_WORDS
         self.stored = stored_next
-        self.tready = 0 if reset_early else tready_next
+        self.tready = 0 if (reset_early or hold) else tready_next
         self.sample = slot_sample if take else 0
         self.sample_valid = int(bool(read_enable))
         self.underflow = int(empty_read)
@@ -172,21 +175,23 @@ class RunControl:
     def active(self):
         return (not self.idle()) or self.lane_run != 0
 
-    def step(self, reset, prs_occasion, config_valid, lane_enable, run_lead, run_length, gain):
+    def step(self, reset, prs_occasion, config_valid, lane_enable, run_lead, run_length, gain, hold=0):
         if reset:
             self.reset()
             return
         lead = max(run_lead, RUN_LEAD_MIN)
         start = self.pending and self.lead_left == 1
         stop = self.reading and self.length_left == 1
-        reading_next = start or (self.reading and not stop)
-        tail_next = stop or self.tail_left > 1
+        reading_next = not hold and (start or (self.reading and not stop))
+        tail_next = not hold and (stop or self.tail_left > 1)
 
         for lane in range(4):
             if not (self.lane_run >> lane) & 1:
                 self.lane_gain[lane] = gain[lane]
 
-        if self.occasion and self.idle() and config_valid and run_length != 0:
+        if hold:
+            self.pending = 0
+        elif self.occasion and self.idle() and config_valid and run_length != 0:
             self.pending = 1
             self.lead_left = lead - 1
             self.lane_mask = lane_enable & 0xF
@@ -201,14 +206,16 @@ class RunControl:
             self.length_left -= 1
         self.reading = int(reading_next)
 
-        if stop:
+        if hold:
+            self.tail_left = 0
+        elif stop:
             self.tail_left = RUN_TAIL
         elif self.tail_left:
             self.tail_left -= 1
 
         self.lane_run = self.lane_mask if (reading_next or tail_next) else 0
         self.lane_read = self.lane_mask if reading_next else 0
-        self.occasion = int(bool(prs_occasion))
+        self.occasion = int(bool(prs_occasion) and not hold)
 
 
 class UpdateRegister:
@@ -318,6 +325,9 @@ APB_WRITE_DIV4 = 64
 # clk_core cycles the combiner branch stays open after run falls at the lane pins
 COMBINER_HOLD = 255
 
+# clk_core cycles that a lane counts as running after its run pin register falls
+LANE_DRAIN = 264
+
 WRITE = 1
 
 
@@ -346,13 +356,64 @@ class _Source:
         self.position += 1
 
 
+class SyncControl:
+    """sync, alignment and sync fault at the top, stepped once per clk_core edge
+
+    Core edge j starts core cycle j. Before any re-phase the block's clk_div4 rises on edges 0, 4, 8 and so on, so
+    a sync sampled on edge s is in phase when s - last applied sync is a multiple of 4.
+    """
+
+    def __init__(self, syncs, aligned=True):
+        self.syncs = set(syncs)
+        self.aligned = int(bool(aligned))
+        self.phase_edge = 0
+        self.apply_history = [0, 0]
+        self.running_q = 0
+        self.fault_flush = 0
+        self.lane_sync = {}
+        self.unit_sync = {}
+        self.aligned_at = None
+        self.target = 0
+        self.count = 0
+        self.faults = []
+        self.applied = []
+
+    def decide(self, j, sync_error):
+        """combinational values of cycle j: apply, fault and hold"""
+        capture = j in self.syncs
+        in_phase = (j - self.phase_edge) % 4 == 0
+        apply_now = capture and (not in_phase or not self.aligned)
+        fault_now = capture and not in_phase and bool(self.running_q)
+        hold = (not self.aligned or bool(sync_error) or fault_now or bool(self.fault_flush) or apply_now
+                or any(self.apply_history))
+        return apply_now, fault_now, hold, (j - self.phase_edge) % 4
+
+    def step(self, j, apply_now, fault_now, running, lanes_busy):
+        """edge j + 1"""
+        if apply_now:
+            self.lane_sync[j + 2] = 1
+            self.unit_sync[j + 3] = 1
+            self.aligned_at = j + 4 if self.aligned_at is None or self.aligned else self.aligned_at
+            self.applied.append(j)
+        self.fault_flush = int(fault_now or (self.fault_flush and lanes_busy))
+        self.running_q = int(bool(running))
+        self.apply_history = [int(apply_now), self.apply_history[0]]
+        if apply_now:
+            self.phase_edge = j
+        # divider, as in every clock unit; a re-phase only holds the count
+        self.target = 0 if self.unit_sync.get(j, 0) else (self.target + 1) & 3
+        if (self.count + 1) & 3 == self.target:
+            self.count = (self.count + 1) & 3
+        if self.aligned_at == j + 1:
+            self.aligned = 1
+
+
 def _top_side(case, feedback):
-    """everything ahead of the lanes, cycle by cycle; returns the lane pins and the div4 trace"""
+    """everything ahead of the lanes, cycle by cycle; returns the lane pins, the traces and the div4 stimulus"""
     from prstx_model import loop as loop_model
     from prstx_model import registers as register_model
 
     cycles = case["cycles"]
-    core_cycles = 4 * cycles
     registers = register_model.Registers()
     for address, data in case.get("setup", []):
         registers.write(address, data)
@@ -366,6 +427,8 @@ def _top_side(case, feedback):
 
     sources = [_Source(case["axis"][carrier]) for carrier in range(4)]
     occasions = set(case.get("occasion", []))
+    sync = SyncControl(case.get("sync", []), case.get("aligned", True))
+    registers.core.aligned = sync.aligned
 
     run = RunControl()
     buffers = [CarrierBuffer() for _ in range(4)]
@@ -381,20 +444,26 @@ def _top_side(case, feedback):
     upd_phase = [0] * 4
     upd_delay = [0] * 4
     run_pin = 0
+    lane_drain = 0
     gain_pin = [0] * 4
     release_pending = 0
     loop_edge_taken = 0
     commit_arm = None
     release_request = 0
+    hold = 0
 
-    names = ("run", "cfg_gain", "upd_strobe", "upd_fcw", "upd_phase", "upd_delay", "in_valid", "in_data")
-    pins = [{name: [0] * core_cycles for name in names} for _ in range(4)]
-    lane_run_trace = [0] * core_cycles
+    names = ("run", "cfg_gain", "upd_strobe", "upd_fcw", "upd_phase", "upd_delay", "in_valid", "in_data",
+             "sync_in")
+    pins = [{name: [] for name in names} for _ in range(4)]
+    traces = dict(lane_run=[], div_count=[0], fault_flush=[], hold=[])
     stim = []
     figures = dict(underflow=[0] * 4, first_underflow=[None] * 4, update_loads=[], loop_updates=[],
-                   commit_loads=[], buffer_gate_cycles=0, loop_gate_cycles=0)
+                   commit_loads=[], buffer_gate_cycles=0, loop_gate_cycles=0, div4_edges=[], sync_faults=[],
+                   syncs_applied=[], aligned_edge=None, accepted_beats=[0] * 4, read_samples=[0] * 4)
 
+    j = 0
     for k in range(cycles):
+        figures["div4_edges"].append(j)
         for address, data in writes.get(k, []):
             registers.write(address, data)
         config = registers.config()
@@ -416,20 +485,33 @@ def _top_side(case, feedback):
         buffer_busy = any(buffers[n].busy((run.lane_read >> n) & 1) for n in range(4))
         buffers_open = (any(tvalid_seen) or buffer_busy or any(lane_in_valid)
                         or run.occasion or run.pending or run.active())
+        divided_running = buffer_busy or run.occasion or run.pending or run.active() or loop_out["busy"]
 
-        for count in range(4):
-            j = 4 * k + count
+        while True:
+            count = sync.count
             for lane in range(4):
                 p = pins[lane]
-                p["run"][j] = (run_pin >> lane) & 1
-                p["cfg_gain"][j] = gain_pin[lane]
-                p["upd_strobe"][j] = upd_strobe
-                p["upd_fcw"][j] = upd_fcw[lane]
-                p["upd_phase"][j] = upd_phase[lane]
-                p["upd_delay"][j] = upd_delay[lane]
-                p["in_valid"][j] = lane_in_valid[lane]
-                p["in_data"][j] = lane_in_data[lane]
-            lane_run_trace[j] = run.lane_run
+                p["run"].append((run_pin >> lane) & 1)
+                p["cfg_gain"].append(gain_pin[lane])
+                p["upd_strobe"].append(upd_strobe)
+                p["upd_fcw"].append(upd_fcw[lane])
+                p["upd_phase"].append(upd_phase[lane])
+                p["upd_delay"].append(upd_delay[lane])
+                p["in_valid"].append(lane_in_valid[lane])
+                p["in_data"].append(lane_in_data[lane])
+                p["sync_in"].append(sync.lane_sync.get(j, 0))
+            traces["lane_run"].append(run.lane_run)
+            traces["fault_flush"].append(sync.fault_flush)
+
+            # sync decision and the hold on the divided ports
+            lanes_busy = run.lane_run != 0 or run_pin != 0 or lane_drain != 0
+            running = lanes_busy or divided_running
+            apply_now, fault_now, hold, phase = sync.decide(j, (registers.core.sticky >> 4) & 1)
+            traces["hold"].append(int(hold))
+            if apply_now:
+                figures["syncs_applied"].append(j)
+            if fault_now:
+                figures["sync_faults"].append((j, phase))
 
             if count == 2:
                 loop_open = (loop_out["busy"] or release_pending or update.armed or update.preset_strobe
@@ -468,6 +550,7 @@ def _top_side(case, feedback):
                 commit_arm = None
             upd_strobe = next_strobe
             upd_fcw, upd_phase, upd_delay = next_fcw, next_phase, next_delay
+            lane_drain = LANE_DRAIN if run_pin else max(lane_drain - 1, 0)
             run_pin = run.lane_run
             gain_pin = list(run.lane_gain)
             if release_request:
@@ -477,6 +560,17 @@ def _top_side(case, feedback):
                 release_pending = 0
             loop_edge_taken = loop_edge_taken_next
 
+            if fault_now:
+                registers.core.set_flags(0x10)
+            sync.step(j, apply_now, fault_now, running, lanes_busy)
+            registers.core.aligned = sync.aligned
+            if sync.aligned and figures["aligned_edge"] is None and not case.get("aligned", True):
+                figures["aligned_edge"] = j + 1
+            traces["div_count"].append(sync.count)
+            j += 1
+            if count == 3 and sync.count == 0:
+                break
+
         # clk_div4 edge
         if buffers_open:
             figures["buffer_gate_cycles"] += 1
@@ -485,8 +579,12 @@ def _top_side(case, feedback):
             reference = (buffers[observe].sample, buffers[observe].sample_valid)
             for n in range(4):
                 tvalid, tdata = offers[n]
-                if buffers[n].step(0, 0, tvalid, tdata, (run.lane_read >> n) & 1):
+                read = (run.lane_read >> n) & 1
+                if read:
+                    figures["read_samples"][n] += 1
+                if buffers[n].step(0, 0, tvalid, tdata, read, hold):
                     sources[n].take()
+                    figures["accepted_beats"][n] += 1
                 if buffers[n].underflow:
                     figures["underflow"][n] = 1
                     if figures["first_underflow"][n] is None:
@@ -508,63 +606,69 @@ def _top_side(case, feedback):
             loop.step(inputs)
 
         tvalid_seen = [offer[0] for offer in offers]
-        feedback_valid = fb_valid
+        feedback_valid = int(bool(fb_valid) and not hold)
         if fb_valid:
             feedback_data = fb_data
         run.step(0, occasion_pin, registers.core.config_valid, config["cfg_lane_enable"],
-                 config["cfg_run_lead"], config["cfg_run_length"], _split(config["cfg_gain"], 16))
+                 config["cfg_run_lead"], config["cfg_run_length"], _split(config["cfg_gain"], 16), hold)
 
+    figures["div4_edges"].append(j)
+    figures["core_cycles"] = j
+    figures["sync_error"] = (registers.core.sticky >> 4) & 1
     captures = None
     if loop.capture_valid:
         captures = dict(fb=[(loop.feedback_memory[n >> 1] >> (32 * (n & 1))) & 0xFFFFFFFF for n in range(512)],
                         ref=[(loop.reference_memory[n >> 3] >> (8 * (n & 7))) & 0xFF for n in range(512)])
-    return pins, lane_run_trace, stim, figures, captures
+    return pins, traces, stim, figures, captures
 
 
 def _split(packed, width):
     return [(packed >> (width * n)) & ((1 << width) - 1) for n in range(4)]
 
 
-def _lanes(pins, core_cycles):
+def _lanes(pins, div_count):
     from prstx_model import lane as lane_model
 
-    div_count = [j & 3 for j in range(core_cycles + 1)]
+    core_cycles = len(div_count) - 1
     outputs = []
     for lane in range(4):
         p = dict(pins[lane])
         p["rst_n"] = [1] * core_cycles
-        p["sync_in"] = [0] * core_cycles
         result = lane_model.simulate(p, div_count=div_count)
         outputs.append((list(result["out_data"][:core_cycles]), list(result["out_valid"][:core_cycles])))
     return outputs
 
 
-def _combine(lane_outputs, lane_run_trace, run_pins, core_cycles):
+def _combine(lane_outputs, traces, run_pins):
+    div_count = traces["div_count"]
+    core_cycles = len(div_count) - 1
     combiner = Combiner()
     hold = 0
     open_now = 0
     expect = []
     for j in range(core_cycles):
-        count = j & 3
+        blank = traces["fault_flush"][j]
         lane_data = [lane_outputs[n][0][j] for n in range(4)]
-        lane_valid = [lane_outputs[n][1][j] for n in range(4)]
+        lane_valid = [0 if blank else lane_outputs[n][1][j] for n in range(4)]
         expect.append((combiner.dac_valid, combiner.dac_data))
-        # the gate enable taken at the end of count 2 holds for the next four edges
-        open_next = int(bool(lane_run_trace[j] or run_pins[j] or hold or combiner.busy(lane_valid)))
+        # the gate enable taken in the count-2 cycle that steps to 3 holds until the next clk_div4 edge
+        open_next = int(bool(traces["lane_run"][j] or run_pins[j] or hold or combiner.busy(lane_valid)))
         if open_now:
             combiner.step(0, lane_data, lane_valid)
         if run_pins[j]:
             hold = COMBINER_HOLD
         elif hold:
             hold -= 1
-        if count == 2:
+        if div_count[j] == 2 and div_count[j + 1] == 3:
             open_now = open_next
     return expect
 
 
 def simulate(case):
+    """case keys beyond the stimulus: sync, a list of clk_core edges (edge 4k starts div4 cycle k before any
+    re-phase) on which sync_in is sampled high, and aligned, False for a case that starts at the first edge after a
+    core reset on which the core registers run"""
     cycles = case["cycles"]
-    core_cycles = 4 * cycles
     feedback = {}
     for cycle, data in case.get("fb") or []:
         feedback[cycle] = (1, data & 0xFFFFFFFF)
@@ -572,8 +676,8 @@ def simulate(case):
 
     iterations = 0
     while True:
-        pins, lane_run_trace, stim, figures, captures = _top_side(case, feedback)
-        lane_outputs = _lanes(pins, core_cycles)
+        pins, traces, stim, figures, captures = _top_side(case, feedback)
+        lane_outputs = _lanes(pins, traces["div_count"])
         if not analog:
             break
         new_feedback = _observe(lane_outputs[analog["carrier"]], analog, cycles,
@@ -583,8 +687,9 @@ def simulate(case):
             break
         feedback = new_feedback
 
+    core_cycles = figures["core_cycles"]
     run_pins = [sum(pins[n]["run"][j] << n for n in range(4)) for j in range(core_cycles)]
-    expect = _combine(lane_outputs, lane_run_trace, run_pins, core_cycles)
+    expect = _combine(lane_outputs, traces, run_pins)
     figures["valid_samples"] = sum(1 for valid, _ in expect if valid)
     figures["analog_iterations"] = iterations
     result = dict(stim=stim, expect=expect, figures=figures)

@@ -60,10 +60,14 @@ module prstx (
   logic [3:0] lane_rst_n;
   logic       reset_sync;
   logic       sync_error_set;
+  logic       sync_error;
+  logic       aligned;
+  logic       traffic_hold;
+  logic       fault_flush;
+  logic       lanes_busy;
   logic [3:0] lane_sync;
   logic       top_sync;
-  logic       lanes_running;
-  logic       divided_busy;
+  logic       running;
 
   prstx_top_clocks u_clocks (
     .clk_core      (clk_core),
@@ -99,9 +103,13 @@ module prstx (
     .reset          (reset_top),
     .sync_in        (sync_in),
     .reset_sync     (reset_sync),
-    .lanes_running  (lanes_running),
-    .divided_busy   (divided_busy),
+    .running        (running),
+    .lanes_busy     (lanes_busy),
+    .sync_error     (sync_error),
     .sync_error_set (sync_error_set),
+    .aligned        (aligned),
+    .traffic_hold   (traffic_hold),
+    .fault_flush    (fault_flush),
     .lane_sync      (lane_sync),
     .top_sync       (top_sync)
   );
@@ -234,6 +242,8 @@ module prstx (
     .underflow_set        (underflow_set),
     .sync_error_set       (sync_error_set),
     .zero_denominator_set (zero_denominator),
+    .sync_error           (sync_error),
+    .aligned              (aligned),
     .capture_valid        (capture_valid),
     .commit_armed         (commit_armed),
     .commit_armed_select  (commit_armed_select),
@@ -259,6 +269,7 @@ module prstx (
     .clk             (clk_div4_free),
     .reset           (reset_top),
     .prs_occasion    (prs_occasion),
+    .hold            (traffic_hold),
     .config_valid    (config_valid),
     .cfg_lane_enable (cfg_lane_enable),
     .cfg_run_lead    (cfg_run_lead),
@@ -290,6 +301,7 @@ module prstx (
       .clk          (clk_div4_buf),
       .reset        (reset_top),
       .reset_early  (reset_early),
+      .hold         (traffic_hold),
       .axis_tdata   (axis_tdata[64*carrier +: 64]),
       .axis_tvalid  (axis_tvalid[carrier]),
       .axis_tready  (axis_tready[carrier]),
@@ -484,7 +496,7 @@ module prstx (
     .clk        (clk_core_comb),
     .reset      (reset_top),
     .lane_data  (lane_out_data),
-    .lane_valid (lane_out_valid),
+    .lane_valid (lane_out_valid & ~{4{fault_flush}}),
     .dac_data   (dac_data),
     .dac_valid  (dac_valid),
     .busy       (combiner_busy)
@@ -493,6 +505,8 @@ module prstx (
   // feedback input register
   logic [31:0] feedback_data;
   logic        feedback_valid;
+  logic        feedback_held;
+  logic        feedback_taken;
 
   always_ff @(posedge clk_div4_free) begin
     if (reset_top) begin
@@ -507,6 +521,18 @@ module prstx (
       feedback_data <= fb_data;
     end
   end
+
+  // a sample taken on an edge that saw the hold is dropped here rather than at the pin, to keep the hold off the
+  // port's input path
+  always_ff @(posedge clk_div4_free) begin
+    if (reset_top) begin
+      feedback_held <= 1'b1;
+    end else begin
+      feedback_held <= traffic_hold;
+    end
+  end
+
+  assign feedback_taken = feedback_valid && !feedback_held;
 
   // a capture release lasts one clk_core cycle and is held until a clk_div4 edge of the loop branch has taken it
   logic release_pending;
@@ -548,7 +574,7 @@ module prstx (
     .reference_data      (sample_data[32*cfg_observe +: 32]),
     .reference_valid     (sample_valid[cfg_observe]),
     .feedback_data       (feedback_data),
-    .feedback_valid      (feedback_valid),
+    .feedback_valid      (feedback_taken),
     .preset_phase_select (preset_phase_select),
     .preset_delay_select (preset_delay_select),
     .preset_phase        (preset_phase),
@@ -616,9 +642,13 @@ module prstx (
     end
   end
 
-  assign lanes_running = (lane_run != 4'd0)
-                      || (run_pin != 4'd0)
-                      || (lane_drain != 9'd0);
-  assign divided_busy = (buffer_busy != 4'd0) || run_active || loop_busy;
+  assign lanes_busy = (lane_run != 4'd0)
+                   || (run_pin != 4'd0)
+                   || (lane_drain != 9'd0);
+  assign running = lanes_busy
+                || (buffer_busy != 4'd0)
+                || start_pending
+                || run_active
+                || loop_busy;
 
 endmodule

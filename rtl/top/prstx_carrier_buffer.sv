@@ -2,6 +2,7 @@ module prstx_carrier_buffer (
   input  logic        clk,
   input  logic        reset,
   input  logic        reset_early,
+  input  logic        hold,
   input  logic [63:0] axis_tdata,
   input  logic        axis_tvalid,
   output logic        axis_tready,
@@ -39,14 +40,15 @@ module prstx_carrier_buffer (
   logic [63:0] ram_read_data [2];
   logic [63:0] arrive_word;
 
-  // input register
+  // input register; hold, which comes from clk_core_free late in the cycle, only drops a beat that meets a
+  // tready raised before it and reaches no arithmetic
   assign accept = axis_tvalid && tready_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       in_valid_q <= 1'b0;
     end else begin
-      in_valid_q <= accept;
+      in_valid_q <= accept && !hold;
     end
   end
 
@@ -111,7 +113,7 @@ module prstx_carrier_buffer (
                     && (stored_next + {9'd0, accept} < 10'd512);
 
   always_ff @(posedge clk) begin
-    if (reset || reset_early) begin
+    if (reset || reset_early || hold) begin
       tready_q <= 1'b0;
     end else begin
       tready_q <= tready_next;

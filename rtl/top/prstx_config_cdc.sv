@@ -44,6 +44,8 @@ module prstx_config_cdc (
   input  logic [3:0]   underflow_set,
   input  logic         sync_error_set,
   input  logic         zero_denominator_set,
+  output logic         sync_error,
+  input  logic         aligned,
   input  logic         capture_valid,
   input  logic         commit_armed,
   input  logic [11:0]  commit_armed_select,
@@ -106,7 +108,7 @@ module prstx_config_cdc (
   logic [5:0]  sticky;
 
   assign read_lane = address[4:3];
-  assign status_word = {22'd0, config_valid, capture_valid, 2'd0, sticky};
+  assign status_word = {21'd0, aligned, config_valid, capture_valid, 2'd0, sticky};
 
   always_comb begin
     state_word = '0;
@@ -311,6 +313,7 @@ module prstx_config_cdc (
   assign commit_event = commit_event_q;
   assign commit_select = commit_select_q;
   assign capture_release = capture_release_q;
+  assign sync_error = sticky[4];
 
   assign read_request = read_request_q;
   assign read_reference = read_reference_q;

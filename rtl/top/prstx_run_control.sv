@@ -2,6 +2,7 @@ module prstx_run_control (
   input  logic         clk,
   input  logic         reset,
   input  logic         prs_occasion,
+  input  logic         hold,
   input  logic         config_valid,
   input  logic [3:0]   cfg_lane_enable,
   input  logic [15:0]  cfg_run_lead,
@@ -19,6 +20,8 @@ module prstx_run_control (
   localparam logic [1:0]  TAIL_CYCLES = 2'd2;
 
   logic        occasion_q;
+  logic        occasion_held;
+  logic        occasion_taken;
   logic        pending;
   logic [15:0] lead_left;
   logic        reading;
@@ -36,16 +39,20 @@ module prstx_run_control (
   logic        tail_next;
   logic [15:0] lead;
 
-  // occasion input register
+  // occasion input register; an occasion taken on an edge that saw the hold is dropped behind the register, to
+  // keep the hold off the port's input path
   always_ff @(posedge clk) begin
     if (reset) begin
       occasion_q <= 1'b0;
+      occasion_held <= 1'b1;
     end else begin
       occasion_q <= prs_occasion;
+      occasion_held <= hold;
     end
   end
 
-  assign occasion = occasion_q;
+  assign occasion_taken = occasion_q && !occasion_held;
+  assign occasion = occasion_taken;
 
   // lead and length counters
   assign idle = !pending && !reading && (tail_left == 2'd0);
@@ -53,12 +60,15 @@ module prstx_run_control (
   assign start = pending && (lead_left == 16'd1);
   assign stop = reading && (length_left == 24'd1);
 
+  // hold drops a pending or running run at once
   always_ff @(posedge clk) begin
     if (reset) begin
       pending <= 1'b0;
       lead_left <= '0;
       lane_mask <= '0;
-    end else if (occasion_q && idle && config_valid && (cfg_run_length != 24'd0)) begin
+    end else if (hold) begin
+      pending <= 1'b0;
+    end else if (occasion_taken && idle && config_valid && (cfg_run_length != 24'd0)) begin
       pending <= 1'b1;
       lead_left <= lead - 16'd1;
       lane_mask <= cfg_lane_enable;
@@ -69,7 +79,7 @@ module prstx_run_control (
     end
   end
 
-  assign reading_next = start || (reading && !stop);
+  assign reading_next = !hold && (start || (reading && !stop));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -87,7 +97,7 @@ module prstx_run_control (
 
   // run stays up until the last sample has passed the lane pin register
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || hold) begin
       tail_left <= '0;
     end else if (stop) begin
       tail_left <= TAIL_CYCLES;
@@ -96,7 +106,7 @@ module prstx_run_control (
     end
   end
 
-  assign tail_next = stop || (tail_left > 2'd1);
+  assign tail_next = !hold && (stop || (tail_left > 2'd1));
 
   // lane outputs
   always_ff @(posedge clk) begin
@@ -122,7 +132,7 @@ module prstx_run_control (
   assign lane_run = lane_run_q;
   assign lane_read = lane_read_q;
   assign lane_gain = lane_gain_q;
-  assign start_pending = occasion_q || pending;
+  assign start_pending = occasion_taken || pending;
   assign active = !idle || (lane_run_q != 4'd0);
 
 endmodule

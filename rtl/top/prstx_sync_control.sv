@@ -3,65 +3,44 @@ module prstx_sync_control (
   input  logic       reset,           // reset_top
   input  logic       sync_in,         // pin
   input  logic       reset_sync,      // one cycle, from the reset sequence
-  input  logic       lanes_running,   // any lane running
-  input  logic       divided_busy,    // the top's divided logic busy
+  input  logic       running,         // lanes, run control, buffers or loop busy
+  input  logic       lanes_busy,      // a lane runs or flushes
+  input  logic       sync_error,      // core-side sticky STATUS.sync_error
   output logic       sync_error_set,  // one cycle: set STATUS.sync_error
+  output logic       aligned,         // a sync from sync_in has been applied since the reset
+  output logic       traffic_hold,    // divided ports take nothing
+  output logic       fault_flush,     // lane outputs blanked after a fault until the lanes have flushed
   output logic [3:0] lane_sync,       // one register next to each lane's sync_in pin
   output logic       top_sync         // to the top clock unit's sync_pulse
 );
 
   logic       sync_capture;
-  logic       sync_seen;
+  logic       running_q;
   logic       in_phase;
-  logic       stopped;
-  logic       pending;
-  logic [1:0] reference;
   logic [1:0] divider_phase;
   logic       apply_now;
   logic       apply;
   logic       top_stage;
 
-  // pin register; the edge that captures sync_in high is edge 0
-  always_ff @(posedge clk) begin
-    if (reset)
-      sync_capture <= 1'b0;
-    else
-      sync_capture <= sync_in;
-  end
-
-  // phase check in the cycle after edge 0, where an aligned count reads 0; it is made
-  // against the phase of the last sync sent, because the dividers have taken a sent sync
-  // only up to seven edges later, and a sync that comes meanwhile must see the new phase
-  assign sync_seen = sync_capture || reset_sync;
-  assign in_phase = divider_phase == 2'd0;
-  assign stopped = !lanes_running && !divided_busy;
-
-  // reference counts edges from the last sync, 0 in the cycle after edges 0, 4, 8 ...
-  always_ff @(posedge clk) begin
-    if (sync_seen)
-      reference <= 2'd1;
-    else
-      reference <= reference + 2'd1;
-  end
-
-  // a deferred sync is sent on an edge of the same phase as its own edge 1, so that
-  // every unit presets as if it had just arrived
-  assign apply_now = reset_sync
-                  || (sync_capture && !in_phase && stopped)
-                  || (pending && !sync_capture && stopped && reference == 2'd0);
-
+  // pin register; the edge that captures sync_in high is edge 0, and running_q holds the
+  // state of the cycle that ends on it
   always_ff @(posedge clk) begin
     if (reset) begin
-      pending <= 1'b0;
-      sync_error_set <= 1'b0;
+      sync_capture <= 1'b0;
+      running_q <= 1'b0;
     end else begin
-      sync_error_set <= sync_capture && !in_phase && !stopped;
-      if (sync_capture)
-        pending <= !in_phase && !stopped;
-      else if (apply_now)
-        pending <= 1'b0;
+      sync_capture <= sync_in;
+      running_q <= running;
     end
   end
+
+  // phase check in the cycle after edge 0, against the phase of the last sync sent rather
+  // than the count, because the dividers take a sent sync only up to seven edges later
+  assign in_phase = divider_phase == 2'd0;
+
+  // the first sync after a reset is sent even in phase, so the NCOs restart on it
+  assign apply_now = reset_sync || (sync_capture && (!in_phase || !aligned));
+  assign sync_error_set = sync_capture && !in_phase && running_q;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -70,7 +49,7 @@ module prstx_sync_control (
       apply <= apply_now;
   end
 
-  // the count that the dividers follow once every sync sent has arrived
+  // edges 0, 4, 8 ... of the last sync sent read 0 in the following cycle
   always_ff @(posedge clk) begin
     if (apply_now)
       divider_phase <= 2'd1;
@@ -85,5 +64,32 @@ module prstx_sync_control (
     top_stage <= apply;
     top_sync <= top_stage;
   end
+
+  // set on edge 4, so the first divided edge that may take traffic is edge 8
+  always_ff @(posedge clk) begin
+    if (reset)
+      aligned <= 1'b0;
+    else if (top_sync)
+      aligned <= 1'b1;
+  end
+
+  // the lanes finish the samples that the re-phase cut with duplicated handoffs and a
+  // restarted NCO, so those never reach dac_data, and no run restarts before the flush ends
+  always_ff @(posedge clk) begin
+    if (reset)
+      fault_flush <= 1'b0;
+    else
+      fault_flush <= sync_error_set || (fault_flush && lanes_busy);
+  end
+
+  // the old-phase clk_div4 edge between edge 0 and the re-phase must take nothing, or
+  // the block and a neighbour restarted on the sync would disagree on a transfer
+  assign traffic_hold = !aligned
+                     || sync_error
+                     || sync_error_set
+                     || fault_flush
+                     || apply_now
+                     || apply
+                     || top_stage;
 
 endmodule

@@ -126,7 +126,11 @@ class Script:
 
     def set_capture_valid(self, value):
         self.model.core.capture_valid = value
-        self.emit(SET_CAPTURE_VALID, data=value)
+        self.emit(SET_CAPTURE_VALID, data=value | (self.model.core.aligned << 1))
+
+    def set_aligned(self, value):
+        self.model.core.aligned = value
+        self.emit(SET_CAPTURE_VALID, data=self.model.core.capture_valid | (value << 1))
 
     def disarm(self):
         self.model.core.commit_armed = 0
@@ -260,6 +264,10 @@ def build(seed, sweep_step):
     script.write(regs.BY_NAME["CAPTURE"].address, 0xFFFFFFFE)
     script.write(regs.BY_NAME["CAPTURE"].address, 1)
     script.set_capture_valid(0)
+    script.read(regs.BY_NAME["STATUS"].address)
+    script.set_aligned(0)
+    script.read(regs.BY_NAME["STATUS"].address)
+    script.set_aligned(1)
     script.read(regs.BY_NAME["STATUS"].address)
 
     # sticky flags and write-1-to-clear

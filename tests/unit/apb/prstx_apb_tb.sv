@@ -115,6 +115,7 @@ module prstx_apb_tb;
   logic         sync_error_set = 1'b0;
   logic         zero_denominator_set = 1'b0;
   logic         capture_valid = 1'b0;
+  logic         aligned = 1'b1;
   logic         commit_armed = 1'b0;
   logic [11:0]  commit_armed_select = '0;
   logic [127:0] loop_phase_state = '0;
@@ -202,6 +203,8 @@ module prstx_apb_tb;
     .underflow_set        (underflow_set),
     .sync_error_set       (sync_error_set),
     .zero_denominator_set (zero_denominator_set),
+    .sync_error           (),
+    .aligned              (aligned),
     .capture_valid        (capture_valid),
     .commit_armed         (commit_armed),
     .commit_armed_select  (commit_armed_select),
@@ -671,6 +674,7 @@ module prstx_apb_tb;
           @(posedge clk_div4);
           #100;
           capture_valid = data[0];
+          aligned = data[1];
           @(posedge pclk);
         end
 

@@ -35,10 +35,14 @@ module prstx_clocks_tb;
   logic [3:0] lane_rst_n;
   logic       reset_sync;
   logic       sync_error_set;
+  logic       sync_error = 1'b0;
+  logic       clear_request = 1'b0;
+  logic       aligned;
+  logic       traffic_hold;
+  logic       fault_flush;
   logic [3:0] lane_sync;
   logic       top_sync;
-  logic       lanes_running;
-  logic       divided_busy;
+  logic       running;
   logic       clk_core_free;
   logic       clk_core_comb;
   logic       clk_div4_free;
@@ -82,9 +86,13 @@ module prstx_clocks_tb;
     .reset          (reset_top),
     .sync_in        (sync_in),
     .reset_sync     (reset_sync),
-    .lanes_running  (lanes_running),
-    .divided_busy   (divided_busy),
+    .running        (running),
+    .lanes_busy     (|lane_run),
+    .sync_error     (sync_error),
     .sync_error_set (sync_error_set),
+    .aligned        (aligned),
+    .traffic_hold   (traffic_hold),
+    .fault_flush    (fault_flush),
     .lane_sync      (lane_sync),
     .top_sync       (top_sync)
   );
@@ -172,8 +180,15 @@ module prstx_clocks_tb;
 
   // the top sees its lanes as running from its own run requests alone, so a sync can be
   // applied while a lane still flushes with its gates open
-  assign lanes_running = |lane_run;
-  assign divided_busy = busy_request;
+  assign running = (|lane_run) || busy_request;
+
+  // stand-in for the core side's sticky STATUS.sync_error, a set winning over a clear
+  always @(posedge clk_core_free) begin
+    if (reset_top)
+      sync_error <= 1'b0;
+    else
+      sync_error <= (sync_error && !clear_request) || sync_error_set;
+  end
 
   // edge numbering, by the bench's own clock
   int edge_index = 0;
@@ -259,15 +274,22 @@ module prstx_clocks_tb;
   bit  reset_was_high = 1'b0;
   bit  reset_before = 1'b1;
   bit  release_pending = 1'b0;
-  int  pending_edge = -1;
-  bit  pending = 1'b0;
   bit  arrivals [int];
+  bit  hold_edges [int];
   int  expected_error_edge = -1;
+  bit  expect_aligned = 1'b0;
+  int  aligned_edge = -1;
+  bit  running_before = 1'b0;
+  bit  expect_flush = 1'b0;
+  bit  flush_next = 1'b0;
+  int  flush_cycles = 0;
   int  applied_count = 0;
+  int  first_count = 0;
   int  applied_open = 0;
   int  aligned_count = 0;
-  int  deferred_count = 0;
   int  error_count = 0;
+  int  hold_checks = 0;
+  int  held_cycles = 0;
   int  phase_checks = 0;
   int  edge_checks = 0;
   int  probe_checks = 0;
@@ -417,38 +439,43 @@ module prstx_clocks_tb;
                          release_edge + 1 - reset_sync_edge, RESET_SYNC_BEFORE_RELEASE));
         phase_base = release_edge + 1;
         phase_known = 1'b1;
-        pending = 1'b0;
         releases++;
         settle_until = e + 9;
       end
-      if (in_reset)
+      expect_flush = flush_next;
+      if (in_reset) begin
+        expect_flush = 1'b0;
         phase_known = 1'b0;
+        expect_aligned = 1'b0;
+        aligned_edge = -1;
+      end
+      if (e == aligned_edge)
+        expect_aligned = 1'b1;
 
       // sync decisions against the independent divider, whose phase moves when the top
-      // decides to send a sync, three edges before the units take it
+      // decides to send a sync, three edges before the units take it. Every sync is followed
+      // at once, the first after a reset even in phase, and one out of phase while running
+      // is also a fault.
       if (sync_edge >= 0 && e == sync_edge && phase_known && !in_reset && !reset_before) begin
-        automatic bit aligned = phase_of(sync_edge) == 0;
-        if (aligned) begin
-          pending = 1'b0;
+        automatic bit in_phase = phase_of(sync_edge) == 0;
+        if (!in_phase && running_before)
+          expected_error_edge = sync_edge;
+        if (in_phase && expect_aligned) begin
           aligned_count++;
-        end else if (!lanes_running && !divided_busy) begin
+        end else begin
           arrivals[e + 3] = 1;
+          for (int step = 0; step < 3; step++)
+            hold_edges[e + step] = 1;
+          if (!expect_aligned) begin
+            first_count++;
+            if (aligned_edge < 0)
+              aligned_edge = e + 4;
+          end else begin
+            applied_count++;
+          end
           phase_base = sync_edge;
           settle_until = e + 8;
-          pending = 1'b0;
-          applied_count++;
-        end else begin
-          expected_error_edge = sync_edge + 1;
-          pending = 1'b1;
-          pending_edge = sync_edge;
         end
-      end else if (pending && phase_known && !in_reset && !lanes_running && !divided_busy
-                   && (e - pending_edge) % 4 == 0) begin
-        arrivals[e + 3] = 1;
-        phase_base = pending_edge;
-        settle_until = e + 8;
-        pending = 1'b0;
-        deferred_count++;
       end
 
       if (e == expected_error_edge) begin
@@ -459,6 +486,27 @@ module prstx_clocks_tb;
       end else if (sync_error_set === 1'b1 && !in_reset) begin
         fail("unexpected sync error");
       end
+
+      // alignment and the hold on the divided ports
+      if (!in_reset && !reset_before) begin
+        automatic bit want_hold = !expect_aligned || sync_error === 1'b1 || e == expected_error_edge
+                                  || hold_edges.exists(e) || expect_flush;
+        hold_checks++;
+        if (aligned !== expect_aligned)
+          fail($sformatf("aligned is %b, expected %b", aligned, expect_aligned));
+        if (traffic_hold !== want_hold)
+          fail($sformatf("traffic_hold is %b, expected %b", traffic_hold, want_hold));
+        if (want_hold)
+          held_cycles++;
+        if (fault_flush !== expect_flush)
+          fail($sformatf("fault_flush is %b, expected %b", fault_flush, expect_flush));
+        if (expect_flush)
+          flush_cycles++;
+      end
+      flush_next = !in_reset && (e == expected_error_edge || (expect_flush && lane_run != 4'b0));
+      if (hold_edges.exists(e))
+        hold_edges.delete(e);
+      running_before = running === 1'b1;
 
       if (unit_sync[TOP] === 1'b1 && !in_reset) begin
         if (!arrivals.exists(e))
@@ -562,6 +610,13 @@ module prstx_clocks_tb;
   task automatic wait_edges(input int count);
     repeat (count) @(posedge clk_core);
     #100;
+  endtask
+
+  task automatic clear_error();
+    clear_request = 1'b1;
+    @(posedge clk_core);
+    #100;
+    clear_request = 1'b0;
   endtask
 
   task automatic send_sync();
@@ -668,6 +723,13 @@ module prstx_clocks_tb;
         send_sync();
         wait_edges($urandom_range(3));
         pulse_reset(941 * 2);
+      end else if (choice < 92) begin
+        clear_error();
+      end else if (choice < 94) begin
+        // two syncs close together; the bench follows one sync at a time, so they are two edges apart or more
+        send_sync();
+        wait_edges($urandom_range(3, 1));
+        send_sync();
       end
       wait_edges($urandom_range(40, 2));
     end
@@ -686,10 +748,11 @@ module prstx_clocks_tb;
     $display("FIGURE edge_checks %0d probe_checks %0d", edge_checks, probe_checks);
     $display("FIGURE gate_checks %0d closed_periods %0d", gate_checks, closed_periods);
     $display("FIGURE resets %0d early_checks %0d", releases, early_checks);
-    $display("FIGURE syncs_in_phase %0d applied %0d applied_with_open_lanes %0d deferred %0d errors_flagged %0d",
-             aligned_count, applied_count, applied_open, deferred_count, error_count);
-    if (errors == 0 && phase_checks > 1000 && aligned_count > 2 && applied_count > 5 && deferred_count > 2
-        && closed_periods > 100 && releases > 5 && applied_open > 0)
+    $display("FIGURE syncs_in_phase %0d applied %0d first_after_reset %0d applied_with_open_lanes %0d faults %0d",
+             aligned_count, applied_count, first_count, applied_open, error_count);
+    $display("FIGURE hold_checks %0d held_cycles %0d flush_cycles %0d", hold_checks, held_cycles, flush_cycles);
+    if (errors == 0 && phase_checks > 1000 && aligned_count > 2 && applied_count > 5 && error_count > 2
+        && first_count > 2 && closed_periods > 100 && releases > 5 && applied_open > 0)
       $display("UNIT PASS");
     else
       $display("UNIT FAIL errors %0d", errors);

@@ -142,8 +142,12 @@ mutate open_gate rtl/common/prstx_clock_gate.sv ".ENA  (enable)," ".ENA  (1'b1),
 mutate early_late rtl/top/prstx_reset_control.sv "core_hold <= hold_request && &early_stage;" "core_hold <= hold_request;" || status=1
 mutate sequence_end rtl/top/prstx_reset_control.sv "SEQUENCE_END = 5'd20" "SEQUENCE_END = 5'd22" || status=1
 mutate short_top_path rtl/top/prstx_sync_control.sv "top_sync <= top_stage;" "top_sync <= apply;" || status=1
-mutate sync_while_running rtl/top/prstx_sync_control.sv "(sync_capture && !in_phase && stopped)" "(sync_capture && !in_phase)" || status=1
-mutate deferred_phase rtl/top/prstx_sync_control.sv "reference == 2'd0" "reference == 2'd1" || status=1
+mutate fault_while_stopped rtl/top/prstx_sync_control.sv "sync_capture && !in_phase && running_q;" "sync_capture && !in_phase;" || status=1
+mutate first_sync_in_phase rtl/top/prstx_sync_control.sv "(!in_phase || !aligned)" "!in_phase" || status=1
+mutate hold_short rtl/top/prstx_sync_control.sv "|| apply
+                     || top_stage;" "|| apply;" || status=1
+mutate flush_ends_early rtl/top/prstx_sync_control.sv "(fault_flush && lanes_busy)" "(fault_flush && running)" || status=1
+mutate aligned_early rtl/top/prstx_sync_control.sv "else if (top_sync)" "else if (top_stage)" || status=1
 if [[ $status -eq 0 ]]; then
   echo "MUTANTS CAUGHT"
 else

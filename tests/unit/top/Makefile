@@ -3,7 +3,7 @@ BUILD := $(ROOT)/build/top_control/unit
 VERILATOR ?= verilator
 THREADS := 2
 
-BUFFER_CASES := bursts underflow reset random
+BUFFER_CASES := bursts underflow reset random hold
 UPDATE_CASES := meet
 
 BUFFER_SOURCES := buffer_tb.sv $(ROOT)/rtl/top/prstx_carrier_buffer.sv \

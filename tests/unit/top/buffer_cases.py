@@ -22,11 +22,11 @@ class Scenario:
         self.cycles = []
         self.offers = []
 
-    def add(self, count, reset=0, reset_early=0, read=0, offer=None):
+    def add(self, count, reset=0, reset_early=0, read=0, offer=None, hold=0):
         # offer(cycle) tells whether the source offers a new beat in that cycle
         for _ in range(count):
             cycle = len(self.cycles)
-            self.cycles.append((reset, reset_early, read))
+            self.cycles.append((reset, reset_early, read, hold))
             self.offers.append(bool(offer(cycle)) if offer else False)
 
 
@@ -71,6 +71,19 @@ def build(name, seed):
         s.add(1, reset=1, offer=always)
         s.add(200, read=1, offer=every(2))
         s.add(20)
+    elif name == 'hold':
+        # a hold in mid-burst and mid-read, as a sync fault or a re-phase gives, then a restart
+        s.add(5, hold=1, offer=always)
+        s.add(100, offer=always)
+        s.add(3, offer=always, read=1)
+        s.add(1, offer=always, read=1, hold=1)
+        s.add(40, offer=always, hold=1)
+        s.add(200, read=1, offer=always)
+        for _ in range(40):
+            s.add(rng.randint(1, 3), hold=1, read=rng.randint(0, 1), offer=every(2))
+            s.add(rng.randint(1, 30), read=rng.randint(0, 1), offer=every(rng.randint(1, 3)))
+        s.add(300, read=1)
+        s.add(20)
     elif name == 'random':
         for _ in range(60):
             length = rng.randint(1, 400)
@@ -98,7 +111,8 @@ def run(scenario):
     errors = []
     underflows = 0
     in_reset = False
-    for cycle, ((reset, reset_early, read), offer) in enumerate(zip(scenario.cycles, scenario.offers)):
+    holds_on_tready = [0]
+    for cycle, ((reset, reset_early, read, hold), offer) in enumerate(zip(scenario.cycles, scenario.offers)):
         if in_reset and not reset:
             # the stream and the slots count again from the end of a reset
             pending = list(range(len(pending)))
@@ -112,8 +126,10 @@ def run(scenario):
         tdata = beat_word(pending[0]) if pending else 0
         if reset and model.tready:
             errors.append('cycle %d: tready high while reset is seen' % cycle)
-        stim.append((reset, reset_early, tvalid, tdata, read))
-        if model.step(reset, reset_early, tvalid, tdata, read):
+        if hold and model.tready and tvalid and not reset:
+            holds_on_tready[0] += 1
+        stim.append((reset, reset_early, tvalid, tdata, read, hold))
+        if model.step(reset, reset_early, tvalid, tdata, read, hold):
             pending.pop(0)
         expect.append((model.tready, model.sample_valid, model.underflow, model.sample))
         if read and not reset:
@@ -126,15 +142,17 @@ def run(scenario):
             slot += 1
         if model.stored > BUFFER_WORDS:
             errors.append('cycle %d: %d words stored' % (cycle, model.stored))
+    if scenario.cycles and any(cycle[3] for cycle in scenario.cycles) and not holds_on_tready[0]:
+        errors.append('no hold met a raised tready with a beat offered')
     return stim, expect, errors, underflows
 
 
 def write(directory, stim, expect, corrupt):
     os.makedirs(directory, exist_ok=True)
     with open(os.path.join(directory, 'stim.mem'), 'w') as f:
-        for reset, reset_early, tvalid, tdata, read in stim:
-            word = (reset << 67) | (reset_early << 66) | (tvalid << 65) | (read << 64) | tdata
-            f.write('%017x\n' % word)
+        for reset, reset_early, tvalid, tdata, read, hold in stim:
+            word = (hold << 68) | (reset << 67) | (reset_early << 66) | (tvalid << 65) | (read << 64) | tdata
+            f.write('%018x\n' % word)
     with open(os.path.join(directory, 'expect.mem'), 'w') as f:
         for n, (tready, valid, underflow, sample) in enumerate(expect):
             word = (tready << 34) | (valid << 33) | (underflow << 32) | sample

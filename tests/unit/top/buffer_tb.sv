@@ -3,6 +3,7 @@ module buffer_tb;
   logic        clk = 1'b0;
   logic        reset;
   logic        reset_early;
+  logic        hold;
   logic [63:0] axis_tdata;
   logic        axis_tvalid;
   logic        axis_tready;
@@ -12,7 +13,7 @@ module buffer_tb;
   logic        underflow;
   logic        busy;
 
-  logic [67:0] stim [0:65535];
+  logic [68:0] stim [0:65535];
   logic [34:0] expect_mem [0:65535];
   logic [31:0] meta [0:0];
   string       directory;
@@ -23,6 +24,7 @@ module buffer_tb;
     .clk         (clk),
     .reset       (reset),
     .reset_early (reset_early),
+    .hold        (hold),
     .axis_tdata  (axis_tdata),
     .axis_tvalid (axis_tvalid),
     .axis_tready (axis_tready),
@@ -42,6 +44,17 @@ module buffer_tb;
     end
   end
 
+  // a beat that meets the hold is dropped, so the input register stays empty after that edge
+  logic drop_due = 1'b0;
+
+  always @(posedge clk) begin
+    if (drop_due && dut.in_valid_q) begin
+      errors++;
+      $display("beat taken on a hold edge");
+    end
+    drop_due <= hold && !reset && axis_tvalid && axis_tready;
+  end
+
   initial begin
     if (!$value$plusargs("dir=%s", directory)) begin
       $fatal(1, "no +dir");
@@ -50,9 +63,9 @@ module buffer_tb;
     $readmemh({directory, "/expect.mem"}, expect_mem);
     $readmemh({directory, "/meta.mem"}, meta);
     cycles = int'(meta[0]);
-    {reset, reset_early, axis_tvalid, read_enable, axis_tdata} = '0;
+    {hold, reset, reset_early, axis_tvalid, read_enable, axis_tdata} = '0;
     for (int k = 0; k < cycles; k++) begin
-      {reset, reset_early, axis_tvalid, read_enable, axis_tdata} = stim[k];
+      {hold, reset, reset_early, axis_tvalid, read_enable, axis_tdata} = stim[k];
       @(posedge clk);
       #1;
       if ({axis_tready, sample_valid, underflow, sample_data} !== expect_mem[k]) begin
