@@ -76,7 +76,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 5,
+    "seconds": 9,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

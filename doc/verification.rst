@@ -14,35 +14,75 @@ Testbench
 ``pclk`` runs at 10 ns with a start offset drawn from ``+seed``, so it keeps no fixed relation to ``clk_core``.
 ``scan_mode``, ``scan_en`` and ``scan_in`` are held at 0.
 
-A case runs on a timeline of ``clk_div4`` cycles. Cycle *k* starts at ``clk_core`` edge 4\ *k* after the case's
-edge 0, which is a ``clk_div4`` rise of the bench's own divider. Inputs of cycle *k* are driven on the falling
-edge after edge 4\ *k*, so the block takes them at edge 4\ *k* + 4. Outputs are sampled three quarters into each
-``clk_core`` cycle, and ``expect[j]`` is compared with the value launched by edge *j*.
+The L1 and the observation receiver in the bench keep their own ``clk_div4``, as the integration notes require of
+a neighbour. Each is a count of ``clk_core`` edges that restarts on the edge that samples ``sync_in`` high, so its
+next ``clk_div4`` edge is four edges later, and a sync in phase leaves its edges where they were. The phase after
+power-up comes from ``+seed``. The bench never looks at the block's own divider, so after a core reset the block
+and its neighbours are on unrelated phases until a sync. Every test sends a sync on a ``clk_div4`` edge of the
+neighbours after every core reset and before any traffic, and checks ``STATUS.aligned`` before and after it.
 
-The bench keeps its own divider phase by the rules of the section Clocks, resets and sync. After a core reset
-``clk_div4`` rises on edge *r* + 25, where *r* is the first edge that takes ``rst_n`` high, and after an applied
-sync on the edge where the sync register takes ``sync_in`` high. A pending sync keeps the phase of its own edge.
-Runs that do not test the reset phase first send a sync while everything is stopped, at the bench's phase, and
-check that it sets no ``STATUS.sync_error``. From then on the dividers of the block and of the bench agree whether
-or not the sync had to move them.
+A case runs on the neighbours' edges. Cycle *k* of a case starts at their *k*-th ``clk_div4`` edge from the case's
+edge 0, and its inputs are driven on the falling edge after it, so that the block takes them on the next one.
+Outputs are sampled three quarters into each ``clk_core`` cycle, and ``expect[j]`` is compared with the value
+launched by edge *j* after edge 0.
 
 Each carrier has a queue of beats. A beat offered in cycle *k* joins the queue, the head is driven with
 ``tvalid`` high, and it leaves the queue when ``tvalid`` and ``tready`` are both high just before a ``clk_div4``
-rise. The APB master is a single process with a lock, so operations run one at a time in the order of their
+edge of the neighbours. The queue outlives a case, so the L1 holds a beat over a sync fault as a real sender
+would. The APB master is a single process with a lock, so operations run one at a time in the order of their
 cycles, and every transfer has a limit of 400 ``pclk`` cycles. A global watchdog ends a run after 150 us of
 simulated time.
 
-Checks that run in every cycle, with *h* the first edge on which ``rst_n`` is low:
+Checks that run in every cycle, with *h* the first edge on which ``rst_n`` is low, *r* the first edge after it
+rises, and *s* the edge that samples a sync:
 
-- ``tready`` is low before every ``clk_div4`` rise from edge *h* + 8, the first on which the core registers see
-  the reset, until edge *r* + 25, including the power-up reset. Where the bench does not know the divider phase
-  (a random start) every edge of that interval is checked. An unknown ``tready`` in a four-state run is counted
-  and reported, not failed, because the dividers start unknown and only the reset sequence's sync sets them.
-- ``dac_valid`` is low over the same interval from edge *h* + 12, because a closed combiner branch opens only on
-  the next ``clk_div4`` edge.
-- ``tready`` changes only on a ``clk_div4`` rise of the bench's divider, whenever that divider is known.
+- ``tready`` is low before every edge from *h* + 8, the first on which the core registers see the reset, up to
+  and including *s* + 8 of the first sync sampled from *r* + 25 on, including the power-up reset. Every edge of
+  that interval is checked, because the block's phase is unrelated to the neighbours' then. An unknown
+  ``tready`` in a four-state run is counted and reported, not failed, because the dividers start unknown and
+  only the reset sequence's sync sets them.
+- After a sync fault ``tready`` is low from the block's edge *s* + 4 - *c* up to and including the edge on which
+  the block resumes (section Sync runs below).
+- ``dac_valid`` and ``dac_data`` are 0 from *h* + 12 to *r* + 25, because a closed combiner branch opens only on
+  the next ``clk_div4`` edge, and after a sync fault from *s* + 4 until the restart case starts.
+- ``dac_data`` is 0 whenever ``dac_valid`` is low, from *h* + 12 of the power-up reset on.
+- ``tready`` changes only on a ``clk_div4`` edge of the neighbours, except over the intervals above and over the
+  eight edges after a sync.
 - ``apb_pready`` is never high with ``apb_psel`` while ``presetn`` is low, nor before the second ``pclk`` edge
   of its release.
+- Every edge of both clocks lies on its period, which the crossing predictions below rely on.
+
+Crossing edges
+~~~~~~~~~~~~~~
+
+Both clocks are periodic in the bench, so the time of every edge is known ahead. The bench predicts the exact edge
+of each crossing step by the sampling rule of the section Interface (Crossing edges): a level is taken by the first
+edge of the other clock strictly after the edge that launched it. An edge of the other clock at the same instant
+is a coincidence that a zero-delay simulation may order either way. A prediction that meets one is reported and
+not judged. ``reset_apb`` and ``reset_handshake`` print how many first accesses they judged and fail if the
+pushes that they judged left in fewer than four quarters of a ``clk_core`` period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - access or transfer
+     - predicted edge
+   * - ``presetn`` alone
+     - ``ID`` read started at the release
+     - *B* + 3 of the push raised on *R* + 2
+   * - ``presetn`` alone
+     - ``STATUS`` read started at the release
+     - *A* + 4 of its own request raised on *B* + 2 of the push
+   * - ``rst_n`` alone
+     - ``STATUS`` read whose setup phase ends on *F* + 2, with *F* the first ``pclk`` edge after *r* + 25
+     - *A* + 4 of its own request raised on *B* + 2 of the configuration push, ``config_valid`` read as 1
+   * - ``rst_n``
+     - first beat of every carrier, ``tvalid`` held from before the release
+     - *s* + 12 of the first sync from *r* + 25 on
+   * - sync fault
+     - ``STATUS`` clear of ``sync_error``, link idle
+     - flag cleared on *C* + 3, first beat one ``clk_div4`` edge after the first edge after both *C* + 3 and *F*
 
 Case files
 ~~~~~~~~~~
@@ -61,7 +101,7 @@ Every file starts with a comment line naming its generator.
    * - ``stim.mem``
      - 296 bits
      - per ``clk_div4`` cycle: occasion, ``fb_valid``, ``fb_data``, and for carriers 3 to 0 a new offer and its
-       beat
+       beat. A restart case lists only the beats that the L1 has still to send.
    * - ``apb.mem``
      - 112 bits
      - cycle, kind, address, data, mask; cycle 0 writes are the setup
@@ -70,7 +110,7 @@ Every file starts with a comment line naming its generator.
      - per ``clk_core`` cycle: ``dac_valid``, ``dac_data``
    * - ``probe.mem``
      - 64 bits
-     - measurements for the figures, ended by a zero line
+     - measurements for the figures and the cycle of a sync fault, ended by a zero line
    * - ``alt0.mem`` to ``alt3.mem``
      - 36 bits
      - ``updates`` only: 1,024 cycles of the same case without one lane's delay update
@@ -89,10 +129,10 @@ completion time does not matter.
 Runs
 ----
 
-``make bench`` builds the bench with Verilator and runs every entry on two threads. ``make cases`` regenerates the
-cases. It is deterministic, so a rerun leaves ``tests/cases`` unchanged. The same runs exist for the project's
-four-state simulator (the ``sim-bench`` target in ``tools/``), where the random start of ``reset_random`` comes
-from the simulator's own two-state option on the design.
+``make bench`` builds the bench with Verilator and runs every entry, each with a limit of 30 s. ``make cases``
+regenerates the cases. It is deterministic, so a rerun leaves ``tests/cases`` unchanged. The same runs exist for
+the project's four-state simulator (the ``sim-bench`` target in ``tools/``), where the random start of
+``reset_random`` comes from the simulator's own two-state option on the design.
 
 .. list-table::
    :header-rows: 1
@@ -129,9 +169,11 @@ from the simulator's own two-state option on the design.
        on time; a second occasion checks alignment; ``STATUS`` underflow flags read and cleared
      - R15, S1, S5
    * - ``sync``
-     - sync in phase and out of phase in mid-traffic and while stopped, ``STATUS.sync_error`` after each, the
-       case replayed after each sync on the bench's divider
-     - R6, R8, S3
+     - a sync in phase in mid-run; syncs 1, 2, 3 and 0 edges off while stopped, each followed by the case on the
+       neighbours' new phase; sync faults 1, 2 and 3 edges off in mid-run and, after a core reset each, in
+       mid-burst with beats streaming and feedback in an open window, each followed by its restart case; a
+       sync in phase in mid-burst, with the window's capture read back
+     - R6, K1, S3
    * - ``apb``
      - every register's reset value, write and read-back with the specified limits, read-only and unmapped
        accesses, ``COMMIT`` read-back; then a closed-loop case whose held captures (512 feedback and 128
@@ -139,24 +181,32 @@ from the simulator's own two-state option on the design.
      - R13, S4, S5
    * - ``reset_core``
      - ``rst_n`` at its minimum length in mid-traffic with a sync in flight, ``tvalid`` held, an APB read during
-       the reset; the case replayed from the first ``clk_div4`` cycle after the release (beats offered at once,
-       ``STATUS`` polled at once), configuration kept on the APB side
-     - R8, R15, reset rules
+       the reset, then the case from the release; then ``rst_n`` released 0, 1, 2 and 3 edges after a
+       ``clk_div4`` edge of the neighbours with the case's beats offered through the release. After each release
+       the configuration fetch is timed by a ``STATUS`` read, the sync comes on the first edge of the
+       neighbours from *r* + 25 on (*s* - *r* = 25 to 28, which is 0 to 3 edges off the block's own phase, and
+       in one release after an ignored sync on *r* + 24), every carrier's first beat is taken on *s* + 12, and
+       the case is compared whole with every beat taken once
+     - R8, K2, R15, reset rules
    * - ``reset_apb``
      - ``presetn`` at its minimum length in mid-run with a read in flight, ``ID`` and ``CTRL`` read in the first
-       cycle after the release, the run continuing unchanged, the APB side's reset values afterwards
-     - reset rules
+       cycle after the release, the run continuing unchanged, the APB side's reset values afterwards; then eight
+       more releases placed so that the push leaves in each quarter of a ``clk_core`` period twice, each with
+       its first access on the predicted ``pclk`` edge
+     - reset rules, crossing edges
    * - ``reset_min``
      - both resets together at their minimum lengths, ``rst_n`` alone twice, ``presetn`` alone, then together,
-       with the case compared after each core reset
-     - reset rules
+       with the case compared after each core reset and its sync, and the first access after the APB reset on
+       its predicted edge
+     - reset rules, K2
    * - ``reset_random``
      - a random start state (``+verilator+rand+reset+2``, seed 5), both resets at their minimum, then the case
      - R8, reset rules
    * - ``reset_handshake``
      - a ``GAIN_0`` write with ``rst_n``, ``presetn`` or both asserted 0 to 47 ``clk_core`` cycles into the
-       transfer; the write completes over a core reset and is abandoned by an APB reset; then the case
-     - reset rules, handshake
+       transfer; the write completes over a core reset and is abandoned by an APB reset, and the ``STATUS`` read
+       after each APB reset alone completes on its predicted edge; then the case
+     - reset rules, handshake, crossing edges
 
 The cases of ``sync`` and of the five reset runs share one pattern. A delay commit gives every lane a delay of
 5.2 to 7.99 samples before the first run, so the Farrow reads its oldest history words while they still hold
@@ -164,6 +214,33 @@ what the reset left. The gains sit next to the half-up rounding point of the eff
 gives its formula), so an error of a few LSBs in it shows at ``dac_data``. Each lane in turn gets 16 samples of a
 full-scale square wave on I and then on Q while the other lanes are silent, so that the interpolators saturate
 at both rails without the combiner saturating the sum.
+
+Sync runs
+~~~~~~~~~
+
+The neighbours restart on every sync that the bench sends, so a sync *c* edges off moves them and the block
+together. While the block is stopped such a sync must be applied with no flag, and the case that follows is
+compared whole on the new phase. While it runs, the sync is a fault, and the bench checks at the ports:
+
+- the faulted case bit for bit up to the outputs launched on *s* + 3, and ``dac_valid`` and ``dac_data`` at 0
+  from *s* + 4 until the restart case starts
+- ``STATUS.sync_error`` and ``STATUS.aligned`` both 1 after the fault
+- ``tready`` low from the block's edge *s* + 4 - *c*, no beat taken until the block resumes, and, with ``tvalid``
+  held, every carrier's first beat one ``clk_div4`` edge after the resume edge. The flag is cleared before the
+  flush ends in five faults (the resume edge then follows *F* = *s* + 270 - *c*) and after it in the mid-burst
+  fault 2 edges off (the resume edge then follows *C* + 3 of the clear).
+- the restart case bit for bit, and every beat of the L1 taken once by its end
+
+The restart case is the model's run over exactly what the specification keeps after a fault: the samples that the
+buffers had accepted before *s* and that no lane had read, then the beats that the L1 still held, then fresh
+beats. ``tests/gen_cases.py`` finds the first two by tracing the model's own buffers through the faulted case
+(``buffer_trace``), with the lanes' last read on the block's edge *s* + 4 - *c*. A sample read and lost in
+the lanes, or read twice, or a beat taken twice or lost at the buffer, moves every later sample and shows at
+``dac_data``. In mid-burst the restart case also reads ``LOOP_PHASE_0``, ``LOOP_DELAY_0`` and ``ESTIMATE_0``
+first, which must still hold their values from before the discarded window, and ``STATUS.capture_valid``, which
+must be 0. It then closes a new window on fresh feedback whose capture (64 feedback and 16 reference words) and
+loop registers are read against the model, so a feedback sample lost, doubled or corrupted after the fault shows
+there. The in-phase sync in mid-burst reads back the capture of the window that the sync met in the same way.
 
 After an APB reset alone the bench checks the reset values of the APB side's registers only. ``LOOP_PHASE_n``,
 ``LOOP_DELAY_n``, ``ESTIMATE_n``, ``COMMIT`` and the sticky ``STATUS`` flags belong to the core side, which keeps
@@ -206,48 +283,39 @@ them.
 Results
 -------
 
-All eleven runs pass on the current RTL, in Verilator and in the four-state simulator. The four-state runs were
-made before ``loop`` took a delay proportional shift of 14 and have not been repeated since.
+The runs below were made in Verilator on the RTL with the sync and reset rules of the section Interface (Sync and
+alignment), with the cases of this generator, and repeated in the four-state simulator with the same outcome.
+Every run passes.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - Verilator
-     - four-state
      - compared
    * - ``workload``
-     - pass
-     - pass
      - 12,992 cycles
    * - ``updates``
-     - pass
-     - pass
      - 16,564 cycles, 24 loop register reads
    * - ``loop``
-     - pass
-     - pass
      - 10,304 and 12,544 cycles, 27 loop register reads, 80 capture words
    * - ``bursts``
-     - pass
-     - pass
      - 7,168 cycles
    * - ``sync``
-     - pass
-     - pass
-     - 1,760 cycles, five times
+     - 1,760 cycles five times and 2,600 once, six faulted cases up to their fault, three restarts of 1,632
+       cycles and three of 1,776, 320 capture words, 21 loop register reads, resume edges on *s* + 268 to
+       *s* + 272 after the flush and on *s* + 368 after a late clear
    * - ``apb``
-     - pass
-     - pass
      - 5,616 cycles, 640 capture words
-   * - ``reset_core``, ``reset_apb``, ``reset_random``, ``reset_handshake``
-     - pass
-     - pass
-     - 2,720 cycles each
+   * - ``reset_core``
+     - 2,720 cycles five times, five configuration fetches and 20 first beats on their edges
+   * - ``reset_apb``
+     - 2,720 cycles, nine first accesses on their edges, all four quarters
    * - ``reset_min``
-     - pass
-     - pass
-     - 2,720 cycles, four times
+     - 2,720 cycles four times, one first access on its edge
+   * - ``reset_random``
+     - 2,720 cycles
+   * - ``reset_handshake``
+     - 2,720 cycles, 48 first accesses on their edges, all four quarters
 
 .. list-table::
    :header-rows: 1
@@ -268,17 +336,40 @@ made before ``loop`` took a delay proportional shift of 14 and have not been rep
      - 12
      - at most 26
 
-The closed loop now settles in the model. Carrier 2's states move by -43.18 degrees and -0.587 samples against an
+The closed loop settles in the model. Carrier 2's states move by -43.18 degrees and -0.587 samples against an
 analog error of +43.2 degrees and 0.6 samples, and the last 600 cycles stay within 0.65 degrees. All eleven runs
-take about 4.5 s together in Verilator, and the sign-off command's bench check passes with them.
+take about 8 s together in Verilator, after a build of about a minute on four threads.
 
 Each check was seen to fail on a bad input: one flipped bit in ``expect.mem`` (one cycle reported), a wrong symbol
-unit in ``probe.mem`` (the update figures fail to decode), a divider phase one edge off (every compared cycle and
-the ``tready`` edge check), a port stand-in kept outside the repository whose ``tready``, ``dac_valid`` and
-``apb_pready`` stay high in reset (each reset check), and the reset check window started at *h* + 3 (a
-``tready`` high before edge 6 in the four-state random start, where the specification allows it). A copy of the
-vectoring CORDIC with atan(2\ :sup:`-6`) one LSB low, built outside the repository, fails the ``loop`` run at
-``dac_data`` and at three ``ESTIMATE_0`` reads. The mutants below show the other new checks failing.
+unit in ``probe.mem`` (the update figures fail to decode), a port stand-in kept outside the repository whose
+``tready``, ``dac_valid`` and ``apb_pready`` stay high in reset (each reset check), and the reset check window
+started at *h* + 3 (a ``tready`` high before edge 6 in the four-state random start, where the specification
+allows it). A copy of the vectoring CORDIC with atan(2\ :sup:`-6`) one LSB low, built outside the repository,
+fails the ``loop`` run at ``dac_data`` and at three ``ESTIMATE_0`` reads. The RTL from before the sync and reset
+rules fails ``reset_core`` and ``reset_min`` (beats taken before the sync, the case differing after it), ``sync``
+(outputs after a fault) and every other run at the ``STATUS.aligned`` read. ``make bench-fail`` keeps the other bad
+inputs, and each must fail with the message named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bad input
+     - failure
+   * - ``bench-fail-skew``
+     - ``+skew_edges=1``: every exact edge expected one edge later
+     - ``reset_core`` at the first beats and at the configuration fetch, ``reset_apb`` at the first access,
+       ``sync`` at the faulted case's outputs on *s* + 4 and at the first beat after the resume
+   * - ``bench-fail-neighbour``
+     - ``+neighbour_keeps_phase``: an L1 and observation receiver that ignore a sync, as the old bench did
+     - ``sync`` at the case after the first out-of-phase sync
+   * - ``bench-fail-restart``
+     - restart cases built as if a fault let the lanes read one sample less (``--read-offset -1`` of the
+       generator, written outside the repository)
+     - ``sync`` at the first restart
+   * - ``bench-fail-apb-release``
+     - a copy of the RTL whose APB reset synchronizer keeps its first stage through ``presetn`` (mutant 13)
+     - ``reset_apb`` at the first access, one ``pclk`` edge early
 
 Mutants
 ~~~~~~~
@@ -317,17 +408,17 @@ took that shift.
      - answer
    * - 1
      - bit 2 of the carrier buffer's fetch test, a sum of the queue count and ``arrive_q``
-     - none, no input reaches it. The queue holds at most two words and ``arrive_q`` is one bit, so the sum never
-       exceeds 3.
+     - none, no input reaches it. The queue count is loaded only with 0, one valid bit or the sum of two, so it
+       never exceeds 2, and with the one-bit ``arrive_q`` the sum never exceeds 3. A test would need a queue of
+       three words, which no input sequence from a reset produces.
    * - 13
      - first stage of the APB reset synchronizer not cleared, so the APB side leaves reset one ``pclk`` edge
        early
-     - none. ``apb_pready`` stays low anyway because the push of the reset values comes first. Interface,
-       section Resets, fixes the exit from reset at two edges after the release, but the push that follows it
-       crosses with a latency that the section Configuration crossing gives only as a range
-       (2 to 3 ``pclk`` cycles for the acknowledge and again for its return to low). The completion of the first
-       access is therefore specified only within a range two ``pclk`` cycles wide, and an exit one edge early
-       cannot be told from a slower crossing.
+     - caught. The first access after an APB reset completes one ``pclk`` edge before the edge that the
+       crossing rule predicts, in ``reset_apb``, ``reset_min`` and ``reset_handshake`` (a hand-made copy of the
+       RTL, kept as ``make bench-fail-apb-release``). The earlier answer took the crossing latencies of the
+       section Interface as ranges. In edges they are exact, because every answer from the core side arrives
+       within one ``pclk`` period.
    * - 16
      - reset value of lane 1's Farrow ``mu_2``, bit 8
      - none, no input reaches it. The register is loaded on every edge of the Farrow's clock, which runs through
@@ -336,24 +427,29 @@ took that shift.
        limit, so it counts as a survivor. This mutant alone keeps the draw below its bar.
    * - 17
      - atan(2\ :sup:`-6`) one LSB low in the vectoring CORDIC, only where the entry is subtracted
-     - none, no input reaches it. Eight of the sixteen table entries are odd, and each vectoring operation adds
-       or subtracts every entry once from an even start (0 or half a turn), so the angle before rounding is always
-       even. The mutant raises it by one, which changes the half-up rounding only from a remainder of 7 modulo
-       16. The same entry one LSB low where it is added lowers the angle from a remainder of 8, the point on which
-       the open-loop windows of ``loop`` are placed (the CORDIC copy above). The command's proof did not finish
-       within its time limit.
+     - none, no input reaches it. Every vectoring operation adds or subtracts each of the sixteen table entries
+       once, starting from 0 or half a turn, and eight entries are odd, so the angle before rounding is always
+       even. The mutant raises it by one where the entry is subtracted, and rounding half up by 4 bits changes
+       only from a remainder of 7 modulo 16, which an even angle never has. No input sequence can show it, so
+       the estimate and every port are the same for all inputs. The same entry one LSB low where it is added
+       lowers the angle from a remainder of 8, the point on which the open-loop windows of ``loop`` are placed
+       (the CORDIC copy above).
    * - 23
-     - lane 2's flush counter stops at 32, so the lane's gates never close
-     - none at the ports. The pipeline holds zeros either way, and the gated branches hold no state other than
-       the data (the divider counts are on the ungated branch). It shows only in idle power.
+     - zero test of lane 2's flush counter with bit 5 inverted, so the count stops at 32
+     - none at the ports. The gates close 32 cycles early, 224 cycles after ``run`` falls at the lane's port
+       register instead of 256, and after every core reset the count wraps from 0 and holds the gates open for
+       about 224 cycles. 224 cycles still cover the lane latency and the sample histories, so the pipeline holds
+       zeros when the gates close, and a restart finds the same state whether its gates were open or closed. The
+       top decides running, the flush end and the resume edge from its own run pins, not from the lane's gates.
+       The only input sequence that shows it is an idle interval right after a stop or a core reset, and then
+       only in the clock activity of lane 2, which the idle power measurement sees and no port does.
    * - 95 (control)
      - hold of lane 1's ``clk_div2`` on a sync pulse
-     - none at the ports. It matters only while a lane's gates are open, and the top holds a sync until the
-       lanes have drained.
+     - not examined again. The earlier answer rested on the old sync rule, under which the top held a sync
+       until the lanes had drained.
    * - 98 (control)
      - bit 7 of the top's lane drain count
-     - none at the ports. A held sync is then applied about 128 cycles sooner, still long after the last sample
-       has left the lanes.
+     - not examined again, for the same reason
    * - 100 (control)
      - lane 1's update strobe register stuck at 1
      - proved equivalent in an earlier run, undecided in this one
@@ -362,9 +458,11 @@ took that shift.
      - none at the ports. A branch stopped with the request high repeats the same update, with the same values,
        until the next commit arm opens it.
 
-The answers for mutants 1, 16, 17 and 23 rest on reading the RTL and on the arithmetic above, not on a finished
-proof, and no bench run was added to reach them. The control-logic survivors were not examined again, because that
-draw is above its bar.
+Mutants 1, 13, 17 and 23 were applied by hand to copies of the RTL with the sync and reset rules, and the bench was
+run on each. Mutant 13 fails the three runs named, and mutants 1, 17 and 23 pass every run. The answers for mutants
+1, 16, 17 and 23 rest on these runs and on the arithmetic above, not on a finished proof.
+The draw in the tables is the one of run ``top_signoff_final``, made before the sync and reset rules changed the
+RTL. The control-logic survivors were not examined again, because that draw is above its bar.
 
 Coverage
 ~~~~~~~~
@@ -389,9 +487,13 @@ Netlist checks
 The sign-off command runs every entry of this bench on the synthesized and on the final netlist of each level, from
 three random start states and from all ones. All eleven entries pass on both netlists in the sign-off runs of both
 levels (Sign-off, section Results, runs ``lane_signoff_repeat`` and ``top_signoff_final``, the top at commit
-6dabaaa). The project's own netlist checks, a scan shift through every chain and a four-state reset run that judges
+6dabaaa), with the bench and the RTL of that commit. The bench with the sync and reset rules has not run on a
+netlist. The project's own netlist checks, a scan shift through every chain and a four-state reset run that judges
 every control output, are described with their results in Sign-off, section Netlist simulation of scan and reset.
-They are run by ``make check-sim``, and ``make signoff`` runs them after the sign-off command.
+They are run by ``make check-sim``, and ``make signoff`` runs them after the sign-off command. The reset run
+(``tb/reset``) now sends a sync 28 edges after every release of ``rst_n``, so that with ``+offer`` ``tready`` follows
+the buffers again. With that change it passes on the RTL in the four-state simulator, with and without
+``+offer``, and it has not run on a netlist.
 
 Not checked
 -----------
@@ -400,6 +502,10 @@ Not checked
   0's phase state through half a turn.
 - The landing edge of a delay update is seen only through the Farrow, so ``update_latency_cycles`` comes from
   the phase. A stopped lane's landing is measured modulo 4.
-- The exact ``pclk`` timing of APB accesses, beyond the write margin above and the reset rules.
+- The exact ``pclk`` timing of APB accesses other than the first after each reset and the clear of a sync fault.
 - ``scan_shift`` and the scan chains, which the netlist checks above cover.
-- ``sync_in`` arriving in the same cycle as the release of ``rst_n``.
+- A sync sampled during a core reset before edge *r* + 24, or on the edge of the ``rst_n`` release itself.
+- An occasion or feedback sample driven on the neighbours' last edge before a sync, which the specification
+  loses, a window whose last sample came before a fault, an armed commit over a fault, a second sync or fault
+  while ``sync_error`` is set, and a clear that meets a new fault.
+- The first access after both resets together, where the push waits for the core side to leave reset.

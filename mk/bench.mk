@@ -46,6 +46,58 @@ bench: $(BENCH_BINARY)
 cases:
 	PYTHONPATH=model $(PYTHON) tests/gen_cases.py
 
-.PHONY: bench bench-build bench-force cases
+# each exact check of the bench seen failing on a bad input: every predicted edge one later, neighbours that
+# ignore a sync, and a copy of the RTL whose APB reset synchronizer keeps its first stage through presetn
+BENCH_FAIL_DIR = $(BENCH_DIR)/fail
+BENCH_FAIL_RTL_DIR = $(BENCH_FAIL_DIR)/apb_release/rtl
+BENCH_FAIL_RTL = $(patsubst rtl/%,$(BENCH_FAIL_RTL_DIR)/%,$(BENCH_RTL)) $(BENCH_FAIL_RTL_DIR)/common/prstx_sync2_first_kept.sv
+BENCH_FAIL_BINARY = $(BENCH_FAIL_DIR)/apb_release/obj/Vprstx_tb
+
+# bench_must_fail: binary, plusargs, log name, text that the failure must print
+bench_must_fail = mkdir -p $(BENCH_FAIL_DIR); \
+  timeout 30 $(1) $(2) +error_print_limit=100000 +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_FAIL_DIR)/$(3).log 2>&1; \
+  if grep -q "^BENCH PASS" $(BENCH_FAIL_DIR)/$(3).log || ! grep -q "$(4)" $(BENCH_FAIL_DIR)/$(3).log; \
+  then echo "$(3): did not fail on its bad input"; exit 1; fi; \
+  echo "$(3): fails as it must: $$(grep -m 1 "$(4)" $(BENCH_FAIL_DIR)/$(3).log)"
+
+bench-fail: bench-fail-skew bench-fail-neighbour bench-fail-apb-release bench-fail-restart
+
+bench-fail-skew: $(BENCH_BINARY)
+	@$(call bench_must_fail,$(BENCH_BINARY),+test=reset_core +skew_edges=1,skew_reset_core,took its first beat on edge)
+	@$(call bench_must_fail,$(BENCH_BINARY),+test=reset_core +skew_edges=1,skew_fetch,behind the configuration fetch completed)
+	@$(call bench_must_fail,$(BENCH_BINARY),+test=reset_apb +skew_edges=1,skew_reset_apb,completed on pclk edge)
+	@$(call bench_must_fail,$(BENCH_BINARY),+test=sync +skew_edges=1,skew_sync,before the fault differ)
+	@$(call bench_must_fail,$(BENCH_BINARY),+test=sync +skew_edges=1,skew_sync_resume,took its first beat on edge s +)
+
+bench-fail-neighbour: $(BENCH_BINARY)
+	@$(call bench_must_fail,$(BENCH_BINARY),+test=sync +neighbour_keeps_phase,neighbour_sync,clk_core cycles differ)
+
+# restart cases built as if a fault let the lanes read one sample less
+bench-fail-restart: $(BENCH_BINARY)
+	@rm -rf $(BENCH_FAIL_DIR)/cases && mkdir -p $(BENCH_FAIL_DIR) && cp -r tests/cases $(BENCH_FAIL_DIR)/cases
+	@PYTHONPATH=model $(PYTHON) tests/gen_cases.py --cases $(BENCH_FAIL_DIR)/cases --read-offset -1 \
+	  sync_restart burst_restart > $(BENCH_FAIL_DIR)/cases.log
+	@$(call bench_must_fail,$(BENCH_BINARY),+test=sync +cases=$(BENCH_FAIL_DIR)/cases,restart_read,case sync_restart cycle)
+
+bench-fail-apb-release: $(BENCH_FAIL_BINARY)
+	@$(call bench_must_fail,$(BENCH_FAIL_BINARY),+test=reset_apb,apb_release,completed on pclk edge)
+
+$(BENCH_FAIL_RTL_DIR)/%.sv: rtl/%.sv
+	@mkdir -p $(dir $@)
+	sed 's/prstx_sync2 u_reset_sync/prstx_sync2_first_kept u_reset_sync/' $< > $@
+
+$(BENCH_FAIL_RTL_DIR)/common/prstx_sync2_first_kept.sv: rtl/common/prstx_sync2.sv
+	@mkdir -p $(dir $@)
+	sed -e 's/module prstx_sync2/module prstx_sync2_first_kept/' -e '/first_stage <= 1.b0;/d' $< > $@
+
+$(BENCH_FAIL_BINARY): $(BENCH_FAIL_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
+	@mkdir -p $(dir $@)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module prstx_tb \
+	  -j $(BENCH_THREADS) --Mdir $(dir $@) -o Vprstx_tb $(addprefix -v ,$(BENCH_CELLS)) $^ \
+	  > $(dir $@)build.log 2>&1 \
+	  || { tail -30 $(dir $@)build.log; exit 1; }
+
+.PHONY: bench bench-build bench-force cases bench-fail bench-fail-skew bench-fail-neighbour bench-fail-apb-release \
+  bench-fail-restart
 bench-build: $(BENCH_BINARY)
 bench-force:

@@ -14,12 +14,14 @@ module prstx_tb;
   localparam int DAC_GATE_EDGES = 4;
   localparam int CORE_RESET_RELEASE_EDGES = 25;
   localparam int APB_RESET_RELEASE_CYCLES = 1;
-  localparam int RESET_DIVIDER_EDGE = 25;
-  localparam int SYNC_DIVIDER_EDGE = 0;
+  localparam int SYNC_FIRST_TAKE_EDGES = 8;
+  localparam int SYNC_FIRST_BEAT_EDGES = 12;
+  localparam int SYNC_QUIET_EDGES = 4;
+  localparam int FLUSH_END_EDGES = 270;
+  localparam int CLEAR_EDGES = 3;
   localparam int OCCASION_TO_UPDATE_EDGES = 1;
   localparam int LANDING_TO_DAC_EDGES = 23;
   localparam int IDLE_SETTLE_EDGES = 600;
-  localparam int STOP_SETTLE_EDGES = 1200;
   localparam int HANDSHAKE_EDGES = 48;
   localparam int ALIGN_SETTLE_EDGES = 400;
 
@@ -44,6 +46,10 @@ module prstx_tb;
 
   localparam int STATUS_SYNC_ERROR = 4;
   localparam int STATUS_CONFIG_VALID = 9;
+  localparam int STATUS_ALIGNED = 10;
+  localparam logic [31:0] STATUS_SYNC_ERROR_MASK = 32'h1 << STATUS_SYNC_ERROR;
+  localparam logic [31:0] STATUS_CONFIG_VALID_MASK = 32'h1 << STATUS_CONFIG_VALID;
+  localparam logic [31:0] STATUS_ALIGNED_MASK = 32'h1 << STATUS_ALIGNED;
 
   // ports
   logic        clk_core;
@@ -111,6 +117,9 @@ module prstx_tb;
 
   // run options
   string test_name;
+  longint core_period_ps;
+  int skew_edges;
+  bit neighbour_keeps_phase;
   string cases_dir;
   int seed;
   real period_ns;
@@ -145,14 +154,22 @@ module prstx_tb;
     void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
     void'($value$plusargs("apb_reset_cycles=%d", apb_reset_cycles));
     void'($value$plusargs("period_ns=%f", period_ns));
+    // bad inputs for the bench itself
+    skew_edges = 0;
+    void'($value$plusargs("skew_edges=%d", skew_edges));
+    neighbour_keeps_phase = $test$plusargs("neighbour_keeps_phase");
     void'($urandom(seed));
+    div_base = seed % 4;
+    previous_base = div_base;
     core_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     core_low = period_ns - core_high;
+    core_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     pclk_offset = ($urandom % 9973) / 1000.0 + 0.013;
   end
 
   // clocks
   int edge_index;
+  int pclk_index;
 
   initial begin
     clk_core = 1'b0;
@@ -179,6 +196,34 @@ module prstx_tb;
       #5.0;
       pclk = 1'b0;
       #5.0;
+    end
+  end
+
+  // clock edges on their periods
+  localparam longint PCLK_PERIOD_PS = 10000;
+  longint core_first_ps;
+  longint pclk_first_ps;
+
+  // through a variable, because Verilator takes $realtime in whole units inside a longer expression
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return $rtoi(now * 1000.0 + 0.5);
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (edge_index < 0) begin
+      core_first_ps = now_ps();
+    end else if (now_ps() != core_first_ps + longint'(edge_index + 1) * core_period_ps) begin
+      fail($sformatf("clk_core edge %0d off its period", edge_index + 1));
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (pclk_index == 0) begin
+      pclk_first_ps = now_ps();
+    end else if (now_ps() != pclk_first_ps + longint'(pclk_index) * PCLK_PERIOD_PS) begin
+      fail($sformatf("pclk edge %0d off its period", pclk_index + 1));
     end
   end
 
@@ -213,14 +258,34 @@ module prstx_tb;
     finish_run();
   end
 
-  // bench divider
+  // neighbours' clk_div4
+  // The L1 and the observation receiver restart their count on the edge that samples sync_in high, so their next
+  // clk_div4 edge is 4 edges later. They never look at the block's divider.
   int div_base;
-  bit div_known;
-  bit trust_reset_phase;
+  int previous_base;
+  int last_sync_edge;
+  bit last_sync_in_phase;
+  int last_sync_offset;
 
   function automatic bit is_div4_edge(input int edge_number);
-    return div_known && (((edge_number - div_base) % 4 + 4) % 4 == 0);
+    if (edge_number > last_sync_edge) begin
+      return ((edge_number - div_base) % 4 + 4) % 4 == 0;
+    end
+    if (edge_number == last_sync_edge) begin
+      return last_sync_in_phase;
+    end
+    return ((edge_number - previous_base) % 4 + 4) % 4 == 0;
   endfunction
+
+  always @(posedge clk_core) begin
+    if (sync_in === 1'b1 && !neighbour_keeps_phase) begin
+      last_sync_offset = ((edge_index + 1 - div_base) % 4 + 4) % 4;
+      last_sync_in_phase = last_sync_offset == 0;
+      previous_base = div_base;
+      div_base = edge_index + 1;
+      last_sync_edge = edge_index + 1;
+    end
+  end
 
   // case files
   string case_name;
@@ -269,11 +334,13 @@ module prstx_tb;
   bit compare_on;
   bit offer_on;
   int traffic_base;
+  int traffic_cycle;
   int traffic_end_div4;
   logic [63:0] beats [4][MAX_DIV4];
   int beat_head [4];
   int beat_tail [4];
   int stall_count [4];
+  int first_take_edge [4];
   int dac_valid_count;
   int first_valid_edge;
   int last_valid_edge;
@@ -283,6 +350,12 @@ module prstx_tb;
     for (int n = 0; n < 4; n++) begin
       beat_head[n] = 0;
       beat_tail[n] = 0;
+    end
+  endtask
+
+  task automatic mark_takes();
+    for (int n = 0; n < 4; n++) begin
+      first_take_edge[n] = -1;
     end
   endtask
 
@@ -296,15 +369,15 @@ module prstx_tb;
     end
   endtask
 
+  // case rows on the neighbours' edges
   task automatic core_drive();
-    int j;
     int k;
     logic [295:0] row;
-    j = edge_index - traffic_base;
-    if (!traffic_on || j < 0 || j % 4 != 0) begin
+    if (!is_div4_edge(edge_index) || (traffic_on && edge_index < traffic_base)) begin
       return;
     end
-    k = j / 4;
+    k = traffic_on ? traffic_cycle : traffic_end_div4;
+    traffic_cycle += traffic_on;
     if (k < traffic_end_div4) begin
       row = stim[k];
       prs_occasion = row[293];
@@ -332,6 +405,7 @@ module prstx_tb;
     end
   endtask
 
+  // outputs and beats taken
   task automatic core_sample();
     int j;
     logic [35:0] want;
@@ -345,7 +419,7 @@ module prstx_tb;
         end
         last_valid_edge = j;
       end
-      if (compare_on) begin
+      if (compare_on && !(edge_index >= dac_quiet_from && edge_index <= dac_quiet_to)) begin
         want = expect_data[j];
         if (dac_valid !== want[32] || dac_data !== want[31:0]) begin
           mismatches++;
@@ -356,10 +430,13 @@ module prstx_tb;
         end
       end
     end
-    if (traffic_on && j >= 0 && j % 4 == 3) begin
+    if (is_div4_edge(edge_index + 1)) begin
       for (int n = 0; n < 4; n++) begin
         if (axis_tvalid[n] === 1'b1 && axis_tready[n] === 1'b1) begin
           beat_head[n]++;
+          if (first_take_edge[n] < 0) begin
+            first_take_edge[n] = edge_index + 1;
+          end
         end else if (axis_tvalid[n] === 1'b1) begin
           stall_count[n]++;
         end
@@ -371,51 +448,65 @@ module prstx_tb;
     core_drive();
     #(core_low / 2.0);
     core_sample();
-    reset_checks();
+    port_checks();
   end
 
-  // reset checks
+  // port checks
   int core_reset_edge;
   int core_release_edge;
   int apb_release_cycle;
-  int pclk_index;
+  int first_reset_edge;
+  int aligned_edge;
+  int tready_low_from;
+  int tready_low_to;
+  int dac_quiet_from;
+  int dac_quiet_to;
   logic [3:0] last_tready;
 
   always @(posedge pclk) begin
     pclk_index <= pclk_index + 1;
   end
 
-  // registers see a core reset from edge h + 8 (h the first edge with rst_n low) and run again from r + 25; a
-  // closed combiner branch opens on the next clk_div4 edge, so dac_valid is checked one period later
-  task automatic reset_checks();
-    bit held;
-    bit output_held;
-    bit next_edge_held;
+  // reset, alignment and fault windows
+  task automatic port_checks();
+    bit reset_seen;
+    bit tready_held;
+    bit dac_held;
     bit high;
-    held = edge_index >= core_reset_edge + CORE_RESET_ENTRY_EDGES
-           && edge_index < core_release_edge + CORE_RESET_RELEASE_EDGES;
-    output_held = edge_index >= core_reset_edge + CORE_RESET_ENTRY_EDGES + DAC_GATE_EDGES
-                  && edge_index < core_release_edge + CORE_RESET_RELEASE_EDGES;
-    next_edge_held = edge_index + 1 >= core_reset_edge + CORE_RESET_ENTRY_EDGES
-                     && edge_index + 1 < core_release_edge + CORE_RESET_RELEASE_EDGES;
+    reset_seen = edge_index + 1 >= core_reset_edge + CORE_RESET_ENTRY_EDGES;
+    tready_held = (reset_seen && edge_index + 1 <= aligned_edge)
+                  || (edge_index + 1 >= tready_low_from && edge_index + 1 <= tready_low_to);
+    dac_held = (edge_index >= core_reset_edge + CORE_RESET_ENTRY_EDGES + DAC_GATE_EDGES
+                && edge_index < core_release_edge + CORE_RESET_RELEASE_EDGES)
+               || (edge_index >= dac_quiet_from && edge_index <= dac_quiet_to);
+
     // an unknown tready is counted apart: the dividers start unknown in a four-state run and are set by the
     // reset sequence's sync, so the divided registers cannot take their reset before that
-    if (next_edge_held && (!div_known || is_div4_edge(edge_index + 1))) begin
+    if (tready_held) begin
       high = 1'b0;
       for (int n = 0; n < 4; n++) begin
         high |= axis_tready[n] === 1'b1;
       end
       if (high) begin
-        fail($sformatf("tready %b before clk_core edge %0d, with the core in reset", axis_tready, edge_index + 1));
+        fail($sformatf("tready %b before clk_core edge %0d, with the block in reset, unaligned or after a sync fault",
+                       axis_tready, edge_index + 1));
       end else if ($isunknown(axis_tready)) begin
         tready_unknown_edges++;
       end
     end
-    if (output_held && dac_valid !== 1'b0) begin
-      fail("dac_valid high with the core in reset");
+    if (dac_held && (dac_valid !== 1'b0 || dac_data !== '0)) begin
+      fail($sformatf("dac_valid %b dac_data %08h launched by edge %0d, expected 0 in reset or after a sync fault",
+                     dac_valid, dac_data, edge_index));
     end
-    // the dividers take their phase from the reset sequence's sync, so a move before that edge is not judged
-    if (div_known && edge_index >= div_base && !held && last_tready !== axis_tready && !is_div4_edge(edge_index)) begin
+    if (edge_index >= first_reset_edge + CORE_RESET_ENTRY_EDGES + DAC_GATE_EDGES && dac_valid === 1'b0
+        && dac_data !== '0) begin
+      fail($sformatf("dac_data %08h with dac_valid low, launched by edge %0d", dac_data, edge_index));
+    end
+
+    // tready moves on the neighbours' edges
+    if (reset_seen && !tready_held && edge_index > aligned_edge
+        && !(edge_index >= last_sync_edge && edge_index <= last_sync_edge + 8)
+        && last_tready !== axis_tready && !is_div4_edge(edge_index)) begin
       fail($sformatf("tready moved from %b to %b off a clk_div4 edge", last_tready, axis_tready));
     end
     last_tready = axis_tready;
@@ -424,6 +515,8 @@ module prstx_tb;
   // apb master
   semaphore apb_lock;
   int apb_wait_limit;
+  int apb_complete_edge;
+  int apb_setup_edge;
 
   always @(negedge pclk) begin
     #2.5;
@@ -451,6 +544,7 @@ module prstx_tb;
     apb_lock.get(1);
     @(negedge pclk);
     apb_psel = 1'b1;
+    apb_setup_edge = pclk_index + 1;
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = address;
@@ -462,6 +556,7 @@ module prstx_tb;
       #2.5;
       if (apb_pready === 1'b1) begin
         done = 1'b1;
+        apb_complete_edge = pclk_index + 1;
         read_data = apb_prdata;
         error = apb_pslverr;
         break;
@@ -530,6 +625,91 @@ module prstx_tb;
         break;
       end
     end
+  endtask
+
+  // exact crossing edges
+  // An edge of the other clock at the same instant may be ordered either way in a zero-delay simulation, so a
+  // prediction that meets one is counted apart and not judged.
+  localparam int APB_RELEASE_EDGES = 2;
+  localparam int LOCAL_ACCESS_EDGES = 1;
+  localparam int CROSSING_OFFSETS_WANTED = 4;
+
+  bit crossing_coincident;
+  int crossing_checks;
+  int crossing_skipped;
+  bit [3:0] crossing_offsets;
+
+  function automatic longint core_time(input int edge_number);
+    return core_first_ps + longint'(edge_number) * core_period_ps;
+  endfunction
+
+  function automatic longint pclk_time(input int edge_number);
+    return pclk_first_ps + longint'(edge_number - 1) * PCLK_PERIOD_PS;
+  endfunction
+
+  function automatic int core_edge_after(input longint time_ps);
+    int n;
+    n = time_ps < core_first_ps ? 0 : int'((time_ps - core_first_ps) / core_period_ps) + 1;
+    crossing_coincident |= n > 0 && core_time(n - 1) == time_ps;
+    return n;
+  endfunction
+
+  function automatic int pclk_edge_after(input longint time_ps);
+    int k;
+    k = time_ps < pclk_first_ps ? 1 : int'((time_ps - pclk_first_ps) / PCLK_PERIOD_PS) + 2;
+    crossing_coincident |= k > 1 && pclk_time(k - 1) == time_ps;
+    return k;
+  endfunction
+
+  // one request raised on pclk edge p, its steps c, a and b
+  function automatic void step_request(input int p, input bit read, output int c, output int a, output int b);
+    int q;
+    c = core_edge_after(pclk_time(p));
+    a = pclk_edge_after(core_time(c + 3));
+    q = core_edge_after(pclk_time(read ? a + 3 : a + 2));
+    b = pclk_edge_after(core_time(q + 2));
+  endfunction
+
+  // first access behind the push of an apb reset
+  function automatic int predict_release_access(input int release_edge, input bit core_read, output int offset_ps);
+    int c;
+    int a;
+    int b;
+    int push;
+    push = release_edge + APB_RELEASE_EDGES;
+    step_request(push, 1'b0, c, a, b);
+    offset_ps = int'(pclk_time(push) - core_time(c - 1));
+    if (!core_read) begin
+      return b + 2 + LOCAL_ACCESS_EDGES;
+    end
+    step_request(b + 2, 1'b1, c, a, b);
+    return a + 4;
+  endfunction
+
+  task automatic judge_release_access(input string what, input int release_edge, input bit core_read);
+    int predicted;
+    int offset_ps;
+    crossing_coincident = 1'b0;
+    predicted = predict_release_access(release_edge, core_read, offset_ps) + skew_edges;
+    if (crossing_coincident) begin
+      crossing_skipped++;
+      $display("note: %s: coincident clock edges, completion edge not judged", what);
+    end else begin
+      crossing_checks++;
+      crossing_offsets[offset_ps * 4 / core_period_ps] = 1'b1;
+      if (apb_complete_edge != predicted) begin
+        fail($sformatf("%s: completed on pclk edge %0d after the release, predicted %0d (push %0d ps after a clk_core edge)",
+                       what, apb_complete_edge - release_edge, predicted - release_edge, offset_ps));
+      end
+    end
+  endtask
+
+  // ID read at the release
+  task automatic first_access_after_apb_reset(input string what);
+    int release_edge;
+    release_edge = apb_release_cycle;
+    apb_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, what);
+    judge_release_access(what, release_edge, 1'b0);
   endtask
 
   // case apb operations
@@ -602,21 +782,28 @@ module prstx_tb;
     return edge_number;
   endfunction
 
-  task automatic start_case(input int base, input bit compare);
-    clear_queues();
+  task automatic start_case(input int base, input bit compare, input bit keep_queues = 1'b0);
+    if (!keep_queues) begin
+      clear_queues();
+    end
     mismatches = 0;
     dac_valid_count = 0;
     first_valid_edge = -1;
     last_valid_edge = -1;
     traffic_base = base;
+    traffic_cycle = 0;
     traffic_end_div4 = case_div4;
     compare_on = compare;
     offer_on = 1'b1;
     traffic_on = 1'b1;
+    if (dac_quiet_to >= base) begin
+      dac_quiet_to = base - 1;
+    end
   endtask
 
-  // run a loaded case from a clk_div4 edge at least margin edges ahead; stop_div4 < 0 runs it whole
-  task automatic run_case(input bit setup, input int stop_div4 = -1, input int base = -1);
+  // run a loaded case from a clk_div4 edge at least 8 edges ahead; stop_div4 < 0 runs it whole
+  task automatic run_case(input bit setup, input int stop_div4 = -1, input int base = -1,
+                          input bit keep_queues = 1'b0);
     int end_edge;
     if (setup) begin
       apply_setup();
@@ -626,7 +813,7 @@ module prstx_tb;
       base = next_div4_edge(edge_index + 8);
     end
     wait (edge_index >= base - 2);
-    start_case(base, 1'b1);
+    start_case(base, 1'b1, keep_queues);
     fork
       run_apb_ops(stop_div4);
     join_none
@@ -640,25 +827,49 @@ module prstx_tb;
     @(negedge clk_core);
     if (stop_div4 < 0) begin
       wait (apb_ops_done);
-      traffic_on = 1'b0;
-      compare_on = 1'b0;
-      drive_idle_core();
-      if (mismatches > 0) begin
-        fail($sformatf("case %s: %0d of %0d clk_core cycles differ", case_name, mismatches, case_core), 1'b1);
-      end else begin
-        $display("case %s: %0d clk_core cycles match", case_name, case_core);
-      end
-      if (read_mismatches > 0) begin
-        fail($sformatf("case %s: %0d of %0d reads differ", case_name, read_mismatches, read_count), 1'b1);
+      finish_case();
+    end
+  endtask
+
+  task automatic finish_case();
+    traffic_on = 1'b0;
+    compare_on = 1'b0;
+    drive_idle_core();
+    if (mismatches > 0) begin
+      fail($sformatf("case %s: %0d of %0d clk_core cycles differ", case_name, mismatches, case_core), 1'b1);
+    end else begin
+      $display("case %s: %0d clk_core cycles match", case_name, case_core);
+    end
+    if (read_mismatches > 0) begin
+      fail($sformatf("case %s: %0d of %0d reads differ", case_name, read_mismatches, read_count), 1'b1);
+    end
+  endtask
+
+  // every beat taken once
+  task automatic check_queues_empty(input string what);
+    for (int n = 0; n < 4; n++) begin
+      if (beat_head[n] != beat_tail[n]) begin
+        fail($sformatf("%s: carrier %0d still holds %0d of %0d beats", what, n, beat_tail[n] - beat_head[n],
+                       beat_tail[n]));
       end
     end
   endtask
+
+  function automatic int case_probe(input int kind);
+    for (int i = 0; i < case_probes; i++) begin
+      if (probe[i][63:56] == kind) begin
+        return probe[i][31:0];
+      end
+    end
+    return -1;
+  endfunction
 
   // resets
   task automatic assert_core_reset();
     @(negedge clk_core);
     if (rst_n !== 1'b0) begin
       core_reset_edge = edge_index + 1;
+      aligned_edge = 1 << 30;
     end
     rst_n = 1'b0;
   endtask
@@ -667,8 +878,6 @@ module prstx_tb;
     @(negedge clk_core);
     rst_n = 1'b1;
     core_release_edge = edge_index + 1;
-    div_base = core_release_edge + RESET_DIVIDER_EDGE;
-    div_known = trust_reset_phase;
   endtask
 
   task automatic assert_apb_reset();
@@ -711,30 +920,42 @@ module prstx_tb;
   // sync
   int sync_edge;
 
-  // a stopped sync at the bench's own phase; applied or not, the dividers then match the bench
-  task automatic align_sync();
-    wait_core_edges(ALIGN_SETTLE_EDGES);
-    sync_pulse(0);
-    wait_core_edges(64);
-    div_base = sync_edge + SYNC_DIVIDER_EDGE;
-    div_known = 1'b1;
-    apb_check(ADDR_STATUS, 32'h0, 32'h1 << STATUS_SYNC_ERROR, "sync while stopped, after a reset");
-  endtask
-
-  task automatic sync_pulse(input int phase);
-    // drive sync_in so that the first sync register sees it on an edge at the given clk_div4 phase
+  // sync offset edges after a neighbours' clk_div4 edge
+  task automatic sync_pulse(input int offset);
     int target;
     @(negedge clk_core);
     target = edge_index + 8;
-    while (((target - div_base) % 4 + 4) % 4 != phase) begin
+    while (((target - div_base) % 4 + 4) % 4 != offset) begin
       target++;
     end
+    sync_at(target);
+  endtask
+
+  task automatic sync_at(input int target);
     wait (edge_index == target - 1);
     @(negedge clk_core);
     sync_in = 1'b1;
     @(negedge clk_core);
     sync_in = 1'b0;
     sync_edge = target;
+    // the first sync from r + 25 on aligns the block
+    if (aligned_edge == (1 << 30) && target >= core_release_edge + CORE_RESET_RELEASE_EDGES) begin
+      aligned_edge = target + SYNC_FIRST_TAKE_EDGES;
+    end
+  endtask
+
+  task automatic check_status(input logic [31:0] want, input logic [31:0] mask, input string what);
+    apb_check(ADDR_STATUS, want, mask, what);
+  endtask
+
+  // sync after every core reset
+  task automatic align_sync();
+    wait_core_edges(ALIGN_SETTLE_EDGES);
+    check_status(32'h0, STATUS_ALIGNED_MASK, "not aligned before the first sync after a core reset");
+    sync_pulse(0);
+    wait_core_edges(64);
+    check_status(STATUS_ALIGNED_MASK, STATUS_ALIGNED_MASK | STATUS_SYNC_ERROR_MASK,
+                 "first sync after a core reset");
   endtask
 
   // initial drive
@@ -749,8 +970,15 @@ module prstx_tb;
     compare_on = 1'b0;
     offer_on = 1'b0;
     traffic_base = 0;
-    div_known = 1'b0;
-    div_base = 0;
+    last_sync_edge = -(1 << 30);
+    last_sync_in_phase = 1'b1;
+    last_sync_offset = 0;
+    aligned_edge = 1 << 30;
+    first_reset_edge = 0;
+    tready_low_from = 1 << 30;
+    tready_low_to = 0;
+    dac_quiet_from = 1 << 30;
+    dac_quiet_to = 0;
     core_reset_edge = 0;
     core_release_edge = 1 << 29;
     apb_release_cycle = 1 << 30;
@@ -759,7 +987,6 @@ module prstx_tb;
     last_tready = '0;
     apb_wait_limit = 400;
     apb_lock = new(1);
-    trust_reset_phase = 1'b0;
     drive_idle_core();
     apb_idle();
     clear_queues();
@@ -869,7 +1096,7 @@ module prstx_tb;
     end
     if (core_reset) begin
       apb_check(ADDR_COMMIT, 32'h0, 32'h0000_1FFF, $sformatf("%s reset value", what));
-      apb_check(ADDR_STATUS, 32'h0, 32'h0000_013F, $sformatf("%s reset value", what));
+      apb_check(ADDR_STATUS, 32'h0, 32'h0000_053F, $sformatf("%s reset value", what));
     end
   endtask
 
@@ -950,91 +1177,295 @@ module prstx_tb;
   endtask
 
   // sync runs
-  task automatic sync_during(input int div4_cycle, input int phase);
+  localparam int PROBE_FAULT = 6;
+
+  task automatic sync_during(input int div4_cycle, input int offset);
     wait (traffic_on && edge_index >= traffic_base + 4 * div4_cycle);
-    sync_pulse(phase);
+    sync_pulse(offset);
   endtask
 
-  task automatic check_sync_error(input bit want, input string what);
-    apb_check(ADDR_STATUS, want << STATUS_SYNC_ERROR, 32'h1 << STATUS_SYNC_ERROR, what);
+  // sync while stopped
+  task automatic stopped_sync(input int offset);
+    sync_pulse(offset);
+    wait_core_edges(64);
+    check_status(STATUS_ALIGNED_MASK, STATUS_ALIGNED_MASK | STATUS_SYNC_ERROR_MASK,
+                 $sformatf("sync %0d edges out of phase while stopped", offset));
+  endtask
+
+  // Clear sync_error with the link idle. The resume edge is set before the write completes, because after a late
+  // clear tready may rise before the bench sees the write end.
+  task automatic clear_sync_error(input int flush_end, output int cleared_edge, output int resume,
+                                  output bit judged);
+    int c;
+    repeat (4) @(negedge pclk);
+    fork
+      apb_write(ADDR_STATUS, STATUS_SYNC_ERROR_MASK);
+      begin
+        wait (apb_psel === 1'b1);
+        crossing_coincident = 1'b0;
+        c = core_edge_after(pclk_time(apb_setup_edge));
+        cleared_edge = c + CLEAR_EDGES;
+        judged = !crossing_coincident;
+        resume = (cleared_edge > flush_end ? cleared_edge : flush_end) + 1;
+        while (!is_div4_edge(resume)) begin
+          resume++;
+        end
+        tready_low_to = resume;
+      end
+    join
+  endtask
+
+  // sync fault, clear and restart
+  task automatic sync_fault(input string first, input string restart, input int offset, input bit clear_late);
+    int fault_cycle;
+    int base;
+    int s;
+    int flush_end;
+    int cleared_edge;
+    int resume;
+    bit judged;
+    bit offering;
+    int taken_at_fault;
+    string what;
+    what = $sformatf("sync fault %0d edges out of phase in case %s", offset, first);
+    load_case(first);
+    fault_cycle = case_probe(PROBE_FAULT);
+    @(negedge clk_core);
+    base = next_div4_edge(edge_index + 8);
+    wait (edge_index >= base - 2);
+    start_case(base, 1'b1);
+    traffic_end_div4 = fault_cycle + 1;
+    fork
+      run_apb_ops(fault_cycle);
+    join_none
+    s = base + 4 * fault_cycle + offset;
+    dac_quiet_from = s + SYNC_QUIET_EDGES + skew_edges;
+    dac_quiet_to = 1 << 30;
+    tready_low_from = s + SYNC_QUIET_EDGES + 1 - offset;
+    tready_low_to = 1 << 30;
+    sync_at(s);
+    mark_takes();
+    taken_at_fault = beat_head[0];
+    wait (edge_index >= s + 16);
+    @(negedge clk_core);
+    traffic_on = 1'b0;
+    compare_on = 1'b0;
+    if (mismatches > 0) begin
+      fail($sformatf("%s: %0d of %0d clk_core cycles before the fault differ", what, mismatches, s + 4 - base),
+           1'b1);
+    end else begin
+      $display("%s: %0d clk_core cycles match up to the fault", what, s + 4 - base);
+    end
+    offering = axis_tvalid === 4'hF;
+    wait (apb_ops_done);
+    check_status(STATUS_ALIGNED_MASK | STATUS_SYNC_ERROR_MASK, STATUS_ALIGNED_MASK | STATUS_SYNC_ERROR_MASK, what);
+
+    // clear before or after the flush
+    flush_end = s + FLUSH_END_EDGES - offset;
+    if (clear_late) begin
+      wait (edge_index >= flush_end + 40);
+    end
+    clear_sync_error(flush_end, cleared_edge, resume, judged);
+    wait (edge_index >= resume + 8);
+    for (int n = 0; n < 4; n++) begin
+      if (!offering && first_take_edge[n] >= 0) begin
+        fail($sformatf("%s: carrier %0d took a beat on edge s + %0d", what, n, first_take_edge[n] - s));
+      end else if (offering && judged && first_take_edge[n] != resume + 4 + skew_edges) begin
+        fail($sformatf("%s: carrier %0d took its first beat on edge s + %0d, expected s + %0d (%s)", what, n,
+                       first_take_edge[n] - s, resume + 4 + skew_edges - s,
+                       cleared_edge > flush_end ? "after the clear" : "after the flush"));
+      end
+    end
+    if (!judged) begin
+      $display("note: %s: coincident clock edges at the clear, first beat not judged", what);
+    end
+    check_status(STATUS_ALIGNED_MASK, STATUS_ALIGNED_MASK | STATUS_SYNC_ERROR_MASK, {what, ", cleared"});
+    $display("%s: sync on edge %0d, flag cleared on s + %0d, resumed on s + %0d (%s)", what, s, cleared_edge - s,
+             resume - s, cleared_edge > flush_end ? "after the clear" : "after the flush");
+
+    load_case(restart);
+    run_case(1'b1, -1, -1, 1'b1);
+    check_queues_empty({what, ", restart"});
+    $display("%s: carrier 0 beats taken %0d before the sync, none until the resume, %0d after it, of %0d offered",
+             what, taken_at_fault, beat_head[0] - taken_at_fault, beat_tail[0]);
+  endtask
+
+  // loop state and captures from a reset
+  task automatic fresh_core();
+    core_reset_pulse(core_reset_cycles);
+    wait_core_edges(CORE_RESET_RELEASE_EDGES + 4);
+    align_sync();
+    wait_config_valid();
   endtask
 
   task automatic test_sync();
-    int old_base;
     power_up();
     align_sync();
     wait_config_valid();
     load_case("sync");
 
-    // in phase in mid-traffic: nothing changes
+    // in phase in mid-run: nothing changes
     fork
-      sync_during(150, 0);
+      sync_during(case_probe(PROBE_FAULT), 0);
     join_none
     run_case(1'b1);
-    check_sync_error(1'b0, "in-phase sync in mid-traffic");
+    check_status(STATUS_ALIGNED_MASK, STATUS_ALIGNED_MASK | STATUS_SYNC_ERROR_MASK, "in-phase sync in mid-run");
 
-    // out of phase in mid-traffic: flagged, held until all stop
-    old_base = div_base;
+    // while stopped, each offset
+    for (int offset = 1; offset <= 4; offset++) begin
+      stopped_sync(offset % 4);
+      run_case(1'b0);
+    end
+
+    // faults in mid-run
+    for (int offset = 1; offset < 4; offset++) begin
+      sync_fault("sync", "sync_restart", offset, 1'b0);
+    end
+
+    // mid-burst, in phase then faults
+    fresh_core();
+    load_case("sync_burst");
     fork
-      sync_during(150, 2);
+      sync_during(case_probe(PROBE_FAULT), 0);
     join_none
-    run_case(1'b0);
-    check_sync_error(1'b1, "out-of-phase sync in mid-traffic");
-    apb_write(ADDR_STATUS, 32'h1 << STATUS_SYNC_ERROR);
-    check_sync_error(1'b0, "sync_error cleared");
-    div_known = 1'b0;
-    wait_core_edges(STOP_SETTLE_EDGES);
-    div_base = sync_edge + SYNC_DIVIDER_EDGE;
-    div_known = 1'b1;
-    run_case(1'b0);
-
-    // out of phase while stopped: applied at once, not flagged
-    div_known = 1'b0;
-    sync_pulse(1);
-    wait_core_edges(64);
-    div_base = sync_edge + SYNC_DIVIDER_EDGE;
-    div_known = 1'b1;
-    check_sync_error(1'b0, "out-of-phase sync while stopped");
-    run_case(1'b0);
-
-    // in phase while stopped
-    sync_pulse(0);
-    wait_core_edges(64);
-    check_sync_error(1'b0, "in-phase sync while stopped");
-    run_case(1'b0);
-    if (old_base == div_base) begin
-      fail("sync: the bench divider never moved");
+    run_case(1'b1);
+    check_queues_empty("in-phase sync in mid-burst");
+    for (int offset = 1; offset < 4; offset++) begin
+      fresh_core();
+      sync_fault("sync_burst", "burst_restart", offset, offset == 2);
     end
   endtask
 
   // reset runs
+  // The sync goes on the neighbours' first clk_div4 edge from r + 25 on, so they keep their phase. A sync on
+  // r + 24 is still inside the reset and must be ignored.
+  task automatic sync_after_reset(input bit early_sync, input string what);
+    int s;
+    int target;
+    string early_note;
+    early_note = "";
+    if (early_sync) begin
+      target = core_release_edge + CORE_RESET_RELEASE_EDGES - 1;
+      if (is_div4_edge(target)) begin
+        sync_at(target);
+        early_note = " after one on r + 24";
+      end
+    end
+    target = core_release_edge + CORE_RESET_RELEASE_EDGES;
+    while (!is_div4_edge(target)) begin
+      target++;
+    end
+    sync_at(target);
+    s = target;
+    wait (edge_index >= s + SYNC_FIRST_BEAT_EDGES + 4);
+    for (int n = 0; n < 4; n++) begin
+      if (offer_on && first_take_edge[n] != s + SYNC_FIRST_BEAT_EDGES + skew_edges) begin
+        fail($sformatf("%s: carrier %0d took its first beat on edge %0d after the sync, expected %0d", what, n,
+                       first_take_edge[n] - s, SYNC_FIRST_BEAT_EDGES + skew_edges));
+      end
+    end
+    check_status(STATUS_ALIGNED_MASK, STATUS_ALIGNED_MASK | STATUS_SYNC_ERROR_MASK, {what, ", aligned"});
+    $display("%s: sync on r + %0d%s, first beats on s + %0d", what, s - core_release_edge,
+             early_note, first_take_edge[0] - s);
+  endtask
+
+  // STATUS read behind the configuration fetch
+  task automatic config_fetch_check(input string what);
+    int fetch_edge;
+    int c;
+    int a;
+    int b;
+    int predicted;
+    logic [31:0] data;
+    crossing_coincident = 1'b0;
+    fetch_edge = pclk_edge_after(core_time(core_release_edge + CORE_RESET_RELEASE_EDGES));
+    wait (pclk_index >= fetch_edge);
+    @(negedge pclk);
+    apb_read(ADDR_STATUS, data);
+    step_request(fetch_edge + 2, 1'b0, c, a, b);
+    step_request(b + 2, 1'b1, c, a, b);
+    predicted = a + 4 + skew_edges;
+    if (apb_setup_edge != fetch_edge + 2) begin
+      fail($sformatf("%s: the STATUS read left its setup phase on pclk edge %0d, not %0d", what, apb_setup_edge,
+                     fetch_edge + 2));
+    end else if (crossing_coincident) begin
+      $display("note: %s: coincident clock edges, configuration fetch not judged", what);
+    end else if (apb_complete_edge != predicted) begin
+      fail($sformatf("%s: STATUS read behind the configuration fetch completed on pclk edge %0d, predicted %0d",
+                     what, apb_complete_edge - fetch_edge, predicted - fetch_edge));
+    end
+    if ((data & STATUS_CONFIG_VALID_MASK) !== STATUS_CONFIG_VALID_MASK) begin
+      fail($sformatf("%s: STATUS %08h behind the configuration fetch", what, data));
+    end
+    $display("%s: STATUS read behind the configuration fetch completed on pclk edge f + %0d", what,
+             apb_complete_edge - fetch_edge);
+  endtask
+
+  // reset with beats offered, released at a phase
+  task automatic reset_at_phase(input int phase);
+    int base;
+    assert_core_reset();
+    clear_queues();
+    @(negedge clk_core);
+    base = next_div4_edge(edge_index + 8);
+    wait (edge_index >= base - 2);
+    start_case(base, 1'b1);
+    fork
+      run_apb_ops(-1);
+    join_none
+    wait (edge_index >= base + 12 + core_reset_cycles);
+    while (((edge_index + 1 - div_base) % 4 + 4) % 4 != phase) begin
+      @(negedge clk_core);
+    end
+    rst_n = 1'b1;
+    core_release_edge = edge_index + 1;
+    mark_takes();
+  endtask
+
   task automatic test_reset_core();
-    trust_reset_phase = 1'b1;
     power_up();
+    align_sync();
     wait_config_valid();
     load_case("resets");
     run_case(1'b1, 150);
 
-    // a sync in flight at reset entry
+    // sync in flight at reset entry
     @(negedge clk_core);
     sync_in = 1'b1;
     compare_on = 1'b0;
     assert_core_reset();
     sync_in = 1'b0;
-    div_known = 1'b0;
     fork
       apb_check(ADDR_CTRL, 32'h0000_000F, 32'h0000_007F, "apb during core reset");
     join_none
     wait_core_edges(core_reset_cycles);
     traffic_on = 1'b0;
+    clear_queues();
     drive_idle_core();
     release_core_reset();
-
-    // the case again from the first clk_div4 cycle after the release, with an apb access at once
+    mark_takes();
     fork
-      wait_config_valid();
+      config_fetch_check("first core reset");
+      sync_after_reset(1'b0, "first core reset");
     join_none
-    run_case(1'b0, -1, core_release_edge + 1);
+    run_case(1'b0);
+    check_queues_empty("first core reset");
+
+    // release at each phase
+    for (int phase = 0; phase < 4; phase++) begin
+      string what;
+      what = $sformatf("core reset released %0d edges after a clk_div4 edge", phase);
+      reset_at_phase(phase);
+      fork
+        config_fetch_check(what);
+        sync_after_reset(phase == 0, what);
+      join_none
+      wait (edge_index >= traffic_base + case_core);
+      @(negedge clk_core);
+      wait (apb_ops_done);
+      finish_case();
+      check_queues_empty(what);
+    end
     apb_check(ADDR_CTRL, 32'h0000_000F, 32'h0000_007F, "configuration kept over a core reset");
   endtask
 
@@ -1060,36 +1491,79 @@ module prstx_tb;
         apb_idle();
         presetn = 1'b1;
         apb_release_cycle = pclk_index + 1;
-        apb_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "first access after an apb reset");
+        first_access_after_apb_reset("first access after an apb reset in mid-run");
         apb_check(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "ctrl after an apb reset");
       end
     join_none
     run_case(1'b1);
     check_reset_values("after an apb reset alone", 1'b0);
+
+    // push in each quarter of clk_core
+    for (int quarter = 0; quarter < 8; quarter++) begin
+      apb_reset_at_offset(quarter % 4);
+      first_access_after_apb_reset($sformatf("first access after an apb reset, quarter %0d", quarter % 4));
+    end
+    check_crossing_offsets();
+  endtask
+
+  // apb reset released for a push in a quarter
+  task automatic apb_reset_at_offset(input int quarter);
+    longint push_ps;
+    int offset;
+    assert_apb_reset();
+    repeat (apb_reset_cycles) @(negedge pclk);
+    forever begin
+      push_ps = now_ps() + 5000 + 10000 * APB_RELEASE_EDGES;
+      offset = int'((push_ps - core_first_ps) % core_period_ps);
+      if (offset != 0 && offset * 4 / core_period_ps == quarter) begin
+        break;
+      end
+      @(negedge pclk);
+    end
+    presetn = 1'b1;
+    apb_release_cycle = pclk_index + 1;
+  endtask
+
+  task automatic check_crossing_offsets();
+    $display("crossing: %0d first accesses judged against their predicted pclk edge, offsets in quarters %b, %0d not judged",
+             crossing_checks, crossing_offsets, crossing_skipped);
+    if ($countones(crossing_offsets) < CROSSING_OFFSETS_WANTED) begin
+      fail($sformatf("crossing: only %0d quarters of a clk_core period judged", $countones(crossing_offsets)));
+    end
   endtask
 
   task automatic test_reset_min();
-    trust_reset_phase = 1'b1;
     power_up(core_reset_cycles, apb_reset_cycles);
+    align_sync();
     wait_config_valid();
     load_case("resets");
     run_case(1'b1);
 
     // core alone
     core_reset_pulse(core_reset_cycles);
-    run_case(1'b0, -1, core_release_edge + 1);
+    mark_takes();
+    fork
+      sync_after_reset(1'b0, "minimum core reset");
+    join_none
+    run_case(1'b0);
 
     // apb alone, then the configuration again
     apb_reset_pulse(apb_reset_cycles);
+    first_access_after_apb_reset("first access after a minimum apb reset");
     check_reset_values("after a minimum apb reset", 1'b0);
     apply_setup();
 
     // core alone again
     core_reset_pulse(core_reset_cycles);
-    run_case(1'b0, -1, core_release_edge + 1);
+    mark_takes();
+    fork
+      sync_after_reset(1'b0, "second minimum core reset");
+    join_none
+    run_case(1'b0);
 
     // together
     power_up(core_reset_cycles, apb_reset_cycles);
+    align_sync();
     run_case(1'b1);
   endtask
 
@@ -1136,6 +1610,10 @@ module prstx_tb;
           fail($sformatf("handshake offset %0d: the write never completed over a core reset", offset));
         end
         wait_config_valid();
+        if (which == 1) begin
+          judge_release_access($sformatf("handshake offset %0d: first access after the apb reset", offset),
+                               apb_release_cycle, 1'b1);
+        end
         apb_read(16'h010C, data);
         if (which == 0 && data !== 32'h0000_4000 + offset) begin
           fail($sformatf("handshake offset %0d: GAIN_0 %08h after a core reset", offset, data));
@@ -1145,6 +1623,7 @@ module prstx_tb;
         end
       end
     end
+    check_crossing_offsets();
     apply_setup();
     align_sync();
     run_case(1'b0);

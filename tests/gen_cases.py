@@ -30,6 +30,7 @@ POLL = 3
 WRITE_ERROR = 4
 READ_ERROR = 5
 
+STATUS_SYNC_ERROR = 1 << 4
 STATUS_CAPTURE_VALID = 1 << 8
 SELECT_ALL = 0xFFF
 FULL_SCALE = 32767
@@ -175,9 +176,10 @@ def write_case(name, case, result, extra_apb=(), probes=()):
     if len(stim) < cycles:
         raise SystemExit(f"{name}: model returned {len(stim)} stimulus cycles of {cycles}")
 
+    # a restart case lists apart the beats that the bench offers, because the rest are in the buffers already
     offers = [dict() for _ in range(4)]
     for carrier in range(4):
-        for cycle, word in case["axis"][carrier]:
+        for cycle, word in case.get("bench_axis", case["axis"])[carrier]:
             if cycle in offers[carrier]:
                 raise SystemExit(f"{name}: carrier {carrier} offers two beats in cycle {cycle}")
             offers[carrier][cycle] = word
@@ -347,7 +349,7 @@ def square_burst(lane, start, length, count=4):
 
 
 def simple_traffic(name_seed, length, lead, occasions, cycles, gains=(1.0, 0.8, 0.6, 0.4), delays=None,
-                   commit_at=1, square_at=None):
+                   commit_at=1, square_at=None, ctrl=None, window=256, loop_delay=0, loop_gain=0):
     rng = np.random.default_rng(name_seed)
     lanes = [dict(gain=boundary_gain(value, lane % 2 == 0)) for lane, value in enumerate(gains)]
     apb = []
@@ -367,7 +369,8 @@ def simple_traffic(name_seed, length, lead, occasions, cycles, gains=(1.0, 0.8, 
         axis[carrier] = offer(beats, 2)
     case = dict(
         cycles=cycles,
-        setup=setup_writes(ctrl_word(0xF), lead, length, lanes),
+        setup=setup_writes(ctrl_word(0xF) if ctrl is None else ctrl, lead, length, lanes, window=window,
+                           loop_delay=loop_delay, loop_gain=loop_gain),
         apb=apb,
         axis=axis,
         occasion=list(occasions),
@@ -382,7 +385,7 @@ def simple_traffic(name_seed, length, lead, occasions, cycles, gains=(1.0, 0.8, 
 
 def case_sync():
     case = simple_traffic(13, 256, 16, [80], 440, delays=(7.3, 6.6, 7.9, 5.2), square_at=64)
-    return case, run_model(case), [], []
+    return case, run_model(case), [], [probe_word(PROBE_FAULT, value=FAULT_RUN_CYCLE)]
 
 
 def case_resets():
@@ -439,6 +442,14 @@ PROBE_STOPPED = 2
 PROBE_RUNNING = 3
 PROBE_DELAY = 4
 PROBE_LOOP = 5
+PROBE_FAULT = 6
+
+# clk_div4 cycles of the cases at which the sync runs send their faults
+FAULT_RUN_CYCLE = 150
+FAULT_BURST_CYCLE = 200
+
+# samples read by a fault beyond those that the specification gives, nonzero only for a bad input of the bench
+READ_OFFSET = 0
 
 
 def probe_word(kind, lane=0, parameter=0, value=0):
@@ -842,6 +853,194 @@ def case_loop_open():
     return case, result, extra, [probe_word(PROBE_LOOP, value=len(bursts))]
 
 
+# sync faults. A fault keeps the carrier buffers, so the run after the clear reads what the faulted run had
+# accepted and not read, then the beats that the L1 still held. The restart cases are the model's run of exactly
+# that sequence, traced from the model's own buffers.
+
+def buffer_trace(case):
+    # cycles in which the model's buffers give each lane a sample; the sources are asked for their offer at the
+    # start of every cycle, which gives the cycle
+    clock = dict(cycle=-1)
+    reads = []
+    original_source = top._Source
+    original_buffer = top.CarrierBuffer
+
+    class Source(original_source):
+        def offer(self, cycle):
+            clock["cycle"] = cycle
+            return super().offer(cycle)
+
+    class Buffer(original_buffer):
+        def __init__(self):
+            self.read_cycles = []
+            reads.append(self.read_cycles)
+            super().__init__()
+
+        def step(self, reset, reset_early, tvalid, tdata, read_enable, hold=0):
+            if read_enable and not reset:
+                self.read_cycles.append(clock["cycle"])
+            return super().step(reset, reset_early, tvalid, tdata, read_enable, hold)
+
+    top._Source = Source
+    top.CarrierBuffer = Buffer
+    try:
+        result = run_model(case)
+    finally:
+        top._Source = original_source
+        top.CarrierBuffer = original_buffer
+    return result, reads[-4:]
+
+
+def samples_of(offers):
+    samples = []
+    for _cycle, word in offers:
+        samples += [word & fixed.MASK32, (word >> 32) & fixed.MASK32]
+    return samples
+
+
+def left_after_fault(case, reads, fault_cycle):
+    # the sync is sampled between the clk_div4 edges that end cycles fault_cycle - 1 and fault_cycle; a reading
+    # lane still takes its sample on the block's last edge on the old phase, which ends cycle fault_cycle, and the
+    # L1 has offered the beats of cycles up to fault_cycle
+    left = []
+    for carrier in range(4):
+        read = sum(1 for cycle in reads[carrier] if cycle <= fault_cycle) + READ_OFFSET
+        offered = sum(1 for cycle, _ in case["axis"][carrier] if cycle <= fault_cycle)
+        left.append(samples_of(case["axis"][carrier])[read:2 * offered])
+    if len({len(samples) for samples in left}) != 1:
+        raise SystemExit(f"fault in cycle {fault_cycle}: the carriers hold different counts")
+    return left
+
+
+def restart_case(first, left, fresh, lead=16, occasion=70, fb=None):
+    # one run over exactly the samples left, then the fresh beats, with the configuration of the faulted case
+    length = len(left[0]) + 2 * len(fresh[0])
+    setup = [(address, length if address == ADDR_RUN_LENGTH else data) for address, data in first["setup"]]
+    axis = empty_axis()
+    bench_axis = empty_axis()
+    for carrier in range(4):
+        axis[carrier] = offer(beats_of(left[carrier] + samples_of(fresh[carrier])), 2)
+        bench_axis[carrier] = list(fresh[carrier])
+    commits = [op for op in first["apb"] if op[2] == ADDR_COMMIT]
+    return dict(
+        cycles=occasion + lead + length + 120,
+        setup=setup,
+        apb=[(1, WRITE, ADDR_COMMIT, commits[0][3], 0)],
+        axis=axis,
+        bench_axis=bench_axis,
+        occasion=[occasion],
+        fb=fb,
+        analog=None,
+    )
+
+
+def case_sync_restart():
+    first, _, _, _ = case_sync()
+    _result, reads = buffer_trace(first)
+    left = left_after_fault(first, reads, FAULT_RUN_CYCLE)
+    case = restart_case(first, left, [[] for _ in range(4)])
+    print(f"sync_restart: {len(left[0])} samples left in each buffer by a fault in cycle {FAULT_RUN_CYCLE}")
+    return case, run_model(case), [], []
+
+
+def burst_setup():
+    # the sync pattern's gains and delays, carrier 0 under loop control with 64-sample windows
+    return simple_traffic(18, 480, 16, [70], 650, delays=(6.3, 7.7, 5.9, 7.2), ctrl=ctrl_word(0xF, 0, True),
+                          window=64, loop_delay=LOOP_DELAY, loop_gain=loop_gain_word(15, 1, 14, 1))
+
+
+def burst_feedback(start, count, rng):
+    return [(start + k, word) for k, word in enumerate(band_noise(count, rng, level_db=-10.0))]
+
+
+def sync_burst_case():
+    # beats streaming at the rate the lanes read them and feedback in an open window when the sync comes
+    rng = np.random.default_rng(19)
+    case = burst_setup()
+    for carrier in range(4):
+        beats = [word for _cycle, word in case["axis"][carrier]]
+        case["axis"][carrier] = offer(beats[:32], 2) + offer(beats[32:], 34, spacing=2)
+    case["fb"] = burst_feedback(100, 300, rng)
+    return case
+
+
+def case_sync_burst():
+    case = sync_burst_case()
+    result, trace = loop_register_trace(case)
+    updates = result["figures"]["loop_updates"]
+    first_update = updates[0][0] // 4 if updates else None
+    if first_update is None or not FAULT_BURST_CYCLE < first_update:
+        raise SystemExit(f"sync_burst: first loop update in cycle {first_update}, not after the fault")
+    _result, reads = buffer_trace(case)
+    # the bench counts on every L1 holding a beat over the fault
+    if not all(any(cycle == FAULT_BURST_CYCLE for cycle, _ in case["axis"][carrier]) for carrier in range(4)):
+        raise SystemExit("sync_burst: a carrier offers no beat in the cycle of the fault")
+
+    # the held captures of the first window, and the loop registers after it
+    captures = result.get("captures")
+    if not captures:
+        raise SystemExit("sync_burst: the model holds no capture")
+    extra = capture_reads(case["cycles"], captures, 64)
+    extra += loop_register_reads(case["cycles"] - 150, trace, 0)
+    print(f"sync_burst: first window updates in cycle {first_update}, "
+          f"{sum(1 for cycle in reads[0] if cycle <= FAULT_BURST_CYCLE)} samples read by the fault")
+    return case, result, extra, [probe_word(PROBE_FAULT, value=FAULT_BURST_CYCLE)]
+
+
+def capture_reads(cycle, captures, window):
+    extra = [(cycle, READ, ADDR_STATUS, STATUS_CAPTURE_VALID, STATUS_CAPTURE_VALID)]
+    for index in range((window + 1) // 2 * 2):
+        extra.append((cycle, READ, ADDR_FB_CAPTURE + 4 * index, captures["fb"][index], fixed.MASK32))
+    for index in range((window + 3) // 4):
+        word = 0
+        for k in range(4):
+            word |= (captures["ref"][4 * index + k] & 0xFF) << (8 * k)
+        extra.append((cycle, READ, ADDR_REF_CAPTURE + 4 * index, word, fixed.MASK32))
+    return extra
+
+
+def loop_register_reads(cycle, trace, carrier):
+    held = trace[cycle - 10:cycle + 150]
+    if any(values != held[0] for values in held):
+        raise SystemExit(f"loop state moves around cycle {cycle}")
+    phase_state, delay_state, estimate = held[0]
+    return [(cycle, READ, lane_address(carrier, 0x10), (phase_state >> (32 * carrier)) & fixed.MASK32, fixed.MASK32),
+            (cycle, READ, lane_address(carrier, 0x14), (delay_state >> (24 * carrier)) & 0xFFFFFF, fixed.MASK32),
+            (cycle, READ, lane_address(carrier, 0x18), (estimate >> (32 * carrier)) & fixed.MASK32, fixed.MASK32)]
+
+
+def case_burst_restart():
+    # the restart after a fault in mid-burst: the open window left no trace, so the loop registers still hold the
+    # state from before it, and a new window with fresh feedback captures and updates as normal
+    rng = np.random.default_rng(20)
+    first = sync_burst_case()
+    _result, trace = loop_register_trace(first)
+    _result, reads = buffer_trace(first)
+    left = left_after_fault(first, reads, FAULT_BURST_CYCLE)
+    fresh = []
+    for carrier in range(4):
+        fresh.append(offer(beats_of(carrier_mix(120, carrier, rng)), 2))
+    occasion = 70
+    case = restart_case(first, left, fresh, occasion=occasion)
+    case["fb"] = burst_feedback(occasion + 40, 200, rng)
+    result, after = loop_register_trace(case)
+    if not result["figures"]["loop_updates"]:
+        raise SystemExit("burst_restart: the new window made no update")
+    phase_state, delay_state, estimate = trace[FAULT_BURST_CYCLE]
+    extra = [(2, READ, lane_address(0, 0x10), phase_state & fixed.MASK32, fixed.MASK32),
+             (2, READ, lane_address(0, 0x14), delay_state & 0xFFFFFF, fixed.MASK32),
+             (2, READ, lane_address(0, 0x18), estimate & fixed.MASK32, fixed.MASK32),
+             (2, READ, ADDR_STATUS, 0, STATUS_CAPTURE_VALID | STATUS_SYNC_ERROR)]
+    captures = result.get("captures")
+    if not captures:
+        raise SystemExit("burst_restart: the model holds no capture")
+    extra += capture_reads(case["cycles"], captures, 64)
+    extra += loop_register_reads(case["cycles"] - 150, after, 0)
+    print(f"burst_restart: {len(left[0])} samples left and {2 * len(fresh[0])} fresh in each carrier, "
+          f"{len(result['figures']['loop_updates'])} updates")
+    return case, result, extra, []
+
+
 CASES = {
     "workload": case_workload,
     "bursts": case_bursts,
@@ -851,13 +1050,23 @@ CASES = {
     "updates": case_updates,
     "loop": case_loop,
     "loop_open": case_loop_open,
+    "sync_restart": case_sync_restart,
+    "sync_burst": case_sync_burst,
+    "burst_restart": case_burst_restart,
 }
 
 
 def main():
+    global CASES_DIR, READ_OFFSET
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--cases", help="folder to write them to, for a bad input outside the repository")
+    parser.add_argument("--read-offset", type=int, default=0,
+                        help="samples read by a sync fault beyond the specification's, for a bad input")
     arguments = parser.parse_args()
+    if arguments.cases:
+        CASES_DIR = arguments.cases
+    READ_OFFSET = arguments.read_offset
     names = arguments.names or list(CASES)
     for name in names:
         if name not in CASES:

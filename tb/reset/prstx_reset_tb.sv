@@ -11,6 +11,7 @@ module prstx_reset_tb;
   // edges counted from r, the first clk_core edge that takes rst_n high, and from the first pclk edge after presetn rises
   localparam int CORE_RUN_EDGE = 25;
   localparam int APB_RUN_EDGE = 2;
+  localparam int SYNC_AFTER_RELEASE = 28;
 
   // control outputs, in this order
   localparam int OUTPUTS = 15;
@@ -25,6 +26,7 @@ module prstx_reset_tb;
   logic        pclk;
   logic        rst_n;
   logic        presetn;
+  logic        sync_in;
   logic        tvalid;
   wire         s0_axis_tready;
   wire         s1_axis_tready;
@@ -87,7 +89,7 @@ module prstx_reset_tb;
     .dac_data       (dac_data),
     .dac_valid      (dac_valid),
     .clk_core       (clk_core),
-    .sync_in        (1'b0),
+    .sync_in        (sync_in),
     .rst_n          (rst_n),
     .scan_mode      (1'b0),
     .scan_en        (1'b0),
@@ -112,6 +114,7 @@ module prstx_reset_tb;
   initial begin
     rst_n = 1'b0;
     presetn = 1'b0;
+    sync_in = 1'b0;
     fork
       release_core(0ns);
       release_apb(0ns);
@@ -131,10 +134,17 @@ module prstx_reset_tb;
     join
   end
 
+  // every core reset is followed by a sync, without which the block takes no beat, so that tready shows the
+  // buffer's state; the first sync that counts is sampled on r + 25 or later
   task automatic release_core(realtime start);
     #(start + CORE_RESET_CYCLES * 0.941ns - $realtime);
     rst_n = 1'b1;
     $display("rst_n low from %0.3f to %0.3f ns", start, $realtime);
+    repeat (SYNC_AFTER_RELEASE) @(posedge clk_core);
+    @(negedge clk_core);
+    sync_in = 1'b1;
+    @(negedge clk_core);
+    sync_in = 1'b0;
   endtask
 
   task automatic release_apb(realtime start);
