@@ -1,14 +1,17 @@
 # units: ps and fF
 
-# the views fold the block's own clock latency into every arc, so the clocks are propagated from the block's pins and
-# each budget is moved by the clock arrival, early or late, at the register that it counts from. the handed-over copy
-# of this file begins with those arrivals for each corner, and the corner is that of the loaded view.
-if {![info exists ::prstx_clock_arrival]} {
-  error "prstx_handoff.sdc: no clock arrivals, read the copy that was handed over with the views"
+# one block timed from its views in a wrapper that brings every pin out as a port of the same name. the views fold
+# the block's own clock latency into every arc, so each budget is moved by the clock arrival, early or late, at the
+# register that it counts from. the arrivals of each corner stand in prstx_clock_arrival.tcl beside this file, and
+# the corner is that of the loaded view.
+set prstx_folder [file dirname [file normalize [info script]]]
+if {![file exists $prstx_folder/prstx_clock_arrival.tcl]} {
+  error "prstx_handoff.sdc: no prstx_clock_arrival.tcl beside it, read the copy that was handed over with the views"
 }
-regsub {^prstx_} [get_name [get_property [get_lib_cells */prstx] library]] {} ::prstx_view_corner
+source $prstx_folder/prstx_clock_arrival.tcl
+regsub {^prstx_} [get_name [get_property [get_lib_cells */prstx] library]] {} prstx_view_corner
 proc prstx_arrival {clock} {
-  return [dict get $::prstx_clock_arrival $::prstx_view_corner $clock]
+  return [dict get $::prstx_clock_arrival func $::prstx_view_corner $clock]
 }
 
 # clk_core
@@ -21,26 +24,18 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 300 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
-# clk_div4 of the sender and receiver outside, which sync_in keeps on the same clk_core edges as the block's own
-create_clock -name clk_div4 -period 3764 -waveform {0 470.5}
-set_clock_uncertainty -setup 113.0 -from [get_clocks clk_div4] -to [get_clocks clk_core]
-set_clock_uncertainty -setup 113.0 -from [get_clocks clk_core] -to [get_clocks clk_div4]
-set_clock_uncertainty -hold 8 -from [get_clocks clk_div4] -to [get_clocks clk_core]
-set_clock_uncertainty -hold 8 -from [get_clocks clk_core] -to [get_clocks clk_div4]
-
-# the block captures the carrier, feedback and occasion inputs and launches tready on its own clk_div4, which rises
-# on every fourth clk_core edge and which sync_in aligns with the sender's divider. the views relate these arcs to
-# clk_core alone, so setup is moved to the fourth clk_core edge after launch and hold back to the launch edge
-set_multicycle_path -setup -end 4 -from [get_clocks clk_div4] -to [get_clocks clk_core]
-set_multicycle_path -hold -end 3 -from [get_clocks clk_div4] -to [get_clocks clk_core]
-set_multicycle_path -setup -start 4 -from [get_clocks clk_core] -to [get_clocks clk_div4]
-set_multicycle_path -hold -start 3 -from [get_clocks clk_core] -to [get_clocks clk_div4]
-
 set_propagated_clock [get_clocks {clk_core pclk}]
 
-# functional mode: the views were written with scan_mode and scan_en low, and the chip must hold them so
-set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+# clk_div4 of the sender and receiver outside, on the clk_core edges that sync_in gives the block's own clk_div4
+create_clock -name clk_div4 -period 3764 -waveform {0 1882}
+set_clock_uncertainty -setup 113.0 [get_clocks clk_div4]
+set_clock_uncertainty -hold 8 [get_clocks clk_div4]
+
+# the block's own clk_div4 and the modes of its pins
+source $prstx_folder/prstx_handoff_instance.sdc
+
+# functional mode at the wrapper's ports too
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
 # loads
 set_load 5 [all_outputs]
@@ -80,13 +75,11 @@ set_output_delay -clock clk_core -max [expr {380 - $early}] $dac
 set_output_delay -clock clk_core -min [expr {-$late}] $dac
 
 # rst_n and presetn are asserted asynchronously and released through the block's reset synchronizers, so each is
-# bounded to one period of its clock with no hold check
+# bounded to one period of its clock
 set_input_delay -clock clk_core 0 [get_ports rst_n]
 set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency 941 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]
-set_false_path -hold -from [get_ports presetn]
 
 # south: scan data in functional mode, half a clk_core period
 lassign [prstx_arrival clk_core_free] early late

@@ -64,6 +64,12 @@ missing = sorted(name for name in used if name not in known and name not in empt
 if missing:
     sys.exit(f"gds: no layout for {len(missing)} cells, first {missing[:5]}")
 
+# the via cells that the DEF reader makes carry generic names (VIA_VIA12), which would clash with those of another
+# block in a chip's GDS, so they take the level's name in front; a block's own are renamed already
+for cell in list(layout.each_cell()):
+    if cell.name.startswith("VIA_"):
+        cell.name = f"{level}_{cell.name}"
+
 # no time stamps, so that a rebuild from the same database gives the same bytes
 save_options = db.SaveLayoutOptions()
 save_options.gds2_write_timestamps = False

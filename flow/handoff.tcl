@@ -1,13 +1,14 @@
 source $::env(FLOW_DIR)/common.tcl
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set handoff $::env(HANDOFF_DIR)
 file mkdir $handoff
 
 # the views take the clock port's arrival as it is, without the driving cell that the constraints give it
-set source [open $::env(SDC_FILE)]
+set source [open $::env(MODE_SDC)]
 set text [string map [list "\\\n" " "] [read $source]]
 close $source
-set constraints $handoff/${level}_views_$corner.sdc
+set constraints $handoff/${level}_views_${mode}_$corner.sdc
 set sink [open $constraints w]
 foreach line [split $text \n] {
   if {![regexp {^\s*set_driving_cell} $line]} {
@@ -16,25 +17,23 @@ foreach line [split $text \n] {
 }
 close $sink
 
-# the routed level with its tree and extracted wires, or an earlier stage while the layout is not routed
-set stage $::env(PREVIOUS_STAGE)
-if {$stage in {cts global route fill final}} {
-  set ::clock_tree_built 1
-}
+# the routed level with its tree; the functional session extracts the wires for every mode of its corner
+set ::clock_tree_built 1
 load_stage $corner $constraints
-if {$stage in {route fill final}} {
+if {$mode eq "func"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $handoff/${level}_$corner.spef
   read_spef $handoff/${level}_$corner.spef
 } else {
-  estimate_parasitics -placement
+  read_spef $::env(PARASITICS)
 }
 
-write_timing_model -library_name ${level}_$corner $handoff/${level}_$corner.lib
+set library [expr {$mode eq "func" ? "${level}_$corner" : "${level}_${mode}_$corner"}]
+write_timing_model -library_name $library $handoff/$library.lib
 
 # the views fold each register's clock latency into their arcs, so the hand-off constraints need the clock arrival,
 # early and late, at the register that the port budgets count from, the one nearest the mean of its clock
-set arrivals [open $handoff/${level}_arrival_$corner.tcl w]
+set arrivals [open $handoff/${level}_arrival_${mode}_$corner.tcl w]
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   set early 0
   set late 0
@@ -47,15 +46,48 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
       error "no rising arrival of $clock at [get_full_name [lindex $reference 3]]"
     }
   }
-  puts $arrivals [format "dict set ::${level}_clock_arrival %s %s {%.1f %.1f}" $corner $clock $early $late]
+  puts $arrivals [format "dict set ::${level}_clock_arrival %s %s %s {%.1f %.1f}" $mode $corner $clock $early $late]
 }
 close $arrivals
 
-if {$corner eq "SS"} {
+# ports whose worst path starts or ends at an SRAM, whose view is typical only, so their figures are estimates
+set memory_ports {}
+foreach port [lsort [lmap port [get_ports *] {get_name $port}]] {
+  set side [expr {[get_property [get_ports $port] direction] eq "input" ? "-from" : "-to"}]
+  foreach delay {max min} {
+    foreach end [find_timing_paths $side [get_ports $port] -path_delay $delay] {
+      foreach point [list [get_property $end startpoint] [get_property $end endpoint]] {
+        set cell [get_cells -quiet -of_objects $point]
+        if {[llength $cell] && [string match fakeram_* [get_property $cell ref_name]]} {
+          dict lappend memory_ports [expr {$delay eq "max" ? "setup" : "hold"}] [regsub {\[[0-9]+\]$} $port {[*]}]
+        }
+      }
+    }
+  }
+}
+set notes [open $handoff/${level}_sram_ports_${mode}_$corner.txt w]
+dict for {check ports} $memory_ports {
+  puts $notes "estimate $library $check, typical-only SRAM view: [lsort -unique $ports]"
+}
+if {![dict size $memory_ports]} {
+  puts $notes "estimate $library: no port's worst setup or hold path starts or ends at an SRAM"
+}
+close $notes
+
+if {[info exists ::env(WRITE_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $handoff/$level.lef
 }
 
-# the routed level's netlist is the final stage's own
-if {$corner eq "SS" && $stage ne "final"} {
-  write_verilog $handoff/$level.v
+# netlists: for timing without the cells that have no signal pin (taps and fill), and for LVS with every cell
+# and the supplies
+if {[info exists ::env(WRITE_NETLISTS)]} {
+  set physical {}
+  foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {$inst getMaster}]] {
+    set signals [lmap pin [$master getMTerms] {if {[$pin getSigType] in {POWER GROUND}} continue; set pin}]
+    if {![llength $signals]} {
+      lappend physical [$master getName]
+    }
+  }
+  write_verilog -remove_cells $physical $handoff/$level.v
+  write_verilog -include_pwr_gnd $handoff/${level}_lvs.v
 }

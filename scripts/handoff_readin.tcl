@@ -1,4 +1,5 @@
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set handoff $::env(HANDOFF_SET)
 set constraints $::env(HANDOFF_SDC)
 set report_file $::env(REPORT)
@@ -25,7 +26,7 @@ proc quietly {script} {
 read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 foreach step [list \
   [list read_lef $handoff/prstx.lef] \
-  [list read_liberty $handoff/prstx_$corner.lib] \
+  [list read_liberty $handoff/[dict get {func prstx_ scan_shift prstx_scan_shift_} $mode]$corner.lib] \
   [list read_verilog $::env(WRAPPER)] \
   [list link_design prstx_wrapper] \
   [list read_sdc $constraints]] {
@@ -46,8 +47,9 @@ if {[catch {get_cells -quiet u_prstx} block] || [llength $block] == 0} {
 
 # the view's corner is the one asked for
 set library [get_name [get_property [get_lib_cells */prstx] library]]
-if {$library ne "prstx_$corner"} {
-  fault "the Liberty's library is $library, not prstx_$corner"
+set expected [dict get {func prstx_ scan_shift prstx_scan_shift_} $mode]$corner
+if {$library ne $expected} {
+  fault "the Liberty's library is $library, not $expected"
 }
 
 # the LEF, the Liberty and the wrapper have the same pins
@@ -72,19 +74,23 @@ foreach {name list} [list LEF $lef_pins wrapper $wrapper_ports] {
   }
 }
 
-# clocks
-foreach clock {clk_core pclk clk_div4} {
-  if {[llength [get_clocks -quiet $clock]] == 0} {
-    fault "clock $clock is missing"
+# clocks, and those that each clock pin carries
+set pin_clocks [dict get {
+  func {clk_core {u_prstx.clk_core u_prstx.clk_div4} pclk pclk}
+  scan_shift {clk_core clk_core pclk {}}
+} $mode]
+dict for {pin expected} $pin_clocks {
+  set clocks [lsort [lmap clock [get_property [get_pins u_prstx/$pin] clocks] {get_name $clock}]]
+  if {$clocks ne $expected} {
+    fault "pin u_prstx/$pin has the clocks {$clocks}, not {$expected}"
   }
 }
-foreach pin {clk_core pclk} {
-  set clocks [lmap clock [get_property [get_pins u_prstx/$pin] clocks] {get_name $clock}]
-  if {$clocks ne $pin} {
-    fault "pin u_prstx/$pin has the clocks {$clocks}"
-  }
+if {$mode eq "func" && [llength [get_clocks -quiet clk_div4]] == 0} {
+  fault "clock clk_div4 of the sender is missing"
 }
-set setup_report [quietly {check_setup -verbose}]
+# every check of the constraints but that of pins with several clocks, since the block's clock pin carries the
+# clk_core and clk_div4 branches by design, which the clock check above holds to exactly those two
+set setup_report [quietly {check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -loops -generated_clocks}]
 foreach line [split $setup_report \n] {
   if {[string trim $line] ne ""} {
     fault "check_setup: [string trim $line]"
@@ -93,20 +99,31 @@ foreach line [split $setup_report \n] {
 
 # the specification's budgets: ports, direction, clock, budget in ps, setup and hold edges of the check, none for
 # the asynchronous resets, which are bounded to one period
-set budgets {
-  {s*_axis_tdata* s*_axis_tvalid}                           in  clk_div4 1700   3764 0
-  {s*_axis_tready}                                          out clk_div4 1700   3764 0
-  {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}  in  pclk     3500  10000 0
-  {apb_prdata* apb_pready apb_pslverr}                      out pclk     3500  10000 0
-  {fb_data* fb_valid prs_occasion}                          in  clk_div4 1900   3764 0
-  {sync_in}                                                 in  clk_core  400    941 0
-  {dac_data* dac_valid}                                     out clk_core  380    941 0
-  {scan_in*}                                                in  clk_core  470.5  941 0
-  {rst_n}                                                   in  clk_core  941     {} {}
-  {presetn}                                                 in  pclk    10000     {} {}
-}
-# clocks, static test controls, and scan_out, which carries nothing in functional mode
-set untimed {clk_core pclk scan_mode scan_en scan_out*}
+set budgets [dict get {
+  func {
+    {s*_axis_tdata* s*_axis_tvalid}                           in  clk_div4 1700   3764 0
+    {s*_axis_tready}                                          out clk_div4 1700   3764 0
+    {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}  in  pclk     3500  10000 0
+    {apb_prdata* apb_pready apb_pslverr}                      out pclk     3500  10000 0
+    {fb_data* fb_valid prs_occasion}                          in  clk_div4 1900   3764 0
+    {sync_in}                                                 in  clk_core  400    941 0
+    {dac_data* dac_valid}                                     out clk_core  380    941 0
+    {scan_in*}                                                in  clk_core  470.5  941 0
+    {rst_n}                                                   in  clk_core  941     {} {}
+    {presetn}                                                 in  pclk    10000     {} {}
+  }
+  scan_shift {
+    {s*_axis_tdata* s*_axis_tvalid apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* fb_data* fb_valid
+     prs_occasion sync_in scan_in*}                           in  clk_core 4000  10000 0
+    {presetn}                                                 in  clk_core 4000  10000 {}
+    {s*_axis_tready apb_prdata* apb_pready apb_pslverr dac_data* dac_valid scan_out*}
+                                                              out clk_core 4000  10000 0
+  }
+} $mode]
+# clocks, static test controls, and scan_out, which carries nothing in functional mode; in scan shift rst_n, whose
+# synchronizer is held released
+set untimed [dict get {func {clk_core pclk scan_mode scan_en scan_out*} scan_shift {clk_core pclk scan_mode scan_en rst_n}} $mode]
+set port_slacks [open [file rootname $report_file].ports w]
 
 # edges of a checked path, launch and capture, from its full report
 proc path_edges {direction port delay} {
@@ -130,7 +147,7 @@ foreach {patterns direction clock budget setup_edge hold_edge} $budgets {
   }
   set worst [dict create max {} min {}]
   set best {}
-  set delays [expr {$setup_edge eq "" ? {max} : {max min}}]
+  set delays [expr {$hold_edge eq "" ? {max} : {max min}}]
   foreach port $ports {
     set name [get_name $port]
     lappend covered $name
@@ -141,7 +158,8 @@ foreach {patterns direction clock budget setup_edge hold_edge} $budgets {
         fault "$name has no $check path"
         continue
       }
-      set slack [get_property [lindex $ends 0] slack]
+      set slack [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack}]]
+      puts $port_slacks [format "%s\t%s\t%.2f" $name $check $slack]
       if {[dict get $worst $delay] eq "" || $slack < [lindex [dict get $worst $delay] 0]} {
         dict set worst $delay [list $slack $name]
       }
@@ -159,7 +177,7 @@ foreach {patterns direction clock budget setup_edge hold_edge} $budgets {
   set relation {}
   if {$setup_edge ne ""} {
     set side [expr {$direction eq "in" ? "from" : "to"}]
-    foreach delay {max min} expected [list $setup_edge $hold_edge] {
+    foreach delay $delays expected [lrange [list $setup_edge $hold_edge] 0 [llength $delays]-1] {
       set edges [path_edges $side $first $delay]
       if {[llength $edges] != 2} {
         fault "$first: no launch and capture edge in the $delay report"
@@ -177,6 +195,8 @@ foreach {patterns direction clock budget setup_edge hold_edge} $budgets {
     [lindex [dict get $worst max] 1] [lindex [dict get $worst min] 1]]
 }
 
+close $port_slacks
+
 # every pin of the block is timed or listed as untimed
 foreach pin $liberty_pins {
   set listed [expr {$pin in $covered}]
@@ -192,9 +212,9 @@ foreach pin $liberty_pins {
 
 # report
 set report [open $report_file w]
-puts $report "corner $corner, views $handoff, constraints $constraints"
-if {[info exists ::prstx_clock_arrival] && [dict exists $::prstx_clock_arrival $corner]} {
-  puts $report "clock arrival at the port registers: [dict get $::prstx_clock_arrival $corner]"
+puts $report "mode $mode, corner $corner, views $handoff, constraints $constraints"
+if {[info exists ::prstx_clock_arrival] && [dict exists $::prstx_clock_arrival $mode $corner]} {
+  puts $report "clock arrival at the port registers: [dict get $::prstx_clock_arrival $mode $corner]"
 }
 proc figure {value} {
   return [expr {$value eq "" ? "-" : [format %.1f $value]}]
@@ -212,5 +232,5 @@ foreach text $faults {
 }
 puts $report [expr {[llength $faults] ? "FAIL: [llength $faults] faults" : "PASS"}]
 close $report
-puts [expr {[llength $faults] ? "handoff read-in $corner: FAIL, [llength $faults] faults" : "handoff read-in $corner: PASS"}]
+puts [expr {[llength $faults] ? "handoff read-in $mode $corner: FAIL, [llength $faults] faults" : "handoff read-in $mode $corner: PASS"}]
 exit [expr {[llength $faults] > 0}]
