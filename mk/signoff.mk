@@ -1,4 +1,6 @@
 SIGNOFF_JOBS ?= 6
+# each level's figures go to runs/signoff.csv; a trial run can set SIGNOFF_FLAGS empty
+SIGNOFF_FLAGS ?= --record
 SIGNOFF_RESULTS = $(BUILD)/signoff/results.txt
 
 # the project's own checks on the final layouts, each run even when one before it failed
@@ -18,7 +20,7 @@ signoff:
 	: > $(SIGNOFF_RESULTS)
 	$(MAKE) lane-route top-route handoff
 	@for level in prstx_lane prstx; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level > $(BUILD)/signoff/$$level.log 2>&1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level > $(BUILD)/signoff/$$level.log 2>&1; \
 	  verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff/$$level.log | tail -n 1 | cut -d ' ' -f 2); \
 	  echo "$$level $${verdict:-FAIL}" >> $(SIGNOFF_RESULTS); \
 	done

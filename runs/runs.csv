@@ -22,3 +22,4 @@ top_signoff_gated,prstx,final,42.2,0,5.2,0,0,not kept,not kept,"top with clock g
 lane_signoff_repeat,prstx_lane,final,36.6,0,11.7,0,0,3348.7,22686,"whole sign-off run again on the same lane GDS after the top's RTL change: SIGNOFF PASS; commit b653453"
 top_signoff_final,prstx,final,62.4,0,4.3,0,0,5383.6,41193,"trees behind the 48 synthesis clock gates built first: SIGNOFF FAIL on mutants alone (25 of 30, now in signoff/pending), sdc open; IR drop 2.27%, skew 27.5 ps, power 56.3 mW, die 191.808 x 246.240 um; flat skew 31.6 ps within the top and 49.8 ps across the hierarchy; commit 6dabaaa"
 make_signoff_clean,both,final,62.4,0,4.3,0,0,5383.6,41193,"make signoff from a clean clone of commit bebbec4 in 55 minutes: lane SIGNOFF PASS, top SIGNOFF OPEN (mutants and the clk_div2* entry, both pending), every own check and its bad inputs pass; both GDS equal the working build's byte for byte"
+top_mutants_alone,prstx,rtl,,,,,,,,"mutant check alone on 8 cores: 25 of 30, 7 min 4 s; survivor 16 undecided at the proof limits of 20 s and 26 s of CPU, which patience = 30 does not raise (mutants_patience30); commit 676bc03"
