@@ -1,182 +1,381 @@
 Integration notes
 =================
 
-The ASIC carries eight Hilda-PRSTX blocks, one per transmit path. Each block is a rectangle with its four lanes in
-a column along the east side, the carrier and APB ports on the west edge, the feedback, occasion and scan ports on
-the south edge, and ``clk_core``, ``sync_in``, ``rst_n`` and the DAC samples at mid-east. The die is 191.808 by
-246.240 um. Ports, budgets and registers are in the Interface section.
-
-Clocks
-------
-
-``clk_core`` comes from the radio's synthesizer at 1.0625 GHz. The block divides it by 2 and by 4 itself. The
-integrator must drive ``sync_in`` to every block from one source, timed on ``clk_core`` with 400 ps of input delay.
-The edge on which a block's first register captures ``sync_in`` high is edge 0, and every ``clk_div4`` of the block
-then rises on edges 0, 4, 8 and so on. A block whose dividers restart on the same sampled sync therefore has its
-``clk_div4`` on the same edges. The AXI4-Stream ports, ``fb_data``, ``fb_valid`` and ``prs_occasion`` are captured
-and launched on that ``clk_div4``. The timing views of a hardened block relate every arc to ``clk_core``, so the
-integrator must time these ports against ``clk_div4`` as the constraints state, and not at one ``clk_core``
-period, which would fail their 1,700 ps and 1,900 ps budgets. ``pclk`` is asynchronous to all and runs at up to
-100 MHz.
-
-Resets
-------
-
-``rst_n`` and ``presetn`` are asserted asynchronously and released inside the block through synchronizers. The
-minimum low time is two ``clk_core`` periods for ``rst_n`` and two ``pclk`` periods for ``presetn``. After
-``rst_n`` the block fetches a fresh copy of its configuration from the APB registers. Software must wait for
-``STATUS.config_valid`` before the next ``prs_occasion``.
-
-Scan
-----
-
-Eight chains run from ``scan_in`` through the top's own segment and then through the matching chain of
-``u_lane0`` to ``u_lane3`` to ``scan_out``. A chain holds 2,312 or 2,316 scan flops, 696 at the top and 404 or 405
-in each lane. ``scan_mode`` is static and selects the scan_shift mode, in which every
-branch runs on ``clk_core`` at 100 MHz and ``pclk`` is replaced by ``clk_core``. ``scan_en`` selects shift.
-``scan_out`` carries nothing in functional mode.
-
-Power
------
-
-The block's supplies are on M8 and M9 straps over the whole core, denser over the SRAM columns, and are fed at bump
-footprints of 16 um on a 50 um pitch on M9, the two rails alternating from one bump row to the next. The static
-drop limit of 3% per rail is shared as 2.5% for the top's grid and
-0.5% within a lane. Each SRAM is counted at 3 mW for IR analysis.
+The ASIC carries eight Hilda-PRSTX blocks, one per transmit path. Each block is a hard macro of 191.808 by
+246.240 um with its four lanes in a column along the east side and ten SRAMs in two columns along the west side.
+The carrier and APB ports are on the west edge, the feedback, occasion and scan ports on the south edge, and
+``clk_core``, ``sync_in``, ``rst_n`` and the DAC samples at mid-east. The Interface section gives the ports and
+registers, and this section gives what the chip must provide and keep around the block.
 
 Hand-off views
 --------------
 
-The top is handed to chip integration as a hard block. ``make handoff`` writes its views from the routed database
-(``build/prstx/final.odb``) and collects them in ``build/prstx/handoff/set/``, with a manifest that gives the size
-and SHA-256 of every file. The lane needs no views of its own at the chip level, because it is placed only inside
-the top.
+``make handoff`` writes one set for each level from the routed database that the sign-off run judges, in
+``build/handoff/prstx/`` and ``build/handoff/prstx_lane/``. The chip places only the top, whose GDS and netlists
+already contain the four lanes. The lane's set serves a reader who needs the inside of the top, for example for
+LVS or timing into a lane.
 
-.. list-table::
+.. list-table:: Top (``prstx``)
    :header-rows: 1
 
    * - file
      - contents
    * - ``prstx.gds``
-     - layout, with the lanes' own GDS merged in. The kit has no layout for ``fakeram_256x64``, so those cells are
-       empty.
-   * - ``prstx.v``
-     - final netlist, the lanes as instances of ``prstx_lane`` and the SRAMs as ``fakeram_256x64``
+     - layout with the lanes' own GDS merged in. Every cell that is neither the kit's nor an SRAM carries the
+       prefix ``prstx_``, so that via cells of two blocks do not clash in the chip's GDS. The kit has no layout for
+       ``fakeram_256x64``, so those cells are empty.
    * - ``prstx.lef``
-     - abstract LEF
+     - abstract, with pins, supply pins and obstructions
+   * - ``prstx.v``
+     - netlist for timing, without the cells that have no signal pin (taps and fill), the lanes as instances of
+       ``prstx_lane`` and the SRAMs as ``fakeram_256x64``
+   * - ``prstx_lvs.v``
+     - netlist for LVS, every cell with its supply connections
    * - ``prstx_SS.lib``, ``prstx_TT.lib``, ``prstx_FF.lib``
-     - timing views, in libraries named ``prstx_SS``, ``prstx_TT`` and ``prstx_FF``
+     - timing views of the functional mode, libraries ``prstx_SS``, ``prstx_TT`` and ``prstx_FF``
+   * - ``prstx_scan_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing views of scan shift, libraries ``prstx_scan_shift_SS`` and so on
    * - ``prstx_SS.spef``, ``prstx_TT.spef``, ``prstx_FF.spef``
      - parasitics of the top's own nets
    * - ``prstx_handoff.sdc``
-     - functional constraints for timing the block from its views
+     - functional constraints for the block alone, in a wrapper that brings every pin out as a port of the same name
+   * - ``prstx_handoff_instance.sdc``
+     - functional constraints for every ``prstx`` instance of a chip design
+   * - ``prstx_handoff_scan_shift.sdc``
+     - scan shift constraints for the block alone, in the same wrapper
+   * - ``prstx_clock_arrival.tcl``
+     - clock arrival, early and late, at the port registers, for each mode and corner, which the three constraint
+       files read from the same folder
    * - ``manifest.txt``
-     - file, size in bytes and SHA-256 of each file above
+     - level, commit, run, SHA-256 of the routed database, notes on the SRAMs, and the size and SHA-256 of every
+       file
 
-Each corner's view is written in a session of its own, with the parasitics extracted and the clock tree propagated.
-With several corners loaded, the fast view would take the slow clock-to-output and hide hold misses at the chip
-level. The session reads the functional constraints without their ``set_driving_cell`` lines, because the timing
-model would otherwise add the input driver's delay to every arc, the clock pin's included. The LEF is written in
-the SS session. Figures that rest on the SRAMs' typical-only timing view are estimates.
+.. list-table:: Lane (``prstx_lane``)
+   :header-rows: 1
 
-Hand-off constraints
-~~~~~~~~~~~~~~~~~~~~
+   * - file
+     - contents
+   * - ``prstx_lane.gds``, ``prstx_lane.lef``
+     - layout and abstract
+   * - ``prstx_lane.v``, ``prstx_lane_lvs.v``
+     - netlists for timing and for LVS
+   * - ``prstx_lane_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - functional timing views, the ones that the top was built and signed off on
+   * - ``prstx_lane_scan_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - scan shift timing views
+   * - ``prstx_lane_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the lane
+   * - ``prstx_lane_func.sdc``, ``prstx_lane_scan_shift.sdc``
+     - the lane's own constraints of both modes
+   * - ``manifest.txt``
+     - as for the top
 
-The views relate every arc to ``clk_core`` or ``pclk``, the block's only clock pins. The constraints keep these two
-clocks at the pins, propagated, and add a virtual ``clk_div4`` for the sender of the carrier and feedback ports and
-the receiver of ``tready``.
+Each view was written in a session of its own for its mode and corner, with the parasitics extracted and the
+clock tree propagated, so each corner must be timed with its own view. A view relates every arc to the
+``clk_core`` or ``pclk`` pin and holds the block's clock latency in its arcs. The constraints therefore move each
+port budget by the clock arrival at the register that the budget counts from. Inputs add the late arrival to their
+maximum delay and take the early arrival as their minimum, and outputs subtract the early arrival from their
+maximum delay and the late arrival from their minimum. The constraint files take the corner from the library name
+of the loaded view, and they stop with an error when ``prstx_clock_arrival.tcl`` is not beside them.
+
+Chip timing
+~~~~~~~~~~~
+
+At the chip level ``prstx_handoff_instance.sdc`` is read after the chip's own clocks have been defined, so that
+exactly one clock reaches the ``clk_core`` pin and one the ``pclk`` pin of every instance. For each instance it
+names two generated clocks on the ``clk_core`` pin, ``INSTANCE.clk_core`` and ``INSTANCE.clk_div4`` (the path with
+``/`` replaced by ``.``). The second rises on every fourth ``clk_core`` edge and is the block's own ``clk_div4``.
+The carrier, feedback and occasion inputs and ``sN_axis_tready`` are timed against ``INSTANCE.clk_div4`` alone, and
+the other ports against ``INSTANCE.clk_core``. A sender or receiver that ``sync_in`` keeps on the same edges is
+then checked 3,764 ps after launch for setup and on the launch edge for hold. The chip must define its neighbours'
+``clk_div4`` on those edges. Timed at one ``clk_core`` period, as the views alone would give, these ports miss their
+budgets (section Checks of the views). The views' arcs hold no on-chip variation, so the file derates each
+instance by 5% early and late, as the block's own constraints derate every cell. It also holds ``scan_mode`` and
+``scan_en`` at 0 and removes the hold check through ``rst_n`` and ``presetn``.
+
+There are no instance constraints for scan shift. In scan shift the block is timed alone with its scan shift views
+and ``prstx_handoff_scan_shift.sdc``.
+
+Pins
+----
+
+Every signal pin of the top sits on the die edge, on M4 on the west and east edges and on M5 on the south edge.
+The north edge has no pin. Positions are from the south-west corner of the die.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock
-     - source
-     - period (ps)
-     - setup uncertainty (ps)
-   * - ``clk_core``
-     - pin ``clk_core``
-     - 941
-     - 28.3
-   * - ``pclk``
-     - pin ``pclk``
-     - 10,000
-     - 300
-   * - ``clk_div4``
-     - virtual
-     - 3,764
-     - 113.0, to and from ``clk_core``
+   * - edge
+     - layer
+     - pins, in order along the edge
+     - span (um)
+   * - west
+     - M4
+     - ``s0_axis_*`` (``tdata``, ``tvalid``, ``tready``), then ``s1_axis_*``, ``s2_axis_*``, ``s3_axis_*``
+     - y 4.9 to 145.3
+   * - west
+     - M4
+     - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``,
+       ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - y 162.5 to 238.9
+   * - south
+     - M5
+     - ``prs_occasion``, ``fb_valid``, ``fb_data``
+     - x 3.9 to 23.0
+   * - south
+     - M5
+     - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - x 26.8 to 38.4
+   * - east
+     - M4
+     - ``dac_data``, ``dac_valid``
+     - y 49.3 to 110.8
+   * - east
+     - M4
+     - ``clk_core`` (y 123.1), ``sync_in`` (y 128.0), ``rst_n`` (y 133.0)
+     -
 
-The block captures ``sN_axis_tdata``, ``sN_axis_tvalid``, ``fb_data``, ``fb_valid`` and ``prs_occasion``, and
-launches ``sN_axis_tready``, on its own ``clk_div4``, which rises on every fourth ``clk_core`` edge and which
-``sync_in`` aligns with the sender's divider. Timed from the views alone, these ports would be checked one
-``clk_core`` period after launch. The constraints therefore state the ``clk_div4`` relation as multicycle paths
-between ``clk_div4`` and ``clk_core``, with setup on the fourth ``clk_core`` edge after launch and hold on the
-launch edge. The integrator must keep this relation, with its reason, when the block's ports are timed at the chip
-level.
+The lane is 108.0 by 54.0 um, with its signal pins on M4 on the west (157 pins) and east (36 pins) edges and its
+supply pins on M6.
 
-The port budgets are those of the section Interface, and they count from the clock at the block's registers. The
-views already hold the block's own clock latency, so each budget is moved by the clock arrival at the register
-that it counts from. Inputs add the late arrival to their maximum delay and take the early arrival as their
-minimum, and outputs subtract the early arrival from their maximum delay and the late arrival from their minimum.
-The arrivals are measured for every clock in each corner's session and stand at the head of the handed-over
-``prstx_handoff.sdc``, which takes the corner from the library of the loaded view. The copy under
-``constraints/`` has no arrivals and stops with an error when it is read on its own.
+Supplies and routing
+--------------------
+
+The top's signal and clock wires stay on M7 and below, with the clocks on M5 and M6, and M8 and M9 carry power
+alone. The LEF obstructs M1 to M9 over the whole outline, so no chip wire may cross the block on any layer, and the
+chip reaches the block only at its edge pins and its M9 supply straps. Inside, the lanes' wires stay on M6 and
+below, and M7 straps over each lane join the lanes' M6 supply pins to the top's M8.
+
+The supply pins in the LEF are six M9 straps of each rail, 1.6 um wide and 25 um apart, over the full height of the
+core. Their centres lie at x = 59.36 to 184.36 um for VDD and x = 56.16 to 181.16 um for VSS. Over the two SRAM
+columns (x below 50 um) M9 runs at an 8.36 um pitch, and those straps are not pins in the LEF.
+
+The top's static drop was judged with 20 bumps of each rail, each a 16 um footprint on a 50 um pitch on M9, taken
+as ideal sources. The bump rows lie at y = 25, 75, 125, 175 and 225 um. In the rows at y = 25, 125 and 225 um the
+VSS bumps sit at x = 9.36, 59.36, 109.36 and 159.36 um and the VDD bumps at x = 34.36, 84.36, 134.36 and
+184.36 um, and in the other two rows the rails change places. The chip's bump map must feed the block at least as
+densely, including the bumps over the SRAM columns, which land on the straps that the LEF does not show. The 3% drop
+per rail is shared as 2.5% for the top and 0.5% within a lane, and the two levels add to 2.53% on VDD and 2.24% on
+VSS (run ``make_signoff_clean``). The chip's drop ahead of the bumps is not part of these figures. Each SRAM is
+counted at 3 mW for the drop.
+
+Clocks and sync
+---------------
+
+``clk_core`` (1.0625 GHz, constrained at 941 ps) comes from the radio's synthesizer to the mid-east pin.
+``pclk`` runs at up to 100 MHz, asynchronous to every other clock. The block makes its ``clk_div2`` and
+``clk_div4`` by gating ``clk_core``, so their edges are ``clk_core`` edges. At SS the block's clock reaches its
+port registers 285 to 354 ps after the ``clk_core`` pin and 196 to 230 ps after the ``pclk`` pin (read-in of run
+``make_signoff_clean``), and the views hold these arrivals.
+
+``sync_in`` aligns the five dividers of the block with those of its neighbours: the L1 that sends the carriers, the
+observation receiver and the other blocks. It must reach every block and every neighbour from one source, high for
+exactly one ``clk_core`` cycle, within the 400 ps input budget at each block, so that all of them sample it on the
+same edge *s*. A neighbour must restart its own ``clk_div4`` on the edge that samples the sync, so that it rises
+on *s* + 4, *s* + 8 and every fourth edge after. After the block applies a sync, its ``clk_div4`` rises on
+*s* + 8 and every fourth edge after, and from *s* + 8 the block and its neighbours take every transfer on the same
+edges. The first carrier beat can be accepted on *s* + 12.
+
+A sync that is in phase (a multiple of four edges after the last applied sync) changes nothing. One that is out of
+phase while the block is stopped re-phases the dividers at no cost, by lengthening one divided cycle. One that is
+out of phase while the block runs is a sync fault. The block then sets ``STATUS.sync_error``, drops every
+``tready``, drops its runs, discards the open observation window and flushes the lanes, and it takes no carrier
+beat, feedback sample or occasion until software clears the flag. An occasion or feedback sample driven on the
+neighbours' last edge before *s* is lost, so the L1 must not drive ``prs_occasion`` then. Interface, section Sync
+and alignment, gives every edge.
+
+A sync is required after every core reset before any traffic, because the dividers leave reset on an edge that the
+asynchronous ``rst_n`` sets. Where one shared sync serves a block that was reset alone while other blocks run, it
+must come a multiple of four edges after the last sync, so that the running blocks find it in phase.
+
+Zero-delay simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+In a simulation without delays the block's divided clocks rise in the same time step as ``clk_core``, because
+they are gated from it, and ``sN_axis_tready`` takes its new value before a neighbour clocked by a flop-made
+``clk_div4`` samples it. Such a neighbour reads each ``tready`` one edge late. It counts a handshake on the edge
+where ``tready`` rises, on which the block took nothing, so the first beat of every burst is lost and the block
+later runs short of samples. In a chip simulation without delays, a neighbour's ``clk_div4`` must therefore be made
+by gating ``clk_core`` as the block does, or the neighbour must take the block's outputs through a unit delay.
+Timing and silicon are not affected. The neighbour bench (``make neighbour-bench``, commit b1616fe) passed 1,536
+beats exactly once with either remedy and lost 32 of them with a flop-made ``clk_div4``.
+
+Resets
+------
+
+``rst_n`` resets the core side and ``presetn`` the APB side. Both are asserted asynchronously and released inside
+the block through synchronizers. ``clk_core`` must run through and after ``rst_n``, because the reset sequence
+counts its edges, and ``pclk`` must run for the release of ``presetn``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+   * - ``rst_n``
+     - 2 ``clk_core`` periods (1,882 ps)
+   * - ``presetn``
+     - 2 ``pclk`` periods (20 ns at 100 MHz)
+
+From power-up the sequence is:
+
+#. Run ``clk_core`` and ``pclk`` and hold both resets low for at least their minimum time.
+#. Release the resets. Edge *r* is the first ``clk_core`` edge after ``rst_n`` rises, and every core register runs
+   from *r* + 25.
+#. Send a sync sampled on *r* + 25 or later. Syncs sampled on earlier edges of the reset are ignored.
+   ``STATUS.aligned`` rises on *s* + 4.
+#. Start traffic once ``STATUS.aligned`` and ``STATUS.config_valid`` read 1. The block fetches its configuration
+   from the APB registers after every core reset, and ``config_valid`` shows that it holds a copy.
+
+No port accepts a transfer while the logic behind it is in reset. ``tready`` is low from the first edge of a core
+reset, and after the release it can rise on *s* + 8 of the first applied sync at the earliest. ``apb_pready`` is
+low while ``presetn`` is asserted and for the two edges of its release. A core reset alone keeps the APB registers,
+and ``presetn`` alone leaves the core side running with its copy until the APB side pushes its reset values. The
+sections Clocks, resets and sync, and Interface give every edge.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the port registers. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and
+outputs load 5 fF.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - clock in the hand-off constraints
-     - arrival of the block's branch
-   * - ``sN_axis_tdata``, ``sN_axis_tvalid``, ``sN_axis_tready``
-     - ``clk_div4``
-     - ``clk_div4_buf``
+     - ``func``
+     - ``scan_shift``
+   * - ``sN_axis_tdata``, ``sN_axis_tvalid``
+     - 1,700 ps input delay on ``clk_div4``
+     - 4 ns on ``clk_core``
+   * - ``sN_axis_tready``
+     - 1,700 ps output delay on ``clk_div4``
+     - 4 ns on ``clk_core``
    * - ``fb_data``, ``fb_valid``, ``prs_occasion``
-     - ``clk_div4``
-     - ``clk_div4_free``
-   * - ``apb_*``
-     - ``pclk``
-     - ``pclk``
-   * - ``sync_in``, ``scan_in``
-     - ``clk_core``
-     - ``clk_core_free``
+     - 1,900 ps input delay on ``clk_div4``
+     - 4 ns on ``clk_core``
+   * - ``apb_*`` inputs and outputs
+     - 3.5 ns on ``pclk``
+     - 4 ns on ``clk_core``
    * - ``dac_data``, ``dac_valid``
-     - ``clk_core``
-     - ``clk_core_comb``
+     - 380 ps output delay on ``clk_core``
+     - 4 ns on ``clk_core``
+   * - ``sync_in``
+     - 400 ps input delay on ``clk_core``
+     - 4 ns on ``clk_core``
+   * - ``scan_in``, ``scan_out``
+     - 470.5 ps (half a ``clk_core`` period), ``scan_out`` not timed
+     - 4 ns on ``clk_core``
+   * - ``rst_n``, ``presetn``
+     - one period of ``clk_core`` and ``pclk``, no hold check
+     - 4 ns on ``clk_core``
 
-``rst_n`` and ``presetn`` are bounded to one period of their clock with no hold check, as in the block's own
-constraints. ``scan_mode`` and ``scan_en`` are held at 0, as they were when the views were written, and the path to
-``scan_out`` is cut. Outputs load 5 fF, and no input has a driving cell. There are no ``scan_shift`` views, so the
-block's scan shift timing is not part of the hand-off.
+In ``scan_shift`` the ``clk_core`` pin carries a 100 MHz clock and ``pclk`` is not used.
 
-Read-in test
-~~~~~~~~~~~~
+Scan
+----
 
-``make handoff-readin`` opens a fresh OpenROAD session at SS and again at FF. It reads the kit's technology LEF,
-the set's ``prstx.lef``, one Liberty file, ``prstx_handoff.sdc`` and a wrapper netlist
-(``tests/checks/handoff/prstx_wrapper.v``) that instantiates ``prstx`` with every port brought out. Nothing else of
-the block is read. The test fails on any of these:
+Eight chains run from ``scan_in[k]`` through the top's own segment and then through chain *k* of ``u_lane0`` to
+``u_lane3`` to ``scan_out[k]``. A lockup latch (``DLLx1_ASAP7_75t_R``) ends every segment, so a chain passes five
+of them, and a latch adds no shift cycle.
 
-- a warning or error while the files are read or linked, which includes a constraint that matches nothing
-- pins that differ between the LEF, the Liberty and the wrapper
-- a missing ``clk_core``, ``pclk`` or ``clk_div4``, a clock pin that carries another clock, or any finding of
-  ``check_setup`` (unconstrained endpoint, input without a delay)
-- a port with no setup or no hold path, or a port that no budget names (the clock pins, ``scan_mode``,
-  ``scan_en`` and ``scan_out`` are exempt)
-- a missed budget, or a group whose checks do not fall 3,764 ps (``clk_div4``), 941 ps (``clk_core``) or
-  10,000 ps (``pclk``) after launch for setup, and on the launch edge for hold
+.. list-table::
+   :header-rows: 1
 
-``make handoff-readin-bad`` takes the ``clk_div4`` relation out of the set's constraints with
-``tests/checks/handoff/without_divided_clock.sed`` (the virtual clock, its uncertainty and the multicycle paths go,
-and the ports are put on ``clk_core``) and passes only if the read-in then fails on the carrier ports' setup budget.
-``make handoff-check`` runs both. ``HANDOFF_STAGE`` selects an earlier database (``detail``, ``global``), whose
-views and reports go to ``build/handoff/STAGE/``.
+   * - chains
+     - top segment
+     - each lane's segment
+     - scan flops
+   * - 0, 1, 3, 4, 6
+     - 696
+     - 404
+     - 2,312
+   * - 2, 5, 7
+     - 696
+     - 405
+     - 2,316
 
-Results
-~~~~~~~
+``scan_mode`` is static and selects scan shift: every root clock gate is held open, the dividers are bypassed,
+``pclk`` is replaced by ``clk_core`` and the reset synchronizers are held released. ``scan_en`` high shifts and low
+captures. Shift runs at up to 100 MHz on ``clk_core``. Both chain lengths are even, so a bit reaches ``scan_out``
+with its polarity after as many shift cycles as the chain has flops. In ``func`` ``scan_out`` follows the last flop
+of its chain and must not be used. The shift simulation of every chain on the final netlists passes (run
+``make_signoff_clean``). No test patterns are handed over.
 
-The set was written from the routed top of commit 6dabaaa, the layout of sign-off run ``top_signoff_final``, and read
-in at SS and FF (``build/handoff/final/``). Both corners pass. Worst slack of each group, in ps:
+Figures that rest on the SRAMs
+------------------------------
+
+The kit's ``fakeram_256x64`` has a typical-only timing view and no layout. Timing through the SRAMs carries twice
+the derate of the other cells (10% early and late), and these figures are estimates:
+
+- every slack of a path that starts or ends at an SRAM, among them the top's worst setup slack (+62.4 ps at SS, run
+  ``top_signoff_final``), which ends at an address pin of the reference SRAM
+- the top's power and static drop, in which each SRAM counts at its Liberty power plus 3 mW
+- the SRAMs' own power in the idle power figures
+
+The manifest of the top lists, for each functional view, the ports whose worst setup or hold path starts or ends
+at an SRAM. The SRAM cells of ``prstx.gds`` are empty, and LVS and DRC take them as their LEF pins.
+
+Checks of the views
+-------------------
+
+``make handoff-check`` runs four checks on the written sets, and each bad input below, on which its check must
+fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - check
+     - bad input
+   * - ``handoff-readin``
+     - the top alone in a fresh OpenROAD session, in each mode at SS and FF, from the kit's technology LEF,
+       ``prstx.lef``, one view, the mode's constraints and a wrapper (``tests/checks/handoff/prstx_wrapper.v``)
+     - the constraints without the ``clk_div4`` relation
+   * - ``handoff-chip``
+     - two blocks and a neighbour that sends their carriers and feedback from a flop-made ``clk_div4``, timed at SS
+       and FF with ``prstx_handoff_instance.sdc``
+     - the same without the ``clk_div4`` relation, and the neighbour's ``clk_div4`` moved by 1, 2 and 3
+       ``clk_core`` periods
+   * - ``handoff-flat``
+     - the figures of the read-in against flat timing of the top's and the lane's netlists with the sets' parasitics
+     - a fast view written in a session that also held the slow corner
+   * - ``handoff-layout``
+     - each level's GDS against its LEF, and every cell of the GDS either the kit's or under the level's name
+     - a LEF pin moved by one row, and a GDS cell under the name that the merge gives it
+
+Tolerance of the flat comparison
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At each port and check the model's slack must lie within a tolerance of the flat slack. The tolerance is the sum
+of what the model leaves out, each measured at that port in flat timing:
+
+- the driving cell: the views are written without the ``BUFx4_ASAP7_75t_R`` that the constraints put on every
+  input, so the term is the change of the flat slack when the driving cells are taken out of the constraints
+  (a second flat session). It includes the driver's effect on the slew of the first stage and on the clock port.
+  Measured: up to 37.9 ps at SS and 13.8 ps at FF (carrier inputs).
+- the clock reconvergence credit: flat timing credits the clock path that a register and the reference register
+  of an output budget share, and the views carry no such credit. The term is the credit in the flat path report.
+  Measured: up to 46.0 ps at SS and 23.9 ps at FF (``dac_data``), 9.0 ps in scan shift.
+- the clock arrival averaging: the hand-off constraints move each budget by the arrival at one reference register
+  as the view's session measured it. The term is the change of that arrival in flat timing. Measured: 0.1 ps at
+  most.
+- the uncertainty of the capturing branch: a port budgeted on ``clk_core`` whose first registers sit on a divided
+  branch (``scan_in`` in func) is checked flat with that branch's 113 ps and by the model with 28.3 ps, so the term
+  is the difference, 84.7 ps.
+- the SRAM derate is in both, since the views were written with it, and adds no term.
+- 2 ps for the interpolation in the model's tables and the rounding of the reports to 0.01 ps. The largest
+  residual beyond the measured terms was 0.9 ps.
+
+``rst_n`` and ``presetn`` are not compared in func, because their bound ignores the clock latency, which no
+model holds. The read-in of the block alone judges them.
+
+The read-in fails on a warning or error of any read, pins that differ between the LEF, the view and the wrapper, a
+missing clock, any finding of ``check_setup``, a port without a setup or hold path or without a budget, a missed
+budget, or a check that does not fall one period of its clock after launch (3,764 ps on ``clk_div4``).
+
+The functional read-in of the set written from the layout of run ``top_signoff_final`` passed at SS and FF in run
+``make_signoff_clean``. Worst slack of each group, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -236,23 +435,9 @@ in at SS and FF (``build/handoff/final/``). Both corners pass. Worst slack of ea
      - 334.5
      - 10.3
 
-``rst_n`` meets its one-period bound with 1,210.5 ps at SS and ``presetn`` with 10,077.7 ps. The clock arrivals at
-the port registers that the SS session measured run from 284.6 ps (``clk_div4_free``) to 354.4 ps
-(``clk_core_comb``) late, and 229.5 ps on ``pclk``.
-
-Without the ``clk_div4`` relation the test failed as it must. At SS every carrier and feedback port was checked
-941 ps after launch, and the carrier inputs missed their setup budget by up to 1,434.8 ps, ``tready`` by up to
-1,189.2 ps and the feedback ports by up to 1,552.9 ps (302 faults). One period alone would give a miss of about
-790 ps (1,700 + 28.3 - 941 ps), and the views add the path from the pin to the port register.
-
-When the test was first written, on the first routed top (commit bb1f782), the views were compared with the layout's
-own timing session on the same database. They agreed within 10 ps on every group but two. The APB outputs read
-better from the views, because the views leave out the path from the APB reset synchronizer to ``apb_pslverr``,
-which still has 5,312 ps of slack. ``scan_in`` read better in setup, because its first scan flops sit on
-``clk_div4`` branches, which the block's own constraints give 113 ps of uncertainty. On that layout the FF hold
-budget of two carrier bits was missed by 1.4 and 0.3 ps, because the views carry no credit for clock reconvergence
-pessimism. The layout of commit 8ec42ef met it with 5.8 ps and that of commit 6dabaaa meets it with 2.8 ps. Other
-bad inputs were each tried once on the views of the top after global routing, and each failed the test: a misspelt
-port in the constraints, the ``create_clock`` of ``pclk`` removed, the timing arcs of ``sync_in`` removed from the
-Liberty, the constraints without their arrivals, and an empty folder. A read-in at TT was run once by hand on that
-first routed top and passed. No timing tool other than OpenROAD has read the set.
+``rst_n`` meets its one-period bound with 1,210.5 ps at SS and ``presetn`` with 10,077.7 ps. With the ``clk_div4``
+relation taken out of the constraints the same read-in failed as it must, with every carrier and feedback port
+checked 941 ps after launch and the carrier inputs short of their setup budget by up to 1,434.8 ps (302 faults at
+SS). The views carry no credit for clock reconvergence pessimism, so the FF hold margin of 2.8 ps on the carrier
+inputs is smaller than inside the block. The scan shift read-in, ``handoff-chip``, ``handoff-flat`` and
+``handoff-layout`` have no recorded run yet, and no timing tool other than OpenROAD has read the set.
