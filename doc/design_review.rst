@@ -198,7 +198,7 @@ Second review
 Changes to the plan
 -------------------
 
-The change below was made during the design, after the reviews. It has not been read by an independent reviewer.
+The change below was made during the design, after the reviews. Its review is the next section.
 
 .. list-table::
    :header-rows: 1
@@ -221,3 +221,62 @@ The change below was made during the design, after the reviews. It has not been 
        swallowed by the gate's enable, which the divider count drives. The gate's test enable bypasses division in
        scan_shift. The workarounds were removed.
      - clock unit bench (its probe check fails on the flop divider), lane unit bench, every top-level bench run
+
+Review of the clock units as built
+----------------------------------
+
+The clock units as built (change C1) were read against the requirements, the clocking, interface and integration
+documents, the constraints and the clock-unit RTL, with cases worked through them. The units themselves held in
+every case (re-phase from each phase, gate enable timing, pulse width, scan bypass, skew and insertion). Three
+faults lay at the block boundary, and they changed the plan's sync rule (R6) and reset rule (R8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - An out-of-phase sync while a lane ran or a buffer streamed was held pending, so the block stayed 1 to 3
+       clk_core edges off the L1 and the observation receiver, which restart on the sampled sync. At SS the carrier
+       inputs then missed by up to 1,519.5 ps and the feedback by 1,637.6 ps for the rest of the run, and the loop
+       wrote estimates from corrupted feedback into all four NCOs. The bench's sender followed the block's internal
+       phase, which no port shows, so it passed.
+     - critical
+     - Every sampled sync is followed at once, and a re-phase only lengthens a divided cycle. An out-of-phase sync
+       while the block runs is a sync fault: STATUS.sync_error is set, every tready falls, the open window is
+       discarded, the lanes are stopped and their flushed samples blanked, and nothing is taken until software
+       clears the flag. The divided edges between the sampling edge and the re-phase take nothing.
+     - bench run ``sync`` with neighbours that restart on the sampled sync alone: offsets 1 to 3 while stopped,
+       mid-run and mid-burst, every accepted beat and feedback sample counted, bit-exact restart after the clear;
+       ``make bench-fail`` (neighbours on the old rule fail); hand-off ``handoff-chip-moved-1``, ``-2``, ``-3``
+       (the neighbour's clk_div4 moved by 1, 2 and 3 periods fails the read-in)
+   * - K2
+     - A core reset released the dividers on an edge set by the asynchronous rst_n release, so three times in four
+       the block came out off the neighbours' phase, and a pending sync was dropped. With the L1 offering data at
+       once, the busy buffer deferred the corrective sync and the misaligned stream ran until the buffer filled.
+       The bench's reset runs took their sender's phase from the block's internal release edge.
+     - critical
+     - After every core reset the block is unaligned (STATUS.aligned low): every tready stays low and feedback
+       samples, occasions and runs are ignored until a sync sampled 25 or more edges after the release has been
+       applied. The integration notes require a sync after every core reset.
+     - bench run ``reset_core``: rst_n released at each of the four phases of the neighbours' own clk_div4 with
+       tvalid offered from the release, tready low to s+8, first beat exactly on s+12, none lost or doubled;
+       ``STATUS.aligned`` read in every run
+   * - K3
+     - In zero-delay simulation the block's gated clk_div4 rises in the same step as clk_core, so tready changes
+       before a neighbour clocked by a flop-made clk_div4 samples it. The review expected a beat written twice
+       when tready falls and one lost when it rises.
+     - major
+     - The integration notes state the rule: in simulation a neighbour's clk_div4 is made by gating clk_core, or
+       the neighbour takes the block's outputs through a unit delay. Timing and silicon are not affected.
+     - unit bench ``tests/unit/neighbour``: with a flop-made clk_div4 the first beat of every burst is lost (32 of
+       1,536 beats), and no beat is doubled, because tready is a register that also needs tvalid in the cycle
+       before; with a gated clk_div4, or a unit delay on the capture, all 1,536 beats arrive exactly once
+
+The review also asked whether the timer leaves out the free branch's gate delay. One hold path into each level's
+free branch at FF on the final layout (``make handoff-hold-path``) shows the gate's delay at launch and capture
+(14.0 and 16.5 ps at the top, 21.0 and 26.4 ps in the lane), so it does not, and the clocking section says so.
