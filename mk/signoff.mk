@@ -5,13 +5,22 @@ SIGNOFF_RESULTS = $(BUILD)/signoff/results.txt
 
 # the project's own checks on the final layouts, each run even when one before it failed
 SIGNOFF_CHECKS ?= check-bumps check-sim check-sim-fail check-timing check-timing-fail check-power check-power-fail \
-  handoff-check
+  handoff-check cell-classes
 
 # feed points of the top's supplies, drawn again from its final DEF and held to the committed copy
 check-bumps: $(BUILD)/prstx/final.odb
 	mkdir -p $(BUILD)/signoff
 	$(PYTHON) scripts/bump_sources.py $(BUILD)/prstx/final.def $(BUILD)/signoff/prstx_bumps.toml
 	diff signoff/prstx_bumps.toml $(BUILD)/signoff/prstx_bumps.toml
+
+# the cells that the top's layout adds to its synthesized netlist, by class; fails on a cell of no class
+cell-classes: $(BUILD)/prstx/final.odb
+	mkdir -p $(BUILD)/signoff
+	LEVEL=prstx BUILD_DIR=$(BUILD)/prstx FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LANE_VIEWS_DIR=$(BUILD)/prstx_lane/views LAYOUT_DEF=$(BUILD)/prstx/final.def \
+	  openroad -no_splash -exit scripts/cell_classes.tcl > $(BUILD)/signoff/cell_classes.txt 2>&1 \
+	  || { tail -5 $(BUILD)/signoff/cell_classes.txt; exit 1; }
+	sed -n '/^class /,$$p' $(BUILD)/signoff/cell_classes.txt
 
 # every level from its sources to GDS, the sign-off command on each, then the own checks; the results stand in one
 # table, and any failure fails the target
@@ -30,4 +39,4 @@ signoff:
 	@cat $(SIGNOFF_RESULTS)
 	@! grep -qv " PASS$$" $(SIGNOFF_RESULTS)
 
-.PHONY: signoff check-bumps
+.PHONY: signoff check-bumps cell-classes
