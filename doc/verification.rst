@@ -83,6 +83,9 @@ pushes that they judged left in fewer than four quarters of a ``clk_core`` perio
    * - sync fault
      - ``STATUS`` clear of ``sync_error``, link idle
      - flag cleared on *C* + 3, first beat one ``clk_div4`` edge after the first edge after both *C* + 3 and *F*
+   * - end of a run
+     - out-of-phase sync, ``STATUS`` read after it
+     - ``sync_error`` 1 for a sync on *e* + 265, 0 on *e* + 266 to *e* + 269
 
 Case files
 ~~~~~~~~~~
@@ -169,10 +172,11 @@ the project's four-state simulator (the ``sim-bench`` target in ``tools/``), whe
        on time; a second occasion checks alignment; ``STATUS`` underflow flags read and cleared
      - R15, S1, S5
    * - ``sync``
-     - a sync in phase in mid-run; syncs 1, 2, 3 and 0 edges off while stopped, each followed by the case on the
-       neighbours' new phase; sync faults 1, 2 and 3 edges off in mid-run and, after a core reset each, in
-       mid-burst with beats streaming and feedback in an open window, each followed by its restart case; a
-       sync in phase in mid-burst, with the window's capture read back
+     - a sync in phase in mid-run; syncs 2, 3, 0 and 1 edges off on the first four edges after a run on which
+       the block is stopped, each followed by the case on the neighbours' new phase, and a sync 1 edge off on
+       the last edge on which it runs, a fault; sync faults 1, 2 and 3 edges off in mid-run and, after a core
+       reset each, in mid-burst with beats streaming and feedback in an open window, each followed by its
+       restart case; a sync in phase in mid-burst, with the window's capture read back
      - R6, K1, S3
    * - ``apb``
      - every register's reset value, write and read-back with the specified limits, read-only and unmapped
@@ -220,7 +224,17 @@ Sync runs
 
 The neighbours restart on every sync that the bench sends, so a sync *c* edges off moves them and the block
 together. While the block is stopped such a sync must be applied with no flag, and the case that follows is
-compared whole on the new phase. While it runs, the sync is a fault, and the bench checks at the ports:
+compared whole on the new phase. The stopped syncs test the end of a run as the section Interface (Running)
+gives it. The case's run ends on the ``clk_core`` edge *e*, *o* + max(``RUN_LEAD``, 4) + ``RUN_LENGTH`` + 2
+``clk_div4`` edges, where *o* is the edge that samples the occasion. Every beat of the case has been taken long
+before and no capture read is in flight, so the block is stopped from *e* + 266 on. The bench sends the four
+stopped syncs on *e* + 266 to *e* + 269, one after each run, and reads ``STATUS.sync_error`` as 0 after each. A
+fifth run has its sync on *e* + 265, 1 edge off, where the block still counts as running, so the flag must read
+1. It is then cleared, with the flush end taken as *s* + 2, and read as 0. The bench takes the occasion,
+``RUN_LEAD`` and ``RUN_LENGTH`` from the case files and fails a case that has no single run. A run control that
+holds the run one ``clk_div4`` cycle too long fails on the first stopped sync.
+
+While the block runs, the sync is a fault, and the bench checks at the ports:
 
 - the faulted case bit for bit up to the outputs launched on *s* + 3, and ``dac_valid`` and ``dac_data`` at 0
   from *s* + 4 until the restart case starts
@@ -301,7 +315,7 @@ Every run passes.
    * - ``bursts``
      - 7,168 cycles
    * - ``sync``
-     - 1,760 cycles five times and 2,600 once, six faulted cases up to their fault, three restarts of 1,632
+     - 1,760 cycles six times and 2,600 once, six faulted cases up to their fault, three restarts of 1,632
        cycles and three of 1,776, 320 capture words, 21 loop register reads, resume edges on *s* + 268 to
        *s* + 272 after the flush and on *s* + 368 after a late clear
    * - ``apb``
@@ -359,7 +373,9 @@ inputs, and each must fail with the message named:
    * - ``bench-fail-skew``
      - ``+skew_edges=1``: every exact edge expected one edge later
      - ``reset_core`` at the first beats and at the configuration fetch, ``reset_apb`` at the first access,
-       ``sync`` at the faulted case's outputs on *s* + 4 and at the first beat after the resume
+       ``sync`` at the faulted case's outputs on *s* + 4 and at the first beat after the resume. The ``sync``
+       log also shows the sync moved from *e* + 265 to *e* + 266 reading ``sync_error`` 0, a check that the
+       target does not name.
    * - ``bench-fail-neighbour``
      - ``+neighbour_keeps_phase``: an L1 and observation receiver that ignore a sync, as the old bench did
      - ``sync`` at the case after the first out-of-phase sync
@@ -368,16 +384,16 @@ inputs, and each must fail with the message named:
        generator, written outside the repository)
      - ``sync`` at the first restart
    * - ``bench-fail-apb-release``
-     - a copy of the RTL whose APB reset synchronizer keeps its first stage through ``presetn`` (mutant 13)
+     - a copy of the RTL whose APB reset synchronizer keeps its first stage through ``presetn`` (mutant 11)
      - ``reset_apb`` at the first access, one ``pclk`` edge early
 
 Mutants
 ~~~~~~~
 
-The figures come from the mutant check of the top's sign-off run ``top_signoff_final`` (commit 6dabaaa,
-``build/signoff/prstx/mutants/``). The draw is fixed by the RTL, and with no mutant on every run passes on the RTL as
-Yosys reads it. The command tries to prove each survivor equivalent to the RTL within a time limit, and replaces a
-proved one with a new draw.
+The figures come from the sign-off command's mutant check on the RTL of commit dcae2a1, with the bench from before
+the run-end syncs of the section Sync runs. The draw is fixed by the RTL, and with no mutant every run passes on
+the RTL as Yosys reads it. The command tries to prove each survivor equivalent to the RTL within a time limit, and
+replaces a proved one with a new draw.
 
 .. list-table::
    :header-rows: 1
@@ -391,14 +407,15 @@ proved one with a new draw.
      - 18, 29
      - 26 of 30 (85%)
    * - control logic
-     - 16 of 20
-     - 103, 107, and 92 set aside by rule
+     - 17 of 20
+     - 102, 106, and 92 set aside by rule
      - 14 of 20 (70%)
 
-The all-modules draw stays one below its bar, and the miss is an open item (Sign-off, section Open items). Mutant 6,
-the delay proportional shift's bit 0 stuck at 1 in the test for a shift of 15, is caught by ``loop``, whose closed
-loop uses a delay proportional shift of 14. ``dac_data`` differs from cycle 1,373 on. It survived before ``loop``
-took that shift.
+The all-modules draw stays one below its bar in that run, and the miss is an open item (Sign-off, section Open
+items). Mutant 12 is now caught by ``sync`` (below), which would bring the draw to 26 of 30, but the mutant check
+has not been run with this bench. Mutant 5, the delay proportional shift's bit 0 stuck at 1 in the test for a
+shift of 15, is caught by ``loop``, whose closed loop uses a delay proportional shift of 14. Mutant 97, bit 7 of
+the top's lane drain count, survived the earlier draw and is caught by ``sync``.
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -406,25 +423,25 @@ took that shift.
    * - mutant
      - change
      - answer
-   * - 1
-     - bit 2 of the carrier buffer's fetch test, a sum of the queue count and ``arrive_q``
+   * - 0
+     - bit 2 of carrier buffer 0's fetch test, a sum of the queue count and ``arrive_q``
      - none, no input reaches it. The queue count is loaded only with 0, one valid bit or the sum of two, so it
        never exceeds 2, and with the one-bit ``arrive_q`` the sum never exceeds 3. A test would need a queue of
        three words, which no input sequence from a reset produces.
-   * - 13
-     - first stage of the APB reset synchronizer not cleared, so the APB side leaves reset one ``pclk`` edge
-       early
-     - caught. The first access after an APB reset completes one ``pclk`` edge before the edge that the
-       crossing rule predicts, in ``reset_apb``, ``reset_min`` and ``reset_handshake`` (a hand-made copy of the
-       RTL, kept as ``make bench-fail-apb-release``). The earlier answer took the crossing latencies of the
-       section Interface as ranges. In edges they are exact, because every answer from the core side arrives
-       within one ``pclk`` period.
+   * - 12
+     - the run control's tail loaded with 3 instead of 2, so the lanes' run pins stay high one ``clk_div4``
+       cycle longer after a run
+     - caught by ``sync``. The block still counts as running on *e* + 266, so the out-of-phase sync there sets
+       ``sync_error``. The first failure is
+       ``sync 2 edges out of phase on the run's end + 266, stopped: read 0020 gave 00000610, expected 00000400
+       under mask 00000410``. The flag is never cleared there, so it holds the occasions, each following run is
+       missing and its case differs in 1,024 cycles.
    * - 16
      - reset value of lane 1's Farrow ``mu_2``, bit 8
      - none, no input reaches it. The register is loaded on every edge of the Farrow's clock, which runs through
        the reset, so its reset value lasts one cycle, in which ``valid_2`` is low and the pipeline behind it is
        cleared. The command proved it equivalent in two earlier runs, but in this run the proof ran past its time
-       limit, so it counts as a survivor. This mutant alone keeps the draw below its bar.
+       limit, so it counts as a survivor.
    * - 17
      - atan(2\ :sup:`-6`) one LSB low in the vectoring CORDIC, only where the entry is subtracted
      - none, no input reaches it. Every vectoring operation adds or subtracts each of the sixteen table entries
@@ -447,22 +464,20 @@ took that shift.
      - hold of lane 1's ``clk_div2`` on a sync pulse
      - not examined again. The earlier answer rested on the old sync rule, under which the top held a sync
        until the lanes had drained.
-   * - 98 (control)
-     - bit 7 of the top's lane drain count
-     - not examined again, for the same reason
-   * - 100 (control)
+   * - 99 (control)
      - lane 1's update strobe register stuck at 1
-     - proved equivalent in an earlier run, undecided in this one
-   * - 112 (control)
+     - proved equivalent in an earlier run, not proved in this one
+   * - 111 (control)
      - ``update_request`` in the loop's busy term
      - none at the ports. A branch stopped with the request high repeats the same update, with the same values,
        until the next commit arm opens it.
 
-Mutants 1, 13, 17 and 23 were applied by hand to copies of the RTL with the sync and reset rules, and the bench was
-run on each. Mutant 13 fails the three runs named, and mutants 1, 17 and 23 pass every run. The answers for mutants
-1, 16, 17 and 23 rest on these runs and on the arithmetic above, not on a finished proof.
-The draw in the tables is the one of run ``top_signoff_final``, made before the sync and reset rules changed the
-RTL. The control-logic survivors were not examined again, because that draw is above its bar.
+Mutants 0 and 12 were applied by hand to copies of the RTL of commit dcae2a1 outside the repository, mutant 0 in
+all four buffers, and the bench of this commit was run on each. Mutant 12 fails ``sync`` alone, and mutant 0
+passes every run. Mutants 17 and 23 were applied by hand to copies of the RTL with the sync and reset rules with
+the bench from before the run-end syncs, and both passed every run. Those syncs judge the top's run pins, not the
+lane's gates or the loop, so the answers for 17 and 23 stand without a new run. The answers for mutants 0, 16, 17
+and 23 rest on these runs and on the arithmetic above, not on a finished proof.
 
 Coverage
 ~~~~~~~~

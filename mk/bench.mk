@@ -1,4 +1,5 @@
 BENCH_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+comma := ,
 BUILD ?= build
 PYTHON ?= python3
 BENCH_DIR ?= $(BUILD)/bench
@@ -52,6 +53,9 @@ BENCH_FAIL_DIR = $(BENCH_DIR)/fail
 BENCH_FAIL_RTL_DIR = $(BENCH_FAIL_DIR)/apb_release/rtl
 BENCH_FAIL_RTL = $(patsubst rtl/%,$(BENCH_FAIL_RTL_DIR)/%,$(BENCH_RTL)) $(BENCH_FAIL_RTL_DIR)/common/prstx_sync2_first_kept.sv
 BENCH_FAIL_BINARY = $(BENCH_FAIL_DIR)/apb_release/obj/Vprstx_tb
+BENCH_TAIL_RTL_DIR = $(BENCH_FAIL_DIR)/run_tail/rtl
+BENCH_TAIL_RTL = $(patsubst rtl/%,$(BENCH_TAIL_RTL_DIR)/%,$(BENCH_RTL))
+BENCH_TAIL_BINARY = $(BENCH_FAIL_DIR)/run_tail/obj/Vprstx_tb
 
 # bench_must_fail: binary, plusargs, log name, text that the failure must print
 bench_must_fail = mkdir -p $(BENCH_FAIL_DIR); \
@@ -60,7 +64,7 @@ bench_must_fail = mkdir -p $(BENCH_FAIL_DIR); \
   then echo "$(3): did not fail on its bad input"; exit 1; fi; \
   echo "$(3): fails as it must: $$(grep -m 1 "$(4)" $(BENCH_FAIL_DIR)/$(3).log)"
 
-bench-fail: bench-fail-skew bench-fail-neighbour bench-fail-apb-release bench-fail-restart
+bench-fail: bench-fail-skew bench-fail-neighbour bench-fail-apb-release bench-fail-restart bench-fail-run-tail
 
 bench-fail-skew: $(BENCH_BINARY)
 	@$(call bench_must_fail,$(BENCH_BINARY),+test=reset_core +skew_edges=1,skew_reset_core,took its first beat on edge)
@@ -68,6 +72,7 @@ bench-fail-skew: $(BENCH_BINARY)
 	@$(call bench_must_fail,$(BENCH_BINARY),+test=reset_apb +skew_edges=1,skew_reset_apb,completed on pclk edge)
 	@$(call bench_must_fail,$(BENCH_BINARY),+test=sync +skew_edges=1,skew_sync,before the fault differ)
 	@$(call bench_must_fail,$(BENCH_BINARY),+test=sync +skew_edges=1,skew_sync_resume,took its first beat on edge s +)
+	@$(call bench_must_fail,$(BENCH_BINARY),+test=sync +skew_edges=1,skew_sync_run_end,on the run's end + 266$(comma) running)
 
 bench-fail-neighbour: $(BENCH_BINARY)
 	@$(call bench_must_fail,$(BENCH_BINARY),+test=sync +neighbour_keeps_phase,neighbour_sync,clk_core cycles differ)
@@ -90,7 +95,17 @@ $(BENCH_FAIL_RTL_DIR)/common/prstx_sync2_first_kept.sv: rtl/common/prstx_sync2.s
 	@mkdir -p $(dir $@)
 	sed -e 's/module prstx_sync2/module prstx_sync2_first_kept/' -e '/first_stage <= 1.b0;/d' $< > $@
 
+# a copy of the RTL whose run tail lasts three clk_div4 cycles, so the block counts as running four edges longer
+bench-fail-run-tail: $(BENCH_TAIL_BINARY)
+	@$(call bench_must_fail,$(BENCH_TAIL_BINARY),+test=sync,run_tail,on the run's end + 266$(comma) stopped)
+
+$(BENCH_TAIL_RTL_DIR)/%.sv: rtl/%.sv
+	@mkdir -p $(dir $@)
+	sed "s/tail_left <= TAIL_CYCLES;/tail_left <= 2'd3;/" $< > $@
+
 $(BENCH_FAIL_BINARY): $(BENCH_FAIL_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
+$(BENCH_TAIL_BINARY): $(BENCH_TAIL_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
+$(BENCH_FAIL_BINARY) $(BENCH_TAIL_BINARY):
 	@mkdir -p $(dir $@)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module prstx_tb \
 	  -j $(BENCH_THREADS) --Mdir $(dir $@) -o Vprstx_tb $(addprefix -v ,$(BENCH_CELLS)) $^ \
@@ -98,6 +113,6 @@ $(BENCH_FAIL_BINARY): $(BENCH_FAIL_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
 	  || { tail -30 $(dir $@)build.log; exit 1; }
 
 .PHONY: bench bench-build bench-force cases bench-fail bench-fail-skew bench-fail-neighbour bench-fail-apb-release \
-  bench-fail-restart
+  bench-fail-restart bench-fail-run-tail
 bench-build: $(BENCH_BINARY)
 bench-force:

@@ -18,6 +18,9 @@ module prstx_tb;
   localparam int SYNC_FIRST_BEAT_EDGES = 12;
   localparam int SYNC_QUIET_EDGES = 4;
   localparam int FLUSH_END_EDGES = 270;
+  localparam int RUN_LEAD_MIN = 4;
+  localparam int RUN_TAIL_CYCLES = 2;
+  localparam int RUN_STOP_EDGES = 266;
   localparam int CLEAR_EDGES = 3;
   localparam int OCCASION_TO_UPDATE_EDGES = 1;
   localparam int LANDING_TO_DAC_EDGES = 23;
@@ -1184,12 +1187,94 @@ module prstx_tb;
     sync_pulse(offset);
   endtask
 
-  // sync while stopped
-  task automatic stopped_sync(input int offset);
-    sync_pulse(offset);
-    wait_core_edges(64);
+  // end of the case's single run, o + max(RUN_LEAD, 4) + RUN_LENGTH + 2 clk_div4 edges, with o the edge that
+  // samples the occasion driven in its cycle
+  int run_end;
+
+  task automatic find_run_end(input int base);
+    logic [111:0] op;
+    int lead;
+    int length;
+    int occasion;
+    int occasions;
+    lead = 0;
+    length = 0;
+    occasion = -1;
+    occasions = 0;
+    for (int i = 0; i < case_apb; i++) begin
+      op = apb_ops[i];
+      if (op[111:88] == 0 && op[87:80] == 8'd1 && op[79:64] == ADDR_RUN_LEAD) begin
+        lead = op[47:32];
+      end else if (op[111:88] == 0 && op[87:80] == 8'd1 && op[79:64] == ADDR_RUN_LENGTH) begin
+        length = op[55:32];
+      end
+    end
+    for (int k = 0; k < case_div4; k++) begin
+      if (stim[k][293]) begin
+        occasion = k;
+        occasions++;
+      end
+    end
+    if (occasions != 1 || length == 0) begin
+      fail($sformatf("case %s: %0d occasions and run length %0d, no single run to end", case_name, occasions,
+                     length));
+      run_end = 1 << 29;
+    end else begin
+      run_end = base + 4 * (occasion + 1 + (lead < RUN_LEAD_MIN ? RUN_LEAD_MIN : lead) + length + RUN_TAIL_CYCLES);
+    end
+  endtask
+
+  task automatic sync_after_run(input int after_end);
+    wait (traffic_on && edge_index >= traffic_base);
+    find_run_end(traffic_base);
+    sync_at(run_end + after_end + skew_edges);
+  endtask
+
+  // The run counts as stopped from RUN_STOP_EDGES after its end, so an out-of-phase sync on that edge sets no
+  // flag. The four offsets follow from there.
+  task automatic sync_at_stop(input int after_stop);
+    int offset;
+    fork
+      sync_after_run(RUN_STOP_EDGES + after_stop);
+    join_none
+    run_case(1'b0);
+    offset = last_sync_offset;
     check_status(STATUS_ALIGNED_MASK, STATUS_ALIGNED_MASK | STATUS_SYNC_ERROR_MASK,
-                 $sformatf("sync %0d edges out of phase while stopped", offset));
+                 $sformatf("sync %0d edges out of phase on the run's end + %0d, stopped", offset,
+                           sync_edge - run_end));
+    $display("sync %0d edges out of phase on edge %0d, the run's end + %0d: STATUS read", offset, sync_edge,
+             sync_edge - run_end);
+  endtask
+
+  // one edge before the stop the run still counts, so the sync is a fault
+  task automatic sync_before_stop();
+    int s;
+    int offset;
+    int cleared_edge;
+    int resume;
+    bit judged;
+    string what;
+    fork
+      begin
+        wait (traffic_on && edge_index >= traffic_base);
+        find_run_end(traffic_base);
+        s = run_end + RUN_STOP_EDGES - 1;
+        offset = ((s - div_base) % 4 + 4) % 4;
+        dac_quiet_from = s + SYNC_QUIET_EDGES;
+        dac_quiet_to = 1 << 30;
+        tready_low_from = s + SYNC_QUIET_EDGES + 1 - offset;
+        tready_low_to = 1 << 30;
+        sync_at(s + skew_edges);
+      end
+    join_none
+    run_case(1'b0);
+    what = $sformatf("sync %0d edges out of phase on the run's end + %0d, running", last_sync_offset,
+                     sync_edge - run_end);
+    check_status(STATUS_ALIGNED_MASK | STATUS_SYNC_ERROR_MASK, STATUS_ALIGNED_MASK | STATUS_SYNC_ERROR_MASK, what);
+    clear_sync_error(s + 2, cleared_edge, resume, judged);
+    wait (edge_index >= resume + 8);
+    check_status(STATUS_ALIGNED_MASK, STATUS_ALIGNED_MASK | STATUS_SYNC_ERROR_MASK, {what, ", cleared"});
+    $display("%s: sync on edge %0d, STATUS read, flag cleared on s + %0d", what, sync_edge, cleared_edge - s);
   endtask
 
   // Clear sync_error with the link idle. The resume edge is set before the write completes, because after a late
@@ -1311,11 +1396,11 @@ module prstx_tb;
     run_case(1'b1);
     check_status(STATUS_ALIGNED_MASK, STATUS_ALIGNED_MASK | STATUS_SYNC_ERROR_MASK, "in-phase sync in mid-run");
 
-    // while stopped, each offset
-    for (int offset = 1; offset <= 4; offset++) begin
-      stopped_sync(offset % 4);
-      run_case(1'b0);
+    // on the edges around the end of a run, each offset
+    for (int after_stop = 0; after_stop < 4; after_stop++) begin
+      sync_at_stop(after_stop);
     end
+    sync_before_stop();
 
     // faults in mid-run
     for (int offset = 1; offset < 4; offset++) begin
