@@ -23,3 +23,6 @@ lane_signoff_repeat,prstx_lane,final,36.6,0,11.7,0,0,3348.7,22686,"whole sign-of
 top_signoff_final,prstx,final,62.4,0,4.3,0,0,5383.6,41193,"trees behind the 48 synthesis clock gates built first: SIGNOFF FAIL on mutants alone (25 of 30, now in signoff/pending), sdc open; IR drop 2.27%, skew 27.5 ps, power 56.3 mW, die 191.808 x 246.240 um; flat skew 31.6 ps within the top and 49.8 ps across the hierarchy; commit 6dabaaa"
 make_signoff_clean,both,final,62.4,0,4.3,0,0,5383.6,41193,"make signoff from a clean clone of commit bebbec4 in 55 minutes: lane SIGNOFF PASS, top SIGNOFF OPEN (mutants and the clk_div2* entry, both pending), every own check and its bad inputs pass; both GDS equal the working build's byte for byte"
 top_mutants_alone,prstx,rtl,,,,,,,,"mutant check alone on 8 cores: 25 of 30, 7 min 4 s; survivor 16 undecided at the proof limits of 20 s and 26 s of CPU, which patience = 30 does not raise (mutants_patience30); commit 676bc03"
+top_sync_presignoff,prstx,final,69.4,0,6.8,1,0,5270.1,39891,"sync and alignment change (K1, K2): whole sign-off run on the new top layout, 25 checks pass; mutants 25 of 30 (new survivor 12), levels and record fail on the lane GDS renamed and the moved figures; die 190.944 x 246.240 um; commit a7ce4a0"
+top_mutants_head,prstx,rtl,,,,,,,,"mutant check alone on 8 cores after the run-end syncs: 26 of 30 all, 17 of 20 control, 6 min 44 s; commit a12c6ad"
+make_signoff_stopped,both,final,,,,,,,,"make signoff from a clean clone of commit dcae2a1: lane SIGNOFF PASS on its GDS with via cells under its name; stopped during the top run once the bench change made it stale"

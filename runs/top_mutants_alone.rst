@@ -33,3 +33,11 @@ run                               machine          wall time         mutant 16
 
 What no run did: the proof was not attempted outside the command, and no time beyond the command's limits was
 tried, so whether it finishes with more time is not known.
+
+Later runs
+----------
+
+The RTL change for the sync fault and the alignment after a core reset moved the draw (record
+``top_sync_change``). On that RTL, with the bench's exact crossing edges and run-end syncs, the mutant check alone on
+eight cores (``top_mutants_head``, commit a12c6ad, 6 minutes 44 seconds) caught 26 of 30 over all modules, so the
+bar is met without survivor 16, which stays undecided at the same limits.
