@@ -65,7 +65,8 @@ First review
      - A sync reset the dividers whenever it came, which shortened a clk_div4 cycle below its timed period and
        made the handoffs repeat or drop samples.
      - major
-     - A sync out of phase while anything runs only sets a sticky flag and is applied once all are stopped. A
+     - A sync out of phase while anything runs only set a sticky flag and was applied once all were stopped (since
+       replaced by K1 below: every sync is followed at once, and one that finds the block running is a fault). A
        re-phase only lengthens a cycle. Handoff selects come from the divider state.
      - bench run ``sync``; clock unit bench
    * - R7
@@ -81,7 +82,8 @@ First review
        five dividers out of phase, and a reset from a random state left five random phases.
      - major
      - The core reset reaches the five clock units and every core register through equal-depth register paths,
-       and a sync is part of the reset sequence.
+       and a sync is part of the reset sequence. The block then stays unaligned until a sync from ``sync_in``
+       (K2 below).
      - bench reset runs from a random start and in mid-traffic; clock unit bench
    * - R9
      - The timing views relate every arc to clk_core, so an integrator timing the top from them sees the AXI

@@ -182,8 +182,9 @@ the flush, the branches simply stay open. A reset forces the gates open, clears 
 gates to close at the next ``clk_div4`` edge after ``reset`` falls unless ``run`` is high.
 
 A lane counts as running for the sync rule from ``run`` rising at its port register until its gates have closed,
-that is up to 261 cycles after ``run`` falls. A divider re-phase inside that time would shorten the flush of a
-draining pipeline.
+that is up to 261 cycles after ``run`` falls. An out-of-phase sync inside that time is a sync fault of the top
+(Interface, section Sync fault): the lane is re-phased at once, its run falls, and the top blanks the samples that
+the re-phase cut while the lane flushes.
 
 Updates
 -------
