@@ -112,20 +112,21 @@ check-ir-sum:
 
 # bad inputs, each expected to fail
 POWER_FIXTURES = tests/checks/power
-expect_failure = if $(2) > $(POWER_DIR)/fail_$(1).log 2>&1; then echo "$(1): a bad input passed"; exit 1; fi; \
+power_expect_failure = if $(2) > $(POWER_DIR)/fail_$(1).log 2>&1; then echo "$(1): a bad input passed"; exit 1; fi; \
+  grep -q "^FAIL" $(POWER_DIR)/fail_$(1).log || { echo "$(1): failed without a verdict"; tail -5 $(POWER_DIR)/fail_$(1).log; exit 1; }; \
   grep -m1 "^FAIL" $(POWER_DIR)/fail_$(1).log | sed "s/^/$(1): /"
 
 check-power-fail:
 	@mkdir -p $(POWER_DIR)
-	@$(call expect_failure,slvt_share,$(PYTHON) scripts/cell_figures.py slvt prstx:$(POWER_FIXTURES)/slvt_share.v:1)
-	@$(call expect_failure,slvt_missing,$(PYTHON) scripts/cell_figures.py slvt prstx:$(POWER_FIXTURES)/absent.v:1)
-	@$(call expect_failure,utilization_master,$(PYTHON) scripts/cell_figures.py utilization \
+	@$(call power_expect_failure,slvt_share,$(PYTHON) scripts/cell_figures.py slvt prstx:$(POWER_FIXTURES)/slvt_share.v:1)
+	@$(call power_expect_failure,slvt_missing,$(PYTHON) scripts/cell_figures.py slvt prstx:$(POWER_FIXTURES)/absent.v:1)
+	@$(call power_expect_failure,utilization_master,$(PYTHON) scripts/cell_figures.py utilization \
 	  prstx_lane:$(POWER_FIXTURES)/unknown_master.def --lef $(POWER_CELL_LEFS))
-	@$(call expect_failure,ir_rail,$(PYTHON) scripts/ir_sum.py $(POWER_FIXTURES)/ir_no_vss.json $(POWER_FIXTURES)/ir_high.json)
-	@$(call expect_failure,ir_sum,$(PYTHON) scripts/ir_sum.py $(POWER_FIXTURES)/ir_lane.json $(POWER_FIXTURES)/ir_high.json)
-	@$(call expect_failure,idle_ratio,$(PYTHON) scripts/idle_power.py ratio $(POWER_FIXTURES)/idle_ratio prstx_lane)
-	@$(call expect_failure,idle_activity,$(PYTHON) scripts/idle_power.py ratio $(POWER_FIXTURES)/idle_activity prstx_lane)
-	@$(call expect_failure,idle_windows,$(PYTHON) scripts/idle_power.py windows $(POWER_FIXTURES)/workload.log \
+	@$(call power_expect_failure,ir_rail,$(PYTHON) scripts/ir_sum.py $(POWER_FIXTURES)/ir_no_vss.json $(POWER_FIXTURES)/ir_high.json)
+	@$(call power_expect_failure,ir_sum,$(PYTHON) scripts/ir_sum.py $(POWER_FIXTURES)/ir_lane.json $(POWER_FIXTURES)/ir_high.json)
+	@$(call power_expect_failure,idle_ratio,$(PYTHON) scripts/idle_power.py ratio $(POWER_FIXTURES)/idle_ratio prstx_lane)
+	@$(call power_expect_failure,idle_activity,$(PYTHON) scripts/idle_power.py ratio $(POWER_FIXTURES)/idle_activity prstx_lane)
+	@$(call power_expect_failure,idle_windows,$(PYTHON) scripts/idle_power.py windows $(POWER_FIXTURES)/workload.log \
 	  $(POWER_FIXTURES)/workload_shifted.log $(POWER_DIR)/fail_windows)
 	@echo "check-power-fail: every bad input failed"
 

@@ -78,7 +78,7 @@ timing-top-stage: $(BUILD)/prstx/$(TIMING_TOP_STAGE).def
 
 # each check once on a bad input, where it must fail for the stated reason
 TIMING_BAD = $(TIMING_DIR)/bad
-expect_failure = { $(MAKE) --no-print-directory -f $(TIMING_MAKEFILE) $(1) \
+timing_expect_failure = { $(MAKE) --no-print-directory -f $(TIMING_MAKEFILE) $(1) \
   TIMING_OUT=$(TIMING_BAD)/$(2) $(3) > $(TIMING_BAD)/$(2).log 2>&1 \
   && { echo "$(2): the check passed on a bad input"; exit 1; } \
   || grep -q '$(strip $(4))' $(TIMING_BAD)/$(2)/*.log $(TIMING_BAD)/$(2).log \
@@ -88,7 +88,7 @@ expect_failure = { $(MAKE) --no-print-directory -f $(TIMING_MAKEFILE) $(1) \
 TIMING_BAD_INPUTS = $(TIMING_BAD)/inputs
 check-timing-fail:
 	@rm -rf $(TIMING_BAD) && mkdir -p $(TIMING_BAD_INPUTS)
-	@$(call expect_failure,check-flat-timing,missing,TIMING_TOP_SIGNOFF=$(TIMING_BAD_INPUTS)/none,FAIL missing input)
+	@$(call timing_expect_failure,check-flat-timing,missing,TIMING_TOP_SIGNOFF=$(TIMING_BAD_INPUTS)/none,FAIL missing input)
 	for lane in scaled cut; do \
 	  mkdir -p $(TIMING_BAD_INPUTS)/$$lane/layout $(TIMING_BAD_INPUTS)/$$lane/parasitics; \
 	  ln -s $(abspath $(TIMING_LANE_SIGNOFF))/layout/final.v $(TIMING_BAD_INPUTS)/$$lane/layout/final.v; \
@@ -99,10 +99,10 @@ check-timing-fail:
 	    > $(TIMING_BAD_INPUTS)/scaled/parasitics/$$corner.spef; \
 	  head -n 200000 $(TIMING_LANE_SIGNOFF)/parasitics/$$corner.spef > $(TIMING_BAD_INPUTS)/cut/parasitics/$$corner.spef; \
 	done
-	@$(call expect_failure,check-flat-timing,resistors,TIMING_LANE_SIGNOFF=$(TIMING_BAD_INPUTS)/scaled,FAIL setup slack)
-	@$(call expect_failure,check-clock-tree,clock_resistors,TIMING_LANE_SIGNOFF=$(TIMING_BAD_INPUTS)/scaled,\
+	@$(call timing_expect_failure,check-flat-timing,resistors,TIMING_LANE_SIGNOFF=$(TIMING_BAD_INPUTS)/scaled,FAIL setup slack)
+	@$(call timing_expect_failure,check-clock-tree,clock_resistors,TIMING_LANE_SIGNOFF=$(TIMING_BAD_INPUTS)/scaled,\
 	  FAIL clk_core insertion)
-	@$(call expect_failure,check-flat-timing,cut,TIMING_LANE_SIGNOFF=$(TIMING_BAD_INPUTS)/cut,FAIL u_lane0 parasitics)
+	@$(call timing_expect_failure,check-flat-timing,cut,TIMING_LANE_SIGNOFF=$(TIMING_BAD_INPUTS)/cut,FAIL u_lane0 parasitics)
 	mkdir -p $(TIMING_BAD_INPUTS)/unbound $(TIMING_BAD_INPUTS)/slew
 	for mode in $(TIMING_MODES); do \
 	  printf 'source $(TIMING_SDC_DIR)/prstx_%s.sdc\nset_false_path -to [get_pins u_lane0/no_such_pin]\n' $$mode \
@@ -112,8 +112,8 @@ check-timing-fail:
 	  cp $(TIMING_SDC_DIR)/prstx_lane_$$mode.sdc $(TIMING_BAD_INPUTS)/unbound/; \
 	  cp $(TIMING_SDC_DIR)/prstx_lane_$$mode.sdc $(TIMING_BAD_INPUTS)/slew/; \
 	done
-	@$(call expect_failure,check-flat-timing,unbound,TIMING_SDC_DIR=$(TIMING_BAD_INPUTS)/unbound,FAIL constraints)
-	@$(call expect_failure,check-clock-slew,slew,TIMING_SDC_DIR=$(TIMING_BAD_INPUTS)/slew,\
+	@$(call timing_expect_failure,check-flat-timing,unbound,TIMING_SDC_DIR=$(TIMING_BAD_INPUTS)/unbound,FAIL constraints)
+	@$(call timing_expect_failure,check-clock-slew,slew,TIMING_SDC_DIR=$(TIMING_BAD_INPUTS)/slew,\
 	  clock pins over the clock-path slew limit)
 	@echo "timing checks: each failed on its bad input"
 
