@@ -85,26 +85,28 @@ of 54.0 um is 62.64 um, which leaves channels of 8.64 um. The channels carry no 
 of the top crosses between lanes.
 
 The top's utilization counts its own standard cells and its SRAMs over its core less the lane outlines, and starts
-at 52%. The outline below is derived by the floorplan stage from the synthesized netlist of commit 6dabaaa, which
-holds the clock gates of synthesis.
+at 52%. The outline below is derived by the floorplan stage from the synthesized netlist of commit eda181e (run
+``make_signoff_final``), which holds the clock gates of synthesis and the sync and alignment logic.
 
 ==============================================  ==================
 quantity                                        value
 ==============================================  ==================
-synthesized cells                               30,279 (planned 16,000)
-synthesized standard-cell area                  3,992.8 um²
-scan growth (5,568 flops)                       405.9 um²
+synthesized cells                               28,785 (planned 16,000)
+synthesized standard-cell area                  3,869.3 um²
+scan growth (scan flops)                        406.0 um²
 ten SRAMs, 16.72 x 42.0 um                      7,022.4 um²
-own area at 52%                                 21,963.7 um²
+own area at 52%                                 21,726.3 um²
 four lanes, 108.0 x 54.0 um                     23,328.0 um²
 core height, 3 x 62.64 + 54.0                   241.92 um
-core width, rounded up to 0.432 um              187.488 um
+core width, rounded up to 0.432 um              186.624 um
 core margin                                     2.16 um each side
-die                                             191.808 x 246.240 um
+die                                             190.944 x 246.240 um
 ==============================================  ==================
 
-The die is that of the final DEF (``DIEAREA`` 191,808 by 246,240 database units). The synthesized area grew by 128.7
-um² over that of commit 8ec42ef, which widened the core by 0.864 um (from 186.624 um). The west region holds the ten
+The die is that of the final DEF (``DIEAREA`` 190,944 by 246,240 database units). The outline at RTL freeze (commit
+6dabaaa) was 0.864 um wider, 191.808 um, because that synthesis was 123.5 um² larger; the sync and alignment change
+synthesized smaller, mostly in two loop modules that it did not touch, and the stage derived the narrower core from
+it. Both lie inside the outline goal of 47,350 um². The west region holds the ten
 SRAMs in two columns flush with the core's west edge, the west column mirrored (MY) and the east column in R0, so
 that both columns turn their pins to the 12 um channel between them. The buffer controllers and the correlator are
 placed in that channel. Row 0 holds the capture pair (feedback SRAM west, reference SRAM east) at the south edge

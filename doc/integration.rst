@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The ASIC carries eight Hilda-PRSTX blocks, one per transmit path. Each block is a hard macro of 191.808 by
+The ASIC carries eight Hilda-PRSTX blocks, one per transmit path. Each block is a hard macro of 190.944 by
 246.240 um with its four lanes in a column along the east side and ten SRAMs in two columns along the west side.
 The carrier and APB ports are on the west edge, the feedback, occasion and scan ports on the south edge, and
 ``clk_core``, ``sync_in``, ``rst_n`` and the DAC samples at mid-east. The Interface section gives the ports and
@@ -156,7 +156,7 @@ VSS bumps sit at x = 9.36, 59.36, 109.36 and 159.36 um and the VDD bumps at x = 
 184.36 um, and in the other two rows the rails change places. The chip's bump map must feed the block at least as
 densely, including the bumps over the SRAM columns, which land on the straps that the LEF does not show. The 3% drop
 per rail is shared as 2.5% for the top and 0.5% within a lane, and the two levels add to 2.53% on VDD and 2.24% on
-VSS (run ``make_signoff_clean``). The chip's drop ahead of the bumps is not part of these figures. Each SRAM is
+VSS (run ``make_signoff_final``). The chip's drop ahead of the bumps is not part of these figures. Each SRAM is
 counted at 3 mW for the drop.
 
 Clocks and sync
@@ -165,8 +165,8 @@ Clocks and sync
 ``clk_core`` (1.0625 GHz, constrained at 941 ps) comes from the radio's synthesizer to the mid-east pin.
 ``pclk`` runs at up to 100 MHz, asynchronous to every other clock. The block makes its ``clk_div2`` and
 ``clk_div4`` by gating ``clk_core``, so their edges are ``clk_core`` edges. At SS the block's clock reaches its
-port registers 285 to 354 ps after the ``clk_core`` pin and 196 to 230 ps after the ``pclk`` pin (read-in of run
-``make_signoff_clean``), and the views hold these arrivals.
+port registers 328 to 401 ps after the ``clk_core`` pin and 189 to 223 ps after the ``pclk`` pin (read-in of run
+``make_signoff_final``), and the views hold these arrivals.
 
 ``sync_in`` aligns the five dividers of the block with those of its neighbours: the L1 that sends the carriers, the
 observation receiver and the other blocks. It must reach every block and every neighbour from one source, high for
@@ -290,17 +290,22 @@ of them, and a latch adds no shift cycle.
      - 696
      - 404
      - 2,312
-   * - 2, 5, 7
+   * - 2, 5
      - 696
      - 405
      - 2,316
+   * - 7
+     - 697
+     - 405
+     - 2,317
 
 ``scan_mode`` is static and selects scan shift: every root clock gate is held open, the dividers are bypassed,
 ``pclk`` is replaced by ``clk_core`` and the reset synchronizers are held released. ``scan_en`` high shifts and low
-captures. Shift runs at up to 100 MHz on ``clk_core``. Both chain lengths are even, so a bit reaches ``scan_out``
-with its polarity after as many shift cycles as the chain has flops. In ``func`` ``scan_out`` follows the last flop
+captures. Shift runs at up to 100 MHz on ``clk_core``. Chains 0 to 6 have an even length and pass a bit to ``scan_out``
+with its polarity after as many shift cycles as the chain has flops. Chain 7 has 2,317 flops and inverts, because
+every scan flop of the kit has only an inverting output. In ``func`` ``scan_out`` follows the last flop
 of its chain and must not be used. The shift simulation of every chain on the final netlists passes (run
-``make_signoff_clean``). No test patterns are handed over.
+``make_signoff_final``). No test patterns are handed over.
 
 Figures that rest on the SRAMs
 ------------------------------
@@ -308,8 +313,8 @@ Figures that rest on the SRAMs
 The kit's ``fakeram_256x64`` has a typical-only timing view and no layout. Timing through the SRAMs carries twice
 the derate of the other cells (10% early and late), and these figures are estimates:
 
-- every slack of a path that starts or ends at an SRAM, among them the top's worst setup slack (+62.4 ps at SS, run
-  ``top_signoff_final``), which ends at an address pin of the reference SRAM
+- every slack of a path that starts or ends at an SRAM, among them the top's worst setup slack (+69.4 ps at SS, run
+  ``make_signoff_final``), which ends at an address pin of the reference SRAM
 - the top's power and static drop, in which each SRAM counts at its Liberty power plus 3 mW
 - the SRAMs' own power in the idle power figures
 
@@ -374,8 +379,10 @@ The read-in fails on a warning or error of any read, pins that differ between th
 missing clock, any finding of ``check_setup``, a port without a setup or hold path or without a budget, a missed
 budget, or a check that does not fall one period of its clock after launch (3,764 ps on ``clk_div4``).
 
-The functional read-in of the set written from the layout of run ``top_signoff_final`` passed at SS and FF in run
-``make_signoff_clean``. Worst slack of each group, in ps:
+Every part of ``make handoff-check`` passed on the set written from the layouts of run ``make_signoff_final``
+(commit eda181e): the read-in of the block alone in both modes at SS and FF, the chip with two blocks and the
+flop-made neighbour at SS and FF, the flat comparison in both modes at SS and FF, and the layout checks of both
+levels. Every bad input failed as it must. Worst slack of each group in the functional read-in, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -388,56 +395,74 @@ The functional read-in of the set written from the layout of run ``top_signoff_f
      - FF hold
    * - ``sN_axis_tdata``, ``sN_axis_tvalid``
      - 1,700
-     - 1,303.5
-     - 23.2
-     - 1,628.2
-     - 2.8
+     - 1,138.3
+     - 58.6
+     - 1,550.6
+     - 20.5
    * - ``sN_axis_tready``
      - 1,700
-     - 1,549.1
-     - 182.7
-     - 1,762.8
-     - 81.8
+     - 1,579.5
+     - 172.0
+     - 1,767.3
+     - 73.3
    * - APB inputs
      - 3,500
-     - 5,021.8
-     - 24.6
-     - 5,626.9
-     - 4.1
+     - 4,935.2
+     - 150.6
+     - 5,591.8
+     - 62.6
    * - APB outputs
      - 3,500
-     - 5,613.7
-     - 173.5
-     - 5,920.2
-     - 78.2
+     - 5,314.9
+     - 122.0
+     - 5,771.9
+     - 51.0
    * - ``fb_data``, ``fb_valid``, ``prs_occasion``
      - 1,900
-     - 1,185.4
-     - 60.1
-     - 1,469.3
-     - 16.5
+     - 1,259.5
+     - 104.5
+     - 1,506.4
+     - 38.5
    * - ``sync_in``
      - 400
-     - 288.8
-     - 79.7
-     - 402.8
-     - 18.7
+     - 251.1
+     - 106.5
+     - 386.6
+     - 34.1
    * - ``dac_data``, ``dac_valid``
      - 380
-     - 237.1
-     - 188.5
-     - 393.2
-     - 83.7
+     - 269.3
+     - 95.6
+     - 406.5
+     - 35.4
    * - ``scan_in``
      - 470.5
-     - 232.1
-     - 49.2
-     - 334.5
-     - 10.3
+     - 158.2
+     - 90.2
+     - 310.9
+     - 30.6
 
-``rst_n`` meets its one-period bound with 1,210.5 ps at SS and ``presetn`` with 10,077.7 ps. With the ``clk_div4``
-relation taken out of the constraints the same read-in failed as it must, with every carrier and feedback port
-checked 941 ps after launch and the carrier inputs short of their setup budget by up to 1,434.8 ps (302 faults at
-SS). The views carry no credit for clock reconvergence pessimism, so the FF hold margin of 2.8 ps on the carrier
-inputs is smaller than inside the block. The scan shift read-in, ``handoff-chip``, ``handoff-flat`` and
-``handoff-layout`` have no recorded run yet, and no timing tool other than OpenROAD has read the set.
+``rst_n`` meets its one-period bound with 1,213.9 ps at SS and ``presetn`` with 9,938.9 ps. In the chip the
+neighbour's paths meet every budget with at least 1,102.2 ps of setup and 124.6 ps of hold at SS. The bad inputs
+failed on these items in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - first fault and count
+   * - ``clk_div4`` relation taken out (block alone)
+     - ``fb_data[31]``: max check 941.0 ps after launch, not 3,764; 301 faults at SS
+   * - the same in the chip
+     - ``u_block1/prs_occasion`` misses its setup budget by 1,409.9 ps; 1,196 faults at SS
+   * - neighbour's ``clk_div4`` moved by 1, 2, 3 periods
+     - hold checks 941, 1,882 and 2,823 ps before launch; 1,200, 1,788 and 1,784 faults at SS
+   * - FF view from a session that also held SS
+     - 716 ports over the tolerance in the flat comparison at FF
+   * - LEF pin moved by one row
+     - a pin shape of the GDS on M4 in no LEF pin; 3 faults
+   * - via cell under the merge's name
+     - ``VIA_VIA12`` is neither a kit cell nor under the name ``prstx``
+
+No timing tool other than OpenROAD and the router has read the set, and no chip-level read-in was made in
+``scan_shift``.

@@ -2,8 +2,9 @@ Release notes
 =============
 
 Release 1.0 hands Hilda-PRSTX to chip integration: the four-carrier PRS transmit upconverter in ASAP7 at
-1.0625 GHz, with its lane partition and its top hardened to GDS. The release has no commit of its own yet. This page
-describes the state from which it is prepared, and the top is not signed off.
+1.0625 GHz, with its lane partition and its top hardened to GDS. The release is commit eda181e. Both levels are
+signed off by one ``make signoff`` from a clean checkout of that commit (run ``make_signoff_final``), and the
+sign-off command's release runs on the same layouts are recorded in ``runs/release_1_0.rst``.
 
 Contents
 --------
@@ -42,60 +43,52 @@ Sign-off runs
    * - run
      - commit
      - result
-   * - ``lane_signoff_repeat``
-     - b653453 (lane layout of dc23b87)
-     - SIGNOFF PASS
-   * - ``top_signoff_final``
-     - 6dabaaa
-     - 27 checks pass, ``mutants`` fails, ``sdc`` open
-   * - ``make_signoff_clean``
-     - bebbec4
-     - both levels rebuilt from a clean checkout into the same GDS, lane PASS, top OPEN, every own check and its bad
-       inputs pass
+   * - ``make_signoff_final``
+     - eda181e
+     - lane SIGNOFF PASS, top SIGNOFF PASS, every own check and its bad inputs PASS (the timing checks' bad inputs
+       were run again after a fault of the make files, see the run record)
+   * - ``release_1_0_lane``, ``release_1_0_top``
+     - eda181e
+     - the command's release bars on the layouts of ``make_signoff_final``
 
-The RTL gained the sync fault and the alignment after a core reset (Interface, section Sync and alignment) after
-these layouts were built, so the runs of the release replace them.
+Changes since the layouts of RTL freeze
+---------------------------------------
+
+- The sync fault and the alignment after a core reset (design review rows K1 and K2; Interface, section Sync and
+  alignment). ``STATUS`` gains the ``aligned`` bit (bit 10), and ``STATUS.sync_error`` is cleared by writing 1 to
+  bit 4. A sync is required after every core reset before traffic.
+- The GDS writer names the via cells under each level's name.
+- The top's die is 0.864 um narrower (190.944 by 246.240 um), because the floorplan derives it from the smaller
+  synthesized netlist.
 
 Open items
 ----------
 
-``signoff/pending`` holds two items of the top, so the top is not signed off.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure
-     - cause
-   * - mutant score over all modules
-     - 25 of 30 caught, against 26 (control logic 16 of 20 against 14)
-     - One survivor, a reset value of a Farrow pipeline register that its valid bit hides, was proved equivalent in
-       earlier runs, but its proof now runs past the command's time limit. The other four change nothing that a
-       port shows.
-   * - the specification's ``clk_div2*`` clock entry at the top
-     - binds no clock, in the whole run and in the early run
-     - The top's own logic has no ``clk_div2`` domain. The lanes' ``clk_div2`` lies inside their views.
+None: ``signoff/pending`` is removed. The top's mutant score is 26 of 30 over all modules, exactly the bar, and
+four survivors stay, each answered in Verification, section Mutants.
 
 Known limits
 ------------
 
 - The kit's ``fakeram_256x64`` has a typical-only timing view and no layout. Timing through the SRAMs carries twice
   the derate of the other cells, and their power is their Liberty figure plus the specification's 3 mW, so those
-  slacks, the top's power and its static drop are estimates. Their cells are empty in the GDS, and DRC and LVS
-  take them as their LEF pins. The platform's simulation model of the SRAM is replaced by the project's own,
-  because the former ORs a write into the old word.
+  slacks (the top's worst setup path among them), the top's power and its static drop are estimates. Their cells
+  are empty in the GDS, and DRC and LVS take them as their LEF pins. The platform's simulation model of the SRAM is
+  replaced by the project's own, because the former ORs a write into the old word.
 - The kit has no LVS deck. LVS traces the metal and vias to the cells' pins, and extracts no device.
 - The DRC deck ran on 100 of the top's 500 windows and 36 of the lane's 66, and the markers in rules that stock
   blocks also break are not judged.
 - One set of RC rules serves every corner.
-- The equivalence of each final netlist with the RTL rests 168 of 18,156 compare points at the top and 419 of 9,705
+- The equivalence of each final netlist with the RTL rests 167 of 18,159 compare points at the top and 419 of 9,705
   in the lane on 20,000 random cycles.
 - Power counts no glitches, because the workload runs without cell delays, and the idle ratio was measured at SS
   alone.
-- The timing views carry no credit for clock reconvergence pessimism, which leaves 2.8 ps of FF hold on the carrier
-  inputs at the block's pins.
 - The LEF shows the M9 straps over the SRAM columns not as pins, although the top's static drop was judged with
   bumps on them.
+- The constraints of each level, and so the lane's constraints in its hand-off set, take the mean clock arrival at
+  the port registers from a helper of the sign-off command (``/opt/signoff/sdc.tcl``). The top's hand-off
+  constraints hold the measured arrivals and read nothing else.
 - In a simulation without delays, a neighbour clocked by a flop-made ``clk_div4`` loses the first beat of every
   burst. The Integration notes give the remedy.
-- No test patterns are handed over, and the clock figures were not taken at TT.
+- No test patterns are handed over, the clock figures were not taken at TT, and no chip-level read-in was made in
+  ``scan_shift``.

@@ -45,7 +45,8 @@ Running
 
 A level is judged with ``signoff run signoff/LEVEL.toml`` from the repository root. The report goes to
 ``build/signoff/LEVEL/report.json``, with the verdict, the figures and every check with its items. ``--only``
-runs a subset while working. A whole run took 16 minutes for the lane and 17 minutes for the top.
+runs a subset while working. In run ``make_signoff_final`` a whole run took about 15 minutes for the lane and 30 for
+the top, with six jobs.
 
 ``make signoff`` rebuilds both levels from their sources to GDS (``lane-route``, ``top-route``, the ECO stage
 included) and the hand-off set, runs the sign-off command on the lane and then on the top with six jobs, and then
@@ -68,8 +69,9 @@ runs the project's own checks below, each even when one before it has failed:
      - read-in test of the hand-off set, and its bad input
 
 Every level's verdict and every check's result is written to ``build/signoff/results.txt``, and the target fails if
-any line is not ``PASS``. ``make signoff`` has not yet been run as a whole. The results below come from runs of the
-sign-off command and of each check's own target, started one at a time on the layouts named with each table.
+any line is not ``PASS``. It also counts the cells that the top's layout adds (``cell-classes``). The results below
+come from ``make_signoff_final``, one run of ``make signoff`` from a clean clone of commit eda181e, unless a table
+names another run.
 
 Results
 -------
@@ -77,10 +79,10 @@ Results
 Lane
 ~~~~
 
-Run ``lane_signoff_repeat`` (``build/signoff/prstx_lane/``) at commit b653453. It repeats the whole run on the
-lane's layout of commit dc23b87, which later commits have not changed. It was repeated because the testbench and
-the top's RTL, which the lane's bench runs also read, had changed since. Every figure equals that of the recorded
-run ``lane_signoff``.
+The lane's run of ``make_signoff_final`` (``build/signoff/prstx_lane/``) at commit eda181e. The lane's RTL and
+layout are those of run ``lane_signoff`` (commit dc23b87); only the via cells of its GDS now carry the lane's name.
+Every timing, IR, area and mutant figure equals that of ``lane_signoff`` and ``lane_signoff_repeat``, and its power
+over the testbench's changed ``workload`` run is 4.26 mW against 4.27 mW.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +91,7 @@ run ``lane_signoff``.
      - value
      - limit
    * - verdict
-     - SIGNOFF PASS, 26 checks passed, 8 not applicable
+     - SIGNOFF PASS, 27 checks passed, 7 not applicable (``record`` among them, since the run wrote its figures)
      -
    * - setup slack, SS
      - +36.6 ps (``func``), +499.1 ps (``scan_shift``)
@@ -113,7 +115,7 @@ run ``lane_signoff``.
      - 0.26% on VSS (1.67 mV), 0.26% on VDD
      - 0.5%
    * - power, SS, ``workload`` run
-     - 4.27 mW
+     - 4.26 mW
      -
    * - DRC, router violations
      - 0, 0
@@ -139,8 +141,8 @@ cells' pins, because the kit has no LVS deck, and one set of RC rules serves bot
 Top
 ~~~
 
-Run ``top_signoff_final`` (``build/signoff/prstx/``) at commit 6dabaaa, on the layout that the flow of that
-commit builds, with the clock gates of synthesis and the trees behind them.
+The top's run of ``make_signoff_final`` (``build/signoff/prstx/``) at commit eda181e, on the layout that the flow
+of that commit builds, with the sync and alignment logic of the design review's rows K1 and K2.
 
 .. list-table::
    :header-rows: 1
@@ -149,45 +151,44 @@ commit builds, with the clock gates of synthesis and the trees behind them.
      - value
      - limit
    * - verdict
-     - SIGNOFF FAIL, 27 checks passed, 5 not applicable, ``mutants`` failed, ``sdc`` open on its pending row
+     - SIGNOFF PASS, 29 checks passed, 5 not applicable (``record`` among them, since the run wrote its figures)
      -
    * - setup slack, SS
-     - +62.4 ps (``func``), +123.6 ps (``scan_shift``)
+     - +69.4 ps (``func``), +158.9 ps (``scan_shift``)
      - 0
    * - hold slack, FF and SS
-     - +4.3 ps (FF), +21.5 ps (SS), the same in both modes
+     - +6.8 ps (FF), +15.8 ps (SS), the same in both modes
      - 0
    * - clock skew within the top
-     - 27.5 ps
+     - 28.7 ps
      - 80 ps
    * - clock insertion at the top's registers, latest branch
-     - 340 ps
+     - 384 ps
      -
    * - clock slew, TT
-     - 30.9 ps
+     - 34.4 ps
      - 60 ps
    * - port skew at the port registers
-     - 6.5 ps
+     - 7.0 ps
      - 5% of the clock's period (47.1 ps on ``clk_core``)
    * - static IR drop
-     - 2.27% on VDD (14.3 mV), 1.97% on VSS (12.4 mV)
+     - 2.27% on VDD (14.3 mV), 1.98% on VSS (12.4 mV)
      - 2.5%
    * - power, SS, ``workload`` run
-     - 56.3 mW, of which 52.5 mW are the macros (the ten SRAMs, and the four lanes at the 4.27 mW of their own
-       run)
+     - 56.1 mW, of which 52.4 mW are the macros (the ten SRAMs, and the four lanes at the power of their own run)
      -
    * - DRC, router violations
      - 0, 0
      - 0
    * - placed cells, synthesized cells
-     - 41,193, 30,279
-     - 48,000 at most and 32,000 planned in the limits, counted without buffers and ties (30,015)
+     - 39,891, 28,771
+     - 32,000 synthesized at most in the limits, counted without buffers and ties (28,527)
    * - cells of all levels
-     - 114,219
+     - 112,731
      -
    * - die
-     - 191.808 x 246.240 um
-     -
+     - 190.944 x 246.240 um (47,018 um²)
+     - goal 47,350 um²
    * - testbench goals
      - 1.0 samples a cycle, update latency 3, spread 0, loop latency 12 ``clk_div4`` cycles
      - 1.0, 4, 0, 26
@@ -195,96 +196,65 @@ commit builds, with the clock gates of synthesis and the trees behind them.
      - all eleven entries pass from three random starts and from all ones
      -
    * - mutants caught, all and control draws
-     - 25 of 30 (83.3%), 16 of 20
-     - 85% (26 of 30), 70%
+     - 26 of 30 (86.7%), 17 of 20 (85%)
+     - 85%, 70%
    * - coverage, lines and branches
-     - 98.1%, 96.8%
+     - 98.2%, 96.9%
      - 90%
 
 Paths through the SRAMs rest on their typical-only timing view, so those slacks and the SRAMs' share of power and
 IR drop are estimates. The worst setup path of the top runs from the loop delay register of the configuration
-copy to an address pin of the reference SRAM, so its +62.4 ps is one of them. The smallest hold slack, +4.3 ps at
-FF, is on a scan input from the loop branch (``u_loop.u_estimator.u_cordic``) to a register of run control. The
-lanes are timed through their views and not flat, which the flat timing below covers, and LVS traces them to their
-pins without checking inside. The SRAMs have no layout in the kit and are taken as their LEF
-pins by DRC and LVS. The DRC deck ran on 100 of the die's 500 windows and left 46,183 markers in 16 rules that stock
-blocks also break. The equivalence with the RTL rests 168 of 18,156 compare points (the correlator's products) on
-20,000 random cycles. The worst IR drop lies at the correlator SRAM on VDD and at bank 0 of carrier 0's buffer on
-VSS. At the lanes' pins the top's drop is 7.3 mV on VDD and 7.5 mV on VSS (section Static drop across the levels).
+copy to an address pin of the reference SRAM, so its +69.4 ps is one of them. The smallest hold slack, +6.8 ps at
+FF, runs from the reset synchronizer's early stage to a register of the combiner. The lanes are timed through their
+views and not flat, which the flat timing below covers, and LVS traces them to their pins without checking inside.
+The SRAMs have no layout in the kit and are taken as their LEF pins by DRC and LVS. The DRC deck ran on 100 of the
+die's 500 windows and left 46,006 markers in 16 rules that stock blocks also break. The equivalence with the RTL
+rests 167 of 18,159 compare points (the correlator's products) on 20,000 random cycles. The worst IR drop lies at
+the correlator SRAM on VDD and at bank 0 of carrier 0's buffer on VSS.
 
-The two earlier whole runs of the top, which failed on nine checks and then on two, are recorded in the run record
-"Top: first sign-off runs" with their causes and fixes. The run before this one, ``top_signoff`` at commit 8ec42ef,
-had no clock gates from synthesis, still woke the loop branch on feedback samples, and gave SIGNOFF OPEN with the
-``sdc`` row alone. The two changes moved these figures:
+The runs before this one are recorded in ``runs/``: the first whole runs ("Top: first sign-off runs"),
+``top_signoff_final`` at commit 6dabaaa on the layout of RTL freeze, and ``top_sync_presignoff`` on the layout of
+the sync change. Against RTL freeze these figures moved:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - ``top_signoff`` (8ec42ef)
      - ``top_signoff_final`` (6dabaaa)
+     - ``make_signoff_final`` (eda181e)
    * - setup slack, SS, ``func`` and ``scan_shift``
-     - +42.2 ps, +147.2 ps
      - +62.4 ps, +123.6 ps
+     - +69.4 ps, +158.9 ps
    * - hold slack, FF
-     - +11.4 ps
      - +4.3 ps
-   * - clock skew within the top
-     - 24.4 ps
+     - +6.8 ps
+   * - clock skew within the top (the command's figure)
      - 27.5 ps
+     - 28.7 ps
    * - static IR drop, VDD and VSS
-     - 2.40%, 2.00%
      - 2.27%, 1.97%
+     - 2.27%, 1.98%
    * - power, SS, ``workload`` run
-     - 57.4 mW
      - 56.3 mW
+     - 56.1 mW
    * - placed cells, synthesized cells
-     - 40,302, 28,698
      - 41,193, 30,279
+     - 39,891, 28,771
    * - mutants caught, all and control draws
-     - 26 of 30, 17 of 20
      - 25 of 30, 16 of 20
+     - 26 of 30, 17 of 20
+
+The command's clock skew rose by 1.2 ps and its VSS drop by 0.01 point, and the insertion of the own clock check
+rose by about 50 ps (section Flat timing and clock figures). Each comes from the clock tree and placement that the
+flow built for the changed netlist, and each stays far inside its limit.
 
 Open items
 ~~~~~~~~~~
 
-The design is not signed off. The lane passes, but the top's runs end with the two items below open. ``make
-signoff`` was run as a whole from a clean checkout of commit bebbec4 (record ``make_signoff_clean``, 55 minutes): it
-rebuilt both GDS byte for byte, the lane passed, the top ended in SIGNOFF OPEN with 28 checks passing, and every own
-check and its bad inputs passed, so the target failed on the top's verdict alone.
-
-``signoff/pending`` lists what the command may fail on without blocking a landing. It holds two items for the top.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure
-     - cause
-   * - ``sdc``, unmatched limit (whole and early run)
-     - the specification's ``clk_div2*`` clock entry binds no clock
-     - The top's own logic has no ``clk_div2`` domain. Its clock unit drives ``clk_div4`` branches only, and the
-       lanes' ``clk_div2`` lies inside their views.
-   * - ``mutants``, all modules
-     - 25 of 30 caught, against 26
-     - One survivor, a reset value in a lane's Farrow pipeline, was proved equivalent in earlier runs, but its
-       proof now runs past the command's time limit. The other four cannot be told apart at the ports within what
-       the specification fixes. Verification, section Mutants, gives each survivor.
-
-The mutant row was added after run ``top_signoff_final``, which therefore reports the mutant check as failed. The
-run of ``make_signoff_clean`` has the row in place and reports the check as open, with the same 25 of 30.
-
-The project's own checks pass on the layouts of runs ``lane_signoff_repeat`` and ``top_signoff_final``: the scan
-and reset simulations, flat timing and the clock figures, the hand-off read-in, and the four checks of
-``make check-power``, idle power among them with 14.47% against 15% (section Power and area checks). The idle power
-ratio had failed at 18.12% on the layouts of run ``top_signoff`` and was fixed by the top's RTL change and the clock
-gates of synthesis.
-
-The feed points drawn again from the final DEF of commit 6dabaaa by ``scripts/bump_sources.py`` (into
-``build/docs/``) equal the committed ones, which is what ``check-bumps`` compares, though the target itself has not
-been run. The bad inputs of the scan and reset checks ran on the top's layout before (run ``top_signoff_gated``,
-commit 31351f3), those of the hand-off read-in on the final layout, those of the power checks are fixed files, and
-those of the timing checks ran on an older layout (section Flat timing and clock figures).
+None. ``make signoff`` ran whole from a clean clone of commit eda181e (record ``make_signoff_final``, 66 minutes):
+it rebuilt both levels and the hand-off set, the sign-off command gave SIGNOFF PASS for the lane and for the top,
+and every own check and its bad inputs passed (``build/signoff/results.txt``). ``signoff/pending`` is removed,
+since nothing stands in it. The release runs of the command on the same layouts are in ``runs/release_1_0.rst``.
 
 Netlist simulation of scan and reset
 ------------------------------------
@@ -349,8 +319,7 @@ four carriers, and ``tready`` then follows the buffer's fill count and its reset
 Results
 ~~~~~~~
 
-Run on the final netlists of runs ``lane_signoff_repeat`` and ``top_signoff_final`` (top at commit 6dabaaa,
-``build/sim_checks/``).
+Run on the final netlists of run ``make_signoff_final`` (commit eda181e, ``build/sim_checks/``).
 
 .. list-table::
    :header-rows: 1
@@ -364,14 +333,14 @@ Run on the final netlists of runs ``lane_signoff_repeat`` and ``top_signoff_fina
        cycles, no unknown bit, 198 to 216 bits changed by the capture
    * - ``scan_prstx``
      - top with four lanes
-     - pass, chains of 2,312 and 2,316 flops (696 at the top, then four lane chains) in 4,760 shift cycles, no
-       unknown bit, 1,137 to 1,199 bits changed by the capture
+     - pass, chains of 2,312, 2,316 and 2,317 flops (696 or 697 at the top, then four lane chains) in 4,762 shift
+       cycles, no unknown bit
    * - ``reset_prstx``
      - top with four lanes
      - pass, no control output unknown at 3,973 ``clk_core`` and 372 ``pclk`` edges
    * - ``reset_prstx_offered``
      - the same, ``tvalid`` held high
-     - pass, each ``tready`` high at 3,924 edges and low through the later core resets
+     - pass, each ``tready`` high at 3,890 edges and low through the later core resets
 
 After power-up, counted from the first ``clk_core`` edge (*r* = 2), ``apb_pready`` and ``apb_pslverr`` are known
 from the first ``pclk`` edge, ``scan_out[3]`` to ``scan_out[7]`` from edge 9, ``dac_valid`` from edge 10, and the
@@ -382,8 +351,7 @@ the testbench's ``reset_random`` run covers that case from a random two-state st
 
 ``make check-sim-fail`` runs four bad inputs, made from the final netlists by ``scripts/scan_faults.py`` and from
 the stitch stage's chain lengths, and passes only when each fails with the bench's own verdict. Each did, on the
-lane's final netlist and on the top's netlist of run ``top_signoff_gated`` (commit 31351f3). They have not been run
-on the top of commit 6dabaaa.
+final netlists of run ``make_signoff_final``.
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +367,7 @@ on the top of commit 6dabaaa.
      - chain 3 first known at 404 instead of 403, 70 mismatches
    * - top netlist with the scan input of one flop on chain 7 left open
      - scan, top
-     - chain 7 first known at 2,381 with 129 mismatches, unknown captured bits on every chain
+     - chain 7 first known at 2,382 with 129 mismatches, and unknown captured bits on chains 2, 3 and 7
    * - top netlist with the input of the cell that drives ``dac_valid`` set unknown
      - reset
      - ``dac_valid`` unknown at all 3,973 edges
@@ -499,7 +467,7 @@ from the text of its constraints and applied to every lane clock.
      - fails, 35 faults at ``func`` SS, the worst setup -2,199.6 ps inside each lane
    * - the same parasitics
      - clock figures
-     - fails, ``clk_core`` insertion 1,479.9 ps and skew across the hierarchy 1,245.2 ps
+     - fails, ``clk_core`` insertion 1,433.1 ps and skew across the hierarchy 1,210.6 ps
    * - lane parasitics cut off after 200,000 lines
      - flat timing
      - fails on the read error of each lane's parasitics
@@ -508,16 +476,19 @@ from the text of its constraints and applied to every lane clock.
      - fails on the warnings of the missing pin and of the empty exception
    * - top constraints with ``set_max_transition 20 -clock_path [all_clocks]``
      - clock-pin slew
-     - fails at every corner and mode, 18,424 of 18,589 clock pins over the limit at SS (worst 44.9 ps)
+     - fails at every corner and mode, 17,825 of 18,638 clock pins over the limit at ``func`` SS (worst 48.5 ps)
 
-The bad inputs were run with the scripts of commit 97de834, on the sign-off folders of the layout before the clock
-branches were balanced, and not again since.
+Up to run ``make_signoff_final`` these bad inputs did not run. The power checks' make include defined a macro of
+the same name, which replaced this one, so ``check-timing-fail`` reported a pass without running them. The log of
+``make_signoff_final`` shows the redirections failing, which is how it was found. Each include now has a macro of
+its own, and the outcomes in the table above come from ``make check-timing-fail`` on the layouts of
+``make_signoff_final`` with the fixed macro (3 minutes), in which every bad input failed as expected.
 
 Results
 ~~~~~~~
 
-Run on the sign-off netlists and parasitics of runs ``lane_signoff_repeat`` and ``top_signoff_final`` (top at
-commit 6dabaaa), with the constraints as committed (``build/timing_checks/signoff/``). Every session passes.
+Run on the sign-off netlists and parasitics of run ``make_signoff_final`` (commit eda181e), with the constraints
+as committed (``build/timing_checks/signoff/``). Every session passes.
 
 .. list-table:: Worst slack (ps), setup at SS and hold at FF
    :header-rows: 1
@@ -528,34 +499,34 @@ commit 6dabaaa), with the constraints as committed (``build/timing_checks/signof
      - ``scan_shift`` setup
      - ``scan_shift`` hold
    * - top ``clk_core_free``
-     - 141.5
-     - 10.2
-     - 90.2
-     - 10.2
+     - 123.2
+     - 11.4
+     - 121.2
+     - 11.4
    * - top ``clk_core_comb``
-     - 191.3
-     - 17.2
-     - 8,978.6
-     - 17.2
+     - 166.5
+     - 6.8
+     - 8,953.8
+     - 6.8
    * - top ``clk_div4_free``, ``_buf``, ``_loop``
-     - 59.1
-     - 4.3
-     - 4,596.9
-     - 4.3
+     - 65.1
+     - 12.8
+     - 4,584.7
+     - 12.8
    * - top ``clk_core`` (root gate enables in ``func``, APB registers in ``scan_shift``)
      - 454.0
-     - 116.5
-     - 4,482.1
-     - 14.2
+     - 98.6
+     - 4,407.3
+     - 12.4
    * - top ``pclk``
-     - 301.6
-     - 13.1
+     - 280.6
+     - 12.4
      -
      -
    * - lane ``clk_core_free``, each lane
      - 84.5
      - 16.4
-     - 4,212.1
+     - 4,198.3
      - 16.4
    * - lane ``clk_core_gated``, each lane
      - 36.6
@@ -568,20 +539,18 @@ commit 6dabaaa), with the constraints as committed (``build/timing_checks/signof
      - 7,959.5
      - 11.7
    * - lane ``clk_div4``, each lane
-     - 260.5
+     - 268.9
      - 12.2
-     - 4,178.8
+     - 4,190.0
      - 12.2
 
 In ``scan_shift`` the top's divided branches carry ``clk_core`` and are named ``clk_core_div4_free``,
 ``clk_core_buf`` and ``clk_core_loop``. The carrier samples into the lanes (``clk_div4_buf`` to each lane's
-``clk_div4``) meet setup with 2,988.2 to 3,132.4 ps on their real ratio. The tightest boundary paths are
-``out_valid`` of ``u_lane3`` into the top's clock unit (192.1 ps setup at SS), the update registers into
-``u_lane0`` (214.2 ps setup at SS) and ``out_data`` of ``u_lane1`` into the combiner (20.0 ps hold at FF). The
-smallest hold slack of the top, 4.3 ps at FF, is the scan input of a run control register behind a loop register.
-Hold at SS and setup at FF are judged in every session too, and in ``func`` their worst are 21.6 ps and 237.2 ps.
-In ``scan_shift`` the worst setup, 90.2 ps at SS, is the output budget of ``scan_out[0]`` from the lockup latch of
-``u_lane3``.
+``clk_div4``) meet setup with 3,070.3 to 3,143.8 ps on their real ratio. The tightest boundary paths are the
+update registers into ``u_lane0`` (195.5 ps setup at SS), ``out_valid`` of ``u_lane3`` into the top's clock unit
+(272.1 ps setup at SS) and ``out_data`` of ``u_lane1`` into the combiner (20.2 ps hold at FF). The smallest hold
+slack of the top, 6.8 ps at FF, runs into a combiner register. Hold at SS and setup at FF are judged in every
+session too.
 
 .. list-table:: Clock figures, ``func``, SS (ps)
    :header-rows: 1
@@ -592,19 +561,19 @@ In ``scan_shift`` the worst setup, 90.2 ps at SS, is the output budget of ``scan
      - ``clk_div4``
      - limit
    * - insertion at lane flops, mean
-     - 345.8
-     - 364.3
-     - 350.4
+     - 398.5
+     - 417.0
+     - 403.1
      -
    * - insertion at lane flops, largest
-     - 351.6
-     - 366.9
-     - 354.1
+     - 404.5
+     - 419.8
+     - 407.0
      - 600, 715, 715
    * - skew within the top
-     - 31.6
+     - 36.3
      -
-     - 35.6
+     - 29.1
      - 80
    * - skew within each lane
      - 13.5
@@ -612,47 +581,49 @@ In ``scan_shift`` the worst setup, 90.2 ps at SS, is the output budget of ``scan
      - 4.3
      - 80
    * - skew across the hierarchy
-     - 49.8
-     - 6.9
-     - 35.6
+     - 36.3
+     - 5.2
+     - 29.1
      - 100
    * - five ``clk_div4`` sets, spread of means
      -
      -
-     - 4.4
+     - 12.3
      - 100
    * - five ``div_count`` registers
-     - 35.0
+     - 9.7
      -
      -
      - 100
 
-``pclk`` skew within the top is 5.7 ps. In ``scan_shift`` the skew is 61.4 ps within the top, 28.8 ps within each
-lane and 61.4 ps across the hierarchy. The mean arrival of the top's branches lies between 339.8 ps
-(``clk_div4_loop``) and 364.8 ps (``clk_core_comb``), and that of the lanes' branches between 338.0 and 366.0 ps.
-The top's ``clk_core_free`` branch (1,463 register clock pins), which carries the registers behind the clock gates
-of synthesis, has the widest spread (31.6 ps). Before the branches were balanced (commit 7c1f695) the top's
-``clk_core`` skew was 123.4 ps and its ``clk_div4`` skew across the hierarchy 132.4 ps. With the gates' trees built
-in the same step as the branch trees (run ``top_signoff_gated``, commit 31351f3) the top's ``clk_core`` skew was
-137.8 ps. The section Clock balancing of Floorplan and placement gives both fixes.
+``pclk`` skew within the top is 6.5 ps. In ``scan_shift`` the skew is 36.3 ps within the top, 28.8 ps within each
+lane and 43.4 ps across the hierarchy. At FF every figure is smaller: ``clk_core`` insertion 243.0 ps, skew 16.8 ps
+within the top and across the hierarchy, ``clk_div4`` skew 24.3 ps, the five ``clk_div4`` sets 2.5 ps apart
+(``build/timing_checks/signoff/clock_tree_func_FF.txt``). Against the layout of RTL freeze (run
+``make_signoff_clean``: 351.6 ps of ``clk_core`` insertion, 31.6 ps within the top, 49.8 ps across the hierarchy,
+4.4 ps between the ``clk_div4`` sets) the insertion rose by about 50 ps, the skew within the top by 4.7 ps and the
+spread of the ``clk_div4`` sets by 7.9 ps, while the skew across the hierarchy fell by 13.5 ps. The tree of the new
+placement has two more cells from the pin to the lanes (12 to 14 against 10 to 12), because the top's gated
+branches came out deeper (the combiner's branch starts 325.5 ps after the pin at the clock-tree stage, against
+285.9 ps) and every branch is balanced to the deepest one. Before the branches were balanced (commit 7c1f695) the
+top's ``clk_core`` skew was 123.4 ps and its ``clk_div4`` skew across the hierarchy 132.4 ps. The section Clock
+balancing of Floorplan and placement gives that fix.
 
-The clock figures were not taken at any corner other than SS. Each level's parasitics are one set for every corner,
-as the kit has one RC deck, and the four lanes share one netlist and one set of parasitics, so their internal
-figures agree and only the top's wiring to each lane differs.
+Each level's parasitics are one set for every corner, as the kit has one RC deck, and the four lanes share one
+netlist and one set of parasitics, so their internal figures agree and only the top's wiring to each lane differs.
 
 Hand-off read-in
 ----------------
 
-``make handoff-check`` writes the hand-off set of the routed top and reads it into a fresh timing session at SS and
-at FF with nothing else of the block, then reads it again without the ``clk_div4`` relation of the carrier and
-feedback ports, which must fail. The set, its constraints and the rules of the test are given in Integration notes,
-section Hand-off views, with the slack of every port group.
+``make handoff-check`` reads the hand-off sets of both levels as written, in fresh sessions: the top alone in both
+modes at SS and FF, a chip with two blocks and a neighbour on a flop-made ``clk_div4``, the flat top against its
+Liberty model at the ports, and the GDS and LEF of both levels. Each part also runs its bad inputs, which must
+fail. Integration notes, section Checks of the views, gives the rules, the tolerance of the flat comparison and the
+slack of every port group.
 
-On the set written from the routed top of commit 6dabaaa, the layout of run ``top_signoff_final``
-(``build/handoff/final/``, manifest in ``build/prstx/handoff/set/``), both corners pass. The smallest margins are
-2.8 ps of hold on the carrier inputs at FF and 232.1 ps of setup on ``scan_in`` at SS. Without the ``clk_div4``
-relation the test fails as it must, with 302 faults at SS, every carrier and feedback port checked 941 ps after
-launch.
+On the sets written from the layouts of run ``make_signoff_final`` (``build/handoff/``) every part passes. The
+smallest margins of the top alone are 20.5 ps of hold on the carrier inputs at FF and 158.2 ps of setup on
+``scan_in`` at SS. Every bad input failed on its expected item.
 
 Power and area checks
 ---------------------
@@ -701,9 +672,9 @@ The check fails when the ratio is over 15%, when fewer than 95% of a level's pin
 Liberty's internal pins) take their activity from the simulation, when a window is shorter than 1 us, when the two
 runs disagree or fail, or when an input is missing.
 
-``make check-power`` was run on the final netlists of runs ``lane_signoff_repeat`` and ``top_signoff_final`` (top
-at commit 6dabaaa), and the idle power check passes (``build/power_checks/idle_chip/``). Both simulation runs passed
-and printed the same windows, from 2,112.1 to 9,820.8 ns at full load and from 10,384.4 to 13,903.8 ns at idle.
+``make check-power`` ran on the final netlists of run ``make_signoff_final`` (commit eda181e), and the idle power
+check passes (``build/power_checks/idle_chip/``). Both simulation runs passed and printed the same windows, from
+2,174.2 to 9,882.9 ns at full load and from 10,446.5 to 13,965.9 ns at idle.
 
 .. list-table:: Standard-cell power at SS
    :header-rows: 1
@@ -713,9 +684,9 @@ and printed the same windows, from 2,112.1 to 9,820.8 ns at full load and from 1
      - idle (mW)
      - idle leakage (mW)
    * - ``prstx``, own cells
-     - 5.061
-     - 2.152
-     - 0.149
+     - 4.916
+     - 2.123
+     - 0.150
    * - ``u_lane0``
      - 7.163
      - 0.668
@@ -733,13 +704,14 @@ and printed the same windows, from 2,112.1 to 9,820.8 ns at full load and from 1
      - 0.665
      - 0.096
    * - chip
-     - 32.864
-     - 4.756
+     - 32.719
+     - 4.727
      -
 
-Every pin of every scope took its activity from the simulation (151,435 at the top and 89,937 in each lane). The
-chip idles at 14.47% of its full load, within the specification's 15% by 0.53 points. The four lanes alone idle at
-9.36% of their load, and the top's own cells keep 43% of theirs. The macros at the top, apart from these figures,
+Every pin of every scope took its activity from the simulation (147,356 at the top and 89,937 in each lane). The
+chip idles at 14.45% of its full load, within the specification's 15% by 0.55 points (14.47% on the layout of RTL
+freeze, run ``make_signoff_clean``). The four lanes alone idle at 9.36% of their load, and the top's own cells keep
+43% of theirs. The macros at the top, apart from these figures,
 draw 8.41 mW at full load and 1.29 mW at idle. The lanes' figures agree with the lane's sign-off power run, whose
 60.4 nJ over the whole case is close to the sum of the two windows and the start-up.
 
@@ -798,8 +770,8 @@ SLVT share
 
 Every standard cell of a final netlist counts once, by the suffix of its name (``_R``, ``_L``, ``_SL``). Fill, decap
 and tap cells and the macros are left out. The chip counts the top once and the lane four times. The limit of 28%
-holds for each level and for the chip. The figures below come from the netlists of runs ``lane_signoff_repeat`` and
-``top_signoff_final`` (top at commit 6dabaaa, ``build/power_checks/``), and the check passes.
+holds for each level and for the chip. The figures below come from the netlists of run ``make_signoff_final``
+(commit eda181e, ``build/power_checks/``), and the check passes.
 
 .. list-table::
    :header-rows: 1
@@ -815,13 +787,13 @@ holds for each level and for the chip. The figures below come from the netlists 
      - 0
      - 0%
    * - ``prstx``
-     - 37,394
-     - 3,799
+     - 35,757
+     - 4,134
      - 0
      - 0%
    * - chip
-     - 113,718
-     - 18,219
+     - 112,081
+     - 18,554
      - 0
      - 0%
 
@@ -835,7 +807,7 @@ core. The top's is its own standard cells and SRAMs over its core less the four 
 the cells with logic, tie cells included. Fill, decap and tap cells do not count, and the taps' share is given
 apart because the floorplan check at placement counts them. The specification gives a starting utilization and no
 limit, so the figures are reported, and the script fails only when it cannot compute them. The figures come from
-the final DEFs of runs ``lane_signoff_repeat`` and ``top_signoff_final`` (top at commit 6dabaaa).
+the final DEFs of run ``make_signoff_final`` (commit eda181e).
 
 .. list-table::
    :header-rows: 1
@@ -857,15 +829,15 @@ the final DEFs of runs ``lane_signoff_repeat`` and ``top_signoff_final`` (top at
      - 61.4%
      - 58%
    * - ``prstx``
-     - 41,193
-     - 5,383.6
+     - 39,891
+     - 5,270.1
      - 7,022.4
-     - 22,029.1
+     - 21,820.1
      - 56.3%
      - 57.0%
      - 52%
 
-The sign-off command reports 79.1% for the top, because it counts the lane outlines as macro area.
+The sign-off command reports 79.2% for the top, because it counts the lane outlines as macro area.
 
 Static drop across the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -877,8 +849,8 @@ worst drop on each rail, from the ``ir`` items of the two sign-off reports, and 
 The top's drop at the lane pins, from the node voltages of its sign-off run, is listed for comparison. A missing
 report or rail fails.
 
-The script was run on the reports of runs ``lane_signoff_repeat`` (commit b653453) and ``top_signoff_final``
-(commit 6dabaaa) by ``make check-power``, with its output in ``build/power_checks/ir_sum.md``, and passes.
+The script ran on the reports of run ``make_signoff_final`` (commit eda181e) by ``make check-power``, with its
+output in ``build/power_checks/ir_sum.md``, and passes.
 
 .. list-table::
    :header-rows: 1
@@ -892,15 +864,15 @@ The script was run on the reports of runs ``lane_signoff_repeat`` (commit b65345
    * - VDD
      - 1.62
      - 14.30
-     - 15.94
+     - 15.95
      - 2.53%
-     - 7.28
+     - 7.29
    * - VSS
      - 1.67
      - 12.40
-     - 14.10
+     - 14.11
      - 2.24%
-     - 7.53
+     - 7.46
 
 Each SRAM draws the 3 mW that the specification sets for IR analysis and not a figure of its own, so the top's drop
 is an estimate.
@@ -909,8 +881,8 @@ Bad inputs
 ~~~~~~~~~~
 
 ``make check-power-fail`` feeds each script the inputs in ``tests/checks/power`` and passes only when each fails
-with a ``FAIL`` line. Each did when the checks were added (commit 31351f3). The bad inputs are fixed files and were
-not run again with the final layouts.
+with a ``FAIL`` line. Each did in run ``make_signoff_final``, and again once the make macro that runs them required
+the ``FAIL`` line (since the fix after that run; before it, a bad input that failed without one would have passed).
 
 .. list-table::
    :header-rows: 1

@@ -26,3 +26,4 @@ top_mutants_alone,prstx,rtl,,,,,,,,"mutant check alone on 8 cores: 25 of 30, 7 m
 top_sync_presignoff,prstx,final,69.4,0,6.8,1,0,5270.1,39891,"sync and alignment change (K1, K2): whole sign-off run on the new top layout, 25 checks pass; mutants 25 of 30 (new survivor 12), levels and record fail on the lane GDS renamed and the moved figures; die 190.944 x 246.240 um; commit a7ce4a0"
 top_mutants_head,prstx,rtl,,,,,,,,"mutant check alone on 8 cores after the run-end syncs: 26 of 30 all, 17 of 20 control, 6 min 44 s; commit a12c6ad"
 make_signoff_stopped,both,final,,,,,,,,"make signoff from a clean clone of commit dcae2a1: lane SIGNOFF PASS on its GDS with via cells under its name; stopped during the top run once the bench change made it stale"
+make_signoff_final,both,final,69.4,0,6.8,1,0,5270.1,39891,"make signoff from a clean clone of commit eda181e in 66 minutes: lane SIGNOFF PASS, top SIGNOFF PASS, every own check PASS, but check-timing-fail ran no bad input (duplicate make macro), fixed in 63885b7 and its bad inputs run again on these layouts; lane release run SIGNOFF PASS (release_1_0_lane_first)"

@@ -1,29 +1,29 @@
 name,figure,value
-prstx,bench_full_end_ns,10050.4
-prstx,bench_full_start_ns,2341.71
-prstx,bench_idle_end_ns,14133.4
-prstx,bench_idle_start_ns,10614
+prstx,bench_full_end_ns,10112.5
+prstx,bench_full_start_ns,2403.81
+prstx,bench_idle_end_ns,14195.5
+prstx,bench_idle_start_ns,10676.1
 prstx,bench_loop_latency_div4_cycles,12
 prstx,bench_samples_per_cycle,1
 prstx,bench_update_latency_cycles,3
 prstx,bench_update_spread_cycles,0
-prstx,cell_area_um2,5383.64
-prstx,core_area_um2,45357.1
-prstx,die_area_um2,47230.8
-prstx,excepted_endpoints,1798
+prstx,cell_area_um2,5270.15
+prstx,core_area_um2,45148.1
+prstx,die_area_um2,47018.1
+prstx,excepted_endpoints,1650
 prstx,exceptions,14
-prstx,hold_slack_ns,0.00428
+prstx,hold_slack_ns,0.006786
 prstx,max_delays_ns,10.941
 prstx,period_ns,0.941
-prstx,power_mw,56.3077
-prstx,setup_slack_ns,0.062416
-prstx,synth_cells,30279
-prstx,timed_endpoints,25204
-prstx,wire_length_um,274712
-prstx_lane,bench_full_end_ns,10050.4
-prstx_lane,bench_full_start_ns,2341.71
-prstx_lane,bench_idle_end_ns,14133.4
-prstx_lane,bench_idle_start_ns,10614
+prstx,power_mw,56.1252
+prstx,setup_slack_ns,0.069436
+prstx,synth_cells,28771
+prstx,timed_endpoints,25208
+prstx,wire_length_um,274850
+prstx_lane,bench_full_end_ns,10112.5
+prstx_lane,bench_full_start_ns,2403.81
+prstx_lane,bench_idle_end_ns,14195.5
+prstx_lane,bench_idle_start_ns,10676.1
 prstx_lane,bench_loop_latency_div4_cycles,12
 prstx_lane,bench_samples_per_cycle,1
 prstx_lane,bench_update_latency_cycles,3
@@ -35,7 +35,7 @@ prstx_lane,excepted_endpoints,8
 prstx_lane,exceptions,5
 prstx_lane,hold_slack_ns,0.011726
 prstx_lane,period_ns,0.941
-prstx_lane,power_mw,4.27246
+prstx_lane,power_mw,4.25609
 prstx_lane,setup_slack_ns,0.036597
 prstx_lane,synth_cells,21062
 prstx_lane,timed_endpoints,13014

@@ -140,3 +140,30 @@ The idle figure of the trial is ``make check-idle-power`` on its sign-off output
 sign-off run fell from 9.22 to 9.16 mW (the ``--only`` run counts no lane power, so its total is not comparable).
 Not run on the trial: the sign-off's DRC, LVS, equivalence and bench checks, the scan shift simulation and the
 flat timing.
+
+On the final layout
+-------------------
+
+``make signoff`` now runs the count (``make cell-classes``). On the final database of run ``make_signoff_final``
+(commit eda181e, the RTL with the sync and alignment change) it gives:
+
+=============================================  =======================  =======================
+class                                          ``top_signoff_final``    ``make_signoff_final``
+=============================================  =======================  =======================
+synthesized cells (without lanes and SRAMs)    30,265                   28,771
+clock tree buffers and balancing buffers       370                      429
+port buffers, in and out                       338                      362
+hold buffers, all                              3,807                    3,512
+of which on scan shift paths                   1,646                    1,358
+of which between clock branches                1,370                    1,181
+slew and load repair                           4,683                    4,594
+rebuffering                                    2,172                    2,381
+logic rebuilt by setup repair                  567                      258
+lockup latches, scan-input gates               8, 32                    8, 32
+**added**                                      11,978                   11,577
+taken out                                      -1,064                   -457
+**placed, taps and fill aside**                41,193                   39,891
+=============================================  =======================  =======================
+
+The classes keep their proportions. Hold buffers on chain links between clock branches are still the largest
+class with a cause in the chain order, and the trial above stands as the answer to it.

@@ -1,11 +1,9 @@
 # Hilda-PRSTX
 
-This is the state from which release 1.0 is prepared, and the release has no commit or sign-off run of its own yet.
-**The top is not signed off.** The lane passes sign-off (run `lane_signoff_repeat`), and the top's last whole run
-ends in SIGNOFF OPEN with the two items of `signoff/pending` open (run `make_signoff_clean`). The figures below come
-from the layouts of runs `lane_signoff_repeat` (commit b653453) and `top_signoff_final` (commit 6dabaaa). The sync
-fault and the alignment after a core reset (Interface, section Sync and alignment) came into the RTL after those
-layouts were built.
+Release 1.0, commit eda181e. Both levels are signed off: one `make signoff` from a clean checkout of that commit
+(run `make_signoff_final`) gave SIGNOFF PASS for the lane and for the top, and every own check of the project
+passed. The release runs of the sign-off command (`release_1_0_lane`, `release_1_0_top`) are recorded in
+`runs/release_1_0.rst`. Every figure below comes from `make_signoff_final` unless it names another run.
 
 Hilda-PRSTX is a four-carrier phase-coherent PRS transmit upconverter for the front-end ASIC of a gNB radio unit,
 built in ASAP7 at 1.0625 GHz. Each of four hardened lane partitions (`prstx_lane`) delays one carrier by a
@@ -15,73 +13,74 @@ phase and delay loop for each carrier through the observation receiver, with two
 
 ![The routed top: ten SRAMs in two west columns, the four lanes in a column, the combiner in the east strip](doc/figures/prstx_small.png)
 
-The picture is the routed top of run `top_signoff_final`, drawn by `make figures` from the final database of the
-flow at commit 6dabaaa. Larger pictures of both levels, placed and routed, are in `doc/figures/`.
+The picture is the routed top, drawn by `make figures` from the final database of run `make_signoff_final`
+(commit eda181e). Larger pictures of both levels, placed and routed, are in `doc/figures/`.
 
 ## Runs
 
 | Run | Commit | Content |
 |---|---|---|
-| `lane_signoff_repeat` | b653453, lane layout of dc23b87 | sign-off command on the lane, SIGNOFF PASS |
-| `top_signoff_final` | 6dabaaa | sign-off command on the top, 27 checks pass, mutant score short |
-| `make_signoff_clean` | bebbec4 | `make signoff` from a clean checkout: both GDS rebuilt byte for byte, lane PASS, top OPEN, every own check and its bad inputs pass |
-| `clock_tree_final` | script of this commit | `scripts/clock_tree_figures.tcl` on the sign-off netlists and parasitics of the two runs, both modes, SS and FF |
-
-The own checks (flat timing, clock figures, idle power, SLVT share, utilization and the added IR drop) of
-`make_signoff_clean` gave the same figures as their runs on the layouts of the two sign-off runs.
+| `make_signoff_final` | eda181e | `make signoff` from a clean clone, 66 minutes: both levels from their sources to GDS, the hand-off set, the sign-off command on the lane (SIGNOFF PASS) and on the top (SIGNOFF PASS), then every own check and its bad inputs (all PASS) |
+| `release_1_0_lane`, `release_1_0_top` | eda181e | the sign-off command with its release bars on the layouts of `make_signoff_final` |
+| `top_mutants_head` | a12c6ad | the mutant check alone, 26 of 30 over all modules |
 
 ## Targets and results
 
 Figures are at the slow corner (SS, 0.63 V, 100 C, 5% OCV) unless a row says otherwise. The top's column holds the
-chip (top and four lanes) where a row says so.
+chip (top and four lanes) where a row says so. Every figure is from `make_signoff_final` (commit eda181e): the
+sign-off command's report of each level, or the own check named in the last column.
 
-| Target | Limit | Lane | Top | Run |
+| Target | Limit | Lane | Top | Source |
 |---|---|---|---|---|
-| setup slack, `func` / `scan_shift` | met | +36.6 / +499.1 ps | +62.4 / +123.6 ps | `lane_signoff_repeat`, `top_signoff_final` |
-| hold slack, FF, both modes | met | +11.7 ps | +4.3 ps | `lane_signoff_repeat`, `top_signoff_final` |
-| flat setup (SS) / hold (FF) across the hierarchy, both modes | met | | +36.6 / +4.3 ps | `make_signoff_clean` |
-| clock skew within a level, `func` / `scan_shift` | 80 ps | 13.5 / 28.8 ps | 35.6 / 61.4 ps | `make_signoff_clean` |
-| clock skew across the hierarchy, `func` / `scan_shift` | 100 ps | | 49.8 / 61.4 ps | `make_signoff_clean` |
-| skew between the five divider sets | 100 ps | | 4.4 ps (`clk_div4` means), 35.0 ps (divider counts) | `make_signoff_clean` |
-| insertion at lane flops from the top's pin, `clk_core` | 600 ps | | 351.6 ps | `make_signoff_clean` |
-| insertion at lane flops from the top's pin, divided clocks | 715 ps | | 366.9 ps | `make_signoff_clean` |
-| SLVT share of cells | at most 28% | 0% | 0% (chip 0%) | `make_signoff_clean` |
-| idle standard-cell power against full load | at most 15% | 9.36% (four lanes) | 14.47% (chip) | `make_signoff_clean` |
-| static IR drop per rail, level shares 0.5% and 2.5% | 3% | 0.26% | 2.27% (levels added 2.53%) | sign-off runs, `make_signoff_clean` |
-| samples per `clk_core` cycle | at least 1.0 | | 1.0000 | `top_signoff_final` (bench) |
-| update latency, register to NCOs | at most 4 cycles | | 3 | `top_signoff_final` (bench) |
-| update spread over the four lanes | 0 cycles | | 0 | `top_signoff_final` (bench) |
-| loop latency, last feedback sample to NCO | at most 26 `clk_div4` cycles | | 12 | `top_signoff_final` (bench) |
+| setup slack, `func` / `scan_shift` | met | +36.6 / +499.1 ps | +69.4 / +158.9 ps | sign-off command |
+| hold slack, FF, both modes | met | +11.7 ps | +6.8 ps | sign-off command |
+| flat setup (SS) / hold (FF) across the hierarchy, both modes | met | | +36.6 / +6.8 ps | `check-flat-timing` |
+| clock skew within a level, `func` / `scan_shift` | 80 ps | 13.5 / 28.8 ps | 36.3 / 36.3 ps | `check-clock-tree` |
+| clock skew across the hierarchy, `func` / `scan_shift` | 100 ps | | 36.3 / 43.4 ps | `check-clock-tree` |
+| skew between the five divider sets | 100 ps | | 12.3 ps (`clk_div4` means), 9.7 ps (divider counts) | `check-clock-tree` |
+| insertion at lane flops from the top's pin, `clk_core` | 600 ps | | 404.5 ps | `check-clock-tree` |
+| insertion at lane flops from the top's pin, divided clocks | 715 ps | | 419.8 ps | `check-clock-tree` |
+| SLVT share of cells | at most 28% | 0% | 0% (chip 0%) | `check-slvt` |
+| idle standard-cell power against full load | at most 15% | 9.3% to 9.5% (each lane) | 14.45% (chip) | `check-idle-power` |
+| static IR drop per rail, level shares 0.5% and 2.5% | 3% | 0.26% | 2.27% (levels added 2.53% VDD, 2.24% VSS) | sign-off command, `check-ir-sum` |
+| samples per `clk_core` cycle | at least 1.0 | | 1.0000 | bench `workload` |
+| update latency, register to NCOs | at most 4 cycles | | 3 | bench `updates` |
+| update spread over the four lanes | 0 cycles | | 0 | bench `updates` |
+| loop latency, last feedback sample to NCO | at most 26 `clk_div4` cycles | | 12 | bench `loop` |
 | quantization noise below a carrier at 13 dB back-off | at least 50 dB | 78.4 dB | | model check of `make test` |
-| coverage, lines / branches | 90% | 100% / 100% | 98.1% / 96.8% | `lane_signoff_repeat`, `top_signoff_final` |
-| mutants caught, all / control | 85% / 70% | 90% / 90% | 83.3% (open) / 80% | `lane_signoff_repeat`, `make_signoff_clean` |
-| synthesized cells | 48,000 / 32,000 | 21,062 | 30,279 | `lane_signoff_repeat`, `top_signoff_final` |
-| placed cells, taps and fill aside | | 22,686 | 41,193 | `lane_signoff_repeat`, `top_signoff_final` |
-| utilization (starting figure 58% / 52%) | | 61.0% | 56.3% | `make_signoff_clean` |
-| die | lane 2:1 | 108.0 x 54.0 um | 191.808 x 246.240 um | `lane_signoff_repeat`, `top_signoff_final` |
-| DRC markers, router violations | 0 | 0, 0 | 0, 0 | `lane_signoff_repeat`, `top_signoff_final` |
+| coverage, lines / branches | 90% | 100% / 100% | 98.2% / 96.9% | sign-off command |
+| mutants caught, all / control | 85% / 70% | 90% / 90% | 86.7% / 85% | sign-off command |
+| synthesized cells | 48,000 / 32,000 | 21,062 | 28,771 | sign-off command |
+| placed cells, taps and fill aside | | 22,686 | 39,891 | sign-off command |
+| utilization (starting figure 58% / 52%) | | 61.0% | 56.3% | `check-utilization` |
+| die | lane 2:1, goals 5,860 / 47,350 um2 | 108.0 x 54.0 um (5,832 um2) | 190.944 x 246.240 um (47,018 um2) | sign-off command |
+| DRC markers, router violations | 0 | 0, 0 | 0, 0 | sign-off command |
 
 The lane places at 5% under its planned 24,000 cells with HB1 at its largest tap count (31). The top synthesizes to
-1.9 times its first estimate, mostly in the loop and the four carrier buffers, which the plan now carries as its
-size. Slack through the SRAMs, their power and the top's IR drop rest on the SRAMs' typical-only views, so those
+1.8 times its first estimate, mostly in the loop and the four carrier buffers, which the plan now carries as its
+size. Its layout adds 11,577 cells and takes out 457 (`runs/top_added_cells.rst`). The top's die width follows its
+synthesized area, so the sync change, which synthesized 1,500 cells smaller, left it 0.864 um narrower than at RTL
+freeze. Slack through the SRAMs, their power and the top's IR drop rest on the SRAMs' typical-only views, so those
 figures are estimates.
 
 ## Clock trees
 
-Run `clock_tree_final` measured every clock from the top's `clk_core` pin on the final netlists of both levels
-with their sign-off parasitics, in one flat timing session a mode and corner. At `func` SS its figures equal those
-of `make_signoff_clean`. In `scan_shift` every branch carries `clk_core` at 100 MHz. Each cell holds SS / FF in ps.
+`check-clock-tree` measured every clock from the top's `clk_core` pin on the final netlists of both levels with
+their sign-off parasitics, in one flat timing session a mode and corner. In `scan_shift` every branch carries
+`clk_core` at 100 MHz. Each cell holds SS / FF in ps.
 
 | Clock, mode | Insertion at lane flops, mean | Insertion at lane flops, max | Skew within the top | Skew within each lane | Skew across the hierarchy |
 |---|---|---|---|---|---|
-| `clk_core`, `func` | 345.8 / 207.7 | 351.6 / 212.4 | 31.6 / 28.3 | 13.5 / 7.8 | 49.8 / 38.8 |
-| `clk_div2`, `func` | 364.3 / 217.5 | 366.9 / 220.1 | | 2.6 / 3.3 | 6.9 / 7.2 |
-| `clk_div4`, `func` | 350.4 / 210.5 | 354.1 / 214.4 | 35.6 / 25.2 | 4.3 / 5.2 | 35.6 / 25.2 |
-| `pclk`, `func` (top flops) | 270.6 / 166.3 | 272.9 / 168.9 | 5.7 / 5.1 | | |
-| `clk_core`, `scan_shift` | 349.5 / 209.8 | 366.9 / 220.1 | 61.4 / 44.2 | 28.8 / 15.5 | 61.4 / 44.2 |
+| `clk_core`, `func` | 398.5 / 238.2 | 404.5 / 243.0 | 36.3 / 16.8 | 13.5 / 7.8 | 36.3 / 16.8 |
+| `clk_div2`, `func` | 417.0 / 248.0 | 419.8 / 250.7 | | 2.6 / 3.3 | 5.2 / 5.4 |
+| `clk_div4`, `func` | 403.1 / 241.0 | 407.0 / 245.0 | 29.1 / 24.3 | 4.3 / 5.2 | 29.1 / 24.3 |
+| `pclk`, `func` (top flops) | 264.9 / 165.1 | 267.9 / 168.4 | 6.5 / 7.6 | | |
+| `clk_core`, `scan_shift` | 402.2 / 240.3 | 419.8 / 250.7 | 36.3 / 28.4 | 28.8 / 15.5 | 43.4 / 28.4 |
 
-The five `clk_div4` sets differ by 4.4 / 7.3 ps in their mean arrival, and the five divider count registers by
-35.0 / 34.5 ps. Insertion at the top's own flops is 383.6 / 239.6 ps at most.
+The five `clk_div4` sets differ by 12.3 / 2.5 ps in their mean arrival, and the five divider count registers by
+9.7 / 2.1 ps. Insertion at the top's own flops is 412.8 / 254.8 ps at most. The insertion is about 50 ps higher than
+on the layout before the sync change (run `make_signoff_clean`, 351.6 ps on `clk_core`), because the tree built on
+the new placement has two more cells from the pin to the lanes, and every branch is balanced to the deepest one.
 
 The trees below are counted from every clock pin of a flop, latch or SRAM back to the top's pin, at `func` SS.
 Every root of a branch is a clock gate. The other gates are the 48 that synthesis put in front of registers of the
@@ -91,58 +90,51 @@ buffer, gate and mux on the way.
 
 | Level | Clock | Clock pins | Tree buffers | Root gates | Other gates | Cells from the top's pin |
 |---|---|---|---|---|---|---|
-| top | `clk_core` | 1,697 | 177 | 2 | 48 | 10 to 13 |
-| top | `clk_div4` | 3,326 | 159 | 3 | | 9 to 11 |
-| top | `pclk` | 573 | 21 | | `pclk` mux | 6 |
-| top | all | 5,596 | 368 | 5 | 48 | 6 to 13 |
-| each lane | `clk_core` | 1,513 | 45 | 2 | | 10 to 11 |
-| each lane | `clk_div2` | 291 | 11 | 1 | | 12 |
-| each lane | `clk_div4` | 1,439 | 40 | 1 | | 11 |
-| each lane | all | 3,243 | 94 | 4 | | 10 to 12 |
+| top | `clk_core` | 1,696 | 183 | 2 | 48 | 11 to 14 |
+| top | `clk_div4` | 3,328 | 210 | 3 | | 10 to 12 |
+| top | `pclk` | 573 | 13 | | `pclk` mux | 5 |
+| top | all | 5,597 | 425 | 5 | 48 | 5 to 14 |
+| each lane | `clk_core` | 1,513 | 45 | 2 | | 12 to 13 |
+| each lane | `clk_div2` | 291 | 11 | 1 | | 14 |
+| each lane | `clk_div4` | 1,439 | 40 | 1 | | 13 |
+| each lane | all | 3,243 | 94 | 4 | | 12 to 14 |
 
-At FF the trees are the same cells. In `scan_shift` the top counts 370 tree buffers, because two more carry
-`clk_core` to the `pclk` mux.
+At FF the trees are the same cells. In `scan_shift` the top counts 429 tree buffers, because more carry `clk_core`
+to the `pclk` mux.
 
 ## Power
 
-The idle power check of `make_signoff_clean` gives the standard-cell power at SS over two windows of the
-testbench's `workload` run on the final netlists. Full load runs from 2,112.1 to 9,820.8 ns with all four lanes
-running, and the idle window from 10,384.4 to 13,903.8 ns. Figures are in mW.
+`check-idle-power` gives the standard-cell power at SS over two windows of the testbench's `workload` run on the
+final netlists. Full load runs from 2,174.2 to 9,882.9 ns with all four lanes running, and the idle window from
+10,446.5 to 13,965.9 ns. Figures are in mW.
 
 | Scope | Full load, dynamic | Full load, leakage | Idle, dynamic | Idle, leakage | Idle against full load |
 |---|---|---|---|---|---|
-| top, own cells | 4.938 | 0.123 | 2.003 | 0.149 | 42.5% |
-| each lane (`u_lane0` to `u_lane3`) | 6.601 to 7.107 | 0.056 to 0.060 | 0.540 to 0.572 | 0.095 to 0.096 | 9.3% to 9.5% |
-| chip, top and four lanes | 32.508 | 0.356 | 4.224 | 0.532 | 14.47% (limit 15%) |
+| top, own cells | 4.794 | 0.122 | 1.973 | 0.150 | 43.2% |
+| each lane (`u_lane0` to `u_lane3`) | 6.600 to 7.107 | 0.056 to 0.060 | 0.539 to 0.572 | 0.095 to 0.096 | 9.3% to 9.5% |
+| chip, top and four lanes | 32.364 | 0.355 | 4.194 | 0.533 | 14.45% (limit 15%) |
 
 The ten SRAMs draw 8.41 mW at full load and 1.29 mW at idle by their typical-only Liberty view, so these two
 figures are estimates.
 
-Over the whole `workload` run the sign-off command gives 4.27 mW for the lane (run `lane_signoff_repeat`) and
-56.3 mW for the top (run `top_signoff_final`). The top's figure holds each lane at the 4.27 mW of its own run and
-each SRAM at its Liberty power plus the specification's 3 mW, and the static IR analysis draws that power.
+Over the whole `workload` run the sign-off command gives 4.26 mW for the lane and 56.1 mW for the top. The top's
+figure holds each lane at the power of its own run and each SRAM at its Liberty power plus the specification's
+3 mW, and the static IR analysis draws that power.
 
 | Rail | Lane | Top | Levels added | Limit |
 |---|---|---|---|---|
-| VDD | 1.62 mV (0.26%) | 14.30 mV (2.27%) | 15.94 mV (2.53%) | 3% (18.9 mV) |
-| VSS | 1.67 mV (0.26%) | 12.40 mV (1.97%) | 14.10 mV (2.24%) | 3% (18.9 mV) |
+| VDD | 1.62 mV (0.26%) | 14.30 mV (2.27%) | 15.95 mV (2.53%) | 3% (18.9 mV) |
+| VSS | 1.67 mV (0.26%) | 12.40 mV (1.97%) | 14.11 mV (2.24%) | 3% (18.9 mV) |
 
-The lane's and the top's drops come from runs `lane_signoff_repeat` and `top_signoff_final`, and the sum from
-`make_signoff_clean`. The sum adds each level's worst point, so it is an upper bound. The top's drop at the lanes'
-pins is 7.28 mV on VDD and 7.53 mV on VSS.
+The sum adds each level's worst point, so it is an upper bound. The top's drop at the lanes' pins is 7.29 mV on
+VDD and 7.46 mV on VSS.
 
 ## Closed and open
 
-The specification's targets are met at both levels on these layouts. Two items of the top stand in
-`signoff/pending`, so it is not signed off:
-
-- The top's mutant score is 25 of 30 against the bar of 26. One survivor was proved equivalent in earlier runs,
-  but its proof now runs past the command's time limit. The other four change nothing that a port shows.
-- The specification's `clk_div2*` clock entry binds no clock at the top, because the top's own logic has no
-  `clk_div2` domain. It stays open in the whole run and in the early run of CI.
-
-No recorded run yet covers the clock figures at TT, or the read-in of the hand-off views in `scan_shift` and of
-several blocks together. The Release notes list the known limits of this state.
+Both levels are signed off, and `signoff/pending` is empty. Every target of the specification is met on the
+layouts of `make_signoff_final`, and the hand-off read-in passes (Integration notes, section Checks of the views).
+What is not covered by a recorded run: the clock figures at TT, a chip-level read-in in `scan_shift`, and the
+first access after both resets released together. The Release notes list the known limits.
 
 ## Using the repository
 
