@@ -390,8 +390,9 @@ inputs, and each must fail with the message named:
 Mutants
 ~~~~~~~
 
-The figures come from the sign-off command's mutant check on the RTL of commit dcae2a1, with the bench from before
-the run-end syncs of the section Sync runs. The draw is fixed by the RTL, and with no mutant every run passes on
+The figures come from the sign-off command's mutant check in run ``make_signoff_final`` (commit eda181e, the RTL
+with the sync and alignment logic and the bench with the run-end syncs of the section Sync runs). The draw is fixed
+by the RTL, and with no mutant every run passes on
 the RTL as Yosys reads it. The command tries to prove each survivor equivalent to the RTL within a time limit, and
 replaces a proved one with a new draw.
 
@@ -403,7 +404,7 @@ replaces a proved one with a new draw.
      - proved equivalent and replaced
      - bar
    * - all modules
-     - 25 of 30
+     - 26 of 30
      - 18, 29
      - 26 of 30 (85%)
    * - control logic
@@ -411,9 +412,10 @@ replaces a proved one with a new draw.
      - 102, 106, and 92 set aside by rule
      - 14 of 20 (70%)
 
-The all-modules draw stays one below its bar in that run, and the miss is an open item (Sign-off, section Open
-items). Mutant 12 is now caught by ``sync`` (below), which would bring the draw to 26 of 30, but the mutant check
-has not been run with this bench. Mutant 5, the delay proportional shift's bit 0 stuck at 1 in the test for a
+The all-modules draw meets its bar exactly. Mutant 12 (the run control's tail of two ``clk_div4`` cycles made
+three) is caught by ``sync`` (below); on the RTL of commit dcae2a1 with the bench before the run-end syncs it had
+survived, with 25 of 30. The mutant check alone on commit a12c6ad (run ``top_mutants_head``) gave the same 26 of
+30. Mutant 5, the delay proportional shift's bit 0 stuck at 1 in the test for a
 shift of 15, is caught by ``loop``, whose closed loop uses a delay proportional shift of 14. Mutant 97, bit 7 of
 the top's lane drain count, survived the earlier draw and is caught by ``sync``.
 
@@ -482,8 +484,8 @@ and 23 rest on these runs and on the arithmetic above, not on a finished proof.
 Coverage
 ~~~~~~~~
 
-The sign-off command's coverage check over all eleven runs passes with 98.1% of lines (1,369 of 1,396) and 96.8% of
-branches (538 of 556) in run ``top_signoff_final`` (commit 6dabaaa). What is not reached:
+The sign-off command's coverage check over all eleven runs passes with 98.2% of lines (1,378 of 1,403) and 96.9% of
+branches (540 of 557) in run ``make_signoff_final`` (commit eda181e). What is not reached:
 
 - the APB side's retry of a read answer that is not valid or not equal twice, and the default arms of its read
   and write decoders
@@ -501,14 +503,13 @@ Netlist checks
 
 The sign-off command runs every entry of this bench on the synthesized and on the final netlist of each level, from
 three random start states and from all ones. All eleven entries pass on both netlists in the sign-off runs of both
-levels (Sign-off, section Results, runs ``lane_signoff_repeat`` and ``top_signoff_final``, the top at commit
-6dabaaa), with the bench and the RTL of that commit. The bench with the sync and reset rules has not run on a
-netlist. The project's own netlist checks, a scan shift through every chain and a four-state reset run that judges
+levels (Sign-off, section Results, run ``make_signoff_final`` at commit eda181e), with the bench and the RTL of
+that commit, so the bench with the sync and reset rules has run on both netlists. The project's own netlist checks, a scan shift through every chain and a four-state reset run that judges
 every control output, are described with their results in Sign-off, section Netlist simulation of scan and reset.
 They are run by ``make check-sim``, and ``make signoff`` runs them after the sign-off command. The reset run
-(``tb/reset``) now sends a sync 28 edges after every release of ``rst_n``, so that with ``+offer`` ``tready`` follows
-the buffers again. With that change it passes on the RTL in the four-state simulator, with and without
-``+offer``, and it has not run on a netlist.
+(``tb/reset``) sends a sync 28 edges after every release of ``rst_n``, so that with ``+offer`` ``tready`` follows
+the buffers again. It passes on the RTL in the four-state simulator, with and without ``+offer``, and on the final
+netlists in run ``make_signoff_final``.
 
 Not checked
 -----------
