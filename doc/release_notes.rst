@@ -2,9 +2,10 @@ Release notes
 =============
 
 Release 1.0 hands Hilda-PRSTX to chip integration: the four-carrier PRS transmit upconverter in ASAP7 at
-1.0625 GHz, with its lane partition and its top hardened to GDS. The release is commit eda181e. Both levels are
-signed off by one ``make signoff`` from a clean checkout of that commit (run ``make_signoff_final``), and the
-sign-off command's release runs on the same layouts are recorded in ``runs/release_1_0.rst``.
+1.0625 GHz, with its lane partition and its top hardened to GDS. The release is commit 35fc63b. Both levels are
+signed off by one ``make signoff`` from a clean checkout of that commit (run ``make_signoff_rerun``), and the
+sign-off command's release runs on the same layouts are recorded in ``runs/release_1_0.rst``. The design files are
+those of commit eda181e, whose clean run (``make_signoff_final``) gave the same GDS and figures.
 
 Contents
 --------
@@ -43,13 +44,16 @@ Sign-off runs
    * - run
      - commit
      - result
+   * - ``make_signoff_rerun``
+     - 35fc63b
+     - lane SIGNOFF PASS, top SIGNOFF PASS, every own check and its bad inputs PASS
    * - ``make_signoff_final``
      - eda181e
-     - lane SIGNOFF PASS, top SIGNOFF PASS, every own check and its bad inputs PASS (the timing checks' bad inputs
-       were run again after a fault of the make files, see the run record)
+     - the same verdicts, GDS and figures, but its timing bad inputs did not run (a fault of the make files, see
+       the run record), so it was repeated
    * - ``release_1_0_lane``, ``release_1_0_top``
-     - eda181e
-     - the command's release bars on the layouts of ``make_signoff_final``
+     - 35fc63b
+     - the command's release bars on the layouts of ``make_signoff_rerun``
 
 Changes since the layouts of RTL freeze
 ---------------------------------------

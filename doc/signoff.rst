@@ -253,7 +253,10 @@ Open items
 
 None. ``make signoff`` ran whole from a clean clone of commit eda181e (record ``make_signoff_final``, 66 minutes):
 it rebuilt both levels and the hand-off set, the sign-off command gave SIGNOFF PASS for the lane and for the top,
-and every own check and its bad inputs passed (``build/signoff/results.txt``). ``signoff/pending`` is removed,
+and every own check passed (``build/signoff/results.txt``), though the timing checks' bad inputs did not run (section
+Flat timing and clock figures). After the fix it ran whole again from a clean clone of commit 35fc63b (record
+``make_signoff_rerun``, 75 minutes) with the same verdicts, the same GDS of both levels byte for byte, the same
+figures, and every bad input failing as it must. ``signoff/pending`` is removed,
 since nothing stands in it. The release runs of the command on the same layouts are in ``runs/release_1_0.rst``.
 
 Netlist simulation of scan and reset

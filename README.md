@@ -1,9 +1,10 @@
 # Hilda-PRSTX
 
-Release 1.0, commit eda181e. Both levels are signed off: one `make signoff` from a clean checkout of that commit
-(run `make_signoff_final`) gave SIGNOFF PASS for the lane and for the top, and every own check of the project
-passed. The release runs of the sign-off command (`release_1_0_lane`, `release_1_0_top`) are recorded in
-`runs/release_1_0.rst`. Every figure below comes from `make_signoff_final` unless it names another run.
+Release 1.0, commit 35fc63b. Both levels are signed off: one `make signoff` from a clean checkout of that commit
+(run `make_signoff_rerun`) gave SIGNOFF PASS for the lane and for the top, and every own check of the project and
+its bad inputs passed. The release runs of the sign-off command on the same layouts (`release_1_0_lane`,
+`release_1_0_top`) are recorded in `runs/release_1_0.rst`. The figures below come from the first clean run at
+commit eda181e (`make_signoff_final`), whose GDS of both levels and every figure `make_signoff_rerun` repeated exactly.
 
 Hilda-PRSTX is a four-carrier phase-coherent PRS transmit upconverter for the front-end ASIC of a gNB radio unit,
 built in ASAP7 at 1.0625 GHz. Each of four hardened lane partitions (`prstx_lane`) delays one carrier by a
@@ -20,8 +21,9 @@ The picture is the routed top, drawn by `make figures` from the final database o
 
 | Run | Commit | Content |
 |---|---|---|
-| `make_signoff_final` | eda181e | `make signoff` from a clean clone, 66 minutes: both levels from their sources to GDS, the hand-off set, the sign-off command on the lane (SIGNOFF PASS) and on the top (SIGNOFF PASS), then every own check and its bad inputs (all PASS) |
-| `release_1_0_lane`, `release_1_0_top` | eda181e | the sign-off command with its release bars on the layouts of `make_signoff_final` |
+| `make_signoff_rerun` | 35fc63b | `make signoff` from a clean clone, 75 minutes, after a fault of the make files that had kept the timing checks' bad inputs from running: the same GDS byte for byte and the same figures as `make_signoff_final`, both levels SIGNOFF PASS, every own check and its bad inputs PASS |
+| `make_signoff_final` | eda181e | `make signoff` from a clean clone, 66 minutes: both levels from their sources to GDS, the hand-off set, the sign-off command on the lane (SIGNOFF PASS) and on the top (SIGNOFF PASS), then every own check (all PASS, but the timing checks' bad inputs did not run) |
+| `release_1_0_lane`, `release_1_0_top` | 35fc63b | the sign-off command with its release bars on the layouts of `make_signoff_rerun` |
 | `top_mutants_head` | a12c6ad | the mutant check alone, 26 of 30 over all modules |
 
 ## Targets and results
