@@ -116,3 +116,5 @@ Sections
      - what chip integration receives and must keep: clocks, resets, scan, supplies, hand-off views
    * - Design review
      - the review findings and the test or run that covers each
+   * - Release notes
+     - what release 1.0 contains, its sign-off runs and its known limits
