@@ -47,7 +47,7 @@ These checks keep their bad inputs as make targets that pass only if each bad in
 left open, ``dac_valid``'s buffer driven unknown), ``make check-timing-fail`` (a missing sign-off folder, the
 lane's resistors scaled by 50, the lane's parasitics cut short, a false path to a pin that does not exist, a
 clock-path slew limit of 20 ps) and ``make handoff-readin-bad`` (the hand-off constraints without the ``clk_div4``
-relation, which fail the carrier ports' setup by about 1,000 ps). The Sign-off document gives each outcome.
+relation, which fail the carrier ports' setup by up to 1,434.8 ps at SS). The Sign-off document gives each outcome.
 
 Not shown
 ---------

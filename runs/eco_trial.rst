@@ -4,7 +4,9 @@ ECO stage: trials on the routed lane
 The ``eco`` stage (``flow/eco.tcl``) was run on copies of the routed databases and their extractions
 (``route.odb`` and ``route.spef``) through ``mk/eco.mk``, on four threads, each case in a folder of its own under
 ``build/eco/``. The routed lane meets timing, so the cases that must repair something change the constraints or
-the extraction of the copy. Each time is that of the whole stage, loading included, over two or three runs.
+the extraction of the copy. Each time is that of the whole stage, loading included, over two or three runs. The
+commit of these trials was not written down; the top's cases match the routed top of run ``top_first_route``
+(commit bb1f782) in their figures, and the lane's the routed lane of that time.
 
 ===========================  ==========================================================  =========  ==========
 case (make target)           input                                                       outcome    time

@@ -32,7 +32,7 @@ clock skew                      9.5 ps              80 ps within a level
 clock insertion, latest branch  184 ps              600 ps and 715 ps from the
                                                     top's pin (top not routed)
 clock slew, typical corner      31.3 ps             60 ps
-port skew                       6.0 ps              30 ps
+port skew                       6.0 ps              5% of the period (47.1 ps)
 static IR drop                  0.26% (1.67 mV)     0.5% within a lane
 power at SS, workload           4.27 mW
 placed cells, utilization       22,686, 61.4%

@@ -45,7 +45,7 @@ now alternate the two rails from one row to the next, so each SRAM column has bu
 =========================  ============  ============
 figure                     first run     second run
 =========================  ============  ============
-setup slack, worst         +82.7 ps      see below
+setup slack, worst         +82.7 ps      met, not kept
 hold slack, worst          -53.1 ps      met
 IR drop, VSS               8.57%         2.61%
 checks failing             9             2 and 1 open

@@ -42,4 +42,5 @@ hold slack after route, FF     +6.8 ps           +5.2 ps
 =============================  ===============  ===============
 
 The trial figures come from a build of the same files in a scratch folder, timed on the route stage's own
-extraction; the check on the sign-off run of the rebuilt top is recorded in the runs table.
+extraction. That build and its reports were not kept, so these figures rest on this record alone; the check on the
+sign-off run of the rebuilt top is recorded in the runs table.
