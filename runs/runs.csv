@@ -28,3 +28,5 @@ top_mutants_head,prstx,rtl,,,,,,,,"mutant check alone on 8 cores after the run-e
 make_signoff_stopped,both,final,,,,,,,,"make signoff from a clean clone of commit dcae2a1: lane SIGNOFF PASS on its GDS with via cells under its name; stopped during the top run once the bench change made it stale"
 make_signoff_final,both,final,69.4,0,6.8,1,0,5270.1,39891,"make signoff from a clean clone of commit eda181e in 66 minutes: lane SIGNOFF PASS, top SIGNOFF PASS, every own check PASS, but check-timing-fail ran no bad input (duplicate make macro), fixed in 63885b7 and its bad inputs run again on these layouts; lane release run SIGNOFF PASS (release_1_0_lane_first)"
 make_signoff_rerun,both,final,69.4,0,6.8,1,0,5270.1,39891,"make signoff from a clean clone of commit 35fc63b in 75 minutes on the fixed make files: lane SIGNOFF PASS, top SIGNOFF PASS, every own check and every bad input PASS; both GDS equal to make_signoff_final byte for byte"
+release_1_0_lane,prstx_lane,final,36.6,0,11.7,0,0,3348.7,22686,"signoff --release on the layout of make_signoff_rerun: SIGNOFF PASS, 28 passed; commit 35fc63b"
+release_1_0_top,prstx,final,69.4,0,6.8,1,0,5270.1,39891,"signoff --release on the layout of make_signoff_rerun: SIGNOFF PASS, 30 passed, record within 2%; commit 35fc63b"
