@@ -406,8 +406,8 @@ exactly one clock, and every other clock and exception of the top's constraints 
      - ``func`` and ``scan_shift``, each at SS and FF
      - negative setup or hold slack on any clock, an unconstrained endpoint
    * - ``check-clock-tree``
-     - ``func`` and ``scan_shift`` at SS
-     - a clock figure over its limit below
+     - ``func`` and ``scan_shift`` at SS, TT and FF
+     - a clock figure over its limit below, at any corner
    * - ``check-clock-slew``
      - ``func`` and ``scan_shift`` at SS, TT and FF
      - a clock-network pin over a clock-path slew limit of the constraints

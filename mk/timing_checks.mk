@@ -48,10 +48,11 @@ flat_summary = awk -F '\t' '$$1 == "slack" && ($$3 == "SS" && $$4 == "setup" || 
 check-flat-timing:
 	$(call timing_sessions,scripts/flat_timing.tcl,flat_timing,func:SS func:FF scan_shift:SS scan_shift:FF,$(flat_summary))
 
-# insertion and skew from the top's clk_core pin, limits judged at the slow corner and figures kept at both
+# insertion and skew from the top's clk_core pin at every corner of the views, each held to the limits
+CLOCK_TREE_SESSIONS ?= $(foreach corner,SS TT FF,func:$(corner) scan_shift:$(corner))
 check-clock-tree:
-	$(call timing_sessions,scripts/clock_tree_figures.tcl,clock_tree,func:SS scan_shift:SS func:FF scan_shift:FF,\
-	  cat $(foreach session,func_SS scan_shift_SS func_FF scan_shift_FF,$(TIMING_OUT)/clock_tree_$(session).txt))
+	$(call timing_sessions,scripts/clock_tree_figures.tcl,clock_tree,$(CLOCK_TREE_SESSIONS),\
+	  cat $(foreach session,$(subst :,_,$(CLOCK_TREE_SESSIONS)),$(TIMING_OUT)/clock_tree_$(session).txt))
 
 # slew at every clock pin, where the constraints limit it
 check-clock-slew:

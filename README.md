@@ -68,20 +68,23 @@ figures are estimates.
 ## Clock trees
 
 `check-clock-tree` measured every clock from the top's `clk_core` pin on the final netlists of both levels with
-their sign-off parasitics, in one flat timing session a mode and corner. In `scan_shift` every branch carries
-`clk_core` at 100 MHz. Each cell holds SS / FF in ps.
+their sign-off parasitics, in one flat timing session a mode and corner (SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V
+0 C, the corners of the hand-off views). In `scan_shift` every branch carries `clk_core` at 100 MHz. Each cell holds
+SS / TT / FF in ps. SS and FF come from run `make_signoff_final`, and TT from the same check at TT on the same layouts
+(the final databases of `make_signoff_rerun`, whose GDS equal those of `make_signoff_final`), run `clock_tree_tt`.
 
 | Clock, mode | Insertion at lane flops, mean | Insertion at lane flops, max | Skew within the top | Skew within each lane | Skew across the hierarchy |
 |---|---|---|---|---|---|
-| `clk_core`, `func` | 398.5 / 238.2 | 404.5 / 243.0 | 36.3 / 16.8 | 13.5 / 7.8 | 36.3 / 16.8 |
-| `clk_div2`, `func` | 417.0 / 248.0 | 419.8 / 250.7 | | 2.6 / 3.3 | 5.2 / 5.4 |
-| `clk_div4`, `func` | 403.1 / 241.0 | 407.0 / 245.0 | 29.1 / 24.3 | 4.3 / 5.2 | 29.1 / 24.3 |
-| `pclk`, `func` (top flops) | 264.9 / 165.1 | 267.9 / 168.4 | 6.5 / 7.6 | | |
-| `clk_core`, `scan_shift` | 402.2 / 240.3 | 419.8 / 250.7 | 36.3 / 28.4 | 28.8 / 15.5 | 43.4 / 28.4 |
+| `clk_core`, `func` | 398.5 / 296.1 / 238.2 | 404.5 / 300.9 / 243.0 | 36.3 / 19.3 / 16.8 | 13.5 / 8.4 / 7.8 | 36.3 / 19.3 / 16.8 |
+| `clk_div2`, `func` | 417.0 / 309.2 / 248.0 | 419.8 / 311.9 / 250.7 | | 2.6 / 3.0 / 3.3 | 5.2 / 5.3 / 5.4 |
+| `clk_div4`, `func` | 403.1 / 299.6 / 241.0 | 407.0 / 303.5 / 245.0 | 29.1 / 25.7 / 24.3 | 4.3 / 4.6 / 5.2 | 29.1 / 25.7 / 24.3 |
+| `pclk`, `func` (top flops) | 264.9 / 200.2 / 165.1 | 267.9 / 203.4 / 168.4 | 6.5 / 7.2 / 7.6 | | |
+| `clk_core`, `scan_shift` | 402.2 / 298.8 / 240.3 | 419.8 / 311.9 / 250.7 | 36.3 / 29.9 / 28.4 | 28.8 / 19.3 / 15.5 | 43.4 / 30.1 / 28.4 |
 
-The five `clk_div4` sets differ by 12.3 / 2.5 ps in their mean arrival, and the five divider count registers by
-9.7 / 2.1 ps. Insertion at the top's own flops is 412.8 / 254.8 ps at most. The insertion is about 50 ps higher than
-on the layout before the sync change (run `make_signoff_clean`, 351.6 ps on `clk_core`), because the tree built on
+The five `clk_div4` sets differ by 12.3 / 5.9 / 2.5 ps in their mean arrival, and the five divider count registers
+by 9.7 / 3.2 / 2.1 ps. The check holds every corner to the specification's limits, and the slow corner binds.
+Insertion at the top's own flops is 412.8 / 311.7 / 254.8 ps at most. The insertion is about 50 ps higher than on
+the layout before the sync change (run `make_signoff_clean`, 351.6 ps on `clk_core`), because the tree built on
 the new placement has two more cells from the pin to the lanes, and every branch is balanced to the deepest one.
 
 The trees below are counted from every clock pin of a flop, latch or SRAM back to the top's pin, at `func` SS.
