@@ -30,3 +30,4 @@ make_signoff_final,both,final,69.4,0,6.8,1,0,5270.1,39891,"make signoff from a c
 make_signoff_rerun,both,final,69.4,0,6.8,1,0,5270.1,39891,"make signoff from a clean clone of commit 35fc63b in 75 minutes on the fixed make files: lane SIGNOFF PASS, top SIGNOFF PASS, every own check and every bad input PASS; both GDS equal to make_signoff_final byte for byte"
 release_1_0_lane,prstx_lane,final,36.6,0,11.7,0,0,3348.7,22686,"signoff --release on the layout of make_signoff_rerun: SIGNOFF PASS, 28 passed; commit 35fc63b"
 release_1_0_top,prstx,final,69.4,0,6.8,1,0,5270.1,39891,"signoff --release on the layout of make_signoff_rerun: SIGNOFF PASS, 30 passed, record within 2%; commit 35fc63b"
+clock_tree_tt,both,final,,,,,,,,"check-clock-tree at TT in func and scan_shift on the final layouts of make_signoff_rerun (commit 35fc63b) with the change of 87408c3: insertion at lane flops 300.9 ps clk_core and 311.9 ps divided, skew 19.3 ps within the top (func), 30.1 ps across the hierarchy (scan_shift), divider sets 5.9 ps apart; every limit met"
