@@ -62,7 +62,7 @@ $(HANDOFF_WORK)/$(1)/handoff.gds: $(BUILD)/$(1)/final/$(1).gds
 endef
 $(foreach level,prstx prstx_lane,$(eval $(call handoff_gds_copy,$(level))))
 
-HANDOFF_TOP_FILES = $(addprefix $(HANDOFF_WORK)/prstx/,prstx.lef prstx.v prstx_lvs.v prstx_clock_arrival.tcl \
+HANDOFF_TOP_FILES = $(addprefix $(HANDOFF_WORK)/prstx/,supply/prstx.lef prstx.v prstx_lvs.v prstx_clock_arrival.tcl \
   $(foreach corner,$(HANDOFF_CORNERS),prstx_$(corner).lib prstx_scan_shift_$(corner).lib prstx_$(corner).spef)) \
   constraints/prstx_handoff.sdc constraints/prstx_handoff_instance.sdc constraints/prstx_handoff_scan_shift.sdc
 HANDOFF_LANE_FILES = $(addprefix $(HANDOFF_WORK)/prstx_lane/,prstx_lane.v prstx_lane_lvs.v \

@@ -8,9 +8,11 @@ import klayout.db as db
 
 # GDS layers of the kit's technology file: each metal's drawing, pin and label datatypes, and the outline
 METALS = {f"M{index}": number for index, number in enumerate([19, 20, 30, 40, 50, 60, 70, 80, 90], start=1)}
+DRAWING_DATATYPE = 0
 PIN_DATATYPE = 251
 LABEL_DATATYPE = 2
 OUTLINE = (235, 0)
+NET_PROPERTY = 1
 
 
 def read_lef(path):
@@ -147,17 +149,32 @@ def main():
         for shape in top.shapes(layout.layer(number, LABEL_DATATYPE)).each():
             if shape.is_text():
                 labels.setdefault(shape.text_string, []).append((metal, shape.text.x, shape.text.y))
+    # the supply straps over the top's SRAMs are pins of its LEF but drawn without a pin shape, since the grid
+    # generator makes pin shapes of the core grid's straps alone; such a rectangle must be a drawn strap of its net,
+    # which the merge keeps as property 1 of every wire
+    straps = set()
+    for shape in top.shapes(layout.layer(METALS[arguments.supply_layer], DRAWING_DATATYPE)).each():
+        if (shape.is_box() or shape.is_path() or shape.is_polygon()) and shape.polygon.is_box():
+            straps.add((shape.property(NET_PROPERTY), shape.bbox().to_s()))
     used = set()
+    drawn_only = 0
     for name, pin in sorted(pins.items()):
         if name not in labels:
             faults.append(f"LEF pin {name} has no label in the GDS")
+        supply = pin["use"] in ("POWER", "GROUND")
         boxes = []
         for layer, rectangle in pin["shapes"]:
             box = db.Box(*(round(value / dbu) for value in rectangle))
             boxes.append((layer, box))
-            if box.to_s() not in pin_shapes.get(layer, set()):
+            if box.to_s() in pin_shapes.get(layer, set()):
+                used.add((layer, box.to_s()))
+            elif supply and layer == arguments.supply_layer and (name, box.to_s()) in straps:
+                drawn_only += 1
+            elif supply:
+                faults.append(f"LEF pin {name}: {layer} rectangle {rectangle} is neither a pin shape nor a drawn strap "
+                              f"of {name} in the GDS")
+            else:
                 faults.append(f"LEF pin {name}: {layer} rectangle {rectangle} is no pin shape of the GDS")
-            used.add((layer, box.to_s()))
         for metal, x, y in labels.get(name, []):
             if not any(layer == metal and box.contains(db.Point(x, y)) for layer, box in boxes):
                 faults.append(f"GDS label {name} on {metal} at ({x * dbu:.3f}, {y * dbu:.3f}) lies in no LEF rectangle of it")
@@ -179,7 +196,8 @@ def main():
     signal = sum(1 for pin in pins.values() if pin["use"] not in ("POWER", "GROUND"))
     print(f"{level}: {len(names)} cells, {len(kit.keys() & set(names))} of the kit, black boxes {black_boxes}")
     print(f"{level}: LEF {macro} {size[0] if size else '-'} x {size[1] if size else '-'} um, {signal} signal pins, "
-          f"supplies {sorted(supplies)} on {arguments.supply_layer}, {sum(len(s) for s in pin_shapes.values())} GDS pin shapes")
+          f"supplies {sorted(supplies)} on {arguments.supply_layer}, {sum(len(s) for s in pin_shapes.values())} GDS pin shapes, "
+          f"{drawn_only} supply rectangles on drawn straps without one")
     for text in faults[:50]:
         print(f"fault: {text}")
     if len(faults) > 50:
