@@ -193,6 +193,17 @@ at the west SRAM of the south row. The pattern of commit 8ec42ef has 20 bumps of
 and 115 on VSS), and the final DEF of commit 6dabaaa gives the same points. ``make check-bumps`` draws the points
 again from the final DEF and fails where they differ from the committed file.
 
+Every M9 strap of both rails is a supply pin of the top's LEF, those over the SRAM columns included, because a
+chip places its bumps on LEF pins only and the analysis feeds the SRAM columns through those straps. They are not
+full height. The grid of each SRAM draws two straps of each rail over it, 26.6 um long, and each crosses two M8
+straps of its rail and is joined to both by the same via arrays that join the full-height straps at every
+crossing. Those M8 straps run the full width of the core and meet every full-height strap, so a bump on an SRAM
+strap feeds the same mesh that the analysis fed, and 26.6 um holds a 16 um footprint. Fed from the full-height
+straps alone, which start at x = 55.36 um, the 30 mW of the SRAM columns would cross up to 50 um of M8, and the
+2.5% share of the top would have to be shown again by a new analysis. The LEF writer makes pins of the core grid's
+straps alone, so the hand-off adds the SRAM straps to the pins from the final DEF (Integration notes, section
+Supplies and routing).
+
 Scan
 ----
 

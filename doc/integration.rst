@@ -146,18 +146,55 @@ alone. The LEF obstructs M1 to M9 over the whole outline, so no chip wire may cr
 chip reaches the block only at its edge pins and its M9 supply straps. Inside, the lanes' wires stay on M6 and
 below, and M7 straps over each lane join the lanes' M6 supply pins to the top's M8.
 
-The supply pins in the LEF are six M9 straps of each rail, 1.6 um wide and 25 um apart, over the full height of the
-core. Their centres lie at x = 59.36 to 184.36 um for VDD and x = 56.16 to 181.16 um for VSS. Over the two SRAM
-columns (x below 50 um) M9 runs at an 8.36 um pitch, and those straps are not pins in the LEF.
+The supply pins in the LEF are every M9 strap of the two rails, 26 rectangles of ``VDD`` (``USE POWER``) and 26 of
+``VSS`` (``USE GROUND``), each 1.6 um wide. Six straps of each rail run over the full height of the core, 25 um
+apart. Over the two SRAM columns (x below 50 um) the SRAMs' own grid draws four straps of each rail in every SRAM
+row, each 26.6 um long. In the table x is the centre of a strap and y its extent.
 
-The top's static drop was judged with 20 bumps of each rail, each a 16 um footprint on a 50 um pitch on M9, taken
-as ideal sources. The bump rows lie at y = 25, 75, 125, 175 and 225 um. In the rows at y = 25, 125 and 225 um the
-VSS bumps sit at x = 9.36, 59.36, 109.36 and 159.36 um and the VDD bumps at x = 34.36, 84.36, 134.36 and
-184.36 um, and in the other two rows the rails change places. The chip's bump map must feed the block at least as
-densely, including the bumps over the SRAM columns, which land on the straps that the LEF does not show. The 3% drop
-per rail is shared as 2.5% for the top and 0.5% within a lane, and the two levels add to 2.53% on VDD and 2.24% on
-VSS (run ``make_signoff_final``). The chip's drop ahead of the bumps is not part of these figures. Each SRAM is
-counted at 3 mW for the drop.
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - straps
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - full height
+     - 59.36 to 184.36, every 25
+     - 2.151 to 244.089
+   * - ``VSS``
+     - full height
+     - 56.16 to 181.16, every 25
+     - 2.151 to 244.089
+   * - ``VDD``
+     - SRAM columns
+     - 7.36, 15.72, 36.088, 44.448
+     - 8.56 to 35.16, and the same span 50, 100, 150 and 200 um higher
+   * - ``VSS``
+     - SRAM columns
+     - 4.16, 12.52, 32.888, 41.248
+     - 5.36 to 31.96, and the same span 50, 100, 150 and 200 um higher
+
+Each SRAM strap is joined at both ends to M8 straps that run the full width of the core and meet every
+full-height strap (Floorplan and placement, section Power grid). A bump must land on pins of its own rail. Over an
+SRAM column a bump feeds only the strap lengths that its footprint covers, so a bump row there must lie within the
+spans of the table, as those of the analysis below do.
+
+The GDS draws the SRAM straps without a pin shape or a label, because the grid generator makes pin shapes of the
+core grid's straps alone. The layout check takes each such rectangle of the LEF as a drawn strap of the same net
+in the GDS.
+
+The top's static drop was judged with 20 bumps of each rail, each a 16 um footprint on a 50 um pitch on M9, taken as
+ideal sources. The bump rows lie at y = 25, 75, 125, 175 and 225 um. In the rows at y = 25, 125 and 225 um the VSS
+bumps sit at x = 9.36, 59.36, 109.36 and 159.36 um and the VDD bumps at x = 34.36, 84.36, 134.36 and 184.36 um, and
+in the other two rows the rails change places. The chip's bump map must feed the block at least as densely,
+including the bumps over the SRAM columns, which land on the SRAM straps. ``make handoff-supply`` checks that every
+feed point of the analysis (``signoff/prstx_bumps.toml``) lies on a pin of its own rail in ``prstx.lef``. On the set
+of commit f4acb9c, written from the layouts of release 1.0, all 110 points of ``VDD`` and 115 of ``VSS`` do, on 13
+and 16 of the rails' rectangles. The LEF as the writer gives it leaves 75 of them on no pin, all of them over the
+SRAM columns. The 3% drop per rail is shared as 2.5% for the top and 0.5% within a lane, and the two levels add to
+2.53% on VDD and 2.24% on VSS (run ``make_signoff_final``). The chip's drop ahead of the bumps is not part of these
+figures. Each SRAM is counted at 3 mW for the drop.
 
 Clocks and sync
 ---------------
@@ -348,6 +385,10 @@ fail.
    * - ``handoff-layout``
      - each level's GDS against its LEF, and every cell of the GDS either the kit's or under the level's name
      - a LEF pin moved by one row, and a GDS cell under the name that the merge gives it
+   * - ``handoff-supply``
+     - every feed point of the top's static drop analysis on a supply pin of its own rail in ``prstx.lef``
+     - the LEF as the writer gives it, without the SRAM straps, and the LEF with its rails swapped. The same target
+       runs the layout check on a LEF with one SRAM strap moved by one row
 
 Tolerance of the flat comparison
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
