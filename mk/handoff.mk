@@ -275,8 +275,11 @@ HANDOFF_BAD_TARGETS = handoff-readin-bad handoff-chip-bad-relation handoff-chip-
   handoff-chip-moved-3 handoff-flat-bad-liberty handoff-layout-bad-lef handoff-layout-bad-gds
 
 # every check on the set, and every bad input, each run when one before it failed
+HANDOFF_CHECKS = handoff-readin handoff-chip handoff-flat handoff-layout handoff-supply
+HANDOFF_CHECK_BAD_TARGETS = $(HANDOFF_BAD_TARGETS) handoff-supply-bad
+
 handoff-check:
-	@status=0; for check in handoff-readin handoff-chip handoff-flat handoff-layout $(HANDOFF_BAD_TARGETS); do \
+	@status=0; for check in $(HANDOFF_CHECKS) $(HANDOFF_CHECK_BAD_TARGETS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; exit $$status
 
