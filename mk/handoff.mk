@@ -64,7 +64,8 @@ $(foreach level,prstx prstx_lane,$(eval $(call handoff_gds_copy,$(level))))
 
 HANDOFF_TOP_FILES = $(addprefix $(HANDOFF_WORK)/prstx/,prstx.lef prstx.v prstx_lvs.v prstx_clock_arrival.tcl \
   $(foreach corner,$(HANDOFF_CORNERS),prstx_$(corner).lib prstx_scan_shift_$(corner).lib prstx_$(corner).spef)) \
-  constraints/prstx_handoff.sdc constraints/prstx_handoff_instance.sdc constraints/prstx_handoff_scan_shift.sdc
+  constraints/prstx_handoff.sdc constraints/prstx_handoff_instance.sdc constraints/prstx_handoff_scan_shift.sdc \
+  constraints/prstx_handoff_instance_scan_shift.sdc
 HANDOFF_LANE_FILES = $(addprefix $(HANDOFF_WORK)/prstx_lane/,prstx_lane.v prstx_lane_lvs.v \
   $(foreach corner,$(HANDOFF_CORNERS),prstx_lane_scan_shift_$(corner).lib)) \
   $(BUILD)/prstx_lane/views/prstx_lane.lef \
