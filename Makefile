@@ -8,6 +8,7 @@ include mk/flow.mk
 include tools/sim.mk
 include mk/eco.mk
 include mk/handoff.mk
+include mk/handoff_scan.mk
 include mk/sim_checks.mk
 include mk/timing_checks.mk
 include mk/power_checks.mk

@@ -70,10 +70,10 @@ proc clock_names {pin} {
   return [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
 }
 
-# every check of the constraints but that of pins with several clocks, which the caller holds to its own list
-proc check_constraints {} {
-  set setup_report [quietly {check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -loops \
-    -generated_clocks}]
+# every check of the constraints but that of pins with several clocks, unless the caller asks for it
+proc check_constraints {{extra {}}} {
+  set setup_report [quietly [list check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -loops \
+    -generated_clocks {*}$extra]]
   foreach line [split $setup_report \n] {
     if {[string trim $line] ne ""} {
       fault "check_setup: [string trim $line]"
