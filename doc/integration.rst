@@ -43,9 +43,11 @@ LVS or timing into a lane.
      - functional constraints for every ``prstx`` instance of a chip design
    * - ``prstx_handoff_scan_shift.sdc``
      - scan shift constraints for the block alone, in the same wrapper
+   * - ``prstx_handoff_instance_scan_shift.sdc``
+     - scan shift constraints for every ``prstx`` instance of a chip design
    * - ``prstx_clock_arrival.tcl``
-     - clock arrival, early and late, at the port registers, for each mode and corner, which the three constraint
-       files read from the same folder
+     - clock arrival, early and late, at the port registers, for each mode and corner, which the constraint files
+       read from the same folder
    * - ``manifest.txt``
      - level, commit, run, SHA-256 of the routed database, notes on the SRAMs, and the size and SHA-256 of every
        file
@@ -93,8 +95,15 @@ budgets (section Checks of the views). The views' arcs hold no on-chip variation
 instance by 5% early and late, as the block's own constraints derate every cell. It also holds ``scan_mode`` and
 ``scan_en`` at 0 and removes the hold check through ``rst_n`` and ``presetn``.
 
-There are no instance constraints for scan shift. In scan shift the block is timed alone with its scan shift views
-and ``prstx_handoff_scan_shift.sdc``.
+In scan shift the chip loads the scan shift views and reads ``prstx_handoff_instance_scan_shift.sdc`` in the same
+place, after its own shift clock. Exactly one clock must reach the ``clk_core`` pin of every instance, at 100 MHz or
+slower, or the file stops with an error. For each instance it names one generated clock on that pin,
+``INSTANCE.clk_core``, with the block's uncertainty in scan shift (300 ps setup, 8 ps hold), and derates the instance
+by 5% as in func. It holds ``scan_mode`` and ``scan_en`` at 1 and ``pclk`` at 0 on every instance, because the views
+were written in that state. The file reads ``prstx_clock_arrival.tcl`` from its own folder, so the chip's port
+constraints that follow can move the 4 ns budgets of section Port budgets by the scan shift arrivals. The chip must
+hold its own ``scan_mode`` and ``scan_en`` ports high as well. Section Scan gives the join of the chains of two
+blocks.
 
 Pins
 ----
@@ -307,6 +316,43 @@ every scan flop of the kit has only an inverting output. In ``func`` ``scan_out`
 of its chain and must not be used. The shift simulation of every chain on the final netlists passes (run
 ``make_signoff_final``). No test patterns are handed over.
 
+Chains of two blocks
+~~~~~~~~~~~~~~~~~~~~
+
+A chip joins chain *k* of one block to chain *k* of the next through wire and buffers only. ``scan_out[k]`` of the
+first block drives ``scan_in[k]`` of the second, with no lockup latch or flop of the chip between them. The lockup
+latch at the end of the block's own chain already gives the hold. It opens on the falling edge of ``clk_core``, so
+``scan_out`` changes half a period after the rising edge on which the second block's first scan flop samples. A chip
+latch would add nothing to that margin.
+
+The chip read-in in scan shift (section Checks of the views) has both blocks' ``clk_core`` pins on one net. There
+the join meets hold at FF by 5,219.5 ps and setup at SS by 3,915.2 ps. The join therefore holds while the second
+block's ``clk_core`` pin sees the clock at most 5.2 ns later than the first block's at FF. At SS the join's own delay,
+together with any earlier arrival at the second block, must stay under 3.9 ns. A flop of the chip in the join breaks
+the rule. Clocked from the chip's undelayed ``clk_core``, it launches on the edge on which the second block's first
+scan flop samples, but about 200 ps ahead of that flop's clock at FF, and misses hold.
+
+After the join the chip's ``scan_in[k]`` keeps the first block's 4 ns input budget and its ``scan_out[k]`` the last
+block's 4 ns output budget, both on ``clk_core`` at 100 MHz. ``scan_out`` leaves on the falling edge, so that output
+budget is met with only 125.4 ps at SS. The join itself has no budget of its own and is timed as a path between the
+two instances. A joined chain passes ten lockup latches and has the flops of both blocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - scan flops after the join
+     - ``scan_out`` against ``scan_in``
+   * - 0, 1, 3, 4, 6
+     - 4,624
+     - same polarity
+   * - 2, 5
+     - 4,632
+     - same polarity
+   * - 7
+     - 4,634
+     - same polarity, since each block inverts once
+
 Figures that rest on the SRAMs
 ------------------------------
 
@@ -342,6 +388,10 @@ fail.
        and FF with ``prstx_handoff_instance.sdc``
      - the same without the ``clk_div4`` relation, and the neighbour's ``clk_div4`` moved by 1, 2 and 3
        ``clk_core`` periods
+   * - ``handoff-chip-scan``
+     - the same chip in scan shift at SS and FF, with the chains of ``u_block0`` joined to those of ``u_block1``, the
+       scan shift views, ``prstx_handoff_instance_scan_shift.sdc`` and the chip's 4 ns budgets at 100 MHz
+     - a join through a flop of the chip, and the chip's constraints without ``scan_en`` held high
    * - ``handoff-flat``
      - the figures of the read-in against flat timing of the top's and the lane's netlists with the sets' parasitics
      - a fast view written in a session that also held the slow corner
@@ -377,7 +427,11 @@ model holds. The read-in of the block alone judges them.
 
 The read-in fails on a warning or error of any read, pins that differ between the LEF, the view and the wrapper, a
 missing clock, any finding of ``check_setup``, a port without a setup or hold path or without a budget, a missed
-budget, or a check that does not fall one period of its clock after launch (3,764 ps on ``clk_div4``).
+budget, or a check that does not fall one period of its clock after launch (3,764 ps on ``clk_div4``). The chip
+read-in in scan shift also fails on a chip port or block pin that is not held in shift, and on a join path that does
+not pass the other block's scan pin. Paths from ``scan_out``, which leaves on the falling edge, are checked half a
+period after launch. ``make handoff-chip-scan`` runs it, and the targets in ``HANDOFF_SCAN_BAD_TARGETS`` run its bad
+inputs.
 
 Every part of ``make handoff-check`` passed on the set written from the layouts of run ``make_signoff_final``
 (commit eda181e): the read-in of the block alone in both modes at SS and FF, the chip with two blocks and the
@@ -464,5 +518,71 @@ failed on these items in the same run:
    * - via cell under the merge's name
      - ``VIA_VIA12`` is neither a kit cell nor under the name ``prstx``
 
-No timing tool other than OpenROAD and the router has read the set, and no chip-level read-in was made in
-``scan_shift``.
+The chip read-in in scan shift passed at SS and FF, in a run on the layouts of run ``make_signoff_rerun``
+(commit 35fc63b), and both of its bad inputs failed. Worst slack of each group of both blocks, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - from or to
+     - SS setup
+     - FF hold
+   * - ``sN_axis_tdata``, ``sN_axis_tvalid``
+     - neighbour
+     - 8,752.5
+     - 52.0
+   * - ``sN_axis_tready``
+     - neighbour
+     - 8,462.7
+     - 93.6
+   * - ``fb_data``, ``fb_valid``, ``prs_occasion``
+     - neighbour
+     - 9,087.0
+     - 55.0
+   * - APB inputs
+     - chip ports
+     - 4,409.1
+     - 58.8
+   * - APB outputs
+     - chip ports
+     - 5,308.8
+     - 39.1
+   * - ``sync_in``, ``presetn``
+     - chip ports
+     - 5,390.2
+     - 34.1
+   * - ``dac_data``, ``dac_valid``
+     - chip ports
+     - 5,415.0
+     - 41.2
+   * - ``scan_in`` of ``u_block0``
+     - chip ports
+     - 5,416.0
+     - 30.6
+   * - ``scan_out`` of ``u_block0`` to ``scan_in`` of ``u_block1``
+     - join
+     - 3,915.2
+     - 5,219.5
+   * - ``scan_out`` of ``u_block1``
+     - chip ports
+     - 125.4
+     - 5,139.3
+
+The neighbour's paths meet their 4 ns budgets with at least 4,481.3 ps of setup at SS and 13.3 ps of hold at FF.
+The bad inputs failed on these items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - first fault and count
+   * - join through a flop of the chip on its undelayed ``clk_core``
+     - ``u_block1/scan_in[7]`` misses hold by 126.1 ps at FF, every chain by 122.7 to 129.9 ps; 56 faults, the first
+       of them join paths that no longer pass the other block's pin
+   * - the chip's constraints without ``scan_en`` held high
+     - port ``scan_en`` is held at X in shift, not 1; 3 faults at SS, with ``check_setup``'s input without a delay
+
+No timing tool other than OpenROAD and the router has read the set. The joined chains were timed but not simulated,
+since the shift simulation runs the chains of one block. Capture, with ``scan_mode`` high and ``scan_en`` low, is
+timed by no view.
