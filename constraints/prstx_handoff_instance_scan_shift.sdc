@@ -13,7 +13,7 @@ if {[llength $prstx_blocks] == 0} {
   error "prstx_handoff_instance_scan_shift.sdc: the design holds no prstx instance"
 }
 set prstx_library [get_name [get_property [lindex [get_lib_cells */prstx] 0] library]]
-if {![regsub {^prstx_scan_shift_} $prstx_library {} prstx_view_corner]} {
+if {![string match prstx_scan_shift_* $prstx_library]} {
   error "prstx_handoff_instance_scan_shift.sdc: the loaded view is $prstx_library, not a scan shift view"
 }
 
