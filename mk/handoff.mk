@@ -64,7 +64,8 @@ $(foreach level,prstx prstx_lane,$(eval $(call handoff_gds_copy,$(level))))
 
 HANDOFF_TOP_FILES = $(addprefix $(HANDOFF_WORK)/prstx/,supply/prstx.lef prstx.v prstx_lvs.v prstx_clock_arrival.tcl \
   $(foreach corner,$(HANDOFF_CORNERS),prstx_$(corner).lib prstx_scan_shift_$(corner).lib prstx_$(corner).spef)) \
-  constraints/prstx_handoff.sdc constraints/prstx_handoff_instance.sdc constraints/prstx_handoff_scan_shift.sdc
+  constraints/prstx_handoff.sdc constraints/prstx_handoff_instance.sdc constraints/prstx_handoff_scan_shift.sdc \
+  constraints/prstx_handoff_instance_scan_shift.sdc
 HANDOFF_LANE_FILES = $(addprefix $(HANDOFF_WORK)/prstx_lane/,prstx_lane.v prstx_lane_lvs.v \
   $(foreach corner,$(HANDOFF_CORNERS),prstx_lane_scan_shift_$(corner).lib)) \
   $(BUILD)/prstx_lane/views/prstx_lane.lef \
@@ -275,8 +276,8 @@ HANDOFF_BAD_TARGETS = handoff-readin-bad handoff-chip-bad-relation handoff-chip-
   handoff-chip-moved-3 handoff-flat-bad-liberty handoff-layout-bad-lef handoff-layout-bad-gds
 
 # every check on the set, and every bad input, each run when one before it failed
-HANDOFF_CHECKS = handoff-readin handoff-chip handoff-flat handoff-layout handoff-supply
-HANDOFF_CHECK_BAD_TARGETS = $(HANDOFF_BAD_TARGETS) handoff-supply-bad
+HANDOFF_CHECKS = handoff-readin handoff-chip handoff-flat handoff-layout handoff-supply handoff-chip-scan
+HANDOFF_CHECK_BAD_TARGETS = $(HANDOFF_BAD_TARGETS) handoff-supply-bad $(HANDOFF_SCAN_BAD_TARGETS)
 
 handoff-check:
 	@status=0; for check in $(HANDOFF_CHECKS) $(HANDOFF_CHECK_BAD_TARGETS); do \
