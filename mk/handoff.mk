@@ -138,9 +138,9 @@ $(HANDOFF_WORK)/prstx_lane/notes.txt:
 handoff: $(HANDOFF_TOP)/manifest.txt $(HANDOFF_LANE)/manifest.txt
 
 # the block alone, in a fresh session on the handed-over files and a wrapper: $(1) mode, $(2) corner, $(3) set,
-# $(4) constraints, $(5) report
+# $(4) constraints, $(5) report, $(6) level if not the top
 handoff_readin = MODE=$(1) CORNER=$(2) HANDOFF_SET=$(3) HANDOFF_SDC=$(4) REPORT=$(5) PLATFORM_DIR=$(PLATFORM_DIR) \
-  WRAPPER=tests/checks/handoff/prstx_wrapper.v \
+  LEVEL=$(or $(6),prstx) WRAPPER=tests/checks/handoff/$(or $(6),prstx)_wrapper.v \
   $(HANDOFF_TIMER) -threads $(HANDOFF_THREADS) -no_splash -exit scripts/handoff_readin.tcl > $(basename $(5)).log 2>&1
 
 HANDOFF_READINS = func:SS:prstx_handoff func:FF:prstx_handoff scan_shift:SS:prstx_handoff_scan_shift \
@@ -296,14 +296,69 @@ $(foreach level,prstx prstx_lane,$(eval $(call handoff_hold_path,$(level))))
 handoff-hold-path: $(HANDOFF_CHECK)/hold_path_prstx.rpt $(HANDOFF_CHECK)/hold_path_prstx_lane.rpt
 	@for level in prstx prstx_lane; do sed -n '/^free branch/,$$p' $(HANDOFF_CHECK)/hold_path_$$level.rpt; done
 
+# each level's set alone, copied to a fresh folder outside the checkout and read there in fresh sessions, each mode
+# at every corner, from the kit's technology LEF, that folder and a wrapper. a text file of the set that names a path
+# outside its folder fails, and so does a view, constraint or Tcl file that no session reads: $(1) level, $(2) set,
+# $(3) constraints of func and of scan shift, $(4) other files that those constraints read, $(5) reports
+HANDOFF_ALONE = $(HANDOFF_CHECK)/alone
+handoff_alone = ( folder=$$(mktemp -d /tmp/prstx_handoff.XXXXXX) || exit 1; status=0; \
+  cp -r $(2) $$folder/$(1) || status=1; \
+  $(PYTHON) scripts/handoff_paths.py $$folder/$(1) $(addsuffix .sdc,$(3)) $(4) $(handoff_alone_views) > $(5)/paths.rpt \
+    || status=1; \
+  for corner in $(HANDOFF_CORNERS); do \
+    $(call handoff_readin,func,$$corner,$$folder/$(1),$$folder/$(1)/$(word 1,$(3)).sdc,$(5)/func_$$corner.rpt,$(1)) \
+      || { status=1; test -s $(5)/func_$$corner.rpt || tail -3 $(5)/func_$$corner.log; }; \
+    $(call handoff_readin,scan_shift,$$corner,$$folder/$(1),$$folder/$(1)/$(word 2,$(3)).sdc,$(5)/scan_shift_$$corner.rpt,$(1)) \
+      || { status=1; test -s $(5)/scan_shift_$$corner.rpt || tail -3 $(5)/scan_shift_$$corner.log; }; \
+  done; rm -rf $$folder; exit $$status )
+
+handoff_alone_views = $(foreach mode,func scan_shift,$(foreach corner,$(HANDOFF_CORNERS),\
+  $(call handoff_library,$(1),$(mode),$(corner)).lib))
+handoff_alone_sdc_prstx = prstx_handoff prstx_handoff_scan_shift
+handoff_alone_reads_prstx = prstx_handoff_instance.sdc prstx_clock_arrival.tcl
+handoff_alone_sdc_prstx_lane = prstx_lane_handoff_func prstx_lane_handoff_scan_shift
+handoff_alone_reads_prstx_lane = prstx_lane_clock_arrival.tcl
+
+define handoff_alone_level
+handoff-alone-$(1): $(HANDOFF)/$(1)/manifest.txt
+	@rm -rf $(HANDOFF_ALONE)/$(1)
+	@mkdir -p $(HANDOFF_ALONE)/$(1)
+	@status=0; $$(call handoff_alone,$(1),$(HANDOFF)/$(1),$$(handoff_alone_sdc_$(1)),$$(handoff_alone_reads_$(1)),$(HANDOFF_ALONE)/$(1)) \
+	  || status=1; cat $(HANDOFF_ALONE)/$(1)/paths.rpt $(HANDOFF_ALONE)/$(1)/*_*.rpt; exit $$$$status
+endef
+$(foreach level,prstx prstx_lane,$(eval $(call handoff_alone_level,$(level))))
+
+handoff-alone: handoff-alone-prstx handoff-alone-prstx_lane
+
+# the lane's set as release 1.0 delivered it, with the lane's own constraints, which source the sign-off command's
+# helper from its installation
+RELEASE_1_0 = $(HANDOFF_BAD)/release_1_0/prstx_lane
+$(RELEASE_1_0)/prstx_lane_func.sdc: $(HANDOFF_LANE)/manifest.txt constraints/prstx_lane_func.sdc \
+  constraints/prstx_lane_scan_shift.sdc
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(filter-out %/prstx_lane_clock_arrival.tcl %/prstx_lane_handoff_func.sdc %/prstx_lane_handoff_scan_shift.sdc \
+	  %/manifest.txt,$(wildcard $(HANDOFF_LANE)/*)) constraints/prstx_lane_func.sdc constraints/prstx_lane_scan_shift.sdc $(@D)/
+
+OUTSIDE_PATH = ^fault: prstx_lane_(func|scan_shift)\.sdc:[0-9]+ names an absolute path outside the set: /opt/signoff/sdc\.tcl
+RELEASE_1_0_REPORTS = $(HANDOFF_BAD)/alone_release_1_0
+alone_release_1_0 = $(call handoff_alone,prstx_lane,$(RELEASE_1_0),prstx_lane_func prstx_lane_scan_shift,,$(RELEASE_1_0_REPORTS))
+handoff-alone-bad-release: $(RELEASE_1_0)/prstx_lane_func.sdc
+	@rm -rf $(RELEASE_1_0_REPORTS)
+	@mkdir -p $(RELEASE_1_0_REPORTS)
+	@$(call handoff_expect_failure,alone_release_1_0,$(alone_release_1_0),$(RELEASE_1_0_REPORTS)/paths.rpt,$(OUTSIDE_PATH))
+	@echo "alone_release_1_0: the read-in sessions end $$(tail -qn 1 $(RELEASE_1_0_REPORTS)/*_*.rpt | sort | uniq -c | tr -s ' \n' ' ')"
+
 HANDOFF_BAD_TARGETS = handoff-readin-bad handoff-chip-bad-relation handoff-chip-moved-1 handoff-chip-moved-2 \
-  handoff-chip-moved-3 handoff-flat-bad-liberty handoff-layout-bad-lef handoff-layout-bad-gds
+  handoff-chip-moved-3 handoff-flat-bad-liberty handoff-layout-bad-lef handoff-layout-bad-gds \
+  handoff-alone-bad-release
 
 # every check on the set, and every bad input, each run when one before it failed
 handoff-check:
-	@status=0; for check in handoff-readin handoff-chip handoff-flat handoff-layout $(HANDOFF_BAD_TARGETS); do \
+	@status=0; for check in handoff-readin handoff-chip handoff-flat handoff-layout handoff-alone-prstx \
+	  handoff-alone-prstx_lane $(HANDOFF_BAD_TARGETS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; exit $$status
 
 .PHONY: handoff handoff-readin handoff-chip handoff-flat handoff-layout handoff-check handoff-hold-path \
-  $(HANDOFF_BAD_TARGETS)
+  handoff-alone handoff-alone-prstx handoff-alone-prstx_lane $(HANDOFF_BAD_TARGETS)

@@ -1,3 +1,5 @@
+set level $::env(LEVEL)
+set handoff_instance u_$level
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set handoff $::env(HANDOFF_SET)
@@ -23,12 +25,13 @@ proc quietly {script} {
 }
 
 # the handed-over files and nothing else of the block, the kit's technology LEF for the layers
+set expected [dict get [list func ${level}_ scan_shift ${level}_scan_shift_] $mode]$corner
 read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 foreach step [list \
-  [list read_lef $handoff/prstx.lef] \
-  [list read_liberty $handoff/[dict get {func prstx_ scan_shift prstx_scan_shift_} $mode]$corner.lib] \
+  [list read_lef $handoff/$level.lef] \
+  [list read_liberty $handoff/$expected.lib] \
   [list read_verilog $::env(WRAPPER)] \
-  [list link_design prstx_wrapper] \
+  [list link_design ${level}_wrapper] \
   [list read_sdc $constraints]] {
   set messages [quietly $step]
   puts -nonewline $messages
@@ -38,28 +41,27 @@ foreach step [list \
     }
   }
 }
-if {[catch {get_cells -quiet u_prstx} block] || [llength $block] == 0} {
+if {[catch {get_cells -quiet $handoff_instance} block] || [llength $block] == 0} {
   set report [open $report_file w]
-  puts $report "FAIL: the wrapper has no linked prstx\n[join $faults \n]"
+  puts $report "FAIL: the wrapper has no linked $level\n[join $faults \n]"
   close $report
   exit 1
 }
 
 # the view's corner is the one asked for
-set library [get_name [get_property [get_lib_cells */prstx] library]]
-set expected [dict get {func prstx_ scan_shift prstx_scan_shift_} $mode]$corner
+set library [get_name [get_property [get_lib_cells */$level] library]]
 if {$library ne $expected} {
   fault "the Liberty's library is $library, not $expected"
 }
 
 # the LEF, the Liberty and the wrapper have the same pins
 set lef_pins {}
-foreach term [[[ord::get_db] findMaster prstx] getMTerms] {
+foreach term [[[ord::get_db] findMaster $level] getMTerms] {
   if {[$term getSigType] ni {POWER GROUND}} {
     lappend lef_pins [$term getName]
   }
 }
-set liberty_pins [lmap pin [get_pins -of_objects [get_cells u_prstx]] {get_name $pin}]
+set liberty_pins [lmap pin [get_pins -of_objects [get_cells $handoff_instance]] {get_name $pin}]
 set wrapper_ports [lmap port [get_ports *] {get_name $port}]
 foreach {name list} [list LEF $lef_pins wrapper $wrapper_ports] {
   foreach pin [lsort $list] {
@@ -76,13 +78,19 @@ foreach {name list} [list LEF $lef_pins wrapper $wrapper_ports] {
 
 # clocks, and those that each clock pin carries
 set pin_clocks [dict get {
-  func {clk_core {u_prstx.clk_core u_prstx.clk_div4} pclk pclk}
-  scan_shift {clk_core clk_core pclk {}}
-} $mode]
+  prstx {
+    func {clk_core {u_prstx.clk_core u_prstx.clk_div4} pclk pclk}
+    scan_shift {clk_core clk_core pclk {}}
+  }
+  prstx_lane {
+    func {clk_core {u_prstx_lane.clk_core u_prstx_lane.clk_div4}}
+    scan_shift {clk_core clk_core}
+  }
+} $level $mode]
 dict for {pin expected} $pin_clocks {
-  set clocks [lsort [lmap clock [get_property [get_pins u_prstx/$pin] clocks] {get_name $clock}]]
+  set clocks [lsort [lmap clock [get_property [get_pins $handoff_instance/$pin] clocks] {get_name $clock}]]
   if {$clocks ne $expected} {
-    fault "pin u_prstx/$pin has the clocks {$clocks}, not {$expected}"
+    fault "pin $handoff_instance/$pin has the clocks {$clocks}, not {$expected}"
   }
 }
 if {$mode eq "func" && [llength [get_clocks -quiet clk_div4]] == 0} {
@@ -98,31 +106,48 @@ foreach line [split $setup_report \n] {
 }
 
 # the specification's budgets: ports, direction, clock, budget in ps, setup and hold edges of the check, none for
-# the asynchronous resets, which are bounded to one period
+# the asynchronous resets of the top, which are bounded to one period
 set budgets [dict get {
-  func {
-    {s*_axis_tdata* s*_axis_tvalid}                           in  clk_div4 1700   3764 0
-    {s*_axis_tready}                                          out clk_div4 1700   3764 0
-    {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}  in  pclk     3500  10000 0
-    {apb_prdata* apb_pready apb_pslverr}                      out pclk     3500  10000 0
-    {fb_data* fb_valid prs_occasion}                          in  clk_div4 1900   3764 0
-    {sync_in}                                                 in  clk_core  400    941 0
-    {dac_data* dac_valid}                                     out clk_core  380    941 0
-    {scan_in*}                                                in  clk_core  470.5  941 0
-    {rst_n}                                                   in  clk_core  941     {} {}
-    {presetn}                                                 in  pclk    10000     {} {}
+  prstx {
+    func {
+      {s*_axis_tdata* s*_axis_tvalid}                           in  clk_div4 1700   3764 0
+      {s*_axis_tready}                                          out clk_div4 1700   3764 0
+      {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}  in  pclk     3500  10000 0
+      {apb_prdata* apb_pready apb_pslverr}                      out pclk     3500  10000 0
+      {fb_data* fb_valid prs_occasion}                          in  clk_div4 1900   3764 0
+      {sync_in}                                                 in  clk_core  400    941 0
+      {dac_data* dac_valid}                                     out clk_core  380    941 0
+      {scan_in*}                                                in  clk_core  470.5  941 0
+      {rst_n}                                                   in  clk_core  941     {} {}
+      {presetn}                                                 in  pclk    10000     {} {}
+    }
+    scan_shift {
+      {s*_axis_tdata* s*_axis_tvalid apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* fb_data* fb_valid
+       prs_occasion sync_in scan_in*}                           in  clk_core 4000  10000 0
+      {presetn}                                                 in  clk_core 4000  10000 {}
+      {s*_axis_tready apb_prdata* apb_pready apb_pslverr dac_data* dac_valid scan_out*}
+                                                                out clk_core 4000  10000 0
+    }
   }
-  scan_shift {
-    {s*_axis_tdata* s*_axis_tvalid apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* fb_data* fb_valid
-     prs_occasion sync_in scan_in*}                           in  clk_core 4000  10000 0
-    {presetn}                                                 in  clk_core 4000  10000 {}
-    {s*_axis_tready apb_prdata* apb_pready apb_pslverr dac_data* dac_valid scan_out*}
-                                                              out clk_core 4000  10000 0
+  prstx_lane {
+    func {
+      {in_data* in_valid}                                       in  clk_div4 1882   3764 0
+      {run cfg_gain* upd_* sync_in rst_n scan_in*}              in  clk_core  470.5  941 0
+      {out_data* out_valid}                                     out clk_core  470.5  941 0
+    }
+    scan_shift {
+      {in_data* in_valid run cfg_gain* upd_* sync_in rst_n scan_in*}
+                                                                in  clk_core 4000  10000 0
+      {out_data* out_valid scan_out*}                           out clk_core 4000  10000 0
+    }
   }
-} $mode]
-# clocks, static test controls, and scan_out, which carries nothing in functional mode; in scan shift rst_n, whose
-# synchronizer is held released
-set untimed [dict get {func {clk_core pclk scan_mode scan_en scan_out*} scan_shift {clk_core pclk scan_mode scan_en rst_n}} $mode]
+} $level $mode]
+# clocks, static test controls, and scan_out, which carries nothing in functional mode; in scan shift the top's
+# rst_n, whose synchronizer is held released
+set untimed [dict get {
+  prstx {func {clk_core pclk scan_mode scan_en scan_out*} scan_shift {clk_core pclk scan_mode scan_en rst_n}}
+  prstx_lane {func {clk_core scan_mode scan_en scan_out*} scan_shift {clk_core scan_mode scan_en}}
+} $level $mode]
 set port_slacks [open [file rootname $report_file].ports w]
 
 # edges of a checked path, launch and capture, from its full report
@@ -213,8 +238,9 @@ foreach pin $liberty_pins {
 # report
 set report [open $report_file w]
 puts $report "mode $mode, corner $corner, views $handoff, constraints $constraints"
-if {[info exists ::prstx_clock_arrival] && [dict exists $::prstx_clock_arrival $mode $corner]} {
-  puts $report "clock arrival at the port registers: [dict get $::prstx_clock_arrival $mode $corner]"
+upvar #0 ${level}_clock_arrival arrivals
+if {[info exists arrivals] && [dict exists $arrivals $mode $corner]} {
+  puts $report "clock arrival at the port registers: [dict get $arrivals $mode $corner]"
 }
 proc figure {value} {
   return [expr {$value eq "" ? "-" : [format %.1f $value]}]
