@@ -181,12 +181,20 @@ handoff-chip: $(HANDOFF_TOP)/manifest.txt $(HANDOFF_CHECK)/chip/prstx_chip.v
 handoff_flat_session = $(call stage_environment,prstx) FLAT_MODE=$(1) FLAT_CORNER=$(2) HANDOFF_SET=$(3) \
   TOP_NETLIST=$(3)/prstx.v TOP_SPEF=$(3)/prstx_$(2).spef \
   LANE_NETLIST=$(HANDOFF_LANE)/prstx_lane.v LANE_SPEF=$(HANDOFF_LANE)/prstx_lane_$(2).spef MODEL_SLACKS=$(4)
-handoff_flat = $(call handoff_flat_session,$(1),$(2),$(3),$(4)) FLAT_PASS=driven FLAT_SDC=constraints/prstx_$(1).sdc \
-    FLAT_REPORT=$(basename $(5)).driven $(call run_timing_session,scripts/handoff_flat.tcl,$(basename $(5))_driven.log) \
-  && grep -v '^\s*set_driving_cell' constraints/prstx_$(1).sdc > $(basename $(5))_undriven.sdc \
-  && $(call handoff_flat_session,$(1),$(2),$(3),$(4)) FLAT_PASS=compare FLAT_SDC=$(basename $(5))_undriven.sdc \
-    DRIVEN_SLACKS=$(basename $(5)).driven FLAT_REPORT=$(5) \
-    $(call run_timing_session,scripts/handoff_flat.tcl,$(basename $(5)).log)
+handoff_flat = $(call handoff_flat_passes,$(call handoff_flat_session,$(1),$(2),$(3),$(4)),constraints/prstx_$(1).sdc,$(5))
+
+# both passes: $(1) environment of the session, $(2) the block's own constraints, $(3) report
+handoff_flat_passes = $(1) FLAT_PASS=driven FLAT_SDC=$(2) FLAT_REPORT=$(basename $(3)).driven \
+    $(call run_timing_session,scripts/handoff_flat.tcl,$(basename $(3))_driven.log) \
+  && grep -v '^\s*set_driving_cell' $(2) > $(basename $(3))_undriven.sdc \
+  && $(1) FLAT_PASS=compare FLAT_SDC=$(basename $(3))_undriven.sdc DRIVEN_SLACKS=$(basename $(3)).driven \
+    FLAT_REPORT=$(3) $(call run_timing_session,scripts/handoff_flat.tcl,$(basename $(3)).log)
+
+# the lane's netlist and parasitics of its set, timed alone with the lane's own constraints against the model of the
+# lane's read-in, in the same two passes: $(1) mode, $(2) corner, $(3) lane's set, $(4) model figures, $(5) report
+handoff_lane_flat_session = $(call stage_environment,prstx_lane) FLAT_MODE=$(1) FLAT_CORNER=$(2) HANDOFF_SET=$(3) \
+  LANE_NETLIST=$(3)/prstx_lane.v LANE_SPEF=$(3)/prstx_lane_$(2).spef MODEL_SLACKS=$(4)
+handoff_lane_flat = $(call handoff_flat_passes,$(call handoff_lane_flat_session,$(1),$(2),$(3),$(4)),constraints/prstx_lane_$(1).sdc,$(5))
 
 HANDOFF_FLAT_RUNS = func:SS func:FF scan_shift:SS scan_shift:FF
 
@@ -197,6 +205,16 @@ handoff-flat: handoff-readin $(HANDOFF_LANE)/manifest.txt
 	  $(call handoff_flat,$$1,$$2,$(HANDOFF_TOP),$(HANDOFF_CHECK)/readin/$$1_$$2.ports,$(HANDOFF_CHECK)/flat/$$1_$$2.rpt) \
 	    || status=1; \
 	  head -1 $(HANDOFF_CHECK)/flat/$$1_$$2.rpt; sed -n '/^group/,$$p' $(HANDOFF_CHECK)/flat/$$1_$$2.rpt; \
+	done; exit $$status
+
+HANDOFF_LANE_FLAT = $(HANDOFF_CHECK)/flat_lane
+handoff-flat-lane: handoff-alone-prstx_lane
+	@mkdir -p $(HANDOFF_LANE_FLAT)
+	@status=0; for run in $(HANDOFF_FLAT_RUNS); do \
+	  set -- $$(echo $$run | tr : ' '); rm -f $(HANDOFF_LANE_FLAT)/$$1_$$2.*; \
+	  $(call handoff_lane_flat,$$1,$$2,$(HANDOFF_LANE),$(HANDOFF_ALONE)/prstx_lane/$$1_$$2.ports,$(HANDOFF_LANE_FLAT)/$$1_$$2.rpt) \
+	    || status=1; \
+	  head -1 $(HANDOFF_LANE_FLAT)/$$1_$$2.rpt; sed -n '/^group/,$$p' $(HANDOFF_LANE_FLAT)/$$1_$$2.rpt; \
 	done; exit $$status
 
 # each level's GDS by itself and against its LEF: $(1) level, $(2) GDS, $(3) LEF, $(4) layer of the supply pins
@@ -349,16 +367,35 @@ handoff-alone-bad-release: $(RELEASE_1_0)/prstx_lane_func.sdc
 	@$(call handoff_expect_failure,alone_release_1_0,$(alone_release_1_0),$(RELEASE_1_0_REPORTS)/paths.rpt,$(OUTSIDE_PATH))
 	@echo "alone_release_1_0: the read-in sessions end $$(tail -qn 1 $(RELEASE_1_0_REPORTS)/*_*.rpt | sort | uniq -c | tr -s ' \n' ' ')"
 
+# the lane's set with the functional arrivals of SS given for FF, against flat timing at FF
+WRONG_CORNER = $(HANDOFF_BAD)/wrong_corner
+$(WRONG_CORNER)/prstx_lane_clock_arrival.tcl: $(HANDOFF_LANE)/manifest.txt
+	@mkdir -p $(@D)
+	cp $(addprefix $(HANDOFF_LANE)/,prstx_lane.lef prstx_lane_FF.lib prstx_lane_FF.spef prstx_lane.v \
+	  prstx_lane_handoff_func.sdc) $(@D)/
+	awk '$$4 == "func" && $$5 == "FF" { next } { print } $$4 == "func" && $$5 == "SS" { $$5 = "FF"; print }' \
+	  $(HANDOFF_LANE)/prstx_lane_clock_arrival.tcl > $@.new
+	! cmp -s $@.new $(HANDOFF_LANE)/prstx_lane_clock_arrival.tcl
+	mv $@.new $@
+
+WRONG_CORNER_SDC = $(WRONG_CORNER)/prstx_lane_handoff_func.sdc
+readin_wrong_corner = $(call handoff_readin,func,FF,$(WRONG_CORNER),$(WRONG_CORNER_SDC),$(WRONG_CORNER)/readin.rpt,prstx_lane)
+flat_wrong_corner = $(call handoff_lane_flat,func,FF,$(WRONG_CORNER),$(WRONG_CORNER)/readin.ports,$(HANDOFF_BAD)/flat_wrong_corner.rpt)
+handoff-flat-lane-bad-arrival: $(WRONG_CORNER)/prstx_lane_clock_arrival.tcl
+	@rm -f $(WRONG_CORNER)/readin.* $(HANDOFF_BAD)/flat_wrong_corner.* $(HANDOFF_BAD)/flat_wrong_corner_*
+	@$(readin_wrong_corner) || echo "the read-in of the lane alone on SS arrivals: $$(tail -1 $(WRONG_CORNER)/readin.rpt)"
+	@$(call handoff_expect_failure,flat_wrong_corner,$(flat_wrong_corner),$(HANDOFF_BAD)/flat_wrong_corner.rpt,$(OVER_TOLERANCE))
+
 HANDOFF_BAD_TARGETS = handoff-readin-bad handoff-chip-bad-relation handoff-chip-moved-1 handoff-chip-moved-2 \
   handoff-chip-moved-3 handoff-flat-bad-liberty handoff-layout-bad-lef handoff-layout-bad-gds \
-  handoff-alone-bad-release
+  handoff-alone-bad-release handoff-flat-lane-bad-arrival
 
 # every check on the set, and every bad input, each run when one before it failed
 handoff-check:
 	@status=0; for check in handoff-readin handoff-chip handoff-flat handoff-layout handoff-alone-prstx \
-	  handoff-alone-prstx_lane $(HANDOFF_BAD_TARGETS); do \
+	  handoff-alone-prstx_lane handoff-flat-lane $(HANDOFF_BAD_TARGETS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; exit $$status
 
 .PHONY: handoff handoff-readin handoff-chip handoff-flat handoff-layout handoff-check handoff-hold-path \
-  handoff-alone handoff-alone-prstx handoff-alone-prstx_lane $(HANDOFF_BAD_TARGETS)
+  handoff-alone handoff-alone-prstx handoff-alone-prstx_lane handoff-flat-lane $(HANDOFF_BAD_TARGETS)

@@ -1,4 +1,6 @@
-source [file join [file dirname [info script]] flat_session.tcl]
+# the top flat with its lanes, or the lane alone
+set handoff_level $::env(LEVEL)
+source [file join [file dirname [info script]] [expr {$handoff_level eq "prstx" ? "flat_session.tcl" : "lane_session.tcl"}]]
 
 # the worst path of one check at a port, from its report: slack, the credit for the clock path that launch and
 # capture share, and the uncertainty of the check
@@ -71,27 +73,41 @@ foreach line [split [read $source] \n] {
   }
 }
 close $source
-source $::env(HANDOFF_SET)/prstx_clock_arrival.tcl
-set handed_over [dict get $prstx_clock_arrival $mode $corner]
+source $::env(HANDOFF_SET)/${handoff_level}_clock_arrival.tcl
+set handed_over [dict get [set ${handoff_level}_clock_arrival] $mode $corner]
 
-# each port's budget clock in the hand-off constraints, and that clock's setup uncertainty there; the resets are
-# bounded with the clock latency left out, which no model holds, so the read-in of the block alone judges them
+# each port's budget clock in the hand-off constraints, and that clock's setup uncertainty there; the top's resets
+# are bounded with the clock latency left out, which no model holds, so the read-in of the block alone judges them
 set port_clocks [dict get {
-  func {
-    {s*_axis_tdata* s*_axis_tvalid s*_axis_tready} clk_div4_buf 113.0
-    {fb_data* fb_valid prs_occasion} clk_div4_free 113.0
-    {apb_*} pclk 300
-    {sync_in scan_in*} clk_core_free 28.3
-    {dac_data* dac_valid} clk_core_comb 28.3
+  prstx {
+    func {
+      {s*_axis_tdata* s*_axis_tvalid s*_axis_tready} clk_div4_buf 113.0
+      {fb_data* fb_valid prs_occasion} clk_div4_free 113.0
+      {apb_*} pclk 300
+      {sync_in scan_in*} clk_core_free 28.3
+      {dac_data* dac_valid} clk_core_comb 28.3
+    }
+    scan_shift {
+      {*} clk_core_free 300
+    }
   }
-  scan_shift {
-    {*} clk_core_free 300
+  prstx_lane {
+    func {
+      {in_data* in_valid} clk_div4 113.0
+      {run cfg_gain* upd_* sync_in rst_n scan_in*} clk_core_free 28.3
+      {out_data* out_valid} clk_core_gated 28.3
+    }
+    scan_shift {
+      {*} clk_core_free 300
+    }
   }
-} $mode]
-set not_compared [dict get {func {rst_n presetn} scan_shift {}} $mode]
+} $handoff_level $mode]
+set not_compared [dict get {prstx {func {rst_n presetn} scan_shift {}} prstx_lane {func {} scan_shift {}}} $handoff_level \
+  $mode]
 
 # the clock arrival averaging: the reference register's arrival, early and late, as the views' session measured it
-# and as flat timing has it
+# and as flat timing has it. the term is the choice of one register and the rounding of the arrival file, so a move
+# beyond 1 ps means that the arrivals are not those of this corner and mode, and it counts at most 1 ps.
 set moves {}
 foreach {patterns clock uncertainty} $port_clocks {
   lassign [dict get $handed_over $clock] early late
@@ -107,12 +123,21 @@ foreach {patterns clock uncertainty} $port_clocks {
       set moved [expr {max(abs($flat_early - $early), abs($flat_late - $late))}]
     }
   }
+  if {$moved > 1.0} {
+    fault [format "the arrival of %s at its reference register is %.1f ps away from the handed-over one" $clock $moved]
+    set moved 1.0
+  }
   dict set moves $clock $moved
 }
 
 set report [open $::env(FLAT_REPORT) w]
-puts $report "mode $mode, corner $corner, netlists and parasitics of [file dirname $::env(TOP_NETLIST)] and\
-  [file dirname $::env(LANE_NETLIST)], model $::env(MODEL_SLACKS)"
+set folders {}
+foreach name {TOP_NETLIST LANE_NETLIST} {
+  if {[info exists ::env($name)]} {
+    lappend folders [file dirname $::env($name)]
+  }
+}
+puts $report "mode $mode, corner $corner, netlists and parasitics of [join $folders { and }], model $::env(MODEL_SLACKS)"
 puts $report "port\tcheck\tflat\tmodel\tmodel - flat\ttolerance\tdriving cell\tshared clock path\tarrival moved\tuncertainty"
 set groups {}
 dict for {port checks} $model {
