@@ -65,8 +65,13 @@ LVS or timing into a lane.
      - scan shift timing views
    * - ``prstx_lane_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - parasitics of the lane
-   * - ``prstx_lane_func.sdc``, ``prstx_lane_scan_shift.sdc``
-     - the lane's own constraints of both modes
+   * - ``prstx_lane_handoff_func.sdc``
+     - functional constraints for the lane alone, in a wrapper that brings every pin out as a port of the same name
+   * - ``prstx_lane_handoff_scan_shift.sdc``
+     - scan shift constraints for the lane alone, in the same wrapper
+   * - ``prstx_lane_clock_arrival.tcl``
+     - clock arrival, early and late, at the lane's port registers, for each mode and corner, which both constraint
+       files read from the same folder
    * - ``manifest.txt``
      - as for the top
 
@@ -76,7 +81,13 @@ clock tree propagated, so each corner must be timed with its own view. A view re
 port budget by the clock arrival at the register that the budget counts from. Inputs add the late arrival to their
 maximum delay and take the early arrival as their minimum, and outputs subtract the early arrival from their
 maximum delay and the late arrival from their minimum. The constraint files take the corner from the library name
-of the loaded view, and they stop with an error when ``prstx_clock_arrival.tcl`` is not beside them.
+of the loaded view, and they stop with an error when the arrival file of their level is not beside them. No file of
+either set names a path outside its own folder, so a set can be read wherever it is copied.
+
+The top's arrivals are measured in the sessions that write its views. The lane's functional views are those that
+its own flow wrote for the top, so the lane's arrivals are measured in sessions of their own, one for each mode and
+corner, on the lane's final database with the constraints and parasitics of the session that wrote the view. In
+scan shift they equal the arrivals that the view sessions measured.
 
 Chip timing
 ~~~~~~~~~~~
@@ -95,6 +106,13 @@ instance by 5% early and late, as the block's own constraints derate every cell.
 
 There are no instance constraints for scan shift. In scan shift the block is timed alone with its scan shift views
 and ``prstx_handoff_scan_shift.sdc``.
+
+The lane's constraints time one lane alone in a wrapper, and the chip needs them only for timing into a lane,
+because the top's views contain the lanes. ``prstx_lane_handoff_func.sdc`` names two generated clocks on the lane's
+``clk_core`` pin, ``INSTANCE.clk_core`` and ``INSTANCE.clk_div4``, as the top's instance constraints do. ``in_data``
+and ``in_valid`` are timed against ``INSTANCE.clk_div4`` alone, from a ``clk_div4`` of the sender on the same edges,
+so they are checked 3,764 ps after launch. The other ports are timed against ``clk_core``. The file derates the
+lane's delay arcs by 5% early and late and holds ``scan_mode`` and ``scan_en`` at 0.
 
 Pins
 ----
@@ -272,6 +290,11 @@ outputs load 5 fF.
 
 In ``scan_shift`` the ``clk_core`` pin carries a 100 MHz clock and ``pclk`` is not used.
 
+The lane's constraints carry the lane's own budgets (Clocks, resets and sync, section Constraints). Each counts from
+the mean clock arrival at the lane's registers on the branch that takes or launches it: ``clk_div4`` for ``in_data``
+and ``in_valid``, the gated ``clk_core`` branch for ``out_data`` and ``out_valid``, and the free ``clk_core`` branch
+for the other ports.
+
 Scan
 ----
 
@@ -324,7 +347,7 @@ at an SRAM. The SRAM cells of ``prstx.gds`` are empty, and LVS and DRC take them
 Checks of the views
 -------------------
 
-``make handoff-check`` runs four checks on the written sets, and each bad input below, on which its check must
+``make handoff-check`` runs the checks below on the written sets, and each bad input, on which its check must
 fail.
 
 .. list-table::
@@ -348,6 +371,15 @@ fail.
    * - ``handoff-layout``
      - each level's GDS against its LEF, and every cell of the GDS either the kit's or under the level's name
      - a LEF pin moved by one row, and a GDS cell under the name that the merge gives it
+   * - ``handoff-alone-prstx``, ``handoff-alone-prstx_lane``
+     - each set alone, copied to a fresh folder under ``/tmp`` and read there in fresh OpenROAD sessions, in each mode
+       at SS, TT and FF, from the kit's technology LEF, that folder and a wrapper (``prstx_lane_wrapper.v`` for the
+       lane), after a search of every text file of the set for paths outside the folder
+     - the lane's set with the constraints that release 1.0 delivered
+   * - ``handoff-flat-lane``
+     - the figures of the lane's read-in against the lane's final netlist with the set's parasitics, timed with the
+       lane's own constraints
+     - the lane's set with the functional arrivals of SS given for FF
 
 Tolerance of the flat comparison
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -364,7 +396,8 @@ of what the model leaves out, each measured at that port in flat timing:
   Measured: up to 46.0 ps at SS and 23.9 ps at FF (``dac_data``), 9.0 ps in scan shift.
 - the clock arrival averaging: the hand-off constraints move each budget by the arrival at one reference register
   as the view's session measured it. The term is the change of that arrival in flat timing. Measured: 0.1 ps at
-  most.
+  most. It counts at most 1 ps, and a larger change is a fault of its own, because it means that the arrivals
+  belong to another corner or mode.
 - the uncertainty of the capturing branch: a port budgeted on ``clk_core`` whose first registers sit on a divided
   branch (``scan_in`` in func) is checked flat with that branch's 113 ps and by the model with 28.3 ps, so the term
   is the difference, 84.7 ps.
@@ -375,9 +408,27 @@ of what the model leaves out, each measured at that port in flat timing:
 ``rst_n`` and ``presetn`` are not compared in func, because their bound ignores the clock latency, which no
 model holds. The read-in of the block alone judges them.
 
+The lane's comparison times the lane's final netlist alone with the parasitics of its set and its own constraints,
+and its tolerance has the same terms, each measured at the port:
+
+- the driving cell: up to 18.7 ps at SS and 8.2 ps at FF (``scan_in[4]``).
+- the clock reconvergence credit: up to 17.7 ps at SS and 10.2 ps at FF (``out_data``), and 10.6 ps in scan shift
+  at SS (``scan_out``).
+- the clock arrival averaging: 0.0 ps, since the comparison chooses the same reference registers as the sessions
+  that measured the arrivals.
+- the uncertainty of the capturing branch: ``scan_in[0]`` to ``scan_in[3]`` are budgeted on ``clk_core`` and first
+  taken on the lane's ``clk_div4`` branch in func, so the term is 84.7 ps.
+- 2 ps for the interpolation and the rounding. The largest residual beyond the measured terms was 0.15 ps.
+
+Every port of the lane is compared, ``rst_n`` included, because the lane's constraints give it a budget from the
+clock arrival like the other inputs.
+
 The read-in fails on a warning or error of any read, pins that differ between the LEF, the view and the wrapper, a
 missing clock, any finding of ``check_setup``, a port without a setup or hold path or without a budget, a missed
-budget, or a check that does not fall one period of its clock after launch (3,764 ps on ``clk_div4``).
+budget, or a check that does not fall one period of its clock after launch (3,764 ps on ``clk_div4``). The read-in
+of a set alone also fails where a text file of the set names a path outside its folder (an absolute path, a parent
+or home folder, an environment variable, or a file that a script reads from the reader's working folder), or where
+a Liberty, constraint or Tcl file of the set is read by no session.
 
 Every part of ``make handoff-check`` passed on the set written from the layouts of run ``make_signoff_final``
 (commit eda181e): the read-in of the block alone in both modes at SS and FF, the chip with two blocks and the
@@ -463,6 +514,62 @@ failed on these items in the same run:
      - a pin shape of the GDS on M4 in no LEF pin; 3 faults
    * - via cell under the merge's name
      - ``VIA_VIA12`` is neither a kit cell nor under the name ``prstx``
+
+The read-in of each set alone and the lane's comparison came after release 1.0. A run of ``make handoff-check`` on
+the layouts of run ``make_signoff_rerun`` (commit 35fc63b) passed every part, the earlier ones included, and every
+bad input failed as it must. Neither set named a path outside its folder, and every read of the two copies, in
+both modes at SS, TT and FF, passed. Worst slack of each group in the lane's functional read-in, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``in_data``, ``in_valid``
+     - 1,882
+     - 1,470.4
+     - 60.1
+     - 1,617.2
+     - 15.7
+   * - ``run``, ``cfg_gain``, ``upd_*``, ``sync_in``, ``rst_n``, ``scan_in``
+     - 470.5
+     - 261.5
+     - 39.2
+     - 350.1
+     - 9.3
+   * - ``out_data``, ``out_valid``
+     - 470.5
+     - 245.0
+     - 96.2
+     - 348.8
+     - 38.6
+
+In scan shift the lane's inputs meet their 4 ns with at least 5,410.5 ps of setup at SS and 9.3 ps of hold at FF.
+Its outputs meet theirs with 479.4 ps of setup at SS, on ``scan_out``, which the lockup latch launches on the falling
+edge, and 37.5 ps of hold at FF. The lane's comparison passed in both modes at SS and FF. Its closest ports were
+``scan_in[0]`` to ``scan_in[3]`` in func, whose model slack lay up to 95.5 ps above the flat one at SS, 98% of their
+tolerance and nearly all of it the uncertainty of the ``clk_div4`` branch. The new bad inputs failed on these items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - first fault and count
+   * - the lane's set with the constraints of release 1.0
+     - ``prstx_lane_func.sdc``, line 61, names ``/opt/signoff/sdc.tcl``; 2 faults, one in each constraint file. Every
+       read-in session of the copy failed as well, with 718 faults in func and 730 in scan shift, the first a pin of
+       the lane's clock unit that the wrapper does not have.
+   * - the functional arrivals of SS given for FF
+     - ``in_data[31]`` setup: 1,614.6 ps in the model and 1,679.8 ps flat, 65.2 ps apart against a tolerance of
+       7.0 ps; 360 port checks over the tolerance at FF, and the arrivals of three clocks 61.5 to 69.2 ps from those
+       of flat timing
+
+The read-in of a set alone reads its LEF, views and constraints from the copy. The netlists and parasitics of the
+lane's set are read in place by the lane's comparison, and those of the top's set by the flat comparison.
 
 No timing tool other than OpenROAD and the router has read the set, and no chip-level read-in was made in
 ``scan_shift``.

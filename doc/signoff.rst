@@ -620,13 +620,15 @@ Hand-off read-in
 
 ``make handoff-check`` reads the hand-off sets of both levels as written, in fresh sessions: the top alone in both
 modes at SS and FF, a chip with two blocks and a neighbour on a flop-made ``clk_div4``, the flat top against its
-Liberty model at the ports, and the GDS and LEF of both levels. Each part also runs its bad inputs, which must
-fail. Integration notes, section Checks of the views, gives the rules, the tolerance of the flat comparison and the
-slack of every port group.
+Liberty model at the ports, and the GDS and LEF of both levels. It also reads each set alone from a copy outside
+the checkout and compares the lane's delivered constraints with the lane's own timing. Each part also runs its bad
+inputs, which must fail. Integration notes, section Checks of the views, gives the rules, the tolerance of the flat
+comparison and the slack of every port group.
 
 On the sets written from the layouts of run ``make_signoff_final`` (``build/handoff/``) every part passes. The
 smallest margins of the top alone are 20.5 ps of hold on the carrier inputs at FF and 158.2 ps of setup on
-``scan_in`` at SS. Every bad input failed on its expected item.
+``scan_in`` at SS. Every bad input failed on its expected item. The read-in of each set alone and the lane's
+comparison passed in a run of ``make handoff-check`` on the layouts of run ``make_signoff_rerun`` (commit 35fc63b).
 
 Power and area checks
 ---------------------
