@@ -12,9 +12,12 @@ BENCH_CASES ?= $(sort $(wildcard tests/cases/*/*.mem))
 BENCH_CELLS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
   asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
 
-BENCH_RUNS ?= workload updates loop bursts sync apb reset_core reset_apb reset_min reset_random reset_handshake
+BENCH_RUNS ?= workload updates loop bursts sync apb reset_core reset_apb reset_min reset_random reset_handshake \
+  reset_together reset_together_11
 bench_arguments = $(if $(BENCH_ARGS_$(1)),$(BENCH_ARGS_$(1)),+test=$(1))
 BENCH_ARGS_reset_random = +test=reset_random +verilator+rand+reset+2 +verilator+seed+5 +seed=5
+BENCH_ARGS_reset_together = +test=reset_together +verilator+rand+reset+2 +verilator+seed+7 +seed=7
+BENCH_ARGS_reset_together_11 = +test=reset_together +verilator+rand+reset+2 +verilator+seed+11 +seed=11
 
 BENCH_BINARY = $(BENCH_DIR)/obj/Vprstx_tb
 BENCH_LOGS = $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/runs/$(run).log)
@@ -70,6 +73,8 @@ bench-fail-skew: $(BENCH_BINARY)
 	@$(call bench_must_fail,$(BENCH_BINARY),+test=reset_core +skew_edges=1,skew_reset_core,took its first beat on edge)
 	@$(call bench_must_fail,$(BENCH_BINARY),+test=reset_core +skew_edges=1,skew_fetch,behind the configuration fetch completed)
 	@$(call bench_must_fail,$(BENCH_BINARY),+test=reset_apb +skew_edges=1,skew_reset_apb,completed on pclk edge)
+	@$(call bench_must_fail,$(BENCH_BINARY),+test=reset_together +skew_edges=1,skew_together_access,first access after both resets completed on pclk edge)
+	@$(call bench_must_fail,$(BENCH_BINARY),+test=reset_together +skew_edges=1,skew_together_beats,took its first beat after both resets)
 	@$(call bench_must_fail,$(BENCH_BINARY),+test=sync +skew_edges=1,skew_sync,before the fault differ)
 	@$(call bench_must_fail,$(BENCH_BINARY),+test=sync +skew_edges=1,skew_sync_resume,took its first beat on edge s +)
 	@$(call bench_must_fail,$(BENCH_BINARY),+test=sync +skew_edges=1,skew_sync_run_end,on the run's end + 266$(comma) running)
@@ -86,6 +91,7 @@ bench-fail-restart: $(BENCH_BINARY)
 
 bench-fail-apb-release: $(BENCH_FAIL_BINARY)
 	@$(call bench_must_fail,$(BENCH_FAIL_BINARY),+test=reset_apb,apb_release,completed on pclk edge)
+	@$(call bench_must_fail,$(BENCH_FAIL_BINARY),+test=reset_together,apb_release_together,first access after both resets completed on pclk edge)
 
 $(BENCH_FAIL_RTL_DIR)/%.sv: rtl/%.sv
 	@mkdir -p $(dir $@)

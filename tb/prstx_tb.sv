@@ -1010,6 +1010,7 @@ module prstx_tb;
       "reset_min": test_reset_min();
       "reset_random": test_reset_random();
       "reset_handshake": test_reset_handshake();
+      "reset_together": test_reset_together();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1712,6 +1713,296 @@ module prstx_tb;
     apply_setup();
     align_sync();
     run_case(1'b0);
+  endtask
+
+  // both resets released together
+  // The apb side raises its reset push on R + 2 whatever the core side does. The request synchronizer runs through
+  // a core reset, so the core side stages the push on C + 2 or on r + 25, the first edge on which its registers
+  // run, whichever is later, and acts one edge later. That push brings the copy that the fetch of r + 25 asks for,
+  // so no second push follows and a waiting access is decoded on B + 2 of the reset push.
+  localparam int TOGETHER_OFFSETS = 10;
+  localparam logic [15:0] ADDR_GAIN_0 = 16'h010C;
+  localparam logic [31:0] STATUS_RESET_MASK = 32'h0000_073F;
+  localparam logic [63:0] TOGETHER_BEAT = 64'h0123_4567_89AB_CDEF;
+
+  longint core_high_ps;
+  bit release_coincident;
+  int together_accesses;
+  int together_beats;
+
+  function automatic longint core_fall_time(input int edge_number);
+    return core_time(edge_number) + core_high_ps;
+  endfunction
+
+  task automatic wait_until_ps(input longint time_ps);
+    longint now;
+    now = now_ps();
+    if (time_ps > now) begin
+      #((time_ps - now) / 1000.0);
+    end
+  endtask
+
+  function automatic int first_sync_edge(input int core_release);
+    int target;
+    target = core_release + CORE_RESET_RELEASE_EDGES;
+    while (!is_div4_edge(target)) begin
+      target++;
+    end
+    return target;
+  endfunction
+
+  function automatic int predict_together_access(input int core_release, input int apb_release, input bit core_read,
+                                                 output int answer_edge, output int offset_ps);
+    int push;
+    int stage;
+    int c;
+    int a;
+    int q;
+    int b;
+    push = apb_release + APB_RELEASE_EDGES;
+    c = core_edge_after(pclk_time(push));
+    offset_ps = int'(pclk_time(push) - core_time(c - 1));
+    stage = c + 2 < core_release + CORE_RESET_RELEASE_EDGES ? core_release + CORE_RESET_RELEASE_EDGES : c + 2;
+    a = pclk_edge_after(core_time(stage + 1));
+    q = core_edge_after(pclk_time(a + 2));
+    b = pclk_edge_after(core_time(q + 2));
+    answer_edge = -1;
+    if (!core_read) begin
+      return b + 2 + LOCAL_ACCESS_EDGES;
+    end
+    step_request(b + 2, 1'b1, c, a, b);
+    answer_edge = c + 3;
+    return a + 4;
+  endfunction
+
+  // A core reset that meets a block still unaligned from an earlier one keeps that reset's entry edge, so the
+  // tready and dac_data checks run on through both.
+  task automatic drive_core_reset(input longint fall_ps, input longint rise_ps, input int release_edge);
+    if (rst_n !== 1'b0) begin
+      wait_until_ps(fall_ps);
+      if (aligned_edge != (1 << 30)) begin
+        core_reset_edge = edge_index + 1;
+        aligned_edge = 1 << 30;
+      end
+      rst_n = 1'b0;
+    end
+    core_release_edge = 1 << 29;
+    wait_until_ps(rise_ps);
+    rst_n = 1'b1;
+    core_release_edge = release_edge;
+    mark_takes();
+  endtask
+
+  task automatic drive_apb_reset(input longint fall_ps, input longint rise_ps, input int release_edge);
+    if (presetn !== 1'b0) begin
+      wait_until_ps(fall_ps);
+      presetn = 1'b0;
+    end
+    wait_until_ps(rise_ps);
+    presetn = 1'b1;
+    apb_release_cycle = release_edge;
+  endtask
+
+  // ID or STATUS read set up in the first pclk cycle after presetn rises
+  task automatic together_first_access(input string what, input int core_release, input int apb_release,
+                                       input bit core_read);
+    int predicted;
+    int answer_edge;
+    int offset_ps;
+    bit judged;
+    logic [31:0] data;
+    logic [31:0] want;
+    crossing_coincident = 1'b0;
+    predicted = predict_together_access(core_release, apb_release, core_read, answer_edge, offset_ps) + skew_edges;
+    judged = !crossing_coincident && !release_coincident;
+    apb_read(core_read ? ADDR_STATUS : ADDR_ID, data);
+    if (apb_setup_edge > apb_release + 1) begin
+      fail($sformatf("%s: first access set up on pclk edge R + %0d", what, apb_setup_edge - apb_release));
+    end
+    if (!judged) begin
+      crossing_skipped++;
+      $display("note: %s: coincident clock edges, first access not judged", what);
+    end else begin
+      crossing_checks++;
+      together_accesses++;
+      crossing_offsets[offset_ps * 4 / core_period_ps] = 1'b1;
+      if (apb_complete_edge != predicted) begin
+        fail($sformatf("%s: first access after both resets completed on pclk edge R + %0d, predicted R + %0d (r + 25 at R %0d ps)",
+                       what, apb_complete_edge - apb_release, predicted - apb_release,
+                       core_time(core_release + CORE_RESET_RELEASE_EDGES) - pclk_time(apb_release)));
+      end
+    end
+
+    // aligned is read from the cycle before C + 3 of the read
+    if (core_read) begin
+      want = STATUS_CONFIG_VALID_MASK;
+      if (first_sync_edge(core_release) + SYNC_QUIET_EDGES < answer_edge) begin
+        want |= STATUS_ALIGNED_MASK;
+      end
+      if ((data & STATUS_RESET_MASK) !== want) begin
+        fail($sformatf("%s: STATUS %08h as the first access after both resets, expected %08h under mask %08h",
+                       what, data, want, STATUS_RESET_MASK));
+      end
+    end else if (data !== ID_VALUE) begin
+      fail($sformatf("%s: ID %08h as the first access after both resets", what, data));
+    end
+  endtask
+
+  // sync on the neighbours' first clk_div4 edge from r + 25 on, every carrier's beat offered since h + 8
+  task automatic together_first_beats(input string what, input int core_release);
+    int s;
+    s = first_sync_edge(core_release);
+    sync_at(s);
+    wait (edge_index >= s + SYNC_FIRST_BEAT_EDGES + 4);
+    for (int n = 0; n < 4; n++) begin
+      if (offer_on && first_take_edge[n] != s + SYNC_FIRST_BEAT_EDGES + skew_edges) begin
+        fail($sformatf("%s: carrier %0d took its first beat after both resets on s + %0d, expected s + %0d", what, n,
+                       first_take_edge[n] - s, SYNC_FIRST_BEAT_EDGES + skew_edges));
+      end
+    end
+    together_beats += offer_on;
+  endtask
+
+  task automatic offer_after_entry(input int entry_edge);
+    wait (edge_index >= entry_edge + CORE_RESET_ENTRY_EDGES);
+    for (int n = 0; n < 4; n++) begin
+      beats[n][0] = TOGETHER_BEAT ^ {16'(n), 48'h0};
+      beat_head[n] = 0;
+      beat_tail[n] = 1;
+    end
+    offer_on = 1'b1;
+  endtask
+
+  // both resets at the times given, then the first access, the sync and the first beats
+  task automatic together_reset(input longint core_fall_ps, input longint core_rise_ps, input longint apb_fall_ps,
+                                input longint apb_rise_ps, input string what, input bit core_read,
+                                input bit offer = 1'b1);
+    int core_release;
+    int apb_release;
+    int entry_edge;
+    crossing_coincident = 1'b0;
+    core_release = core_edge_after(core_rise_ps);
+    apb_release = pclk_edge_after(apb_rise_ps);
+    entry_edge = rst_n === 1'b0 || aligned_edge == (1 << 30) ? core_reset_edge : core_edge_after(core_fall_ps);
+    release_coincident = crossing_coincident;
+    check_queues_empty({what, ", before the resets"});
+    offer_on = 1'b0;
+    clear_queues();
+    fork
+      drive_core_reset(core_fall_ps, core_rise_ps, core_release);
+      begin
+        drive_apb_reset(apb_fall_ps, apb_rise_ps, apb_release);
+        together_first_access(what, core_release, apb_release, core_read);
+      end
+      if (offer) begin
+        offer_after_entry(entry_edge);
+      end
+      begin
+        wait_until_ps(core_rise_ps);
+        together_first_beats(what, core_release);
+      end
+    join
+  endtask
+
+  // rst_n released first, presetn offset clk_core periods later (negative: earlier), each low for its minimum
+  task automatic together_at_offset(input int offset, input bit core_read, input bit offer = 1'b1);
+    longint core_rise;
+    longint apb_rise;
+    string what;
+    @(negedge clk_core);
+    core_rise = core_fall_time(edge_index + 40);
+    apb_rise = core_rise + offset * core_period_ps;
+    what = $sformatf("presetn released %0d clk_core periods after rst_n, %s first", offset, core_read ? "STATUS" : "ID");
+    together_reset(core_rise - core_reset_cycles * core_period_ps, core_rise,
+                   apb_rise - apb_reset_cycles * PCLK_PERIOD_PS, apb_rise, what, core_read, offer);
+    check_status(STATUS_CONFIG_VALID_MASK | STATUS_ALIGNED_MASK, STATUS_RESET_MASK, {what, ", after the sync"});
+  endtask
+
+  // both resets asserted on one clk_core edge in each cycle of a transfer: a GAIN_0 write, a STATUS read, the push
+  // after an apb reset alone and the fetch after a core reset alone
+  task automatic together_in_transfer(input int kind, input bit released_together);
+    int span;
+    int push;
+    int c;
+    int a;
+    int b;
+    longint fall;
+    string what;
+    string name;
+    name = kind == 0 ? "write" : kind == 1 ? "read" : kind == 2 ? "push" : "fetch";
+    span = 0;
+    for (int k = 0; k <= span; k++) begin
+      case (kind)
+        0, 1: begin
+          fork
+            begin
+              logic [31:0] ignored;
+              logic error;
+              bit done;
+              apb_transfer(kind == 0, kind == 0 ? ADDR_GAIN_0 : ADDR_STATUS, 32'h0000_4000 + k, ignored, error, done);
+            end
+          join_none
+          wait (apb_psel === 1'b1);
+          push = apb_setup_edge;
+        end
+        2: begin
+          apb_reset_pulse(apb_reset_cycles);
+          push = apb_release_cycle + APB_RELEASE_EDGES;
+        end
+        default: begin
+          core_reset_pulse(core_reset_cycles);
+          push = pclk_edge_after(core_time(core_release_edge + CORE_RESET_RELEASE_EDGES)) + 2;
+        end
+      endcase
+      crossing_coincident = 1'b0;
+      step_request(push, kind == 1, c, a, b);
+      span = core_edge_after(pclk_time(b + 1)) - c;
+      fall = core_fall_time(c + k - 1);
+      what = $sformatf("both resets %s on C + %0d of the %s", released_together ? "released together, asserted"
+                       : "asserted", k, name);
+      together_reset(fall, fall + (released_together ? apb_reset_cycles * PCLK_PERIOD_PS
+                                   : core_reset_cycles * core_period_ps),
+                     fall, fall + apb_reset_cycles * PCLK_PERIOD_PS, what, k % 2);
+      if (kind == 0) begin
+        apb_check(ADDR_GAIN_0, GAIN_RESET, 32'hFFFF_FFFF, {what, ", GAIN_0"});
+      end
+    end
+    $display("both resets in each cycle of the %s%s: C + 0 to C + %0d", name,
+             released_together ? ", released together" : "", span);
+  endtask
+
+  task automatic test_reset_together();
+    int first_offset;
+    core_high_ps = $rtoi(core_high * 1000.0 + 0.5);
+    together_accesses = 0;
+    together_beats = 0;
+    crossing_checks = 0;
+    crossing_skipped = 0;
+    crossing_offsets = '0;
+    wait (pclk_index >= 1);
+
+    // from the random start, both resets low from power-up
+    first_offset = seed % (2 * TOGETHER_OFFSETS + 1) - TOGETHER_OFFSETS;
+    together_at_offset(first_offset, 1'b1);
+
+    // each offset within one pclk period, both orders
+    for (int offset = -TOGETHER_OFFSETS; offset <= TOGETHER_OFFSETS; offset++) begin
+      together_at_offset(offset, 1'b0);
+      together_at_offset(offset, 1'b1);
+    end
+
+    // in each cycle of a transfer
+    for (int kind = 0; kind < 4; kind++) begin
+      together_in_transfer(kind, 1'b1);
+      together_in_transfer(kind, 1'b0);
+    end
+    $display("together: %0d first accesses and %0d first beats judged", together_accesses, together_beats);
+    check_crossing_offsets();
+
+    // the case from a last release with no beat offered
+    together_at_offset(first_offset, 1'b0, 1'b0);
+    load_case("resets");
+    run_case(1'b1);
   endtask
 
   // update figures: lane n carries a DC input of 3^n units and its NCO turns a quarter turn an edge, so the sum
