@@ -89,7 +89,8 @@
       "+test=reset_apb",
       "+test=reset_min",
       "+test=reset_handshake",
-      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5 +seed=5"
+      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5 +seed=5",
+      "+test=reset_together +verilator+rand+reset+2 +verilator+seed+7 +seed=7"
     ]
   },
   "model": "model/prstx_model/top.py",
