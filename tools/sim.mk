@@ -8,10 +8,15 @@ SIM_MODELS ?= $(sort $(wildcard tb/models/*.sv))
 SIM_SOURCES ?= tb/prstx_tb.sv
 SIM_CELLS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
   asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
-SIM_RUNS ?= workload updates loop bursts sync apb reset_core reset_apb reset_min reset_random reset_handshake
+SIM_RUNS ?= workload updates loop bursts sync apb reset_core reset_apb reset_min reset_random reset_handshake \
+  reset_together reset_together_11
 
 # the random start state comes from the simulator's own two-state option, on the design alone
-sim_arguments = +test=$(1) $(if $(filter reset_random,$(1)),--two-state=random:$(SIM_SEED) --two-state-module prstx +seed=$(SIM_SEED))
+sim_random = --two-state=random:$(1) --two-state-module prstx +seed=$(1)
+SIM_ARGS_reset_random = +test=reset_random $(call sim_random,$(SIM_SEED))
+SIM_ARGS_reset_together = +test=reset_together $(call sim_random,7)
+SIM_ARGS_reset_together_11 = +test=reset_together $(call sim_random,11)
+sim_arguments = $(if $(SIM_ARGS_$(1)),$(SIM_ARGS_$(1)),+test=$(1))
 
 $(SIM_DIR)/files.f: $(SIM_RTL) $(SIM_MODELS) $(SIM_SOURCES)
 	@mkdir -p $(SIM_DIR)
