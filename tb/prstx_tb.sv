@@ -1912,7 +1912,8 @@ module prstx_tb;
     @(negedge clk_core);
     core_rise = core_fall_time(edge_index + 40);
     apb_rise = core_rise + offset * core_period_ps;
-    what = $sformatf("presetn released %0d clk_core periods after rst_n, %s first", offset, core_read ? "STATUS" : "ID");
+    what = $sformatf("presetn released %0d clk_core periods after rst_n", offset);
+    what = {what, core_read ? ", STATUS first" : ", ID first"};
     together_reset(core_rise - core_reset_cycles * core_period_ps, core_rise,
                    apb_rise - apb_reset_cycles * PCLK_PERIOD_PS, apb_rise, what, core_read, offer);
     check_status(STATUS_CONFIG_VALID_MASK | STATUS_ALIGNED_MASK, STATUS_RESET_MASK, {what, ", after the sync"});
@@ -1929,7 +1930,14 @@ module prstx_tb;
     longint fall;
     string what;
     string name;
-    name = kind == 0 ? "write" : kind == 1 ? "read" : kind == 2 ? "push" : "fetch";
+    string release_note;
+    case (kind)
+      0: name = "write";
+      1: name = "read";
+      2: name = "push";
+      default: name = "fetch";
+    endcase
+    release_note = released_together ? "released together, asserted" : "asserted";
     span = 0;
     for (int k = 0; k <= span; k++) begin
       case (kind)
@@ -1958,8 +1966,7 @@ module prstx_tb;
       step_request(push, kind == 1, c, a, b);
       span = core_edge_after(pclk_time(b + 1)) - c;
       fall = core_fall_time(c + k - 1);
-      what = $sformatf("both resets %s on C + %0d of the %s", released_together ? "released together, asserted"
-                       : "asserted", k, name);
+      what = $sformatf("both resets %s on C + %0d of the %s", release_note, k, name);
       together_reset(fall, fall + (released_together ? apb_reset_cycles * PCLK_PERIOD_PS
                                    : core_reset_cycles * core_period_ps),
                      fall, fall + apb_reset_cycles * PCLK_PERIOD_PS, what, k % 2);
@@ -1967,8 +1974,7 @@ module prstx_tb;
         apb_check(ADDR_GAIN_0, GAIN_RESET, 32'hFFFF_FFFF, {what, ", GAIN_0"});
       end
     end
-    $display("both resets in each cycle of the %s%s: C + 0 to C + %0d", name,
-             released_together ? ", released together" : "", span);
+    $display("both resets %s in each cycle of the %s: C + 0 to C + %0d", release_note, name, span);
   endtask
 
   task automatic test_reset_together();
