@@ -59,8 +59,8 @@ Both clocks are periodic in the bench, so the time of every edge is known ahead.
 of each crossing step by the sampling rule of the section Interface (Crossing edges): a level is taken by the first
 edge of the other clock strictly after the edge that launched it. An edge of the other clock at the same instant
 is a coincidence that a zero-delay simulation may order either way. A prediction that meets one is reported and
-not judged. ``reset_apb`` and ``reset_handshake`` print how many first accesses they judged and fail if the
-pushes that they judged left in fewer than four quarters of a ``clk_core`` period.
+not judged. ``reset_apb``, ``reset_handshake`` and ``reset_together`` print how many first accesses they judged
+and fail if the pushes that they judged left in fewer than four quarters of a ``clk_core`` period.
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +80,13 @@ pushes that they judged left in fewer than four quarters of a ``clk_core`` perio
    * - ``rst_n``
      - first beat of every carrier, ``tvalid`` held from before the release
      - *s* + 12 of the first sync from *r* + 25 on
+   * - both resets
+     - ``ID`` read set up in the first ``pclk`` cycle after ``presetn`` rises
+     - *B* + 3 of the reset push raised on *R* + 2 and staged on the later of *C* + 2 and *r* + 25 (section Reset
+       runs)
+   * - both resets
+     - ``STATUS`` read set up in the first ``pclk`` cycle after ``presetn`` rises
+     - *A* + 4 of its own request raised on *B* + 2 of that push
    * - sync fault
      - ``STATUS`` clear of ``sync_error``, link idle
      - flag cleared on *C* + 3, first beat one ``clk_div4`` edge after the first edge after both *C* + 3 and *F*
@@ -135,7 +142,7 @@ Runs
 ``make bench`` builds the bench with Verilator and runs every entry, each with a limit of 30 s. ``make cases``
 regenerates the cases. It is deterministic, so a rerun leaves ``tests/cases`` unchanged. The same runs exist for
 the project's four-state simulator (the ``sim-bench`` target in ``tools/``), where the random start of
-``reset_random`` comes from the simulator's own two-state option on the design.
+``reset_random`` and ``reset_together`` comes from the simulator's own two-state option on the design.
 
 .. list-table::
    :header-rows: 1
@@ -211,8 +218,17 @@ the project's four-state simulator (the ``sim-bench`` target in ``tools/``), whe
        transfer; the write completes over a core reset and is abandoned by an APB reset, and the ``STATUS`` read
        after each APB reset alone completes on its predicted edge; then the case
      - reset rules, handshake, crossing edges
+   * - ``reset_together``
+     - a random start state (``+verilator+rand+reset+2``, seeds 7 and 11), then both resets at their minimum
+       lengths released together and with ``presetn`` 1 to 10 ``clk_core`` periods before and after ``rst_n``,
+       each release once with an ``ID`` and once with a ``STATUS`` first access; then both resets asserted on one
+       ``clk_core`` edge in each cycle from *C* to the end of a ``GAIN_0`` write, a ``STATUS`` read, the push
+       after an APB reset and the fetch after a core reset, once each held for its minimum and once released
+       together; after every release the first access, every carrier's first beat and ``STATUS`` on their
+       predicted edges and values; then the case
+     - reset rules, handshake, crossing edges, K2
 
-The cases of ``sync`` and of the five reset runs share one pattern. A delay commit gives every lane a delay of
+The cases of ``sync`` and of the six reset runs share one pattern. A delay commit gives every lane a delay of
 5.2 to 7.99 samples before the first run, so the Farrow reads its oldest history words while they still hold
 what the reset left. The gains sit next to the half-up rounding point of the effective gain (the section Lane
 gives its formula), so an error of a few LSBs in it shows at ``dac_data``. Each lane in turn gets 16 samples of a
@@ -259,6 +275,81 @@ there. The in-phase sync in mid-burst reads back the capture of the window that 
 After an APB reset alone the bench checks the reset values of the APB side's registers only. ``LOOP_PHASE_n``,
 ``LOOP_DELAY_n``, ``ESTIMATE_n``, ``COMMIT`` and the sticky ``STATUS`` flags belong to the core side, which keeps
 its state.
+
+Reset runs
+~~~~~~~~~~
+
+``reset_together`` drives ``rst_n`` and ``presetn`` at chosen instants rather than on clock edges, so that they
+can rise together or at any offset. ``rst_n`` rises on a ``clk_core`` falling edge and ``presetn`` a whole number
+of ``clk_core`` periods before or after it, so that the offsets from 0 to 10 periods in both orders cover every
+``clk_core`` cycle within one ``pclk`` period. Each reset is low for its minimum length before its release. In the
+transfers both fall on one ``clk_core`` falling edge, in the cycle that ends on *C* + *k* for every *k* from 0 to
+the edge after *B* + 1 of the transfer. They are then released either each after its minimum (``rst_n`` about
+18 ns before ``presetn``) or together after the minimum of ``presetn``, which holds ``rst_n`` for 20 ns.
+
+After both resets the bench predicts the first access by two rules that the section Interface (Configuration
+crossing) implies but does not state for this case:
+
+- The request synchronizer is not cleared by a core reset (the section Resets counts three ``clk_core`` cycles for
+  it to pass a cleared request), so the core side stages the reset push raised on *R* + 2 on the later of *C* + 2
+  and *r* + 25, the first edge on which its registers run, and acts one edge later.
+- The reset push carries the whole configuration, which the core side copies, so it answers the fetch that the core
+  side raises on *r* + 25. No second push follows, and a waiting access is decoded on *B* + 2 of the reset push.
+
+A first version of the run predicted a second push, served when the APB side became idle as the fetch rule of the
+section Crossing edges reads. It failed from the first release on, each reported first access completing 6 or 7
+``pclk`` edges before that prediction.
+
+After every release the bench also checks that every carrier, offered one beat from *h* + 8 on, takes it on
+*s* + 12 of the sync sent on the neighbours' first ``clk_div4`` edge from *r* + 25 on, that ``STATUS`` reads
+``config_valid`` 1, ``aligned`` 1 when *s* + 4 lies before *C* + 3 of the read, and every sticky flag and
+``capture_valid`` 0, and after a write that ``GAIN_0`` holds its reset value. The checks of every cycle apply
+throughout. A core reset that finds the block still unaligned from an earlier one keeps that reset's *h*, so
+``tready`` and ``dac_data`` are judged across both.
+
+The reset runs against the requirements on resets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - requirement
+     - runs
+     - not covered
+   * - the specification says what a reset of one domain alone does
+     - Clocking (Resets) and Interface (Resets); ``reset_core`` keeps the configuration over ``rst_n``, and
+       ``reset_apb`` and ``reset_min`` read the APB side's reset values after ``presetn`` alone
+     -
+   * - no port accepts a transfer while the logic behind it is in reset
+     - the ``tready`` and ``apb_pready`` checks of every cycle in every run, and the exact first access and first
+       beats after each reset
+     - ``fb_valid`` and ``prs_occasion`` have no ready signal, so that they are not taken shows only through
+       the case compared after each core reset
+   * - each reset alone in mid-traffic
+     - ``reset_core`` (``rst_n`` with beats streaming and a sync in flight), ``reset_apb`` (``presetn`` in
+       mid-run with a read in flight)
+     -
+   * - an access in the first cycle after each reset ends
+     - ``reset_apb``, ``reset_min`` and ``reset_handshake`` after ``presetn``, ``reset_core`` after ``rst_n``
+       (beats offered through the release, ``STATUS`` read behind the fetch), ``reset_together`` after both
+     - after ``rst_n`` alone, an APB access set up before *r* + 25 is not judged to its edge
+   * - each reset's minimum length covers every clock, pipeline and handshake
+     - Clocking (Resets) and Interface (Resets) derive it, and every reset run uses it
+     - a derivation, not a measurement
+   * - the resets at that length, alone and together
+     - ``reset_min``, ``reset_handshake``, ``reset_together``
+     - in ``reset_together`` the transfers released together hold ``rst_n`` for 20 ns, the minimum of
+       ``presetn``, so that both fall on one edge and rise together
+   * - from a random start state
+     - ``reset_random`` (seed 5) and ``reset_together`` (seeds 7 and 11), both also in the four-state simulator;
+       the sign-off command's netlist runs of every entry from three random states and all ones
+     - only the first release of a run starts from a random state. The sign-off command runs seed 7 alone,
+       since it takes twelve runs at most.
+   * - in each cycle of a transfer between clocks
+     - ``reset_handshake`` (a ``GAIN_0`` write, each reset alone and both, 0 to 47 cycles), ``reset_together``
+       (both, every cycle of a ``GAIN_0`` write, a ``STATUS`` read, the push and the fetch)
+     - a reset alone after cycle 47 of a write and in a read, push or fetch; ``COMMIT``, ``CAPTURE`` and
+       ``STATUS`` clear writes and capture reads, and so the rule that a commit or release takes effect at most
+       twice
 
 Figures
 -------
@@ -330,6 +421,11 @@ Every run passes.
      - 2,720 cycles
    * - ``reset_handshake``
      - 2,720 cycles, 48 first accesses on their edges, all four quarters
+   * - ``reset_together``, seed 7
+     - 2,720 cycles, 499 first accesses and 499 first beats on their edges, all four quarters
+   * - ``reset_together``, seed 11
+     - 2,720 cycles, 496 first accesses and 498 first beats on their edges, all four quarters, two first accesses
+       at coincident edges not judged
 
 .. list-table::
    :header-rows: 1
@@ -351,8 +447,13 @@ Every run passes.
      - at most 26
 
 The closed loop settles in the model. Carrier 2's states move by -43.18 degrees and -0.587 samples against an
-analog error of +43.2 degrees and 0.6 samples, and the last 600 cycles stay within 0.65 degrees. All eleven runs
-take about 8 s together in Verilator, after a build of about a minute on four threads.
+analog error of +43.2 degrees and 0.6 samples, and the last 600 cycles stay within 0.65 degrees.
+
+The rows of ``reset_together`` come from ``make bench`` at commit c4b8be3, where the thirteen runs took 14.4 s
+together in Verilator (the two ``reset_together`` runs 5.5 s), after a build of about a minute on two threads.
+``make sim-bench`` passed all thirteen runs at commit b99b7f4 and the two ``reset_together`` runs again at
+c4b8be3, with 495 and 498 first accesses judged, since the four-state simulator draws another ``pclk`` phase from
+the same seed.
 
 Each check was seen to fail on a bad input: one flipped bit in ``expect.mem`` (one cycle reported), a wrong symbol
 unit in ``probe.mem`` (the update figures fail to decode), a port stand-in kept outside the repository whose
@@ -373,9 +474,9 @@ inputs, and each must fail with the message named:
    * - ``bench-fail-skew``
      - ``+skew_edges=1``: every exact edge expected one edge later
      - ``reset_core`` at the first beats and at the configuration fetch, ``reset_apb`` at the first access,
-       ``sync`` at the faulted case's outputs on *s* + 4 and at the first beat after the resume. The ``sync``
-       log also shows the sync moved from *e* + 265 to *e* + 266 reading ``sync_error`` 0, a check that the
-       target does not name.
+       ``reset_together`` at the first access and at the first beats after both resets, ``sync`` at the faulted
+       case's outputs on *s* + 4 and at the first beat after the resume. The ``sync`` log also shows the sync
+       moved from *e* + 265 to *e* + 266 reading ``sync_error`` 0, a check that the target does not name.
    * - ``bench-fail-neighbour``
      - ``+neighbour_keeps_phase``: an L1 and observation receiver that ignore a sync, as the old bench did
      - ``sync`` at the case after the first out-of-phase sync
@@ -385,7 +486,8 @@ inputs, and each must fail with the message named:
      - ``sync`` at the first restart
    * - ``bench-fail-apb-release``
      - a copy of the RTL whose APB reset synchronizer keeps its first stage through ``presetn`` (mutant 11)
-     - ``reset_apb`` at the first access, one ``pclk`` edge early
+     - ``reset_apb`` at the first access, one ``pclk`` edge early, and ``reset_together`` at the first access
+       after both resets wherever the reset push is staged on *C* + 2 rather than held to *r* + 25
 
 Mutants
 ~~~~~~~
@@ -485,18 +587,25 @@ Coverage
 ~~~~~~~~
 
 The sign-off command's coverage check over all eleven runs passes with 98.2% of lines (1,378 of 1,403) and 96.9% of
-branches (540 of 557) in run ``make_signoff_final`` (commit eda181e). What is not reached:
+branches (540 of 557) in run ``make_signoff_final`` (commit eda181e). With ``reset_together`` as a twelfth run it
+gives 98.4% of lines (1,380 of 1,403) and 97.1% of branches (541 of 557) in run ``resets_top`` (commit c4b8be3,
+the command's lock, design, bench and coverage checks alone). What is not reached there:
 
 - the APB side's retry of a read answer that is not valid or not equal twice, and the default arms of its read
   and write decoders
 - the core side's withdrawal of a capture read by a reset or by a falling request
+- the core side's test for a command that changed after it was staged. The APB side changes a held command only
+  on a ``pclk`` edge, and the next one after the request comes long after the core side has acted, unless the core
+  side is held in reset while the request waits and an APB reset then clears the command within one ``clk_core``
+  cycle of *r* + 25.
 - the loop's clamp of ``cfg_loop_delay`` above 1,535, which the APB side never passes on
 - the loop filter's saturation of the delay state at its top, and the reference path's positive saturation of a
   4-bit sample
 - the second entry of the reference path's capture queue
 
-Cheap gains are a carrier at full scale while it is observed (4-bit saturation) and a delay state pushed past
-8 samples with the delay integral term on.
+Cheap gains are a carrier at full scale while it is observed (4-bit saturation), a delay state pushed past
+8 samples with the delay integral term on, and a ``GAIN_0`` write waiting for a core reset to end with
+``presetn`` asserted so that its first ``pclk`` edge falls just after *r* + 25.
 
 Netlist checks
 --------------
@@ -504,7 +613,10 @@ Netlist checks
 The sign-off command runs every entry of this bench on the synthesized and on the final netlist of each level, from
 three random start states and from all ones. All eleven entries pass on both netlists in the sign-off runs of both
 levels (Sign-off, section Results, run ``make_signoff_final`` at commit eda181e), with the bench and the RTL of
-that commit, so the bench with the sync and reset rules has run on both netlists. The project's own netlist checks, a scan shift through every chain and a four-state reset run that judges
+that commit, so the bench with the sync and reset rules has run on both netlists. ``reset_together``, the twelfth
+entry, was added later and has not been run on a netlist.
+
+The project's own netlist checks, a scan shift through every chain and a four-state reset run that judges
 every control output, are described with their results in Sign-off, section Netlist simulation of scan and reset.
 They are run by ``make check-sim``, and ``make signoff`` runs them after the sign-off command. The reset run
 (``tb/reset``) sends a sync 28 edges after every release of ``rst_n``, so that with ``+offer`` ``tready`` follows
@@ -524,4 +636,7 @@ Not checked
 - An occasion or feedback sample driven on the neighbours' last edge before a sync, which the specification
   loses, a window whose last sample came before a fault, an armed commit over a fault, a second sync or fault
   while ``sync_error`` is set, and a clear that meets a new fault.
-- The first access after both resets together, where the push waits for the core side to leave reset.
+- A reset alone in each cycle of a read, a push or a fetch, and either reset or both in each cycle of a
+  ``COMMIT``, ``CAPTURE`` or ``STATUS`` clear write or a capture read, so the rule that a commit or release
+  takes effect at most twice.
+- ``reset_together`` on the netlists, and its seed 11 in the sign-off command's runs.
