@@ -555,9 +555,20 @@ stays on the APB side (a read of ``ID`` or of the configuration, or a slave erro
 After ``rst_n`` rises: *r* is the first ``clk_core`` edge strictly after the rise, and ``reset_top`` is released so
 that *r* + 25 is the first edge on which the core registers run. On *r* + 25 the core side raises ``link_fetch``.
 The APB side sees it on *F* + 1, where *F* is the first ``pclk`` edge strictly after *r* + 25, and raises the
-push on *F* + 2 (*P* = *F* + 2) when it is idle then, or otherwise on the edge that it becomes idle after its
-current request. ``config_valid`` is set on *C* + 4 of that push. ``tready`` waits for the first sync (section
-Sync and alignment), which may be sampled from *r* + 25 on, and no longer for anything on the APB side.
+push on *F* + 2 (*P* = *F* + 2) when it is idle then. ``config_valid`` is set on *C* + 4 of that push.
+``tready`` waits for the first sync (section Sync and alignment), which may be sampled from *r* + 25 on, and no
+longer for anything on the APB side.
+
+Every request other than a read carries the whole configuration, and the core side copies it on *C* + 4. The fetch
+is therefore answered by the first such request that the core side acts on from *r* + 25, and ``link_fetch`` falls
+after its *C* + 3. When the APB side is busy on *F* + 1, a write, commit, release or clear in flight answers the
+fetch and no push follows it. After a read the APB side raises the push on the edge on which it becomes idle. A core
+reset does not clear the request synchronizer of the core side, so a request raised while the core side is in
+reset is staged on the later of *C* + 2 and *r* + 25 and acted on one edge later.
+
+When both resets are released, the APB side raises its reset push on *R* + 2. That push answers the fetch, so no
+second push follows, and a waiting access is decoded on *B* + 2 of it, with *C* + 2 taken no earlier than
+*r* + 25.
 
 A capture read becomes a request to the loop. ``read_request`` rises with ``read_reference`` and ``read_index``
 (feedback sample 0 to 511, or reference word 0 to 127) and holds them until the ``clk_core`` edge after
