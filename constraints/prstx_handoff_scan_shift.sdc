@@ -16,17 +16,12 @@ set_clock_uncertainty -setup 300 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 set_propagated_clock [get_clocks clk_core]
 
-# pclk is replaced by clk_core inside, so its pin carries nothing in scan shift
+# the block's clock, modes and derate, as every instance of a chip gets them
+source $prstx_folder/prstx_handoff_instance_scan_shift.sdc
+
+# shift mode at the wrapper's ports too
 set_case_analysis 0 [get_ports pclk]
-
-# shift mode: the views were written with scan_mode and scan_en high
-set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
-
-# the views' clock-to-output arcs hold no on-chip variation, which the block's own constraints put on every cell
-# and wire, so the block's delay arcs are derated here as those constraints derate them
-set_timing_derate -early 0.95 -cell_delay [get_cells -hierarchical -filter "ref_name == prstx"]
-set_timing_derate -late 1.05 -cell_delay [get_cells -hierarchical -filter "ref_name == prstx"]
+set_case_analysis 1 [get_ports {scan_mode scan_en}]
 
 # loads
 set_load 5 [all_outputs]

@@ -334,7 +334,7 @@ handoff_alone = ( folder=$$(mktemp -d /tmp/prstx_handoff.XXXXXX) || exit 1; stat
 handoff_alone_views = $(foreach mode,func scan_shift,$(foreach corner,$(HANDOFF_CORNERS),\
   $(call handoff_library,$(1),$(mode),$(corner)).lib))
 handoff_alone_sdc_prstx = prstx_handoff prstx_handoff_scan_shift
-handoff_alone_reads_prstx = prstx_handoff_instance.sdc prstx_clock_arrival.tcl
+handoff_alone_reads_prstx = prstx_handoff_instance.sdc prstx_handoff_instance_scan_shift.sdc prstx_clock_arrival.tcl
 handoff_alone_sdc_prstx_lane = prstx_lane_handoff_func prstx_lane_handoff_scan_shift
 handoff_alone_reads_prstx_lane = prstx_lane_clock_arrival.tcl
 

@@ -80,7 +80,7 @@ foreach {name list} [list LEF $lef_pins wrapper $wrapper_ports] {
 set pin_clocks [dict get {
   prstx {
     func {clk_core {u_prstx.clk_core u_prstx.clk_div4} pclk pclk}
-    scan_shift {clk_core clk_core pclk {}}
+    scan_shift {clk_core u_prstx.clk_core pclk {}}
   }
   prstx_lane {
     func {clk_core {u_prstx_lane.clk_core u_prstx_lane.clk_div4}}
