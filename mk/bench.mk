@@ -7,7 +7,7 @@ BENCH_THREADS ?= 2
 BENCH_PERIOD_NS ?= 0.941
 BENCH_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 BENCH_MODELS ?= $(sort $(wildcard tb/models/*.sv))
-BENCH_SOURCES ?= tb/prstx_tb.sv
+BENCH_SOURCES ?= tb/prstx_tb.sv tb/prstx_lane_clock_check.sv
 BENCH_CASES ?= $(sort $(wildcard tests/cases/*/*.mem))
 BENCH_CELLS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
   asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
@@ -33,13 +33,15 @@ $(BENCH_DIR)/runs/%.log: $(BENCH_BINARY) $(BENCH_CASES) bench-force
 	timeout 30 $(BENCH_BINARY) $(call bench_arguments,$*) +period_ns=$(BENCH_PERIOD_NS) > $@ 2>&1; \
 	echo "$$? $$(( ($$(date +%s%N) - start) / 1000000 ))" > $(BENCH_DIR)/runs/$*.status
 
-# a run passes only when its last line is BENCH PASS and nothing failed on the way
+# a run passes only when its last line is BENCH PASS, nothing failed on the way, and the clock check of each of the
+# four lanes reported no error
 bench: $(BENCH_BINARY)
 	@$(MAKE) --no-print-directory -f $(BENCH_MAKEFILE) BUILD=$(BUILD) -j $(BENCH_THREADS) $(BENCH_LOGS)
 	@failed=0; total=0; for name in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/runs/$$name.log; read code milliseconds < $(BENCH_DIR)/runs/$$name.status; \
 	  total=$$((total + milliseconds)); \
-	  if [ "$$code" = 0 ] && [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $$log; \
+	  if [ "$$code" = 0 ] && [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $$log \
+	    && [ "$$(grep -c "^- lane clock check .*, 0 errors$$" $$log)" = 4 ]; \
 	  then verdict=pass; else verdict=FAIL; failed=1; fi; \
 	  printf '%-16s %-5s %6d ms  %s\n' $$name $$verdict $$milliseconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; echo "total $$total ms"; exit $$failed
@@ -64,7 +66,8 @@ bench_must_fail = mkdir -p $(BENCH_FAIL_DIR); \
   then echo "$(3): did not fail on its bad input"; exit 1; fi; \
   echo "$(3): fails as it must: $$(grep -m 1 "$(4)" $(BENCH_FAIL_DIR)/$(3).log)"
 
-bench-fail: bench-fail-skew bench-fail-neighbour bench-fail-apb-release bench-fail-restart bench-fail-run-tail
+bench-fail: bench-fail-skew bench-fail-neighbour bench-fail-apb-release bench-fail-restart bench-fail-run-tail \
+  bench-fail-lane-clocks
 
 bench-fail-skew: $(BENCH_BINARY)
 	@$(call bench_must_fail,$(BENCH_BINARY),+test=reset_core +skew_edges=1,skew_reset_core,took its first beat on edge)
@@ -103,6 +106,35 @@ $(BENCH_TAIL_RTL_DIR)/%.sv: rtl/%.sv
 	@mkdir -p $(dir $@)
 	sed "s/tail_left <= TAIL_CYCLES;/tail_left <= 2'd3;/" $< > $@
 
+# copies of the RTL with one fault in a lane's clock gating: the gates held open, a flush of half length, and no
+# clk_div2 hold on a sync
+BENCH_CLOCK_FAULTS = open_stuck flush_short div2_hold
+bench_clock_file_open_stuck = rtl/lane/prstx_lane_clocks.sv
+bench_clock_edit_open_stuck = -e "s/open <= open_next;/open <= 1'b1;/"
+bench_clock_file_flush_short = rtl/lane/prstx_lane_control.sv
+bench_clock_edit_flush_short = -e "s/<= FLUSH_CYCLES;/<= FLUSH_CYCLES \& 8'hfe;/" \
+  -e "s/<= flush_count - 8'd1;/<= (flush_count - 8'd1) \& 8'hfe;/"
+bench_clock_file_div2_hold = rtl/lane/prstx_lane_clocks.sv
+bench_clock_edit_div2_hold = -e "s/sync_pulse \&\& div_count != 2'd3;/sync_pulse \&\& 1'b0;/"
+
+bench_clock_binary = $(BENCH_FAIL_DIR)/clock_$(1)/obj/Vprstx_tb
+
+bench-fail-lane-clocks: $(foreach fault,$(BENCH_CLOCK_FAULTS),$(call bench_clock_binary,$(fault)))
+	@$(call bench_must_fail,$(call bench_clock_binary,open_stuck),+test=workload,clock_open_stuck,stopped lane passed)
+	@$(call bench_must_fail,$(call bench_clock_binary,flush_short),+test=workload,clock_flush_short,flushing lane blocked)
+	@$(call bench_must_fail,$(call bench_clock_binary,div2_hold),+test=sync,clock_div2_hold,clk_div2 edges between its ends)
+
+$(BENCH_FAIL_DIR)/clock_%/obj/Vprstx_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
+	@rm -rf $(BENCH_FAIL_DIR)/clock_$* && mkdir -p $(BENCH_FAIL_DIR)/clock_$*/obj && cp -r rtl $(BENCH_FAIL_DIR)/clock_$*/
+	sed $(bench_clock_edit_$*) $(bench_clock_file_$*) > $(BENCH_FAIL_DIR)/clock_$*/$(bench_clock_file_$*)
+	@! cmp -s $(bench_clock_file_$*) $(BENCH_FAIL_DIR)/clock_$*/$(bench_clock_file_$*) \
+	  || { echo "clock_$*: the edit left $(bench_clock_file_$*) unchanged"; exit 1; }
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module prstx_tb \
+	  -j $(BENCH_THREADS) --Mdir $(dir $@) -o Vprstx_tb $(addprefix -v ,$(BENCH_CELLS)) \
+	  $(addprefix $(BENCH_FAIL_DIR)/clock_$*/,$(BENCH_RTL)) $(BENCH_MODELS) $(BENCH_SOURCES) \
+	  > $(dir $@)build.log 2>&1 \
+	  || { tail -30 $(dir $@)build.log; exit 1; }
+
 $(BENCH_FAIL_BINARY): $(BENCH_FAIL_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
 $(BENCH_TAIL_BINARY): $(BENCH_TAIL_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
 $(BENCH_FAIL_BINARY) $(BENCH_TAIL_BINARY):
@@ -113,6 +145,6 @@ $(BENCH_FAIL_BINARY) $(BENCH_TAIL_BINARY):
 	  || { tail -30 $(dir $@)build.log; exit 1; }
 
 .PHONY: bench bench-build bench-force cases bench-fail bench-fail-skew bench-fail-neighbour bench-fail-apb-release \
-  bench-fail-restart bench-fail-run-tail
+  bench-fail-restart bench-fail-run-tail bench-fail-lane-clocks
 bench-build: $(BENCH_BINARY)
 bench-force:
