@@ -87,6 +87,41 @@ pushes that they judged left in fewer than four quarters of a ``clk_core`` perio
      - out-of-phase sync, ``STATUS`` read after it
      - ``sync_error`` 1 for a sync on *e* + 265, 0 on *e* + 266 to *e* + 269
 
+Lane clock check
+~~~~~~~~~~~~~~~~
+
+A stopped lane holds zeros in every data register and restarts as if it had been clocked with zero input (Lane,
+section Run and stop), so whether its gated branches really stop shows at no port. The check in
+``tb/prstx_lane_clock_check.sv`` is therefore bound into every instance of ``prstx_lane``. It reads the lane's
+``run`` and reset port registers and its three gated branches, and judges each ``clk_core`` edge half a cycle after
+it. With *R* and *S* the edges on which the ``run`` port register takes a rise and a fall, and *F* the first edge on
+which the lane's reset register is low again:
+
+- no gated branch passes an edge from *S* + 262, or from *F* + 6, up to and including *R* + 2
+- the gated ``clk_core`` branch passes every edge from *R* + 6 while ``run`` is high, and on to *S* + 257
+- the branches start together on a ``clk_div4`` edge, and every ``clk_div4`` edge is also a ``clk_div2`` and a
+  ``clk_core`` edge
+- consecutive ``clk_div4`` edges are at least four ``clk_core`` edges apart with exactly one ``clk_div2`` edge
+  between them, and the branches stop only after such a whole period. A sync hold lengthens the period but adds
+  no ``clk_div2`` edge.
+
+The limits come from the table of Lane, section Run and stop, in which the branches start on a ``clk_div4`` edge
+from *R* + 3 to *R* + 6 and stop on one from *S* + 258 to *S* + 261 or, after a reset, on the next one by *F* + 5,
+and from Clocking, section Gate enables. The check does not read the divider count, so it holds each start and stop
+to that range of four edges and not to the one ``clk_div4`` edge in it.
+
+Nothing is judged while the lane's reset is asserted or before its first release. At the end of a run each instance
+prints a line starting ``- lane clock check`` with the starts, stops and ``clk_div4`` periods that it judged and its
+error count. ``make bench`` and the simulator's ``sim-bench`` fail a run unless all four lanes report no error, so a
+build that leaves the check out fails too.
+
+The check runs on the RTL, in those two targets only. The sign-off command refuses a bench that reaches inside the
+design by a hierarchical name or a bind, so the bench files of the design descriptions hold ``tb/prstx_tb.sv``
+alone, and the command's runs on the RTL, on the netlists and on mutants go without the check. A netlist would not
+serve in any case. It keeps the lane's ports, but not by name the registers and branches that the check reads, and
+the mutant check flattens the design as Yosys reads it. The project's netlist checks (section Netlist checks) do not
+use it either.
+
 Case files
 ~~~~~~~~~~
 
@@ -361,8 +396,9 @@ started at *h* + 3 (a ``tready`` high before edge 6 in the four-state random sta
 allows it). A copy of the vectoring CORDIC with atan(2\ :sup:`-6`) one LSB low, built outside the repository,
 fails the ``loop`` run at ``dac_data`` and at three ``ESTIMATE_0`` reads. The RTL from before the sync and reset
 rules fails ``reset_core`` and ``reset_min`` (beats taken before the sync, the case differing after it), ``sync``
-(outputs after a fault) and every other run at the ``STATUS.aligned`` read. ``make bench-fail`` keeps the other bad
-inputs, and each must fail with the message named:
+(outputs after a fault) and every other run at the ``STATUS.aligned`` read. The bench built without the lane clock
+check fails every run of ``make bench``. ``make bench-fail`` keeps the other bad inputs, and each must fail with the
+message named:
 
 .. list-table::
    :header-rows: 1
@@ -386,38 +422,63 @@ inputs, and each must fail with the message named:
    * - ``bench-fail-apb-release``
      - a copy of the RTL whose APB reset synchronizer keeps its first stage through ``presetn`` (mutant 11)
      - ``reset_apb`` at the first access, one ``pclk`` edge early
+   * - ``bench-fail-lane-clocks``
+     - three copies of the RTL with one fault each in the lanes' clock gating: the open state held at 1 (lane
+       mutant 98), a flush counter whose next value has bit 0 stuck at 0 (lane mutant 9), and no ``clk_div2``
+       hold on a sync (top mutant 95, in every lane)
+     - the lane clock check: ``workload`` at edge 37 (a stopped lane passed a gated edge), ``workload`` at the
+       first flush (a flushing lane blocked a ``clk_core`` edge), and ``sync`` at the mid-run fault 2 edges off (a
+       ``clk_div4`` period of 6 ``clk_core`` edges with 2 ``clk_div2`` edges between its ends)
 
 Mutants
 ~~~~~~~
 
-The figures come from the sign-off command's mutant check in run ``make_signoff_final`` (commit eda181e, the RTL
-with the sync and alignment logic and the bench with the run-end syncs of the section Sync runs). The draw is fixed
-by the RTL, and with no mutant every run passes on
-the RTL as Yosys reads it. The command tries to prove each survivor equivalent to the RTL within a time limit, and
-replaces a proved one with a new draw.
+The sign-off command's mutant check runs the bench of the design description, ``tb/prstx_tb.sv`` without the lane
+clock check, on the RTL as Yosys reads it, once for each mutant. The draw is fixed by the RTL, and with no mutant
+every run passes. The command tries to prove each survivor equivalent to the RTL within a time limit, and replaces
+a proved one with a new draw. The table gives runs ``mutants_lane`` (4 minutes) and ``mutants_top`` (11 minutes),
+the check alone (``signoff run signoff/prstx_lane.toml --only mutants -j 4`` and the same for
+``signoff/prstx.toml``) on commit 38189f9, whose RTL, bench files and cases are those of commit 35fc63b. Run
+``make_signoff_rerun`` of commit 35fc63b caught the same counts and left the same survivors.
 
 .. list-table::
    :header-rows: 1
 
-   * - draw
+   * - level
+     - draw
      - caught
      - proved equivalent and replaced
      - bar
-   * - all modules
+   * - lane
+     - all modules
+     - 27 of 30
+     - none
+     - 26 of 30 (85%)
+   * - lane
+     - control logic
+     - 18 of 20
+     - 92, 100, 109, 112
+     - 14 of 20 (70%)
+   * - top
+     - all modules
      - 26 of 30
      - 18, 29
      - 26 of 30 (85%)
-   * - control logic
+   * - top
+     - control logic
      - 17 of 20
      - 102, 106, and 92 set aside by rule
      - 14 of 20 (70%)
 
-The all-modules draw meets its bar exactly. Mutant 12 (the run control's tail of two ``clk_div4`` cycles made
-three) is caught by ``sync`` (below); on the RTL of commit dcae2a1 with the bench before the run-end syncs it had
-survived, with 25 of 30. The mutant check alone on commit a12c6ad (run ``top_mutants_head``) gave the same 26 of
-30. Mutant 5, the delay proportional shift's bit 0 stuck at 1 in the test for a
-shift of 15, is caught by ``loop``, whose closed loop uses a delay proportional shift of 14. Mutant 97, bit 7 of
-the top's lane drain count, survived the earlier draw and is caught by ``sync``.
+The top's all-modules draw meets its bar exactly. Top mutant 12 (the run control's tail loaded with 3 instead of 2)
+is caught by ``sync`` at the first stopped sync, which finds ``sync_error`` set, and ``make bench-fail-run-tail``
+keeps a copy of it. Top mutant 5 (the delay proportional shift's bit 0 stuck at 1 in the test for a shift of 15) is
+caught by ``loop``, whose closed loop uses a shift of 14, and top mutant 97 (bit 7 of the top's lane drain count
+stuck at 0) by ``sync``.
+
+Five survivors are faults of the lanes' idle gating. A stopped lane holds zeros whether its branches stop or not,
+so they show at no port, and the lane clock check (section Lane clock check) catches each of them. The sign-off
+command's figures stay as they are, because its runs go without that check.
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -425,61 +486,123 @@ the top's lane drain count, survived the earlier draw and is caught by ``sync``.
    * - mutant
      - change
      - answer
-   * - 0
+   * - lane 8
+     - bit 9 of ``mu_2`` times ``w3_2``, the product of the Farrow's innermost Horner step, I channel, inverted
+     - none, no input reaches it. The product is rounded by adding 2\ :sup:`15` and keeping bits 16 and up, so the
+       carry into bit 16 comes from bit 15 alone, and bits 0 to 14 of the product reach no register. The mutant
+       is equivalent, but the command leaves its proof undecided.
+   * - lane 9
+     - bit 0 of the flush counter's next value stuck at 0. The count loads 254 and falls by 2, so the gates close
+       about 128 cycles after ``run`` falls instead of 256.
+     - caught by the lane clock check in every run (a flushing lane blocked a ``clk_core`` edge), kept in
+       ``make bench-fail``. At the ports the half flush still outlasts the lane latency and the histories in
+       every restart of the bench, whose cases match bit for bit.
+   * - lane 21
+     - the write enable of the Farrow's ``history[8]`` from ``history[7]`` stuck at 1. In reset that write comes
+       after the clear and wins, so ``history[8]`` takes ``history[7]`` instead of 0.
+     - none, no input reaches it. The lanes' reset spans at least two ``clk_div4`` edges with the gates open
+       (*r* + 17 and *r* + 21 of the reset sequence, Clocking, section Resets), so ``history[7]`` is 0 after the
+       first and ``history[8]`` after the second. A test would need a lane reset of a single ``clk_div4`` edge,
+       which the reset sequence never gives. The same fault on another history word (control mutant 100) was
+       proved equivalent.
+   * - lane 98 (control)
+     - the open state of the lane clock unit stuck at 1, so the gated branches of a stopped lane never stop
+     - caught by the lane clock check in every run, on edge 37 after the power-up reset (a stopped lane passed
+       a gated edge), kept in ``make bench-fail``. No port shows it, because a stopped lane clocked with zero
+       input holds the same zeros as one whose gates are closed. Only the idle power differs.
+   * - lane 105 (control)
+     - bit 5 of the flush count stuck at 1 in its decrement. The count falls from 255 to 223 and then returns to
+       254, so after the first run the gates never close.
+     - caught by the lane clock check in 9 of 11 runs (a stopped lane passed a gated edge after the first
+       run). ``reset_random`` and ``reset_handshake`` never leave a lane stopped for 262 edges after a run. No
+       port shows it, as for lane mutant 98.
+   * - top 0
      - bit 2 of carrier buffer 0's fetch test, a sum of the queue count and ``arrive_q``
      - none, no input reaches it. The queue count is loaded only with 0, one valid bit or the sum of two, so it
        never exceeds 2, and with the one-bit ``arrive_q`` the sum never exceeds 3. A test would need a queue of
        three words, which no input sequence from a reset produces.
-   * - 12
-     - the run control's tail loaded with 3 instead of 2, so the lanes' run pins stay high one ``clk_div4``
-       cycle longer after a run
-     - caught by ``sync``. The block still counts as running on *e* + 266, so the out-of-phase sync there sets
-       ``sync_error``. The first failure is
-       ``sync 2 edges out of phase on the run's end + 266, stopped: read 0020 gave 00000610, expected 00000400
-       under mask 00000410``. The flag is never cleared there, so it holds the occasions, each following run is
-       missing and its case differs in 1,024 cycles.
-   * - 16
+   * - top 16
      - reset value of lane 1's Farrow ``mu_2``, bit 8
-     - none, no input reaches it. The register is loaded on every edge of the Farrow's clock, which runs through
-       the reset, so its reset value lasts one cycle, in which ``valid_2`` is low and the pipeline behind it is
-       cleared. The command proved it equivalent in two earlier runs, but in this run the proof ran past its time
-       limit, so it counts as a survivor.
-   * - 17
+     - none, no input reaches it. ``mu_2`` keeps its reset value until the first Farrow edge after a reset
+       with ``reset`` low, which after the gates close at the first ``clk_div4`` edge past the release can be
+       the first edge of the next run. The only product that reads ``mu_2`` multiplies it by ``w3_2``, which
+       the same reset clears and the same edges load, so that product is 0 whenever ``mu_2`` holds its reset
+       value, and ``mu_3`` takes the value on to a product with ``a2_3``, also 0 then. The command proved it
+       equivalent in two earlier runs and leaves it undecided in these.
+   * - top 17
      - atan(2\ :sup:`-6`) one LSB low in the vectoring CORDIC, only where the entry is subtracted
      - none, no input reaches it. Every vectoring operation adds or subtracts each of the sixteen table entries
        once, starting from 0 or half a turn, and eight entries are odd, so the angle before rounding is always
        even. The mutant raises it by one where the entry is subtracted, and rounding half up by 4 bits changes
-       only from a remainder of 7 modulo 16, which an even angle never has. No input sequence can show it, so
-       the estimate and every port are the same for all inputs. The same entry one LSB low where it is added
-       lowers the angle from a remainder of 8, the point on which the open-loop windows of ``loop`` are placed
-       (the CORDIC copy above).
-   * - 23
-     - zero test of lane 2's flush counter with bit 5 inverted, so the count stops at 32
-     - none at the ports. The gates close 32 cycles early, 224 cycles after ``run`` falls at the lane's port
-       register instead of 256, and after every core reset the count wraps from 0 and holds the gates open for
-       about 224 cycles. 224 cycles still cover the lane latency and the sample histories, so the pipeline holds
-       zeros when the gates close, and a restart finds the same state whether its gates were open or closed. The
-       top decides running, the flush end and the resume edge from its own run pins, not from the lane's gates.
-       The only input sequence that shows it is an idle interval right after a stop or a core reset, and then
-       only in the clock activity of lane 2, which the idle power measurement sees and no port does.
-   * - 95 (control)
-     - hold of lane 1's ``clk_div2`` on a sync pulse
-     - not examined again. The earlier answer rested on the old sync rule, under which the top held a sync
-       until the lanes had drained.
-   * - 99 (control)
-     - lane 1's update strobe register stuck at 1
-     - proved equivalent in an earlier run, not proved in this one
-   * - 111 (control)
-     - ``update_request`` in the loop's busy term
-     - none at the ports. A branch stopped with the request high repeats the same update, with the same values,
-       until the next commit arm opens it.
+       only from a remainder of 7 modulo 16, which an even angle never has. The same entry one LSB low where it
+       is added lowers the angle from a remainder of 8, the point on which the open-loop windows of ``loop`` are
+       placed (the CORDIC copy above).
+   * - top 23
+     - bit 5 inverted in the zero test that lets lane 2's flush counter count down. From 0 after a reset the
+       count wraps to 255 and stops at 32, which the test for ``gate_open`` still sees as running, so lane 2's
+       gates never close.
+     - caught by the lane clock check in every run, on edge 37 after the power-up reset (a stopped lane passed
+       a gated edge). No port shows it, as for lane mutant 98. The earlier answer, gates closing 32 cycles
+       early, took the change in both zero tests, but the draw has it only in the one that guards the
+       decrement.
+   * - top 95 (control)
+     - lane 1's ``clk_div2`` hold on a sync pulse removed, so a sync that finds the count at 1 with the gates
+       open passes one more ``clk_div2`` edge
+     - caught by the lane clock check in ``sync``, at the mid-run fault 2 edges off (a ``clk_div4`` period of 6
+       ``clk_core`` edges with 2 ``clk_div2`` edges between its ends), kept in ``make bench-fail``. No port
+       shows it. The extra edge needs an applied sync while the lane's gates are open, which the top always
+       treats as a fault, because it counts the lanes as running until 264 cycles after ``run`` falls. The
+       combiner then drops the lane outputs until the flush, which clears the repeated sample, has ended. The
+       first sync after a core reset finds the gates closed, and the sync of the reset sequence comes while
+       every register is held in reset.
+   * - top 99 (control)
+     - lane 1's update strobe port register stuck at 1, so the NCO and delay registers load the update port
+       registers on every edge
+     - none, no input reaches it. The update register, the per-lane update register and the lane's port
+       registers move each value together with its strobe, so the update port registers change only on the
+       edge on which the strobe rises with them, and loading on every edge gives the same values on the same
+       edges. The command proved it equivalent in an earlier run and leaves it undecided in these.
+   * - top 111 (control)
+     - ``update_request`` left out of the loop's busy term, so the loop branch can stop while the request is high
+     - none at the ports. The input sequence that reaches it is a window whose last feedback sample comes so
+       close to the end of the observed lane's run that its update is committed after the run has ended, with
+       no capture, read or commit arm pending. The branch then stops with the request high, and in every
+       ``clk_div4`` cycle the update register reloads that carrier's phase and delay with the values that it
+       already holds, and the lanes reload an unchanged fcw, offset and delay. A commit needs an arm first,
+       which opens the branch and clears the request before an occasion can load, and the block counts as
+       running for 264 cycles after the run pins fall, far longer than the loop's latency, so the sync rule is
+       unchanged too. Only the number of update strobes differs, which no port shows.
 
-Mutants 0 and 12 were applied by hand to copies of the RTL of commit dcae2a1 outside the repository, mutant 0 in
-all four buffers, and the bench of this commit was run on each. Mutant 12 fails ``sync`` alone, and mutant 0
-passes every run. Mutants 17 and 23 were applied by hand to copies of the RTL with the sync and reset rules with
-the bench from before the run-end syncs, and both passed every run. Those syncs judge the top's run pins, not the
-lane's gates or the loop, so the answers for 17 and 23 stand without a new run. The answers for mutants 0, 16, 17
-and 23 rest on these runs and on the arithmetic above, not on a finished proof.
+The five gating faults were applied by hand to copies of the RTL under ``build/bench/fail/``, top mutants 23 and 95
+in every lane, and all eleven runs of the bench of this change were run on each in Verilator. Lane mutants 9 and
+98 and top mutant 95 are the copies of ``make bench-fail-lane-clocks``. The four-state simulator's ``sim-bench``
+fails on the copies of lane mutant 98 (``workload``, ``sync``) and top mutant 95 (``sync``) as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - runs failed
+     - first failure
+   * - lane 9
+     - 11 of 11
+     - a flushing lane blocked a ``clk_core`` edge
+   * - lane 98
+     - 11 of 11
+     - a stopped lane passed a gated edge, edge 37
+   * - lane 105
+     - 9 of 11
+     - a stopped lane passed a gated edge, 262 edges after the first run
+   * - top 23
+     - 11 of 11
+     - a stopped lane passed a gated edge, edge 37
+   * - top 95
+     - ``sync`` alone
+     - a ``clk_div4`` period of 6 ``clk_core`` edges with 2 ``clk_div2`` edges
+
+Top mutants 0 (in all four buffers) and 17 were applied by hand in earlier changes and passed every run. The
+answers for lane mutants 8 and 21 and top mutants 0, 16, 17, 99 and 111 rest on those runs and on the reasoning
+above, not on a finished proof.
 
 Coverage
 ~~~~~~~~

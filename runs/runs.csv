@@ -30,3 +30,5 @@ make_signoff_final,both,final,69.4,0,6.8,1,0,5270.1,39891,"make signoff from a c
 make_signoff_rerun,both,final,69.4,0,6.8,1,0,5270.1,39891,"make signoff from a clean clone of commit 35fc63b in 75 minutes on the fixed make files: lane SIGNOFF PASS, top SIGNOFF PASS, every own check and every bad input PASS; both GDS equal to make_signoff_final byte for byte"
 release_1_0_lane,prstx_lane,final,36.6,0,11.7,0,0,3348.7,22686,"signoff --release on the layout of make_signoff_rerun: SIGNOFF PASS, 28 passed; commit 35fc63b"
 release_1_0_top,prstx,final,69.4,0,6.8,1,0,5270.1,39891,"signoff --release on the layout of make_signoff_rerun: SIGNOFF PASS, 30 passed, record within 2%; commit 35fc63b"
+mutants_lane,prstx_lane,rtl,,,,,,,,"mutant check alone on 4 cores: 27 of 30 all, 18 of 20 control, 3 min 39 s; survivors 8, 9, 21, 98 and 105 as in make_signoff_rerun; commit 38189f9"
+mutants_top,prstx,rtl,,,,,,,,"mutant check alone on 4 cores: 26 of 30 all, 17 of 20 control, 11 min; survivors 0, 16, 17, 23, 95, 99 and 111 as in make_signoff_rerun; commit 38189f9"
