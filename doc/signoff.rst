@@ -57,6 +57,9 @@ runs the project's own checks below, each even when one before it has failed:
 
    * - make target
      - check
+   * - ``bench``, ``bench-fail``
+     - the testbench on the RTL with the lane clock check, which the sign-off command's runs leave out
+       (Verification, section Lane clock check), and the bench's bad inputs
    * - ``check-bumps``
      - the feed points drawn again from the final DEF equal the committed ``signoff/prstx_bumps.toml``
    * - ``check-sim``, ``check-sim-fail``

@@ -3,9 +3,10 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_RESULTS = $(BUILD)/signoff/results.txt
 
-# the project's own checks on the final layouts, each run even when one before it failed
-SIGNOFF_CHECKS ?= check-bumps check-sim check-sim-fail check-timing check-timing-fail check-power check-power-fail \
-  handoff-check cell-classes
+# the project's own checks, the bench with its lane clock check on the RTL and the rest on the final layouts, each
+# run even when one before it failed
+SIGNOFF_CHECKS ?= bench bench-fail check-bumps check-sim check-sim-fail check-timing check-timing-fail check-power \
+  check-power-fail handoff-check cell-classes
 
 # feed points of the top's supplies, drawn again from its final DEF and held to the committed copy
 check-bumps: $(BUILD)/prstx/final.odb
