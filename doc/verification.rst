@@ -115,12 +115,14 @@ prints a line starting ``- lane clock check`` with the starts, stops and ``clk_d
 error count. ``make bench`` and the simulator's ``sim-bench`` fail a run unless all four lanes report no error, so a
 build that leaves the check out fails too.
 
-The check runs on the RTL, in those two targets only. The sign-off command refuses a bench that reaches inside the
-design by a hierarchical name or a bind, so the bench files of the design descriptions hold ``tb/prstx_tb.sv``
-alone, and the command's runs on the RTL, on the netlists and on mutants go without the check. A netlist would not
-serve in any case. It keeps the lane's ports, but not by name the registers and branches that the check reads, and
-the mutant check flattens the design as Yosys reads it. The project's netlist checks (section Netlist checks) do not
-use it either.
+The check runs on the RTL, in those two targets only, and ``make signoff`` runs ``bench`` and ``bench-fail`` among
+its own checks. The sign-off command refuses a bench that reaches inside the design by a hierarchical name or a
+bind, so the bench files of the design descriptions hold ``tb/prstx_tb.sv`` alone, and the command's runs on the
+RTL, on the netlists and on mutants go without the check. With the file added to the lane's description, the
+command's design check fails on ``bench/inside`` at the bind. A netlist would not serve in any case. It keeps the
+lane's ports, but not by name the registers and branches that the check reads, and the mutant check flattens the
+design as Yosys reads it. The project's netlist checks (section Netlist checks) do not use it either. Verilator
+builds a bench whose bind names an absent module without a warning, which is why the targets count the report lines.
 
 Case files
 ~~~~~~~~~~
