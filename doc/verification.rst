@@ -764,4 +764,6 @@ Not checked
 - A reset alone in each cycle of a read, a push or a fetch, and either reset or both in each cycle of a
   ``COMMIT``, ``CAPTURE`` or ``STATUS`` clear write or a capture read, so the rule that a commit or release
   takes effect at most twice.
-- ``reset_together`` on the netlists, and its seed 11 in the sign-off command's runs.
+- A write, commit, release or clear in flight across a core reset that answers the configuration fetch in place of
+  a push (Interface, section Crossing edges). ``reset_together`` covers the reset push that answers it.
+- Seed 11 of ``reset_together`` in the sign-off command's runs, which take at most twelve entries.
