@@ -31,24 +31,9 @@ if {$mode eq "func"} {
 set library [expr {$mode eq "func" ? "${level}_$corner" : "${level}_${mode}_$corner"}]
 write_timing_model -library_name $library $handoff/$library.lib
 
-# the views fold each register's clock latency into their arcs, so the hand-off constraints need the clock arrival,
-# early and late, at the register that the port budgets count from, the one nearest the mean of its clock
-set arrivals [open $handoff/${level}_arrival_${mode}_$corner.tcl w]
-foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-  set early 0
-  set late 0
-  set reference [at_mean_arrival $clock]
-  if {[llength $reference] == 4} {
-    utl::redirectStringBegin
-    report_arrival [lindex $reference 3]
-    set text [utl::redirectStringEnd]
-    if {![regexp [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $clock] $text -> early late]} {
-      error "no rising arrival of $clock at [get_full_name [lindex $reference 3]]"
-    }
-  }
-  puts $arrivals [format "dict set ::${level}_clock_arrival %s %s %s {%.1f %.1f}" $mode $corner $clock $early $late]
-}
-close $arrivals
+# the views fold each register's clock latency into their arcs, so the hand-off constraints need the arrival
+source $::env(FLOW_DIR)/clock_arrival.tcl
+write_clock_arrivals $handoff/${level}_arrival_${mode}_$corner.tcl $level $mode $corner
 
 # ports whose worst path starts or ends at an SRAM, whose view is typical only, so their figures are estimates
 set memory_ports {}

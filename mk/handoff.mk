@@ -20,10 +20,10 @@ handoff_library = $(if $(filter func,$(2)),$(1)_$(3),$(1)_$(2)_$(3))
 
 # views of a level, one session a mode and corner
 $(HANDOFF_WORK)/prstx/views.hash: $(BUILD)/prstx/final.odb $(LANE_VIEWS) FORCE
-	@$(call write_hash,$@,$< $(LANE_VIEWS) $(FLOW_DIR)/handoff.tcl $(call FLOW_COMMON,prstx))
+	@$(call write_hash,$@,$< $(LANE_VIEWS) $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/clock_arrival.tcl $(call FLOW_COMMON,prstx))
 
 $(HANDOFF_WORK)/prstx_lane/views.hash: $(BUILD)/prstx_lane/final.odb FORCE
-	@$(call write_hash,$@,$< $(FLOW_DIR)/handoff.tcl $(call FLOW_COMMON,prstx_lane) $(handoff_sdc_scan_shift_prstx_lane))
+	@$(call write_hash,$@,$< $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/clock_arrival.tcl $(call FLOW_COMMON,prstx_lane) $(handoff_sdc_scan_shift_prstx_lane))
 
 # $(1) level, $(2) mode, $(3) corner, $(4) parasitics of a scan shift session, $(5) further settings
 define handoff_session
@@ -58,7 +58,7 @@ $(HANDOFF_WORK)/prstx/prstx_clock_arrival.tcl: $(HANDOFF_ARRIVALS)
 # session that wrote the view, since the lane's functional views come from its own flow: $(1) mode, $(2) corner,
 # $(3) constraints of the view's session
 $(HANDOFF_WORK)/prstx_lane/arrival.hash: $(BUILD)/prstx_lane/final.odb FORCE
-	@$(call write_hash,$@,$< scripts/handoff_arrival.tcl $(call FLOW_COMMON,prstx_lane))
+	@$(call write_hash,$@,$< scripts/handoff_arrival.tcl $(FLOW_DIR)/clock_arrival.tcl $(call FLOW_COMMON,prstx_lane))
 
 define handoff_lane_arrival
 $(HANDOFF_WORK)/prstx_lane/arrival/prstx_lane_arrival_$(1)_$(2).tcl: $(HANDOFF_WORK)/prstx_lane/arrival.hash $(3) \
