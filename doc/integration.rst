@@ -25,7 +25,8 @@ LVS or timing into a lane.
        prefix ``prstx_``, so that via cells of two blocks do not clash in the chip's GDS. The kit has no layout for
        ``fakeram_256x64``, so those cells are empty.
    * - ``prstx.lef``
-     - abstract, with pins, supply pins and obstructions
+     - abstract, with pins, obstructions, and every M9 strap of ``VDD`` and ``VSS`` as a supply pin, those over the
+       SRAM columns included (section Supplies and routing)
    * - ``prstx.v``
      - netlist for timing, without the cells that have no signal pin (taps and fill), the lanes as instances of
        ``prstx_lane`` and the SRAMs as ``fakeram_256x64``
