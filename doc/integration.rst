@@ -218,7 +218,7 @@ bumps sit at x = 9.36, 59.36, 109.36 and 159.36 um and the VDD bumps at x = 34.3
 in the other two rows the rails change places. The chip's bump map must feed the block at least as densely,
 including the bumps over the SRAM columns, which land on the SRAM straps. ``make handoff-supply`` checks that every
 feed point of the analysis (``signoff/prstx_bumps.toml``) lies on a pin of its own rail in ``prstx.lef``. On the set
-of commit f4acb9c, written from the layouts of release 1.0, all 110 points of ``VDD`` and 115 of ``VSS`` do, on 13
+of run ``make_signoff_1_1`` (commit 2156b4d, release 1.1), all 110 points of ``VDD`` and 115 of ``VSS`` do, on 13
 and 16 of the rails' rectangles. The LEF as the writer gives it leaves 75 of them on no pin, all of them over the
 SRAM columns. The 3% drop per rail is shared as 2.5% for the top and 0.5% within a lane, and the two levels add to
 2.53% on VDD and 2.24% on VSS (run ``make_signoff_final``). The chip's drop ahead of the bumps is not part of these
@@ -525,10 +525,11 @@ chip port or block pin that is not held in shift, and on a join path that does n
 Paths from ``scan_out``, which leaves on the falling edge, are checked half a period after launch. ``make
 handoff-chip-scan`` runs it, and the targets in ``HANDOFF_SCAN_BAD_TARGETS`` run its bad inputs.
 
-Every part of ``make handoff-check`` passed on the set written from the layouts of run ``make_signoff_final``
-(commit eda181e): the read-in of the block alone in both modes at SS and FF, the chip with two blocks and the
-flop-made neighbour at SS and FF, the flat comparison in both modes at SS and FF, and the layout checks of both
-levels. Every bad input failed as it must. Worst slack of each group in the functional read-in, in ps:
+Every part of ``make handoff-check`` passed in run ``make_signoff_1_1`` (commit 2156b4d, release 1.1), on the sets
+written from layouts equal byte for byte to those of release 1.0: the read-in of the block alone in both modes at SS
+and FF, the chip with two blocks and the flop-made neighbour at SS and FF, the flat comparison in both modes at SS
+and FF, the layout checks of both levels, and the checks below that came with release 1.1. Every bad input failed
+as it must. The figures of the checks that release 1.0 had are the same as in its run ``make_signoff_final``. Worst slack of each group in the functional read-in, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -610,9 +611,8 @@ failed on these items in the same run:
    * - via cell under the merge's name
      - ``VIA_VIA12`` is neither a kit cell nor under the name ``prstx``
 
-The read-in of each set alone and the lane's comparison came after release 1.0. A run of ``make handoff-check`` on
-the layouts of run ``make_signoff_rerun`` (commit 35fc63b) passed every part, the earlier ones included, and every
-bad input failed as it must. Neither set named a path outside its folder, and every read of the two copies, in
+The read-in of each set alone and the lane's comparison came with release 1.1 and passed in run
+``make_signoff_1_1``. Neither set named a path outside its folder, and every read of the two copies, in
 both modes at SS, TT and FF, passed. Worst slack of each group in the lane's functional read-in, in ps:
 
 .. list-table::
@@ -666,8 +666,8 @@ tolerance and nearly all of it the uncertainty of the ``clk_div4`` branch. The n
 The read-in of a set alone reads its LEF, views and constraints from the copy. The netlists and parasitics of the
 lane's set are read in place by the lane's comparison, and those of the top's set by the flat comparison.
 
-The chip read-in in scan shift passed at SS and FF, in a run on the layouts of run ``make_signoff_rerun``
-(commit 35fc63b), and both of its bad inputs failed. Worst slack of each group of both blocks, in ps:
+The chip read-in in scan shift passed at SS and FF in run ``make_signoff_1_1``, and both of its bad inputs
+failed. Worst slack of each group of both blocks, in ps:
 
 .. list-table::
    :header-rows: 1

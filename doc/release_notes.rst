@@ -1,6 +1,100 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 corrects the hand-off set of release 1.0 so that a chip team can read it in without change, and adds
+the tests that release 1.0 listed as missing. The RTL, the constraints of both levels and the layouts are those of
+release 1.0, and the GDS of both levels is the same byte for byte. The release is commit 2156b4d, signed off by one
+``make signoff`` from a clean checkout (run ``make_signoff_1_1``), with the sign-off command's release runs on the
+same layouts recorded in ``runs/release_1_1.rst``.
+
+Changes for the integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - view or rule
+     - change
+   * - lane constraints (``prstx_lane/``)
+     - ``prstx_lane_handoff_func.sdc`` and ``prstx_lane_handoff_scan_shift.sdc`` replace the lane's implementation
+       constraints, which read a helper of the sign-off command from its installation. They read the clock
+       arrivals of each mode and corner from ``prstx_lane_clock_arrival.tcl`` beside them, as the top's
+       constraints do, and name no path outside their folder.
+   * - top LEF (``prstx.lef``)
+     - every M9 strap of ``VDD`` and ``VSS`` is a supply pin, the 20 short straps of each rail over the SRAM
+       columns included, so every feed point of the top's static drop analysis lies on a pin of its rail
+       (Integration notes, section Supplies and routing). The GDS is unchanged.
+   * - scan shift at the chip (``prstx.lef`` set)
+     - ``prstx_handoff_instance_scan_shift.sdc`` constrains every instance of a chip in scan shift. The chains of
+       two blocks join directly, ``scan_out[k]`` of one block to ``scan_in[k]`` of the next, because each block's
+       chain ends on a lockup latch that opens on the falling edge (Integration notes, section Scan). The
+       block-alone scan constraints now read the instance file, as the functional ones do.
+   * - configuration fetch after a core reset
+     - Interface, section Crossing edges, now states that every request but a read answers the fetch, that a
+       request raised during a core reset is staged no earlier than *r* + 25, and that after both resets the reset
+       push answers the fetch with no second push. The RTL is unchanged; the earlier text described a second push
+       that the design never makes.
+   * - clock figures
+     - the README's clock table has TT beside SS and FF, and ``check-clock-tree`` holds every corner to the
+       limits.
+
+Tests added
+~~~~~~~~~~~
+
+- ``reset_together`` (seeds 7 and 11): ``rst_n`` and ``presetn`` released together and up to ten ``clk_core``
+  periods apart in both orders, from a random start state, and both asserted in every cycle of a write, a read,
+  the push and the fetch, with the exact ``pclk`` edge of the first access and the ``clk_core`` edge of every first
+  beat predicted and checked (Verification, section Reset runs).
+- The lane clock check, bound into every lane by ``make bench``: a stopped lane's gated branches carry no edge,
+  a running or flushing lane's pass every edge, and ``clk_div2`` and ``clk_div4`` keep their ratio through a sync.
+  It catches lane mutants 9, 98 and 105 and top mutants 23 and 95, but the sign-off command refuses a bench with a
+  bound module, so its mutant figures do not count them (Verification, section Mutants).
+- Hand-off checks: each set read alone from a fresh folder in both modes at SS, TT and FF, the lane's delivered
+  constraints against its final netlist, every feed point of the drop analysis on a supply pin of its rail, and a
+  chip with two blocks in scan shift with their chains joined. Each was seen failing on its bad inputs, among them
+  the lane set and the LEF of release 1.0.
+
+Open items
+~~~~~~~~~~
+
+None in ``signoff/pending``. The mutant scores are those of release 1.0, 27 of 30 over all modules and 18 of 20 in
+control logic in the lane, and 26 of 30 and 17 of 20 at the top. Of the twelve survivors, five are caught by the
+lane clock check, which the sign-off command does not run, and seven have a written answer without a test. The
+joined scan chains of two blocks are timed but not simulated, and capture mode is timed by no view.
+
+Known limits
+~~~~~~~~~~~~
+
+- The kit's ``fakeram_256x64`` has a typical-only timing view and no layout. Timing through the SRAMs carries twice
+  the derate of the other cells, and their power is their Liberty figure plus the specification's 3 mW, so those
+  slacks (the top's worst setup path among them), the top's power and its static drop are estimates. Their cells
+  are empty in the GDS, and DRC and LVS take them as their LEF pins. The platform's simulation model of the SRAM is
+  replaced by the project's own, because the former ORs a write into the old word.
+- The kit has no LVS deck. LVS traces the metal and vias to the cells' pins, and extracts no device.
+- The DRC deck ran on 100 of the top's 500 windows and 36 of the lane's 66, and the markers in rules that stock
+  blocks also break are not judged.
+- One set of RC rules serves every corner.
+- The equivalence of each final netlist with the RTL rests 167 of 18,159 compare points at the top and 419 of 9,705
+  in the lane on 20,000 random cycles.
+- Power counts no glitches, because the workload runs without cell delays, and the idle ratio was measured at SS
+  alone.
+- The implementation constraints of each level take the mean clock arrival at the port registers from a helper
+  of the sign-off command. The delivered constraints of both levels hold the measured arrivals instead and read
+  nothing outside their folder.
+- The GDS draws the M9 straps over the SRAM columns without pin shapes or labels. The LEF shows them as pins, and
+  the layout check takes each as a drawn strap of its net.
+- In a simulation without delays, a neighbour clocked by a flop-made ``clk_div4`` loses the first beat of every
+  burst. The Integration notes give the remedy.
+- No test patterns are handed over. The joined scan chains of a chip are timed, not simulated, and capture mode
+  has no view.
+- No timing tool other than OpenROAD and the router has read the hand-off sets.
+
+Release 1.0
+-----------
+
 Release 1.0 hands Hilda-PRSTX to chip integration: the four-carrier PRS transmit upconverter in ASAP7 at
 1.0625 GHz, with its lane partition and its top hardened to GDS. The release is commit 35fc63b. Both levels are
 signed off by one ``make signoff`` from a clean checkout of that commit (run ``make_signoff_rerun``), and the
@@ -8,7 +102,7 @@ sign-off command's release runs on the same layouts are recorded in ``runs/relea
 those of commit eda181e, whose clean run (``make_signoff_final``) gave the same GDS and figures.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +130,7 @@ Contents
 The Integration notes give the hand-off views and what the chip must provide around the block.
 
 Sign-off runs
--------------
+~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +150,7 @@ Sign-off runs
      - the command's release bars on the layouts of ``make_signoff_rerun``
 
 Changes since the layouts of RTL freeze
----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The sync fault and the alignment after a core reset (design review rows K1 and K2; Interface, section Sync and
   alignment). ``STATUS`` gains the ``aligned`` bit (bit 10), and ``STATUS.sync_error`` is cleared by writing 1 to
@@ -66,33 +160,7 @@ Changes since the layouts of RTL freeze
   synthesized netlist.
 
 Open items
-----------
+~~~~~~~~~~
 
 None: ``signoff/pending`` is removed. The top's mutant score is 26 of 30 over all modules, exactly the bar, and
 four survivors stay, each answered in Verification, section Mutants.
-
-Known limits
-------------
-
-- The kit's ``fakeram_256x64`` has a typical-only timing view and no layout. Timing through the SRAMs carries twice
-  the derate of the other cells, and their power is their Liberty figure plus the specification's 3 mW, so those
-  slacks (the top's worst setup path among them), the top's power and its static drop are estimates. Their cells
-  are empty in the GDS, and DRC and LVS take them as their LEF pins. The platform's simulation model of the SRAM is
-  replaced by the project's own, because the former ORs a write into the old word.
-- The kit has no LVS deck. LVS traces the metal and vias to the cells' pins, and extracts no device.
-- The DRC deck ran on 100 of the top's 500 windows and 36 of the lane's 66, and the markers in rules that stock
-  blocks also break are not judged.
-- One set of RC rules serves every corner.
-- The equivalence of each final netlist with the RTL rests 167 of 18,159 compare points at the top and 419 of 9,705
-  in the lane on 20,000 random cycles.
-- Power counts no glitches, because the workload runs without cell delays, and the idle ratio was measured at SS
-  alone.
-- The LEF shows the M9 straps over the SRAM columns not as pins, although the top's static drop was judged with
-  bumps on them.
-- The constraints of each level, and so the lane's constraints in its hand-off set, take the mean clock arrival at
-  the port registers from a helper of the sign-off command (``/opt/signoff/sdc.tcl``). The top's hand-off
-  constraints hold the measured arrivals and read nothing else.
-- In a simulation without delays, a neighbour clocked by a flop-made ``clk_div4`` loses the first beat of every
-  burst. The Integration notes give the remedy.
-- No test patterns are handed over, the clock figures were not taken at TT, and no chip-level read-in was made in
-  ``scan_shift``.

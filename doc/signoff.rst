@@ -262,6 +262,13 @@ Flat timing and clock figures). After the fix it ran whole again from a clean cl
 figures, and every bad input failing as it must. ``signoff/pending`` is removed,
 since nothing stands in it. The release runs of the command on the same layouts are in ``runs/release_1_0.rst``.
 
+For release 1.1 ``make signoff`` ran whole from a clean clone of commit 2156b4d (record ``make_signoff_1_1``, 80
+minutes), with the hand-off checks of that release and ``make bench`` and ``make bench-fail`` among the own checks.
+Both levels gave SIGNOFF PASS, every own check and bad input passed, the GDS of both levels equals that of
+``make_signoff_rerun`` byte for byte, and every figure of the command's reports is the same but the top's coverage,
+which ``reset_together`` raises to 98.4% of lines and 97.1% of branches. Its release runs are in
+``runs/release_1_1.rst``.
+
 Netlist simulation of scan and reset
 ------------------------------------
 
@@ -630,8 +637,9 @@ comparison and the slack of every port group.
 
 On the sets written from the layouts of run ``make_signoff_final`` (``build/handoff/``) every part passes. The
 smallest margins of the top alone are 20.5 ps of hold on the carrier inputs at FF and 158.2 ps of setup on
-``scan_in`` at SS. Every bad input failed on its expected item. The read-in of each set alone and the lane's
-comparison passed in a run of ``make handoff-check`` on the layouts of run ``make_signoff_rerun`` (commit 35fc63b).
+``scan_in`` at SS. Every bad input failed on its expected item. The checks that came with release 1.1 (each set
+read alone, the lane's comparison, the supply pins and the chip in scan shift) and all the others passed in run
+``make_signoff_1_1`` (commit 2156b4d), with every bad input failing.
 
 Power and area checks
 ---------------------

@@ -543,7 +543,8 @@ every run passes. The command tries to prove each survivor equivalent to the RTL
 a proved one with a new draw. The table gives runs ``mutants_lane`` (4 minutes) and ``mutants_top`` (11 minutes),
 the check alone (``signoff run signoff/prstx_lane.toml --only mutants -j 4`` and the same for
 ``signoff/prstx.toml``) on commit 38189f9, whose RTL, bench files and cases are those of commit 35fc63b. Run
-``make_signoff_rerun`` of commit 35fc63b caught the same counts and left the same survivors.
+``make_signoff_rerun`` of commit 35fc63b caught the same counts and left the same survivors, and so did run
+``make_signoff_1_1`` of commit 2156b4d (release 1.1), whose bench adds ``reset_together``.
 
 .. list-table::
    :header-rows: 1
@@ -678,7 +679,7 @@ command's figures stay as they are, because its runs go without that check.
        unchanged too. Only the number of update strobes differs, which no port shows.
 
 The five gating faults were applied by hand to copies of the RTL under ``build/bench/fail/``, top mutants 23 and 95
-in every lane, and all eleven runs of the bench of this change were run on each in Verilator. Lane mutants 9 and
+in every lane, and the eleven runs that the bench had before ``reset_together`` were run on each in Verilator. Lane mutants 9 and
 98 and top mutant 95 are the copies of ``make bench-fail-lane-clocks``. The four-state simulator's ``sim-bench``
 fails on the copies of lane mutant 98 (``workload``, ``sync``) and top mutant 95 (``sync``) as well.
 
@@ -714,7 +715,8 @@ Coverage
 The sign-off command's coverage check over all eleven runs passes with 98.2% of lines (1,378 of 1,403) and 96.9% of
 branches (540 of 557) in run ``make_signoff_final`` (commit eda181e). With ``reset_together`` as a twelfth run it
 gives 98.4% of lines (1,380 of 1,403) and 97.1% of branches (541 of 557) in run ``resets_top`` (commit c4b8be3,
-the command's lock, design, bench and coverage checks alone). What is not reached there:
+the command's lock, design, bench and coverage checks alone), and the same in run ``make_signoff_1_1`` (commit
+2156b4d). What is not reached there:
 
 - the APB side's retry of a read answer that is not valid or not equal twice, and the default arms of its read
   and write decoders
@@ -738,15 +740,16 @@ Netlist checks
 The sign-off command runs every entry of this bench on the synthesized and on the final netlist of each level, from
 three random start states and from all ones. All eleven entries pass on both netlists in the sign-off runs of both
 levels (Sign-off, section Results, run ``make_signoff_final`` at commit eda181e), with the bench and the RTL of
-that commit, so the bench with the sync and reset rules has run on both netlists. ``reset_together``, the twelfth
-entry, was added later and has not been run on a netlist.
+that commit, so the bench with the sync and reset rules has run on both netlists. All twelve entries, ``reset_together``
+among them, pass on both netlists of both levels in run ``make_signoff_1_1`` (commit 2156b4d, 24 of 24 items at
+each level).
 
 The project's own netlist checks, a scan shift through every chain and a four-state reset run that judges
 every control output, are described with their results in Sign-off, section Netlist simulation of scan and reset.
 They are run by ``make check-sim``, and ``make signoff`` runs them after the sign-off command. The reset run
 (``tb/reset``) sends a sync 28 edges after every release of ``rst_n``, so that with ``+offer`` ``tready`` follows
 the buffers again. It passes on the RTL in the four-state simulator, with and without ``+offer``, and on the final
-netlists in run ``make_signoff_final``.
+netlists in runs ``make_signoff_final`` and ``make_signoff_1_1``.
 
 Not checked
 -----------

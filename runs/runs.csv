@@ -33,3 +33,4 @@ release_1_0_top,prstx,final,69.4,0,6.8,1,0,5270.1,39891,"signoff --release on th
 clock_tree_tt,both,final,,,,,,,,"check-clock-tree at TT in func and scan_shift on the final layouts of make_signoff_rerun (commit 35fc63b) with the change of 87408c3: insertion at lane flops 300.9 ps clk_core and 311.9 ps divided, skew 19.3 ps within the top (func), 30.1 ps across the hierarchy (scan_shift), divider sets 5.9 ps apart; every limit met"
 mutants_lane,prstx_lane,rtl,,,,,,,,"mutant check alone on 4 cores: 27 of 30 all, 18 of 20 control, 3 min 39 s; survivors 8, 9, 21, 98 and 105 as in make_signoff_rerun; commit 38189f9"
 mutants_top,prstx,rtl,,,,,,,,"mutant check alone on 4 cores: 26 of 30 all, 17 of 20 control, 11 min; survivors 0, 16, 17, 23, 95, 99 and 111 as in make_signoff_rerun; commit 38189f9"
+make_signoff_1_1,both,final,69.4,0,6.8,1,0,5270.1,39891,"make signoff from a clean clone of commit 2156b4d in 80 minutes: lane SIGNOFF PASS, top SIGNOFF PASS (lock not applicable, no locked limits beside the clone), every own check and bad input PASS with make bench, bench-fail and the hand-off checks of release 1.1; both GDS equal to release 1.0 byte for byte"

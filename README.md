@@ -1,10 +1,11 @@
 # Hilda-PRSTX
 
-Release 1.0, commit 35fc63b. Both levels are signed off: one `make signoff` from a clean checkout of that commit
-(run `make_signoff_rerun`) gave SIGNOFF PASS for the lane and for the top, and every own check of the project and
-its bad inputs passed. The release runs of the sign-off command on the same layouts (`release_1_0_lane`,
-`release_1_0_top`) are recorded in `runs/release_1_0.rst`. The figures below come from the first clean run at
-commit eda181e (`make_signoff_final`), whose GDS of both levels and every figure `make_signoff_rerun` repeated exactly.
+Release 1.1, commit 2156b4d. Both levels are signed off: one `make signoff` from a clean checkout of that commit
+(run `make_signoff_1_1`) gave SIGNOFF PASS for the lane and for the top, and every own check of the project and its
+bad inputs passed, the read-in of the hand-off sets of both levels included. The release runs of the sign-off
+command on the same layouts (`release_1_1_lane`, `release_1_1_top`) are recorded in `runs/release_1_1.rst`. Release
+1.1 corrects the hand-off set and adds tests (Release notes). Its GDS of both levels equals that of release 1.0
+(commit 35fc63b) byte for byte, so the layout figures below, from run `make_signoff_final` (commit eda181e), stand.
 
 Hilda-PRSTX is a four-carrier phase-coherent PRS transmit upconverter for the front-end ASIC of a gNB radio unit,
 built in ASAP7 at 1.0625 GHz. Each of four hardened lane partitions (`prstx_lane`) delays one carrier by a
@@ -21,6 +22,8 @@ The picture is the routed top, drawn by `make figures` from the final database o
 
 | Run | Commit | Content |
 |---|---|---|
+| `make_signoff_1_1` | 2156b4d | release 1.1: `make signoff` from a clean clone, 80 minutes, both levels SIGNOFF PASS, every own check and its bad inputs PASS, the new hand-off checks and `make bench` among them; the GDS of both levels equal to release 1.0 byte for byte |
+| `release_1_1_lane`, `release_1_1_top` | 2156b4d | the sign-off command with its release bars on the layouts of `make_signoff_1_1` |
 | `make_signoff_rerun` | 35fc63b | `make signoff` from a clean clone, 75 minutes, after a fault of the make files that had kept the timing checks' bad inputs from running: the same GDS byte for byte and the same figures as `make_signoff_final`, both levels SIGNOFF PASS, every own check and its bad inputs PASS |
 | `make_signoff_final` | eda181e | `make signoff` from a clean clone, 66 minutes: both levels from their sources to GDS, the hand-off set, the sign-off command on the lane (SIGNOFF PASS) and on the top (SIGNOFF PASS), then every own check (all PASS, but the timing checks' bad inputs did not run) |
 | `release_1_0_lane`, `release_1_0_top` | 35fc63b | the sign-off command with its release bars on the layouts of `make_signoff_rerun` |
@@ -50,7 +53,7 @@ sign-off command's report of each level, or the own check named in the last colu
 | update spread over the four lanes | 0 cycles | | 0 | bench `updates` |
 | loop latency, last feedback sample to NCO | at most 26 `clk_div4` cycles | | 12 | bench `loop` |
 | quantization noise below a carrier at 13 dB back-off | at least 50 dB | 78.4 dB | | model check of `make test` |
-| coverage, lines / branches | 90% | 100% / 100% | 98.2% / 96.9% | sign-off command |
+| coverage, lines / branches | 90% | 100% / 100% | 98.4% / 97.1% (`make_signoff_1_1`) | sign-off command |
 | mutants caught, all / control | 85% / 70% | 90% / 90% | 86.7% / 85% | sign-off command |
 | synthesized cells | 48,000 / 32,000 | 21,062 | 28,771 | sign-off command |
 | placed cells, taps and fill aside | | 22,686 | 39,891 | sign-off command |
@@ -70,8 +73,8 @@ figures are estimates.
 `check-clock-tree` measured every clock from the top's `clk_core` pin on the final netlists of both levels with
 their sign-off parasitics, in one flat timing session a mode and corner (SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V
 0 C, the corners of the hand-off views). In `scan_shift` every branch carries `clk_core` at 100 MHz. Each cell holds
-SS / TT / FF in ps. SS and FF come from run `make_signoff_final`, and TT from the same check at TT on the same layouts
-(the final databases of `make_signoff_rerun`, whose GDS equal those of `make_signoff_final`), run `clock_tree_tt`.
+SS / TT / FF in ps, all from run `make_signoff_1_1`. Its SS and FF figures equal those of `make_signoff_final`, and
+its TT figures those of the first TT run on the release 1.0 layouts (`clock_tree_tt`).
 
 | Clock, mode | Insertion at lane flops, mean | Insertion at lane flops, max | Skew within the top | Skew within each lane | Skew across the hierarchy |
 |---|---|---|---|---|---|
@@ -137,9 +140,12 @@ VDD and 7.46 mV on VSS.
 ## Closed and open
 
 Both levels are signed off, and `signoff/pending` is empty. Every target of the specification is met on the
-layouts of `make_signoff_final`, and the hand-off read-in passes (Integration notes, section Checks of the views).
-What is not covered by a recorded run: the clock figures at TT, a chip-level read-in in `scan_shift`, and the
-first access after both resets released together. The Release notes list the known limits.
+layouts of release 1.0, which release 1.1 keeps, and every hand-off check passes (Integration notes, section Checks
+of the views): each set read alone from a fresh folder, the lane's delivered constraints against its own timing,
+the supply pins against the feed points of the drop analysis, and a chip of two blocks in `func` and in
+`scan_shift`. The mutant scores are those of release 1.0. Five survivors are caught by the lane clock check of
+`make bench`, which the sign-off command cannot run, and seven are answered in Verification, section Mutants. The
+Release notes list the known limits.
 
 ## Using the repository
 
