@@ -34,3 +34,5 @@ clock_tree_tt,both,final,,,,,,,,"check-clock-tree at TT in func and scan_shift o
 mutants_lane,prstx_lane,rtl,,,,,,,,"mutant check alone on 4 cores: 27 of 30 all, 18 of 20 control, 3 min 39 s; survivors 8, 9, 21, 98 and 105 as in make_signoff_rerun; commit 38189f9"
 mutants_top,prstx,rtl,,,,,,,,"mutant check alone on 4 cores: 26 of 30 all, 17 of 20 control, 11 min; survivors 0, 16, 17, 23, 95, 99 and 111 as in make_signoff_rerun; commit 38189f9"
 make_signoff_1_1,both,final,69.4,0,6.8,1,0,5270.1,39891,"make signoff from a clean clone of commit 2156b4d in 80 minutes: lane SIGNOFF PASS, top SIGNOFF PASS (lock not applicable, no locked limits beside the clone), every own check and bad input PASS with make bench, bench-fail and the hand-off checks of release 1.1; both GDS equal to release 1.0 byte for byte"
+release_1_1_lane,prstx_lane,final,36.6,0,11.7,0,0,3348.7,22686,"signoff --release on the layout of make_signoff_1_1: SIGNOFF PASS, 28 passed, lock and record passed; commit 2156b4d"
+release_1_1_top,prstx,final,69.4,0,6.8,1,0,5270.1,39891,"signoff --release on the layout of make_signoff_1_1: SIGNOFF PASS, 30 passed, lock and record passed; commit 2156b4d"
