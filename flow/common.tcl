@@ -33,10 +33,22 @@ proc load_platform {{corner SS}} {
   }
 }
 
+# repair mends the limits of Liberty and the constraints alone where the settings say so
+proc repair_settings {} {
+  global neighbour_noise_repair
+  if {[info exists neighbour_noise_repair] && !$neighbour_noise_repair} {
+    if {[llength [info procs neighbour_noise_repair_off]] == 0} {
+      error "repair: the settings turn off neighbour noise repair, and no hook does it"
+    }
+    neighbour_noise_repair_off
+  }
+}
+
 proc load_stage {{corner SS} {constraints ""}} {
   global build platform signal_layers clock_layers
   global dont_use_cells
   read_db $build/$::env(PREVIOUS_STAGE).odb
+  repair_settings
   foreach lib [corner_libraries $corner] {
     read_liberty $lib
   }

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/common.tcl
 
 define_corners {*}[dict keys $timing_corners]
 read_db $build/$::env(PREVIOUS_STAGE).odb
+repair_settings
 dict for {corner library_corner} $timing_corners {
   foreach lib [corner_libraries $library_corner] {
     read_liberty -corner $corner $lib

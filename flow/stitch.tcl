@@ -51,12 +51,8 @@ if {$scan_pin_edge eq "west"} {
   set across 1
   set along 2
 }
-set sorted [lsort -real -index $across $flops]
-set chains {}
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set first [expr {$chain * $flop_count / $scan_chain_count}]
-  set last [expr {($chain + 1) * $flop_count / $scan_chain_count - 1}]
-  set band [lrange $sorted $first $last]
+proc band_order {band} {
+  global along
   set middle [expr {[llength $band] / 2}]
   set outward [lsort -real -index $along [lrange $band 0 [expr {$middle - 1}]]]
   set homeward [lsort -real -decreasing -index $along [lrange $band $middle end]]
@@ -64,6 +60,81 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   foreach entry [concat $outward $homeward] {
     lappend order [lindex $entry 0]
   }
+  return $order
+}
+
+# root of a flop's clock branch, through the clock gates of synthesis
+proc clock_root {inst} {
+  global clock_inner_pattern
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set source NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source eq "NULL"} {
+      break
+    }
+    set name [string map {\\ {}} [$source getName]]
+    if {$clock_inner_pattern eq "" || ![string match $clock_inner_pattern $name]} {
+      return $name
+    }
+    set net [[$source findITerm CLK] getNet]
+  }
+  error "stitch: no clock root for [$inst getName]"
+}
+
+# with a branch order, the flops are sorted by branch first, so that a chain changes branch only where the sorted
+# list does and no hold repair is spent on links between branches; each branch's part of a band runs out and back
+set sorted {}
+if {[info exists scan_branch_order] && [llength $scan_branch_order]} {
+  set branches [dict create]
+  foreach entry $flops {
+    set root [clock_root [lindex $entry 0]]
+    set rank [llength $scan_branch_order]
+    foreach pattern $scan_branch_order {
+      if {[string match $pattern $root]} {
+        set rank [lsearch -exact $scan_branch_order $pattern]
+        break
+      }
+    }
+    if {$rank == [llength $scan_branch_order]} {
+      error "stitch: clock root $root of [[lindex $entry 0] getName] is in no branch of the scan order"
+    }
+    dict lappend branches $rank [concat $entry $rank]
+  }
+  foreach rank [lsort -integer [dict keys $branches]] {
+    puts "stitch: branch [lindex $scan_branch_order $rank] [llength [dict get $branches $rank]] flops"
+    lappend sorted {*}[lsort -real -index $across [dict get $branches $rank]]
+  }
+} else {
+  foreach entry [lsort -real -index $across $flops] {
+    lappend sorted [concat $entry 0]
+  }
+}
+
+set chains {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set first [expr {$chain * $flop_count / $scan_chain_count}]
+  set last [expr {($chain + 1) * $flop_count / $scan_chain_count - 1}]
+  set band [lrange $sorted $first $last]
+  set order {}
+  set part {}
+  set rank [lindex $band 0 3]
+  foreach entry $band {
+    if {[lindex $entry 3] != $rank} {
+      lappend order {*}[band_order $part]
+      set part {}
+      set rank [lindex $entry 3]
+    }
+    lappend part $entry
+  }
+  lappend order {*}[band_order $part]
   lappend chains $order
 }
 
