@@ -49,12 +49,16 @@ proc timing_summary {} {
   return $summary
 }
 
+# routed wires need no allowance for what routing adds, so the settings may give the routed repair a hold target
+# of its own
+set eco_hold_target [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
+
 set before [timing_summary]
 report_check_types -max_slew -max_capacitance -violators
 
 # the report holds the slacks before and after, the changed cells and the router's faults
 proc write_report {outcome after} {
-  global build level timing_corners setup_margin hold_margin before started faults changes
+  global build level timing_corners setup_margin eco_hold_target before started faults changes
   global rerouted_count drc_count antenna_count
   set report [open $build/eco.rpt w]
   puts $report "$level eco: $outcome"
@@ -62,7 +66,7 @@ proc write_report {outcome after} {
   puts $report [format "%-6s %-6s %8s %8s %8s %8s %8s" "" "" worst worst target failing failing]
   puts $report [format "%-6s %-6s %8s %8s %8s %8s %8s" corner check before after (ps) before after]
   foreach corner [timing_scenes] {
-    foreach delay {max min} check {setup hold} target [list $setup_margin $hold_margin] {
+    foreach delay {max min} check {setup hold} target [list $setup_margin $eco_hold_target] {
       lassign [dict get $before $corner $delay] worst_before failing_before
       lassign [expr {$after eq "" ? {- {}} : [dict get $after $corner $delay]}] worst_after failing_after
       if {$worst_after ne "-"} {
@@ -179,15 +183,15 @@ set terminals_before [net_terminals]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 
-# hold repair can leave a few endpoints, which get a delay buffer each round until they pass
+# the repair's hold pass pads paths that already meet the target (408 buffers for one failing endpoint at the top),
+# so each endpoint under the target gets a delay buffer in each round until it passes
 for {set round 1} {$round <= $eco_delay_rounds} {incr round} {
   set endpoints {}
   foreach corner [timing_scenes] {
-    foreach path [find_timing_paths -scenes $corner -path_delay min -slack_max 0 -group_path_count 100000] {
+    foreach path [find_timing_paths -scenes $corner -path_delay min -slack_max $eco_hold_target -group_path_count 100000] {
       set endpoint [get_property $path endpoint]
-      if {[get_property $path slack] < 0 && [get_property $endpoint is_port] == 0} {
+      if {[get_property $path slack] < $eco_hold_target && [get_property $endpoint is_port] == 0} {
         dict set endpoints [get_full_name $endpoint] 1
       }
     }
@@ -355,7 +359,7 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
 # a check is worse if it ends below both its slack before and its target, and a limit if more pins break it
 if {$after ne ""} {
   foreach corner [timing_scenes] {
-    foreach delay {max min} check {setup hold} target [list $setup_margin $hold_margin] {
+    foreach delay {max min} check {setup hold} target [list $setup_margin $eco_hold_target] {
       set worst_before [lindex [dict get $before $corner $delay] 0]
       set worst_after [lindex [dict get $after $corner $delay] 0]
       if {$worst_after < $worst_before && $worst_after < $target} {
