@@ -131,9 +131,21 @@ set lockup_latch DLLx1_ASAP7_75t_R
 set lockup_cells DLL*
 set scan_lane_order $lane_order
 set scan_lane_gate AND2x2_ASAP7_75t_R
+# chains keep to one clock branch where they can, the pclk branch last, so that no chain starts on a pclk register
+set scan_branch_order {
+  u_clocks.u_gate_free.u_icg
+  u_clocks.u_gate_comb.u_icg
+  u_clocks.u_gate_div4_free.u_icg
+  u_clocks.u_gate_buf.u_icg
+  u_clocks.u_gate_loop.u_icg
+  u_clocks.u_mux_pclk.u_mux
+}
 
 # placement
 set place_density 0.62
+# repair mends the limits of Liberty and the constraints; nets over and into the blocks get no further buffers
+# against switching neighbours, which no limit asks for
+set neighbour_noise_repair 0
 set east_modules {u_combiner u_clocks u_sync u_reset}
 set setup_margin 0
 set reported_paths 20
@@ -174,7 +186,9 @@ set routing_adjustments {M2 0.3 M3 0.2 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route_slack_floor -10
 set antenna_margin 10
 
-# eco on the routed database
+# eco on the routed database; extracted wires need no allowance for routing, so the hold target is the 5 ps kept
+# at sign-off and 2 ps for the gap between the flow's extraction and the sign-off's
+set eco_hold_margin 7
 set eco_delay_cell BUFx2_ASAP7_75t_R
 set eco_delay_rounds 3
 set eco_route_attempts 3
