@@ -109,8 +109,8 @@ Clock units
    * - top
      - ``clk_core_free``
      - tied high
-     - reset sequence, sync control, update and per-lane registers, configuration crossing and copy, gating
-       requests
+     - reset sequence, sync control, update and per-lane registers (their fields behind two gates of their own),
+       configuration crossing and copy, gating requests
    * - top
      - ``clk_core_comb``
      - combiner open state
@@ -146,6 +146,31 @@ own and open only in the cycles in which their registers load. Their test enable
 the chains are stitched, so every register behind them shifts. Their trees are built before the branch trees, so
 the branch tree balances the registers behind a gate against the others (Floorplan and placement, section Clock
 balancing).
+
+Synthesis gives no gate to the 704 bits of the update fields, because their load enables are decided from
+registers on the divided branches, which its timing does not reach. The RTL gates them itself, with two
+``prstx_clock_gate`` instances on ``clk_core_free``:
+
+.. list-table:: Gates of the update fields
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - registers behind it
+   * - ``u_update.u_fields_clockgate``
+     - ``div_count`` is 0, or ``reset_top``
+     - ``fcw_q``, ``phase_q`` and ``delay_q`` of the update register, 352 bits
+   * - ``u_update_clockgate``
+     - ``update_load``, or ``reset_top``
+     - the per-lane copies ``upd_fcw``, ``upd_phase`` and ``upd_delay``, 352 bits
+
+Every load of the update register falls in the first ``clk_core`` cycle of a ``clk_div4`` cycle (``div_count`` 0)
+and every load of the copies in a cycle with ``update_load`` high, so each gate passes every edge on which its
+registers load, and the registers keep their load enables. Both enables are registers or a decode of registers on
+``clk_core_free`` and are settled in the low phase before the edge. Like the synthesis gates, these are not roots
+and take no SDC clock. Their test enable is ``scan_mode``, as at the roots, and their instance names end in
+``clockgate``, so the layout builds their trees with those of synthesis. The gates leave the update's edges as they
+were: the copies and ``upd_strobe`` change on the same edge, and the lanes see the same values on that edge.
 
 .. list-table:: ``prstx_lane_clocks``
    :header-rows: 1
