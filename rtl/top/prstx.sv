@@ -353,6 +353,7 @@ module prstx (
 
   prstx_update_register u_update (
     .clk                 (clk_core_free),
+    .scan_mode           (scan_mode),
     .reset               (reset_top),
     .div_count           (div_count),
     .occasion            (occasion),
@@ -388,18 +389,35 @@ module prstx (
   always_ff @(posedge clk_core_free) begin
     if (reset_top) begin
       upd_strobe <= '0;
-      upd_fcw <= '0;
-      upd_phase <= '0;
-      upd_delay <= '0;
       run_pin <= '0;
       gain_pin <= '0;
     end else begin
       upd_strobe <= {4{update_load}};
+      run_pin <= lane_run;
+      gain_pin <= lane_gain;
+    end
+  end
+
+  // the lanes read the update fields only with the strobe, so their copies are clocked only on the edge that
+  // loads them, and in reset
+  logic clk_update_copy;
+
+  prstx_clock_gate u_update_clockgate (
+    .clk         (clk_core_free),
+    .enable      (update_load || reset_top),
+    .test_enable (scan_mode),
+    .clk_gated   (clk_update_copy)
+  );
+
+  always_ff @(posedge clk_update_copy) begin
+    if (reset_top) begin
+      upd_fcw <= '0;
+      upd_phase <= '0;
+      upd_delay <= '0;
+    end else if (update_load) begin
       upd_fcw <= update_fcw;
       upd_phase <= update_phase_all;
       upd_delay <= update_delay_all;
-      run_pin <= lane_run;
-      gain_pin <= lane_gain;
     end
   end
 

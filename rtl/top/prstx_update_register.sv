@@ -1,5 +1,6 @@
 module prstx_update_register (
   input  logic         clk,
+  input  logic         scan_mode,
   input  logic         reset,
   input  logic [1:0]   div_count,
   input  logic         occasion,
@@ -57,13 +58,24 @@ module prstx_update_register (
     end
   end
 
+  // the fields load only in the first clk_core cycle of a clk_div4 cycle, or in reset, so their clock passes only
+  // the edges that end such cycles
+  logic clk_fields;
+
+  prstx_clock_gate u_fields_clockgate (
+    .clk         (clk),
+    .enable      (first_core_cycle || reset),
+    .test_enable (scan_mode),
+    .clk_gated   (clk_fields)
+  );
+
   // field load, commit before loop
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic loop_hit;
 
     assign loop_hit = loop_load && (update_carrier == lane);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_fields) begin
       if (reset) begin
         fcw_q[32*lane +: 32] <= '0;
       end else if (commit_load && select_q[3*lane]) begin
@@ -71,7 +83,7 @@ module prstx_update_register (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_fields) begin
       if (reset) begin
         phase_q[32*lane +: 32] <= '0;
       end else if (commit_load && select_q[3*lane+1]) begin
@@ -81,7 +93,7 @@ module prstx_update_register (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_fields) begin
       if (reset) begin
         delay_q[24*lane +: 24] <= '0;
       end else if (commit_load && select_q[3*lane+2]) begin
