@@ -91,6 +91,21 @@ $(IDLE_DIR)/power_%.tsv: $(IDLE_DIR)/idle.saif
 check-idle-power: $(foreach level,$(IDLE_LEVELS),$(IDLE_DIR)/power_$(level).tsv)
 	$(PYTHON) scripts/idle_power.py ratio $(IDLE_DIR) $(IDLE_LEVELS) --out $(IDLE_DIR)/idle_power.md
 
+# the top's idle and full-load power by branch, unit and class, from the idle check's activity
+POWER_BREAKDOWN_DIR = $(POWER_DIR)/breakdown
+power-breakdown: $(IDLE_DIR)/idle.saif $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF)
+	@mkdir -p $(POWER_BREAKDOWN_DIR)
+	LEVEL=prstx PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(POWER_TOP_NETLIST) SPEF=$(POWER_TOP_SPEF) MACRO_LIBS="$(idle_prstx_MACROS)" \
+	  SAIF_DIR=$(IDLE_DIR) SYNTH_NETLIST=$(BUILD)/prstx/synth/prstx.v FLOW_DIR=flow LANE_VIEWS_DIR=$(POWER_LANE_VIEWS) \
+	  OUT_DIR=$(POWER_BREAKDOWN_DIR) sta -threads $(POWER_THREADS) -no_splash -exit scripts/top_power_groups.tcl \
+	  > $(POWER_BREAKDOWN_DIR)/top.log 2>&1 || { tail -20 $(POWER_BREAKDOWN_DIR)/top.log; exit 1; }
+	LEVEL=prstx_lane PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(POWER_LANE_NETLIST) SPEF=$(POWER_LANE_SPEF) MACRO_LIBS= \
+	  SCOPES="$(idle_prstx_lane_SCOPES)" SAIF_DIR=$(IDLE_DIR) OUT_DIR=$(POWER_BREAKDOWN_DIR) \
+	  sta -threads $(POWER_THREADS) -no_splash -exit scripts/lane_power_cells.tcl \
+	  > $(POWER_BREAKDOWN_DIR)/lane.log 2>&1 || { tail -20 $(POWER_BREAKDOWN_DIR)/lane.log; exit 1; }
+	$(PYTHON) scripts/top_power_tables.py $(POWER_BREAKDOWN_DIR) $(IDLE_DIR) > $(POWER_BREAKDOWN_DIR)/tables.rst
+	@cat $(POWER_BREAKDOWN_DIR)/tables.rst
+
 # SLVT share
 check-slvt: $(POWER_TOP_NETLIST) $(POWER_LANE_NETLIST)
 	@mkdir -p $(POWER_DIR)
@@ -130,4 +145,4 @@ check-power-fail:
 	  $(POWER_FIXTURES)/workload_shifted.log $(POWER_DIR)/fail_windows)
 	@echo "check-power-fail: every bad input failed"
 
-.PHONY: check-power check-idle-power check-slvt check-utilization check-ir-sum check-power-fail
+.PHONY: power-breakdown check-power check-idle-power check-slvt check-utilization check-ir-sum check-power-fail
