@@ -140,6 +140,7 @@ check-power-fail:
 	@$(call power_expect_failure,ir_rail,$(PYTHON) scripts/ir_sum.py $(POWER_FIXTURES)/ir_no_vss.json $(POWER_FIXTURES)/ir_high.json)
 	@$(call power_expect_failure,ir_sum,$(PYTHON) scripts/ir_sum.py $(POWER_FIXTURES)/ir_lane.json $(POWER_FIXTURES)/ir_high.json)
 	@$(call power_expect_failure,idle_ratio,$(PYTHON) scripts/idle_power.py ratio $(POWER_FIXTURES)/idle_ratio prstx_lane)
+	@$(call power_expect_failure,idle_target,$(PYTHON) scripts/idle_power.py ratio $(POWER_FIXTURES)/idle_target prstx_lane)
 	@$(call power_expect_failure,idle_activity,$(PYTHON) scripts/idle_power.py ratio $(POWER_FIXTURES)/idle_activity prstx_lane)
 	@$(call power_expect_failure,idle_windows,$(PYTHON) scripts/idle_power.py windows $(POWER_FIXTURES)/workload.log \
 	  $(POWER_FIXTURES)/workload_shifted.log $(POWER_DIR)/fail_windows)

@@ -6,6 +6,8 @@ from pathlib import Path
 WINDOWS = ("full", "idle")
 ANNOTATION_FLOOR = 0.95
 IDLE_LIMIT = 0.15
+# the release's own target, under the specification's limit
+IDLE_TARGET = 0.125
 LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
 
 NET_LINE = re.compile(r"^(\s*\(\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ 0\) \(TX 0\) \(TB 0\) \(TC (\d+)\)\)$")
@@ -127,13 +129,15 @@ def ratio(arguments):
         fail("no power at full load")
     idle_ratio = totals["idle"] / totals["full"]
     summary = (f"standard-cell power at full load {1e3 * totals['full']:.3f} mW, idle {1e3 * totals['idle']:.3f} mW, "
-               f"ratio {100 * idle_ratio:.2f}% (limit {100 * IDLE_LIMIT:.0f}%)")
+               f"ratio {100 * idle_ratio:.2f}% (limit {100 * IDLE_LIMIT:.0f}%, target {100 * IDLE_TARGET:.1f}%)")
     if arguments.out:
         Path(arguments.out).write_text("\n".join(table + ["", summary, ""]))
     print("\n".join(table))
     print(summary)
     if idle_ratio > IDLE_LIMIT:
         failed.append(f"idle ratio {100 * idle_ratio:.2f}% is over {100 * IDLE_LIMIT:.0f}%")
+    elif idle_ratio > IDLE_TARGET:
+        failed.append(f"idle ratio {100 * idle_ratio:.2f}% is over the target of {100 * IDLE_TARGET:.1f}%")
     for text in failed:
         print(f"FAIL {text}")
     if failed:
