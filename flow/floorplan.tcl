@@ -53,6 +53,11 @@ if {$lane_count == 0} {
   set die_height [expr {$core_height + 2.0 * $margin}]
   set die_width [expr {$die_width_step * ceil(($core_width + 2.0 * $margin) / $die_width_step)}]
 }
+# a released outline is kept where the settings give its width, so that a change of the netlist's area leaves the
+# integrator's outline as it was
+if {[info exists outline_width]} {
+  set die_width $outline_width
+}
 set core [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" \
   $die_width $die_height [expr {$die_width - 2 * $margin}] [expr {$die_height - 2 * $margin}]]

@@ -16,6 +16,8 @@ set clock_gating {cell ICGx2_ASAP7_75t_R min_bits 8}
 set site asap7sc7p5t
 set row_height 0.27
 set core_utilization 0.52
+# the die of releases 1.0 and 1.1 (190.944 x 246.24 um), from the 52% start at the frozen RTL
+set outline_width 190.944
 set utilization_growth 0.08
 set core_margin 2.16
 set die_width_step 0.432
@@ -141,8 +143,9 @@ set scan_branch_order {
   u_clocks.u_mux_pclk.u_mux
 }
 
-# placement
-set place_density 0.62
+# placement; at 0.62 the netlist of release 1.2 overflowed two gcell edges in the APB logic at global route, and
+# with the outline kept it routed with 1,900 more hold and balance cells than at 0.60
+set place_density 0.60
 # repair mends the limits of Liberty and the constraints; nets over and into the blocks get no further buffers
 # against switching neighbours, which no limit asks for
 set neighbour_noise_repair 0
