@@ -220,7 +220,13 @@ that every register behind a gate is clocked in shift. The lane's settings ask f
 
 After global placement the flops are stitched by location into eight chains. The flops are sorted by height into
 eight equal bands, each band into two stripes, the lower stripe is run from west to east and the upper one back,
-so that each chain starts and ends near the west edge. ``SDFHx1`` has only an inverted output, so every chain
+so that each chain starts and ends near the west edge. At the top the flops are first sorted by the root of their
+clock branch, found through the clock gates of synthesis and of the update fields, in the order ``clk_core_free``,
+``clk_core_comb``, ``clk_div4_free``, ``clk_div4_buf``, ``clk_div4_loop`` and ``pclk_muxed`` (``scan_branch_order``),
+and each branch's part of a band runs out and back on its own. A chain then changes branch only where the sorted
+list does, five times over the eight chains. Stitched by location alone, as in release 1.1, 1,181 hold buffers sat
+on links between branches (Top: causes of the added cells). The ``pclk`` branch comes last, so that no chain starts
+on a ``pclk`` register, whose crossing budget from ``scan_in`` a second order missed. ``SDFHx1`` has only an inverted output, so every chain
 inverts at each flop. A chain that leaves a level passes a lockup latch (``DLLx1_ASAP7_75t_R``, open while the
 clock is low) clocked by its last flop's clock. At the top each chain runs from ``scan_in[n]`` through the top's
 own flops and its lockup latch, then through chain n of ``u_lane0`` to ``u_lane3``, and ends at ``scan_out[n]``.
@@ -290,6 +296,22 @@ which takes ``clk_core`` in that mode, and the loop branch, and ``dac_data[30]``
 route stages now also read the ``scan_shift`` constraints once the tree is built, in scenes of their own at both
 corners, so that repair mends those paths too. The functional mode is named as well, because the first named mode
 replaces the default one with its constraints.
+
+Repair and the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Design repair at the top mends the limits of Liberty and the constraints alone. The router also buffers nets
+into and among hardened blocks against switching neighbours, which no limit of the specification asks for. At
+the global route stage of release 1.1 that put in 4,560 buffers and resized 2,744 cells while no pin broke a slew,
+load or fanout limit (Top: causes of the added cells). The top's settings turn it off
+(``neighbour_noise_repair``), and the lane keeps its release 1.1 layout. The worst slew at sign-off is then on
+the ``pclk`` mux input, inside the kit's 320 ps.
+
+The ECO stage times the routed database on its extraction and repairs only where a check fails. Its hold target
+is 7 ps (``eco_hold_margin``): the 5 ps kept at sign-off and 2 ps for the gap between the flow's extraction and the
+sign-off's. The estimates of the earlier stages keep the 12 ps target. Each endpoint under the target gets a
+delay buffer a round, because the repair's whole-design hold pass put in 408 buffers for one failing endpoint of
+the top, padding paths that already met the target.
 
 Clock balancing
 ~~~~~~~~~~~~~~~
