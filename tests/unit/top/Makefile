@@ -8,9 +8,11 @@ UPDATE_CASES := meet
 
 BUFFER_SOURCES := buffer_tb.sv $(ROOT)/rtl/top/prstx_carrier_buffer.sv \
 	$(ROOT)/rtl/common/prstx_sram.sv $(ROOT)/tb/models/fakeram_256x64.sv
-UPDATE_SOURCES := update_register_tb.sv $(ROOT)/rtl/top/prstx_update_register.sv
+UPDATE_REGISTER ?= $(ROOT)/rtl/top/prstx_update_register.sv
+UPDATE_SOURCES := update_register_tb.sv $(UPDATE_REGISTER) $(ROOT)/rtl/common/prstx_clock_gate.sv
+CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: all buffer update clean
+.PHONY: all buffer update update-binary clean
 all: buffer update
 
 $(BUILD)/buffer_tb/Vbuffer_tb: $(BUFFER_SOURCES)
@@ -21,7 +23,7 @@ $(BUILD)/buffer_tb/Vbuffer_tb: $(BUFFER_SOURCES)
 $(BUILD)/update_tb/Vupdate_register_tb: $(UPDATE_SOURCES)
 	mkdir -p $(BUILD)/update_tb
 	$(VERILATOR) --binary --timing -j $(THREADS) --threads $(THREADS) -Wno-fatal \
-		--top-module update_register_tb -Mdir $(BUILD)/update_tb -o Vupdate_register_tb $(UPDATE_SOURCES)
+		--top-module update_register_tb -Mdir $(BUILD)/update_tb -o Vupdate_register_tb $(UPDATE_SOURCES) -v $(CELLS)
 
 buffer: $(BUILD)/buffer_tb/Vbuffer_tb
 	@set -e; for c in $(BUFFER_CASES); do \
@@ -30,6 +32,8 @@ buffer: $(BUILD)/buffer_tb/Vbuffer_tb
 		grep "^BENCH" $(BUILD)/buffer_$$c/run.log; \
 		grep -q "^BENCH PASS" $(BUILD)/buffer_$$c/run.log; \
 	done
+
+update-binary: $(BUILD)/update_tb/Vupdate_register_tb
 
 update: $(BUILD)/update_tb/Vupdate_register_tb
 	@set -e; for c in $(UPDATE_CASES); do \

@@ -1,6 +1,7 @@
 module update_register_tb;
 
   logic         clk = 1'b0;
+  logic         scan_mode = 1'b0;
   logic         reset;
   logic [1:0]   div_count;
   logic         occasion;
@@ -32,6 +33,14 @@ module update_register_tb;
   string        directory;
   int           errors = 0;
   int           cycles;
+  bit           fields_open;
+  bit           fields_seen = 1'b0;
+  int           edge_errors = 0;
+  int           load_errors = 0;
+  int           scan_errors = 0;
+  int           gated_edges = 0;
+  int           field_loads = 0;
+  logic [351:0] fields_held;
 
   prstx_update_register dut (.*);
 
@@ -47,6 +56,20 @@ module update_register_tb;
   assign observed = {load, armed, armed_select, preset_strobe, preset_phase_select, preset_delay_select,
                      fcw, phase, delay};
 
+  always @(posedge dut.clk_fields) begin
+    fields_seen = 1'b1;
+  end
+
+  // each kind of gate fault prints apart from the others and from the value mismatches, so that the first of
+  // each shows in the log
+  task automatic gate_error(input string message, ref int count);
+    errors++;
+    count++;
+    if (count <= 10) begin
+      $display("%s", message);
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("dir=%s", directory)) begin
       $fatal(1, "no +dir");
@@ -58,6 +81,8 @@ module update_register_tb;
     for (int k = 0; k < cycles; k++) begin
       {reset, div_count, occasion, commit_arm, commit_select, update_request, update_carrier, update_phase,
        update_delay, cfg_fcw, cfg_phase, cfg_delay} = stim[k];
+      fields_open = reset || div_count == 2'd0;
+      fields_seen = 1'b0;
       @(posedge clk);
       #1;
       if (observed !== expect_mem[k]) begin
@@ -66,9 +91,44 @@ module update_register_tb;
           $display("cycle %0d: got %h expected %h", k, observed, expect_mem[k]);
         end
       end
+
+      // the fields' gate passes exactly the edges that end a cycle with div_count 0 or reset
+      gated_edges += fields_seen;
+      if (fields_seen != fields_open) begin
+        gate_error($sformatf("cycle %0d: fields gate %s an edge that ends a cycle with div_count %0d, reset %b", k,
+                             fields_seen ? string'("passed") : string'("blocked"), div_count, reset), edge_errors);
+      end
+
+      // every field load of the model lands on a gated edge
+      if (k > 0 && expect_mem[k][351:0] !== expect_mem[k-1][351:0]) begin
+        field_loads++;
+        if (!fields_seen) begin
+          gate_error($sformatf("cycle %0d: a field load without a gated edge", k), load_errors);
+        end
+      end
     end
+
+    // scan mode opens the gate on every edge, and nothing loads away from div_count 0
+    fields_held = {fcw, phase, delay};
+    occasion = 1'b0;
+    update_request = 1'b0;
+    scan_mode = 1'b1;
+    for (int k = 0; k < 9; k++) begin
+      div_count = 2'(k % 3 + 1);
+      fields_seen = 1'b0;
+      @(posedge clk);
+      #1;
+      gated_edges += fields_seen;
+      if (!fields_seen) begin
+        gate_error($sformatf("scan cycle %0d: fields gate blocked an edge in scan mode", k), scan_errors);
+      end
+      if ({fcw, phase, delay} !== fields_held) begin
+        gate_error($sformatf("scan cycle %0d: fields changed with div_count %0d", k, div_count), scan_errors);
+      end
+    end
+    scan_mode = 1'b0;
     if (errors == 0) begin
-      $display("BENCH PASS %0d cycles", cycles);
+      $display("BENCH PASS %0d cycles, %0d gated edges, %0d field loads", cycles, gated_edges, field_loads);
     end else begin
       $display("BENCH FAIL %0d mismatches", errors);
       $error("mismatch");
