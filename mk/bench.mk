@@ -7,7 +7,7 @@ BENCH_THREADS ?= 2
 BENCH_PERIOD_NS ?= 0.941
 BENCH_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 BENCH_MODELS ?= $(sort $(wildcard tb/models/*.sv))
-BENCH_SOURCES ?= tb/prstx_tb.sv tb/prstx_lane_clock_check.sv
+BENCH_SOURCES ?= tb/prstx_tb.sv tb/prstx_lane_clock_check.sv tests/checks/prstx_update_gate_check.sv
 BENCH_CASES ?= $(sort $(wildcard tests/cases/*/*.mem))
 BENCH_CELLS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
   asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
@@ -37,14 +37,15 @@ $(BENCH_DIR)/runs/%.log: $(BENCH_BINARY) $(BENCH_CASES) bench-force
 	echo "$$? $$(( ($$(date +%s%N) - start) / 1000000 ))" > $(BENCH_DIR)/runs/$*.status
 
 # a run passes only when its last line is BENCH PASS, nothing failed on the way, and the clock check of each of the
-# four lanes reported no error
+# four lanes and the update gate check reported no error
 bench: $(BENCH_BINARY)
 	@$(MAKE) --no-print-directory -f $(BENCH_MAKEFILE) BUILD=$(BUILD) -j $(BENCH_THREADS) $(BENCH_LOGS)
 	@failed=0; total=0; for name in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/runs/$$name.log; read code milliseconds < $(BENCH_DIR)/runs/$$name.status; \
 	  total=$$((total + milliseconds)); \
 	  if [ "$$code" = 0 ] && [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $$log \
-	    && [ "$$(grep -c "^- lane clock check .*, 0 errors$$" $$log)" = 4 ]; \
+	    && [ "$$(grep -c "^- lane clock check .*, 0 errors$$" $$log)" = 4 ] \
+	    && [ "$$(grep -c "^- update gate check .*, 0 errors$$" $$log)" = 1 ]; \
 	  then verdict=pass; else verdict=FAIL; failed=1; fi; \
 	  printf '%-16s %-5s %6d ms  %s\n' $$name $$verdict $$milliseconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; echo "total $$total ms"; exit $$failed
@@ -70,7 +71,7 @@ bench_must_fail = mkdir -p $(BENCH_FAIL_DIR); \
   echo "$(3): fails as it must: $$(grep -m 1 "$(4)" $(BENCH_FAIL_DIR)/$(3).log)"
 
 bench-fail: bench-fail-skew bench-fail-neighbour bench-fail-apb-release bench-fail-restart bench-fail-run-tail \
-  bench-fail-lane-clocks
+  bench-fail-lane-clocks bench-fail-update-gates bench-fail-update-fields
 
 bench-fail-skew: $(BENCH_BINARY)
 	@$(call bench_must_fail,$(BENCH_BINARY),+test=reset_core +skew_edges=1,skew_reset_core,took its first beat on edge)
@@ -150,7 +151,63 @@ $(BENCH_FAIL_BINARY) $(BENCH_TAIL_BINARY):
 	  > $(dir $@)build.log 2>&1 \
 	  || { tail -30 $(dir $@)build.log; exit 1; }
 
+# copies of the RTL with one fault at the update gates, for the update gate check: the copies' gate open in reset
+# alone or always, the fields' gate open on div_count 1, the lane strobe lost, and the fields on the free clock with
+# the loop's load one cycle late
+bench_clock_file_copy_reset_only = rtl/top/prstx.sv
+bench_clock_edit_copy_reset_only = -e "s/\.enable      (update_load || reset_top),/.enable      (reset_top),/"
+bench_clock_file_copy_open = rtl/top/prstx.sv
+bench_clock_edit_copy_open = -e "s/\.enable      (update_load || reset_top),/.enable      (1'b1),/"
+bench_clock_file_fields_count_one = rtl/top/prstx_update_register.sv
+bench_clock_edit_fields_count_one = -e "s/\.enable      (first_core_cycle || reset),/.enable      (div_count == 2'd1 || reset),/"
+bench_clock_file_strobe_lost = rtl/top/prstx.sv
+bench_clock_edit_strobe_lost = -e "s/upd_strobe <= {4{update_load}};/upd_strobe <= '0;/"
+bench_clock_file_loop_late = rtl/top/prstx_update_register.sv
+bench_clock_edit_loop_late = -e "s/always_ff @(posedge clk_fields)/always_ff @(posedge clk)/" \
+  -e "s/assign loop_load = update_request \&\& first_core_cycle;/assign loop_load = update_request \&\& div_count == 2'd1;/"
+
+bench-fail-update-gates: $(foreach fault,copy_reset_only copy_open fields_count_one strobe_lost loop_late,\
+  $(call bench_clock_binary,$(fault)))
+	@$(call bench_must_fail,$(call bench_clock_binary,copy_reset_only),+test=updates,gate_copy_reset_only,missed the update register's fields)
+	@$(call bench_must_fail,$(call bench_clock_binary,copy_open),+test=updates,gate_copy_open,copy gate passed an edge)
+	@$(call bench_must_fail,$(call bench_clock_binary,fields_count_one),+test=updates,gate_fields_count_one,fields gate)
+	@$(call bench_must_fail,$(call bench_clock_binary,strobe_lost),+test=updates,gate_strobe_lost,changed without a rising upd_strobe)
+	@$(call bench_must_fail,$(call bench_clock_binary,loop_late),+test=loop,gate_loop_late,update fields changed on an edge)
+
+# copies of the update register whose fields' gate is open in reset alone, on div_count 1, on every edge, never
+# for reset, or blind to scan mode, each run in its unit bench
+BENCH_FIELDS_CASE = $(BENCH_FAIL_DIR)/fields_case
+bench_fields_edit_reset_only = s/\.enable      (first_core_cycle || reset),/.enable      (reset),/
+bench_fields_edit_count_one = s/\.enable      (first_core_cycle || reset),/.enable      (div_count == 2'd1 || reset),/
+bench_fields_edit_always_open = s/\.enable      (first_core_cycle || reset),/.enable      (1'b1),/
+bench_fields_edit_no_reset = s/\.enable      (first_core_cycle || reset),/.enable      (first_core_cycle),/
+bench_fields_edit_no_scan = s/\.test_enable (scan_mode),/.test_enable (1'b0),/
+bench_fields_binary = $(BENCH_FAIL_DIR)/fields_$(1)/update_tb/Vupdate_register_tb
+
+bench-fail-update-fields: $(BENCH_FIELDS_CASE)/stim.mem \
+  $(foreach fault,reset_only count_one always_open no_reset no_scan,$(call bench_fields_binary,$(fault)))
+	@$(call bench_must_fail,$(call bench_fields_binary,reset_only),+dir=$(BENCH_FIELDS_CASE),fields_reset_only,a field load without a gated edge)
+	@$(call bench_must_fail,$(call bench_fields_binary,count_one),+dir=$(BENCH_FIELDS_CASE),fields_count_one,passed an edge that ends a cycle with div_count 1)
+	@$(call bench_must_fail,$(call bench_fields_binary,always_open),+dir=$(BENCH_FIELDS_CASE),fields_always_open,passed an edge that ends a cycle with div_count 2$(comma) reset 0)
+	@$(call bench_must_fail,$(call bench_fields_binary,no_reset),+dir=$(BENCH_FIELDS_CASE),fields_no_reset,blocked an edge that ends a cycle with div_count 1$(comma) reset 1)
+	@$(call bench_must_fail,$(call bench_fields_binary,no_scan),+dir=$(BENCH_FIELDS_CASE),fields_no_scan,blocked an edge in scan mode)
+
+$(BENCH_FIELDS_CASE)/stim.mem: tests/unit/top/update_cases.py
+	@mkdir -p $(BENCH_FIELDS_CASE)
+	$(PYTHON) tests/unit/top/update_cases.py meet $(BENCH_FIELDS_CASE) > $(BENCH_FIELDS_CASE)/case.log
+
+$(BENCH_FAIL_DIR)/fields_%/update_tb/Vupdate_register_tb: rtl/top/prstx_update_register.sv rtl/common/prstx_clock_gate.sv \
+  tests/unit/top/update_register_tb.sv
+	@rm -rf $(BENCH_FAIL_DIR)/fields_$* && mkdir -p $(BENCH_FAIL_DIR)/fields_$*
+	sed -e "$(bench_fields_edit_$*)" $< > $(BENCH_FAIL_DIR)/fields_$*/prstx_update_register.sv
+	@! cmp -s $< $(BENCH_FAIL_DIR)/fields_$*/prstx_update_register.sv \
+	  || { echo "fields_$*: the edit left $< unchanged"; exit 1; }
+	@$(MAKE) --no-print-directory -C tests/unit/top BUILD=$(abspath $(BENCH_FAIL_DIR)/fields_$*) \
+	  UPDATE_REGISTER=$(abspath $(BENCH_FAIL_DIR)/fields_$*/prstx_update_register.sv) update-binary \
+	  > $(BENCH_FAIL_DIR)/fields_$*/build.log 2>&1 \
+	  || { tail -30 $(BENCH_FAIL_DIR)/fields_$*/build.log; exit 1; }
+
 .PHONY: bench bench-build bench-force cases bench-fail bench-fail-skew bench-fail-neighbour bench-fail-apb-release \
-  bench-fail-restart bench-fail-run-tail bench-fail-lane-clocks
+  bench-fail-restart bench-fail-run-tail bench-fail-lane-clocks bench-fail-update-gates bench-fail-update-fields
 bench-build: $(BENCH_BINARY)
 bench-force:
