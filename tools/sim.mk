@@ -5,7 +5,7 @@ SIM_PERIOD_NS ?= 0.941
 SIM_SEED ?= 5
 SIM_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 SIM_MODELS ?= $(sort $(wildcard tb/models/*.sv))
-SIM_SOURCES ?= tb/prstx_tb.sv tb/prstx_lane_clock_check.sv
+SIM_SOURCES ?= tb/prstx_tb.sv tb/prstx_lane_clock_check.sv tests/checks/prstx_update_gate_check.sv
 SIM_CELLS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
   asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
 SIM_RUNS ?= workload updates loop bursts sync apb reset_core reset_apb reset_min reset_random reset_handshake \
@@ -31,7 +31,8 @@ sim-bench: $(SIM_DIR)/files.f
 	@$(MAKE) --no-print-directory -f $(SIM_MAKEFILE) BUILD=$(BUILD) -j 2 $(foreach run,$(SIM_RUNS),$(SIM_DIR)/runs/$(run).log)
 	@failed=0; for name in $(SIM_RUNS); do log=$(SIM_DIR)/runs/$$name.log; \
 	  if [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log \
-	    && [ "$$(grep -c "^- lane clock check .*, 0 errors$$" $$log)" = 4 ]; \
+	    && [ "$$(grep -c "^- lane clock check .*, 0 errors$$" $$log)" = 4 ] \
+	    && [ "$$(grep -c "^- update gate check .*, 0 errors$$" $$log)" = 1 ]; \
 	  then verdict=pass; else verdict=FAIL; failed=1; fi; \
 	  printf '%-16s %s\n' $$name $$verdict; done; exit $$failed
 
