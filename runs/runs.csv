@@ -36,3 +36,6 @@ mutants_top,prstx,rtl,,,,,,,,"mutant check alone on 4 cores: 26 of 30 all, 17 of
 make_signoff_1_1,both,final,69.4,0,6.8,1,0,5270.1,39891,"make signoff from a clean clone of commit 2156b4d in 80 minutes: lane SIGNOFF PASS, top SIGNOFF PASS (lock not applicable, no locked limits beside the clone), every own check and bad input PASS with make bench, bench-fail and the hand-off checks of release 1.1; both GDS equal to release 1.0 byte for byte"
 release_1_1_lane,prstx_lane,final,36.6,0,11.7,0,0,3348.7,22686,"signoff --release on the layout of make_signoff_1_1: SIGNOFF PASS, 28 passed, lock and record passed; commit 2156b4d"
 release_1_1_top,prstx,final,69.4,0,6.8,1,0,5270.1,39891,"signoff --release on the layout of make_signoff_1_1: SIGNOFF PASS, 30 passed, lock and record passed; commit 2156b4d"
+top_trial_a_1_2,prstx,final,44.2,0,9.9,0,not run,4706.8,32940,"repair without the router's cures against neighbours, chains by clock branch, ECO hold target 7 ps (one delay buffer); signoff --only slack,electrical,clocks,power,ir,placement PASS; idle ratio 14.27%; record top_area_power_1_2"
+top_trial_b_1_2,prstx,final,67.3,0,9.4,0,not run,4762.8,33451,"trial A with the update fields gated in the RTL, density 0.60, outline one step narrower (190.512 um); at 0.62 global route overflowed 2 gcell edges; signoff --only PASS; idle ratio 11.80%; record top_area_power_1_2"
+top_trial_c_1_2,prstx,route,61.2,0,3.5,0,0,not run,34809,"trial B on the released outline at density 0.62: 2,921 functional hold buffers, +2.4 ps hold at FF in scan_shift on the flow's extraction; not kept; record top_area_power_1_2"
