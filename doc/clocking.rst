@@ -147,9 +147,9 @@ the chains are stitched, so every register behind them shifts. Their trees are b
 the branch tree balances the registers behind a gate against the others (Floorplan and placement, section Clock
 balancing).
 
-Synthesis gives no gate to the 704 bits of the update fields, because their load enables are decided from
-registers on the divided branches, which its timing does not reach. The RTL gates them itself, with two
-``prstx_clock_gate`` instances on ``clk_core_free``:
+In release 1.1 the 704 bits of the update fields ran ungated: the per-lane copies loaded on every edge and had no
+enable, and synthesis left the update register's own fields with their load multiplexers. The RTL now gates them
+itself, with two ``prstx_clock_gate`` instances on ``clk_core_free``:
 
 .. list-table:: Gates of the update fields
    :header-rows: 1
@@ -170,7 +170,16 @@ registers load, and the registers keep their load enables. Both enables are regi
 ``clk_core_free`` and are settled in the low phase before the edge. Like the synthesis gates, these are not roots
 and take no SDC clock. Their test enable is ``scan_mode``, as at the roots, and their instance names end in
 ``clockgate``, so the layout builds their trees with those of synthesis. The gates leave the update's edges as they
-were: the copies and ``upd_strobe`` change on the same edge, and the lanes see the same values on that edge.
+were: the copies and ``upd_strobe`` change on the same edge, and the lanes see the same values on that edge. The
+reset term of the fields' gate decides no edge in the block, because the reset sequence holds ``reset_top`` over
+more than one count of 0. It is kept so that the fields take their reset on the first edges of reset as well.
+
+In ``scan_shift`` the test enable of these gates, as of the synthesis gates, is held at 1. The open timer then
+passes no edge through them, so the registers behind them and the lane pins ``upd_fcw``, ``upd_phase`` and
+``upd_delay`` are untimed in that mode in a plain session of it. The router's timer, the flat timing of the project
+and the sign-off command time them. Because the test enable is ``scan_mode`` and not ``scan_en``, both gates are
+open in scan capture, so a scan test cannot see their enables. The update gate check of the testbench (Verification,
+section Update gate check) and the update register's unit bench check their edges.
 
 .. list-table:: ``prstx_lane_clocks``
    :header-rows: 1

@@ -3,7 +3,9 @@ Design review
 
 The plan was read against the requirements by reviewers who had no part in it, who worked concrete cases through
 it and reported the faults they could show. A second set of cases came from a later reading of the plan and the
-requirements, in which nothing was run. Every finding below was fixed in the plan or in the specification. The
+requirements, in which nothing was run. Every finding of the first three reviews was fixed in the plan or in the
+specification. The review of the update fields' clock gates (release 1.2) leaves four findings open, as its table
+says. The
 last column names the test or run in this repository that covers it. Bench runs are those of the top-level
 testbench (``+test=NAME``), and unit benches are under ``tests/unit``. Sign-off runs and the project's own checks
 are those of the section Sign-off, named by their make target or run folder and the commit of the layout. A
@@ -282,3 +284,83 @@ faults lay at the block boundary, and they changed the plan's sync rule (R6) and
 The review also asked whether the timer leaves out the free branch's gate delay. One hold path into each level's
 free branch at FF on the final layout (``make handoff-hold-path``) shows the gate's delay at launch and capture
 (14.0 and 16.5 ps at the top, 21.0 and 26.4 ps in the lane), so it does not, and the clocking section says so.
+
+Review of the update fields' clock gates
+----------------------------------------
+
+Release 1.2 puts the update register's fields and their per-lane copies behind two clock gates of their own
+(Clocks, resets and sync, table Gates of the update fields). The changed plan and RTL were read once more for faults
+between the parts, at mode changes, resets and syncs, and against the skew and insertion limits. The reading ran
+small probes on the synthesized netlist of commit f6230a9 and on the layout of release 1.1: a side-by-side run of
+the gated and the ungated update register and copies behind the real reset, sync and clock units (three seeds in
+two states with 28 to 48 resets and 639 to 703 loads each, one random and one power-up run in four states, no
+difference on any lane pin or preset, and a failure on each of two faulty copies), and timing sessions in
+``scan_shift``. Cases that showed no fault: every load on a passed edge, including the first edge after reset,
+re-phases that hold the count, a sync during reset and X at power-up; ``scan_mode`` switched while running; the
+presets to the loop unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The update register's unit bench no longer built: it had no ``scan_mode`` and lacked the gate's wrapper and
+       cell model, so ``make unit`` and CI failed.
+     - major
+     - The unit bench builds the register with its gate and the kit's cell model, and judges the gate's edges.
+     - ``make unit-top`` (6,000 cycles, 1,527 gated edges, 439 field loads); CI
+   * - G2
+     - In ``scan_shift`` the gates' test enable is held at 1, and a plain session of the open timer passes no edge
+       through them, so their 704 registers and the 352 lane pins of the copies are untimed there. The registers
+       behind the 48 synthesis gates are in the same state.
+     - minor
+     - Open. The plan now says which timers time these registers (the router's, the flat timing and the sign-off
+       command). Generated clocks at every gate output in the shift constraints are not written in this release.
+     - sign-off command, ``scan_shift`` slack of both levels; ``make check-flat-timing``, run ``make_signoff_1_2``
+   * - G3
+     - With ``scan_mode`` as test enable both gates are open in scan capture, so a stuck enable (no update would
+       reach a lane) cannot be seen by a scan test.
+     - minor
+     - Open. ``scan_en`` as test enable, as at the synthesis gates, would expose the enables in capture. Not
+       changed in this release, which has no scan patterns; the plan states the limit.
+     - not covered; the bench's update gate check and the unit bench cover the enables in function
+   * - G4
+     - The fields' gate opens in one cycle in four while the chip idles (about 0.09 mW, an estimate).
+     - minor
+     - Open. The fields' own load condition as the enable would close it at idle; the idle target is met without
+       it.
+     - ``make check-idle-power``, run ``make_signoff_1_2``
+   * - G5
+     - Each gate drives 352 sinks, so the inner trees add depth to the free branch, which can raise the lanes'
+       insertion and the top's skew and take setup from the update paths into the lanes.
+     - minor
+     - The inner trees are built first, as for the synthesis gates, and the branch trees balance them. The clock
+       figures of the new layout are compared with release 1.1 (Release notes, section 1.2).
+     - ``make check-clock-tree`` and ``make check-flat-timing``, run ``make_signoff_1_2``
+   * - G6
+     - The plan said the update registers ran ungated (Lane, section Updates), gave a wrong reason why synthesis
+       did not gate them, spoke only of gates of synthesis in the clock balancing, and its new Interface sentence
+       ignored a second load on a re-phase that holds the count.
+     - minor
+     - The sentences are corrected in Lane, Clocks, resets and sync, Floorplan and placement and Interface.
+       Verification lists the new checks.
+     - reading of the plan
+   * - G7
+     - The reset term of the fields' gate decides no edge in the block, because ``reset_top`` spans more than one
+       count of 0, so a mutant that removes it survives the top-level bench.
+     - minor
+     - The term is kept for the first edges of reset, and the plan says so.
+     - unit bench ``tests/unit/top`` on the copy without the term (``make bench-fail``, ``fields_no_reset``); the
+       sign-off command's mutant draw did not pick the term
+   * - G8
+     - No committed check compares the gated registers with the ungated ones across re-phases, resets of every
+       length, syncs in reset and changes of ``scan_mode``.
+     - minor
+     - Partly open. The update gate check of every bench run compares the copies with the fields on every strobe
+       and holds every change to a passed edge. The side-by-side run of this review is not committed.
+     - ``make bench`` (update gate check, 13 runs) and ``make bench-fail`` (five faulty copies)

@@ -330,7 +330,9 @@ timing of the routed lane at SS. The ``pclk`` branch counts with its own depth b
 arrivals between 366.4 and 379.2 ps at the root gates and between 375.4 and 378.3 ps at the lanes' pins, their
 own insertion included.
 
-The clock gates of synthesis at the top sit inside the branches, mostly on ``clk_core_free``. The trees behind them
+The clock gates of synthesis at the top, and the two gates of the update fields that the RTL holds
+(``u_update.u_fields_clockgate`` and ``u_update_clockgate``, 352 registers each), sit inside the branches, mostly on
+``clk_core_free``. The stage finds all of them by the ``clockgate`` in their names. The trees behind them
 are built first, in a call of their own, so that the tree of each branch then sees their insertion and balances the
 registers behind a gate against the others. Built in the same call as the branch trees, as roots of their own, they
 left those registers early, and flat timing of that layout (run ``top_signoff_gated``, commit 31351f3) put 137.8 ps

@@ -136,9 +136,9 @@ Lane
      - east
 
 Every functional lane port is registered next to its pin. The scan ports are only buffered. The section Lane
-gives the lane's timing. ``upd_fcw``, ``upd_phase`` and ``upd_delay`` change only on the edge that raises
-``upd_strobe`` and in a core reset, and hold their values in every other cycle, so a lane sees them steady while it
-idles.
+gives the lane's timing. ``upd_fcw``, ``upd_phase`` and ``upd_delay`` change only on an edge after which
+``upd_strobe`` is high, and in a core reset, and hold their values in every other cycle, so a lane sees them steady
+while it idles.
 
 Registers
 ---------

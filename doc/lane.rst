@@ -191,8 +191,9 @@ Updates
 
 The top's update register loads at cycle 0 and its per-lane register at cycle 1, which holds ``upd_strobe`` high
 for one cycle. The lane's port registers capture ``upd_*`` at cycle 2, and at cycle 3 the NCO's fcw and offset
-registers and the delay register load together. All of these are on the ungated branch, so an update lands on the
-same edge in a stopped lane as in a running one.
+registers and the delay register load together. All of these run on the ungated branch or, at the top, behind
+gates of their own that open on every edge on which they load (Clocks, resets and sync, table Gates of the update
+fields), so an update lands on the same edge in a stopped lane as in a running one.
 
 The phase part of an update reaches ``out_data`` first:
 

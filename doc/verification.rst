@@ -131,6 +131,31 @@ lane's ports, but not by name the registers and branches that the check reads, a
 design as Yosys reads it. The project's netlist checks (section Netlist checks) do not use it either. Verilator
 builds a bench whose bind names an absent module without a warning, which is why the targets count the report lines.
 
+Update gate check
+~~~~~~~~~~~~~~~~~
+
+The update register's fields and their per-lane copies run behind two clock gates of their own (Clocks, resets and
+sync, table Gates of the update fields). The lanes take the copies only with ``upd_strobe``, so a gate that passes
+too many edges shows at no port, and one that blocks an edge shows only where a load is lost. The check in
+``tests/checks/prstx_update_gate_check.sv`` is bound into ``prstx`` beside the testbench, which stays as locked. On
+every ``clk_core_free`` edge it judges:
+
+- ``upd_fcw``, ``upd_phase`` and ``upd_delay`` change only on the edge on which ``upd_strobe`` rises, or while
+  ``reset_top`` is high, and on that edge they equal the update register's fields
+- the update register's fields change only on an edge that ends a cycle with ``div_count`` 0 or ``reset_top`` high
+- each gate passes exactly the edges that end a cycle with its enable high, or every edge in scan mode
+
+At the end of a run it prints a line starting ``- update gate check`` with the edges and loads that it judged and
+its error count, and ``make bench`` and the simulator's ``sim-bench`` fail a run without that line or with an error.
+Five hand-made RTL copies in ``make bench-fail`` fail it, each on a different rule (the copies' gate open only in
+reset, always open, the fields' gate on ``div_count`` 1, a lost strobe, a loop update a cycle late).
+
+The unit bench of the update register (``tests/unit/top``, ``make unit-top``) builds the register with its gate and
+the kit's cell model, and checks that the fields' gate passes an edge if and only if the cycle before it has
+``div_count`` 0 or reset, that every load that the model predicts lands on such an edge, and that scan mode opens
+the gate. ``make bench-fail`` builds it on five mutated copies of the gate's enable (open only in reset, on
+``div_count`` 1, always open, without the reset term, without the scan term), and each fails with its own message.
+
 Case files
 ~~~~~~~~~~
 
@@ -729,6 +754,10 @@ the command's lock, design, bench and coverage checks alone), and the same in ru
 - the loop filter's saturation of the delay state at its top, and the reference path's positive saturation of a
   4-bit sample
 - the second entry of the reference path's capture queue
+
+Run ``make_signoff_1_2`` adds one branch not reached: the load enable of the per-lane update copies
+(``else if (update_load)`` in ``prstx``). Their gate opens only with ``update_load`` or in reset, so the enable is
+low on a passed edge only in scan mode, which the bench does not enter.
 
 Cheap gains are a carrier at full scale while it is observed (4-bit saturation), a delay state pushed past
 8 samples with the delay integral term on, and a ``GAIN_0`` write waiting for a core reset to end with
