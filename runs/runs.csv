@@ -39,3 +39,4 @@ release_1_1_top,prstx,final,69.4,0,6.8,1,0,5270.1,39891,"signoff --release on th
 top_trial_a_1_2,prstx,final,44.2,0,9.9,0,not run,4706.8,32940,"repair without the router's cures against neighbours, chains by clock branch, ECO hold target 7 ps (one delay buffer); signoff --only slack,electrical,clocks,power,ir,placement PASS; idle ratio 14.27%; record top_area_power_1_2"
 top_trial_b_1_2,prstx,final,67.3,0,9.4,0,not run,4762.8,33451,"trial A with the update fields gated in the RTL, density 0.60, outline one step narrower (190.512 um); at 0.62 global route overflowed 2 gcell edges; signoff --only PASS; idle ratio 11.80%; record top_area_power_1_2"
 top_trial_c_1_2,prstx,route,61.2,0,3.5,0,0,not run,34809,"trial B on the released outline at density 0.62: 2,921 functional hold buffers, +2.4 ps hold at FF in scan_shift on the flow's extraction; not kept; record top_area_power_1_2"
+top_trial_d_1_2,prstx,final,97.8,0,11.6,0,not run,4731.8,32901,"trial B on the released outline at density 0.60, the layout of release 1.2; signoff --only slack,electrical,clocks,power,ir,placement PASS; idle ratio 12.09% (full 31.747 mW, idle 3.838 mW); record top_area_power_1_2"

@@ -41,9 +41,10 @@ sign-off setup SS, scan_shift (ps)                +158.9       +254.0       +284
 sign-off hold FF (ps)                             +6.8         +9.9         +9.4         not run      +11.6
 sign-off clock skew (ps)                          27.5         34.2         44.2         not run      34.5
 sign-off IR drop                                  2.27%        2.26%        2.25%        not run      2.25%
-idle check, chip full load (mW)                   32.719       32.473       31.585       not run      see below
-idle check, chip idle (mW)                        4.727        4.633        3.726        not run      see below
-idle ratio                                        14.45%       14.27%       11.80%       not run      see below
+idle check, chip full load (mW)                   32.719       32.473       31.585       not run      31.747
+idle check, chip idle (mW)                        4.727        4.633        3.726        not run      3.838
+idle check, top's own cells, idle (mW)            2.123        not kept     1.122        not run      1.235
+idle ratio                                        14.45%       14.27%       11.80%       not run      12.09%
 ================================================  ===========  ===========  ===========  ===========  ===========
 
 Trial A took the slew and load buffers of global route from 4,560 to none, and the hold buffers on scan shift
@@ -68,7 +69,9 @@ At 0.60 it routed, and the idle ratio fell to 11.80% with the top's own cells at
 must stay as released, so the settings now give the released width (``outline_width``), and trials C and D built
 the gated netlist on it at both densities. At 0.62 (C) the top routed, but with 2,921 functional hold buffers and
 50 balance buffers, against 1,151 and 26 at 0.60 (D), and with +2.4 ps of hold at FF in scan_shift on the flow's
-extraction. Trial D is the layout that the release builds.
+extraction. Trial D is the layout that the release builds. Its idle ratio, 12.09%, is 0.29 points over trial B's,
+mostly in the top's leakage at idle (0.168 against 0.117 mW), which follows the threshold voltages that repair
+chose on the other placement.
 
 Not run on the trials: the sign-off's DRC, LVS, equivalence, bench, gate-level and mutant checks, flat timing
 across the hierarchy and the project's own clock-tree, scan and hand-off checks. Release 1.2's ``make signoff``
