@@ -143,8 +143,11 @@ set rerouted_count 0
 set drc_count "not run"
 set antenna_count "not run"
 
+# endpoints that the settings name get a delay buffer whatever this timing says of them
+set named_pins [expr {[info exists eco_hold_pins] ? $eco_hold_pins : {}}]
+
 # nothing to repair
-if {$violation_count == 0} {
+if {$violation_count == 0 && [llength $named_pins] == 0} {
   save_stage
   file copy -force $spef $build/$::env(STAGE).spef
   write_report "nothing to repair, the database is saved unchanged" $before
@@ -183,6 +186,11 @@ set terminals_before [net_terminals]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+foreach pin $named_pins {
+  puts "eco: delay buffer on $pin, named by the settings"
+  insert_buffer -load_pins [get_pins $pin] -buffer_cell $eco_delay_cell -buffer_name eco_hold -net_name eco_hold
+}
 
 # the repair's hold pass pads paths that already meet the target (408 buffers for one failing endpoint at the top),
 # so each endpoint under the target gets a delay buffer in each round until it passes

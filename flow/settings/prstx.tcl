@@ -192,6 +192,9 @@ set antenna_margin 10
 # eco on the routed database; extracted wires need no allowance for routing, so the hold target is the 5 ps kept
 # at sign-off and 2 ps for the gap between the flow's extraction and the sign-off's
 set eco_hold_margin 7
+# flat timing gives no clock reconvergence credit to an input delay taken at a reference pin, and held this carrier
+# input at +3.9 ps at FF in run make_signoff_1_2, where the sign-off timing gives +25.1 ps
+set eco_hold_pins {g_buffer[3].u_buffer.in_word_q[3]$_DFFE_PP_/D}
 set eco_delay_cell BUFx2_ASAP7_75t_R
 set eco_delay_rounds 3
 set eco_route_attempts 3
