@@ -334,14 +334,16 @@ presets to the loop unchanged.
      - minor
      - Open. The fields' own load condition as the enable would close it at idle; the idle target is met without
        it.
-     - ``make check-idle-power``, run ``make_signoff_1_2``
+     - ``make check-idle-power``, run ``make_signoff_1_2`` (12.09% with the gate as it is)
    * - G5
      - Each gate drives 352 sinks, so the inner trees add depth to the free branch, which can raise the lanes'
        insertion and the top's skew and take setup from the update paths into the lanes.
      - minor
      - The inner trees are built first, as for the synthesis gates, and the branch trees balance them. The clock
        figures of the new layout are compared with release 1.1 (Release notes, section 1.2).
-     - ``make check-clock-tree`` and ``make check-flat-timing``, run ``make_signoff_1_2``
+     - ``make check-clock-tree`` and ``make check-flat-timing``, run ``make_signoff_1_2``: insertion at the lane
+       flops 354.8 ps on ``clk_core`` and 370.0 ps on the divided clocks at SS (404.5 and 419.8 ps in release
+       1.1), ``clk_core`` skew 31.5 ps within the top and 37.0 ps across the hierarchy, flat setup +36.6 ps
    * - G6
      - The plan said the update registers ran ungated (Lane, section Updates), gave a wrong reason why synthesis
        did not gate them, spoke only of gates of synthesis in the clock balancing, and its new Interface sentence

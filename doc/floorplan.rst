@@ -311,7 +311,11 @@ The ECO stage times the routed database on its extraction and repairs only where
 is 7 ps (``eco_hold_margin``): the 5 ps kept at sign-off and 2 ps for the gap between the flow's extraction and the
 sign-off's. The estimates of the earlier stages keep the 12 ps target. Each endpoint under the target gets a
 delay buffer a round, because the repair's whole-design hold pass put in 408 buffers for one failing endpoint of
-the top, padding paths that already met the target.
+the top, padding paths that already met the target. Endpoints that the settings name (``eco_hold_pins``) get a
+delay buffer in any case. The top names the carrier input register ``g_buffer[3].u_buffer.in_word_q[3]``, which
+flat timing across the hierarchy held at +3.9 ps of hold at FF in run ``make_signoff_1_2_first``. That timer gives
+no clock reconvergence credit to an input delay taken at a reference register, and the sign-off's timing gave the
+same path +25.1 ps.
 
 Clock balancing
 ~~~~~~~~~~~~~~~

@@ -230,8 +230,8 @@ Clocks and sync
 ``clk_core`` (1.0625 GHz, constrained at 941 ps) comes from the radio's synthesizer to the mid-east pin.
 ``pclk`` runs at up to 100 MHz, asynchronous to every other clock. The block makes its ``clk_div2`` and
 ``clk_div4`` by gating ``clk_core``, so their edges are ``clk_core`` edges. At SS the block's clock reaches its
-port registers 328 to 401 ps after the ``clk_core`` pin and 189 to 223 ps after the ``pclk`` pin (read-in of run
-``make_signoff_final``), and the views hold these arrivals.
+port registers 290 to 358 ps after the ``clk_core`` pin and 193 to 225 ps after the ``pclk`` pin (read-in of run
+``make_signoff_1_2``), and the views hold these arrivals.
 
 ``sync_in`` aligns the five dividers of the block with those of its neighbours: the L1 that sends the carriers, the
 observation receiver and the other blocks. It must reach every block and every neighbour from one source, high for
@@ -420,8 +420,8 @@ Figures that rest on the SRAMs
 The kit's ``fakeram_256x64`` has a typical-only timing view and no layout. Timing through the SRAMs carries twice
 the derate of the other cells (10% early and late), and these figures are estimates:
 
-- every slack of a path that starts or ends at an SRAM, among them the top's worst setup slack (+69.4 ps at SS, run
-  ``make_signoff_final``), which ends at an address pin of the reference SRAM
+- every slack of a path that starts or ends at an SRAM, among them the top's worst setup slack (+97.8 ps at SS, run
+  ``make_signoff_1_2``), which ends at an address pin of the reference SRAM
 - the top's power and static drop, in which each SRAM counts at its Liberty power plus 3 mW
 - the SRAMs' own power in the idle power figures
 

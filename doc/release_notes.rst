@@ -1,6 +1,98 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 takes area and idle power out of the top. The function, the lane's layout (its GDS is that of release
+1.0 byte for byte), the die outlines, the pin sides and the SRAM places are those of release 1.1. The release is
+commit cb0020f, signed off by one ``make signoff`` from a clean checkout with the locked limits beside it (run
+``make_signoff_1_2``), with the sign-off command's release runs on the same layouts recorded in
+``runs/release_1_2.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+- The update register's fields and their per-lane copies, 704 registers of the top's free ``clk_core`` branch
+  that held their values while the chip idled, sit behind two clock gates of their own (Clocks, resets and sync,
+  table Gates of the update fields). The top's ports and the lanes' pins keep their behaviour cycle for cycle.
+- Design repair at the top mends the limits of Liberty and the constraints alone. The router's further buffering
+  against switching neighbours put 4,560 buffers into the top of release 1.1 without a limit asking for them.
+- The top's scan chains follow its clock branches, so no hold buffer is spent on a link between branches.
+- The ECO stage mends hold endpoint by endpoint to 7 ps on the routed wires, and puts a delay buffer ahead of the
+  one carrier input that flat timing held under 5 ps.
+- Placement targets 60% density (62% before), and the settings keep the released die width.
+
+.. list-table:: Figures against release 1.1
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - top placed cells (goal at most 34,000)
+     - 39,891
+     - 32,902
+   * - chip idle standard-cell power against full load (target 12.5%, limit 15%)
+     - 14.45% (4.727 of 32.719 mW)
+     - 12.09% (3.838 of 31.748 mW)
+   * - top setup slack at SS, ``func`` / ``scan_shift``
+     - +69.4 / +158.9 ps
+     - +97.8 / +201.9 ps
+   * - top hold slack at FF, both modes
+     - +6.8 ps
+     - +11.6 ps
+   * - flat setup at SS / hold at FF across the hierarchy
+     - +36.6 / +6.8 ps
+     - +36.6 / +11.2 ps
+   * - ``clk_core`` skew within the top / across the hierarchy, ``func`` SS
+     - 36.3 / 36.3 ps
+     - 31.5 / 37.0 ps
+   * - insertion at the lane flops, ``clk_core`` / divided, SS
+     - 404.5 / 419.8 ps
+     - 354.8 / 370.0 ps
+   * - static drop, levels added, VDD / VSS
+     - 2.53% / 2.24%
+     - 2.53% / 2.23%
+
+Changes for the integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - view or rule
+     - change
+   * - top GDS, DEF, netlists and SPEF
+     - a new layout inside the same outline, with the same pins, SRAM places and supply straps
+   * - top timing views (``prstx_SS`` to ``prstx_FF``, both modes) and ``prstx_clock_arrival.tcl``
+     - written again from the new layout; the clock reaches the port registers earlier (Integration notes)
+   * - top LEF
+     - the same pins, obstructions and supply pins
+   * - lane views
+     - unchanged
+   * - ``upd_*`` between the top and the lanes
+     - inside the block only: the lanes' update pins change only with ``upd_strobe`` (Interface, section Lane)
+
+Building release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 stays buildable from its own commit. In a fresh clone, ``git checkout 2156b4d`` and ``make signoff``
+rebuild it and sign it off, with the locked limits beside the clone as for this release. Its build folder must be
+its own, because the stage hashes of the two releases differ and each release's build would redo the other's
+stages.
+
+Open items
+~~~~~~~~~~
+
+None in ``signoff/pending``. The review of the update fields' gates leaves four findings open (Design review,
+section Review of the update fields' clock gates): the gates are untimed in a plain session of the shift mode, their
+test enable is ``scan_mode`` so scan capture cannot see their enables, the fields' gate opens in one cycle in four
+at idle, and no side-by-side run of the gated and ungated registers is committed. The mutant scores are 27 of 30 over all modules and 18 of 20 in control logic in the lane, and 26 of 30 and 18 of
+20 at the top, where mutant 99 (a lane's ``upd_strobe`` port register stuck at 1) is now proved equivalent,
+because the update copies hold their values between strobes (Verification, section Mutants).
+No test patterns are handed over, the joined scan chains of a chip are timed but not simulated, and capture mode
+has no view. Figures of the Integration notes that name a run of release 1.0 or 1.1 describe that layout.
+
 Release 1.1
 -----------
 

@@ -600,6 +600,15 @@ the check alone (``signoff run signoff/prstx_lane.toml --only mutants -j 4`` and
      - 102, 106, and 92 set aside by rule
      - 14 of 20 (70%)
 
+Run ``make_signoff_1_2`` (commit cb0020f, release 1.2, with the update fields' clock gates) catches 27 of 30 and
+18 of 20 in the lane, the same survivors, and 26 of 30 and 18 of 20 at the top. At the top the survivors are 0,
+16, 17 and 23 over all modules and 95 and 111 in control logic. Mutant 99 (``u_lane1.upd_strobe_q`` stuck at 1) is
+proved equivalent there and replaced by a draw that the bench catches, because the copies of the update fields now
+hold their values between strobes, so a lane that loads them on every edge loads the same values. A run of the
+check alone on the same RTL on four cores left it a survivor (17 of 20), with 102 and 106 proved equivalent, so the
+proof of 99 falls within the command's time limit in one run and not in the other. The only mutant drawn in the
+changed RTL, 10 in ``prstx_update_register.sv``, is caught by ``workload``.
+
 The top's all-modules draw meets its bar exactly. Top mutant 12 (the run control's tail loaded with 3 instead of 2)
 is caught by ``sync`` at the first stopped sync, which finds ``sync_error`` set, and ``make bench-fail-run-tail``
 keeps a copy of it. Top mutant 5 (the delay proportional shift's bit 0 stuck at 1 in the test for a shift of 15) is
@@ -755,8 +764,9 @@ the command's lock, design, bench and coverage checks alone), and the same in ru
   4-bit sample
 - the second entry of the reference path's capture queue
 
-Run ``make_signoff_1_2`` adds one branch not reached: the load enable of the per-lane update copies
-(``else if (update_load)`` in ``prstx``). Their gate opens only with ``update_load`` or in reset, so the enable is
+Run ``make_signoff_1_2`` (commit cb0020f) gives 98.4% of lines (1,383 of 1,406) and 97.0% of branches (543 of
+560), and adds one branch not reached: the load enable of the per-lane update copies (``else if (update_load)``
+in ``prstx``). Their gate opens only with ``update_load`` or in reset, so the enable is
 low on a passed edge only in scan mode, which the bench does not enter.
 
 Cheap gains are a carrier at full scale while it is observed (4-bit saturation), a delay state pushed past
@@ -771,7 +781,7 @@ three random start states and from all ones. All eleven entries pass on both net
 levels (Sign-off, section Results, run ``make_signoff_final`` at commit eda181e), with the bench and the RTL of
 that commit, so the bench with the sync and reset rules has run on both netlists. All twelve entries, ``reset_together``
 among them, pass on both netlists of both levels in run ``make_signoff_1_1`` (commit 2156b4d, 24 of 24 items at
-each level).
+each level), and again in run ``make_signoff_1_2`` (commit cb0020f) with the update fields' clock gates.
 
 The project's own netlist checks, a scan shift through every chain and a four-state reset run that judges
 every control output, are described with their results in Sign-off, section Netlist simulation of scan and reset.

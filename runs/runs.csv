@@ -40,3 +40,5 @@ top_trial_a_1_2,prstx,final,44.2,0,9.9,0,not run,4706.8,32940,"repair without th
 top_trial_b_1_2,prstx,final,67.3,0,9.4,0,not run,4762.8,33451,"trial A with the update fields gated in the RTL, density 0.60, outline one step narrower (190.512 um); at 0.62 global route overflowed 2 gcell edges; signoff --only PASS; idle ratio 11.80%; record top_area_power_1_2"
 top_trial_c_1_2,prstx,route,61.2,0,3.5,0,0,not run,34809,"trial B on the released outline at density 0.62: 2,921 functional hold buffers, +2.4 ps hold at FF in scan_shift on the flow's extraction; not kept; record top_area_power_1_2"
 top_trial_d_1_2,prstx,final,97.8,0,11.6,0,not run,4731.8,32901,"trial B on the released outline at density 0.60, the layout of release 1.2; signoff --only slack,electrical,clocks,power,ir,placement PASS; idle ratio 12.09% (full 31.747 mW, idle 3.838 mW); record top_area_power_1_2"
+make_signoff_1_2_first,both,final,97.8,0,11.6,0,0,4731.8,32901,"make signoff from a clean clone of commit 6075659 with the locked limits beside it, 90 minutes: lane and top SIGNOFF PASS, lock passed, every own check and bad input PASS; flat hold at FF +3.9 ps on s3_axis_tdata[3], under the 5 ps kept for the release; record make_signoff_1_2"
+make_signoff_1_2,both,final,97.8,0,11.6,0,0,4731.9,32902,"make signoff from a clean clone of commit cb0020f with the locked limits beside it, 95 minutes: lane and top SIGNOFF PASS, lock passed, every own check and bad input PASS; flat hold +11.4 / +11.2 ps; idle ratio 12.09%; lane GDS equal to release 1.0"

@@ -7,19 +7,19 @@ prstx,bench_loop_latency_div4_cycles,12
 prstx,bench_samples_per_cycle,1
 prstx,bench_update_latency_cycles,3
 prstx,bench_update_spread_cycles,0
-prstx,cell_area_um2,5270.15
+prstx,cell_area_um2,4731.85
 prstx,core_area_um2,45148.1
 prstx,die_area_um2,47018.1
-prstx,excepted_endpoints,1650
+prstx,excepted_endpoints,1288
 prstx,exceptions,14
-prstx,hold_slack_ns,0.006786
+prstx,hold_slack_ns,0.011577
 prstx,max_delays_ns,10.941
 prstx,period_ns,0.941
-prstx,power_mw,56.1252
-prstx,setup_slack_ns,0.069436
-prstx,synth_cells,28771
-prstx,timed_endpoints,25208
-prstx,wire_length_um,274850
+prstx,power_mw,55.1814
+prstx,setup_slack_ns,0.097846
+prstx,synth_cells,28598
+prstx,timed_endpoints,25212
+prstx,wire_length_um,275770
 prstx_lane,bench_full_end_ns,10112.5
 prstx_lane,bench_full_start_ns,2403.81
 prstx_lane,bench_idle_end_ns,14195.5

@@ -167,3 +167,46 @@ taken out                                      -1,064                   -457
 
 The classes keep their proportions. Hold buffers on chain links between clock branches are still the largest
 class with a cause in the chain order, and the trial above stands as the answer to it.
+
+Release 1.2
+-----------
+
+``make cell-classes`` on the final database of run ``make_signoff_1_2`` (commit cb0020f), against release 1.1:
+
+=============================================  =======================  =======================
+class                                          ``make_signoff_1_1``     ``make_signoff_1_2``
+=============================================  =======================  =======================
+synthesized cells (without lanes and SRAMs)    28,771                   28,598
+clock tree buffers and balancing buffers       429                      331
+port buffers, in and out                       362                      384
+hold buffers, all                              3,512                    2,331
+of which on scan shift paths                   1,358                    461
+of which between clock branches                1,181                    1
+of which into SRAM pins                        500                      718
+of which named to the ECO                      0                        1
+slew and load repair                           4,594                    43
+rebuffering                                    2,381                    2,089
+logic rebuilt by setup repair                  258                      178
+lockup latches, scan-input gates               8, 32                    8, 32
+**added**                                      11,577                   5,396
+taken out                                      -457                     -1,092
+**placed, taps and fill aside**                39,891                   32,902
+=============================================  =======================  =======================
+
+The classes changed as follows, each by its cause in "Top: causes of the added cells":
+
+- Slew and load repair fell from 4,594 to 43, because design repair no longer buffers against switching
+  neighbours. The 43 left mend real limits at detail placement and the clock tree stage.
+- Hold buffers on scan shift paths fell from 1,358 to 461, and on links between branches from 1,181 to one,
+  because the chains follow the clock branches. Of the 461, 387 sit on links that pass into or out of the
+  registers behind a clock gate of the same branch, whose clock comes later by the gate and its tree.
+- Functional hold buffers fell from 2,154 to 1,869, while those into SRAM pins rose from 500 to 718. The SRAM
+  view asks 50 ps of hold at any corner. Why more of those paths needed padding on the new placement was not
+  traced.
+- Rebuffering at global placement fell from 2,381 to 2,089. The placer's own repair no longer buffers against
+  neighbours either: its area growth during global placement fell from 7.1% to 3.8% (record "Top: trials for
+  release 1.2, placed cells and idle power", trial A).
+- The clock trees have 98 fewer cells, 26 of them balancing buffers in place of 38. The rest was not sorted by
+  cause.
+- Port buffers rose by 22. Synthesis gives 173 fewer cells with the update fields' gates, and the layout takes out
+  1,092 of them in place of 457, 994 of these buffers and inverters of synthesis.

@@ -47,7 +47,8 @@ idle check, top's own cells, idle (mW)            2.123        2.030        1.12
 idle ratio                                        14.45%       14.27%       11.80%       not run      12.09%
 ================================================  ===========  ===========  ===========  ===========  ===========
 
-Trial A took the slew and load buffers of global route from 4,560 to none, and the hold buffers on scan shift
+Trial A took the slew and load buffers of global route from 4,560 to none, the area that timing-driven global
+placement added in its own repair from 7.1% to 3.8% of the cell area, and the hold buffers on scan shift
 paths from 1,341 to 195, but it moved the idle ratio only from 14.45 to 14.27%. The removed cells drew mostly at
 full load (Top: where the standard-cell power goes, section Candidate fixes), so the idle target needs the update
 fields gated. Its routed database missed hold by 7.19 ps at FF on one endpoint, the scan input of

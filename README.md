@@ -1,11 +1,12 @@
 # Hilda-PRSTX
 
-Release 1.1, commit 2156b4d. Both levels are signed off: one `make signoff` from a clean checkout of that commit
-(run `make_signoff_1_1`) gave SIGNOFF PASS for the lane and for the top, and every own check of the project and its
-bad inputs passed, the read-in of the hand-off sets of both levels included. The release runs of the sign-off
-command on the same layouts (`release_1_1_lane`, `release_1_1_top`) are recorded in `runs/release_1_1.rst`. Release
-1.1 corrects the hand-off set and adds tests (Release notes). Its GDS of both levels equals that of release 1.0
-(commit 35fc63b) byte for byte, so the layout figures below, from run `make_signoff_final` (commit eda181e), stand.
+Release 1.2, commit cb0020f. Both levels are signed off: one `make signoff` from a clean checkout of that commit,
+with the locked limits beside it (run `make_signoff_1_2`), gave SIGNOFF PASS for the lane and for the top, and
+every own check of the project and its bad inputs passed, the hand-off checks included. The release runs of the
+sign-off command on the same layouts (`release_1_2_lane`, `release_1_2_top`) are recorded in
+`runs/release_1_2.rst`. Release 1.2 takes area and idle power out of the top (Release notes): it places 32,902
+cells in place of 39,891 and idles at 12.09% of full-load standard-cell power in place of 14.45%. The lane's GDS
+is that of releases 1.0 and 1.1 byte for byte. Every figure below is from `make_signoff_1_2`.
 
 Hilda-PRSTX is a four-carrier phase-coherent PRS transmit upconverter for the front-end ASIC of a gNB radio unit,
 built in ASAP7 at 1.0625 GHz. Each of four hardened lane partitions (`prstx_lane`) delays one carrier by a
@@ -15,13 +16,16 @@ phase and delay loop for each carrier through the observation receiver, with two
 
 ![The routed top: ten SRAMs in two west columns, the four lanes in a column, the combiner in the east strip](doc/figures/prstx_small.png)
 
-The picture is the routed top, drawn by `make figures` from the final database of run `make_signoff_final`
-(commit eda181e). Larger pictures of both levels, placed and routed, are in `doc/figures/`.
+The picture is the routed top, drawn by `make figures` from the final database of run `make_signoff_1_2`
+(commit cb0020f). Larger pictures of both levels, placed and routed, are in `doc/figures/`.
 
 ## Runs
 
 | Run | Commit | Content |
 |---|---|---|
+| `make_signoff_1_2` | cb0020f | release 1.2: `make signoff` from a clean clone with the locked limits beside it, 95 minutes, both levels SIGNOFF PASS with `lock` passed, every own check and its bad inputs PASS |
+| `release_1_2_lane`, `release_1_2_top` | cb0020f | the sign-off command with its release bars on the layouts of `make_signoff_1_2` |
+| `make_signoff_1_2_first` | 6075659 | the same from the commit before, 90 minutes, every check PASS, but flat hold at FF of +3.9 ps on one carrier input, under the 5 ps kept for the release; the ECO of cb0020f mends it |
 | `make_signoff_1_1` | 2156b4d | release 1.1: `make signoff` from a clean clone, 80 minutes, both levels SIGNOFF PASS, every own check and its bad inputs PASS, the new hand-off checks and `make bench` among them; the GDS of both levels equal to release 1.0 byte for byte |
 | `release_1_1_lane`, `release_1_1_top` | 2156b4d | the sign-off command with its release bars on the layouts of `make_signoff_1_1` |
 | `make_signoff_rerun` | 35fc63b | `make signoff` from a clean clone, 75 minutes, after a fault of the make files that had kept the timing checks' bad inputs from running: the same GDS byte for byte and the same figures as `make_signoff_final`, both levels SIGNOFF PASS, every own check and its bad inputs PASS |
@@ -32,40 +36,39 @@ The picture is the routed top, drawn by `make figures` from the final database o
 ## Targets and results
 
 Figures are at the slow corner (SS, 0.63 V, 100 C, 5% OCV) unless a row says otherwise. The top's column holds the
-chip (top and four lanes) where a row says so. Every figure is from `make_signoff_final` (commit eda181e): the
+chip (top and four lanes) where a row says so. Every figure is from `make_signoff_1_2` (commit cb0020f): the
 sign-off command's report of each level, or the own check named in the last column.
 
 | Target | Limit | Lane | Top | Source |
 |---|---|---|---|---|
-| setup slack, `func` / `scan_shift` | met | +36.6 / +499.1 ps | +69.4 / +158.9 ps | sign-off command |
-| hold slack, FF, both modes | met | +11.7 ps | +6.8 ps | sign-off command |
-| flat setup (SS) / hold (FF) across the hierarchy, both modes | met | | +36.6 / +6.8 ps | `check-flat-timing` |
-| clock skew within a level, `func` / `scan_shift` | 80 ps | 13.5 / 28.8 ps | 36.3 / 36.3 ps | `check-clock-tree` |
-| clock skew across the hierarchy, `func` / `scan_shift` | 100 ps | | 36.3 / 43.4 ps | `check-clock-tree` |
-| skew between the five divider sets | 100 ps | | 12.3 ps (`clk_div4` means), 9.7 ps (divider counts) | `check-clock-tree` |
-| insertion at lane flops from the top's pin, `clk_core` | 600 ps | | 404.5 ps | `check-clock-tree` |
-| insertion at lane flops from the top's pin, divided clocks | 715 ps | | 419.8 ps | `check-clock-tree` |
+| setup slack, `func` / `scan_shift` | met | +36.6 / +499.1 ps | +97.8 / +201.9 ps | sign-off command |
+| hold slack, FF, both modes | met | +11.7 ps | +11.6 ps | sign-off command |
+| flat setup (SS) / hold (FF) across the hierarchy, `func` and `scan_shift` | met | | +36.6 / +11.4 and +11.2 ps | `check-flat-timing` |
+| clock skew within a level, `func` / `scan_shift` | 80 ps | 13.5 / 28.8 ps | 31.5 / 34.1 ps | `check-clock-tree` |
+| clock skew across the hierarchy, `func` / `scan_shift` | 100 ps | | 37.0 / 37.0 ps | `check-clock-tree` |
+| skew between the five divider sets | 100 ps | | 4.3 ps (`clk_div4` means), 20.5 ps (divider counts) | `check-clock-tree` |
+| insertion at lane flops from the top's pin, `clk_core` | 600 ps | | 354.8 ps | `check-clock-tree` |
+| insertion at lane flops from the top's pin, divided clocks | 715 ps | | 370.0 ps | `check-clock-tree` |
 | SLVT share of cells | at most 28% | 0% | 0% (chip 0%) | `check-slvt` |
-| idle standard-cell power against full load | at most 15% | 9.3% to 9.5% (each lane) | 14.45% (chip) | `check-idle-power` |
-| static IR drop per rail, level shares 0.5% and 2.5% | 3% | 0.26% | 2.27% (levels added 2.53% VDD, 2.24% VSS) | sign-off command, `check-ir-sum` |
+| idle standard-cell power against full load | at most 15%, release target 12.5% | 9.3% to 9.5% (each lane) | 12.09% (chip) | `check-idle-power` |
+| static IR drop per rail, level shares 0.5% and 2.5% | 3% | 0.26% | 2.27% (levels added 2.53% VDD, 2.23% VSS) | sign-off command, `check-ir-sum` |
 | samples per `clk_core` cycle | at least 1.0 | | 1.0000 | bench `workload` |
 | update latency, register to NCOs | at most 4 cycles | | 3 | bench `updates` |
 | update spread over the four lanes | 0 cycles | | 0 | bench `updates` |
 | loop latency, last feedback sample to NCO | at most 26 `clk_div4` cycles | | 12 | bench `loop` |
 | quantization noise below a carrier at 13 dB back-off | at least 50 dB | 78.4 dB | | model check of `make test` |
-| coverage, lines / branches | 90% | 100% / 100% | 98.4% / 97.1% (`make_signoff_1_1`) | sign-off command |
-| mutants caught, all / control | 85% / 70% | 90% / 90% | 86.7% / 85% | sign-off command |
-| synthesized cells | 48,000 / 32,000 | 21,062 | 28,771 | sign-off command |
-| placed cells, taps and fill aside | | 22,686 | 39,891 | sign-off command |
-| utilization (starting figure 58% / 52%) | | 61.0% | 56.3% | `check-utilization` |
+| coverage, lines / branches | 90% | 100% / 100% | 98.4% / 97.0% | sign-off command |
+| mutants caught, all / control | 85% / 70% | 90% / 90% | 86.7% / 90% | sign-off command |
+| synthesized cells | 48,000 / 32,000 | 21,062 | 28,598 | sign-off command |
+| placed cells, taps and fill aside | top goal 34,000 | 22,686 | 32,902 | sign-off command |
+| utilization (starting figure 58% / 52%) | | 61.0% | 53.9% | `check-utilization` |
 | die | lane 2:1, goals 5,860 / 47,350 um2 | 108.0 x 54.0 um (5,832 um2) | 190.944 x 246.240 um (47,018 um2) | sign-off command |
 | DRC markers, router violations | 0 | 0, 0 | 0, 0 | sign-off command |
 
 The lane places at 5% under its planned 24,000 cells with HB1 at its largest tap count (31). The top synthesizes to
 1.8 times its first estimate, mostly in the loop and the four carrier buffers, which the plan now carries as its
-size. Its layout adds 11,577 cells and takes out 457 (`runs/top_added_cells.rst`). The top's die width follows its
-synthesized area, so the sync change, which synthesized 1,500 cells smaller, left it 0.864 um narrower than at RTL
-freeze. Slack through the SRAMs, their power and the top's IR drop rest on the SRAMs' typical-only views, so those
+size. Its layout adds 5,396 cells and takes out 1,092 (`runs/top_added_cells.rst`), against 11,577 and 457 in
+release 1.1. The top's die keeps the width of releases 1.0 and 1.1, which the settings now give. Slack through the SRAMs, their power and the top's IR drop rest on the SRAMs' typical-only views, so those
 figures are estimates.
 
 ## Clock trees
@@ -73,41 +76,39 @@ figures are estimates.
 `check-clock-tree` measured every clock from the top's `clk_core` pin on the final netlists of both levels with
 their sign-off parasitics, in one flat timing session a mode and corner (SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V
 0 C, the corners of the hand-off views). In `scan_shift` every branch carries `clk_core` at 100 MHz. Each cell holds
-SS / TT / FF in ps, all from run `make_signoff_1_1`. Its SS and FF figures equal those of `make_signoff_final`, and
-its TT figures those of the first TT run on the release 1.0 layouts (`clock_tree_tt`).
+SS / TT / FF in ps, all from run `make_signoff_1_2`.
 
 | Clock, mode | Insertion at lane flops, mean | Insertion at lane flops, max | Skew within the top | Skew within each lane | Skew across the hierarchy |
 |---|---|---|---|---|---|
-| `clk_core`, `func` | 398.5 / 296.1 / 238.2 | 404.5 / 300.9 / 243.0 | 36.3 / 19.3 / 16.8 | 13.5 / 8.4 / 7.8 | 36.3 / 19.3 / 16.8 |
-| `clk_div2`, `func` | 417.0 / 309.2 / 248.0 | 419.8 / 311.9 / 250.7 | | 2.6 / 3.0 / 3.3 | 5.2 / 5.3 / 5.4 |
-| `clk_div4`, `func` | 403.1 / 299.6 / 241.0 | 407.0 / 303.5 / 245.0 | 29.1 / 25.7 / 24.3 | 4.3 / 4.6 / 5.2 | 29.1 / 25.7 / 24.3 |
-| `pclk`, `func` (top flops) | 264.9 / 200.2 / 165.1 | 267.9 / 203.4 / 168.4 | 6.5 / 7.2 / 7.6 | | |
-| `clk_core`, `scan_shift` | 402.2 / 298.8 / 240.3 | 419.8 / 311.9 / 250.7 | 36.3 / 29.9 / 28.4 | 28.8 / 19.3 / 15.5 | 43.4 / 30.1 / 28.4 |
+| `clk_core`, `func` | 348.5 / 259.3 / 209.4 | 354.8 / 264.5 / 214.7 | 31.5 / 23.3 / 23.2 | 13.5 / 8.4 / 7.8 | 37.0 / 27.4 / 27.2 |
+| `clk_div2`, `func` | 367.0 / 272.3 / 219.2 | 370.0 / 275.4 / 222.3 | | 2.6 / 3.0 / 3.3 | 6.8 / 7.0 / 7.2 |
+| `clk_div4`, `func` | 353.1 / 262.8 / 212.2 | 357.2 / 267.0 / 216.6 | 24.5 / 20.1 / 17.6 | 4.3 / 4.6 / 5.2 | 24.5 / 20.1 / 20.2 |
+| `pclk`, `func` (top flops) | 283.8 / 217.7 / 181.8 | 286.3 / 220.6 / 185.1 | 7.5 / 8.1 / 9.0 | | |
+| `clk_core`, `scan_shift` | 352.2 / 262.0 / 211.5 | 370.0 / 275.4 / 222.3 | 34.1 / 23.3 / 23.2 | 28.8 / 19.3 / 15.5 | 37.0 / 27.4 / 27.2 |
 
-The five `clk_div4` sets differ by 12.3 / 5.9 / 2.5 ps in their mean arrival, and the five divider count registers
-by 9.7 / 3.2 / 2.1 ps. The check holds every corner to the specification's limits, and the slow corner binds.
-Insertion at the top's own flops is 412.8 / 311.7 / 254.8 ps at most. The insertion is about 50 ps higher than on
-the layout before the sync change (run `make_signoff_clean`, 351.6 ps on `clk_core`), because the tree built on
-the new placement has two more cells from the pin to the lanes, and every branch is balanced to the deepest one.
+The five `clk_div4` sets differ by 4.3 / 5.2 / 6.8 ps in their mean arrival, and the five divider count registers
+by 20.5 / 20.2 / 19.7 ps. The check holds every corner to the specification's limits, and the slow corner binds.
+Insertion at the top's own flops is 374.0 / 279.5 / 230.2 ps at most. The insertion at the lanes is about 50 ps
+lower than in release 1.1 (404.5 ps on `clk_core`), because the balancing step took 26 buffers in place of 38.
 
 The trees below are counted from every clock pin of a flop, latch or SRAM back to the top's pin, at `func` SS.
 Every root of a branch is a clock gate. The other gates are the 48 that synthesis put in front of registers of the
-top that share an enable. A buffer shared by two clocks counts under each, and once in the row for all clocks,
+top that share an enable and the two of the update fields. A buffer shared by two clocks counts under each, and once in the row for all clocks,
 which at the top also holds the buffers that carry `clk_core` to the lanes' pins. Cells from the pin count every
 buffer, gate and mux on the way.
 
 | Level | Clock | Clock pins | Tree buffers | Root gates | Other gates | Cells from the top's pin |
 |---|---|---|---|---|---|---|
-| top | `clk_core` | 1,696 | 183 | 2 | 48 | 11 to 14 |
-| top | `clk_div4` | 3,328 | 210 | 3 | | 10 to 12 |
-| top | `pclk` | 573 | 13 | | `pclk` mux | 5 |
-| top | all | 5,597 | 425 | 5 | 48 | 5 to 14 |
-| each lane | `clk_core` | 1,513 | 45 | 2 | | 12 to 13 |
-| each lane | `clk_div2` | 291 | 11 | 1 | | 14 |
-| each lane | `clk_div4` | 1,439 | 40 | 1 | | 13 |
-| each lane | all | 3,243 | 94 | 4 | | 12 to 14 |
+| top | `clk_core` | 1,698 | 171 | 2 | 50 | 10 to 13 |
+| top | `clk_div4` | 3,325 | 131 | 3 | | 10 to 11 |
+| top | `pclk` | 574 | 15 | | `pclk` mux | 4 |
+| top | all | 5,597 | 328 | 5 | 50 | 4 to 13 |
+| each lane | `clk_core` | 1,513 | 45 | 2 | | 10 to 11 |
+| each lane | `clk_div2` | 291 | 11 | 1 | | 12 |
+| each lane | `clk_div4` | 1,439 | 40 | 1 | | 11 |
+| each lane | all | 3,243 | 94 | 4 | | 10 to 12 |
 
-At FF the trees are the same cells. In `scan_shift` the top counts 429 tree buffers, because more carry `clk_core`
+At FF the trees are the same cells. In `scan_shift` the top counts 331 tree buffers, because more carry `clk_core`
 to the `pclk` mux.
 
 ## Power
@@ -118,40 +119,49 @@ final netlists. Full load runs from 2,174.2 to 9,882.9 ns with all four lanes ru
 
 | Scope | Full load, dynamic | Full load, leakage | Idle, dynamic | Idle, leakage | Idle against full load |
 |---|---|---|---|---|---|
-| top, own cells | 4.794 | 0.122 | 1.973 | 0.150 | 43.2% |
+| top, own cells | 3.809 | 0.135 | 1.067 | 0.168 | 31.3% |
 | each lane (`u_lane0` to `u_lane3`) | 6.600 to 7.107 | 0.056 to 0.060 | 0.539 to 0.572 | 0.095 to 0.096 | 9.3% to 9.5% |
-| chip, top and four lanes | 32.364 | 0.355 | 4.194 | 0.533 | 14.45% (limit 15%) |
+| chip, top and four lanes | 31.380 | 0.368 | 3.287 | 0.551 | 12.09% (limit 15%, release target 12.5%) |
 
 The ten SRAMs draw 8.41 mW at full load and 1.29 mW at idle by their typical-only Liberty view, so these two
 figures are estimates.
 
-Over the whole `workload` run the sign-off command gives 4.26 mW for the lane and 56.1 mW for the top. The top's
+In release 1.1 the top's own cells drew 4.916 mW at full load and 2.123 mW at idle (14.45% for the chip). The
+update fields' clock gates and the cells that the layout no longer adds account for the difference
+(`runs/top_area_power_1_2.rst`). Leakage is higher at idle than at full load because the timer weights each
+leakage state by the time-high shares of the pins as if they were independent, which undercounts it on toggling
+nets (`runs/top_idle_power_1_1.rst`).
+
+Over the whole `workload` run the sign-off command gives 4.26 mW for the lane and 55.2 mW for the top. The top's
 figure holds each lane at the power of its own run and each SRAM at its Liberty power plus the specification's
 3 mW, and the static IR analysis draws that power.
 
 | Rail | Lane | Top | Levels added | Limit |
 |---|---|---|---|---|
-| VDD | 1.62 mV (0.26%) | 14.30 mV (2.27%) | 15.95 mV (2.53%) | 3% (18.9 mV) |
-| VSS | 1.67 mV (0.26%) | 12.40 mV (1.97%) | 14.11 mV (2.24%) | 3% (18.9 mV) |
+| VDD | 1.62 mV (0.26%) | 14.30 mV (2.27%) | 15.91 mV (2.53%) | 3% (18.9 mV) |
+| VSS | 1.67 mV (0.26%) | 12.40 mV (1.97%) | 14.07 mV (2.23%) | 3% (18.9 mV) |
 
-The sum adds each level's worst point, so it is an upper bound. The top's drop at the lanes' pins is 7.29 mV on
-VDD and 7.46 mV on VSS.
+The sum adds each level's worst point, so it is an upper bound. The top's drop at the lanes' pins is 7.26 mV on
+VDD and 7.43 mV on VSS.
 
 ## Closed and open
 
 Both levels are signed off, and `signoff/pending` is empty. Every target of the specification is met on the
-layouts of release 1.0, which release 1.1 keeps, and every hand-off check passes (Integration notes, section Checks
-of the views): each set read alone from a fresh folder, the lane's delivered constraints against its own timing,
-the supply pins against the feed points of the drop analysis, and a chip of two blocks in `func` and in
-`scan_shift`. The mutant scores are those of release 1.0. Five survivors are caught by the lane clock check of
-`make bench`, which the sign-off command cannot run, and seven are answered in Verification, section Mutants. The
-Release notes list the known limits.
+layouts of release 1.2, with the release's margins (Release notes, section Release 1.2), and every hand-off check
+passes. The top's placed cells meet their goal of 34,000 and the chip's idle ratio its target of 12.5%. The review
+of the update fields' clock gates leaves four findings open (Design review): the gates are untimed in a plain
+session of the shift mode, scan capture cannot see their enables, the fields' gate opens once in four cycles at
+idle, and no side-by-side run of the gated and ungated registers is committed. Of the mutant survivors, five are
+caught by the lane clock check of `make bench`, which the sign-off command cannot run, and the rest are answered in
+Verification, section Mutants. The Release notes list the known limits.
 
 ## Using the repository
 
 `make test` is the test command, and CI runs it through `.ci/run`. `make signoff` rebuilds every level from its
 sources to GDS, runs the sign-off command on both levels and then every own check, and writes
-`build/signoff/results.txt`. Only a `SIGNOFF PASS` of the `signoff` command counts as signed off.
+`build/signoff/results.txt`. Only a `SIGNOFF PASS` of the `signoff` command counts as signed off. The testbench
+(`tb/`) and its cases (`tests/cases/`) are fixed: they equal the locked copies, and `make lock` fails on any change
+to them. New tests go beside them, in `tests/unit/` and `tests/checks/`.
 
 | Command | What it does |
 |---|---|
