@@ -42,3 +42,5 @@ top_trial_c_1_2,prstx,route,61.2,0,3.5,0,0,not run,34809,"trial B on the release
 top_trial_d_1_2,prstx,final,97.8,0,11.6,0,not run,4731.8,32901,"trial B on the released outline at density 0.60, the layout of release 1.2; signoff --only slack,electrical,clocks,power,ir,placement PASS; idle ratio 12.09% (full 31.747 mW, idle 3.838 mW); record top_area_power_1_2"
 make_signoff_1_2_first,both,final,97.8,0,11.6,0,0,4731.8,32901,"make signoff from a clean clone of commit 6075659 with the locked limits beside it, 90 minutes: lane and top SIGNOFF PASS, lock passed, every own check and bad input PASS; flat hold at FF +3.9 ps on s3_axis_tdata[3], under the 5 ps kept for the release; record make_signoff_1_2"
 make_signoff_1_2,both,final,97.8,0,11.6,0,0,4731.9,32902,"make signoff from a clean clone of commit cb0020f with the locked limits beside it, 95 minutes: lane and top SIGNOFF PASS, lock passed, every own check and bad input PASS; flat hold +11.4 / +11.2 ps; idle ratio 12.09%; lane GDS equal to release 1.0"
+release_1_2_lane,prstx_lane,final,36.6,0,11.7,0,0,3348.7,22686,"signoff --release on the layout of make_signoff_1_2: SIGNOFF PASS, 28 passed, lock and record passed; commit cb0020f"
+release_1_2_top,prstx,final,97.8,0,11.6,0,0,4731.9,32902,"signoff --release on the layout of make_signoff_1_2: SIGNOFF PASS, 30 passed, lock, goals and record passed; commit cb0020f"

@@ -4,7 +4,7 @@ Release 1.2, commit cb0020f. Both levels are signed off: one `make signoff` from
 with the locked limits beside it (run `make_signoff_1_2`), gave SIGNOFF PASS for the lane and for the top, and
 every own check of the project and its bad inputs passed, the hand-off checks included. The release runs of the
 sign-off command on the same layouts (`release_1_2_lane`, `release_1_2_top`) are recorded in
-`runs/release_1_2.rst`. Release 1.2 takes area and idle power out of the top (Release notes): it places 32,902
+`runs/release_1_2.rst`: SIGNOFF PASS at both levels, 28 and 30 checks passed. Release 1.2 takes area and idle power out of the top (Release notes): it places 32,902
 cells in place of 39,891 and idles at 12.09% of full-load standard-cell power in place of 14.45%. The lane's GDS
 is that of releases 1.0 and 1.1 byte for byte. Every figure below is from `make_signoff_1_2`.
 
