@@ -269,6 +269,12 @@ Both levels gave SIGNOFF PASS, every own check and bad input passed, the GDS of 
 which ``reset_together`` raises to 98.4% of lines and 97.1% of branches. Its release runs are in
 ``runs/release_1_1.rst``.
 
+For release 1.2 ``make signoff`` ran whole from a clean clone of commit cb0020f with the locked limits beside it
+(record ``make_signoff_1_2``, 95 minutes), so ``lock`` ran and passed. Both levels gave SIGNOFF PASS, every own
+check and bad input passed, and the lane's GDS equals that of release 1.0 byte for byte. The top's layout is new,
+and its figures are in the README and ``runs/release_1_2.rst``. The figures of this section that name an earlier
+run describe the top of that run. Its release runs are in ``runs/release_1_2.rst``.
+
 Netlist simulation of scan and reset
 ------------------------------------
 
