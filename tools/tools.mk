@@ -20,6 +20,7 @@ run_checked_layout = RUN_CHECKS="timed" STAGE_SCRIPT=$(1) laypnr -threads $(LAYO
 # equivalence of netlist $(1) of level $(3), unit by unit, in folder $(2)
 prstx_lane_EQUIVALENCE_CLOCKS = clk_core
 prstx_EQUIVALENCE_CLOCKS = clk_core pclk
+prstx_eco_EQUIVALENCE_CLOCKS = $(prstx_EQUIVALENCE_CLOCKS)
 run_equivalence = EQUIVALENCE_CLOCKS="$($(3)_EQUIVALENCE_CLOCKS)" EQUIVALENCE_UNITS="$($(3)_PROOF_UNITS)" \
   EQUIVALENCE_CUTS="$($(3)_PROOF_CUTS)" EQUIVALENCE_PARAMETERS="$($(3)_PROOF_PARAMETERS)" EQUIVALENCE_BOXES="$($(3)_BLACKBOXES)" RTL_FILES="$($(3)_RTL)" \
   $(TOOLS_DIR)equivalence.sh $(1) $(2) $(EQUIVALENCE_THREADS) $(EQUIVALENCE_WALL)
