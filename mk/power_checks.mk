@@ -89,7 +89,8 @@ $(IDLE_DIR)/power_%.tsv: $(IDLE_DIR)/idle.saif
 	@grep "pins annotated" $(IDLE_DIR)/power_$*.log
 
 check-idle-power: $(foreach level,$(IDLE_LEVELS),$(IDLE_DIR)/power_$(level).tsv)
-	$(PYTHON) scripts/idle_power.py ratio $(IDLE_DIR) $(IDLE_LEVELS) --out $(IDLE_DIR)/idle_power.md
+	$(PYTHON) scripts/idle_power.py ratio $(IDLE_DIR) $(IDLE_LEVELS) --out $(IDLE_DIR)/idle_power.md \
+	  $(if $(IDLE_BELOW_PCT),--below $(IDLE_BELOW_PCT))
 
 # the top's idle and full-load power by branch, unit and class, from the idle check's activity
 POWER_BREAKDOWN_DIR = $(POWER_DIR)/breakdown

@@ -200,6 +200,7 @@ set name_classes {
   {^remap[0-9]+$}              repair {rebuilt logic}
   {^scan_lockup_}              scan {lockup latches}
   {^scan_gate_}                scan {lane scan-input gates}
+  {^eco_cell_}                 eco {functional change}
 }
 
 set counts {}
@@ -343,7 +344,7 @@ puts "netlist $netlist ([dict size $synthesized] instances)"
 puts [format "%-16s %-40s %7s" class detail cells]
 set placed 0
 set added 0
-foreach class {synthesized {clock tree} ports hold repair scan ties removed physical blocks} {
+foreach class {synthesized {clock tree} ports hold repair scan ties eco removed physical blocks} {
   if {![dict exists $counts $class]} {
     continue
   }

@@ -138,6 +138,8 @@ def ratio(arguments):
         failed.append(f"idle ratio {100 * idle_ratio:.2f}% is over {100 * IDLE_LIMIT:.0f}%")
     elif idle_ratio > IDLE_TARGET:
         failed.append(f"idle ratio {100 * idle_ratio:.2f}% is over the target of {100 * IDLE_TARGET:.1f}%")
+    if arguments.below is not None and 100 * idle_ratio >= arguments.below:
+        failed.append(f"idle ratio {100 * idle_ratio:.2f}% is not below {arguments.below:.2f}%")
     for text in failed:
         print(f"FAIL {text}")
     if failed:
@@ -160,6 +162,7 @@ command = commands.add_parser("ratio")
 command.add_argument("folder")
 command.add_argument("levels", nargs="+")
 command.add_argument("--out")
+command.add_argument("--below", type=float, help="a ratio in percent that this layout must improve on")
 command.set_defaults(run=ratio)
 arguments = parser.parse_args()
 arguments.run(arguments)
