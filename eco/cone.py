@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Finds the register, clock gate and port inputs whose logic differs between two synthesized netlists, and
-writes the new netlist's logic cones of those inputs as Tcl data for the ECO stage.
-
-A cone runs back to registers, clock gates, macros, ports and constants, through buffers. Two inputs are equal when
-their cones have the same cells, pins and boundaries, so instance and net names of the logic do not matter, and
-registers match by name."""
-
 import argparse
 import gzip
 import hashlib
@@ -204,8 +197,8 @@ class Netlist:
         return pins[inputs[0]][0]
 
     def signatures(self):
-        """The values of every net over random boundary values, computed without recursion. Registers, macros and
-        ports get the same values in every netlist by their names, so equal functions give equal values."""
+        """Values of every net over random values at registers, macros and ports, which both netlists draw alike from
+        the names, so that inputs of equal function get equal values whatever the gates and nets are called."""
         memo = {}
         mask = (1 << SIMULATION_BITS) - 1
 
@@ -261,14 +254,6 @@ def evaluate(function, values):
     return eval(expression, {"__builtins__": {}}, dict(values))
 
 
-def _output_pin(netlist, name, net):
-    master, pins = netlist.instances[name]
-    for pin, bits in pins.items():
-        if net in bits and netlist.cells[master]["pins"].get(pin) == "output":
-            return pin
-    raise SystemExit(f"cone: {name} does not drive {net}")
-
-
 def endpoints(netlist):
     """Inputs of registers, clock gates and macros, bit by bit, and the output ports."""
     found = {}
@@ -282,11 +267,6 @@ def endpoints(netlist):
             for position, net in enumerate(bits):
                 found[(name, pin, position)] = net
     return found
-
-
-def cell_function(master):
-    # sizes and threshold flavours of a cell compute the same function
-    return re.sub(r"x\d*(p\d+)?f?$", "", master.rsplit("_ASAP7", 1)[0])
 
 
 def tcl_word(text):
