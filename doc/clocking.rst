@@ -134,7 +134,7 @@ Clock units
 
 The gate of the free branch has its enable tied high. It is kept so that every root has the same cell and delay,
 and synthesis and the layout flow must keep it (don't-touch on ``u_clocks/u_gate_free/u_icg`` at both levels).
-``scan_mode`` drives the test enable of every gate, so in scan_shift every branch carries ``clk_core`` and the
+``scan_mode`` drives the test enable of every root gate, so in scan_shift every branch carries ``clk_core`` and the
 divider and the idle gating are bypassed. The top's ``pclk`` branch is the only root that is not a gate. Its mux
 (``INVx2_ASAP7_75t_R`` and ``AO22x2_ASAP7_75t_R`` with a static select) takes ``clk_core`` in scan_shift.
 
@@ -147,39 +147,52 @@ the chains are stitched, so every register behind them shifts. Their trees are b
 the branch tree balances the registers behind a gate against the others (Floorplan and placement, section Clock
 balancing).
 
-In release 1.1 the 704 bits of the update fields ran ungated: the per-lane copies loaded on every edge and had no
-enable, and synthesis left the update register's own fields with their load multiplexers. The RTL now gates them
-itself, with two ``prstx_clock_gate`` instances on ``clk_core_free``:
+The 704 bits of the update fields run behind two ``prstx_clock_gate`` instances of their own on ``clk_core_free``:
 
 .. list-table:: Gates of the update fields
    :header-rows: 1
 
    * - gate
      - enable
+     - test enable
      - registers behind it
    * - ``u_update.u_fields_clockgate``
-     - ``div_count`` is 0, or ``reset_top``
+     - ``commit_load``, ``loop_load`` or ``reset_top``
+     - ``scan_en``
      - ``fcw_q``, ``phase_q`` and ``delay_q`` of the update register, 352 bits
    * - ``u_update_clockgate``
-     - ``update_load``, or ``reset_top``
+     - ``update_load`` or ``reset_top``
+     - ``scan_en``
      - the per-lane copies ``upd_fcw``, ``upd_phase`` and ``upd_delay``, 352 bits
 
-Every load of the update register falls in the first ``clk_core`` cycle of a ``clk_div4`` cycle (``div_count`` 0)
-and every load of the copies in a cycle with ``update_load`` high, so each gate passes every edge on which its
-registers load, and the registers keep their load enables. Both enables are registers or a decode of registers on
-``clk_core_free`` and are settled in the low phase before the edge. Like the synthesis gates, these are not roots
-and take no SDC clock. Their test enable is ``scan_mode``, as at the roots, and their instance names end in
-``clockgate``, so the layout builds their trees with those of synthesis. The gates leave the update's edges as they
-were: the copies and ``upd_strobe`` change on the same edge, and the lanes see the same values on that edge. The
-reset term of the fields' gate decides no edge in the block, because the reset sequence holds ``reset_top`` over
-more than one count of 0. It is kept so that the fields take their reset on the first edges of reset as well.
+``commit_load`` is an occasion while a commit is armed, and ``loop_load`` a loop update request, both in a cycle
+with ``div_count`` 0. Each enable is therefore the load condition of the registers behind its gate, so a gate passes
+exactly the edges on which its registers may load and stays closed while the chip idles. The registers keep their
+load enables, and an edge that the gate passes without a load (a commit whose select leaves a field out) reloads
+their own value. Like the synthesis gates, these gates are not roots and take no SDC clock, and their instance names
+end in ``clockgate``, so the layout builds their trees with those of synthesis. The gates leave the update's edges
+as they were: the copies and ``upd_strobe`` change on the same edge, and the lanes see the same values on that edge.
 
-In ``scan_shift`` the test enable of these gates, as of the synthesis gates, is held at 1. The open timer then
-passes no edge through them, so the registers behind them and the lane pins ``upd_fcw``, ``upd_phase`` and
-``upd_delay`` are untimed in that mode in a plain session of it. The router's timer, the flat timing of the project
-and the sign-off command time them. Because the test enable is ``scan_mode`` and not ``scan_en``, both gates are
-open in scan capture, so a scan test cannot see their enables. The update gate check of the testbench (Verification,
-section Update gate check) and the update register's unit bench check their edges.
+The enables are decoded from registers of three branches, all on the pin's ``clk_core``: ``armed_q``,
+``div_count``, ``reset_top`` and ``load_q`` on ``clk_core_free``, the occasion input registers on
+``clk_div4_free`` and ``update_request`` of the loop filter on ``clk_div4_loop``. None comes from ``pclk``. The
+gates' clock pins sit ahead of their inner trees, so the enable paths are timed one ``clk_core`` period from the
+launching edge to a clock pin that is earlier than the registers' own.
+
+The reset term opens the fields' gate on every edge of a core reset, which no other term does.
+``armed_q`` is cleared on the first edge of the reset and ``update_request`` on the first ``clk_div4`` edge, so
+without the term the fields would keep their values through the reset and the first strobe after it would carry
+them to every lane.
+
+In ``scan_shift`` the test enable of these gates, as of the synthesis gates, is held at 1, and every register behind
+them shifts. The open timer then passes no edge through the gates, so the registers behind them and the lane pins
+``upd_fcw``, ``upd_phase`` and ``upd_delay`` are untimed in that mode in a plain session of it. The router's timer,
+the flat timing of the project and the sign-off command time them. In scan capture (``scan_mode`` 1, ``scan_en`` 0)
+the root gates are held open, and these two gates follow their enables as decoded from the shifted-in state. A
+capture with an enable stuck at 0 therefore leaves a different state in the chains. An enable stuck at 1 cannot be
+seen by a scan test, because the extra edge reloads each register's own value. Release 1.2 opened the fields' gate
+in every cycle with ``div_count`` 0 and took ``scan_mode`` as the test enable of both gates. The checks of these
+gates are given in Verification, section Update gates of release 1.3.
 
 .. list-table:: ``prstx_lane_clocks``
    :header-rows: 1

@@ -366,3 +366,103 @@ presets to the loop unchanged.
      - Partly open. The update gate check of every bench run compares the copies with the fields on every strobe
        and holds every change to a passed edge. The side-by-side run of this review is not committed.
      - ``make bench`` (update gate check, 13 runs) and ``make bench-fail`` (five faulty copies)
+
+Review of the update gates of release 1.3
+-----------------------------------------
+
+Release 1.3 changes the two gates of the update fields by a patch to a copy of the frozen RTL (Clocks, resets and
+sync, table Gates of the update fields): the fields' gate opens on its registers' own load condition, and both gates
+take ``scan_en`` as test enable. The patched RTL of the update register, the top and its clock unit and the
+constraints of both modes were read, and cases were worked through them cycle by cycle. Two small probes were run and
+are not committed: a simulation of the patched register with a behavioural gate, and a timing session on the release
+1.2 layout at SS with the parasitics of its hand-off set. The patched RTL was not simulated at the top, and no ECO
+layout was timed.
+
+Cases that showed no fault:
+
+- Every load of the fields implies the new enable (a commit, a loop hit or reset), and every load of the copies
+  implies theirs, so in function the gated registers follow the ungated ones. An edge passed without a load
+  reloads each register's own value.
+- A re-phase that holds the count at 0 gives two or more cycles with ``div_count`` 0. ``loop_load`` is high in
+  each while a loop update is pending, and the gate passes every such edge, as release 1.2 did. ``commit_load``
+  cannot repeat there, because the occasion registers were last clocked on the old-phase edge *s* + 4 - *c*, which
+  sees ``traffic_hold``.
+- Resets of one cycle, of the minimum length and longer, and resets that meet a sync: the reset sequence makes
+  every reset at least 23 cycles long at the registers, and the reset term opens the gate on each of them. The
+  count's jump in reset falls inside that span. The first edge after the release (*r* + 25) ends a cycle with
+  count 3 and the load conditions low, and passes nothing, as before.
+- Enable timing at ``clk_core``. No term comes from ``pclk``. In the timing session the load conditions settle
+  about 560 ps (``loop_load``, from ``update_request`` on ``clk_div4_loop``) and 625 to 680 ps (``commit_load``,
+  from the occasion registers on ``clk_div4_free``) after the launching edge. The clock reaches the fields' gate
+  205.4 ps after an edge, 109 ps ahead of the fields' registers, so its enable is required about 1,082 ps after the
+  launching edge, and the new enable is estimated at about 300 ps of setup slack (350.5 ps for the release 1.2
+  enable, from ``reset_top``). Its launching registers are clocked about 150 ps after the gate's clock pin at SS,
+  which is the main part of the hold margin. Hold at FF was not read.
+- ``scan_mode`` switching with ``scan_en`` low no longer reaches these gates, and they follow their enables
+  throughout. ``scan_en`` high in function is no mode: it also turns every scan flop to its scan input.
+- Shift to capture: in the last shift cycle the gate's latch holds 1. ``scan_en`` falls while ``clk_core`` is low,
+  the latch is open and takes the enable decoded from the loaded state, and the capture edge passes only if that
+  enable is 1. ``scan_en`` rising after the capture, while the clock is low or high, cannot make a pulse, because
+  the latch is closed while the clock is high and the gate's output is low while it is low.
+- ``scan_en`` to the gates' test pins is held by case analysis in both modes (1 in ``scan_shift``, 0 in func), so no
+  path through it is timed. A test must settle ``scan_en`` at every test pin before the capture edge, as it must at
+  the scan flops and the 48 synthesis gates, and capture is timed by no view (integration notes). The patch adds two
+  such pins and no new condition.
+- G2 and G5 are unchanged by the patch, because ``scan_en`` is held at 1 in ``scan_shift`` as ``scan_mode`` was and
+  the trees behind the gates are the same. The side-by-side run of the patched RTL answers the open part of G8 once
+  it is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - G3 in release 1.2: with the fields' gate enable stuck at 0, a capture with ``reset_top`` loaded high and a
+       field bit loaded 1 still clears the bit, because ``scan_mode`` holds the gate open, so no scan output
+       changes. The same holds for the copies' gate with ``update_load`` loaded high.
+     - minor
+     - Fixed by the patch for an enable stuck at 0. With ``scan_en`` low in capture the stuck gate blocks the edge,
+       the bit stays 1 and the unload differs. H2 gives the stuck-at-1 case.
+     - scan capture simulation on the patched and on the release 1.2 final netlist, with each gate's enable pin
+       forced to 0 (Verification, section Update gates of release 1.3); not run yet
+   * - H2
+     - An enable of either gate stuck at 1 (the enable pin, or any term of the fields' enable) changes no captured
+       bit on either netlist: with the load condition low the registers' own load enables hold them, so the extra
+       edge reloads the same value. In function it costs only power.
+     - minor
+     - None. Removing the load enables would let the gates decide the function, and the fault that loses updates
+       (stuck at 0) is covered by H1. A gate stuck open clocks its 352 registers on every edge.
+     - the same scan capture simulation, with each enable pin forced to 1, which must change no bit; not run yet
+   * - H3
+     - G4 in release 1.2: the fields' gate passed the edge after every cycle with ``div_count`` 0, one in four, while
+       the chip idled.
+     - minor
+     - Fixed by the patch. With no occasion and no loop update, ``commit_load`` and ``loop_load`` are 0, and the
+       gate passes no edge outside reset.
+     - update gate check and unit bench of the patched RTL (no edge at idle, and failure of the copy with the
+       release 1.2 enable); idle power check on the patched layout; not run yet
+   * - H4
+     - G7 is reversed. With the new enable the reset term is the only one that opens the fields' gate in a reset,
+       because ``armed_q`` and ``update_request`` are cleared on its first edges. A patched copy without the term,
+       loaded by a loop update with lane 1's phase 0x12345678 and delay 0x00ABCD, keeps both through a 23-cycle
+       reset where the patch clears them (probe simulation). The first strobe after the reset, for a commit of lane
+       0's fcw alone, would then give lane 1 its phase and delay from before the reset.
+     - minor
+     - The term stays, and the specification now says it decides every reset edge of the fields. A mutant that
+       removes it must now be caught.
+     - unit bench and update gate check of the patched RTL on the copy without the term (a reset after non-zero
+       fields must leave zeros); not run yet
+   * - H5
+     - The release 1.2 update gate check and unit bench judge the old enable and ``scan_mode``. Bound to the
+       patched top, the check reports a blocked edge at the first idle cycle with ``div_count`` 0. The unit bench
+       connects the register by name and has no ``scan_en`` for its new port, so it does not build (read, not
+       run).
+     - minor
+     - They stay with the frozen RTL. The patched copy gets its own versions with the rules of Verification,
+       section Update gates of release 1.3.
+     - the patched versions of both checks and the side-by-side run; not run yet

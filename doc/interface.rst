@@ -138,7 +138,10 @@ Lane
 Every functional lane port is registered next to its pin. The scan ports are only buffered. The section Lane
 gives the lane's timing. ``upd_fcw``, ``upd_phase`` and ``upd_delay`` change only on an edge after which
 ``upd_strobe`` is high, and in a core reset, and hold their values in every other cycle, so a lane sees them steady
-while it idles.
+while it idles. The update register's fields and these copies sit behind clock gates that open only on such edges
+(Clocks, resets and sync, table Gates of the update fields). The gates' test enable is ``scan_en``, so the fields and
+copies shift with every chain while ``scan_en`` is high, and in a scan capture with ``scan_en`` low they load only
+where their load condition holds in the shifted-in state.
 
 Registers
 ---------

@@ -156,6 +156,53 @@ the kit's cell model, and checks that the fields' gate passes an edge if and onl
 the gate. ``make bench-fail`` builds it on five mutated copies of the gate's enable (open only in reset, on
 ``div_count`` 1, always open, without the reset term, without the scan term), and each fails with its own message.
 
+Update gates of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 changes the two gates of the update fields (Clocks, resets and sync, table Gates of the update fields)
+by a patch to a copy of the frozen RTL. The fields' gate opens on ``commit_load``, ``loop_load`` or ``reset_top``,
+and both gates take ``scan_en`` as test enable. The checks above judge the old enable and ``scan_mode``, so they run
+on the frozen RTL only, and the patched copy has checks of its own with these rules.
+
+The update gate check and the update register's unit bench, run on the patched RTL, judge every ``clk_core_free``
+edge:
+
+- the fields' gate passes exactly the edges that end a cycle with ``commit_load``, ``loop_load`` or ``reset_top``
+  high, and the copies' gate those with ``update_load`` or ``reset_top`` high, or every edge while ``scan_en`` is
+  high
+- ``scan_mode`` high with ``scan_en`` low opens neither gate
+- the fields change only on an edge that the fields' gate passes, and still only at the end of a cycle with
+  ``div_count`` 0 or ``reset_top`` high
+- the copies change only on the edge on which ``upd_strobe`` rises, or in reset, and then equal the fields
+- a core reset of the specified minimum length, started after the fields were loaded with values other than 0,
+  leaves every field and copy at 0
+- no edge passes the fields' gate in a run with no occasion and no loop update
+
+The unit bench must fail on patched copies with the release 1.2 enable (``div_count`` 0 or reset), with
+``scan_mode`` as test enable, and with the fields' gate enable missing its reset term, its ``commit_load`` or its
+``loop_load``. The update gate check must fail on the same copies except the one with ``scan_mode``, because the
+testbench holds both scan inputs at 0.
+
+.. figures from the 1.3 run
+
+A side-by-side run drives the gated update register and copies and an ungated pair (each gate replaced by its free
+clock) from the same reset, sync and clock units, and compares every lane pin and every preset to the loop on every
+edge. Its stimulus holds the count in each re-phase (0, 1 and 2), applies resets of one cycle, of the minimum
+length and longer, resets that meet a sync, and loads on the first ``div_count`` 0 cycle after the release, from
+random start states and from unknown values at power-up. Any difference fails the run, and a copy with a faulty
+enable must fail it.
+
+.. figures from the 1.3 run
+
+A scan capture simulation on the patched final netlist loads every chain, applies one capture with ``scan_mode``
+high and ``scan_en`` low, and unloads. The load sets each gate's enable with registers that would change under it
+(``reset_top`` high with fields other than 0 for the fields' gate, ``update_load`` high with copies that differ from
+the fields for the copies' gate). With the enable pin of either gate forced to 0 the unload must differ from the
+fault-free one in at least one bit, and on the release 1.2 final netlist the same force must change no bit. An
+enable forced to 1 changes no bit on either netlist, and the run records that too.
+
+.. figures from the 1.3 run
+
 Case files
 ~~~~~~~~~~
 
