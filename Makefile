@@ -15,6 +15,10 @@ include mk/timing_checks.mk
 include mk/power_checks.mk
 include mk/signoff.mk
 include mk/neighbour.mk
+include mk/prstx_eco.mk
+include mk/noise.mk
+include mk/eco_capture.mk
+include mk/eco_tests.mk
 
 UNIT_BENCHES = lane_front lane_back lane loop apb clocks top neighbour
 
@@ -26,6 +30,7 @@ ci:
 	$(MAKE) lock model-check
 	$(MAKE) -j 4 unit
 	$(MAKE) signoff-function ci-flow signoff-early LANE_VIEW_STAGE=detail
+	$(MAKE) ci-eco
 	@echo "ci: every check passed"
 
 lock:
@@ -59,4 +64,9 @@ signoff-early: prstx_lane-stitch prstx-detail check-floorplan-prstx
 	signoff run signoff/prstx_lane.toml -j $(SIGNOFF_CORES) --early $(BUILD)/prstx_lane/stitch.def --out $(BUILD)/signoff/early_prstx_lane
 	signoff run signoff/prstx.toml -j $(SIGNOFF_CORES) --early $(BUILD)/prstx/detail.def --out $(BUILD)/signoff/early_prstx
 
-.PHONY: test ci lock model-check unit unit-loop unit-top signoff-function signoff-early
+# the ECO's patched RTL, its unit benches and the locked bench under the sign-off command
+ci-eco: eco-rtl
+	$(MAKE) eco-unit
+	signoff run signoff/prstx_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_prstx_eco
+
+.PHONY: ci-eco test ci lock model-check unit unit-loop unit-top signoff-function signoff-early

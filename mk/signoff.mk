@@ -23,21 +23,44 @@ cell-classes: $(BUILD)/prstx/final.odb
 	  || { tail -5 $(BUILD)/signoff/cell_classes.txt; exit 1; }
 	sed -n '/^class /,$$p' $(BUILD)/signoff/cell_classes.txt
 
-# every level from its sources to GDS, the sign-off command on each, then the own checks; the results stand in one
+# each check runs even when one before it failed, with its output in a log of its own that is printed when it ends
+SIGNOFF_LOGS = $(BUILD)/signoff/checks
+define run_checks
+@mkdir -p $(SIGNOFF_LOGS)
+@for check in $(1); do \
+  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; then result=PASS; else result=FAIL; fi; \
+  echo "$$check $$result" >> $(SIGNOFF_RESULTS); \
+  { echo "== $$check: $$result"; cat $(SIGNOFF_LOGS)/$$check.log; }; \
+done
+endef
+
+# $(1) configuration
+define run_signoff
+@signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1; \
+verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff/$(1).log | tail -n 1 | cut -d ' ' -f 2); \
+echo "$(1) $${verdict:-FAIL}" >> $(SIGNOFF_RESULTS); \
+{ echo "== $(1): $${verdict:-FAIL}"; cat $(BUILD)/signoff/$(1).log; }
+endef
+
+# every level of release 1.2 from its sources to GDS and its ECO to release 1.3, the sign-off command on each, one
+# run at a time, then the own checks of release 1.2 beside the ECO's run and checks; the results stand in one
 # table, and any failure fails the target
 signoff:
 	mkdir -p $(BUILD)/signoff
 	: > $(SIGNOFF_RESULTS)
-	$(MAKE) lane-route top-route handoff
-	@for level in prstx_lane prstx; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level > $(BUILD)/signoff/$$level.log 2>&1; \
-	  verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff/$$level.log | tail -n 1 | cut -d ' ' -f 2); \
-	  echo "$$level $${verdict:-FAIL}" >> $(SIGNOFF_RESULTS); \
-	done
-	@for check in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) $$check; then echo "$$check PASS" >> $(SIGNOFF_RESULTS); else echo "$$check FAIL" >> $(SIGNOFF_RESULTS); fi; \
-	done
+	$(MAKE) -j 2 lane-route top-route handoff eco-tree
+	$(MAKE) eco-handoff
+	$(call run_signoff,prstx_lane)
+	$(call run_signoff,prstx)
+	$(MAKE) -j 2 signoff-release-checks signoff-eco
 	@cat $(SIGNOFF_RESULTS)
 	@! grep -qv " PASS$$" $(SIGNOFF_RESULTS)
 
-.PHONY: signoff check-bumps cell-classes
+signoff-release-checks:
+	$(call run_checks,$(SIGNOFF_CHECKS))
+
+signoff-eco:
+	$(call run_signoff,prstx_eco)
+	$(call run_checks,$(ECO_CHECKS))
+
+.PHONY: signoff signoff-release-checks signoff-eco check-bumps cell-classes
