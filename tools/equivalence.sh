@@ -44,7 +44,7 @@ echo "constants: {scan_en: 0, scan_mode: 0}" >> "$folder/glue/job.yaml"
 boxes=$(for unit in $EQUIVALENCE_UNITS $EQUIVALENCE_BOXES; do printf -- '--blackbox %s ' "$unit"; done)
 gatesyn ref --top "$LEVEL" $library_options $boxes --remove-port scan_out \
   -o "$folder/glue/in/reference.v" $RTL_FILES > "$folder/glue/reference.log" 2>&1
-python3 "$scripts/drop_modules.py" $EQUIVALENCE_UNITS < "$hierarchical" \
+python3 "$scripts/drop_modules.py" $EQUIVALENCE_UNITS $EQUIVALENCE_BOXES < "$hierarchical" \
   | python3 "$scripts/remove_ports.py" "$LEVEL" scan_out > "$folder/glue/in/netlist.v"
 
 # each unit against its own source module
