@@ -91,10 +91,13 @@ eco-route: $(ECO_TOP)/final/prstx.gds
 
 .PHONY: eco-cone eco-route
 
-# the ECO's final netlist against the patched RTL: the netlist against the new synthesis with scan held off, and that
-# synthesis against the source, the lanes black boxes
+# the ECO's final netlist against the patched RTL: the whole netlist against the new synthesis with scan held off,
+# and that synthesis against the source where the patch changed it, the update register and the top's own logic,
+# with the top's other units and the lanes as black boxes
 prstx_eco_RTL = $(ECO_TOP_RTL)
-prstx_eco_BLACKBOXES = $(prstx_BLACKBOXES)
+prstx_eco_PROOF_UNITS = prstx_update_register
+prstx_eco_BLACKBOXES = $(prstx_BLACKBOXES) prstx_top_clocks prstx_reset_control prstx_sync_control prstx_apb_regs \
+  prstx_config_cdc prstx_run_control prstx_combiner prstx_loop
 
 $(ECO_DIR)/equivalence/pass: $(ECO_TOP)/final.odb $(ECO_DIR)/synth/prstx.v
 	$(call stage_environment,prstx) BUILD_DIR=$(ECO_DIR) \
@@ -103,7 +106,22 @@ $(ECO_DIR)/equivalence/pass: $(ECO_TOP)/final.odb $(ECO_DIR)/synth/prstx.v
 
 eco-equivalence: $(ECO_DIR)/equivalence/pass
 
-.PHONY: eco-equivalence
+# a copy of the ECO's netlist whose last gate of the new enable is an AND in place of the OR must fail the proof
+ECO_MUTATED = $(ECO_DIR)/mutated/prstx.v
+$(ECO_MUTATED): $(ECO_TOP)/final.odb
+	@mkdir -p $(dir $@)
+	sed 's/^ OR3x1_ASAP7_75t_R eco_cell_11 / AND3x1_ASAP7_75t_R eco_cell_11 /' $(ECO_TOP)/final/prstx.v > $@
+	@! cmp -s $(ECO_TOP)/final/prstx.v $@ || { echo "eco-equivalence-fail: the edit matched nothing"; exit 1; }
+
+eco-equivalence-fail: $(ECO_MUTATED) $(ECO_DIR)/synth/prstx.v
+	@if $(call stage_environment,prstx) BUILD_DIR=$(ECO_DIR) \
+	  $(call run_equivalence,$(ECO_MUTATED),$(ECO_DIR)/mutated/equivalence,prstx_eco) > $(ECO_DIR)/mutated/run.log 2>&1; \
+	  then echo "eco-equivalence-fail: the mutated netlist passed"; exit 1; fi
+	@grep -m1 "^layout: " $(ECO_DIR)/mutated/run.log | grep -v ": pass" \
+	  || { echo "eco-equivalence-fail: the layout job did not fail"; exit 1; }
+	@echo "eco-equivalence-fail: the mutated netlist failed"
+
+.PHONY: eco-equivalence eco-equivalence-fail
 
 # the top's own checks and hand-off on the ECO top: make runs again with the tree as its build folder, the tree's
 # layouts taken as they are, and the sign-off run of the ECO as the source of netlists and parasitics
@@ -141,7 +159,7 @@ eco-idle-below-fail: eco-tree
 	  > $(ECO_TREE)/power_checks/fail_below.log 2>&1 || { echo "eco-idle-below-fail: a bad input passed"; exit 1; }
 	@grep -m1 "^FAIL.*not below" $(ECO_TREE)/power_checks/fail_below.log
 
-ECO_CHECKS = eco-equivalence eco-bench eco-bench-fail eco-unit eco-capture eco-capture-fail noise-scan noise-scan-fail \
+ECO_CHECKS = eco-equivalence eco-equivalence-fail eco-bench eco-bench-fail eco-unit eco-capture eco-capture-fail noise-scan noise-scan-fail \
   $(addprefix eco-,$(ECO_TREE_CHECKS)) eco-idle-below-fail
 
 .PHONY: eco-tree eco-handoff $(addprefix eco-,$(ECO_TREE_CHECKS)) eco-idle-below-fail
