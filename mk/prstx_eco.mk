@@ -123,15 +123,13 @@ eco-equivalence-fail: $(ECO_MUTATED) $(ECO_DIR)/synth/prstx.v
 
 .PHONY: eco-equivalence eco-equivalence-fail
 
-# the top's own checks and hand-off on the ECO top: make runs again with the tree as its build folder, the tree's
-# layouts taken as they are, and the sign-off run of the ECO as the source of netlists and parasitics
+# the top's own checks and hand-off on the ECO top: make runs again with the tree as its build folder and no rule
+# that builds a layout, so that the tree's layouts are taken as they are and a missing one fails, and with the
+# sign-off run of the ECO as the source of netlists and parasitics
 ECO_SIGNOFF = $(BUILD)/signoff/prstx_eco
 ECO_LANE_SIGNOFF = $(BUILD)/signoff/prstx_lane
 ECO_IDLE_BELOW ?= 12.09
-ECO_HELD = $(ECO_TOP)/final.odb $(ECO_TOP)/final/prstx.gds $(ECO_TOP)/final/gds.done $(ECO_TOP)/synth/prstx.v \
-  $(ECO_TREE)/prstx_lane/final.odb $(ECO_TREE)/prstx_lane/final/prstx_lane.gds $(ECO_TREE)/prstx_lane/final/gds.done \
-  $(patsubst $(BUILD)/%,$(ECO_TREE)/%,$(LANE_VIEWS))
-eco_tree_make = $(MAKE) --no-print-directory BUILD=$(ECO_TREE) $(addprefix -o ,$(ECO_HELD)) \
+eco_tree_make = $(MAKE) --no-print-directory BUILD=$(ECO_TREE) ECO_TREE_MODE=1 \
   TIMING_TOP_SIGNOFF=$(ECO_SIGNOFF) TIMING_LANE_SIGNOFF=$(ECO_LANE_SIGNOFF) \
   POWER_TOP_SIGNOFF=$(ECO_SIGNOFF) POWER_LANE_SIGNOFF=$(ECO_LANE_SIGNOFF) IDLE_BELOW_PCT=$(ECO_IDLE_BELOW)
 
