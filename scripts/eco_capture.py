@@ -8,8 +8,10 @@ PIN = re.compile(r"\.(\w+)\(\s*(\{[^{}]*\}|[^()]*?)\s*\)", re.S)
 PORT = re.compile(r"^ *(input|output|inout) +(?:\[(\d+):(\d+)\] +)?([^;]+);", re.M)
 CELL_OUTPUTS = ("Y", "QN", "Q", "GCLK")
 GATES = ("u_update.u_fields_clockgate.u_icg", "u_update_clockgate.u_icg")
+FAULTS = ("fields_0", "copies_0", "fields_1", "copies_1")
+CAPTURES = ("open", "closed")
 
-# register values of the capture pattern, first match wins, and every other flop loads 0. A loop update in the first
+# register values of the open pattern, first match wins, and every other flop loads 0. A loop update in the first
 # clk_core cycle of clk_div4 enables the fields' gate under both the ECO's enable and the release's (div_count 0),
 # and load_q enables the copies' gate. The gated registers load the complement of what they would capture.
 PATTERN = (
@@ -17,6 +19,21 @@ PATTERN = (
     (r"u_clocks\.div_count\[\d+\]", 0),
     (r"u_update\.armed_q", 0),
     (r"u_update\.load_q", 1),
+    (r"u_loop\.u_filter\.update_request", 1),
+    (r"u_loop\.u_filter\.update_carrier\[\d+\]", 0),
+    (r"u_loop\.u_filter\.update_(phase|delay)\[\d+\]", 0),
+    (r"u_update\.(fcw|phase|delay)_q\[\d+\]", 1),
+    (r"upd_(fcw|phase|delay)\[\d+\]", 0),
+)
+
+# the closed pattern differs in div_count (1) and load_q (0), so no load condition holds and both enables are 0 on
+# either netlist. A gate stuck open then passes an edge on which every gated register must hold its value.
+CLOSED = (
+    (r"u_reset\.reset_top", 0),
+    (r"u_clocks\.div_count\[0\]", 1),
+    (r"u_clocks\.div_count\[1\]", 0),
+    (r"u_update\.armed_q", 0),
+    (r"u_update\.load_q", 0),
     (r"u_loop\.u_filter\.update_request", 1),
     (r"u_loop\.u_filter\.update_carrier\[\d+\]", 0),
     (r"u_loop\.u_filter\.update_(phase|delay)\[\d+\]", 0),
@@ -143,36 +160,47 @@ def chains_of(modules, top, count):
     return chains
 
 
-def command_stand_in(arguments):
+def pattern_rows(chains, load, rules, label):
+    matched = {pattern: 0 for pattern, _ in rules}
+    compiled = [(re.compile(pattern + "$"), pattern, value) for pattern, value in rules]
+    rows = [[0] * len(chains) for _ in range(load)]
+    for chain in chains:
+        for index, flop in enumerate(chain["flops"]):
+            value = 0
+            for rule, pattern, wanted in compiled:
+                if rule.match(register(flop)):
+                    value = wanted
+                    matched[pattern] += 1
+                    break
+            rows[load - 1 - index][chain["port"]] = value ^ chain["parity"][index]
+    for pattern, count in matched.items():
+        if count == 0:
+            sys.exit(f"eco_capture: no flop matches {pattern} in the {label} pattern")
+        print(f"{label} pattern: {count:4d} flops {pattern}")
+    return rows
+
+
+def command_no_hold(arguments):
     text = open(arguments.netlist).read()
-    modules = read_modules([arguments.netlist])
-    top = modules[arguments.top]
-    counts = {}
-    for instance, (cell, pins, _) in top.instances.items():
-        if cell.startswith("ICG") and "clockgate$" in instance:
-            port, inversions = source(top, pins["SE"])
-            if port == "scan_en" and inversions == 0:
-                counts[pins["SE"]] = counts.get(pins["SE"], 0) + 1
-    if not counts:
-        sys.exit("eco_capture: no clock gate of synthesis takes scan_en")
+    top = read_modules([arguments.netlist])[arguments.top]
     edits = []
-    for gate in GATES:
-        cell, pins, match = top.instances[gate]
-        # the gate of synthesis in the same unit, else the most used copy of scan_en
-        unit = gate.rsplit(".", 2)[0] + "." if gate.count(".") > 1 else ""
-        nearby = [top.instances[other][1]["SE"] for other in top.instances
-                  if unit and other.startswith(unit + "clockgate$") and top.instances[other][1]["SE"] in counts]
-        net = nearby[0] if nearby else max(counts, key=counts.get)
-        edits.append((match, pins["SE"], net))
-        print(f"stand-in: {gate} SE {pins['SE']} (from {source(top, pins['SE'])[0]}) -> {net} (from scan_en)")
+    for wanted in arguments.registers:
+        instances = [instance for instance in top.instances if register(instance) == wanted]
+        if len(instances) != 1:
+            sys.exit(f"eco_capture: {len(instances)} flops named {wanted}")
+        cell, pins, match = top.instances[instances[0]]
+        if not cell.startswith("SDF") or "QN" not in pins:
+            sys.exit(f"eco_capture: {wanted} is a {cell}")
+        qn = pins["QN"] if re.fullmatch(r"\w+", pins["QN"]) else f"\\{pins['QN']} "
+        edits.append((match, pins["D"], qn))
+        print(f"no-hold: {wanted} ({cell}) D {pins['D']} -> {pins['QN']} (its own QN)")
     for match, old, new in sorted(edits, key=lambda edit: edit[0].start(), reverse=True):
-        block = match.group(3)
-        updated, replaced = re.subn(r"\.SE\(%s\)" % re.escape(old), f".SE({new})", block)
+        updated, replaced = re.subn(r"\.D\(\\?%s ?\)" % re.escape(old), lambda _: f".D({new})", match.group(3))
         if replaced != 1:
-            sys.exit(f"eco_capture: SE of {match.group(2).strip()} not found")
+            sys.exit(f"eco_capture: D of {match.group(2).strip()} not found")
         text = text[:match.start(3)] + updated + text[match.end(3):]
     with open(arguments.out, "w") as out:
-        out.write(f"// stand-in for the ECO netlist: {arguments.netlist} with the update gates' SE on scan_en\n")
+        out.write(f"// faulty copy of {arguments.netlist}: {', '.join(arguments.registers)} toggle on every clock edge\n")
         out.write(text)
 
 
@@ -187,23 +215,12 @@ def command_pattern(arguments):
         if expected != lengths:
             sys.exit(f"eco_capture: traced chain lengths {lengths}, stitch logs give {expected}")
 
-    matched = {pattern: 0 for pattern, _ in PATTERN}
-    rules = [(re.compile(pattern + "$"), pattern, value) for pattern, value in PATTERN]
     load = max(lengths)
-    rows = [[0] * arguments.chains for _ in range(load)]
-    for chain in chains:
-        for index, flop in enumerate(chain["flops"]):
-            value = 0
-            for rule, pattern, wanted in rules:
-                if rule.match(register(flop)):
-                    value = wanted
-                    matched[pattern] += 1
-                    break
-            rows[load - 1 - index][chain["port"]] = value ^ chain["parity"][index]
-    for pattern, count in matched.items():
-        if count == 0:
-            sys.exit(f"eco_capture: no flop matches {pattern}")
-        print(f"pattern: {count:4d} flops {pattern}")
+    for label, rules, out in (("open", PATTERN, arguments.open), ("closed", CLOSED, arguments.closed)):
+        rows = pattern_rows(chains, load, rules, label)
+        with open(out, "w") as stream:
+            for row in rows:
+                stream.write("".join(str(bit) for bit in reversed(row)) + "\n")
 
     gates = {}
     for gate in GATES:
@@ -213,9 +230,6 @@ def command_pattern(arguments):
         gates[gate] = se_source if inversions == 0 else f"!{se_source}"
         print(f"gate: {gate} SE from {gates[gate]}")
 
-    with open(arguments.out, "w") as out:
-        for row in rows:
-            out.write("".join(str(bit) for bit in reversed(row)) + "\n")
     with open(arguments.map, "w") as out:
         json.dump({"load": load, "gates": gates, "chains": chains}, out)
     for chain in chains:
@@ -238,16 +252,27 @@ def compress(names):
     return ", ".join(parts)
 
 
+def print_differences(title, found, show):
+    print(f"{title}: {len(found)} scan output bits differ from the fault-free run")
+    for capture, chain, strobe, flop, good, faulty in found[:show]:
+        print(f"  {capture} scan_out[{chain}] bit {strobe}: {register(flop)} is {good} fault-free and {faulty} "
+              f"with the fault")
+    if len(found) > show:
+        print(f"  ... {len(found) - show} more")
+    if found:
+        print(f"  flops: {compress(flop for _, _, _, flop, _, _ in found)}")
+
+
 def command_verdict(arguments):
     layout = json.load(open(arguments.map))
     chains = {chain["port"]: chain for chain in layout["chains"]}
-    differences = {"fields": [], "copies": []}
+    differences = {fault: [] for fault in FAULTS}
     enables = {}
     finished = False
     for line in open(arguments.log):
         words = line.split()
         if line.startswith("differs "):
-            fault, chain, strobe = words[1], int(words[3]), int(words[5])
+            fault, capture, chain, strobe = words[1], words[2], int(words[4]), int(words[6])
             flops = chains[chain]["flops"]
             index = len(flops) - 1 - strobe
             if strobe < 0:
@@ -258,48 +283,55 @@ def command_verdict(arguments):
                 flop = flops[index]
             # scan output bits back to register values
             flip = chains[chain]["parity"][index] ^ chains[chain]["polarity"] if 0 <= index < len(flops) else 0
-            good, faulty = (value if value not in "01" else str(int(value) ^ flip) for value in (words[7], words[9]))
-            differences[fault].append((chain, strobe, flop, good, faulty))
+            good, faulty = (value if value not in "01" else str(int(value) ^ flip) for value in (words[8], words[10]))
+            differences[fault].append((capture, chain, strobe, flop, good, faulty))
         elif line.startswith("gate "):
-            enables[words[1]] = dict(word.split("=") for word in words[2:])
+            enables[(words[1], words[2])] = dict(word.split("=") for word in words[3:])
         elif line.startswith("CAPTURE DONE"):
             finished = True
 
-    if not finished or set(enables) != set(GATES):
+    if not finished or set(enables) != {(gate, capture) for gate in GATES for capture in CAPTURES}:
         print(f"{arguments.name}: the capture bench did not finish, see {arguments.log}")
         print("CAPTURE BROKEN")
         return 2
 
     failures = 0
     for fault, found in differences.items():
-        if any(strobe < 0 for _, strobe, *_ in found):
-            print(f"{arguments.name}: the stuck enable at the {fault} gate changes the load itself")
-            failures += 1
+        for capture in CAPTURES:
+            if any(strobe < 0 for seen, _, strobe, *_ in found if seen == capture):
+                print(f"{arguments.name}: the fault {fault} changes the {capture} load itself")
+                failures += 1
+
+    # the open capture must pass each gate's edge fault-free and the closed one must not
     for gate in GATES:
-        values = enables[gate]
-        print(f"{gate}: ENA {values['ENA']} (stuck copy {values['stuck']}) SE {values['SE']} at the capture edge, "
-              f"SE from {layout['gates'][gate]}")
-        if values["ENA"] != "1":
-            print(f"{arguments.name}: the pattern leaves ENA of {gate} at {values['ENA']}, not 1")
-            failures += 1
-        if values["stuck"] != "0":
-            print(f"{arguments.name}: the stuck copy's ENA of {gate} is {values['stuck']}, not 0")
-            failures += 1
-    for fault, gate in zip(("fields", "copies"), GATES):
-        found = differences[fault]
-        print(f"{gate} ENA stuck at 0: {len(found)} scan output bits differ from the fault-free run")
-        for chain, strobe, flop, good, faulty in found[:arguments.show]:
-            print(f"  scan_out[{chain}] bit {strobe}: {register(flop)} is {good} fault-free and {faulty} with the fault")
-        if len(found) > arguments.show:
-            print(f"  ... {len(found) - arguments.show} more")
-        if found:
-            print(f"  flops: {compress(flop for _, _, flop, _, _ in found)}")
+        for capture, wanted in zip(CAPTURES, "10"):
+            values = enables[(gate, capture)]
+            print(f"{gate}: {capture} capture, ENA {values['ENA']} (stuck copies {values['stuck0']} and "
+                  f"{values['stuck1']}) SE {values['SE']}, SE from {layout['gates'][gate]}")
+            if values["ENA"] != wanted:
+                print(f"{arguments.name}: the {capture} pattern leaves ENA of {gate} at {values['ENA']}, not {wanted}")
+                failures += 1
+            if values["stuck0"] != "0" or values["stuck1"] != "1":
+                print(f"{arguments.name}: the stuck copies' ENA of {gate} are {values['stuck0']} and "
+                      f"{values['stuck1']}, not 0 and 1")
+                failures += 1
+
+    for gate, low, high in zip(GATES, FAULTS[:2], FAULTS[2:]):
+        found = differences[low]
+        print_differences(f"{gate} ENA stuck at 0", found, arguments.show)
         shown = bool(found) and not any("x" in good + faulty or "z" in good + faulty for *_, good, faulty in found)
         if arguments.expect == "shown" and not shown:
-            print(f"{arguments.name}: expected the fault at {gate} to show at a scan output; it does not")
+            print(f"{arguments.name}: expected the stuck-at-0 fault at {gate} to show at a scan output; it does not")
             failures += 1
         if arguments.expect == "hidden" and found:
-            print(f"{arguments.name}: expected the fault at {gate} to leave every scan output bit unchanged")
+            print(f"{arguments.name}: expected the stuck-at-0 fault at {gate} to leave every scan output bit unchanged")
+            failures += 1
+
+        # a gate stuck open must be hidden on either netlist
+        found = differences[high]
+        print_differences(f"{gate} ENA stuck at 1", found, arguments.show)
+        if found:
+            print(f"{arguments.name}: expected the stuck-at-1 fault at {gate} to leave every scan output bit unchanged")
             failures += 1
     print(f"CAPTURE {'PASS' if failures == 0 else 'FAIL'}")
     return 0 if failures == 0 else 1
@@ -308,10 +340,12 @@ def command_verdict(arguments):
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
 
-stand_in = commands.add_parser("stand-in")
-stand_in.add_argument("netlist")
-stand_in.add_argument("out")
-stand_in.add_argument("--top", default="prstx")
+
+no_hold = commands.add_parser("no-hold")
+no_hold.add_argument("netlist")
+no_hold.add_argument("out")
+no_hold.add_argument("--registers", nargs="+", required=True)
+no_hold.add_argument("--top", default="prstx")
 
 pattern = commands.add_parser("pattern")
 pattern.add_argument("--netlist", required=True)
@@ -319,7 +353,8 @@ pattern.add_argument("--lane", required=True)
 pattern.add_argument("--top", default="prstx")
 pattern.add_argument("--chains", type=int, default=8)
 pattern.add_argument("--expect-lengths")
-pattern.add_argument("--out", required=True)
+pattern.add_argument("--open", required=True)
+pattern.add_argument("--closed", required=True)
 pattern.add_argument("--map", required=True)
 
 verdict = commands.add_parser("verdict")
@@ -330,8 +365,8 @@ verdict.add_argument("--name", default="eco-capture")
 verdict.add_argument("--show", type=int, default=6)
 
 arguments = parser.parse_args()
-if arguments.command == "stand-in":
-    command_stand_in(arguments)
+if arguments.command == "no-hold":
+    command_no_hold(arguments)
 elif arguments.command == "pattern":
     command_pattern(arguments)
 else:
