@@ -4,12 +4,11 @@ Design review
 The plan was read against the requirements by reviewers who had no part in it, who worked concrete cases through
 it and reported the faults they could show. A second set of cases came from a later reading of the plan and the
 requirements, in which nothing was run. Every finding of the first three reviews was fixed in the plan or in the
-specification. The review of the update fields' clock gates (release 1.2) leaves four findings open, as its table
-says. The
+specification. The review of the update fields' clock gates (release 1.2) left four findings open, as its table
+says. Release 1.3 closes three of them (G3, G4 and G8) and leaves G2 open. The
 last column names the test or run in this repository that covers it. Bench runs are those of the top-level
 testbench (``+test=NAME``), and unit benches are under ``tests/unit``. Sign-off runs and the project's own checks
-are those of the section Sign-off, named by their make target or run folder and the commit of the layout. A
-covering run marked "not run yet" has not been run, so that finding's fix is in the design but not yet shown.
+are those of the section Sign-off, named by their make target or run folder and the commit of the layout.
 
 First review
 ------------
@@ -326,15 +325,13 @@ presets to the loop unchanged.
      - With ``scan_mode`` as test enable both gates are open in scan capture, so a stuck enable (no update would
        reach a lane) cannot be seen by a scan test.
      - minor
-     - Open. ``scan_en`` as test enable, as at the synthesis gates, would expose the enables in capture. Not
-       changed in this release, which has no scan patterns; the plan states the limit.
-     - not covered; the bench's update gate check and the unit bench cover the enables in function
+     - Open in release 1.2. Fixed in release 1.3, whose gates take ``scan_en`` as test enable (H1).
+     - release 1.2: not covered. Release 1.3: ``make eco-capture`` (H1)
    * - G4
      - The fields' gate opens in one cycle in four while the chip idles (about 0.09 mW, an estimate).
      - minor
-     - Open. The fields' own load condition as the enable would close it at idle; the idle target is met without
-       it.
-     - ``make check-idle-power``, run ``make_signoff_1_2`` (12.09% with the gate as it is)
+     - Open in release 1.2. Fixed in release 1.3, whose fields' gate takes the fields' own load condition (H3).
+     - ``make check-idle-power``, run ``make_signoff_1_2`` (12.09% with the gate as it is); release 1.3: H3
    * - G5
      - Each gate drives 352 sinks, so the inner trees add depth to the free branch, which can raise the lanes'
        insertion and the top's skew and take setup from the update paths into the lanes.
@@ -363,9 +360,10 @@ presets to the loop unchanged.
      - No committed check compares the gated registers with the ungated ones across re-phases, resets of every
        length, syncs in reset and changes of ``scan_mode``.
      - minor
-     - Partly open. The update gate check of every bench run compares the copies with the fields on every strobe
-       and holds every change to a passed edge. The side-by-side run of this review is not committed.
-     - ``make bench`` (update gate check, 13 runs) and ``make bench-fail`` (five faulty copies)
+     - Partly open in release 1.2. The update gate check of every bench run compares the copies with the fields on
+       every strobe and holds every change to a passed edge. Release 1.3 commits the side-by-side run.
+     - ``make bench`` (update gate check, 13 runs) and ``make bench-fail`` (five faulty copies); release 1.3:
+       ``make eco-unit`` (side-by-side run) and ``make eco-bench-fail`` (its faulty copies)
 
 Review of the update gates of release 1.3
 -----------------------------------------
@@ -375,8 +373,9 @@ sync, table Gates of the update fields): the fields' gate opens on its registers
 take ``scan_en`` as test enable. The patched RTL of the update register, the top and its clock unit and the
 constraints of both modes were read, and cases were worked through them cycle by cycle. Two small probes were run and
 are not committed: a simulation of the patched register with a behavioural gate, and a timing session on the release
-1.2 layout at SS with the parasitics of its hand-off set. The patched RTL was not simulated at the top, and no ECO
-layout was timed.
+1.2 layout at SS with the parasitics of its hand-off set. Since then the locked testbench has run on the patched
+RTL (13 runs, ``make eco-bench``), and the ECO layout has been timed by the sign-off command's run of the ECO
+configuration.
 
 Cases that showed no fault:
 
@@ -409,8 +408,8 @@ Cases that showed no fault:
   the scan flops and the 48 synthesis gates, and capture is timed by no view (integration notes). The patch adds two
   such pins and no new condition.
 - G2 and G5 are unchanged by the patch, because ``scan_en`` is held at 1 in ``scan_shift`` as ``scan_mode`` was and
-  the trees behind the gates are the same. The side-by-side run of the patched RTL answers the open part of G8 once
-  it is committed.
+  the trees behind the gates are the same. The side-by-side run of the patched RTL (``make eco-unit``) answers the
+  open part of G8.
 
 .. list-table::
    :header-rows: 1
@@ -428,8 +427,10 @@ Cases that showed no fault:
      - minor
      - Fixed by the patch for an enable stuck at 0. With ``scan_en`` low in capture the stuck gate blocks the edge,
        the bit stays 1 and the unload differs. H2 gives the stuck-at-1 case.
-     - scan capture simulation on the patched and on the release 1.2 final netlist, with each gate's enable pin
-       forced to 0 (Verification, section Update gates of release 1.3); not run yet
+     - ``make eco-capture`` (Verification, section Update gates of release 1.3), run of commit 8cd442f: with
+       either enable pin forced to 0, 56 and 352 bits differ on the ECO netlist, none on 1.2's. The capture
+       loads a loop update and ``load_q`` rather than ``reset_top``. ``make eco-capture-fail`` fails on each
+       netlist judged as the other.
    * - H2
      - An enable of either gate stuck at 1 (the enable pin, or any term of the fields' enable) changes no captured
        bit on either netlist: with the load condition low the registers' own load enables hold them, so the extra
@@ -437,7 +438,10 @@ Cases that showed no fault:
      - minor
      - None. Removing the load enables would let the gates decide the function, and the fault that loses updates
        (stuck at 0) is covered by H1. A gate stuck open clocks its 352 registers on every edge.
-     - the same scan capture simulation, with each enable pin forced to 1, which must change no bit; not run yet
+     - ``make eco-capture``, run of commit 8cd442f: with either enable pin forced to 1, no bit differs on either
+       netlist, in the capture with both enables 1 and in one with both 0. ``make eco-capture-fail`` fails on a
+       copy of the ECO netlist in which one register behind each gate lost its hold (one bit differs for each
+       gate).
    * - H3
      - G4 in release 1.2: the fields' gate passed the edge after every cycle with ``div_count`` 0, one in four, while
        the chip idled.
@@ -445,7 +449,9 @@ Cases that showed no fault:
      - Fixed by the patch. With no occasion and no loop update, ``commit_load`` and ``loop_load`` are 0, and the
        gate passes no edge outside reset.
      - update gate check and unit bench of the patched RTL (no edge at idle, and failure of the copy with the
-       release 1.2 enable); idle power check on the patched layout; not run yet
+       release 1.2 enable): ``make eco-bench`` (13 runs) and ``make eco-unit`` pass on the patched RTL, run of
+       commit 8cd442f, and the copy with the release 1.2 enable was seen failing both (``make eco-bench-fail``);
+       idle power check on the ECO top (make signoff)
    * - H4
      - G7 is reversed. With the new enable the reset term is the only one that opens the fields' gate in a reset,
        because ``armed_q`` and ``update_request`` are cleared on its first edges. A patched copy without the term,
@@ -456,7 +462,9 @@ Cases that showed no fault:
      - The term stays, and the specification now says it decides every reset edge of the fields. A mutant that
        removes it must now be caught.
      - unit bench and update gate check of the patched RTL on the copy without the term (a reset after non-zero
-       fields must leave zeros); not run yet
+       fields must leave zeros): ``make eco-bench-fail`` on that copy (``no_reset``), seen failing in the update
+       gate check, the unit bench and the side-by-side test. The patched RTL passes all three (``make eco-bench``
+       and ``make eco-unit``, run of commit 8cd442f).
    * - H5
      - The release 1.2 update gate check and unit bench judge the old enable and ``scan_mode``. Bound to the
        patched top, the check reports a blocked edge at the first idle cycle with ``div_count`` 0. The unit bench
@@ -465,4 +473,6 @@ Cases that showed no fault:
      - minor
      - They stay with the frozen RTL. The patched copy gets its own versions with the rules of Verification,
        section Update gates of release 1.3.
-     - the patched versions of both checks and the side-by-side run; not run yet
+     - the patched versions of both checks and the side-by-side test: ``make eco-bench`` (update gate check in 13
+       runs, no error) and ``make eco-unit`` (unit bench, side-by-side test with seeds 1 to 3) pass, run of commit
+       8cd442f. ``make eco-bench-fail`` (nine faulty copies) was seen failing on every copy.

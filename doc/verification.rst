@@ -162,46 +162,234 @@ Update gates of release 1.3
 Release 1.3 changes the two gates of the update fields (Clocks, resets and sync, table Gates of the update fields)
 by a patch to a copy of the frozen RTL. The fields' gate opens on ``commit_load``, ``loop_load`` or ``reset_top``,
 and both gates take ``scan_en`` as test enable. The checks above judge the old enable and ``scan_mode``, so they run
-on the frozen RTL only, and the patched copy has checks of its own with these rules.
+on the frozen RTL only. The patched copy has versions of its own, a side-by-side test and a scan capture simulation
+of the ECO's final netlist.
 
-The update gate check and the update register's unit bench, run on the patched RTL, judge every ``clk_core_free``
-edge:
+.. list-table::
+   :header-rows: 1
 
-- the fields' gate passes exactly the edges that end a cycle with ``commit_load``, ``loop_load`` or ``reset_top``
-  high, and the copies' gate those with ``update_load`` or ``reset_top`` high, or every edge while ``scan_en`` is
-  high
-- ``scan_mode`` high with ``scan_en`` low opens neither gate
-- the fields change only on an edge that the fields' gate passes, and still only at the end of a cycle with
-  ``div_count`` 0 or ``reset_top`` high
-- the copies change only on the edge on which ``upd_strobe`` rises, or in reset, and then equal the fields
-- a core reset of the specified minimum length, started after the fields were loaded with values other than 0,
-  leaves every field and copy at 0
-- no edge passes the fields' gate in a run with no occasion and no loop update
+   * - target
+     - runs
+   * - ``make eco-bench``
+     - the 13 runs of ``make bench`` on the patched RTL, with the ECO's update gate check bound into ``prstx``
+   * - ``make eco-unit``
+     - the update register's unit bench (``eco-unit-update``) and the side-by-side test (``eco-side-by-side``) on
+       the patched RTL
+   * - ``make eco-bench-fail``
+     - the update gate check, the unit bench and the side-by-side test on faulty copies of the patched RTL
+   * - ``make eco-capture``
+     - the scan capture simulation on the ECO's final netlist and on the release 1.2 final netlist
+   * - ``make eco-capture-fail``
+     - the scan capture simulation on three bad inputs
 
-The unit bench must fail on patched copies with the release 1.2 enable (``div_count`` 0 or reset), with
-``scan_mode`` as test enable, and with the fields' gate enable missing its reset term, its ``commit_load`` or its
-``loop_load``. The update gate check must fail on the same copies except the one with ``scan_mode``, because the
-testbench holds both scan inputs at 0.
+The ECO's update gate check (``tests/checks/eco/prstx_update_gate_check.sv``) is bound into the patched top as the
+release 1.2 check is into the frozen one. From the first reset on it judges every ``clk_core_free`` edge half a
+cycle after it:
 
-.. figures from the 1.3 run
+- the update register's fields change only on an edge that ends a cycle with ``commit_load``, ``loop_load`` or
+  ``reset_top`` high
+- ``upd_fcw``, ``upd_phase`` and ``upd_delay`` change only on an edge that sets all four bits of ``upd_strobe``, or
+  in reset, and on such an edge outside reset they equal the fields from before it
+- the fields' gate passes exactly the edges that end a cycle with ``commit_load``, ``loop_load``, ``reset_top`` or
+  ``scan_en`` high, and the copies' gate exactly those with ``update_load``, ``reset_top`` or ``scan_en`` high
 
-A side-by-side run drives the gated update register and copies and an ungated pair (each gate replaced by its free
-clock) from the same reset, sync and clock units, and compares every lane pin and every preset to the loop on every
-edge. Its stimulus holds the count in each re-phase (0, 1 and 2), applies resets of one cycle, of the minimum
-length and longer, resets that meet a sync, and loads on the first ``div_count`` 0 cycle after the release, from
-random start states and from unknown values at power-up. Any difference fails the run, and a copy with a faulty
-enable must fail it.
+``scan_mode`` alone therefore opens neither gate, and at idle, with no occasion and no loop update, the fields' gate
+must block every edge outside reset. The check's line also counts capture and shift edges, which are 0 in the
+testbench because it holds both scan inputs at 0. ``make eco-bench`` fails a run without the line or with an error.
+``make eco-sim-bench`` runs the same in the four-state simulator.
 
-.. figures from the 1.3 run
+The unit bench (``tests/unit/top_eco``) builds the patched update register with its gate and the kit's cell model.
+It takes the release's case ``meet``, 1,500 ``clk_div4`` cycles with a commit and a loop update forced onto one
+edge every tenth cycle and two resets of 12 ``clk_core`` cycles, the second at cycle 2,800 after many loads. Every
+output is compared with the model on every edge. The fields' gate must pass an edge if and only if the cycle before
+it has ``commit_load``, ``loop_load`` or ``reset`` high, and every field load of the model must land on a passed
+edge. Eight shift cycles with ``scan_en`` high follow, in which every edge must pass and no field may change. With
+``scan_en`` low again, eight cycles without a request must pass no edge, and 16 cycles with a loop update for each
+lane must load the fields.
 
-A scan capture simulation on the patched final netlist loads every chain, applies one capture with ``scan_mode``
-high and ``scan_en`` low, and unloads. The load sets each gate's enable with registers that would change under it
-(``reset_top`` high with fields other than 0 for the fields' gate, ``update_load`` high with copies that differ from
-the fields for the copies' gate). With the enable pin of either gate forced to 0 the unload must differ from the
-fault-free one in at least one bit, and on the release 1.2 final netlist the same force must change no bit. An
-enable forced to 1 changes no bit on either netlist, and the run records that too.
+The side-by-side test (``tests/unit/side_by_side``) cuts the update section out of the patched top and builds it
+twice, once as patched and once with both gated clocks replaced by ``clk_core_free``, so that only the registers'
+own load enables hold them. Both copies are driven from the top's own clock unit with the same stimulus. From the
+first reset on, the update fields, the load, commit and preset registers and the lane update outputs of the two are
+compared on every edge, and the ECO's update gate check judges the gated copy. The stimulus starts with a directed
+part:
 
-.. figures from the 1.3 run
+- a first reset with its sync, then re-phases while running, two of them three cycles apart
+- resets of 1, 2, 3 and 64 cycles
+- resets that meet a sync on their first and on their last cycle, just before and just after
+- 105 cycles with ``scan_mode`` high and ``scan_en`` low, holding a re-phase and a reset
+- a shift burst of 24 cycles
+
+400 random segments of the same kinds follow, with random occasions, commits, loop updates and configuration
+changes. Every register starts from a random state drawn from the seed. ``make eco-side-by-side`` runs seeds 1, 2
+and 3, and a difference or an error of the gate check fails the seed.
+
+Each faulty copy below is the patched RTL with one change, made by ``mk/eco_tests.mk``, and ``make eco-bench-fail``
+passes only if every listed run fails with the message given there. The update gate check runs on the faulty copies
+in the ``updates`` run of the testbench, which holds ``scan_en`` at 0, so the test enable faults are left to the
+unit bench and the side-by-side test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - copy
+     - edit
+     - must fail
+   * - ``old_enable``
+     - fields' gate enable ``first_core_cycle || reset``, as in release 1.2
+     - update gate check (fields' gate passed an edge with ``commit_load``, ``loop_load`` and ``reset_top`` 0),
+       unit bench (the same, with ``div_count`` 0)
+   * - ``no_reset``
+     - fields' gate enable without ``reset``
+     - update gate check and unit bench (fields' gate blocked an edge with ``reset_top`` 1), side-by-side test
+       (update fields differ)
+   * - ``always_open``
+     - fields' gate enable tied to 1
+     - unit bench (an edge passed with ``div_count`` 1, 2 or 3 and no load term)
+   * - ``no_loop``
+     - fields' gate enable without ``loop_load``
+     - unit bench (a field load without a gated edge), side-by-side test (update fields differ)
+   * - ``no_scan``
+     - fields' gate test enable tied to 0
+     - unit bench (fields' gate blocked an edge with ``scan_en`` 1)
+   * - ``copy_reset_only``
+     - copies' gate enable ``reset_top`` alone
+     - update gate check (copies missed the update register's fields), side-by-side test (lane update outputs
+       differ)
+   * - ``copy_open``
+     - copies' gate enable tied to 1
+     - update gate check (copies' gate passed an edge with ``update_load`` 0)
+   * - ``copy_no_scan``
+     - copies' gate test enable tied to 0
+     - side-by-side test (copies' gate blocked an edge with ``scan_en`` 1)
+   * - ``scan_mode``
+     - both test enables on ``scan_mode``, as in release 1.2
+     - side-by-side test (fields' gate passed an edge with ``scan_mode`` 1, ``scan_en`` 0 and no load term)
+
+The scan capture simulation (``tests/checks/capture``, ``scripts/eco_capture.py``) runs five copies of the top's
+netlist with the lanes' final netlist, in scan mode with every functional input quiet. One copy is fault-free. In
+the other four the ``ENA`` pin of one gate's cell is forced, to 0 or to 1. The script traces every chain of the
+netlist from ``scan_out`` back to ``scan_in`` through buffers, inverters and lockup latches, checks the lengths
+against the stitch logs, and writes two loads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - load
+     - registers
+   * - open
+     - a pending loop update for lane 0 (``update_request`` 1, ``update_carrier`` 0, ``update_phase`` and
+       ``update_delay`` 0) in a cycle with ``div_count`` 0, ``load_q`` 1, ``reset_top`` and ``armed_q`` 0, every
+       update field 1 and every copy 0. Both enables are 1, and each gated register that loads would take the
+       complement of its loaded value.
+   * - closed
+     - the same with ``div_count`` 1 and ``load_q`` 0, so that no load condition holds and both enables are 0 on
+       either netlist. A gate stuck at 1 then passes an edge on which every gated register must hold its value.
+
+The bench shifts in the open load, applies one capture edge with ``scan_en`` low, shifts the open capture out while
+the closed load goes in, applies the second capture edge and shifts that out. Every unload bit of each faulty copy
+is compared with the fault-free copy, and the script maps each difference back to its register. The verdict also
+requires the fault-free ``ENA`` of both gates to be 1 at the open capture edge and 0 at the closed one, and no
+difference before either capture edge. ``make eco-capture`` passes when, on the ECO's final netlist, an enable
+stuck at 0 changes at least one bit and no bit is unknown, when on the release 1.2 final netlist it changes none,
+and when an enable stuck at 1 changes no bit on either netlist. The open load alone cannot show a gate stuck at 1,
+because both enables are already 1 there.
+
+``make eco-capture-fail`` runs three bad inputs, each of which must fail:
+
+- the release 1.2 netlist judged as the ECO's (``fail_release_shown``), which fails because neither stuck-at-0 fault
+  shows
+- the ECO's netlist judged as release 1.2's (``fail_eco_hidden``), which fails because both stuck-at-0 faults show
+- a copy of the ECO's netlist in which ``u_update.phase_q[0]`` and ``upd_phase[0]`` take their own ``QN`` as
+  ``D`` and so toggle on every edge that reaches them, as if the gate alone decided their load
+  (``fail_eco_no_hold``), which must fail on the stuck-at-1 faults
+
+The figures below are from runs of commit 8cd442f, the scan capture runs with the bench as this section describes
+it, and will be confirmed by the release run. ``make eco-sim-bench`` was not run for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - target
+     - result
+   * - ``make eco-bench``
+     - All 13 runs pass with the figures of the section Results (``samples_per_cycle`` 1.0000,
+       ``update_latency_cycles`` 3, ``update_spread_cycles`` 0, ``loop_latency_div4_cycles`` 12). Over the 13
+       runs the update gate check judged 34,726 passed edges of each gate, 78 field changes and 77 lane loads,
+       with no error.
+   * - ``make eco-unit``, unit bench
+     - passes, 6,000 case cycles, 477 gated edges, 439 field loads
+   * - ``make eco-unit``, side-by-side test
+     - passes for seeds 1, 2 and 3 (table below)
+   * - ``make eco-capture``
+     - passes (table below), in about 10 s for each netlist
+   * - ``make eco-capture-fail``
+     - every bad input fails as required. ``fail_release_shown`` and ``fail_eco_hidden`` fail on both stuck-at-0
+       faults. In ``fail_eco_no_hold`` each stuck-at-1 fault changes one bit of the closed capture
+       (``u_update.phase_q[0]`` is 1 fault-free and 0 with the fault, ``upd_phase[0]`` is 0 and 1).
+   * - ``make eco-bench-fail``
+     - not repeated for commit 8cd442f, because it takes about six minutes. Every faulty copy was seen failing with
+       its message in the last run of the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side-by-side test
+     - seed 1
+     - seed 2
+     - seed 3
+   * - cycles compared
+     - 7,652
+     - 7,326
+     - 7,372
+   * - resets
+     - 116
+     - 112
+     - 118
+   * - syncs in reset, running
+     - 49, 98
+     - 34, 118
+     - 41, 111
+   * - capture cycles
+     - 3,807
+     - 2,921
+     - 3,718
+   * - shift cycles, bursts
+     - 821, 44
+     - 723, 43
+     - 1,029, 58
+   * - field changes, lane loads
+     - 583, 507
+     - 598, 514
+     - 602, 504
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan capture, bits that differ
+     - ECO final netlist
+     - release 1.2 final netlist
+   * - test enable of both gates from
+     - ``scan_en`` (0 at capture)
+     - ``scan_mode`` (1 at capture)
+   * - fields' gate ``ENA`` stuck at 0
+     - 56 (``u_update.phase_q[31:0]`` and ``u_update.delay_q[23:0]``, lane 0's phase and delay)
+     - 0
+   * - copies' gate ``ENA`` stuck at 0
+     - 352 (every bit of ``upd_fcw``, ``upd_phase`` and ``upd_delay``)
+     - 0
+   * - fields' gate ``ENA`` stuck at 1
+     - 0
+     - 0
+   * - copies' gate ``ENA`` stuck at 1
+     - 0
+     - 0
+
+The 56 bits are the only fields that the open load's loop update writes. The other 296 fields hold through their own
+load enables and show no difference with the gate blocked either.
 
 Case files
 ~~~~~~~~~~
