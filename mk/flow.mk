@@ -38,11 +38,11 @@ prstx_floorplan_INPUTS = $(LANE_VIEWS)
 
 FLOW_COMMON = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings/$(1).tcl $($(1)_SDC) $($(1)_SHIFT_SDC) tools/launch.tcl
 
-# a stage is redone when the sum of its inputs' contents changes
+# a stage is redone when the sum of its inputs' contents changes; the new sum takes a name of its own process, so
+# that two makes can check one stage at once
 define write_hash
-mkdir -p $(dir $(1))
-{ echo "$(3)"; sha256sum $(2); } > $(1).new
-if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+mkdir -p $(dir $(1)); new=$(1).$$$$.new; { echo "$(3)"; sha256sum $(2); } > $$new; \
+  if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
 stage_environment = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
