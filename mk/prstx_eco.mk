@@ -135,9 +135,11 @@ eco_tree_make = $(MAKE) --no-print-directory BUILD=$(ECO_TREE) ECO_TREE_MODE=1 \
 
 # the chains and the synthesized netlist that the layout started from are the release's
 $(ECO_TOP)/stitch.log: $(BUILD)/prstx/stitch.odb
+	mkdir -p $(ECO_TOP)
 	cp $(BUILD)/prstx/stitch.log $@
 
 $(ECO_TOP)/synth: | $(ECO_TREE)/prstx_lane
+	mkdir -p $(ECO_TOP)
 	ln -sfn ../../../prstx/synth $@
 
 eco-tree: $(ECO_TOP)/final/prstx.gds $(ECO_TOP)/stitch.log $(ECO_TOP)/synth $(ECO_TREE)/prstx_lane
