@@ -15,6 +15,15 @@ Hand-off views
 already contain the four lanes. The lane's set serves a reader who needs the inside of the top, for example for
 LVS or timing into a lane.
 
+Release 1.3 is delivered as the set of the ECO top. ``make eco-handoff``, or ``make signoff``, writes it from the
+ECO's routed database into ``build/prstx_eco/tree/handoff/prstx/``, with the lane's set beside it in
+``build/prstx_eco/tree/handoff/prstx_lane/``. ``build/handoff/`` then holds the sets of release 1.2. Against release
+1.2 the top's LEF, its four constraint files (``prstx_handoff*.sdc``) and every view of the lane are equal byte for
+byte. The top's GDS, netlists, parasitics, Liberty views and ``prstx_clock_arrival.tcl`` differ, because the ECO
+adds 12 cells and routes 24 nets inside the same outline and pins. The timing tables move by 0.32 ps at most, the
+clock arrivals at the port registers by 0.8 ps at most and the area by 0.743 um². The release notes give the
+comparison view by view (Release 1.3, section Changes for the integrator).
+
 .. list-table:: Top (``prstx``)
    :header-rows: 1
 
@@ -124,6 +133,10 @@ and ``in_valid`` are timed against ``INSTANCE.clk_div4`` alone, from a ``clk_div
 so they are checked 3,764 ps after launch. The other ports are timed against ``clk_core``. The file derates the
 lane's delay arcs by 5% early and late and holds ``scan_mode`` and ``scan_en`` at 0.
 
+The block is signed off without crosstalk. The router's noise analysis on the released top named no net that a
+switching neighbour could flip, so none ahead of a set or reset pin, a clock-gate enable, an SRAM pin or a lane pin,
+and no net was cured (``runs/top_noise_1_2.rst``).
+
 Pins
 ----
 
@@ -218,10 +231,10 @@ bumps sit at x = 9.36, 59.36, 109.36 and 159.36 um and the VDD bumps at x = 34.3
 in the other two rows the rails change places. The chip's bump map must feed the block at least as densely,
 including the bumps over the SRAM columns, which land on the SRAM straps. ``make handoff-supply`` checks that every
 feed point of the analysis (``signoff/prstx_bumps.toml``) lies on a pin of its own rail in ``prstx.lef``. On the set
-of run ``make_signoff_1_1`` (commit 2156b4d, release 1.1), all 110 points of ``VDD`` and 115 of ``VSS`` do, on 13
+of release 1.3 (run ``make_signoff_1_3``), all 110 points of ``VDD`` and 115 of ``VSS`` do, on 13
 and 16 of the rails' rectangles. The LEF as the writer gives it leaves 75 of them on no pin, all of them over the
 SRAM columns. The 3% drop per rail is shared as 2.5% for the top and 0.5% within a lane, and the two levels add to
-2.53% on VDD and 2.24% on VSS (run ``make_signoff_final``). The chip's drop ahead of the bumps is not part of these
+2.53% on VDD and 2.23% on VSS (run ``make_signoff_1_3``). The chip's drop ahead of the bumps is not part of these
 figures. Each SRAM is counted at 3 mW for the drop.
 
 Clocks and sync
@@ -230,8 +243,8 @@ Clocks and sync
 ``clk_core`` (1.0625 GHz, constrained at 941 ps) comes from the radio's synthesizer to the mid-east pin.
 ``pclk`` runs at up to 100 MHz, asynchronous to every other clock. The block makes its ``clk_div2`` and
 ``clk_div4`` by gating ``clk_core``, so their edges are ``clk_core`` edges. At SS the block's clock reaches its
-port registers 290 to 358 ps after the ``clk_core`` pin and 193 to 225 ps after the ``pclk`` pin (read-in of run
-``make_signoff_1_2``), and the views hold these arrivals.
+port registers 290 to 358 ps after the ``clk_core`` pin and 193 to 226 ps after the ``pclk`` pin (read-in of run
+``make_signoff_1_3``), and the views hold these arrivals.
 
 ``sync_in`` aligns the five dividers of the block with those of its neighbours: the L1 that sends the carriers, the
 observation receiver and the other blocks. It must reach every block and every neighbour from one source, high for
@@ -375,7 +388,7 @@ captures. Shift runs at up to 100 MHz on ``clk_core``. Chains 0 to 6 have an eve
 with its polarity after as many shift cycles as the chain has flops. Chain 7 has 2,317 flops and inverts, because
 every scan flop of the kit has only an inverting output. In ``func`` ``scan_out`` follows the last flop
 of its chain and must not be used. The shift simulation of every chain on the final netlists passes (run
-``make_signoff_final``). No test patterns are handed over.
+``make_signoff_1_3``). No test patterns are handed over.
 
 Chains of two blocks
 ~~~~~~~~~~~~~~~~~~~~
@@ -387,16 +400,18 @@ latch at the end of the block's own chain already gives the hold. It opens on th
 latch would add nothing to that margin.
 
 The chip read-in in scan shift (section Checks of the views) has both blocks' ``clk_core`` pins on one net. There
-the join meets hold at FF by 5,219.5 ps and setup at SS by 3,915.2 ps. The join therefore holds while the second
-block's ``clk_core`` pin sees the clock at most 5.2 ns later than the first block's at FF. At SS the join's own delay,
-together with any earlier arrival at the second block, must stay under 3.9 ns. A flop of the chip in the join breaks
-the rule. Clocked from the chip's undelayed ``clk_core``, it launches on the edge on which the second block's first
-scan flop samples, but about 200 ps ahead of that flop's clock at FF, and misses hold.
+the join meets hold at FF by 5,187.2 ps and setup at SS by 3,977.6 ps (run ``make_signoff_1_3``). The join therefore
+holds while the second block's ``clk_core`` pin sees the clock at most 5.1 ns later than the first block's at FF. At
+SS the join's own delay, together with any earlier arrival at the second block, must stay under 3.9 ns. A flop of
+the chip in the join breaks the rule. Clocked from the chip's undelayed ``clk_core``, it launches on the edge on
+which the second block's first scan flop samples, but about 200 ps ahead of that flop's clock at FF, and misses
+hold.
 
 After the join the chip's ``scan_in[k]`` keeps the first block's 4 ns input budget and its ``scan_out[k]`` the last
 block's 4 ns output budget, both on ``clk_core`` at 100 MHz. ``scan_out`` leaves on the falling edge, so that output
-budget is met with only 125.4 ps at SS. The join itself has no budget of its own and is timed as a path between the
-two instances. A joined chain passes ten lockup latches and has the flops of both blocks:
+budget is met with only 157.2 ps at SS (run ``make_signoff_1_3``). The join itself has no budget of its own and is
+timed as a path between the two instances. A joined chain passes ten lockup latches and has the flops of both
+blocks:
 
 .. list-table::
    :header-rows: 1
@@ -421,7 +436,7 @@ The kit's ``fakeram_256x64`` has a typical-only timing view and no layout. Timin
 the derate of the other cells (10% early and late), and these figures are estimates:
 
 - every slack of a path that starts or ends at an SRAM, among them the top's worst setup slack (+97.8 ps at SS, run
-  ``make_signoff_1_2``), which ends at an address pin of the reference SRAM
+  ``make_signoff_1_3``), which ends at an address pin of the reference SRAM
 - the top's power and static drop, in which each SRAM counts at its Liberty power plus 3 mW
 - the SRAMs' own power in the idle power figures
 
@@ -477,7 +492,8 @@ Tolerance of the flat comparison
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At each port and check the model's slack must lie within a tolerance of the flat slack. The tolerance is the sum
-of what the model leaves out, each measured at that port in flat timing:
+of what the model leaves out, each measured at that port in flat timing. The top's terms were measured on the sets
+of run ``make_signoff_clean``:
 
 - the driving cell: the views are written without the ``BUFx4_ASAP7_75t_R`` that the constraints put on every
   input, so the term is the change of the flat slack when the driving cells are taken out of the constraints
@@ -501,7 +517,8 @@ of what the model leaves out, each measured at that port in flat timing:
 model holds. The read-in of the block alone judges them.
 
 The lane's comparison times the lane's final netlist alone with the parasitics of its set and its own constraints,
-and its tolerance has the same terms, each measured at the port:
+and its tolerance has the same terms, each measured at the port on the lane's set of run ``make_signoff_1_1``, which
+release 1.3 delivers unchanged:
 
 - the driving cell: up to 18.7 ps at SS and 8.2 ps at FF (``scan_in[4]``).
 - the clock reconvergence credit: up to 17.7 ps at SS and 10.2 ps at FF (``out_data``), and 10.6 ps in scan shift
@@ -524,6 +541,11 @@ a Liberty, constraint or Tcl file of the set is read by no session. The chip rea
 chip port or block pin that is not held in shift, and on a join path that does not pass the other block's scan pin.
 Paths from ``scan_out``, which leaves on the falling edge, are checked half a period after launch. ``make
 handoff-chip-scan`` runs it, and the targets in ``HANDOFF_SCAN_BAD_TARGETS`` run its bad inputs.
+
+On the sets of release 1.3 every part of ``make handoff-check`` passed in run ``make_signoff_1_3``, and every bad
+input failed. There the top's smallest margins in the functional read-in were 6.5 ps of hold on the carrier inputs
+at FF and 198.4 ps of setup on ``scan_in`` at SS, and ``rst_n`` met its bound with 1,221.2 ps at SS. The top's
+figures below describe the layout of release 1.1.
 
 Every part of ``make handoff-check`` passed in run ``make_signoff_1_1`` (commit 2156b4d, release 1.1), on the sets
 written from layouts equal byte for byte to those of release 1.0: the read-in of the block alone in both modes at SS
@@ -612,8 +634,10 @@ failed on these items in the same run:
      - ``VIA_VIA12`` is neither a kit cell nor under the name ``prstx``
 
 The read-in of each set alone and the lane's comparison came with release 1.1 and passed in run
-``make_signoff_1_1``. Neither set named a path outside its folder, and every read of the two copies, in
-both modes at SS, TT and FF, passed. Worst slack of each group in the lane's functional read-in, in ps:
+``make_signoff_1_1``. The lane's read-in and comparison figures below, and the first fault and count of each of its
+bad inputs, were the same in run ``make_signoff_1_3``. Neither set named a path outside its folder, and every read
+of the two copies, in both modes at SS, TT and FF, passed. Worst slack of each group in the lane's functional
+read-in, in ps:
 
 .. list-table::
    :header-rows: 1

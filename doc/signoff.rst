@@ -27,6 +27,11 @@ Configurations
      - the top's limits, its crossing list, the supply feed points (``signoff/prstx_bumps.toml``)
      - synthesized netlist, final DEF and GDS of ``build/prstx/``, the lane's LEF, Liberty (SS, TT, FF) and GDS,
        and the project's SRAM model for ``fakeram_256x64``
+   * - ECO top (release 1.3)
+     - ``signoff/prstx_eco.toml``
+     - as the top
+     - the patched RTL copy in ``build/prstx_eco/rtl/`` and its synthesized netlist, final DEF and GDS of
+       ``build/prstx_eco/tree/prstx/``, the lane and the SRAMs as for the top
 
 The limits files hold the specification's targets and are locked. Each configuration names the two modes with
 their constraints in ``constraints/``, and the port budgets where the limits leave them open (half a period of the
@@ -34,6 +39,16 @@ port's own clock in ``func``, 4 ns each way in ``scan_shift``, inputs driven by 
 loading 5 fF). The scan ports are declared as inserted in layout, so the comparison with the RTL holds ``scan_en``
 and ``scan_mode`` at 0 and leaves out ``scan_out``. The lockup latches (``scan_lockup_*``) are allowed with their
 reason, since each chain leaves a level through one.
+
+``prstx_eco`` judges the top of release 1.3, which a functional ECO makes from the routed top of release 1.2. It
+takes the top's limits, crossing list, feed points, modes, macros and goals. Its design is
+``eco/prstx_eco.json``, which lists the copy of the RTL that make patches with ``eco/rtl.patch``, so the bench,
+mutants, coverage and the RTL comparison run on the changed function. ``files.synth`` is the synthesis of that copy
+(``build/prstx_eco/synth/prstx.v``). The ``[frozen]`` table starts from the final DEF of release 1.2
+(``build/prstx/final/prstx.def``) and keeps the ports, pins, pin order, outline, placement and clock tree, because
+the ECO may only add the new enable logic of the fields' gate and rewire the two gates' test enables. The ``frozen``
+check counts the cells added, removed, resized and moved and the nets routed again. Two goals of its own hold the
+change small: at most 40 cells added and none moved.
 
 The top's static IR drop is fed at bump footprints, not over every strap. ``scripts/bump_sources.py`` reads the
 M9 straps from the top's final DEF and writes the feed points under 16 um footprints on a 50 um pitch for each
@@ -48,9 +63,18 @@ A level is judged with ``signoff run signoff/LEVEL.toml`` from the repository ro
 runs a subset while working. In run ``make_signoff_final`` a whole run took about 15 minutes for the lane and 30 for
 the top, with six jobs.
 
-``make signoff`` rebuilds both levels from their sources to GDS (``lane-route``, ``top-route``, the ECO stage
-included) and the hand-off set, runs the sign-off command on the lane and then on the top with six jobs, and then
-runs the project's own checks below, each even when one before it has failed:
+``make signoff`` works in this order:
+
+#. It rebuilds both levels of release 1.2 from their sources to GDS (``lane-route``, ``top-route``, the ECO stage
+   included) with their hand-off sets, and builds the ECO on the routed top (``eco-tree``: the patched RTL, its
+   synthesis, the changed cone, the ECO round, fill, final stage and GDS).
+#. It writes the hand-off set of the ECO top (``eco-handoff``).
+#. It runs the sign-off command on ``prstx_lane`` and then on ``prstx``, one run at a time with six jobs.
+#. It runs the own checks of release 1.2 below and, beside them, the command's run of ``prstx_eco`` followed by the
+   ECO's checks.
+
+Each check runs even when one before it has failed, and its log is written to ``build/signoff/checks/``. The own
+checks of release 1.2 are:
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +94,35 @@ runs the project's own checks below, each even when one before it has failed:
      - idle power, SLVT share, utilization and the static drop of both levels together, and their bad inputs
    * - ``handoff-check``
      - read-in test of the hand-off set, and its bad input
+
+The ECO's checks (``ECO_CHECKS`` in ``mk/prstx_eco.mk``) run on the ECO tree ``build/prstx_eco/tree/``, which holds
+the released lane and the ECO top and has no rule that builds a layout. The checks that come from release 1.2 take
+their netlists and parasitics from the sign-off run of ``prstx_eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - check
+   * - ``eco-equivalence``, ``eco-equivalence-fail``
+     - the ECO's final netlist against the synthesis of the patched RTL, and that synthesis against the RTL of the
+       update register and the top's own logic. A copy of the netlist whose last gate of the new enable is an AND in
+       place of the OR must fail
+   * - ``eco-bench``, ``eco-bench-fail``, ``eco-unit``
+     - the testbench with the ECO's update gate check, the unit bench and the side-by-side test on the patched RTL,
+       and their faulty copies (Verification, section Update gates of release 1.3)
+   * - ``eco-capture``, ``eco-capture-fail``
+     - scan capture simulation of the ECO's and release 1.2's final netlists with the gate enables stuck, and its
+       bad inputs
+   * - ``noise-scan``, ``noise-scan-fail``
+     - the router's noise analysis on the routed top of release 1.2, and a scan without parasitics, which must fail
+   * - ``eco-check-bumps``, ``eco-check-sim``, ``eco-check-sim-fail``, ``eco-check-timing``,
+       ``eco-check-timing-fail``, ``eco-check-power``, ``eco-check-power-fail``, ``eco-handoff-check``,
+       ``eco-cell-classes``
+     - the checks of release 1.2 of the same names on the ECO top. The idle power ratio must also lie below release
+       1.2's 12.09%
+   * - ``eco-idle-below-fail``
+     - the idle ratio held to 5%, which must fail
 
 Every level's verdict and every check's result is written to ``build/signoff/results.txt``, and the target fails if
 any line is not ``PASS``. It also counts the cells that the top's layout adds (``cell-classes``). The results below
@@ -250,6 +303,91 @@ the sync change. Against RTL freeze these figures moved:
 The command's clock skew rose by 1.2 ps and its VSS drop by 0.01 point, and the insertion of the own clock check
 rose by about 50 ps (section Flat timing and clock figures). Each comes from the clock tree and placement that the
 flow built for the changed netlist, and each stays far inside its limit.
+
+ECO top
+~~~~~~~
+
+The ECO top of release 1.3 was judged with ``signoff/prstx_eco.toml`` on the ECO layout of run
+``make_signoff_1_3``, in a run without ``--record``. It ended with this line::
+
+    SIGNOFF FAIL prstx_eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+Every check passed but ``record``, because ``runs/signoff.csv`` had no row for ``prstx_eco`` yet. The release run
+of the command on this layout is recorded in ``runs/release_1_3.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit or goal
+   * - ``frozen``: ports, pins, pin order, outline, placement, clock tree
+     - 0 changes each (6 of 6 items)
+     -
+   * - cells added, removed, resized, moved
+     - 12, 0, 0, 0
+     - at most 40 added, none moved
+   * - nets routed again
+     - 24
+     -
+   * - placed cells, synthesized cells
+     - 32,914, 28,599
+     - 34,000 placed
+   * - setup slack, SS
+     - +97.8 ps (``func``), +202.0 ps (``scan_shift``)
+     - 0
+   * - hold slack, FF and SS
+     - +11.6 ps (FF), +39.2 ps (SS), the same in both modes
+     - 0
+   * - clock skew within the top (the command's figure)
+     - 34.6 ps
+     - 80 ps
+   * - static IR drop
+     - 2.27% (14.3 mV)
+     - 2.5%
+   * - power, SS, ``workload`` run
+     - 55.06 mW
+     -
+   * - coverage, lines and branches
+     - 98.4%, 97.0%
+     - 90%
+   * - mutants caught, all and control draws
+     - 86.7%, 90%
+     - 85%, 70%
+
+Against the top of release 1.2 in the same run (``build/signoff/prstx/``) the slacks move by 0.3 ps at most, the
+command's skew by 0.04 ps, and the power falls by 0.125 mW. The ECO's own checks passed on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - outcome
+   * - ``eco-equivalence``
+     - pass, the whole netlist and the update register
+   * - ``eco-equivalence-fail``
+     - the copy with the AND failed the proof of the whole netlist, as it must
+   * - ``eco-bench``, ``eco-unit``
+     - all 13 bench runs, the unit bench (6,000 cycles) and the side-by-side test (seeds 1, 2 and 3) pass
+   * - ``eco-bench-fail``
+     - each of the 14 faulty runs failed with its own message
+   * - ``eco-capture``, ``eco-capture-fail``
+     - both enables stuck at 0 show at the scan outputs of the ECO netlist and neither shows on release 1.2's.
+       Stuck at 1 shows on neither. The three bad inputs failed
+   * - ``noise-scan``, ``noise-scan-fail``
+     - no net named, and the scan without parasitics failed
+   * - ``eco-check-timing``
+     - pass. Flat setup +36.6 ps at SS and hold +11.1 ps at FF (``clk_div4_buf``) in ``func``, hold +9.0 ps at FF
+       in ``scan_shift`` (``clk_core_buf``). ``clk_core`` skew 31.5 ps within the top and 37.1 ps across the
+       hierarchy, the ``clk_div4`` sets 4.4 ps apart and the ``div_count`` registers 20.6 ps, insertion at the lane
+       flops 354.8 ps (``clk_core``) and 370.1 ps (divided), all at SS in ``func``
+   * - ``eco-check-power``
+     - pass. Idle at 11.74% of full load (3.711 of 31.622 mW), below release 1.2's 12.09%, with the top's own
+       cells at 1.107 mW idle against 1.235 mW. The levels' drops add to 2.53% on VDD and 2.23% on VSS
+   * - ``eco-check-bumps``, ``eco-check-sim``, ``eco-handoff-check``, ``eco-cell-classes``
+     - pass
+   * - ``eco-check-sim-fail``, ``eco-check-timing-fail``, ``eco-check-power-fail``, ``eco-idle-below-fail``
+     - every bad input failed as it must
 
 Open items
 ~~~~~~~~~~
