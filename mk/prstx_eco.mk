@@ -163,3 +163,13 @@ ECO_CHECKS = eco-equivalence eco-equivalence-fail eco-bench eco-bench-fail eco-u
   $(addprefix eco-,$(ECO_TREE_CHECKS)) eco-idle-below-fail
 
 .PHONY: eco-tree eco-handoff $(addprefix eco-,$(ECO_TREE_CHECKS)) eco-idle-below-fail
+
+# picture of the routed ECO top
+doc/figures/prstx_eco_routed.png: $(ECO_TOP)/final.odb
+	mkdir -p doc/figures
+	$(call stage_environment,prstx) BUILD_DIR=$(ECO_TOP) LAYOUT_DEF=$(ECO_TOP)/final.def PICTURE=$@ \
+	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/layout_picture.tcl
+
+eco-figure: doc/figures/prstx_eco_routed.png
+
+.PHONY: eco-figure
