@@ -1,6 +1,120 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 changes the two clock gates of the update fields by a functional ECO on the routed top of release 1.2.
+The fields' gate opens only on the edges on which a commit or a loop update loads the fields, or in reset, and both
+gates take ``scan_en`` as their test enable, so that a scan test sees their enables in capture (Clocks, resets and
+sync, table Gates of the update fields). The lane, the die, the pins, the placement of every released cell and the
+clock tree are those of release 1.2. The RTL, constraints and flow of release 1.2 stay in the repository as they
+were, and ``make`` still builds its databases. The change is a patch to a copy of the RTL (``eco/rtl.patch``) and a
+script on the routed database (``runs/eco_1_3.rst``), signed off in a configuration of its own
+(``signoff/prstx_eco.toml``). The release is commit 86b3e19, signed off by one ``make signoff`` from a clean
+checkout with the locked limits beside it (run ``make_signoff_1_3``), with the sign-off command's release runs
+recorded in ``runs/release_1_3.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+- The fields' gate takes the fields' load condition (``commit_load``, ``loop_load`` or ``reset_top``) in place of
+  the first ``clk_core`` cycle of each ``clk_div4`` cycle, so it stays closed while the chip idles (review finding
+  G4).
+- Both update gates take ``scan_en`` as test enable in place of ``scan_mode``. They are open in shift and follow
+  their enables in capture, so a stuck enable changes what the scan outputs show (review finding G3).
+- The ECO adds 12 cells for the new enable and moves, resizes or removes none. It routes 24 nets: the 12 new ones,
+  and 12 whose pins changed. The test enables join the nearest leaves of the ``scan_en`` tree.
+- The router's noise analysis on the released top names no net that switching neighbours could flip, so no net is
+  cured (``runs/top_noise_1_2.rst``). Sign-off times without crosstalk.
+- Tests beside the locked bench check the new rules: the ECO's update gate check and unit bench, a side-by-side run
+  of the gated and ungated update registers (review finding G8), and a scan capture simulation on the ECO netlist
+  and on release 1.2's (Verification, section Update gates of release 1.3).
+
+.. list-table:: Figures against release 1.2
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - top placed cells (goal at most 34,000)
+     - 32,902
+     - 32,914
+   * - cells added, removed, resized, moved by the ECO (goals at most 40 added, none moved)
+     - 
+     - 12, 0, 0, 0
+   * - chip idle standard-cell power against full load (must be below release 1.2's)
+     - 12.09% (3.838 of 31.748 mW)
+     - 11.74% (3.711 of 31.622 mW)
+   * - the top's idle standard-cell power
+     - 1.235 mW
+     - 1.107 mW
+   * - top setup slack at SS, ``func`` / ``scan_shift``
+     - +97.8 / +201.9 ps
+     - +97.8 / +202.0 ps
+   * - top hold slack at FF, both modes
+     - +11.6 ps
+     - +11.6 ps
+   * - flat setup at SS / hold at FF across the hierarchy, ``func`` / ``scan_shift``
+     - +36.6 / +11.4 and +11.2 ps
+     - +36.6 / +11.1 and +9.0 ps
+   * - ``clk_core`` skew within the top / across the hierarchy, ``func`` SS
+     - 31.5 / 37.0 ps
+     - 31.5 / 37.1 ps
+   * - insertion at the lane flops, ``clk_core`` / divided, SS
+     - 354.8 / 370.0 ps
+     - 354.8 / 370.1 ps
+   * - static drop, levels added, VDD / VSS
+     - 2.53% / 2.23%
+     - 2.53% / 2.23%
+
+The top's idle standard-cell power falls by 0.128 mW, against the 0.09 mW that review finding G4 estimated. The
+fields' gate no longer opens one cycle in four at full load either, so the full-load figure falls by 0.125 mW.
+The new net from ``armed_q`` runs beside the root net of the carrier buffers' clock branch (``clknet_0__0780_``) and
+adds 2.6 fF of coupling to it, which delays that branch by 4.9 ps at SS (``runs/eco_1_3.rst``). Flat timing gives a
+port's input delay no credit for the common clock path, so the carrier inputs, timed against ``clk_core_free`` in
+``scan_shift``, hold +9.0 ps there at FF, the smallest flat hold of the release and above the 5 ps that it keeps. The
+read-in of the hand-off set holds them with 6.5 ps (Integration notes, section Checks of the views).
+
+Changes for the integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off set of release 1.3 is written from the ECO's database into ``build/prstx_eco/tree/handoff/``
+(``make eco-handoff``). Against release 1.2's set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - against release 1.2
+   * - top LEF, the four SDC files (``prstx_handoff*.sdc``)
+     - equal byte for byte
+   * - top GDS, netlists (``prstx.v``, ``prstx_lvs.v``), SPEF at SS, TT and FF
+     - new: 12 cells and 24 nets differ, inside the same outline with the same pins, cells and supply straps
+   * - top Liberty at SS, TT and FF in both modes, ``prstx_clock_arrival.tcl``
+     - written again; timing tables move by 0.32 ps at most, clock arrivals at the port registers by 0.8 ps at
+       most, the area by 0.7 um2
+   * - every view of the lane
+     - equal byte for byte
+   * - function at the top's ports
+     - the same, cycle for cycle; only the scan capture of the two gates differs (Interface)
+
+Building release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+``make`` builds release 1.2's databases as before, and ``make signoff`` signs them off before it applies the ECO.
+Release 1.2's own commit, cb0020f, also builds it alone.
+
+Open items
+~~~~~~~~~~
+
+None in ``signoff/pending``. Review finding G2 stays open: the update gates are untimed in a plain session of the
+shift mode, as the synthesis gates are. An enable stuck at 1 is seen by no scan test on either release (finding
+H2). The proof of the patched synthesis against the patched RTL covers the update register and the top's own
+logic; the top's other units rest on the sign-off command's ``rtl`` check. No test patterns are handed over, the
+joined scan chains of a chip are timed but not simulated, and capture mode has no view. Figures of the Integration
+notes that name a run of release 1.0, 1.1 or 1.2 describe that layout.
+
 Release 1.2
 -----------
 

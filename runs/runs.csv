@@ -44,3 +44,7 @@ make_signoff_1_2_first,both,final,97.8,0,11.6,0,0,4731.8,32901,"make signoff fro
 make_signoff_1_2,both,final,97.8,0,11.6,0,0,4731.9,32902,"make signoff from a clean clone of commit cb0020f with the locked limits beside it, 95 minutes: lane and top SIGNOFF PASS, lock passed, every own check and bad input PASS; flat hold +11.4 / +11.2 ps; idle ratio 12.09%; lane GDS equal to release 1.0"
 release_1_2_lane,prstx_lane,final,36.6,0,11.7,0,0,3348.7,22686,"signoff --release on the layout of make_signoff_1_2: SIGNOFF PASS, 28 passed, lock and record passed; commit cb0020f"
 release_1_2_top,prstx,final,97.8,0,11.6,0,0,4731.9,32902,"signoff --release on the layout of make_signoff_1_2: SIGNOFF PASS, 30 passed, lock, goals and record passed; commit cb0020f"
+eco_1_3_first,prstx,eco,95.2,0,11.99,0,0,4732.6,32914,"functional ECO on the routed release 1.2 top with the scripts of c92b8f1: 3 changed inputs, 12 cells added, 24 nets routed again, no router or antenna fault; the router's timer before and after 95.25 / 95.21 ps setup SS, 11.99 / 11.99 ps hold FF"
+noise_scan_1_2,prstx,final,,,,,,,,"the router's noise analysis on a scratch copy of the release 1.2 top (make noise-scan at b75f1b3), repairs taken back: no net named that neighbours could flip; 9 set and reset nets, 13 clock-gate enable nets, 559 SRAM and 604 lane nets tabled"
+release_1_3_lane,prstx_lane,final,36.6,0,11.7,0,0,3348.7,22686,"signoff --release on the layout of make_signoff_1_3: SIGNOFF PASS, 28 passed, lock and record passed; commit 86b3e19"
+release_1_3_eco,prstx,final,97.8,0,11.6,0,0,4732.6,32914,"signoff --release of prstx_eco on the layout of make_signoff_1_3: SIGNOFF PASS, 31 passed, lock, frozen, goals and record passed; 12 cells added, none moved; commit 86b3e19"
