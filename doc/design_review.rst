@@ -451,7 +451,8 @@ Cases that showed no fault:
      - update gate check and unit bench of the patched RTL (no edge at idle, and failure of the copy with the
        release 1.2 enable): ``make eco-bench`` (13 runs) and ``make eco-unit`` pass on the patched RTL, run of
        commit 8cd442f, and the copy with the release 1.2 enable was seen failing both (``make eco-bench-fail``);
-       idle power check on the ECO top (make signoff)
+       ``make check-idle-power`` on the ECO top in run ``make_signoff_1_3``: chip idle ratio 11.74% against
+       release 1.2's 12.09%, the top's idle power 1.107 mW against 1.235 mW
    * - H4
      - G7 is reversed. With the new enable the reset term is the only one that opens the fields' gate in a reset,
        because ``armed_q`` and ``update_request`` are cleared on its first edges. A patched copy without the term,
