@@ -297,6 +297,13 @@ stuck at 0 changes at least one bit and no bit is unknown, when on the release 1
 and when an enable stuck at 1 changes no bit on either netlist. The open load alone cannot show a gate stuck at 1,
 because both enables are already 1 there.
 
+``make eco-bench-fail-locked`` runs the locked bench-fail entries that use the bench's own binary (the eight
+``skew`` runs, ``neighbour_sync`` and ``restart_read``) on a binary built from the patched RTL, and each fails as it
+must. It was added after run ``make_signoff_1_3`` and ran alone. The other locked entries edit a copy of the frozen
+RTL: those of the APB release, the run tail and the lane clocks edit files that the patch leaves alone and run in
+``make bench-fail``, and those of the update gates judge the release 1.2 rules, which ``make eco-bench-fail``
+replaces.
+
 ``make eco-capture-fail`` runs three bad inputs, each of which must fail:
 
 - the release 1.2 netlist judged as the ECO's (``fail_release_shown``), which fails because neither stuck-at-0 fault

@@ -11,6 +11,12 @@ eco_bench_make = $(MAKE) --no-print-directory -f $(BENCH_MAKEFILE) BUILD=$(BUILD
 eco-bench: $(ECO_RTL_DIR)/patched
 	@$(eco_bench_make) BENCH_DIR=$(ECO_BENCH_DIR) BENCH_RTL="$(ECO_TOP_RTL)" bench
 
+# the locked bench-fail entries that run on the bench's own binary, built from the patched RTL; the others edit
+# files that the patch leaves alone, or the release's update gates, which eco-bench-fail covers
+eco-bench-fail-locked: $(ECO_RTL_DIR)/patched
+	@$(eco_bench_make) BENCH_DIR=$(ECO_TESTS_DIR)/bench_fail_locked BENCH_RTL="$(ECO_TOP_RTL)" \
+	  bench-fail-skew bench-fail-neighbour bench-fail-restart
+
 eco-sim-bench: $(ECO_RTL_DIR)/patched
 	@$(MAKE) --no-print-directory -f $(SIM_MAKEFILE) BUILD=$(BUILD) SIM_DIR=$(ECO_SIM_DIR) SIM_RTL="$(ECO_TOP_RTL)" \
 	  SIM_SOURCES="$(ECO_BENCH_SOURCES)" sim-bench
