@@ -159,7 +159,7 @@ eco-idle-below-fail: eco-tree
 	  > $(ECO_TREE)/power_checks/fail_below.log 2>&1 || { echo "eco-idle-below-fail: a bad input passed"; exit 1; }
 	@grep -m1 "^FAIL.*not below" $(ECO_TREE)/power_checks/fail_below.log
 
-ECO_CHECKS = eco-equivalence eco-equivalence-fail eco-bench eco-bench-fail eco-unit eco-capture eco-capture-fail noise-scan noise-scan-fail \
+ECO_CHECKS = eco-equivalence eco-equivalence-fail eco-bench eco-bench-fail eco-bench-fail-locked eco-unit eco-capture eco-capture-fail noise-scan noise-scan-fail \
   $(addprefix eco-,$(ECO_TREE_CHECKS)) eco-idle-below-fail
 
 .PHONY: eco-tree eco-handoff $(addprefix eco-,$(ECO_TREE_CHECKS)) eco-idle-below-fail

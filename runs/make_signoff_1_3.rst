@@ -99,6 +99,9 @@ the 1.2 column again. The flat hold of the carrier inputs in ``scan_shift`` and 
 because the ECO's new net from ``armed_q`` couples to the root of the carrier buffers' clock branch
 (``runs/eco_1_3.rst``). Both stay within the release's margins (5 ps of hold, 60 ps of skew).
 
+``make eco-bench-fail-locked`` came after this run, at commit b17c78d, and joined the ECO's checks of ``make signoff``
+after it. Run alone on the same build, all ten of its entries failed as they must.
+
 Not run: no test patterns, no simulation of the scan chains of two joined blocks, no view of capture mode, and no
 timing tool other than OpenROAD and the router on the hand-off sets. The SRAM figures rest on the kit's
 typical-only view and are estimates.
