@@ -111,6 +111,9 @@ their netlists and parasitics from the sign-off run of ``prstx_eco``.
    * - ``eco-bench``, ``eco-bench-fail``, ``eco-unit``
      - the testbench with the ECO's update gate check, the unit bench and the side-by-side test on the patched RTL,
        and their faulty copies (Verification, section Update gates of release 1.3)
+   * - ``eco-bench-fail-locked``
+     - the locked bench-fail entries that use the bench's own binary, built from the patched RTL (added after run
+       ``make_signoff_1_3``)
    * - ``eco-capture``, ``eco-capture-fail``
      - scan capture simulation of the ECO's and release 1.2's final netlists with the gate enables stuck, and its
        bad inputs
