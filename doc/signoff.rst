@@ -47,7 +47,8 @@ mutants, coverage and the RTL comparison run on the changed function. ``files.sy
 (``build/prstx_eco/synth/prstx.v``). The ``[frozen]`` table starts from the final DEF of release 1.2
 (``build/prstx/final/prstx.def``) and keeps the ports, pins, pin order, outline, placement and clock tree, because
 the ECO may only add the new enable logic of the fields' gate and rewire the two gates' test enables. The ``frozen``
-check counts the cells added, removed, resized and moved and the nets routed again. Two goals of its own hold the
+check counts the cells added, removed, resized and moved and the nets routed again. The base layers are not kept,
+because the new enable needs cells of its own and cannot be made by wiring alone. Two goals of its own hold the
 change small: at most 40 cells added and none moved.
 
 The top's static IR drop is fed at bump footprints, not over every strap. ``scripts/bump_sources.py`` reads the

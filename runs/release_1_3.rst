@@ -88,6 +88,10 @@ coverage, lines / branches                  98.4% / 97.0%       98.4% / 97.0%   
 mutants, all / control                      26 / 18 of 30 / 20  26 / 18 of 30 / 20  85% / 70%
 ==========================================  ==================  ==================  =================================
 
+Every other figure of the README's tables equals release 1.2's: the lane's, the testbench's (samples per cycle,
+update latency and spread, loop latency), the model's noise figure, the die and utilization, the SLVT share, the
+clock-tree cell counts and the DRC and router counts.
+
 The top's idle standard-cell power falls by 0.128 mW, against the 0.09 mW that review finding G4 estimated. The ECO's
 new net from ``armed_q`` couples to the root of the carrier buffers' clock branch and delays that branch by 4.9 ps
 at SS, which moves the flat hold of the carrier inputs in ``scan_shift`` and the top's ``clk_div4`` skew; both stay
