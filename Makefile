@@ -15,12 +15,11 @@ include mk/timing_checks.mk
 include mk/power_checks.mk
 include mk/signoff.mk
 include mk/neighbour.mk
-include mk/prstx_eco.mk
+include mk/eco_functional.mk
 include mk/noise.mk
-include mk/eco_capture.mk
-include mk/eco_tests.mk
+include mk/capture.mk
 
-UNIT_BENCHES = lane_front lane_back lane loop apb clocks top neighbour
+UNIT_BENCHES = lane_front lane_back lane loop apb clocks top neighbour side_by_side
 
 # test command of the repository, run by CI
 test: ci
@@ -30,7 +29,6 @@ ci:
 	$(MAKE) lock model-check
 	$(MAKE) -j 4 unit
 	$(MAKE) signoff-function ci-flow signoff-early LANE_VIEW_STAGE=detail
-	$(MAKE) ci-eco
 	@echo "ci: every check passed"
 
 lock:
@@ -51,7 +49,10 @@ unit-loop:
 	$(PYTHON) tests/unit/loop/run.py
 
 unit-top:
-	$(MAKE) -C tests/unit/top
+	$(MAKE) -C tests/unit/top BUILD=$(abspath $(BUILD))/top_control/unit
+
+unit-side_by_side:
+	BUILD_DIR=$(abspath $(BUILD))/side_by_side/unit bash tests/unit/side_by_side/run.sh
 
 # coverage since RTL freeze; the top's mutants draw over every module of both levels
 signoff-function:
@@ -64,9 +65,4 @@ signoff-early: prstx_lane-stitch prstx-detail check-floorplan-prstx
 	signoff run signoff/prstx_lane.toml -j $(SIGNOFF_CORES) --early $(BUILD)/prstx_lane/stitch.def --out $(BUILD)/signoff/early_prstx_lane
 	signoff run signoff/prstx.toml -j $(SIGNOFF_CORES) --early $(BUILD)/prstx/detail.def --out $(BUILD)/signoff/early_prstx
 
-# the ECO's patched RTL, its unit benches and the locked bench under the sign-off command
-ci-eco: eco-rtl
-	$(MAKE) eco-unit
-	signoff run signoff/prstx_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ci_prstx_eco
-
-.PHONY: ci-eco test ci lock model-check unit unit-loop unit-top signoff-function signoff-early
+.PHONY: test ci lock model-check unit unit-loop unit-top unit-side_by_side signoff-function signoff-early

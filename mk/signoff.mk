@@ -3,10 +3,10 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_RESULTS = $(BUILD)/signoff/results.txt
 
-# the project's own checks, the bench with its lane clock check on the RTL and the rest on the final layouts, each
-# run even when one before it failed
-SIGNOFF_CHECKS ?= bench bench-fail check-bumps check-sim check-sim-fail check-timing check-timing-fail check-power \
-  check-power-fail handoff-check cell-classes
+# the project's own checks, the bench with its lane clock and update gate checks on the RTL and the rest on the final
+# layouts, each run even when one before it failed
+SIGNOFF_CHECKS ?= bench bench-fail check-bumps check-sim check-sim-fail check-capture check-capture-fail check-timing \
+  check-timing-fail check-power check-power-fail handoff-check cell-classes
 
 # feed points of the top's supplies, drawn again from its final DEF and held to the committed copy
 check-bumps: $(BUILD)/prstx/final.odb
@@ -42,25 +42,19 @@ echo "$(1) $${verdict:-FAIL}" >> $(SIGNOFF_RESULTS); \
 { echo "== $(1): $${verdict:-FAIL}"; cat $(BUILD)/signoff/$(1).log; }
 endef
 
-# every level of release 1.2 from its sources to GDS and its ECO to release 1.3, the sign-off command on each, one
-# run at a time, then the own checks of release 1.2 beside the ECO's run and checks; the results stand in one
-# table, and any failure fails the target
+# every level from its sources to GDS and its hand-off set, the sign-off command on each level, one run at a time,
+# then the own checks; the results stand in one table, and any failure fails the target
 signoff:
 	mkdir -p $(BUILD)/signoff
 	: > $(SIGNOFF_RESULTS)
-	$(MAKE) -j 2 lane-route top-route handoff eco-tree
-	$(MAKE) eco-handoff
+	$(MAKE) -j 2 lane-route top-route handoff
 	$(call run_signoff,prstx_lane)
 	$(call run_signoff,prstx)
-	$(MAKE) -j 2 signoff-release-checks signoff-eco
+	$(MAKE) signoff-checks
 	@cat $(SIGNOFF_RESULTS)
 	@! grep -qv " PASS$$" $(SIGNOFF_RESULTS)
 
-signoff-release-checks:
+signoff-checks:
 	$(call run_checks,$(SIGNOFF_CHECKS))
 
-signoff-eco:
-	$(call run_signoff,prstx_eco)
-	$(call run_checks,$(ECO_CHECKS))
-
-.PHONY: signoff signoff-release-checks signoff-eco check-bumps cell-classes
+.PHONY: signoff signoff-checks check-bumps cell-classes

@@ -353,7 +353,7 @@ module prstx (
 
   prstx_update_register u_update (
     .clk                 (clk_core_free),
-    .scan_mode           (scan_mode),
+    .scan_en             (scan_en),
     .reset               (reset_top),
     .div_count           (div_count),
     .occasion            (occasion),
@@ -405,7 +405,7 @@ module prstx (
   prstx_clock_gate u_update_clockgate (
     .clk         (clk_core_free),
     .enable      (update_load || reset_top),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .clk_gated   (clk_update_copy)
   );
 

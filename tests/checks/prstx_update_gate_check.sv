@@ -4,7 +4,11 @@ module prstx_update_gate_check (
   input logic         clk_update_copy,
   input logic         reset_top,
   input logic         scan_mode,
+  input logic         scan_en,
   input logic [1:0]   div_count,
+  input logic         occasion,
+  input logic         armed,
+  input logic         update_request,
   input logic         update_load,
   input logic [127:0] update_fcw,
   input logic [127:0] update_phase,
@@ -16,7 +20,7 @@ module prstx_update_gate_check (
 );
 
   int edge_count = 0;
-  bit armed = 1'b0;
+  bit armed_check = 1'b0;
   bit sampled = 1'b0;
   bit fields_seen = 1'b0;
   bit copy_seen = 1'b0;
@@ -24,14 +28,17 @@ module prstx_update_gate_check (
   int copy_edges = 0;
   int field_changes = 0;
   int copy_loads = 0;
+  int capture_edges = 0;
+  int shift_edges = 0;
   int errors = 0;
 
   logic         reset_before;
-  logic         scan_before;
-  logic [1:0]   count_before;
+  logic         scan_mode_before;
+  logic         scan_en_before;
+  logic         commit_before;
+  logic         loop_before;
   logic         load_before;
   logic [351:0] fields_before;
-  logic [3:0]   strobe_before;
   logic [351:0] copies_before;
 
   always @(posedge clk_core_free) begin
@@ -57,43 +64,49 @@ module prstx_update_gate_check (
     logic [351:0] copies;
     bit fields_open;
     bit copy_open;
-    bit strobe_rose;
+    bit strobe_set;
+    string modes;
 
     fields = {update_fcw, update_phase, update_delay};
     copies = {upd_fcw, upd_phase, upd_delay};
 
-    if (armed && sampled) begin
-      fields_open = count_before == 2'd0 || reset_before === 1'b1 || scan_before === 1'b1;
-      copy_open = load_before === 1'b1 || reset_before === 1'b1 || scan_before === 1'b1;
-      strobe_rose = strobe_before === 4'h0 && upd_strobe === 4'hf;
+    if (armed_check && sampled) begin
+      fields_open = commit_before === 1'b1 || loop_before === 1'b1 || reset_before === 1'b1 || scan_en_before === 1'b1;
+      copy_open = load_before === 1'b1 || reset_before === 1'b1 || scan_en_before === 1'b1;
+      strobe_set = upd_strobe === 4'hf;
+      modes = $sformatf("scan_mode %b, scan_en %b", scan_mode_before, scan_en_before);
+      capture_edges += scan_mode_before === 1'b1 && scan_en_before !== 1'b1;
+      shift_edges += scan_en_before === 1'b1;
 
       // update register fields
       if (fields !== fields_before) begin
         field_changes++;
-        if (count_before != 2'd0 && reset_before !== 1'b1) begin
-          report($sformatf("update fields changed on an edge that ends a cycle with div_count %0d", count_before));
+        if (commit_before !== 1'b1 && loop_before !== 1'b1 && reset_before !== 1'b1) begin
+          report("update fields changed on an edge without a commit, a loop update or a reset");
         end
       end
 
-      // per-lane copies
-      if (copies !== copies_before && !strobe_rose && reset_before !== 1'b1) begin
-        report("lane update fields changed without a rising upd_strobe or a reset");
+      // per-lane copies; the lanes load on every cycle of upd_strobe, and a re-phase that holds div_count at 0
+      // can set it on two edges in a row
+      if (copies !== copies_before && !strobe_set && reset_before !== 1'b1) begin
+        report("lane update fields changed on an edge that left upd_strobe low, without a reset");
       end
-      if (strobe_rose && reset_before !== 1'b1) begin
+      if (strobe_set && reset_before !== 1'b1) begin
         copy_loads++;
         if (copies !== fields_before) begin
-          report("lane update fields missed the update register's fields on a rising upd_strobe");
+          report("lane update fields missed the update register's fields on an edge that set upd_strobe");
         end
       end
 
-      // gates pass exactly the edges that their enables open
+      // gates pass exactly the edges that their enables open, and every edge with scan_en
       if (fields_seen != fields_open) begin
-        report($sformatf("fields gate %s an edge that ends a cycle with div_count %0d, reset_top %b",
-                         fields_seen ? string'("passed") : string'("blocked"), count_before, reset_before));
+        report($sformatf("fields gate %s an edge that ends a cycle with commit_load %b, loop_load %b, reset_top %b, %s",
+                         fields_seen ? string'("passed") : string'("blocked"), commit_before, loop_before,
+                         reset_before, modes));
       end
       if (copy_seen != copy_open) begin
-        report($sformatf("copy gate %s an edge that ends a cycle with update_load %b, reset_top %b",
-                         copy_seen ? string'("passed") : string'("blocked"), load_before, reset_before));
+        report($sformatf("copy gate %s an edge that ends a cycle with update_load %b, reset_top %b, %s",
+                         copy_seen ? string'("passed") : string'("blocked"), load_before, reset_before, modes));
       end
       field_edges += fields_seen;
       copy_edges += copy_seen;
@@ -101,36 +114,42 @@ module prstx_update_gate_check (
 
     // judged from the first reset on
     if (reset_top === 1'b1) begin
-      armed = 1'b1;
+      armed_check = 1'b1;
     end
     fields_seen = 1'b0;
     copy_seen = 1'b0;
     sampled = 1'b1;
     reset_before = reset_top;
-    scan_before = scan_mode;
-    count_before = div_count;
+    scan_mode_before = scan_mode;
+    scan_en_before = scan_en;
+    commit_before = occasion && armed && div_count == 2'd0;
+    loop_before = update_request && div_count == 2'd0;
     load_before = update_load;
     fields_before = fields;
-    strobe_before = upd_strobe;
     copies_before = copies;
   end
 
   final begin
-    $display("- update gate check %m: %0d field edges, %0d copy edges, %0d field changes, %0d lane loads, %0d errors",
-             field_edges, copy_edges, field_changes, copy_loads, errors);
+    $display("- update gate check %m: %0d field edges, %0d copy edges, %0d field changes, %0d lane loads, %0d capture and %0d shift edges, %0d errors",
+             field_edges, copy_edges, field_changes, copy_loads, capture_edges, shift_edges, errors);
   end
 
 endmodule
 
 // bound by make bench and the simulator's runs only, as the lane clock check is, because the sign-off command
-// refuses a bench that reaches inside the design
+// refuses a bench that reaches inside the design; the side-by-side test instantiates the check itself
+`ifndef UPDATE_GATE_CHECK_UNBOUND
 bind prstx prstx_update_gate_check u_update_gate_check (
   .clk_core_free   (clk_core_free),
   .clk_fields      (u_update.clk_fields),
   .clk_update_copy (clk_update_copy),
   .reset_top       (reset_top),
   .scan_mode       (scan_mode),
+  .scan_en         (scan_en),
   .div_count       (div_count),
+  .occasion        (occasion),
+  .armed           (commit_armed),
+  .update_request  (loop_update_request),
   .update_load     (update_load),
   .update_fcw      (update_fcw),
   .update_phase    (update_phase_all),
@@ -140,3 +159,4 @@ bind prstx prstx_update_gate_check u_update_gate_check (
   .upd_phase       (upd_phase),
   .upd_delay       (upd_delay)
 );
+`endif

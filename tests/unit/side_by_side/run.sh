@@ -3,9 +3,9 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/side_by_side
-rtl=${RTL_DIR:-$root/build/prstx_eco/rtl}
-reference=${REFERENCE_RTL_DIR:-$root/build/prstx_eco/rtl}
-build=${BUILD_DIR:-$root/build/eco_tests/side_by_side}
+rtl=${RTL_DIR:-$root/rtl}
+reference=${REFERENCE_RTL_DIR:-$root/rtl}
+build=${BUILD_DIR:-$root/build/side_by_side/unit}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 seeds=("$@")
 if [[ ${#seeds[@]} -eq 0 ]]; then
@@ -33,7 +33,7 @@ grep -q "prstx_clock_gate u_update_clockgate" "$build/gated/update_section_body.
   || { echo "side by side: no update section in $rtl/top/prstx.sv"; exit 1; }
 cp "$here/update_section.sv" "$build/gated/update_section.sv"
 
-# ungated copy of the patched top: the same registers on clk_core_free with their own load enables
+# ungated copy of the reference top: the same registers on clk_core_free with their own load enables
 cut_section "$reference/top/prstx.sv" > "$build/ungated/update_section_ungated_body.svh"
 edit "$build/ungated/update_section_ungated_body.svh" "posedge clk_update_copy" "posedge clk_core_free"
 edit "$build/ungated/update_section_ungated_body.svh" "prstx_update_register u_update" \
@@ -54,7 +54,7 @@ sources=(
   "$build/gated/update_section.sv"
   "$build/ungated/prstx_update_register_ungated.sv"
   "$build/ungated/update_section_ungated.sv"
-  "$root/tests/checks/eco/prstx_update_gate_check.sv"
+  "$root/tests/checks/prstx_update_gate_check.sv"
   "$here/side_by_side_tb.sv"
 )
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module side_by_side_tb \

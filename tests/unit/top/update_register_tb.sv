@@ -1,7 +1,7 @@
 module update_register_tb;
 
   logic         clk = 1'b0;
-  logic         scan_mode = 1'b0;
+  logic         scan_en = 1'b0;
   logic         reset;
   logic [1:0]   div_count;
   logic         occasion;
@@ -33,6 +33,8 @@ module update_register_tb;
   string        directory;
   int           errors = 0;
   int           cycles;
+  bit           commit_load;
+  bit           loop_load;
   bit           fields_open;
   bit           fields_seen = 1'b0;
   int           edge_errors = 0;
@@ -70,6 +72,22 @@ module update_register_tb;
     end
   endtask
 
+  // one edge with scan_en low, judged against the load terms stated apart from the register
+  task automatic functional_edge(input string label, input int k);
+    commit_load = occasion && armed && div_count == 2'd0;
+    loop_load = update_request && div_count == 2'd0;
+    fields_open = commit_load || loop_load || reset;
+    fields_seen = 1'b0;
+    @(posedge clk);
+    #1;
+    gated_edges += fields_seen;
+    if (fields_seen != fields_open) begin
+      gate_error($sformatf("%s %0d: fields gate %s an edge that ends a cycle with commit_load %b, loop_load %b, reset %b, div_count %0d",
+                           label, k, fields_seen ? string'("passed") : string'("blocked"), commit_load, loop_load,
+                           reset, div_count), edge_errors);
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("dir=%s", directory)) begin
       $fatal(1, "no +dir");
@@ -81,22 +99,12 @@ module update_register_tb;
     for (int k = 0; k < cycles; k++) begin
       {reset, div_count, occasion, commit_arm, commit_select, update_request, update_carrier, update_phase,
        update_delay, cfg_fcw, cfg_phase, cfg_delay} = stim[k];
-      fields_open = reset || div_count == 2'd0;
-      fields_seen = 1'b0;
-      @(posedge clk);
-      #1;
+      functional_edge("cycle", k);
       if (observed !== expect_mem[k]) begin
         errors++;
         if (errors <= 10) begin
           $display("cycle %0d: got %h expected %h", k, observed, expect_mem[k]);
         end
-      end
-
-      // the fields' gate passes exactly the edges that end a cycle with div_count 0 or reset
-      gated_edges += fields_seen;
-      if (fields_seen != fields_open) begin
-        gate_error($sformatf("cycle %0d: fields gate %s an edge that ends a cycle with div_count %0d, reset %b", k,
-                             fields_seen ? string'("passed") : string'("blocked"), div_count, reset), edge_errors);
       end
 
       // every field load of the model lands on a gated edge
@@ -108,25 +116,43 @@ module update_register_tb;
       end
     end
 
-    // scan mode opens the gate on every edge, and nothing loads away from div_count 0
+    // shift: scan_en opens the gate on every edge, and with no request nothing loads
     fields_held = {fcw, phase, delay};
     occasion = 1'b0;
     update_request = 1'b0;
-    scan_mode = 1'b1;
-    for (int k = 0; k < 9; k++) begin
-      div_count = 2'(k % 3 + 1);
+    commit_arm = 1'b0;
+    scan_en = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      div_count = 2'(k);
       fields_seen = 1'b0;
       @(posedge clk);
       #1;
       gated_edges += fields_seen;
       if (!fields_seen) begin
-        gate_error($sformatf("scan cycle %0d: fields gate blocked an edge in scan mode", k), scan_errors);
+        gate_error($sformatf("shift cycle %0d: fields gate blocked an edge with scan_en 1", k), scan_errors);
       end
       if ({fcw, phase, delay} !== fields_held) begin
-        gate_error($sformatf("scan cycle %0d: fields changed with div_count %0d", k, div_count), scan_errors);
+        gate_error($sformatf("shift cycle %0d: fields changed with div_count %0d", k, div_count), scan_errors);
       end
     end
-    scan_mode = 1'b0;
+
+    // scan_en low again: a count of 0 alone opens nothing, then one loop update on each lane
+    scan_en = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      div_count = 2'(k);
+      functional_edge("after shift cycle", k);
+    end
+    for (int k = 0; k < 16; k++) begin
+      div_count = 2'(k);
+      update_request = k % 4 == 0;
+      update_carrier = 2'(k / 4);
+      functional_edge("after shift cycle", 8 + k);
+    end
+    update_request = 1'b0;
+    if ({fcw, phase, delay} === fields_held) begin
+      gate_error("after shift: no loop update loaded", load_errors);
+    end
+
     if (errors == 0) begin
       $display("BENCH PASS %0d cycles, %0d gated edges, %0d field loads", cycles, gated_edges, field_loads);
     end else begin

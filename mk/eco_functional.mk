@@ -1,18 +1,32 @@
-ECO_DIR ?= $(BUILD)/prstx_eco
-ECO_PATCH = eco/rtl.patch
+ECO_DIR ?= $(BUILD)/eco_functional
+ECO_PATCH ?=
 
-# patched copy of the released RTL
+# a change has no default patch, so these goals stop before anything is built when it is not given
+ECO_GOALS = eco-rtl eco-synth eco-cone eco-route eco-equivalence eco-equivalence-fail
+ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
+ifeq ($(ECO_PATCH),)
+$(error ECO_PATCH is not set; name the change's patch, as in make ECO_PATCH=eco/NAME.patch eco-cone)
+endif
+ifeq ($(wildcard $(ECO_PATCH)),)
+$(error the patch $(ECO_PATCH) is missing)
+endif
+endif
+
+# patched copy of the RTL; every target below starts here
 ECO_RTL_DIR = $(ECO_DIR)/rtl
 ECO_TOP_RTL = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(TOP_RTL))
 
-$(ECO_DIR)/rtl.hash: $(TOP_RTL) $(ECO_PATCH) FORCE
+$(ECO_DIR)/rtl.hash: $(TOP_RTL) $(wildcard $(ECO_PATCH)) FORCE
+	@test -n "$(ECO_PATCH)" || { echo "eco: ECO_PATCH is not set; name the change's patch, as in make ECO_PATCH=eco/NAME.patch eco-cone"; exit 1; }
+	@test -f "$(ECO_PATCH)" || { echo "eco: the patch $(ECO_PATCH) is missing"; exit 1; }
 	@$(call write_hash,$@,$(TOP_RTL) $(ECO_PATCH),)
 
 $(ECO_RTL_DIR)/patched: $(ECO_DIR)/rtl.hash
 	rm -rf $(ECO_RTL_DIR)
 	mkdir -p $(ECO_RTL_DIR)
 	cp -r rtl/common rtl/lane rtl/top $(ECO_RTL_DIR)/
-	patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch < $(ECO_PATCH) > $(ECO_DIR)/patch.log
+	patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch < $(ECO_PATCH) > $(ECO_DIR)/patch.log \
+	  || { cat $(ECO_DIR)/patch.log; exit 1; }
 	touch $@
 
 $(ECO_TOP_RTL): $(ECO_RTL_DIR)/patched ;
@@ -44,21 +58,15 @@ $(ECO_DIR)/cone/edits.tcl: $(ECO_DIR)/cone.hash
 
 eco-cone: $(ECO_DIR)/cone/edits.tcl
 
-# the ECO's own tree: the lane as released, the top changed on its routed database
-ECO_TREE = $(ECO_DIR)/tree
-ECO_TOP = $(ECO_TREE)/prstx
-ECO_THREADS ?= 8
-eco_environment = $(call stage_environment,prstx) BUILD_DIR=$(ECO_TOP) LAYOUT_THREADS=$(ECO_THREADS)
-
-$(ECO_TREE)/prstx_lane:
-	mkdir -p $(ECO_TREE)
-	ln -sfn ../../prstx_lane $@
+# the change on the routed top's database
+ECO_TOP = $(ECO_DIR)/prstx
+eco_environment = $(call stage_environment,prstx) BUILD_DIR=$(ECO_TOP)
 
 $(ECO_TOP)/functional.hash: $(ECO_DIR)/cone/edits.tcl $(TOP_FINAL)/prstx.gds FORCE
 	@$(call write_hash,$@,$(ECO_DIR)/cone/edits.tcl $(BUILD)/prstx/final.odb $(BUILD)/prstx/eco.spef eco/functional.tcl \
 	  $(call FLOW_COMMON,prstx),)
 
-$(ECO_TOP)/functional.odb: $(ECO_TOP)/functional.hash | $(ECO_TREE)/prstx_lane
+$(ECO_TOP)/functional.odb: $(ECO_TOP)/functional.hash
 	$(eco_environment) STAGE=functional ECO_START=$(BUILD)/prstx/final.odb ECO_START_SPEF=$(BUILD)/prstx/eco.spef \
 	  ECO_EDITS=$(ECO_DIR)/cone/edits.tcl \
 	  $(call run_layout,eco/functional.tcl,$(ECO_TOP)/functional.log) || { tail -30 $(ECO_TOP)/functional.log; exit 1; }
@@ -91,13 +99,15 @@ eco-route: $(ECO_TOP)/final/prstx.gds
 
 .PHONY: eco-cone eco-route
 
-# the ECO's final netlist against the patched RTL: the whole netlist against the new synthesis with scan held off,
-# and that synthesis against the source where the patch changed it, the update register and the top's own logic,
-# with the top's other units and the lanes as black boxes
+# the final netlist of the change against the patched RTL: the whole netlist against the new synthesis with scan
+# held off, then that synthesis against the source. By default the top is proved as in its own equivalence check.
+# The whole top can outlast the checker's time limit, so the units that the patch changes can be proved apart
+# (ECO_PROOF_UNITS) and the units that it leaves alone can be boxed (ECO_PROOF_BOXES).
+ECO_PROOF_UNITS ?=
+ECO_PROOF_BOXES ?=
 prstx_eco_RTL = $(ECO_TOP_RTL)
-prstx_eco_PROOF_UNITS = prstx_update_register
-prstx_eco_BLACKBOXES = $(prstx_BLACKBOXES) prstx_top_clocks prstx_reset_control prstx_sync_control prstx_apb_regs \
-  prstx_config_cdc prstx_run_control prstx_combiner prstx_loop
+prstx_eco_PROOF_UNITS = $(ECO_PROOF_UNITS)
+prstx_eco_BLACKBOXES = $(prstx_BLACKBOXES) $(ECO_PROOF_BOXES)
 
 $(ECO_DIR)/equivalence/pass: $(ECO_TOP)/final.odb $(ECO_DIR)/synth/prstx.v
 	$(call stage_environment,prstx) BUILD_DIR=$(ECO_DIR) \
@@ -106,12 +116,13 @@ $(ECO_DIR)/equivalence/pass: $(ECO_TOP)/final.odb $(ECO_DIR)/synth/prstx.v
 
 eco-equivalence: $(ECO_DIR)/equivalence/pass
 
-# a copy of the ECO's netlist whose last gate of the new enable is an AND in place of the OR must fail the proof
+# a copy of the final netlist whose first AND or OR cell of the change has the other function must fail the proof
 ECO_MUTATED = $(ECO_DIR)/mutated/prstx.v
 $(ECO_MUTATED): $(ECO_TOP)/final.odb
 	@mkdir -p $(dir $@)
-	sed 's/^ OR3x1_ASAP7_75t_R eco_cell_11 / AND3x1_ASAP7_75t_R eco_cell_11 /' $(ECO_TOP)/final/prstx.v > $@
-	@! cmp -s $(ECO_TOP)/final/prstx.v $@ || { echo "eco-equivalence-fail: the edit matched nothing"; exit 1; }
+	perl -pe 'if (!$$done && s/^ (AND|OR)(\d+x\d+_ASAP7_75t_\w+ eco_cell_\d+ )/" " . ($$1 eq "AND" ? "OR" : "AND") . $$2/e) { $$done = 1 }' \
+	  $(ECO_TOP)/final/prstx.v > $@
+	@! cmp -s $(ECO_TOP)/final/prstx.v $@ || { echo "eco-equivalence-fail: the change has no AND or OR cell"; exit 1; }
 
 eco-equivalence-fail: $(ECO_MUTATED) $(ECO_DIR)/synth/prstx.v
 	@if $(call stage_environment,prstx) BUILD_DIR=$(ECO_DIR) \
@@ -122,54 +133,3 @@ eco-equivalence-fail: $(ECO_MUTATED) $(ECO_DIR)/synth/prstx.v
 	@echo "eco-equivalence-fail: the mutated netlist failed"
 
 .PHONY: eco-equivalence eco-equivalence-fail
-
-# the top's own checks and hand-off on the ECO top: make runs again with the tree as its build folder and no rule
-# that builds a layout, so that the tree's layouts are taken as they are and a missing one fails, and with the
-# sign-off run of the ECO as the source of netlists and parasitics
-ECO_SIGNOFF = $(BUILD)/signoff/prstx_eco
-ECO_LANE_SIGNOFF = $(BUILD)/signoff/prstx_lane
-ECO_IDLE_BELOW ?= 12.09
-eco_tree_make = $(MAKE) --no-print-directory BUILD=$(ECO_TREE) ECO_TREE_MODE=1 \
-  TIMING_TOP_SIGNOFF=$(ECO_SIGNOFF) TIMING_LANE_SIGNOFF=$(ECO_LANE_SIGNOFF) \
-  POWER_TOP_SIGNOFF=$(ECO_SIGNOFF) POWER_LANE_SIGNOFF=$(ECO_LANE_SIGNOFF) IDLE_BELOW_PCT=$(ECO_IDLE_BELOW)
-
-# the chains and the synthesized netlist that the layout started from are the release's
-$(ECO_TOP)/stitch.log: $(BUILD)/prstx/stitch.odb
-	mkdir -p $(ECO_TOP)
-	cp $(BUILD)/prstx/stitch.log $@
-
-$(ECO_TOP)/synth: | $(ECO_TREE)/prstx_lane
-	mkdir -p $(ECO_TOP)
-	ln -sfn ../../../prstx/synth $@
-
-eco-tree: $(ECO_TOP)/final/prstx.gds $(ECO_TOP)/stitch.log $(ECO_TOP)/synth $(ECO_TREE)/prstx_lane
-
-ECO_TREE_CHECKS = check-bumps check-sim check-sim-fail check-timing check-timing-fail check-power check-power-fail \
-  handoff-check cell-classes
-
-eco-handoff: eco-tree
-	$(eco_tree_make) handoff
-
-$(addprefix eco-,$(ECO_TREE_CHECKS)): eco-%: eco-tree
-	$(eco_tree_make) $*
-
-# the idle check must see a ratio that this layout cannot reach
-eco-idle-below-fail: eco-tree
-	@! $(PYTHON) scripts/idle_power.py ratio $(ECO_TREE)/power_checks/idle_chip prstx prstx_lane --below 5 \
-	  > $(ECO_TREE)/power_checks/fail_below.log 2>&1 || { echo "eco-idle-below-fail: a bad input passed"; exit 1; }
-	@grep -m1 "^FAIL.*not below" $(ECO_TREE)/power_checks/fail_below.log
-
-ECO_CHECKS = eco-equivalence eco-equivalence-fail eco-bench eco-bench-fail eco-bench-fail-locked eco-unit eco-capture eco-capture-fail noise-scan noise-scan-fail \
-  $(addprefix eco-,$(ECO_TREE_CHECKS)) eco-idle-below-fail
-
-.PHONY: eco-tree eco-handoff $(addprefix eco-,$(ECO_TREE_CHECKS)) eco-idle-below-fail
-
-# picture of the routed ECO top
-doc/figures/prstx_eco_routed.png: $(ECO_TOP)/final.odb
-	mkdir -p doc/figures
-	$(call stage_environment,prstx) BUILD_DIR=$(ECO_TOP) LAYOUT_DEF=$(ECO_TOP)/final.def PICTURE=$@ \
-	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/layout_picture.tcl
-
-eco-figure: doc/figures/prstx_eco_routed.png
-
-.PHONY: eco-figure

@@ -12,8 +12,8 @@ FAULTS = ("fields_0", "copies_0", "fields_1", "copies_1")
 CAPTURES = ("open", "closed")
 
 # register values of the open pattern, first match wins, and every other flop loads 0. A loop update in the first
-# clk_core cycle of clk_div4 enables the fields' gate under both the ECO's enable and the release's (div_count 0),
-# and load_q enables the copies' gate. The gated registers load the complement of what they would capture.
+# clk_core cycle of clk_div4 (div_count 0) enables the fields' gate, and load_q enables the copies' gate. The gated
+# registers load the complement of what they would capture.
 PATTERN = (
     (r"u_reset\.reset_top", 0),
     (r"u_clocks\.div_count\[\d+\]", 0),
@@ -26,8 +26,8 @@ PATTERN = (
     (r"upd_(fcw|phase|delay)\[\d+\]", 0),
 )
 
-# the closed pattern differs in div_count (1) and load_q (0), so no load condition holds and both enables are 0 on
-# either netlist. A gate stuck open then passes an edge on which every gated register must hold its value.
+# the closed pattern differs in div_count (1) and load_q (0), so no load condition holds and both enables are 0. A
+# gate stuck open then passes an edge on which every gated register must hold its value.
 CLOSED = (
     (r"u_reset\.reset_top", 0),
     (r"u_clocks\.div_count\[0\]", 1),
@@ -102,7 +102,7 @@ def trace(modules, module, net, prefix, flops, inversions):
         if net in module.inputs:
             return net, inversions
         if net not in module.driver:
-            sys.exit(f"eco_capture: no driver of {prefix}{net} in {module.name}")
+            sys.exit(f"capture_faults: no driver of {prefix}{net} in {module.name}")
         instance, pin = module.driver[net]
         cell, pins, _ = module.instances[instance]
         if cell in modules:
@@ -122,7 +122,7 @@ def trace(modules, module, net, prefix, flops, inversions):
         elif cell.startswith("AND2") and instance.startswith("scan_gate"):
             net = pins["A"]
         else:
-            sys.exit(f"eco_capture: {prefix}{instance} ({cell}) on a scan path")
+            sys.exit(f"capture_faults: {prefix}{instance} ({cell}) on a scan path")
 
 
 def source(module, net):
@@ -130,7 +130,7 @@ def source(module, net):
     while net not in module.inputs:
         instance, pin = module.driver.get(net, (None, None))
         if instance is None:
-            return None, inversions
+            return (net if "'" in net else None), inversions
         cell, pins, _ = module.instances[instance]
         if cell.startswith(("BUF", "HB")):
             net = pins["A"]
@@ -148,7 +148,7 @@ def chains_of(modules, top, count):
         flops = []
         port, entry = trace(modules, top, f"scan_out[{chain}]", "", flops, 0)
         if port != f"scan_in[{chain}]":
-            sys.exit(f"eco_capture: scan_out[{chain}] leads back to {port}")
+            sys.exit(f"capture_faults: scan_out[{chain}] leads back to {port}")
         flops.reverse()
 
         # flop i holds the bit shifted in at load cycle (load - 1 - i), inverted where parity[i] is 1
@@ -175,7 +175,7 @@ def pattern_rows(chains, load, rules, label):
             rows[load - 1 - index][chain["port"]] = value ^ chain["parity"][index]
     for pattern, count in matched.items():
         if count == 0:
-            sys.exit(f"eco_capture: no flop matches {pattern} in the {label} pattern")
+            sys.exit(f"capture_faults: no flop matches {pattern} in the {label} pattern")
         print(f"{label} pattern: {count:4d} flops {pattern}")
     return rows
 
@@ -187,17 +187,17 @@ def command_no_hold(arguments):
     for wanted in arguments.registers:
         instances = [instance for instance in top.instances if register(instance) == wanted]
         if len(instances) != 1:
-            sys.exit(f"eco_capture: {len(instances)} flops named {wanted}")
+            sys.exit(f"capture_faults: {len(instances)} flops named {wanted}")
         cell, pins, match = top.instances[instances[0]]
         if not cell.startswith("SDF") or "QN" not in pins:
-            sys.exit(f"eco_capture: {wanted} is a {cell}")
+            sys.exit(f"capture_faults: {wanted} is a {cell}")
         qn = pins["QN"] if re.fullmatch(r"\w+", pins["QN"]) else f"\\{pins['QN']} "
         edits.append((match, pins["D"], qn))
         print(f"no-hold: {wanted} ({cell}) D {pins['D']} -> {pins['QN']} (its own QN)")
     for match, old, new in sorted(edits, key=lambda edit: edit[0].start(), reverse=True):
         updated, replaced = re.subn(r"\.D\(\\?%s ?\)" % re.escape(old), lambda _: f".D({new})", match.group(3))
         if replaced != 1:
-            sys.exit(f"eco_capture: D of {match.group(2).strip()} not found")
+            sys.exit(f"capture_faults: D of {match.group(2).strip()} not found")
         text = text[:match.start(3)] + updated + text[match.end(3):]
     with open(arguments.out, "w") as out:
         out.write(f"// faulty copy of {arguments.netlist}: {', '.join(arguments.registers)} toggle on every clock edge\n")
@@ -213,7 +213,7 @@ def command_pattern(arguments):
     if arguments.expect_lengths:
         expected = [int(line, 16) for line in open(arguments.expect_lengths) if not line.startswith("//")]
         if expected != lengths:
-            sys.exit(f"eco_capture: traced chain lengths {lengths}, stitch logs give {expected}")
+            sys.exit(f"capture_faults: traced chain lengths {lengths}, stitch logs give {expected}")
 
     load = max(lengths)
     for label, rules, out in (("open", PATTERN, arguments.open), ("closed", CLOSED, arguments.closed)):
@@ -225,7 +225,7 @@ def command_pattern(arguments):
     gates = {}
     for gate in GATES:
         if gate not in top.instances:
-            sys.exit(f"eco_capture: no instance {gate}")
+            sys.exit(f"capture_faults: no instance {gate}")
         se_source, inversions = source(top, top.instances[gate][1]["SE"])
         gates[gate] = se_source if inversions == 0 else f"!{se_source}"
         print(f"gate: {gate} SE from {gates[gate]}")
@@ -327,7 +327,7 @@ def command_verdict(arguments):
             print(f"{arguments.name}: expected the stuck-at-0 fault at {gate} to leave every scan output bit unchanged")
             failures += 1
 
-        # a gate stuck open must be hidden on either netlist
+        # a gate stuck open stays hidden
         found = differences[high]
         print_differences(f"{gate} ENA stuck at 1", found, arguments.show)
         if found:
@@ -361,7 +361,7 @@ verdict = commands.add_parser("verdict")
 verdict.add_argument("--log", required=True)
 verdict.add_argument("--map", required=True)
 verdict.add_argument("--expect", choices=("shown", "hidden"), required=True)
-verdict.add_argument("--name", default="eco-capture")
+verdict.add_argument("--name", default="check-capture")
 verdict.add_argument("--show", type=int, default=6)
 
 arguments = parser.parse_args()
