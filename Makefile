@@ -5,6 +5,7 @@ export PYTHONPATH := $(CURDIR)/model
 
 include mk/bench.mk
 include mk/flow.mk
+include mk/spares.mk
 include tools/sim.mk
 include mk/eco.mk
 include mk/handoff.mk

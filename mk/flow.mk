@@ -29,8 +29,8 @@ HB1_TAPS = $(or $(patsubst HB1_TAPS=%,%,$(filter HB1_TAPS=%,$(SYNTHESIS_PARAMETE
 prstx_lane_PROOF_PARAMETERS = prstx_lane_hb1:TAPS=$(HB1_TAPS)
 LANE_VIEWS = $(BUILD)/prstx_lane/views/prstx_lane.lef $(foreach corner,SS TT FF,$(BUILD)/prstx_lane/views/prstx_lane_$(corner).lib)
 
-prstx_lane_STAGES = floorplan pins power scan place stitch detail cts global route eco fill final
-prstx_STAGES = floorplan macros pins power scan place stitch detail cts global route eco fill final
+prstx_lane_STAGES = floorplan pins power scan place stitch spares detail cts global route eco fill final
+prstx_STAGES = floorplan macros pins power scan place stitch spares detail cts global route eco fill final
 prstx_SYNTHESIS_INPUTS = $(LANE_VIEWS)
 prstx_lane_eco_INPUTS = $(BUILD)/prstx_lane/route.spef
 prstx_eco_INPUTS = $(BUILD)/prstx/route.spef
@@ -76,8 +76,6 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 $(1)-$(2): $(BUILD)/$(1)/$(2).odb
 endef
 
-# a tree of built layouts that checks read, such as the ECO's, gets no rule that could build them again
-ifndef ECO_TREE_MODE
 stage_inputs = $(BUILD)/$(1)/synth/$(1).v $(foreach stage,$($(1)_STAGES),$(BUILD)/$(1)/$(stage).odb)
 $(foreach level,prstx_lane prstx,$(eval $(call synthesis_stage,$(level))))
 $(foreach level,prstx_lane prstx,\
@@ -96,7 +94,6 @@ $(BUILD)/prstx_lane/views/prstx_lane_%.lib: $(BUILD)/prstx_lane/views.hash
 	  || { tail -20 $(BUILD)/prstx_lane/views/$*.log; exit 1; }
 
 $(BUILD)/prstx_lane/views/prstx_lane.lef: $(BUILD)/prstx_lane/views/prstx_lane_SS.lib
-endif
 
 # each level's GDS, merged from the final DEF, the kit's cell layouts and the lanes' own GDS; the SRAMs stay empty
 LANE_FINAL = $(BUILD)/prstx_lane/final
@@ -105,7 +102,6 @@ LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 prstx_BLOCK_GDS = $(LANE_FINAL)/prstx_lane.gds
 prstx_EMPTY_CELLS = fakeram_*
 
-ifndef ECO_TREE_MODE
 $(BUILD)/%/final/gds.hash: $(BUILD)/%/final.odb FORCE
 	@$(call write_hash,$@,$< $(FLOW_DIR)/gds.py $($*_BLOCK_GDS))
 
@@ -117,7 +113,6 @@ $(BUILD)/%/final/gds.done: $(BUILD)/%/final/gds.hash
 $(LANE_FINAL)/prstx_lane.gds: $(LANE_FINAL)/gds.done
 $(TOP_FINAL)/prstx.gds: $(TOP_FINAL)/gds.done
 $(TOP_FINAL)/gds.done: $(prstx_BLOCK_GDS)
-endif
 
 lane-synth: prstx_lane-synth
 lane-place: prstx_lane-detail
@@ -127,11 +122,14 @@ top-route: $(TOP_FINAL)/prstx.gds
 top-synth: prstx-synth
 top-place: prstx-detail
 
-# floorplan and scan targets of a placed level
+# floorplan, scan targets and spare cells of a placed level
 check-floorplan-%: $(BUILD)/%/detail.odb
 	$(call stage_environment,$*) $(VIEWER) -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/$*/check_floorplan.log 2>&1 \
 	  || { cat $(BUILD)/$*/check_floorplan.log; exit 1; }
 	@tail -3 $(BUILD)/$*/check_floorplan.log
+	$(call check_spares,$*,$(BUILD)/$*/detail.def,$(BUILD)/$*/stitch.log) > $(BUILD)/$*/check_spares_placed.log 2>&1 \
+	  || { cat $(BUILD)/$*/check_spares_placed.log; exit 1; }
+	@tail -1 $(BUILD)/$*/check_spares_placed.log
 
 # equivalence of the lane's stitched netlist with its RTL
 $(BUILD)/prstx_lane/equivalence/pass: $(BUILD)/prstx_lane/stitch.odb

@@ -90,13 +90,13 @@ $(foreach level,prstx prstx_lane,$(eval $(call handoff_gds_copy,$(level))))
 HANDOFF_TOP_FILES = $(addprefix $(HANDOFF_WORK)/prstx/,supply/prstx.lef prstx.v prstx_lvs.v prstx_clock_arrival.tcl \
   $(foreach corner,$(HANDOFF_CORNERS),prstx_$(corner).lib prstx_scan_shift_$(corner).lib prstx_$(corner).spef)) \
   constraints/prstx_handoff.sdc constraints/prstx_handoff_instance.sdc constraints/prstx_handoff_scan_shift.sdc \
-  constraints/prstx_handoff_instance_scan_shift.sdc
+  constraints/prstx_handoff_instance_scan_shift.sdc $(BUILD)/prstx/spares.csv
 HANDOFF_LANE_FILES = $(addprefix $(HANDOFF_WORK)/prstx_lane/,prstx_lane.v prstx_lane_lvs.v prstx_lane_clock_arrival.tcl \
   $(foreach corner,$(HANDOFF_CORNERS),prstx_lane_scan_shift_$(corner).lib)) \
   $(BUILD)/prstx_lane/views/prstx_lane.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/prstx_lane/views/prstx_lane_$(corner).lib \
     $(BUILD)/prstx_lane/views/prstx_lane_$(corner).spef) \
-  constraints/prstx_lane_handoff_func.sdc constraints/prstx_lane_handoff_scan_shift.sdc
+  constraints/prstx_lane_handoff_func.sdc constraints/prstx_lane_handoff_scan_shift.sdc $(BUILD)/prstx_lane/spares.csv
 $(BUILD)/prstx_lane/views/prstx_lane_%.spef: $(BUILD)/prstx_lane/views/prstx_lane_%.lib ;
 
 # the set of a level, with the run, the commit, and the size and sha256 of every file; $(1) level, $(2) files

@@ -227,8 +227,24 @@ foreach inst [$block getInsts] {
     count physical taps
     continue
   }
-  if {[regexp {^(FILLER|DECAP)} $master]} {
+  if {[string match DECAP* $master]} {
+    count physical decap
+    continue
+  }
+  if {[string match FILLER* $master]} {
     count physical fill
+    continue
+  }
+  if {[string match ${spare_prefix}* $name]} {
+    if {[string match TIE* $master]} {
+      count spares {tie cells}
+    } elseif {[regexp $spare_register_masters $master]} {
+      count spares flops
+    } elseif {[string match ICG* $master]} {
+      count spares {clock gates}
+    } else {
+      count spares gates
+    }
     continue
   }
   if {[dict exists $synthesized $name]} {
@@ -344,7 +360,8 @@ puts "netlist $netlist ([dict size $synthesized] instances)"
 puts [format "%-16s %-40s %7s" class detail cells]
 set placed 0
 set added 0
-foreach class {synthesized {clock tree} ports hold repair scan ties eco removed physical blocks} {
+set spares 0
+foreach class {synthesized {clock tree} ports hold repair scan ties eco spares removed physical blocks} {
   if {![dict exists $counts $class]} {
     continue
   }
@@ -355,7 +372,9 @@ foreach class {synthesized {clock tree} ports hold repair scan ties eco removed 
   }
   if {$class ni {physical blocks removed}} {
     incr placed $total
-    if {$class ne "synthesized"} {
+    if {$class eq "spares"} {
+      set spares $total
+    } elseif {$class ne "synthesized"} {
       incr added $total
     }
   }
@@ -372,8 +391,8 @@ if {[dict exists $counts removed]} {
     incr removed $amount
   }
 }
-puts "added cells $added, synthesized cells taken out $removed"
-puts "standard cells, taps and fill aside, $placed"
+puts "added cells $added and spare cells $spares, synthesized cells taken out $removed"
+puts "standard cells, taps and fill aside, $placed, of which spare cells $spares, [expr {$placed - $spares}] without them"
 if {[llength $unclassified]} {
   puts "FAIL [llength $unclassified] cells of no class: [join [lrange $unclassified 0 9] {, }]"
   exit 1

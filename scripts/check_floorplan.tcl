@@ -308,6 +308,13 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  # spare flops stay off the chains, so that a metal change can take one without breaking a chain
+  if {[string match ${spare_prefix}* $name]} {
+    if {[dict exists $on_chain $name]} {
+      fault "scan: spare $name is on a chain"
+    }
+    continue
+  }
   if {[is_synchronizer_stage $name]} {
     if {[dict exists $on_chain $name]} {
       fault "scan: synchronizer stage $name is on a chain"

@@ -99,7 +99,12 @@ set pin_arrival [get_property [get_ports clk_core] arrival_max_rise]
 set arrivals {}
 set divider_arrivals {}
 set branch_arrivals {}
+set spare_pins 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[is_spare [get_full_name $pin]]} {
+    incr spare_pins
+    continue
+  }
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} {
     continue
@@ -127,8 +132,12 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 set tree_cells {}
 set tree_depths {}
 set branch_depths {}
+puts "spare clock pins left out: $spare_pins"
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
+  if {[is_spare $name]} {
+    continue
+  }
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
   if {[llength $clocks] != 1 || ![regexp {^(clk_core|clk_div2|clk_div4|pclk)} $clocks -> clock]} {
     fault "no single known clock at $name ($clocks)"

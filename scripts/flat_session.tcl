@@ -61,6 +61,10 @@ proc register_clocks {} {
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
     set level [expr {[regexp {^(u_lane[0-9])/} $name -> lane] ? $lane : "top"}]
+    if {[is_spare $name]} {
+      dict incr found [list $level spare]
+      continue
+    }
     set clocks [lsort [lmap clock [get_property $pin clocks] { get_name $clock }]]
     dict incr found [list $level [expr {[llength $clocks] ? [join $clocks +] : "none"}]]
   }
@@ -69,7 +73,7 @@ proc register_clocks {} {
 set binding {}
 dict for {key count} [register_clocks] {
   lassign $key level clocks
-  if {$level ne "top"} {
+  if {$level ne "top" && $clocks ne "spare"} {
     lappend binding "top constraints alone: $level has $count register clock pins on $clocks"
     puts [lindex $binding end]
   }
@@ -110,6 +114,9 @@ foreach lane $lanes {
 dict for {key count} [register_clocks] {
   lassign $key level clocks
   puts "register clock pins: $level $count on $clocks"
+  if {$clocks eq "spare"} {
+    continue
+  }
   if {$clocks eq "none" || [string match *+* $clocks]} {
     fault "$count register clock pins of $level on $clocks"
   }

@@ -5,6 +5,12 @@ proc fault {text} {
   puts "FAIL $text"
 }
 
+# spare cells of either level are unclocked and unused by design, and the clock and register figures leave them out
+proc is_spare {name} {
+  global spare_prefix
+  return [regexp "^(u_lane\[0-9\]/)?$spare_prefix" $name]
+}
+
 # a missing or empty input ends the session, since nothing after it could be trusted
 proc require_inputs {names} {
   foreach name $names {

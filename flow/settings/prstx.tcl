@@ -153,6 +153,44 @@ set east_modules {u_combiner u_clocks u_sync u_reset}
 set setup_margin 0
 set reported_paths 20
 
+# spare cells, planned in the floorplan document; the first clusters sit in the control logic, the rest spread over
+# the registers of the top's own logic
+set spare_prefix spare_
+set spare_clusters 24
+set spare_cluster_width 4.0
+set spare_max_distance 35.0
+set spare_register_masters {^(SDF|DFF)}
+set spare_cover_masters {^(SDF|DFF|ICG)}
+set spare_cluster_spread 8.0
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_control_groups {
+  update {{^u_update\.} {^u_update_clockgate\.}}
+  configuration {{^u_config\.}}
+  apb {{^u_apb\.}}
+  run {{^u_run\.}}
+  sync_reset {{^u_sync\.} {^u_reset\.}}
+  loop_control {{^u_loop\.(?!u_)}}
+}
+# gates of each cluster, with the inputs tied high (all others are tied low); the clock gate is the level's own
+set spare_cluster_cells {
+  INVx2_ASAP7_75t_R 2 {}
+  BUFx2_ASAP7_75t_R 1 {}
+  BUFx4_ASAP7_75t_R 1 {}
+  NAND2x1_ASAP7_75t_R 2 *
+  NOR2x1_ASAP7_75t_R 2 {}
+  AND2x2_ASAP7_75t_R 1 *
+  OR2x2_ASAP7_75t_R 1 {}
+  AOI21x1_ASAP7_75t_R 1 {}
+  OAI21x1_ASAP7_75t_R 1 {}
+  AOI22x1_ASAP7_75t_R 1 {}
+  OAI22x1_ASAP7_75t_R 1 {}
+  XOR2x2_ASAP7_75t_R 1 {}
+  DFFHQNx1_ASAP7_75t_R 1 {}
+  DFFASRHQNx1_ASAP7_75t_R 1 {RESETN SETN}
+  ICGx2_ASAP7_75t_L 1 {}
+}
+
 # clock tree
 set timing_corners {slow SS fast FF}
 set clock_root_buffer BUFx16f_ASAP7_75t_L

@@ -85,6 +85,41 @@ set reported_paths 20
 # synthesis
 set equivalence_cut_nets {gen_channel*.total*}
 
+# spare cells, planned in the floorplan document; the first clusters sit in the control logic, the rest spread over
+# the registers
+set spare_prefix spare_
+set spare_clusters 16
+set spare_cluster_width 4.0
+set spare_max_distance 20.0
+set spare_register_masters {^(SDF|DFF)}
+set spare_cover_masters {^(SDF|DFF|ICG)}
+set spare_cluster_spread 8.0
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_control_groups {
+  clock_stop {{^u_clocks\.}}
+  control {{^u_control\.} {^run_q} {^reset} {^sync_pulse} {^in_valid_q}}
+  update_copies {{^upd_} {^delay} {^cfg_gain_q}}
+}
+# gates of each cluster, with the inputs tied high (all others are tied low); the clock gate is the level's own
+set spare_cluster_cells {
+  INVx2_ASAP7_75t_R 2 {}
+  BUFx2_ASAP7_75t_R 1 {}
+  BUFx4_ASAP7_75t_R 1 {}
+  NAND2x1_ASAP7_75t_R 2 *
+  NOR2x1_ASAP7_75t_R 2 {}
+  AND2x2_ASAP7_75t_R 1 *
+  OR2x2_ASAP7_75t_R 1 {}
+  AOI21x1_ASAP7_75t_R 1 {}
+  OAI21x1_ASAP7_75t_R 1 {}
+  AOI22x1_ASAP7_75t_R 1 {}
+  OAI22x1_ASAP7_75t_R 1 {}
+  XOR2x2_ASAP7_75t_R 1 {}
+  DFFHQNx1_ASAP7_75t_R 1 {}
+  DFFASRHQNx1_ASAP7_75t_R 1 {RESETN SETN}
+  ICGx4_ASAP7_75t_R 1 {}
+}
+
 # clock tree
 set timing_corners {slow SS fast FF}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
