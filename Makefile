@@ -13,6 +13,7 @@ include mk/handoff_supply.mk
 include mk/handoff_scan.mk
 include mk/sim_checks.mk
 include mk/timing_checks.mk
+include mk/sram_hold.mk
 include mk/power_checks.mk
 include mk/signoff.mk
 include mk/neighbour.mk

@@ -165,3 +165,18 @@ proc timing_scenes {} {
   }
   return $scenes
 }
+
+# hold repair may take the kit's delay cells where the settings free them; they stay barred from every other repair,
+# whose paths they would slow
+proc hold_repair {} {
+  global hold_margin hold_delay_cells
+  set delay_cells {}
+  if {[info exists hold_delay_cells]} {
+    set delay_cells [get_lib_cells $hold_delay_cells]
+    unset_dont_use $delay_cells
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  if {[llength $delay_cells]} {
+    set_dont_use $delay_cells
+  }
+}

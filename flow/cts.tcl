@@ -20,6 +20,20 @@ set_dont_touch $gates
 
 # every port that switches meets a buffer of its own before any logic
 buffer_ports -inputs -outputs
+
+# the reset ports' nets end on the synchronizers' asynchronous set and reset pins; their input buffers are sized up
+# and held, because the router's noise analysis found a neighbour that could flip the weaker one
+if {[info exists reset_port_buffers]} {
+  foreach {port master} $reset_port_buffers {
+    set loads [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]
+    if {[llength $loads] != 1} {
+      error "clock tree: the input buffer of $port is not alone on its net"
+    }
+    set buffer [get_cells -of_objects $loads]
+    replace_cell $buffer $master
+    set_dont_touch $buffer
+  }
+}
 insert_buffer -net [get_name [get_nets -of_objects [get_ports clk_core]]] -buffer_cell $clock_root_buffer \
   -buffer_name clk_core_port_buffer -net_name clk_core_port
 detailed_placement
@@ -131,7 +145,7 @@ report_clock_skew -hold -scenes fast >> $build/cts_latency.rpt
 # setup at the slow corner, hold at both with a margin for the routed wires
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+hold_repair
 detailed_placement
 check_placement -verbose
 global_connect

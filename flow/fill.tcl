@@ -2,7 +2,8 @@ source $::env(FLOW_DIR)/common.tcl
 
 read_db $build/$::env(PREVIOUS_STAGE).odb
 
-# fillers carry only the rails, so they go in after routing without new spacing faults
+# decaps and fillers go in after routing, so that the hold buffers of the eco stage still find free sites; the
+# decaps' first-metal shapes sit inside the cell, clear of the routes, which start on the second metal
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

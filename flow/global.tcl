@@ -52,7 +52,7 @@ report_tns -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+hold_repair
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 stop_on_overflow

@@ -32,11 +32,50 @@ if {[llength $east_modules]} {
   puts "place: $members cells held in the east strip"
 }
 
+# each carrier's input word register goes to the row gap under its SRAM pair, as the floorplan plans; placed in the
+# channel beside the SRAMs' pins, it gave the 50 ps hold of the SRAM view too little wire, and strings of hold
+# buffers made that up
+set gap_fences {}
+if {[info exists gap_registers]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round([lindex $macro_halo 1] * $dbu)}]
+  set depth [expr {round($gap_depth * $dbu)}]
+  foreach {pattern west_sram east_sram} $gap_registers {
+    set west [$block findInst $west_sram]
+    set east [$block findInst $east_sram]
+    if {$west eq "NULL" || $east eq "NULL"} {
+      error "place: no SRAM $west_sram or $east_sram"
+    }
+    set top [expr {[[$west getBBox] yMin] - $halo}]
+    set name gap_[llength $gap_fences]
+    set gap_region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $gap_region [[$west getBBox] xMin] [expr {$top - $depth}] [[$east getBBox] xMax] $top
+    set gap_group [odb::dbGroup_create $gap_region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+        $gap_group addInst $inst
+        incr members
+      }
+    }
+    if {$members == 0} {
+      error "place: no register matches $pattern"
+    }
+    puts "place: $members cells held in the row gap under $west_sram"
+    lappend gap_fences $gap_group $gap_region
+  }
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 if {$fence ne ""} {
   odb::dbGroup_destroy $fence
   odb::dbRegion_destroy $region
+}
+foreach {gap_group gap_region} $gap_fences {
+  odb::dbGroup_destroy $gap_group
+  odb::dbRegion_destroy $gap_region
 }
 
 save_stage

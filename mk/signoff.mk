@@ -4,9 +4,13 @@ SIGNOFF_FLAGS ?= --record
 SIGNOFF_RESULTS = $(BUILD)/signoff/results.txt
 
 # the project's own checks, the bench with its lane clock and update gate checks on the RTL and the rest on the final
-# layouts, each run even when one before it failed
-SIGNOFF_CHECKS ?= bench bench-fail check-bumps check-sim check-sim-fail check-capture check-capture-fail check-timing \
-  check-timing-fail check-power check-power-fail handoff-check cell-classes
+# layouts, each run even when one before it failed; the two lists run side by side
+SIGNOFF_CHECKS_FIRST ?= bench bench-fail check-sim check-sim-fail check-capture check-capture-fail \
+  check-floorplan-prstx_lane check-floorplan-prstx check-spares-prstx_lane check-spares-prstx check-spares-fail \
+  noise-scan noise-scan-fail
+SIGNOFF_CHECKS_SECOND ?= check-bumps check-timing check-timing-fail check-power check-power-fail handoff-check \
+  cell-classes sram-hold-trace
+SIGNOFF_CHECKS = $(SIGNOFF_CHECKS_FIRST) $(SIGNOFF_CHECKS_SECOND)
 
 # feed points of the top's supplies, drawn again from its final DEF and held to the committed copy
 check-bumps: $(BUILD)/prstx/final.odb
@@ -55,6 +59,12 @@ signoff:
 	@! grep -qv " PASS$$" $(SIGNOFF_RESULTS)
 
 signoff-checks:
-	$(call run_checks,$(SIGNOFF_CHECKS))
+	$(MAKE) -j 2 signoff-checks-first signoff-checks-second
 
-.PHONY: signoff signoff-checks check-bumps cell-classes
+signoff-checks-first:
+	$(call run_checks,$(SIGNOFF_CHECKS_FIRST))
+
+signoff-checks-second:
+	$(call run_checks,$(SIGNOFF_CHECKS_SECOND))
+
+.PHONY: signoff signoff-checks signoff-checks-first signoff-checks-second check-bumps cell-classes

@@ -150,6 +150,14 @@ set place_density 0.60
 # against switching neighbours, which no limit asks for
 set neighbour_noise_repair 0
 set east_modules {u_combiner u_clocks u_sync u_reset}
+# the AXI input registers of each carrier, held to the row gap under its SRAM pair during global placement
+set gap_depth 3.24
+set gap_registers {}
+foreach carrier {0 1 2 3} {
+  lappend gap_registers "^g_buffer\\\[$carrier\\\]\\.u_buffer\\.in_word_q" \
+    "g_buffer\\\[$carrier\\\].u_buffer.g_bank\\\[0\\\].u_sram.u_ram" \
+    "g_buffer\\\[$carrier\\\].u_buffer.g_bank\\\[1\\\].u_sram.u_ram"
+}
 set setup_margin 0
 set reported_paths 20
 
@@ -202,7 +210,11 @@ set clock_gate_pattern u_clocks.u_gate_*.u_icg
 set clock_root_pattern {u_clocks.u_gate_*.u_icg u_clocks.u_mux_pclk.u_mux}
 set clock_inner_pattern {*clockgate*}
 set clock_port_tree 1
+set reset_port_buffers {presetn BUFx4_ASAP7_75t_R rst_n BUFx4_ASAP7_75t_R}
 set hold_margin 12
+# the SRAM view asks 50 ps of hold on every input, about four buffers of delay at FF; the kit's delay cells give
+# that in one or two
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set shift_constraints constraints/prstx_scan_shift.sdc
 # branches balanced after the tree, by their gates and the lanes' clock pins; a lane's own mean insertion behind its
 # pin is taken from flat timing of the routed lane at SS
@@ -238,4 +250,11 @@ set eco_delay_rounds 3
 set eco_route_attempts 3
 
 # fill
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# decap cells where they fit, the widest first, and plain fillers in the gaps that are narrower than the smallest;
+# each threshold flavour is filled from its own set
+set fill_cells {
+  DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+}

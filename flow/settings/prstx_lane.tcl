@@ -146,4 +146,11 @@ set eco_delay_rounds 3
 set eco_route_attempts 3
 
 # fill
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# decap cells where they fit, the widest first, and plain fillers in the gaps that are narrower than the smallest;
+# each threshold flavour is filled from its own set
+set fill_cells {
+  DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+}
