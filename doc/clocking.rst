@@ -192,7 +192,7 @@ the root gates are held open, and these two gates follow their enables as decode
 capture with an enable stuck at 0 therefore leaves a different state in the chains. An enable stuck at 1 cannot be
 seen by a scan test, because the extra edge reloads each register's own value. Release 1.2 opened the fields' gate
 in every cycle with ``div_count`` 0 and took ``scan_mode`` as the test enable of both gates. The checks of these
-gates are given in Verification, section Update gates of release 1.3.
+gates are given in Verification, sections Update gate check and Scan capture check.
 
 .. list-table:: ``prstx_lane_clocks``
    :header-rows: 1
@@ -453,6 +453,55 @@ Minimum lengths:
      - the synchronizer clears at once; the APB side's recovery of a transfer in flight is given in the APB section
 
 Traffic may start only once ``STATUS.aligned`` and ``STATUS.config_valid`` read 1 after a core reset.
+
+SRAM hold
+---------
+
+The SRAM's timing view is typical only, and it asks 50 ps of hold on every input at every corner. The SRAM clock
+pins hang on the branch trees like the registers that feed them, at the same depth, and arrive 1.5 to 3 ps after
+those registers on average (``make sram-hold-trace``). Every path into an SRAM therefore needs about 67 ps of delay
+at FF (the 50 ps, the 8 ps of hold uncertainty and the clock difference that the check sees), and a register beside
+the pins gives 44 to 60 ps with its wire.
+
+Three causes set the count of hold cells ahead of the SRAM pins, and the layout of release 1.4 acts on two of them.
+The floorplan plans the carriers' input word registers (``in_word_q``) in the row gaps under their SRAM pairs, but
+the placer had put three carriers' registers in the channel beside the pins, 2.5 to 10 um away. Global placement now
+holds them to the gaps, about 38 um from the pins on average, where the wire gives most of the delay. Hold repair at
+the top may also take the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which give 20 ps or more in one cell where a
+``BUFx2`` gives about 12 ps. The third cause stays: the hold repair keeps a 12 ps margin over the estimated wires, and
+with delay cells the smallest step is larger than most pins need, so most pins end with 20 to 40 ps of slack.
+
+Clocking the SRAMs one tree buffer earlier than their registers was tried on the same source and cut the hold cells
+ahead of the SRAM pins from 597 to 158, but it raised the skew of ``clk_div4`` within the top from 31.9 to 58.7 ps,
+against the 60 ps that the release keeps (``runs/sram_hold_1_4.rst``). It is not used.
+
+.. list-table:: Hold cells ahead of the SRAM pins, by class
+   :header-rows: 1
+
+   * - class
+     - pins
+     - release 1.2 (``make_signoff_1_2``)
+     - release 1.4 (``make_signoff_1_4``)
+   * - address (``addr_in``)
+     - 80
+     - 66
+     - 62
+   * - write data (``wd_in``)
+     - 640
+     - 647
+     - 520
+   * - write enable (``we_in``)
+     - 10
+     - 5
+     - 9
+   * - chip enable (``ce_in``)
+     - 10
+     - 0
+     - 9
+   * - all
+     - 740
+     - 718
+     - 600
 
 Wrappers
 --------

@@ -5,10 +5,11 @@ The plan was read against the requirements by reviewers who had no part in it, w
 it and reported the faults they could show. A second set of cases came from a later reading of the plan and the
 requirements, in which nothing was run. Every finding of the first three reviews was fixed in the plan or in the
 specification. The review of the update fields' clock gates (release 1.2) left four findings open, as its table
-says. Release 1.3 closes three of them (G3, G4 and G8) and leaves G2 open. The
-last column names the test or run in this repository that covers it. Bench runs are those of the top-level
-testbench (``+test=NAME``), and unit benches are under ``tests/unit``. Sign-off runs and the project's own checks
-are those of the section Sign-off, named by their make target or run folder and the commit of the layout.
+says. Release 1.3 closes three of them (G3, G4 and G8) and leaves G2 open. Release 1.4 adds the review of the
+spare plan (section Spare cells). The last column names the test or run in this repository that covers it. Bench
+runs are those of the top-level testbench (``+test=NAME``), and unit benches are under ``tests/unit``. Sign-off
+runs and the project's own checks are those of the section Sign-off, named by their make target or run folder and
+the commit of the layout.
 
 First review
 ------------
@@ -326,7 +327,8 @@ presets to the loop unchanged.
        reach a lane) cannot be seen by a scan test.
      - minor
      - Open in release 1.2. Fixed in release 1.3, whose gates take ``scan_en`` as test enable (H1).
-     - release 1.2: not covered. Release 1.3: ``make eco-capture`` (H1)
+     - release 1.2: not covered. Release 1.3: ``make eco-capture`` (H1). Since release 1.4: ``make
+       check-capture`` on the top's own netlist
    * - G4
      - The fields' gate opens in one cycle in four while the chip idles (about 0.09 mW, an estimate).
      - minor
@@ -363,7 +365,8 @@ presets to the loop unchanged.
      - Partly open in release 1.2. The update gate check of every bench run compares the copies with the fields on
        every strobe and holds every change to a passed edge. Release 1.3 commits the side-by-side run.
      - ``make bench`` (update gate check, 13 runs) and ``make bench-fail`` (five faulty copies); release 1.3:
-       ``make eco-unit`` (side-by-side run) and ``make eco-bench-fail`` (its faulty copies)
+       ``make eco-unit`` (side-by-side run) and ``make eco-bench-fail`` (its faulty copies). Since release 1.4:
+       ``make unit-side_by_side`` on ``rtl/`` and ``make bench-fail`` (``bench-fail-side-by-side``)
 
 Review of the update gates of release 1.3
 -----------------------------------------
@@ -375,7 +378,7 @@ constraints of both modes were read, and cases were worked through them cycle by
 are not committed: a simulation of the patched register with a behavioural gate, and a timing session on the release
 1.2 layout at SS with the parasitics of its hand-off set. Since then the locked testbench has run on the patched
 RTL (13 runs, ``make eco-bench``), and the ECO layout has been timed by the sign-off command's run of the ECO
-configuration.
+configuration. Since release 1.4 the change is in ``rtl/``, and ``make bench`` runs the testbench on it.
 
 Cases that showed no fault:
 
@@ -408,8 +411,8 @@ Cases that showed no fault:
   the scan flops and the 48 synthesis gates, and capture is timed by no view (integration notes). The patch adds two
   such pins and no new condition.
 - G2 and G5 are unchanged by the patch, because ``scan_en`` is held at 1 in ``scan_shift`` as ``scan_mode`` was and
-  the trees behind the gates are the same. The side-by-side run of the patched RTL (``make eco-unit``) answers the
-  open part of G8.
+  the trees behind the gates are the same. The side-by-side run of the patched RTL (``make eco-unit``, since release
+  1.4 ``make unit-side_by_side``) answers the open part of G8.
 
 .. list-table::
    :header-rows: 1
@@ -427,10 +430,11 @@ Cases that showed no fault:
      - minor
      - Fixed by the patch for an enable stuck at 0. With ``scan_en`` low in capture the stuck gate blocks the edge,
        the bit stays 1 and the unload differs. H2 gives the stuck-at-1 case.
-     - ``make eco-capture`` (Verification, section Update gates of release 1.3), run of commit 8cd442f: with
-       either enable pin forced to 0, 56 and 352 bits differ on the ECO netlist, none on 1.2's. The capture
-       loads a loop update and ``load_q`` rather than ``reset_top``. ``make eco-capture-fail`` fails on each
-       netlist judged as the other.
+     - ``make eco-capture``, run of commit 8cd442f: with either enable pin forced to 0, 56 and 352 bits differ on
+       the ECO netlist, none on 1.2's. The capture loads a loop update and ``load_q`` rather than ``reset_top``.
+       ``make eco-capture-fail`` fails on each netlist judged as the other. Since release 1.4: ``make
+       check-capture`` on the top's own netlist, and ``make check-capture-fail`` on a copy whose fields' gate has
+       its test enable tied high (Verification, section Scan capture check)
    * - H2
      - An enable of either gate stuck at 1 (the enable pin, or any term of the fields' enable) changes no captured
        bit on either netlist: with the load condition low the registers' own load enables hold them, so the extra
@@ -441,7 +445,8 @@ Cases that showed no fault:
      - ``make eco-capture``, run of commit 8cd442f: with either enable pin forced to 1, no bit differs on either
        netlist, in the capture with both enables 1 and in one with both 0. ``make eco-capture-fail`` fails on a
        copy of the ECO netlist in which one register behind each gate lost its hold (one bit differs for each
-       gate).
+       gate). Since release 1.4: ``make check-capture``, and ``make check-capture-fail`` on the same kind of copy
+       of the top's own netlist (``fail_no_hold``)
    * - H3
      - G4 in release 1.2: the fields' gate passed the edge after every cycle with ``div_count`` 0, one in four, while
        the chip idled.
@@ -452,7 +457,9 @@ Cases that showed no fault:
        release 1.2 enable): ``make eco-bench`` (13 runs) and ``make eco-unit`` pass on the patched RTL, run of
        commit 8cd442f, and the copy with the release 1.2 enable was seen failing both (``make eco-bench-fail``);
        ``make check-idle-power`` on the ECO top in run ``make_signoff_1_3``: chip idle ratio 11.74% against
-       release 1.2's 12.09%, the top's idle power 1.107 mW against 1.235 mW
+       release 1.2's 12.09%, the top's idle power 1.107 mW against 1.235 mW. Since release 1.4: ``make bench``
+       and ``make unit-top`` on ``rtl/``, and ``make bench-fail`` on the copies with the release 1.2 enable
+       (``gate_fields_first_cycle``, ``fields_first_cycle``)
    * - H4
      - G7 is reversed. With the new enable the reset term is the only one that opens the fields' gate in a reset,
        because ``armed_q`` and ``update_request`` are cleared on its first edges. A patched copy without the term,
@@ -465,15 +472,131 @@ Cases that showed no fault:
      - unit bench and update gate check of the patched RTL on the copy without the term (a reset after non-zero
        fields must leave zeros): ``make eco-bench-fail`` on that copy (``no_reset``), seen failing in the update
        gate check, the unit bench and the side-by-side test. The patched RTL passes all three (``make eco-bench``
-       and ``make eco-unit``, run of commit 8cd442f).
+       and ``make eco-unit``, run of commit 8cd442f). Since release 1.4: ``make bench-fail``
+       (``gate_fields_no_reset``, ``fields_no_reset``, ``side_fields_no_reset``), and ``make bench``, ``make
+       unit-top`` and ``make unit-side_by_side`` on ``rtl/``
    * - H5
      - The release 1.2 update gate check and unit bench judge the old enable and ``scan_mode``. Bound to the
        patched top, the check reports a blocked edge at the first idle cycle with ``div_count`` 0. The unit bench
        connects the register by name and has no ``scan_en`` for its new port, so it does not build (read, not
        run).
      - minor
-     - They stay with the frozen RTL. The patched copy gets its own versions with the rules of Verification,
-       section Update gates of release 1.3.
+     - They stay with the frozen RTL. The patched copy gets its own versions with the new rules. Since release 1.4
+       those versions are the only ones and run on ``rtl/`` (Verification, section Update gate check).
      - the patched versions of both checks and the side-by-side test: ``make eco-bench`` (update gate check in 13
        runs, no error) and ``make eco-unit`` (unit bench, side-by-side test with seeds 1 to 3) pass, run of commit
-       8cd442f. ``make eco-bench-fail`` (nine faulty copies) was seen failing on every copy.
+       8cd442f. ``make eco-bench-fail`` (nine faulty copies) was seen failing on every copy. Since release 1.4:
+       ``make bench``, ``make unit-top`` and ``make unit-side_by_side``, and ``make bench-fail`` with 19 faulty
+       copies of the update gates
+
+Spare cells
+-----------
+
+The spare plan of release 1.4 (Floorplan and placement, sections Spare cells and Decap and fill) was read against
+the first routed layouts of both levels that carried spares, the ``spares`` stage, its settings and the spare check.
+No layout was built for the reading and no timing was run on those layouts. The spare check and its bad inputs, and
+the floorplan check, were run on them. The findings below aim at the plan's faults. Those marked fixed were mended
+in the flow or the checks before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The floorplan and scan check faults every sequential cell that is on no chain, and so every spare flop (32 in
+       the lane and 48 at the top, ``scan: spare_00_dffhqnx1_0 (DFFHQNx1_ASAP7_75t_R) is on no chain``). CI runs
+       it on both placed levels, so CI could not pass.
+     - critical
+     - Fixed. The check leaves out the flops named by the spare prefix, and faults a spare flop that is on a chain.
+       The clock-tree and flat timing sessions leave the spare clock pins out too, and count them.
+     - ``make check-floorplan-prstx_lane`` and ``check-floorplan-prstx`` in CI and in ``make signoff``, which also
+       run the spare check. Bad input of the spare check ``chain`` (a spare flop's ``D`` on a chain net).
+   * - S2
+     - No target ran the spare check: neither CI nor ``make signoff`` named it, and no hand-off rule copied the
+       list of spares.
+     - major
+     - Fixed. CI's floorplan check runs the spare check on both placed levels, ``make signoff`` runs it on both
+       final layouts with its bad inputs, and the list of each level joins its hand-off set.
+     - results table of ``make signoff`` (``check-spares-prstx_lane``, ``check-spares-prstx``,
+       ``check-spares-fail``) and the hand-off manifests
+   * - S3
+     - At the top the first clusters of ``apb`` and ``run`` were placed at the mean of their registers, (42.8,
+       204.4) and (41.2, 205.7) um, both over the SRAM of carrier 3's bank 1. The legalizer moved the gates east of
+       the SRAM and one tie cell 20.1 um west of it, and that tie net crossed the SRAM on M6 for 18.5 um.
+     - major
+     - Fixed. A control group's first cluster is centred on the group's register nearest the group's mean, which
+       lies in a row.
+     - ``spares.log`` of each level names the centres; the spare check's spread limit (S4) faults a scattered
+       cluster.
+   * - S4
+     - The check took a cluster's place as the centre of its cells' bounding box and never judged the spread. In a
+       copy of the lane's layout with both tie cells of ``spare_00`` moved 25 and 27 um from its gates, it passed.
+     - major
+     - Fixed. The check faults any cell of a cluster more than 8 um (``spare_cluster_spread``) from the cluster's
+       centre.
+     - ``make check-spares-fail``, bad input ``spread`` (one tie cell moved 25 um away)
+   * - S5
+     - No script maps a change onto the spares. The project's ECO script creates new cells from the synthesized
+       cone, so the plan's purpose, a fix in the metal layers alone, is not exercised in this release.
+     - major
+     - Open. A spare mode of the ECO script, which takes the nearest unused spare of each function and adds, moves
+       and resizes no cell, belongs to the first metal-only change.
+     - not covered in release 1.4
+   * - S6
+     - Most clusters serve the datapath. In the lane 10 of the 16 clusters are nearest to no control register, and
+       at the top 6 of 24.
+     - minor
+     - Kept. The plan bounds the distance from every register of a level to its nearest cluster, datapath
+       included, and the first clusters go to the control groups. A fix in the datapath's pipeline registers (a
+       held valid bit, an inverted select) needs a gate or two as well.
+     - spare check: every register and clock gate within the planned distance
+   * - S7
+     - The top's ``update`` cluster stood 45.7 um from the fields' clock gate ``u_update.u_fields_clockgate.u_icg``
+       and its enable gate, over the 35 um planned. One more term in that enable needs an ``OR2x2``, and two
+       clusters were within 35 um only because datapath registers had drawn them there.
+     - minor
+     - Fixed. The distance bound and the farthest-point placement count the clock gates with the registers
+       (``spare_cover_masters``), so every clock gate, the fields' gate included, has a cluster within the plan.
+     - spare check on both final layouts
+   * - S8
+     - A cluster holds one plain flop and one flop with asynchronous set and reset. A new register bit with reset
+       and enable takes the cluster's ``DFFHQNx1``, its ``AOI22x1``, both ``INVx2`` and a ``NOR2x1``, so a two-bit
+       field needs two clusters. Both levels reset their datapath and control synchronously, and the top's own
+       ``DFFASRHQNx1`` are the reset synchronizer stages.
+     - minor
+     - Kept. The ``DFFASRHQNx1`` serves the asynchronous reset and APB reset paths, and otherwise a plain bit with
+       set and reset held off. A new flop is a non-scan flop, so its scan coverage is lost.
+     - Floorplan and placement, section Spare cells
+   * - S9
+     - The first-metal inputs of a cluster take their vias from shared M2 segments of the tie net, and each
+       ``TIELOx1`` drives 33 inputs, so repair reports every spare tie output as overloaded (``RSZ-9918``).
+     - minor
+     - Kept, and the plan now says how an input is freed: by removing its via to M2, or by cutting the M2 wire next
+       to a pin drawn on M2. The repair message is expected for the held tie nets.
+     - Floorplan and placement, section Spare cells
+   * - S10
+     - The spare clock gate was the RVT ``ICGx2``, while the top's own gates end as ``ICGx2_ASAP7_75t_L`` and the
+       lane's are ``ICGx4_ASAP7_75t_R``. At SS the RVT gate is 15 to 23 ps slower from clock to gated clock, most
+       of the tree's 25 ps skew target for a new branch.
+     - minor
+     - Fixed. Each level's clusters take the level's own gate.
+     - spare check, mix against the settings
+   * - S11
+     - Three lane clusters stand in the lane's densest 10 um bins (cell density 0.99 to 1.24 against a median of
+       0.66), and two top clusters at the mouth of the channel to ``u_lane3``, where M4 to M6 are more used than
+       in most bins clear of the blocks. A later change there finds fewer free tracks.
+     - minor
+     - Open. The stage places clusters by distance alone.
+     - not covered in release 1.4
+   * - S12
+     - The kit has no Liberty view of its decap cells, so the power figures count no leakage for them (10,289 in
+       each lane and 23,026 at the top in the first layouts). The spare cells add 36.6 nW a cluster at SS, 3.2 uW
+       for the chip.
+     - minor
+     - Open. The power section and the Known limits say that decap leakage is not counted.
+     - README, section Power

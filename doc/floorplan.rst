@@ -18,6 +18,7 @@ power         taps and end caps, supply grid
 scan          every flop but the synchronizer stages replaced by its scan flop
 place         global placement, timing and routability driven
 stitch        eight scan chains by location, lockup latches, test enables of the clock gates, the CI checks
+spares        spare cell clusters in the control logic and over the registers, inputs tied, held against repair
 detail        buffer trees, sizing and setup repair, legal placement, slow-corner timing report
 views         lane LEF and one Liberty view a corner, each corner in a session of its own (lane only)
 cts           trees behind the clock gates of synthesis, then from the root gates' outputs, port buffers,
@@ -25,7 +26,7 @@ cts           trees behind the clock gates of synthesis, then from the root gate
 global        global route with antenna repair, stopping on overflow
 route         detailed route, started only with no overflow and setup near its target
 eco           timing of the routed database on its extraction, and repair only where a check fails
-fill          filler cells
+fill          decap cells where they fit, filler cells in the narrower gaps
 final         final DEF, netlists and the GDS merge for sign-off
 ============  =========================================================================================
 
@@ -117,7 +118,10 @@ Every SRAM row then goes on a 2.16 um grid. The SRAMs' M4 pins lie on the M4 tra
 on a multiple of 48 nm, and the rows of standard cells need 270 nm, so 2.16 um keeps both. On the first routed top
 the buffer rows sat on the row grid alone, and detailed routing stopped at once on 1,112 pins of the eight buffer
 SRAMs with no access point. The grid leaves gaps of 5.52 to 7.68 um between rows, which hold the AXI input
-registers.
+registers. Global placement holds each carrier's input word register (``in_word_q``, 64 flops) to a region 3.24 um
+deep under its SRAM pair, clear of the SRAMs' halo (``gap_registers``), and later stages move its cells only to
+legalize them. Left free, the placer put three carriers' registers in the channel beside the SRAMs' pins, where the
+wire gave nothing toward the 50 ps of hold that the SRAM view asks (Clocks, resets and sync, section SRAM hold).
 
 =========  ========================  =================  ==================
 row        SRAMs                     y (um)             lane middle (um)
@@ -244,6 +248,90 @@ lane       8       404 (chains 0, 1, 3, 4, 6) or 405   1
 top        8       696 in the top's own segment,       1, then one in each lane
                    2,312 or 2,316 with the lanes
 =========  ======  ==================================  ===========================
+
+Spare cells
+-----------
+
+Both levels carry clusters of unused gates, so that a later fix can be made in the metal layers alone. The changes
+that this block can expect are small and lie in its control logic: a gate or two added to a condition, a register
+bit, a signal of the wrong polarity, an enable that must be held or forced, and a clock gate's enable. The control
+logic is the update register, the configuration copy, the APB registers, the run, sync and reset control and the
+loop's own sequencing at the top (``u_update``, ``u_config``, ``u_apb``, ``u_run``, ``u_sync``, ``u_reset`` and the
+registers of ``u_loop`` outside its four units), and the clock stop, the update copies and the control in the lane
+(``u_clocks``, the ``upd_*``, ``delay`` and ``cfg_gain`` registers, ``u_control`` with the run, reset and sync
+registers). The datapaths are arithmetic arrays, where a fix would need more gates than a cluster holds.
+
+Every cluster holds the same 18 gates and two tie cells, in the RVT flavour but for the clock gate.
+
+=================================  ======  ===========================================================
+cell                               count   serves
+=================================  ======  ===========================================================
+``INVx2``                          2       polarity, a complement for a new condition
+``BUFx2``, ``BUFx4``               1 each  a repeated or delayed signal, a longer net (``BUFx4``)
+``NAND2x1``, ``NOR2x1``            2 each  any two-input function with the inverters
+``AND2x2``, ``OR2x2``              1 each  a forced or held enable
+``AOI21x1``, ``OAI21x1``           1 each  a term added to a condition
+``AOI22x1``, ``OAI22x1``           1 each  a two-way select
+``XOR2x2``                         1       a comparison, a toggled bit
+``DFFHQNx1``                       1       a register bit without reset
+``DFFASRHQNx1``                    1       a register bit with asynchronous set or reset
+``ICGx2`` (L) top, ``ICGx4`` lane   1       a new clock gate, the level's own gate cell and flavour
+``TIELOx1``, ``TIEHIx1``           1 each  the cluster's constant inputs
+=================================  ======  ===========================================================
+
+The drives are the smallest that the flow allows (``BUFx4`` aside), because a spare drives a short net near the
+logic that it mends. RVT keeps the added leakage low at idle, and no spare is SLVT. The clock gate is the cell that
+the level's own gates end with (``ICGx2_ASAP7_75t_L`` at the top, ``ICGx4_ASAP7_75t_R`` in the lane), so that a new
+gated branch has the delay of its neighbours. The inputs of the NAND and AND gates and the set and reset pins of
+``DFFASRHQNx1`` are tied high, every other input low, so that both tie cells have loads and the flops stay out of
+set and reset. ``DFFASRHQNx1`` serves the asynchronous reset and APB reset logic, and elsewhere a plain bit. A pin
+drawn on M1 reaches the tie net through a via of its own, and the pins drawn on M2 (``RESETN``, ``SETN``, the clock
+gate's ``CLK``) through M2 wire, so a metal change frees one input by removing its via or cutting the wire next to
+the pin. Repair reports every spare tie output as overloaded (``RSZ-9918``), which is expected of a held net. The
+flops' clocks are tied low, and neither flop is a scan flop, so no spare is in a chain. A flop that a fix uses is
+clocked from the nearest tree buffer and stays out of the chains, and its scan coverage is lost.
+
+The ``spares`` stage places the clusters after scan stitching, on the globally placed design. The first cluster of
+each control group is centred on the group's register nearest the mean place of its registers (3 groups in the
+lane, 6 at the top). The mean of a group can fall over an SRAM between two parts of the group, and a register lies
+in a row. Each further cluster goes to the register or clock gate that is farthest from every cluster so far,
+which bounds the distance from any register or clock gate to its nearest cluster. The gates of a cluster are packed in short rows, 4 um wide, around that point,
+and the detail stage's legalizer moves them into free sites. At the top the clusters follow the registers of the
+top's own logic, so they sit in its standard-cell regions and channels and never over an SRAM or a lane. The logic
+spares, the tie cells and the tie nets are marked dont_touch, so repair, resizing and buffer removal leave them
+alone. The spare flops are not marked, because the tree builder stops on a held register; they are on no clock
+net, so the tree builder never reaches them.
+
+==================================================  ==============  ==============
+quantity                                            lane            top
+==================================================  ==============  ==============
+clusters, of which in the control logic             16, 3           24, 6
+cells a cluster (gates and tie cells)               20              20
+spare cells                                         320             480
+standard-cell area of the level's rows              5,487 um²       14,798 um²
+area a cluster                                      343 um²         617 um²
+half diagonal of that area as a square              13.1 um         17.6 um
+planned largest distance to a register or gate      20 um           35 um
+==================================================  ==============  ==============
+
+A cluster at the middle of a square of its area reaches the square's corners within half the diagonal, and the
+farthest-point placement is within twice the smallest such distance. The plan holds the lane to 1.5 times and the
+top to twice the half diagonal. The spare cells are about 1.4% of each level's placed cells, inside the 1% to 2%
+that the plan allows. ``scripts/check_spares.py`` lists every spare with its master, place and distance to the
+nearest register of the control logic. It fails on a spare output that is connected, an input that is not on its
+cluster's tie net at the planned level, a spare in a scan chain, a missing cluster or a changed mix, a cell more
+than 8 um from its cluster's centre, a distance over the plan and a share outside 1% to 2%. CI runs it on the placed lane and top, and ``make signoff`` on both final
+layouts, whose list joins the hand-off set.
+
+Decap and fill
+--------------
+
+After routing, the fill stage puts the kit's decap cells (``DECAPx10`` down to ``DECAPx1``) into every gap that
+one fits, the widest first, and plain fillers into the gaps narrower than 0.216 um. Each threshold flavour's rows
+are filled from cells of that flavour. Decap cells draw only their first-metal shapes, inside the cell, and the
+routes start on M2, so they go in after the eco stage, which still needs free sites for hold buffers. No dynamic
+drop analysis is run on either level. The kit has no Liberty view of its decap cells, so the power figures count
+no leakage for them.
 
 Timing at placement
 -------------------
@@ -422,18 +510,18 @@ flow's own timing. The sign-off runs in Sign-off, section Results, give both lev
 .. figure:: figures/prstx_routed.png
    :width: 60%
 
-   The routed top of run ``top_signoff_final`` (commit 6dabaaa). The ten SRAMs stand in two west columns, the
-   four lanes in a column on the east side with the M7 straps of their macro grids, and the clock unit and
-   combiner in the east strip.
+   The routed top of release 1.4 (run ``make_signoff_1_4``, commit 7a60056). The ten SRAMs stand in two west
+   columns, the four lanes in a column on the east side with the M7 straps of their macro grids, and the clock unit
+   and combiner in the east strip.
 
 .. figure:: figures/prstx_lane_routed.png
    :width: 80%
 
-   The routed lane of commit dc23b87, its data path running from the west pins to the east.
+   The routed lane of release 1.4 (run ``make_signoff_1_4``), its data path running from the west pins to the
+   east.
 
-``make figures`` draws both pictures from the final databases. The top's was drawn from the layout of run
-``top_signoff_final`` (commit 6dabaaa). The lane's comes from the same flow, and its layout has not changed since
-commit dc23b87.
+``make figures`` draws both pictures from the final databases. Both were drawn from a build of commit 7a60056 in the
+working folder, whose final DEF and GDS of each level equal those of run ``make_signoff_1_4`` byte for byte.
 
 Checks
 ------

@@ -15,14 +15,10 @@ Hand-off views
 already contain the four lanes. The lane's set serves a reader who needs the inside of the top, for example for
 LVS or timing into a lane.
 
-Release 1.3 is delivered as the set of the ECO top. ``make eco-handoff``, or ``make signoff``, writes it from the
-ECO's routed database into ``build/prstx_eco/tree/handoff/prstx/``, with the lane's set beside it in
-``build/prstx_eco/tree/handoff/prstx_lane/``. ``build/handoff/`` then holds the sets of release 1.2. Against release
-1.2 the top's LEF, its four constraint files (``prstx_handoff*.sdc``) and every view of the lane are equal byte for
-byte. The top's GDS, netlists, parasitics, Liberty views and ``prstx_clock_arrival.tcl`` differ, because the ECO
-adds 12 cells and routes 24 nets inside the same outline and pins. The timing tables move by 0.32 ps at most, the
-clock arrivals at the port registers by 0.8 ps at most and the area by 0.743 um². The release notes give the
-comparison view by view (Release 1.3, section Changes for the integrator).
+Release 1.3 delivered the set of its ECO top from a folder of its own. From release 1.4 both levels are built from
+the RTL again, and ``make handoff``, or ``make signoff``, writes both sets into ``build/handoff/``. The release
+notes compare the sets of release 1.4 with those of release 1.3 view by view (Release 1.4, section Changes for the
+integrator).
 
 .. list-table:: Top (``prstx``)
    :header-rows: 1
@@ -37,10 +33,10 @@ comparison view by view (Release 1.3, section Changes for the integrator).
      - abstract, with pins, obstructions, and every M9 strap of ``VDD`` and ``VSS`` as a supply pin, those over the
        SRAM columns included (section Supplies and routing)
    * - ``prstx.v``
-     - netlist for timing, without the cells that have no signal pin (taps and fill), the lanes as instances of
-       ``prstx_lane`` and the SRAMs as ``fakeram_256x64``
+     - netlist for timing, without the cells that have no signal pin (taps, decap cells and fillers), the lanes as
+       instances of ``prstx_lane`` and the SRAMs as ``fakeram_256x64``. The spare cells are in it.
    * - ``prstx_lvs.v``
-     - netlist for LVS, every cell with its supply connections
+     - netlist for LVS, every cell with its supply connections, the decap cells included
    * - ``prstx_SS.lib``, ``prstx_TT.lib``, ``prstx_FF.lib``
      - timing views of the functional mode, libraries ``prstx_SS``, ``prstx_TT`` and ``prstx_FF``
    * - ``prstx_scan_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``
@@ -58,6 +54,8 @@ comparison view by view (Release 1.3, section Changes for the integrator).
    * - ``prstx_clock_arrival.tcl``
      - clock arrival, early and late, at the port registers, for each mode and corner, which the constraint files
        read from the same folder
+   * - ``spares.csv``
+     - every spare cell of the top's own layout with its place and tied pins (section Spare cells and decap fill)
    * - ``manifest.txt``
      - level, commit, run, SHA-256 of the routed database, notes on the SRAMs, and the size and SHA-256 of every
        file
@@ -84,6 +82,8 @@ comparison view by view (Release 1.3, section Changes for the integrator).
    * - ``prstx_lane_clock_arrival.tcl``
      - clock arrival, early and late, at the lane's port registers, for each mode and corner, which both constraint
        files read from the same folder
+   * - ``spares.csv``
+     - every spare cell of one lane, with places in the lane's own frame
    * - ``manifest.txt``
      - as for the top
 
@@ -133,9 +133,12 @@ and ``in_valid`` are timed against ``INSTANCE.clk_div4`` alone, from a ``clk_div
 so they are checked 3,764 ps after launch. The other ports are timed against ``clk_core``. The file derates the
 lane's delay arcs by 5% early and late and holds ``scan_mode`` and ``scan_en`` at 0.
 
-The block is signed off without crosstalk. The router's noise analysis on the released top named no net that a
-switching neighbour could flip, so none ahead of a set or reset pin, a clock-gate enable, an SRAM pin or a lane pin,
-and no net was cured (``runs/top_noise_1_2.rst``).
+The block is signed off without crosstalk. ``make signoff`` runs the router's noise analysis on both routed levels
+at SS and FF and fails when it names a net that a switching neighbour could flip ahead of a set or reset pin, a
+clock gate enable or a block pin (an SRAM pin, a lane pin, or a port of the lane), so the delivered layouts have
+none. The input buffers of ``rst_n`` and ``presetn`` are ``BUFx4`` and held against repair, because with the
+``BUFx2`` that repair first chose the analysis found a neighbour that could flip the ``presetn`` net ahead of the
+APB reset synchronizer.
 
 Pins
 ----
@@ -230,12 +233,12 @@ ideal sources. The bump rows lie at y = 25, 75, 125, 175 and 225 um. In the rows
 bumps sit at x = 9.36, 59.36, 109.36 and 159.36 um and the VDD bumps at x = 34.36, 84.36, 134.36 and 184.36 um, and
 in the other two rows the rails change places. The chip's bump map must feed the block at least as densely,
 including the bumps over the SRAM columns, which land on the SRAM straps. ``make handoff-supply`` checks that every
-feed point of the analysis (``signoff/prstx_bumps.toml``) lies on a pin of its own rail in ``prstx.lef``. On the set
-of release 1.3 (run ``make_signoff_1_3``), all 110 points of ``VDD`` and 115 of ``VSS`` do, on 13
-and 16 of the rails' rectangles. The LEF as the writer gives it leaves 75 of them on no pin, all of them over the
-SRAM columns. The 3% drop per rail is shared as 2.5% for the top and 0.5% within a lane, and the two levels add to
-2.53% on VDD and 2.23% on VSS (run ``make_signoff_1_3``). The chip's drop ahead of the bumps is not part of these
-figures. Each SRAM is counted at 3 mW for the drop.
+feed point of the analysis (``signoff/prstx_bumps.toml``) lies on a pin of its own rail in ``prstx.lef``, and all
+110 points of ``VDD`` and 115 of ``VSS`` do on the set of release 1.4 (run ``make_signoff_1_4``). On the set of release
+1.3 they fell on 13 and 16 of the rails' rectangles, and the LEF as the writer gives it left 75 of them on no pin,
+all of them over the SRAM columns. The 3% drop per rail is shared as 2.5% for the top and 0.5% within a lane, and
+the two levels add to 2.60% on VDD and 2.26% on VSS (run ``make_signoff_1_4``). The chip's drop
+ahead of the bumps is not part of these figures. Each SRAM is counted at 3 mW for the drop.
 
 Clocks and sync
 ---------------
@@ -243,8 +246,8 @@ Clocks and sync
 ``clk_core`` (1.0625 GHz, constrained at 941 ps) comes from the radio's synthesizer to the mid-east pin.
 ``pclk`` runs at up to 100 MHz, asynchronous to every other clock. The block makes its ``clk_div2`` and
 ``clk_div4`` by gating ``clk_core``, so their edges are ``clk_core`` edges. At SS the block's clock reaches its
-port registers 290 to 358 ps after the ``clk_core`` pin and 193 to 226 ps after the ``pclk`` pin (read-in of run
-``make_signoff_1_3``), and the views hold these arrivals.
+port registers 297 to 358 ps after the ``clk_core`` pin and 195 to 229 ps after the ``pclk`` pin
+(read-in of run ``make_signoff_1_4``), and the views hold these arrivals.
 
 ``sync_in`` aligns the five dividers of the block with those of its neighbours: the L1 that sends the carriers, the
 observation receiver and the other blocks. It must reach every block and every neighbour from one source, high for
@@ -388,7 +391,7 @@ captures. Shift runs at up to 100 MHz on ``clk_core``. Chains 0 to 6 have an eve
 with its polarity after as many shift cycles as the chain has flops. Chain 7 has 2,317 flops and inverts, because
 every scan flop of the kit has only an inverting output. In ``func`` ``scan_out`` follows the last flop
 of its chain and must not be used. The shift simulation of every chain on the final netlists passes (run
-``make_signoff_1_3``). No test patterns are handed over.
+``make_signoff_1_4``). No spare flop is on a chain. No test patterns are handed over.
 
 Chains of two blocks
 ~~~~~~~~~~~~~~~~~~~~
@@ -399,18 +402,18 @@ latch at the end of the block's own chain already gives the hold. It opens on th
 ``scan_out`` changes half a period after the rising edge on which the second block's first scan flop samples. A chip
 latch would add nothing to that margin.
 
-The chip read-in in scan shift (section Checks of the views) has both blocks' ``clk_core`` pins on one net. There
-the join meets hold at FF by 5,187.2 ps and setup at SS by 3,977.6 ps (run ``make_signoff_1_3``). The join therefore
-holds while the second block's ``clk_core`` pin sees the clock at most 5.1 ns later than the first block's at FF. At
-SS the join's own delay, together with any earlier arrival at the second block, must stay under 3.9 ns. A flop of
-the chip in the join breaks the rule. Clocked from the chip's undelayed ``clk_core``, it launches on the edge on
-which the second block's first scan flop samples, but about 200 ps ahead of that flop's clock at FF, and misses
-hold.
+The chip read-in in scan shift (section Checks of the views) has both blocks' ``clk_core`` pins on one net. There the
+join meets hold at FF by 5,194.3 ps and setup at SS by 3,989.2 ps (run ``make_signoff_1_4``). The join
+therefore holds while the second block's ``clk_core`` pin sees the clock later than the first block's at FF by less
+than that hold margin. At SS the join's own delay, together with any earlier arrival at the second block, must stay
+under the setup margin. A flop of the chip in the join breaks the rule. Clocked from the chip's undelayed
+``clk_core``, it launches on the edge on which the second block's first scan flop samples, but about 200 ps ahead of
+that flop's clock at FF, and misses hold.
 
 After the join the chip's ``scan_in[k]`` keeps the first block's 4 ns input budget and its ``scan_out[k]`` the last
 block's 4 ns output budget, both on ``clk_core`` at 100 MHz. ``scan_out`` leaves on the falling edge, so that output
-budget is met with only 157.2 ps at SS (run ``make_signoff_1_3``). The join itself has no budget of its own and is
-timed as a path between the two instances. A joined chain passes ten lockup latches and has the flops of both
+budget is met with only 180.6 ps at SS (run ``make_signoff_1_4``). The join itself has no budget of its own
+and is timed as a path between the two instances. A joined chain passes ten lockup latches and has the flops of both
 blocks:
 
 .. list-table::
@@ -429,14 +432,89 @@ blocks:
      - 4,634
      - same polarity, since each block inverts once
 
+Spare cells and decap fill
+--------------------------
+
+Both levels carry clusters of unused cells, so that a later fix can be made in the metal layers alone. The top holds
+24 clusters of its own and each lane 16, each of 18 gates and a tie-low and a tie-high cell, so a block carries 480
+spare cells at the top and 320 in each lane, 1,760 in all. The first clusters sit in the control logic and the others
+spread over the registers. The spare check holds every register and clock gate of the top within 35 um of a cluster,
+and of a lane within 20 um. Floorplan and placement, section Spare cells, gives the cells of a cluster and how the
+clusters are placed.
+
+Every level's hand-off set lists its spares in ``spares.csv``, one line a cell after a header line. The top's list
+holds the top's own spares, and the lane's list the spares of one lane, placed in the lane's own frame, which hold
+for each of ``u_lane0`` to ``u_lane3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - column
+     - content
+   * - ``instance``
+     - instance name, ``spare_NN_`` with the cluster number and then the cell kind and a count
+       (``spare_03_nand2x1_1``) or ``tie_low`` and ``tie_high``
+   * - ``master``
+     - the kit's cell (``NAND2x1_ASAP7_75t_R``)
+   * - ``x_um``, ``y_um``
+     - place of the cell as in the level's DEF, in um from the south-west corner of the die
+   * - ``orientation``
+     - orientation as in the DEF
+   * - ``cluster``
+     - the cluster (``spare_03``), whose tie nets are ``spare_03_low`` and ``spare_03_high``
+   * - ``tied_pins``
+     - every signal pin on a tie net of the cluster, with the net's level (``A=high B=high``). A tie cell lists its
+       own output.
+   * - ``control_register_distance_um``
+     - distance from the cell's centre to the nearest register of the level's control logic
+
+Every input of a spare sits on one of its cluster's two tie nets, and every output is open. The inputs of the NAND
+and AND gates and the set and reset pins of ``DFFASRHQNx1`` are tied high, every other input low, the flops' clocks
+included. A metal-only change takes a spare in three steps:
+
+#. Free each input that the change needs. A pin drawn on M1 reaches the tie net through a via of its own to M2,
+   which is removed. A pin drawn on M2 (``RESETN``, ``SETN`` and the clock gate's ``CLK``) reaches it through M2
+   wire, which is cut next to the pin.
+#. Route the new signals to the freed inputs.
+#. Connect the output, which has no net, to its loads.
+
+A spare flop is clocked from the nearest leaf of the clock tree of the branch that it joins, so its clock input is
+freed from the tie net first. Neither spare flop is a scan flop and neither is on a chain, so a flop that a change
+uses is not scanned. The logic spares, the tie cells and the tie nets are dont_touch in the databases, so the flow's
+repair, resizing and buffer removal leave them as placed. The spare flops are not marked, because the clock tree
+builder stops on a held register, and they stay outside every clock net. The project has no script yet that maps a
+change onto the spares (Design review, finding S5), and the spare check of ``make signoff`` faults a spare whose
+output is connected.
+
+After routing, fill puts the kit's decap cells (``DECAPx10`` down to ``DECAPx1``) into every gap where one fits, and
+plain fillers into the narrower gaps, each threshold flavour's rows from cells of that flavour. The decap cells have
+no signal pin, so they are in the GDS, the DEF and the LVS netlists and not in the timing netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - decap cells
+     - decap area
+   * - each lane
+     - 10,379
+     - 1,857 um²
+   * - top, own layout
+     - 23,233
+     - 5,016 um²
+
+No dynamic drop analysis was run on either level, so the decap cells' effect on supply noise is not measured. The
+kit has no Liberty view of its decap cells, so no leakage of theirs is in the power figures.
+
 Figures that rest on the SRAMs
 ------------------------------
 
 The kit's ``fakeram_256x64`` has a typical-only timing view and no layout. Timing through the SRAMs carries twice
 the derate of the other cells (10% early and late), and these figures are estimates:
 
-- every slack of a path that starts or ends at an SRAM, among them the top's worst setup slack (+97.8 ps at SS, run
-  ``make_signoff_1_3``), which ends at an address pin of the reference SRAM
+- every slack of a path that starts or ends at an SRAM. On the ECO top of release 1.3 (run ``make_signoff_1_3``)
+  the top's worst setup slack, +97.8 ps at SS, was one of them, at an address pin of the reference SRAM.
 - the top's power and static drop, in which each SRAM counts at its Liberty power plus 3 mW
 - the SRAMs' own power in the idle power figures
 
@@ -517,8 +595,8 @@ of run ``make_signoff_clean``:
 model holds. The read-in of the block alone judges them.
 
 The lane's comparison times the lane's final netlist alone with the parasitics of its set and its own constraints,
-and its tolerance has the same terms, each measured at the port on the lane's set of run ``make_signoff_1_1``, which
-release 1.3 delivers unchanged:
+and its tolerance has the same terms, measured again at each port on every set. The figures below come from the
+lane's set of run ``make_signoff_1_1``, the lane of releases 1.0 to 1.3:
 
 - the driving cell: up to 18.7 ps at SS and 8.2 ps at FF (``scan_in[4]``).
 - the clock reconvergence credit: up to 17.7 ps at SS and 10.2 ps at FF (``out_data``), and 10.6 ps in scan shift
@@ -542,10 +620,12 @@ chip port or block pin that is not held in shift, and on a join path that does n
 Paths from ``scan_out``, which leaves on the falling edge, are checked half a period after launch. ``make
 handoff-chip-scan`` runs it, and the targets in ``HANDOFF_SCAN_BAD_TARGETS`` run its bad inputs.
 
-On the sets of release 1.3 every part of ``make handoff-check`` passed in run ``make_signoff_1_3``, and every bad
-input failed. There the top's smallest margins in the functional read-in were 6.5 ps of hold on the carrier inputs
-at FF and 198.4 ps of setup on ``scan_in`` at SS, and ``rst_n`` met its bound with 1,221.2 ps at SS. The top's
-figures below describe the layout of release 1.1.
+On the sets of release 1.4 (run ``make_signoff_1_4``) the top's smallest margins in the functional read-in are
+7.3 ps of hold at FF and 194.3 ps of setup at SS. On the sets of release 1.3, whose top was
+the ECO top, every part of ``make handoff-check`` passed in run ``make_signoff_1_3``, and every bad input failed.
+There the top's smallest margins were 6.5 ps of hold on the carrier inputs at FF and 198.4 ps of setup on
+``scan_in`` at SS, and ``rst_n`` met its bound with 1,221.2 ps at SS. The top's figures below describe the layout
+of release 1.1.
 
 Every part of ``make handoff-check`` passed in run ``make_signoff_1_1`` (commit 2156b4d, release 1.1), on the sets
 written from layouts equal byte for byte to those of release 1.0: the read-in of the block alone in both modes at SS
@@ -633,11 +713,11 @@ failed on these items in the same run:
    * - via cell under the merge's name
      - ``VIA_VIA12`` is neither a kit cell nor under the name ``prstx``
 
-The read-in of each set alone and the lane's comparison came with release 1.1 and passed in run
-``make_signoff_1_1``. The lane's read-in and comparison figures below, and the first fault and count of each of its
-bad inputs, were the same in run ``make_signoff_1_3``. Neither set named a path outside its folder, and every read
-of the two copies, in both modes at SS, TT and FF, passed. Worst slack of each group in the lane's functional
-read-in, in ps:
+The read-in of each set alone and the lane's comparison came with release 1.1 and passed in run ``make_signoff_1_1``.
+The lane's read-in and comparison figures below, and the first fault and count of each of its bad inputs, were the
+same in run ``make_signoff_1_3``, and they describe the lane of releases 1.0 to 1.3. Neither set named a path outside
+its folder, and every read of the two copies, in both modes at SS, TT and FF, passed. Worst slack of each group in the
+lane's functional read-in, in ps:
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,158 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is a new base-layer revision of both levels. The function of release 1.3, which that release added by a
+functional ECO on the routed top of release 1.2, is now in the RTL, and both levels are synthesized, placed and
+routed from it with spare cells and decap fill. The ports, the registers and the behaviour at the top's ports are
+those of release 1.3. The lane's layout is new as well, so its GDS is no longer that of release 1.0. The release is
+commit 7a60056, signed off by one ``make signoff`` from a clean checkout with the locked limits beside it
+(run ``make_signoff_1_4``), with the sign-off command's release runs recorded in ``runs/release_1_4.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+- The update gates of release 1.3 are in ``rtl/``. The fields' gate opens on ``commit_load``, ``loop_load`` or
+  ``reset_top``, and both gates take ``scan_en`` as test enable (Clocks, resets and sync, table Gates of the update
+  fields). The top is a layout of its own and no longer an ECO of release 1.2's.
+- Both levels carry spare cells for a later change in the metal layers alone: 16 clusters in each lane and 24 at
+  the top, each of 18 gates and two tie cells, with inputs tied and outputs open (Floorplan and placement, section
+  Spare cells).
+- Fill puts the kit's decap cells into every gap where one fits and plain fillers into the rest.
+- Global placement holds each carrier's input word register to the row gap under its SRAM pair. Three carriers had
+  it in the channel beside the SRAMs' pins, where hold buffers alone made up the 50 ps of hold that the SRAM view
+  asks.
+- Hold repair at the top may use the kit's delay cells (``HB1`` to ``HB4``), which give that delay in fewer cells.
+- The input buffers of ``rst_n`` and ``presetn`` are ``BUFx4_ASAP7_75t_R`` and held against repair. With the
+  ``BUFx2`` that repair had chosen, the router's noise analysis found a neighbour that could flip the ``presetn``
+  net ahead of the APB reset synchronizer.
+- The noise scan runs on both levels at SS and FF and names every net that a neighbour could flip. ``make signoff``
+  fails on any such net ahead of a set or reset pin, a clock gate enable or a block pin. Sign-off still times
+  without crosstalk.
+- ``make signoff`` builds both levels and their hand-off sets, runs the sign-off command on ``prstx_lane`` and then
+  on ``prstx``, and then the project's own checks in two lists side by side (Sign-off, section Running). The
+  ``prstx_eco`` configuration, the patch and the checks of the ECO alone are gone. The scripts of a functional ECO
+  stay for a later change given as a patch.
+- The update gate check and the update register's unit bench of release 1.3 are the only versions, the side-by-side
+  test is a unit bench (``make unit-side_by_side``), the faulty copies of the update gates are part of ``make
+  bench-fail`` (35 bad inputs in all), and the scan capture check runs on the top's own netlist (``make
+  check-capture``). The spare check, with 15 bad inputs, and a trace of the hold paths into the SRAMs are new
+  (Verification, sections Update gate check and Layout checks).
+
+.. list-table:: Figures against release 1.3
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - lane placed cells
+     - 22,686
+     - 22,987
+   * - top placed cells (goal at most 34,000)
+     - 32,914
+     - 33,498 (33,018 without the spares)
+   * - spare cells, each lane / top
+     - none
+     - 320 / 480
+   * - decap cells, each lane / top
+     - none
+     - 10,379 / 23,233
+   * - utilization, lane / top (starting figures 58% / 52%)
+     - 61.0% / 53.9%
+     - 61.8% / 53.9%
+   * - chip idle standard-cell power against full load (limit 15%)
+     - 11.74% (3.711 of 31.622 mW)
+     - 11.43% (3.617 of 31.641 mW)
+   * - the top's idle standard-cell power
+     - 1.107 mW
+     - 1.005 mW
+   * - lane setup slack at SS / hold slack at FF
+     - +36.6 / +11.7 ps
+     - +49.7 / +10.0 ps
+   * - top setup slack at SS, ``func`` / ``scan_shift``
+     - +97.8 / +202.0 ps
+     - +91.6 / +222.6 ps
+   * - top hold slack at FF, both modes
+     - +11.6 ps
+     - +9.1 ps
+   * - flat setup at SS / hold at FF across the hierarchy, ``func`` / ``scan_shift``
+     - +36.6 / +11.1 and +9.0 ps
+     - +49.7 / +8.8 and +7.3 ps
+   * - ``clk_core`` skew within the top / across the hierarchy, ``func`` SS
+     - 31.5 / 37.1 ps
+     - 23.3 / 34.6 ps
+   * - insertion at the lane flops, ``clk_core`` / divided, SS
+     - 354.8 / 370.1 ps
+     - 349.6 / 366.7 ps
+   * - static drop, levels added, VDD / VSS
+     - 2.53% / 2.23%
+     - 2.60% / 2.26%
+
+The figures of release 1.3 are those of its ECO top and of the lane of releases 1.0 to 1.3, from run
+``make_signoff_1_3``. The spare cells count among the placed cells of both levels.
+
+Changes for the integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off sets are written into ``build/handoff/`` again (``make handoff``), as for releases 1.0 to 1.2. Against
+the sets of release 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view or rule
+     - against release 1.3
+   * - LEF of both levels (``prstx.lef``, ``prstx_lane.lef``)
+     - equal to release 1.3's byte for byte
+   * - GDS, netlists, SPEF and Liberty views of both modes, clock arrival files, of both levels
+     - new layouts of both levels. The lane's views are no longer those of release 1.0.
+   * - ``spares.csv``
+     - new in each set, the list of the level's spare cells (Integration notes, section Spare cells and decap fill)
+   * - netlists
+     - the timing netlists (``prstx.v``, ``prstx_lane.v``) hold the spare cells, with open outputs and inputs on
+       their clusters' tie nets. The LVS netlists also hold the decap cells, which have no signal pin.
+   * - ``rst_n``, ``presetn``
+     - each port's input buffer is a ``BUFx4_ASAP7_75t_R``, held against repair. The budgets are unchanged.
+   * - constraint files of both levels (``prstx_handoff*.sdc``, ``prstx_lane_handoff_*.sdc``)
+     - the same files, since ``constraints/`` is unchanged
+   * - function at the top's ports
+     - the same as release 1.3, cycle for cycle
+
+Building release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 stays buildable from its own commit. In a fresh clone, ``git checkout 86b3e19`` and ``make signoff``
+rebuild release 1.2's lane and top, apply the ECO and sign off all three configurations, with the locked limits
+beside the clone. That commit keeps release 1.2's RTL in ``rtl/`` and patches a copy, so the locked copies beside it
+must be those of release 1.3, whose ``rtl/`` is release 1.2's. The copies locked for release 1.4 hold the changed
+RTL. Its build folder must be its own, because the stage hashes of the two releases differ and each release's build
+would redo the other's stages.
+
+Open items
+~~~~~~~~~~
+
+None in ``signoff/pending``. Review findings G2, H2, S5, S11 and S12 stay open (Design review). The
+update gates are untimed in a plain session of the shift mode, as the synthesis gates are, and an enable stuck at 1
+is seen by no scan test. No script maps a change onto the spares yet, and some clusters stand in dense bins or at
+the mouth of a channel, where a change finds fewer free tracks. Figures of the Integration notes that name a run of
+release 1.0 to 1.3 describe that layout.
+
+Known limits
+~~~~~~~~~~~~
+
+Besides the known limits of release 1.1:
+
+- No dynamic drop analysis was run on either level, so the decap cells' effect is not measured.
+- The kit has no Liberty view of its decap cells, so no leakage of theirs is in the power figures.
+- The noise scan reads one extraction of each level at both SS and FF, because the kit's extraction rules hold a
+  single corner.
+- The SRAM hold trace is a report. It judges no limit and has no bad input.
+- A spare flop that a change uses is not scanned.
+- The router's warning of slow edges among the hardened blocks (41 pins over 118.1 ps at SS, 549 over 71.5 ps at FF
+  on the top) is recorded and not cured. No limit asks for those edges, and sign-off's slew limits are met.
+
 Release 1.3
 -----------
 
@@ -29,7 +181,8 @@ What changed
   cured (``runs/top_noise_1_2.rst``). Sign-off times without crosstalk.
 - Tests beside the locked bench check the new rules: the ECO's update gate check and unit bench, a side-by-side run
   of the gated and ungated update registers (review finding G8), and a scan capture simulation on the ECO netlist
-  and on release 1.2's (Verification, section Update gates of release 1.3).
+  and on release 1.2's. Since release 1.4 these tests run on ``rtl/`` (Verification, sections Update gate check and
+  Scan capture check).
 
 .. list-table:: Figures against release 1.2
    :header-rows: 1
@@ -79,8 +232,8 @@ read-in of the hand-off set holds them with 6.5 ps (Integration notes, section C
 Changes for the integrator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The hand-off set of release 1.3 is written from the ECO's database into ``build/prstx_eco/tree/handoff/``
-(``make eco-handoff``). Against release 1.2's set:
+The hand-off set of release 1.3 was written from the ECO's database into ``build/prstx_eco/tree/handoff/`` (``make
+eco-handoff`` at commit 86b3e19). Against release 1.2's set:
 
 .. list-table::
    :header-rows: 1
@@ -102,8 +255,8 @@ The hand-off set of release 1.3 is written from the ECO's database into ``build/
 Building release 1.2
 ~~~~~~~~~~~~~~~~~~~~
 
-``make`` builds release 1.2's databases as before, and ``make signoff`` signs them off before it applies the ECO.
-Release 1.2's own commit, cb0020f, also builds it alone.
+At commit 86b3e19, ``make`` builds release 1.2's databases as before, and ``make signoff`` signs them off before it
+applies the ECO. Release 1.2's own commit, cb0020f, also builds it alone.
 
 Open items
 ~~~~~~~~~~

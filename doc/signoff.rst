@@ -27,11 +27,6 @@ Configurations
      - the top's limits, its crossing list, the supply feed points (``signoff/prstx_bumps.toml``)
      - synthesized netlist, final DEF and GDS of ``build/prstx/``, the lane's LEF, Liberty (SS, TT, FF) and GDS,
        and the project's SRAM model for ``fakeram_256x64``
-   * - ECO top (release 1.3)
-     - ``signoff/prstx_eco.toml``
-     - as the top
-     - the patched RTL copy in ``build/prstx_eco/rtl/`` and its synthesized netlist, final DEF and GDS of
-       ``build/prstx_eco/tree/prstx/``, the lane and the SRAMs as for the top
 
 The limits files hold the specification's targets and are locked. Each configuration names the two modes with
 their constraints in ``constraints/``, and the port budgets where the limits leave them open (half a period of the
@@ -40,16 +35,9 @@ loading 5 fF). The scan ports are declared as inserted in layout, so the compari
 and ``scan_mode`` at 0 and leaves out ``scan_out``. The lockup latches (``scan_lockup_*``) are allowed with their
 reason, since each chain leaves a level through one.
 
-``prstx_eco`` judges the top of release 1.3, which a functional ECO makes from the routed top of release 1.2. It
-takes the top's limits, crossing list, feed points, modes, macros and goals. Its design is
-``eco/prstx_eco.json``, which lists the copy of the RTL that make patches with ``eco/rtl.patch``, so the bench,
-mutants, coverage and the RTL comparison run on the changed function. ``files.synth`` is the synthesis of that copy
-(``build/prstx_eco/synth/prstx.v``). The ``[frozen]`` table starts from the final DEF of release 1.2
-(``build/prstx/final/prstx.def``) and keeps the ports, pins, pin order, outline, placement and clock tree, because
-the ECO may only add the new enable logic of the fields' gate and rewire the two gates' test enables. The ``frozen``
-check counts the cells added, removed, resized and moved and the nets routed again. The base layers are not kept,
-because the new enable needs cells of its own and cannot be made by wiring alone. Two goals of its own hold the
-change small: at most 40 cells added and none moved.
+Release 1.3 had a third configuration, ``prstx_eco``, which judged its ECO top with a patched copy of the RTL and
+a ``[frozen]`` table on release 1.2's layout. Release 1.4 holds that function in ``rtl/`` and builds the top from
+it, so ``signoff/prstx.toml`` judges it and the third configuration is gone.
 
 The top's static IR drop is fed at bump footprints, not over every strap. ``scripts/bump_sources.py`` reads the
 M9 straps from the top's final DEF and writes the feed points under 16 um footprints on a 50 um pitch for each
@@ -66,72 +54,91 @@ the top, with six jobs.
 
 ``make signoff`` works in this order:
 
-#. It rebuilds both levels of release 1.2 from their sources to GDS (``lane-route``, ``top-route``, the ECO stage
-   included) with their hand-off sets, and builds the ECO on the routed top (``eco-tree``: the patched RTL, its
-   synthesis, the changed cone, the ECO round, fill, final stage and GDS).
-#. It writes the hand-off set of the ECO top (``eco-handoff``).
+#. It rebuilds both levels from their sources to GDS through every stage of the flow (``lane-route``,
+   ``top-route``) and writes the hand-off set of each level (``handoff``), two jobs at a time.
 #. It runs the sign-off command on ``prstx_lane`` and then on ``prstx``, one run at a time with six jobs.
-#. It runs the own checks of release 1.2 below and, beside them, the command's run of ``prstx_eco`` followed by the
-   ECO's checks.
+#. It runs the project's own checks in two lists side by side (``SIGNOFF_CHECKS_FIRST`` and
+   ``SIGNOFF_CHECKS_SECOND`` in ``mk/signoff.mk``). Each list runs its checks one after the other.
 
-Each check runs even when one before it has failed, and its log is written to ``build/signoff/checks/``. The own
-checks of release 1.2 are:
+Each check runs even when one before it has failed, and its log is written to ``build/signoff/checks/``. The
+first list holds the checks of function, scan and spares, and the noise scan:
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 70
 
    * - make target
      - check
-   * - ``bench``, ``bench-fail``
-     - the testbench on the RTL with the lane clock check, which the sign-off command's runs leave out
-       (Verification, section Lane clock check), and the bench's bad inputs
+   * - ``bench``
+     - the 13 runs of the testbench on the RTL with the lane clock check and the update gate check bound in, which
+       the sign-off command's runs leave out (Verification, sections Lane clock check and Update gate check)
+   * - ``bench-fail``
+     - 35 bad inputs of the testbench, the update gate check, the update register's unit bench and the side-by-side
+       test, each of which must fail with its own message
+   * - ``check-sim``
+     - scan shift and four-state reset simulations of the final netlists of both levels (section Netlist simulation
+       of scan and reset)
+   * - ``check-sim-fail``
+     - the four bad netlists of those simulations
+   * - ``check-capture``
+     - scan capture of the top's final netlist with either update gate's enable forced to 0 or 1, where stuck at 0
+       must show at a scan output and stuck at 1 must not (Verification, section Scan capture check)
+   * - ``check-capture-fail``
+     - a netlist whose fields' gate has its test enable tied high, and one with two registers that lost their hold
+   * - ``check-floorplan-prstx_lane``, ``check-floorplan-prstx``
+     - the placed level against the floorplan and scan targets, and the spare check on the placed layout, as CI
+       runs them
+   * - ``check-spares-prstx_lane``, ``check-spares-prstx``
+     - the spare cells of each final layout against the plan, which writes the level's list of spares for its
+       hand-off set (Verification, section Layout checks)
+   * - ``check-spares-fail``
+     - 15 bad inputs of the spare check, edited copies of the lane's final layout and stitch log
+   * - ``noise-scan``
+     - the router's noise analysis on both routed levels at SS and FF, four runs, which fails on any net that a
+       neighbour could flip ahead of a set or reset pin, a clock gate enable or a block pin
+   * - ``noise-scan-fail``
+     - the lane's scan at FF without its extraction, which must fail
+
+The second list holds the checks of timing, power and the hand-off set:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - make target
+     - check
    * - ``check-bumps``
-     - the feed points drawn again from the final DEF equal the committed ``signoff/prstx_bumps.toml``
-   * - ``check-sim``, ``check-sim-fail``
-     - scan shift and four-state reset simulations of the final netlists, and their bad inputs
-   * - ``check-timing``, ``check-timing-fail``
-     - flat timing across the hierarchy, clock figures from the top's pin, clock-pin slew, and their bad inputs
-   * - ``check-power``, ``check-power-fail``
-     - idle power, SLVT share, utilization and the static drop of both levels together, and their bad inputs
+     - the feed points drawn again from the top's final DEF equal the committed ``signoff/prstx_bumps.toml``
+   * - ``check-timing``
+     - flat timing across the hierarchy, clock figures from the top's pin and clock-pin slew (section Flat timing
+       and clock figures)
+   * - ``check-timing-fail``
+     - the bad inputs of the timing checks
+   * - ``check-power``
+     - idle power, SLVT share, utilization and the static drop of both levels together (section Power and area
+       checks)
+   * - ``check-power-fail``
+     - the bad inputs of the power checks
    * - ``handoff-check``
-     - read-in test of the hand-off set, and its bad input
+     - read-in of the hand-off sets, and their bad inputs (section Hand-off read-in)
+   * - ``cell-classes``
+     - the cells that the top's layout adds to its synthesized netlist by class, the spare cells as a class of their
+       own, and the placed cells with and without spares. A cell of no class fails it
+   * - ``sram-hold-trace``
+     - the hold paths into every SRAM input of the routed top at FF, by pin class, with the launching registers'
+       clock arrival, distance and hold cells. A report, which fails only where a pin cannot be traced
 
-The ECO's checks (``ECO_CHECKS`` in ``mk/prstx_eco.mk``) run on the ECO tree ``build/prstx_eco/tree/``, which holds
-the released lane and the ECO top and has no rule that builds a layout. The checks that come from release 1.2 take
-their netlists and parasitics from the sign-off run of ``prstx_eco``.
+The noise scan and the SRAM hold trace read the layouts already built and never build one. The scan works on
+scratch copies of the routed databases with each level's extraction from its eco stage, which the runs at SS and FF
+share because the kit's extraction rules hold a single corner. The sign-off command times without crosstalk.
 
-.. list-table::
-   :header-rows: 1
-
-   * - make target
-     - check
-   * - ``eco-equivalence``, ``eco-equivalence-fail``
-     - the ECO's final netlist against the synthesis of the patched RTL, and that synthesis against the RTL of the
-       update register and the top's own logic. A copy of the netlist whose last gate of the new enable is an AND in
-       place of the OR must fail
-   * - ``eco-bench``, ``eco-bench-fail``, ``eco-unit``
-     - the testbench with the ECO's update gate check, the unit bench and the side-by-side test on the patched RTL,
-       and their faulty copies (Verification, section Update gates of release 1.3)
-   * - ``eco-bench-fail-locked``
-     - the locked bench-fail entries that use the bench's own binary, built from the patched RTL (added after run
-       ``make_signoff_1_3``)
-   * - ``eco-capture``, ``eco-capture-fail``
-     - scan capture simulation of the ECO's and release 1.2's final netlists with the gate enables stuck, and its
-       bad inputs
-   * - ``noise-scan``, ``noise-scan-fail``
-     - the router's noise analysis on the routed top of release 1.2, and a scan without parasitics, which must fail
-   * - ``eco-check-bumps``, ``eco-check-sim``, ``eco-check-sim-fail``, ``eco-check-timing``,
-       ``eco-check-timing-fail``, ``eco-check-power``, ``eco-check-power-fail``, ``eco-handoff-check``,
-       ``eco-cell-classes``
-     - the checks of release 1.2 of the same names on the ECO top. The idle power ratio must also lie below release
-       1.2's 12.09%
-   * - ``eco-idle-below-fail``
-     - the idle ratio held to 5%, which must fail
+The cone comparison, the database edit and the equivalence proof of a functional ECO stay in
+``mk/eco_functional.mk`` for a later change, given as a patch (``make ECO_PATCH=eco/NAME.patch eco-cone``). No
+such patch is in the repository, and ``make signoff`` runs none of them.
 
 Every level's verdict and every check's result is written to ``build/signoff/results.txt``, and the target fails if
-any line is not ``PASS``. It also counts the cells that the top's layout adds (``cell-classes``). The results below
-come from ``make_signoff_final``, one run of ``make signoff`` from a clean clone of commit eda181e, unless a table
-names another run.
+any line is not ``PASS``. The results below come from ``make_signoff_final``, one run of ``make signoff`` from a clean
+clone of commit eda181e, unless a table names another run.
 
 Results
 -------
@@ -308,91 +315,6 @@ The command's clock skew rose by 1.2 ps and its VSS drop by 0.01 point, and the 
 rose by about 50 ps (section Flat timing and clock figures). Each comes from the clock tree and placement that the
 flow built for the changed netlist, and each stays far inside its limit.
 
-ECO top
-~~~~~~~
-
-The ECO top of release 1.3 was judged with ``signoff/prstx_eco.toml`` on the ECO layout in run
-``make_signoff_1_3``, which wrote its figures to ``runs/signoff.csv``. It ended with this line::
-
-    SIGNOFF PASS prstx_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
-
-The release run of the command on the same layout passed 31 checks, ``record`` among them, and is recorded in
-``runs/release_1_3.rst``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - value
-     - limit or goal
-   * - ``frozen``: ports, pins, pin order, outline, placement, clock tree
-     - 0 changes each (6 of 6 items)
-     -
-   * - cells added, removed, resized, moved
-     - 12, 0, 0, 0
-     - at most 40 added, none moved
-   * - nets routed again
-     - 24
-     -
-   * - placed cells, synthesized cells
-     - 32,914, 28,599
-     - 34,000 placed
-   * - setup slack, SS
-     - +97.8 ps (``func``), +202.0 ps (``scan_shift``)
-     - 0
-   * - hold slack, FF and SS
-     - +11.6 ps (FF), +39.2 ps (SS), the same in both modes
-     - 0
-   * - clock skew within the top (the command's figure)
-     - 34.6 ps
-     - 80 ps
-   * - static IR drop
-     - 2.27% (14.3 mV)
-     - 2.5%
-   * - power, SS, ``workload`` run
-     - 55.06 mW
-     -
-   * - coverage, lines and branches
-     - 98.4%, 97.0%
-     - 90%
-   * - mutants caught, all and control draws
-     - 86.7%, 90%
-     - 85%, 70%
-
-Against the top of release 1.2 in the same run (``build/signoff/prstx/``) the slacks move by 0.3 ps at most, the
-command's skew by 0.04 ps, and the power falls by 0.125 mW. The ECO's own checks passed on the same layout:
-
-.. list-table::
-   :header-rows: 1
-
-   * - make target
-     - outcome
-   * - ``eco-equivalence``
-     - pass, the whole netlist and the update register
-   * - ``eco-equivalence-fail``
-     - the copy with the AND failed the proof of the whole netlist, as it must
-   * - ``eco-bench``, ``eco-unit``
-     - all 13 bench runs, the unit bench (6,000 cycles) and the side-by-side test (seeds 1, 2 and 3) pass
-   * - ``eco-bench-fail``
-     - each of the 14 faulty runs failed with its own message
-   * - ``eco-capture``, ``eco-capture-fail``
-     - both enables stuck at 0 show at the scan outputs of the ECO netlist and neither shows on release 1.2's.
-       Stuck at 1 shows on neither. The three bad inputs failed
-   * - ``noise-scan``, ``noise-scan-fail``
-     - no net named, and the scan without parasitics failed
-   * - ``eco-check-timing``
-     - pass. Flat setup +36.6 ps at SS and hold +11.1 ps at FF (``clk_div4_buf``) in ``func``, hold +9.0 ps at FF
-       in ``scan_shift`` (``clk_core_buf``). ``clk_core`` skew 31.5 ps within the top and 37.1 ps across the
-       hierarchy, the ``clk_div4`` sets 4.4 ps apart and the ``div_count`` registers 20.6 ps, insertion at the lane
-       flops 354.8 ps (``clk_core``) and 370.1 ps (divided), all at SS in ``func``
-   * - ``eco-check-power``
-     - pass. Idle at 11.74% of full load (3.711 of 31.622 mW), below release 1.2's 12.09%, with the top's own
-       cells at 1.107 mW idle against 1.235 mW. The levels' drops add to 2.53% on VDD and 2.23% on VSS
-   * - ``eco-check-bumps``, ``eco-check-sim``, ``eco-handoff-check``, ``eco-cell-classes``
-     - pass
-   * - ``eco-check-sim-fail``, ``eco-check-timing-fail``, ``eco-check-power-fail``, ``eco-idle-below-fail``
-     - every bad input failed as it must
-
 Open items
 ~~~~~~~~~~
 
@@ -416,6 +338,16 @@ For release 1.2 ``make signoff`` ran whole from a clean clone of commit cb0020f 
 check and bad input passed, and the lane's GDS equals that of release 1.0 byte for byte. The top's layout is new,
 and its figures are in the README and ``runs/release_1_2.rst``. The figures of this section that name an earlier
 run describe the top of that run. Its release runs are in ``runs/release_1_2.rst``.
+
+For release 1.3 ``make signoff`` ran whole from a clean clone of commit 86b3e19 with the locked limits beside it
+(record ``make_signoff_1_3``, 130 minutes). It built release 1.2's lane and top and the ECO top of release 1.3, and
+gave SIGNOFF PASS for ``prstx_lane``, ``prstx`` and ``prstx_eco`` with every own check, the ECO's included, and every
+bad input passing. The ECO top's figures are in the release notes (Release 1.3) and ``runs/release_1_3.rst``.
+
+Release 1.4 builds both levels anew, the lane included, with spare cells and decap fill. Its run is record
+``make_signoff_1_4``, from a clean clone of commit 7a60056 with the locked limits beside it, and its figures
+are in the README and the release notes (Release 1.4). The figures of this section that name an earlier run describe
+the layouts of that run.
 
 Netlist simulation of scan and reset
 ------------------------------------

@@ -135,55 +135,11 @@ Update gate check
 ~~~~~~~~~~~~~~~~~
 
 The update register's fields and their per-lane copies run behind two clock gates of their own (Clocks, resets and
-sync, table Gates of the update fields). The lanes take the copies only with ``upd_strobe``, so a gate that passes
-too many edges shows at no port, and one that blocks an edge shows only where a load is lost. The check in
-``tests/checks/prstx_update_gate_check.sv`` is bound into ``prstx`` beside the testbench, which stays as locked. On
-every ``clk_core_free`` edge it judges:
-
-- ``upd_fcw``, ``upd_phase`` and ``upd_delay`` change only on the edge on which ``upd_strobe`` rises, or while
-  ``reset_top`` is high, and on that edge they equal the update register's fields
-- the update register's fields change only on an edge that ends a cycle with ``div_count`` 0 or ``reset_top`` high
-- each gate passes exactly the edges that end a cycle with its enable high, or every edge in scan mode
-
-At the end of a run it prints a line starting ``- update gate check`` with the edges and loads that it judged and
-its error count, and ``make bench`` and the simulator's ``sim-bench`` fail a run without that line or with an error.
-Five hand-made RTL copies in ``make bench-fail`` fail it, each on a different rule (the copies' gate open only in
-reset, always open, the fields' gate on ``div_count`` 1, a lost strobe, a loop update a cycle late).
-
-The unit bench of the update register (``tests/unit/top``, ``make unit-top``) builds the register with its gate and
-the kit's cell model, and checks that the fields' gate passes an edge if and only if the cycle before it has
-``div_count`` 0 or reset, that every load that the model predicts lands on such an edge, and that scan mode opens
-the gate. ``make bench-fail`` builds it on five mutated copies of the gate's enable (open only in reset, on
-``div_count`` 1, always open, without the reset term, without the scan term), and each fails with its own message.
-
-Update gates of release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.3 changes the two gates of the update fields (Clocks, resets and sync, table Gates of the update fields)
-by a patch to a copy of the frozen RTL. The fields' gate opens on ``commit_load``, ``loop_load`` or ``reset_top``,
-and both gates take ``scan_en`` as test enable. The checks above judge the old enable and ``scan_mode``, so they run
-on the frozen RTL only. The patched copy has versions of its own, a side-by-side test and a scan capture simulation
-of the ECO's final netlist.
-
-.. list-table::
-   :header-rows: 1
-
-   * - target
-     - runs
-   * - ``make eco-bench``
-     - the 13 runs of ``make bench`` on the patched RTL, with the ECO's update gate check bound into ``prstx``
-   * - ``make eco-unit``
-     - the update register's unit bench (``eco-unit-update``) and the side-by-side test (``eco-side-by-side``) on
-       the patched RTL
-   * - ``make eco-bench-fail``
-     - the update gate check, the unit bench and the side-by-side test on faulty copies of the patched RTL
-   * - ``make eco-capture``
-     - the scan capture simulation on the ECO's final netlist and on the release 1.2 final netlist
-   * - ``make eco-capture-fail``
-     - the scan capture simulation on three bad inputs
-
-The ECO's update gate check (``tests/checks/eco/prstx_update_gate_check.sv``) is bound into the patched top as the
-release 1.2 check is into the frozen one. From the first reset on it judges every ``clk_core_free`` edge half a
+sync, table Gates of the update fields). The fields' gate opens on ``commit_load``, ``loop_load`` or ``reset_top``,
+the copies' gate on ``update_load`` or ``reset_top``, and both take ``scan_en`` as test enable. The lanes take the
+copies only with ``upd_strobe``, so a gate that passes too many edges shows at no port, and one that blocks an edge
+shows only where a load is lost. The check in ``tests/checks/prstx_update_gate_check.sv`` is bound into ``prstx``
+beside the testbench, which stays as locked. From the first reset on it judges every ``clk_core_free`` edge half a
 cycle after it:
 
 - the update register's fields change only on an edge that ends a cycle with ``commit_load``, ``loop_load`` or
@@ -193,26 +149,38 @@ cycle after it:
 - the fields' gate passes exactly the edges that end a cycle with ``commit_load``, ``loop_load``, ``reset_top`` or
   ``scan_en`` high, and the copies' gate exactly those with ``update_load``, ``reset_top`` or ``scan_en`` high
 
-``scan_mode`` alone therefore opens neither gate, and at idle, with no occasion and no loop update, the fields' gate
-must block every edge outside reset. The check's line also counts capture and shift edges, which are 0 in the
-testbench because it holds both scan inputs at 0. ``make eco-bench`` fails a run without the line or with an error.
-``make eco-sim-bench`` runs the same in the four-state simulator.
+The check forms ``commit_load`` and ``loop_load`` itself from the occasion, the commit arm, the loop's update request
+and ``div_count``, and does not read the register's own terms. ``scan_mode`` alone therefore opens neither gate, and
+at idle, with no occasion and no loop update, the fields' gate must block every edge outside reset. At the end of a
+run the check prints a line starting ``- update gate check`` with the edges and loads that it judged, the capture and
+shift edges (0 in the testbench, which holds both scan inputs at 0) and its error count. ``make bench`` and the
+simulator's ``sim-bench`` fail a run without that line or with an error.
 
-The unit bench (``tests/unit/top_eco``) builds the patched update register with its gate and the kit's cell model.
-It takes the release's case ``meet``, 1,500 ``clk_div4`` cycles with a commit and a loop update forced onto one
-edge every tenth cycle and two resets of 12 ``clk_core`` cycles, the second at cycle 2,800 after many loads. Every
-output is compared with the model on every edge. The fields' gate must pass an edge if and only if the cycle before
-it has ``commit_load``, ``loop_load`` or ``reset`` high, and every field load of the model must land on a passed
-edge. Eight shift cycles with ``scan_en`` high follow, in which every edge must pass and no field may change. With
-``scan_en`` low again, eight cycles without a request must pass no edge, and 16 cycles with a loop update for each
-lane must load the fields.
+Release 1.3 made this change by a patch to a copy of the RTL and ran the check, the unit bench and the side-by-side
+test below on that copy (``make eco-bench`` and ``eco-unit``). Since release 1.4 the change is in ``rtl/``, and
+these are the only versions.
 
-The side-by-side test (``tests/unit/side_by_side``) cuts the update section out of the patched top and builds it
-twice, once as patched and once with both gated clocks replaced by ``clk_core_free``, so that only the registers'
-own load enables hold them. Both copies are driven from the top's own clock unit with the same stimulus. From the
-first reset on, the update fields, the load, commit and preset registers and the lane update outputs of the two are
-compared on every edge, and the ECO's update gate check judges the gated copy. The stimulus starts with a directed
-part:
+Update register unit bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit bench of the update register (``tests/unit/top``, ``make unit-top``) builds the register with its gate and
+the kit's cell model. It takes the case ``meet``, 1,500 ``clk_div4`` cycles with a commit and a loop update forced
+onto one edge every tenth cycle and two resets of 12 ``clk_core`` cycles, the second at cycle 2,800 after many
+loads. Every output is compared with the model on every edge. The fields' gate must pass an edge if and only if the
+cycle before it has ``commit_load``, ``loop_load`` or ``reset`` high, and every field load of the model must land on
+a passed edge. Eight shift cycles with ``scan_en`` high follow, in which every edge must pass and no field may
+change. With ``scan_en`` low again, eight cycles without a request must pass no edge, and 16 cycles with a loop
+update for each lane must load the fields.
+
+Side-by-side test
+~~~~~~~~~~~~~~~~~
+
+The side-by-side test (``tests/unit/side_by_side``, ``make unit-side_by_side``) cuts the update section out of
+``rtl/top/prstx.sv`` and builds it twice, once as it is and once with both gated clocks replaced by
+``clk_core_free``, so that only the registers' own load enables hold them. Both copies are driven from the top's own
+clock unit with the same stimulus. From the first reset on, the update fields, the load, commit and preset registers
+and the lane update outputs of the two are compared on every edge, and the update gate check, instantiated in the
+bench rather than bound, judges the gated copy. The stimulus starts with a directed part:
 
 - a first reset with its sync, then re-phases while running, two of them three cycles apart
 - resets of 1, 2, 3 and 64 cycles
@@ -221,182 +189,86 @@ part:
 - a shift burst of 24 cycles
 
 400 random segments of the same kinds follow, with random occasions, commits, loop updates and configuration
-changes. Every register starts from a random state drawn from the seed. ``make eco-side-by-side`` runs seeds 1, 2
-and 3, and a difference or an error of the gate check fails the seed.
+changes. Every register starts from a random state drawn from the seed. The target runs seeds 1, 2 and 3, and a
+difference or an error of the gate check fails the seed. ``make unit`` runs it with the other unit benches, and so
+does CI.
 
-Each faulty copy below is the patched RTL with one change, made by ``mk/eco_tests.mk``, and ``make eco-bench-fail``
-passes only if every listed run fails with the message given there. The update gate check runs on the faulty copies
-in the ``updates`` run of the testbench, which holds ``scan_en`` at 0, so the test enable faults are left to the
-unit bench and the side-by-side test.
+Faulty copies of the update gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-fail`` (``mk/bench.mk``) holds the three tests above to 19 faulty copies, each with one edit of the
+RTL or of the update register alone, and passes only if every run fails with the message given.
+``bench-fail-update-gates`` runs the testbench with the update gate check on a copy of ``rtl/``,
+``bench-fail-update-fields`` the unit bench on a copy of the update register, and ``bench-fail-side-by-side`` the
+side-by-side test (seed 1) with the faulty copy as the gated section and ``rtl/`` as the ungated one. The testbench
+holds ``scan_en`` at 0, so the test enable faults are left to the unit bench and the side-by-side test.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 30 54
+   :widths: 22 36 42
 
-   * - copy
+   * - run
      - edit
-     - must fail
-   * - ``old_enable``
-     - fields' gate enable ``first_core_cycle || reset``, as in release 1.2
-     - update gate check (fields' gate passed an edge with ``commit_load``, ``loop_load`` and ``reset_top`` 0),
-       unit bench (the same, with ``div_count`` 0)
-   * - ``no_reset``
-     - fields' gate enable without ``reset``
-     - update gate check and unit bench (fields' gate blocked an edge with ``reset_top`` 1), side-by-side test
-       (update fields differ)
-   * - ``always_open``
-     - fields' gate enable tied to 1
-     - unit bench (an edge passed with ``div_count`` 1, 2 or 3 and no load term)
-   * - ``no_loop``
-     - fields' gate enable without ``loop_load``
-     - unit bench (a field load without a gated edge), side-by-side test (update fields differ)
-   * - ``no_scan``
-     - fields' gate test enable tied to 0
-     - unit bench (fields' gate blocked an edge with ``scan_en`` 1)
-   * - ``copy_reset_only``
+     - must fail with
+   * - ``gate_copy_reset_only``
      - copies' gate enable ``reset_top`` alone
-     - update gate check (copies missed the update register's fields), side-by-side test (lane update outputs
-       differ)
-   * - ``copy_open``
+     - ``updates`` (missed the update register's fields)
+   * - ``gate_copy_open``
      - copies' gate enable tied to 1
-     - update gate check (copies' gate passed an edge with ``update_load`` 0)
-   * - ``copy_no_scan``
+     - ``updates`` (copy gate passed an edge that ends a cycle with update_load 0)
+   * - ``gate_fields_count_one``
+     - fields' gate enable ``div_count == 1 || reset``
+     - ``updates`` (fields gate passed an edge that ends a cycle with commit_load 0)
+   * - ``gate_fields_first_cycle``
+     - fields' gate enable ``first_core_cycle || reset``, as in release 1.2
+     - ``updates`` (fields gate passed an edge that ends a cycle with commit_load 0, loop_load 0, reset_top 0)
+   * - ``gate_fields_no_reset``
+     - fields' gate enable without ``reset``
+     - ``updates`` (fields gate blocked an edge that ends a cycle with commit_load 0, loop_load 0, reset_top 1)
+   * - ``gate_strobe_lost``
+     - ``upd_strobe`` never set
+     - ``updates`` (changed on an edge that left upd_strobe low)
+   * - ``gate_loop_late``
+     - fields on the free clock, loop update loaded one cycle late, gate unchanged
+     - ``loop`` (update fields changed on an edge without a commit)
+   * - ``fields_reset_only``
+     - fields' gate enable ``reset`` alone
+     - unit bench (a field load without a gated edge)
+   * - ``fields_count_one``
+     - fields' gate enable ``div_count == 1 || reset``
+     - unit bench (passed an edge that ends a cycle with commit_load 0, loop_load 0, reset 0, div_count 1)
+   * - ``fields_always_open``
+     - fields' gate enable tied to 1
+     - unit bench (the same with ``div_count`` 1, 2 or 3)
+   * - ``fields_first_cycle``
+     - fields' gate enable ``first_core_cycle || reset``, as in release 1.2
+     - unit bench (the same with ``div_count`` 0)
+   * - ``fields_no_reset``
+     - fields' gate enable without ``reset``
+     - unit bench (blocked an edge that ends a cycle with commit_load 0, loop_load 0, reset 1)
+   * - ``fields_no_loop``
+     - fields' gate enable without ``loop_load``
+     - unit bench (a field load without a gated edge)
+   * - ``fields_no_scan``
+     - fields' gate test enable tied to 0
+     - unit bench (fields gate blocked an edge with scan_en 1)
+   * - ``side_fields_no_reset``
+     - as ``gate_fields_no_reset``
+     - side-by-side test (gated and ungated update fields differ)
+   * - ``side_fields_no_loop``
+     - fields' gate enable without ``loop_load``
+     - side-by-side test (gated and ungated update fields differ)
+   * - ``side_copy_reset_only``
+     - as ``gate_copy_reset_only``
+     - side-by-side test (gated and ungated lane update outputs differ)
+   * - ``side_scan_mode``
+     - both test enables and the register's ``scan_en`` on ``scan_mode``, as in release 1.2
+     - side-by-side test (passed an edge that ends a cycle with commit_load 0, loop_load 0, reset_top 0, scan_mode 1,
+       scan_en 0)
+   * - ``side_copy_no_scan``
      - copies' gate test enable tied to 0
-     - side-by-side test (copies' gate blocked an edge with ``scan_en`` 1)
-   * - ``scan_mode``
-     - both test enables on ``scan_mode``, as in release 1.2
-     - side-by-side test (fields' gate passed an edge with ``scan_mode`` 1, ``scan_en`` 0 and no load term)
-
-The scan capture simulation (``tests/checks/capture``, ``scripts/eco_capture.py``) runs five copies of the top's
-netlist with the lanes' final netlist, in scan mode with every functional input quiet. One copy is fault-free. In
-the other four the ``ENA`` pin of one gate's cell is forced, to 0 or to 1. The script traces every chain of the
-netlist from ``scan_out`` back to ``scan_in`` through buffers, inverters and lockup latches, checks the lengths
-against the stitch logs, and writes two loads:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 84
-
-   * - load
-     - registers
-   * - open
-     - a pending loop update for lane 0 (``update_request`` 1, ``update_carrier`` 0, ``update_phase`` and
-       ``update_delay`` 0) in a cycle with ``div_count`` 0, ``load_q`` 1, ``reset_top`` and ``armed_q`` 0, every
-       update field 1 and every copy 0. Both enables are 1, and each gated register that loads would take the
-       complement of its loaded value.
-   * - closed
-     - the same with ``div_count`` 1 and ``load_q`` 0, so that no load condition holds and both enables are 0 on
-       either netlist. A gate stuck at 1 then passes an edge on which every gated register must hold its value.
-
-The bench shifts in the open load, applies one capture edge with ``scan_en`` low, shifts the open capture out while
-the closed load goes in, applies the second capture edge and shifts that out. Every unload bit of each faulty copy
-is compared with the fault-free copy, and the script maps each difference back to its register. The verdict also
-requires the fault-free ``ENA`` of both gates to be 1 at the open capture edge and 0 at the closed one, and no
-difference before either capture edge. ``make eco-capture`` passes when, on the ECO's final netlist, an enable
-stuck at 0 changes at least one bit and no bit is unknown, when on the release 1.2 final netlist it changes none,
-and when an enable stuck at 1 changes no bit on either netlist. The open load alone cannot show a gate stuck at 1,
-because both enables are already 1 there.
-
-``make eco-bench-fail-locked`` runs the locked bench-fail entries that use the bench's own binary (the eight
-``skew`` runs, ``neighbour_sync`` and ``restart_read``) on a binary built from the patched RTL, and each fails as it
-must. It was added after run ``make_signoff_1_3`` and ran alone. The other locked entries edit a copy of the frozen
-RTL: those of the APB release, the run tail and the lane clocks edit files that the patch leaves alone and run in
-``make bench-fail``, and those of the update gates judge the release 1.2 rules, which ``make eco-bench-fail``
-replaces.
-
-``make eco-capture-fail`` runs three bad inputs, each of which must fail:
-
-- the release 1.2 netlist judged as the ECO's (``fail_release_shown``), which fails because neither stuck-at-0 fault
-  shows
-- the ECO's netlist judged as release 1.2's (``fail_eco_hidden``), which fails because both stuck-at-0 faults show
-- a copy of the ECO's netlist in which ``u_update.phase_q[0]`` and ``upd_phase[0]`` take their own ``QN`` as
-  ``D`` and so toggle on every edge that reaches them, as if the gate alone decided their load
-  (``fail_eco_no_hold``), which must fail on the stuck-at-1 faults
-
-The figures below are from runs of commit 8cd442f, the scan capture runs with the bench as this section describes
-it, and will be confirmed by the release run. ``make eco-sim-bench`` was not run for them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - target
-     - result
-   * - ``make eco-bench``
-     - All 13 runs pass with the figures of the section Results (``samples_per_cycle`` 1.0000,
-       ``update_latency_cycles`` 3, ``update_spread_cycles`` 0, ``loop_latency_div4_cycles`` 12). Over the 13
-       runs the update gate check judged 34,726 passed edges of each gate, 78 field changes and 77 lane loads,
-       with no error.
-   * - ``make eco-unit``, unit bench
-     - passes, 6,000 case cycles, 477 gated edges, 439 field loads
-   * - ``make eco-unit``, side-by-side test
-     - passes for seeds 1, 2 and 3 (table below)
-   * - ``make eco-capture``
-     - passes (table below), in about 10 s for each netlist
-   * - ``make eco-capture-fail``
-     - every bad input fails as required. ``fail_release_shown`` and ``fail_eco_hidden`` fail on both stuck-at-0
-       faults. In ``fail_eco_no_hold`` each stuck-at-1 fault changes one bit of the closed capture
-       (``u_update.phase_q[0]`` is 1 fault-free and 0 with the fault, ``upd_phase[0]`` is 0 and 1).
-   * - ``make eco-bench-fail``
-     - not repeated for commit 8cd442f, because it takes about six minutes. Every faulty copy was seen failing with
-       its message in the last run of the target.
-
-.. list-table::
-   :header-rows: 1
-
-   * - side-by-side test
-     - seed 1
-     - seed 2
-     - seed 3
-   * - cycles compared
-     - 7,652
-     - 7,326
-     - 7,372
-   * - resets
-     - 116
-     - 112
-     - 118
-   * - syncs in reset, running
-     - 49, 98
-     - 34, 118
-     - 41, 111
-   * - capture cycles
-     - 3,807
-     - 2,921
-     - 3,718
-   * - shift cycles, bursts
-     - 821, 44
-     - 723, 43
-     - 1,029, 58
-   * - field changes, lane loads
-     - 583, 507
-     - 598, 514
-     - 602, 504
-
-.. list-table::
-   :header-rows: 1
-
-   * - scan capture, bits that differ
-     - ECO final netlist
-     - release 1.2 final netlist
-   * - test enable of both gates from
-     - ``scan_en`` (0 at capture)
-     - ``scan_mode`` (1 at capture)
-   * - fields' gate ``ENA`` stuck at 0
-     - 56 (``u_update.phase_q[31:0]`` and ``u_update.delay_q[23:0]``, lane 0's phase and delay)
-     - 0
-   * - copies' gate ``ENA`` stuck at 0
-     - 352 (every bit of ``upd_fcw``, ``upd_phase`` and ``upd_delay``)
-     - 0
-   * - fields' gate ``ENA`` stuck at 1
-     - 0
-     - 0
-   * - copies' gate ``ENA`` stuck at 1
-     - 0
-     - 0
-
-The 56 bits are the only fields that the open load's loop update writes. The other 296 fields hold through their own
-load enables and show no difference with the gate blocked either.
+     - side-by-side test (copy gate blocked an edge that ends a cycle with update_load 0, reset_top 0, scan_mode 1,
+       scan_en 1)
 
 Case files
 ~~~~~~~~~~
@@ -800,6 +672,16 @@ message named:
      - the lane clock check: ``workload`` at edge 37 (a stopped lane passed a gated edge), ``workload`` at the
        first flush (a flushing lane blocked a ``clk_core`` edge), and ``sync`` at the mid-run fault 2 edges off (a
        ``clk_div4`` period of 6 ``clk_core`` edges with 2 ``clk_div2`` edges between its ends)
+   * - ``bench-fail-run-tail``
+     - a copy of the RTL whose run tail lasts three ``clk_div4`` cycles (top mutant 12), so the block counts as
+       running four edges longer
+     - ``sync`` at the sync on *e* + 266, where the block must count as stopped
+   * - ``bench-fail-update-gates``, ``bench-fail-update-fields``, ``bench-fail-side-by-side``
+     - 19 faulty copies of the update gates (section Faulty copies of the update gates)
+     - the update gate check, the unit bench of the update register and the side-by-side test, each with its own
+       message
+
+``make bench-fail`` holds 35 bad inputs in all.
 
 Mutants
 ~~~~~~~
@@ -850,6 +732,12 @@ hold their values between strobes, so a lane that loads them on every edge loads
 check alone on the same RTL on four cores left it a survivor (17 of 20), with 102 and 106 proved equivalent, so the
 proof of 99 falls within the command's time limit in one run and not in the other. The only mutant drawn in the
 changed RTL, 10 in ``prstx_update_register.sv``, is caught by ``workload``.
+
+Run ``make_signoff_1_4`` (commit 7a60056, release 1.4) catches 27 of 30 and 18 of 20 in the lane and 26 of 30 and
+17 of 20 at the top, with survivors 0, 16, 17 and 23 over all modules and 95, 102 and 111 in control logic. Mutant
+102 (the reset value of ``u_config.cfg_loop_enable`` inverted) was proved equivalent and replaced in earlier runs and
+in the release run ``release_1_4_top`` on the same layout, which caught 18 of 20. In ``make_signoff_1_4`` its proof
+did not finish within the command's time limit, while the project's own checks ran beside it.
 
 The top's all-modules draw meets its bar exactly. Top mutant 12 (the run control's tail loaded with 3 instead of 2)
 is caught by ``sync`` at the first stopped sync, which finds ``sync_error`` set, and ``make bench-fail-run-tail``
@@ -1031,6 +919,170 @@ They are run by ``make check-sim``, and ``make signoff`` runs them after the sig
 (``tb/reset``) sends a sync 28 edges after every release of ``rst_n``, so that with ``+offer`` ``tready`` follows
 the buffers again. It passes on the RTL in the four-state simulator, with and without ``+offer``, and on the final
 netlists in runs ``make_signoff_final`` and ``make_signoff_1_1``.
+
+Scan capture check
+~~~~~~~~~~~~~~~~~~
+
+The update gates take ``scan_en`` as test enable, so that a scan test sees their enables in capture. ``make
+check-capture`` (``mk/capture.mk``) shows that it does. It runs a capture on the top's final netlist with the lane's
+final netlist, in scan mode with every functional input quiet, in five copies. One copy is fault-free. In the other
+four the ``ENA`` pin of one gate's cell is forced, to 0 or to 1. ``scripts/capture_faults.py`` traces every chain of
+the netlist from ``scan_out`` back to ``scan_in`` through buffers, inverters and lockup latches, checks the lengths
+against the stitch logs, and writes two loads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - load
+     - registers
+   * - open
+     - a pending loop update for lane 0 (``update_request`` 1, ``update_carrier`` 0, ``update_phase`` and
+       ``update_delay`` 0) in a cycle with ``div_count`` 0, ``load_q`` 1, ``reset_top`` and ``armed_q`` 0, every
+       update field 1 and every copy 0. Both enables are 1, and each gated register that loads would take the
+       complement of its loaded value.
+   * - closed
+     - the same with ``div_count`` 1 and ``load_q`` 0, so that no load condition holds and both enables are 0. A
+       gate stuck at 1 then passes an edge on which every gated register must hold its value.
+
+The bench (``tests/checks/capture``) shifts in the open load, applies one capture edge with ``scan_en`` low, shifts
+the open capture out while the closed load goes in, applies the second capture edge and shifts that out. Every
+unload bit of each faulty copy is compared with the fault-free copy, and the script maps each difference back to its
+register. The verdict also requires the fault-free ``ENA`` of both gates to be 1 at the open capture edge and 0 at
+the closed one, and no difference before either capture edge. The check passes when an enable stuck at 0 changes at
+least one bit with no bit unknown, and an enable stuck at 1 changes none. The open load alone cannot show a gate
+stuck at 1, because both enables are already 1 there. A broken pattern or a bench that does not finish fails the
+check.
+
+``make check-capture-fail`` runs two bad inputs, each of which must fail with its own fault:
+
+- a copy of the netlist whose fields' gate has its test enable (``SE``) tied high, so that it passes the capture
+  edge whatever its enable is, as both gates did with ``scan_mode`` as test enable in release 1.2
+  (``fail_test_enable_high``). The stuck-at-0 fault of that gate must then leave every bit unchanged.
+- a copy in which ``u_update.phase_q[0]`` and ``upd_phase[0]`` take their own ``QN`` as ``D`` and so toggle on every
+  edge that reaches them, as if the gate alone decided their load (``fail_no_hold``), which must fail on the
+  stuck-at-1 faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan capture, bits that differ
+     - release 1.4 (run ``make_signoff_1_4``)
+     - release 1.3, ECO netlist (run ``make_signoff_1_3``)
+   * - fields' gate ``ENA`` stuck at 0
+     - 56
+     - 56 (``u_update.phase_q[31:0]`` and ``u_update.delay_q[23:0]``, lane 0's phase and delay)
+   * - copies' gate ``ENA`` stuck at 0
+     - 352
+     - 352 (every bit of ``upd_fcw``, ``upd_phase`` and ``upd_delay``)
+   * - either gate's ``ENA`` stuck at 1
+     - 0
+     - 0
+
+The 56 bits are the only fields that the open load's loop update writes. The other 296 fields hold through their own
+load enables and show no difference with the gate blocked either. Release 1.3 ran the same capture on its ECO netlist
+and on release 1.2's (``make eco-capture``). Since release 1.4 it runs on the top's own netlist.
+
+Layout checks
+-------------
+
+``make signoff`` also runs three checks of the project on the routed layouts. Each reads layouts that are already
+built and never builds one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - make target
+     - check
+   * - ``check-spares-prstx_lane``, ``check-spares-prstx``
+     - every spare cell of the final layout against the plan of Floorplan and placement, section Spare cells
+       (``mk/spares.mk``, ``scripts/check_spares.py``). It writes the level's list of spares (``spares.csv``) only
+       when it passes. CI runs the same check on both placed levels with the floorplan check.
+   * - ``check-spares-fail``
+     - the 15 bad inputs below
+   * - ``noise-scan``
+     - the router's noise analysis on both routed levels at SS and FF, four runs (``mk/noise.mk``)
+   * - ``noise-scan-fail``
+     - the lane's run at FF without its extraction, which must fail on the missing file
+   * - ``sram-hold-trace``
+     - the hold paths into every SRAM input of the routed top at FF (``scripts/sram_hold_trace.tcl``)
+
+The spare check fails on a spare output that is connected, an input that is not on its cluster's tie net at the
+planned level, a spare on a scan chain or named in the stitch log, a missing cluster or a changed mix, a cell more
+than 8 um from its cluster's centre, a register or clock gate farther from every cluster than the plan allows (20 um
+in the lane, 35 um at the top), and spare cells outside 1% to 2% of the placed cells. A file that cannot be read, a
+missing section or a line that cannot be parsed fails it too. The bad inputs are edited copies of the lane's final
+layout and stitch log. Each must fail with its own fault, which the unedited layout must not show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - case
+     - edit
+     - must fail with
+   * - ``output``
+     - the output of ``spare_01_invx2_0`` joined to net ``run``
+     - ``spare_01_invx2_0/Y drives net run``
+   * - ``input``
+     - input ``A`` of ``spare_01_nand2x1_0`` taken off its tie net
+     - ``spare_01_nand2x1_0/A is not connected, planned on spare_01_high``
+   * - ``chain``
+     - ``D`` of ``spare_01_dffhqnx1_0`` moved to the first net that reaches a scan input
+     - ``spare_01_dffhqnx1_0/D is on scan chain net``
+   * - ``chain_log``
+     - a stitch log line that puts ``spare_01_dffhqnx1_0`` on chain 0
+     - ``stitch log line N names spare_01_dffhqnx1_0``
+   * - ``cluster``
+     - every cell and both tie nets of ``spare_02`` removed
+     - ``cluster spare_02 is missing``
+   * - ``moved``
+     - every cell of ``spare_04``, which serves the lane's south-east corner, moved to its south-west corner
+     - ``N of M registers are farther than`` the planned distance
+   * - ``spread``
+     - ``spare_00_tie_low`` moved to the lane's south-west corner
+     - ``spare_00_tie_low lies N um from the centre of spare_00``
+   * - ``other_tie``
+     - input ``A`` of ``spare_01_nor2x1_0`` moved to the low tie net of ``spare_02``
+     - ``tie net spare_02_low reaches spare_01_nor2x1_0/A outside cluster spare_02``
+   * - ``level``
+     - input ``B`` of ``spare_01_nand2x1_1`` moved to the low tie net of its own cluster
+     - ``spare_01_nand2x1_1/B is on net spare_01_low, planned on spare_01_high``
+   * - ``tie``
+     - ``spare_01_tie_high`` removed
+     - ``tie cell spare_01_tie_high is missing``
+   * - ``mix``
+     - ``spare_01_bufx4_0`` made a ``BUFx2``
+     - ``cluster spare_01 differs from the plan``
+   * - ``share``
+     - limits of 0.1% to 0.2% in place of 1% to 2%
+     - ``spare cells are N % of the placed cells, outside 0.1 % to 0.2 %``
+   * - ``line``
+     - a spare component whose placement cannot be parsed
+     - ``component spare_99_nand2x1_0 at line N has a placement that cannot be parsed``
+   * - ``section``
+     - the ``NETS`` section removed
+     - ``has no NETS section``
+   * - ``file``
+     - a stitch log that does not exist
+     - ``cannot read stitch log``
+
+Each noise scan run works on a scratch copy of a routed level's database with the extraction of its eco stage. It
+tries the router's repair against switching neighbours and takes it back, so the copy is never written, and it is
+deleted afterwards. The kit's extraction rules hold one corner, so the flow writes one extraction of each level, and
+the runs at SS and FF read the same one. A run names every net that a neighbour could flip, with its driver, length,
+coupling and the pins that it reaches, and the lane's ports count as block pins there. The summary of the four runs
+fails when a net is named ahead of a set or reset pin, a clock gate enable or a block pin, or when the router counts
+such nets without naming them. A run fails as well when its extraction is missing, a section of the report is absent
+or a line of the repair cannot be parsed. The sign-off command times without crosstalk.
+
+The SRAM hold trace sorts every SRAM input pin of the routed top by class (address, write data, write enable, chip
+enable, byte mask) and gives its worst hold path at FF with the launching register, that register's clock arrival
+against the SRAM's clock pin, its distance and the hold cells on the way. It reads the final database and the
+extraction of the top's sign-off run. It is a report and judges no limit. It fails only where a pin cannot be traced
+(an input of no class, no hold path at FF, a path captured by another clock or started elsewhere than at a
+register), and it has no bad input.
 
 Not checked
 -----------

@@ -48,3 +48,9 @@ eco_1_3_first,prstx,eco,95.2,0,11.99,0,0,4732.6,32914,"functional ECO on the rou
 noise_scan_1_2,prstx,final,,,,,,,,"the router's noise analysis on a scratch copy of the release 1.2 top (make noise-scan at b75f1b3), repairs taken back: no net named that neighbours could flip; 9 set and reset nets, 13 clock-gate enable nets, 559 SRAM and 604 lane nets tabled"
 release_1_3_lane,prstx_lane,final,36.6,0,11.7,0,0,3348.7,22686,"signoff --release on the layout of make_signoff_1_3: SIGNOFF PASS, 28 passed, lock and record passed; commit 86b3e19"
 release_1_3_eco,prstx,final,97.8,0,11.6,0,0,4732.6,32914,"signoff --release of prstx_eco on the layout of make_signoff_1_3: SIGNOFF PASS, 31 passed, lock, frozen, goals and record passed; 12 cells added, none moved; commit 86b3e19"
+spares_first,prstx,final,,,,0,,,34126,"first top with spares, before the row gaps and delay cells, working tree on 6641db7: 597 hold cells ahead of SRAM pins; the noise scan named the presetn net ahead of the APB reset synchronizer at SS and FF"
+sram_lift_trial,prstx,final,68.1,0,10.4,0,,,33849,"trial with every SRAM clock pin moved one tree buffer up, working tree on 6641db7: 158 hold cells ahead of SRAM pins, clk_div4 skew within the top 58.7 ps against 31.9 ps; not used; slacks of the eco stage on the flow's extraction"
+gap_fence_trial,prstx,final,110.7,0,8.1,0,,,34077,"trial with the carriers' input word registers held to the row gaps, working tree on 6641db7: 495 hold cells ahead of SRAM pins, 2,683 hold cells in all; slacks of the eco stage on the flow's extraction"
+delay_cell_trial,prstx,final,104.2,0,7.8,0,,,33434,"trial with the row gaps and HB delay cells in hold repair, working tree on 6641db7: 587 hold cells ahead of SRAM pins, 2,382 in all; slacks of the eco stage on the flow's extraction"
+make_signoff_1_4_lane,prstx_lane,final,49.7,0,10.0,0,0,3392.8,22987,"make signoff of release 1.4 from a clean clone of 7a60056 with the locked limits beside it: SIGNOFF PASS, 27 passed; 320 spares in 16 clusters, 10,379 decap cells"
+make_signoff_1_4_top,prstx,final,91.6,0,9.1,0,0,4736.5,33498,"make signoff of release 1.4 from a clean clone of 7a60056: SIGNOFF PASS; 480 spares in 24 clusters, 23,233 decap cells, 600 hold cells ahead of SRAM pins"
