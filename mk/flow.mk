@@ -76,6 +76,8 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 $(1)-$(2): $(BUILD)/$(1)/$(2).odb
 endef
 
+# a tree of built layouts that checks read, such as the ECO's, gets no rule that could build them again
+ifndef ECO_TREE_MODE
 stage_inputs = $(BUILD)/$(1)/synth/$(1).v $(foreach stage,$($(1)_STAGES),$(BUILD)/$(1)/$(stage).odb)
 $(foreach level,prstx_lane prstx,$(eval $(call synthesis_stage,$(level))))
 $(foreach level,prstx_lane prstx,\
@@ -94,6 +96,7 @@ $(BUILD)/prstx_lane/views/prstx_lane_%.lib: $(BUILD)/prstx_lane/views.hash
 	  || { tail -20 $(BUILD)/prstx_lane/views/$*.log; exit 1; }
 
 $(BUILD)/prstx_lane/views/prstx_lane.lef: $(BUILD)/prstx_lane/views/prstx_lane_SS.lib
+endif
 
 # each level's GDS, merged from the final DEF, the kit's cell layouts and the lanes' own GDS; the SRAMs stay empty
 LANE_FINAL = $(BUILD)/prstx_lane/final
@@ -102,6 +105,7 @@ LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 prstx_BLOCK_GDS = $(LANE_FINAL)/prstx_lane.gds
 prstx_EMPTY_CELLS = fakeram_*
 
+ifndef ECO_TREE_MODE
 $(BUILD)/%/final/gds.hash: $(BUILD)/%/final.odb FORCE
 	@$(call write_hash,$@,$< $(FLOW_DIR)/gds.py $($*_BLOCK_GDS))
 
@@ -113,6 +117,7 @@ $(BUILD)/%/final/gds.done: $(BUILD)/%/final/gds.hash
 $(LANE_FINAL)/prstx_lane.gds: $(LANE_FINAL)/gds.done
 $(TOP_FINAL)/prstx.gds: $(TOP_FINAL)/gds.done
 $(TOP_FINAL)/gds.done: $(prstx_BLOCK_GDS)
+endif
 
 lane-synth: prstx_lane-synth
 lane-place: prstx_lane-detail

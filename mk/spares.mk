@@ -2,10 +2,11 @@ SPARES_DIR ?= $(BUILD)/spares
 SPARE_SHARE = 1 2
 SPARE_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
 
-# spare cells of a layout: $(1) level, $(2) DEF, $(3) stitch log
+# spare cells of a layout: $(1) level, $(2) DEF, $(3) stitch log; a level changed on its spares names the
+# change's mapping in SPARE_USED_level
 check_spares = LANE_VIEWS_DIR=$(BUILD)/prstx_lane/views $(PYTHON) scripts/check_spares.py --def $(2) \
   --settings $(FLOW_DIR)/settings/$(1).tcl --platform $(PLATFORM_DIR) $(addprefix --lef ,$(SPARE_LEFS)) \
-  --stitch-log $(3) --share $(SPARE_SHARE)
+  --stitch-log $(3) --share $(SPARE_SHARE) $(addprefix --used ,$(SPARE_USED_$(1)))
 
 # these checks read built layouts and never build one
 spare_input = test -f $(1) || { echo "check-spares: $(1) is missing, build that layout first"; exit 1; }

@@ -249,6 +249,7 @@ def main():
     parser.add_argument("--share", nargs=2, type=float, metavar=("LOW", "HIGH"), required=True,
                         help="limits of the spare cells' share of the placed cells, in percent")
     parser.add_argument("--list")
+    parser.add_argument("--used", help="mapping of a change onto the spares: gate, function, finding, spare, ...")
     arguments = parser.parse_args()
 
     faults = []
@@ -371,7 +372,25 @@ def main():
                 elif not instance.startswith(cluster + "_") or instance not in spares:
                     faults.append(f"tie net {net} reaches {instance}/{pin} outside cluster {cluster}")
 
-    # inputs on the planned tie net, outputs open, no pin on another net
+    # spares that a change uses: gate of the change by spare
+    used = {}
+    if arguments.used:
+        with open(arguments.used) as handle:
+            header = handle.readline().strip().split(",")
+            for line in handle:
+                row = dict(zip(header, line.strip().split(",")))
+                if row.get("spare", "") not in spares:
+                    faults.append(f"change gate {row.get('gate', '?')} names {row.get('spare', '?')}, not a spare of "
+                                  f"this level")
+                elif row["spare"] in used:
+                    faults.append(f"spare {row['spare']} serves two gates of the change")
+                else:
+                    used[row["spare"]] = row["gate"]
+        if not used:
+            faults.append(f"the change's mapping {arguments.used} lists no spare")
+
+    # inputs on the planned tie net, outputs open, no pin on another net; a used spare's output drives a net of the
+    # change, never a tie net or a scan chain, and its inputs may read any net
     for name, component in sorted(spares.items()):
         master = masters.get(component["master"])
         match = spare_name.match(name)
@@ -388,6 +407,14 @@ def main():
             if shape["use"] in ("POWER", "GROUND"):
                 continue
             on = pin_nets.get((name, pin), [])
+            if name in used:
+                if len(on) != 1:
+                    faults.append(f"{name}/{pin} of change gate {used[name]} is on {len(on)} nets")
+                elif shape["direction"] != "INPUT" and on[0] in chain_nets:
+                    faults.append(f"{name}/{pin} of change gate {used[name]} drives scan chain net {on[0]}")
+                elif shape["direction"] != "INPUT" and re.match(rf"^{re.escape(prefix)}\d+_(low|high)$", on[0]):
+                    faults.append(f"{name}/{pin} of change gate {used[name]} drives tie net {on[0]}")
+                continue
             if shape["direction"] != "INPUT":
                 if on:
                     faults.append(f"{name}/{pin} drives net {on[0]}, a spare output must be open")
@@ -448,7 +475,8 @@ def main():
         reach = nearest(centre(component), control_registers)[0] if control_registers else float("nan")
         x, y, orientation = component["place"]
         rows.append([name, component["master"], f"{x / units:.3f}", f"{y / units:.3f}", orientation,
-                     f"{prefix}{spare_name.match(name).group(1)}", " ".join(tied), f"{reach:.2f}"])
+                     f"{prefix}{spare_name.match(name).group(1)}", " ".join(tied), f"{reach:.2f}",
+                     used.get(name, "")])
 
     # summary
     gates = {}
@@ -504,14 +532,15 @@ def main():
                 os.remove(arguments.list)
         else:
             with open(arguments.list, "w") as out:
-                out.write("instance,master,x_um,y_um,orientation,cluster,tied_pins,control_register_distance_um\n")
+                out.write("instance,master,x_um,y_um,orientation,cluster,tied_pins,control_register_distance_um,"
+                          "used_by\n")
                 for row in rows:
                     out.write(",".join(row) + "\n")
     if faults:
         print(f"spares: FAIL, {len(faults)} {'fault' if len(faults) == 1 else 'faults'}")
         sys.exit(1)
     print(f"spares: PASS {len(found)} clusters, {len(spares)} cells ({share:.2f} % of placed cells), largest "
-          f"register distance {worst[1][0]:.1f} um")
+          f"register distance {worst[1][0]:.1f} um" + (f", {len(used)} used by the change" if used else ""))
 
 
 main()
