@@ -338,12 +338,16 @@ keeps that phase in a count of its own, because a sent sync has moved the divide
 Every sync is followed at once, as the neighbours follow it:
 
 - In phase, with the block aligned: nothing is sent, and the NCOs keep running.
-- Out of phase, or the first sync after a core reset in any phase: the sync is applied as above, and the NCOs
-  restart from zero on it. The first sync after a reset is sent even in phase, so that the NCOs of every block
-  restart on the same sync. ``aligned`` rises on edge 4.
-- Out of phase while the block was running in the cycle that ends on edge 0 (``running_q``): the sync is applied
-  all the same, and ``sync_error_set`` is high in the cycle after edge 0. The core side's sticky
+- Out of phase, or any sync while the block is not aligned: the sync is applied as above, and the NCOs restart from
+  zero on it. The first sync after a reset is sent even in phase, so that the NCOs of every block restart on the
+  same sync. ``aligned`` rises on edge 4.
+- Out of phase while the block is aligned and was running in the cycle that ends on edge 0 (``running_q``): the
+  sync is applied all the same, and ``sync_error_set`` is high in the cycle after edge 0. The core side's sticky
   ``STATUS.sync_error`` holds the fault until software clears it.
+
+``sync_error_set`` needs ``aligned``, so a sync that finds the block not aligned is never a fault. This covers the
+first sync after a core reset, and any other sampled before its edge 4, also when the block counts as running then
+(a capture read that met the reset is asked again after the release and keeps the loop busy).
 
 From edge 0 to the re-phase the block's ``clk_div4`` still rises once on its old phase, on edge 4 - *c* for a sync
 *c* edges off. A neighbour restarted on the sync has no edge there, so the sync control raises ``traffic_hold`` in
@@ -433,8 +437,13 @@ What each reset alone does:
   own edges. A sync sampled while ``reset_top`` is seen (edges *h* + 8 to *r* + 24) is ignored. After the release
   the block is not aligned: it takes no traffic until a sync from ``sync_in`` has been applied, and the first sync
   that counts is the one sampled on *r* + 25 or later. The core side also fetches a fresh copy of the
-  configuration before any lane may run (``STATUS.config_valid``, the APB section gives the handshake).
-- ``presetn`` alone resets the APB registers. Clock units, dividers, gates and the core domain are untouched.
+  configuration before any lane may run (``STATUS.config_valid``, the APB section gives the handshake). An APB
+  access that needs the core side waits with ``apb_pready`` low while the core side is in reset (Interface, section
+  Accesses during a core reset).
+- ``presetn`` alone resets the APB registers. Clock units, dividers and gates are untouched, and the core side runs
+  on with its copy until the APB side pushes its reset values. That push loads them into the copy and disarms the
+  update register, so a commit armed before the reset loads at no occasion after the push, and a run still pending
+  when the push lands finds ``RUN_LENGTH`` at 0 at its start edge and is dropped there.
 
 Minimum lengths:
 
@@ -446,8 +455,9 @@ Minimum lengths:
      - reason
    * - ``rst_n``
      - 2 ``clk_core`` periods (1,882 ps)
-     - the synchronizer clears at once and the sequence stretches the reset to at least 23 ``clk_core`` cycles at the
-       registers, which covers the synchronizer, the three-flop distribution and over five ``clk_div4`` periods
+     - the synchronizer clears at once and the sequence stretches the reset to at least 19 ``clk_core`` edges at the
+       registers (*h* + 8 to *r* + 24 with *r* = *h* + 2), which covers the synchronizer, the three-flop distribution
+       and four ``clk_div4`` edges
    * - ``presetn``
      - 2 ``pclk`` periods (20 ns)
      - the synchronizer clears at once; the APB side's recovery of a transfer in flight is given in the APB section

@@ -6,7 +6,8 @@ it and reported the faults they could show. A second set of cases came from a la
 requirements, in which nothing was run. Every finding of the first three reviews was fixed in the plan or in the
 specification. The review of the update fields' clock gates (release 1.2) left four findings open, as its table
 says. Release 1.3 closes three of them (G3, G4 and G8) and leaves G2 open. Release 1.4 adds the review of the
-spare plan (section Spare cells). The last column names the test or run in this repository that covers it. Bench
+spare plan (section Spare cells, findings P1 to P12), and release 1.5 the faults that its ECO fixes or leaves to
+software (section Release 1.5). The last column names the test or run in this repository that covers it. Bench
 runs are those of the top-level testbench (``+test=NAME``), and unit benches are under ``tests/unit``. Sign-off
 runs and the project's own checks are those of the section Sign-off, named by their make target or run folder and
 the commit of the layout.
@@ -507,7 +508,7 @@ in the flow or the checks before the release run.
      - Severity
      - Fix
      - Covered by
-   * - S1
+   * - P1
      - The floorplan and scan check faults every sequential cell that is on no chain, and so every spare flop (32 in
        the lane and 48 at the top, ``scan: spare_00_dffhqnx1_0 (DFFHQNx1_ASAP7_75t_R) is on no chain``). CI runs
        it on both placed levels, so CI could not pass.
@@ -516,7 +517,7 @@ in the flow or the checks before the release run.
        The clock-tree and flat timing sessions leave the spare clock pins out too, and count them.
      - ``make check-floorplan-prstx_lane`` and ``check-floorplan-prstx`` in CI and in ``make signoff``, which also
        run the spare check. Bad input of the spare check ``chain`` (a spare flop's ``D`` on a chain net).
-   * - S2
+   * - P2
      - No target ran the spare check: neither CI nor ``make signoff`` named it, and no hand-off rule copied the
        list of spares.
      - major
@@ -524,30 +525,30 @@ in the flow or the checks before the release run.
        final layouts with its bad inputs, and the list of each level joins its hand-off set.
      - results table of ``make signoff`` (``check-spares-prstx_lane``, ``check-spares-prstx``,
        ``check-spares-fail``) and the hand-off manifests
-   * - S3
+   * - P3
      - At the top the first clusters of ``apb`` and ``run`` were placed at the mean of their registers, (42.8,
        204.4) and (41.2, 205.7) um, both over the SRAM of carrier 3's bank 1. The legalizer moved the gates east of
        the SRAM and one tie cell 20.1 um west of it, and that tie net crossed the SRAM on M6 for 18.5 um.
      - major
      - Fixed. A control group's first cluster is centred on the group's register nearest the group's mean, which
        lies in a row.
-     - ``spares.log`` of each level names the centres; the spare check's spread limit (S4) faults a scattered
+     - ``spares.log`` of each level names the centres; the spare check's spread limit (P4) faults a scattered
        cluster.
-   * - S4
+   * - P4
      - The check took a cluster's place as the centre of its cells' bounding box and never judged the spread. In a
        copy of the lane's layout with both tie cells of ``spare_00`` moved 25 and 27 um from its gates, it passed.
      - major
      - Fixed. The check faults any cell of a cluster more than 8 um (``spare_cluster_spread``) from the cluster's
        centre.
      - ``make check-spares-fail``, bad input ``spread`` (one tie cell moved 25 um away)
-   * - S5
+   * - P5
      - No script maps a change onto the spares. The project's ECO script creates new cells from the synthesized
        cone, so the plan's purpose, a fix in the metal layers alone, is not exercised in this release.
      - major
      - Open. A spare mode of the ECO script, which takes the nearest unused spare of each function and adds, moves
        and resizes no cell, belongs to the first metal-only change.
      - not covered in release 1.4
-   * - S6
+   * - P6
      - Most clusters serve the datapath. In the lane 10 of the 16 clusters are nearest to no control register, and
        at the top 6 of 24.
      - minor
@@ -555,7 +556,7 @@ in the flow or the checks before the release run.
        included, and the first clusters go to the control groups. A fix in the datapath's pipeline registers (a
        held valid bit, an inverted select) needs a gate or two as well.
      - spare check: every register and clock gate within the planned distance
-   * - S7
+   * - P7
      - The top's ``update`` cluster stood 45.7 um from the fields' clock gate ``u_update.u_fields_clockgate.u_icg``
        and its enable gate, over the 35 um planned. One more term in that enable needs an ``OR2x2``, and two
        clusters were within 35 um only because datapath registers had drawn them there.
@@ -563,7 +564,7 @@ in the flow or the checks before the release run.
      - Fixed. The distance bound and the farthest-point placement count the clock gates with the registers
        (``spare_cover_masters``), so every clock gate, the fields' gate included, has a cluster within the plan.
      - spare check on both final layouts
-   * - S8
+   * - P8
      - A cluster holds one plain flop and one flop with asynchronous set and reset. A new register bit with reset
        and enable takes the cluster's ``DFFHQNx1``, its ``AOI22x1``, both ``INVx2`` and a ``NOR2x1``, so a two-bit
        field needs two clusters. Both levels reset their datapath and control synchronously, and the top's own
@@ -572,31 +573,98 @@ in the flow or the checks before the release run.
      - Kept. The ``DFFASRHQNx1`` serves the asynchronous reset and APB reset paths, and otherwise a plain bit with
        set and reset held off. A new flop is a non-scan flop, so its scan coverage is lost.
      - Floorplan and placement, section Spare cells
-   * - S9
+   * - P9
      - The first-metal inputs of a cluster take their vias from shared M2 segments of the tie net, and each
        ``TIELOx1`` drives 33 inputs, so repair reports every spare tie output as overloaded (``RSZ-9918``).
      - minor
      - Kept, and the plan now says how an input is freed: by removing its via to M2, or by cutting the M2 wire next
        to a pin drawn on M2. The repair message is expected for the held tie nets.
      - Floorplan and placement, section Spare cells
-   * - S10
+   * - P10
      - The spare clock gate was the RVT ``ICGx2``, while the top's own gates end as ``ICGx2_ASAP7_75t_L`` and the
        lane's are ``ICGx4_ASAP7_75t_R``. At SS the RVT gate is 15 to 23 ps slower from clock to gated clock, most
        of the tree's 25 ps skew target for a new branch.
      - minor
      - Fixed. Each level's clusters take the level's own gate.
      - spare check, mix against the settings
-   * - S11
+   * - P11
      - Three lane clusters stand in the lane's densest 10 um bins (cell density 0.99 to 1.24 against a median of
        0.66), and two top clusters at the mouth of the channel to ``u_lane3``, where M4 to M6 are more used than
        in most bins clear of the blocks. A later change there finds fewer free tracks.
      - minor
      - Open. The stage places clusters by distance alone.
      - not covered in release 1.4
-   * - S12
+   * - P12
      - The kit has no Liberty view of its decap cells, so the power figures count no leakage for them (10,289 in
        each lane and 23,026 at the top in the first layouts). The spare cells add 36.6 nW a cluster at SS, 3.2 uW
        for the chip.
      - minor
      - Open. The power section and the Known limits say that decap leakage is not counted.
      - README, section Power
+
+Release 1.5
+-----------
+
+Release 1.5 is a metal-only ECO on the top of release 1.4, made in its spare cells. The RTL change is a patch in
+``eco/`` that make applies to a copy of the frozen RTL, and the ECO has its own sign-off configuration, ``prstx_eco``.
+The findings below are faults of release 1.4, each with its failing case. The patch fixes E1, E2 and E4. E3 needs
+logic that no metal change can add, so it stays open and the documents give the rule for software instead.
+``make control-tests`` runs the tests on the patched RTL, and ``make control-tests-gates`` runs them on the ECO's
+final netlist. ``make control-tests-fail`` runs each test of a fixed finding on the RTL of release 1.4 as a bad
+input, on which it must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - An occasion taken with ``RUN_LEAD`` = 100 and ``RUN_LENGTH`` = 16, and then a write of ``RUN_LENGTH`` = 0
+       before the start edge, started a run of 2\ :sup:`24` slots. The run control tested the length when it took
+       the occasion but loaded ``length_left`` from the live ``cfg_run_length`` at the start edge, and a count from 0
+       stops only after it wraps. ``presetn`` alone during the lead does the same, because its push brings the reset
+       value 0. The lanes then ran for about 63 ms, and no occasion in that time started a run.
+     - major
+     - Fixed. The start edge also needs ``cfg_run_length`` not zero, so such a run is dropped there with no slot (no
+       ``lane_run``, no ``dac_valid``), and the next occasion with a length starts normally (Top control, section
+       Run control).
+     - ``make control-tests`` on the patched RTL, ``make control-tests-fail`` (fails on the RTL of release 1.4),
+       ``make control-tests-gates`` on the ECO's final netlist; sign-off configuration ``prstx_eco``
+   * - E2
+     - ``rst_n`` pulsed while an ``FB_CAPTURE`` read was in flight. The core side takes the read again after the
+       release, so the loop is busy and the block counts as running, and the first ``sync_in``, out of phase with
+       the reset's own sync, set ``STATUS.sync_error``. The block then took no transfer until software cleared the
+       flag, although the Interface section (Requests that meet) applies the first sync after a core reset with no
+       fault.
+     - minor
+     - Fixed. ``sync_error_set`` also needs ``aligned``, so every sync that finds the block not aligned is applied
+       at once with no fault (Clocks, resets and sync, section Divider phase and sync).
+     - ``make control-tests`` on the patched RTL, ``make control-tests-fail`` (fails on the RTL of release 1.4),
+       ``make control-tests-gates`` on the ECO's final netlist; sign-off configuration ``prstx_eco``
+   * - E3
+     - An APB access that needs the core side waits with ``apb_pready`` low while the core side is in reset, so for
+       as long as ``rst_n`` is low, and for ever if ``clk_core`` stops. A CPU that drives ``rst_n`` from a register
+       on the same APB and then reads ``STATUS``, or writes a configuration register, before it releases ``rst_n``
+       deadlocks, because the write that would release ``rst_n`` cannot pass.
+     - major
+     - Open. A fix needs a synchronizer of the core reset on ``pclk``, so that the APB side can see the reset, and
+       no metal change can give one. The Interface section (Accesses during a core reset) states which accesses
+       complete and which wait, and the Integration notes (section Software and the core reset) give the rule for
+       software. The RTL fix is listed for the next base-layer revision.
+     - the rule for software in the documents; ``make control-tests`` on the patched RTL for the accesses that
+       complete and wait during a core reset. No bad input, because release 1.5 keeps the behaviour.
+   * - E4
+     - ``presetn`` alone while a commit was armed. The commit stayed armed and the push then brought the reset
+       values, so the next occasion loaded fcw, phase and delay 0 into every selected field. A lane whose fcw was
+       selected lost its carrier frequency, a selected phase or delay preset its loop filter to 0, and ``COMMIT``
+       still read armed until then.
+     - minor
+     - Fixed. The push after an APB reset (operation CONFIG with address field 0, which no access sends, because
+       word 0, ``ID``, is read-only) disarms the update register. ``COMMIT`` reads not armed after it, and the next
+       occasion loads nothing until ``COMMIT`` is written again (Top control, section Update register).
+     - ``make control-tests`` on the patched RTL, ``make control-tests-fail`` (fails on the RTL of release 1.4),
+       ``make control-tests-gates`` on the ECO's final netlist; sign-off configuration ``prstx_eco``

@@ -303,6 +303,8 @@ From power-up the sequence is:
 #. Run ``clk_core`` and ``pclk`` and hold both resets low for at least their minimum time.
 #. Release the resets. Edge *r* is the first ``clk_core`` edge after ``rst_n`` rises, and every core register runs
    from *r* + 25.
+#. Write the configuration and ``COMMIT`` once ``rst_n`` has been released. These writes need the core side and
+   complete from *r* + 25 on (section Software and the core reset).
 #. Send a sync sampled on *r* + 25 or later. Syncs sampled on earlier edges of the reset are ignored.
    ``STATUS.aligned`` rises on *s* + 4.
 #. Start traffic once ``STATUS.aligned`` and ``STATUS.config_valid`` read 1. The block fetches its configuration
@@ -311,8 +313,37 @@ From power-up the sequence is:
 No port accepts a transfer while the logic behind it is in reset. ``tready`` is low from the first edge of a core
 reset, and after the release it can rise on *s* + 8 of the first applied sync at the earliest. ``apb_pready`` is
 low while ``presetn`` is asserted and for the two edges of its release. A core reset alone keeps the APB registers,
-and ``presetn`` alone leaves the core side running with its copy until the APB side pushes its reset values. The
-sections Clocks, resets and sync, and Interface give every edge.
+and ``presetn`` alone leaves the core side running with its copy until the APB side pushes its reset values. That
+push also disarms an armed commit, and a run still pending then is dropped at its start edge, because
+``RUN_LENGTH`` is 0. After ``presetn`` alone, software must write the configuration and ``COMMIT`` again before the
+next occasion. The sections Clocks, resets and sync, and Interface give every edge.
+
+Software and the core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB side has no view of the core reset. An APB access that needs the core side waits with ``apb_pready`` low
+while the core side is in reset, which lasts as long as ``rst_n`` is low and about 25 ``clk_core`` cycles after its
+release, and it never completes while ``clk_core`` is stopped. During a core reset only the accesses that stay on the
+APB side complete: reads of ``ID``, of the configuration registers and of ``CAPTURE``, writes of ``STATUS`` with
+bits 5:0 clear and of ``CAPTURE`` with bit 0 clear, and every access that ends in a slave error, each provided that
+no other request is in flight. Every other access waits, that is reads of ``COMMIT``, ``STATUS``, ``LOOP_PHASE_n``,
+``LOOP_DELAY_n``, ``ESTIMATE_n`` and the capture ranges, and writes of the configuration, of ``COMMIT``, of a
+capture release and of a status clear. Interface, section Accesses during a core reset, gives them in a table.
+
+A CPU that drives ``rst_n`` or the ``clk_core`` enable from a register on the same APB therefore deadlocks when an
+access to the block waits on them, because the bus cannot carry the write that would end the wait. Software must keep
+to these rules:
+
+- Never assert ``rst_n`` by an APB access while another APB access to the block that needs the core side may be in
+  flight, for example from a second master or through a bridge that posts writes.
+- Start no access that needs the core side while ``rst_n`` is low or ``clk_core`` is stopped. Between asserting and
+  releasing ``rst_n``, use only the accesses that stay on the APB side, or none.
+- After ``rst_n`` has been released with ``clk_core`` running, an access that needs the core side may start at once.
+  It waits until the core side runs, and behind the push that answers the fetch where that goes first, and then
+  completes.
+- The same holds for ``presetn``, during which every access to the block waits. When ``presetn`` is released while
+  the core side is in reset, the push of the reset values waits for the core side, and every access, one that stays
+  on the APB side included, waits behind it.
 
 Port budgets
 ------------
@@ -484,7 +515,7 @@ freed from the tie net first. Neither spare flop is a scan flop and neither is o
 uses is not scanned. The logic spares, the tie cells and the tie nets are dont_touch in the databases, so the flow's
 repair, resizing and buffer removal leave them as placed. The spare flops are not marked, because the clock tree
 builder stops on a held register, and they stay outside every clock net. The project has no script yet that maps a
-change onto the spares (Design review, finding S5), and the spare check of ``make signoff`` faults a spare whose
+change onto the spares (Design review, finding P5), and the spare check of ``make signoff`` faults a spare whose
 output is connected.
 
 After routing, fill puts the kit's decap cells (``DECAPx10`` down to ``DECAPx1``) into every gap where one fits, and

@@ -176,7 +176,8 @@ Bits outside the listed fields read as 0 and ignore writes.
      - ``RUN_LENGTH``
      - RW
      - 0
-     - [23:0] ``clk_div4`` cycles of run, samples per lane per occasion
+     - [23:0] ``clk_div4`` cycles of run, samples per lane per occasion, taken at the run's start edge. 0 starts
+       no run, and a pending run that finds 0 at its start edge is dropped.
    * - 0x0010
      - ``LOOP_WINDOW``
      - RW
@@ -267,13 +268,16 @@ the lanes only through the update register, by a commit or by the loop.
 Writing ``COMMIT`` arms the update register with the select, 3 bits a lane (lane *n*: bit 3\ *n* fcw, 3\ *n* + 1
 phase, 3\ *n* + 2 delay). At the next occasion the selected fields load from the configuration and the register
 disarms. A selected phase or delay also presets the loop filter of its carrier. A select of 0 arms the register
-with nothing selected. Reading ``COMMIT`` returns the update register's armed flag and select. The select keeps
-its last value after the load disarms the register, until the next ``COMMIT`` write or a core reset.
+with nothing selected. Reading ``COMMIT`` returns the update register's armed flag and select. The push of the
+reset values after an APB reset disarms the register too, so ``COMMIT`` reads not armed after it, and no occasion
+loads anything until ``COMMIT`` is written again. The select keeps its last value after the register disarms, until
+the next ``COMMIT`` write or a core reset.
 
-``STATUS`` bits 5:0 are sticky flags held on the core side. Writing 1 to a bit clears it, and a flag set in the
-same ``clk_core`` cycle as its clear stays set. ``capture_valid`` is high while the captures are held.
-``config_valid`` is high while the core side holds a copy of the configuration, and a run starts only then.
-``aligned`` is 0 after every core reset and is set by the first sync taken from ``sync_in`` after it. The core side
+``STATUS`` bits 5:0 are sticky flags held on the core side. Writing 1 to a bit clears it, and a flag set in the same
+``clk_core`` cycle as its clear stays set. ``capture_valid`` is high while the captures are held. ``config_valid`` is
+high while the core side holds a copy of the configuration, and a run starts only then. ``aligned`` is 0 after every
+core reset and is set by the first sync taken from ``sync_in`` after it. ``sync_error`` is set only by an out-of-phase
+sync that finds the block aligned and running, so a sync taken while ``aligned`` is 0 never sets it. The core side
 acts on ``sync_error`` as well as showing it: while it is set, the block takes no carrier beat, feedback sample or
 occasion. The section Sync and alignment gives both bits in full.
 
@@ -316,6 +320,35 @@ answered. While a request is in flight, including its return to idle, every acce
 
 An access that follows a request to the core side waits one more cycle while the acknowledge returns low.
 
+Accesses during a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB side has no view of the core reset. The core side answers no request while its registers are in reset,
+from edge *h* + 8 to *r* + 24 (Clocks, resets and sync, section Resets), and none while ``clk_core`` is stopped. A
+request that it has not acknowledged before its reset, or that is raised during the reset, is staged on *r* + 25 at
+the earliest (section Crossing edges). Its access therefore waits with ``apb_pready`` low for as long as ``rst_n``
+is held low and for the release sequence after it, and it never completes while ``clk_core`` is stopped.
+
+.. list-table:: Accesses while the core side is in reset or ``clk_core`` is stopped
+   :header-rows: 1
+
+   * - access
+     - outcome
+   * - read of ``ID``, of a configuration register (``CTRL`` to ``LOOP_GAIN``, ``FCW_n`` to ``GAIN_n``) or of
+       ``CAPTURE``, write of ``STATUS`` with bits 5:0 all 0 or of ``CAPTURE`` with bit 0 clear, every slave error
+     - completes as in the table above, provided no request is in flight or waiting
+   * - read of ``COMMIT``, ``STATUS``, ``LOOP_PHASE_n``, ``LOOP_DELAY_n``, ``ESTIMATE_n``, ``FB_CAPTURE`` or
+       ``REF_CAPTURE``
+     - waits until the core side runs and answers
+   * - write of a configuration register
+     - the APB register takes the value, and the access waits until the core side has taken the copy
+   * - write of ``COMMIT``, of ``CAPTURE`` with bit 0 set or of ``STATUS`` with any of bits 5:0 set
+     - waits until the core side runs and acts on it
+
+A push waits in the same way, and every access waits behind it. This holds for the push of the reset values when
+``presetn`` is released during a core reset. The Integration notes give the rule that keeps software clear of these
+waits.
+
 Sync and alignment
 ------------------
 
@@ -344,7 +377,9 @@ of phase, and its phase offset *c* is that distance modulo 4 (1, 2 or 3). While 
      - yes
      - applied, and a sync fault
 
-After a core reset the block is not aligned, and the first sync from ``sync_in`` is applied whatever its phase.
+After a core reset the block is not aligned. Every sync that finds it not aligned is applied whatever its phase and
+is never a fault, whether or not the block is running. This is the first sync from ``sync_in`` after the reset, and
+any other sampled before ``STATUS.aligned`` rises on *s* + 4 of that one.
 
 Applied sync
 ~~~~~~~~~~~~
@@ -402,7 +437,8 @@ boundaries, the block is running from the ``clk_div4`` edge that samples an acce
 room in its buffer. It is stopped when the last run ended at least 266 ``clk_core`` edges before *s*, every
 ``tvalid`` was low on the last eight ``clk_div4`` edges and no capture read is in flight. A run ends on the
 ``clk_div4`` edge *o* + max(``RUN_LEAD``, 4) + ``RUN_LENGTH`` + 2, where *o* is the edge that sampled the
-occasion.
+occasion. A run dropped at its start edge, because ``RUN_LENGTH`` was 0 there, ends on *o* + max(``RUN_LEAD``, 4)
+with no lane flush after it.
 
 Sync fault
 ~~~~~~~~~~
@@ -448,6 +484,8 @@ samples and occasions are not taken, so no run starts and an armed commit does n
 - A sync sampled on edge *r* + 24 or earlier, back to the edge on which the reset reaches the core registers, is
   ignored. A sync sampled before that is handled as in normal operation until the reset clears it.
 - The first sync sampled on *r* + 25 or later is applied, in phase or not, and sets ``STATUS.aligned`` on *s* + 4.
+  It sets no ``STATUS.sync_error``, even while the block is running (for example with a capture read that met the
+  reset and is asked again).
   Nothing is taken on the divided edges before *s* + 8, so with ``tvalid`` already high the first feedback sample
   and occasion can be taken on *s* + 8 and the first beat is accepted on *s* + 12.
 - A run also needs ``STATUS.config_valid`` on the ``clk_div4`` edge after the one that samples the occasion. The
@@ -555,7 +593,8 @@ still sees reset on *R* + 1, and ``apb_pready`` is low up to and including that 
 raises the push of its reset values (*P* = *R* + 2), and a waiting access is decoded on *B* + 2 of that push. The
 first access after the release, held in its access phase from *R* or earlier, therefore completes on *B* + 3 if it
 stays on the APB side (a read of ``ID`` or of the configuration, or a slave error), and its own request starts on
-*P* = *B* + 2 otherwise.
+*P* = *B* + 2 otherwise. The push is a configuration transfer with address field 0, which no access sends. On its
+*C* + 4 the core side loads the reset values and disarms the update register (``reset_push``).
 
 After ``rst_n`` rises: *r* is the first ``clk_core`` edge strictly after the rise, and ``reset_top`` is released so
 that *r* + 25 is the first edge on which the core registers run. On *r* + 25 the core side raises ``link_fetch``.
@@ -594,7 +633,8 @@ leaves has ended and passed the synchronizer before the APB side leaves reset tw
 The core side's registers need one edge in reset, and its request synchronizer must hold no stale level when a
 core reset that started together with an APB reset ends. That takes one ``pclk`` period for the APB side's request
 register to clear plus three ``clk_core`` cycles for the synchronizer, 14 ``clk_core`` cycles in all, and the reset
-sequence holds the core side in reset for at least 23.
+sequence holds the core side in reset for at least 19 (``make control-reset-length`` measures them for the
+shortest ``rst_n`` at every divider phase).
 
 ``apb_pready`` is low while ``presetn`` is asserted, from the moment it falls, and for the two edges of its
 release. No transfer is accepted then. After the release the APB side first pushes its reset values to the core
@@ -608,10 +648,11 @@ side and then serves a waiting access.
      - core side
    * - ``presetn`` alone
      - reset values, then a push of them to the core side
-     - keeps its copy, ``config_valid`` stays 1, until the push brings the reset values; sticky flags and an
-       armed commit are kept
+     - keeps its copy, ``config_valid`` stays 1, until the push brings the reset values. Sticky flags are kept. The
+       push disarms an armed commit, and a pending run that finds ``RUN_LENGTH`` at 0 at its start edge is dropped.
    * - ``rst_n`` alone
-     - keeps the configuration and serves the core side's fetch
+     - keeps the configuration and serves the core side's fetch. An access that needs the core side waits until
+       the core side runs (section Accesses during a core reset).
      - reset values, ``config_valid`` 0, ``aligned`` 0, flags cleared, read request to the loop withdrawn; after
        the release it fetches the configuration and ``config_valid`` returns to 1, and the first sync sets
        ``aligned``
@@ -629,15 +670,24 @@ Requests that meet
      - outcome
    * - APB access while a request is in flight or the link settles
      - the access waits with ``apb_pready`` low
+   * - APB access that needs the core side while the core side is in reset or ``clk_core`` is stopped
+     - the access waits with ``apb_pready`` low until the core side runs and answers, and never completes while
+       ``clk_core`` is stopped (section Accesses during a core reset)
    * - push after an APB reset or fetch after a core reset, and a waiting access
      - the push goes first
    * - ``presetn`` during a transfer
-     - the transfer is abandoned, and its commit, release or clear takes effect once or not at all
+     - the transfer is abandoned, and its commit, release or clear takes effect once or not at all. A commit that
+       took effect is disarmed by the push that follows, so it loads only at an occasion whose load edge is no later
+       than the push's *C* + 4.
+   * - ``presetn`` while a commit is armed
+     - the push disarms the update register, ``COMMIT`` reads not armed with the select kept, and no occasion loads
+       anything until ``COMMIT`` is written again
    * - ``rst_n`` during a transfer
      - the write completes, its configuration is in place after the fetch, and its commit or release may take
        effect twice (once on each side of the reset); a read returns the word from before or after the reset
    * - both resets during a transfer
-     - the configuration is the reset values, and a commit or release takes effect at most twice
+     - the configuration is the reset values, a commit or release takes effect at most twice, and no commit is
+       armed after the push
    * - sticky flag set and ``STATUS`` clear in one cycle
      - the flag stays set
    * - ``STATUS`` read and a flag set
@@ -650,6 +700,8 @@ Requests that meet
      - the new select replaces the armed one
    * - commit arm on the edge of a commit load
      - the load uses the old select, and the register stays armed with the new one
+   * - commit load and the disarm of the push after an APB reset on one edge
+     - the selected fields load from the copy held before the push, and the register ends disarmed
    * - AXI write and lane read on one buffer SRAM
      - the write goes first and the fetch waits one cycle, which never reaches a slot
    * - capture read-back and a feedback capture write
@@ -664,10 +716,11 @@ Requests that meet
      - ignored, and a capture completing then stays held
    * - sync in phase with the dividers, block aligned
      - nothing changes
-   * - sync out of phase while the block is stopped, or the first sync after a core reset
+   * - sync out of phase while the block is stopped, or any sync while the block is not aligned (the first after a
+       core reset), running or not
      - applied at once: a divided cycle lengthens, the NCOs restart, and the divided edges up to *s* + 4 take
-       nothing
-   * - sync out of phase while the block is running
+       nothing. No sync fault.
+   * - sync out of phase while the block is aligned and running
      - applied at once, ``STATUS.sync_error`` set, runs dropped, no transfer taken until the flag is cleared
    * - sync fault and ``STATUS`` clear of ``sync_error`` in one ``clk_core`` cycle
      - the flag stays set
@@ -677,6 +730,11 @@ Requests that meet
      - not taken; ``tready`` stays low
    * - occasion while a run is pending, running or ending
      - no run starts, an armed commit still loads
+   * - ``RUN_LENGTH`` set to 0 while a run is pending, by a write or by the push after an APB reset
+     - the run is dropped on its start edge, with no slot, no ``run`` at the lanes and no ``dac_valid``, and the
+       next occasion is taken as usual
+   * - ``RUN_LENGTH`` written with another non-zero value while a run is pending
+     - the run takes the value held at its start edge
 
 The sections Top control, Phase and delay loop, and Clocks, resets and sync give these outcomes in full.
 
@@ -727,6 +785,12 @@ connects ``held_*`` and ``link_*`` by name.
      - out
      - 1
      - one ``clk_core`` cycle
+   * - ``reset_push``
+     - out
+     - 1
+     - one ``clk_core`` cycle with the copy of a configuration transfer with address field 0, which disarms the
+       update register. The push after an APB reset always raises it, and a fetch's push after an access at word
+       address 0 does as well.
    * - ``underflow_set``, ``sync_error_set``, ``zero_denominator_set``
      - in
      - 4, 1, 1
@@ -803,7 +867,7 @@ exits non-zero on any failure.
      - pass
 
 ``pready`` is checked on every edge while ``presetn`` is asserted and for three edges after its release. The same
-bench also passed at the specified minimum lengths (``presetn`` 20 ns, a 23-cycle core reset) and with a one-cycle
+bench also passed at the specified minimum lengths (``presetn`` 20 ns, a 19-cycle core reset) and with a one-cycle
 core reset. It fails on one flipped expected bit, on a core side that lets a clear win over a set, and on an APB
 side that takes a read answer without checking it. It does not fail when the core side acts on a command without
 comparing it, because the window that the comparison guards (an APB reset on the very edge where the core side

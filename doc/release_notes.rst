@@ -133,7 +133,7 @@ would redo the other's stages.
 Open items
 ~~~~~~~~~~
 
-None in ``signoff/pending``. Review findings G2, H2, S5, S11 and S12 stay open (Design review). The
+None in ``signoff/pending``. Review findings G2, H2, P5, P11 and P12 stay open (Design review). The
 update gates are untimed in a plain session of the shift mode, as the synthesis gates are, and an enable stuck at 1
 is seen by no scan test. No script maps a change onto the spares yet, and some clusters stand in dense bins or at
 the mouth of a channel, where a change finds fewer free tracks. Figures of the Integration notes that name a run of

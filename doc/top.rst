@@ -69,10 +69,19 @@ Run control
 -----------
 
 ``prstx_run_control`` runs on the ungated ``clk_div4_free`` branch. ``prs_occasion`` is registered at the top's
-input register. An occasion starts a run when the core side holds a configuration (``STATUS.config_valid``),
-``RUN_LENGTH`` is not zero, and no run is pending, running or ending. The enabled lanes (``CTRL.lane_enable``) are
-latched when the occasion is taken. Lanes that are not enabled stay stopped, and their buffers are not read. An
-occasion that finds a run in progress starts nothing, but still loads an armed commit.
+input register. An occasion is taken, and its run becomes pending, when the core side holds a configuration
+(``STATUS.config_valid``), ``RUN_LENGTH`` is not zero, and no run is pending, running or ending. The enabled lanes
+(``CTRL.lane_enable``) and ``RUN_LEAD`` are latched when the occasion is taken. Lanes that are not enabled stay
+stopped, and their buffers are not read. An occasion that finds a run in progress starts nothing, but still loads
+an armed commit.
+
+The length counter loads ``RUN_LENGTH`` on the start edge, the ``clk_div4`` edge that begins the first slot *S*
+(``clk_core`` edge 4\ *S*), from the copy that the core side holds before that edge. A non-zero value written during
+the lead therefore sets the run's length. The start edge also needs that value to be non-zero. A pending run that
+finds ``RUN_LENGTH`` at 0 there, because software wrote 0 during the lead or the push after an APB reset brought the
+reset value, is dropped on that edge. It has no slot, no lane sees ``run`` or ``in_valid``, and no ``dac_valid``
+follows. The run control is idle from cycle *S*, so an occasion in the input register in cycle *S* or later is taken
+as usual.
 
 .. list-table:: Run timing, for ``prs_occasion`` high in cycle *k*
    :header-rows: 1
@@ -140,6 +149,14 @@ from the configuration (``FCW_n``, ``PHASE_n``, ``DELAY_n``) and disarms it. Uns
 loop update loads the phase and delay of the carrier that it names. Every load, whatever its source, sends all
 four lanes' fields with one strobe.
 
+The push of the reset values after an APB reset also disarms the register, so a commit armed before ``presetn`` never
+loads the reset values. The core side marks that push by ``reset_push`` of ``prstx_config_cdc``, high in the
+``clk_core`` cycle that ends on *C* + 4 (Interface, section Crossing edges) when the request is a configuration
+transfer with address field 0. No access sends one, because word 0 (``ID``) is read-only. The register clears
+``armed_q`` on *C* + 4, the edge on which the copy loads, and keeps its select. The push that answers the fetch after
+a core reset carries the word address of the last access decoded, which can be 0 (a read of ``ID``, or a slave error
+at word address 0), and it then finds the register already disarmed by the reset.
+
 .. list-table:: Update distribution
    :header-rows: 1
 
@@ -184,6 +201,8 @@ Requests meeting on the update register
      - the load uses the old select, and the register stays armed with the new one
    * - occasion while not armed
      - no load
+   * - commit load and the disarm of the push after an APB reset on one edge
+     - the selected fields load from the copy held before the push, and the register ends disarmed
 
 Combiner
 --------
@@ -270,8 +289,9 @@ edge), and a model in which the loop wins a meeting (72 rule errors).
 The top's model (``prstx_model.top.simulate``) composes these parts with the lane, loop, register and observation
 models, and gives ``first_valid_edge`` and ``update_load_edge`` for the timing above. It applies an APB write made
 during traffic 64 ``clk_div4`` cycles after the write's cycle, so a case must not depend on the exact cycle in
-between. With an analog path it repeats the whole run with the feedback of the previous pass until the feedback no
-longer changes, which took 8 passes in the closed-loop cases.
+between. A case holds no APB reset, so the disarm by the push after one is given only by the register model, whose
+push reports it as an event to the update register. With an analog path it repeats the whole run with the feedback of
+the previous pass until the feedback no longer changes, which took 8 passes in the closed-loop cases.
 
 With the RTL of the whole top and the lanes, the top-level testbench's case ``updates`` has matched the model on
 all 6,944 ``clk_core`` cycles. The other top-level cases have not yet been run to a pass. The early reset tap in

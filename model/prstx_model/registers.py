@@ -199,6 +199,10 @@ class CoreSide:
         if request.operation != OP_READ:
             self.values = dict(values)
             self.config_valid = 1
+        if request.operation == OP_CONFIG and request.address == 0:
+            # no write sends word address 0, since ID is read-only, so this is a push; after an APB reset it disarms
+            # an armed commit
+            self.events.append(("disarm", 0))
         if request.operation == OP_COMMIT:
             self.events.append(("commit", request.value))
         elif request.operation == OP_RELEASE:
@@ -258,7 +262,7 @@ class Registers:
             return 1
         if target.name in CONFIG_NAMES:
             self.values[target.name] = limit_written(target, data)
-            self.core.serve(Request(OP_CONFIG), self.values)
+            self.core.serve(Request(OP_CONFIG, 0, address >> 2), self.values)
         elif target.name == "COMMIT":
             self.core.serve(Request(OP_COMMIT, data & 0xFFF), self.values)
         elif target.name == "CAPTURE":

@@ -182,7 +182,9 @@ class RunControl:
         lead = max(run_lead, RUN_LEAD_MIN)
         start = self.pending and self.lead_left == 1
         stop = self.reading and self.length_left == 1
-        reading_next = not hold and (start or (self.reading and not stop))
+        # a length that became 0 after the occasion was taken drops the run at its start edge
+        start_run = start and run_length != 0
+        reading_next = not hold and (start_run or (self.reading and not stop))
         tail_next = not hold and (stop or self.tail_left > 1)
 
         for lane in range(4):
@@ -236,7 +238,7 @@ class UpdateRegister:
         self.preset_delay_select = 0
 
     def step(self, reset, div_count, occasion, commit_arm, commit_select, cfg_fcw, cfg_phase, cfg_delay,
-             update_request, update_carrier, update_phase, update_delay):
+             update_request, update_carrier, update_phase, update_delay, disarm=0):
         if reset:
             self.reset()
             return
@@ -268,7 +270,7 @@ class UpdateRegister:
         if commit_arm:
             self.armed = 1
             self.select = commit_select & 0xFFF
-        elif commit_load:
+        elif commit_load or disarm:
             self.armed = 0
         self.load = int(commit_load or loop_load)
 
@@ -383,7 +385,7 @@ class SyncControl:
         capture = j in self.syncs
         in_phase = (j - self.phase_edge) % 4 == 0
         apply_now = capture and (not in_phase or not self.aligned)
-        fault_now = capture and not in_phase and bool(self.running_q)
+        fault_now = capture and not in_phase and bool(self.running_q) and bool(self.aligned)
         hold = (not self.aligned or bool(sync_error) or fault_now or bool(self.fault_flush) or apply_now
                 or any(self.apply_history))
         return apply_now, fault_now, hold, (j - self.phase_edge) % 4
@@ -449,6 +451,7 @@ def _top_side(case, feedback):
     release_pending = 0
     loop_edge_taken = 0
     commit_arm = None
+    disarm_request = 0
     release_request = 0
     hold = 0
 
@@ -472,6 +475,8 @@ def _top_side(case, feedback):
                 commit_arm = value
             elif kind == "release":
                 release_request = 1
+            elif kind == "disarm":
+                disarm_request = 1
         registers.core.events = []
 
         offers = [source.offer(k) for source in sources]
@@ -537,6 +542,7 @@ def _top_side(case, feedback):
             next_phase = list(update.phase)
             next_delay = list(update.delay)
             arm = commit_arm is not None and count == 0
+            disarm = disarm_request and count == 0
             commit_load = run.occasion and update.armed and count == 0
             if commit_load:
                 figures["commit_loads"].append(j + 1)
@@ -545,9 +551,11 @@ def _top_side(case, feedback):
             update.step(0, count, run.occasion, arm, commit_arm or 0, _split(config["cfg_fcw"], 32),
                         _split(config["cfg_phase"], 32), _split(config["cfg_delay"], 24),
                         loop_out["update_request"], loop_out["update_carrier"], loop_out["update_phase"],
-                        loop_out["update_delay"])
+                        loop_out["update_delay"], disarm)
             if arm:
                 commit_arm = None
+            if disarm:
+                disarm_request = 0
             upd_strobe = next_strobe
             upd_fcw, upd_phase, upd_delay = next_fcw, next_phase, next_delay
             lane_drain = LANE_DRAIN if run_pin else max(lane_drain - 1, 0)

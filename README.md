@@ -166,7 +166,7 @@ the clock port buffer at the east edge.
 Both levels are signed off, and `signoff/pending` is empty. Every target of the specification is met on the layouts
 of release 1.4 with the margins of release 1.3, every hand-off check passes, and the top places 33,498 cells with its
 480 spares, under its goal of 34,000. The spare plan's review found twelve faults (Design review, section Spare
-cells). Nine are fixed or answered in the plan, and S5, S11 and S12 stay open: no script maps a change onto the
+cells). Nine are fixed or answered in the plan, and P5, P11 and P12 stay open: no script maps a change onto the
 spares yet, some clusters stand where a change finds fewer free tracks, and no decap leakage is counted. G2 stays
 open: the update gates are untimed in a plain session of the shift mode, as the synthesis gates are. An enable stuck
 at 1 is seen by no scan test (finding H2). The hold cells ahead of the SRAM pins fell from 718 to 600, and the cause
