@@ -12,6 +12,17 @@ foreach report {metal_antenna.rpt metal_drc.rpt} {
     error "eco: $build/$report lists violations"
   }
 }
+# the spares and their tie nets stay out of any later repair, as the flow left them
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp "^${spare_prefix}\[0-9\]+_(low|high)\$" [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 write_db $build/$::env(STAGE).odb
 
 # the extraction that the checks of the changed top read, as the flow writes one after its eco stage

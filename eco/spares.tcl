@@ -90,7 +90,7 @@ proc inst_center {inst} {
 set new_nets {}
 foreach gate $change_gates {
   foreach {pin net} [dict get $gate pins] {
-    if {$net ne "tie" && [$block findNet $net] eq "NULL"} {
+    if {$net ni {low high} && [$block findNet $net] eq "NULL"} {
       dict set new_nets $net {}
     }
   }
@@ -112,7 +112,7 @@ foreach gate $change_gates {
   set function [dict get $gate function]
   set points {}
   foreach {pin net} [dict get $gate pins] {
-    if {$net eq "tie"} {
+    if {$net in {low high}} {
       continue
     }
     if {[dict exists $new_nets $net]} {
@@ -172,8 +172,8 @@ foreach gate $change_gates {
     [format %.3f [expr {$spare_x / double($dbu)}]] [format %.3f [expr {$spare_y / double($dbu)}]] \
     [format %.3f [expr {$x / double($dbu)}]] [format %.3f [expr {$y / double($dbu)}]] [format %.1f $best_distance]]
 
-  # inputs leave the tie net one at a time, then the output joins its net; an input named tie stays where it is,
-  # which makes a NAND2 of an AOI21 whose third input is tied low
+  # inputs leave the tie net one at a time, then the output joins its net; an input named low or high stays on
+  # that tie net, which makes a NAND2 of an AOI21 whose third input is tied low
   set inst [$block findInst $best]
   $inst setDoNotTouch 0
   set connected {}
@@ -182,9 +182,9 @@ foreach gate $change_gates {
     if {$iterm eq "NULL"} {
       error "eco: $master has no pin $pin"
     }
-    if {$net_name eq "tie"} {
-      if {[$iterm getNet] eq "NULL" || ![regexp $tie_pattern [[$iterm getNet] getName]]} {
-        error "eco: pin $pin of $best is not on a tie net"
+    if {$net_name in {low high}} {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "${spare_prefix}${cluster}_$net_name"} {
+        error "eco: pin $pin of $best is not on its cluster's $net_name tie net"
       }
       lappend connected $pin
       continue
@@ -220,6 +220,23 @@ foreach rewire $change_rewire {
   $iterm disconnect
   $iterm connect $net
   puts "eco: [dict get $rewire pin] moved to [dict get $rewire net]"
+}
+
+# each net of the change has one driver among its gates and a load, so a mistyped name of an existing net stops here
+foreach name [dict keys $new_nets] {
+  set net [$block findNet $name]
+  set drivers 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  if {$drivers != 1 || $loads == 0} {
+    error "eco: net $name of the change has $drivers drivers and $loads loads; no net of that name is in the released top"
+  }
 }
 
 # the change adds, removes, moves and resizes nothing

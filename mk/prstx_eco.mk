@@ -207,10 +207,22 @@ eco-noise-scan: eco-tree
 	$(eco_tree_make) NOISE_DIR=$(ECO_TREE)/noise noise-scan-prstx-SS noise-scan-prstx-FF
 	$(eco_tree_make) NOISE_DIR=$(ECO_TREE)/noise NOISE_RUNS="prstx-SS prstx-FF" noise-summary
 
-ECO_CHECKS = eco-equivalence eco-equivalence-fail control-tests control-tests-fail control-tests-gates \
+# the directed tests of the change in gate simulation: the ECO's final netlist with the lanes' routed netlists must
+# pass, and release 1.4's must fail as its RTL does
+eco-control-tests-gates: eco-tree
+	$(MAKE) --no-print-directory control-tests-gates CONTROL_DIR=$(ECO_DIR)/control_gates \
+	  CONTROL_NETLIST=$(ECO_TOP)/final/prstx.v CONTROL_LANE_NETLIST=$(LANE_FINAL)/prstx_lane.v
+
+eco-control-tests-gates-fail: $(TOP_FINAL)/prstx.gds
+	$(MAKE) --no-print-directory control-tests-gates CONTROL_DIR=$(ECO_DIR)/control_gates_release \
+	  CONTROL_NETLIST=$(TOP_FINAL)/prstx.v CONTROL_LANE_NETLIST=$(LANE_FINAL)/prstx_lane.v CONTROL_EXPECT=fail
+
+ECO_CHECKS = eco-equivalence eco-equivalence-fail eco-spares-fail control-tests control-tests-fail \
+  eco-control-tests-gates eco-control-tests-gates-fail control-reset-length \
   $(addprefix eco-,$(ECO_TREE_CHECKS)) eco-noise-scan
 
-.PHONY: eco-tree eco-handoff $(addprefix eco-,$(ECO_TREE_CHECKS)) eco-noise-scan
+.PHONY: eco-tree eco-handoff $(addprefix eco-,$(ECO_TREE_CHECKS)) eco-noise-scan eco-control-tests-gates \
+  eco-control-tests-gates-fail
 
 # picture of the routed ECO top
 doc/figures/prstx_eco_routed.png: $(ECO_TOP)/final.odb
@@ -243,3 +255,33 @@ check-frozen-base-fail: $(TOP_FINAL)/prstx.gds $(LANE_FINAL)/prstx_lane.gds
 	@echo "check-frozen-base-fail: the edited DEF failed"
 
 .PHONY: check-frozen-base check-frozen-base-fail
+
+# bad inputs of the spare mode: copies of the change that name a net the top lacks, ask for a function no cluster
+# holds, and leave an AOI21 input on the wrong tie net; each must stop before the database is written
+ECO_SPARES_FAIL = $(ECO_DIR)/spares_fail
+eco_spares_fail_edit_net = s/A u_run._0263_ /A u_run.no_such_net /
+eco_spares_fail_says_net = no net of that name is in the released top
+eco_spares_fail_edit_function = s/function OR2 finding E1/function MAJ3 finding E1/
+eco_spares_fail_says_function = no free spare of function MAJ3
+eco_spares_fail_edit_tie = s/B low Y eco_push_address_n/B high Y eco_push_address_n/
+eco_spares_fail_says_tie = is not on its cluster's high tie net
+
+eco-spares-fail: $(TOP_FINAL)/prstx.gds
+	@for case in net function tie; do \
+	  rm -rf $(ECO_SPARES_FAIL)/$$case && mkdir -p $(ECO_SPARES_FAIL)/$$case; \
+	  case $$case in net) edit='$(eco_spares_fail_edit_net)'; says="$(eco_spares_fail_says_net)";; \
+	    function) edit='$(eco_spares_fail_edit_function)'; says="$(eco_spares_fail_says_function)";; \
+	    tie) edit='$(eco_spares_fail_edit_tie)'; says="$(eco_spares_fail_says_tie)";; esac; \
+	  sed "$$edit" $(ECO_CHANGE) > $(ECO_SPARES_FAIL)/$$case/change.tcl; \
+	  ! cmp -s $(ECO_CHANGE) $(ECO_SPARES_FAIL)/$$case/change.tcl || { echo "eco-spares-fail: $$case edit matched nothing"; exit 1; }; \
+	  if $(call stage_environment,prstx) BUILD_DIR=$(ECO_SPARES_FAIL)/$$case STAGE=spares ECO_START=$(ECO_START) \
+	    ECO_CHANGE=$(ECO_SPARES_FAIL)/$$case/change.tcl \
+	    $(call run_layout,eco/spares.tcl,$(ECO_SPARES_FAIL)/$$case/spares.log); then \
+	    echo "eco-spares-fail: the $$case case ran through"; exit 1; fi; \
+	  grep -q "$$says" $(ECO_SPARES_FAIL)/$$case/spares.log \
+	    || { tail -5 $(ECO_SPARES_FAIL)/$$case/spares.log; echo "eco-spares-fail: the $$case case failed otherwise"; exit 1; }; \
+	  test ! -e $(ECO_SPARES_FAIL)/$$case/spares.odb || { echo "eco-spares-fail: the $$case case wrote a database"; exit 1; }; \
+	  echo "eco-spares-fail: the $$case case stopped: $$says"; \
+	done
+
+.PHONY: eco-spares-fail

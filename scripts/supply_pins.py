@@ -47,17 +47,27 @@ def main():
     lines = open(sys.argv[1]).read().split("\n")
     straps = read_straps(sys.argv[2])
 
-    # the writer's supply pins, each one port on the layer, whose rectangles must be straps of the DEF
+    # the writer's supply pins, each one port on the layer, whose rectangles must be straps of the DEF; they go
+    # after the signal pins, where the writer puts them unless the database was read back from a DEF
     output = []
+    supply_blocks = []
+    macro = None
     pin = None
     layer = None
     written = []
     added = {}
     for line in lines:
         words = line.split()
+        if words[:1] == ["MACRO"]:
+            macro = words[1]
+        if words[:1] == ["OBS"] or (macro and words == ["END", macro]):
+            output.extend(supply_blocks)
+            supply_blocks = []
         if words[:1] == ["PIN"]:
             pin = words[1] if words[1] in RAILS else None
             written = []
+            if pin:
+                rail_start = len(output)
         elif pin and words[:1] == ["USE"] and words[1] != RAILS[pin]:
             fail(f"pin {pin} is USE {words[1]}, not {RAILS[pin]}")
         elif pin and words[:1] == ["LAYER"]:
@@ -76,8 +86,14 @@ def main():
             output.extend(f"{indent}RECT  {box} ;" for box in added[pin])
             layer = None
         elif words[:2] == ["END", pin]:
+            output.append(line)
+            supply_blocks.extend(output[rail_start:])
+            del output[rail_start:]
             pin = None
+            continue
         output.append(line)
+    if supply_blocks:
+        fail("the LEF has supply pins but no OBS or END of its macro after them")
 
     for net in RAILS:
         if net not in added:
