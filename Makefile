@@ -17,9 +17,12 @@ include mk/sram_hold.mk
 include mk/power_checks.mk
 include mk/signoff.mk
 include mk/neighbour.mk
-include mk/eco_functional.mk
+include mk/prstx_eco.mk
 include mk/noise.mk
 include mk/capture.mk
+include mk/control_tests.mk
+include mk/control_reset_tests.mk
+include mk/eco_unit.mk
 
 UNIT_BENCHES = lane_front lane_back lane loop apb clocks top neighbour side_by_side
 
@@ -27,9 +30,13 @@ UNIT_BENCHES = lane_front lane_back lane loop apb clocks top neighbour side_by_s
 test: ci
 
 # unit benches run four at a time, each on two threads
+# the directed tests of release 1.5's change and the unit benches on the patched RTL, with their bad inputs
+CONTROL_CI = control-tests control-tests-fail control-core-reset control-core-reset-fail eco-unit eco-unit-fail
+
 ci:
 	$(MAKE) lock model-check
 	$(MAKE) -j 4 unit
+	$(MAKE) -j 3 $(CONTROL_CI)
 	$(MAKE) signoff-function ci-flow signoff-early LANE_VIEW_STAGE=detail
 	@echo "ci: every check passed"
 

@@ -75,25 +75,6 @@ global_route -verbose
 detailed_route -output_drc $::env(BUILD_DIR)/route_changed_drc.rpt -bottom_routing_layer M2 \
   -top_routing_layer $top_routing_layer -verbose 1
 
-# the held nets' own special shapes break rules that their regular wires do not, so only violations that name a
-# changed net count here; the spliced layout is checked whole afterwards
-set report [open $::env(BUILD_DIR)/route_changed_drc.rpt]
-set faults 0
-while {[gets $report line] >= 0} {
-  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-    foreach source $sources {
-      if {[regexp {^net:(.*)$} $source -> name] && [dict exists $changed [string map {\\ {}} $name]]} {
-        incr faults
-        break
-      }
-    }
-  }
-}
-close $report
-if {$faults > 0} {
-  error "eco: $faults violations of the router's last pass name a changed net"
-}
-
 # the routed nets alone are taken from here
 foreach name [dict keys $changed] {
   set net [$block findNet $name]

@@ -65,12 +65,16 @@ $(ECO_TOP)/spares.odb: $(ECO_TOP)/spares.hash | $(ECO_TREE)/prstx_lane
 # the nets whose pins changed, routed in a scratch session with every other wire held
 $(ECO_TOP)/route_changed.hash: $(ECO_TOP)/spares.odb FORCE
 	@$(call write_hash,$@,$(ECO_TOP)/spares.def $(ECO_TOP)/changed_nets.txt eco/route_changed.tcl \
-	  $(call FLOW_COMMON,prstx),)
+	  eco/changed_violations.py $(call FLOW_COMMON,prstx),)
 
+# the held nets' special shapes break rules that their regular wires do not, so only a violation of the router's
+# last pass that names a changed net fails here; the spliced layout is checked whole when it is read back
 $(ECO_TOP)/route_changed.def: $(ECO_TOP)/route_changed.hash
 	$(eco_environment) ECO_DEF=$(ECO_TOP)/spares.def ECO_CHANGED_NETS=$(ECO_TOP)/changed_nets.txt \
 	  $(call run_layout,eco/route_changed.tcl,$(ECO_TOP)/route_changed.log) \
 	  || { tail -30 $(ECO_TOP)/route_changed.log; exit 1; }
+	$(PYTHON) eco/changed_violations.py --report $(ECO_TOP)/route_changed_drc.rpt --nets $(ECO_TOP)/changed_nets.txt \
+	  || { rm -f $@; exit 1; }
 
 # their wires put into the patched DEF, read back, checked and extracted
 $(ECO_TOP)/metal.hash: $(ECO_TOP)/route_changed.def FORCE
@@ -217,8 +221,9 @@ eco-control-tests-gates-fail: $(TOP_FINAL)/prstx.gds
 	$(MAKE) --no-print-directory control-tests-gates CONTROL_DIR=$(ECO_DIR)/control_gates_release \
 	  CONTROL_NETLIST=$(TOP_FINAL)/prstx.v CONTROL_LANE_NETLIST=$(LANE_FINAL)/prstx_lane.v CONTROL_EXPECT=fail
 
-ECO_CHECKS = eco-equivalence eco-equivalence-fail eco-spares-fail control-tests control-tests-fail \
-  eco-control-tests-gates eco-control-tests-gates-fail control-reset-length \
+ECO_CHECKS = eco-equivalence eco-equivalence-fail eco-spares-fail eco-violations-fail control-tests control-tests-fail \
+  eco-control-tests-gates eco-control-tests-gates-fail control-reset-length control-core-reset \
+  control-core-reset-release control-core-reset-fail eco-unit eco-unit-fail \
   $(addprefix eco-,$(ECO_TREE_CHECKS)) eco-noise-scan
 
 .PHONY: eco-tree eco-handoff $(addprefix eco-,$(ECO_TREE_CHECKS)) eco-noise-scan eco-control-tests-gates \
@@ -284,4 +289,15 @@ eco-spares-fail: $(TOP_FINAL)/prstx.gds
 	  echo "eco-spares-fail: the $$case case stopped: $$says"; \
 	done
 
-.PHONY: eco-spares-fail
+# the router's report with one violation more, on a changed net, must fail the scratch route's check
+eco-violations-fail: $(ECO_TOP)/route_changed.def
+	@mkdir -p $(ECO_SPARES_FAIL)
+	{ cat $(ECO_TOP)/route_changed_drc.rpt; printf 'violation type: Short\n\tsrcs: net:%s net:%s\n' \
+	  $$(head -1 $(ECO_TOP)/changed_nets.txt) VSS; } > $(ECO_SPARES_FAIL)/route_changed_drc.rpt
+	@if $(PYTHON) eco/changed_violations.py --report $(ECO_SPARES_FAIL)/route_changed_drc.rpt \
+	  --nets $(ECO_TOP)/changed_nets.txt > $(ECO_SPARES_FAIL)/violations.log 2>&1; then \
+	  echo "eco-violations-fail: a violation on a changed net passed"; exit 1; fi
+	@grep -m1 "^FAIL line [0-9]*: Short on $$(head -1 $(ECO_TOP)/changed_nets.txt)$$" $(ECO_SPARES_FAIL)/violations.log \
+	  || { cat $(ECO_SPARES_FAIL)/violations.log; echo "eco-violations-fail: failed otherwise"; exit 1; }
+
+.PHONY: eco-spares-fail eco-violations-fail

@@ -278,6 +278,7 @@ module prstx_clocks_tb;
   bit  hold_edges [int];
   int  expected_error_edge = -1;
   bit  expect_aligned = 1'b0;
+  bit  fault_needs_aligned = 1'b0;
   int  aligned_edge = -1;
   bit  running_before = 1'b0;
   bit  expect_flush = 1'b0;
@@ -288,6 +289,7 @@ module prstx_clocks_tb;
   int  applied_open = 0;
   int  aligned_count = 0;
   int  error_count = 0;
+  int  unaligned_count = 0;
   int  hold_checks = 0;
   int  held_cycles = 0;
   int  phase_checks = 0;
@@ -455,10 +457,13 @@ module prstx_clocks_tb;
       // sync decisions against the independent divider, whose phase moves when the top
       // decides to send a sync, three edges before the units take it. Every sync is followed
       // at once, the first after a reset even in phase, and one out of phase while running
-      // is also a fault.
+      // is also a fault. From release 1.5 on, a sync before the block is aligned is never a
+      // fault.
       if (sync_edge >= 0 && e == sync_edge && phase_known && !in_reset && !reset_before) begin
         automatic bit in_phase = phase_of(sync_edge) == 0;
-        if (!in_phase && running_before)
+        if (!in_phase && running_before && !expect_aligned)
+          unaligned_count++;
+        if (!in_phase && running_before && (expect_aligned || !fault_needs_aligned))
           expected_error_edge = sync_edge;
         if (in_phase && expect_aligned) begin
           aligned_count++;
@@ -671,10 +676,16 @@ module prstx_clocks_tb;
 
   int seed = 1;
   int operations = 400;
+  string release_rule = "1.4";
 
   initial begin
     if ($value$plusargs("seed=%d", seed))
       $display("seed %0d", seed);
+    void'($value$plusargs("release=%s", release_rule));
+    if (release_rule != "1.4" && release_rule != "1.5")
+      fail($sformatf("unknown release '%s', 1.4 or 1.5 expected", release_rule));
+    fault_needs_aligned = release_rule == "1.5";
+    $display("sync fault rule of release %s", release_rule);
     void'($urandom(seed));
     gate_open_history[1] = 4'b1111;
     gate_open_history[2] = 4'b1111;
@@ -751,6 +762,7 @@ module prstx_clocks_tb;
     $display("FIGURE syncs_in_phase %0d applied %0d first_after_reset %0d applied_with_open_lanes %0d faults %0d",
              aligned_count, applied_count, first_count, applied_open, error_count);
     $display("FIGURE hold_checks %0d held_cycles %0d flush_cycles %0d", hold_checks, held_cycles, flush_cycles);
+    $display("FIGURE out_of_phase_running_before_aligned %0d", unaligned_count);
     if (errors == 0 && phase_checks > 1000 && aligned_count > 2 && applied_count > 5 && error_count > 2
         && first_count > 2 && closed_periods > 100 && releases > 5 && applied_open > 0)
       $display("UNIT PASS");

@@ -3,6 +3,8 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/clocking2/unit}
+rtl_dir=${RTL_DIR:-$root/rtl}
+release=${RELEASE:-1.4}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mutants=0
 if [[ ${1:-} == --mutants ]]; then
@@ -15,13 +17,13 @@ if [[ ${#seeds[@]} -eq 0 ]]; then
 fi
 
 rtl=(
-  rtl/common/prstx_clock_mux.sv
-  rtl/common/prstx_clock_gate.sv
-  rtl/common/prstx_sync2.sv
-  rtl/lane/prstx_lane_clocks.sv
-  rtl/top/prstx_top_clocks.sv
-  rtl/top/prstx_reset_control.sv
-  rtl/top/prstx_sync_control.sv
+  common/prstx_clock_mux.sv
+  common/prstx_clock_gate.sv
+  common/prstx_sync2.sv
+  lane/prstx_lane_clocks.sv
+  top/prstx_top_clocks.sv
+  top/prstx_reset_control.sv
+  top/prstx_sync_control.sv
 )
 bench=(
   tests/unit/clocks/gate_monitor.sv
@@ -44,13 +46,13 @@ done
 # the kit's clock gate model on its own: an edge passes when an enable was high in the
 # low phase before it
 run_gate() {
-  local name=$1 source_dir=$2
+  local name=$1 source_dir=$2 rtl_source=$3
   local out=$build/$name/gate
   rm -rf "$out"
   mkdir -p "$out"
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
       --top-module icg_tb --build-jobs 2 --threads 1 -Mdir "$out/obj" \
-      "$source_dir/rtl/common/prstx_clock_gate.sv" "$source_dir/tests/unit/clocks/icg_tb.sv" \
+      "$rtl_source/common/prstx_clock_gate.sv" "$source_dir/tests/unit/clocks/icg_tb.sv" \
       "${kit[0]}" >"$out/build.log" 2>&1; then
     echo "$name gate: build failed, see $out/build.log"
     return 1
@@ -64,14 +66,17 @@ run_gate() {
 
 # build one copy of the sources and run every seed; returns non-zero on any failure
 run_sources() {
-  local name=$1 source_dir=$2
+  local name=$1 source_dir=$2 rtl_source=$3
   local out=$build/$name
   rm -rf "$out"
   mkdir -p "$out"
   local status=0
-  run_gate "$name" "$source_dir" || status=1
+  run_gate "$name" "$source_dir" "$rtl_source" || status=1
   local files=()
-  for file in "${rtl[@]}" "${bench[@]}"; do
+  for file in "${rtl[@]}"; do
+    files+=("$rtl_source/$file")
+  done
+  for file in "${bench[@]}"; do
     files+=("$source_dir/$file")
   done
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
@@ -82,7 +87,7 @@ run_sources() {
   fi
   for seed in "${seeds[@]}"; do
     local log=$out/seed$seed.log
-    if ! timeout 300 "$out/obj/Vprstx_clocks_tb" +seed="$seed" >"$log" 2>&1; then
+    if ! timeout 300 "$out/obj/Vprstx_clocks_tb" +seed="$seed" +release="$release" >"$log" 2>&1; then
       echo "$name seed $seed: simulator exited non-zero"
       status=1
       continue
@@ -114,7 +119,7 @@ path, old, new = sys.argv[1:]
 text = open(path).read()
 open(path, "w").write(text.replace(old, new, 1))
 PY
-  if run_sources "$name" "$copy" >/dev/null 2>&1; then
+  if run_sources "$name" "$copy" "$copy/rtl" >/dev/null 2>&1; then
     echo "mutant $name: not caught"
     return 1
   fi
@@ -123,7 +128,8 @@ PY
 
 cd "$root"
 if [[ $mutants -eq 0 ]]; then
-  if run_sources design "$root"; then
+  echo "RTL $rtl_dir, sync fault rule of release $release"
+  if run_sources design "$root" "$rtl_dir"; then
     echo "UNIT PASS"
     exit 0
   fi

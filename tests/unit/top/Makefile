@@ -5,6 +5,7 @@ THREADS := 2
 
 BUFFER_CASES := bursts underflow reset random hold
 UPDATE_CASES := meet
+UPDATE_RELEASE ?= 1.4
 
 BUFFER_SOURCES := buffer_tb.sv $(ROOT)/rtl/top/prstx_carrier_buffer.sv \
 	$(ROOT)/rtl/common/prstx_sram.sv $(ROOT)/tb/models/fakeram_256x64.sv
@@ -37,7 +38,7 @@ update-binary: $(BUILD)/update_tb/Vupdate_register_tb
 
 update: $(BUILD)/update_tb/Vupdate_register_tb
 	@set -e; for c in $(UPDATE_CASES); do \
-		python3 update_cases.py $$c $(BUILD)/update_$$c; \
+		python3 update_cases.py $$c $(BUILD)/update_$$c --release $(UPDATE_RELEASE); \
 		$(BUILD)/update_tb/Vupdate_register_tb +dir=$(BUILD)/update_$$c > $(BUILD)/update_$$c/run.log; \
 		grep "^BENCH" $(BUILD)/update_$$c/run.log; \
 		grep -q "^BENCH PASS" $(BUILD)/update_$$c/run.log; \

@@ -6,6 +6,7 @@ module update_register_tb;
   logic [1:0]   div_count;
   logic         occasion;
   logic         commit_arm;
+  logic         disarm;
   logic [11:0]  commit_select;
   logic [127:0] cfg_fcw;
   logic [127:0] cfg_phase;
@@ -26,7 +27,7 @@ module update_register_tb;
   logic [95:0]  preset_delay;
   logic         preset_strobe;
 
-  logic [427:0] stim [0:16383];
+  logic [428:0] stim [0:16383];
   logic [374:0] expect_mem [0:16383];
   logic [31:0]  meta [0:0];
   logic [374:0] observed;
@@ -97,7 +98,7 @@ module update_register_tb;
     $readmemh({directory, "/meta.mem"}, meta);
     cycles = int'(meta[0]);
     for (int k = 0; k < cycles; k++) begin
-      {reset, div_count, occasion, commit_arm, commit_select, update_request, update_carrier, update_phase,
+      {disarm, reset, div_count, occasion, commit_arm, commit_select, update_request, update_carrier, update_phase,
        update_delay, cfg_fcw, cfg_phase, cfg_delay} = stim[k];
       functional_edge("cycle", k);
       if (observed !== expect_mem[k]) begin
@@ -121,6 +122,7 @@ module update_register_tb;
     occasion = 1'b0;
     update_request = 1'b0;
     commit_arm = 1'b0;
+    disarm = 1'b0;
     scan_en = 1'b1;
     for (int k = 0; k < 8; k++) begin
       div_count = 2'(k);
