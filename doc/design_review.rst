@@ -545,9 +545,11 @@ in the flow or the checks before the release run.
      - No script maps a change onto the spares. The project's ECO script creates new cells from the synthesized
        cone, so the plan's purpose, a fix in the metal layers alone, is not exercised in this release.
      - major
-     - Open. A spare mode of the ECO script, which takes the nearest unused spare of each function and adds, moves
-       and resizes no cell, belongs to the first metal-only change.
-     - not covered in release 1.4
+     - Closed in release 1.5. ``eco/spares.tcl`` puts each gate of a change on the nearest free spare of its
+       function, frees its inputs from the tie net one at a time, and fails if a cell is added, removed, moved or
+       resized. The changed nets are routed with every other wire held (``runs/eco_1_5.rst``).
+     - ``prstx_eco`` (goals ``cells_added`` to ``cells_resized`` 0, ``nets_rerouted`` at most 40),
+       ``make eco-spares-fail``
    * - P6
      - Most clusters serve the datapath. In the lane 10 of the 16 clusters are nearest to no control register, and
        at the top 6 of 24.
@@ -655,8 +657,10 @@ input, on which it must fail.
        no metal change can give one. The Interface section (Accesses during a core reset) states which accesses
        complete and which wait, and the Integration notes (section Software and the core reset) give the rule for
        software. The RTL fix is listed for the next base-layer revision.
-     - the rule for software in the documents; ``make control-tests`` on the patched RTL for the accesses that
-       complete and wait during a core reset. No bad input, because release 1.5 keeps the behaviour.
+     - the rule for software in the documents; ``make control-core-reset`` checks every access of the Interface's
+       table during a core reset and with ``clk_core`` stopped, and a bring-up that keeps to the rule, on the
+       patched RTL and on release 1.4's (``make control-core-reset-release``); ``make control-core-reset-fail``
+       moves one access to the other row of the table and must fail
    * - E4
      - ``presetn`` alone while a commit was armed. The commit stayed armed and the push then brought the reset
        values, so the next occasion loaded fcw, phase and delay 0 into every selected field. A lane whose fcw was
@@ -668,3 +672,129 @@ input, on which it must fail.
        occasion loads nothing until ``COMMIT`` is written again (Top control, section Update register).
      - ``make control-tests`` on the patched RTL, ``make control-tests-fail`` (fails on the RTL of release 1.4),
        ``make control-tests-gates`` on the ECO's final netlist; sign-off configuration ``prstx_eco``
+
+The documents gave a core reset of at least 23 ``clk_core`` cycles at the registers, and the review above of the
+update gates took that figure. ``make control-reset-length`` drives the shortest ``rst_n`` (two ``clk_core``
+periods) at five offsets from a clock edge in each of the four divider phases, and every core register sees reset on
+19 edges (*h* + 8 to *r* + 24 with *r* = *h* + 2), still more than the 14 that the crossing needs. Clocks, resets
+and sync, and the Interface now give 19. The APB unit bench passes with a 19-cycle core reset.
+
+Reading of the change and its mapping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the release run, the patch, the change in the spares' functions, the mapping onto the spares as
+``make eco-route`` first made it, the ECO scripts and both final netlists and DEFs were read against the findings and
+the documents. Small scripts compared the two netlists and the two final DEFs; no proof, sign-off run, routing or
+simulation was part of the reading. Timing figures in the rows come from the sign-off command's tables of release
+1.4 and of the first mapping. The second mapping and the changes named in the rows followed the reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Case worked
+     - Severity
+     - Action
+     - Covered by
+   * - M1
+     - E1, every use of the start term ``u_run._0153_``. Its loads are the AO32 ``u_run._0680_``, which forms the
+       next state of ``reading`` and ``lane_read``, and the OR4 ``u_run._0703_``, which forms ``lane_run``; both now
+       read ``eco_start_run``. The other loads are the pending clear and the ``length_left`` load, which the patch
+       leaves on the start term. The three OR5 sums that the new term reads are those that the occasion test uses
+       for ``cfg_run_length`` not zero.
+     - none
+     - none
+     - the ECO's equivalence proof; ``make eco-control-tests-gates``
+   * - M2
+     - E2, every use of ``sync_error_set``. The released net (``net1261``) feeds the sticky flag, the fault flush
+       and the traffic hold. In the traffic hold the new term is redundant, because it also holds while not
+       aligned. No other gate forms the old function.
+     - none
+     - none
+     - the ECO's equivalence proof; ``make eco-control-tests-gates``
+   * - M3
+     - E4, the next state of ``armed_q``. The AO32 ``u_update._1644_`` is its only next-state logic. The new term
+       reaches only its hold product, the commit event stays ungated, so arming keeps priority, and the other nine
+       loads of ``commit_load``'s complement keep the plain term.
+     - none
+     - none
+     - the ECO's equivalence proof; ``e4_apb_reset`` in ``make eco-control-tests-gates``
+   * - M4
+     - Reachability of the push decode. A push carries the word address of the last access, so the fetch push after
+       a core reset also has address 0 after a read of ``ID``, a write to it, a misaligned address or an unmapped
+       alias at word 0. A core reset clears ``armed_q`` first, and a ``COMMIT`` served before that push ends the
+       fetch, so the decode fires only after ``presetn`` or with nothing armed.
+     - none
+     - A test pins it: ``e4_fetch_push_after_id`` reads ``ID``, pulses ``rst_n`` and writes ``COMMIT`` at eight
+       offsets after the release; the commit arms and loads in every case.
+     - ``make control-tests``, on both RTLs
+   * - M5
+     - E1 and E2 against the documents. E1 drops a run only when the length is 0 in the start cycle. While
+       ``aligned`` is low the traffic hold is high and no lane runs, so E2 hides no fault that the fault flush
+       would have to blank, a second sync on edges 1 to 3 of the first included.
+     - none
+     - none
+     - the ``e1`` and ``e2`` cases of ``make control-tests`` and ``make control-tests-fail``
+   * - M6
+     - The AOI21 whose third input stays tied low works as a NAND2. The script took a ``tie`` input on a tie net of
+       either level, and a high one would hold the output at 0, which only the proof would find.
+     - minor
+     - Done: the change names the level (``low`` or ``high``), and the script stops unless the input is on its
+       cluster's tie net of that level.
+     - ``make eco-spares-fail`` (an input left on the wrong tie net)
+   * - M7
+     - Drive and load of the nets that gained pins. ``net2880`` grows from 36.6 to 51.1 um of wire, and the two
+       ``command_staged`` nets that are also scan links grow to about 21 um with one NAND2 input each; their hold
+       only grows. ``armed_q`` loses 68 ps of setup and ``reading`` 47 ps, and both keep over 260 ps.
+     - minor
+     - none; the record gives the endpoints that moved
+     - ``prstx_eco`` timing and electrical at SS and FF in both modes; ``make eco-check-sim``
+   * - M8
+     - The first mapping put an OR2 and about 30 um of wire ahead of the released ``sync_error_set`` inverter, so
+       the traffic hold, where the new term is redundant, took them too. The ``tready`` registers of the carrier
+       buffers lost 46 ps of setup (+223.4 to +177.2 ps).
+     - minor
+     - Done: the second mapping puts an AND2 of the released net and ``aligned`` on the sticky flag's and the fault
+       flush's loads alone, with the same 33 nets.
+     - ``prstx_eco`` setup at SS; ``runs/eco_1_5.rst``
+   * - M9
+     - The count of nets routed again: 13 new nets, 16 existing nets that gain a spare input (the nets of the moved
+       load pins among them) and 4 tie nets that lose pins, 33 in all. Both netlists and both DEFs differ in
+       exactly these nets.
+     - minor (document)
+     - Done: the Release notes derive the figure.
+     - goal ``nets_rerouted`` (at most 40) of ``prstx_eco``
+   * - M10
+     - The DEF round trip. VIAS, the spacing rules, COMPONENTS with the fill and decap, PINS, BLOCKAGES and
+       SPECIALNETS of the final DEF equal release 1.4's; NETS differs in the 33 entries alone.
+     - none
+     - none
+     - ``frozen`` of ``prstx_eco``
+   * - M11
+     - Clock proximity. Every changed net keeps at least 54 nm from the 156 clock nets with the tree's spacing rule,
+       which the sign-off command holds only to the LEF's spacing. Some changed nets now run at the LEF's spacing
+       beside leaf clock nets that have no such rule, for 3 to 5 um (``net2843`` beside ``clknet_leaf_19__0780_``).
+     - minor
+     - Run the noise scan on the ECO top at SS and FF, and route again with more spacing any net that it names.
+     - ``make eco-noise-scan``
+   * - M12
+     - The scratch routing's report lists about 39,000 violations between the held nets' special shapes, none on a
+       changed net, and the script read none of it, so a real fault could be buried there.
+     - minor
+     - Done: ``eco/changed_violations.py`` fails on any violation that names a changed net; the spliced layout is
+       checked whole when it is read back.
+     - ``make eco-violations-fail``; ``drc`` and ``routing`` of ``prstx_eco``
+   * - M13
+     - The spares' dont_touch marks did not survive the read-back from DEF, so a later change could start from a
+       database whose spares repair may touch.
+     - minor
+     - Done: the read-back marks the spares and their tie nets dont_touch again.
+     - none; a query of the final database before the next change
+   * - M14
+     - The spare list names the 13 used spares with their gates. Cluster 16 has no free NAND2, NOR2, OR2, AND2,
+       AOI21 or OAI21 left, so little logic is left beside the configuration and update logic.
+     - none
+     - The next change near that logic must allow for it (Floorplan and placement, section Spare cells).
+     - ``make eco-check-spares-prstx``
+

@@ -321,7 +321,16 @@ that the plan allows. ``scripts/check_spares.py`` lists every spare with its mas
 nearest register of the control logic. It fails on a spare output that is connected, an input that is not on its
 cluster's tie net at the planned level, a spare in a scan chain, a missing cluster or a changed mix, a cell more
 than 8 um from its cluster's centre, a distance over the plan and a share outside 1% to 2%. CI runs it on the placed lane and top, and ``make signoff`` on both final
-layouts, whose list joins the hand-off set.
+layouts, whose list joins the hand-off set. For a layout changed on its spares the check takes the change's mapping:
+a used spare's output must drive a net of the change, never a tie net or a scan chain, and every other spare is held
+as above.
+
+A metal-only change is written as gates of the clusters' functions on nets of the routed level
+(``eco/spare_change.tcl``). ``eco/spares.tcl`` puts each gate on the nearest free spare of its function, measured
+from the mean place of the pins it meets, and takes the next cluster where the nearest is short of that function.
+An input may stay on its tie net, at the level the change names, which turns an AOI21 into a NAND2. The nets whose
+pins changed are routed in a scratch session in which every other net is held as special wires, and only their
+wires join the final layout (``runs/eco_1_5.rst``). Release 1.5 uses 13 spares of the top this way.
 
 Decap and fill
 --------------

@@ -499,6 +499,8 @@ for each of ``u_lane0`` to ``u_lane3``.
        own output.
    * - ``control_register_distance_um``
      - distance from the cell's centre to the nearest register of the level's control logic
+   * - ``used_by``
+     - the gate of a metal-only change that the spare carries (``eco_start_run``), empty for a free spare
 
 Every input of a spare sits on one of its cluster's two tie nets, and every output is open. The inputs of the NAND
 and AND gates and the set and reset pins of ``DFFASRHQNx1`` are tied high, every other input low, the flops' clocks
@@ -514,9 +516,13 @@ A spare flop is clocked from the nearest leaf of the clock tree of the branch th
 freed from the tie net first. Neither spare flop is a scan flop and neither is on a chain, so a flop that a change
 uses is not scanned. The logic spares, the tie cells and the tie nets are dont_touch in the databases, so the flow's
 repair, resizing and buffer removal leave them as placed. The spare flops are not marked, because the clock tree
-builder stops on a held register, and they stay outside every clock net. The project has no script yet that maps a
-change onto the spares (Design review, finding P5), and the spare check of ``make signoff`` faults a spare whose
-output is connected.
+builder stops on a held register, and they stay outside every clock net.
+
+Release 1.5 uses 13 spares of the top, in clusters 04, 16 and 20, and none of the lane's. ``eco/spares.tcl`` puts
+each gate of a change on the nearest free spare of its function and writes the mapping, which the spare check takes
+so that it holds every other spare to its tie nets and lists the gate of each used one (``used_by``). Cluster 16,
+beside the configuration and update logic, has no free NAND2, NOR2, OR2, AND2, AOI21 or OAI21 left, so a later
+change there takes them from the next clusters.
 
 After routing, fill puts the kit's decap cells (``DECAPx10`` down to ``DECAPx1``) into every gap where one fits, and
 plain fillers into the narrower gaps, each threshold flavour's rows from cells of that flavour. The decap cells have

@@ -270,6 +270,60 @@ holds ``scan_en`` at 0, so the test enable faults are left to the unit bench and
      - side-by-side test (copy gate blocked an edge that ends a cycle with update_load 0, reset_top 0, scan_mode 1,
        scan_en 1)
 
+Control tests
+~~~~~~~~~~~~~
+
+The locked testbench judges release 1.4's function, and ``tb/`` stays as it is. The findings of release 1.5 have a
+bench of their own beside it, ``tests/control/prstx_control_tb.sv``, which instantiates the top with the SRAM model
+and the lanes (as RTL, or as their routed netlists in gate simulation) and checks the ports and the lanes' pins.
+Each test prints a line for each case, marked as a fault case (one that the finding describes) or a bound case (one
+just outside it, or a control), and ``tests/control/judge.sh`` judges a log: on the patched RTL every case must pass,
+and on release 1.4's RTL every fault case must fail with the test's message while every bound case passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - test
+     - cases
+     - message on release 1.4
+   * - ``e1_length_lead4``, ``e1_length_lead100``
+     - an occasion with ``RUN_LENGTH`` 16 and a lead of 4 or 100, then ``RUN_LENGTH`` written to 0 in each cycle of
+       the lead, the start edge's cycle included (12 and 99 fault cases); bound cases write it one cycle earlier
+       or at the start edge; the next occasion with a length must start on time
+     - where the occasion's run must be dropped
+   * - ``e1_apb_reset_lead4``, ``e1_apb_reset_lead100``
+     - ``presetn`` pulsed alone so that its push lands in each cycle of the lead
+     - as above
+   * - ``e2_first_sync``
+     - ``rst_n`` pulsed, ``FB_CAPTURE`` read at once, the first sync out of phase with the reset's own sync at each
+       of the four phases while the read is in flight (three fault cases, the in-phase one a bound case)
+     - ``STATUS.sync_error`` set by the first sync after a core reset
+   * - ``e4_apb_reset``
+     - a commit armed across ``presetn`` alone; ``COMMIT`` must read not armed after the push, and the next occasion
+       must load nothing
+     - ``COMMIT`` read after the APB reset's push
+   * - ``e4_commit_loads``, ``e4_fetch_push_after_id``
+     - bound cases: an armed commit with no reset loads, and a commit written after ``rst_n`` alone that followed a
+       read of ``ID`` arms and loads although the fetch push also has address 0
+     - none, both pass
+
+``make control-tests`` runs them on the patched RTL, ``make control-tests-fail`` on release 1.4's, and ``make
+eco-control-tests-gates`` on the ECO's final netlist with the routed lanes, where release 1.4's netlist must fail as
+its RTL does (``make eco-control-tests-gates-fail``). ``make control-reset-length`` drives the shortest ``rst_n`` at
+five offsets in each divider phase and counts the edges on which every core register sees reset (19).
+
+``tests/control/prstx_core_reset_tb.sv`` holds the table of the Interface, section Accesses during a core reset:
+with ``rst_n`` low it runs each of 40 accesses and checks that the APB-side ones complete within two ``pclk``
+cycles and the core-side ones wait until the core side runs again, and when they complete. It does the same with
+``clk_core`` stopped for 2 us, and it follows the rule for software through a core reset and a full bring-up
+(``make control-core-reset``, and ``make control-core-reset-release`` on release 1.4's RTL). With one access moved to
+the other row of the table it must fail (``make control-core-reset-fail``).
+
+The unit benches of the clock unit and the update register take the release's rule as a plusarg. ``make eco-unit``
+runs them on the patched RTL (the 1.5 rule for sync faults, and a ``disarm`` case for the update register), and
+``make eco-unit-fail`` shows each release's rule failing on the other release's RTL. CI runs all of these.
+
 Case files
 ~~~~~~~~~~
 

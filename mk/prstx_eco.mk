@@ -221,10 +221,15 @@ eco-control-tests-gates-fail: $(TOP_FINAL)/prstx.gds
 	$(MAKE) --no-print-directory control-tests-gates CONTROL_DIR=$(ECO_DIR)/control_gates_release \
 	  CONTROL_NETLIST=$(TOP_FINAL)/prstx.v CONTROL_LANE_NETLIST=$(LANE_FINAL)/prstx_lane.v CONTROL_EXPECT=fail
 
-ECO_CHECKS = eco-equivalence eco-equivalence-fail eco-spares-fail eco-violations-fail control-tests control-tests-fail \
-  eco-control-tests-gates eco-control-tests-gates-fail control-reset-length control-core-reset \
-  control-core-reset-release control-core-reset-fail eco-unit eco-unit-fail \
-  $(addprefix eco-,$(ECO_TREE_CHECKS)) eco-noise-scan
+# the ECO's checks in two lists: those that read the sign-off run of the ECO follow it, and the rest run beside the
+# release's checks
+ECO_CHECKS_EARLY = eco-equivalence eco-equivalence-fail eco-spares-fail eco-violations-fail control-tests \
+  control-tests-fail eco-control-tests-gates eco-control-tests-gates-fail control-reset-length control-core-reset \
+  control-core-reset-release control-core-reset-fail eco-unit eco-unit-fail eco-check-sim eco-check-sim-fail \
+  eco-check-capture eco-check-capture-fail eco-check-spares-prstx eco-check-spares-fail eco-check-bumps eco-cell-classes eco-handoff-check \
+  eco-noise-scan
+ECO_CHECKS_SIGNED = eco-check-timing eco-check-timing-fail eco-check-power eco-check-power-fail
+ECO_CHECKS = $(ECO_CHECKS_EARLY) $(ECO_CHECKS_SIGNED)
 
 .PHONY: eco-tree eco-handoff $(addprefix eco-,$(ECO_TREE_CHECKS)) eco-noise-scan eco-control-tests-gates \
   eco-control-tests-gates-fail
@@ -300,4 +305,21 @@ eco-violations-fail: $(ECO_TOP)/route_changed.def
 	@grep -m1 "^FAIL line [0-9]*: Short on $$(head -1 $(ECO_TOP)/changed_nets.txt)$$" $(ECO_SPARES_FAIL)/violations.log \
 	  || { cat $(ECO_SPARES_FAIL)/violations.log; echo "eco-violations-fail: failed otherwise"; exit 1; }
 
-.PHONY: eco-spares-fail eco-violations-fail
+# the spare check on the ECO top must fail without the change's mapping, and with a mapping whose first gate names
+# a cell that is no spare
+eco-check-spares-fail: eco-tree
+	@mkdir -p $(ECO_SPARES_FAIL)
+	@if $(eco_tree_make) check-spares-prstx SPARE_USED_prstx= > $(ECO_SPARES_FAIL)/spares_unmapped.log 2>&1; then \
+	  echo "eco-check-spares-fail: the ECO top passed without its mapping"; exit 1; fi
+	@grep -m1 "^FAIL spare_[0-9]*_[a-z0-9_]*/Y drives net eco_" $(ECO_SPARES_FAIL)/spares_unmapped.log \
+	  || { tail -5 $(ECO_SPARES_FAIL)/spares_unmapped.log; echo "eco-check-spares-fail: failed otherwise"; exit 1; }
+	@awk -F, -v OFS=, 'NR == 2 { $$4 = "u_run.reading$$_SDFF_PP0_" } { print }' $(ECO_TOP)/spare_mapping.csv \
+	  > $(ECO_SPARES_FAIL)/mapping_not_spare.csv
+	@if $(eco_tree_make) check-spares-prstx SPARE_USED_prstx=$(ECO_SPARES_FAIL)/mapping_not_spare.csv \
+	  > $(ECO_SPARES_FAIL)/spares_not_spare.log 2>&1; then \
+	  echo "eco-check-spares-fail: a mapping onto a register passed"; exit 1; fi
+	@grep -m1 "^FAIL change gate eco_[a-z_]* names u_run.reading" $(ECO_SPARES_FAIL)/spares_not_spare.log \
+	  || { tail -5 $(ECO_SPARES_FAIL)/spares_not_spare.log; echo "eco-check-spares-fail: failed otherwise"; exit 1; }
+	@echo "eco-check-spares-fail: both bad inputs failed"
+
+.PHONY: eco-spares-fail eco-violations-fail eco-check-spares-fail

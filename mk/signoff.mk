@@ -65,10 +65,10 @@ signoff-checks:
 
 signoff-eco:
 	$(call run_signoff,prstx_eco)
-	$(call run_checks,$(ECO_CHECKS))
+	$(call run_checks,$(ECO_CHECKS_SIGNED))
 
 signoff-checks-first:
-	$(call run_checks,$(SIGNOFF_CHECKS_FIRST))
+	$(call run_checks,$(SIGNOFF_CHECKS_FIRST) $(ECO_CHECKS_EARLY))
 
 signoff-checks-second:
 	$(call run_checks,$(SIGNOFF_CHECKS_SECOND))

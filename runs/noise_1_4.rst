@@ -53,3 +53,31 @@ The router also warns of slow edges among the hardened blocks: 41 pins over 118.
 FF, with one example pin each (``wire8616/A`` at 407 ps on ``net1263``, ``wire6541/A`` at 361 ps on ``_2636_``). The
 scan keeps those examples as edge rows. They are not cured, because no limit asks for them and the sign-off
 command's slew limits are met on both levels; its trial would buffer 2,320 nets at SS to sharpen them.
+
+Slow edges against sign-off slew
+--------------------------------
+
+The router's example pins of the slow-edge warning (``wire8616/A`` at SS, ``wire6541/A`` at FF) belong to buffers
+that the scan's trial repair inserted, and neither stands in the routed layout. A probe of the trial state on a
+scratch copy of the release 1.4 top showed that the repair had moved the nets' drivers by about 63 um
+(``rebuffer1263``, and ``u_update._1465_``, which it also resized) and taken off their detailed wires, so the router
+read the nets with its own wire estimate (23.2 fF and 30.3 fF against 1.0 fF and 11.4 fF extracted) and gave 407 ps
+and 361 ps. Its limits of 118.1 ps at SS and 71.5 ps at FF are its own aim for edges among hardened blocks, not a
+limit of the kit or the specification. Before its trial, on the routed nets, the router read 158.7 ps and 86.3 ps.
+
+The sign-off command times the routed layout with its own extraction against the kit's slew limit of 320 ps at both
+corners, which neither the constraints nor the configuration tighten. An OpenSTA session on its netlists and
+extraction of ``make_signoff_1_4`` reproduced its worst slews (269.8 ps at ``hold3966/Y`` at SS, 118.5 ps at
+``u_clocks.u_mux_pclk.u_mux/A1`` at FF) and gave at the two nets:
+
+=======================  ============  ============  =============================  ================  ==========
+router pin, corner       router slew   router limit  routed net                     sign-off slew     limit
+=======================  ============  ============  =============================  ================  ==========
+``wire8616/A``, SS       407.3 ps      118.1 ps      ``net1263``                    157.8 ps (FF 80)  320 ps
+``wire6541/A``, FF       361.1 ps      71.5 ps       ``_2636_``, five loads         83.7 ps (SS 167)  320 ps
+worst of the top         --            --            --                             269.8 / 118.5 ps  320 ps
+worst of the lane        --            --            --                             210.2 / 103.1 ps  320 ps
+=======================  ============  ============  =============================  ================  ==========
+
+So the router's figures describe its own trial, not the layout that is signed off; on that layout both nets lie
+well inside the kit's limit, as every net does.
