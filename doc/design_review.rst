@@ -777,6 +777,7 @@ simulation was part of the reading. Timing figures in the rows come from the sig
        beside leaf clock nets that have no such rule, for 3 to 5 um (``net2843`` beside ``clknet_leaf_19__0780_``).
      - minor
      - Run the noise scan on the ECO top at SS and FF, and route again with more spacing any net that it names.
+       Done: in ``make_signoff_1_5`` it names no net and counts no flip net at either corner.
      - ``make eco-noise-scan``
    * - M12
      - The scratch routing's report lists about 39,000 violations between the held nets' special shapes, none on a

@@ -1,6 +1,158 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 changes the top's control logic in the metal layers alone. The base layers of release 1.4's top, its
+cells, their places, the pins and the clock tree stay as released, and the change uses 13 of the top's spare cells.
+The lane is release 1.4's. The release is commit 267393a, signed off by one ``make signoff`` from a clean checkout
+with the locked limits beside it (run ``make_signoff_1_5``), with the sign-off command's release runs recorded in
+``runs/release_1_5.rst`` and the ECO in ``runs/eco_1_5.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+- A run whose ``RUN_LENGTH`` is 0 at its start edge is dropped there with no slot (finding E1). Before, a length
+  set to 0 after the occasion was taken, by software or by the push after ``presetn`` alone, started a run of
+  2\ :sup:`24` slots (63 ms) with ``dac_valid`` high.
+- A sync that finds the block not aligned is never a sync fault (E2). Before, the first sync after a core reset set
+  ``STATUS.sync_error`` when the loop was busy with a capture read that the reset had met.
+- The configuration push after an APB reset disarms the update register (E4). Before, a commit armed across
+  ``presetn`` alone loaded the reset values (fcw, phase and delay 0) at the next occasion.
+- An APB access that needs the core side waits while the core side is in reset (E3). This is unchanged, because a
+  fix needs a synchronizer of the core reset on ``pclk``, which no metal change gives. The Interface (section
+  Accesses during a core reset) and the Integration notes (section Software and the core reset) give which accesses
+  complete and the rule for software. The RTL fix is listed for the next base-layer revision.
+- The core reset at the registers lasts at least 19 ``clk_core`` edges for the shortest ``rst_n``, not 23 as the
+  documents of releases 1.0 to 1.4 said; the crossing needs 14.
+- ``rtl/`` is release 1.4's. ``eco/rtl.patch`` is the change, which make applies to a copy, and
+  ``eco/spare_change.tcl`` the same change in the spares' functions. ``make eco-route`` maps each gate onto the
+  nearest free spare of its function (``eco/spares.tcl``), routes the 33 nets whose pins changed with every other
+  wire held (``eco/route_changed.tcl``, ``eco/splice_routes.py``) and reads the layout back. The sign-off
+  configuration ``prstx_eco`` keeps the release 1.4 top frozen but for its metal.
+- ``make signoff`` rebuilds release 1.4's lane and top, holds their GDS and the top's final DEF to release 1.4's
+  checksums (``make check-frozen-base``), runs the ECO, signs off ``prstx_lane``, ``prstx`` and ``prstx_eco`` and
+  runs release 1.4's own checks beside the ECO's.
+- New tests: ``make control-tests`` (the findings on the patched RTL), ``make control-tests-fail`` (each fails on
+  release 1.4's RTL), ``make eco-control-tests-gates`` (the ECO's final netlist in gate simulation),
+  ``make control-core-reset`` (the accesses during a core reset and the rule for software), ``make
+  control-reset-length`` and ``make eco-unit`` (the clock and update register unit benches on the patched RTL).
+
+Nets routed again
+~~~~~~~~~~~~~~~~~
+
+The change makes 13 new nets, one at each gate's output. It adds a spare input to 16 existing nets: the three OR5
+sums of ``cfg_run_length`` and the start term of the run control, the released sync error and ``aligned``, and ten
+nets of the configuration and update logic (the ``command_staged`` bits, ``copy``, the address decode and
+``commit_load``'s complement). The nets of the five moved load pins are among these 16. It takes pins off four tie
+nets. That is 33 nets, and the sign-off goal bounds them at 40. The mapping plan gave the same count before the ECO
+ran, and the reading of the change (Design review, rows M1 to M14) checked it net by net.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - cells of the top added, removed, moved, resized
+     - (new layout)
+     - 0, 0, 0, 0
+   * - nets routed again at the top
+     - (new layout)
+     - 33 (goal at most 40)
+   * - spare cells used at the top, of 432 logic spares
+     - none
+     - 13, in clusters 04, 16 and 20, at most 22.1 um from the pins they meet
+   * - top setup slack at SS, ``func`` / ``scan_shift``
+     - +91.6 / +222.6 ps
+     - +91.6 / +222.6 ps
+   * - top hold slack at FF, both modes
+     - +9.1 ps
+     - +9.1 ps
+   * - flat setup at SS / hold at FF across the hierarchy, ``func`` / ``scan_shift``
+     - +49.7 / +8.8 and +7.3 ps
+     - +49.7 / +8.8 and +7.3 ps
+   * - ``clk_core`` skew within the top / across the hierarchy, ``func`` SS
+     - 23.3 / 34.6 ps
+     - 23.3 / 34.6 ps
+   * - insertion at the lane flops, ``clk_core`` / divided, SS
+     - 349.6 / 366.7 ps
+     - 349.6 / 366.7 ps
+   * - static drop, levels added, VDD / VSS
+     - 2.60% / 2.26%
+     - 2.60% / 2.26%
+   * - chip idle standard-cell power against full load (limit 15%)
+     - 11.43% (3.617 of 31.641 mW)
+     - 11.43% (3.617 of 31.641 mW)
+
+The figures of release 1.5 are those of run ``make_signoff_1_5``; the lane is release 1.4's. The change moved 133 of
+the top's 12,587 setup endpoints at SS by 1 ps or more, none of them near the worst (``runs/eco_1_5.rst``).
+
+
+Changes for the integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's hand-off set is that of the ECO top, written into ``build/prstx_eco/tree/handoff/`` by ``make
+eco-handoff``. The lane's set is release 1.4's (``build/handoff/prstx_lane``). Against release 1.4's top set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view or rule
+     - against release 1.4
+   * - LEF (``prstx.lef``)
+     - equal to release 1.4's byte for byte
+   * - GDS
+     - the metal of 33 nets differs; base layers, cells and fill are the same
+   * - netlists (``prstx.v``, ``prstx_lvs.v``)
+     - 13 spare cells have their inputs on logic nets and drive the change's nets, and five load pins read the
+       change's nets
+   * - SPEF, Liberty views of both modes, clock arrival files
+     - written again from the ECO top; the clock arrivals differ by at most 0.1 ps
+   * - ``spares.csv``
+     - a column ``used_by`` names the gate of the change that each used spare carries
+   * - constraint files (``prstx_handoff*.sdc``)
+     - the same files
+   * - function at the top's ports
+     - findings E1, E2 and E4 as above. Software that wrote ``COMMIT`` before ``presetn`` alone must write it again
+       after the APB reset.
+   * - software and the core reset
+     - the rule of the Integration notes, section Software and the core reset
+
+Building releases 1.4 and 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is built by this release's ``make lane-route top-route handoff`` as well, and ``make check-frozen-base``
+holds it to release 1.4's checksums. From its own commit, ``git checkout 7a60056`` and ``make signoff`` in a fresh
+clone rebuild and sign off both levels, with the copies locked for release 1.4 beside the clone; those hold no
+``flow/``, ``designs/`` or synthesis script, so the ones locked for release 1.5, which equal release 1.4's, serve
+too. Release 1.3 is rebuilt from ``git checkout 86b3e19`` with the locked copies of release 1.3, as the notes of
+release 1.4 say. Each release needs a build folder of its own.
+
+Open items
+~~~~~~~~~~
+
+None in ``signoff/pending``. E3 stays open until the next base-layer revision, and review findings G2, H2, P11 and
+P12 stay open (Design review).
+
+Known limits
+~~~~~~~~~~~~
+
+Besides the known limits of release 1.4:
+
+- The sign-off command decides an undetected mutant by a proof under a limit of processor time that ``patience``
+  does not scale. Control mutant 102 of the top (the reset value of ``cfg_loop_enable``) needs 20 to 27 s of that
+  26 s limit, so it is proved equivalent in some runs and survives in others, and the control figure moves by one
+  mutant between runs. Both figures meet the bar.
+- The unit benches that CI runs judge release 1.4's RTL; ``make eco-unit`` runs the clock and update register
+  benches on the patched copy.
+- The ECO's scratch routing session lists tens of thousands of violations between the held nets' special shapes,
+  which the router's DRC check of the spliced layout does not find; only those that name a changed net fail it.
+
 Release 1.4
 -----------
 

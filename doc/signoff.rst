@@ -398,6 +398,14 @@ Release 1.4 builds both levels anew, the lane included, with spare cells and dec
 are in the README and the release notes (Release 1.4). The figures of this section that name an earlier run describe
 the layouts of that run.
 
+Release 1.5 rebuilds release 1.4's lane and top, holds them to release 1.4's checksums, and changes the top in its
+metal layers alone. Its run is record ``make_signoff_1_5``, from a clean clone of commit 267393a with the locked
+limits beside it (113 minutes): SIGNOFF PASS for ``prstx_lane``, ``prstx`` and ``prstx_eco``, and every own
+check, the ECO's included, and every bad input passing. Its figures are in the README and ``runs/release_1_5.rst``.
+The control mutants' figure can move by a mutant or two between runs, because the command decides two of them by
+proofs that need close to its fixed limit of processor time, which ``patience`` does not scale (Verification,
+section Mutants).
+
 Netlist simulation of scan and reset
 ------------------------------------
 

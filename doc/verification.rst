@@ -793,6 +793,16 @@ Run ``make_signoff_1_4`` (commit 7a60056, release 1.4) catches 27 of 30 and 18 o
 in the release run ``release_1_4_top`` on the same layout, which caught 18 of 20. In ``make_signoff_1_4`` its proof
 did not finish within the command's time limit, while the project's own checks ran beside it.
 
+Run ``make_signoff_1_5`` (commit 267393a, release 1.5) catches 27 of 30 and 18 of 20 in the lane, and 26 of 30 and
+18 of 20 on release 1.4's top (``prstx``), where 99 and 102 are proved equivalent and replaced. On the ECO top
+(``prstx_eco``), whose mutants are drawn from the patched RTL, it catches 26 of 30 and 16 of 20, with survivors 0,
+15, 17 and 23 over all modules (15 is the farrow's reset value that the other draws number 16) and 95, 99, 102 and
+111 in control logic. Mutants 99 and 102 are the two whose proofs need close to the command's limit of processor
+time: the same run proved both on release 1.4's top and left both undecided on the ECO top, and the release run
+``release_1_5_eco`` left both undecided again, so the ECO top's figure repeated at 16 of 20 in this release's two
+runs. The proof's processor time depends on its model and on the machine's speed at the moment, and not on a
+setting of the project (``runs/release_1_5.rst``).
+
 The top's all-modules draw meets its bar exactly. Top mutant 12 (the run control's tail loaded with 3 instead of 2)
 is caught by ``sync`` at the first stopped sync, which finds ``sync_error`` set, and ``make bench-fail-run-tail``
 keeps a copy of it. Top mutant 5 (the delay proportional shift's bit 0 stuck at 1 in the test for a shift of 15) is

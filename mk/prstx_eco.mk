@@ -240,7 +240,13 @@ doc/figures/prstx_eco_routed.png: $(ECO_TOP)/final.odb
 	$(call stage_environment,prstx) BUILD_DIR=$(ECO_TOP) LAYOUT_DEF=$(ECO_TOP)/final.def PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/layout_picture.tcl
 
-eco-figure: doc/figures/prstx_eco_routed.png
+# small picture of the routed ECO top for the README
+doc/figures/prstx_eco_small.png: $(ECO_TOP)/final.odb
+	mkdir -p doc/figures
+	$(call stage_environment,prstx) BUILD_DIR=$(ECO_TOP) LAYOUT_DEF=$(ECO_TOP)/final.def PICTURE=$@ \
+	  PICTURE_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit scripts/layout_picture.tcl
+
+eco-figure: doc/figures/prstx_eco_routed.png doc/figures/prstx_eco_small.png
 
 .PHONY: eco-figure
 

@@ -54,3 +54,7 @@ gap_fence_trial,prstx,final,110.7,0,8.1,0,,,34077,"trial with the carriers' inpu
 delay_cell_trial,prstx,final,104.2,0,7.8,0,,,33434,"trial with the row gaps and HB delay cells in hold repair, working tree on 6641db7: 587 hold cells ahead of SRAM pins, 2,382 in all; slacks of the eco stage on the flow's extraction"
 make_signoff_1_4_lane,prstx_lane,final,49.7,0,10.0,0,0,3392.8,22987,"make signoff of release 1.4 from a clean clone of 7a60056 with the locked limits beside it: SIGNOFF PASS, 27 passed; 320 spares in 16 clusters, 10,379 decap cells"
 make_signoff_1_4_top,prstx,final,91.6,0,9.1,0,0,4736.5,33498,"make signoff of release 1.4 from a clean clone of 7a60056: SIGNOFF PASS; 480 spares in 24 clusters, 23,233 decap cells, 600 hold cells ahead of SRAM pins"
+make_signoff_1_5_lane,prstx_lane,final,49.7,0,10.0,0,0,3392.8,22987,"make signoff of release 1.5 from a clean clone of 267393a with the locked limits beside it: SIGNOFF PASS, 27 passed; release 1.4's lane, GDS 39a6e7ef... as released"
+make_signoff_1_5_top,prstx,final,91.6,0,9.1,0,0,4736.5,33498,"release 1.4's top rebuilt in make signoff of 267393a: SIGNOFF PASS, 29 passed; final DEF and GDS equal release 1.4's checksums"
+make_signoff_1_5_eco,prstx,eco,91.6,0,9.1,0,0,4736.5,33498,"the top of release 1.5 in make signoff of 267393a: SIGNOFF PASS, 30 passed; 13 spares used, 0 cells added, removed, moved or resized, 33 nets routed again"
+eco_1_5_first,prstx,eco,91.6,0,9.1,0,0,4736.5,33498,"first mapping of the change, working tree on 74fa6eb, sign-off without --record: SIGNOFF PASS, 31 passed; E2 on an OR2 ahead of the sync error inverter cost the tready registers 46 ps of setup, so the second mapping replaced it"

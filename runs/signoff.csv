@@ -28,19 +28,19 @@ prstx_eco,bench_loop_latency_div4_cycles,12
 prstx_eco,bench_samples_per_cycle,1
 prstx_eco,bench_update_latency_cycles,3
 prstx_eco,bench_update_spread_cycles,0
-prstx_eco,cell_area_um2,4732.6
+prstx_eco,cell_area_um2,4736.5
 prstx_eco,core_area_um2,45148.1
 prstx_eco,die_area_um2,47018.1
 prstx_eco,excepted_endpoints,1288
 prstx_eco,exceptions,14
-prstx_eco,hold_slack_ns,0.011577
+prstx_eco,hold_slack_ns,0.009116
 prstx_eco,max_delays_ns,10.941
 prstx_eco,period_ns,0.941
-prstx_eco,power_mw,55.0563
-prstx_eco,setup_slack_ns,0.097804
-prstx_eco,synth_cells,28599
+prstx_eco,power_mw,55.0263
+prstx_eco,setup_slack_ns,0.091626
+prstx_eco,synth_cells,28785
 prstx_eco,timed_endpoints,25212
-prstx_eco,wire_length_um,276233
+prstx_eco,wire_length_um,277768
 prstx_lane,bench_full_end_ns,10112.5
 prstx_lane,bench_full_start_ns,2403.81
 prstx_lane,bench_idle_end_ns,14195.5

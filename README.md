@@ -1,13 +1,14 @@
 # Hilda-PRSTX
 
-Release 1.4, commit 7a60056. Both levels are signed off: one `make signoff` from a clean checkout of that commit,
-with the locked limits beside it (run `make_signoff_1_4`), gave SIGNOFF PASS for the lane and for the top, and every
-own check of the project and its bad inputs passed, the spare check, the noise scan and the hand-off checks
-included. The release runs of the sign-off command on both levels (`release_1_4_lane`, `release_1_4_top`) are
-recorded in `runs/release_1_4.rst`. Release 1.4 is a new base-layer revision of both levels with the function of
-release 1.3: spare cells for later changes in the metal layers alone (320 in each lane, 480 at the top), decap cells
-in the fill, and the update gates of release 1.3 in the RTL (Release notes). Every figure below is from
-`make_signoff_1_4`.
+Release 1.5, commit 267393a. The lane and the top are signed off: one `make signoff` from a clean checkout of that
+commit, with the locked limits beside it (run `make_signoff_1_5`), gave SIGNOFF PASS for the lane (`prstx_lane`),
+for release 1.4's top (`prstx`) and for the top of release 1.5 (`prstx_eco`), and every own check of the project and
+its bad inputs passed. The release runs of the sign-off command on the lane and on the top of release 1.5
+(`release_1_5_lane`, `release_1_5_eco`) are recorded in `runs/release_1_5.rst`. Release 1.5 changes the top's
+control logic in the metal layers alone, on 13 of the spare cells of release 1.4's top, and keeps its base layers,
+cells, places, pins and clock tree: a run whose length is 0 at its start edge is dropped, a sync before the block is
+aligned is never a fault, and the APB reset's configuration push disarms an armed commit (Release notes). The lane is
+release 1.4's. Every figure below is from `make_signoff_1_5`, and a figure of the top is that of release 1.5's top.
 
 Hilda-PRSTX is a four-carrier phase-coherent PRS transmit upconverter for the front-end ASIC of a gNB radio unit,
 built in ASAP7 at 1.0625 GHz. Each of four hardened lane partitions (`prstx_lane`) delays one carrier by a
@@ -15,16 +16,20 @@ fraction of a sample, interpolates it by four and rotates it to its carrier freq
 the carriers in eight SRAMs, sums the lanes into one 1.0625 GS/s stream for the DAC transport block, and closes a
 phase and delay loop for each carrier through the observation receiver, with two more SRAMs for its captures.
 
-![The routed top: ten SRAMs in two west columns, the four lanes in a column, the combiner in the east strip](doc/figures/prstx_small.png)
+![The routed top: ten SRAMs in two west columns, the four lanes in a column, the combiner in the east strip](doc/figures/prstx_eco_small.png)
 
-The picture is the routed top of release 1.4, drawn by `make figures` from the final database of a build whose
-DEF and GDS equal those of run `make_signoff_1_4` (commit 7a60056) byte for byte. Larger pictures of both levels,
-placed and routed, are in `doc/figures/`.
+The picture is the routed top of release 1.5, drawn by `make eco-figure` from the final database of a build whose
+DEF and GDS equal those of run `make_signoff_1_5` (commit 267393a) byte for byte. The change's 33 nets are too
+short to show at this scale. Larger pictures of both levels, placed and routed, are in `doc/figures/`; those of the
+lane and `prstx_routed.png` show release 1.4.
 
 ## Runs
 
 | Run | Commit | Content |
 |---|---|---|
+| `make_signoff_1_5` | 267393a | release 1.5: `make signoff` from a clean clone with the locked limits beside it, 113 minutes: release 1.4's lane and top rebuilt and held to their checksums, the ECO on the routed top, SIGNOFF PASS for `prstx_lane`, `prstx` and `prstx_eco` with `lock` passed, every own check and its bad inputs PASS |
+| `release_1_5_lane`, `release_1_5_eco` | 267393a | the sign-off command with its release bars on the lane and the ECO top of `make_signoff_1_5` |
+| `eco_1_5_first` | working tree on 74fa6eb | the first mapping of the change onto the spares: SIGNOFF PASS of `prstx_eco` without `--record`, 33 nets, 46 ps of setup lost on the carrier buffers' `tready` (`runs/eco_1_5.rst`) |
 | `make_signoff_1_4` | 7a60056 | release 1.4: `make signoff` from a clean clone with the locked limits beside it, 106 minutes: both levels from the source to GDS with spares and decap fill, each SIGNOFF PASS with `lock` passed, every own check and its bad inputs PASS |
 | `release_1_4_lane`, `release_1_4_top` | 7a60056 | the sign-off command with its release bars on the layouts of `make_signoff_1_4` |
 | `spares_first`, `sram_lift_trial`, `gap_fence_trial`, `delay_cell_trial` | working tree on 6641db7 | layout trials of the top on the hold cells ahead of the SRAM pins (`runs/sram_hold_1_4.rst`) |
@@ -44,9 +49,10 @@ placed and routed, are in `doc/figures/`.
 ## Targets and results
 
 Figures are at the slow corner (SS, 0.63 V, 100 C, 5% OCV) unless a row says otherwise. The top's column holds the
-chip (top and four lanes) where a row says so. Every figure is from `make_signoff_1_4` (commit 7a60056): the
-sign-off command's report of each level, or the own check named in the last column. The release keeps the margins
-of release 1.3, which the last but one column gives where it is tighter than the limit.
+chip (top and four lanes) where a row says so, and the top is that of release 1.5 (`prstx_eco`). Every figure is from
+`make_signoff_1_5` (commit 267393a): the sign-off command's report of each level, or the own check named in the last
+column, run on the ECO top. The release keeps the margins of release 1.4, which the last but one column gives where
+it is tighter than the limit.
 
 | Target | Limit, release margin | Lane | Top | Source |
 |---|---|---|---|---|
@@ -67,8 +73,8 @@ of release 1.3, which the last but one column gives where it is tighter than the
 | loop latency, last feedback sample to NCO | at most 26 `clk_div4` cycles | | 12 | bench `loop` |
 | quantization noise below a carrier at 13 dB back-off | at least 50 dB | 78.4 dB | | model check of `make test` |
 | coverage, lines / branches | 90% | 100% / 100% | 98.4% / 97.0% | sign-off command |
-| mutants caught, all / control | 85% / 70% | 90% / 90% | 86.7% / 85% | sign-off command |
-| synthesized cells | 48,000 / 32,000 | 21,062 | 28,738 | sign-off command |
+| mutants caught, all / control | 85% / 70% | 90% / 90% | 86.7% / 80% | sign-off command |
+| synthesized cells | 48,000 / 32,000 | 21,062 | 28,785 (the patched RTL) | sign-off command |
 | placed cells, taps and fill aside, spares included | top goal 34,000 | 22,987 | 33,498 | sign-off command |
 | placed cells without the spares | | 22,667 | 33,018 | `cell-classes`, spare check |
 | spare cells, clusters | 1% to 2% of placed cells | 320 in 16 (1.39%) | 480 in 24 (1.43%) | spare check |
@@ -77,12 +83,17 @@ of release 1.3, which the last but one column gives where it is tighter than the
 | utilization (starting figure 58% / 52%) | | 61.8% | 53.9% | `check-utilization` |
 | die | lane 2:1, goals 5,860 / 47,350 um2 | 108.0 x 54.0 um (5,832 um2) | 190.944 x 246.240 um (47,018 um2) | sign-off command |
 | DRC markers, router violations | 0 | 0, 0 | 0, 0 | sign-off command |
-| nets a neighbour could flip ahead of set or reset pins, gate enables or block pins, SS and FF | none | 0 | 0 | `noise-scan` |
+| nets a neighbour could flip ahead of set or reset pins, gate enables or block pins, SS and FF | none | 0 | 0 | `noise-scan`, `eco-noise-scan` |
+| cells added, removed, moved, resized by the change at the top | 0 each | | 0, 0, 0, 0 | sign-off command (`frozen`) |
+| nets routed again by the change | at most 40 | | 33 | sign-off command (`frozen`) |
+| spare cells used by the change | | 0 | 13, at most 22.1 um from the pins they meet | `eco-route` |
 
 The lane places at 4% under its planned 24,000 cells. The top synthesizes to 1.8 times its first estimate, mostly in
 the loop and the four carrier buffers, which the plan carries as its size. Its layout adds 5,373 cells and
-takes out 1,093 (`make cell-classes`), and places 480 spares. The die and pins of both levels are those of release
-1.3, and the LEF of each level equals release 1.3's byte for byte. Slack through the SRAMs, their power and the
+takes out 1,093 (`make cell-classes`), and places 480 spares, 13 of which now carry the change of release 1.5. The
+die and pins of both levels are those of release 1.3, and the LEF of each level equals release 1.4's, and so
+release 1.3's, byte for byte. The patched RTL synthesizes to 47 cells more than release 1.4's, which the metal-only
+change does not place; the layout is release 1.4's, so the placed count stays 33,498. Slack through the SRAMs, their power and the
 top's IR drop rest on the SRAMs' typical-only views, so those figures are estimates.
 
 ## Clock trees
@@ -90,7 +101,8 @@ top's IR drop rest on the SRAMs' typical-only views, so those figures are estima
 `check-clock-tree` measured every clock from the top's `clk_core` pin on the final netlists of both levels with
 their sign-off parasitics, in one flat timing session a mode and corner (SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V
 0 C, the corners of the hand-off views). In `scan_shift` every branch carries `clk_core` at 100 MHz. Each cell holds
-SS / TT / FF in ps, all from run `make_signoff_1_4`. The spare flops have their clocks tied low and are left out.
+SS / TT / FF in ps, all from run `make_signoff_1_5` on the ECO top. The change touches no clock net, and every
+figure equals release 1.4's. The spare flops have their clocks tied low and are left out.
 
 | Clock, mode | Insertion at lane flops, mean | Insertion at lane flops, max | Skew within the top | Skew within each lane | Skew across the hierarchy |
 |---|---|---|---|---|---|
@@ -140,13 +152,11 @@ The ten SRAMs draw 8.41 mW at full load and 1.29 mW at idle by their typical-onl
 figures are estimates. The kit has no Liberty view of its decap cells, so the figures hold no leakage of the
 10,379 decap cells of each lane and the 23,233 of the top.
 
-Release 1.3 idled at 11.74% (3.711 of 31.622 mW). The spare cells add 36.6 nW a cluster at SS by the kit's leakage
-tables in their tied states, 0.6 uW for each lane and 0.9 uW for the top, 3.2 uW for the chip, which moves the ratio
-by 0.01 points. The rest comes with the new layouts: the top's own cells draw 0.102 mW less at idle (1.005 against
-1.107 mW) and the four lanes 0.01 mW more in all, while full load moves by 0.019 mW. The top's saving was not traced
-to its cells. Leakage is higher at idle than at full load because the timer weights each leakage state by the
-time-high shares of the pins as if they were independent, which undercounts it on toggling nets
-(`runs/top_idle_power_1_1.rst`).
+Release 1.4 idled at the same 11.43%. The change adds no cell and its 13 spares switch only when the control logic
+does, so the top's own idle power stays at 1.005 mW to the third decimal. The spare cells add 36.6 nW a cluster at SS
+by the kit's leakage tables in their tied states, 3.2 uW for the chip. Leakage is higher at idle than at full load
+because the timer weights each leakage state by the time-high shares of the pins as if they were independent, which
+undercounts it on toggling nets (`runs/top_idle_power_1_1.rst`).
 
 Over the whole `workload` run the sign-off command gives 4.28 mW for the lane and 55.0 mW for the top. The top's
 figure holds each lane at the power of its own run and each SRAM at its Liberty power plus the specification's
@@ -158,37 +168,50 @@ figure holds each lane at the power of its own run and each SRAM at its Liberty 
 | VSS | 1.83 mV (0.29%) | 12.40 mV (1.97%) | 14.22 mV (2.26%) | 3% (18.9 mV), 2.7% |
 
 The sum adds each level's worst point, so it is an upper bound. The top's drop at the lanes' pins is 7.30 mV on
-VDD and 7.47 mV on VSS. The lane's own drop rose from 1.62 to 2.09 mV on VDD with its new layout; its worst point is
-the clock port buffer at the east edge.
+VDD and 7.47 mV on VSS. The lane's worst point is the clock port buffer at the east edge. Every figure of the drop
+equals release 1.4's.
 
 ## Closed and open
 
-Both levels are signed off, and `signoff/pending` is empty. Every target of the specification is met on the layouts
-of release 1.4 with the margins of release 1.3, every hand-off check passes, and the top places 33,498 cells with its
-480 spares, under its goal of 34,000. The spare plan's review found twelve faults (Design review, section Spare
-cells). Nine are fixed or answered in the plan, and P5, P11 and P12 stay open: no script maps a change onto the
-spares yet, some clusters stand where a change finds fewer free tracks, and no decap leakage is counted. G2 stays
-open: the update gates are untimed in a plain session of the shift mode, as the synthesis gates are. An enable stuck
-at 1 is seen by no scan test (finding H2). The hold cells ahead of the SRAM pins fell from 718 to 600, and the cause
-that remains is traced in `runs/sram_hold_1_4.rst`. Control mutant 102 of the top survived in `make_signoff_1_4` because its proof of equivalence did not finish in time,
-and was proved equivalent in the release run (Verification, section Mutants). Of the mutant survivors, five are caught by the lane clock check of
-`make bench`, which the sign-off command cannot run, and the rest are answered in Verification, section Mutants. The
-Release notes list the known limits.
+All three configurations are signed off, and `signoff/pending` is empty. Every target of the specification is met
+on the layouts of release 1.5 with the margins of release 1.4, every hand-off check passes, and the change adds,
+removes, moves and resizes no cell and routes 33 nets again. Findings E1, E2 and E4 of the control logic are fixed
+and shown by tests that fail on release 1.4 (Design review, section Release 1.5). E3 stays open: an APB access that
+needs the core side waits while the core side is in reset, so software must keep to the rule of the Integration
+notes (section Software and the core reset), which a test follows, and the RTL fix waits for the next base-layer
+revision. The reading of the change gave rows M1 to M14, whose actions are done or recorded. P11 and P12 stay open
+(some spare clusters stand where a change finds fewer free tracks, and no decap leakage is counted), and so do G2
+(the update gates are untimed in a plain session of the shift mode) and H2 (an enable stuck at 1 is seen by no scan
+test). Cluster 16 of the top has few logic spares left after this change.
+
+tool: the sign-off command decides an undetected mutant by a proof under a processor-time limit of 26 s, seen in
+each proof's command line, which `patience` does not scale. Control mutant 102 of the top, the reset value of
+`cfg_loop_enable`, needs 20 to 27 s of it on this machine, so it is proved equivalent in some runs and survives in
+others, and the control figure moves by one mutant between runs; both figures meet the bar. No setting of the
+project makes it repeat. Of the mutant survivors, five are caught by the lane clock check of `make bench`, which the
+sign-off command cannot run, and the rest are answered in Verification, section Mutants. The Release notes list the
+known limits.
 
 ## Using the repository
 
-`make test` is the test command, and CI runs it through `.ci/run`. `make signoff` builds both levels from their
-sources to GDS and their hand-off sets, runs the sign-off command on the lane and then the top, then every own check
-in two lists side by side, and writes `build/signoff/results.txt`. Only a `SIGNOFF PASS` of the `signoff` command
+`make test` is the test command, and CI runs it through `.ci/run`. `make signoff` builds release 1.4's lane and top
+from their sources to GDS with their hand-off sets, takes the change of release 1.5 onto the routed top's spares,
+runs the sign-off command on the lane, release 1.4's top and then the ECO top, runs every own check in three lists
+side by side, and writes `build/signoff/results.txt`. Only a `SIGNOFF PASS` of the `signoff` command
 counts as signed off. The RTL, the constraints, the testbench (`tb/`) and its cases (`tests/cases/`) equal the
 locked copies, and `make lock` fails on any change to them. New tests go beside them, in `tests/unit/` and
-`tests/checks/`. Release 1.3 is built from its own commit (Release notes, section Release 1.4).
+`tests/checks/`, `tests/control/`. The change of release 1.5 is `eco/rtl.patch`, which make applies to a copy of
+`rtl/`, and `eco/spare_change.tcl`, the same change in the spares' functions. Releases 1.4 and 1.3 are built from
+their own commits (Release notes, section Release 1.5).
 
 | Command | What it does |
 |---|---|
 | `make bench`, `make unit` | the top-level testbench with the lane clock and update gate checks, and the unit benches |
 | `make lane-route`, `make top-route` | a level from synthesis to its final DEF and GDS (the top builds the lane first) |
-| `make signoff` | both levels to GDS, the sign-off command on both, then every own check |
+| `make signoff` | both levels to GDS, the ECO, the sign-off command on all three configurations, then every own check |
+| `make eco-route`, `make eco-handoff` | the change on the routed top's spares, its GDS, and its hand-off set |
+| `make control-tests`, `make control-tests-fail`, `make eco-control-tests-gates` | the directed tests of the change on the patched RTL, on release 1.4's RTL where they must fail, and on the ECO's netlist |
+| `make control-core-reset`, `make eco-unit` | the APB accesses during a core reset, and the unit benches on the patched RTL |
 | `make check-spares-prstx_lane`, `make check-spares-prstx` | the spare cells of a routed level against the plan, and their list |
 | `make noise-scan` | the router's noise analysis on both routed levels at SS and FF |
 | `make sram-hold-trace` | the hold paths into every SRAM pin, by pin class |
