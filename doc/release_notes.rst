@@ -146,8 +146,9 @@ Besides the known limits of release 1.4:
 
 - The sign-off command decides an undetected mutant by a proof under a limit of processor time that ``patience``
   does not scale. Control mutant 102 of the top (the reset value of ``cfg_loop_enable``) needs 20 to 27 s of that
-  26 s limit, so it is proved equivalent in some runs and survives in others, and the control figure moves by one
-  mutant between runs. Both figures meet the bar.
+  26 s limit, so it is proved equivalent in some runs and survives in others. In ``make_signoff_1_5`` mutants 99
+  and 102 were proved on release 1.4's top and left undecided on the ECO top, which therefore counts 16 of 20
+  control mutants against 18 of 20. Every figure meets the bar.
 - The unit benches that CI runs judge release 1.4's RTL; ``make eco-unit`` runs the clock and update register
   benches on the patched copy.
 - The ECO's scratch routing session lists tens of thousands of violations between the held nets' special shapes,

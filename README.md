@@ -186,9 +186,10 @@ test). Cluster 16 of the top has few logic spares left after this change.
 
 tool: the sign-off command decides an undetected mutant by a proof under a processor-time limit of 26 s, seen in
 each proof's command line, which `patience` does not scale. Control mutant 102 of the top, the reset value of
-`cfg_loop_enable`, needs 20 to 27 s of it on this machine, so it is proved equivalent in some runs and survives in
-others, and the control figure moves by one mutant between runs; both figures meet the bar. No setting of the
-project makes it repeat. Of the mutant survivors, five are caught by the lane clock check of `make bench`, which the
+`cfg_loop_enable`, needed 20 to 27 s of it on this machine in repeats of its proof on release 1.4's RTL, so it was
+proved equivalent in some runs and survived in others. In `make_signoff_1_5` the same run proved 99 and 102 on
+release 1.4's top (18 of 20) and left both on the ECO top (16 of 20, as again in `release_1_5_eco`); every figure
+meets the bar. No setting of the project makes such a verdict repeat. Of the mutant survivors, five are caught by the lane clock check of `make bench`, which the
 sign-off command cannot run, and the rest are answered in Verification, section Mutants. The Release notes list the
 known limits.
 
@@ -199,8 +200,8 @@ from their sources to GDS with their hand-off sets, takes the change of release 
 runs the sign-off command on the lane, release 1.4's top and then the ECO top, runs every own check in three lists
 side by side, and writes `build/signoff/results.txt`. Only a `SIGNOFF PASS` of the `signoff` command
 counts as signed off. The RTL, the constraints, the testbench (`tb/`) and its cases (`tests/cases/`) equal the
-locked copies, and `make lock` fails on any change to them. New tests go beside them, in `tests/unit/` and
-`tests/checks/`, `tests/control/`. The change of release 1.5 is `eco/rtl.patch`, which make applies to a copy of
+locked copies, and `make lock` fails on any change to them. New tests go beside them, in `tests/unit/`,
+`tests/checks/` and `tests/control/`. The change of release 1.5 is `eco/rtl.patch`, which make applies to a copy of
 `rtl/`, and `eco/spare_change.tcl`, the same change in the spares' functions. Releases 1.4 and 1.3 are built from
 their own commits (Release notes, section Release 1.5).
 
