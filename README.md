@@ -102,7 +102,7 @@ top's IR drop rest on the SRAMs' typical-only views, so those figures are estima
 their sign-off parasitics, in one flat timing session a mode and corner (SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V
 0 C, the corners of the hand-off views). In `scan_shift` every branch carries `clk_core` at 100 MHz. Each cell holds
 SS / TT / FF in ps, all from run `make_signoff_1_5` on the ECO top. The change touches no clock net, and every
-figure equals release 1.4's. The spare flops have their clocks tied low and are left out.
+figure of the table equals release 1.4's. The spare flops have their clocks tied low and are left out.
 
 | Clock, mode | Insertion at lane flops, mean | Insertion at lane flops, max | Skew within the top | Skew within each lane | Skew across the hierarchy |
 |---|---|---|---|---|---|
@@ -114,7 +114,7 @@ figure equals release 1.4's. The spare flops have their clocks tied low and are 
 
 The five `clk_div4` sets differ by 4.3 / 1.9 / 3.2 ps in their mean arrival, and the five divider count registers
 by 21.9 / 22.0 / 21.7 ps. The check holds every corner to the specification's limits, and the slow corner binds.
-Insertion at the top's own flops is 370.5 / 280.7 / 230.4 ps at most.
+Insertion at the top's own flops is 370.6 / 280.7 / 230.4 ps at most, 0.1 ps more at SS than on release 1.4's top.
 
 The trees below are counted from every clock pin of a flop, latch or SRAM back to the top's pin, at `func` SS.
 Every root of a branch is a clock gate. The other gates are the 48 that synthesis put in front of registers of the
