@@ -152,6 +152,7 @@ module prstx (
   logic         commit_event;
   logic [11:0]  commit_select;
   logic         capture_release;
+  logic         reset_push;
   logic [3:0]   underflow_set;
   logic         zero_denominator;
   logic         capture_valid;
@@ -239,6 +240,7 @@ module prstx (
     .commit_event         (commit_event),
     .commit_select        (commit_select),
     .capture_release      (capture_release),
+    .reset_push           (reset_push),
     .underflow_set        (underflow_set),
     .sync_error_set       (sync_error_set),
     .zero_denominator_set (zero_denominator),
@@ -358,6 +360,7 @@ module prstx (
     .div_count           (div_count),
     .occasion            (occasion),
     .commit_arm          (commit_event),
+    .disarm              (reset_push),
     .commit_select       (commit_select),
     .cfg_fcw             (cfg_fcw),
     .cfg_phase           (cfg_phase),

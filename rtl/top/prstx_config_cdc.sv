@@ -40,6 +40,7 @@ module prstx_config_cdc (
   output logic         commit_event,
   output logic [11:0]  commit_select,
   output logic         capture_release,
+  output logic         reset_push,
 
   input  logic [3:0]   underflow_set,
   input  logic         sync_error_set,
@@ -60,6 +61,7 @@ module prstx_config_cdc (
   input  logic         read_done
 );
 
+  localparam logic [2:0] OP_CONFIG = 3'd0;
   localparam logic [2:0] OP_COMMIT = 3'd1;
   localparam logic [2:0] OP_RELEASE = 3'd2;
   localparam logic [2:0] OP_CLEAR = 3'd3;
@@ -313,6 +315,11 @@ module prstx_config_cdc (
   assign commit_event = commit_event_q;
   assign commit_select = commit_select_q;
   assign capture_release = capture_release_q;
+
+  // the APB side's first push after its reset carries the reset values with operation and address 0; no
+  // access sends a configuration copy from word 0, because that word is read-only
+  assign reset_push = copy && (operation == OP_CONFIG) && (address == 11'd0);
+
   assign sync_error = sticky[4];
 
   assign read_request = read_request_q;

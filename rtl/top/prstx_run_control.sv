@@ -35,6 +35,7 @@ module prstx_run_control (
   logic        idle;
   logic        start;
   logic        stop;
+  logic        start_run;
   logic        reading_next;
   logic        tail_next;
   logic [15:0] lead;
@@ -79,7 +80,10 @@ module prstx_run_control (
     end
   end
 
-  assign reading_next = !hold && (start || (reading && !stop));
+  // a length that became 0 after the occasion was taken drops the run at its start edge, since a count from 0
+  // would only stop after it wrapped
+  assign start_run = start && (cfg_run_length != 24'd0);
+  assign reading_next = !hold && (start_run || (reading && !stop));
 
   always_ff @(posedge clk) begin
     if (reset) begin

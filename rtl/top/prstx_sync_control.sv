@@ -40,7 +40,7 @@ module prstx_sync_control (
 
   // the first sync after a reset is sent even in phase, so the NCOs restart on it
   assign apply_now = reset_sync || (sync_capture && (!in_phase || !aligned));
-  assign sync_error_set = sync_capture && !in_phase && running_q;
+  assign sync_error_set = sync_capture && !in_phase && running_q && aligned;
 
   always_ff @(posedge clk) begin
     if (reset)

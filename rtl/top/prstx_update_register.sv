@@ -5,6 +5,7 @@ module prstx_update_register (
   input  logic [1:0]   div_count,
   input  logic         occasion,
   input  logic         commit_arm,
+  input  logic         disarm,
   input  logic [11:0]  commit_select,
   input  logic [127:0] cfg_fcw,
   input  logic [127:0] cfg_phase,
@@ -53,7 +54,7 @@ module prstx_update_register (
     end else if (commit_arm) begin
       armed_q <= 1'b1;
       select_q <= commit_select;
-    end else if (commit_load) begin
+    end else if (commit_load || disarm) begin
       armed_q <= 1'b0;
     end
   end
