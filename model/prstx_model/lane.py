@@ -22,6 +22,9 @@ DELAY_DEPTH_MAX = DELAY_DEPTH_MIN + 3
 # clk_core cycles that the root gates stay open after run falls at the port register
 FLUSH_CYCLES = 255
 
+# cycles from the first cycle of run at the port register to the gain hold's load for the run's first sample
+GAIN_START_DEPTH = 50
+
 # divider count on the edge after the sync port register is high. The sync has passed four
 # clk_core registers since the top captured it, and 4 mod 4 is 0.
 SYNC_PRESET = 0
@@ -56,6 +59,7 @@ def _registers(pins):
     state["reset"][0] = 1
     nco = lane_back.Nco()
     flush = 0
+    gains_waiting = []
     for j in range(count - 1):
         reset = state["reset"][j]
         state["reset"][j + 1] = 0 if pins["rst_n"][j] else 1
@@ -81,12 +85,19 @@ def _registers(pins):
         state["phase"][j + 1] = nco.step(reset, state["upd_strobe"][j], state["upd_fcw"][j],
                                          state["upd_phase"][j], state["sync"][j])
 
+        # each run's gain, held from its start until its first sample reaches the gain trim
         if reset:
+            gains_waiting = []
             state["gain_hold"][j + 1] = 0
             state["gain_product"][j + 1] = 0
             state["gain_effective"][j + 1] = 0
         else:
-            state["gain_hold"][j + 1] = state["cfg_gain"][j] if state["run"][j] else state["gain_hold"][j]
+            if state["run"][j] and not (j > 0 and state["run"][j - 1]):
+                gains_waiting.append((j + GAIN_START_DEPTH, state["cfg_gain"][j]))
+            if gains_waiting and gains_waiting[0][0] == j:
+                state["gain_hold"][j + 1] = gains_waiting.pop(0)[1]
+            else:
+                state["gain_hold"][j + 1] = state["gain_hold"][j]
             state["gain_product"][j + 1] = state["gain_hold"][j]
             state["gain_effective"][j + 1] = lane_back.effective_gain(state["gain_product"][j])
 

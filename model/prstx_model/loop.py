@@ -100,8 +100,9 @@ def discriminator(early, late):
 def estimate(early, prompt, late):
     # sums of a window to (phase error, delay error, zero denominator)
     zero = early[0] == 0 and early[1] == 0 and late[0] == 0 and late[1] == 0
+    # a zero prompt sum has no angle
     p_re, p_im = normalize([prompt[0], prompt[1]])
-    phase_error = vector_cordic(p_re, p_im)
+    phase_error = 0 if prompt[0] == 0 and prompt[1] == 0 else vector_cordic(p_re, p_im)
     numerator, denominator = discriminator(early, late)
     delay_error = 0 if zero else divide(numerator, denominator)
     return phase_error, delay_error, zero

@@ -37,6 +37,8 @@ module prstx_lane #(
   logic [23:0] upd_delay_q;
   logic [23:0] delay;
   logic [15:0] phase;
+  logic [15:0] run_gain;
+  logic        run_gain_load;
 
   logic [31:0] in_data_q;
   logic        in_valid_q;
@@ -204,11 +206,22 @@ module prstx_lane #(
     .out_valid (cordic_valid)
   );
 
+  // each run's gain waits until the run's first sample reaches the gain trim, so that a run starting during
+  // the flush leaves the samples of the run before it at their own gain
+  prstx_lane_gain_queue u_gain_queue (
+    .clk      (clk_core_free),
+    .reset    (reset),
+    .run      (run_q),
+    .cfg_gain (cfg_gain_q),
+    .gain     (run_gain),
+    .load     (run_gain_load)
+  );
+
   prstx_lane_gain u_gain (
     .clk       (clk_core_gated),
     .reset     (reset),
-    .cfg_gain  (cfg_gain_q),
-    .load      (run_q),
+    .cfg_gain  (run_gain),
+    .load      (run_gain_load),
     .in_x      (cordic_x),
     .in_y      (cordic_y),
     .in_valid  (cordic_valid),

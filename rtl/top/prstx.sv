@@ -170,6 +170,7 @@ module prstx (
   prstx_apb_regs u_apb (
     .pclk               (pclk_muxed),
     .presetn            (presetn),
+    .rst_n              (rst_n),
     .scan_mode          (scan_mode),
     .apb_paddr          (apb_paddr),
     .apb_psel           (apb_psel),

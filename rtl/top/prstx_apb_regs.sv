@@ -1,6 +1,7 @@
 module prstx_apb_regs (
   input  logic         pclk,
   input  logic         presetn,
+  input  logic         rst_n,
   input  logic         scan_mode,
 
   input  logic [15:0]  apb_paddr,
@@ -51,7 +52,8 @@ module prstx_apb_regs (
     RESPOND,
     REQUEST,
     CHECK,
-    RETRY
+    RETRY,
+    HOLD
   } state_t;
 
   // reset release and crossings
@@ -60,6 +62,10 @@ module prstx_apb_regs (
   logic reset;
   logic acknowledge;
   logic fetch;
+  logic core_running;
+  logic core_reset;
+  logic [1:0] core_reset_edges;
+  logic core_reset_long;
 
   // presetn clears both stages at once, so pready drops as soon as it is asserted
   prstx_sync2 u_reset_sync (
@@ -83,7 +89,16 @@ module prstx_apb_regs (
     .data_out (fetch)
   );
 
+  // the core reset as the APB side sees it, so that no access waits on a core side in reset
+  prstx_sync2 u_core_reset_sync (
+    .clk      (pclk),
+    .reset    (1'b0),
+    .data_in  (rst_n),
+    .data_out (core_running)
+  );
+
   assign reset_released = reset_released_sync || scan_mode;
+  assign core_reset = !core_running;
   assign reset = !reset_released;
 
   // configuration registers
@@ -128,6 +143,7 @@ module prstx_apb_regs (
   logic is_lane_state;
   logic mapped;
   logic core_read;
+  logic core_action;
   logic read_only;
 
   assign is_id = control_range && (control_offset == 4'd0);
@@ -142,6 +158,9 @@ module prstx_apb_regs (
                   || feedback_range || reference_range;
   assign core_read = is_commit || is_status || is_lane_state || feedback_range || reference_range;
   assign read_only = is_id || is_lane_state || feedback_range || reference_range;
+  assign core_action = apb_pwrite ? (is_commit || (is_capture && apb_pwdata[0]) || (is_status && (apb_pwdata[5:0] != 6'd0))
+                                     || is_config || is_lane_config)
+                                  : core_read;
 
   // local read data
   logic [31:0] local_data;
@@ -186,6 +205,9 @@ module prstx_apb_regs (
   logic        slave_error;
   logic [31:0] read_data;
   logic        read_valid;
+  logic [31:0] read_second;
+  logic        read_valid_second;
+  logic        push_deferred;
   logic        request;
   logic [2:0]  operation;
   logic [11:0] value;
@@ -200,9 +222,22 @@ module prstx_apb_regs (
   // the core side withdraws its acknowledge within four clk_core cycles of seeing the request
   // fall, well inside one pclk period, so a low acknowledge here is final
   assign idle_free = (state == IDLE) && !acknowledge;
-  assign start_push = idle_free && (push_pending || fetch);
-  assign start_access = idle_free && !start_push && apb_psel;
+  assign start_push = idle_free && (push_pending || fetch) && !(core_reset && push_deferred);
+
+  assign start_access = (state == IDLE) && (!acknowledge || core_reset) && !start_push && apb_psel;
   assign access_error = !mapped || (apb_pwrite && read_only);
+
+  // The synchronizer shows a released core reset for up to two more edges, so the APB side waits for three
+  // edges of the reset before it refuses an access. An access that meets only the end of a reset is served.
+  always_ff @(posedge pclk) begin
+    if (reset || !core_reset) begin
+      core_reset_edges <= '0;
+    end else if (!core_reset_long) begin
+      core_reset_edges <= core_reset_edges + 2'd1;
+    end
+  end
+
+  assign core_reset_long = (core_reset_edges == 2'd3);
   assign config_write = start_access && apb_pwrite && !access_error && (is_config || is_lane_config);
 
   always_ff @(posedge pclk) begin
@@ -214,11 +249,18 @@ module prstx_apb_regs (
       slave_error <= 1'b0;
       read_data <= '0;
       read_valid <= 1'b0;
+      read_second <= '0;
+      read_valid_second <= 1'b0;
+      push_deferred <= 1'b0;
       request <= 1'b0;
       operation <= OP_CONFIG;
       value <= '0;
       word_address <= '0;
     end else begin
+      if (!core_reset) begin
+        push_deferred <= 1'b0;
+      end
+
       case (state)
         IDLE: begin
           if (start_push) begin
@@ -236,6 +278,8 @@ module prstx_apb_regs (
               slave_error <= 1'b1;
               ready <= 1'b1;
               state <= RESPOND;
+            end else if (core_reset && core_action) begin
+              state <= HOLD;
             end else if (!apb_pwrite && core_read) begin
               request <= 1'b1;
               operation <= OP_READ;
@@ -269,11 +313,27 @@ module prstx_apb_regs (
           end
         end
 
+        // a request that meets a core reset is withdrawn: a push or a configuration write is pushed again
+        // after the reset, and every other access is refused
         REQUEST: begin
-          if (acknowledge) begin
+          if (core_reset_long) begin
+            request <= 1'b0;
+            read_data <= '0;
+            if (!serving_access || (operation == OP_CONFIG)) begin
+              push_pending <= 1'b1;
+              push_deferred <= 1'b1;
+            end
+            if (serving_access) begin
+              slave_error <= (operation != OP_CONFIG);
+              ready <= 1'b1;
+              state <= RESPOND;
+            end else begin
+              state <= IDLE;
+            end
+          end else if (acknowledge) begin
             if (operation == OP_READ) begin
-              read_data <= link_read_data;
-              read_valid <= link_read_valid;
+              read_second <= link_read_data;
+              read_valid_second <= link_read_valid;
               state <= CHECK;
             end else begin
               request <= 1'b0;
@@ -284,14 +344,18 @@ module prstx_apb_regs (
                 state <= IDLE;
               end
             end
+          end else if (operation == OP_READ) begin
+            read_data <= link_read_data;
+            read_valid <= link_read_valid;
           end
         end
 
-        // the answer is taken twice and must be valid and equal both times, else a core reset
-        // met it and the read is asked again
+        // The answer is taken on the edge before the acknowledge is seen and on the edge that sees it. Both
+        // takes must be valid and equal, else a core reset met the answer and the read is asked again. The
+        // decision reads registers alone, since several flops take it.
         CHECK: begin
           request <= 1'b0;
-          if (read_valid && link_read_valid && (link_read_data == read_data)) begin
+          if (read_valid && read_valid_second && (read_second == read_data)) begin
             ready <= 1'b1;
             state <= RESPOND;
           end else begin
@@ -300,9 +364,32 @@ module prstx_apb_regs (
         end
 
         RETRY: begin
-          if (!acknowledge) begin
+          if (core_reset_long) begin
+            slave_error <= 1'b1;
+            read_data <= '0;
+            ready <= 1'b1;
+            state <= RESPOND;
+          end else if (!acknowledge) begin
             request <= 1'b1;
             state <= REQUEST;
+          end
+        end
+
+        // An access that needs the core side waits here while the core reset is seen. It is decoded again once
+        // the reset has ended. A configuration write goes to the core side with the push after the reset, and
+        // every other access is refused.
+        HOLD: begin
+          if (!core_reset) begin
+            state <= IDLE;
+          end else if (core_reset_long) begin
+            if (apb_pwrite && (is_config || is_lane_config)) begin
+              push_pending <= 1'b1;
+              push_deferred <= 1'b1;
+            end else begin
+              slave_error <= 1'b1;
+            end
+            ready <= 1'b1;
+            state <= RESPOND;
           end
         end
 

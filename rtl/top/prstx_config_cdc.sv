@@ -89,6 +89,7 @@ module prstx_config_cdc (
 
   // request decode
   logic [25:0] command;
+  logic [25:0] command_sample;
   logic [25:0] command_staged;
   logic [2:0]  operation;
   logic [11:0] value;
@@ -97,7 +98,7 @@ module prstx_config_cdc (
   logic        capture_read;
 
   assign command = {link_operation, link_value, link_address};
-  assign command_stable = (command == command_staged);
+  assign command_stable = (command_sample == command_staged);
   assign operation = command_staged[25:23];
   assign value = command_staged[22:11];
   assign address = command_staged[10:0];
@@ -169,8 +170,8 @@ module prstx_config_cdc (
           end
         end
 
-        // act only on a command that held still for two cycles, so a request that an APB reset
-        // withdraws is never half taken
+        // act only on a command whose two takes agree, so a request that an APB reset withdraws is never
+        // half taken
         CHECK: begin
           if (!request) begin
             state <= IDLE;
@@ -227,6 +228,15 @@ module prstx_config_cdc (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // The command is taken on the edge before the request is staged and again on the staging edge, and CHECK
+  // compares the two takes, so that no flop there samples a field that an APB reset may change at its edge.
+  // The first take keeps to the crossing's one-period bound, since the fields change with the request.
+  always_ff @(posedge clk) begin
+    if (reset || !((state == CHECK) || ((state == IDLE) && request))) begin
+      command_sample <= command;
     end
   end
 

@@ -42,6 +42,8 @@ module prstx_estimator (
   logic signed [15:0] late_x;
   logic signed [15:0] late_y;
   logic               start;
+  logic               prompt_zero;
+  logic [15:0]        prompt_angle;
 
   assign prompt_shift = leading_zeros(magnitude(prompt_real) | magnitude(prompt_imag));
   assign discriminator_shift = leading_zeros(magnitude(early_real) | magnitude(early_imag)
@@ -57,6 +59,7 @@ module prstx_estimator (
       late_x <= '0;
       late_y <= '0;
       zero_denominator <= 1'b0;
+      prompt_zero <= 1'b0;
       start <= 1'b0;
     end else begin
       start <= load;
@@ -68,6 +71,7 @@ module prstx_estimator (
         late_x <= scale(late_real, discriminator_shift);
         late_y <= scale(late_imag, discriminator_shift);
         zero_denominator <= early_real == '0 && early_imag == '0 && late_real == '0 && late_imag == '0;
+        prompt_zero <= prompt_real == '0 && prompt_imag == '0;
       end
     end
   end
@@ -78,8 +82,11 @@ module prstx_estimator (
     .start (start),
     .x_in  (prompt_x),
     .y_in  (prompt_y),
-    .angle (phase_error)
+    .angle (prompt_angle)
   );
+
+  // a zero prompt sum has no angle, and its window moves no phase
+  assign phase_error = prompt_zero ? 16'd0 : prompt_angle;
 
   prstx_loop_divider u_divider (
     .clk        (clk),
