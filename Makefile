@@ -23,6 +23,7 @@ include mk/capture.mk
 include mk/control_tests.mk
 include mk/control_reset_tests.mk
 include mk/eco_unit.mk
+include mk/findings.mk
 
 UNIT_BENCHES = lane_front lane_back lane loop apb clocks top neighbour side_by_side
 
