@@ -17,12 +17,10 @@ include mk/sram_hold.mk
 include mk/power_checks.mk
 include mk/signoff.mk
 include mk/neighbour.mk
-include mk/prstx_eco.mk
 include mk/noise.mk
 include mk/capture.mk
 include mk/control_tests.mk
 include mk/control_reset_tests.mk
-include mk/eco_unit.mk
 include mk/findings.mk
 
 UNIT_BENCHES = lane_front lane_back lane loop apb clocks top neighbour side_by_side

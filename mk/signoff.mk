@@ -9,7 +9,7 @@ SIGNOFF_CHECKS_FIRST ?= bench bench-fail check-sim check-sim-fail check-capture 
   check-floorplan-prstx_lane check-floorplan-prstx check-spares-prstx_lane check-spares-prstx check-spares-fail \
   noise-scan noise-scan-fail
 SIGNOFF_CHECKS_SECOND ?= check-bumps check-timing check-timing-fail check-power check-power-fail handoff-check \
-  cell-classes sram-hold-trace check-frozen-base check-frozen-base-fail
+  cell-classes sram-hold-trace $(FINDING_CHECKS)
 SIGNOFF_CHECKS = $(SIGNOFF_CHECKS_FIRST) $(SIGNOFF_CHECKS_SECOND)
 
 # feed points of the top's supplies, drawn again from its final DEF and held to the committed copy
@@ -46,31 +46,26 @@ echo "$(1) $${verdict:-FAIL}" >> $(SIGNOFF_RESULTS); \
 { echo "== $(1): $${verdict:-FAIL}"; cat $(BUILD)/signoff/$(1).log; }
 endef
 
-# release 1.4's lane and top from their sources to GDS and their hand-off sets, the change of release 1.5 on the
-# routed top, the sign-off command on each level, one run at a time, then the own checks of release 1.4 beside the
-# change's sign-off run and checks; the results stand in one table, and any failure fails the target
+# both levels from their sources to GDS and their hand-off sets, the sign-off command on each level, one run at a
+# time, then the own checks in two lists side by side; the results stand in one table, and any failure fails the
+# target
 signoff:
 	mkdir -p $(BUILD)/signoff
 	: > $(SIGNOFF_RESULTS)
-	$(MAKE) -j 2 lane-route top-route handoff eco-tree eco-synth
-	$(MAKE) eco-handoff
+	$(MAKE) -j 2 lane-route top-route handoff
 	$(call run_signoff,prstx_lane)
 	$(call run_signoff,prstx)
-	$(MAKE) -j 3 signoff-checks-first signoff-checks-second signoff-eco
+	$(MAKE) -j 2 signoff-checks-first signoff-checks-second
 	@cat $(SIGNOFF_RESULTS)
 	@! grep -qv " PASS$$" $(SIGNOFF_RESULTS)
 
 signoff-checks:
 	$(MAKE) -j 2 signoff-checks-first signoff-checks-second
 
-signoff-eco:
-	$(call run_signoff,prstx_eco)
-	$(call run_checks,$(ECO_CHECKS_SIGNED))
-
 signoff-checks-first:
-	$(call run_checks,$(SIGNOFF_CHECKS_FIRST) $(ECO_CHECKS_EARLY))
+	$(call run_checks,$(SIGNOFF_CHECKS_FIRST))
 
 signoff-checks-second:
 	$(call run_checks,$(SIGNOFF_CHECKS_SECOND))
 
-.PHONY: signoff signoff-checks signoff-checks-first signoff-checks-second signoff-eco check-bumps cell-classes
+.PHONY: signoff signoff-checks signoff-checks-first signoff-checks-second check-bumps cell-classes

@@ -62,6 +62,7 @@ module prstx_apb_regs (
   logic reset;
   logic acknowledge;
   logic fetch;
+  logic core_released;
   logic core_running;
   logic core_reset;
   logic [1:0] core_reset_edges;
@@ -89,11 +90,20 @@ module prstx_apb_regs (
     .data_out (fetch)
   );
 
-  // the core reset as the APB side sees it, so that no access waits on a core side in reset
+  // The core reset as the APB side sees it, so that no access waits on a core side in reset. rst_n clears the
+  // first pair at once, as it clears the core side's reset synchronizer, and the second pair takes that clear
+  // onto pclk before any state flop reads it.
   prstx_sync2 u_core_reset_sync (
     .clk      (pclk),
+    .reset    (!rst_n),
+    .data_in  (1'b1),
+    .data_out (core_released)
+  );
+
+  prstx_sync2 u_core_reset_seen (
+    .clk      (pclk),
     .reset    (1'b0),
-    .data_in  (rst_n),
+    .data_in  (core_released),
     .data_out (core_running)
   );
 
@@ -208,6 +218,7 @@ module prstx_apb_regs (
   logic [31:0] read_second;
   logic        read_valid_second;
   logic        push_deferred;
+  logic [2:0]  hold_edges;
   logic        request;
   logic [2:0]  operation;
   logic [11:0] value;
@@ -227,8 +238,8 @@ module prstx_apb_regs (
   assign start_access = (state == IDLE) && (!acknowledge || core_reset) && !start_push && apb_psel;
   assign access_error = !mapped || (apb_pwrite && read_only);
 
-  // The synchronizer shows a released core reset for up to two more edges, so the APB side waits for three
-  // edges of the reset before it refuses an access. An access that meets only the end of a reset is served.
+  // A request in flight is withdrawn once the core reset has been seen on three edges, when the core side is
+  // certain to be in reset.
   always_ff @(posedge pclk) begin
     if (reset || !core_reset) begin
       core_reset_edges <= '0;
@@ -252,6 +263,7 @@ module prstx_apb_regs (
       read_second <= '0;
       read_valid_second <= 1'b0;
       push_deferred <= 1'b0;
+      hold_edges <= '0;
       request <= 1'b0;
       operation <= OP_CONFIG;
       value <= '0;
@@ -279,6 +291,7 @@ module prstx_apb_regs (
               ready <= 1'b1;
               state <= RESPOND;
             end else if (core_reset && core_action) begin
+              hold_edges <= '0;
               state <= HOLD;
             end else if (!apb_pwrite && core_read) begin
               request <= 1'b1;
@@ -375,13 +388,15 @@ module prstx_apb_regs (
           end
         end
 
-        // An access that needs the core side waits here while the core reset is seen. It is decoded again once
-        // the reset has ended. A configuration write goes to the core side with the push after the reset, and
-        // every other access is refused.
+        // An access that needs the core side waits here while the core reset is seen, and is decoded again once
+        // it has ended. The synchronizers show a released reset for up to four more edges, so an access is
+        // refused only on the fifth edge: a configuration write then goes to the core side with the push after the
+        // reset, and every other access completes with a slave error.
         HOLD: begin
+          hold_edges <= hold_edges + 3'd1;
           if (!core_reset) begin
             state <= IDLE;
-          end else if (core_reset_long) begin
+          end else if (hold_edges == 3'd4) begin
             if (apb_pwrite && (is_config || is_lane_config)) begin
               push_pending <= 1'b1;
               push_deferred <= 1'b1;
