@@ -316,9 +316,16 @@ answered. While a request is in flight, including its return to idle, every acce
    * - read of ``COMMIT``, ``STATUS``, ``LOOP_PHASE_n``, ``LOOP_DELAY_n``, ``ESTIMATE_n``
      - 6
    * - read of a capture range
-     - 6 plus the loop's answer, 7 to 10 in the unit bench
+     - 7 to 9
 
 An access that follows a request to the core side waits one more cycle while the acknowledge returns low.
+
+A capture read is a read of a core register whose acknowledge waits for the loop. The loop answers 3 to 6
+``clk_div4`` cycles after the request's rise (Phase and delay loop, section Read-back). With up to 4 ``clk_core``
+cycles to the ``clk_div4`` edge that sees the rise and one to the acknowledge, that delays the acknowledge by 13 to
+29 ``clk_core`` cycles (12.2 to 27.3 ns at the rated clocks), which moves the completing edge by 1 to 3 ``pclk``
+cycles. The APB unit bench, whose stand-in for the loop adds a random wait of 0 to 7 ``clk_div4`` cycles,
+measures 7 to 10.
 
 Accesses during a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -606,7 +613,9 @@ longer for anything on the APB side.
 Every request other than a read carries the whole configuration, and the core side copies it on *C* + 4. The fetch
 is therefore answered by the first such request that the core side acts on from *r* + 25, and ``link_fetch`` falls
 after its *C* + 3. When the APB side is busy on *F* + 1, a write, commit, release or clear in flight answers the
-fetch and no push follows it. After a read the APB side raises the push on the edge on which it becomes idle. A core
+fetch and no push follows it. After a read the APB side raises the push on *B* + 2 of the read. Otherwise it raises
+the push on the first edge on which it is idle, *D* + 2 after an access that stays on the APB side and is decoded
+on *D*. A core
 reset does not clear the request synchronizer of the core side, so a request raised while the core side is in
 reset is staged on the later of *C* + 2 and *r* + 25 and acted on one edge later.
 

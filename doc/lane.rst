@@ -123,7 +123,7 @@ turns. The sample and the phase launched on the same edge enter together.
   (I + jQ becomes I + jQ, -Q + jI, -I - jQ or Q - jI) in 17 bits, so that -(-1) does not overflow. The residual
   angle, bits 13:0, lies in [0, 1/4) turn.
 * Fifteen stages follow, one iteration each, registered. Stage *i* rotates by ±atan(2\ :sup:`-i`), in the
-  direction of the sign of the residual angle *z*.
+  direction of the sign of the residual angle *z*. *z* = 0 counts as positive.
 * The data words *x* and *y* are s2.18 (21 bits): 2 integer bits for the rotator gain on a corner sample
   (√2 · 1.6468 = 2.33) and 3 guard bits below the input LSB. The shifts *x* >>> *i* and *y* >>> *i* truncate
   towards minus infinity (truncate by shift). There is no rounding and no saturation inside the rotator.

@@ -95,7 +95,9 @@ ports at the lane's nominal delay, so that the lane's delay register has room on
 
 A window is the next *N* cycles with ``feedback_valid`` high. It opens *D* + 48 cycles after a start, which is
 the cycle in which the loop is enabled with the observed lane running, a restart, or the cycle of the previous
-window's last sample. The previous window's ``update_request`` comes 10 cycles after its last sample, so the
+window's last sample. Its first sample is the first with ``feedback_valid`` high in cycle start + *D* + 48 or
+later. A configuration change counts from the loop cycle in which the new value is first seen, and a preset from
+the cycle in which ``preset_strobe`` is high. The previous window's ``update_request`` comes 10 cycles after its last sample, so the
 next window opens *D* + 38 cycles after the update. The update reaches the Farrow two cycles after
 ``update_request``, and the remaining margin covers the spans of the lane's filters and of the observation
 path, so a window never contains feedback from before an update.
@@ -157,8 +159,9 @@ The filter is proportional-integral with one phase state and one delay state per
    T_n &\leftarrow \mathrm{sat}_{24}\bigl(T_n - \mathrm{rnd}(\delta \cdot 2^{6}, d_i)\bigr) \\
    \mathtt{update\_delay} &= \mathrm{sat}_{24}\bigl(T_n - \mathrm{rnd}(\delta \cdot 2^{6}, d_p)\bigr)
 
-The phase shifts are exact. rnd is round half up, and sat\ :sub:`24` saturates to 0 and 2\ :sup:`24` - 1. The
-new state, the estimate and ``update_request`` take effect on one edge.
+The phase shifts are exact. rnd is round half up, and sat\ :sub:`24` saturates to 0 and 2\ :sup:`24` - 1.
+``update_phase`` and ``update_delay`` are formed from the new state. The new state, the estimate and
+``update_request`` take effect on one edge.
 
 A commit presets the state of each selected field from ``preset_phase`` and ``preset_delay`` on the edge that
 ends the cycle in which ``preset_strobe`` is high. Work in flight for a carrier whose phase or delay is preset is handled as follows.
@@ -249,6 +252,9 @@ read while the captures are not held                   returns the word as it st
 rise of ``read_request`` while a read is pending       ignored
 ``capture_release`` while nothing is held              ignored
 ``capture_release`` in the cycle a capture completes   ignored, the new capture is held
+release seen 4 cycles after a capture's last sample    free: the capture is held if it completes 4 cycles
+                                                       after its last sample (the meeting above), and
+                                                       released if it completed after 3
 =====================================================  =========================================================
 
 Observation receiver model

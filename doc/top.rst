@@ -23,7 +23,9 @@ The input register takes a beat on every edge where ``tvalid`` and ``tready`` ar
 written to its macro on the next edge. Writes are never delayed. ``tready`` is a register. It is high after an
 edge only if ``tvalid`` was high before that edge and the words held after the edge, plus the beat taken on the
 edge, leave at least one free word. The beat in the input register and the one that may be taken on the next
-edge are therefore both counted, and the buffer can never overflow. A source that keeps ``tvalid`` high is served
+edge are therefore both counted, and the buffer can never overflow. The words held are those in the macros. The
+read queue holds two more, so a buffer that is not read accepts 514 words (1,028 samples). A source that keeps
+``tvalid`` high is served
 at one beat a cycle. After a cycle with ``tvalid`` low the next beat waits one cycle for ``tready``, and after the
 buffer branch has closed it waits two.
 
@@ -42,7 +44,8 @@ ends cycle *c* can therefore be given to the lane in cycle *c* + 3 at the earlie
 While a lane runs, its buffer gives it one sample in every ``clk_div4`` cycle (a slot). The sample is taken from
 the head of the queue, or straight from a word arriving from a macro when the queue is empty. A slot that finds no
 sample gives a zero sample with ``in_valid`` high, sets the carrier's sticky underflow flag (``STATUS[3:0]``) and
-counts one sample owed. Owed samples are discarded as they reach the head of the queue, two a cycle at most, before
+counts one sample owed. An underflow in the slot of ``clk_div4`` cycle *c* sets the carrier's flag on ``clk_core``
+edges 4\ *c* + 5 to 4\ *c* + 8. Owed samples are discarded as they reach the head of the queue, two a cycle at most, before
 any slot is served, so a late sample costs one zero and never the carrier's alignment. Discarding goes on after the
 run has ended, so the next occasion starts with the sample that is due. The owed count saturates at
 2\ :sup:`24` - 1 samples, and alignment is not kept beyond that.
@@ -108,7 +111,8 @@ as usual.
 The minimum ``RUN_LEAD`` is 4, and smaller values act as 4. It gives the buffer branch time to open and leaves
 11 ``clk_core`` cycles between ``run`` at the lane pin and the first sample, against the lane's minimum of 8.
 ``run`` falls one ``clk_core`` cycle after the last ``in_valid`` has left the lane pin. ``cfg_gain`` follows the
-configuration while the lane is stopped and is frozen from the start edge until ``run`` falls. With
+configuration while the lane is stopped and is frozen from the start edge until ``run`` falls, taking the copy
+held before the start edge, as the length counter does. With
 ``LANE_LATENCY`` = 54 the first ``dac_valid`` is launched by edge 4\ *k* + 4 max(``RUN_LEAD``, 4) + 73, and
 ``dac_valid`` then stays high for 4 ``RUN_LENGTH`` cycles when every slot had a sample.
 
@@ -244,7 +248,8 @@ Feedback alone does not open the loop branch. The observation receiver can strea
 idles, and the loop takes feedback only in an open window, which keeps the branch open already.
 
 A capture release from the APB side lasts one ``clk_core`` cycle. It is held until a ``clk_div4`` rise that the
-loop branch's gate passes, so the loop sees it exactly once.
+loop branch's gate passes, so the loop sees it exactly once. The loop sees the release on the first loop-branch
+``clk_div4`` edge after *C* + 4 of the release (Interface, section Crossing edges).
 
 Verification
 ------------
