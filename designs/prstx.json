@@ -15,6 +15,7 @@
     "rtl/lane/prstx_lane_nco.sv",
     "rtl/lane/prstx_lane_cordic.sv",
     "rtl/lane/prstx_lane_gain.sv",
+    "rtl/lane/prstx_lane_gain_queue.sv",
     "rtl/lane/prstx_lane.sv",
     "rtl/top/prstx_top_clocks.sv",
     "rtl/top/prstx_reset_control.sv",

@@ -12,6 +12,7 @@
     "rtl/lane/prstx_lane_nco.sv",
     "rtl/lane/prstx_lane_cordic.sv",
     "rtl/lane/prstx_lane_gain.sv",
+    "rtl/lane/prstx_lane_gain_queue.sv",
     "rtl/lane/prstx_lane.sv"
   ],
   "inc": [],
