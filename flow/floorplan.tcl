@@ -53,10 +53,13 @@ if {$lane_count == 0} {
   set die_height [expr {$core_height + 2.0 * $margin}]
   set die_width [expr {$die_width_step * ceil(($core_width + 2.0 * $margin) / $die_width_step)}]
 }
-# a released outline is kept where the settings give its width, so that a change of the netlist's area leaves the
-# integrator's outline as it was
+# a released outline is kept where the settings give its width or height, so that a change of the netlist's area
+# leaves the integrator's outline as it was
 if {[info exists outline_width]} {
   set die_width $outline_width
+}
+if {[info exists outline_height]} {
+  set die_height $outline_height
 }
 set core [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" \

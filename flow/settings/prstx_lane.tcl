@@ -15,6 +15,10 @@ set die_aspect 2.0
 set core_margin 1.08
 set die_width_step 0.432
 set die_height_step 0.54
+
+# the outline of release 1.3, which the top's floorplan and the integrator's views take
+set outline_width 108.0
+set outline_height 54.0
 set lane_count 0
 set lane_masters {}
 set macro_orientations {}
@@ -79,7 +83,7 @@ set scan_enable_fanout 24
 # placement
 set place_density 0.68
 set east_modules {}
-set setup_margin 0
+set setup_margin 40
 set reported_paths 20
 
 # synthesis
