@@ -4,7 +4,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/clocking2/unit}
 rtl_dir=${RTL_DIR:-$root/rtl}
-release=${RELEASE:-1.4}
+release=${RELEASE:-1.5}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mutants=0
 if [[ ${1:-} == --mutants ]]; then

@@ -10,6 +10,7 @@ module side_by_side_tb;
   logic         occasion = 1'b0;
   logic         commit_event = 1'b0;
   logic [11:0]  commit_select = '0;
+  logic         reset_push = 1'b0;
   logic [127:0] cfg_fcw = '0;
   logic [127:0] cfg_phase = '0;
   logic [95:0]  cfg_delay = '0;
@@ -71,6 +72,7 @@ module side_by_side_tb;
     .occasion            (occasion),
     .commit_event        (commit_event),
     .commit_select       (commit_select),
+    .reset_push          (reset_push),
     .cfg_fcw             (cfg_fcw),
     .cfg_phase           (cfg_phase),
     .cfg_delay           (cfg_delay),
@@ -91,6 +93,7 @@ module side_by_side_tb;
     .occasion            (occasion),
     .commit_event        (commit_event),
     .commit_select       (commit_select),
+    .reset_push          (reset_push),
     .cfg_fcw             (cfg_fcw),
     .cfg_phase           (cfg_phase),
     .cfg_delay           (cfg_delay),
@@ -193,6 +196,7 @@ module side_by_side_tb;
     occasion = below(100) < 15;
     commit_event = below(100) < 8;
     commit_select = 12'(next_random());
+    reset_push = below(100) < 3;
     request = below(100) < 25;
     carrier = 2'(next_random());
     request_phase = 32'(next_random());

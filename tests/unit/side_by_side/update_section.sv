@@ -7,6 +7,7 @@ module update_section (
   input  logic         occasion,
   input  logic         commit_event,
   input  logic [11:0]  commit_select,
+  input  logic         reset_push,
   input  logic [127:0] cfg_fcw,
   input  logic [127:0] cfg_phase,
   input  logic [95:0]  cfg_delay,

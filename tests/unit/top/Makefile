@@ -4,8 +4,8 @@ VERILATOR ?= verilator
 THREADS := 2
 
 BUFFER_CASES := bursts underflow reset random hold
-UPDATE_CASES := meet
-UPDATE_RELEASE ?= 1.4
+UPDATE_CASES := meet disarm
+UPDATE_RELEASE ?= 1.5
 
 BUFFER_SOURCES := buffer_tb.sv $(ROOT)/rtl/top/prstx_carrier_buffer.sv \
 	$(ROOT)/rtl/common/prstx_sram.sv $(ROOT)/tb/models/fakeram_256x64.sv
