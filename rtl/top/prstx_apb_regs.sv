@@ -65,7 +65,7 @@ module prstx_apb_regs (
   logic core_released;
   logic core_running;
   logic core_reset;
-  logic [1:0] core_reset_edges;
+  logic [2:0] core_reset_edges;
   logic core_reset_long;
 
   // presetn clears both stages at once, so pready drops as soon as it is asserted
@@ -218,6 +218,9 @@ module prstx_apb_regs (
   logic [31:0] read_second;
   logic        read_valid_second;
   logic        push_deferred;
+  logic        reset_values_pending;
+  logic        reset_push_pending;
+  logic        load_reset_values;
   logic [2:0]  hold_edges;
   logic        request;
   logic [2:0]  operation;
@@ -238,17 +241,21 @@ module prstx_apb_regs (
   assign start_access = (state == IDLE) && (!acknowledge || core_reset) && !start_push && apb_psel;
   assign access_error = !mapped || (apb_pwrite && read_only);
 
-  // A request in flight is withdrawn once the core reset has been seen on three edges, when the core side is
-  // certain to be in reset.
+  // A request in flight is withdrawn once the core reset has been seen on five edges. A pulse of rst_n shorter
+  // than a pclk period is seen on three at most, and the core side answers the request after it.
   always_ff @(posedge pclk) begin
     if (reset || !core_reset) begin
       core_reset_edges <= '0;
     end else if (!core_reset_long) begin
-      core_reset_edges <= core_reset_edges + 2'd1;
+      core_reset_edges <= core_reset_edges + 3'd1;
     end
   end
 
-  assign core_reset_long = (core_reset_edges == 2'd3);
+  assign core_reset_long = (core_reset_edges == 3'd5);
+
+  // The configuration takes its reset values on the edge that raises the push of them, not in the APB reset, so
+  // that a copy which the core side makes of a request from before the reset never meets a changing word.
+  assign load_reset_values = start_push && reset_values_pending;
   assign config_write = start_access && apb_pwrite && !access_error && (is_config || is_lane_config);
 
   always_ff @(posedge pclk) begin
@@ -263,6 +270,8 @@ module prstx_apb_regs (
       read_second <= '0;
       read_valid_second <= 1'b0;
       push_deferred <= 1'b0;
+      reset_values_pending <= 1'b1;
+      reset_push_pending <= 1'b1;
       hold_edges <= '0;
       request <= 1'b0;
       operation <= OP_CONFIG;
@@ -276,6 +285,11 @@ module prstx_apb_regs (
       case (state)
         IDLE: begin
           if (start_push) begin
+            // a push withdrawn in a core reset keeps the reset push's address field when it is raised again
+            if (reset_push_pending) begin
+              word_address <= '0;
+            end
+            reset_values_pending <= 1'b0;
             push_pending <= 1'b0;
             serving_access <= 1'b0;
             request <= 1'b1;
@@ -354,6 +368,7 @@ module prstx_apb_regs (
                 ready <= 1'b1;
                 state <= RESPOND;
               end else begin
+                reset_push_pending <= 1'b0;
                 state <= IDLE;
               end
             end
@@ -425,7 +440,7 @@ module prstx_apb_regs (
 
   // configuration writes
   always_ff @(posedge pclk) begin
-    if (reset) begin
+    if (load_reset_values) begin
       lane_enable <= '0;
       observe <= '0;
       loop_enable <= 1'b0;
@@ -458,7 +473,7 @@ module prstx_apb_regs (
     assign lane_write = config_write && is_lane_config && (lane == index);
 
     always_ff @(posedge pclk) begin
-      if (reset) begin
+      if (load_reset_values) begin
         fcw[index] <= '0;
         phase[index] <= '0;
         delay[index] <= '0;
