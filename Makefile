@@ -22,6 +22,7 @@ include mk/capture.mk
 include mk/control_tests.mk
 include mk/control_reset_tests.mk
 include mk/findings.mk
+include mk/crossing_tests.mk
 
 UNIT_BENCHES = lane_front lane_back lane loop apb clocks top neighbour side_by_side
 
@@ -29,8 +30,8 @@ UNIT_BENCHES = lane_front lane_back lane loop apb clocks top neighbour side_by_s
 test: ci
 
 # unit benches run four at a time, each on two threads
-# the directed tests of release 1.5's change and the unit benches on the patched RTL, with their bad inputs
-CONTROL_CI = control-tests control-tests-fail control-core-reset control-core-reset-fail eco-unit eco-unit-fail
+# the directed tests of the findings, each seen failing on its finding's copy of the RTL
+CONTROL_CI = $(FINDING_TESTS)
 
 ci:
 	$(MAKE) lock model-check

@@ -22,7 +22,8 @@ finding-copies: $(addprefix $(FINDING_DIR)/,$(addsuffix /patched,$(FINDING_IDS))
 
 # the findings' directed tests on rtl/ and on their copies; make signoff also runs the control tests on the final
 # netlists
-FINDING_TESTS = control-tests control-tests-fail control-core-reset control-core-reset-fail unit-rules-fail
+FINDING_TESTS = control-tests control-tests-fail control-core-reset control-core-reset-fail crossing-tests \
+  crossing-tests-fail unit-rules-fail
 FINDING_CHECKS = $(FINDING_TESTS) control-reset-length control-tests-final
 
 control-tests-final: $(TOP_FINAL)/prstx.gds $(LANE_FINAL)/prstx_lane.gds

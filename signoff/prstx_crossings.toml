@@ -4,7 +4,7 @@
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset pin, cleared at once into the reset control's two-flop synchronizer on clk_core and released on its second edge"
+reason = "core reset pin, cleared at once into the reset control's two-flop synchronizer on clk_core and into the APB side's on pclk, and released on each one's second edge"
 
 [[crossing]]
 scheme = "reset"
@@ -27,9 +27,9 @@ scheme = "qualified"
 from = ["u_apb.operation", "u_apb.word_address", "u_apb.value", "u_apb.fcw", "u_apb.phase", "u_apb.delay",
         "u_apb.gain", "u_apb.lane_enable", "u_apb.loop_enable", "u_apb.loop_gain", "u_apb.loop_delay",
         "u_apb.observe", "u_apb.run_lead", "u_apb.run_length", "u_apb.window_length"]
-reason = "configuration words and request fields, held stable from before the request rises until the acknowledge is back; the core side copies them only after its synchronized request"
+reason = "configuration words and request fields, set with the request and held until the acknowledge is back, except that an APB reset can clear them on any pclk edge; the core side takes the request fields on the edge before it stages the request and on the staging edge and acts only when both takes agree, and copies the configuration one edge after that decision"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.answer", "u_config.answer_valid"]
-reason = "read-back word, held stable from before the acknowledge rises until the request falls; the APB side takes it only after its synchronized acknowledge"
+reason = "read-back word and its valid flag, set with the acknowledge and held until the request falls, except that a core reset can clear them on any clk_core edge; the APB side takes them on the edge before it sees the synchronized acknowledge and on the edge that sees it, and answers only when both takes are valid and equal"

@@ -13,21 +13,29 @@ module prstx_core_reset_tb;
   localparam int STAGE_EDGES = 2;
   localparam int WRITE_DONE_EDGES = 3;
   localparam int READ_DONE_EDGES = 4;
-  localparam int ACK_LOW_EDGES = 2;
-  localparam int WAITING_DECODE_EDGES = 2;
   localparam int LOCAL_CYCLES = 2;
   localparam int APB_RESET_MIN_CYCLES = 2;
-  localparam int APB_PUSH_EDGES = 2;
+  localparam int CORE_RESET_MIN_CYCLES = 2;
   localparam int RUN_LEAD_MIN = 4;
   localparam int RUN_TAIL_CYCLES = 2;
   localparam int LANE_LATENCY = 54;
   localparam int COMBINER_EDGES = 3;
   localparam int UPDATE_PIN_EDGES = 6;
 
-  // bench choices: how long rst_n stays low after an access starts, and how long clk_core stays stopped
+  // An access that needs the core side while the APB side sees a core reset is decoded on its setup edge and
+  // completes on the sixth edge after it, and a request in flight completes on the eighth edge after the first
+  // pclk edge that follows the fall of rst_n (withdrawn once five edges have seen the reset). Both counts are
+  // those of the APB side's rst_n synchronizer pairs, which see the reset two edges after the fall.
+  localparam int REFUSE_CYCLES = 7;
+  localparam int WITHDRAW_EDGES = 8;
+  localparam int SEEN_EDGES = 2;
+
+  // bench choices: how long rst_n stays low after an access starts, how long clk_core stays stopped, and the
+  // offsets in a pclk period of the short rst_n pulses
   localparam int HOLD_CYCLES = 40;
   localparam int STOP_CYCLES = 200;
   localparam int ACCESS_LIMIT_CYCLES = 600;
+  localparam int PULSE_POSITIONS = 10;
 
   localparam logic [2:0] OP_CONFIG = 3'd0;
   localparam logic [2:0] OP_COMMIT = 3'd1;
@@ -203,21 +211,6 @@ module prstx_core_reset_tb;
     return int'((time_ps - PCLK_FIRST_PS) / PCLK_PERIOD_PS) + 1;
   endfunction
 
-  // first clk_core edge strictly after a time, among the edges seen so far; -1 if none yet
-  function automatic int core_edge_after(input longint time_ps);
-    int e;
-    e = core_edge;
-    if (e < 0 || core_time(e) <= time_ps) begin
-      return -1;
-    end
-    while (e > 0 && core_time(e - 1) > time_ps) begin
-      e--;
-    end
-    if (e > 0 && core_time(e - 1) == time_ps) begin
-      coincident = 1'b1;
-    end
-    return e;
-  endfunction
 
   // waits end on a falling edge of clk_core, where core_edge names the last rising edge
   task automatic wait_core(input int edge_number);
@@ -260,7 +253,9 @@ module prstx_core_reset_tb;
              case_errors == 0 ? "PASS" : "FAIL");
   endtask
 
-  // the documents' table of accesses during a core reset
+
+  // the table of accesses: the row while the APB side sees a core reset follows from the kind, and the row
+  // while clk_core is stopped with rst_n high from whether the access needs the core side
   typedef enum int {
     LOCAL_READ,
     LOCAL_WRITE,
@@ -270,6 +265,12 @@ module prstx_core_reset_tb;
     CONFIG_WRITE,
     COMMAND_WRITE
   } kind_t;
+
+  typedef enum int {
+    AS_USUAL,
+    HELD,
+    REFUSED
+  } outcome_t;
 
   typedef struct {
     string       name;
@@ -306,7 +307,6 @@ module prstx_core_reset_tb;
     return 32'hae00_0000 + 32'(index);
   endfunction
 
-  // read expectations after a core reset: every core-side state is at its reset value
   task automatic build_table();
     // stay on the APB side
     add("id_read", "read of ID", LOCAL_READ, 0, ADDR_ID, 0, ID_VALUE, 0);
@@ -346,7 +346,9 @@ module prstx_core_reset_tb;
         feedback_word(FB_WORD), 1);
     add("reference_capture_read", "read of REF_CAPTURE", CAPTURE_READ, 0, ADDR_REF_CAPTURE + 16'(4 * REF_WORD), 0,
         reference_word(REF_WORD), 1);
+    add("ctrl_write", "write of CTRL", CONFIG_WRITE, 1, ADDR_CTRL, 32'h0000_002e, 0, 1);
     add("run_lead_write", "write of RUN_LEAD", CONFIG_WRITE, 1, ADDR_RUN_LEAD, 32'h0000_0222, 0, 1);
+    add("loop_gain_write", "write of LOOP_GAIN", CONFIG_WRITE, 1, ADDR_LOOP_GAIN, 32'h0000_4321, 0, 1);
     add("fcw1_write", "write of FCW_1", CONFIG_WRITE, 1, 16'h0120, 32'h1357_9bdf, 0, 1);
     add("gain0_write", "write of GAIN_0", CONFIG_WRITE, 1, 16'h010C, 32'h0000_4000, 0, 1);
     add("commit_write", "write of COMMIT", COMMAND_WRITE, 1, ADDR_COMMIT, 32'h0000_0a5a, 0, 1);
@@ -363,9 +365,38 @@ module prstx_core_reset_tb;
     return -1;
   endfunction
 
-  // the listing under test: the documents' table, with one access moved to the other row by +misclassify
+  // the listing under test: the table, with one access moved to another row by +misclassify
   function automatic bit listed_waiting(input entry_t entry);
     return entry.waits ^ (entry.name == misclassify);
+  endfunction
+
+  function automatic outcome_t reset_outcome(input entry_t entry);
+    if (!entry.waits) begin
+      return AS_USUAL;
+    end
+    return (entry.kind == CONFIG_WRITE) ? HELD : REFUSED;
+  endfunction
+
+  function automatic outcome_t listed_outcome(input entry_t entry);
+    if (entry.name != misclassify) begin
+      return reset_outcome(entry);
+    end
+    return (reset_outcome(entry) == REFUSED) ? AS_USUAL : REFUSED;
+  endfunction
+
+  function automatic string outcome_text(input outcome_t outcome);
+    case (outcome)
+      AS_USUAL: return "completing as usual";
+      HELD: return "held for the push";
+      default: return "refused";
+    endcase
+  endfunction
+
+  // cases that the finding's copy (+finding=e3, an APB side blind to the core reset) must fail
+  string finding;
+
+  function automatic bit fault_case(input entry_t entry, input bit rule);
+    return entry.name == misclassify || (finding == "e3" && rule);
   endfunction
 
   function automatic logic [2:0] entry_operation(input entry_t entry);
@@ -383,7 +414,6 @@ module prstx_core_reset_tb;
     end
     return OP_CONFIG;
   endfunction
-
   // configuration held on the APB side, as the bench wrote it
   logic [31:0] shadow [logic [15:0]];
 
@@ -414,16 +444,44 @@ module prstx_core_reset_tb;
 
   // core side copy of a configuration register, RTL only
   function automatic logic [31:0] core_copy(input logic [15:0] address);
+    int lane;
+    lane = (address - 16'h0100) / 32;
     case (address)
       ADDR_CTRL: return {25'd0, dut.u_config.cfg_loop_enable, dut.u_config.cfg_observe, dut.u_config.cfg_lane_enable};
       ADDR_RUN_LEAD: return {16'd0, dut.u_config.cfg_run_lead};
       ADDR_RUN_LENGTH: return {8'd0, dut.u_config.cfg_run_length};
-      16'h010C: return {16'd0, dut.u_config.cfg_gain[15:0]};
-      16'h0120: return dut.u_config.cfg_fcw[63:32];
-      default: return 32'hdead_beef;
+      ADDR_LOOP_WINDOW: return {22'd0, dut.u_config.cfg_window_length};
+      ADDR_LOOP_DELAY: return {21'd0, dut.u_config.cfg_loop_delay};
+      ADDR_LOOP_GAIN: return {16'd0, dut.u_config.cfg_loop_gain};
+      default: begin
+        case (address[4:2])
+          3'd0: return dut.u_config.cfg_fcw[32*lane +: 32];
+          3'd1: return dut.u_config.cfg_phase[32*lane +: 32];
+          3'd2: return {8'd0, dut.u_config.cfg_delay[24*lane +: 24]};
+          default: return {16'd0, dut.u_config.cfg_gain[16*lane +: 16]};
+        endcase
+      end
     endcase
   endfunction
 
+  // every configuration register of the core side's copy against the APB side's registers as the bench wrote them
+  task automatic check_copy(input string what);
+    int mismatches;
+    string first;
+    mismatches = 0;
+    foreach (shadow[address]) begin
+      if (core_copy(address) !== shadow[address]) begin
+        if (mismatches == 0) begin
+          first = $sformatf("%04h holds %08h, written %08h", address, core_copy(address), shadow[address]);
+        end
+        mismatches++;
+      end
+    end
+    if (mismatches != 0) begin
+      fail($sformatf("%s: the core side's copy differs from the APB registers in %0d registers, the first at %s",
+                     what, mismatches, first));
+    end
+  endtask
   // crossing records: the edges on which the core side acts and raises its acknowledge, and the pclk edges that
   // raise the request
   int ack_edges [$];
@@ -582,13 +640,6 @@ module prstx_core_reset_tb;
     end
   endtask
 
-  task automatic expect_read(input logic [15:0] address, input logic [31:0] want, input string what);
-    logic [31:0] data;
-    apb_read(address, data);
-    if (data !== want) begin
-      fail($sformatf("%s: %04h reads %08h, expected %08h", what, address, data, want));
-    end
-  endtask
 
   function automatic logic [15:0] lane_address(input int lane, input int offset);
     return 16'h0100 + 16'(32 * lane) + 16'(offset);
@@ -826,34 +877,95 @@ module prstx_core_reset_tb;
     end
   endtask
 
-  // an access of the table with rst_n held low from before its setup phase to HOLD_CYCLES after it
+
+  // the answer of an access that completed while the APB side saw the core reset, by its listed row; done_edge is
+  // the pclk edge on which it must complete
+  task automatic judge_reset_access(input entry_t entry, input bit done_in_reset, input int done_edge,
+                                    input string held);
+    outcome_t outcome;
+    int cycles;
+    outcome = listed_outcome(entry);
+    cycles = access_done_edge - access_setup_edge + 1;
+    if (!done_in_reset) begin
+      fail($sformatf("%s: waited with apb_pready low %s, where it must complete during the core reset (listed as %s)",
+                     entry.label, held, outcome_text(outcome)));
+      return;
+    end
+    case (outcome)
+      AS_USUAL: begin
+        if (cycles != LOCAL_CYCLES || !usual_answer(entry)) begin
+          fail($sformatf("%s: listed as completing as usual during a core reset, but it took %0d pclk cycles with pslverr %b and data %08h",
+                         entry.label, cycles, access_error, access_data));
+        end
+      end
+      HELD: begin
+        if (access_done_edge != done_edge || access_error !== 1'b0) begin
+          fail($sformatf("%s: listed as held for the push during a core reset, but it took %0d pclk cycles with pslverr %b (completion expected on pclk edge %0d, seen on %0d)",
+                         entry.label, cycles, access_error, done_edge, access_done_edge));
+        end
+      end
+      default: begin
+        if (access_done_edge != done_edge || access_error !== 1'b1 || access_data !== 32'h0) begin
+          fail($sformatf("%s: listed as refused during a core reset, but it took %0d pclk cycles with pslverr %b and data %08h (completion expected on pclk edge %0d, seen on %0d)",
+                         entry.label, cycles, access_error, access_data, done_edge, access_done_edge));
+        end
+      end
+    endcase
+    $display("MEASURE %s %s: completes during the core reset in %0d pclk cycles, pslverr %b", test_name, case_name,
+             cycles, access_error);
+  endtask
+
+  function automatic bit usual_answer(input entry_t entry);
+    case (entry.kind)
+      SLAVE_ERROR: return access_error === 1'b1 && access_data === 32'h0;
+      LOCAL_READ: return access_error === 1'b0 && access_data === expected_read(entry);
+      LOCAL_WRITE: return access_error === 1'b0;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // what must hold once the core side runs again: a held write is in its copy, a refused access had no effect,
+  // and STATUS reads config_valid
+  task automatic check_after_reset(input entry_t entry, input bit done_in_reset, input bit written);
+    logic [31:0] data;
+    settle_link();
+    if (written) begin
+      shadow[entry.address] = stored_value(entry.address, entry.data);
+    end
+    check_copy({entry.label, ", after the core reset"});
+    if (done_in_reset && reset_outcome(entry) == REFUSED) begin
+      foreach (act_operations[i]) begin
+        if (act_operations[i] != OP_CONFIG) begin
+          fail($sformatf("%s: refused during the core reset, but the core side acted with operation %0d on edge %0d",
+                         entry.label, act_operations[i], act_edges[i]));
+        end
+      end
+      if (entry.address == ADDR_COMMIT && entry.write) begin
+        apb_read(ADDR_COMMIT, data);
+        if (data[12] !== 1'b0) begin
+          fail($sformatf("%s: refused during the core reset, but COMMIT reads %08h after it", entry.label, data));
+        end
+      end
+    end
+    apb_read(ADDR_STATUS, data);
+    if (data[STATUS_CONFIG_VALID] !== 1'b1) begin
+      fail($sformatf("%s: STATUS reads %08h after the core reset, config_valid expected", entry.label, data));
+    end
+  endtask
+
+  // an access of the table started once the APB side sees a long core reset, with clk_core running
   task automatic reset_case(input int index);
     entry_t entry;
-    bit waits_listed;
     bit done_in_reset;
+    bit written;
     longint release_ps;
-    int cycles;
+    int requests_in_reset;
     logic [31:0] data;
     entry = entries[index];
-    waits_listed = listed_waiting(entry);
-    begin_case(entry.name, entry.name == misclassify);
+    begin_case(entry.name, fault_case(entry, entry.waits));
     settle_link();
-
-    // a state that the reset must change
-    if (entry.name == "commit_read") begin
-      apb_write(ADDR_COMMIT, 32'h0000_05a5);
-      expect_read(ADDR_COMMIT, 32'h0000_15a5, "COMMIT before the core reset");
-      settle_link();
-    end
-    if (entry.name == "status_read") begin
-      apb_read(ADDR_STATUS, data);
-      if (data[STATUS_CONFIG_VALID] !== 1'b1) begin
-        fail($sformatf("STATUS before the core reset reads %08h, config_valid expected", data));
-      end
-      settle_link();
-    end
-
     assert_core_reset();
+    wait_pclk(pclk_edge + SEEN_EDGES + 2);
     clear_records();
     access_setup_edge = -1;
     release_ps = 0;
@@ -866,110 +978,167 @@ module prstx_core_reset_tb;
           fail($sformatf("%s: the APB register holds %08h after the decode edge, expected %08h", entry.label,
                          dut.u_apb.local_data, stored_value(entry.address, entry.data)));
         end
-        wait_pclk(access_setup_edge + HOLD_CYCLES);
-        if (dut.reset_top !== 1'b1) begin
-          fail("bench: the core side left reset while rst_n was low");
+        while (access_active && pclk_edge < access_setup_edge + HOLD_CYCLES) begin
+          @(negedge pclk);
         end
-        release_core_reset();
-        release_ps = now_ps();
+        if (access_active) begin
+          release_core_reset();
+          release_ps = now_ps();
+        end
       end
     join
-
-    done_in_reset = access_done_edge >= 0 && pclk_time(access_done_edge) < release_ps;
-    cycles = access_done_edge - access_setup_edge + 1;
-    if (!waits_listed) begin
-      if (!done_in_reset) begin
-        fail($sformatf("%s: listed as completing during a core reset, but apb_pready stayed low for all %0d pclk cycles that rst_n was held low",
-                       entry.label, HOLD_CYCLES));
-      end else if (cycles != LOCAL_CYCLES) begin
-        fail($sformatf("%s: took %0d pclk cycles during the core reset, %0d expected", entry.label, cycles,
-                       LOCAL_CYCLES));
-      end else begin
-        $display("MEASURE %s %s: completes during the core reset in %0d pclk cycles", test_name, entry.name, cycles);
-      end
-    end else if (done_in_reset) begin
-      fail($sformatf("%s: listed as waiting during a core reset, but it completed in %0d pclk cycles with rst_n low",
-                     entry.label, cycles));
-    end else begin
-      check_completion(entry, release_edge + CORE_RUN_EDGES + 1, "r + 26", release_edge, "r",
-                       $sformatf("apb_pready low through the %0d pclk cycles of rst_n low after the setup phase",
-                                 HOLD_CYCLES));
+    done_in_reset = access_done_edge >= 0 && release_ps == 0;
+    written = entry.kind == CONFIG_WRITE && access_done_edge >= 0 && access_error === 1'b0;
+    requests_in_reset = request_edges.size();
+    judge_reset_access(entry, done_in_reset, access_setup_edge + REFUSE_CYCLES - 1,
+                       $sformatf("for all %0d pclk cycles that rst_n was held low after its setup phase", HOLD_CYCLES));
+    if (done_in_reset && requests_in_reset != 0) begin
+      fail($sformatf("%s: raised a request to the core side during the core reset, on pclk edge %0d", entry.label,
+                     request_edges[0]));
     end
-    check_answer(entry, expected_read(entry));
+
+    // a held write reads back during the reset
+    if (done_in_reset && reset_outcome(entry) == HELD) begin
+      apb_read(entry.address, data);
+      if (data !== stored_value(entry.address, entry.data)) begin
+        fail($sformatf("%s: reads back %08h during the core reset, expected %08h", entry.label, data,
+                       stored_value(entry.address, entry.data)));
+      end
+    end
+    if (release_ps == 0) begin
+      wait_pclk(pclk_edge + 4);
+      release_core_reset();
+    end
+    wait_core(release_edge + CORE_RUN_EDGES + 4);
+    check_after_reset(entry, done_in_reset, written);
     end_case();
   endtask
 
-  // presetn pulsed while the core side is in reset: the push of its reset values waits, and an ID read behind it
+  // A request in flight when rst_n falls: rst_n falls 8 ns before the access's decode edge P, so the core side is in
+  // reset before it stages the request, and the APB side first sees the reset on P + 2 and withdraws the request
+  // once it has seen it on three edges.
+  task automatic in_flight_case(input int index);
+    entry_t entry;
+    bit done_in_reset;
+    bit written;
+    longint release_ps;
+    int fall_edge;
+    entry = entries[index];
+    begin_case({"in_flight_", entry.name}, fault_case(entry, 1'b1));
+    settle_link();
+    clear_records();
+    access_setup_edge = -1;
+    release_ps = 0;
+    fall_edge = -1;
+    @(negedge pclk);
+    fork
+      apb_access(entry.write, entry.address, entry.data);
+      begin
+        #(7.0);
+        rst_n = 1'b0;
+        fall_edge = pclk_edge + 1;
+        wait (access_setup_edge >= 0);
+        if (access_setup_edge != fall_edge) begin
+          fail($sformatf("bench: the setup phase ends on pclk edge %0d, rst_n fell before edge %0d", access_setup_edge,
+                         fall_edge));
+        end
+        while (access_active && pclk_edge < access_setup_edge + HOLD_CYCLES) begin
+          @(negedge pclk);
+        end
+        if (access_active) begin
+          release_core_reset();
+          release_ps = now_ps();
+        end
+      end
+    join
+    done_in_reset = access_done_edge >= 0 && release_ps == 0;
+    written = entry.kind == CONFIG_WRITE && access_done_edge >= 0 && access_error === 1'b0;
+    judge_reset_access(entry, done_in_reset, fall_edge + WITHDRAW_EDGES,
+                       $sformatf("for all %0d pclk cycles that rst_n was held low after its setup phase", HOLD_CYCLES));
+    if (release_ps == 0) begin
+      wait_pclk(pclk_edge + 4);
+      release_core_reset();
+    end
+    wait_core(release_edge + CORE_RUN_EDGES + 4);
+    check_after_reset(entry, done_in_reset, written);
+    end_case();
+  endtask
+
+  // presetn pulsed while the APB side sees a core reset: the push of the reset values is withdrawn and raised
+  // again after the core reset, and neither an ID read nor a STATUS read waits behind it
   task automatic push_case();
-    string name;
+    entry_t entry;
     int apb_release_edge;
     int push_edge;
-    int act_edge;
-    int acknowledge_return;
-    int low_edge;
-    int want_done;
-    bit waits_listed;
     bit done_in_reset;
     longint release_ps;
-    real after_ns;
-    string note;
-    name = "id_read_behind_push";
-    waits_listed = (misclassify != name);
-    begin_case(name, misclassify == name);
+    logic [31:0] data;
+    entry = entries[find_entry("id_read")];
+    entry.name = "id_read_behind_push";
+    entry.label = "read of ID behind the push after presetn";
+    begin_case("push_in_core_reset", fault_case(entries[find_entry("status_read")], 1'b1));
     settle_link();
     assert_core_reset();
+    wait_pclk(pclk_edge + SEEN_EDGES + 2);
     clear_records();
     @(negedge pclk);
     presetn = 1'b0;
     repeat (APB_RESET_MIN_CYCLES) @(negedge pclk);
     presetn = 1'b1;
     apb_release_edge = pclk_edge + 1;
+    for (int offset = 4; offset <= 24; offset += 4) begin
+      shadow[16'(offset)] = (offset == ADDR_LOOP_WINDOW) ? 32'd512 : 32'd0;
+    end
+    for (int n = 0; n < 4; n++) begin
+      for (int offset = 0; offset < 16; offset += 4) begin
+        shadow[lane_address(n, offset)] = (offset == 12) ? 32'h0000_8000 : 32'd0;
+      end
+    end
     access_setup_edge = -1;
     release_ps = 0;
     fork
       apb_access(1'b0, ADDR_ID, '0);
       begin
         wait (access_setup_edge >= 0);
-        wait_pclk(access_setup_edge + HOLD_CYCLES);
-        release_core_reset();
-        release_ps = now_ps();
+        while (access_active && pclk_edge < access_setup_edge + HOLD_CYCLES) begin
+          @(negedge pclk);
+        end
+        if (access_active) begin
+          release_core_reset();
+          release_ps = now_ps();
+        end
       end
     join
-    done_in_reset = access_done_edge >= 0 && pclk_time(access_done_edge) < release_ps;
-    if (done_in_reset && waits_listed) begin
-      fail($sformatf("read of ID behind the push after presetn: listed as waiting during a core reset, but it completed in %0d pclk cycles with rst_n low",
-                     access_done_edge - access_setup_edge + 1));
-    end else if (!done_in_reset && !waits_listed) begin
-      fail("read of ID behind the push after presetn: listed as completing during a core reset, but apb_pready stayed low while rst_n was low");
-    end
+    done_in_reset = access_done_edge >= 0 && release_ps == 0;
     push_edge = (request_edges.size() > 0) ? request_edges[0] : -1;
-    if (push_edge != apb_release_edge + APB_PUSH_EDGES) begin
-      fail($sformatf("the push after presetn was raised on pclk edge %0d, expected R + 2 = %0d", push_edge,
-                     apb_release_edge + APB_PUSH_EDGES));
-    end
-    act_edge = (act_edges.size() > 0) ? act_edges[0] : -1;
-    if (act_edge != release_edge + CORE_RUN_EDGES + 1 || act_operations[0] !== OP_CONFIG
-        || act_addresses[0] !== 11'd0) begin
-      fail($sformatf("the push was acted on at edge %0d, expected a configuration transfer at word 0 on r + 26 = %0d",
-                     act_edge, release_edge + CORE_RUN_EDGES + 1));
-    end
-    if (access_done_edge >= 0 && act_edge >= 0) begin
-      coincident = 1'b0;
-      acknowledge_return = pclk_edge_after(core_time(act_edge));
-      low_edge = core_edge_after(pclk_time(acknowledge_return + APB_PUSH_EDGES)) + ACK_LOW_EDGES;
-      want_done = pclk_edge_after(core_time(low_edge)) + WAITING_DECODE_EDGES + 1;
-      after_ns = real'(pclk_time(access_done_edge) - core_time(release_edge)) / 1000.0;
-      note = coincident ? " (edges coincide, not judged)" : "";
-      $display("MEASURE %s %s: apb_pready low through the %0d pclk cycles of rst_n low after the setup phase; push acted on r + %0d, the read completes %0.1f ns (%0.1f clk_core cycles) after r, on pclk edge %0d, predicted B + 3 = %0d%s",
-               test_name, name, HOLD_CYCLES, act_edge - release_edge, after_ns,
-               after_ns * 1000.0 / real'(CORE_PERIOD_PS), access_done_edge, want_done, note);
-      if (!coincident && want_done != access_done_edge) begin
-        fail($sformatf("read of ID behind the push: completed on pclk edge %0d, predicted %0d", access_done_edge,
-                       want_done));
+    if (!done_in_reset) begin
+      fail($sformatf("%s: waited with apb_pready low for all %0d pclk cycles that rst_n was held low after its setup phase, where it must complete during the core reset",
+                     entry.label, HOLD_CYCLES));
+    end else begin
+      $display("MEASURE %s %s: push raised on R + %0d, the read completes on R + %0d", test_name, case_name,
+               push_edge - apb_release_edge, access_done_edge - apb_release_edge);
+      if (access_error !== 1'b0 || access_data !== ID_VALUE) begin
+        fail($sformatf("%s: pslverr %b, data %08h", entry.label, access_error, access_data));
       end
+      entry = entries[find_entry("status_read")];
+      clear_records();
+      apb_access(entry.write, entry.address, entry.data);
+      judge_reset_access(entry, rst_n === 1'b0, access_setup_edge + REFUSE_CYCLES - 1, "with rst_n low");
+      wait_pclk(pclk_edge + 4);
+      release_core_reset();
     end
-    if (access_done_edge >= 0 && (access_error !== 1'b0 || access_data !== ID_VALUE)) begin
-      fail($sformatf("read of ID behind the push: pslverr %b, data %08h", access_error, access_data));
+    wait_core(release_edge + CORE_RUN_EDGES + 4);
+    settle_link();
+    if (act_edges.size() == 0 || act_operations[0] !== OP_CONFIG || act_edges[0] < release_edge + CORE_RUN_EDGES) begin
+      fail("the push of the reset values was not raised again after the core reset");
+    end else begin
+      $display("MEASURE %s %s: the push acted on r + %0d, word address %0d", test_name, case_name,
+               act_edges[0] - release_edge, act_addresses[0]);
+    end
+    check_copy("after the push that followed the core reset");
+    apb_read(ADDR_COMMIT, data);
+    if (data[12] !== 1'b0) begin
+      fail($sformatf("COMMIT reads %08h after the push, expected not armed", data));
     end
     end_case();
   endtask
@@ -979,9 +1148,13 @@ module prstx_core_reset_tb;
     foreach (entries[i]) begin
       reset_case(i);
     end
+    foreach (entries[i]) begin
+      if (entries[i].waits) begin
+        in_flight_case(i);
+      end
+    end
     push_case();
   endtask
-
   // clk_core stopped; the enable changes on a falling edge, so no clock pulse is cut short
   int restart_edge;
 
@@ -1130,13 +1303,109 @@ module prstx_core_reset_tb;
     end_case();
   endtask
 
+  // clk_core stopped and rst_n low: the APB side sees the reset without clk_core, so accesses complete as during a
+  // core reset; after the release and the restart the core side runs its reset sequence and fetches
+  task automatic stopped_reset_case(input string name);
+    entry_t entry;
+    bit done_in_reset;
+    bit written;
+    longint release_ps;
+    entry = entries[find_entry(name)];
+    begin_case({"stopped_reset_", name}, fault_case(entry, entry.waits));
+    settle_link();
+    stop_clock();
+    #20;
+    rst_n = 1'b0;
+    wait_pclk(pclk_edge + SEEN_EDGES + 2);
+    clear_records();
+    access_setup_edge = -1;
+    release_ps = 0;
+    fork
+      apb_access(entry.write, entry.address, entry.data);
+      begin
+        wait (access_setup_edge >= 0);
+        while (access_active && pclk_edge < access_setup_edge + HOLD_CYCLES) begin
+          @(negedge pclk);
+        end
+        if (access_active) begin
+          rst_n = 1'b1;
+          release_ps = now_ps();
+          start_clock();
+        end
+      end
+    join
+    done_in_reset = access_done_edge >= 0 && release_ps == 0;
+    written = entry.kind == CONFIG_WRITE && access_done_edge >= 0 && access_error === 1'b0;
+    judge_reset_access(entry, done_in_reset, access_setup_edge + REFUSE_CYCLES - 1,
+                       $sformatf("for all %0d pclk cycles that rst_n was held low with clk_core stopped", HOLD_CYCLES));
+    if (release_ps == 0) begin
+      rst_n = 1'b1;
+      #20;
+      start_clock();
+    end
+    wait_core(restart_edge + CORE_RUN_EDGES + 16);
+    check_after_reset(entry, done_in_reset, written);
+    end_case();
+  endtask
+
+  // clk_core stopped with rst_n high, so a request waits in flight until rst_n falls and withdraws it
+  task automatic stopped_in_flight_case(input string name);
+    entry_t entry;
+    bit done_in_reset;
+    bit written;
+    longint release_ps;
+    int fall_edge;
+    entry = entries[find_entry(name)];
+    begin_case({"stopped_in_flight_", name}, fault_case(entry, 1'b1));
+    settle_link();
+    stop_clock();
+    #20;
+    clear_records();
+    access_setup_edge = -1;
+    release_ps = 0;
+    fall_edge = -1;
+    fork
+      apb_access(entry.write, entry.address, entry.data);
+      begin
+        wait (access_setup_edge >= 0);
+        wait_pclk(access_setup_edge + 20);
+        #2;
+        rst_n = 1'b0;
+        fall_edge = pclk_edge + 1;
+        while (access_active && pclk_edge < fall_edge + HOLD_CYCLES) begin
+          @(negedge pclk);
+        end
+        if (access_active) begin
+          rst_n = 1'b1;
+          release_ps = now_ps();
+          start_clock();
+        end
+      end
+    join
+    done_in_reset = access_done_edge >= 0 && release_ps == 0;
+    written = entry.kind == CONFIG_WRITE && access_done_edge >= 0 && access_error === 1'b0;
+    judge_reset_access(entry, done_in_reset, fall_edge + WITHDRAW_EDGES,
+                       $sformatf("for all %0d pclk cycles that rst_n was held low with clk_core stopped", HOLD_CYCLES));
+    if (release_ps == 0) begin
+      rst_n = 1'b1;
+      #20;
+      start_clock();
+    end
+    wait_core(restart_edge + CORE_RUN_EDGES + 16);
+    check_after_reset(entry, done_in_reset, written);
+    end_case();
+  endtask
+
   task automatic test_clock_stop();
     string local_names [6];
+    string reset_names [10];
+    string in_flight_names [3];
     bit misclassified_local;
     logic [31:0] running_status;
     bring_up();
     running_status = (32'h1 << STATUS_ALIGNED) | (32'h1 << STATUS_CONFIG_VALID);
 
+    // rst_n high: accesses that need the core side wait for it
     local_names = '{"id_read", "ctrl_read", "capture_register_read", "status_write_zero", "error_unlisted_read",
                     "error_id_write"};
     misclassified_local = 1'b0;
@@ -1160,19 +1429,32 @@ module prstx_core_reset_tb;
     stopped_case("feedback_capture_read", feedback_word(FB_WORD));
     stopped_mid_case("status_read", running_status);
     stopped_mid_case("gain0_write", 0);
-  endtask
 
-  // the rule for software: rst_n from outside, only APB-side accesses while it is low, then a full bring-up
+    // rst_n low
+    reset_names = '{"id_read", "ctrl_read", "status_write_zero", "error_unlisted_read", "status_read",
+                    "feedback_capture_read", "run_lead_write", "gain0_write", "commit_write", "release_write"};
+    foreach (reset_names[i]) begin
+      stopped_reset_case(reset_names[i]);
+    end
+    in_flight_names = '{"status_read", "fcw1_write", "clear_write"};
+    foreach (in_flight_names[i]) begin
+      stopped_in_flight_case(in_flight_names[i]);
+    end
+  endtask
   logic [31:0] value_fcw [4];
   logic [31:0] value_phase [4];
   logic [23:0] value_delay [4];
 
-  task automatic run_configuration(input int seed);
+  task automatic configuration_values(input int seed);
     for (int n = 0; n < 4; n++) begin
       value_fcw[n] = 32'h0400_0000 * 32'(n + 1) + 32'(seed);
       value_phase[n] = 32'h1000_0000 * 32'(n + seed) + 32'h100;
       value_delay[n] = 24'h08_0000 + 24'(4096 * n) + 24'(seed);
     end
+  endtask
+
+  task automatic run_configuration(input int seed);
+    configuration_values(seed);
     write_control('{32'h0000_000f, 32'h0000_0004, 32'h0000_0040, 32'h0000_0200, 32'h0000_0000, 32'h0000_0000});
     for (int n = 0; n < 4; n++) begin
       apb_write(lane_address(n, 0), value_fcw[n]);
@@ -1272,9 +1554,13 @@ module prstx_core_reset_tb;
 
   // configuration, commit, sync, AXI data and an occasion
   task automatic start_block(input int seed, input string what);
-    int cycle;
     run_configuration(seed);
     apb_write(ADDR_COMMIT, {20'd0, SELECT_ALL});
+    run_block(what);
+  endtask
+
+  task automatic run_block(input string what);
+    int cycle;
     send_sync();
     wait_ready();
     for (int n = 0; n < 4; n++) begin
@@ -1289,12 +1575,12 @@ module prstx_core_reset_tb;
     expect_working(cycle, 64, what);
   endtask
 
-  // an APB-side access of the rule, with a bounded wait: if it waits, the bench releases rst_n after STOP_CYCLES
+  // accesses of a CPU that drives rst_n from a register on the same APB; one that waits STOP_CYCLES with rst_n low
+  // would deadlock such a CPU, and the bench then releases rst_n itself
   bit rule_forced_release;
 
-  task automatic rule_access(input entry_t entry);
+  task automatic cpu_access(input entry_t entry);
     bit forced;
-    int cycles;
     clear_records();
     forced = 1'b0;
     access_setup_edge = -1;
@@ -1306,7 +1592,7 @@ module prstx_core_reset_tb;
           @(negedge pclk);
         end
         if (access_active && rst_n === 1'b0) begin
-          fail($sformatf("%s: listed as completing during a core reset, but it waited %0d ns with rst_n low, where a CPU that drives rst_n over the same APB would deadlock",
+          fail($sformatf("%s: waited with apb_pready low for %0d ns with rst_n low, where a CPU that drives rst_n over the same APB would deadlock",
                          entry.label, STOP_CYCLES * PCLK_PERIOD_PS / 1000));
           forced = 1'b1;
           rule_forced_release = 1'b1;
@@ -1314,76 +1600,156 @@ module prstx_core_reset_tb;
         end
       end
     join
-    cycles = access_done_edge - access_setup_edge + 1;
-    if (!forced && cycles != LOCAL_CYCLES) begin
-      fail($sformatf("%s: took %0d pclk cycles during the core reset, %0d expected", entry.label, cycles,
-                     LOCAL_CYCLES));
+    if (entry.kind == CONFIG_WRITE && access_done_edge >= 0 && access_error === 1'b0) begin
+      shadow[entry.address] = stored_value(entry.address, entry.data);
     end
-    check_answer(entry, expected_read(entry));
+    if (!rule_forced_release) begin
+      judge_reset_access(entry, access_done_edge >= 0, access_setup_edge + REFUSE_CYCLES - 1, "with rst_n low");
+    end
   endtask
 
-  task automatic test_software_rule();
-    int used;
-    int first_act;
-    int stage_edge;
-    string outcome;
+  task automatic test_software_bring_up();
+    string names [10];
+    bit misclassified;
     entry_t entry;
+    int used;
+    logic [15:0] addresses [6];
+    logic [31:0] values [6];
     power_up();
     load_captures();
     begin_case("first_bring_up", 1'b0);
     start_block(1, "first bring-up");
     end_case();
 
-    // only the accesses that the table lists as completing, while an outside controller holds rst_n low
-    begin_case("apb_side_during_reset", misclassify != "");
+    // rst_n asserted through another block's register; every kind of access goes on while it is low, and the next
+    // configuration is written then
+    names = '{"id_read", "status_read", "commit_read", "feedback_capture_read", "ctrl_read", "error_unlisted_read",
+              "commit_write", "release_write", "clear_write", "status_write_zero"};
+    misclassified = 1'b0;
+    foreach (names[i]) begin
+      misclassified |= names[i] == misclassify;
+    end
+    begin_case("cpu_reset", misclassified || finding == "e3");
     rule_forced_release = 1'b0;
     settle_link();
     assert_core_reset();
+    wait_pclk(pclk_edge + SEEN_EDGES + 2);
     used = 0;
-    foreach (entries[i]) begin
-      if (!listed_waiting(entries[i])) begin
-        rule_access(entries[i]);
+    foreach (names[i]) begin
+      cpu_access(entries[find_entry(names[i])]);
+      used++;
+    end
+    configuration_values(2);
+    addresses = '{ADDR_CTRL, ADDR_RUN_LEAD, ADDR_RUN_LENGTH, ADDR_LOOP_WINDOW, ADDR_LOOP_DELAY, ADDR_LOOP_GAIN};
+    values = '{32'h0000_000f, 32'h0000_0004, 32'h0000_0040, 32'h0000_0200, 32'h0000_0000, 32'h0000_0000};
+    entry = entries[find_entry("run_lead_write")];
+    foreach (addresses[i]) begin
+      entry.address = addresses[i];
+      entry.data = values[i];
+      entry.label = $sformatf("write of %04h", addresses[i]);
+      cpu_access(entry);
+      used++;
+    end
+    for (int n = 0; n < 4; n++) begin
+      for (int offset = 0; offset < 16; offset += 4) begin
+        entry.address = lane_address(n, offset);
+        entry.data = (offset == 0) ? value_fcw[n] : (offset == 4) ? value_phase[n] : (offset == 8) ? {8'd0, value_delay[n]}
+                     : 32'h0000_8000;
+        entry.label = $sformatf("write of %04h", entry.address);
+        cpu_access(entry);
         used++;
       end
     end
-    outcome = rule_forced_release ? "one completed only after a forced release" : "each in 2 pclk cycles";
-    $display("MEASURE %s: %0d accesses with rst_n low, %s", test_name, used, outcome);
+    if (rule_forced_release) begin
+      $display("MEASURE %s: %0d accesses with rst_n low, one waited until the bench released rst_n", test_name, used);
+    end else begin
+      $display("MEASURE %s: %0d accesses with rst_n low, none waited", test_name, used);
+    end
     wait_core(core_edge + 200);
     if (!rule_forced_release) begin
       release_core_reset();
     end
     end_case();
 
-    // configuration written at once after the release; the first write waits for the core side and answers its
-    // fetch, so no push follows it
-    begin_case("bring_up_after_release", 1'b0);
-    clear_records();
-    entry = entries[find_entry("run_lead_write")];
-    entry.name = "first_write";
-    entry.label = "write of CTRL";
-    entry.address = ADDR_CTRL;
-    entry.data = 32'h0000_000f;
-    apb_access(1'b1, ADDR_CTRL, 32'h0000_000f);
-    coincident = 1'b0;
-    stage_edge = core_edge_after(pclk_time(access_setup_edge)) + STAGE_EDGES;
-    if (stage_edge < release_edge + CORE_RUN_EDGES) begin
-      stage_edge = release_edge + CORE_RUN_EDGES;
-    end
-    if (!rule_forced_release) begin
-      check_completion(entry, stage_edge + 1, $sformatf("r + %0d", stage_edge + 1 - release_edge), release_edge, "r",
-                       $sformatf("CTRL write whose setup phase ends between r + %0d and r + %0d",
-                                 core_edge_after(pclk_time(access_setup_edge)) - 1 - release_edge,
-                                 core_edge_after(pclk_time(access_setup_edge)) - release_edge));
-    end
-    settle_link();
-    if (act_edges.size() != 1) begin
-      fail($sformatf("the first write after the release was followed by %0d more transfers, the fetch's push expected to be answered by it",
-                     act_edges.size() - 1));
-    end
-    start_block(2, "bring-up after the core reset");
+    // the CPU goes on at once after the release: the commit waits for the core side and is served, and the lanes
+    // load the configuration written during the reset
+    begin_case("bring_up_after_reset", 1'b0);
+    apb_write(ADDR_COMMIT, {20'd0, SELECT_ALL});
+    check_copy("when the first commit after the core reset completes");
+    run_block("bring-up after the core reset");
     end_case();
   endtask
 
+  // an access in the first pclk cycle after a short rst_n pulse is served; the pulse starts at one of
+  // PULSE_POSITIONS offsets from a falling pclk edge, and some of them span a rising edge
+  task automatic short_case(input string name, input int position);
+    entry_t entry;
+    longint offset_ps;
+    int cycles;
+    logic [31:0] data;
+    entry = entries[find_entry(name)];
+    begin_case($sformatf("short_%s_%0d", name, position), 1'b0);
+    settle_link();
+    clear_records();
+    offset_ps = 500 + longint'(position) * PCLK_PERIOD_PS / PULSE_POSITIONS;
+    @(negedge pclk);
+    #(real'(offset_ps) / 1000.0);
+    rst_n = 1'b0;
+    #(real'(CORE_RESET_MIN_CYCLES * CORE_PERIOD_PS) / 1000.0);
+    rst_n = 1'b1;
+    apb_access(entry.write, entry.address, entry.data);
+    cycles = access_done_edge - access_setup_edge + 1;
+    if (access_done_edge < 0) begin
+      fail($sformatf("%s: never completed after a %0d ps rst_n pulse %0d ps after a falling pclk edge", entry.label,
+                     CORE_RESET_MIN_CYCLES * CORE_PERIOD_PS, offset_ps));
+    end else if (access_error !== 1'b0) begin
+      fail($sformatf("%s: pslverr %b, data %08h in the first pclk cycle after a %0d ps rst_n pulse %0d ps after a falling pclk edge, where it must be served",
+                     entry.label, access_error, access_data, CORE_RESET_MIN_CYCLES * CORE_PERIOD_PS, offset_ps));
+    end else begin
+      $display("MEASURE %s %s: served in %0d pclk cycles", test_name, case_name, cycles);
+      case (entry.kind)
+        CORE_READ: begin
+          if (access_data[5:0] !== 6'd0 || access_data[STATUS_ALIGNED] !== 1'b0) begin
+            fail($sformatf("%s: reads %08h after the core reset, expected no flag and not aligned", entry.label,
+                           access_data));
+          end
+        end
+        CAPTURE_READ: begin
+          if (access_data !== entry.expected) begin
+            fail($sformatf("%s: reads %08h, expected %08h", entry.label, access_data, entry.expected));
+          end
+        end
+        CONFIG_WRITE: begin
+          shadow[entry.address] = stored_value(entry.address, entry.data);
+          if (core_copy(entry.address) !== shadow[entry.address]) begin
+            fail($sformatf("%s: the core side holds %08h when the write completes, expected %08h", entry.label,
+                           core_copy(entry.address), shadow[entry.address]));
+          end
+        end
+        default: begin
+          settle_link();
+          apb_read(ADDR_COMMIT, data);
+          if (data !== {19'd0, 1'b1, entry.data[11:0]}) begin
+            fail($sformatf("%s: COMMIT reads %08h after it, expected armed with select %03h", entry.label, data,
+                           entry.data[11:0]));
+          end
+        end
+      endcase
+    end
+    settle_link();
+    end_case();
+  endtask
+
+  task automatic test_short_reset();
+    string names [4];
+    bring_up();
+    names = '{"status_read", "run_lead_write", "commit_write", "feedback_capture_read"};
+    for (int position = 0; position < PULSE_POSITIONS; position++) begin
+      foreach (names[i]) begin
+        short_case(names[i], position);
+      end
+    end
+  endtask
   // run
   initial begin
     errors = 0;
@@ -1405,15 +1771,21 @@ module prstx_core_reset_tb;
     test_name = "";
     case_name = "setup";
     misclassify = "";
+    finding = "";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("misclassify=%s", misclassify));
+    void'($value$plusargs("finding=%s", finding));
     build_table();
     foreach (entries[i]) begin
-      $display("TABLE %s: %s, %s%s", entries[i].name, entries[i].label,
+      $display("TABLE %s: %s, %s during a core reset, %s while clk_core is stopped%s", entries[i].name,
+               entries[i].label, outcome_text(listed_outcome(entries[i])),
                listed_waiting(entries[i]) ? "waits" : "completes", entries[i].name == misclassify ? " (moved)" : "");
     end
-    if (misclassify != "" && misclassify != "id_read_behind_push" && find_entry(misclassify) < 0) begin
+    if (misclassify != "" && find_entry(misclassify) < 0) begin
       fail($sformatf("bench: no access named '%s'", misclassify));
+    end
+    if (finding != "" && finding != "e3") begin
+      fail($sformatf("bench: no cases listed for finding '%s'", finding));
     end
 
     // configuration reset values
@@ -1429,7 +1801,8 @@ module prstx_core_reset_tb;
     case (test_name)
       "table": test_table();
       "clock_stop": test_clock_stop();
-      "software_rule": test_software_rule();
+      "software_bring_up": test_software_bring_up();
+      "short_reset": test_short_reset();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     $display("%0d cases, %0d errors", cases_run, errors);
@@ -1440,6 +1813,7 @@ module prstx_core_reset_tb;
     end
     $finish;
   end
+
 
   // watchdog
   initial begin
@@ -1453,3 +1827,4 @@ module prstx_core_reset_tb;
   end
 
 endmodule
+

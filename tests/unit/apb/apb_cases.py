@@ -30,6 +30,9 @@ FLAG_DATA = 2
 FLAG_EVENTS = 4
 FLAG_MAY_ABORT = 8
 FLAG_CHECK_ERROR = 16
+# A request still in flight when the APB side has seen a core reset on three edges is refused with a slave error
+# reading 0, and its commit or release has taken effect once or not at all.
+FLAG_MAY_REFUSE = 32
 
 SETTLE_PCLK = 40
 
@@ -166,6 +169,8 @@ class Script:
                     self.apply_reset(reset)
                     events = (1, 2)
                 flags = FLAG_EVENTS | FLAG_CHECK_ERROR
+                if reset == RESET_CORE and not self.is_config(address):
+                    flags |= FLAG_MAY_REFUSE
             commit = events if is_commit else (0, 0)
             release = events if is_release else (0, 0)
             self.emit(WRITE, reset, offset, address, data, expect=select, flags=flags,
@@ -178,10 +183,16 @@ class Script:
             flags = FLAG_DATA | FLAG_CHECK_ERROR
             if reset in (RESET_APB, RESET_BOTH):
                 flags |= FLAG_MAY_ABORT
+            if reset == RESET_CORE and not self.is_config(address) and address != regs.BY_NAME["ID"].address:
+                flags |= FLAG_MAY_REFUSE
             self.apply_reset(reset)
             self.emit(READ, reset, offset, address, expect=value, mask=0xFFFFFFFF, flags=flags)
         self.wait(SETTLE_PCLK)
         self.check_config()
+
+    @staticmethod
+    def is_config(address):
+        return address in {regs.BY_NAME[name].address for name in regs.CONFIG_NAMES}
 
     def apply_reset(self, reset):
         if reset in (RESET_APB, RESET_BOTH, AFTER_APB, AFTER_BOTH):

@@ -130,6 +130,7 @@ module prstx_apb_tb;
   prstx_apb_regs u_regs (
     .pclk               (pclk),
     .presetn            (presetn),
+    .rst_n              (!reset),
     .scan_mode          (1'b0),
     .apb_paddr          (paddr),
     .apb_psel           (psel),
@@ -521,6 +522,7 @@ module prstx_apb_tb;
   string script_file = "build/apb/cases/script.mem";
   int    operations = 0;
   int    victims = 0;
+  int    refused = 0;
   logic  trace = 1'b0;
   int    loop_reads_total = 0;
 
@@ -617,7 +619,14 @@ module prstx_apb_tb;
           if (aborted && !flags[3]) begin
             fail($sformatf("access to %04h aborted", address));
           end
-          if (!aborted) begin
+          if (!aborted && flags[5] && error) begin
+            refused++;
+            event_commit_min = 0;
+            event_release_min = 0;
+            if (read_value != 32'h0) begin
+              fail($sformatf("%04h: refused in a core reset with data %08h", address, read_value));
+            end
+          end else if (!aborted) begin
             if (flags[4] && (error != flags[0])) begin
               fail($sformatf("%s %04h: pslverr %b, expected %b", (kind == WRITE) ? "write" : "read", address,
                              error, flags[0]));
@@ -705,7 +714,8 @@ module prstx_apb_tb;
           if (kind != END) begin
             fail($sformatf("script line %0d has kind %0d", number, kind));
           end
-          $display("operations %0d, accesses meeting a reset %0d, loop reads %0d", operations, victims, loop_reads);
+          $display("operations %0d, accesses meeting a reset %0d (%0d refused in a core reset), loop reads %0d",
+                   operations, victims, refused, loop_reads);
           $display("write cycles %0d to %0d, read cycles %0d to %0d (pclk, setup to completion)",
                    access_cycles_min[0], access_cycles_max[0], access_cycles_min[1], access_cycles_max[1]);
           for (int index = 0; index < 32; index++) begin

@@ -1,0 +1,6 @@
+proc
+memory
+flatten
+async2sync
+dffunmap
+opt_clean
