@@ -63,9 +63,9 @@ unit-top:
 unit-side_by_side:
 	BUILD_DIR=$(abspath $(BUILD))/side_by_side/unit bash tests/unit/side_by_side/run.sh
 
-# coverage since RTL freeze; the top's mutants draw over every module of both levels
+# coverage since RTL freeze, and the mutants of each level; the top's draw over every module of both levels
 signoff-function:
-	signoff run signoff/prstx_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_prstx_lane
+	signoff run signoff/prstx_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_prstx_lane
 	signoff run signoff/prstx.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_prstx
 
 # in CI the top is placed on the placed lane's views, so that its constraints and taps are judged on a stitched and
