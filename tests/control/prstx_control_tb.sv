@@ -225,7 +225,8 @@ module prstx_control_tb;
     case_errors = 0;
   endtask
 
-  // fault cases are those that release 1.4 must fail, and bound cases lie beside them or control them
+  // fault cases are those that the copy with the finding's fault must fail, and bound cases lie beside them or
+  // control them
   task automatic end_case();
     cases_run++;
     $display("CASE %s %s %s %s", test_name, case_name, case_fault ? "fault" : "bound",
@@ -238,6 +239,7 @@ module prstx_control_tb;
   logic         trace_dac [TRACE];
   logic [3:0]   trace_strobe [TRACE];
   logic [3:0]   trace_tready [TRACE];
+  logic [31:0]  trace_data [TRACE];
 
   always @(negedge clk_core) begin
     if (core_edge >= 0) begin
@@ -246,6 +248,7 @@ module prstx_control_tb;
       trace_strobe[core_edge % TRACE] = {dut.u_lane3.upd_strobe, dut.u_lane2.upd_strobe, dut.u_lane1.upd_strobe,
                                          dut.u_lane0.upd_strobe};
       trace_tready[core_edge % TRACE] = axis_tready;
+      trace_data[core_edge % TRACE] = dac_data;
     end
   end
 
@@ -291,6 +294,8 @@ module prstx_control_tb;
 `ifndef CONTROL_GATES
   int length_change_edge;
   logic [23:0] length_seen;
+  int gain_change_edge;
+  logic [63:0] gain_seen;
 
   always @(negedge clk_core) begin
     if (core_edge >= 0) begin
@@ -298,6 +303,10 @@ module prstx_control_tb;
         length_change_edge = core_edge;
       end
       length_seen = dut.u_config.cfg_run_length;
+      if (dut.u_config.cfg_gain !== gain_seen) begin
+        gain_change_edge = core_edge;
+      end
+      gain_seen = dut.u_config.cfg_gain;
     end
   end
 `endif
@@ -872,7 +881,7 @@ module prstx_control_tb;
   int fetch_commit_first;
 
 `ifndef CONTROL_GATES
-  // the terms of reset_push, which release 1.4 does not have
+  // the terms of reset_push
   always @(negedge clk_core) begin
     if (dut.u_config.copy === 1'b1 && dut.u_config.operation === 3'd0 && dut.u_config.address === 11'd0) begin
       fetch_zero_push_edge = core_edge;
@@ -943,6 +952,744 @@ module prstx_control_tb;
       fail("bench: in no case did the fetch push at word address 0 come before the COMMIT");
     end
 `endif
+  endtask
+
+  // carrier sources, each beat taken on a clk_div4 edge that finds tvalid and tready high
+  bit source_on [4];
+  int source_beat [4];
+  logic [31:0] source_pattern [4][4];
+  logic [3:0] ready_before;
+
+  always @(negedge clk_core) begin
+    for (int n = 0; n < 4; n++) begin
+      if (source_on[n]) begin
+        if (core_edge >= 4 && (core_edge - div_base) % 4 == 0 && axis_tvalid[n] === 1'b1
+            && ready_before[n] === 1'b1) begin
+          source_beat[n]++;
+        end
+        axis_tvalid[n] = 1'b1;
+        axis_tdata[n] = {source_pattern[n][(2 * source_beat[n] + 1) % 4],
+                         source_pattern[n][(2 * source_beat[n]) % 4]};
+      end
+    end
+    ready_before = axis_tready;
+  end
+
+  // sample j of the stream is pattern entry j mod 4
+  task automatic source_start(input int lane, input logic [31:0] sample0, input logic [31:0] sample1,
+                              input logic [31:0] sample2, input logic [31:0] sample3);
+    source_pattern[lane][0] = sample0;
+    source_pattern[lane][1] = sample1;
+    source_pattern[lane][2] = sample2;
+    source_pattern[lane][3] = sample3;
+    source_beat[lane] = 0;
+    source_on[lane] = 1'b1;
+  endtask
+
+  task automatic source_stop(input int lane);
+    source_on[lane] = 1'b0;
+    axis_tvalid[lane] = 1'b0;
+    axis_tdata[lane] = '0;
+  endtask
+
+  // Access lists, so that the F tests reach the APB master from two call sites. Verilator inlines every task call,
+  // and one call site per access took the bench's compile past ten minutes.
+  logic [15:0] list_address [32];
+  logic [31:0] list_data [32];
+  int list_count;
+
+  task automatic list_add(input logic [15:0] address, input logic [31:0] data);
+    list_address[list_count] = address;
+    list_data[list_count] = data;
+    list_count++;
+  endtask
+
+  task automatic write_list();
+    for (int i = 0; i < list_count; i++) begin
+      apb_write(list_address[i], list_data[i]);
+    end
+    list_count = 0;
+  endtask
+
+  task automatic read_list();
+    for (int i = 0; i < list_count; i++) begin
+      apb_read(list_address[i], list_data[i]);
+    end
+  endtask
+
+  // F1: GAIN_n written during a run or the next run's lead, against the same runs without the write
+  localparam logic [15:0] GAIN_UNITY = 16'h8000;
+  localparam logic [15:0] GAIN_HALF = 16'h4000;
+  localparam logic [31:0] CONSTANT_SAMPLE = {16'(-9000), 16'(12000)};
+  localparam logic [31:0] WORD_UNITY = {16'(-9000), 16'(12000)};
+  localparam logic [31:0] WORD_HALF = {16'(-4500), 16'(6000)};
+  localparam int KNOWN_LENGTH = 40;
+  localparam int KNOWN_WORDS = 34;
+  localparam int MAX_WORDS = 4 * KNOWN_LENGTH;
+  localparam int FLUSH_EDGES = 400;
+
+  typedef struct {
+    int lane;
+    int length;
+    int gap;
+    bit in_lead;
+    bit fault_window;
+  } gain_case_t;
+
+  gain_case_t gain_cases [$];
+
+  function automatic void add_gain_case(input int lane, input int length, input int gap, input bit in_lead,
+                                        input bit fault_window);
+    gain_case_t entry;
+    entry.lane = lane;
+    entry.length = length;
+    entry.gap = gap;
+    entry.in_lead = in_lead;
+    entry.fault_window = fault_window;
+    gain_cases.push_back(entry);
+  endfunction
+
+  // dac_data words of every run: at 0x8000 throughout, at 0x4000 throughout, and with the write
+  localparam int MAX_RUNS = 4;
+  localparam int LENGTH_WRITE_PCLK = 8;
+
+  logic [31:0] run_words [3][MAX_RUNS][MAX_WORDS];
+
+  function automatic logic [15:0] gain_address(input int lane);
+    return lane_address(lane, 12);
+  endfunction
+
+  // each occasion is sampled gap cycles after the first cycle in which the run control is idle again
+  function automatic int occasion_spacing(input int length, input int gap);
+    return RUN_LEAD_MIN + 1 + length + RUN_TAIL_CYCLES - 1 + gap;
+  endfunction
+
+  // The words of a run of one or two samples come from the filters' memory of the run before, since its own
+  // samples reach out_data only through the newest taps. A short run therefore follows a run of 40 at once, and
+  // RUN_LENGTH changes to the short length during that run.
+  function automatic int chain_runs(input int length);
+    return length < KNOWN_LENGTH ? 4 : 2;
+  endfunction
+
+  function automatic int chain_length(input int length, input int run);
+    return (length < KNOWN_LENGTH && run == 0) ? KNOWN_LENGTH : length;
+  endfunction
+
+  function automatic int chain_occasion(input int first_cycle, input int length, input int gap, input int run);
+    int cycle;
+    cycle = first_cycle;
+    for (int r = 0; r < run; r++) begin
+      cycle += occasion_spacing(chain_length(length, r), gap);
+    end
+    return cycle;
+  endfunction
+
+  // the first setup edge after edge 'after' whose copy lands in cycles first to last, off the cycle's first edge
+  function automatic int setup_for_copy(input int after, input int first, input int last);
+    int copy_edge;
+    for (int setup = after + 1; setup < after + 100; setup++) begin
+      coincident = 1'b0;
+      copy_edge = core_edge_after(pclk_time(setup)) + COPY_EDGES;
+      if (cycle_of(copy_edge) > last) begin
+        return -1;
+      end
+      if (!coincident && (copy_edge - div_base) % 4 != 0 && cycle_of(copy_edge) >= first) begin
+        return setup;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int length_setup(input int first_cycle, input int length, input int gap);
+    if (length >= KNOWN_LENGTH) begin
+      return -1;
+    end
+    return setup_for_copy(pclk_edge + 1, run_start(first_cycle, RUN_LEAD_MIN) + 4,
+                          run_start(chain_occasion(first_cycle, length, gap, 1), RUN_LEAD_MIN) - 2);
+  endfunction
+
+  task automatic gain_chain(input int lane, input int length, input int gap, input int first_cycle,
+                            input int length_edge, input int gain_edge, input int index, input string what);
+    int runs;
+    int start;
+    int rise [MAX_RUNS];
+    int fall [MAX_RUNS];
+    int dac_first [MAX_RUNS];
+    int dac_end [MAX_RUNS];
+    int first_edge;
+    int last_edge;
+    logic [3:0] want_run;
+    logic want_dac;
+    bit run_bad;
+    bit dac_bad;
+    runs = chain_runs(length);
+    fork
+      for (int r = 0; r < runs; r++) begin
+        occasion_in(chain_occasion(first_cycle, length, gap, r));
+      end
+      for (int w = 0; w < 2; w++) begin
+        if (w == 0 && length_edge >= 0) begin
+          apb_write(ADDR_RUN_LENGTH, length, length_edge);
+        end
+        if (w == 1 && gain_edge >= 0) begin
+          apb_write(gain_address(lane), {16'd0, GAIN_HALF}, gain_edge);
+        end
+      end
+    join
+    for (int r = 0; r < runs; r++) begin
+      start = run_start(chain_occasion(first_cycle, length, gap, r), RUN_LEAD_MIN);
+      rise[r] = cycle_start(start) + 1;
+      fall[r] = cycle_start(start + chain_length(length, r) + RUN_TAIL_CYCLES) + 1;
+      dac_first[r] = cycle_start(start + 3) + LANE_LATENCY + COMBINER_EDGES;
+      dac_end[r] = dac_first[r] + 4 * chain_length(length, r);
+    end
+    first_edge = rise[0] - 8;
+    last_edge = dac_end[runs - 1] + 8;
+    wait_core(last_edge + 4);
+    run_bad = 1'b0;
+    dac_bad = 1'b0;
+    for (int e = first_edge; e < last_edge; e++) begin
+      want_run = 4'h0;
+      want_dac = 1'b0;
+      for (int r = 0; r < runs; r++) begin
+        if (e >= rise[r] && e < fall[r]) begin
+          want_run = 4'(1 << lane);
+        end
+        if (e >= dac_first[r] && e < dac_end[r]) begin
+          want_dac = 1'b1;
+        end
+      end
+      if (!run_bad && trace_run[e % TRACE] !== want_run) begin
+        fail($sformatf("%s: lane run pins %b on edge %0d, expected %b (%0d runs from edge %0d)", what,
+                       trace_run[e % TRACE], e, want_run, runs, rise[0]));
+        run_bad = 1'b1;
+      end
+      if (!dac_bad && trace_dac[e % TRACE] !== want_dac) begin
+        fail($sformatf("%s: dac_valid %b on edge %0d, expected %b (%0d runs from edge %0d)", what,
+                       trace_dac[e % TRACE], e, want_dac, runs, dac_first[0]));
+        dac_bad = 1'b1;
+      end
+    end
+    for (int r = 0; r < runs; r++) begin
+      for (int w = 0; w < dac_end[r] - dac_first[r]; w++) begin
+        run_words[index][r][w] = trace_data[(dac_first[r] + w) % TRACE];
+      end
+    end
+    wait_core_cycles(FLUSH_EDGES);
+  endtask
+
+  // a run of the chain with the write against the same run of a reference chain, or its last words against the
+  // constant input's word
+  task automatic compare_words(input int run, input int length, input int index, input logic [31:0] word,
+                               input string reference, input string what);
+    int first;
+    int count;
+    int from;
+    logic [31:0] want;
+    first = -1;
+    count = 0;
+    from = index < 0 ? 4 * length - KNOWN_WORDS : 0;
+    for (int w = from; w < 4 * length; w++) begin
+      want = index < 0 ? word : run_words[index][run][w];
+      if (run_words[2][run][w] !== want) begin
+        if (first < 0) begin
+          first = w;
+        end
+        count++;
+      end
+    end
+    if (count > 0) begin
+      want = index < 0 ? word : run_words[index][run][first];
+      fail($sformatf("%s: dac_data word %0d of run %0d is %08h, %08h in the %s (%0d of %0d words differ)", what,
+                     first, run, run_words[2][run][first], want, reference, count, 4 * length - from));
+    end
+  endtask
+
+  // the copy lands in the middle of run before_change, or two cycles before the start of the run after it
+  task automatic gain_case(input gain_case_t setting);
+    int runs;
+    int before_change;
+    int target;
+    int gain_edge;
+    int length_edge;
+    int copy_edge;
+    int first_cycle;
+    int nonzero;
+    int words;
+    string what;
+    begin_case($sformatf("lane %0d length %0d gap %0d, write in the %s", setting.lane, setting.length, setting.gap,
+                         setting.in_lead ? string'("next run's lead") : string'("run")), setting.fault_window);
+    runs = chain_runs(setting.length);
+    before_change = runs / 2 - 1;
+    if (setting.in_lead) begin
+      target = run_start(chain_occasion(0, setting.length, setting.gap, before_change + 1), RUN_LEAD_MIN) - 2;
+    end else begin
+      target = run_start(chain_occasion(0, setting.length, setting.gap, before_change), RUN_LEAD_MIN)
+               + (setting.length + 2) / 2;
+    end
+    for (int index = 0; index < 3; index++) begin
+      list_add(ADDR_STATUS, 32'h3f);
+      list_add(ADDR_CTRL, {28'd0, 4'(1 << setting.lane)});
+      list_add(ADDR_RUN_LENGTH, chain_length(setting.length, 0));
+      list_add(gain_address(setting.lane), {16'd0, index == 1 ? GAIN_HALF : GAIN_UNITY});
+      write_list();
+      apb_settle();
+      gain_edge = -1;
+      first_cycle = cycle_of(core_edge) + 3;
+      length_edge = length_setup(first_cycle, setting.length, setting.gap);
+      what = index == 0 ? "runs at GAIN 0x8000" : "runs at GAIN 0x4000";
+      if (index == 2) begin
+        gain_edge = pclk_edge + 2;
+        forever begin
+          coincident = 1'b0;
+          copy_edge = core_edge_after(pclk_time(gain_edge)) + COPY_EDGES;
+          first_cycle = cycle_of(copy_edge) - target;
+          if (!coincident && (copy_edge - div_base) % 4 != 0 && cycle_start(first_cycle) > core_edge + 8) begin
+            length_edge = length_setup(first_cycle, setting.length, setting.gap);
+            if (setting.length >= KNOWN_LENGTH
+                || (length_edge >= 0 && length_edge + LENGTH_WRITE_PCLK <= gain_edge)) begin
+              break;
+            end
+          end
+          gain_edge++;
+        end
+        what = $sformatf("GAIN_%0d = 0x4000 copied on edge %0d, runs %0d and %0d start on edges %0d and %0d",
+                         setting.lane, copy_edge, before_change, before_change + 1,
+                         cycle_start(run_start(chain_occasion(first_cycle, setting.length, setting.gap,
+                                                              before_change), RUN_LEAD_MIN)),
+                         cycle_start(run_start(chain_occasion(first_cycle, setting.length, setting.gap,
+                                                              before_change + 1), RUN_LEAD_MIN)));
+      end
+      if (setting.length < KNOWN_LENGTH && length_edge < 0) begin
+        fail($sformatf("bench: no setup edge lands RUN_LENGTH in run 0 of the %s", what));
+      end
+      gain_chain(setting.lane, setting.length, setting.gap, first_cycle, length_edge, gain_edge, index, what);
+    end
+`ifndef CONTROL_GATES
+    if (gain_change_edge != copy_edge) begin
+      fail($sformatf("bench: GAIN_%0d copied on edge %0d, predicted %0d", setting.lane, gain_change_edge, copy_edge));
+    end
+`endif
+    words = 4 * setting.length;
+    nonzero = 0;
+    for (int w = 0; w < words; w++) begin
+      nonzero += run_words[0][before_change][w] != 32'd0;
+    end
+    $display("note: %s: %0d of the %0d words of run %0d are not zero, the last %08h, and run %0d ends with %08h",
+             what, nonzero, words, before_change, run_words[2][before_change][words - 1], before_change + 1,
+             run_words[2][before_change + 1][words - 1]);
+    if (nonzero == 0) begin
+      fail($sformatf("bench: every dac_data word of run %0d is zero, so its gain is not seen", before_change));
+    end
+    for (int r = 0; r < runs; r++) begin
+      compare_words(r, chain_length(setting.length, r), r <= before_change ? 0 : 1, '0,
+                    r <= before_change ? string'("runs without the write") : string'("runs at 0x4000 throughout"),
+                    what);
+    end
+    if (setting.length >= KNOWN_LENGTH) begin
+      compare_words(before_change, setting.length, -1, WORD_UNITY, "constant input at 0x8000", what);
+      compare_words(before_change + 1, setting.length, -1, WORD_HALF, "constant input at 0x4000", what);
+    end
+    check_status(32'h0, 32'hf, $sformatf("%s: underflow flags, so a slot found no sample", what));
+    end_case();
+  endtask
+
+  task automatic run_gain_cases();
+    bring_up();
+    configure_run(RUN_LEAD_MIN, RUN_LENGTH);
+    for (int n = 0; n < 4; n++) begin
+      source_start(n, CONSTANT_SAMPLE, CONSTANT_SAMPLE, CONSTANT_SAMPLE, CONSTANT_SAMPLE);
+    end
+    apb_settle();
+    foreach (gain_cases[i]) begin
+      gain_case(gain_cases[i]);
+    end
+  endtask
+
+  task automatic test_f1_issue();
+    add_gain_case(0, KNOWN_LENGTH, 0, 1'b0, 1'b1);
+    add_gain_case(0, KNOWN_LENGTH, 0, 1'b1, 1'b1);
+    add_gain_case(2, KNOWN_LENGTH, 0, 1'b0, 1'b1);
+    add_gain_case(2, KNOWN_LENGTH, 0, 1'b1, 1'b1);
+    run_gain_cases();
+  endtask
+
+  task automatic test_f1_short();
+    for (int length = 1; length <= 2; length++) begin
+      add_gain_case(1, length, 0, 1'b0, 1'b1);
+      add_gain_case(1, length, 0, 1'b1, 1'b1);
+      add_gain_case(3, length, 0, 1'b0, 1'b1);
+      add_gain_case(3, length, 0, 1'b1, 1'b1);
+    end
+    run_gain_cases();
+  endtask
+
+  // from a gap of about 9 cycles on, the first run's samples have left the gain trim when the second run starts,
+  // so the gap 16 cases pass whether or not the lane keeps each run's gain
+  task automatic test_f1_gap();
+    add_gain_case(1, KNOWN_LENGTH, 1, 1'b0, 1'b1);
+    add_gain_case(1, KNOWN_LENGTH, 3, 1'b0, 1'b1);
+    add_gain_case(3, KNOWN_LENGTH, 6, 1'b0, 1'b1);
+    add_gain_case(3, KNOWN_LENGTH, 2, 1'b1, 1'b1);
+    add_gain_case(1, 2, 5, 1'b1, 1'b1);
+    add_gain_case(1, KNOWN_LENGTH, 16, 1'b0, 1'b0);
+    add_gain_case(3, KNOWN_LENGTH, 16, 1'b1, 1'b0);
+    run_gain_cases();
+  endtask
+
+  // F2: loop windows whose prompt reference samples are all zero
+  localparam logic [15:0] ADDR_LOOP_WINDOW = 16'h0010;
+  localparam logic [15:0] ADDR_LOOP_DELAY = 16'h0014;
+  localparam logic [15:0] ADDR_LOOP_GAIN = 16'h0018;
+  localparam logic [15:0] ADDR_REF_CAPTURE = 16'h1800;
+  localparam int STATUS_ZERO_DENOMINATOR = 5;
+  localparam int STATUS_CAPTURE_VALID = 8;
+  localparam int LOOP_LAG = 150;
+  localparam int FEEDBACK_SCALE = 3000;
+  localparam int CAPTURE_CHECKED = 16;
+  localparam logic [31:0] SAMPLE_A = {16'(-9000), 16'(12000)};
+  localparam logic [31:0] SAMPLE_B = {16'(6000), 16'(-20000)};
+  localparam logic [31:0] SAMPLE_SMALL = {16'(-500), 16'(700)};
+
+  typedef struct {
+    int lane;
+    int window;
+    int length;
+    logic [15:0] gain;
+    bit zero_prompt;
+    int phase;
+    logic [31:0] phase_preset;
+    logic [23:0] delay_preset;
+    bit fault_window;
+  } loop_case_t;
+
+  loop_case_t loop_cases [$];
+
+  function automatic void add_loop_case(input int lane, input int window, input int length, input logic [15:0] gain,
+                                        input bit zero_prompt, input int phase, input logic [31:0] phase_preset,
+                                        input logic [23:0] delay_preset, input bit fault_window);
+    loop_case_t entry;
+    entry.lane = lane;
+    entry.window = window;
+    entry.length = length;
+    entry.gain = gain;
+    entry.zero_prompt = zero_prompt;
+    entry.phase = phase;
+    entry.phase_preset = phase_preset;
+    entry.delay_preset = delay_preset;
+    entry.fault_window = fault_window;
+    loop_cases.push_back(entry);
+  endfunction
+
+  function automatic int quantize(input logic [15:0] value);
+    int rounded;
+    rounded = (int'($signed(value)) + 2048) >>> 12;
+    return rounded > 7 ? 7 : (rounded < -8 ? -8 : rounded);
+  endfunction
+
+  function automatic logic [7:0] reference_byte(input logic [31:0] sample);
+    return {4'(quantize(sample[31:16])), 4'(quantize(sample[15:0]))};
+  endfunction
+
+  // 3000 times the late reference sample, or with rotate 3000 times it multiplied by (2 + j)
+  bit feedback_on;
+  bit feedback_rotate;
+  int feedback_lane;
+  int feedback_start;
+  int feedback_length;
+  int feedback_phase;
+
+  function automatic logic [31:0] feedback_word(input logic [31:0] late);
+    int i;
+    int q;
+    i = quantize(late[15:0]);
+    q = quantize(late[31:16]);
+    if (feedback_rotate) begin
+      return {16'(FEEDBACK_SCALE * (i + 2 * q)), 16'(FEEDBACK_SCALE * (2 * i - q))};
+    end
+    return {16'(FEEDBACK_SCALE * q), 16'(FEEDBACK_SCALE * i)};
+  endfunction
+
+  // fb_data driven in cycle c is at feedback_data in cycle c + 1 and meets the prompt reference of cycle c + 1 - D,
+  // and the buffer output register holds sample j of a run with first slot S in cycle S + 1 + j
+  always @(negedge clk_core) begin
+    if (feedback_on && core_edge >= 4 && (core_edge - div_base) % 4 == 0) begin
+      int prompt;
+      prompt = cycle_of(core_edge) - LOOP_LAG - feedback_start;
+      if (prompt >= 1 && prompt <= feedback_length - 2 && prompt % 4 == feedback_phase) begin
+        fb_valid = 1'b1;
+        fb_data = feedback_word(source_pattern[feedback_lane][(prompt - 1) % 4]);
+      end else begin
+        fb_valid = 1'b0;
+        fb_data = '0;
+      end
+    end
+  end
+
+  // loads at the pins of the observed lane
+  bit strobe_record;
+  int strobe_lane;
+  int strobe_edges [$];
+  logic [31:0] strobe_phases [$];
+  logic [23:0] strobe_delays [$];
+
+  function automatic logic lane_strobe(input int lane);
+    case (lane)
+      0: return dut.u_lane0.upd_strobe;
+      1: return dut.u_lane1.upd_strobe;
+      2: return dut.u_lane2.upd_strobe;
+      default: return dut.u_lane3.upd_strobe;
+    endcase
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (strobe_record && core_edge >= 0 && lane_strobe(strobe_lane) === 1'b1) begin
+      strobe_edges.push_back(core_edge);
+      strobe_phases.push_back(lane_phase(strobe_lane));
+      strobe_delays.push_back(lane_delay(strobe_lane));
+    end
+  end
+
+  // loop filter terms, where a shift of 15 turns the term off
+  function automatic logic [31:0] phase_term(input logic [15:0] error, input int shift);
+    logic signed [31:0] scaled;
+    if (shift == 15) begin
+      return '0;
+    end
+    scaled = {error, 16'd0};
+    return 32'(scaled >>> shift);
+  endfunction
+
+  function automatic int delay_term(input logic [15:0] error, input int shift);
+    int scaled;
+    if (shift == 15) begin
+      return 0;
+    end
+    scaled = int'($signed(error)) * 64;
+    if (shift == 0) begin
+      return scaled;
+    end
+    return (scaled + (1 << (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic logic [23:0] delay_saturate(input int value);
+    return value < 0 ? 24'd0 : (value > 24'hff_ffff ? 24'hff_ffff : 24'(value));
+  endfunction
+
+  // f times the conjugate of the quantized reference r
+  function automatic real product_re(input logic [31:0] f, input logic [31:0] r);
+    return real'($signed(f[15:0])) * quantize(r[15:0]) + real'($signed(f[31:16])) * quantize(r[31:16]);
+  endfunction
+
+  function automatic real product_im(input logic [31:0] f, input logic [31:0] r);
+    return real'($signed(f[31:16])) * quantize(r[15:0]) - real'($signed(f[15:0])) * quantize(r[31:16]);
+  endfunction
+
+  // With zero_prompt the stream is A, small, B, small, and feedback comes only where the prompt sample is small.
+  // Otherwise the stream is A throughout and the feedback is rotated.
+  task automatic loop_case(input loop_case_t setting);
+    int lane;
+    int occasion_cycle;
+    int start;
+    int count;
+    int checked;
+    logic [31:0] estimate;
+    logic [31:0] loop_phase;
+    logic [23:0] loop_delay;
+    logic [31:0] status;
+    logic [15:0] used_error;
+    logic [31:0] late;
+    logic [31:0] early;
+    logic [31:0] prompt;
+    logic [31:0] feedback;
+    logic [31:0] phase_state;
+    logic [23:0] delay_state;
+    logic [31:0] want_phase;
+    logic [23:0] want_delay;
+    real early_norm;
+    real late_norm;
+    real angle;
+    real discriminator;
+    bit load_bad;
+    string name;
+    lane = setting.lane;
+    name = $sformatf("lane %0d window %0d LOOP_GAIN %04h, prompt sample not zero", lane, setting.window,
+                     setting.gain);
+    if (setting.zero_prompt) begin
+      name = $sformatf("lane %0d window %0d LOOP_GAIN %04h, prompt sample zero, late sample %0d mod 4", lane,
+                       setting.window, setting.gain, (setting.phase + 3) % 4);
+    end
+    begin_case(name, setting.fault_window);
+    for (int n = 0; n < 4; n++) begin
+      source_stop(n);
+    end
+    core_restart();
+    if (setting.zero_prompt) begin
+      source_start(lane, SAMPLE_A, SAMPLE_SMALL, SAMPLE_B, SAMPLE_SMALL);
+    end else begin
+      source_start(lane, SAMPLE_A, SAMPLE_A, SAMPLE_A, SAMPLE_A);
+    end
+    feedback_lane = lane;
+    feedback_rotate = !setting.zero_prompt;
+    feedback_length = setting.length;
+    feedback_phase = setting.phase;
+    list_add(ADDR_CTRL, {25'd0, 1'b1, 2'(lane), 4'(1 << lane)});
+    list_add(ADDR_RUN_LEAD, RUN_LEAD_MIN);
+    list_add(ADDR_RUN_LENGTH, setting.length);
+    list_add(ADDR_LOOP_WINDOW, setting.window);
+    list_add(ADDR_LOOP_DELAY, LOOP_LAG);
+    list_add(ADDR_LOOP_GAIN, {16'd0, setting.gain});
+    list_add(lane_address(lane, 4), setting.phase_preset);
+    list_add(lane_address(lane, 8), {8'd0, setting.delay_preset});
+    list_add(ADDR_COMMIT, {20'd0, 12'(3'b110 << (3 * lane))});
+    write_list();
+    apb_settle();
+
+    occasion_cycle = cycle_of(core_edge) + 2;
+    start = run_start(occasion_cycle, RUN_LEAD_MIN);
+    feedback_start = start;
+    feedback_on = 1'b1;
+    strobe_lane = lane;
+    strobe_edges.delete();
+    strobe_phases.delete();
+    strobe_delays.delete();
+    strobe_record = 1'b1;
+    occasion_in(occasion_cycle);
+    wait_core(cycle_start(start + LOOP_LAG + setting.length + 20));
+    feedback_on = 1'b0;
+    fb_valid = 1'b0;
+    fb_data = '0;
+    strobe_record = 1'b0;
+    source_stop(lane);
+
+    // registers, then the captured window
+    checked = setting.window < CAPTURE_CHECKED ? setting.window : CAPTURE_CHECKED;
+    list_add(lane_address(lane, 24), '0);
+    list_add(lane_address(lane, 16), '0);
+    list_add(lane_address(lane, 20), '0);
+    list_add(ADDR_STATUS, '0);
+    for (int k = 0; k < checked; k++) begin
+      list_add(ADDR_FB_CAPTURE + 16'(4 * k), '0);
+    end
+    for (int k = 0; k < checked; k += 4) begin
+      list_add(ADDR_REF_CAPTURE + 16'(k), '0);
+    end
+    read_list();
+    estimate = list_data[0];
+    loop_phase = list_data[1];
+    loop_delay = list_data[2][23:0];
+    status = list_data[3];
+
+    // expected estimate
+    late = source_pattern[lane][(setting.phase + 3) % 4];
+    early = source_pattern[lane][(setting.phase + 1) % 4];
+    prompt = source_pattern[lane][setting.phase];
+    feedback = feedback_word(late);
+    early_norm = product_re(feedback, early) ** 2 + product_im(feedback, early) ** 2;
+    late_norm = product_re(feedback, late) ** 2 + product_im(feedback, late) ** 2;
+    discriminator = (late_norm - early_norm) / (late_norm + early_norm) * 32768.0;
+    angle = 0.0;
+    if (!setting.zero_prompt) begin
+      angle = $atan2(product_im(feedback, prompt), product_re(feedback, prompt)) / (2.0 * 3.14159265358979)
+              * 65536.0;
+    end
+    if (setting.zero_prompt && estimate[15:0] !== 16'd0) begin
+      fail($sformatf("ESTIMATE_%0d phase error %0d (%04h) after windows whose prompt sum is zero, 0 expected", lane,
+                     $signed(estimate[15:0]), estimate[15:0]));
+    end
+    if (!setting.zero_prompt && ($signed(estimate[15:0]) > angle + 8.0 || $signed(estimate[15:0]) < angle - 8.0))
+    begin
+      fail($sformatf("ESTIMATE_%0d phase error %0d, the angle of P is %0.1f", lane,
+                     $signed(estimate[15:0]), angle));
+    end
+    if ($signed(estimate[31:16]) > discriminator + 64.0 || $signed(estimate[31:16]) < discriminator - 64.0) begin
+      fail($sformatf("ESTIMATE_%0d delay error %0d, the discriminator gives %0.1f", lane,
+                     $signed(estimate[31:16]), discriminator));
+    end
+
+    // the commit load, then one load per window from the filter's state
+    count = strobe_edges.size() - 1;
+    if (count < 0 || strobe_edges[0] != cycle_start(occasion_cycle) + UPDATE_PIN_EDGES
+        || strobe_phases[0] !== setting.phase_preset || strobe_delays[0] !== setting.delay_preset) begin
+      fail($sformatf("no commit load of phase %08h and delay %06h at lane %0d's pins on edge %0d",
+                     setting.phase_preset, setting.delay_preset, lane, cycle_start(occasion_cycle) + UPDATE_PIN_EDGES));
+    end
+    if (count < 2) begin
+      fail($sformatf("%0d loop loads during the run, at least 2 expected", count));
+    end
+    used_error = setting.zero_prompt ? 16'd0 : estimate[15:0];
+    load_bad = 1'b0;
+    phase_state = setting.phase_preset;
+    delay_state = setting.delay_preset;
+    for (int m = 1; m <= count; m++) begin
+      phase_state = phase_state - phase_term(used_error, int'(setting.gain[7:4]));
+      delay_state = delay_saturate(int'(delay_state) - delay_term(estimate[31:16], int'(setting.gain[15:12])));
+      want_phase = phase_state - phase_term(used_error, int'(setting.gain[3:0]));
+      want_delay = delay_saturate(int'(delay_state) - delay_term(estimate[31:16], int'(setting.gain[11:8])));
+      if (!load_bad && (strobe_phases[m] !== want_phase || strobe_delays[m] !== want_delay)) begin
+        fail($sformatf("loop load %0d on edge %0d sent phase %08h and delay %06h, expected %08h and %06h", m,
+                       strobe_edges[m], strobe_phases[m], strobe_delays[m], want_phase, want_delay));
+        load_bad = 1'b1;
+      end
+    end
+    if (loop_phase !== phase_state) begin
+      fail($sformatf("LOOP_PHASE_%0d reads %08h after %0d windows, expected %08h", lane, loop_phase,
+                     count, phase_state));
+    end
+    if (loop_delay !== delay_state) begin
+      fail($sformatf("LOOP_DELAY_%0d reads %06h after %0d windows, expected %06h", lane, loop_delay,
+                     count, delay_state));
+    end
+
+    // the captured window shows that the feedback met the intended reference samples
+    if (status[3:0] !== 4'd0) begin
+      fail($sformatf("underflow flags %b, so a slot found no sample", status[3:0]));
+    end
+    if (status[STATUS_ZERO_DENOMINATOR] !== 1'b0) begin
+      fail("STATUS.zero_denominator set, but the late sum is not zero");
+    end
+    if (status[STATUS_CAPTURE_VALID] !== 1'b1) begin
+      fail("STATUS.capture_valid 0 after the windows");
+    end else begin
+      for (int k = 0; k < checked; k++) begin
+        if (list_data[4 + k] !== feedback) begin
+          fail($sformatf("FB_CAPTURE sample %0d is %08h, the feedback driven is %08h", k, list_data[4 + k],
+                         feedback));
+          break;
+        end
+      end
+      for (int k = 0; k < checked; k++) begin
+        if (list_data[4 + checked + k / 4][8 * (k % 4) +: 8] !== reference_byte(prompt)) begin
+          fail($sformatf("REF_CAPTURE sample %0d is %02h, the prompt sample %08h gives %02h", k,
+                         list_data[4 + checked + k / 4][8 * (k % 4) +: 8], prompt, reference_byte(prompt)));
+          break;
+        end
+      end
+    end
+    list_count = 0;
+    end_case();
+  endtask
+
+  task automatic run_loop_cases();
+    bring_up();
+    foreach (loop_cases[i]) begin
+      loop_case(loop_cases[i]);
+    end
+  endtask
+
+  task automatic test_f2_zero_prompt();
+    add_loop_case(2, 1, 1400, 16'h6f4f, 1'b1, 1, 32'h1234_5678, 24'h40_0000, 1'b1);
+    add_loop_case(0, 1, 1400, 16'h3502, 1'b1, 3, 32'h0000_0000, 24'h60_0000, 1'b1);
+    add_loop_case(3, 1, 1400, 16'hffef, 1'b1, 1, 32'h8000_0000, 24'h10_0000, 1'b1);
+    add_loop_case(1, 1, 1400, 16'h6f48, 1'b0, 1, 32'h0100_0000, 24'h40_0000, 1'b0);
+    run_loop_cases();
+  endtask
+
+  task automatic test_f2_windows();
+    add_loop_case(2, 8, 1400, 16'h6f4f, 1'b1, 1, 32'hfedc_ba98, 24'h40_0000, 1'b1);
+    add_loop_case(1, 512, 5200, 16'h5f3f, 1'b1, 3, 32'h2000_0000, 24'h50_0000, 1'b1);
+    add_loop_case(0, 8, 1400, 16'h6f48, 1'b0, 1, 32'h0000_0000, 24'h40_0000, 1'b0);
+    run_loop_cases();
   endtask
 
   // reset length: clk_core edges on which reset_top is high, for rst_n pulses of the minimum length and longer
@@ -1096,6 +1843,11 @@ module prstx_control_tb;
       "e4_apb_reset": test_e4_apb_reset();
       "e4_commit_loads": test_e4_commit_loads();
       "e4_fetch_push_after_id": test_e4_fetch_push_after_id();
+      "f1_gain_issue": test_f1_issue();
+      "f1_gain_short": test_f1_short();
+      "f1_gain_gap": test_f1_gap();
+      "f2_zero_prompt": test_f2_zero_prompt();
+      "f2_zero_prompt_windows": test_f2_windows();
 `ifndef CONTROL_GATES
       "reset_length": test_reset_length();
 `endif
