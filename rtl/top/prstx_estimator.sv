@@ -42,7 +42,6 @@ module prstx_estimator (
   logic signed [15:0] late_x;
   logic signed [15:0] late_y;
   logic               start;
-  logic               prompt_zero;
   logic [15:0]        prompt_angle;
 
   assign prompt_shift = leading_zeros(magnitude(prompt_real) | magnitude(prompt_imag));
@@ -59,7 +58,6 @@ module prstx_estimator (
       late_x <= '0;
       late_y <= '0;
       zero_denominator <= 1'b0;
-      prompt_zero <= 1'b0;
       start <= 1'b0;
     end else begin
       start <= load;
@@ -71,7 +69,6 @@ module prstx_estimator (
         late_x <= scale(late_real, discriminator_shift);
         late_y <= scale(late_imag, discriminator_shift);
         zero_denominator <= early_real == '0 && early_imag == '0 && late_real == '0 && late_imag == '0;
-        prompt_zero <= prompt_real == '0 && prompt_imag == '0;
       end
     end
   end
@@ -85,8 +82,9 @@ module prstx_estimator (
     .angle (prompt_angle)
   );
 
-  // a zero prompt sum has no angle, and its window moves no phase
-  assign phase_error = prompt_zero ? 16'd0 : prompt_angle;
+  // A zero prompt sum has no angle, and its window moves no phase. The normalized sum is zero exactly when the
+  // sum is, since the shift brings a non-zero sum's largest part to the top bits.
+  assign phase_error = ((prompt_x == '0) && (prompt_y == '0)) ? 16'd0 : prompt_angle;
 
   prstx_loop_divider u_divider (
     .clk        (clk),
