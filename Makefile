@@ -29,16 +29,22 @@ UNIT_BENCHES = lane_front lane_back lane loop apb clocks top neighbour side_by_s
 # test command of the repository, run by CI
 test: ci
 
-# unit benches run four at a time, each on two threads
 # the directed tests of the findings, each seen failing on its finding's copy of the RTL
 CONTROL_CI = $(FINDING_TESTS)
 
+# simulations and the sign-off and layout runs go side by side on 15 cores: unit benches three at a time on two
+# threads each, then the findings' tests two at a time, beside sign-off runs and layout on six
 ci:
 	$(MAKE) lock model-check
-	$(MAKE) -j 4 unit
-	$(MAKE) -j 3 $(CONTROL_CI)
-	$(MAKE) signoff-function ci-flow signoff-early LANE_VIEW_STAGE=detail
+	$(MAKE) -j 2 ci-simulation ci-layout
 	@echo "ci: every check passed"
+
+ci-simulation:
+	$(MAKE) -j 3 unit
+	$(MAKE) -j 2 $(CONTROL_CI) CONTROL_THREADS=2 CROSSING_THREADS=2
+
+ci-layout:
+	$(MAKE) signoff-function ci-flow signoff-early LANE_VIEW_STAGE=detail SIGNOFF_CORES=6 LAYOUT_THREADS=6
 
 lock:
 	signoff lock
@@ -74,4 +80,4 @@ signoff-early: prstx_lane-stitch prstx-detail check-floorplan-prstx
 	signoff run signoff/prstx_lane.toml -j $(SIGNOFF_CORES) --early $(BUILD)/prstx_lane/stitch.def --out $(BUILD)/signoff/early_prstx_lane
 	signoff run signoff/prstx.toml -j $(SIGNOFF_CORES) --early $(BUILD)/prstx/detail.def --out $(BUILD)/signoff/early_prstx
 
-.PHONY: test ci lock model-check unit unit-loop unit-top unit-side_by_side signoff-function signoff-early
+.PHONY: test ci ci-simulation ci-layout lock model-check unit unit-loop unit-top unit-side_by_side signoff-function signoff-early
