@@ -38,6 +38,33 @@ if [ "$netlist" != "$hierarchical" ]; then
   python3 "$scripts/remove_ports.py" "$LEVEL" scan_out < "$netlist" > "$folder/layout/in/netlist.v"
 fi
 
+# with EQUIVALENCE_FLAT set, the stitched netlist against the flat synthesized one, and that against the whole
+# source, guided by the synthesis stages as hints; the units then need no jobs of their own
+if [ -n "$EQUIVALENCE_FLAT" ]; then
+  flat="$synth/${LEVEL}.v"
+  if [ "$netlist" != "$hierarchical" ]; then
+    python3 "$scripts/remove_ports.py" "$LEVEL" scan_out < "$flat" > "$folder/layout/in/reference.v"
+  fi
+  new_job source "$LEVEL" "$EQUIVALENCE_CLOCKS" words "$threads"
+  echo "hints: ['in/stages']" >> "$folder/source/job.yaml"
+  cp -r "$synth/stages" "$folder/source/in/stages"
+  gatesyn ref --top "$LEVEL" $library_options --remove-port scan_out \
+    -o "$folder/source/in/reference.v" $RTL_FILES > "$folder/source/reference.log" 2>&1
+  python3 "$scripts/remove_ports.py" "$LEVEL" scan_out < "$flat" > "$folder/source/in/netlist.v"
+  echo source >> "$folder/order"
+  for job in $(cat "$folder/order"); do
+    "$tools/equivalence_job.sh" "$folder/$job"
+  done
+  failed=0
+  for job in $(cat "$folder/order"); do
+    if ! grep -q ': pass in' "$folder/$job/result.txt" 2> /dev/null; then
+      echo "$job: $(grep -h Verdict "$folder/$job/run.log" 2> /dev/null | tail -1 | sed 's/.*Verdict: //')"
+      failed=1
+    fi
+  done
+  exit $failed
+fi
+
 # the level's own logic against its source, with the units as black boxes
 new_job glue "$LEVEL" "$EQUIVALENCE_CLOCKS" words "$threads"
 echo "constants: {scan_en: 0, scan_mode: 0}" >> "$folder/glue/job.yaml"
