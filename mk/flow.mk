@@ -14,6 +14,10 @@ prstx_SDC ?= constraints/prstx_func.sdc
 prstx_SHIFT_SDC = constraints/prstx_scan_shift.sdc
 prstx_BLACKBOXES = prstx_lane
 
+# the lane is proved whole, its stitched netlist against the synthesized one and that against the source with the
+# synthesis stages as hints; the units, cuts and parameters below serve a proof unit by unit
+prstx_lane_PROOF_FLAT = 1
+
 # units proved apart from the level's own logic; the clock unit stays with it, since its outputs clock the rest
 prstx_lane_PROOF_UNITS = prstx_lane_control prstx_lane_nco prstx_lane_farrow prstx_lane_hb1 prstx_lane_handoff1 \
   prstx_lane_hb2 prstx_lane_handoff2 prstx_lane_cordic prstx_lane_gain
