@@ -653,10 +653,8 @@ input, on which it must fail.
        on the same APB and then reads ``STATUS``, or writes a configuration register, before it releases ``rst_n``
        deadlocks, because the write that would release ``rst_n`` cannot pass.
      - major
-     - Open. A fix needs a synchronizer of the core reset on ``pclk``, so that the APB side can see the reset, and
-       no metal change can give one. The Interface section (Accesses during a core reset) states which accesses
-       complete and which wait, and the Integration notes (section Software and the core reset) give the rule for
-       software. The RTL fix is listed for the next base-layer revision.
+     - Fixed in release 2.0 (section Release 2.0 below). Release 1.5 could not fix it, because a fix needs a
+       synchronizer of the core reset on ``pclk`` and no metal change can give one.
      - the rule for software in the documents; ``make control-core-reset`` checks every access of the Interface's
        table during a core reset and with ``clk_core`` stopped, and a bring-up that keeps to the rule, on the
        patched RTL and on release 1.4's (``make control-core-reset-release``); ``make control-core-reset-fail``
@@ -799,3 +797,102 @@ simulation was part of the reading. Timing figures in the rows come from the sig
      - The next change near that logic must allow for it (Floorplan and placement, section Spare cells).
      - ``make eco-check-spares-prstx``
 
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of both levels from ``rtl/``, which holds the change of release 1.5 and the fixes
+below. The findings F1 to F5 are faults of release 1.5, each with its failing case, and E3 is the open finding of
+release 1.5. ``tests/faults`` holds a patch for each finding that brings its fault back on a copy of ``rtl/``
+(``make finding-copies``), and each finding's tests must fail on that copy and pass on ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - One lane enabled, ``GAIN_n`` = 0x8000, ``RUN_LEAD`` = 4, ``RUN_LENGTH`` = 40, a constant carrier (12000,
+       -9000). ``GAIN_n`` written 0x4000 during the run, and a second occasion in the first cycle in which the run
+       control is idle. The second run raised ``run`` at the lane 16 ``clk_core`` edges after the first run's
+       ``run`` fell, and the last 34 ``dac_data`` words of the first run came out at the new gain (6000, -4500).
+       The lane's gain hold loaded ``cfg_gain`` on every edge with ``run`` high, while up to 56 cycles of the
+       previous run's samples were still in the rotator and the gain trim.
+     - major
+     - Fixed. A gain queue on the lane's ungated branch takes each run's gain on the edge after ``run`` rises at
+       the port register and loads the hold 50 cycles later, 6 edges or more before the run's first output and
+       after the last output of the run before it (Lane, section Gain trim). The model follows.
+     - ``make control-tests`` (tests ``f1_*`` at the top's ports), ``make control-tests-fail`` on F1's copy
+   * - F2
+     - ``LOOP_WINDOW`` = 1, ``LOOP_DELAY`` = 150, the loop enabled, every second sample of the observed carrier
+       below 1000 in I and Q so that its reference is 0, and ``fb_valid`` only in cycles whose prompt reference is
+       such a sample. Every window had P = 0, and each gave the phase error 18183 (99.9 degrees), which moved
+       ``LOOP_PHASE_n`` and reached the NCO. The estimator normalized P = 0 to (0, 0), and the vectoring CORDIC
+       then turned the same way in all 16 steps.
+     - major
+     - Fixed. A window whose prompt sum is exactly zero gives a phase error of 0, and its delay error is used as
+       usual (Phase and delay loop, section Estimator). The model follows. The delay discriminator's divider was
+       already guarded: its denominator is zero only when E and L are both zero.
+     - ``make control-tests`` (tests ``f2_*``), ``make control-tests-fail`` on F2's copy
+   * - F3
+     - A core reset from outside the APB, timed so that the clearing of the core side's answer falls at the
+       ``pclk`` edge that ends state ``CHECK`` of the APB side. ``ready`` and the three ``state`` flops all took
+       their next value from a compare of ``link_read_data`` and ``link_read_valid``, ``clk_core`` registers that
+       changed at that edge, so they could split into ``RETRY`` (or ``IDLE``, or code 5) with ``ready`` high.
+       ``apb_pready`` then stayed high, and later accesses completed without being served. No zero-delay run shows
+       it.
+     - major
+     - Fixed. The answer is taken on the edge before the synchronized acknowledge is seen and on the edge that
+       sees it, and ``CHECK`` compares the two registers (Interface, section Crossing edges). The crossing's
+       reason for ``u_config.answer`` now says that a core reset can clear the word on any edge.
+     - ``make crossing-tests`` (each flop that samples a changing crossing signal takes either value, drawn for
+       each flop), ``make crossing-tests-fail`` on F3's copy
+   * - F4
+     - A capture read that waited through a core reset, staged on *r* + 25, and ``presetn`` asserted so that the
+       APB side's request fields took their reset values in the one ``clk_core`` cycle of ``CHECK`` on the core
+       side. ``state``, ``acknowledge``, ``read_request_q``, ``copy`` and the events took their next value from a
+       live compare of those fields, and could mix: ``ACKED`` with a loop read raised (no capture read ever
+       answered again), or ``LOOP_READ`` with the acknowledge high (no access ever completed), until the next
+       ``rst_n``.
+     - major
+     - Fixed. The command is taken on the edge before the request is staged and again on the staging edge, and
+       ``CHECK`` acts only when the two registers agree. The first take keeps to the crossing's bound of one
+       ``clk_core`` period, because the fields change on the ``pclk`` edge that raises the request. The crossing's
+       reason for the ``u_apb`` fields now says that an APB reset can clear them on any edge.
+     - ``make crossing-tests``, ``make crossing-tests-fail`` on F4's copy
+   * - F5
+     - Found by the crossing test of F4. A request staged after a short core reset, acted on, and an APB reset whose
+       clearing of the APB side's configuration fell at the ``clk_core`` edge that copies it (*C* + 4). Each
+       ``cfg_*`` flop took the old value or the reset value, so the core side held a mix of two configurations
+       until the push of the reset values. 221 of 225 such trials gave a mix on the RTL of release 1.5.
+     - major
+     - Fixed. The APB side's configuration keeps its values through ``presetn`` and takes its reset values on the
+       edge that raises the push of them, at least 20 ns after any copy of a request from before the reset.
+     - ``make crossing-tests`` (``withdraw_copy``), ``make crossing-tests-fail`` on F5's copy
+   * - E3
+     - See section Release 1.5. An access that needs the core side waited for as long as ``rst_n`` was low, so a CPU
+       that drives ``rst_n`` from a register on the same APB could deadlock.
+     - major
+     - Fixed. ``rst_n`` clears a two-flop synchronizer on ``pclk``, and a second pair takes its output onto
+       ``pclk``. While the APB side sees the reset, an access that needs the core side waits up to five edges,
+       is served if the reset ends first, and otherwise completes: a configuration write with no error and a push
+       after the reset, every other access with a slave error. A request in flight is withdrawn after five edges
+       of the reset (Interface, section Accesses during a core reset; Integration notes, section Software and the
+       core reset).
+     - ``make control-core-reset``, ``make control-core-reset-fail`` (E3's copy and wrongly listed accesses)
+
+The tests also showed two faults of the first version of the E3 fix, which never reached a release. A pulse of
+``rst_n`` shorter than a ``pclk`` period but spanning one of its edges was seen on three edges, so a request
+decoded just before it was withdrawn with a slave error although the core side served it after the pulse; the
+APB side now withdraws only after five edges. A push withdrawn in a core reset was raised again with the last
+access's word address, so it no longer disarmed the update register, which the core reset had already disarmed;
+it now keeps address 0. ``short_reset`` of ``make control-core-reset`` failed on the RTL of commit 1f3499d.
+
+Two weaknesses remain and are listed in the Release notes. A commit, release or clear whose request the APB side
+withdraws in a core reset ends with a slave error even where the core side acted on it on one side of the
+reset, so the error means "not known to be done". The crossing test's loop stand-in checks its own handshake, and
+those checks were not seen failing on a bad input.

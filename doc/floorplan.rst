@@ -56,7 +56,10 @@ starting utilization                            58.0%
 ==============================================  ==================
 
 The die height is rounded to two rows (0.54 um) and the width to 0.432 um, a whole number of sites and of M5
-tracks. The width is then twice the height to within 0.2%.
+tracks. The width is then twice the height to within 0.2%. The table gives the sizing of the first layout. Since
+release 2.0 the lane's settings give this outline (``outline_width``, ``outline_height``), and the floorplan keeps
+it whatever the netlist's area, so that the top and the integrator keep the lane's LEF outline and pins. Release
+2.0's netlist of 20,972 cells (the gain queue added) places at 63.7% in it.
 
 The units are placed by the placer. Their order follows the pins: the input, update and delay registers sit at
 the west edge, the NCO and the clock unit beside ``clk_core`` at the east edge.

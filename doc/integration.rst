@@ -321,29 +321,27 @@ next occasion. The sections Clocks, resets and sync, and Interface give every ed
 Software and the core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The APB side has no view of the core reset. An APB access that needs the core side waits with ``apb_pready`` low
-while the core side is in reset, which lasts as long as ``rst_n`` is low and about 25 ``clk_core`` cycles after its
-release, and it never completes while ``clk_core`` is stopped. During a core reset only the accesses that stay on the
-APB side complete: reads of ``ID``, of the configuration registers and of ``CAPTURE``, writes of ``STATUS`` with
-bits 5:0 clear and of ``CAPTURE`` with bit 0 clear, and every access that ends in a slave error, each provided that
-no other request is in flight. Every other access waits, that is reads of ``COMMIT``, ``STATUS``, ``LOOP_PHASE_n``,
-``LOOP_DELAY_n``, ``ESTIMATE_n`` and the capture ranges, and writes of the configuration, of ``COMMIT``, of a
-capture release and of a status clear. Interface, section Accesses during a core reset, gives them in a table.
+The APB side sees the core reset through its own synchronizer, so no access waits for a core reset, whether
+``clk_core`` runs or not. While the reset is seen, an access that needs the core side ends 7 ``pclk`` cycles
+after its setup phase: a configuration write with no error, its value pushed to the core side after the reset, and every
+other one (reads of ``COMMIT``, ``STATUS``, ``LOOP_PHASE_n``, ``LOOP_DELAY_n``, ``ESTIMATE_n`` and the capture
+ranges, writes of ``COMMIT``, of a capture release and of a status clear) with a slave error and no effect. An
+access that meets only the end of a reset is served. Interface, section Accesses during a core reset, gives the
+edges and the table.
 
-A CPU that drives ``rst_n`` or the ``clk_core`` enable from a register on the same APB therefore deadlocks when an
-access to the block waits on them, because the bus cannot carry the write that would end the wait. Software must keep
-to these rules:
+A CPU may therefore drive ``rst_n`` from a register on the same APB. Software must keep to these rules:
 
-- Never assert ``rst_n`` by an APB access while another APB access to the block that needs the core side may be in
-  flight, for example from a second master or through a bridge that posts writes.
-- Start no access that needs the core side while ``rst_n`` is low or ``clk_core`` is stopped. Between asserting and
-  releasing ``rst_n``, use only the accesses that stay on the APB side, or none.
+- Treat a slave error from an access that needs the core side, while the block may be in a core reset, as "not
+  done". Read ``STATUS`` once the reset is over (``config_valid`` 1) and repeat the access. A commit, release or clear
+  that ended with such an error may still have taken effect on one side of the reset, so write ``COMMIT`` again
+  before the occasion that it is meant for.
 - After ``rst_n`` has been released with ``clk_core`` running, an access that needs the core side may start at once.
   It waits until the core side runs, and behind the push that answers the fetch where that goes first, and then
   completes.
-- The same holds for ``presetn``, during which every access to the block waits. When ``presetn`` is released while
-  the core side is in reset, the push of the reset values waits for the core side, and every access, one that stays
-  on the APB side included, waits behind it.
+- Keep ``clk_core`` running while ``rst_n`` is high. With ``clk_core`` stopped and ``rst_n`` high, an access that
+  needs the core side waits until the clock runs, so a CPU that gates ``clk_core`` from a register on the same APB
+  must assert ``rst_n`` first, or start no such access while the clock is stopped.
+- ``presetn`` resets the APB side, and every access to the block waits while it is asserted.
 
 Port budgets
 ------------

@@ -330,31 +330,42 @@ measures 7 to 10.
 Accesses during a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The APB side has no view of the core reset. The core side answers no request while its registers are in reset,
-from edge *h* + 8 to *r* + 24 (Clocks, resets and sync, section Resets), and none while ``clk_core`` is stopped. A
-request that it has not acknowledged before its reset, or that is raised during the reset, is staged on *r* + 25 at
-the earliest (section Crossing edges). Its access therefore waits with ``apb_pready`` low for as long as ``rst_n``
-is held low and for the release sequence after it, and it never completes while ``clk_core`` is stopped.
+The core side answers no request while its registers are in reset, from edge *h* + 8 to *r* + 24 (Clocks, resets
+and sync, section Resets), and none while ``clk_core`` is stopped. The APB side sees the core reset through a
+synchronizer on ``pclk`` that ``rst_n`` clears at once, followed by a second one. The reset is seen from the second
+``pclk`` or third edge after ``rst_n`` falls until the fourth or fifth edge after it rises, whether ``clk_core``
+runs or not.
 
-.. list-table:: Accesses while the core side is in reset or ``clk_core`` is stopped
+An access that needs the core side and is decoded while the reset is seen raises no request. It waits with
+``apb_pready`` low and is decoded again on the edge after the reset is no longer seen, and then served as usual.
+If the reset is still seen on the fifth edge of its wait, the access ends there instead: ``apb_pready`` rises after
+that edge, and the access completes on the next one, 7 ``pclk`` cycles after its setup phase. A request that is
+already in flight is withdrawn on the edge after the fifth on which the reset is seen, and its access ends in the
+same way. A pulse of ``rst_n`` shorter than a ``pclk`` period is seen on three edges at most, so it withdraws no
+request, and an access that meets only the end of a reset is served. No access waits for more than about eight
+``pclk`` cycles of a core reset.
+
+.. list-table:: Accesses while the APB side sees the core reset
    :header-rows: 1
 
    * - access
      - outcome
    * - read of ``ID``, of a configuration register (``CTRL`` to ``LOOP_GAIN``, ``FCW_n`` to ``GAIN_n``) or of
        ``CAPTURE``, write of ``STATUS`` with bits 5:0 all 0 or of ``CAPTURE`` with bit 0 clear, every slave error
-     - completes as in the table above, provided no request is in flight or waiting
+     - completes as in the table above, provided no request is in flight
    * - read of ``COMMIT``, ``STATUS``, ``LOOP_PHASE_n``, ``LOOP_DELAY_n``, ``ESTIMATE_n``, ``FB_CAPTURE`` or
        ``REF_CAPTURE``
-     - waits until the core side runs and answers
+     - slave error, read data 0
    * - write of a configuration register
-     - the APB register takes the value, and the access waits until the core side has taken the copy
+     - no error. The APB register takes the value, and the APB side pushes its configuration once the reset is no
+       longer seen, so the core side's copy holds it.
    * - write of ``COMMIT``, of ``CAPTURE`` with bit 0 set or of ``STATUS`` with any of bits 5:0 set
-     - waits until the core side runs and acts on it
+     - slave error, no effect
 
-A push waits in the same way, and every access waits behind it. This holds for the push of the reset values when
-``presetn`` is released during a core reset. The Integration notes give the rule that keeps software clear of these
-waits.
+A push that is in flight when the reset has been seen on three edges is withdrawn and raised again once the reset
+is no longer seen, and accesses are not held behind it in the meantime. With ``clk_core`` stopped and ``rst_n``
+high, an access that needs the core side still waits until the core side runs. The Integration notes give the rule
+for software.
 
 Sync and alignment
 ------------------
@@ -567,22 +578,26 @@ A request from the APB side steps as follows. *P* is the ``pclk`` edge that rais
      - ``link_request`` rises with the operation. For an access this is the edge that decodes it, the last edge of
        its setup phase or a later one while the link is busy.
    * - *C*, *C* + 1
-     - request synchronizer
+     - request synchronizer. The core side takes the command on every edge while it is idle, and *C* + 1 is the
+       last of them.
    * - *C* + 2
-     - the core side stages the command
+     - the core side stages the command, its second take
    * - *C* + 3
-     - the core side acts: acknowledge raised, commit or release event, ``STATUS`` flags cleared, read answer taken
+     - the core side acts when the two takes agree: acknowledge raised, commit or release event, ``STATUS`` flags cleared, read answer taken
        from the state of the cycle before this edge
    * - *C* + 4
      - configuration copy loaded, ``config_valid`` set, one-cycle events seen by their units
    * - *A*, *A* + 1
      - acknowledge synchronizer
+   * - *A* + 1
+     - read: the answer is taken the first time. It is taken on every edge while the request waits, and this is the
+       last of them.
    * - *A* + 2
      - write or push: ``link_request`` falls, and for a write ``apb_pready`` rises after this edge. Read: the
-       answer is taken the first time.
+       answer is taken the second time.
    * - *A* + 3
-     - write: the access completes (``apb_psel``, ``apb_penable`` and ``apb_pready`` high). Read: the answer is
-       taken the second time, ``link_request`` falls, and ``apb_pready`` rises after this edge.
+     - write: the access completes (``apb_psel``, ``apb_penable`` and ``apb_pready`` high). Read: the two takes are
+       compared, ``link_request`` falls, and ``apb_pready`` rises after this edge when both are valid and equal.
    * - *A* + 4
      - read: the access completes
    * - *Q*, *Q* + 1, *Q* + 2
@@ -660,8 +675,8 @@ side and then serves a waiting access.
      - keeps its copy, ``config_valid`` stays 1, until the push brings the reset values. Sticky flags are kept. The
        push disarms an armed commit, and a pending run that finds ``RUN_LENGTH`` at 0 at its start edge is dropped.
    * - ``rst_n`` alone
-     - keeps the configuration and serves the core side's fetch. An access that needs the core side waits until
-       the core side runs (section Accesses during a core reset).
+     - keeps the configuration and serves the core side's fetch. While it sees the reset, an access that needs
+       the core side ends as section Accesses during a core reset gives.
      - reset values, ``config_valid`` 0, ``aligned`` 0, flags cleared, read request to the loop withdrawn; after
        the release it fetches the configuration and ``config_valid`` returns to 1, and the first sync sets
        ``aligned``
@@ -679,11 +694,14 @@ Requests that meet
      - outcome
    * - APB access while a request is in flight or the link settles
      - the access waits with ``apb_pready`` low
-   * - APB access that needs the core side while the core side is in reset or ``clk_core`` is stopped
-     - the access waits with ``apb_pready`` low until the core side runs and answers, and never completes while
-       ``clk_core`` is stopped (section Accesses during a core reset)
+   * - APB access that needs the core side while the APB side sees the core reset
+     - the access waits for up to five ``pclk`` edges. It is served if the reset ends first, and otherwise ends
+       with the outcome of section Accesses during a core reset.
+   * - APB access that needs the core side while ``clk_core`` is stopped and ``rst_n`` is high
+     - the access waits with ``apb_pready`` low until the core side runs and answers
    * - push after an APB reset or fetch after a core reset, and a waiting access
-     - the push goes first
+     - the push goes first, except that an access goes first while the APB side sees the core reset and a push
+       has been withdrawn for it
    * - ``presetn`` during a transfer
      - the transfer is abandoned, and its commit, release or clear takes effect once or not at all. A commit that
        took effect is disarmed by the push that follows, so it loads only at an occasion whose load edge is no later
@@ -692,8 +710,11 @@ Requests that meet
      - the push disarms the update register, ``COMMIT`` reads not armed with the select kept, and no occasion loads
        anything until ``COMMIT`` is written again
    * - ``rst_n`` during a transfer
-     - the write completes, its configuration is in place after the fetch, and its commit or release may take
-       effect twice (once on each side of the reset); a read returns the word from before or after the reset
+     - a configuration write completes with no error, and its configuration is in place after the fetch or the
+       push. A commit, release or clear takes effect at most once on each side of the reset, and a read returns
+       the word from before or after the reset. Either ends with a slave error instead when the APB side withdraws
+       its request (section Accesses during a core reset), and that error does not say that the action had no
+       effect.
    * - both resets during a transfer
      - the configuration is the reset values, a commit or release takes effect at most twice, and no commit is
        armed after the push

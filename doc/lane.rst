@@ -46,8 +46,8 @@ Clocks
 ------
 
 The lane clock unit, ``prstx_lane_clocks``, makes four branches from ``clk_core``. The ungated branch carries the
-``rst_n``, ``sync_in``, ``run``, ``cfg_gain`` and ``upd_*`` port registers, the NCO, the delay register and run
-control. The gated ``clk_div4`` branch carries the input register, the Farrow and HB1, the gated ``clk_div2``
+``rst_n``, ``sync_in``, ``run``, ``cfg_gain`` and ``upd_*`` port registers, the NCO, the delay register, the gain
+queue and run control. The gated ``clk_div4`` branch carries the input register, the Farrow and HB1, the gated ``clk_div2``
 branch handoff 1 and HB2, and the gated ``clk_core`` branch handoff 2, the rotator and the gain trim. The divider
 count ``div_count`` is 0 in the ``clk_core`` cycle that starts at a ``clk_div4`` rising edge.
 
@@ -146,10 +146,16 @@ where 79594 = round(2\ :sup:`17` / K). Each output component is
     out = sat\ :sub:`16`\ ((*x* · g\ :sub:`eff` + 2\ :sup:`18`) >> 19)
 
 that is, round half up by 19 bits (round shift) and saturate to s0.15. A ``cfg_gain`` of 0x8000 gives unity gain.
-The effective gain is computed on the gated branch from a hold register that takes ``cfg_gain`` on every edge
-while the ``run`` port register is high. Three register stages follow the pin register (hold, three partial
-products of the constant, g\ :sub:`eff`), and a change of ``cfg_gain`` after ``run`` falls never reaches the
-samples still leaving the lane. The sample multiply is split into two partial products (g\ :sub:`eff` bits 16:8
+The effective gain is computed on the gated branch from a hold register. The gain queue
+(``prstx_lane_gain_queue``, on the ungated branch) takes ``cfg_gain`` from its port register on the edge after the
+``run`` port register rises, and the hold loads it 50 cycles later, on edge *R* + 51 of the run table below. The
+new gain then reaches ``out_data`` from edge *R* + 56, at least 6 edges before the run's first output and after the
+last output of the run before it. Three register stages follow the hold (three
+partial products of the constant, g\ :sub:`eff`, then the sample multiply), so a change of ``cfg_gain`` after
+``run`` falls never reaches the samples still leaving the lane, and a run that starts during the flush of the run
+before it leaves that run's last samples at their own gain. The queue holds two gains, which serves rises of
+``run`` at the port register at least 25 cycles apart. The top's run control keeps them at least 28 apart
+(12 cycles of the shortest run and 16 idle). The sample multiply is split into two partial products (g\ :sub:`eff` bits 16:8
 and 7:0), registered, then added, rounded and registered, and then saturated into the output register, which is
 zero with ``out_valid`` low.
 
@@ -166,7 +172,8 @@ event                                             edge
 run control raises ``gate_open``                  *R* + 1
 gated branches start, on a ``clk_div4`` edge      *R* + 3 to *R* + 6
 first valid capture (top's rule)                  *E* ≥ *R* + 8
-gain hold loads ``cfg_gain``                      every gated edge while ``run`` is high
+gain queue takes ``cfg_gain``                     *R* + 1
+gain hold loads the run's gain                    *R* + 51
 first output on ``out_data``                      *E* + 54
 ``run`` port register captures ``run`` low        *S*
 last valid capture                                before *S*

@@ -123,7 +123,8 @@ Over a window of *N* samples *f* and quantized reference *r*, the correlator for
 
    E = \sum f_t \, r^*_{t-D+1}, \qquad P = \sum f_t \, r^*_{t-D}, \qquad L = \sum f_t \, r^*_{t-D-1}
 
-The phase error is the angle of *P*. The prompt sum is normalized to 16 bits, quadrant-mapped (a negative real
+The phase error is the angle of *P*. When *P* is exactly zero the phase error is 0, and the window's delay error is
+used as usual. The prompt sum is normalized to 16 bits, quadrant-mapped (a negative real
 part is negated and starts the angle at half a turn), shifted left by two guard bits and rotated by 16 vectoring
 iterations at four a cycle, with the angle accumulated in 2\ :sup:`-20` turn.
 

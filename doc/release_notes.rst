@@ -1,6 +1,83 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is a new base-layer revision of both levels. ``rtl/`` holds the change of release 1.5 and the fixes of
+findings F1 to F5 and E3 (Design review, section Release 2.0), and both levels are synthesized, placed and routed
+from it. The die of both levels is that of release 1.3. The candidate is commit 3a18556. One ``make signoff`` from
+a clean checkout with the locked limits beside it (run ``make_signoff_2_0``) gave SIGNOFF PASS for both levels, and
+the sign-off command's release runs on the same layouts are in ``runs/release_2_0.rst``, but five own checks of
+the top failed, so release 2.0 is not signed off and release 1.5 stays the signed-off release (section Open items
+of release 2.0 below).
+
+What changed
+~~~~~~~~~~~~
+
+- A run that starts during the flush of the run before it no longer rescales that run's last samples (F1). Each
+  lane's gain queue takes a run's gain when ``run`` rises and loads the gain hold for the run's first sample (Lane,
+  section Gain trim).
+- A window whose prompt sum is exactly zero gives a phase error of 0 and moves no phase (F2). Before, it gave
+  99.9 degrees times the loop gain.
+- The APB side takes a read's answer twice from registers and decides from them, and the core side takes a
+  request's command twice, so a core reset or an APB reset that meets the crossing can no longer split a decision
+  across flops (F3, F4). Before, a read that met a core reset could leave ``apb_pready`` high, and a request that an
+  APB reset withdrew could stop all later capture reads or all later accesses until the next ``rst_n``.
+- The APB side's configuration keeps its values through ``presetn`` and takes the reset values on the edge that
+  raises the push of them, so a copy that the core side makes of a request from before the reset is never a mix of
+  two configurations (F5).
+- The APB side sees the core reset through a synchronizer of ``rst_n`` on ``pclk`` (E3). An access that needs the
+  core side no longer waits for a core reset: while the reset is seen it waits up to five ``pclk`` edges, is served
+  if the reset ends first, and otherwise completes, a configuration write with no error and every other such access
+  with a slave error (Interface, section Accesses during a core reset). A CPU may drive ``rst_n`` from a register
+  on the same APB (Integration notes, section Software and the core reset).
+- The lane keeps its released outline of 108 x 54 um, which the floorplan now takes from the settings, and its
+  placement repairs setup to 40 ps (``runs/layout_2_0.rst``).
+- ``make signoff`` builds both levels from ``rtl/``, signs off ``prstx_lane`` and ``prstx``, and runs the own
+  checks in two lists side by side, the findings' tests among them. The ECO of release 1.5 (``eco/``,
+  ``mk/prstx_eco.mk``, ``mk/eco_unit.mk``, ``signoff/prstx_eco.toml``) stays in the tree outside the build and CI,
+  and runs at commit 267393a.
+- CI runs the lane's mutant check as well as the top's, and the findings' tests with their bad inputs.
+- New tests: the directed tests of F1 and F2 (``make control-tests``), the crossing test with every flop free to
+  take either value of a changing signal (``make crossing-tests``), the accesses during a core reset under the new
+  rules (``make control-core-reset``), and each finding's copy of ``rtl/`` as the bad input of its tests
+  (``tests/faults``, Verification, section Control tests).
+- The lane's stitched netlist is proved equal to its RTL whole, with the synthesis stages as hints, because the
+  unit job of HB1 no longer decided its sums within its budget (``tools/README.rst``).
+
+Open items of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make_signoff_2_0`` failed five own checks of the top. Each needs a change of the design or its layout flow and a
+new ``make signoff``:
+
+- ``check-floorplan-prstx``: scan chain 5 stops after 290 flops. Setup repair at the detail stage moved the scan
+  input of ``u_loop.wait_count[3]`` off net ``u_loop._0128_`` onto an inverter pair (``rebuffer2974`` behind
+  ``u_loop._1228_``, which repair resized to ``CKINVDCx20``), and the chain trace follows buffers alone. The chain
+  still shifts: the scan shift simulation of ``check-sim`` passes on the final netlist.
+- ``check-capture`` and ``check-capture-fail``: the capture check refuses the clock-class inverter on that scan path
+  and ends with no pattern, on the top and on its bad input.
+- ``noise-scan``: the router's noise analysis names the two ``rst_n`` nets (``net3677``, ``net1963``) ahead of the
+  clear pins of the APB side's new core reset synchronizer and of the core side's, at SS and FF. Release 1.4 held
+  ``rst_n``'s input buffer against repair for the core side alone.
+- ``check-power``: the chip idles at 12.80% of its full-load standard-cell power (4.130 of 32.274 mW), over the
+  release target of 12.5% (limit 15%); release 1.5 idled at 11.43%. Each lane idles about 0.12 mW higher. The cause
+  is not traced yet; the gain queue's 85 flops on the lane's ungated branch are the first suspect.
+
+Review findings G2, H2, P11 and P12 stay open (Design review).
+
+Known limits of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A commit, release or clear that the APB side withdraws in a core reset ends with a slave error even where the core
+  side acted on it on one side of the reset.
+- The crossing test's loop stand-in checks its own handshake, and those checks were not seen failing.
+- The top's coverage falls to 96.6% of lines and 95.3% of branches (98.4% and 97.0% in release 1.5), because the
+  locked bench meets the APB side's new core reset paths only in part; the crossing and core reset tests drive them.
+- The sign-off command decides an undetected mutant by a proof under a fixed limit of processor time, so a level's
+  control figure can move by a mutant or two between runs (Verification, section Mutants).
+
 Release 1.5
 -----------
 

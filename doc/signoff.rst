@@ -27,12 +27,6 @@ Configurations
      - the top's limits, its crossing list, the supply feed points (``signoff/prstx_bumps.toml``)
      - synthesized netlist, final DEF and GDS of ``build/prstx/``, the lane's LEF, Liberty (SS, TT, FF) and GDS,
        and the project's SRAM model for ``fakeram_256x64``
-   * - ECO top
-     - ``signoff/prstx_eco.toml``
-     - the top's limits, crossing list and feed points, as for the top
-     - the patched RTL's copy under ``build/prstx_eco/rtl/`` and its synthesized netlist, the final DEF and GDS of
-       ``build/prstx_eco/tree/prstx/``, the lane as for the top, and release 1.4's final DEF as the ``[frozen]``
-       start
 
 The limits files hold the specification's targets and are locked. Each configuration names the two modes with
 their constraints in ``constraints/``, and the port budgets where the limits leave them open (half a period of the
@@ -41,12 +35,9 @@ loading 5 fF). The scan ports are declared as inserted in layout, so the compari
 and ``scan_mode`` at 0 and leaves out ``scan_out``. The lockup latches (``scan_lockup_*``) are allowed with their
 reason, since each chain leaves a level through one.
 
-``prstx_eco`` judges the top of release 1.5, the routed top of release 1.4 changed in its metal layers on its spare
-cells. Its ``[frozen]`` table keeps the ports, pins, pin order, outline, placement, base layers and clock tree of
-release 1.4's final DEF, and its goals allow no cell added, removed, moved or resized and at most 40 nets routed
-again. Its design file (``eco/prstx_eco.json``) names the patched copy of the RTL, so the bench, the mutants and the
-comparisons run on the patched function. ``prstx`` still judges release 1.4's top, which ``make signoff`` rebuilds as
-the ECO's start.
+``signoff/prstx_eco.toml`` judged the top of release 1.5, the routed top of release 1.4 changed in its metal
+layers on its spare cells. It stays in the tree with the ECO's scripts and make file (``eco/``,
+``mk/prstx_eco.mk``) and runs at commit 267393a. This release builds no ECO top.
 
 The top's static IR drop is fed at bump footprints, not over every strap. ``scripts/bump_sources.py`` reads the
 M9 straps from the top's final DEF and writes the feed points under 16 um footprints on a 50 um pitch for each
@@ -63,16 +54,12 @@ the top, with six jobs.
 
 ``make signoff`` works in this order:
 
-#. It rebuilds both levels of release 1.4 from their sources to GDS through every stage of the flow (``lane-route``,
-   ``top-route``), writes the hand-off set of each level (``handoff``), synthesizes the patched RTL and runs the ECO
-   on the routed top (``eco-tree``), two jobs at a time, and then writes the ECO top's hand-off set
-   (``eco-handoff``).
+#. It builds both levels from their sources to GDS through every stage of the flow (``lane-route``,
+   ``top-route``) and writes the hand-off set of each level (``handoff``), two jobs at a time.
 #. It runs the sign-off command on ``prstx_lane`` and then on ``prstx``, one run at a time with six jobs.
-#. It runs three lists side by side, each check after the other: release 1.4's own checks of function, scan,
-   spares and noise followed by the ECO's checks that need no sign-off run of it (``SIGNOFF_CHECKS_FIRST`` in
-   ``mk/signoff.mk`` and ``ECO_CHECKS_EARLY`` in ``mk/prstx_eco.mk``), release 1.4's checks of timing, power and
-   the hand-off set (``SIGNOFF_CHECKS_SECOND``), and the sign-off command on ``prstx_eco`` followed by the ECO's
-   timing and power checks, which read that run (``ECO_CHECKS_SIGNED``).
+#. It runs two lists side by side, each check after the other: the checks of function, scan, spares and noise
+   (``SIGNOFF_CHECKS_FIRST`` in ``mk/signoff.mk``), and the checks of timing, power, the hand-off set and the
+   findings' tests (``SIGNOFF_CHECKS_SECOND``, with ``FINDING_CHECKS`` of ``mk/findings.mk``).
 
 Each check runs even when one before it has failed, and its log is written to ``build/signoff/checks/``. The
 first list holds the checks of function, scan and spares, and the noise scan:
@@ -146,9 +133,7 @@ The noise scan and the SRAM hold trace read the layouts already built and never 
 scratch copies of the routed databases with each level's extraction from its eco stage, which the runs at SS and FF
 share because the kit's extraction rules hold a single corner. The sign-off command times without crosstalk.
 
-The second list also holds ``check-frozen-base``, which holds the rebuilt top's final DEF and GDS and the lane's GDS
-to release 1.4's checksums (``eco/release_1_4.sha256``), and ``check-frozen-base-fail``, a copy of the DEF with one
-line more, which must fail. The checks of the ECO top:
+The second list ends with the tests of the design review's findings:
 
 .. list-table::
    :header-rows: 1
@@ -156,34 +141,21 @@ line more, which must fail. The checks of the ECO top:
 
    * - make target
      - check
-   * - ``eco-equivalence``, ``eco-equivalence-fail``
-     - the ECO's final netlist against the patched RTL's synthesis with scan held off, and that synthesis against
-       the source for the four changed units; a copy of the netlist with one used OAI21 spare made an AOI21 must fail
-   * - ``eco-spares-fail``, ``eco-violations-fail``
-     - the spare mode stops on a change that names a net the top lacks, a function that no cluster holds and an input
-       left on the wrong tie net; the scratch routing's check fails on a violation that names a changed net
    * - ``control-tests``, ``control-tests-fail``
-     - the directed tests of findings E1, E2 and E4 on the patched RTL, and each fault case failing on release 1.4's
-       RTL (Verification, section Control tests)
-   * - ``eco-control-tests-gates``, ``eco-control-tests-gates-fail``
-     - the same tests on the ECO's final netlist with the lanes' routed netlists, and on release 1.4's, which must fail
+     - the directed tests of findings E1, E2, E4, F1 and F2 on ``rtl/``, and each fault test failing on its
+       finding's copy (Verification, section Control tests)
+   * - ``control-tests-final``
+     - the same tests on the final netlists of the top and the lane in gate simulation
    * - ``control-reset-length``
      - the core reset at the registers for the shortest ``rst_n`` at every divider phase
-   * - ``control-core-reset``, ``control-core-reset-release``, ``control-core-reset-fail``
-     - the APB accesses during a core reset and with ``clk_core`` stopped, and the rule for software of finding E3,
-       on both RTLs, and a misclassified access that must fail
-   * - ``eco-unit``, ``eco-unit-fail``
-     - the clock and update register unit benches on the patched RTL, each release's rule failing on the other's RTL
-   * - ``eco-check-*``, ``eco-handoff-check``, ``eco-cell-classes``
-     - the release checks of the top run on the ECO top, in make's run on the ECO's own folder
-       (``build/prstx_eco/tree``) with the ``prstx_eco`` sign-off run as the source of netlists and parasitics:
-       bumps, scan and reset simulation with its bad inputs, scan capture with its bad inputs, the spare check with
-       the change's mapping, flat timing and clock figures, power, the hand-off set and the cell classes
-   * - ``eco-noise-scan``
-     - the noise scan of the ECO top at SS and FF on the ECO's extraction
-
-The ECO's make file keeps a second way into the routed top, new cells copied from the patched synthesis by the cone
-comparison (``ECO_MODE = cells``), as release 1.3 used.
+   * - ``control-core-reset``, ``control-core-reset-fail``
+     - the APB accesses during a core reset, with ``clk_core`` running and stopped, a CPU's bring-up and accesses
+       after the shortest ``rst_n`` (finding E3), and E3's copy and wrongly listed accesses, which must fail
+   * - ``crossing-tests``, ``crossing-tests-fail``
+     - the crossing with every flop free to take either value of a changing signal (findings F3, F4 and F5), and
+       the copies of those findings, which must fail
+   * - ``unit-rules-fail``
+     - the clock unit's and the update register's unit benches on E2's and E4's copies, which must fail
 
 Every level's verdict and every check's result is written to ``build/signoff/results.txt``, and the target fails if
 any line is not ``PASS``. The results below come from ``make_signoff_final``, one run of ``make signoff`` from a clean

@@ -273,12 +273,16 @@ holds ``scan_en`` at 0, so the test enable faults are left to the unit bench and
 Control tests
 ~~~~~~~~~~~~~
 
-The locked testbench judges release 1.4's function, and ``tb/`` stays as it is. The findings of release 1.5 have a
-bench of their own beside it, ``tests/control/prstx_control_tb.sv``, which instantiates the top with the SRAM model
-and the lanes (as RTL, or as their routed netlists in gate simulation) and checks the ports and the lanes' pins.
-Each test prints a line for each case, marked as a fault case (one that the finding describes) or a bound case (one
-just outside it, or a control), and ``tests/control/judge.sh`` judges a log: on the patched RTL every case must pass,
-and on release 1.4's RTL every fault case must fail with the test's message while every bound case passes.
+The locked testbench stays as it is. The findings of the design review (sections Release 1.5 and Release 2.0)
+have benches of their own beside it. ``tests/faults`` holds one patch for each finding that brings its fault back
+on a copy of ``rtl/`` (``make finding-copies``, in ``build/findings``), and each finding's tests must pass on
+``rtl/`` and fail on that copy.
+
+``tests/control/prstx_control_tb.sv`` instantiates the top with the SRAM model and the lanes (as RTL, or as their
+routed netlists in gate simulation) and checks the ports and the lanes' pins. Each test prints a line for each
+case, marked as a fault case (one that the finding describes) or a bound case (one just outside it, or a
+control), and ``tests/control/judge.sh`` judges a log: on ``rtl/`` every case must pass, and on the finding's
+copy every fault case must fail with the test's message while every bound case passes.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +290,7 @@ and on release 1.4's RTL every fault case must fail with the test's message whil
 
    * - test
      - cases
-     - message on release 1.4
+     - message on the finding's copy
    * - ``e1_length_lead4``, ``e1_length_lead100``
      - an occasion with ``RUN_LENGTH`` 16 and a lead of 4 or 100, then ``RUN_LENGTH`` written to 0 in each cycle of
        the lead, the start edge's cycle included (12 and 99 fault cases); bound cases write it one cycle earlier
@@ -306,23 +310,57 @@ and on release 1.4's RTL every fault case must fail with the test's message whil
    * - ``e4_commit_loads``, ``e4_fetch_push_after_id``
      - bound cases: an armed commit with no reset loads, and a commit written after ``rst_n`` alone that followed a
        read of ``ID`` arms and loads although the fetch push also has address 0
-     - none, both pass
+     - none, both pass on E4's copy
+   * - ``f1_gain_issue``, ``f1_gain_short``, ``f1_gain_gap``
+     - chains of runs on one lane, started as close as the run control allows (gaps of 0 to 6 ``clk_div4`` cycles
+       between a run's end and the next occasion, fault cases) and 16 cycles apart (a bound case), with ``GAIN_n``
+       written during a run or in the next run's lead, on each of the four lanes. Every ``dac_data`` word is
+       compared with the same run in two reference chains, one at each gain, without the write. Runs of 1 and 2
+       samples follow a run of 40 at once, because a lone run of one sample leaves only zero words at this input.
+     - of run *n* is ..., ... in the runs without the write
+   * - ``f2_zero_prompt``, ``f2_zero_prompt_windows``
+     - windows of 1, 8 and 512 samples whose prompt sum is exactly zero, with ``LOOP_DELAY`` 150 and phase integral
+       shifts of 0, 3, 4 and 14, on four carriers. ``ESTIMATE_n[15:0]`` must be 0, the delay error must follow the
+       discriminator, and ``LOOP_PHASE_n``, ``LOOP_DELAY_n`` and every loop load at the lane pins must follow the
+       filter equations. The capture registers show that the feedback met the intended reference samples. A window
+       with one non-zero prompt sample must move the phase on both designs.
+     - after windows whose prompt sum is zero, 0 expected
 
-``make control-tests`` runs them on the patched RTL, ``make control-tests-fail`` on release 1.4's, and ``make
-eco-control-tests-gates`` on the ECO's final netlist with the routed lanes, where release 1.4's netlist must fail as
-its RTL does (``make eco-control-tests-gates-fail``). ``make control-reset-length`` drives the shortest ``rst_n`` at
-five offsets in each divider phase and counts the edges on which every core register sees reset (19).
+``make control-tests`` runs them on ``rtl/``, ``make control-tests-fail`` on the copies of E1, E2, E4, F1 and F2,
+and ``make control-tests-final`` on the final netlists of both levels in gate simulation. ``make
+control-reset-length`` drives the shortest ``rst_n`` at five offsets in each divider phase and counts the edges
+on which every core register sees reset (19).
 
-``tests/control/prstx_core_reset_tb.sv`` holds the table of the Interface, section Accesses during a core reset:
-with ``rst_n`` low it runs each of 40 accesses and checks that the APB-side ones complete within two ``pclk``
-cycles and the core-side ones wait until the core side runs again, and when they complete. It does the same with
-``clk_core`` stopped for 2 us, and it follows the rule for software through a core reset and a full bring-up
-(``make control-core-reset``, and ``make control-core-reset-release`` on release 1.4's RTL). With one access moved to
-the other row of the table it must fail (``make control-core-reset-fail``).
+``tests/control/prstx_core_reset_tb.sv`` holds the table of the Interface, section Accesses during a core reset.
+Its run ``table`` drives each access of the table while ``rst_n`` is held low and while a request is in flight as
+``rst_n`` falls, and ``presetn`` during a core reset, and checks each access's outcome and completing edge.
+``clock_stop`` does the same with ``clk_core`` stopped, with ``rst_n`` high (the access waits) and low (it
+completes), ``software_bring_up`` follows a CPU that drives ``rst_n`` from a register on the same APB through 32
+accesses, none of which may wait, and ``short_reset`` makes accesses just after the shortest ``rst_n`` at ten
+places in a ``pclk`` period, each of which must be served (``make control-core-reset``). ``make
+control-core-reset-fail`` runs it on E3's copy, where accesses must wait, and with one access listed in the wrong
+row, and each must fail. ``short_reset`` failed on the RTL of commit 1f3499d, which withdrew a request after three
+edges of a seen reset.
 
-The unit benches of the clock unit and the update register take the release's rule as a plusarg. ``make eco-unit``
-runs them on the patched RTL (the 1.5 rule for sync faults, and a ``disarm`` case for the update register), and
-``make eco-unit-fail`` shows each release's rule failing on the other release's RTL. CI runs all of these.
+``tests/crossing`` tests the ``pclk`` and ``clk_core`` crossing itself, ``prstx_apb_regs`` and
+``prstx_config_cdc`` with their synchronizers. Yosys flattens each side and turns its flops into ports
+(``tests/crossing/flatten.ys``, ``tests/crossing/flops_to_ports.py``), so that each side is a function from its
+state and inputs to its next state. On every edge the bench evaluates that function on the crossing inputs of
+200 ps before the edge and of the edge itself, and every flop whose two next values differ takes one of them at
+random, drawn for each flop. Trials land a core reset's clearing of the read answer on the edges that take and
+judge a read (``read_reset``), an APB reset on the edges that take and judge a request staged after a short core
+reset (``withdraw``) and on the edge that copies it (``withdraw_copy``), with random traffic and resets at any
+phase. The bench checks at the APB port that ``apb_pready`` is high only in an access phase, that every access
+completes once, that a read returns a word that its register held during the access or a slave error, and that
+every access after the resets is served, and on the core side that each staged request takes effect fully or not
+at all (copy, commit, release, sticky clear), that every copy is the configuration of one moment, and that the
+loop's read handshake returns to idle. ``make crossing-tests`` runs the three tests on ``rtl/`` with two seeds,
+and ``make crossing-tests-fail`` runs ``read_reset`` on F3's copy, ``withdraw`` on F4's and ``withdraw_copy`` on
+F5's, where each must fail with its message. The checks of the bench's loop stand-in were not seen failing.
+
+The unit benches of the clock unit and the update register take the rules of release 1.5 (``make unit``), and
+``make unit-rules-fail`` runs them on E2's and E4's copies, where each must fail. CI runs all of these but the gate
+simulation.
 
 Case files
 ~~~~~~~~~~
@@ -741,7 +779,9 @@ Mutants
 ~~~~~~~
 
 The sign-off command's mutant check runs the bench of the design description, ``tb/prstx_tb.sv`` without the lane
-clock check, on the RTL as Yosys reads it, once for each mutant. The draw is fixed by the RTL, and with no mutant
+clock check, on the RTL as Yosys reads it, once for each mutant. CI runs it on both levels (``make
+signoff-function``, with lock, design, bench and coverage), so a change that takes either level's score below its
+bars fails CI. The draw is fixed by the RTL, and with no mutant
 every run passes. The command tries to prove each survivor equivalent to the RTL within a time limit, and replaces
 a proved one with a new draw. The table gives runs ``mutants_lane`` (4 minutes) and ``mutants_top`` (11 minutes),
 the check alone (``signoff run signoff/prstx_lane.toml --only mutants -j 4`` and the same for
