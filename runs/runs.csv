@@ -58,3 +58,8 @@ make_signoff_1_5_lane,prstx_lane,final,49.7,0,10.0,0,0,3392.8,22987,"make signof
 make_signoff_1_5_top,prstx,final,91.6,0,9.1,0,0,4736.5,33498,"release 1.4's top rebuilt in make signoff of 267393a: SIGNOFF PASS, 29 passed; final DEF and GDS equal release 1.4's checksums"
 make_signoff_1_5_eco,prstx,eco,91.6,0,9.1,0,0,4736.5,33498,"the top of release 1.5 in make signoff of 267393a: SIGNOFF PASS, 30 passed; 13 spares used, 0 cells added, removed, moved or resized, 33 nets routed again"
 eco_1_5_first,prstx,eco,91.6,0,9.1,0,0,4736.5,33498,"first mapping of the change, working tree on 74fa6eb, sign-off without --record: SIGNOFF PASS, 31 passed; E2 on an OR2 ahead of the sync error inverter cost the tready registers 46 ps of setup, so the second mapping replaced it"
+trial_lane,prstx_lane,final,47.7,0,5.1,0,0,3420.2,22779,"first lane of release 2.0, working tree on 1f3499d, sign-off without --record: SIGNOFF FAIL on goals (die 5961 um2 over 5860), record, and mutants and rtl (the design files lacked the gain queue)"
+trial_lane2,prstx_lane,final,72.3,0,8.6,0,0,3473.9,23337,"lane of c2f80b5 at the released 108 x 54 um outline with setup repaired to 40 ps, sign-off without --record: every check but record"
+trial_top2,prstx,final,99.2,0,11.2,0,0,4944.0,35673,"top of 43550ce, sign-off without --record: SIGNOFF FAIL on goals (35,673 placed cells over 34,000), levels and record; the estimator's zero test had grown its unit by 1,144 cells"
+make_signoff_2_0_lane,prstx_lane,final,72.3,0,8.6,0,0,3473.9,23337,"make signoff of 3a18556 from a clean clone with the locked limits beside it: SIGNOFF PASS, 27 passed"
+make_signoff_2_0_top,prstx,final,56.3,0,11.3,0,0,4830.0,34264,"make signoff of 3a18556: SIGNOFF PASS, 29 passed; own checks check-floorplan-prstx, check-capture, check-capture-fail, noise-scan and check-power FAIL"
