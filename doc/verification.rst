@@ -843,6 +843,12 @@ time: the same run proved both on release 1.4's top and left both undecided on t
 runs. The proof's processor time depends on its model and on the machine's speed at the moment, and not on a
 setting of the project (``runs/release_1_5.rst``).
 
+Run ``make_signoff_2_0`` (commit 3a18556) draws from the RTL of release 2.0. It catches 27 of 30 and 17 of 20 in
+the lane, and 26 of 30 and 16 of 20 at the top, each level meeting its bars. Two of the top's control survivors lie
+in this release's new logic: 99 (bit 0 of a reset value that ``load_reset_values`` gives ``u_apb.delay``, inverted)
+and 107 (the term ``(state == IDLE) && request`` of ``u_config.command_sample``'s enable, inverted). Neither has a
+test that catches it yet, and neither was run against the project's own benches.
+
 The top's all-modules draw meets its bar exactly. Top mutant 12 (the run control's tail loaded with 3 instead of 2)
 is caught by ``sync`` at the first stopped sync, which finds ``sync_error`` set, and ``make bench-fail-run-tail``
 keeps a copy of it. Top mutant 5 (the delay proportional shift's bit 0 stuck at 1 in the test for a shift of 15) is
