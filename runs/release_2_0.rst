@@ -79,8 +79,14 @@ run                    time        last line
 =====================  ==========  ==================================================================
 ``release_2_0_lane``   26 minutes  SIGNOFF PASS prstx_lane: 28 passed; not applicable: frozen, macros,
                                    antenna, rebuilt, levels, faults
-``release_2_0_top``    RELEASE_TOP_TIME  RELEASE_TOP_LINE
+``release_2_0_top``    39 minutes  SIGNOFF PASS prstx: 30 passed; not applicable: frozen, antenna,
+                                   rebuilt, faults
 =====================  ==========  ==================================================================
+
+``lock`` passed in both runs, ``record`` with 22 of 22 figures of the lane and 23 of 23 of the top within 2% of
+``runs/signoff.csv`` as ``make_signoff_2_0`` wrote it, and the top's run passed ``levels`` and ``goals`` (6 of 6,
+the placed cells among them). The release bars judge the sign-off command's checks alone; the five own checks
+above stay failed, so the candidate is not released.
 
 Figures against release 1.5
 ---------------------------
