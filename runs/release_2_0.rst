@@ -6,7 +6,7 @@ findings F1 to F5 and E3 (Design review, section Release 2.0). The candidate is 
 off: the sign-off command passes both levels, and five own checks of the top fail.
 
 ``make signoff`` ran from a clean clone of that commit with the locked limits beside it (record
-``make_signoff_2_0``, started 19:51 on a machine that also ran CI and the release runs beside it). It built both
+``make_signoff_2_0``, 148 minutes on a machine that also ran CI and the release runs beside it). It built both
 levels from their sources to GDS with their hand-off sets in 8 minutes. The working build gave the same final DEF
 of the top byte for byte (96ade6ff...). The sign-off command then gave::
 
@@ -14,8 +14,8 @@ of the top byte for byte (96ade6ff...). The sign-off command then gave::
     SIGNOFF PASS prstx: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 with ``lock`` passed in both, and ``--record`` wrote both levels' figures to ``runs/signoff.csv``, which is
-committed with this record. Of the own checks, these failed, and every other listed in ``build/signoff/results.txt``
-passed::
+committed with this record. Of the 32 lines of ``build/signoff/results.txt``, the two verdicts and 25 own checks
+passed, the findings' tests and their bad inputs among them, and these failed::
 
     check-capture FAIL
     check-capture-fail FAIL
