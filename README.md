@@ -173,7 +173,8 @@ section Mutants. The Release notes list the known limits.
 `make test` is the test command, and CI runs it through `.ci/run`: the lock, the model's noise figure and the cases,
 the unit benches and the findings' tests with their bad inputs beside the sign-off command's function checks
 (lock, design, bench, coverage and mutants) on both levels, the lane's stitched equivalence and the early runs of
-both levels on their placed layouts. `make signoff` builds both levels from their sources to GDS with their
+both levels on their placed layouts. It took 24 minutes on commit f4b79e7 on an idle machine, over its aim of 20, and
+the lane's mutant check is part of it. `make signoff` builds both levels from their sources to GDS with their
 hand-off sets, runs the sign-off command on the lane and then the top, runs every own check in two lists side by
 side, and writes `build/signoff/results.txt`. Only a `SIGNOFF PASS` of the `signoff` command counts as signed off.
 The constraints, the testbench (`tb/`) and its cases (`tests/cases/`) equal the locked copies, and `make lock`
