@@ -180,3 +180,112 @@ proc hold_repair {} {
     set_dont_use $delay_cells
   }
 }
+
+# the chain checks follow a chain link through buffers, delay cells and inverters of the data classes only, so a
+# scan input that repair put behind a clock-class cell (an inverter pair sized to a clock inverter) joins the net of
+# its chain driver again; a cell of such a link that is left without loads goes, and an odd count of inverters,
+# which repair never makes, stops the stage
+proc scan_link_pins {} {
+  global lockup_cells lane_masters
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      lappend pins [$inst findITerm SI]
+    } elseif {[info exists lockup_cells] && [string match $lockup_cells $master]} {
+      lappend pins [$inst findITerm D]
+    } elseif {[info exists lane_masters] && [lsearch -exact $lane_masters $master] >= 0} {
+      foreach iterm [$inst getITerms] {
+        if {[string match {scan_in*} [[$iterm getMTerm] getName]]} {
+          lappend pins $iterm
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc rejoin_scan_inputs {} {
+  set block [ord::get_db_block]
+  set rejoined 0
+  set removed 0
+  foreach pin [scan_link_pins] {
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set path {}
+    set inverters 0
+    set clock_class 0
+    while {[llength [$net getBTerms]] == 0} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock] || ![regexp {^(BUF|INV|CKINV|CKBUF|HB)} $master]} {
+        break
+      }
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+      if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+        break
+      }
+      lappend path $inst
+      if {[regexp {^(INV|CKINV)} $master]} {
+        incr inverters
+      }
+      if {[string match CK* $master]} {
+        incr clock_class
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+    if {$clock_class == 0} {
+      continue
+    }
+    set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    if {$inverters % 2} {
+      error "scan links: $name lies behind an odd count of inverters"
+    }
+    $pin disconnect
+    $pin connect $net
+    incr rejoined
+    puts "scan links: $name joins [$net getName] again, past [llength $path] cells"
+    # cells of the link that drive nothing now go, nearest the pin first
+    foreach inst $path {
+      set output NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output [$iterm getNet]
+        }
+      }
+      if {$output eq "NULL"} {
+        continue
+      }
+      set loads 0
+      foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 0 || [llength [$output getBTerms]] > 0} {
+        break
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  puts "scan links: $rejoined scan inputs joined their chain drivers again, $removed cells removed"
+  return $rejoined
+}

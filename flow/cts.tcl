@@ -145,6 +145,7 @@ report_clock_skew -hold -scenes fast >> $build/cts_latency.rpt
 # setup at the slow corner, hold at both with a margin for the routed wires
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+rejoin_scan_inputs
 hold_repair
 detailed_placement
 check_placement -verbose

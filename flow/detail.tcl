@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+rejoin_scan_inputs
 
 # legal placement
 detailed_placement

@@ -186,6 +186,7 @@ set terminals_before [net_terminals]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+rejoin_scan_inputs
 
 foreach pin $named_pins {
   puts "eco: delay buffer on $pin, named by the settings"

@@ -52,6 +52,7 @@ report_tns -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+rejoin_scan_inputs
 hold_repair
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
