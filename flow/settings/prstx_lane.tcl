@@ -133,7 +133,8 @@ set clock_max_skew 25
 set clock_max_slew 45
 set clock_gate_pattern u_clocks.u_gate_*.u_icg
 set clock_root_pattern $clock_gate_pattern
-set clock_inner_pattern {}
+# the gain queue's own gate on the ungated branch; its tree is built first, so that the branch tree sees its depth
+set clock_inner_pattern {*clockgate*}
 set clock_port_tree 0
 set hold_margin 12
 set shift_constraints ""

@@ -209,12 +209,13 @@ module prstx_lane #(
   // each run's gain waits until the run's first sample reaches the gain trim, so that a run starting during
   // the flush leaves the samples of the run before it at their own gain
   prstx_lane_gain_queue u_gain_queue (
-    .clk      (clk_core_free),
-    .reset    (reset),
-    .run      (run_q),
-    .cfg_gain (cfg_gain_q),
-    .gain     (run_gain),
-    .load     (run_gain_load)
+    .clk       (clk_core_free),
+    .scan_en   (scan_en),
+    .reset     (reset),
+    .run       (run_q),
+    .cfg_gain  (cfg_gain_q),
+    .gain      (run_gain),
+    .load      (run_gain_load)
   );
 
   prstx_lane_gain u_gain (

@@ -1,5 +1,6 @@
 module prstx_lane_gain_queue (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset,
   input  logic        run,
   input  logic [15:0] cfg_gain,
@@ -16,6 +17,8 @@ module prstx_lane_gain_queue (
   localparam int QUEUE_DEPTH = 2;
 
   logic                   run_last;
+  logic                   busy;
+  logic                   clk_queue;
   logic                   start;
   logic [START_DEPTH-1:0] start_line;
   logic [15:0]            queue [QUEUE_DEPTH];
@@ -26,7 +29,19 @@ module prstx_lane_gain_queue (
   assign load = start_line[START_DEPTH-1];
   assign tail = 1'(load ? count - 2'd1 : count);
 
-  always_ff @(posedge clk) begin
+  // the queue's registers keep their values on every edge on which run equals run_last and the start line is
+  // empty, so their clock stops then, which is all the time that the lane idles; scan_en opens the gate for the
+  // shift alone, so that a scan capture follows the enable
+  assign busy = reset || (run != run_last) || (start_line != '0);
+
+  prstx_clock_gate u_queue_clockgate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (scan_en),
+    .clk_gated   (clk_queue)
+  );
+
+  always_ff @(posedge clk_queue) begin
     if (reset) begin
       run_last <= 1'b0;
       start_line <= '0;
@@ -39,7 +54,7 @@ module prstx_lane_gain_queue (
   end
 
   // gains in run order, the oldest at the head
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_queue) begin
     if (reset) begin
       for (int index = 0; index < QUEUE_DEPTH; index++) begin
         queue[index] <= '0;
