@@ -23,6 +23,7 @@ include mk/control_tests.mk
 include mk/control_reset_tests.mk
 include mk/findings.mk
 include mk/crossing_tests.mk
+include mk/mutant_tests.mk
 
 UNIT_BENCHES = lane_front lane_back lane loop apb clocks top neighbour side_by_side
 

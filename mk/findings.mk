@@ -20,10 +20,10 @@ finding-copies: $(addprefix $(FINDING_DIR)/,$(addsuffix /patched,$(FINDING_IDS))
 
 .PHONY: finding-copies
 
-# the findings' directed tests on rtl/ and on their copies; make signoff also runs the control tests on the final
-# netlists
+# the findings' directed tests on rtl/ and on their copies, and the tests that catch mutant survivors; make signoff
+# also runs the control tests on the final netlists
 FINDING_TESTS = control-tests control-tests-fail control-core-reset control-core-reset-fail crossing-tests \
-  crossing-tests-fail unit-rules-fail
+  crossing-tests-fail unit-rules-fail mutant-tests
 FINDING_CHECKS = $(FINDING_TESTS) control-reset-length control-tests-final
 
 control-tests-final: $(TOP_FINAL)/prstx.gds $(LANE_FINAL)/prstx_lane.gds
