@@ -173,7 +173,13 @@ their own value. Like the synthesis gates, these gates are not roots and take no
 end in ``clockgate``, so the layout builds their trees with those of synthesis. The gates leave the update's edges
 as they were: the copies and ``upd_strobe`` change on the same edge, and the lanes see the same values on that edge.
 
-The enables are decoded from registers of three branches, all on the pin's ``clk_core``: ``armed_q``,
+Each lane's gain queue (Lane, section Gain trim) runs behind a third such gate, ``u_gain_queue.u_queue_clockgate``
+on the lane's ``clk_core_free``. Its enable is ``reset``, or ``run`` at the port register differing from the
+queue's last copy of it, or a start in the queue's start line, which are all the edges on which the queue's 85
+registers can change, so the gate is closed while the lane idles and the queue behaves as if it took every edge.
+Its test enable is the lane's ``scan_en``, and its tree, like those at the top, is built before the branch tree.
+
+The enables of the update gates are decoded from registers of three branches, all on the pin's ``clk_core``: ``armed_q``,
 ``div_count``, ``reset_top`` and ``load_q`` on ``clk_core_free``, the occasion input registers on
 ``clk_div4_free`` and ``update_request`` of the loop filter on ``clk_div4_loop``. None comes from ``pclk``. The
 gates' clock pins sit ahead of their inner trees, so the enable paths are timed one ``clk_core`` period from the

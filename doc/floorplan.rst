@@ -19,10 +19,11 @@ scan          every flop but the synchronizer stages replaced by its scan flop
 place         global placement, timing and routability driven
 stitch        eight scan chains by location, lockup latches, test enables of the clock gates, the CI checks
 spares        spare cell clusters in the control logic and over the registers, inputs tied, held against repair
-detail        buffer trees, sizing and setup repair, legal placement, slow-corner timing report
+detail        buffer trees, sizing and setup repair, scan links rejoined, legal placement, slow-corner timing
+              report
 views         lane LEF and one Liberty view a corner, each corner in a session of its own (lane only)
-cts           trees behind the clock gates of synthesis, then from the root gates' outputs, port buffers,
-              branch balancing at the top, setup and hold repair in both modes
+cts           trees behind the clock gates below the roots, then from the root gates' outputs, port buffers,
+              branch balancing at the top, setup repair, scan links rejoined, hold repair in both modes
 global        global route with antenna repair, stopping on overflow
 route         detailed route, started only with no overflow and setup near its target
 eco           timing of the routed database on its extraction, and repair only where a check fails
@@ -138,7 +139,8 @@ row        SRAMs                     y (um)             lane middle (um)
 
 The columns take x = 2.16 um and 30.888 um. A strip of about 21 um between the SRAMs and the lanes holds the
 estimator, run control, the update register and the four per-lane registers. The lanes start at x = 68.634 um, and
-the east strip of about 13 um holds the clock unit, the sync and reset registers and the combiner. Every macro keeps
+the east strip of about 13 um holds the clock unit, the sync and reset registers, the APB side's synchronizer of the
+core reset and the combiner. Every macro keeps
 a halo of 1 um free of rows.
 
 =======================================================  ======  =====================
@@ -223,7 +225,8 @@ At the top, synthesis puts a kit clock gate (``ICGx2``) in front of every group 
 that share an enable, so that the configuration copy and the update registers stop while nothing is written. The
 build of commit 6dabaaa has 48 such gates for 555 register bits, 45 of them in the configuration copy
 (``u_config``). Synthesis leaves their test enables low. The stitch stage joins each test enable to ``scan_en``, so
-that every register behind a gate is clocked in shift. The lane's settings ask for no such gates.
+that every register behind a gate is clocked in shift. The lane's settings ask for no such gates; its one gate
+below the roots, that of the gain queue, is in the RTL.
 
 After global placement the flops are stitched by location into eight chains. The flops are sorted by height into
 eight equal bands, each band into two stripes, the lower stripe is run from west to east and the upper one back,
@@ -243,6 +246,14 @@ by the stitch stage. The RTL ties the lanes' ``scan_in`` low, and without the ga
 chain before, which the equivalence check of the top's first sign-off run failed on all 32 pins. With the gate the
 lanes see the source's constant in functional mode, the chain's data toggle nothing inside them, and case analysis
 on ``scan_en`` stops those paths, so the false path through the lanes' scan inputs was removed.
+
+A chain link is a wire from one element's output to the next one's scan input, to which repair may add buffers,
+delay cells and inverter pairs. The floorplan check and the capture check follow a link through those cells only,
+so after every setup repair (detail, clock tree, global route and ECO stages) the flow looks for a scan input,
+lockup latch input or lane scan input that repair put behind a clock-class cell, joins it to the net of its chain
+driver again and removes the cells of the link that then drive nothing (``rejoin_scan_inputs``). In the build of
+release 2.0 the detail stage of the top had put the scan input of ``u_loop.wait_count[3]`` behind an inverter pair
+whose second cell was sized to ``CKINVDCx20``, and the chain checks stopped there.
 
 =========  ======  ==================================  ===========================
 level      chains  flops a chain                       lockup latches a chain
@@ -384,8 +395,12 @@ router's reports, and the SRAM grid and the via arrays above are two of the fixe
 The third was an overflow of one track on three gcell edges of M2, M4 and M6 at the west mouth of the channel
 between ``u_lane2`` and ``u_lane3``. The placer had spread the correlator, the estimator, the update register, the
 configuration copy and the APB logic into the east strip beside the combiner, and 363 nets then crossed the lanes in
-one channel. Global placement now runs with a fence over the east strip that holds the combiner, the clock unit and
-the sync and reset logic (``east_modules``) and keeps every other cell out. The fence is removed after global
+one channel. Global placement now runs with a fence over the east strip that holds the combiner, the clock unit,
+the sync and reset logic and the APB side's first synchronizer of the core reset (``u_apb.u_core_reset_sync``)
+(``east_modules``) and keeps every other cell out. That synchronizer stands beside ``u_reset``'s, so that the
+``rst_n`` net ahead of both pairs' clear pins stays a few microns long, and the synchronized level crosses to the
+second pair in the APB logic as timed ``pclk`` data. Placed in the APB logic, 110 um from the ``rst_n`` input
+buffer, its clear net was one that the router's noise analysis named (Verification, section Layout checks). The fence is removed after global
 placement, so buffers that later stages add go where their nets need them. A placement density cap of 40% over the
 last 6 um before each channel mouth, reaching 3 um beyond the channel on each side, keeps room for the tracks to the
 lanes' west pins.

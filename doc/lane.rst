@@ -39,15 +39,15 @@ port             dir  width  clock                                edge
 Every functional input is registered next to its pin. ``in_data`` and ``in_valid`` are captured on the gated
 ``clk_div4`` branch, all other inputs on the ungated ``clk_core`` branch. ``out_data`` and ``out_valid`` come
 straight from the gain stage's output register. The scan ports are not registered. In RTL ``scan_out`` is tied to
-zero and ``scan_in`` and ``scan_en`` are unread, because the chains are stitched in layout. ``scan_mode`` drives
-the clock unit only. The parameter ``HB1_TAPS`` (default 31) is passed to HB1 and is not overridden at the top. The tap count is the sizing parameter of the lane, and 31 brings the lane nearest its planned 24,000 cells (see the run records).
+zero and ``scan_in`` is unread, because the chains are stitched in layout. ``scan_en`` is the test enable of the
+gain queue's clock gate, and the layout joins it to every scan flop. ``scan_mode`` drives the clock unit only. The parameter ``HB1_TAPS`` (default 31) is passed to HB1 and is not overridden at the top. The tap count is the sizing parameter of the lane, and 31 brings the lane nearest its planned 24,000 cells (see the run records).
 
 Clocks
 ------
 
 The lane clock unit, ``prstx_lane_clocks``, makes four branches from ``clk_core``. The ungated branch carries the
-``rst_n``, ``sync_in``, ``run``, ``cfg_gain`` and ``upd_*`` port registers, the NCO, the delay register, the gain
-queue and run control. The gated ``clk_div4`` branch carries the input register, the Farrow and HB1, the gated ``clk_div2``
+``rst_n``, ``sync_in``, ``run``, ``cfg_gain`` and ``upd_*`` port registers, the NCO, the delay register, run control
+and, behind a clock gate of its own, the gain queue. The gated ``clk_div4`` branch carries the input register, the Farrow and HB1, the gated ``clk_div2``
 branch handoff 1 and HB2, and the gated ``clk_core`` branch handoff 2, the rotator and the gain trim. The divider
 count ``div_count`` is 0 in the ``clk_core`` cycle that starts at a ``clk_div4`` rising edge.
 
@@ -147,7 +147,7 @@ where 79594 = round(2\ :sup:`17` / K). Each output component is
 
 that is, round half up by 19 bits (round shift) and saturate to s0.15. A ``cfg_gain`` of 0x8000 gives unity gain.
 The effective gain is computed on the gated branch from a hold register. The gain queue
-(``prstx_lane_gain_queue``, on the ungated branch) takes ``cfg_gain`` from its port register on the edge after the
+(``prstx_lane_gain_queue``, behind its own gate on the ungated branch) takes ``cfg_gain`` from its port register on the edge after the
 ``run`` port register rises, and the hold loads it 50 cycles later, on edge *R* + 51 of the run table below. The
 new gain then reaches ``out_data`` from edge *R* + 56, at least 6 edges before the run's first output and after the
 last output of the run before it. Three register stages follow the hold (three
@@ -155,7 +155,9 @@ partial products of the constant, g\ :sub:`eff`, then the sample multiply), so a
 ``run`` falls never reaches the samples still leaving the lane, and a run that starts during the flush of the run
 before it leaves that run's last samples at their own gain. The queue holds two gains, which serves rises of
 ``run`` at the port register at least 25 cycles apart. The top's run control keeps them at least 28 apart
-(12 cycles of the shortest run and 16 idle). The sample multiply is split into two partial products (g\ :sub:`eff` bits 16:8
+(12 cycles of the shortest run and 16 idle). The queue's 85 registers change only on an edge on which ``run``
+differs from its last value or the 50-cycle start line holds a start, and in reset, so its clock gate passes only
+those edges and is closed while the lane idles (Clocks, resets and sync). The sample multiply is split into two partial products (g\ :sub:`eff` bits 16:8
 and 7:0), registered, then added, rounded and registered, and then saturated into the output register, which is
 zero with ``out_valid`` low.
 
