@@ -289,3 +289,80 @@ proc rejoin_scan_inputs {} {
   puts "scan links: $rejoined scan inputs joined their chain drivers again, $removed cells removed"
   return $rejoined
 }
+
+# the cells between each reset port and the set and reset pins that it reaches (its input buffer, the gates ahead of
+# the synchronizers and the synchronizer flops) go beside the port before legal placement, so that the nets ahead of
+# those pins stay a few microns long; the router's noise analysis names a long one as a net that a switching
+# neighbour could flip. The synchronized outputs leave as timed data.
+proc reset_cone {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "reset cones: no net on port $port"
+  }
+  set cells {}
+  set pins 0
+  set nets [list [$bterm getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        error "reset cones: $port reaches block [$inst getName]"
+      }
+      if {[$master isSequential]} {
+        if {[[$iterm getMTerm] getName] ni {RESETN SETN}} {
+          error "reset cones: $port reaches [$inst getName]/[[$iterm getMTerm] getName], not a set or reset pin"
+        }
+        incr pins
+      }
+      if {[lsearch -exact $cells $inst] >= 0} {
+        continue
+      }
+      lappend cells $inst
+      if {![$master isSequential]} {
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  if {$pins == 0} {
+    error "reset cones: $port reaches no set or reset pin"
+  }
+  return $cells
+}
+
+proc place_reset_cones {} {
+  global reset_cone_ports
+  if {![info exists reset_cone_ports]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set inset [expr {round(3.0 * $dbu)}]
+  foreach port $reset_cone_ports {
+    set cells [reset_cone $port]
+    set box [[$block findBTerm $port] getBBox]
+    set x [expr {min(max([$box xCenter], [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max([$box yCenter], [$core yMin] + $inset), [$core yMax] - $inset)}]
+    set names {}
+    foreach inst $cells {
+      if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+        error "reset cones: [$inst getName] is fixed"
+      }
+      $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+      $inst setPlacementStatus PLACED
+      lappend names [$inst getName]
+    }
+    puts "reset cones: $port, [llength $cells] cells to ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]): $names"
+  }
+}

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/common.tcl
 
 load_stage
 set block [ord::get_db_block]
+place_reset_cones
 
 # buffer trees and sizing on placed wires
 estimate_parasitics -placement

@@ -149,9 +149,9 @@ set place_density 0.60
 # repair mends the limits of Liberty and the constraints; nets over and into the blocks get no further buffers
 # against switching neighbours, which no limit asks for
 set neighbour_noise_repair 0
-# the APB side's synchronizer of the core reset joins them beside the rst_n pin, so that the net ahead of its clear
-# pins stays as short as the core side's, and the synchronized level crosses the die as timed pclk data
-set east_modules {u_combiner u_clocks u_sync u_reset u_apb.u_core_reset_sync}
+set east_modules {u_combiner u_clocks u_sync u_reset}
+# each reset port's input buffer, gates and synchronizer flops go beside the port before legal placement
+set reset_cone_ports {rst_n presetn}
 # the AXI input registers of each carrier, held to the row gap under its SRAM pair during global placement
 set gap_depth 3.24
 set gap_registers {}
