@@ -24,15 +24,30 @@ MUTANT_99_MESSAGE = the core side's copy differs from the APB registers
 $(MUTANT_99_BINARY): $(MUTANT_TEST_DIR)/top_99/patched $(CONTROL_MODELS) $(CORE_RESET_BENCH)
 	@$(call core_reset_build,$(call mutant_rtl,top_99) $(CONTROL_MODELS) $(CORE_RESET_BENCH))
 
-# each mutant's test must end in BENCH FAIL with its error; on rtl/ the same test passes in control-core-reset
-mutant-tests: $(MUTANT_99_BINARY)
-	@log=$(MUTANT_TEST_DIR)/top_99/table.log; \
-	$(call core_reset_run,$<,table,$$log); \
-	last=$$(grep -v '^- \|^-Info\|^ *Time: ' $$log | tail -n 1); \
-	if [ "$$last" = "BENCH FAIL" ] && grep -q -- "$(MUTANT_99_MESSAGE)" $$log; then \
-	  echo "top mutant 99: table fails as it must, $$(grep -m 1 -- "$(MUTANT_99_MESSAGE)" $$log | sed 's/^.*fail: //' | cut -c 1-150)"; \
-	else \
-	  echo "top mutant 99: table did not fail with '$(MUTANT_99_MESSAGE)' (last line '$$last'), log $$log"; exit 1; \
-	fi
+# lane mutant 112 holds the gain queue's copy of run at 0, so every edge of a run is a start and the queue loads
+# the gain hold from a run's start on every edge; F1's test of a gain written during the run catches it
+MUTANT_112_BINARY = $(MUTANT_TEST_DIR)/lane_112/control/Vprstx_control_tb
+MUTANT_112_MESSAGE = $(control_message_f1_gain_issue)
+
+$(MUTANT_112_BINARY): $(MUTANT_TEST_DIR)/lane_112/patched $(CONTROL_MODELS) $(CONTROL_BENCH)
+	$(call control_build,$(call mutant_rtl,lane_112) $(CONTROL_MODELS) $(CONTROL_BENCH))
+
+# $(1) name, $(2) log, $(3) error that the run must give
+mutant_judge = last=$$(grep -v '^- \|^-Info\|^ *Time: ' $(2) | tail -n 1); \
+  if [ "$$last" = "BENCH FAIL" ] && grep -q -- "$(3)" $(2); then \
+    echo "$(1): fails as it must, $$(grep -m 1 -- "$(3)" $(2) | sed 's/^.*fail: //' | cut -c 1-150)"; \
+  else \
+    echo "$(1): did not fail with '$(3)' (last line '$$last'), log $(2)"; failed=1; \
+  fi
+
+# each mutant's test must end in BENCH FAIL with its error; on rtl/ the same tests pass in control-core-reset and
+# control-tests
+mutant-tests: $(MUTANT_99_BINARY) $(MUTANT_112_BINARY)
+	@failed=0; \
+	$(call core_reset_run,$(MUTANT_99_BINARY),table,$(MUTANT_TEST_DIR)/top_99/table.log); \
+	$(call mutant_judge,top mutant 99 in table,$(MUTANT_TEST_DIR)/top_99/table.log,$(MUTANT_99_MESSAGE)); \
+	$(call control_run,$(MUTANT_112_BINARY),f1_gain_issue,$(MUTANT_TEST_DIR)/lane_112/f1_gain_issue.log); \
+	$(call mutant_judge,lane mutant 112 in f1_gain_issue,$(MUTANT_TEST_DIR)/lane_112/f1_gain_issue.log,$(MUTANT_112_MESSAGE)); \
+	exit $$failed
 
 .PHONY: mutant-tests
