@@ -19,8 +19,8 @@ scan          every flop but the synchronizer stages replaced by its scan flop
 place         global placement, timing and routability driven
 stitch        eight scan chains by location, lockup latches, test enables of the clock gates, the CI checks
 spares        spare cell clusters in the control logic and over the registers, inputs tied, held against repair
-detail        buffer trees, sizing and setup repair, scan links rejoined, legal placement, slow-corner timing
-              report
+detail        reset cones beside their pins (top only), buffer trees, sizing and setup repair, scan links
+              rejoined, legal placement, slow-corner timing report
 views         lane LEF and one Liberty view a corner, each corner in a session of its own (lane only)
 cts           trees behind the clock gates below the roots, then from the root gates' outputs, port buffers,
               branch balancing at the top, setup repair, scan links rejoined, hold repair in both modes
@@ -139,8 +139,7 @@ row        SRAMs                     y (um)             lane middle (um)
 
 The columns take x = 2.16 um and 30.888 um. A strip of about 21 um between the SRAMs and the lanes holds the
 estimator, run control, the update register and the four per-lane registers. The lanes start at x = 68.634 um, and
-the east strip of about 13 um holds the clock unit, the sync and reset registers, the APB side's synchronizer of the
-core reset and the combiner. Every macro keeps
+the east strip of about 13 um holds the clock unit, the sync and reset registers and the combiner. Every macro keeps
 a halo of 1 um free of rows.
 
 =======================================================  ======  =====================
@@ -395,13 +394,19 @@ router's reports, and the SRAM grid and the via arrays above are two of the fixe
 The third was an overflow of one track on three gcell edges of M2, M4 and M6 at the west mouth of the channel
 between ``u_lane2`` and ``u_lane3``. The placer had spread the correlator, the estimator, the update register, the
 configuration copy and the APB logic into the east strip beside the combiner, and 363 nets then crossed the lanes in
-one channel. Global placement now runs with a fence over the east strip that holds the combiner, the clock unit,
-the sync and reset logic and the APB side's first synchronizer of the core reset (``u_apb.u_core_reset_sync``)
-(``east_modules``) and keeps every other cell out. That synchronizer stands beside ``u_reset``'s, so that the
-``rst_n`` net ahead of both pairs' clear pins stays a few microns long, and the synchronized level crosses to the
-second pair in the APB logic as timed ``pclk`` data. Placed in the APB logic, 110 um from the ``rst_n`` input
-buffer, its clear net was one that the router's noise analysis named (Verification, section Layout checks). The fence is removed after global
-placement, so buffers that later stages add go where their nets need them. A placement density cap of 40% over the
+one channel. Global placement now runs with a fence over the east strip that holds the combiner, the clock unit and
+the sync and reset logic (``east_modules``) and keeps every other cell out. The fence is removed after global
+placement, so buffers that later stages add go where their nets need them.
+
+Each reset port's cone, the cells from the port through buffers and gates to the set and reset pins that it
+reaches, goes beside its pin at the start of the detail stage, before repair and legal placement
+(``reset_cone_ports``: ``rst_n`` and ``presetn``). The ``rst_n`` cone holds the core side's synchronizer
+(``u_reset.u_core_sync``), the APB side's (``u_apb.u_core_reset_sync``) and the gates and buffers ahead of them,
+and the ``presetn`` cone the APB reset synchronizer (``u_apb.u_reset_sync``). Every net ahead of those clear pins
+is then a few microns long, and the synchronized outputs leave the cones as timed data. The router's noise
+analysis names a long net ahead of a set or reset pin as one that a switching neighbour could flip (Verification,
+section Layout checks): in the build of release 2.0 the APB side's new synchronizer sat in the APB logic, 110 um
+from the ``rst_n`` pin, and its net was named. A placement density cap of 40% over the
 last 6 um before each channel mouth, reaching 3 um beyond the channel on each side, keeps room for the tracks to the
 lanes' west pins.
 
