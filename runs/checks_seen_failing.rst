@@ -49,6 +49,25 @@ lane's resistors scaled by 50, the lane's parasitics cut short, a false path to 
 clock-path slew limit of 20 ps) and ``make handoff-readin-bad`` (the hand-off constraints without the ``clk_div4``
 relation, which fail the carrier ports' setup by up to 1,434.8 ps at SS). The Sign-off document gives each outcome.
 
+Scan links and reset cones
+--------------------------
+
+The step that joins a scan input behind a clock-class cell to its chain driver again (``rejoin_scan_inputs``) was
+run on the placed and the final databases of the top of ``make_signoff_2_0``, whose floorplan check had failed
+on chain 5. It joined the scan input of ``u_loop.wait_count[3]`` to net ``u_loop._0128_`` in both and removed one
+cell, and the floorplan check of the rejoined placed database then traced all eight chains (5,637 flops). The step
+stops the stage on a link with an odd count of inverters; no such link was met, so that stop was not seen.
+
+The walk from a reset port to its set and reset pins (``reset_cone``) stops the stage where a port reaches a block,
+a register pin that is not a set or reset pin, or no such pin at all. None of these was provoked on purpose.
+
+Mutant tests
+------------
+
+``make mutant-tests`` requires each mutant's test to end in BENCH FAIL with its own error. Run with a wrong
+expected error for top mutant 99 (``MUTANT_99_MESSAGE``) and then for lane mutant 112 (``MUTANT_112_MESSAGE``), it
+failed each time, naming the mutant and its log (working tree of commit c0b8f62).
+
 Not shown
 ---------
 
