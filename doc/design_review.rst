@@ -825,8 +825,12 @@ release 1.5. ``tests/faults`` holds a patch for each finding that brings its fau
      - major
      - Fixed. A gain queue on the lane's ungated branch takes each run's gain on the edge after ``run`` rises at
        the port register and loads the hold 50 cycles later, 6 edges or more before the run's first output and
-       after the last output of the run before it (Lane, section Gain trim). The model follows.
-     - ``make control-tests`` (tests ``f1_*`` at the top's ports), ``make control-tests-fail`` on F1's copy
+       after the last output of the run before it (Lane, section Gain trim). The model follows. The queue's
+       registers sit behind a clock gate that passes only the edges on which they can change, so the lane idles
+       as before.
+     - ``make control-tests`` (tests ``f1_*`` at the top's ports), ``make control-tests-fail`` on F1's copy;
+       ``make mutant-tests`` (lane mutant 112, the queue's copy of ``run`` held at 0, fails ``f1_gain_issue``);
+       the idle ratio of ``make check-power``
    * - F2
      - ``LOOP_WINDOW`` = 1, ``LOOP_DELAY`` = 150, the loop enabled, every second sample of the observed carrier
        below 1000 in I and Q so that its reference is 0, and ``fb_valid`` only in cycles whose prompt reference is

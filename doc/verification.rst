@@ -843,11 +843,11 @@ time: the same run proved both on release 1.4's top and left both undecided on t
 runs. The proof's processor time depends on its model and on the machine's speed at the moment, and not on a
 setting of the project (``runs/release_1_5.rst``).
 
-Run ``make_signoff_2_0`` (commit 3a18556) draws from the RTL of release 2.0. It catches 27 of 30 and 17 of 20 in
-the lane, and 26 of 30 and 16 of 20 at the top, each level meeting its bars. Two of the top's control survivors lie
-in this release's new logic: 99 (bit 0 of a reset value that ``load_reset_values`` gives ``u_apb.delay``, inverted)
-and 107 (the term ``(state == IDLE) && request`` of ``u_config.command_sample``'s enable, inverted). Neither has a
-test that catches it yet, and neither was run against the project's own benches.
+Run ``make_signoff_2_0b`` (commit ea7175e) draws from the RTL of release 2.0. It catches 26 of 30 and 17 of 20 in
+the lane, and 26 of 30 and 16 of 20 at the top, each level meeting its bars, the all-modules draws of both levels
+exactly. Lane mutants 29 and 112 lie in the gain queue, and top mutants 99 and 107 in the crossing logic of this
+release. Lane mutant 112 and top mutant 99 are caught by the project's own tests, which ``make mutant-tests`` runs
+on a copy of ``rtl/`` with each mutant brought back (``tests/mutants``); the table below answers every survivor.
 
 The top's all-modules draw meets its bar exactly. Top mutant 12 (the run control's tail loaded with 3 instead of 2)
 is caught by ``sync`` at the first stopped sync, which finds ``sync_error`` set, and ``make bench-fail-run-tail``
@@ -859,31 +859,39 @@ Five survivors are faults of the lanes' idle gating. A stopped lane holds zeros 
 so they show at no port, and the lane clock check (section Lane clock check) catches each of them. The sign-off
 command's figures stay as they are, because its runs go without that check.
 
-.. list-table:: Survivors
+.. list-table:: Survivors of ``make_signoff_2_0b``
    :header-rows: 1
 
    * - mutant
      - change
      - answer
-   * - lane 8
+   * - lane 9
      - bit 9 of ``mu_2`` times ``w3_2``, the product of the Farrow's innermost Horner step, I channel, inverted
      - none, no input reaches it. The product is rounded by adding 2\ :sup:`15` and keeping bits 16 and up, so the
        carry into bit 16 comes from bit 15 alone, and bits 0 to 14 of the product reach no register. The mutant
        is equivalent, but the command leaves its proof undecided.
-   * - lane 9
+   * - lane 10
      - bit 0 of the flush counter's next value stuck at 0. The count loads 254 and falls by 2, so the gates close
        about 128 cycles after ``run`` falls instead of 256.
      - caught by the lane clock check in every run (a flushing lane blocked a ``clk_core`` edge), kept in
        ``make bench-fail``. At the ports the half flush still outlasts the lane latency and the histories in
        every restart of the bench, whose cases match bit for bit.
-   * - lane 21
+   * - lane 22
      - the write enable of the Farrow's ``history[8]`` from ``history[7]`` stuck at 1. In reset that write comes
        after the clear and wins, so ``history[8]`` takes ``history[7]`` instead of 0.
      - none, no input reaches it. The lanes' reset spans at least two ``clk_div4`` edges with the gates open
        (*r* + 17 and *r* + 21 of the reset sequence, Clocking, section Resets), so ``history[7]`` is 0 after the
        first and ``history[8]`` after the second. A test would need a lane reset of a single ``clk_div4`` edge,
-       which the reset sequence never gives. The same fault on another history word (control mutant 100) was
-       proved equivalent.
+       which the reset sequence never gives. The same fault on another history word was proved equivalent in an
+       earlier draw.
+   * - lane 29
+     - the reset value of the gain queue's copy of ``run`` inverted, so the queue leaves a reset with ``run_last``
+       at 1
+     - none, no input reaches it. The copy takes ``run`` on the first edge after the reset, because the queue's
+       gate opens while ``run`` and its copy differ, so only a ``run`` that is high on the first edge after the
+       lane's reset would lose its start. After a core reset the top holds ``run`` low at every lane pin until
+       the configuration has been fetched and an occasion has been taken, many edges after the lanes' reset
+       ends. A test would need the lane alone, with ``run`` high through its reset.
    * - lane 98 (control)
      - the open state of the lane clock unit stuck at 1, so the gated branches of a stopped lane never stop
      - caught by the lane clock check in every run, on edge 37 after the power-up reset (a stopped lane passed
@@ -895,12 +903,18 @@ command's figures stay as they are, because its runs go without that check.
      - caught by the lane clock check in 9 of 11 runs (a stopped lane passed a gated edge after the first
        run). ``reset_random`` and ``reset_handshake`` never leave a lane stopped for 262 edges after a run. No
        port shows it, as for lane mutant 98.
+   * - lane 112 (control)
+     - the reset term of the gain queue's copy of ``run`` stuck at 1, so the copy stays 0 and every edge of a run
+       is a start
+     - caught by ``f1_gain_issue`` of the control tests (a gain written during a run reaches that run's last
+       samples), kept in ``make mutant-tests``. The locked bench writes no gain during a run, so every start of
+       a run loads the same gain.
    * - top 0
      - bit 2 of carrier buffer 0's fetch test, a sum of the queue count and ``arrive_q``
      - none, no input reaches it. The queue count is loaded only with 0, one valid bit or the sum of two, so it
        never exceeds 2, and with the one-bit ``arrive_q`` the sum never exceeds 3. A test would need a queue of
        three words, which no input sequence from a reset produces.
-   * - top 16
+   * - top 15
      - reset value of lane 1's Farrow ``mu_2``, bit 8
      - none, no input reaches it. ``mu_2`` keeps its reset value until the first Farrow edge after a reset
        with ``reset`` low, which after the gates close at the first ``clk_div4`` edge past the release can be
@@ -916,7 +930,7 @@ command's figures stay as they are, because its runs go without that check.
        only from a remainder of 7 modulo 16, which an even angle never has. The same entry one LSB low where it
        is added lowers the angle from a remainder of 8, the point on which the open-loop windows of ``loop`` are
        placed (the CORDIC copy above).
-   * - top 23
+   * - top 24
      - bit 5 inverted in the zero test that lets lane 2's flush counter count down. From 0 after a reset the
        count wraps to 255 and stops at 32, which the test for ``gate_open`` still sees as running, so lane 2's
        gates never close.
@@ -935,25 +949,33 @@ command's figures stay as they are, because its runs go without that check.
        first sync after a core reset finds the gates closed, and the sync of the reset sequence comes while
        every register is held in reset.
    * - top 99 (control)
+     - bit 0 of lane 0's ``DELAY`` in the reset values that the APB side loads with the push after a core reset
+       set, so the push carries a delay of 1
+     - caught by ``table`` of the core reset bench, which compares the core side's copy with the APB registers
+       after each core reset ("the first at 0108 holds 00000001, written 00000000"), kept in ``make
+       mutant-tests``. The locked bench never reads the copy back after a core reset.
+   * - top 100 (control)
      - lane 1's update strobe port register stuck at 1, so the NCO and delay registers load the update port
        registers on every edge
      - none, no input reaches it. The update register, the per-lane update register and the lane's port
        registers move each value together with its strobe, so the update port registers change only on the
        edge on which the strobe rises with them, and loading on every edge gives the same values on the same
        edges. The command proved it equivalent in an earlier run and leaves it undecided in these.
-   * - top 111 (control)
-     - ``update_request`` left out of the loop's busy term, so the loop branch can stop while the request is high
-     - none at the ports. The input sequence that reaches it is a window whose last feedback sample comes so
-       close to the end of the observed lane's run that its update is committed after the run has ended, with
-       no capture, read or commit arm pending. The branch then stops with the request high, and in every
-       ``clk_div4`` cycle the update register reloads that carrier's phase and delay with the values that it
-       already holds, and the lanes reload an unchanged fcw, offset and delay. A commit needs an arm first,
-       which opens the branch and clears the request before an occasion can load, and the block counts as
-       running for 264 cycles after the run pins fall, far longer than the loop's latency, so the sync rule is
-       unchanged too. Only the number of update strobes differs, which no port shows.
+   * - top 107 (control)
+     - the term ``(state == IDLE) && request`` of ``u_config.command_sample``'s enable inverted, so the core side
+       takes its first take of the command on the staging edge, together with the second, instead of on the edge
+       before
+     - none in a zero-delay run, and no test yet. The two takes then agree on every command, so the compare
+       guards nothing, but a request's fields are stable for two edges before the core side sees the request,
+       and an APB reset that changes them after the first take also withdraws the request, after which the push
+       of the reset values follows (Interface, section What each reset does). The loss shows only where the two
+       registers take the same mix of a command that changes at the staging edge. In the crossing test each
+       changing bit of the two takes agrees by chance, so such a mix needs every changing bit to agree, which
+       the trials of ``withdraw`` did not reach on the copy (300 trials, seeds 1 and 2, all passed). The answer
+       rests on that run and on this reasoning.
 
-The five gating faults were applied by hand to copies of the RTL under ``build/bench/fail/``, top mutants 23 and 95
-in every lane, and the eleven runs that the bench had before ``reset_together`` were run on each in Verilator. Lane mutants 9 and
+The five gating faults were applied by hand to copies of the RTL under ``build/bench/fail/``, top mutants 24 and 95
+in every lane, and the eleven runs that the bench had before ``reset_together`` were run on each in Verilator. Lane mutants 10 and
 98 and top mutant 95 are the copies of ``make bench-fail-lane-clocks``. The four-state simulator's ``sim-bench``
 fails on the copies of lane mutant 98 (``workload``, ``sync``) and top mutant 95 (``sync``) as well.
 
@@ -963,7 +985,7 @@ fails on the copies of lane mutant 98 (``workload``, ``sync``) and top mutant 95
    * - mutant
      - runs failed
      - first failure
-   * - lane 9
+   * - lane 10
      - 11 of 11
      - a flushing lane blocked a ``clk_core`` edge
    * - lane 98
@@ -972,7 +994,7 @@ fails on the copies of lane mutant 98 (``workload``, ``sync``) and top mutant 95
    * - lane 105
      - 9 of 11
      - a stopped lane passed a gated edge, 262 edges after the first run
-   * - top 23
+   * - top 24
      - 11 of 11
      - a stopped lane passed a gated edge, edge 37
    * - top 95
@@ -980,8 +1002,9 @@ fails on the copies of lane mutant 98 (``workload``, ``sync``) and top mutant 95
      - a ``clk_div4`` period of 6 ``clk_core`` edges with 2 ``clk_div2`` edges
 
 Top mutants 0 (in all four buffers) and 17 were applied by hand in earlier changes and passed every run. The
-answers for lane mutants 8 and 21 and top mutants 0, 16, 17, 99 and 111 rest on those runs and on the reasoning
-above, not on a finished proof.
+answers for lane mutants 9, 22 and 29 and top mutants 0, 15, 17, 100 and 107 rest on those runs and on the
+reasoning above, not on a finished proof. The draws of earlier releases numbered the same changes otherwise: lane
+9, 10 and 22 were 8, 9 and 21, top 15, 24 and 100 were 16, 23 and 99, because the draw follows the RTL's text.
 
 Coverage
 ~~~~~~~~
