@@ -244,9 +244,27 @@ set antenna_margin 10
 # eco on the routed database; extracted wires need no allowance for routing, so the hold target is the 5 ps kept
 # at sign-off and 2 ps for the gap between the flow's extraction and the sign-off's
 set eco_hold_margin 7
-# flat timing gives no clock reconvergence credit to an input delay taken at a reference pin, and held this carrier
-# input at +3.9 ps at FF in run make_signoff_1_2, where the sign-off timing gives +25.1 ps
-set eco_hold_pins {g_buffer[3].u_buffer.in_word_q[3]$_DFFE_PP_/D}
+# flat timing gives no clock reconvergence credit to an input delay taken at a reference pin, and held a carrier
+# input (the first below) at +3.9 ps at FF in run make_signoff_1_2, where the sign-off timing gives +25.1 ps; in
+# run make_signoff_2_0b it held the 28 others under +8 ps in scan_shift at FF (the least +3.7 ps), each with over
+# 1.4 ns of setup in func at SS, so each gets a delay buffer ahead of its register
+set eco_hold_pins {
+  g_buffer[3].u_buffer.in_word_q[3]$_DFFE_PP_/D g_buffer[0].u_buffer.in_word_q[61]$_DFFE_PP_/D
+  g_buffer[0].u_buffer.in_word_q[62]$_DFFE_PP_/D g_buffer[0].u_buffer.in_word_q[10]$_DFFE_PP_/D
+  g_buffer[2].u_buffer.in_word_q[59]$_DFFE_PP_/D g_buffer[3].u_buffer.in_word_q[13]$_DFFE_PP_/D
+  g_buffer[0].u_buffer.in_word_q[55]$_DFFE_PP_/D g_buffer[0].u_buffer.in_word_q[0]$_DFFE_PP_/D
+  g_buffer[0].u_buffer.in_word_q[13]$_DFFE_PP_/D g_buffer[0].u_buffer.in_word_q[30]$_DFFE_PP_/D
+  g_buffer[0].u_buffer.in_word_q[21]$_DFFE_PP_/D g_buffer[0].u_buffer.in_word_q[1]$_DFFE_PP_/D
+  g_buffer[0].u_buffer.in_word_q[50]$_DFFE_PP_/D g_buffer[0].u_buffer.in_word_q[56]$_DFFE_PP_/D
+  g_buffer[0].u_buffer.in_word_q[39]$_DFFE_PP_/D g_buffer[0].u_buffer.in_word_q[7]$_DFFE_PP_/D
+  g_buffer[1].u_buffer.in_word_q[39]$_DFFE_PP_/D g_buffer[0].u_buffer.in_word_q[38]$_DFFE_PP_/D
+  g_buffer[3].u_buffer.in_word_q[6]$_DFFE_PP_/D g_buffer[0].u_buffer.in_word_q[57]$_DFFE_PP_/D
+  g_buffer[1].u_buffer.in_word_q[53]$_DFFE_PP_/D g_buffer[1].u_buffer.in_word_q[43]$_DFFE_PP_/D
+  g_buffer[0].u_buffer.in_word_q[59]$_DFFE_PP_/D g_buffer[0].u_buffer.in_word_q[52]$_DFFE_PP_/D
+  g_buffer[2].u_buffer.in_word_q[58]$_DFFE_PP_/D g_buffer[3].u_buffer.in_word_q[24]$_DFFE_PP_/D
+  g_buffer[3].u_buffer.in_word_q[36]$_DFFE_PP_/D g_buffer[0].u_buffer.in_word_q[19]$_DFFE_PP_/D
+  g_buffer[2].u_buffer.in_word_q[63]$_DFFE_PP_/D
+}
 set eco_delay_cell BUFx2_ASAP7_75t_R
 set eco_delay_rounds 3
 set eco_route_attempts 3
