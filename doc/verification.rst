@@ -843,11 +843,14 @@ time: the same run proved both on release 1.4's top and left both undecided on t
 runs. The proof's processor time depends on its model and on the machine's speed at the moment, and not on a
 setting of the project (``runs/release_1_5.rst``).
 
-Run ``make_signoff_2_0b`` (commit ea7175e) draws from the RTL of release 2.0. It catches 26 of 30 and 17 of 20 in
-the lane, and 26 of 30 and 16 of 20 at the top, each level meeting its bars, the all-modules draws of both levels
-exactly. Lane mutants 29 and 112 lie in the gain queue, and top mutants 99 and 107 in the crossing logic of this
-release. Lane mutant 112 and top mutant 99 are caught by the project's own tests, which ``make mutant-tests`` runs
-on a copy of ``rtl/`` with each mutant brought back (``tests/mutants``); the table below answers every survivor.
+Runs ``make_signoff_2_0b`` (commit ea7175e) and ``make_signoff_2_0c`` (commit 4b403ef, release 2.0) draw from the
+RTL of release 2.0, the same in both. Each catches 26 of 30 and 17 of 20 in the lane, and 26 of 30 and 16 of 20 at
+the top, each level meeting its bars, the all-modules draws of both levels exactly. The lane's survivors are the
+same in both runs. At the top, control mutant 100 survived in the first and was proved equivalent and replaced in
+the second, whose replacement 113 survived. Lane mutants 29 and 112 lie in the gain queue, and top mutants 99 and
+107 in the crossing logic of this release. Lane mutant 112 and top mutant 99 are caught by the project's own tests,
+which ``make mutant-tests`` runs on a copy of ``rtl/`` with each mutant brought back (``tests/mutants``); the table
+below answers every survivor of the two runs.
 
 The top's all-modules draw meets its bar exactly. Top mutant 12 (the run control's tail loaded with 3 instead of 2)
 is caught by ``sync`` at the first stopped sync, which finds ``sync_error`` set, and ``make bench-fail-run-tail``
@@ -859,7 +862,7 @@ Five survivors are faults of the lanes' idle gating. A stopped lane holds zeros 
 so they show at no port, and the lane clock check (section Lane clock check) catches each of them. The sign-off
 command's figures stay as they are, because its runs go without that check.
 
-.. list-table:: Survivors of ``make_signoff_2_0b``
+.. list-table:: Survivors of ``make_signoff_2_0b`` and ``make_signoff_2_0c``
    :header-rows: 1
 
    * - mutant
@@ -973,6 +976,16 @@ command's figures stay as they are, because its runs go without that check.
        changing bit of the two takes agrees by chance, so such a mix needs every changing bit to agree, which
        the trials of ``withdraw`` did not reach on the copy (300 trials, seeds 1 and 2, all passed). The answer
        rests on that run and on this reasoning.
+   * - top 113 (control)
+     - ``update_request`` left out of the loop's busy term, so the loop branch can stop while the request is high
+     - none at the ports. The input sequence that reaches it is a window whose last feedback sample comes so
+       close to the end of the observed lane's run that its update is committed after the run has ended, with
+       no capture, read or commit arm pending. The branch then stops with the request high, and in every
+       ``clk_div4`` cycle the update register reloads that carrier's phase and delay with the values that it
+       already holds, and the lanes reload an unchanged fcw, offset and delay. A commit needs an arm first,
+       which opens the branch and clears the request before an occasion can load, and the block counts as
+       running for 264 cycles after the run pins fall, far longer than the loop's latency, so the sync rule is
+       unchanged too. Only the number of update strobes differs, which no port shows.
 
 The five gating faults were applied by hand to copies of the RTL under ``build/bench/fail/``, top mutants 24 and 95
 in every lane, and the eleven runs that the bench had before ``reset_together`` were run on each in Verilator. Lane mutants 10 and
@@ -1002,9 +1015,10 @@ fails on the copies of lane mutant 98 (``workload``, ``sync``) and top mutant 95
      - a ``clk_div4`` period of 6 ``clk_core`` edges with 2 ``clk_div2`` edges
 
 Top mutants 0 (in all four buffers) and 17 were applied by hand in earlier changes and passed every run. The
-answers for lane mutants 9, 22 and 29 and top mutants 0, 15, 17, 100 and 107 rest on those runs and on the
+answers for lane mutants 9, 22 and 29 and top mutants 0, 15, 17, 100, 107 and 113 rest on those runs and on the
 reasoning above, not on a finished proof. The draws of earlier releases numbered the same changes otherwise: lane
-9, 10 and 22 were 8, 9 and 21, top 15, 24 and 100 were 16, 23 and 99, because the draw follows the RTL's text.
+9, 10 and 22 were 8, 9 and 21, top 15, 24, 100 and 113 were 16, 23, 99 and 111, because the draw follows the RTL's
+text.
 
 Coverage
 ~~~~~~~~
