@@ -63,3 +63,7 @@ trial_lane2,prstx_lane,final,72.3,0,8.6,0,0,3473.9,23337,"lane of c2f80b5 at the
 trial_top2,prstx,final,99.2,0,11.2,0,0,4944.0,35673,"top of 43550ce, sign-off without --record: SIGNOFF FAIL on goals (35,673 placed cells over 34,000), levels and record; the estimator's zero test had grown its unit by 1,144 cells"
 make_signoff_2_0_lane,prstx_lane,final,72.3,0,8.6,0,0,3473.9,23337,"make signoff of 3a18556 from a clean clone with the locked limits beside it: SIGNOFF PASS, 27 passed"
 make_signoff_2_0_top,prstx,final,56.3,0,11.3,0,0,4830.0,34264,"make signoff of 3a18556: SIGNOFF PASS, 29 passed; own checks check-floorplan-prstx, check-capture, check-capture-fail, noise-scan and check-power FAIL"
+make_signoff_2_0b_lane,prstx_lane,final,65.4,0,11.6,0,0,3497.6,23762,"make signoff of ea7175e from a clean clone with the locked limits beside it: SIGNOFF PASS, 27 passed; release run release_2_0b_lane SIGNOFF PASS, 28 passed"
+make_signoff_2_0b_top,prstx,final,117.0,0,10.5,0,0,4799.1,33799,"make signoff of ea7175e: SIGNOFF PASS, 29 passed; stopped during the own checks after flat timing held five carrier inputs under +5 ps of hold in scan_shift at FF (least +3.7 ps)"
+make_signoff_2_0c_lane,prstx_lane,final,65.4,0,11.6,0,0,3497.6,23762,"make signoff of 4b403ef (release 2.0) from a clean clone with the locked limits beside it: SIGNOFF PASS, 27 passed; GDS and final DEF equal those of make_signoff_2_0b"
+make_signoff_2_0c_top,prstx,final,117.0,0,10.5,0,0,4801.1,33827,"make signoff of 4b403ef (release 2.0): SIGNOFF PASS, 29 passed, every own check PASS; release run release_2_0_top_final SIGNOFF PASS, 30 passed"
