@@ -432,10 +432,13 @@ is 7 ps (``eco_hold_margin``): the 5 ps kept at sign-off and 2 ps for the gap be
 sign-off's. The estimates of the earlier stages keep the 12 ps target. Each endpoint under the target gets a
 delay buffer a round, because the repair's whole-design hold pass put in 408 buffers for one failing endpoint of
 the top, padding paths that already met the target. Endpoints that the settings name (``eco_hold_pins``) get a
-delay buffer in any case. The top names the carrier input register ``g_buffer[3].u_buffer.in_word_q[3]``, which
-flat timing across the hierarchy held at +3.9 ps of hold at FF in run ``make_signoff_1_2_first``. That timer gives
-no clock reconvergence credit to an input delay taken at a reference register, and the sign-off's timing gave the
-same path +25.1 ps.
+delay buffer in any case. The top names 29 carrier input registers (``in_word_q`` bits of the four carrier
+buffers): ``g_buffer[3].u_buffer.in_word_q[3]``, which flat timing across the hierarchy held at +3.9 ps of hold at
+FF in run ``make_signoff_1_2_first``, and the 28 that it held under +8 ps in ``scan_shift`` at FF in run
+``make_signoff_2_0b`` (the least +3.7 ps). That timer gives no clock reconvergence credit to an input delay taken
+at a reference register, and the sign-off's timing gave the first path +25.1 ps and the top +10.5 ps. Each of
+these paths has over 1.4 ns of setup in ``func`` at SS. With the buffers, flat hold in ``scan_shift`` at FF is
++8.0 ps in run ``make_signoff_2_0c``.
 
 Clock balancing
 ~~~~~~~~~~~~~~~
@@ -542,18 +545,19 @@ flow's own timing. The sign-off runs in Sign-off, section Results, give both lev
 .. figure:: figures/prstx_routed.png
    :width: 60%
 
-   The routed top of release 1.4 (run ``make_signoff_1_4``, commit 7a60056). The ten SRAMs stand in two west
+   The routed top of release 2.0 (run ``make_signoff_2_0c``, commit 4b403ef). The ten SRAMs stand in two west
    columns, the four lanes in a column on the east side with the M7 straps of their macro grids, and the clock unit
    and combiner in the east strip.
 
 .. figure:: figures/prstx_lane_routed.png
    :width: 80%
 
-   The routed lane of release 1.4 (run ``make_signoff_1_4``), its data path running from the west pins to the
+   The routed lane of release 2.0 (run ``make_signoff_2_0c``), its data path running from the west pins to the
    east.
 
-``make figures`` draws both pictures from the final databases. Both were drawn from a build of commit 7a60056 in the
-working folder, whose final DEF and GDS of each level equal those of run ``make_signoff_1_4`` byte for byte.
+``make figures`` draws both pictures from the final databases. The top was drawn from a build of commit 4b403ef and
+the lane from a build of commit ea7175e in the working folder, whose final DEFs equal those of run
+``make_signoff_2_0c`` byte for byte.
 
 Checks
 ------

@@ -6,11 +6,10 @@ Release 2.0
 
 Release 2.0 is a new base-layer revision of both levels. ``rtl/`` holds the change of release 1.5 and the fixes of
 findings F1 to F5 and E3 (Design review, section Release 2.0), and both levels are synthesized, placed and routed
-from it. The die of both levels is that of release 1.3. The candidate is commit 3a18556. One ``make signoff`` from
-a clean checkout with the locked limits beside it (run ``make_signoff_2_0``) gave SIGNOFF PASS for both levels, and
-the sign-off command's release runs on the same layouts are in ``runs/release_2_0.rst``, but five own checks of
-the top failed, so release 2.0 is not signed off and release 1.5 stays the signed-off release (section Open items
-of release 2.0 below).
+from it. The die of both levels is that of release 1.3. The release is commit 4b403ef, signed off by one ``make
+signoff`` from a clean checkout with the locked limits beside it (run ``make_signoff_2_0c``), with the sign-off
+command's release runs recorded in ``runs/release_2_0.rst``. The two candidates before it, 3a18556 and ea7175e,
+are recorded there too.
 
 What changed
 ~~~~~~~~~~~~
@@ -33,7 +32,15 @@ What changed
   with a slave error (Interface, section Accesses during a core reset). A CPU may drive ``rst_n`` from a register
   on the same APB (Integration notes, section Software and the core reset).
 - The lane keeps its released outline of 108 x 54 um, which the floorplan now takes from the settings, and its
-  placement repairs setup to 40 ps (``runs/layout_2_0.rst``).
+  placement repairs setup to 40 ps (``runs/layout_2_0.rst``). The top's ECO stage puts a delay buffer ahead of 29
+  carrier input registers, which flat timing holds closest to the release's hold margin in ``scan_shift``.
+- The gain queue's registers run behind a clock gate of their own that passes only the edges on which they can
+  change, so a lane idles as in release 1.5 (Clocks, resets and sync). Its test enable is the lane's ``scan_en``.
+- Each reset port's input buffer, gates and synchronizer flops go beside the port before legal placement, so that
+  no net ahead of a clear pin is long enough for a switching neighbour to flip (Floorplan and placement).
+- After each setup repair the flow joins a scan input that repair put behind a clock-class cell to its chain driver
+  again, so that every chain link is a wire, buffers, delay cells or data-class inverters (Floorplan and
+  placement, section Scan).
 - ``make signoff`` builds both levels from ``rtl/``, signs off ``prstx_lane`` and ``prstx``, and runs the own
   checks in two lists side by side, the findings' tests among them. The ECO of release 1.5 (``eco/``,
   ``mk/prstx_eco.mk``, ``mk/eco_unit.mk``, ``signoff/prstx_eco.toml``) stays in the tree outside the build and CI,
@@ -42,28 +49,14 @@ What changed
 - New tests: the directed tests of F1 and F2 (``make control-tests``), the crossing test with every flop free to
   take either value of a changing signal (``make crossing-tests``), the accesses during a core reset under the new
   rules (``make control-core-reset``), and each finding's copy of ``rtl/`` as the bad input of its tests
-  (``tests/faults``, Verification, section Control tests).
+  (``tests/faults``, Verification, section Control tests). ``make mutant-tests`` brings back two mutants that the
+  sign-off command's bench lets survive (top 99, lane 112) and requires the project's test that catches each to
+  fail on it (``tests/mutants``).
 - The lane's stitched netlist is proved equal to its RTL whole, with the synthesis stages as hints, because the
   unit job of HB1 no longer decided its sums within its budget (``tools/README.rst``).
 
 Open items of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``make_signoff_2_0`` failed five own checks of the top. Each needs a change of the design or its layout flow and a
-new ``make signoff``:
-
-- ``check-floorplan-prstx``: scan chain 5 stops after 290 flops. Setup repair at the detail stage moved the scan
-  input of ``u_loop.wait_count[3]`` off net ``u_loop._0128_`` onto an inverter pair (``rebuffer2974`` behind
-  ``u_loop._1228_``, which repair resized to ``CKINVDCx20``), and the chain trace follows buffers alone. The chain
-  still shifts: the scan shift simulation of ``check-sim`` passes on the final netlist.
-- ``check-capture`` and ``check-capture-fail``: the capture check refuses the clock-class inverter on that scan path
-  and ends with no pattern, on the top and on its bad input.
-- ``noise-scan``: the router's noise analysis names the two ``rst_n`` nets (``net3677``, ``net1963``) ahead of the
-  clear pins of the APB side's new core reset synchronizer and of the core side's, at SS and FF. Release 1.4 held
-  ``rst_n``'s input buffer against repair for the core side alone.
-- ``check-power``: the chip idles at 12.80% of its full-load standard-cell power (4.130 of 32.274 mW), over the
-  release target of 12.5% (limit 15%); release 1.5 idled at 11.43%. Each lane idles about 0.12 mW higher. The cause
-  is not traced yet; the gain queue's 85 flops on the lane's ungated branch are the first suspect.
 
 Review findings G2, H2, P11 and P12 stay open (Design review).
 
@@ -77,6 +70,9 @@ Known limits of release 2.0
   locked bench meets the APB side's new core reset paths only in part; the crossing and core reset tests drive them.
 - The sign-off command decides an undetected mutant by a proof under a fixed limit of processor time, so a level's
   control figure can move by a mutant or two between runs (Verification, section Mutants).
+- Top control mutant 107 (the core side's first take of a command moved to the staging edge) and lane mutant 29
+  (the gain queue's copy of ``run`` reset to 1) have no test that catches them; each is answered by reasoning in
+  Verification, section Mutants.
 
 Release 1.5
 -----------

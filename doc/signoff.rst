@@ -378,11 +378,12 @@ The control mutants' figure can move by a mutant or two between runs, because th
 proofs that need close to its fixed limit of processor time, which ``patience`` does not scale (Verification,
 section Mutants).
 
-Release 2.0 builds both levels anew from ``rtl/``. Its run is record ``make_signoff_2_0``, from a clean clone of
-commit 3a18556 with the locked limits beside it: SIGNOFF PASS for ``prstx_lane`` (27 passed) and ``prstx`` (29),
-with ``lock`` passed, but five own checks of the top fail (``check-floorplan-prstx``, ``check-capture``,
-``check-capture-fail``, ``noise-scan``, ``check-power``), so the release is not signed off. Its figures are in the
-README and ``runs/release_2_0.rst``.
+Release 2.0 builds both levels anew from ``rtl/``. Its run is record ``make_signoff_2_0c``, from a clean clone of
+commit 4b403ef with the locked limits beside it (143 minutes): SIGNOFF PASS for ``prstx_lane`` (27 passed) and
+``prstx`` (29), with ``lock`` passed, and every own check and every bad input passing. Two candidates before it
+were not released: ``make_signoff_2_0`` (commit 3a18556) failed five own checks of the top, and
+``make_signoff_2_0b`` (commit ea7175e) was stopped when flat timing held five carrier inputs under the release's
+hold margin in ``scan_shift``. Its figures are in the README and ``runs/release_2_0.rst``.
 
 Netlist simulation of scan and reset
 ------------------------------------

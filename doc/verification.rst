@@ -781,7 +781,8 @@ Mutants
 The sign-off command's mutant check runs the bench of the design description, ``tb/prstx_tb.sv`` without the lane
 clock check, on the RTL as Yosys reads it, once for each mutant. CI runs it on both levels (``make
 signoff-function``, with lock, design, bench and coverage), so a change that takes either level's score below its
-bars fails CI. With these checks CI took 24 minutes on commit f4b79e7 on an idle machine, over its aim of 20. The draw is fixed by the RTL, and with no mutant
+bars fails CI. With these checks CI took 24 minutes on commit f4b79e7 on an idle machine, over its aim of 20, and 24 minutes
+on commit 4b403ef, with ``make mutant-tests`` added, at the lowest priority beside ``make signoff``. The draw is fixed by the RTL, and with no mutant
 every run passes. The command tries to prove each survivor equivalent to the RTL within a time limit, and replaces
 a proved one with a new draw. The table gives runs ``mutants_lane`` (4 minutes) and ``mutants_top`` (11 minutes),
 the check alone (``signoff run signoff/prstx_lane.toml --only mutants -j 4`` and the same for
