@@ -2,7 +2,8 @@
 
 Release 2.0 is commit 4b403ef, signed off by one `make signoff` from a clean checkout with the locked limits beside
 it (run `make_signoff_2_0c`): SIGNOFF PASS for the lane (`prstx_lane`) and for the top (`prstx`), and every own
-check with its bad inputs passed. The sign-off command's release runs on the same layouts passed
+check with its bad inputs passed. The sign-off command's release runs passed, the top's on this run's layout and
+the lane's on the second candidate's lane, whose GDS and final DEF equal this run's byte for byte
 (`runs/release_2_0.rst`). Release 2.0 is a new layout of both levels from `rtl/`, which holds release 1.5's change
 and the fixes of findings F1 to F5 and E3: a run's gain waits for the run's first sample, a zero prompt sum moves no
 phase, the crossing between `pclk` and `clk_core` decides from registers alone, the configuration takes its reset
