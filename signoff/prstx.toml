@@ -36,7 +36,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement, so the RTL has the scan ports alone"
 
-# the layout adds at most 18% to the 29,129 synthesized cells of release 2.0 (39,891 placed in release 1.1)
+# the placed top, spares included, taps and fill aside
 [[goal]]
 figure = "placed_cells"
-max = 34372
+max = 34000

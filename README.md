@@ -80,7 +80,7 @@ release 1.4's margin where it is tighter than the limit, and every figure keeps 
 | coverage, lines / branches | 90% | 100% / 100% | 96.6% / 95.3% | sign-off command |
 | mutants caught, all / control | 85% / 70% | 86.7% / 85% | 86.7% / 80% | sign-off command |
 | synthesized cells | 48,000 / 32,000 | 20,945 | 29,037 | sign-off command |
-| placed cells, taps and fill aside, spares included | top goal 34,372 | 23,762 | 33,827 | sign-off command |
+| placed cells, taps and fill aside, spares included | top goal 34,000 | 23,762 | 33,827 | sign-off command |
 | spare cells, clusters | 1% to 2% of placed cells | 320 in 16 (1.35%) | 480 in 24 (1.42%) | spare check |
 | largest distance from a register or clock gate to its nearest cluster | plan 20 / 35 um | 16.3 um | 25.5 um | spare check |
 | decap cells | | 9,904 | 23,152 | final DEF |
