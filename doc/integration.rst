@@ -285,8 +285,9 @@ Resets
 ------
 
 ``rst_n`` resets the core side and ``presetn`` the APB side. Both are asserted asynchronously and released inside
-the block through synchronizers. ``clk_core`` must run through and after ``rst_n``, because the reset sequence
-counts its edges, and ``pclk`` must run for the release of ``presetn``.
+the block through synchronizers. ``clk_core`` may stop while ``rst_n`` is low. It must run for at least the
+minimum low time of ``rst_n`` before ``rst_n`` rises, and from then on, because the reset sequence counts its edges.
+``pclk`` must run for the release of ``presetn``.
 
 .. list-table::
    :header-rows: 1
@@ -340,7 +341,8 @@ A CPU may therefore drive ``rst_n`` from a register on the same APB. Software mu
   completes.
 - Keep ``clk_core`` running while ``rst_n`` is high. With ``clk_core`` stopped and ``rst_n`` high, an access that
   needs the core side waits until the clock runs, so a CPU that gates ``clk_core`` from a register on the same APB
-  must assert ``rst_n`` first, or start no such access while the clock is stopped.
+  must assert ``rst_n`` first, and run the clock again before it releases ``rst_n`` (section Resets), or start no
+  such access while the clock is stopped.
 - ``presetn`` resets the APB side, and every access to the block waits while it is asserted.
 
 Port budgets

@@ -362,10 +362,11 @@ request, and an access that meets only the end of a reset is served. No access w
    * - write of ``COMMIT``, of ``CAPTURE`` with bit 0 set or of ``STATUS`` with any of bits 5:0 set
      - slave error, no effect
 
-A push that is in flight when the reset has been seen on three edges is withdrawn and raised again once the reset
-is no longer seen, and accesses are not held behind it in the meantime. With ``clk_core`` stopped and ``rst_n``
-high, an access that needs the core side still waits until the core side runs. The Integration notes give the rule
-for software.
+A push that is in flight when the reset has been seen on five edges is withdrawn on the next edge, like any request,
+and raised again once the reset is no longer seen, and accesses are not held behind it in the meantime. A push that
+a shorter reset meets is answered after the reset, and accesses wait behind it. With ``clk_core`` stopped and
+``rst_n`` high, an access that needs the core side still waits until the core side runs. The Integration notes give
+the rule for software.
 
 Sync and alignment
 ------------------

@@ -27,7 +27,7 @@ scheme = "qualified"
 from = ["u_apb.operation", "u_apb.word_address", "u_apb.value", "u_apb.fcw", "u_apb.phase", "u_apb.delay",
         "u_apb.gain", "u_apb.lane_enable", "u_apb.loop_enable", "u_apb.loop_gain", "u_apb.loop_delay",
         "u_apb.observe", "u_apb.run_lead", "u_apb.run_length", "u_apb.window_length"]
-reason = "configuration words and request fields, set with the request and held until the acknowledge is back, except that an APB reset can clear them on any pclk edge; the core side takes the request fields on the edge before it stages the request and on the staging edge and acts only when both takes agree, and copies the configuration one edge after that decision"
+reason = "request fields (operation, word address, value), set with the request and held until the acknowledge is back, except that an APB reset can clear them on any pclk edge; configuration words, which keep their values through an APB reset, take the reset values on the edge that raises the push of them and change by a configuration write only while no request is in flight; the core side takes the request fields on the edge before it stages the request and on the staging edge and acts only when both takes agree, and copies the configuration, which then holds, one edge after that decision"
 
 [[crossing]]
 scheme = "qualified"
