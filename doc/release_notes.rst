@@ -1,6 +1,34 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 changes the top's sign-off configuration and the specification's text. ``rtl/``, the constraints, the
+flow and the bench are those of release 2.0, and ``make signoff`` rebuilds both levels to release 2.0's layouts byte
+for byte. The release is commit bc40544, signed off by one ``make signoff`` from a clean checkout with the locked
+limits beside it (run ``make_signoff_2_1``), with the sign-off command's release runs recorded in
+``runs/release_2_1.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+- The top's sign-off goal for placed cells, spares included, is at most 34,000 again. The released top places
+  33,827.
+- Interface, section Accesses during a core reset, says how a push meets a core reset: it is withdrawn like any
+  request, on the edge after the fifth that sees the reset, and a push that a shorter reset meets is answered after
+  it, with accesses waiting behind it.
+- Integration notes, section Resets, says that ``clk_core`` may stop while ``rst_n`` is low, and must run for at
+  least the minimum low time of ``rst_n`` before it rises and from then on. The software rule of section Software and
+  the core reset points there.
+- The top's crossing reason for the APB side's words says that only the request fields can change on any ``pclk``
+  edge in an APB reset, and that the configuration words hold when the core side copies them.
+
+Open items and known limits of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 2.0, below.
+
 Release 2.0
 -----------
 

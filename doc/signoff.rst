@@ -385,6 +385,12 @@ were not released: ``make_signoff_2_0`` (commit 3a18556) failed five own checks 
 ``make_signoff_2_0b`` (commit ea7175e) was stopped when flat timing held five carrier inputs under the release's
 hold margin in ``scan_shift``. Its figures are in the README and ``runs/release_2_0.rst``.
 
+Release 2.1 changes the top's sign-off configuration and the specification's text alone. Its run is record
+``make_signoff_2_1``, from a clean clone of commit bc40544 with the locked limits beside it (148 minutes): both
+levels rebuilt to release 2.0's layouts byte for byte, SIGNOFF PASS for ``prstx_lane`` (27 passed) and ``prstx``
+(29), with ``lock`` passed and the top's goal of at most 34,000 placed cells met (33,827), and every own check and
+every bad input passing. Its figures are in the README and ``runs/release_2_1.rst``.
+
 Netlist simulation of scan and reset
 ------------------------------------
 

@@ -781,14 +781,15 @@ Mutants
 The sign-off command's mutant check runs the bench of the design description, ``tb/prstx_tb.sv`` without the lane
 clock check, on the RTL as Yosys reads it, once for each mutant. CI runs it on both levels (``make
 signoff-function``, with lock, design, bench and coverage), so a change that takes either level's score below its
-bars fails CI. With these checks CI took 24 minutes on commit f4b79e7 on an idle machine, over its aim of 20, and 24 minutes
-on commit 4b403ef, with ``make mutant-tests`` added, at the lowest priority beside ``make signoff``. The draw is fixed by the RTL, and with no mutant
-every run passes. The command tries to prove each survivor equivalent to the RTL within a time limit, and replaces
-a proved one with a new draw. The table gives runs ``mutants_lane`` (4 minutes) and ``mutants_top`` (11 minutes),
-the check alone (``signoff run signoff/prstx_lane.toml --only mutants -j 4`` and the same for
-``signoff/prstx.toml``) on commit 38189f9, whose RTL, bench files and cases are those of commit 35fc63b. Run
-``make_signoff_rerun`` of commit 35fc63b caught the same counts and left the same survivors, and so did run
-``make_signoff_1_1`` of commit 2156b4d (release 1.1), whose bench adds ``reset_together``.
+bars fails CI. With these checks CI took 24 minutes on commit f4b79e7 on an idle machine, over its aim of 20, and 24
+minutes on commit 4b403ef and 25 on commit bc40544, with ``make mutant-tests`` added, at the lowest priority beside
+``make signoff``. The draw is fixed by the RTL, and with no mutant every run passes. The command tries to prove each
+survivor equivalent to the RTL within a time limit, and replaces a proved one with a new draw. The table gives runs
+``mutants_lane`` (4 minutes) and ``mutants_top`` (11 minutes), the check alone (``signoff run
+signoff/prstx_lane.toml --only mutants -j 4`` and the same for ``signoff/prstx.toml``) on commit 38189f9, whose RTL,
+bench files and cases are those of commit 35fc63b. Run ``make_signoff_rerun`` of commit 35fc63b caught the same
+counts and left the same survivors, and so did run ``make_signoff_1_1`` of commit 2156b4d (release 1.1), whose bench
+adds ``reset_together``.
 
 .. list-table::
    :header-rows: 1
@@ -851,7 +852,11 @@ same in both runs. At the top, control mutant 100 survived in the first and was 
 the second, whose replacement 113 survived. Lane mutants 29 and 112 lie in the gain queue, and top mutants 99 and
 107 in the crossing logic of this release. Lane mutant 112 and top mutant 99 are caught by the project's own tests,
 which ``make mutant-tests`` runs on a copy of ``rtl/`` with each mutant brought back (``tests/mutants``); the table
-below answers every survivor of the two runs.
+below answers every survivor of the two runs. Run ``make_signoff_2_1`` (commit bc40544, release 2.1) draws from the
+same RTL and catches the same counts with the survivors of ``make_signoff_2_0c``. The release run
+``release_2_1_top``, on the same RTL beside the own checks of ``make_signoff_2_1``, caught 26 of 30 and 15 of 20 at
+the top, still above the control bar of 14: control mutants 100 and 104, which ``make_signoff_2_1`` proved
+equivalent, survived there, and 113 was not drawn. Its lane run left the lane's survivors of ``make_signoff_2_1``.
 
 The top's all-modules draw meets its bar exactly. Top mutant 12 (the run control's tail loaded with 3 instead of 2)
 is caught by ``sync`` at the first stopped sync, which finds ``sync_error`` set, and ``make bench-fail-run-tail``
@@ -965,6 +970,14 @@ command's figures stay as they are, because its runs go without that check.
        registers move each value together with its strobe, so the update port registers change only on the
        edge on which the strobe rises with them, and loading on every edge gives the same values on the same
        edges. The command proved it equivalent in an earlier run and leaves it undecided in these.
+   * - top 104 (control)
+     - the reset value of ``u_config.cfg_loop_enable`` inverted, so the core side's copy of the loop enable is 1
+       from a core reset until the copy after the fetch
+     - none, no input reaches it. Until that copy no lane runs, because a run needs a commit and the core side
+       serves a commit only after the copy, which loads the enable from the APB registers. The enable meets
+       only ``lane_running`` and ``run_active``, both 0 then, and the cancel of the loop's work in flight, of
+       which there is none after the reset. The command proved it equivalent in ``make_signoff_2_1`` and left it
+       undecided in ``release_2_1_top``; release 1.4's draw held the same fault as mutant 102.
    * - top 107 (control)
      - the term ``(state == IDLE) && request`` of ``u_config.command_sample``'s enable inverted, so the core side
        takes its first take of the command on the staging edge, together with the second, instead of on the edge

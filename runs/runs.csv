@@ -67,3 +67,5 @@ make_signoff_2_0b_lane,prstx_lane,final,65.4,0,11.6,0,0,3497.6,23762,"make signo
 make_signoff_2_0b_top,prstx,final,117.0,0,10.5,0,0,4799.1,33799,"make signoff of ea7175e: SIGNOFF PASS, 29 passed; stopped during the own checks after flat timing held five carrier inputs under +5 ps of hold in scan_shift at FF (least +3.7 ps)"
 make_signoff_2_0c_lane,prstx_lane,final,65.4,0,11.6,0,0,3497.6,23762,"make signoff of 4b403ef (release 2.0) from a clean clone with the locked limits beside it: SIGNOFF PASS, 27 passed; GDS and final DEF equal those of make_signoff_2_0b"
 make_signoff_2_0c_top,prstx,final,117.0,0,10.5,0,0,4801.1,33827,"make signoff of 4b403ef (release 2.0): SIGNOFF PASS, 29 passed, every own check PASS; release run release_2_0_top_final SIGNOFF PASS, 30 passed"
+make_signoff_2_1_lane,prstx_lane,final,65.4,0,11.6,0,0,3497.6,23762,"make signoff of bc40544 (release 2.1) from a clean clone with the locked limits beside it: SIGNOFF PASS, 27 passed; GDS and final DEF equal those of release 2.0; release run release_2_1_lane SIGNOFF PASS, 28 passed"
+make_signoff_2_1_top,prstx,final,117.0,0,10.5,0,0,4801.1,33827,"make signoff of bc40544 (release 2.1): SIGNOFF PASS, 29 passed, goal placed_cells at most 34000 met, every own check PASS; GDS and final DEF equal those of release 2.0; release run release_2_1_top SIGNOFF PASS, 30 passed"

@@ -1,14 +1,13 @@
 # Hilda-PRSTX
 
-Release 2.0 is commit 4b403ef, signed off by one `make signoff` from a clean checkout with the locked limits beside
-it (run `make_signoff_2_0c`): SIGNOFF PASS for the lane (`prstx_lane`) and for the top (`prstx`), and every own
-check with its bad inputs passed. The sign-off command's release runs passed, the top's on this run's layout and
-the lane's on the second candidate's lane, whose GDS and final DEF equal this run's byte for byte
-(`runs/release_2_0.rst`). Release 2.0 is a new layout of both levels from `rtl/`, which holds release 1.5's change
-and the fixes of findings F1 to F5 and E3: a run's gain waits for the run's first sample, a zero prompt sum moves no
-phase, the crossing between `pclk` and `clk_core` decides from registers alone, the configuration takes its reset
-values with the push of them, and no APB access waits for a core reset (Release notes). Every figure below is from
-`make_signoff_2_0c`.
+Release 2.1 is commit bc40544, signed off by one `make signoff` from a clean checkout with the locked limits beside
+it (run `make_signoff_2_1`): SIGNOFF PASS for the lane (`prstx_lane`) and for the top (`prstx`), and every own
+check with its bad inputs passed, and the sign-off command's release runs passed on both levels
+(`runs/release_2_1.rst`). Release 2.1 holds the top's placed cells to the goal of 34,000 again and corrects three
+passages of the specification: how a push meets a core reset, when `clk_core` may stop, and the crossing reason of
+the APB side's words (Release notes). Its RTL, constraints, flow and bench are those of release 2.0, which is a new
+layout of both levels from `rtl/` with release 1.5's change and the fixes of findings F1 to F5 and E3, and
+`make signoff` rebuilds release 2.0's layouts byte for byte. Every figure below is from `make_signoff_2_1`.
 
 Hilda-PRSTX is a four-carrier phase-coherent PRS transmit upconverter for the front-end ASIC of a gNB radio unit,
 built in ASAP7 at 1.0625 GHz. Each of four hardened lane partitions (`prstx_lane`) delays one carrier by a
@@ -18,15 +17,17 @@ phase and delay loop for each carrier through the observation receiver, with two
 
 ![The routed top: ten SRAMs in two west columns, the four lanes in a column, the combiner in the east strip](doc/figures/prstx_small.png)
 
-The picture is the routed top of release 2.0, drawn by `make figures` from the final database of a build whose
-final DEF equals that of run `make_signoff_2_0c` (commit 4b403ef) byte for byte. Larger pictures of both levels,
-placed and routed, are in `doc/figures/`; `prstx_eco_routed.png` and `prstx_eco_small.png` show the top of
-release 1.5.
+The picture is the routed top of releases 2.0 and 2.1, drawn by `make figures` from the final database of a build
+whose final DEF equals that of runs `make_signoff_2_0c` (commit 4b403ef) and `make_signoff_2_1` (commit bc40544)
+byte for byte. Larger pictures of both levels, placed and routed, are in `doc/figures/`; `prstx_eco_routed.png` and
+`prstx_eco_small.png` show the top of release 1.5.
 
 ## Runs
 
 | Run | Commit | Content |
 |---|---|---|
+| `make_signoff_2_1` | bc40544 | release 2.1: `make signoff` from a clean clone with the locked limits beside it, 148 minutes: both levels from `rtl/` to GDS with their hand-off sets, equal to release 2.0's byte for byte, SIGNOFF PASS for `prstx_lane` and `prstx` with `lock` passed and the goal of 34,000 placed cells met, every own check and its bad inputs PASS |
+| `release_2_1_lane`, `release_2_1_top` | bc40544 | the sign-off command with its release bars on the layouts of `make_signoff_2_1` |
 | `make_signoff_2_0c` | 4b403ef | release 2.0: `make signoff` from a clean clone with the locked limits beside it, 143 minutes: both levels from `rtl/` to GDS with their hand-off sets, SIGNOFF PASS for `prstx_lane` and `prstx` with `lock` passed, every own check and its bad inputs PASS |
 | `release_2_0b_lane`, `release_2_0_top_final` | ea7175e, 4b403ef | the sign-off command with its release bars on the lane of `make_signoff_2_0b`, whose GDS and final DEF equal those of `make_signoff_2_0c`, and on the top of `make_signoff_2_0c` |
 | `make_signoff_2_0b` | ea7175e | second candidate of release 2.0, from a clean clone: SIGNOFF PASS for both levels; stopped during its own checks when flat timing held five carrier inputs under the release's hold margin in `scan_shift` |
@@ -55,7 +56,7 @@ release 1.5.
 ## Targets and results
 
 Figures are at the slow corner (SS, 0.63 V, 100 C, 5% OCV) unless a row says otherwise. The top's column holds the
-chip (top and four lanes) where a row says so. Every figure is from `make_signoff_2_0c` (commit 4b403ef): the
+chip (top and four lanes) where a row says so. Every figure is from `make_signoff_2_1` (commit bc40544): the
 sign-off command's report of each level, or the own check named in the last column. The last but one column gives
 release 1.4's margin where it is tighter than the limit, and every figure keeps it.
 
@@ -142,7 +143,7 @@ VDD and 7.57 mV on VSS.
 
 ## Closed and open
 
-Release 2.0 is signed off: `make_signoff_2_0c` passed the sign-off command on both levels and every own check with
+Release 2.1 is signed off: `make_signoff_2_1` passed the sign-off command on both levels and every own check with
 its bad inputs, and the release runs passed. Findings F1 to F5 and E3 are fixed in `rtl/` and shown by tests that
 fail on a copy of `rtl/` that brings each fault back (Design review, section Release 2.0). A commit, release or
 clear that the APB side withdraws in a core reset ends with a slave error even where the core side acted on it, so
@@ -154,13 +155,14 @@ command takes, so the project's open items stand here and in the Release notes.
 
 tool: the sign-off command decides an undetected mutant by a proof under a limit of processor time, seen in each
 proof's command line (20 s, and 11 s in the lane and 27 s at the top for its second kind of proof, in
-`make_signoff_2_0b` and `make_signoff_2_0c`), which `patience` does not scale. Mutants whose proofs need close to
-that limit are proved equivalent in some runs and survive in others: top control mutant 100 survived in
-`make_signoff_2_0b` and was replaced in `make_signoff_2_0c` on the same RTL. No setting of the project makes such a
-verdict repeat. Every figure of `make_signoff_2_0c` meets its bar. Of the mutant survivors, those of the lanes' idle
-gating are caught by the lane clock check of `make bench`, which the sign-off command cannot run, lane 112 and top
-99 by `make mutant-tests`, and the rest are answered in Verification, section Mutants. The Release notes list the
-known limits.
+`make_signoff_2_0b`, `make_signoff_2_0c` and `make_signoff_2_1`), which `patience` does not scale. Mutants whose
+proofs need close to that limit are proved equivalent in some runs and survive in others: top control mutant 100
+survived in `make_signoff_2_0b` and was replaced in `make_signoff_2_0c` on the same RTL, and top control mutants 100
+and 104 were replaced in `make_signoff_2_1` and survived in its release run `release_2_1_top` (15 of 20, bar 14). No
+setting of the project makes such a verdict repeat. Every figure of `make_signoff_2_1` meets its bar, with the
+survivors of `make_signoff_2_0c`. Of the mutant survivors, those of the lanes' idle gating are caught by the lane
+clock check of `make bench`, which the sign-off command cannot run, lane 112 and top 99 by `make mutant-tests`, and
+the rest are answered in Verification, section Mutants. The Release notes list the known limits.
 
 ## Using the repository
 
@@ -168,7 +170,7 @@ known limits.
 the unit benches, the findings' tests with their bad inputs and the mutant tests beside the sign-off command's
 function checks (lock, design, bench, coverage and mutants) on both levels, the lane's stitched equivalence and the
 early runs of both levels on their placed layouts. It took 24 minutes on commit f4b79e7 on an idle machine, over its
-aim of 20, and 24 minutes on commit 4b403ef at the lowest priority beside `make signoff`; the mutant checks of both
+aim of 20, and 25 minutes on commit bc40544 at the lowest priority beside `make signoff`; the mutant checks of both
 levels are part of it. `make signoff` builds both levels from their sources to GDS with their
 hand-off sets, runs the sign-off command on the lane and then the top, runs every own check in two lists side by
 side, and writes `build/signoff/results.txt`. Only a `SIGNOFF PASS` of the `signoff` command counts as signed off.
