@@ -169,7 +169,7 @@ the rest are answered in Verification, section Mutants. The Release notes list t
 `make test` is the test command, and CI runs it through `.ci/run`: the lock, the model's noise figure and the cases,
 the unit benches, the findings' tests with their bad inputs and the mutant tests beside the sign-off command's
 function checks (lock, design, bench, coverage and mutants) on both levels, the lane's stitched equivalence and the
-early runs of both levels on their placed layouts. It took 24 minutes on commit f4b79e7 on an idle machine, over its
+early runs of both levels on their placed layouts. It took 25 minutes on commit cff483a on an idle machine, over its
 aim of 20, and 25 minutes on commit bc40544 at the lowest priority beside `make signoff`; the mutant checks of both
 levels are part of it. `make signoff` builds both levels from their sources to GDS with their
 hand-off sets, runs the sign-off command on the lane and then the top, runs every own check in two lists side by
